@@ -1,0 +1,1 @@
+"""snezka-dpd bit-exact model and double-precision twin."""
