@@ -1,0 +1,299 @@
+// Capture buffers for the actuator input x and the aligned feedback y.
+// The sample domain writes 8,192 consecutive valid samples of both streams into one half of a ping-pong pair,
+// restarting from address 0 whenever the validity input drops or a 256-sample window of x falls below the
+// power floor, until the capture completes or its deadline runs out. The adapt domain starts a capture and
+// reads either half through one port that the covariance array owns while it reads, and the host otherwise.
+// Start, result and abort cross between the domains by a four-phase handshake on levels.
+module capture #(
+  parameter int ADDRESS_WIDTH = 13,
+  parameter int FLOOR_WIDTH   = 26,
+  parameter int DEADLINE_WIDTH = 24,
+  parameter int RETRY_WIDTH   = 16
+) (
+  // sample domain
+  input  logic                      sample_clk,
+  input  logic                      sample_rst,
+  input  logic [31:0]               sample_x,
+  input  logic [35:0]               sample_y,
+  input  logic                      sample_valid,
+
+  // adapt domain
+  input  logic                      adapt_clk,
+  input  logic                      adapt_rst,
+
+  // capture control
+  input  logic                      start,
+  input  logic                      start_half,
+  output logic                      start_ready,
+  input  logic [FLOOR_WIDTH-1:0]    window_floor,
+  input  logic [DEADLINE_WIDTH-1:0] deadline,
+  output logic                      busy,
+  output logic                      busy_half,
+  output logic                      done,
+  output logic                      failed,
+  output logic [1:0]                end_cause,
+  output logic [RETRY_WIDTH-1:0]    retries,
+  input  logic                      array_busy,
+  input  logic                      array_half,
+
+  // covariance array read, fixed latency READ_LATENCY
+  input  logic                      array_read,
+  input  logic                      array_read_half,
+  input  logic [ADDRESS_WIDTH-1:0]  array_read_address,
+  output logic [31:0]               array_x,
+  output logic [35:0]               array_y,
+
+  // host readback
+  input  logic                      host_read,
+  output logic                      host_read_ready,
+  input  logic                      host_read_stream,
+  input  logic                      host_read_half,
+  input  logic [ADDRESS_WIDTH-1:0]  host_read_address,
+  output logic                      host_read_valid,
+  output logic [35:0]               host_read_data
+);
+
+  localparam int READ_LATENCY = 2;
+  localparam int WINDOW_BITS = 8;
+  localparam int REMAINING_WIDTH = FLOOR_WIDTH + 2;
+
+  localparam logic [1:0] CAUSE_COMPLETE = 2'd0;
+  localparam logic [1:0] CAUSE_DEADLINE = 2'd1;
+  localparam logic [1:0] CAUSE_ABORTED  = 2'd2;
+
+  // adapt side request, held stable while request is high
+  logic                      request;
+  logic                      request_half;
+  logic [FLOOR_WIDTH-1:0]    request_floor;
+  logic [DEADLINE_WIDTH-1:0] request_deadline;
+
+  // sample side result, held stable while complete is high
+  logic                      complete;
+  logic                      complete_failed;
+  logic [1:0]                complete_cause;
+  logic [RETRY_WIDTH-1:0]    complete_retries;
+  logic                      armed;
+
+  //--------------------------------------------------------------------------------------------------------
+  // sample domain
+
+  logic sample_request;
+  sync2 request_sync (.clk(sample_clk), .rst(sample_rst), .d(request), .q(sample_request));
+
+  // input and window power pipeline
+  logic [31:0] x_stage1, x_stage2, x_stage3;
+  logic [35:0] y_stage1, y_stage2, y_stage3;
+  logic        valid_stage1, valid_stage2, valid_stage3;
+  logic [8:0]  magnitude_i, magnitude_q;
+  logic [17:0] power_stage3;
+
+  function automatic logic [8:0] coarse_magnitude(input logic signed [15:0] value);
+    logic [15:0] absolute;
+    absolute = value[15] ? 16'(-value) : 16'(value);
+    return 9'((absolute + 16'd64) >> 7);
+  endfunction
+
+  // Squares are built from shifted partial products so that synthesis keeps them in LUTs, because every
+  // MULT18X18D of the device is budgeted elsewhere.
+  function automatic logic [16:0] square9(input logic [8:0] value);
+    logic [16:0] total;
+    total = '0;
+    for (int bit_index = 0; bit_index < 9; bit_index++)
+      if (value[bit_index]) total = total + (17'(value) << bit_index);
+    return total;
+  endfunction
+
+  always_ff @(posedge sample_clk) begin
+    x_stage1    <= sample_x;
+    y_stage1    <= sample_y;
+    x_stage2    <= x_stage1;
+    y_stage2    <= y_stage1;
+    magnitude_i <= coarse_magnitude(x_stage1[31:16]);
+    magnitude_q <= coarse_magnitude(x_stage1[15:0]);
+    x_stage3    <= x_stage2;
+    y_stage3    <= y_stage2;
+    power_stage3 <= 18'(square9(magnitude_i)) + 18'(square9(magnitude_q));
+  end
+
+  always_ff @(posedge sample_clk or posedge sample_rst)
+    if (sample_rst) begin
+      valid_stage1 <= 1'b0;
+      valid_stage2 <= 1'b0;
+      valid_stage3 <= 1'b0;
+    end else begin
+      valid_stage1 <= sample_valid;
+      valid_stage2 <= valid_stage1;
+      valid_stage3 <= valid_stage2;
+    end
+
+  // capture state
+  logic                              running;
+  logic                              write_half;
+  logic [ADDRESS_WIDTH-1:0]          write_address;
+  logic [DEADLINE_WIDTH-1:0]         time_left;
+  logic signed [REMAINING_WIDTH-1:0] remaining;
+  logic signed [REMAINING_WIDTH-1:0] remaining_next;
+  logic signed [REMAINING_WIDTH-1:0] floor_start;
+  logic [FLOOR_WIDTH-1:0]            floor_held;
+  logic [RETRY_WIDTH-1:0]            retry_count;
+  logic                              write_enable;
+  logic                              window_end;
+
+  assign remaining_next = remaining - REMAINING_WIDTH'(power_stage3);
+  assign floor_start    = REMAINING_WIDTH'(floor_held) - 1'sd1;
+  assign window_end     = &write_address[WINDOW_BITS-1:0];
+  assign write_enable   = running && valid_stage3 && time_left != '0;
+
+  function automatic logic [RETRY_WIDTH-1:0] saturating_increment(input logic [RETRY_WIDTH-1:0] value);
+    return &value ? value : value + 1'b1;
+  endfunction
+
+  always_ff @(posedge sample_clk or posedge sample_rst)
+    if (sample_rst) begin
+      armed            <= 1'b0;
+      running          <= 1'b0;
+      complete         <= 1'b0;
+      complete_failed  <= 1'b0;
+      complete_cause   <= CAUSE_COMPLETE;
+      complete_retries <= '0;
+      write_half       <= 1'b0;
+      write_address    <= '0;
+      time_left        <= '0;
+      remaining        <= '0;
+      floor_held       <= '0;
+      retry_count      <= '0;
+    end else if (!sample_request) begin
+      armed    <= 1'b1;
+      running  <= 1'b0;
+      complete <= 1'b0;
+    end else if (armed && !running && !complete) begin
+      running       <= 1'b1;
+      write_half    <= request_half;
+      write_address <= '0;
+      time_left     <= request_deadline;
+      floor_held    <= request_floor;
+      remaining     <= REMAINING_WIDTH'(request_floor) - 1'sd1;
+      retry_count   <= '0;
+    end else if (running) begin
+      if (time_left == '0) begin
+        running          <= 1'b0;
+        complete         <= 1'b1;
+        complete_failed  <= 1'b1;
+        complete_cause   <= CAUSE_DEADLINE;
+        complete_retries <= retry_count;
+      end else begin
+        time_left <= time_left - 1'b1;
+
+        if (!valid_stage3) begin
+          if (write_address != '0) retry_count <= saturating_increment(retry_count);
+          write_address <= '0;
+          remaining     <= floor_start;
+        end else if (window_end && !remaining_next[REMAINING_WIDTH-1]) begin
+          retry_count   <= saturating_increment(retry_count);
+          write_address <= '0;
+          remaining     <= floor_start;
+        end else if (window_end && &write_address) begin
+          running          <= 1'b0;
+          complete         <= 1'b1;
+          complete_failed  <= 1'b0;
+          complete_cause   <= CAUSE_COMPLETE;
+          complete_retries <= retry_count;
+        end else begin
+          write_address <= write_address + 1'b1;
+          remaining     <= window_end ? floor_start : remaining_next;
+        end
+      end
+    end
+
+  // buffers, one memory per stream with the half as top address bit
+  localparam int DEPTH = 2 << ADDRESS_WIDTH;
+
+  logic [35:0] x_memory [DEPTH];
+  logic [35:0] y_memory [DEPTH];
+
+  always_ff @(posedge sample_clk)
+    if (write_enable) begin
+      x_memory[{write_half, write_address}] <= {4'b0, x_stage3};
+      y_memory[{write_half, write_address}] <= y_stage3;
+    end
+
+  //--------------------------------------------------------------------------------------------------------
+  // adapt domain
+
+  logic adapt_complete;
+  logic adapt_armed;
+  logic adapt_ready;
+
+  sync2 complete_sync (.clk(adapt_clk), .rst(adapt_rst), .d(complete), .q(adapt_complete));
+  sync2 armed_sync    (.clk(adapt_clk), .rst(adapt_rst), .d(armed),    .q(adapt_armed));
+
+  // The sample side stays unarmed from its reset until it has seen request low, so a sample-domain reset
+  // during a capture is always seen here as armed low, however short the reset was.
+  assign start_ready = adapt_ready && adapt_armed && !request && !adapt_complete
+                       && !(array_busy && array_half == start_half);
+  assign busy        = request;
+  assign busy_half   = request_half;
+
+  always_ff @(posedge adapt_clk or posedge adapt_rst)
+    if (adapt_rst) begin
+      adapt_ready      <= 1'b0;
+      request          <= 1'b0;
+      request_half     <= 1'b0;
+      request_floor    <= '0;
+      request_deadline <= '0;
+      done             <= 1'b0;
+      failed           <= 1'b0;
+      end_cause        <= CAUSE_COMPLETE;
+      retries          <= '0;
+    end else begin
+      adapt_ready <= 1'b1;
+      done        <= 1'b0;
+      failed      <= 1'b0;
+
+      if (start && start_ready) begin
+        request          <= 1'b1;
+        request_half     <= start_half;
+        request_floor    <= window_floor;
+        request_deadline <= deadline;
+      end else if (request && adapt_complete) begin
+        request   <= 1'b0;
+        done      <= !complete_failed;
+        failed    <= complete_failed;
+        end_cause <= complete_cause;
+        retries   <= complete_retries;
+      end else if (request && !adapt_armed) begin
+        request   <= 1'b0;
+        failed    <= 1'b1;
+        end_cause <= CAUSE_ABORTED;
+        retries   <= '0;
+      end
+    end
+
+  // shared read port, the array has priority
+  logic                     read_host;
+  logic [ADDRESS_WIDTH:0]   read_address;
+  logic [35:0]              x_read, y_read;
+  logic [READ_LATENCY-1:0]  host_pending;
+  logic                     host_stream_read;
+
+  assign host_read_ready = adapt_ready && !array_read;
+  assign read_host       = host_read && host_read_ready;
+  assign read_address    = array_read ? {array_read_half, array_read_address}
+                                      : {host_read_half, host_read_address};
+
+  always_ff @(posedge adapt_clk) begin
+    x_read           <= x_memory[read_address];
+    y_read           <= y_memory[read_address];
+    host_stream_read <= host_read_stream;
+    array_x          <= x_read[31:0];
+    array_y          <= y_read;
+    host_read_data   <= host_stream_read ? y_read : x_read;
+  end
+
+  always_ff @(posedge adapt_clk or posedge adapt_rst)
+    if (adapt_rst) host_pending <= '0;
+    else           host_pending <= {host_pending[READ_LATENCY-2:0], read_host};
+
+  assign host_read_valid = host_pending[READ_LATENCY-1];
+
+endmodule
