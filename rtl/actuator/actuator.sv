@@ -1,0 +1,195 @@
+// Generalized memory polynomial actuator of one antenna.
+// Each of the eight branches multiplies the sample delayed by its signal lag with
+// the gain that its own table holds for the magnitude index delayed by its
+// envelope lag. The branch products are summed exactly, rounded once and
+// saturated to 16 bits, 20 clk cycles after the sample is presented on x. The
+// table banks swap on one sample for every branch, following the adaptation
+// domain's bank level, and table writes are accepted only into the idle bank.
+module actuator (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [31:0] x,
+  input  logic        mute,
+  input  logic [2:0]  signal_lag   [8],
+  input  logic [2:0]  envelope_lag [8],
+  input  logic        bank_level,
+  output logic [31:0] y,
+  output logic        bank_valid,
+  output logic        bank_in_use,
+
+  input  logic        table_clk,
+  input  logic        table_rst,
+  input  logic        table_we,
+  input  logic [2:0]  table_branch,
+  input  logic [8:0]  table_index,
+  input  logic [35:0] table_data,
+  output logic        table_refused
+);
+
+  localparam int BRANCHES    = 8;
+  localparam int INDEX_DELAY = 10;
+  localparam int TAP_OFFSET  = INDEX_DELAY + 1;
+  localparam int LINE_LENGTH = TAP_OFFSET + 8;
+
+  // sample delay line
+  logic [31:0] sample_line [LINE_LENGTH];
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < LINE_LENGTH; k++)
+      if (rst)         sample_line[k] <= '0;
+      else if (k == 0) sample_line[k] <= x;
+      else             sample_line[k] <= sample_line[k-1];
+
+  // magnitude index and its delay line
+  logic [8:0] index_line [8];
+
+  mag_index magnitude (
+    .clk   (clk),
+    .rst   (rst),
+    .in_i  (sample_line[0][31:16]),
+    .in_q  (sample_line[0][15:0]),
+    .index (index_line[0])
+  );
+
+  always_ff @(posedge clk)
+    for (int k = 1; k < 8; k++)
+      if (rst) index_line[k] <= '0;
+      else     index_line[k] <= index_line[k-1];
+
+  // bank level crossing
+  // The level has no reset in this domain. A reset to bank 0 here would leave
+  // the writer loading the bank that is still being read.
+  logic       bank_sync;
+  logic       bank;
+  logic [1:0] settle;
+
+  sync2_noreset bank_crossing (.clk(clk), .d(bank_level), .q(bank_sync));
+
+  always_ff @(posedge clk)
+    bank <= bank_sync;
+
+  always_ff @(posedge clk)
+    if (rst)              settle <= '0;
+    else if (!(&settle))  settle <= settle + 2'd1;
+
+  assign bank_valid  = &settle;
+  assign bank_in_use = bank;
+
+  // table write port
+  logic       in_use_seen;
+  logic       level_last;
+  logic [3:0] hold;
+  logic       writable;
+  logic       write_enable;
+  logic [2:0] write_branch;
+  logic [9:0] write_address;
+  logic [35:0] write_data;
+
+  sync2_noreset in_use_crossing (.clk(table_clk), .d(bank), .q(in_use_seen));
+
+  // Writes wait 8 table_clk cycles after any level change (and after reset), so
+  // a stale in-use report from before the change can never open the port.
+  always_ff @(posedge table_clk)
+    if (table_rst) begin
+      level_last <= bank_level;
+      hold       <= 4'd8;
+    end else begin
+      level_last <= bank_level;
+      if (bank_level != level_last) hold <= 4'd8;
+      else if (hold != 0)           hold <= hold - 4'd1;
+    end
+
+  assign writable = hold == 0 && bank_level == level_last && in_use_seen == bank_level;
+
+  always_ff @(posedge table_clk)
+    if (table_rst) begin
+      write_enable  <= 1'b0;
+      table_refused <= 1'b0;
+    end else begin
+      write_enable  <= table_we && writable;
+      table_refused <= table_we && !writable;
+    end
+
+  always_ff @(posedge table_clk) begin
+    write_branch  <= table_branch;
+    write_address <= {!bank_level, table_index};
+    write_data    <= table_data;
+  end
+
+  // branches
+  logic signed [34:0] branch_re [BRANCHES];
+  logic signed [34:0] branch_im [BRANCHES];
+
+  for (genvar b = 0; b < BRANCHES; b++) begin : branch
+    logic [31:0] tap;
+    assign tap = sample_line[TAP_OFFSET + int'(signal_lag[b])];
+
+    actuator_branch #(.PASS_THROUGH(b == 0)) lane (
+      .clk           (clk),
+      .rst           (rst),
+      .bank          (bank),
+      .index         (index_line[envelope_lag[b]]),
+      .sample_i      (tap[31:16]),
+      .sample_q      (tap[15:0]),
+      .product_re    (branch_re[b]),
+      .product_im    (branch_im[b]),
+      .table_clk     (table_clk),
+      .table_we      (write_enable && write_branch == b),
+      .table_address (write_address),
+      .table_data    (write_data)
+    );
+  end
+
+  // adder tree
+  logic signed [35:0] sum4_re [4];
+  logic signed [35:0] sum4_im [4];
+  logic signed [36:0] sum2_re [2];
+  logic signed [36:0] sum2_im [2];
+  logic signed [37:0] sum_re;
+  logic signed [37:0] sum_im;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      sum4_re <= '{default: '0};
+      sum4_im <= '{default: '0};
+      sum2_re <= '{default: '0};
+      sum2_im <= '{default: '0};
+      sum_re  <= '0;
+      sum_im  <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        sum4_re[k] <= 36'(branch_re[2*k]) + 36'(branch_re[2*k+1]);
+        sum4_im[k] <= 36'(branch_im[2*k]) + 36'(branch_im[2*k+1]);
+      end
+      for (int k = 0; k < 2; k++) begin
+        sum2_re[k] <= 37'(sum4_re[2*k]) + 37'(sum4_re[2*k+1]);
+        sum2_im[k] <= 37'(sum4_im[2*k]) + 37'(sum4_im[2*k+1]);
+      end
+      sum_re <= 38'(sum2_re[0]) + 38'(sum2_re[1]);
+      sum_im <= 38'(sum2_im[0]) + 38'(sum2_im[1]);
+    end
+
+  // round, saturate, mute
+  logic signed [22:0] rounded_re;
+  logic signed [22:0] rounded_im;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      rounded_re <= '0;
+      rounded_im <= '0;
+    end else begin
+      rounded_re <= 23'((sum_re + 38'sd16384) >>> 15);
+      rounded_im <= 23'((sum_im + 38'sd16384) >>> 15);
+    end
+
+  function automatic logic [15:0] saturate(input logic signed [22:0] value);
+    if (value > 23'sd32767)       return 16'h7fff;
+    else if (value < -23'sd32768) return 16'h8000;
+    else                          return value[15:0];
+  endfunction
+
+  always_ff @(posedge clk)
+    if (rst || mute || !bank_valid) y <= '0;
+    else                            y <= {saturate(rounded_re), saturate(rounded_im)};
+
+endmodule

@@ -1,0 +1,81 @@
+// One actuator branch: gain table (two banks), complex product and its first sum.
+// The table is 1024 x 36 with the bank as the top address bit, written on the
+// adaptation clock and read on the sample clock. Keeping the table, the four
+// multipliers and the real/imaginary sum in one module lets placement keep them
+// together.
+module actuator_branch #(
+  parameter bit PASS_THROUGH = 1'b0
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               bank,
+  input  logic        [8:0]  index,
+  input  logic signed [15:0] sample_i,
+  input  logic signed [15:0] sample_q,
+  output logic signed [34:0] product_re,
+  output logic signed [34:0] product_im,
+
+  input  logic               table_clk,
+  input  logic               table_we,
+  input  logic        [9:0]  table_address,
+  input  logic        [35:0] table_data
+);
+
+  // gain table
+  logic [35:0] gain_table [1024];
+
+  // Bank 0 of branch 0 holds unity gain (32768 + 0j in Q2.15) at every index, so
+  // the actuator passes samples through until the first table is loaded.
+  initial
+    for (int entry = 0; entry < 1024; entry++)
+      gain_table[entry] = (PASS_THROUGH && entry < 512) ? 36'h2_0000_0000 : 36'h0;
+
+  always_ff @(posedge table_clk)
+    if (table_we) gain_table[table_address] <= table_data;
+
+  logic [35:0] gain_read;
+  logic [35:0] gain;
+
+  always_ff @(posedge clk) begin
+    gain_read <= gain_table[{bank, index}];
+    gain      <= gain_read;
+  end
+
+  // complex product
+  logic signed [17:0] gain_i;
+  logic signed [17:0] gain_q;
+  logic signed [15:0] tap_i;
+  logic signed [15:0] tap_q;
+  logic signed [33:0] ii, qq, iq, qi;
+
+  assign gain_i = gain[35:18];
+  assign gain_q = gain[17:0];
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      tap_i <= '0;
+      tap_q <= '0;
+      ii    <= '0;
+      qq    <= '0;
+      iq    <= '0;
+      qi    <= '0;
+    end else begin
+      tap_i <= sample_i;
+      tap_q <= sample_q;
+      ii    <= tap_i * gain_i;
+      qq    <= tap_q * gain_q;
+      iq    <= tap_i * gain_q;
+      qi    <= tap_q * gain_i;
+    end
+
+  // first sum
+  always_ff @(posedge clk)
+    if (rst) begin
+      product_re <= '0;
+      product_im <= '0;
+    end else begin
+      product_re <= 35'(ii) - 35'(qq);
+      product_im <= 35'(iq) + 35'(qi);
+    end
+
+endmodule
