@@ -1,0 +1,552 @@
+// Covariance and cross-correlation array.
+// A run reads one half of the capture 96 times, 8,192 samples a pass, and every pass feeds the same stream
+// to two row pipelines, so that rows 2p and 2p+1 of the 192-row list are summed in pass p. Each pipeline
+// takes its lagged operands and envelope values from shared 8-deep shift registers, forms z = conj(u)*v,
+// A = round14(z*psi_k) and five lanes of A*psi_j, and accumulates them over n = 7..8191 in 66-bit split
+// accumulators. Between passes the ten sums are drained into the result memory at index row*5 + lane.
+module covariance #(
+  parameter     PSI_FILE     = "rtl/gen/psi_rom.hex",
+  parameter int READ_LATENCY = 2,
+  parameter int PASS_GAP     = 4
+) (
+  input  logic            clk,
+  input  logic            rst,
+
+  // run control
+  input  logic [7:0][2:0] signal_lag,
+  input  logic [7:0][2:0] envelope_lag,
+  input  logic            start,
+  input  logic            start_half,
+  output logic            start_ready,
+  output logic            busy,
+  output logic            busy_half,
+  output logic            done,
+  output logic [31:0]     run_cycles,
+
+  // capture read
+  output logic            capture_read,
+  output logic            capture_read_half,
+  output logic [12:0]     capture_read_address,
+  input  logic [31:0]     capture_x,
+  input  logic [35:0]     capture_y,
+
+  // results
+  input  logic            result_read,
+  output logic            result_read_ready,
+  input  logic [9:0]      result_address,
+  output logic            result_valid,
+  output logic [65:0]     result_re,
+  output logic [65:0]     result_im
+);
+
+  localparam int PASSES    = 96;
+  localparam int LANES     = 5;
+  localparam int PSI_ONE   = 65536;
+  localparam int FIRST_SUM = 7;
+
+  // index 10 cycles, psi ROM 1 cycle
+  localparam int FRONT_LATENCY = 11;
+  localparam int TAG_LATENCY   = READ_LATENCY + FRONT_LATENCY;
+
+  // stage of the accumulator inputs, counted from the tap registers
+  localparam int ACCUMULATE_STAGE = 9;
+
+  typedef enum logic [1:0] {SOURCE_X, SOURCE_E, SOURCE_Y} source_t;
+
+  typedef struct packed {
+    source_t    u;
+    logic [2:0] u_lag;
+    source_t    v;
+    logic [2:0] v_lag;
+    logic [2:0] order;
+    logic [2:0] u_envelope;
+    logic [2:0] v_envelope;
+    logic       power;
+  } row_t;
+
+  typedef struct packed {
+    logic pass_first;
+    logic pass_second;
+    logic sum;
+    logic sum_first;
+    logic sum_last;
+  } tag_t;
+
+  //--------------------------------------------------------------------------------------------------------
+  // run sequencer
+
+  logic            ready;
+  logic [7:0][2:0] lag_d;
+  logic [7:0][2:0] lag_m;
+  logic            reading;
+  logic [12:0]     address;
+  logic [6:0]      pass;
+  logic [2:0]      gap;
+  logic [6:0]      passes_drained;
+  logic            drain_finished;
+
+  assign start_ready = ready && !busy;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      ready      <= 1'b0;
+      busy       <= 1'b0;
+      busy_half  <= 1'b0;
+      done       <= 1'b0;
+      run_cycles <= '0;
+      lag_d      <= '0;
+      lag_m      <= '0;
+      reading    <= 1'b0;
+      address    <= '0;
+      pass       <= '0;
+      gap        <= '0;
+    end else begin
+      ready <= 1'b1;
+      done  <= 1'b0;
+
+      if (start && start_ready) begin
+        busy       <= 1'b1;
+        busy_half  <= start_half;
+        run_cycles <= '0;
+        lag_d      <= signal_lag;
+        lag_m      <= envelope_lag;
+        reading    <= 1'b1;
+        address    <= '0;
+        pass       <= '0;
+        gap        <= '0;
+      end else if (busy) begin
+        run_cycles <= run_cycles + 1'b1;
+
+        if (gap != '0) begin
+          gap <= gap - 1'b1;
+          reading <= gap == 3'd1;
+        end else if (reading) begin
+          address <= address + 1'b1;
+          if (&address) begin
+            pass    <= pass + 1'b1;
+            reading <= 1'b0;
+            gap     <= (pass == 7'(PASSES - 1)) ? 3'd0 : 3'(PASS_GAP);
+          end
+        end
+
+        if (drain_finished && passes_drained == 7'(PASSES)) begin
+          busy <= 1'b0;
+          done <= 1'b1;
+        end
+      end
+    end
+
+  assign capture_read         = reading;
+  assign capture_read_half    = busy_half;
+  assign capture_read_address = address;
+
+  // sample tags, aligned with the tap registers
+  tag_t tag_issue;
+  tag_t tag_line [TAG_LATENCY];
+
+  assign tag_issue.pass_first  = reading && address == 13'd0;
+  assign tag_issue.pass_second = reading && address == 13'd1;
+  assign tag_issue.sum         = reading && address >= 13'(FIRST_SUM);
+  assign tag_issue.sum_first   = reading && address == 13'(FIRST_SUM);
+  assign tag_issue.sum_last    = reading && &address;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) tag_line <= '{default: '0};
+    else begin
+      tag_line[0] <= tag_issue;
+      for (int stage = 1; stage < TAG_LATENCY; stage++) tag_line[stage] <= tag_line[stage-1];
+    end
+
+  //--------------------------------------------------------------------------------------------------------
+  // front end: magnitude index, psi ROM, x and y delay
+
+  logic [8:0]  index;
+  logic [71:0] psi_memory [512];
+  logic [71:0] psi_word;
+  logic [31:0] x_line [FRONT_LATENCY];
+  logic [35:0] y_line [FRONT_LATENCY];
+
+  initial $readmemh(PSI_FILE, psi_memory);
+
+  mag_index magnitude (
+    .clk   (clk),
+    .rst   (rst),
+    .in_i  (capture_x[31:16]),
+    .in_q  (capture_x[15:0]),
+    .index (index)
+  );
+
+  always_ff @(posedge clk) begin
+    psi_word  <= psi_memory[index];
+    x_line[0] <= capture_x;
+    y_line[0] <= capture_y;
+    for (int stage = 1; stage < FRONT_LATENCY; stage++) begin
+      x_line[stage] <= x_line[stage-1];
+      y_line[stage] <= y_line[stage-1];
+    end
+  end
+
+  // error e = symsat18((y - 4x + 1) >> 1)
+  function automatic logic signed [17:0] error_component(input logic signed [17:0] y, input logic signed [15:0] x);
+    logic signed [19:0] difference;
+    logic signed [18:0] halved;
+    difference = 20'(y) - (20'(x) <<< 2) + 20'sd1;
+    halved     = 19'(difference >>> 1);
+    if (halved > 19'sd131071)       return 18'sd131071;
+    else if (halved < -19'sd131071) return -18'sd131071;
+    else                            return 18'(halved);
+  endfunction
+
+  // tap registers
+  logic [7:0][31:0] x_tap;
+  logic [7:0][71:0] psi_tap;
+  logic [35:0]      e_tap;
+  logic [35:0]      y_tap;
+  tag_t             tag_tap;
+  logic [31:0]      x_front;
+  logic [35:0]      y_front;
+
+  assign x_front = x_line[FRONT_LATENCY-1];
+  assign y_front = y_line[FRONT_LATENCY-1];
+  assign tag_tap = tag_line[TAG_LATENCY-1];
+
+  always_ff @(posedge clk) begin
+    x_tap   <= {x_tap[6:0], x_front};
+    psi_tap <= {psi_tap[6:0], psi_word};
+    e_tap   <= {error_component(y_front[35:18], x_front[31:16]), error_component(y_front[17:0], x_front[15:0])};
+    y_tap   <= y_front;
+  end
+
+  //--------------------------------------------------------------------------------------------------------
+  // row list
+
+  logic [1:0] section;
+  logic [2:0] branch;
+  logic [2:0] branch2;
+  logic [2:0] order;
+  logic [1:0] power_row;
+  row_t       row_next;
+  row_t       row [2];
+
+  always_comb begin
+    row_next = '0;
+    case (section)
+      2'd0: begin
+        row_next.u          = SOURCE_X;
+        row_next.u_lag      = lag_d[branch];
+        row_next.v          = SOURCE_X;
+        row_next.v_lag      = lag_d[branch2];
+        row_next.order      = order;
+        row_next.u_envelope = lag_m[branch];
+        row_next.v_envelope = lag_m[branch2];
+      end
+      2'd1: begin
+        row_next.u          = SOURCE_X;
+        row_next.u_lag      = lag_d[branch];
+        row_next.v          = SOURCE_E;
+        row_next.u_envelope = lag_m[branch];
+        row_next.v_envelope = lag_m[branch];
+      end
+      default: begin
+        row_next.power = 1'b1;
+        case (power_row)
+          2'd0:    begin row_next.u = SOURCE_X; row_next.v = SOURCE_X; end
+          2'd1:    begin row_next.u = SOURCE_E; row_next.v = SOURCE_E; end
+          2'd2:    begin row_next.u = SOURCE_Y; row_next.v = SOURCE_Y; end
+          default: begin row_next.u = SOURCE_X; row_next.v = SOURCE_Y; end
+        endcase
+      end
+    endcase
+  end
+
+  // Pipeline 0 takes its row on the first sample of a pass and pipeline 1 on the second, because no sum
+  // starts before the eighth sample and the iterator can then step one row at a time.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      section   <= '0;
+      branch    <= '0;
+      branch2   <= '0;
+      order     <= '0;
+      power_row <= '0;
+      row       <= '{default: '0};
+    end else if (start && start_ready) begin
+      section   <= '0;
+      branch    <= '0;
+      branch2   <= '0;
+      order     <= '0;
+      power_row <= '0;
+    end else if (tag_tap.pass_first || tag_tap.pass_second) begin
+      row[tag_tap.pass_second] <= row_next;
+
+      case (section)
+        2'd0:
+          if (order != 3'd4) order <= order + 1'b1;
+          else begin
+            order <= '0;
+            if (branch2 != 3'd7) branch2 <= branch2 + 1'b1;
+            else if (branch != 3'd7) begin
+              branch  <= branch + 1'b1;
+              branch2 <= branch + 1'b1;
+            end else begin
+              section <= 2'd1;
+              branch  <= '0;
+            end
+          end
+        2'd1:
+          if (branch != 3'd7) branch <= branch + 1'b1;
+          else section <= 2'd2;
+        default:
+          power_row <= power_row + 1'b1;
+      endcase
+    end
+
+  //--------------------------------------------------------------------------------------------------------
+  // row pipelines
+
+  function automatic logic [35:0] operand(input source_t source, input logic [2:0] lag,
+                                          input logic [7:0][31:0] x_all, input logic [35:0] e,
+                                          input logic [35:0] y);
+    case (source)
+      SOURCE_E: return e;
+      SOURCE_Y: return y;
+      default:  return {18'(signed'(x_all[lag][31:16])), 18'(signed'(x_all[lag][15:0]))};
+    endcase
+  endfunction
+
+  logic [1:0][LANES-1:0][1:0][32:0] accumulator_low;
+  logic [1:0][LANES-1:0][1:0]       accumulator_carry;
+  logic [1:0][LANES-1:0][1:0][32:0] accumulator_high;
+  logic                             pass_summed;
+
+  for (genvar pipe = 0; pipe < 2; pipe++) begin : pipeline
+
+    // tags per stage, stage 0 being the tap registers
+    tag_t tag   [0:ACCUMULATE_STAGE];
+    logic power [1:ACCUMULATE_STAGE];
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        tag   <= '{default: '0};
+        power <= '{default: '0};
+      end else begin
+        tag[0]   <= tag_tap;
+        power[1] <= row[pipe].power;
+        for (int stage = 1; stage <= ACCUMULATE_STAGE; stage++) tag[stage] <= tag[stage-1];
+        for (int stage = 2; stage <= ACCUMULATE_STAGE; stage++) power[stage] <= power[stage-1];
+      end
+
+    // operand select
+    logic signed [17:0] u_i, u_q, v_i, v_q;
+    logic signed [17:0] psi_u;
+    logic signed [17:0] psi_v [1:4];
+
+    always_ff @(posedge clk) begin
+      {u_i, u_q} <= operand(row[pipe].u, row[pipe].u_lag, x_tap, e_tap, y_tap);
+      {v_i, v_q} <= operand(row[pipe].v, row[pipe].v_lag, x_tap, e_tap, y_tap);
+      psi_u <= (row[pipe].order == 3'd0) ? 18'(PSI_ONE)
+                                         : psi_tap[row[pipe].u_envelope][18*(int'(row[pipe].order)-1) +: 18];
+      for (int j = 1; j <= 4; j++) psi_v[j] <= psi_tap[row[pipe].v_envelope][18*(j-1) +: 18];
+    end
+
+    // z = conj(u) v
+    logic signed [35:0] product_ii, product_qq, product_iq, product_qi;
+    logic signed [36:0] z_i, z_q;
+    logic signed [17:0] psi_u_delayed [2:3];
+    logic signed [17:0] psi_v_delayed [2:7][1:4];
+
+    always_ff @(posedge clk) begin
+      product_ii <= u_i * v_i;
+      product_qq <= u_q * v_q;
+      product_iq <= u_i * v_q;
+      product_qi <= u_q * v_i;
+      z_i <= 37'(product_ii) + 37'(product_qq);
+      z_q <= 37'(product_iq) - 37'(product_qi);
+      psi_u_delayed[2] <= psi_u;
+      psi_u_delayed[3] <= psi_u_delayed[2];
+      psi_v_delayed[2] <= psi_v;
+      for (int stage = 3; stage <= 7; stage++) psi_v_delayed[stage] <= psi_v_delayed[stage-1];
+    end
+
+    // A = round14(z psi_u), z split at bit 17
+    logic signed [35:0] weighted_high_i, weighted_high_q, weighted_low_i, weighted_low_q;
+    logic signed [35:0] high_i, high_q;
+    logic signed [21:0] rounded_low_i, rounded_low_q;
+    logic signed [35:0] a_i, a_q;
+    logic signed [36:0] z_i_delayed [4:6], z_q_delayed [4:6];
+
+    always_ff @(posedge clk) begin
+      weighted_high_i <= $signed(z_i[34:17]) * psi_u_delayed[3];
+      weighted_high_q <= $signed(z_q[34:17]) * psi_u_delayed[3];
+      weighted_low_i  <= $signed({1'b0, z_i[16:0]}) * psi_u_delayed[3];
+      weighted_low_q  <= $signed({1'b0, z_q[16:0]}) * psi_u_delayed[3];
+      high_i          <= weighted_high_i;
+      high_q          <= weighted_high_q;
+      rounded_low_i   <= 22'((weighted_low_i + 36'sd8192) >>> 14);
+      rounded_low_q   <= 22'((weighted_low_q + 36'sd8192) >>> 14);
+      a_i             <= 36'((high_i <<< 3) + 36'(rounded_low_i));
+      a_q             <= 36'((high_q <<< 3) + 36'(rounded_low_q));
+      z_i_delayed[4]  <= z_i;
+      z_q_delayed[4]  <= z_q;
+      for (int stage = 5; stage <= 6; stage++) begin
+        z_i_delayed[stage] <= z_i_delayed[stage-1];
+        z_q_delayed[stage] <= z_q_delayed[stage-1];
+      end
+    end
+
+    // lanes: A split into a signed high and a signed low 18-bit part, so that each product fits one MULT18X18D
+    logic signed [17:0] a_high_i, a_high_q, a_low_i, a_low_q;
+    logic signed [65:0] lane_zero_i [7:9], lane_zero_q [7:9];
+
+    always_ff @(posedge clk) begin
+      a_high_i <= a_i[35:18] + 18'(a_i[17]);
+      a_high_q <= a_q[35:18] + 18'(a_q[17]);
+      a_low_i  <= a_i[17:0];
+      a_low_q  <= a_q[17:0];
+      lane_zero_i[7] <= power[6] ? 66'(z_i_delayed[6]) : 66'(a_i) <<< 16;
+      lane_zero_q[7] <= power[6] ? 66'(z_q_delayed[6]) : 66'(a_q) <<< 16;
+      lane_zero_i[8] <= lane_zero_i[7];
+      lane_zero_q[8] <= lane_zero_q[7];
+      lane_zero_i[9] <= lane_zero_i[8];
+      lane_zero_q[9] <= lane_zero_q[8];
+    end
+
+    logic signed [65:0] term [LANES][2];
+
+    assign term[0][0] = lane_zero_i[9];
+    assign term[0][1] = lane_zero_q[9];
+
+    for (genvar lane = 1; lane < LANES; lane++) begin : product_lane
+      logic signed [35:0] part_high_i, part_high_q, part_low_i, part_low_q;
+      logic signed [35:0] sum_high_i, sum_high_q;
+      logic        [17:0] sum_low_i, sum_low_q;
+
+      always_ff @(posedge clk) begin
+        part_high_i <= a_high_i * psi_v_delayed[7][lane];
+        part_high_q <= a_high_q * psi_v_delayed[7][lane];
+        part_low_i  <= a_low_i * psi_v_delayed[7][lane];
+        part_low_q  <= a_low_q * psi_v_delayed[7][lane];
+        sum_high_i  <= part_high_i + (part_low_i >>> 18);
+        sum_high_q  <= part_high_q + (part_low_q >>> 18);
+        sum_low_i   <= part_low_i[17:0];
+        sum_low_q   <= part_low_q[17:0];
+      end
+
+      assign term[lane][0] = power[9] ? '0 : 66'($signed({sum_high_i, sum_low_i}));
+      assign term[lane][1] = power[9] ? '0 : 66'($signed({sum_high_q, sum_low_q}));
+    end
+
+    // split accumulators, value = (high + carry) * 2^33 + low
+    for (genvar lane = 0; lane < LANES; lane++) begin : accumulate
+      for (genvar part = 0; part < 2; part++) begin : component
+        always_ff @(posedge clk)
+          if (tag[ACCUMULATE_STAGE].sum) begin
+            if (tag[ACCUMULATE_STAGE].sum_first) begin
+              {accumulator_carry[pipe][lane][part], accumulator_low[pipe][lane][part]} <= {1'b0, term[lane][part][32:0]};
+              accumulator_high[pipe][lane][part] <= term[lane][part][65:33];
+            end else begin
+              {accumulator_carry[pipe][lane][part], accumulator_low[pipe][lane][part]} <=
+                34'(accumulator_low[pipe][lane][part]) + 34'(term[lane][part][32:0]);
+              accumulator_high[pipe][lane][part] <= accumulator_high[pipe][lane][part] + term[lane][part][65:33]
+                                                    + 33'(accumulator_carry[pipe][lane][part]);
+            end
+          end
+      end
+    end
+
+    if (pipe == 0) begin : summed
+      assign pass_summed = tag[ACCUMULATE_STAGE].sum_last;
+    end
+  end
+
+  //--------------------------------------------------------------------------------------------------------
+  // drain into the result memory
+
+  logic        draining;
+  logic        drain_pipe;
+  logic [2:0]  drain_lane;
+  logic [9:0]  drain_address;
+  logic        drain_write;
+  logic [9:0]  write_address;
+  logic [1:0][32:0] held_low;
+  logic [1:0]       held_carry;
+  logic [1:0][32:0] held_high;
+  logic [131:0] write_data;
+  logic        write_enable;
+  logic        drain_last;
+  logic        write_last;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      draining       <= 1'b0;
+      drain_pipe     <= 1'b0;
+      drain_lane     <= '0;
+      drain_address  <= '0;
+      drain_write    <= 1'b0;
+      drain_last     <= 1'b0;
+      write_enable   <= 1'b0;
+      write_last     <= 1'b0;
+      passes_drained <= '0;
+      drain_finished <= 1'b0;
+    end else begin
+      drain_write    <= draining;
+      drain_last     <= draining && drain_pipe && drain_lane == 3'(LANES - 1);
+      write_enable   <= drain_write;
+      write_last     <= drain_last;
+      drain_finished <= write_last;
+
+      if (start && start_ready) begin
+        drain_address  <= '0;
+        passes_drained <= '0;
+      end else if (pass_summed) begin
+        draining   <= 1'b1;
+        drain_pipe <= 1'b0;
+        drain_lane <= '0;
+      end else if (draining) begin
+        drain_address <= drain_address + 1'b1;
+        if (drain_lane != 3'(LANES - 1)) drain_lane <= drain_lane + 1'b1;
+        else begin
+          drain_lane <= '0;
+          drain_pipe <= !drain_pipe;
+          if (drain_pipe) begin
+            draining       <= 1'b0;
+            passes_drained <= passes_drained + 1'b1;
+          end
+        end
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    write_address <= drain_address;
+    for (int part = 0; part < 2; part++) begin
+      held_low[part]   <= accumulator_low[drain_pipe][drain_lane][part];
+      held_carry[part] <= accumulator_carry[drain_pipe][drain_lane][part];
+      held_high[part]  <= accumulator_high[drain_pipe][drain_lane][part];
+    end
+    write_data <= {held_high[0] + 33'(held_carry[0]), held_low[0], held_high[1] + 33'(held_carry[1]), held_low[1]};
+  end
+
+  // write address follows the held values by one cycle
+  logic [9:0] write_address_delayed;
+  always_ff @(posedge clk) write_address_delayed <= write_address;
+
+  logic [131:0] result_memory [1024];
+  logic [131:0] result_word;
+  logic [1:0]   result_pending;
+
+  always_ff @(posedge clk)
+    if (write_enable) result_memory[write_address_delayed] <= write_data;
+
+  assign result_read_ready = ready;
+
+  always_ff @(posedge clk) begin
+    result_word <= result_memory[result_address];
+    {result_re, result_im} <= result_word;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) result_pending <= '0;
+    else     result_pending <= {result_pending[0], result_read && result_read_ready};
+
+  assign result_valid = result_pending[1];
+
+endmodule
