@@ -1,0 +1,122 @@
+"""Seeded 20 MHz LTE-like OFDM stimulus at 92.16 Msps, as int16 (I, Q) words."""
+
+import numpy as np
+
+SAMPLE_RATE = 92.16e6
+BASE_RATE = 30.72e6
+FFT_SIZE = 2048
+SUBCARRIERS = 1200
+SLOT_SYMBOLS = 7
+CP_FIRST = 160
+CP_OTHER = 144
+FULL_SCALE = 32768
+
+MILLISECOND = 92160
+TDD_CONFIG0 = (2 * MILLISECOND, 3 * MILLISECOND)
+
+
+def kaiser_lowpass(taps, cutoff, beta):
+    """Windowed-sinc low-pass with unit DC gain; cutoff in cycles per sample."""
+    k = np.arange(taps) - (taps - 1) / 2
+    h = 2 * cutoff * np.sinc(2 * cutoff * k) * np.kaiser(taps, beta)
+    return h / np.sum(h)
+
+
+# Channel filter at 30.72 Msps: flat to 9.0 MHz, at least 80 dB down from 10.5 MHz.
+CHANNEL_FILTER = kaiser_lowpass(161, 9.75e6 / BASE_RATE, 8.0)
+
+# Interpolator at 92.16 Msps: flat to 9.0 MHz, images from 20.22 MHz suppressed.
+INTERPOLATOR = 3 * kaiser_lowpass(73, 15.36e6 / SAMPLE_RATE, 8.0)
+
+
+def filter_same(x, h):
+    return np.convolve(x, h)[(len(h) - 1) // 2:][:len(x)]
+
+
+def qam_symbols(rng, count, bits):
+    """Unit-power square QAM (bits = 2, 4 or 6) with uniform random symbols."""
+    side = 1 << (bits // 2)
+    levels = 2 * np.arange(side) - (side - 1)
+    scale = np.sqrt(2 * (side * side - 1) / 3)
+    return (rng.choice(levels, count) + 1j * rng.choice(levels, count)) / scale
+
+
+def ofdm_base(rng, n_base):
+    """CP-OFDM at 30.72 Msps, modulation drawn per resource block and symbol."""
+    bins = np.concatenate([np.arange(-SUBCARRIERS // 2, 0), np.arange(1, SUBCARRIERS // 2 + 1)]) % FFT_SIZE
+    blocks = SUBCARRIERS // 12
+    pieces = []
+    total = 0
+    symbol = 0
+    while total < n_base:
+        bits = np.repeat(rng.choice([2, 4, 6], blocks), 12)
+        data = np.empty(SUBCARRIERS, complex)
+        for b in (2, 4, 6):
+            sel = bits == b
+            data[sel] = qam_symbols(rng, int(sel.sum()), b)
+        grid = np.zeros(FFT_SIZE, complex)
+        grid[bins] = data
+        body = np.fft.ifft(grid)
+        cp = CP_FIRST if symbol % SLOT_SYMBOLS == 0 else CP_OTHER
+        pieces.append(np.concatenate([body[-cp:], body]))
+        total += cp + FFT_SIZE
+        symbol += 1
+    return np.concatenate(pieces)[:n_base]
+
+
+def reduce_crest(x, papr_db, passes=4):
+    """Clip the envelope at papr_db above RMS, then restore the spectrum with the channel filter."""
+    for _ in range(passes):
+        limit = np.sqrt(np.mean(np.abs(x) ** 2)) * 10 ** (papr_db / 20)
+        magnitude = np.abs(x)
+        over = magnitude > limit
+        x = x.copy()
+        x[over] *= limit / magnitude[over]
+        x = filter_same(x, CHANNEL_FILTER)
+    return x
+
+
+def tdd_mask(n_samples, tdd, phase=0):
+    """True where the downlink is on; tdd is (on, off) in samples or a list of such pairs forming one period."""
+    if tdd is None:
+        return np.ones(n_samples, bool)
+    pattern = [tdd] if np.ndim(tdd) == 1 else list(tdd)
+    period = np.concatenate([np.r_[np.ones(on, bool), np.zeros(off, bool)] for on, off in pattern])
+    position = (np.arange(n_samples) + phase) % period.size
+    return period[position]
+
+
+def quantize(x):
+    """Complex full-scale values to int16 (I, Q) words, rounded and saturated."""
+    words = np.stack([np.round(x.real * FULL_SCALE), np.round(x.imag * FULL_SCALE)], axis=1)
+    return np.clip(words, -FULL_SCALE, FULL_SCALE - 1).astype(np.int16)
+
+
+def ofdm(n_samples, rms_dbfs=-12.0, seed=0, papr_db=8.0, tdd=None, tdd_phase=0):
+    """One antenna's stimulus as an (n_samples, 2) int16 array of I/Q words.
+
+    rms_dbfs is the RMS level while the downlink is on (full scale 1.0 = 32768). papr_db is the
+    clipping threshold of the crest factor reduction, None to skip it. tdd is (on, off) in samples
+    (TDD_CONFIG0 for LTE TDD configuration 0) or a list of pairs, and tdd_phase shifts the pattern;
+    samples in a gap are 0.
+    """
+    rng = np.random.default_rng(seed)
+    n_base = -(-n_samples // 3) + 2 * len(INTERPOLATOR)
+    x = ofdm_base(rng, n_base)
+    x = filter_same(x, CHANNEL_FILTER)
+    if papr_db is not None:
+        x = reduce_crest(x, papr_db)
+
+    upsampled = np.zeros(3 * x.size, complex)
+    upsampled[::3] = x
+    x = filter_same(upsampled, INTERPOLATOR)[len(INTERPOLATOR):][:n_samples]
+
+    x *= 10 ** (rms_dbfs / 20) / np.sqrt(np.mean(np.abs(x) ** 2))
+    x[~tdd_mask(n_samples, tdd, tdd_phase)] = 0
+    return quantize(x)
+
+
+def two_antennas(n_samples, rms_dbfs=-12.0, seed=0, **options):
+    """Independent streams for antennas 0 and 1, seeded from seed."""
+    seeds = np.random.SeedSequence(seed).spawn(2)
+    return tuple(ofdm(n_samples, rms_dbfs, s, **options) for s in seeds)

@@ -1,0 +1,204 @@
+"""PA chains, OFDM stimulus and ACPR."""
+
+import sys
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
+
+from dpd import acpr, pa, stimulus  # noqa: E402
+
+N = 40000
+SETTLE = 1000
+
+
+def drive(rms_dbfs, n=N, seed=7):
+    return stimulus.ofdm(n, rms_dbfs, seed)
+
+
+def rms_dbfs(words):
+    x = acpr.as_complex(words)
+    return 10 * np.log10(np.mean(np.abs(x) ** 2))
+
+
+# Stimulus
+
+def test_stimulus_is_seeded():
+    first = stimulus.ofdm(20000, -12.0, 3)
+    assert first.dtype == np.int16 and first.shape == (20000, 2)
+    assert np.array_equal(first, stimulus.ofdm(20000, -12.0, 3))
+    assert not np.array_equal(first, stimulus.ofdm(20000, -12.0, 4))
+
+
+def test_two_antennas_independent():
+    a, b = stimulus.two_antennas(20000, -12.0, 5)
+    again = stimulus.two_antennas(20000, -12.0, 5)
+    assert np.array_equal(a, again[0]) and np.array_equal(b, again[1])
+    x, y = acpr.as_complex(a), acpr.as_complex(b)
+    correlation = np.abs(np.vdot(x, y)) / np.sqrt(np.vdot(x, x).real * np.vdot(y, y).real)
+    assert correlation < 0.05
+
+
+@pytest.mark.parametrize("level", [-12.0, -20.0, -6.0])
+def test_rms_level(level):
+    assert rms_dbfs(stimulus.ofdm(50000, level, 1)) == pytest.approx(level, abs=0.05)
+
+
+def test_crest_factor():
+    x = np.abs(acpr.as_complex(stimulus.ofdm(200000, -12.0, 2)))
+    rms = np.sqrt(np.mean(x ** 2))
+    papr = 20 * np.log10(x.max() / rms)
+    ccdf = 20 * np.log10(np.quantile(x, 1 - 1e-4) / rms)
+    assert 8.5 <= papr <= 9.5
+    assert 7.8 <= ccdf <= 9.0
+
+
+def test_clean_stimulus_acpr():
+    result = acpr.acpr(stimulus.ofdm(100000, -12.0, 9))
+    assert result.worst < -60
+
+
+def test_tdd_gaps():
+    on, off = 3000, 4500
+    words = stimulus.ofdm(30000, -12.0, 1, tdd=(on, off), tdd_phase=1000)
+    active = np.any(words != 0, axis=1)
+    expected = ((np.arange(30000) + 1000) % (on + off)) < on
+    assert np.array_equal(active, expected)
+    assert rms_dbfs(words[expected]) == pytest.approx(-12.0, abs=0.05)
+
+
+def test_tdd_config0_period():
+    on, off = stimulus.TDD_CONFIG0
+    assert (on + off) == 5 * 92160 and off == 3 * 92160
+
+
+# ACPR and NMSE
+
+def test_acpr_sees_adjacent_tone():
+    n = np.arange(65536)
+    carrier = acpr.as_complex(stimulus.ofdm(n.size, -12.0, 4))
+    tone = np.sqrt(np.mean(np.abs(carrier) ** 2)) * 10 ** (-30 / 20) * np.exp(2j * np.pi * 20e6 / 92.16e6 * n)
+    result = acpr.acpr(carrier + tone)
+    assert result.upper == pytest.approx(-30.0, abs=0.2)
+    assert result.lower < -60
+    assert result.worst == result.upper
+
+
+def test_nmse():
+    x = np.exp(2j * np.pi * 0.01 * np.arange(1000))
+    assert acpr.nmse_db(x, 1.1 * x) == pytest.approx(-20.0, abs=1e-9)
+
+
+# PA chains
+
+@pytest.mark.parametrize("model", pa.MODELS)
+def test_pa_deterministic(model):
+    x = drive(-12.0, 8000)
+    chain = pa.PAChain(model, 11)
+    first = chain.process(x)
+    chain.reset()
+    again = chain.process(x)
+    assert np.array_equal(first[0], again[0]) and np.array_equal(first[1], again[1])
+
+    other = pa.PAChain(model, 11)
+    pieces = [other.process(x[:3001]), other.process(x[3001:])]
+    assert np.array_equal(first[0], np.concatenate([p[0] for p in pieces]))
+
+    reseeded = pa.PAChain(model, 12).process(x)
+    assert not np.array_equal(first[0], reseeded[0])
+    assert np.array_equal(first[1], reseeded[1])
+
+
+@pytest.mark.parametrize("model", pa.MODELS)
+def test_pa_disabled_is_noise(model):
+    chain = pa.PAChain(model, 3)
+    chain.set("enable", 0)
+    adc, out = chain.process(drive(-12.0, 20000))
+    assert np.all(out == 0)
+    assert rms_dbfs(adc) == pytest.approx(-75.0, abs=1.0)
+
+
+@pytest.mark.parametrize("model", pa.MODELS)
+def test_pa_small_signal_gain(model):
+    chain = pa.PAChain(model, 3)
+    adc, out = chain.process(drive(-30.0))
+    gain = chain.get("loop_gain")
+    assert rms_dbfs(adc[SETTLE:]) == pytest.approx(-30.0 + 20 * np.log10(gain), abs=0.5)
+    assert rms_dbfs(out[SETTLE:] / 10 ** (chain.get("gain_db") / 20)) == pytest.approx(-30.0, abs=0.5)
+
+
+@pytest.mark.parametrize("model", pa.MODELS)
+def test_pa_loop_delay(model):
+    chain = pa.PAChain(model, 3)
+    words = drive(-30.0)
+    adc, out = chain.process(words)
+    x, y = acpr.as_complex(adc), out
+    lags = np.arange(30)
+    correlation = [np.abs(np.vdot(y[SETTLE:N - 40], x[SETTLE + lag:N - 40 + lag])) for lag in lags]
+    assert abs(lags[np.argmax(correlation)] - chain.get("delay")) <= 1.0
+
+
+@pytest.mark.parametrize("model", pa.MODELS)
+@pytest.mark.parametrize("level, low, high", [(-12.0, -38.5, -30.0), (-20.0, -56.0, -45.0)])
+def test_pa_acpr_range(model, level, low, high):
+    adc, out = pa.PAChain(model, 5).process(drive(level))
+    assert low <= acpr.acpr(out[SETTLE:]).worst <= high
+    assert low <= acpr.acpr(adc[SETTLE:]).worst <= high
+
+
+def test_adc_saturates():
+    chain = pa.PAChain(0, 1)
+    chain.set("drive", 4.0)
+    adc, _ = chain.process(drive(-3.0, 5000))
+    assert adc.max() == 32767 and adc.min() == -32768
+    x = acpr.as_complex(adc[SETTLE:])
+    assert np.all(np.abs(x.real) <= 1.0)
+
+
+def test_bad_settings_refused():
+    with pytest.raises(ValueError):
+        pa.PAChain(3, 0)
+    chain = pa.PAChain(1, 0)
+    with pytest.raises(ValueError):
+        chain.set("delay", 3.0)
+    with pytest.raises(ValueError):
+        chain.set("no_such_setting", 1.0)
+    with pytest.raises(KeyError):
+        chain.get("no_such_setting")
+    with pytest.raises(ValueError):
+        chain.process(np.zeros((10, 2), np.int32))
+
+
+# GMP correction: a few direct-learning steps with 8 branches, lags 0..7 and orders 0..4
+
+LAYOUT = [(0, 0), (1, 1), (2, 2), (3, 3), (0, 1), (1, 0), (0, 2), (2, 0)]
+
+
+def gmp_basis(x):
+    columns = []
+    for signal_lag, envelope_lag in LAYOUT:
+        delayed = np.r_[np.zeros(signal_lag), x[:x.size - signal_lag]]
+        envelope = np.abs(np.r_[np.zeros(envelope_lag), x[:x.size - envelope_lag]])
+        columns += [delayed * envelope ** k for k in range(5)]
+    return np.stack(columns, axis=1)
+
+
+@pytest.mark.parametrize("model", pa.MODELS)
+def test_gmp_corrects(model):
+    x = acpr.as_complex(drive(-12.0))
+    basis = gmp_basis(x)
+    coefficients = np.zeros(basis.shape[1], complex)
+    coefficients[0] = 1.0
+    chain = pa.PAChain(model, 5)
+    gain = 10 ** (chain.get("gain_db") / 20)
+    history = []
+    for _ in range(5):
+        chain.reset()
+        _, out = chain.process(basis @ coefficients)
+        history.append(acpr.acpr(out[SETTLE:]).worst)
+        error = out / gain - x
+        step = np.linalg.lstsq(basis[SETTLE:], error[SETTLE:], rcond=None)[0]
+        coefficients -= 0.7 * step
+    assert history[-1] <= history[0] - 10.0
