@@ -104,12 +104,12 @@ def psi_weight(rms_dbfs=PSI_RMS_DBFS):
     return r * r * (2.0 * r / power) * np.exp(-r * r / power)
 
 
-def psi_rom(rms_dbfs=PSI_RMS_DBFS, hold=PSI_HOLD_MAGNITUDE):
-    """psi_0..psi_4 as int64 (5, 512), Q1.16.
+def psi_design(rms_dbfs=PSI_RMS_DBFS, hold=PSI_HOLD_MAGNITUDE):
+    """psi_0..psi_4 before rounding, float (5, 512) in ROM units.
 
-    psi_1..psi_4 are the monomials r..r^4 orthogonalized (Gram-Schmidt in index order) under psi_weight, each
-    scaled so that its peak over r <= hold is 131071 with a positive value at hold. Above hold every psi_k keeps
-    its value at the last index below hold, so the ROM range is spent where the stimulus lives.
+    psi_1..psi_4 are the monomials r..r^4 orthogonalized (Gram-Schmidt in order) under psi_weight, each scaled so
+    that its peak over r <= hold is 131071 with a positive value at hold. Above hold every psi_k keeps its value
+    at the last index below hold, so the ROM range is spent where the stimulus lives.
     """
     r = index_magnitude()
     weight = psi_weight(rms_dbfs)
@@ -120,16 +120,19 @@ def psi_rom(rms_dbfs=PSI_RMS_DBFS, hold=PSI_HOLD_MAGNITUDE):
         for u in basis:
             v = v - (weight * v * u).sum() / (weight * u * u).sum() * u
         basis.append(v)
-    rom = np.zeros((N_ORDER, N_INDEX), dtype=np.int64)
-    rom[0] = PSI_ONE
+    design = np.zeros((N_ORDER, N_INDEX))
+    design[0] = PSI_ONE
     for order in range(1, N_ORDER):
         v = basis[order].copy()
         v[last + 1:] = v[last]
         v *= 131071.0 / np.abs(v[:last + 1]).max()
-        if v[last] < 0:
-            v = -v
-        rom[order] = np.rint(v).astype(np.int64)
-    return rom
+        design[order] = -v if v[last] < 0 else v
+    return design
+
+
+def psi_rom(rms_dbfs=PSI_RMS_DBFS, hold=PSI_HOLD_MAGNITUDE):
+    """The psi ROM, int64 (5, 512) Q1.16: psi_design rounded to nearest."""
+    return np.rint(psi_design(rms_dbfs, hold)).astype(np.int64)
 
 
 # table generator
@@ -259,6 +262,16 @@ def covariance(x, y, layout=DEFAULT_LAYOUT, psi=None):
         product = np.stack([round14(z_re * weight), round14(z_im * weight)])
         result[row] = exact_lane_sums(lanes[mv], product)
     return result
+
+
+def powers(x, y):
+    """Power rows alone (Sx, Se, Sy, Cxy) as Python ints; Cxy is an (re, im) pair."""
+    x = as_iq(x)
+    y = as_iq(y)
+    e = error(x, y)
+    a, b, c = x[FIRST_SUM_SAMPLE:], y[FIRST_SUM_SAMPLE:], e[FIRST_SUM_SAMPLE:]
+    return (int((a * a).sum()), int((c * c).sum()), int((b * b).sum()),
+            (int((a * b).sum()), int((a[:, 0] * b[:, 1] - a[:, 1] * b[:, 0]).sum())))
 
 
 def gram_and_cross(result, layout=DEFAULT_LAYOUT):

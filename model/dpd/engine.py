@@ -1,0 +1,69 @@
+"""Bit-exact engine: the datapath operations that the firmware sequences, on integer streams."""
+import numpy as np
+
+from . import aligner, fixed, solver
+
+
+class FixedEngine:
+    name = "bit-exact"
+
+    def __init__(self, layout=fixed.DEFAULT_LAYOUT, settings=solver.Settings()):
+        self.layout = solver.check_distinct(layout)
+        self.settings = settings
+        self.psi = fixed.psi_rom()
+        self.taps = aligner.tap_table()
+
+    # coefficients and tables
+
+    def identity(self):
+        return solver.identity_coefficients(self.layout)
+
+    def tables(self, coefficients):
+        return fixed.generate_tables(solver.generator_coefficients(coefficients), self.psi)
+
+    def actuator(self, x, tables, mute=False):
+        return fixed.actuator(x, tables, self.layout, mute)
+
+    # aligner
+
+    def estimate_alignment(self, x, y_obs):
+        found = aligner.estimate_delay(x, y_obs)
+        if found is None:
+            return None
+        setting = aligner.Setting(*found)
+        x_cap, y_unity = aligner.align(x, y_obs, setting, self.taps)
+        skip = setting.delay + 8
+        gain = aligner.estimate_gain(x_cap[skip:], y_unity[skip:])
+        if gain is None:
+            return None
+        setting.gain = gain
+        return setting
+
+    def align(self, x, y_obs, setting):
+        return aligner.align(x, y_obs, setting, self.taps)
+
+    # array
+
+    def powers(self, x_cap, y):
+        """(Sx, Se, Sy, |Cxy|^2) in array units."""
+        sx, se, sy, (re, im) = fixed.powers(x_cap, y)
+        return sx, se, sy, re * re + im * im
+
+    def accumulate(self, x_cap, y):
+        return fixed.covariance(x_cap, y, self.layout, self.psi)
+
+    def result_powers(self, result):
+        re, im = result[fixed.ROW_CXY, 0]
+        return (result[fixed.ROW_SX, 0][0], result[fixed.ROW_SE, 0][0], result[fixed.ROW_SY, 0][0],
+                re * re + im * im)
+
+    # solver
+
+    def solve(self, result, lam_log2):
+        return solver.solve(result, self.layout, lam_log2, self.settings)
+
+    def step(self, coefficients, solution):
+        return solver.apply_step(coefficients, solution.step, self.settings)
+
+    def complex_coefficients(self, coefficients):
+        return np.array([complex(re, im) for re, im in coefficients]) / 2.0 ** solver.COEFFICIENT_FRACTION

@@ -1,0 +1,141 @@
+"""Closed loop: stimulus, actuator, PA chain and observation around the adapter, and the ACPR after adaptation.
+
+    python3 -m dpd.loop [--models 0,1,2] [--engines bit-exact,double] [--iterations 10] [--rms -12]
+                        [--measure 131072] [--seed 1] [--layout d,m/...]
+
+prints one line per model and engine with the ACPR (dBc, worse side) of each antenna without DPD and after the
+iterations, and the bit-exact minus double difference.
+"""
+import argparse
+import sys
+import time
+
+import numpy as np
+
+from . import acpr, fixed, firmware, stimulus
+from .double import DoubleEngine
+from .engine import FixedEngine
+from .pa import PAChain
+
+SLOT_SAMPLES = 20 * 92160
+WARM_UP = 512
+HISTORY = 8
+
+
+class Plant:
+    """Two antennas: a long stimulus per antenna read cyclically, the actuator, and a PA chain each.
+
+    A burst starts at the next slot's position in the stimulus, so successive captures see fresh traffic. The
+    PA chain runs on continuously and a burst first sends WARM_UP samples to fill the PA and delay memories.
+    ok(antenna, position) gives the capture validity flags (PA enables, no mute, links aligned).
+    """
+
+    def __init__(self, engine, model_id, seed=1, rms_dbfs=-12.0, length=1 << 19, tdd=None, tdd_phase=0):
+        self.engine = engine
+        self.stimulus = stimulus.two_antennas(length, rms_dbfs, seed, tdd=tdd, tdd_phase=tdd_phase)
+        self.chains = [PAChain(model_id, seed * 16 + a) for a in range(2)]
+        self.position = [0, 0]
+        self.history = [None, None]
+        self.ok = lambda antenna, position: np.ones(len(position), dtype=bool)
+        self.slot_count = [0, 0]
+
+    def _take(self, antenna, n):
+        source = self.stimulus[antenna]
+        position = (self.position[antenna] + np.arange(n)) % len(source)
+        self.position[antenna] = int(position[-1] + 1) % len(source)
+        return np.asarray(source[position], dtype=np.int64), position
+
+    def _run(self, antenna, x, tables):
+        joined = np.concatenate([self.history[antenna], x])
+        dac = self.engine.actuator(joined, tables)[HISTORY:]
+        self.history[antenna] = joined[-HISTORY:]
+        y_obs, pa_out = self.chains[antenna].process(dac.astype(np.int16))
+        return y_obs.astype(np.int64), pa_out
+
+    def burst(self, antenna, n, tables, outputs=False):
+        self.slot_count[antenna] += 1
+        start = (self.slot_count[antenna] * SLOT_SAMPLES * 7 // 13) % len(self.stimulus[antenna])
+        self.position[antenna] = start
+        self.history[antenna] = np.zeros((HISTORY, 2), dtype=np.int64)
+        warm, _ = self._take(antenna, WARM_UP)
+        self._run(antenna, warm, tables)
+        x, y_obs, ok, pa_out = self._stream(antenna, n, tables)
+        return (x, y_obs, ok, pa_out) if outputs else (x, y_obs, ok)
+
+    def more(self, antenna, n, tables):
+        return self._stream(antenna, n, tables)[:3]
+
+    def _stream(self, antenna, n, tables):
+        x, position = self._take(antenna, n)
+        y_obs, pa_out = self._run(antenna, x, tables)
+        return x, y_obs, self.ok(antenna, position), pa_out
+
+
+def run(model_id, engine, iterations=10, rms_dbfs=-12.0, measure=131072, seed=1, verbose=False):
+    """Adapt both antennas for `iterations` slots each, alternating, and measure ACPR before and after."""
+    plant = Plant(engine, model_id, seed, rms_dbfs)
+    adapter = firmware.Adapter(engine, plant)
+    report = {"model": model_id, "engine": engine.name, "before": [], "after": [], "slots": []}
+    for antenna in (0, 1):
+        _, _, _, pa_out = plant.burst(antenna, measure, adapter.active_tables(antenna), outputs=True)
+        report["before"].append(acpr.acpr(pa_out[WARM_UP:]).worst)
+        if adapter.estimate_alignment(antenna) is None:
+            raise RuntimeError(f"no alignment on antenna {antenna}")
+    for _ in range(iterations):
+        for antenna in (0, 1):
+            record = adapter.slot(antenna)
+            report["slots"].append(record)
+            if verbose:
+                print(f"  {engine.name} PA {model_id} antenna {antenna}: {', '.join(record.events)} "
+                      f"lambda 2^{record.lam_log2} NMSE {10 * np.log10(record.normalized_error):.1f} dB "
+                      f"{record.flag}", flush=True)
+    for antenna in (0, 1):
+        _, _, _, pa_out = plant.burst(antenna, measure, adapter.active_tables(antenna), outputs=True)
+        report["after"].append(acpr.acpr(pa_out[WARM_UP:]).worst)
+    report["states"] = adapter.states
+    report["alignment"] = adapter.alignment
+    return report
+
+
+ENGINES = {"bit-exact": FixedEngine, "double": DoubleEngine}
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m dpd.loop", description="closed-loop ACPR")
+    parser.add_argument("--models", default="0,1,2")
+    parser.add_argument("--engines", default="bit-exact,double")
+    parser.add_argument("--iterations", type=int, default=10)
+    parser.add_argument("--rms", type=float, default=-12.0)
+    parser.add_argument("--measure", type=int, default=131072)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--layout", default=None)
+    parser.add_argument("--verbose", action="store_true")
+    args = parser.parse_args(argv)
+    layout = fixed.DEFAULT_LAYOUT if args.layout is None else \
+        tuple(tuple(int(v) for v in pair.split(",")) for pair in args.layout.split("/"))
+
+    failures = 0
+    for model_id in (int(m) for m in args.models.split(",")):
+        after = {}
+        for name in args.engines.split(","):
+            began = time.time()
+            report = run(model_id, ENGINES[name](layout), args.iterations, args.rms, args.measure, args.seed,
+                         args.verbose)
+            after[name] = report["after"]
+            states = report["states"]
+            print(f"PA {model_id} {name:9s} ACPR without DPD {report['before'][0]:6.2f} {report['before'][1]:6.2f}"
+                  f"  after {args.iterations} {report['after'][0]:6.2f} {report['after'][1]:6.2f} dBc"
+                  f"  steps {[s.steps for s in states]} rollbacks {[s.rollbacks for s in states]}"
+                  f" flags {[s.rank_flags for s in states]} invalid {[s.invalid for s in states]}"
+                  f"  ({time.time() - began:.0f} s)", flush=True)
+        if "bit-exact" in after and "double" in after:
+            difference = [a - b for a, b in zip(after["bit-exact"], after["double"])]
+            worst = max(abs(d) for d in difference)
+            verdict = "within 0.5 dB" if worst <= 0.5 else "MISSED 0.5 dB"
+            failures += worst > 0.5
+            print(f"PA {model_id} bit-exact minus double {difference[0]:+.2f} {difference[1]:+.2f} dB: {verdict}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
