@@ -1,0 +1,396 @@
+// Register block of the adaptation domain, behind the bus crossing. It owns the active bank of each antenna,
+// the host path into the shadow tables and the coefficient memory of the table generator, and starts and reads
+// back the capture and the covariance array. Accesses that need a unit's answer wait for it, and readback of a
+// unit that is busy returns 0 and reports the refusal.
+module adapt_regs (
+  input  logic        clk,
+  input  logic        rst,
+
+  // bus crossing, destination side
+  input  logic        bus_valid,
+  input  logic        bus_write,
+  input  logic [23:0] bus_addr,
+  input  logic [31:0] bus_wdata,
+  output logic        bus_ready,
+  output logic [31:0] bus_rdata,
+
+  input  logic        adapt_enable,
+  input  logic [2:0]  signal_lag   [2][8],
+  input  logic [2:0]  envelope_lag [2][8],
+
+  // banks and tables
+  output logic [1:0]  active_bank,
+  output logic [1:0]  table_we,
+  output logic [2:0]  table_branch,
+  output logic [8:0]  table_index,
+  output logic [35:0] table_data,
+  input  logic [1:0]  table_refused,
+
+  // table generator
+  output logic        generator_start,
+  output logic        generator_antenna,
+  input  logic        generator_busy,
+  input  logic        generator_done,
+  input  logic        generator_refused,
+  output logic        coefficient_we,
+  output logic [5:0]  coefficient_address,
+  output logic [35:0] coefficient_data,
+  input  logic        coefficient_refused,
+  input  logic [1:0]  generator_table_we,
+  input  logic [2:0]  generator_table_branch,
+  input  logic [8:0]  generator_table_index,
+  input  logic [35:0] generator_table_data,
+
+  // capture
+  output logic        capture_start,
+  output logic        capture_half,
+  input  logic        capture_start_ready,
+  output logic [25:0] capture_floor,
+  output logic [23:0] capture_deadline,
+  input  logic        capture_busy,
+  input  logic        capture_busy_half,
+  input  logic        capture_done,
+  input  logic        capture_failed,
+  input  logic [1:0]  capture_end_cause,
+  input  logic [15:0] capture_retries,
+  output logic        capture_read,
+  input  logic        capture_read_ready,
+  output logic        capture_read_stream,
+  output logic        capture_read_half,
+  output logic [12:0] capture_read_address,
+  input  logic        capture_read_valid,
+  input  logic [35:0] capture_read_data,
+
+  // covariance
+  output logic [7:0][2:0] covariance_signal_lag,
+  output logic [7:0][2:0] covariance_envelope_lag,
+  output logic        covariance_start,
+  output logic        covariance_half,
+  input  logic        covariance_start_ready,
+  input  logic        covariance_busy,
+  input  logic        covariance_busy_half,
+  input  logic        covariance_done,
+  input  logic [31:0] covariance_cycles,
+  output logic        result_read,
+  input  logic        result_read_ready,
+  output logic [9:0]  result_address,
+  input  logic        result_valid,
+  input  logic [65:0] result_re,
+  input  logic [65:0] result_im,
+
+  // events for the alarm register
+  output logic        table_refused_event,
+  output logic        swap_refused_event,
+  output logic        capture_failed_event,
+  output logic        readback_refused_event
+);
+
+  typedef enum logic [2:0] {
+    Idle,
+    TableWait,
+    CaptureWait,
+    ResultWait,
+    Respond,
+    Release
+  } state_t;
+
+  // Default capture deadline: 2 ms of sample cycles.
+  localparam logic [23:0] DefaultDeadline = 24'd184320;
+
+  state_t      state;
+  logic [1:0]  accepted;
+  logic [12:0] table_address;
+  logic [17:0] table_i;
+  logic [5:0]  coefficient_pointer;
+  logic [17:0] coefficient_i;
+  logic        readback_half;
+  logic        covariance_antenna;
+  logic        capture_done_flag;
+  logic        capture_failed_flag;
+  logic        capture_start_refused;
+  logic        covariance_done_flag;
+  logic        covariance_start_refused;
+  logic        generator_done_flag;
+  logic        generator_refused_flag;
+  logic [31:0] table_refused_count;
+  logic [2:0]  wait_count;
+  logic        host_table_we;
+  logic        host_table_antenna;
+  logic [2:0]  result_word;
+  logic [31:0] read_data;
+  logic        address_valid;
+
+  // Active bank and accepted flags have no reset, so an adaptation-domain reset keeps the bank in use.
+  // Their write strobes come from the reset part below and are low during a reset.
+  logic [1:0] swap;
+  logic       accepted_write;
+
+  initial begin
+    active_bank = 2'b00;
+    accepted    = 2'b00;
+  end
+
+  always_ff @(posedge clk) begin
+    active_bank <= active_bank ^ swap;
+    if (accepted_write) accepted <= bus_wdata[1:0];
+  end
+
+  // register reads
+  always_comb begin
+    address_valid = 1'b1;
+    read_data     = '0;
+    case (bus_addr[15:2])
+      14'h00C0: read_data = {30'd0, active_bank};
+      14'h00C1: read_data = '0;
+      14'h00C2: read_data = {30'd0, accepted};
+      14'h00C4: read_data = {19'd0, table_address};
+      14'h00C5: read_data = {14'd0, table_i};
+      14'h00C6: read_data = '0;
+      14'h00C7: read_data = table_refused_count;
+      14'h00C8: read_data = {26'd0, coefficient_pointer};
+      14'h00C9: read_data = {14'd0, coefficient_i};
+      14'h00CA: read_data = '0;
+      14'h00CB: read_data = {28'd0, generator_refused_flag, generator_done_flag, generator_busy, generator_antenna};
+      14'h0100: read_data = {28'd0, readback_half, capture_half, 2'b00};
+      14'h0101: read_data = {6'd0, capture_floor};
+      14'h0102: read_data = {8'd0, capture_deadline};
+      14'h0103: read_data = {capture_retries, 9'd0, capture_start_refused, capture_end_cause, capture_failed_flag,
+                             capture_done_flag, capture_busy_half, capture_busy};
+      14'h0140: read_data = {29'd0, covariance_antenna, covariance_half, 1'b0};
+      14'h0141: read_data = {28'd0, covariance_start_refused, covariance_done_flag, covariance_busy_half,
+                             covariance_busy};
+      14'h0142: read_data = covariance_cycles;
+      default:  address_valid = 1'b0;
+    endcase
+  end
+
+  always_comb
+    for (int branch = 0; branch < 8; branch++) begin
+      covariance_signal_lag[branch]   = signal_lag[covariance_antenna][branch];
+      covariance_envelope_lag[branch] = envelope_lag[covariance_antenna][branch];
+    end
+
+  // table port, the generator has priority
+  always_comb begin
+    if (generator_busy) begin
+      table_we     = generator_table_we;
+      table_branch = generator_table_branch;
+      table_index  = generator_table_index;
+      table_data   = generator_table_data;
+    end else begin
+      table_we     = {host_table_we && host_table_antenna, host_table_we && !host_table_antenna};
+      table_branch = table_address[11:9];
+      table_index  = table_address[8:0];
+      table_data   = {table_i, bus_wdata[17:0]};
+    end
+  end
+
+  assign capture_read_stream  = bus_addr[16];
+  assign capture_read_half    = readback_half;
+  assign capture_read_address = bus_addr[16] ? bus_addr[15:3] : bus_addr[14:2];
+  assign result_address       = bus_addr[14:5];
+
+  // access sequencing
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state                    <= Idle;
+      bus_ready                <= 1'b0;
+      bus_rdata                <= '0;
+      table_address            <= '0;
+      table_i                  <= '0;
+      host_table_we            <= 1'b0;
+      host_table_antenna       <= 1'b0;
+      coefficient_pointer      <= '0;
+      coefficient_i            <= '0;
+      coefficient_we           <= 1'b0;
+      coefficient_address      <= '0;
+      coefficient_data         <= '0;
+      generator_start          <= 1'b0;
+      generator_antenna        <= 1'b0;
+      capture_start            <= 1'b0;
+      capture_half             <= 1'b0;
+      capture_floor            <= '0;
+      capture_deadline         <= DefaultDeadline;
+      readback_half            <= 1'b0;
+      covariance_start         <= 1'b0;
+      covariance_half          <= 1'b0;
+      covariance_antenna       <= 1'b0;
+      capture_read             <= 1'b0;
+      result_read              <= 1'b0;
+      result_word              <= '0;
+      wait_count               <= '0;
+      table_refused_count      <= '0;
+      table_refused_event      <= 1'b0;
+      swap_refused_event       <= 1'b0;
+      readback_refused_event   <= 1'b0;
+      capture_start_refused    <= 1'b0;
+      covariance_start_refused <= 1'b0;
+      swap                     <= '0;
+      accepted_write           <= 1'b0;
+    end else begin
+      bus_ready              <= 1'b0;
+      host_table_we          <= 1'b0;
+      coefficient_we         <= 1'b0;
+      generator_start        <= 1'b0;
+      capture_start          <= 1'b0;
+      covariance_start       <= 1'b0;
+      table_refused_event    <= 1'b0;
+      swap_refused_event     <= 1'b0;
+      readback_refused_event <= 1'b0;
+      swap                   <= '0;
+      accepted_write         <= 1'b0;
+
+      case (state)
+        Idle:
+          if (bus_valid) begin
+            bus_rdata <= read_data;
+            state     <= Respond;
+
+            if (bus_addr[23:20] == 4'h1) begin
+              bus_rdata <= '0;
+              if (bus_write) begin
+              end else if (covariance_busy) begin
+                readback_refused_event <= 1'b1;
+              end else begin
+                capture_read <= 1'b1;
+                state        <= CaptureWait;
+              end
+            end else if (bus_addr[23:20] == 4'h2) begin
+              bus_rdata   <= '0;
+              result_word <= bus_addr[4:2];
+              if (bus_write || bus_addr[4:2] > 3'd5) begin
+              end else if (covariance_busy) begin
+                readback_refused_event <= 1'b1;
+              end else begin
+                result_read <= 1'b1;
+                state       <= ResultWait;
+              end
+            end else if (bus_write) begin
+              case (bus_addr[15:2])
+                14'h00C1:
+                  for (int antenna = 0; antenna < 2; antenna++)
+                    if (bus_wdata[antenna]) begin
+                      if (generator_busy && generator_antenna == 1'(antenna)) swap_refused_event <= 1'b1;
+                      else swap[antenna] <= 1'b1;
+                    end
+                14'h00C2: accepted_write <= 1'b1;
+                14'h00C4: table_address <= bus_wdata[12:0];
+                14'h00C5: table_i       <= bus_wdata[17:0];
+                14'h00C6: begin
+                  host_table_antenna <= table_address[12];
+                  if (generator_busy) begin
+                    table_refused_event <= 1'b1;
+                    table_refused_count <= table_refused_count + 1'b1;
+                    table_address       <= table_address + 1'b1;
+                  end else begin
+                    host_table_we <= 1'b1;
+                    wait_count    <= '0;
+                    state         <= TableWait;
+                  end
+                end
+                14'h00C8: coefficient_pointer <= bus_wdata[5:0];
+                14'h00C9: coefficient_i       <= bus_wdata[17:0];
+                14'h00CA: begin
+                  coefficient_we      <= 1'b1;
+                  coefficient_address <= coefficient_pointer;
+                  coefficient_data    <= {coefficient_i, bus_wdata[17:0]};
+                  coefficient_pointer <= coefficient_pointer + 1'b1;
+                end
+                14'h00CB:
+                  if (bus_wdata[0]) begin
+                    generator_start   <= 1'b1;
+                    generator_antenna <= bus_wdata[1];
+                  end
+                14'h0100: begin
+                  capture_half  <= bus_wdata[2];
+                  readback_half <= bus_wdata[3];
+                  if (bus_wdata[0]) begin
+                    capture_start_refused <= !(capture_start_ready && adapt_enable);
+                    capture_start         <= adapt_enable;
+                  end
+                end
+                14'h0101: capture_floor    <= bus_wdata[25:0];
+                14'h0102: capture_deadline <= bus_wdata[23:0];
+                14'h0140: begin
+                  covariance_half    <= bus_wdata[1];
+                  covariance_antenna <= bus_wdata[2];
+                  if (bus_wdata[0]) begin
+                    covariance_start_refused <= !(covariance_start_ready && adapt_enable);
+                    covariance_start         <= adapt_enable;
+                  end
+                end
+                default: ;
+              endcase
+            end
+          end
+
+        TableWait: begin
+          // the actuator answers a write one cycle later
+          wait_count <= wait_count + 1'b1;
+          if (wait_count == 3'd1) begin
+            if (table_refused[host_table_antenna]) begin
+              table_refused_event <= 1'b1;
+              table_refused_count <= table_refused_count + 1'b1;
+            end
+            table_address <= table_address + 1'b1;
+            state         <= Respond;
+          end
+        end
+
+        CaptureWait: begin
+          if (capture_read_ready) capture_read <= 1'b0;
+          if (capture_read_valid) begin
+            bus_rdata <= bus_addr[16] ? (bus_addr[2] ? 32'(signed'(capture_read_data[17:0]))
+                                                     : 32'(signed'(capture_read_data[35:18])))
+                                      : capture_read_data[31:0];
+            state     <= Respond;
+          end
+        end
+
+        ResultWait: begin
+          if (result_read_ready) result_read <= 1'b0;
+          if (result_valid) begin
+            case (result_word)
+              3'd0: bus_rdata <= result_re[31:0];
+              3'd1: bus_rdata <= result_re[63:32];
+              3'd2: bus_rdata <= 32'(signed'(result_re[65:64]));
+              3'd3: bus_rdata <= result_im[31:0];
+              3'd4: bus_rdata <= result_im[63:32];
+              default: bus_rdata <= 32'(signed'(result_im[65:64]));
+            endcase
+            state <= Respond;
+          end
+        end
+
+        Respond: begin
+          bus_ready <= 1'b1;
+          state     <= Release;
+        end
+
+        default:
+          if (!bus_valid && !bus_ready) state <= Idle;
+      endcase
+    end
+
+  // sticky status flags, cleared by the next start
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      capture_done_flag      <= 1'b0;
+      capture_failed_flag    <= 1'b0;
+      capture_failed_event   <= 1'b0;
+      covariance_done_flag   <= 1'b0;
+      generator_done_flag    <= 1'b0;
+      generator_refused_flag <= 1'b0;
+    end else begin
+      capture_failed_event <= capture_failed;
+      if (capture_start)        {capture_done_flag, capture_failed_flag} <= 2'b00;
+      if (capture_done)         capture_done_flag   <= 1'b1;
+      if (capture_failed)       capture_failed_flag <= 1'b1;
+      if (covariance_start)     covariance_done_flag <= 1'b0;
+      if (covariance_done)      covariance_done_flag <= 1'b1;
+      if (generator_start)      {generator_done_flag, generator_refused_flag} <= 2'b00;
+      if (generator_done)       generator_done_flag <= 1'b1;
+      if (generator_refused || coefficient_refused) generator_refused_flag <= 1'b1;
+    end
+
+endmodule

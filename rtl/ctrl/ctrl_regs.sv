@@ -1,0 +1,304 @@
+// Register file of the control domain. It serves one bus access at a time, answers the control-domain
+// registers itself, forwards the adaptation-domain range to the bus crossing, and keeps the configuration
+// words of the sample and adaptation domains, which config crossings deliver. The DAC link is held until the
+// protection logic acknowledges that the PA enables are off, and only then reset or trained.
+module ctrl_regs (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        hard_rst,
+
+  // bus from the host port
+  input  logic        bus_valid,
+  input  logic        bus_write,
+  input  logic [23:0] bus_addr,
+  input  logic [31:0] bus_wdata,
+  output logic        bus_done,
+  output logic [31:0] bus_rdata,
+
+  // adaptation-domain range
+  output logic        remote_valid,
+  output logic        remote_write,
+  output logic [23:0] remote_addr,
+  output logic [31:0] remote_wdata,
+  input  logic        remote_done,
+  input  logic        remote_refused,
+  input  logic [31:0] remote_rdata,
+
+  // control
+  output logic [1:0]  pa_request,
+  output logic        adapt_enable,
+  output logic        obs_select,
+  output logic        dac_train,
+  output logic        dac_aligned,
+  output logic [5:0]  soft_reset,
+  output logic        ctrl_soft_reset,
+  output logic        tx_hold,
+  input  logic        tx_hold_ack,
+  input  logic        dac_training,
+
+  // configuration words
+  output logic [2:0]  signal_lag   [2][8],
+  output logic [2:0]  envelope_lag [2][8],
+  output logic [3:0]  bb_release,
+  output logic [3:0]  obs_release,
+  output logic [10:0] align_delay,
+
+  // status and alarms, already in this domain
+  input  logic [17:0] status,
+  input  logic [15:0] bb_arrival,
+  input  logic [15:0] obs_arrival,
+  input  logic [31:0] alarm_set,
+  input  logic        mute_event,
+  output logic        host_alarm,
+
+  // converters
+  output logic        spi_sclk,
+  output logic        spi_mosi,
+  input  logic        spi_miso,
+  output logic        spi_dac_cs_n,
+  output logic        spi_adc_cs_n,
+  output logic        dac_reset_n,
+  output logic        adc_reset_n
+);
+
+  localparam logic [31:0] Identity = 32'h4450_4401;
+
+  localparam int AlarmRestart       = 22;
+  localparam int AlarmBusError      = 24;
+  localparam int AlarmAccessInReset = 25;
+  localparam int AlarmLagRefused    = 26;
+
+  localparam logic [2:0] DefaultSignalLag   [8] = '{3'd0, 3'd1, 3'd2, 3'd3, 3'd0, 3'd1, 3'd0, 3'd2};
+  localparam logic [2:0] DefaultEnvelopeLag [8] = '{3'd0, 3'd1, 3'd2, 3'd3, 3'd1, 3'd0, 3'd2, 3'd0};
+
+  logic        remote_range;
+  logic        local_access;
+  logic [31:0] alarm;
+  logic [31:0] alarm_mask;
+  logic [31:0] alarm_local;
+  logic [31:0] read_data;
+  logic        address_valid;
+  logic [7:0]  spi_divider;
+  logic [1:0]  spi_select;
+  logic        spi_start;
+  logic [7:0]  spi_rx;
+  logic        spi_busy;
+  logic        dac_reset_bit;
+  logic        dac_train_bit;
+  logic [7:0]  spi_tx;
+  logic        tx_released;
+  logic        training_last;
+  logic [31:0] mute_count;
+  logic [2:0]  soft_ctrl_count;
+  logic        lag_duplicate;
+
+  // address decode
+  // Byte addresses 0x300 to 0x5FF and everything from 0x100000 up belong to the adaptation domain.
+  assign remote_range = (bus_addr[23:12] == 12'h000 && bus_addr[11:8] inside {4'h3, 4'h4, 4'h5})
+                        || bus_addr[23:20] != 4'h0;
+
+  always_comb begin
+    address_valid = 1'b1;
+    read_data     = '0;
+    case (bus_addr[23:2])
+      22'h000000: read_data = Identity;
+      22'h000002: read_data = {27'd0, dac_train_bit, obs_select, adapt_enable, pa_request};
+      22'h000003: read_data = {31'd0, dac_aligned};
+      22'h000004: read_data = {26'd0, soft_reset};
+      22'h000005: read_data = {14'd0, status};
+      22'h000006: read_data = alarm;
+      22'h000007: read_data = alarm_mask;
+      22'h000040: read_data = {28'd0, bb_release};
+      22'h000041: read_data = {28'd0, obs_release};
+      22'h000042: read_data = {16'd0, bb_arrival};
+      22'h000043: read_data = {16'd0, obs_arrival};
+      22'h000180: read_data = {16'd0, spi_divider, 6'd0, spi_select};
+      22'h000181: read_data = {spi_busy, 23'd0, spi_rx};
+      22'h000182: read_data = {30'd0, adc_reset_n, dac_reset_n};
+      22'h0001C0: read_data = {21'd0, align_delay};
+      22'h000200: read_data = mute_count;
+      default:
+        if (bus_addr[23:6] == 18'h00008)
+          read_data = {25'd0, envelope_lag[bus_addr[5]][bus_addr[4:2]], 1'b0,
+                       signal_lag[bus_addr[5]][bus_addr[4:2]]};
+        else
+          address_valid = 1'b0;
+    endcase
+  end
+
+  // An equal (d, m) pair on another branch of the same antenna refuses a lag write.
+  always_comb begin
+    lag_duplicate = 1'b0;
+    for (int branch = 0; branch < 8; branch++)
+      if (3'(branch) != bus_addr[4:2]
+          && signal_lag[bus_addr[5]][branch] == bus_wdata[2:0]
+          && envelope_lag[bus_addr[5]][branch] == bus_wdata[6:4])
+        lag_duplicate = 1'b1;
+  end
+
+  // bus handling
+  assign local_access = bus_valid && !remote_range && !remote_valid && !bus_done;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      bus_done     <= 1'b0;
+      bus_rdata    <= '0;
+      remote_valid <= 1'b0;
+      remote_write <= 1'b0;
+      remote_addr  <= '0;
+      remote_wdata <= '0;
+    end else begin
+      bus_done <= 1'b0;
+      if (remote_valid) begin
+        if (remote_done || remote_refused) begin
+          remote_valid <= 1'b0;
+          bus_done     <= 1'b1;
+          bus_rdata    <= remote_done ? remote_rdata : 32'd0;
+        end
+      end else if (bus_valid && !bus_done) begin
+        if (remote_range) begin
+          remote_valid <= 1'b1;
+          remote_write <= bus_write;
+          remote_addr  <= bus_addr;
+          remote_wdata <= bus_wdata;
+        end else begin
+          bus_done  <= 1'b1;
+          bus_rdata <= bus_write ? 32'd0 : read_data;
+        end
+      end
+    end
+
+  // control-domain registers
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      pa_request    <= '0;
+      adapt_enable  <= 1'b0;
+      obs_select    <= 1'b0;
+      dac_train_bit <= 1'b0;
+      spi_tx        <= '0;
+      dac_reset_bit <= 1'b0;
+      soft_reset    <= '0;
+      alarm_mask    <= '1;
+      bb_release    <= '0;
+      obs_release   <= '0;
+      align_delay   <= '0;
+      spi_divider   <= '0;
+      spi_select    <= '0;
+      spi_start     <= 1'b0;
+      dac_reset_n   <= 1'b0;
+      adc_reset_n   <= 1'b0;
+      signal_lag    <= '{DefaultSignalLag, DefaultSignalLag};
+      envelope_lag  <= '{DefaultEnvelopeLag, DefaultEnvelopeLag};
+      alarm_local   <= '0;
+    end else begin
+      spi_start   <= 1'b0;
+      alarm_local <= '0;
+      if (remote_valid && remote_refused)
+        alarm_local[AlarmAccessInReset] <= 1'b1;
+      if (local_access && !address_valid)
+        alarm_local[AlarmBusError] <= 1'b1;
+      if (local_access && bus_write && address_valid) begin
+        case (bus_addr[23:2])
+          22'h000002: begin
+            pa_request   <= bus_wdata[1:0];
+            adapt_enable <= bus_wdata[2];
+            obs_select   <= bus_wdata[3];
+            dac_train_bit <= bus_wdata[4];
+          end
+          22'h000004: begin
+            soft_reset[1:0] <= bus_wdata[1:0];
+            soft_reset[5:3] <= bus_wdata[5:3];
+            dac_reset_bit   <= bus_wdata[2];
+          end
+          22'h000007: alarm_mask  <= bus_wdata;
+          22'h000040: bb_release  <= {bus_wdata[3:2], bus_wdata[1:0] == 2'd3 ? 2'd2 : bus_wdata[1:0]};
+          22'h000041: obs_release <= {bus_wdata[3:2], bus_wdata[1:0] == 2'd3 ? 2'd2 : bus_wdata[1:0]};
+          22'h000180: begin
+            spi_select  <= bus_wdata[1:0];
+            spi_divider <= bus_wdata[15:8];
+          end
+          22'h000181:
+            if (spi_busy) alarm_local[AlarmBusError] <= 1'b1;
+            else begin
+              spi_start <= 1'b1;
+              spi_tx    <= bus_wdata[7:0];
+            end
+          22'h000182: begin
+            dac_reset_n <= bus_wdata[0];
+            adc_reset_n <= bus_wdata[1];
+          end
+          22'h0001C0: align_delay <= bus_wdata[10:0];
+          default:
+            if (bus_addr[23:6] == 18'h00008) begin
+              if (lag_duplicate) begin
+                alarm_local[AlarmLagRefused] <= 1'b1;
+              end else begin
+                signal_lag[bus_addr[5]][bus_addr[4:2]]   <= bus_wdata[2:0];
+                envelope_lag[bus_addr[5]][bus_addr[4:2]] <= bus_wdata[6:4];
+              end
+            end
+        endcase
+      end
+      soft_reset[2] <= dac_reset_bit && tx_released;
+    end
+
+  // DAC link hold
+  // A TX reset or training request first holds the protection logic, and reaches the link only after the PA
+  // enables are seen off.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      tx_hold       <= 1'b0;
+      tx_released   <= 1'b0;
+      dac_aligned   <= 1'b0;
+      training_last <= 1'b1;
+    end else begin
+      tx_hold       <= dac_reset_bit || dac_train_bit;
+      training_last <= dac_training;
+      if (!tx_hold)         tx_released <= 1'b0;
+      else if (tx_hold_ack) tx_released <= 1'b1;
+      if (tx_hold || (dac_training && !training_last))
+        dac_aligned <= 1'b0;
+      else if (local_access && bus_write && bus_addr[23:2] == 22'h000003)
+        dac_aligned <= bus_wdata[0];
+    end
+
+  // alarms
+  always_ff @(posedge clk or posedge rst)
+    if (rst) alarm <= 32'(1) << AlarmRestart;
+    else begin
+      alarm <= (alarm | alarm_set | alarm_local);
+      if (local_access && bus_write && bus_addr[23:2] == 22'h000006)
+        alarm <= (alarm & ~bus_wdata) | alarm_set | alarm_local;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) host_alarm <= 1'b0;
+    else     host_alarm <= |(alarm & alarm_mask);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                         mute_count <= '0;
+    else if (mute_event && !(&mute_count)) mute_count <= mute_count + 1'b1;
+
+  // control-domain soft reset
+  // The pulse counter is outside the control reset, so it can end the reset it started.
+  always_ff @(posedge clk or posedge hard_rst)
+    if (hard_rst)
+      soft_ctrl_count <= '0;
+    else if (soft_ctrl_count != 0)
+      soft_ctrl_count <= soft_ctrl_count - 1'b1;
+    else if (local_access && bus_write && bus_addr[23:2] == 22'h000004 && bus_wdata[8])
+      soft_ctrl_count <= 3'd4;
+
+  assign ctrl_soft_reset = soft_ctrl_count != 0;
+
+  // converter SPI
+  spi_master spi (
+    .clk(clk), .rst(rst), .divider(spi_divider), .start(spi_start), .tx_byte(spi_tx),
+    .rx_byte(spi_rx), .busy(spi_busy), .spi_sclk(spi_sclk), .spi_mosi(spi_mosi), .spi_miso(spi_miso)
+  );
+
+  assign spi_dac_cs_n = !spi_select[0];
+  assign spi_adc_cs_n = !spi_select[1];
+  assign dac_train    = dac_train_bit && tx_released;
+
+endmodule

@@ -1,0 +1,395 @@
+// Two-antenna DPD engine. Baseband samples from the 12-lane link pass through one actuator per antenna to the
+// DAC link, the observation link and the feedback aligner feed the capture buffers, and the covariance array and
+// table generator run behind the host register port. The protection logic sits between the links and the PA
+// enables, and every crossing between the seven clock domains goes through a synchronizer listed in the clock plan.
+module dpd_top (
+  input  logic        ref_clk,
+  input  logic        rst_n,
+
+  input  logic        bb_clk_p,
+  input  logic [11:0] bb_d_p,
+  input  logic        obs_clk_p,
+  input  logic [5:0]  obs_d_p,
+  output logic        dac_clk_p,
+  output logic [11:0] dac_d_p,
+  output logic        bb_train_req,
+
+  input  logic        qspi_sclk,
+  input  logic        qspi_cs_n,
+  inout  wire  [3:0]  qspi_io,
+  output logic        host_alarm,
+
+  output logic        spi_sclk,
+  output logic        spi_mosi,
+  output logic        spi_dac_cs_n,
+  output logic        spi_adc_cs_n,
+  input  logic        spi_miso,
+  output logic        dac_reset_n,
+  output logic        adc_reset_n,
+  output logic [1:0]  pa_en,
+  output logic        obs_sel
+);
+
+  // clocks and resets
+  logic       dac_eclk, sample_clk, adapt_clk, ctrl_clk, osc_clk, pll_lock;
+  logic       ctrl_rst, sample_rst, adapt_rst, osc_rst;
+  logic       bb_reset_request, obs_reset_request, dac_reset_request;
+  logic [5:0] soft_reset;
+  logic       ctrl_soft_reset;
+  logic [1:0] frame_phase;
+  logic       frame_aligned, ref_rise, ref_phase_error;
+
+  clock_reset clocks (
+    .ref_clk, .rst_n, .soft_reset, .ctrl_soft_reset,
+    .dac_eclk, .sample_clk, .adapt_clk, .ctrl_clk, .osc_clk, .pll_lock,
+    .ctrl_rst, .sample_rst, .adapt_rst, .osc_rst,
+    .bb_reset_request, .obs_reset_request, .dac_reset_request,
+    .frame_phase, .frame_aligned, .ref_rise, .ref_phase_error
+  );
+
+  // configuration from the control domain
+  logic [2:0]  signal_lag   [2][8];
+  logic [2:0]  envelope_lag [2][8];
+  logic [3:0]  bb_release, obs_release;
+  logic [10:0] align_delay;
+  logic [1:0]  pa_request;
+  logic        adapt_enable, obs_select, dac_train, dac_aligned, tx_hold;
+
+  logic [95:0]  lag_word;
+  logic [115:0] sample_word;
+  logic [115:0] sample_config;
+  logic [96:0]  adapt_config;
+  logic [2:0]   sample_signal_lag   [2][8];
+  logic [2:0]   sample_envelope_lag [2][8];
+  logic [2:0]   adapt_signal_lag    [2][8];
+  logic [2:0]   adapt_envelope_lag  [2][8];
+
+  always_comb
+    for (int antenna = 0; antenna < 2; antenna++)
+      for (int branch = 0; branch < 8; branch++)
+        lag_word[(antenna * 8 + branch) * 6 +: 6] = {envelope_lag[antenna][branch], signal_lag[antenna][branch]};
+
+  assign sample_word = {obs_select, align_delay, obs_release, bb_release, lag_word};
+
+  config_sync #(.WIDTH(116)) sample_crossing (
+    .src_clk(ctrl_clk), .src_rst(ctrl_rst), .src_data(sample_word), .src_idle(),
+    .dst_clk(sample_clk), .dst_rst(sample_rst), .dst_data(sample_config), .dst_loaded()
+  );
+
+  config_sync #(.WIDTH(97)) adapt_crossing (
+    .src_clk(ctrl_clk), .src_rst(ctrl_rst), .src_data({adapt_enable, lag_word}), .src_idle(),
+    .dst_clk(adapt_clk), .dst_rst(adapt_rst), .dst_data(adapt_config), .dst_loaded()
+  );
+
+  always_comb
+    for (int antenna = 0; antenna < 2; antenna++)
+      for (int branch = 0; branch < 8; branch++) begin
+        {sample_envelope_lag[antenna][branch], sample_signal_lag[antenna][branch]} =
+          sample_config[(antenna * 8 + branch) * 6 +: 6];
+        {adapt_envelope_lag[antenna][branch], adapt_signal_lag[antenna][branch]} =
+          adapt_config[(antenna * 8 + branch) * 6 +: 6];
+      end
+
+  logic [3:0]  sample_bb_release, sample_obs_release;
+  logic [10:0] sample_align_delay;
+  logic        sample_obs_select;
+  logic        adapt_adapt_enable;
+
+  assign {sample_obs_select, sample_align_delay, sample_obs_release, sample_bb_release} = sample_config[115:96];
+  assign adapt_adapt_enable = adapt_config[96];
+
+  // baseband link
+  logic        bb_sclk, bb_rst;
+  logic        bb_valid, bb_aligned;
+  logic [63:0] bb_data;
+  logic [7:0]  bb_alarm;
+  logic [1:0]  bb_arrival_phase;
+  logic [4:0]  bb_link_phase;
+
+  link_rx #(.LANES(12)) baseband_link (
+    .lvds_clk(bb_clk_p), .lvds_data(bb_d_p),
+    .link_rst_req(bb_reset_request), .link_sclk(bb_sclk), .link_rst(bb_rst), .eye_tap(), .bit_slip(),
+    .sample_clk, .sample_rst, .frame_phase,
+    .release_phase(sample_bb_release[1:0]), .release_frames(sample_bb_release[3:2]),
+    .sample_valid(bb_valid), .sample_data(bb_data), .aligned(bb_aligned), .train_req(bb_train_req),
+    .alarm(bb_alarm), .arrival_phase(bb_arrival_phase), .link_phase(bb_link_phase)
+  );
+
+  // actuators
+  logic [31:0] x [2];
+  logic [31:0] y [2];
+  logic        mute;
+  logic [1:0]  active_bank;
+  logic [1:0]  bank_valid, bank_in_use;
+  logic [1:0]  table_we, table_refused;
+  logic [2:0]  table_branch;
+  logic [8:0]  table_index;
+  logic [35:0] table_data;
+
+  for (genvar antenna = 0; antenna < 2; antenna++) begin : antennas
+    assign x[antenna] = bb_valid ? bb_data[antenna * 32 +: 32] : 32'd0;
+
+    actuator gmp (
+      .clk(sample_clk), .rst(sample_rst), .x(x[antenna]), .mute(1'b0),
+      .signal_lag(sample_signal_lag[antenna]), .envelope_lag(sample_envelope_lag[antenna]),
+      .bank_level(active_bank[antenna]), .y(y[antenna]),
+      .bank_valid(bank_valid[antenna]), .bank_in_use(bank_in_use[antenna]),
+      .table_clk(adapt_clk), .table_rst(adapt_rst), .table_we(table_we[antenna]),
+      .table_branch, .table_index, .table_data, .table_refused(table_refused[antenna])
+    );
+  end
+
+  // DAC link
+  logic       dac_sclk, dac_rst, tx_ready, dac_training;
+  logic [1:0] tx_alarm;
+
+  link_tx #(.LANES(12)) dac_link (
+    .dac_eclk, .link_rst_req(dac_reset_request), .dac_sclk, .dac_rst,
+    .sample_clk, .sample_rst, .frame_phase, .sample_data({y[1], y[0]}), .mute,
+    .train_req(dac_train), .ready(tx_ready), .dac_training, .alarm(tx_alarm), .align_count(),
+    .lvds_clk(dac_clk_p), .lvds_data(dac_d_p)
+  );
+
+  // protection
+  logic [1:0] protection_state;
+  logic       mute_event, tx_hold_ack, watchdog_trip;
+
+  protection guard (
+    .clk(sample_clk), .rst(sample_rst), .bb_aligned, .frame_aligned, .ref_rise,
+    .dac_aligned, .dac_training, .tx_hold, .pa_request,
+    .mute, .pa_en, .state(protection_state), .mute_event, .tx_hold_ack,
+    .osc_clk, .osc_rst, .pll_lock, .watchdog_trip
+  );
+
+  // observation link and aligner
+  logic        obs_sclk, obs_rst;
+  logic        obs_valid, obs_aligned, obs_train_req;
+  logic [31:0] obs_data;
+  logic [7:0]  obs_alarm;
+  logic [1:0]  obs_arrival_phase;
+  logic [4:0]  obs_link_phase;
+  logic [31:0] aligned_x;
+  logic [35:0] aligned_y;
+
+  link_rx #(.LANES(6)) observation_link (
+    .lvds_clk(obs_clk_p), .lvds_data(obs_d_p),
+    .link_rst_req(obs_reset_request), .link_sclk(obs_sclk), .link_rst(obs_rst), .eye_tap(), .bit_slip(),
+    .sample_clk, .sample_rst, .frame_phase,
+    .release_phase(sample_obs_release[1:0]), .release_frames(sample_obs_release[3:2]),
+    .sample_valid(obs_valid), .sample_data(obs_data), .aligned(obs_aligned), .train_req(obs_train_req),
+    .alarm(obs_alarm), .arrival_phase(obs_arrival_phase), .link_phase(obs_link_phase)
+  );
+
+  assign obs_sel = obs_select;
+
+  aligner_stub aligner (
+    .clk(sample_clk), .rst(sample_rst), .delay(sample_align_delay),
+    .x_in(x[sample_obs_select]), .y_obs(obs_valid ? obs_data : 32'd0),
+    .x_out(aligned_x), .y_out(aligned_y)
+  );
+
+  // capture and covariance
+  logic        capture_valid;
+  logic        capture_start, capture_half, capture_start_ready;
+  logic [25:0] capture_floor;
+  logic [23:0] capture_deadline;
+  logic        capture_busy, capture_busy_half, capture_done, capture_failed;
+  logic [1:0]  capture_end_cause;
+  logic [15:0] capture_retries;
+  logic        capture_read, capture_read_ready, capture_read_stream, capture_read_half, capture_read_valid;
+  logic [12:0] capture_read_address;
+  logic [35:0] capture_read_data;
+  logic        array_read, array_read_half;
+  logic [12:0] array_read_address;
+  logic [31:0] array_x;
+  logic [35:0] array_y;
+
+  logic [7:0][2:0] covariance_signal_lag, covariance_envelope_lag;
+  logic        covariance_start, covariance_half, covariance_start_ready;
+  logic        covariance_busy, covariance_busy_half, covariance_done;
+  logic [31:0] covariance_cycles;
+  logic        result_read, result_read_ready, result_valid;
+  logic [9:0]  result_address;
+  logic [65:0] result_re, result_im;
+
+  // A capture counts only while both PAs transmit unmuted and both links deliver.
+  always_ff @(posedge sample_clk or posedge sample_rst)
+    if (sample_rst) capture_valid <= 1'b0;
+    else            capture_valid <= &pa_en && !mute && bb_aligned && obs_aligned && obs_valid;
+
+  capture buffers (
+    .sample_clk, .sample_rst, .sample_x(aligned_x), .sample_y(aligned_y), .sample_valid(capture_valid),
+    .adapt_clk, .adapt_rst,
+    .start(capture_start), .start_half(capture_half), .start_ready(capture_start_ready),
+    .window_floor(capture_floor), .deadline(capture_deadline),
+    .busy(capture_busy), .busy_half(capture_busy_half), .done(capture_done), .failed(capture_failed),
+    .end_cause(capture_end_cause), .retries(capture_retries),
+    .array_busy(covariance_busy), .array_half(covariance_busy_half),
+    .array_read, .array_read_half, .array_read_address, .array_x, .array_y,
+    .host_read(capture_read), .host_read_ready(capture_read_ready), .host_read_stream(capture_read_stream),
+    .host_read_half(capture_read_half), .host_read_address(capture_read_address),
+    .host_read_valid(capture_read_valid), .host_read_data(capture_read_data)
+  );
+
+  covariance array (
+    .clk(adapt_clk), .rst(adapt_rst),
+    .signal_lag(covariance_signal_lag), .envelope_lag(covariance_envelope_lag),
+    .start(covariance_start), .start_half(covariance_half), .start_ready(covariance_start_ready),
+    .busy(covariance_busy), .busy_half(covariance_busy_half), .done(covariance_done),
+    .run_cycles(covariance_cycles),
+    .capture_read(array_read), .capture_read_half(array_read_half), .capture_read_address(array_read_address),
+    .capture_x(array_x), .capture_y(array_y),
+    .result_read, .result_read_ready, .result_address, .result_valid, .result_re, .result_im
+  );
+
+  // table generator
+  logic        generator_start, generator_antenna, generator_busy, generator_done, generator_refused;
+  logic        coefficient_we, coefficient_refused;
+  logic [5:0]  coefficient_address;
+  logic [35:0] coefficient_data;
+  logic [1:0]  generator_table_we;
+  logic [2:0]  generator_table_branch;
+  logic [8:0]  generator_table_index;
+  logic [35:0] generator_table_data;
+
+  table_generator generator (
+    .clk(adapt_clk), .rst(adapt_rst),
+    .start(generator_start), .antenna(generator_antenna), .busy(generator_busy), .done(generator_done),
+    .refused(generator_refused),
+    .coefficient_we, .coefficient_address, .coefficient_data, .coefficient_refused,
+    .table_we(generator_table_we), .table_branch(generator_table_branch), .table_index(generator_table_index),
+    .table_data(generator_table_data), .table_refused
+  );
+
+  // host port
+  logic [3:0]  qspi_io_out;
+  logic        qspi_io_oe;
+  logic        bus_valid, bus_write, bus_done;
+  logic [23:0] bus_addr;
+  logic [31:0] bus_wdata, bus_rdata;
+  logic        qspi_overrun;
+
+  assign qspi_io = qspi_io_oe ? qspi_io_out : 4'bzzzz;
+
+  qspi_slave host_port (
+    .clk(ctrl_clk), .rst(ctrl_rst),
+    .qspi_sclk, .qspi_cs_n, .qspi_io_in(qspi_io), .qspi_io_out, .qspi_io_oe,
+    .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_done, .bus_rdata,
+    .overrun(qspi_overrun)
+  );
+
+  // adaptation-domain registers
+  logic        remote_valid, remote_write, remote_done, remote_refused;
+  logic [23:0] remote_addr;
+  logic [31:0] remote_wdata, remote_rdata;
+  logic        adapt_bus_valid, adapt_bus_write, adapt_bus_ready;
+  logic [23:0] adapt_bus_addr;
+  logic [31:0] adapt_bus_wdata, adapt_bus_rdata;
+  logic        table_refused_event, swap_refused_event, capture_failed_event, readback_refused_event;
+
+  bus_crossing adapt_bus (
+    .src_clk(ctrl_clk), .src_rst(ctrl_rst),
+    .src_valid(remote_valid), .src_write(remote_write), .src_addr(remote_addr), .src_wdata(remote_wdata),
+    .src_done(remote_done), .src_refused(remote_refused), .src_rdata(remote_rdata),
+    .dst_clk(adapt_clk), .dst_rst(adapt_rst),
+    .dst_valid(adapt_bus_valid), .dst_write(adapt_bus_write), .dst_addr(adapt_bus_addr),
+    .dst_wdata(adapt_bus_wdata), .dst_ready(adapt_bus_ready), .dst_rdata(adapt_bus_rdata)
+  );
+
+  adapt_regs adapt_registers (
+    .clk(adapt_clk), .rst(adapt_rst),
+    .bus_valid(adapt_bus_valid), .bus_write(adapt_bus_write), .bus_addr(adapt_bus_addr),
+    .bus_wdata(adapt_bus_wdata), .bus_ready(adapt_bus_ready), .bus_rdata(adapt_bus_rdata),
+    .adapt_enable(adapt_adapt_enable), .signal_lag(adapt_signal_lag), .envelope_lag(adapt_envelope_lag),
+    .active_bank, .table_we, .table_branch, .table_index, .table_data, .table_refused,
+    .generator_start, .generator_antenna, .generator_busy, .generator_done, .generator_refused,
+    .coefficient_we, .coefficient_address, .coefficient_data, .coefficient_refused,
+    .generator_table_we, .generator_table_branch, .generator_table_index, .generator_table_data,
+    .capture_start, .capture_half, .capture_start_ready, .capture_floor, .capture_deadline,
+    .capture_busy, .capture_busy_half, .capture_done, .capture_failed, .capture_end_cause, .capture_retries,
+    .capture_read, .capture_read_ready, .capture_read_stream, .capture_read_half, .capture_read_address,
+    .capture_read_valid, .capture_read_data,
+    .covariance_signal_lag, .covariance_envelope_lag,
+    .covariance_start, .covariance_half, .covariance_start_ready,
+    .covariance_busy, .covariance_busy_half, .covariance_done, .covariance_cycles,
+    .result_read, .result_read_ready, .result_address, .result_valid, .result_re, .result_im,
+    .table_refused_event, .swap_refused_event, .capture_failed_event, .readback_refused_event
+  );
+
+  // status and alarms into the control domain
+  logic [17:0] status_raw, status;
+  logic [15:0] bb_arrival, obs_arrival;
+  logic [21:0] sample_events, sample_alarms;
+  logic [3:0]  adapt_events, adapt_alarms;
+  logic        watchdog_seen;
+  logic [31:0] alarm_set;
+
+  assign status_raw = {frame_aligned, obs_train_req, obs_aligned, bb_aligned, dac_training, bank_valid, pa_en,
+                       protection_state, osc_rst, adapt_rst, sample_rst, dac_rst, obs_rst, bb_rst, pll_lock};
+
+  sync2 #(.WIDTH(18)) status_crossing (.clk(ctrl_clk), .rst(ctrl_rst), .d(status_raw), .q(status));
+  sync2 #(.WIDTH(32)) arrival_crossing (
+    .clk(ctrl_clk), .rst(ctrl_rst),
+    .d({9'd0, obs_link_phase, obs_arrival_phase, 9'd0, bb_link_phase, bb_arrival_phase}),
+    .q({obs_arrival, bb_arrival})
+  );
+  sync2 #(.RESET_VALUE(1'b1)) watchdog_crossing (.clk(ctrl_clk), .rst(ctrl_rst), .d(watchdog_trip),
+                                                 .q(watchdog_seen));
+
+  logic bb_aligned_last, obs_aligned_last;
+
+  always_ff @(posedge sample_clk or posedge sample_rst)
+    if (sample_rst) begin
+      bb_aligned_last  <= 1'b0;
+      obs_aligned_last <= 1'b0;
+    end else begin
+      bb_aligned_last  <= bb_aligned;
+      obs_aligned_last <= obs_aligned;
+    end
+
+  assign sample_events = {mute_event, ref_phase_error, |tx_alarm, dac_training, obs_alarm,
+                          obs_aligned_last && !obs_aligned, bb_alarm, bb_aligned_last && !bb_aligned};
+
+  event_sync #(.WIDTH(22)) sample_alarm_crossing (
+    .src_clk(sample_clk), .src_rst(sample_rst), .src_event(sample_events),
+    .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_event(sample_alarms)
+  );
+
+  assign adapt_events = {readback_refused_event, capture_failed_event, swap_refused_event, table_refused_event};
+
+  event_sync #(.WIDTH(4)) adapt_alarm_crossing (
+    .src_clk(adapt_clk), .src_rst(adapt_rst), .src_event(adapt_events),
+    .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_event(adapt_alarms)
+  );
+
+  always_comb begin
+    alarm_set        = '0;
+    alarm_set[20:0]  = sample_alarms[20:0];
+    alarm_set[21]    = watchdog_seen;
+    alarm_set[23]    = sample_alarms[21];
+    alarm_set[27]    = adapt_alarms[0];
+    alarm_set[28]    = adapt_alarms[2];
+    alarm_set[29]    = adapt_alarms[1];
+    alarm_set[30]    = adapt_alarms[3];
+    alarm_set[31]    = qspi_overrun;
+  end
+
+  // A sample domain in reset has its PA enables cleared already, so it acknowledges a TX hold.
+  logic status_tx_hold_ack;
+
+  sync2 hold_ack_crossing (.clk(ctrl_clk), .rst(ctrl_rst), .d(tx_hold_ack || sample_rst),
+                           .q(status_tx_hold_ack));
+
+  // control-domain registers
+  ctrl_regs registers (
+    .clk(ctrl_clk), .rst(ctrl_rst), .hard_rst(!rst_n),
+    .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_done, .bus_rdata,
+    .remote_valid, .remote_write, .remote_addr, .remote_wdata, .remote_done, .remote_refused, .remote_rdata,
+    .pa_request, .adapt_enable, .obs_select, .dac_train, .dac_aligned, .soft_reset, .ctrl_soft_reset,
+    .tx_hold, .tx_hold_ack(status_tx_hold_ack), .dac_training(status[13]),
+    .signal_lag, .envelope_lag, .bb_release, .obs_release, .align_delay,
+    .status, .bb_arrival, .obs_arrival, .alarm_set, .mute_event(sample_alarms[21]), .host_alarm,
+    .spi_sclk, .spi_mosi, .spi_miso, .spi_dac_cs_n, .spi_adc_cs_n, .dac_reset_n, .adc_reset_n
+  );
+
+endmodule
