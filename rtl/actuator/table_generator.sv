@@ -30,10 +30,8 @@ module table_generator #(
   localparam int ORDERS = 5;
   localparam int DEPTH  = 4;
 
-  // psi ROM
-  // The file holds orders 0..4 at address order * 512 + index. Order 0 is the
-  // constant 65536, so the array starts at -512 and only orders 1..4 are built.
-  logic [17:0] psi_table [-512:2047];
+  // psi ROM, one word {psi_4, psi_3, psi_2, psi_1} per index
+  logic [71:0] psi_table [512];
 
   initial $readmemh(PSI_FILE, psi_table);
 
@@ -81,16 +79,14 @@ module table_generator #(
     end
 
   // operand fetch
-  logic [10:0] psi_address;
-  logic [17:0] psi_read;
+  logic [71:0] psi_read;
   logic [35:0] coefficient_read;
-  logic        first_fetch;
-
-  assign psi_address = {order[1:0] - 2'd1, index};
+  logic [2:0]  fetch_order;
 
   always_ff @(posedge clk) begin
-    psi_read         <= psi_table[psi_address];
+    psi_read         <= psi_table[index];
     coefficient_read <= coefficients[{branch, order}];
+    fetch_order      <= order;
   end
 
   // operand register
@@ -98,7 +94,7 @@ module table_generator #(
   logic signed [17:0] coefficient_i;
   logic signed [17:0] coefficient_q;
 
-  // pipeline control: valid, first order, last order, branch, index per stage
+  // pipeline control
   logic [DEPTH-1:0] valid_pipe;
   logic [DEPTH-2:0] first_pipe;
   logic [DEPTH-1:0] last_pipe;
@@ -125,10 +121,14 @@ module table_generator #(
     end
   end
 
-  assign first_fetch = first_pipe[0];
-
   always_ff @(posedge clk) begin
-    psi           <= first_fetch ? 18'sd65536 : psi_read;
+    case (fetch_order)
+      3'd1:    psi <= psi_read[17:0];
+      3'd2:    psi <= psi_read[35:18];
+      3'd3:    psi <= psi_read[53:36];
+      3'd4:    psi <= psi_read[71:54];
+      default: psi <= 18'sd65536;
+    endcase
     coefficient_i <= coefficient_read[35:18];
     coefficient_q <= coefficient_read[17:0];
   end

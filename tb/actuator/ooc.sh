@@ -1,0 +1,36 @@
+#!/bin/sh
+# Out-of-context synthesis and placement of one actuator or the table generator
+# usage: tb/actuator/ooc.sh actuator|table_generator [seed ...]
+set -e
+top=$1
+shift
+seeds=${*:-1 2 3}
+out=build/actuator/ooc-$top
+mkdir -p $out
+
+case $top in
+  actuator)
+    sources="rtl/common/sync2_noreset.sv rtl/actuator/mag_index.sv rtl/actuator/actuator_branch.sv rtl/actuator/actuator.sv"
+    clocks="ctx.addClock('clk', 123)\nctx.addClock('table_clk', 82)" ;;
+  table_generator)
+    sources="rtl/actuator/table_generator.sv"
+    clocks="ctx.addClock('clk', 82)" ;;
+  *)
+    echo "unknown top $top" >&2
+    exit 2 ;;
+esac
+
+yosys -q -l $out/yosys.log -p "read_slang $sources --top $top; synth_ecp5 -top $top -json $out/$top.json; tee -o $out/stat.txt stat"
+printf "$clocks\n" > $out/clocks.py
+
+for seed in $seeds; do
+  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+    --json $out/$top.json --pre-pack $out/clocks.py --seed $seed \
+    --report $out/report-$seed.json --log $out/nextpnr-$seed.log --quiet &
+done
+wait
+
+for seed in $seeds; do
+  echo "seed $seed"
+  grep -E "Max frequency|Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_RAMW):" $out/nextpnr-$seed.log | tail -8
+done
