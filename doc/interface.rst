@@ -100,17 +100,37 @@ handshake, which takes at most 12 ctrl_clk cycles.
 Register bus rules
 ------------------
 
-Every access is one 32-bit word. An access to an unmapped address reads 0, writes nothing and sets
-ALARM.bus_error. A register is owned by one clock domain, given in the tables below. While that domain is held
-in reset, a write to it is discarded, a read returns 0, and ALARM.access_in_reset is set. Accesses are served
-strictly in order, and the next access starts only after the previous one has been acknowledged by the domain
-that owns it. A write that has been acknowledged has taken effect in the owning domain.
+Every access is one 32-bit word, and accesses are served strictly one after another. The next access starts
+only after the previous one has been answered by the domain that owns the register. An access to the
+adaptation domain crosses a four-phase handshake and takes at most about 300 ns (14 ctrl_clk cycles), well
+inside the eight dummy cycles of a read. A write that has been answered has taken effect in its domain, except
+for the configuration words listed under Configuration crossings.
+
+An access to an unmapped register address reads 0, writes nothing and sets ALARM.bus_error. While the
+adaptation domain is held in reset, every access to its range is refused: a write is discarded, a read returns
+0, and ALARM.access_in_reset is set. The same happens to an access that is in flight when that reset starts, and
+then it is not defined whether a write took effect. Registers of the control domain are always served, because
+the host port is in the same domain.
+
+In a read burst the slave fetches one word ahead, so one word past the last word shifted out is read as well.
+None of the readable registers changes state when read.
+
+Configuration crossings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The branch lags, release settings, aligner delay and observation select are kept in the control domain. A
+config crossing delivers each of two words, one to the sample domain and one to the adaptation domain, whenever
+it changes. The receiving domain loads every field of the word in the same cycle, within 12 cycles of its own
+clock after the write has been answered. After a reset of the receiving domain the word is delivered again,
+so these settings survive a sample-domain or adaptation-domain reset. A control-domain reset returns them to
+their reset values, which are then delivered.
 
 Register map
 ------------
 
 Unless a field says otherwise, reserved bits read 0 and are ignored on write. Access types are RO (read only),
-RW (read and write), W1C (write 1 to clear), W1P (write 1 for a pulse, reads 0) and WO (write only, reads 0).
+RW (read and write), W1C (write 1 to clear), W1P (write 1 for a one-cycle action, reads 0) and WO (write only,
+reads 0).
 
 Identification and control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -135,48 +155,50 @@ Identification and control
      - ctrl
      - RW
      - 0
-     - [1:0] pa_request, PA enable request per antenna. [2] adapt_enable. [3] obs_select, drives obs_sel.
-       [4] dac_train, the TX link sends training while set. [5] bb_retrain, [6] obs_retrain, force the
-       receiver to drop alignment and train again.
+     - [1:0] pa_request, PA enable request per antenna. [2] adapt_enable, without it capture and covariance
+       starts are refused. [3] obs_select, drives obs_sel and selects the antenna whose actuator input goes to
+       the aligner. [4] dac_train, the DAC link sends training while set (see DAC link hold).
    * - 0x00000C
      - DAC_ALIGNED
      - ctrl
      - RW
      - 0
      - [0] dac_aligned. Set by the host after it has read the DAC's alignment over SPI. Cleared by hardware
-       when the TX link domain enters reset or starts training.
+       while a DAC link hold is requested and when the DAC link starts training.
    * - 0x000010
      - RESET
      - ctrl
      - RW
      - 0
      - Soft resets, a 1 holds the domain in reset until it is written 0. [0] bb, [1] obs, [2] dac, [3] sample,
-       [4] adapt, [5] osc. [8] ctrl is a pulse: writing 1 resets the ctrl domain for 3 ctrl_clk cycles, and the
-       bit reads 0.
+       [4] adapt, [5] osc. Bit 2 reads 1 only once the reset has reached the DAC link (see DAC link hold).
+       [8] ctrl, W1P: resets the control domain for 4 ctrl_clk cycles.
    * - 0x000014
      - STATUS
      - ctrl
      - RO
-     - see text
-     - [0] pll_lock. [6:1] domain in reset (bb, obs, dac, sample, adapt, osc). [9:8] protection state
-       (0 muted, 1 holding, 2 running). [11:10] pa_en as driven at the pins. [13:12] bank_valid per antenna.
-       [14] dac_training. [15] bb_aligned. [16] obs_aligned. [17] obs_train_request. [18] frame_aligned.
+     - 0
+     - [0] pll_lock. [6:1] domain in reset: bb, obs, dac, sample, adapt, osc. [8:7] protection state
+       (0 muted, 1 holding, 2 running). [10:9] pa_en as driven at the pins. [12:11] bank_valid per antenna.
+       [13] dac_training. [14] bb_aligned. [15] obs_aligned. [16] obs_train_request, the observation link
+       wants the ADC's training pattern. [17] frame_aligned.
    * - 0x000018
      - ALARM
      - ctrl
      - W1C
-     - 0
-     - Sticky alarms, see below.
+     - 0x0040_0000
+     - Sticky alarms, see below. A source that is still active sets its bit again at once.
    * - 0x00001C
      - ALARM_MASK
      - ctrl
      - RW
      - 0xFFFF_FFFF
-     - host_alarm = OR over (ALARM AND ALARM_MASK)
+     - host_alarm is high while any bit of ALARM AND ALARM_MASK is set
 
-ALARM bits, each set by the event and cleared only by writing 1:
+STATUS bits are two-flop synchronized copies of levels in their own domains. Multi-bit fields can be seen in
+transition and should be read twice when they matter.
 
-.. list-table::
+.. list-table:: ALARM bits
    :header-rows: 1
 
    * - Bit
@@ -185,63 +207,57 @@ ALARM bits, each set by the event and cleared only by writing 1:
    * - 0
      - bb_lost
      - the baseband receiver leaves the aligned state for any reason
-   * - 1
-     - bb_clock
-     - the baseband forwarded clock stops
-   * - 2
-     - bb_slip
-     - the baseband elastic buffer over- or underflows
-   * - 3
-     - bb_lane
-     - a baseband lane shows no transition in 16 frames
-   * - 4
-     - bb_phase
-     - the baseband frame boundary moves against the reference-aligned frame counter
-   * - 5
-     - bb_training
-     - training words reappear on an aligned baseband link
-   * - 6
-     - bb_margin
-     - the baseband arrival is within one sample period of the release edge
-   * - 7
-     - bb_arrival
-     - the baseband arrival edge differs from the previous training
-   * - 8 to 15
-     - obs_*
-     - the same events as bits 0 to 7 on the observation link
-   * - 16
-     - dac_train
-     - the TX link starts sending training
-   * - 17
-     - ref_phase
-     - the reference edge is seen at a different sample phase than at alignment
+   * - 8:1
+     - bb_link
+     - the baseband receiver raises bit n-1 of its alarm vector (link block documentation)
+   * - 9
+     - obs_lost
+     - the observation receiver leaves the aligned state
+   * - 17:10
+     - obs_link
+     - the observation receiver raises bit n-10 of its alarm vector
    * - 18
-     - watchdog
-     - the oscillator watchdog saw the reference or the PLL stop and cleared the PA enables
+     - dac_train
+     - the DAC link is sending training
    * - 19
-     - pll_unlock
-     - the PLL loses lock
+     - dac_link
+     - the DAC link raises either bit of its alarm vector
    * - 20
+     - ref_phase
+     - the reference rise is seen at another frame phase than at alignment
+   * - 21
+     - watchdog
+     - the oscillator watchdog saw the reference, the sample clock or PLL lock go away and cleared the PA enables
+   * - 22
+     - restart
+     - the control domain has been reset (pin, PLL loss or soft reset); set by the reset itself
+   * - 23
      - mute
      - the protection logic muted the DAC and dropped the PA enables
-   * - 21
-     - bus_error
-     - an access to an unmapped address
-   * - 22
-     - access_in_reset
-     - an access to a register whose domain was in reset
-   * - 23
-     - lag_refused
-     - a branch lag write was refused because of an equal (d, m) pair
    * - 24
+     - bus_error
+     - an access to an unmapped register, or a SPI_DATA write while the SPI master is busy
+   * - 25
+     - access_in_reset
+     - an access to the adaptation domain was refused because it was in reset
+   * - 26
+     - lag_refused
+     - a LAG write was refused because of an equal (d, m) pair
+   * - 27
      - table_refused
      - a host table write was refused
-   * - 25
+   * - 28
      - capture_failed
-     - a capture ended without a valid result
-   * - 26
+     - a capture ended without a valid result (deadline or abort)
+   * - 29
      - swap_refused
      - a bank swap was refused
+   * - 30
+     - readback_refused
+     - a capture or covariance readback was refused because the array was running
+   * - 31
+     - host_overrun
+     - a QSPI write word completed while the previous access was still in progress, and was dropped
 
 Links
 ~~~~~
@@ -257,22 +273,23 @@ Links
      - Fields
    * - 0x000100
      - BB_RELEASE
-     - sample
+     - sample (config)
      - RW
      - 0
-     - [1:0] frame phase (0 to 2) at which the baseband elastic buffer is released
+     - [1:0] frame phase (0 to 2, a 3 is stored as 2) and [3:2] frame offset at which the baseband elastic
+       buffer is released
    * - 0x000104
      - OBS_RELEASE
-     - sample
+     - sample (config)
      - RW
      - 0
-     - [1:0] the same for the observation link
+     - the same for the observation link
    * - 0x000108
      - BB_ARRIVAL
      - ctrl
      - RO
      - 0
-     - arrival position of the baseband frame boundary measured at the last training
+     - [1:0] arrival phase and [6:2] link phase of the baseband frame boundary, measured at the last training
    * - 0x00010C
      - OBS_ARRIVAL
      - ctrl
@@ -280,8 +297,8 @@ Links
      - 0
      - the same for the observation link
 
-Actuator layout and tables
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Actuator layout
+~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -294,51 +311,105 @@ Actuator layout and tables
      - Fields
    * - 0x000200 + 32a + 4b
      - LAG (antenna a, branch b)
-     - sample
+     - sample and adapt (config)
      - RW
-     - d = b, m = 0
-     - [2:0] signal lag d, [6:4] envelope lag m. A write whose (d, m) equals that of another branch of the same
-       antenna is refused and sets ALARM.lag_refused. Two branches can exchange their pairs through a free pair.
+     - see below
+     - [2:0] signal lag d, [6:4] envelope lag m
+
+A LAG write whose (d, m) equals that of another branch of the same antenna is refused and sets
+ALARM.lag_refused, and the register keeps its value. Two branches exchange their pairs through a free pair,
+which always exists because there are 64 pairs and 8 branches. The reset layout (d, m) for branches 0 to 7 is
+(0,0), (1,1), (2,2), (3,3), (0,1), (1,0), (0,2), (2,0) for both antennas. A lag change takes effect in the
+actuator on the sample it arrives, so the output is not defined for 8 samples after it.
+
+Banks and tables
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Domain
+     - Access
+     - Reset
+     - Fields
    * - 0x000300
      - BANK
      - adapt
      - RO
-     - bitstream 0
-     - [1:0] active bank per antenna. Not reset by any reset, so it keeps its value through every domain reset.
+     - 0 from the bitstream
+     - [1:0] active bank per antenna
    * - 0x000304
      - SWAP
      - adapt
      - W1P
      - 0
-     - [1:0] toggle the active bank of the antenna. Refused (ALARM.swap_refused) while a table write to that
-       antenna is in progress.
+     - [1:0] toggle the active bank of the antenna
    * - 0x000308
      - ACCEPTED
      - adapt
      - RW
-     - 0
-     - [1:0] bank that holds the last accepted tables, per antenna. Written by the host or firmware, no effect
-       on the datapath.
+     - 0 from the bitstream
+     - [1:0] bank that holds the last accepted tables, per antenna. No effect on the datapath.
    * - 0x000310
      - TABLE_ADDR
-     - ctrl
+     - adapt
      - RW
      - 0
-     - [8:0] index, [11:9] branch, [12] antenna. Advances by one (index first, then branch) after every
-       TABLE_DATA_Q write, refused or not.
+     - [8:0] index, [11:9] branch, [12] antenna. Advances by one after every TABLE_DATA_Q write, refused or
+       not, index first, then branch, then antenna.
    * - 0x000314
      - TABLE_DATA_I
-     - ctrl
+     - adapt
      - RW
      - 0
-     - [17:0] GI, held until the next TABLE_DATA_Q write
+     - [17:0] GI, Q2.15
    * - 0x000318
      - TABLE_DATA_Q
      - adapt
      - WO
      - 0
-     - [17:0] GQ. Writes {GI, GQ} into the shadow bank of the addressed antenna and branch. Refused
-       (ALARM.table_refused, counter TABLE_REFUSED) if the addressed bank is in use.
+     - [17:0] GQ. Writes {GI, GQ} into the shadow bank of the addressed antenna and branch.
+   * - 0x00031C
+     - TABLE_REFUSED
+     - adapt
+     - RO
+     - 0
+     - number of refused table writes, wrapping
+   * - 0x000320
+     - COEFF_ADDR
+     - adapt
+     - RW
+     - 0
+     - [5:3] branch, [2:0] order (0 to 4) of the next generator coefficient. Advances by one after every
+       COEFF_DATA_Q write.
+   * - 0x000324
+     - COEFF_DATA_I
+     - adapt
+     - RW
+     - 0
+     - [17:0] real part of a(b, k), Q2.15
+   * - 0x000328
+     - COEFF_DATA_Q
+     - adapt
+     - WO
+     - 0
+     - [17:0] imaginary part. Writes {real, imaginary} into the generator's coefficient memory.
+   * - 0x00032C
+     - GENERATOR
+     - adapt
+     - RW
+     - 0
+     - Write: [0] start (W1P), [1] antenna. Read: [1] antenna, [2] busy, [3] done, [4] refused. Done and
+       refused are cleared by the next start.
+
+BANK and ACCEPTED have no reset at all, so they keep their values through every domain reset, and a
+sample-domain reset cannot switch an antenna to the other bank. After a sample-domain reset the actuator output
+stays zero until the bank level has been seen again (STATUS.bank_valid). The shadow bank is the one that BANK
+does not name. A host table write is refused when the actuator sees its target bank in use, which also covers
+the 8 adapt_clk cycles after a swap while the new level crosses to the sample domain, and while the table
+generator runs. A generator run that meets a refused write still completes and reports GENERATOR.refused.
 
 Capture and covariance
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -357,55 +428,68 @@ Capture and covariance
      - adapt
      - RW
      - 0
-     - [0] start (W1P). [1] antenna. [2] half. [3] readback half.
+     - [0] start (W1P). [2] half to capture into. [3] half to read back through CAPTURE_X and CAPTURE_Y.
    * - 0x000404
      - CAPTURE_FLOOR
      - adapt
      - RW
      - 0
-     - power floor of every 256-sample window of x
+     - [25:0] power floor of every 256-sample window of x, in the capture's coarse power units
    * - 0x000408
+     - CAPTURE_DEADLINE
+     - adapt
+     - RW
+     - 184,320
+     - [23:0] sample cycles a capture may take before it fails (reset value 2 ms)
+   * - 0x00040C
      - CAPTURE_STATUS
      - adapt
      - RO
      - 0
-     - [0] busy, [1] done, [2] failed, [31:16] retry count of the last capture
+     - [0] busy, [1] half being captured, [2] done, [3] failed, [5:4] end cause (0 complete, 1 deadline,
+       2 aborted by a sample-domain reset), [6] start refused, [31:16] retries of the last capture
    * - 0x000500
      - COV_CONTROL
      - adapt
      - RW
      - 0
-     - [0] start (W1P), [1] half, [2] antenna whose branch lags are used
+     - [0] start (W1P), [1] half to read, [2] antenna whose branch lags are used
    * - 0x000504
      - COV_STATUS
      - adapt
      - RO
      - 0
-     - [0] busy, [1] done
+     - [0] busy, [1] half being read, [2] done, [3] start refused
    * - 0x000508
      - COV_CYCLES
      - adapt
      - RO
      - 0
-     - adapt_clk cycles of the last complete run
+     - adapt_clk cycles of the last run
    * - 0x100000 + 4n
      - CAPTURE_X (n = 0 to 8191)
      - adapt
      - RO
      - undefined
      - {xI, xQ} of sample n of the readback half
-   * - 0x110000 + 8n, + 8n + 4
+   * - 0x110000 + 8n + 4w
      - CAPTURE_Y (n = 0 to 8191)
      - adapt
      - RO
      - undefined
-     - yI and yQ of sample n, each sign extended to 32 bits
+     - w = 0 yI, w = 1 yQ of sample n, each sign extended from 18 bits
    * - 0x200000 + 32j + 4w
-     - COV_RESULT (j = row * 5 + lane)
+     - COV_RESULT (j = row * 5 + lane, 0 to 959)
      - adapt
      - RO
      - undefined
-     - w = 0, 1, 2 real part bits [31:0], [63:32], [65:64] sign extended, w = 3, 4, 5 imaginary part
+     - w = 0, 1, 2 real part bits [31:0], [63:32] and [65:64] sign extended, w = 3, 4, 5 the imaginary part
+
+Done, failed and the refusal flags of CAPTURE_STATUS and COV_STATUS are sticky and cleared by the next start. A
+start is refused (and the refusal flag set) without adapt_enable, while the unit is busy, and for a capture into
+the half that the array is reading. A capture counts a sample only while both PA enables are on, the DAC is not
+muted and both links deliver aligned samples. Addresses inside the window ranges but beyond the listed n, j or
+w read undefined data and raise no alarm.
 
 Converters, aligner and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -431,8 +515,8 @@ Converters, aligner and counters
      - ctrl
      - RW
      - 0
-     - Write: [7:0] byte shifted out MSB first on spi_mosi. Read: [7:0] last byte received from spi_miso,
-       [31] busy. A write while busy is discarded and sets ALARM.bus_error.
+     - Write: [7:0] byte shifted out MSB first on spi_mosi, mode 0. Read: [7:0] last byte received from
+       spi_miso, [31] busy.
    * - 0x000608
      - CONVERTER
      - ctrl
@@ -441,41 +525,75 @@ Converters, aligner and counters
      - [0] dac_reset_n pin, [1] adc_reset_n pin (0 holds the converter in reset)
    * - 0x000700
      - ALIGN_DELAY
-     - sample
+     - sample (config)
      - RW
      - 0
-     - [10:0] integer delay D of x in samples. The stub gives y = 4 * y_obs.
+     - [10:0] delay D of x against y in samples. The stub gives y = 4 * y_obs with no fractional delay.
    * - 0x000800
      - MUTE_COUNT
      - ctrl
      - RO
      - 0
      - number of times the protection logic muted, saturating
-   * - 0x000804
-     - TABLE_REFUSED
-     - ctrl
-     - RO
-     - 0
-     - number of refused table writes, saturating
+
+Chip selects are plain register bits, so a multi-byte SPI command is a CS write, one SPI_DATA write per byte
+(each after busy has dropped), and a CS release. The observation ADC's training pattern is requested this way
+when STATUS.obs_train_request is set.
+
+Protection and DAC link hold
+----------------------------
+
+The protection logic mutes the DAC samples (the DAC link sends zeros) and drops both PA enables whenever the
+baseband link is not aligned, the frame counter is not aligned, dac_aligned is clear, the DAC link is training,
+a DAC link hold is requested, or the oscillator watchdog has tripped. When every condition has cleared, it keeps
+sending zeros for 100 us (9,216 sample cycles) and then unmutes and lets pa_en follow CONTROL.pa_request. No host
+access is needed to recover. The reaction time is derived in the clock and reset plan.
+
+Writing RESET.dac or CONTROL.dac_train to 1 requests a DAC link hold. The control domain clears dac_aligned and
+asks the protection logic to drop the PA enables, and only when both pa_en pins are low does the reset or the
+training request reach the DAC link. Writing the bit to 0 releases the link at once. The PA enables then stay off
+until the host has read the DAC over SPI and set DAC_ALIGNED, and the 100 us hold has passed. A reset from the
+rst_n pin or a PLL loss resets the DAC link and clears the PA enables in the same event, asynchronously.
 
 Where requests meet
 -------------------
 
-The host port serves one access at a time, so two host accesses never overlap. The cases below are the ones
-where a host access meets hardware activity.
+The host port serves one access at a time, so two host accesses never overlap. The cases below are those where
+a host access meets hardware activity or a reset.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
-   * - Table write to the bank in use, or during a swap that has not reached the sample domain
-     - refused, ALARM.table_refused, TABLE_ADDR still advances
-   * - Swap during a table write to the same antenna
-     - cannot happen from one master, because the write is acknowledged only after it is done
-   * - Capture readback while a capture runs into the same half
+   * - Table write to the bank in use, or within 8 adapt_clk cycles of a swap of that antenna
+     - refused, ALARM.table_refused, TABLE_REFUSED counts, TABLE_ADDR still advances
+   * - Table write while the table generator runs (either antenna)
+     - refused as above
+   * - Swap of an antenna while the generator writes its shadow bank
+     - refused, ALARM.swap_refused, the bank does not change
+   * - Swap after a host table write
+     - cannot overlap, because the write is answered only after the actuator has accepted or refused it
+   * - Coefficient write while the generator runs
+     - discarded, GENERATOR.refused
+   * - Capture or covariance readback while the array runs
+     - refused, reads 0, ALARM.readback_refused
+   * - Capture readback of the half being captured
      - returns whatever the buffer holds, order free
-   * - Covariance start while the same half is being captured
-     - the array reads whatever the buffer holds, order free, the host must wait for capture done
-   * - Write to a register whose domain is in reset
-     - discarded, ALARM.access_in_reset
+   * - Capture start into the half the array reads, or while a capture runs
+     - refused, CAPTURE_STATUS.start_refused
+   * - Covariance start while it runs
+     - refused, COV_STATUS.start_refused
+   * - Covariance start on a half that is still being captured
+     - accepted, the array reads whatever the buffer holds, order free; the host waits for CAPTURE_STATUS.done
+   * - Sample-domain reset during a capture
+     - the capture ends with failed and end cause 2
+   * - Adaptation-domain reset during a generator run or covariance run
+     - the run stops, BANK and ACCEPTED keep their values, the shadow bank holds a partial table
+   * - Access to the adaptation domain while it is in reset
+     - refused, reads 0, ALARM.access_in_reset
+   * - Write of a configuration word while the receiving domain is in reset
+     - accepted in the control domain and delivered after the reset
+   * - Control-domain reset in mid-transaction
+     - the slave ignores the rest of the transaction until CS_N rises; an access in flight may or may not
+       complete

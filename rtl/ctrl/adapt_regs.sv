@@ -82,7 +82,8 @@ module adapt_regs (
   output logic        table_refused_event,
   output logic        swap_refused_event,
   output logic        capture_failed_event,
-  output logic        readback_refused_event
+  output logic        readback_refused_event,
+  output logic        bus_error_event
 );
 
   typedef enum logic [2:0] {
@@ -150,7 +151,8 @@ module adapt_regs (
       14'h00C8: read_data = {26'd0, coefficient_pointer};
       14'h00C9: read_data = {14'd0, coefficient_i};
       14'h00CA: read_data = '0;
-      14'h00CB: read_data = {28'd0, generator_refused_flag, generator_done_flag, generator_busy, generator_antenna};
+      14'h00CB: read_data = {27'd0, generator_refused_flag, generator_done_flag, generator_busy, generator_antenna,
+                             1'b0};
       14'h0100: read_data = {28'd0, readback_half, capture_half, 2'b00};
       14'h0101: read_data = {6'd0, capture_floor};
       14'h0102: read_data = {8'd0, capture_deadline};
@@ -223,6 +225,7 @@ module adapt_regs (
       table_refused_event      <= 1'b0;
       swap_refused_event       <= 1'b0;
       readback_refused_event   <= 1'b0;
+      bus_error_event          <= 1'b0;
       capture_start_refused    <= 1'b0;
       covariance_start_refused <= 1'b0;
       swap                     <= '0;
@@ -237,6 +240,7 @@ module adapt_regs (
       table_refused_event    <= 1'b0;
       swap_refused_event     <= 1'b0;
       readback_refused_event <= 1'b0;
+      bus_error_event        <= 1'b0;
       swap                   <= '0;
       accepted_write         <= 1'b0;
 
@@ -265,6 +269,8 @@ module adapt_regs (
                 result_read <= 1'b1;
                 state       <= ResultWait;
               end
+            end else if (bus_addr[23:16] != 8'h00 || !address_valid) begin
+              bus_error_event <= 1'b1;
             end else if (bus_write) begin
               case (bus_addr[15:2])
                 14'h00C1:

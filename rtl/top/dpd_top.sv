@@ -286,6 +286,7 @@ module dpd_top (
   logic [23:0] adapt_bus_addr;
   logic [31:0] adapt_bus_wdata, adapt_bus_rdata;
   logic        table_refused_event, swap_refused_event, capture_failed_event, readback_refused_event;
+  logic        adapt_bus_error;
 
   bus_crossing adapt_bus (
     .src_clk(ctrl_clk), .src_rst(ctrl_rst),
@@ -313,14 +314,15 @@ module dpd_top (
     .covariance_start, .covariance_half, .covariance_start_ready,
     .covariance_busy, .covariance_busy_half, .covariance_done, .covariance_cycles,
     .result_read, .result_read_ready, .result_address, .result_valid, .result_re, .result_im,
-    .table_refused_event, .swap_refused_event, .capture_failed_event, .readback_refused_event
+    .table_refused_event, .swap_refused_event, .capture_failed_event, .readback_refused_event,
+    .bus_error_event(adapt_bus_error)
   );
 
   // status and alarms into the control domain
   logic [17:0] status_raw, status;
   logic [15:0] bb_arrival, obs_arrival;
   logic [21:0] sample_events, sample_alarms;
-  logic [3:0]  adapt_events, adapt_alarms;
+  logic [4:0]  adapt_events, adapt_alarms;
   logic        watchdog_seen;
   logic [31:0] alarm_set;
 
@@ -355,9 +357,9 @@ module dpd_top (
     .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_event(sample_alarms)
   );
 
-  assign adapt_events = {readback_refused_event, capture_failed_event, swap_refused_event, table_refused_event};
+  assign adapt_events = {adapt_bus_error, readback_refused_event, capture_failed_event, swap_refused_event, table_refused_event};
 
-  event_sync #(.WIDTH(4)) adapt_alarm_crossing (
+  event_sync #(.WIDTH(5)) adapt_alarm_crossing (
     .src_clk(adapt_clk), .src_rst(adapt_rst), .src_event(adapt_events),
     .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_event(adapt_alarms)
   );
@@ -367,6 +369,7 @@ module dpd_top (
     alarm_set[20:0]  = sample_alarms[20:0];
     alarm_set[21]    = watchdog_seen;
     alarm_set[23]    = sample_alarms[21];
+    alarm_set[24]    = adapt_alarms[4];
     alarm_set[27]    = adapt_alarms[0];
     alarm_set[28]    = adapt_alarms[2];
     alarm_set[29]    = adapt_alarms[1];
