@@ -101,18 +101,22 @@ def ofdm(n_samples, rms_dbfs=-12.0, seed=0, papr_db=8.0, tdd=None, tdd_phase=0):
     samples in a gap are 0.
     """
     rng = np.random.default_rng(seed)
-    n_base = -(-n_samples // 3) + 2 * len(INTERPOLATOR)
-    x = ofdm_base(rng, n_base)
+
+    # Filter start-up at both ends is generated and dropped
+    margin = len(CHANNEL_FILTER)
+    x = ofdm_base(rng, -(-n_samples // 3) + 2 * margin)
     x = filter_same(x, CHANNEL_FILTER)
     if papr_db is not None:
         x = reduce_crest(x, papr_db)
 
     upsampled = np.zeros(3 * x.size, complex)
     upsampled[::3] = x
-    x = filter_same(upsampled, INTERPOLATOR)[len(INTERPOLATOR):][:n_samples]
+    x = filter_same(upsampled, INTERPOLATOR)[3 * margin:][:n_samples]
 
-    x *= 10 ** (rms_dbfs / 20) / np.sqrt(np.mean(np.abs(x) ** 2))
-    x[~tdd_mask(n_samples, tdd, tdd_phase)] = 0
+    on = tdd_mask(n_samples, tdd, tdd_phase)
+    x[~on] = 0
+    if on.any():
+        x *= 10 ** (rms_dbfs / 20) / np.sqrt(np.mean(np.abs(x[on]) ** 2))
     return quantize(x)
 
 

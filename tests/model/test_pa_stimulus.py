@@ -1,13 +1,17 @@
 """PA chains, OFDM stimulus and ACPR."""
 
+import subprocess
 import sys
 from pathlib import Path
 
 import numpy as np
 import pytest
 
-sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "model" / "pa"))
 
+import survey  # noqa: E402
 from dpd import acpr, pa, stimulus  # noqa: E402
 
 N = 40000
@@ -148,6 +152,42 @@ def test_pa_acpr_range(model, level, low, high):
     assert low <= acpr.acpr(adc[SETTLE:]).worst <= high
 
 
+@pytest.mark.parametrize("model", pa.MODELS)
+def test_observation_path(model):
+    chain = pa.PAChain(model, 3)
+    chain.set("noise_dbfs", -200.0)
+    adc, out = chain.process(drive(-12.0))
+
+    # Ideal delay, gain and phase applied to the PA output in the frequency domain
+    frequency = np.fft.fftfreq(out.size)
+    delayed = np.fft.ifft(np.fft.fft(out) * np.exp(-2j * np.pi * frequency * chain.get("delay")))
+    loop = chain.get("loop_gain") * np.exp(1j * np.pi / 180 * chain.get("loop_phase"))
+    expected = delayed * loop / 10 ** (chain.get("gain_db") / 20)
+    inner = slice(SETTLE, N - SETTLE)
+    assert acpr.nmse_db(expected[inner], acpr.as_complex(adc)[inner]) < -55.0
+
+
+@pytest.mark.parametrize("flags", [["-O0"], ["-O3", "-mfma"]])
+def test_same_results_from_a_separate_build(tmp_path, flags):
+    """A harness compiling the sources with its own flags must see the same words and PA output, bit for bit."""
+    source = ROOT / "model" / "pa"
+    program = tmp_path / "pa_dump"
+    subprocess.run(["g++", *flags, "-std=c++17", "-o", str(program), str(source / "pa_dump.cpp"),
+                    str(source / "pa_models.cpp")], check=True)
+    words = drive(-12.0, 20000)
+    for model in pa.MODELS:
+        pa_file = tmp_path / f"pa_out{model}.raw"
+        result = subprocess.run([str(program), str(model), "77", "drive=1.1", "--pa-out", str(pa_file)],
+                                input=words.tobytes(), capture_output=True, check=True)
+        separate = np.frombuffer(result.stdout, np.int16).reshape(-1, 2)
+        separate_out = np.fromfile(pa_file, np.float64).view(np.complex128)
+        chain = pa.PAChain(model, 77)
+        chain.set("drive", 1.1)
+        adc, out = chain.process(words)
+        assert np.array_equal(separate, adc)
+        assert np.array_equal(separate_out, out)
+
+
 def test_adc_saturates():
     chain = pa.PAChain(0, 1)
     chain.set("drive", 4.0)
@@ -171,34 +211,9 @@ def test_bad_settings_refused():
         chain.process(np.zeros((10, 2), np.int32))
 
 
-# GMP correction: a few direct-learning steps with 8 branches, lags 0..7 and orders 0..4
-
-LAYOUT = [(0, 0), (1, 1), (2, 2), (3, 3), (0, 1), (1, 0), (0, 2), (2, 0)]
-
-
-def gmp_basis(x):
-    columns = []
-    for signal_lag, envelope_lag in LAYOUT:
-        delayed = np.r_[np.zeros(signal_lag), x[:x.size - signal_lag]]
-        envelope = np.abs(np.r_[np.zeros(envelope_lag), x[:x.size - envelope_lag]])
-        columns += [delayed * envelope ** k for k in range(5)]
-    return np.stack(columns, axis=1)
-
+# GMP correction with 8 branches, lags 0..7 and orders 0..4
 
 @pytest.mark.parametrize("model", pa.MODELS)
 def test_gmp_corrects(model):
-    x = acpr.as_complex(drive(-12.0))
-    basis = gmp_basis(x)
-    coefficients = np.zeros(basis.shape[1], complex)
-    coefficients[0] = 1.0
-    chain = pa.PAChain(model, 5)
-    gain = 10 ** (chain.get("gain_db") / 20)
-    history = []
-    for _ in range(5):
-        chain.reset()
-        _, out = chain.process(basis @ coefficients)
-        history.append(acpr.acpr(out[SETTLE:]).worst)
-        error = out / gain - x
-        step = np.linalg.lstsq(basis[SETTLE:], error[SETTLE:], rcond=None)[0]
-        coefficients -= 0.7 * step
+    history = survey.direct_learning(model, drive(-12.0), 4)
     assert history[-1] <= history[0] - 10.0
