@@ -65,6 +65,7 @@ class SlotRecord:
     lam_log2: int = 0
     normalized_error: float = float("nan")
     flag: str = ""
+    min_pivot: float = float("nan")
 
 
 def find_capture(x_cap, ok, start, length, thresholds):
@@ -182,6 +183,8 @@ class Adapter:
             return record
 
         solution = self.engine.solve(result, state.lam_log2)
+        if solution.pivots:
+            record.min_pivot = min(solution.pivots)
         if solution.flag:
             state.rank_flags += 1
             record.flag = solution.flag

@@ -1,8 +1,23 @@
 """Solver arithmetic: our floating-point format, scaling, rank test, damped LDL^H, substitution and step.
 
 A number is a pair (m, e) of Python ints with value m * 2^e. A nonzero m is normalized to |m| in
-[2^(M-1), 2^M) with M mantissa bits (34 by default). Every operation is correctly rounded to nearest, ties to
-even, and the exponent E = e + M - 1 of a result must lie in [-1022, 1023].
+[2^(M-1), 2^M) with M mantissa bits (51 by default). Every operation (add, subtract, multiply, divide, integer
+conversion) is correctly rounded to nearest, ties to even, and the exponent E = e + M - 1 of a result must lie in
+[-1022, 1023]. Scaling by 2^k only moves the exponent. Complex values are (re, im) pairs, and a complex product
+rounds each real product and then the sum, as cmul and cmul_conj spell out.
+
+The solve, for the unknowns u = b*5 + k in branch order (k = 0 only on the lowest branch of each signal lag):
+
+1. Energy floor: R_uu < max(1, (Sx << 18) >> 30) raises the rank flag (Sx from the array's power row).
+2. Conversion and scaling: t_u = floor(floor(log2 R_uu) / 2); A_uv = F(R_uv) 2^(-t_u - t_v) from the array's
+   upper triangle (u <= v), conj for u > v; b_u = F(p_u) 2^(-t_u - 1). The diagonal of A lies in [1, 4).
+3. Rank test: LDL^H of A without damping; a pivot below tau = 2^-32 raises the rank flag.
+4. Damped factorization: LDL^H of A + lambda I, lambda = 2^L with L >= the floor -16.
+5. Substitution: forward, times the pivot reciprocals, back (order in substitute); Delta_u = x_u 2^(-t_u).
+6. Step: a_u <- sat32(a_u - Q2.29(mu * Delta_u)) with mu = 3/4, each product rounded in the format and then
+   to Q2.29 (nearest, ties to even). The generator takes sat18((a + 2^13) >> 14) as Q2.15.
+
+A rank flag writes nothing. Delta is in real units because R is scaled by 2^48 and p by 2^49 in the array.
 """
 from dataclasses import dataclass
 
@@ -25,8 +40,8 @@ class RankDeficient(Exception):
 
 @dataclass(frozen=True)
 class Settings:
-    mantissa: int = 34
-    tau_log2: int = -24
+    mantissa: int = 51
+    tau_log2: int = -32
     lambda_floor_log2: int = -16
     mu_numerator: int = 3
     mu_log2: int = -2
@@ -36,7 +51,7 @@ class Settings:
 class Arithmetic:
     """Correctly rounded operations for one mantissa width."""
 
-    def __init__(self, mantissa=34):
+    def __init__(self, mantissa=51):
         self.bits = mantissa
         self.zero = (0, 0)
 
@@ -139,12 +154,13 @@ class Arithmetic:
         return (self.mul(x[0], real), self.mul(x[1], real))
 
 
-def ldl(arith, upper, tau=None, damping=None):
+def ldl(arith, upper, tau=None, damping=None, record_only=False):
     """LDL^H of the Hermitian matrix whose upper triangle is upper[i][j] (j >= i), in the fixed order below.
 
     Column j: c_ij = A_ij - sum_{k<j} c_ik conj(L_jk) for i >= j, k ascending (only the real part for i = j);
     d_j = c_jj (+ damping, added once to A_jj before the sum); r_j = rnd(1 / d_j); L_ij = c_ij * r_j.
-    A pivot d_j < tau (or d_j <= 0 when tau is None) raises RankDeficient. A_ij for i > j is conj(upper[j][i]).
+    A pivot d_j < tau (or d_j <= 0 when tau is None) raises RankDeficient; record_only keeps going past any
+    nonzero pivot, for studies. A_ij for i > j is conj(upper[j][i]).
     Returns (L, c, reciprocal, pivots) where L[i][j] and c[i][j] hold column j below the diagonal.
     """
     n = len(upper)
@@ -159,7 +175,8 @@ def ldl(arith, upper, tau=None, damping=None):
         for k in range(j):
             c, l = work[j][k], lower[j][k]
             diagonal = arith.sub(diagonal, arith.add(arith.mul(c[0], l[0]), arith.mul(c[1], l[1])))
-        if (tau is None and diagonal[0] <= 0) or (tau is not None and arith.less(diagonal, tau)):
+        if diagonal[0] == 0 or (tau is None and diagonal[0] < 0 and not record_only) or \
+                (tau is not None and arith.less(diagonal, tau) and not record_only):
             raise RankDeficient(j, "pivot below threshold")
         pivots.append(diagonal)
         r = arith.div((1, 0), diagonal)
@@ -206,6 +223,27 @@ def check_distinct(layout):
     return layout
 
 
+def scaled_system(arith, gram, cross, index):
+    """Power-of-two scaling to a diagonal in [1, 4): A_ij = R_ij 2^(-t_i - t_j), b_i = p_i 2^(-t_i - 1).
+
+    t_i = floor(floor(log2 R_ii) / 2). The extra 2^-1 on b undoes the array's p scale of 2^49 against 2^48.
+    """
+    n = len(index)
+    shift = [(gram[i, i][0].bit_length() - 1) >> 1 for i in index]
+    upper = [[None] * n for _ in range(n)]
+    for i in range(n):
+        for j in range(i, n):
+            re, im = gram[index[i], index[j]]
+            upper[i][j] = (arith.power_of_two(arith.integer(re), -shift[i] - shift[j]),
+                           arith.power_of_two(arith.integer(im), -shift[i] - shift[j]))
+    rhs = []
+    for i in range(n):
+        re, im = cross[index[i]]
+        rhs.append((arith.power_of_two(arith.integer(re), -shift[i] - 1),
+                    arith.power_of_two(arith.integer(im), -shift[i] - 1)))
+    return shift, upper, rhs
+
+
 @dataclass
 class Solution:
     flag: str = ""
@@ -224,7 +262,6 @@ def solve(result, layout, lam_log2, settings=Settings()):
     arith = Arithmetic(settings.mantissa)
     gram, cross = fixed.gram_and_cross(result, layout)
     index = unknowns(layout)
-    n = len(index)
 
     # energy floor on the diagonal
     sx = result[fixed.ROW_SX, 0][0]
@@ -234,19 +271,7 @@ def solve(result, layout, lam_log2, settings=Settings()):
         if value < floor:
             return Solution(flag=f"energy floor at unknown {index[column]}")
 
-    # power-of-two scaling to a diagonal in [1, 4)
-    shift = [(value.bit_length() - 1) >> 1 for value in diagonal]
-    upper = [[None] * n for _ in range(n)]
-    for i in range(n):
-        for j in range(i, n):
-            re, im = gram[index[i], index[j]]
-            upper[i][j] = (arith.power_of_two(arith.integer(re), -shift[i] - shift[j]),
-                           arith.power_of_two(arith.integer(im), -shift[i] - shift[j]))
-    rhs = []
-    for i in range(n):
-        re, im = cross[index[i]]
-        rhs.append((arith.power_of_two(arith.integer(re), -shift[i] - 1),
-                    arith.power_of_two(arith.integer(im), -shift[i] - 1)))
+    shift, upper, rhs = scaled_system(arith, gram, cross, index)
 
     # undamped rank test, then the damped factorization
     tau = (1, settings.tau_log2)

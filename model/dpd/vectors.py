@@ -19,6 +19,9 @@ with a // line naming its generator. Words are two's complement, components pack
 | cov_x.hex | 8192 x 36 bit | capture x words {4'b0, I, Q} at address n |
 | cov_y.hex | 8192 x 36 bit | capture y words {I[17:0], Q[17:0]} |
 | cov_result.hex | 960 x 132 bit | {re[65:0], im[65:0]} at line row*5 + lane |
+| align_setting.hex | 3 lines | delay D (11 bit), phase f (5 bit), gain {gI[17:0], gQ[17:0]} Q3.15 |
+| align_x.hex, align_yobs.hex | n x 32 bit | reference and observation words |
+| align_xcap.hex, align_y.hex | n x 32, n x 36 bit | expected x_cap and aligned y |
 
 The actuator vectors use act_tables.hex, which is tablegen_tables.hex with a few entries forced to full scale so
 that the output saturates. The covariance capture follows a memoryless compressive PA with gain and phase error,
@@ -30,7 +33,7 @@ import sys
 
 import numpy as np
 
-from . import fixed
+from . import aligner, fixed
 
 
 def _hex(values, bits):
@@ -88,7 +91,7 @@ def compressive_pa(x, rng):
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m dpd.vectors", description="RTL test vectors")
     parser.add_argument("out")
-    parser.add_argument("--case", default="all", choices=["all", "cordic", "actuator", "tablegen", "covariance"])
+    parser.add_argument("--case", default="all", choices=["all", "cordic", "actuator", "tablegen", "covariance", "aligner"])
     parser.add_argument("--samples", type=int, default=4096)
     parser.add_argument("--rms", type=float, default=-12.0, help="input RMS in dBFS")
     parser.add_argument("--seed", type=int, default=1)
@@ -100,7 +103,7 @@ def main(argv=None):
     layout = random_layout(rng) if args.random_layout else fixed.check_layout(args.layout)
     folder = pathlib.Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
-    cases = ["cordic", "actuator", "tablegen", "covariance"] if args.case == "all" else [args.case]
+    cases = ["cordic", "actuator", "tablegen", "covariance", "aligner"] if args.case == "all" else [args.case]
     psi = fixed.psi_rom()
     _write(folder, "layout.hex", [f"{(d << 4) | m:02x}" for d, m in layout])
 
@@ -143,6 +146,21 @@ def main(argv=None):
         mask = (1 << 66) - 1
         lines = [f"{((re & mask) << 66) | (im & mask):033x}" for re, im in result.reshape(-1, 2)]
         _write(folder, "cov_result.hex", lines)
+
+    if "aligner" in cases:
+        rng = np.random.default_rng([args.seed, 5])
+        setting = aligner.Setting(int(rng.integers(0, 40)), int(rng.integers(0, aligner.PHASES)),
+                                  tuple(int(g) for g in rng.integers(-131072, 131072, size=2)))
+        x = noise(rng, args.samples, args.rms)
+        y_obs = noise(rng, args.samples, args.rms)
+        y_obs[-64:] = noise(rng, 64, 0.0)
+        x_cap, y = aligner.align(x, y_obs, setting)
+        _write(folder, "align_setting.hex", [f"{setting.delay:03x}", f"{setting.fraction:02x}"] +
+               _hex(_pack(np.array([setting.gain]), 18), 36))
+        _write(folder, "align_x.hex", _hex(_pack(x, 16), 32))
+        _write(folder, "align_yobs.hex", _hex(_pack(y_obs, 16), 32))
+        _write(folder, "align_xcap.hex", _hex(_pack(x_cap, 16), 32))
+        _write(folder, "align_y.hex", _hex(_pack(y, 18), 36))
 
     print(f"vectors written to {folder}: layout {layout}, cases {', '.join(cases)}")
     return 0

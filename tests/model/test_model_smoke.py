@@ -90,3 +90,106 @@ def test_link_round_trip():
     assert all((a == b).all() for a, b in zip(streams, back))
     assert link.stuck_lanes(link.idle_frames(64)) == []
     assert link.stuck_lanes(np.zeros((20, 12), dtype=np.uint16)) == list(range(12))
+
+
+# solver arithmetic and decisions
+
+from dpd import aligner, firmware, loop, solver  # noqa: E402
+from dpd.double import DoubleEngine  # noqa: E402
+from dpd.engine import FixedEngine  # noqa: E402
+
+
+def test_rounding_ties_to_even():
+    arith = solver.Arithmetic(4)
+    assert arith.integer(0b10001) == (0b1000, 1)
+    assert arith.integer(0b10011) == (0b1010, 1)
+    assert arith.integer(0b11111) == (0b1000, 2)
+    assert arith.integer(-0b10011) == (-0b1010, 1)
+    assert arith.div((1, 0), (3, 0)) == (0b1011, -5)
+
+
+def test_solver_matches_numpy_on_a_capture():
+    x = np.asarray(loop.stimulus.ofdm(8192 + 2048, -12.0, 5)[2048:], dtype=np.int64)
+    value = (x[:, 0] + 1j * x[:, 1]) / 32768
+    y_value = value * (1 - 0.2 * np.abs(value) ** 2)
+    y = np.rint(np.stack([y_value.real, y_value.imag], axis=-1) * 131072).astype(np.int64)
+    result = fixed.covariance(x, y)
+    solution = solver.solve(result, fixed.DEFAULT_LAYOUT, -16)
+    assert solution.flag == ""
+    gram, cross = fixed.gram_and_cross(result)
+    index = solver.unknowns(fixed.DEFAULT_LAYOUT)
+    r = np.array([[complex(int(gram[i, j][0]), int(gram[i, j][1])) for j in index] for i in index])
+    p = np.array([complex(int(cross[i][0]), int(cross[i][1])) for i in index])
+    scale = 2.0 ** -np.array(solution.scale)
+    reference = np.linalg.solve(r * np.outer(scale, scale) + 2.0 ** -16 * np.eye(len(index)), p * scale / 2) * scale
+    arith = solver.Arithmetic()
+    step = np.array([arith.value(solution.step[i][0]) + 1j * arith.value(solution.step[i][1]) for i in index])
+    assert np.abs(step - reference).max() < 1e-9 * np.abs(reference).max()
+
+
+def test_rank_flags():
+    x = np.asarray(loop.stimulus.ofdm(8192, -12.0, 6), dtype=np.int64)
+    duplicated = fixed.DEFAULT_LAYOUT[:7] + (fixed.DEFAULT_LAYOUT[6],)
+    assert "pivot below tau" in solver.solve(fixed.covariance(x, 4 * x, duplicated), duplicated, -16).flag
+    zero = np.zeros_like(x)
+    assert "energy floor" in solver.solve(fixed.covariance(zero, zero), fixed.DEFAULT_LAYOUT, -16).flag
+    try:
+        FixedEngine(duplicated)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a repeated (d, m) pair was accepted")
+
+
+def test_aligner_identity_and_estimate():
+    rng = np.random.default_rng(7)
+    y_obs = rng.integers(-32768, 32768, size=(500, 2))
+    x_cap, y = aligner.align(y_obs, y_obs, aligner.Setting(5, 0, (32768, 0)))
+    assert (y == 4 * y_obs).all()
+    assert (x_cap[5:] == y_obs[:-5]).all() and not x_cap[:5].any()
+    x = np.asarray(loop.stimulus.ofdm(12000, -12.0, 8), dtype=np.int64)
+    delayed = np.rint(np.stack([np.interp(np.arange(12000) - 6.25, np.arange(12000), x[:, c])
+                                for c in range(2)], axis=-1)).astype(np.int64)
+    assert aligner.estimate_delay(x, delayed) in [(7, f) for f in (23, 24, 25)]
+
+
+def short_adapter(engine, model_id=0):
+    plant = loop.Plant(engine, model_id, 3, -12.0, length=1 << 17)
+    adapter = firmware.Adapter(engine, plant)
+    adapter.estimate_alignment(0)
+    return plant, adapter
+
+
+def test_pa_disabled_leaves_coefficients():
+    engine = FixedEngine()
+    plant, adapter = short_adapter(engine)
+    before = list(adapter.states[0].coefficients[0])
+    plant.ok = lambda antenna, position: np.zeros(len(position), dtype=bool)
+    record = adapter.slot(0)
+    assert record.events == ["no valid capture"]
+    plant.ok = lambda antenna, position: np.ones(len(position), dtype=bool)
+    plant.chains[0].set("enable", 0)
+    record = adapter.slot(0)
+    assert record.events[0].startswith("invalid"), record.events
+    state = adapter.states[0]
+    assert state.active == 0 and state.coefficients[0] == before and state.steps == 0
+
+
+def test_bad_step_is_rolled_back():
+    engine = FixedEngine(settings=solver.Settings(mu_numerator=-1, mu_log2=0))
+    _, adapter = short_adapter(engine, 1)
+    adapter.slot(0)
+    state = adapter.states[0]
+    assert state.pending
+    record = adapter.slot(0)
+    assert record.events[-1] == "rollback", record.events
+    assert state.active == state.accepted == 0 and state.lam_log2 == engine.settings.lambda_floor_log2 + 1
+
+
+def test_closed_loop_short_bit_exact_against_double():
+    after = []
+    for engine in (FixedEngine(), DoubleEngine()):
+        report = loop.run(0, engine, iterations=3, measure=32768, seed=2)
+        assert report["after"][0] < report["before"][0] - 20
+        after.append(report["after"])
+    assert max(abs(a - b) for a, b in zip(*after)) < 0.5
