@@ -7,6 +7,8 @@ from pathlib import Path
 
 import numpy as np
 
+from .stimulus import quantize
+
 SOURCE = Path(__file__).resolve().parents[1] / "pa"
 MODELS = (0, 1, 2)
 
@@ -51,8 +53,7 @@ def to_words(dac):
     """int16 (n, 2) I/Q words, or complex full-scale values rounded and saturated to them."""
     dac = np.asarray(dac)
     if np.iscomplexobj(dac):
-        words = np.stack([np.round(dac.real * 32768), np.round(dac.imag * 32768)], axis=1)
-        return np.clip(words, -32768, 32767).astype(np.int16)
+        return quantize(dac)
     if dac.ndim == 2 and dac.shape[1] == 2 and dac.dtype == np.int16:
         return dac
     raise ValueError("expected complex full-scale values or an (n, 2) int16 array")

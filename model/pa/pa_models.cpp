@@ -1,19 +1,20 @@
 // Behavioural PA chains: DAC word, PA, coupler, loop delay, gain and phase, noisy ADC
 #include "pa_models.h"
 
+// Keep a*b+c as two roundings on every compiler and target, also inside the inlined std::complex operators, so
+// that every build gives the same words.
+#if defined(__clang__)
+#pragma clang fp contract(off)
+#elif defined(__GNUC__)
+#pragma GCC optimize("fp-contract=off")
+#endif
+
 #include <cmath>
 #include <complex>
 #include <cstdint>
 #include <cstring>
 #include <limits>
 #include <new>
-
-// Keep a*b+c as two roundings on every compiler and target, so that every build gives the same words.
-#if defined(__clang__)
-#pragma clang fp contract(off)
-#elif defined(__GNUC__)
-#pragma GCC optimize("fp-contract=off")
-#endif
 
 namespace {
 
