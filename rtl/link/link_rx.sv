@@ -1,7 +1,13 @@
-// LVDS receive link (port list fixed, body follows)
+// LVDS receive link with deterministic release into the sample domain.
+// The forwarded clock drives the IDDRX2F gearing through ECLKSYNCB and CLKDIVF. link_rx_align centres,
+// word-aligns and deskews the lanes on the training pattern, then writes every data frame as three sample
+// words into a Gray FIFO. The sample domain releases the FIFO at a programmed phase of the reference-aligned
+// frame counter, checks the arrival margin, and raises the training request on any alarm.
 module link_rx #(
-  parameter int LANES = 12,
-  parameter int WIDTH = LANES / 6 * 32
+  parameter int LANES       = 12,
+  parameter int WIDTH       = LANES / 6 * 32,
+  parameter int SCAN_DWELL  = 32,
+  parameter bit PHASE_CHECK = 1'b1
 ) (
   // Pins
   input  logic                 lvds_clk,
@@ -29,16 +35,251 @@ module link_rx #(
   output logic [4:0]           link_phase
 );
 
-  assign link_sclk     = 1'b0;
-  assign link_rst      = 1'b1;
-  assign eye_tap       = '0;
-  assign bit_slip      = '0;
-  assign sample_valid  = 1'b0;
-  assign sample_data   = '0;
-  assign aligned       = 1'b0;
-  assign train_req     = 1'b1;
-  assign alarm         = '0;
-  assign arrival_phase = '0;
-  assign link_phase    = '0;
+  localparam logic [15:0] TRAINING [12] = '{
+    16'hED48, 16'hED28, 16'hED24, 16'hED18, 16'hED14, 16'hED12,
+    16'hECA8, 16'hECA4, 16'hECA2, 16'hEC98, 16'hEC94, 16'hEC92
+  };
+
+  // Clocking
+  logic eclk;
+  logic sclk;
+  logic eclk_stop;
+  logic divider_rst;
+  logic hold;
+  logic clock_lost;
+
+  ECLKSYNCB edge_sync (.ECLKI(lvds_clk), .STOP(eclk_stop), .ECLKO(eclk));
+
+  CLKDIVF #(.DIV("2.0")) divider (.CLKI(eclk), .RST(divider_rst), .ALIGNWD(1'b0), .CDIVX(sclk));
+
+  assign link_sclk = sclk;
+
+  reset_sync link_reset_sync (.clk(sclk), .rst_in(hold | link_rst_req), .rst_out(link_rst));
+
+  // Free-running beat for the activity check; it has no reset so that it runs while the domain is held
+  logic [1:0] beat = '0;
+
+  always_ff @(posedge sclk) beat <= beat + 1'b1;
+
+  link_clock_monitor monitor (
+    .sample_clk(sample_clk), .sample_rst(sample_rst), .reset_request(link_rst_req), .beat(beat[1]),
+    .eclk_stop(eclk_stop), .divider_rst(divider_rst), .hold(hold), .lost(clock_lost)
+  );
+
+  // Lanes
+  logic                 delay_load_n;
+  logic [LANES-1:0]     delay_move;
+  logic [2*LANES-1:0]   bit_delay;
+  logic [2*LANES-1:0]   nibble_delay;
+  logic [15:0]          frame [LANES];
+  logic [LANES-1:0]     frame_training;
+  logic [LANES-1:0]     repeat_error;
+  logic [LANES-1:0]     stuck;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+    link_rx_lane #(.TRAINING(TRAINING[lane])) receiver (
+      .pad(lvds_data[lane]), .eclk(eclk), .sclk(sclk), .rst(link_rst),
+      .delay_load_n(delay_load_n), .delay_move(delay_move[lane]),
+      .bit_delay(bit_delay[2*lane +: 2]), .nibble_delay(nibble_delay[2*lane +: 2]),
+      .frame(frame[lane]), .frame_training(frame_training[lane]),
+      .repeat_error(repeat_error[lane]), .stuck(stuck[lane])
+    );
+  end
+
+  // Alignment
+  logic [1:0] frame_count;
+  logic       phase_valid;
+  logic [4:0] phase;
+  logic       retrain_link;
+  logic       trained;
+  logic       take;
+  logic       fail_link;
+  logic       stuck_link;
+  logic       phase_link;
+  logic       training_link;
+
+  frame_vernier vernier (
+    .sample_clk(sample_clk), .sample_rst(sample_rst), .frame_phase(frame_phase),
+    .sclk(sclk), .rst(link_rst), .frame_count(frame_count), .phase_valid(phase_valid), .phase(phase)
+  );
+
+  link_rx_align #(.LANES(LANES), .DWELL(SCAN_DWELL), .PHASE_CHECK(PHASE_CHECK)) align (
+    .sclk(sclk), .rst(link_rst), .retrain(retrain_link),
+    .delay_load_n(delay_load_n), .delay_move(delay_move), .bit_delay(bit_delay),
+    .nibble_delay(nibble_delay), .frame_training(frame_training), .repeat_error(repeat_error),
+    .stuck(stuck), .frame_count(frame_count), .phase_valid(phase_valid), .phase(phase),
+    .trained(trained), .take(take), .eye_tap(eye_tap), .lane_delay(bit_slip),
+    .alarm_fail(fail_link), .alarm_stuck(stuck_link), .alarm_phase(phase_link),
+    .alarm_training(training_link)
+  );
+
+  // Frame to sample words: s0 is written with the frame, s1 and s2 in the next two cycles.
+  // The first data frame is the one that ends training, and every frame after it is written.
+  logic [WIDTH-1:0] word [3];
+  logic [WIDTH-1:0] held [2];
+  logic [1:0]       pending;
+  logic             writing;
+  logic             frame_write;
+  logic             write;
+  logic [WIDTH-1:0] write_data;
+  logic             overflow;
+
+  always_comb
+    for (int slot = 0; slot < 3; slot++)
+      for (int stream = 0; stream < LANES / 6; stream++)
+        word[slot][32*stream +: 32] = {frame[6*stream + 2*slot], frame[6*stream + 2*slot + 1]};
+
+  assign frame_write = take && (writing || !(&frame_training));
+
+  always_ff @(posedge sclk or posedge link_rst)
+    if (link_rst) begin
+      writing <= 1'b0;
+      held    <= '{default: '0};
+      pending <= '0;
+    end else begin
+      if (!trained)         writing <= 1'b0;
+      else if (frame_write) writing <= 1'b1;
+
+      if (frame_write) begin
+        held    <= '{word[1], word[2]};
+        pending <= 2'd2;
+      end else if (pending != 0) begin
+        held[0] <= held[1];
+        pending <= pending - 1'b1;
+      end
+    end
+
+  assign write      = frame_write || pending != 0;
+  assign write_data = pending != 0 ? held[0] : word[0];
+
+  logic read;
+  logic read_rst;
+  logic empty;
+  logic underflow;
+
+  async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(4)) buffer (
+    .wr_clk(sclk), .wr_rst(link_rst || !trained), .wr_en(write), .wr_data(write_data),
+    .wr_full(), .wr_overflow(overflow),
+    .rd_clk(sample_clk), .rd_rst(read_rst), .rd_en(read), .rd_data(sample_data),
+    .rd_empty(empty), .rd_underflow(underflow)
+  );
+
+  // Link-domain events into the sample domain
+  logic [4:0] link_event;
+  logic [4:0] sample_event;
+
+  assign link_event = {fail_link, training_link, phase_link, stuck_link, overflow};
+
+  for (genvar index = 0; index < 5; index++) begin : events
+    pulse_sync crossing (
+      .src_clk(sclk), .src_rst(link_rst), .src_pulse(link_event[index]),
+      .dst_clk(sample_clk), .dst_rst(sample_rst), .dst_pulse(sample_event[index])
+    );
+  end
+
+  logic retrain;
+
+  pulse_sync retrain_crossing (
+    .src_clk(sample_clk), .src_rst(sample_rst), .src_pulse(retrain),
+    .dst_clk(sclk), .dst_rst(link_rst), .dst_pulse(retrain_link)
+  );
+
+  logic trained_seen;
+
+  sync2 trained_sync (.clk(sample_clk), .rst(sample_rst), .d(trained), .q(trained_seen));
+
+  sync2 #(.WIDTH(5)) phase_sync (.clk(sample_clk), .rst(sample_rst), .d(phase), .q(link_phase));
+
+  // Release
+  typedef enum logic [2:0] {IDLE, WAIT_DATA, RELEASE, RUN, DROP} state_t;
+
+  state_t     state;
+  logic [3:0] countdown;
+  logic [1:0] ahead;
+  logic       arrival_known;
+  logic       margin_alarm;
+  logic       arrival_alarm;
+  logic       slip_alarm;
+
+  // Cycles from the first visible cycle to the release phase
+  assign ahead = release_phase >= frame_phase ? release_phase - frame_phase : release_phase + 2'd3 - frame_phase;
+
+  assign read_rst = sample_rst || state == IDLE || state == DROP;
+  assign read     = state == RUN;
+
+  always_ff @(posedge sample_clk or posedge sample_rst)
+    if (sample_rst) begin
+      state         <= IDLE;
+      countdown     <= '0;
+      arrival_phase <= '0;
+      arrival_known <= 1'b0;
+      margin_alarm  <= 1'b0;
+      arrival_alarm <= 1'b0;
+      slip_alarm    <= 1'b0;
+      retrain       <= 1'b0;
+      aligned       <= 1'b0;
+      sample_valid  <= 1'b0;
+    end else begin
+      margin_alarm  <= 1'b0;
+      arrival_alarm <= 1'b0;
+      slip_alarm    <= 1'b0;
+      retrain       <= 1'b0;
+      sample_valid  <= read && !empty;
+
+      case (state)
+        IDLE:
+          if (trained_seen && !hold) state <= WAIT_DATA;
+
+        // Arrival must be exactly one sample period ahead of the release edge
+        WAIT_DATA:
+          if (!empty) begin
+            arrival_phase <= frame_phase;
+            arrival_known <= 1'b1;
+            countdown     <= 4'(ahead) + 4'(3 * release_frames);
+            if (arrival_known && arrival_phase != frame_phase) begin
+              arrival_alarm <= 1'b1;
+              retrain       <= 1'b1;
+              state         <= DROP;
+            end else if (ahead != 2'd1) begin
+              margin_alarm <= 1'b1;
+              retrain      <= 1'b1;
+              state        <= DROP;
+            end else begin
+              state <= RELEASE;
+            end
+          end
+
+        RELEASE: begin
+          countdown <= countdown - 1'b1;
+          if (countdown == 4'd1) state <= RUN;
+        end
+
+        RUN: begin
+          aligned <= 1'b1;
+          if (underflow || sample_event[0]) begin
+            slip_alarm <= 1'b1;
+            retrain    <= 1'b1;
+            aligned    <= 1'b0;
+            state      <= DROP;
+          end
+        end
+
+        // Wait for the link domain to leave its trained state
+        DROP:
+          if (!trained_seen) state <= IDLE;
+
+        default: state <= IDLE;
+      endcase
+
+      if (state != IDLE && state != DROP && (!trained_seen || hold)) begin
+        aligned <= 1'b0;
+        state   <= IDLE;
+      end
+    end
+
+  assign train_req = !(trained_seen && (state == WAIT_DATA || state == RELEASE || state == RUN));
+
+  assign alarm = {sample_event[4], clock_lost, sample_event[3], sample_event[2], sample_event[1],
+                  slip_alarm, arrival_alarm, margin_alarm};
 
 endmodule

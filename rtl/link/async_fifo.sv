@@ -1,0 +1,77 @@
+// Dual-clock FIFO with Gray-coded pointers and two-flop pointer synchronizers
+module async_fifo #(
+  parameter int WIDTH = 64,
+  parameter int DEPTH_LOG2 = 4
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst,
+  input  logic             wr_en,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_full,
+  output logic             wr_overflow,
+
+  input  logic             rd_clk,
+  input  logic             rd_rst,
+  input  logic             rd_en,
+  output logic [WIDTH-1:0] rd_data,
+  output logic             rd_empty,
+  output logic             rd_underflow
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+
+  logic [WIDTH-1:0] memory [DEPTH];
+
+  logic [DEPTH_LOG2:0] wr_binary, wr_gray, wr_gray_seen;
+  logic [DEPTH_LOG2:0] rd_binary, rd_gray, rd_gray_seen;
+
+  function automatic logic [DEPTH_LOG2:0] to_gray(logic [DEPTH_LOG2:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  // Write side
+  assign wr_full = wr_gray == {~rd_gray_seen[DEPTH_LOG2 -: 2], rd_gray_seen[DEPTH_LOG2-2:0]};
+
+  always_ff @(posedge wr_clk)
+    if (wr_en && !wr_full) memory[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+
+  always_ff @(posedge wr_clk or posedge wr_rst)
+    if (wr_rst) begin
+      wr_binary   <= '0;
+      wr_gray     <= '0;
+      wr_overflow <= 1'b0;
+    end else begin
+      wr_overflow <= wr_en && wr_full;
+      if (wr_en && !wr_full) begin
+        wr_binary <= wr_binary + 1'b1;
+        wr_gray   <= to_gray(wr_binary + 1'b1);
+      end
+    end
+
+  sync2 #(.WIDTH(DEPTH_LOG2 + 1)) read_pointer_sync (
+    .clk(wr_clk), .rst(wr_rst), .d(rd_gray), .q(rd_gray_seen)
+  );
+
+  // Read side
+  assign rd_empty = rd_gray == wr_gray_seen;
+
+  always_ff @(posedge rd_clk or posedge rd_rst)
+    if (rd_rst) begin
+      rd_binary    <= '0;
+      rd_gray      <= '0;
+      rd_underflow <= 1'b0;
+      rd_data      <= '0;
+    end else begin
+      rd_underflow <= rd_en && rd_empty;
+      if (rd_en && !rd_empty) begin
+        rd_data   <= memory[rd_binary[DEPTH_LOG2-1:0]];
+        rd_binary <= rd_binary + 1'b1;
+        rd_gray   <= to_gray(rd_binary + 1'b1);
+      end
+    end
+
+  sync2 #(.WIDTH(DEPTH_LOG2 + 1)) write_pointer_sync (
+    .clk(rd_clk), .rst(rd_rst), .d(wr_gray), .q(wr_gray_seen)
+  );
+
+endmodule

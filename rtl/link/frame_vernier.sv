@@ -1,0 +1,91 @@
+// Phase of the link frame counter against the reference-aligned sample frame, in VCO periods.
+// The sample domain runs a 12-state Johnson count of sample cycles, three per frame. The link domain
+// samples it on both sclk edges, eight times per frame at one eclk (three VCO periods) apart, and the
+// eight sample periods (eight VCO periods each) are hit at all eight residues, so the sum of the
+// eight counts moves by one for every VCO period of phase.
+module frame_vernier (
+  input  logic       sample_clk,
+  input  logic       sample_rst,
+  input  logic [1:0] frame_phase,
+
+  input  logic       sclk,
+  input  logic       rst,
+  input  logic [1:0] frame_count,
+  output logic       phase_valid,
+  output logic [4:0] phase
+);
+
+  // Sample-domain Johnson count, value = 3 * frame number + frame_phase (mod 12)
+  logic [1:0] frame_number;
+  logic [5:0] johnson;
+
+  function automatic logic [5:0] encode(logic [3:0] value);
+    return value <= 4'd6 ? 6'((7'd1 << value) - 1'b1) : 6'(6'h3F << (value - 4'd6));
+  endfunction
+
+  always_ff @(posedge sample_clk or posedge sample_rst)
+    if (sample_rst) begin
+      frame_number <= '0;
+      johnson      <= '0;
+    end else begin
+      if (frame_phase == 2'd2) frame_number <= frame_number + 1'b1;
+      johnson <= encode(4'(3 * frame_number) + 4'(frame_phase));
+    end
+
+  // Both-edge samples, the falling-edge one moved onto the rising edge
+  logic [5:0] seen_rise;
+  logic [5:0] seen_fall;
+  logic [5:0] seen_fall_rise;
+
+  sync2 #(.WIDTH(6)) rise_sync (.clk(sclk), .rst(rst), .d(johnson), .q(seen_rise));
+
+  sync2 #(.WIDTH(6)) fall_sync (.clk(~sclk), .rst(rst), .d(johnson), .q(seen_fall));
+
+  always_ff @(posedge sclk or posedge rst)
+    if (rst) seen_fall_rise <= '0;
+    else     seen_fall_rise <= seen_fall;
+
+  function automatic logic [3:0] decode(logic [5:0] code);
+    logic [2:0] ones;
+    ones = 3'($countones(code));
+    return (code[0] || code == 6'd0) ? 4'(ones) : 4'd12 - 4'(ones);
+  endfunction
+
+  function automatic logic [1:0] step(logic [3:0] value, logic [3:0] first);
+    return 2'(value >= first ? value - first : value + 4'd12 - first);
+  endfunction
+
+  // Sum over one frame, relative to the first sample
+  logic [3:0] first;
+  logic [4:0] steps;
+  logic [3:0] rise_value;
+  logic [3:0] fall_value;
+
+  assign rise_value = decode(seen_rise);
+  assign fall_value = decode(seen_fall_rise);
+
+  always_ff @(posedge sclk or posedge rst)
+    if (rst) begin
+      first       <= '0;
+      steps       <= '0;
+      phase       <= '0;
+      phase_valid <= 1'b0;
+    end else begin
+      phase_valid <= 1'b0;
+      if (frame_count == 2'd0) begin
+        first <= fall_value;
+        steps <= 5'(step(rise_value, fall_value));
+      end else begin
+        steps <= steps + step(fall_value, first) + step(rise_value, first);
+      end
+      if (frame_count == 2'd3) begin
+        logic [5:0] total;
+        total = 6'(8 * (first % 3)) + 6'(steps) + 6'(step(fall_value, first)) + 6'(step(rise_value, first)) + 6'd17;
+        if (total >= 6'd48)      total = total - 6'd48;
+        else if (total >= 6'd24) total = total - 6'd24;
+        phase       <= total[4:0];
+        phase_valid <= 1'b1;
+      end
+    end
+
+endmodule

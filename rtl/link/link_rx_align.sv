@@ -1,0 +1,324 @@
+// Receive alignment in the link clock domain.
+// Every lane's input delay is swept over all 128 taps while the transmitter sends training, and each
+// lane is set to the middle of its widest error-free run. A per-lane bit and nibble delay is then stepped
+// until the lane's own training word appears at a fixed frame counter phase, and the lanes are delayed
+// to the latest one, which gives the frame boundary. Data frames are passed on from the first
+// non-training frame; lost activity, a moved frame phase or a reappearing training frame restart it.
+module link_rx_align #(
+  parameter int LANES      = 12,
+  parameter int SETTLE     = 8,
+  parameter int DWELL      = 32,
+  parameter int MIN_EYE    = 16,
+  parameter bit PHASE_CHECK = 1'b1
+) (
+  input  logic               sclk,
+  input  logic               rst,
+  input  logic               retrain,
+
+  // Lanes
+  output logic               delay_load_n,
+  output logic [LANES-1:0]   delay_move,
+  output logic [2*LANES-1:0] bit_delay,
+  output logic [2*LANES-1:0] nibble_delay,
+  input  logic [LANES-1:0]   frame_training,
+  input  logic [LANES-1:0]   repeat_error,
+  input  logic [LANES-1:0]   stuck,
+
+  // Frame counter and its phase against the reference
+  output logic [1:0]         frame_count,
+  input  logic               phase_valid,
+  input  logic [4:0]         phase,
+
+  // State
+  output logic               trained,
+  output logic               take,
+  output logic [7*LANES-1:0] eye_tap,
+  output logic [4*LANES-1:0] lane_delay,
+
+  // Alarm pulses
+  output logic               alarm_fail,
+  output logic               alarm_stuck,
+  output logic               alarm_phase,
+  output logic               alarm_training
+);
+
+  typedef enum logic [3:0] {
+    SCAN_START, SCAN_SETTLE, SCAN_DWELL, SCAN_NEXT, CENTRE_LOAD, CENTRE_STEP,
+    SLIP, DESKEW, VERIFY, TRAINED, RUN, FAIL
+  } state_t;
+
+  state_t state;
+
+  logic [7:0]  timer;
+  logic [6:0]  tap;
+  logic [1:0]  take_phase;
+  logic [3:0]  start;
+  logic [4:0]  checks;
+  logic [4:0]  phase_reference;
+
+  logic [LANES-1:0] lane_error;
+  logic [LANES-1:0] found;
+  logic [6:0]  run_length [LANES];
+  logic [6:0]  best_length [LANES];
+  logic [6:0]  best_end [LANES];
+  logic [6:0]  centre [LANES];
+  logic [3:0]  position [LANES];
+
+  logic all_training;
+  logic eye_too_small;
+  logic start_fits;
+
+  assign all_training = &frame_training;
+
+  // Frame counter
+  always_ff @(posedge sclk or posedge rst)
+    if (rst) frame_count <= '0;
+    else     frame_count <= frame_count + 1'b1;
+
+  assign take = (state == TRAINED || state == RUN) && frame_count == take_phase;
+
+  // Deskew start candidate: every lane lies less than half a frame after it, and one lane sits on it
+  always_comb begin
+    logic any_on_start;
+    start_fits   = 1'b1;
+    any_on_start = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [3:0] offset;
+      offset = position[lane] - start;
+      if (offset[3])      start_fits   = 1'b0;
+      if (offset == 4'd0) any_on_start = 1'b1;
+    end
+    start_fits = start_fits && any_on_start;
+  end
+
+  always_comb begin
+    eye_too_small = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (best_length[lane] < 7'(MIN_EYE)) eye_too_small = 1'b1;
+  end
+
+  // Sequencer
+  always_ff @(posedge sclk or posedge rst)
+    if (rst) begin
+      state           <= SCAN_START;
+      timer           <= '0;
+      tap             <= '0;
+      take_phase      <= '0;
+      start           <= '0;
+      checks          <= '0;
+      phase_reference <= '0;
+      lane_error      <= '0;
+      found           <= '0;
+      delay_load_n    <= 1'b0;
+      delay_move      <= '0;
+      bit_delay       <= '0;
+      nibble_delay    <= '0;
+      trained         <= 1'b0;
+      alarm_fail      <= 1'b0;
+      alarm_stuck     <= 1'b0;
+      alarm_phase     <= 1'b0;
+      alarm_training  <= 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        run_length[lane]  <= '0;
+        best_length[lane] <= '0;
+        best_end[lane]    <= '0;
+        centre[lane]      <= '0;
+        position[lane]    <= '0;
+      end
+    end else begin
+      delay_move     <= '0;
+      alarm_fail     <= 1'b0;
+      alarm_stuck    <= 1'b0;
+      alarm_phase    <= 1'b0;
+      alarm_training <= 1'b0;
+      timer          <= timer + 1'b1;
+
+      case (state)
+        // Eye scan
+        SCAN_START: begin
+          delay_load_n <= 1'b0;
+          bit_delay    <= '0;
+          nibble_delay <= '0;
+          trained      <= 1'b0;
+          tap          <= '0;
+          timer        <= '0;
+          for (int lane = 0; lane < LANES; lane++) begin
+            run_length[lane]  <= '0;
+            best_length[lane] <= '0;
+            best_end[lane]    <= '0;
+          end
+          state <= SCAN_SETTLE;
+        end
+
+        SCAN_SETTLE: begin
+          delay_load_n <= 1'b1;
+          lane_error   <= '0;
+          if (timer == 8'(SETTLE)) begin
+            timer <= '0;
+            state <= SCAN_DWELL;
+          end
+        end
+
+        SCAN_DWELL: begin
+          lane_error <= lane_error | repeat_error;
+          if (timer == 8'(DWELL)) state <= SCAN_NEXT;
+        end
+
+        SCAN_NEXT: begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (lane_error[lane]) begin
+              run_length[lane] <= '0;
+            end else begin
+              run_length[lane] <= run_length[lane] + 1'b1;
+              if (run_length[lane] + 1'b1 > best_length[lane]) begin
+                best_length[lane] <= run_length[lane] + 1'b1;
+                best_end[lane]    <= tap;
+              end
+            end
+          end
+          timer <= '0;
+          if (tap == 7'd127) begin
+            state <= CENTRE_LOAD;
+          end else begin
+            tap        <= tap + 1'b1;
+            delay_move <= '1;
+            state      <= SCAN_SETTLE;
+          end
+        end
+
+        // Move every lane to the middle of its widest run
+        CENTRE_LOAD: begin
+          for (int lane = 0; lane < LANES; lane++)
+            centre[lane] <= best_end[lane] - (best_length[lane] >> 1);
+          delay_load_n <= 1'b0;
+          tap          <= '0;
+          timer        <= '0;
+          if (eye_too_small) begin
+            alarm_fail <= 1'b1;
+            state      <= FAIL;
+          end else begin
+            state <= CENTRE_STEP;
+          end
+        end
+
+        CENTRE_STEP: begin
+          delay_load_n <= 1'b1;
+          if (timer[0]) begin
+            for (int lane = 0; lane < LANES; lane++)
+              delay_move[lane] <= tap < centre[lane];
+            tap <= tap + 1'b1;
+            if (tap == 7'd127) begin
+              timer  <= '0;
+              checks <= '0;
+              found  <= '0;
+              for (int lane = 0; lane < LANES; lane++) position[lane] <= '0;
+              state <= SLIP;
+            end
+          end
+        end
+
+        // Bit and nibble slip until each lane shows its training word at frame count 3
+        SLIP: begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            bit_delay[2*lane +: 2]    <= position[lane][1:0];
+            nibble_delay[2*lane +: 2] <= position[lane][3:2];
+          end
+          if (timer >= 8'd15 && frame_count == 2'd3) begin
+            timer  <= '0;
+            checks <= checks + 1'b1;
+            for (int lane = 0; lane < LANES; lane++)
+              if (frame_training[lane]) found[lane]    <= 1'b1;
+              else                      position[lane] <= position[lane] + 1'b1;
+            if (&(found | frame_training)) begin
+              start <= '0;
+              state <= DESKEW;
+            end else if (checks == 5'd16) begin
+              alarm_fail <= 1'b1;
+              state      <= FAIL;
+            end
+          end
+        end
+
+        // Delay every lane to the latest one
+        DESKEW: begin
+          if (start_fits) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+              logic [3:0] total;
+              total = position[lane] - start + {2'b00, start[1:0]};
+              bit_delay[2*lane +: 2]    <= total[1:0];
+              nibble_delay[2*lane +: 2] <= total[3:2];
+              lane_delay[4*lane +: 4]   <= total;
+            end
+            take_phase <= 2'd3 - start[3:2];
+            timer      <= '0;
+            checks     <= '0;
+            state      <= VERIFY;
+          end else if (start == 4'd15) begin
+            alarm_fail <= 1'b1;
+            state      <= FAIL;
+          end
+          start <= start + 1'b1;
+        end
+
+        VERIFY: begin
+          if (frame_count == take_phase && timer >= 8'd16) begin
+            if (!all_training) begin
+              alarm_fail <= 1'b1;
+              state      <= FAIL;
+            end
+            checks <= checks + 1'b1;
+            if (checks == 5'd3 && all_training) begin
+              phase_reference <= phase;
+                      state           <= TRAINED;
+            end
+          end
+        end
+
+        // Wait for the first data frame
+        TRAINED: begin
+          trained <= 1'b1;
+          if (take && !all_training) state <= RUN;
+        end
+
+        RUN: begin
+          if (take && all_training) begin
+            alarm_training <= 1'b1;
+            timer          <= '0;
+            state          <= FAIL;
+          end
+        end
+
+        // Hold off before the next scan
+        FAIL: begin
+          trained <= 1'b0;
+          if (timer == 8'd255) state <= SCAN_START;
+        end
+
+        default: state <= SCAN_START;
+      endcase
+
+      // Faults while aligned
+      if (state == TRAINED || state == RUN) begin
+        logic [4:0] drift;
+        drift = phase >= phase_reference ? phase - phase_reference : phase + 5'd24 - phase_reference;
+        if (|stuck) begin
+          alarm_stuck <= 1'b1;
+          timer       <= '0;
+          state       <= FAIL;
+        end else if (PHASE_CHECK && phase_valid && drift > 5'd1 && drift < 5'd23) begin
+          alarm_phase <= 1'b1;
+          timer       <= '0;
+          state       <= FAIL;
+        end
+      end
+
+      if (retrain) begin
+        trained <= 1'b0;
+        state   <= SCAN_START;
+      end
+    end
+
+  always_comb
+    for (int lane = 0; lane < LANES; lane++) eye_tap[7*lane +: 7] = centre[lane];
+
+endmodule

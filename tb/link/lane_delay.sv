@@ -1,0 +1,35 @@
+// Transport delay with random jitter for one testbench lane
+`timescale 1ps/1ps
+module lane_delay (
+  input  logic   a,
+  input  longint delay,
+  input  int     jitter,
+  output logic   z
+);
+
+  longint due [$];
+  logic   level [$];
+  event   change;
+
+  initial z = 1'b0;
+
+  always @(a) begin
+    longint when;
+    when = $time + delay;
+    if (jitter > 0) when += longint'($urandom % (2 * jitter + 1)) - jitter;
+    if (due.size() > 0 && when <= due[due.size()-1]) when = due[due.size()-1] + 1;
+    due.push_back(when);
+    level.push_back(a);
+    ->change;
+  end
+
+  initial forever begin
+    if (due.size() == 0) @(change);
+    else begin
+      if (due[0] > $time) #(due[0] - $time);
+      z = level.pop_front();
+      void'(due.pop_front());
+    end
+  end
+
+endmodule

@@ -1,0 +1,387 @@
+// Self-checking testbench for link_rx: a baseband transmitter at 491.52 Mb/s per lane with lane skew,
+// eye offsets and jitter, and the fault selected by +test=<name>. +mutate removes the fault or spoils the
+// input, so the test's own check must fail.
+`timescale 1ps/1ps
+module tb_link_rx;
+
+  parameter int LANES       = 12;
+  parameter bit PHASE_CHECK = 1'b1;
+
+  localparam longint FRAME   = 32552;
+  localparam longint ECLK_PS = FRAME / 8;
+  localparam int     WIDTH   = LANES / 6 * 32;
+
+  localparam logic [15:0] TRAINING [12] = '{
+    16'hED48, 16'hED28, 16'hED24, 16'hED18, 16'hED14, 16'hED12,
+    16'hECA8, 16'hECA4, 16'hECA2, 16'hEC98, 16'hEC94, 16'hEC92
+  };
+
+  string test;
+  bit    mutate;
+  int    errors;
+
+  // Reference and PLL
+  logic ref_clk = 1'b0;
+  logic sample_clk;
+  logic pll_lock;
+
+  initial begin
+    #(FRAME);
+    forever begin
+      ref_clk = 1'b1;
+      #(FRAME / 2);
+      ref_clk = 1'b0;
+      #(FRAME - FRAME / 2);
+    end
+  end
+
+  EHXPLLL #(
+    .CLKI_DIV(1), .CLKFB_DIV(8), .CLKOP_DIV(3), .CLKOS_DIV(8),
+    .CLKOP_CPHASE(2), .CLKOS_CPHASE(7), .CLKOS_ENABLE("ENABLED")
+  ) pll (
+    .CLKI(ref_clk), .CLKFB(1'b0), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
+    .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+    .ENCLKOP(1'b1), .ENCLKOS(1'b1), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(), .CLKOS(sample_clk), .CLKOS2(), .CLKOS3(), .LOCK(pll_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
+  );
+
+  // Sample domain reset and reference-aligned frame phase
+  logic       sample_rst_req = 1'b1;
+  logic       sample_rst;
+  logic [1:0] frame_phase = '0;
+
+  reset_sync sample_reset (.clk(sample_clk), .rst_in(sample_rst_req || !pll_lock), .rst_out(sample_rst));
+
+  always @(posedge sample_clk)
+    frame_phase <= $time % FRAME == 0 ? 2'd0 : frame_phase == 2'd2 ? 2'd0 : frame_phase + 2'd1;
+
+  // Device under test
+  logic [1:0]       release_phase  = 2'd0;
+  logic [1:0]       release_frames = 2'd0;
+  logic             link_rst_req   = 1'b0;
+  logic             rx_clk;
+  logic [LANES-1:0] rx_data;
+  logic             sample_valid;
+  logic [WIDTH-1:0] sample_data;
+  logic             aligned;
+  logic             train_req;
+  logic [7:0]       alarm;
+  logic [1:0]       arrival_phase;
+  logic [4:0]       link_phase;
+  logic [7*LANES-1:0] eye_tap;
+  logic [4*LANES-1:0] bit_slip;
+
+  link_rx #(.LANES(LANES), .SCAN_DWELL(16), .PHASE_CHECK(PHASE_CHECK)) dut (
+    .lvds_clk(rx_clk), .lvds_data(rx_data), .link_rst_req(link_rst_req), .link_sclk(), .link_rst(),
+    .eye_tap(eye_tap), .bit_slip(bit_slip),
+    .sample_clk(sample_clk), .sample_rst(sample_rst), .frame_phase(frame_phase),
+    .release_phase(release_phase), .release_frames(release_frames),
+    .sample_valid(sample_valid), .sample_data(sample_data), .aligned(aligned), .train_req(train_req),
+    .alarm(alarm), .arrival_phase(arrival_phase), .link_phase(link_phase)
+  );
+
+  // Transmitter: frame n starts at T0 + n * FRAME + shift, bits MSB first, DDR clock edge aligned
+  localparam longint T0 = 1000000;
+
+  longint           tx_shift      = 0;
+  real              tx_ppm        = 0.0;
+  longint           gap_from      = -1;
+  longint           gap_until     = -1;
+  int               stuck_lane    = -1;
+  int               force_training = 0;
+  bit               swap_lanes    = 1'b0;
+  int               min_training  = 64;
+  logic             tx_clk        = 1'b0;
+  logic [LANES-1:0] tx_bits       = '0;
+  longint           frame_start [16384];
+  longint           tx_frame      = 0;
+  longint           clock_frames  = 0;
+  logic [7:0]       request_history = '1;
+
+  function automatic logic [15:0] lane_word(longint n, int lane);
+    logic [15:0] in_phase;
+    int stream;
+    int slot;
+    stream   = lane / 6;
+    slot     = (lane % 6) / 2;
+    in_phase = {n[13:0], 2'(slot)} ^ (stream == 1 ? 16'h5A5A : 16'h0000);
+    return lane % 2 == 0 ? in_phase : ~in_phase ^ 16'h0F0F;
+  endfunction
+
+  initial begin
+    real    elapsed;
+    longint bit_index;
+    logic [15:0] words [LANES];
+    elapsed   = 0.0;
+    bit_index = 0;
+    #(T0);
+    forever begin
+      longint due;
+      longint n;
+      int     k;
+      due = T0 + longint'(elapsed) + tx_shift;
+      if (due > $time) #(due - $time);
+      n = bit_index / 16;
+      k = int'(bit_index % 16);
+      if (k == 0) begin
+        bit training;
+        tx_frame = n;
+        frame_start[n % 16384] = $time;
+        request_history = {request_history[6:0], train_req};
+        training = request_history[3] || clock_frames < min_training || force_training > 0;
+        if (force_training > 0) force_training--;
+        clock_frames++;
+        for (int lane = 0; lane < LANES; lane++)
+          words[lane] = training ? TRAINING[lane] : lane_word(n, lane);
+        if (swap_lanes) begin
+          logic [15:0] first;
+          first    = words[1];
+          words[1] = words[2];
+          words[2] = first;
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++)
+        tx_bits[lane] = lane == stuck_lane ? 1'b0 : words[lane][15 - k];
+      if ($time >= gap_from && $time < gap_until) clock_frames = 0;
+      else tx_clk = bit_index % 2 == 0;
+      bit_index++;
+      elapsed += real'(FRAME) / 16.0 * (1.0 + tx_ppm * 1.0e-6);
+    end
+  end
+
+  // Board: lane skew up to five bits plus a sub-bit eye offset, 20 ps jitter
+  longint skew [LANES];
+
+  lane_delay clock_path (.a(tx_clk), .delay(longint'(500)), .jitter(0), .z(rx_clk));
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : board
+    lane_delay data_path (.a(tx_bits[lane]), .delay(skew[lane]), .jitter(20), .z(rx_data[lane]));
+  end
+
+  initial
+    for (int lane = 0; lane < LANES; lane++)
+      skew[lane] = 500 + longint'((lane * 5) % 6) * FRAME / 16 + longint'($urandom % 2000);
+
+  // Host: move the release phase one sample after the measured arrival on a margin alarm
+  bit host_release = 1'b1;
+
+  always @(posedge sample_clk)
+    if (host_release && alarm[0]) release_phase <= arrival_phase == 2'd2 ? 2'd0 : arrival_phase + 2'd1;
+
+  // Receive checker: data consistency, sequence and latency of every s0 word
+  longint checked      = 0;
+  longint latency      = -1;
+  longint last_latency = -1;
+  longint expect_frame = -1;
+  int     expect_slot  = 0;
+
+  always @(posedge sample_clk) begin
+    if (sample_rst || !sample_valid) begin
+      expect_frame <= -1;
+    end else begin
+      logic [15:0] in_phase;
+      longint n;
+      int     slot;
+      in_phase = sample_data[31:16];
+      slot     = int'(in_phase[1:0]);
+      n        = (tx_frame & ~longint'(16'h3FFF)) | longint'(in_phase[15:2]);
+      if (n > tx_frame) n -= 16384;
+      for (int stream = 0; stream < LANES / 6; stream++)
+        if (sample_data[32*stream +: 32] != {lane_word(n, 6*stream + 2*slot), lane_word(n, 6*stream + 2*slot + 1)}) begin
+          errors++;
+          $display("%0t ERROR: sample word %h inconsistent", $time, sample_data);
+        end
+      if (expect_frame >= 0 && (n != expect_frame || slot != expect_slot)) begin
+        errors++;
+        $display("%0t ERROR: expected frame %0d slot %0d, got %0d %0d", $time, expect_frame, expect_slot, n, slot);
+      end
+      expect_frame <= slot == 2 ? n + 1 : n;
+      expect_slot  <= slot == 2 ? 0 : slot + 1;
+      if (slot == 0) latency <= $time - frame_start[n % 16384];
+      checked++;
+    end
+  end
+
+  // Alarm log
+  longint alarm_time [8];
+  int     alarm_count [8];
+
+  initial for (int index = 0; index < 8; index++) alarm_time[index] = -1;
+
+  always @(posedge sample_clk)
+    for (int index = 0; index < 8; index++)
+      if (alarm[index]) begin
+        alarm_count[index]++;
+        if (alarm_time[index] < 0) alarm_time[index] = $time;
+        $display("%0t alarm %0d", $time, index);
+      end
+
+  always @(aligned) $display("%0t aligned %b (arrival %0d, release %0d, link phase %0d)",
+                             $time, aligned, arrival_phase, release_phase, link_phase);
+
+  task automatic fail(input string message);
+    errors++;
+    $display("%0t ERROR: %s", $time, message);
+  endtask
+
+  task automatic wait_aligned(input longint limit_ns);
+    longint deadline;
+    deadline = $time + limit_ns * 1000;
+    while (!aligned && $time < deadline) #(10000);
+    if (!aligned) fail($sformatf("not aligned within %0d ns", limit_ns));
+  endtask
+
+  task automatic clear_alarms();
+    for (int index = 0; index < 8; index++) begin
+      alarm_time[index]  = -1;
+      alarm_count[index] = 0;
+    end
+  endtask
+
+  // Latency of the next s0 word after alignment
+  task automatic settle_latency(output longint value);
+    #(FRAME * 40);
+    value = latency;
+  endtask
+
+  task automatic expect_alarm(input int index, input longint from, input longint limit_ns, input string name);
+    if (alarm_time[index] < 0)
+      fail($sformatf("%s alarm not raised", name));
+    else if (alarm_time[index] - from > limit_ns * 1000)
+      fail($sformatf("%s alarm after %0d ns, limit %0d ns", name, (alarm_time[index] - from) / 1000, limit_ns));
+    else
+      $display("%s alarm after %0d ns", name, (alarm_time[index] - from) / 1000);
+  endtask
+
+  // Tests
+  initial begin
+    longint reference;
+    longint value;
+    longint start;
+    int     phases [$];
+
+    if (!$value$plusargs("test=%s", test)) test = "align";
+    mutate = $test$plusargs("mutate");
+    $display("test %s%s, %0d lanes", test, mutate ? " (mutated)" : "", LANES);
+    if (test == "align" && mutate) swap_lanes = 1'b1;
+
+    #(3000000);
+    sample_rst_req = 1'b0;
+    wait_aligned(400000);
+    settle_latency(reference);
+    $display("latency %0d ps = %0.2f samples (arrival %0d, release %0d)", reference,
+             real'(reference) * 8.0 / 24.0 / real'(ECLK_PS), arrival_phase, release_phase);
+    clear_alarms();
+
+    case (test)
+      "align": begin
+        #(FRAME * 200);
+        for (int lane = 0; lane < LANES; lane++)
+          $display("lane %0d skew %0d ps, tap %0d, delay %0d bits", lane, skew[lane],
+                   eye_tap[7*lane +: 7], bit_slip[4*lane +: 4]);
+        for (int lane = 0; lane < LANES; lane++) begin
+          longint centre;
+          longint offset;
+          centre = skew[lane] + longint'(eye_tap[7*lane +: 7]) * 25 - 500;
+          offset = (centre % (FRAME / 16) + FRAME / 16) % (FRAME / 16);
+          if (offset < FRAME / 32 - 250 || offset > FRAME / 32 + 250)
+            fail($sformatf("lane %0d sampled %0d ps into the bit", lane, offset));
+        end
+      end
+
+      "resets": begin
+        for (int round = 0; round < 8; round++) begin
+          if (round % 4 == 3) begin
+            sample_rst_req = 1'b1;
+            #(200000);
+            sample_rst_req = 1'b0;
+          end else begin
+            link_rst_req = 1'b1;
+            #(100000);
+            link_rst_req = 1'b0;
+          end
+          if (mutate && round == 2) tx_shift += FRAME;
+          #(1000000);
+          wait_aligned(400000);
+          settle_latency(value);
+          phases.push_back(int'(link_phase));
+          $display("reset %0d: latency %0d ps, link phase %0d", round, value, link_phase);
+          if (value != reference) fail($sformatf("latency %0d ps differs from %0d ps", value, reference));
+        end
+        phases.sort();
+        if (phases[phases.size()-1] - phases[0] < 2 && !mutate)
+          fail("CLKDIVF started on one edge only");
+      end
+
+      "gap": begin
+        start     = $time;
+        gap_from  = mutate ? -1 : start;
+        gap_until = mutate ? -1 : start + 500000;
+        #(300000);
+        expect_alarm(6, start, 350, "clock loss");
+        if (aligned) fail("still aligned 300 ns into the gap");
+        #(1000000);
+        wait_aligned(400000);
+        settle_latency(value);
+        if (value != reference) fail($sformatf("latency %0d ps after the gap, %0d before", value, reference));
+      end
+
+      "slip": begin
+        start = $time;
+        if (!mutate) tx_shift += ECLK_PS;
+        #(2000000);
+        expect_alarm(4, start, 1000, "frame phase");
+      end
+
+      "stuck": begin
+        start = $time;
+        if (!mutate) stuck_lane = 3;
+        #(2000000);
+        expect_alarm(3, start, 16 * 33 + 200, "lane inactivity");
+        if (aligned && !mutate) fail("aligned with a stuck lane");
+      end
+
+      "ppm": begin
+        start = $time;
+        if (!mutate) tx_ppm = 2000.0;
+        #(30000000);
+        expect_alarm(2, start, 30000, "slip");
+      end
+
+      "frameslip": begin
+        start = $time;
+        if (!mutate) tx_shift += FRAME;
+        #(2000000);
+        expect_alarm(2, start, 1000, "slip");
+      end
+
+      "training": begin
+        start = $time;
+        if (!mutate) force_training = 2;
+        #(2000000);
+        expect_alarm(5, start, 1000, "training");
+      end
+
+      "margin": begin
+        host_release  = 1'b0;
+        release_phase = mutate ? release_phase : arrival_phase;
+        link_rst_req  = 1'b1;
+        #(100000);
+        link_rst_req  = 1'b0;
+        start = $time;
+        #(400000000 / 1000);
+        while (alarm_time[0] < 0 && $time < start + 300000000) #(100000);
+        expect_alarm(0, start, 300000, "margin");
+      end
+
+      default: fail({"unknown test ", test});
+    endcase
+
+    $display("checked %0d sample words", checked);
+    if (checked < 100) fail("too few sample words checked");
+    if (errors == 0) $display("PASS %s", test);
+    else             $display("FAIL %s: %0d errors", test, errors);
+    $finish;
+  end
+
+endmodule
