@@ -4,12 +4,13 @@ Slots alternate between the antennas, so each antenna gets one slot every 40 ms.
 runs into the free half of the capture buffer while the current one is accumulated and solved, which is invisible
 here because the slot result does not depend on it. A slot does, in order:
 
-1. If the antenna's active bank differs from its last accepted bank, the rollback check: a short capture with the
-   new tables, a glitch-free swap to the accepted bank, a short capture with those, and a swap back. The drive
-   powers must agree within 0.5 dB, else the pair is retaken once and then the step is rolled back. The step is
-   rolled back if the new capture fails the Sy floor or the gain window, or if its Se/Sx exceeds the accepted
-   tables' by more than 1 dB. Rollback makes the accepted bank active, restores its coefficients, doubles
-   lambda and ends the slot. Acceptance marks the active bank accepted and halves lambda down to its floor.
+1. If the antenna's active bank differs from its last accepted bank, the rollback check: a capture of 8,192
+   samples with the new tables, a glitch-free swap to the accepted bank, a capture of the same length with those,
+   and a swap back. The drive powers must agree within 0.5 dB, else the pair is retaken once and then the step is
+   rolled back. The step is rolled back if the new capture fails the Sy floor or the gain window, or if its Se/Sx
+   exceeds the accepted tables' by more than 2 dB. Rollback makes the accepted bank active, restores its
+   coefficients, doubles lambda and ends the slot. Acceptance marks the active bank accepted and halves lambda
+   down to its floor.
 2. The main capture of 8,192 valid samples, accumulation, the Sx and Sy floors and the gain window.
 3. The solve. A rank flag writes nothing and ends the slot.
 4. The step, new tables into the shadow bank (which never holds the last accepted tables here) and the swap.
@@ -29,14 +30,14 @@ class Thresholds:
     window: int = 256
     window_floor: int = 1 << 25
     capture_length: int = fixed.CAPTURE_LENGTH
-    check_length: int = 4096
+    check_length: int = 8192
     deadline: int = 552960
     sx_floor: int = 1 << 29
     sy_floor: int = 1 << 33
     gain_low: int = 8
     gain_high: int = 32
     drive_match: tuple = (1122, 1000)
-    rollback_margin: tuple = (1259, 1000)
+    rollback_margin: tuple = (1585, 1000)
     lambda_ceiling_log2: int = 0
     check_attempts: int = 2
 

@@ -25,13 +25,16 @@ HISTORY = 8
 class Plant:
     """Two antennas: a long stimulus per antenna read cyclically, the actuator, and a PA chain each.
 
-    A burst starts at the next slot's position in the stimulus, so successive captures see fresh traffic. The
+    A burst starts `stride` samples after the previous one in the stimulus, so successive captures see fresh
+    traffic; a stride of one slot with a stimulus of whole TDD periods locks every burst to the same TDD phase. The
     PA chain runs on continuously and a burst first sends WARM_UP samples to fill the PA and delay memories.
     ok(antenna, position) gives the capture validity flags (PA enables, no mute, links aligned).
     """
 
-    def __init__(self, engine, model_id, seed=1, rms_dbfs=-12.0, length=1 << 19, tdd=None, tdd_phase=0):
+    def __init__(self, engine, model_id, seed=1, rms_dbfs=-12.0, length=1 << 19, tdd=None, tdd_phase=0,
+                 stride=SLOT_SAMPLES * 7 // 13):
         self.engine = engine
+        self.stride = stride
         self.stimulus = stimulus.two_antennas(length, rms_dbfs, seed, tdd=tdd, tdd_phase=tdd_phase)
         self.chains = [PAChain(model_id, seed * 16 + a) for a in range(2)]
         self.position = [0, 0]
@@ -54,7 +57,7 @@ class Plant:
 
     def burst(self, antenna, n, tables, outputs=False):
         self.slot_count[antenna] += 1
-        start = (self.slot_count[antenna] * SLOT_SAMPLES * 7 // 13) % len(self.stimulus[antenna])
+        start = (self.slot_count[antenna] * self.stride) % len(self.stimulus[antenna])
         self.position[antenna] = start
         self.history[antenna] = np.zeros((HISTORY, 2), dtype=np.int64)
         warm, _ = self._take(antenna, WARM_UP)

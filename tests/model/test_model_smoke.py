@@ -193,3 +193,23 @@ def test_closed_loop_short_bit_exact_against_double():
         assert report["after"][0] < report["before"][0] - 20
         after.append(report["after"])
     assert max(abs(a - b) for a, b in zip(*after)) < 0.5
+
+
+def test_tdd_locked_slots_still_adapt():
+    # every burst starts 0.5 ms into the 3 ms uplink gap of TDD configuration 0
+    period = sum(loop.stimulus.TDD_CONFIG0)
+    engine = FixedEngine()
+    plant = loop.Plant(engine, 0, 4, -12.0, length=2 * period, tdd=loop.stimulus.TDD_CONFIG0,
+                       tdd_phase=loop.stimulus.TDD_CONFIG0[0] + loop.stimulus.MILLISECOND // 2,
+                       stride=loop.SLOT_SAMPLES)
+    adapter = firmware.Adapter(engine, plant)
+    adapter.alignment[0] = FixedEngine().estimate_alignment(*short_alignment_capture())
+    records = [adapter.slot(0) for _ in range(2)]
+    assert adapter.states[0].steps == 2, [r.events for r in records]
+
+
+def short_alignment_capture():
+    engine = FixedEngine()
+    plant = loop.Plant(engine, 0, 4, -12.0, length=1 << 16)
+    x, y_obs, _ = plant.burst(0, 16384, fixed.passthrough_tables())
+    return x, y_obs
