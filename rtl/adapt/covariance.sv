@@ -51,7 +51,11 @@ module covariance #(
   // stage of the accumulator inputs, counted from the tap registers
   localparam int ACCUMULATE_STAGE = 9;
 
-  typedef enum logic [1:0] {SOURCE_X, SOURCE_E, SOURCE_Y} source_t;
+  typedef logic [1:0] source_t;
+
+  localparam source_t SOURCE_X = 2'd0;
+  localparam source_t SOURCE_E = 2'd1;
+  localparam source_t SOURCE_Y = 2'd2;
 
   typedef struct packed {
     source_t    u;
@@ -303,6 +307,16 @@ module covariance #(
   //--------------------------------------------------------------------------------------------------------
   // row pipelines
 
+  function automatic logic [17:0] psi_order(input logic [71:0] word, input logic [2:0] which);
+    case (which)
+      3'd1:    return word[17:0];
+      3'd2:    return word[35:18];
+      3'd3:    return word[53:36];
+      3'd4:    return word[71:54];
+      default: return 18'(PSI_ONE);
+    endcase
+  endfunction
+
   function automatic logic [35:0] operand(input source_t source, input logic [2:0] lag,
                                           input logic [7:0][31:0] x_all, input logic [35:0] e,
                                           input logic [35:0] y);
@@ -343,8 +357,7 @@ module covariance #(
     always_ff @(posedge clk) begin
       {u_i, u_q} <= operand(row[pipe].u, row[pipe].u_lag, x_tap, e_tap, y_tap);
       {v_i, v_q} <= operand(row[pipe].v, row[pipe].v_lag, x_tap, e_tap, y_tap);
-      psi_u <= (row[pipe].order == 3'd0) ? 18'(PSI_ONE)
-                                         : psi_tap[row[pipe].u_envelope][18*(int'(row[pipe].order)-1) +: 18];
+      psi_u <= psi_order(psi_tap[row[pipe].u_envelope], row[pipe].order);
       for (int j = 1; j <= 4; j++) psi_v[j] <= psi_tap[row[pipe].v_envelope][18*(j-1) +: 18];
     end
 
@@ -425,30 +438,40 @@ module covariance #(
         part_high_q <= a_high_q * psi_v_delayed[7][lane];
         part_low_i  <= a_low_i * psi_v_delayed[7][lane];
         part_low_q  <= a_low_q * psi_v_delayed[7][lane];
-        sum_high_i  <= part_high_i + (part_low_i >>> 18);
-        sum_high_q  <= part_high_q + (part_low_q >>> 18);
-        sum_low_i   <= part_low_i[17:0];
-        sum_low_q   <= part_low_q[17:0];
       end
 
-      assign term[lane][0] = power[9] ? '0 : 66'($signed({sum_high_i, sum_low_i}));
-      assign term[lane][1] = power[9] ? '0 : 66'($signed({sum_high_q, sum_low_q}));
+      // power rows sum nothing in these lanes
+      always_ff @(posedge clk)
+        if (power[8]) begin
+          sum_high_i <= '0;
+          sum_high_q <= '0;
+          sum_low_i  <= '0;
+          sum_low_q  <= '0;
+        end else begin
+          sum_high_i <= part_high_i + (part_low_i >>> 18);
+          sum_high_q <= part_high_q + (part_low_q >>> 18);
+          sum_low_i  <= part_low_i[17:0];
+          sum_low_q  <= part_low_q[17:0];
+        end
+
+      assign term[lane][0] = 66'($signed({sum_high_i, sum_low_i}));
+      assign term[lane][1] = 66'($signed({sum_high_q, sum_low_q}));
     end
 
-    // split accumulators, value = (high + carry) * 2^33 + low
+    // Split accumulators, value = (high + carry) * 2^33 + low. They are cleared one cycle before the first
+    // term of a pass, through the flip-flops' own reset, so that no load multiplexer sits in the add loop.
     for (genvar lane = 0; lane < LANES; lane++) begin : accumulate
       for (genvar part = 0; part < 2; part++) begin : component
         always_ff @(posedge clk)
-          if (tag[ACCUMULATE_STAGE].sum) begin
-            if (tag[ACCUMULATE_STAGE].sum_first) begin
-              {accumulator_carry[pipe][lane][part], accumulator_low[pipe][lane][part]} <= {1'b0, term[lane][part][32:0]};
-              accumulator_high[pipe][lane][part] <= term[lane][part][65:33];
-            end else begin
-              {accumulator_carry[pipe][lane][part], accumulator_low[pipe][lane][part]} <=
-                34'(accumulator_low[pipe][lane][part]) + 34'(term[lane][part][32:0]);
-              accumulator_high[pipe][lane][part] <= accumulator_high[pipe][lane][part] + term[lane][part][65:33]
-                                                    + 33'(accumulator_carry[pipe][lane][part]);
-            end
+          if (tag[ACCUMULATE_STAGE-1].sum_first) begin
+            accumulator_carry[pipe][lane][part] <= 1'b0;
+            accumulator_low[pipe][lane][part]   <= '0;
+            accumulator_high[pipe][lane][part]  <= '0;
+          end else if (tag[ACCUMULATE_STAGE].sum) begin
+            {accumulator_carry[pipe][lane][part], accumulator_low[pipe][lane][part]} <=
+              34'(accumulator_low[pipe][lane][part]) + 34'(term[lane][part][32:0]);
+            accumulator_high[pipe][lane][part] <= accumulator_high[pipe][lane][part] + term[lane][part][65:33]
+                                                  + 33'(accumulator_carry[pipe][lane][part]);
           end
       end
     end

@@ -1,0 +1,217 @@
+// Capture and covariance array against the bit-exact model, with a capture overlapping a run
+`timescale 1ps / 1ps
+
+module covariance_tb;
+
+  localparam int SAMPLES = 8192;
+  localparam int ENTRIES = 960;
+
+  logic sample_clk = 1'b0;
+  logic adapt_clk  = 1'b0;
+  logic sample_rst = 1'b1;
+  logic adapt_rst  = 1'b1;
+
+  always #5425 sample_clk = !sample_clk;
+  always #8138 adapt_clk  = !adapt_clk;
+
+  // stimulus and expected results, two cases
+  string       folder [2];
+  logic [35:0] x_word [2][SAMPLES];
+  logic [35:0] y_word [2][SAMPLES];
+  logic [7:0]  layout [2][8];
+  logic [131:0] expected [2][ENTRIES];
+
+  // capture
+  logic [31:0] sample_x;
+  logic [35:0] sample_y;
+  logic        sample_valid;
+  logic        capture_start;
+  logic        capture_half;
+  logic        capture_start_ready;
+  logic        capture_busy, capture_busy_half, capture_done, capture_failed;
+  logic [1:0]  capture_cause;
+  logic [15:0] capture_retries;
+  logic        array_read, array_read_half;
+  logic [12:0] array_read_address;
+  logic [31:0] array_x;
+  logic [35:0] array_y;
+  logic        host_read_ready, host_read_valid;
+  logic [35:0] host_read_data;
+
+  // covariance
+  logic [7:0][2:0] signal_lag, envelope_lag;
+  logic        run_start, run_half, run_start_ready, run_busy, run_busy_half, run_done;
+  logic [31:0] run_cycles;
+  logic        result_read, result_read_ready, result_valid;
+  logic [9:0]  result_address;
+  logic [65:0] result_re, result_im;
+
+  capture buffers (
+    .sample_clk, .sample_rst, .sample_x, .sample_y, .sample_valid,
+    .adapt_clk, .adapt_rst,
+    .start(capture_start), .start_half(capture_half), .start_ready(capture_start_ready),
+    .window_floor(26'd0), .deadline(24'hFFFFFF),
+    .busy(capture_busy), .busy_half(capture_busy_half), .done(capture_done), .failed(capture_failed),
+    .end_cause(capture_cause), .retries(capture_retries),
+    .array_busy(run_busy), .array_half(run_busy_half),
+    .array_read, .array_read_half, .array_read_address, .array_x, .array_y,
+    .host_read(1'b0), .host_read_ready, .host_read_stream(1'b0), .host_read_half(1'b0),
+    .host_read_address(13'd0), .host_read_valid, .host_read_data
+  );
+
+  covariance array (
+    .clk(adapt_clk), .rst(adapt_rst),
+    .signal_lag, .envelope_lag,
+    .start(run_start), .start_half(run_half), .start_ready(run_start_ready),
+    .busy(run_busy), .busy_half(run_busy_half), .done(run_done), .run_cycles,
+    .capture_read(array_read), .capture_read_half(array_read_half), .capture_read_address(array_read_address),
+    .capture_x(array_x), .capture_y(array_y),
+    .result_read, .result_read_ready, .result_address, .result_valid, .result_re, .result_im
+  );
+
+  int errors = 0;
+
+  logic [35:0]  x_file [SAMPLES];
+  logic [35:0]  y_file [SAMPLES];
+  logic [7:0]   layout_file [8];
+  logic [131:0] expected_file [ENTRIES];
+
+  task automatic load_case(input int which);
+    $readmemh({folder[which], "/cov_x.hex"}, x_file);
+    $readmemh({folder[which], "/cov_y.hex"}, y_file);
+    $readmemh({folder[which], "/layout.hex"}, layout_file);
+    $readmemh({folder[which], "/cov_result.hex"}, expected_file);
+    x_word[which]   = x_file;
+    y_word[which]   = y_file;
+    layout[which]   = layout_file;
+    expected[which] = expected_file;
+  endtask
+
+  // Inputs change and outputs are sampled on falling edges, away from the DUT's rising edges.
+
+  // sample side stream of one case, started once the request has crossed
+  task automatic stream(input int which);
+    repeat (16) @(negedge sample_clk);
+    for (int n = 0; n < SAMPLES; n++) begin
+      sample_x     = x_word[which][n][31:0];
+      sample_y     = y_word[which][n];
+      sample_valid = 1'b1;
+      @(negedge sample_clk);
+    end
+    sample_valid = 1'b0;
+  endtask
+
+  task automatic start_capture(input logic half);
+    @(negedge adapt_clk);
+    capture_half  = half;
+    capture_start = 1'b1;
+    #1;
+    while (!capture_start_ready) @(negedge adapt_clk);
+    @(negedge adapt_clk);
+    capture_start = 1'b0;
+  endtask
+
+  task automatic wait_capture(input string what);
+    while (!(capture_done || capture_failed)) @(negedge adapt_clk);
+    if (capture_failed) begin
+      $display("FAIL %s: capture failed, cause %0d", what, capture_cause);
+      errors++;
+    end
+  endtask
+
+  task automatic start_run(input int which, input logic half);
+    for (int b = 0; b < 8; b++) begin
+      signal_lag[b]   = layout[which][b][6:4];
+      envelope_lag[b] = layout[which][b][2:0];
+    end
+    @(negedge adapt_clk);
+    run_half  = half;
+    run_start = 1'b1;
+    #1;
+    while (!run_start_ready) @(negedge adapt_clk);
+    @(negedge adapt_clk);
+    run_start = 1'b0;
+  endtask
+
+  task automatic check_results(input int which);
+    int bad;
+    logic [131:0] word;
+    bad = 0;
+    while (!run_done) @(negedge adapt_clk);
+    $display("run %0d: %0d adapt_clk cycles, %.3f ms at 61.44 MHz", which, run_cycles, run_cycles / 61440.0);
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      result_read    = 1'b1;
+      result_address = 10'(entry);
+      @(negedge adapt_clk);
+      result_read = 1'b0;
+      while (!result_valid) @(negedge adapt_clk);
+      word = {result_re, result_im};
+      if (word !== expected[which][entry]) begin
+        if (bad < 8)
+          $display("FAIL %s row %0d lane %0d: got re %h im %h, model re %h im %h", folder[which], entry / 5,
+                   entry % 5, result_re, result_im, expected[which][entry][131:66], expected[which][entry][65:0]);
+        bad++;
+      end
+    end
+    $display("%s: %0d of %0d entries differ from the model", folder[which], bad, ENTRIES);
+    errors += bad;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("first=%s", folder[0]) || !$value$plusargs("second=%s", folder[1])) begin
+      $fatal(1, "FAIL: +first=DIR and +second=DIR are required");
+    end
+    load_case(0);
+    load_case(1);
+
+    sample_x = '0; sample_y = '0; sample_valid = 1'b0;
+    capture_start = 1'b0; capture_half = 1'b0;
+    run_start = 1'b0; run_half = 1'b0; result_read = 1'b0; result_address = '0;
+    signal_lag = '0; envelope_lag = '0;
+
+    repeat (4) @(posedge adapt_clk);
+    sample_rst = 1'b0;
+    adapt_rst  = 1'b0;
+    repeat (4) @(posedge adapt_clk);
+
+    // first case into half 0
+    fork
+      start_capture(1'b0);
+      stream(0);
+    join
+    wait_capture("first capture");
+
+    // run on half 0 while the second case is captured into half 1
+    start_run(0, 1'b0);
+    repeat (10) @(negedge adapt_clk);
+    capture_half = 1'b0;
+    #1;
+    if (capture_start_ready) begin
+      $display("FAIL: capture into the half being read was offered");
+      errors++;
+    end
+    fork
+      start_capture(1'b1);
+      stream(1);
+    join
+    wait_capture("overlapping capture");
+    if (!run_busy) begin
+      $display("FAIL: the overlapping capture did not overlap the run");
+      errors++;
+    end
+    check_results(0);
+
+    start_run(1, 1'b1);
+    check_results(1);
+
+    if (errors != 0) $fatal(1, "FAIL covariance_tb: %0d errors", errors);
+    $display("PASS covariance_tb");
+    $finish;
+  end
+
+  initial begin
+    #(64'd60_000_000_000);
+    $fatal(1, "FAIL covariance_tb: time-out");
+  end
+
+endmodule
