@@ -74,7 +74,8 @@ const cplx WH_OUTPUT[2] = {cplx(1.0, 0.0), cplx(-0.10, 0.07)};
 
 const int MP_TAPS = 5;
 const int MP_ORDERS = 4;
-const cplx MP_STATIC[MP_ORDERS] = {cplx(1.0, 0.0), cplx(-0.329, 0.20), cplx(0.120, -0.06), cplx(-0.022, 0.01)};
+// Odd polynomial in |x|/saturation fitted to a Rapp curve (p = 1.5, level 0.85), rising over the whole DAC range
+const cplx MP_STATIC[MP_ORDERS] = {cplx(1.0, 0.0), cplx(-0.3304, 0.40), cplx(0.0388, -0.12), cplx(0.0077, 0.0)};
 const cplx MP_MEMORY[MP_ORDERS][MP_TAPS] = {
     {cplx(1.0, 0.0), cplx(0.12, -0.06), cplx(-0.05, 0.02), cplx(0.02, 0.0), cplx(0.0, -0.01)},
     {cplx(1.0, 0.0), cplx(0.35, 0.10), cplx(0.0, -0.15), cplx(0.08, 0.0), cplx(0.03, -0.02)},
@@ -101,7 +102,7 @@ struct defaults {
 
 const defaults MODEL_DEFAULTS[3] = {
     {0.95, 0.0, 0.26, 0.0, 1.0, 24.0, 7.4, 0.94, 40.0},
-    {0.70, 0.0, 0.00, 0.0, 1.0, 20.0, 8.65, 1.03, -115.0},
+    {0.85, 0.0, 0.00, 0.0, 1.0, 20.0, 8.65, 1.03, -115.0},
     {0.65, 0.85, 0.15, 0.8, 40.0, 27.0, 9.7, 0.89, 170.0},
 };
 

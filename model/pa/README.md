@@ -28,13 +28,16 @@ between 7 and 48 samples because the filter is centred seven samples after its i
 | model | structure | memory | compression |
 |---|---|---|---|
 | 0 | Wiener-Hammerstein: 3-tap FIR, Rapp AM-AM (p = 2), AM-PM, 2-tap FIR | 4 samples | mild, mostly AM-PM |
-| 1 | memory polynomial, odd orders 1 to 7, its own 5-tap FIR per order | 5 samples | strong, static curve fitted to a Rapp curve (p = 1.5) |
+| 1 | memory polynomial, odd orders 1 to 7, its own 5-tap FIR per order | 5 samples | strong, a Rapp curve (p = 1.5) fitted by the polynomial, plus AM-PM |
 | 2 | parallel Hammerstein, odd orders 1 to 5 with 10-tap FIRs, bias-line gain term, Rapp limiter (p = 4) | 10 samples and a 40-sample time constant | hard limit at `limit` |
 
 AM-PM is applied as a rotation by 2 atan(t), computed as (1 - t^2 + 2jt) / (1 + t^2). Together with Rapp gains
-built from square roots, this keeps the per-sample path free of libm calls other than `sqrt` and `floor`, which are exact. The bias-line term
-of model 2 scales the PA by 1 - `thermal` (0.8 + 0.5j) h(n), where h is |x|^2 low-pass filtered with the time
-constant `thermal_time`.
+built from square roots, this keeps the per-sample path free of libm calls other than `sqrt` and `floor`, which
+are exact.
+
+The polynomial of model 1 keeps rising up to |x| = 1.44, the corner of the DAC range, so its output never folds
+back, and it reaches 0.64 at |x| = 1 (without AM-PM). The bias-line term of model 2 scales the PA by
+1 - `thermal` (0.8 + 0.5j) h(n), where h is |x|^2 low-pass filtered with the time constant `thermal_time`.
 
 ## Settings
 
@@ -45,7 +48,7 @@ constant `thermal_time`.
 |---|---|---|---|---|
 | enable | 1 | 1 | 1 | 0 turns the PA output off |
 | drive | 1 | 1 | 1 | scale on the DAC value |
-| saturation | 0.95 | 0.70 | 0.65 | Rapp level (model 0) or envelope scale of the polynomials (models 1, 2), above 0 |
+| saturation | 0.95 | 0.85 | 0.65 | Rapp level (model 0) or envelope scale of the polynomials (models 1, 2), above 0 |
 | limit | unused | unused | 0.85 | Rapp level of the final limiter, above 0 |
 | am_pm | 0.26 | unused | 0.15 | AM-PM strength t = am_pm P/(1+P), P the envelope power |
 | thermal | unused | unused | 0.8 | bias-line term strength |
@@ -84,8 +87,8 @@ correctable and says nothing about the engine's own algorithm.
 |---|---|---|---|---|
 | 0 | -12 | -37.6 | -37.6 | -80.1 |
 | 0 | -20 | -51.7 | -51.3 | -81.8 |
-| 1 | -12 | -35.6 | -35.6 | -53.0 |
-| 1 | -20 | -50.5 | -50.2 | -81.8 |
+| 1 | -12 | -35.7 | -35.7 | -64.4 |
+| 1 | -20 | -51.1 | -50.8 | -81.8 |
 | 2 | -12 | -34.7 | -34.7 | -52.1 |
 | 2 | -20 | -49.1 | -48.8 | -73.1 |
 
