@@ -64,6 +64,14 @@ def test_clean_stimulus_acpr():
     assert result.worst < -60
 
 
+def test_occupied_band_flat():
+    freq, psd = acpr.welch_psd(stimulus.ofdm(200000, -12.0, 6))
+    slices = [np.mean(psd[np.abs(freq - centre) < 0.4e6]) for centre in np.arange(-8.5e6, 8.6e6, 1e6)]
+    assert 10 * np.log10(max(slices) / min(slices)) < 1.5
+    edge = np.mean(psd[np.abs(freq - 10.5e6) < 0.4e6])
+    assert 10 * np.log10(edge / np.mean(slices)) < -60
+
+
 def test_tdd_gaps():
     on, off = 3000, 4500
     words = stimulus.ofdm(30000, -12.0, 1, tdd=(on, off), tdd_phase=1000)
