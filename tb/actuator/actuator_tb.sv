@@ -142,7 +142,7 @@ module actuator_tb;
     for (int n = 0; n < STREAM; n++) begin
       if (start_reset) begin
         // sample-domain reset in mid-traffic, new stream from the first cycle after it
-        for (int k = 0; k < 5; k++) launch(IDLE, 0, stream[n + k], 1'b0, 1'b1);
+        for (int k = 0; k < 64; k++) launch(IDLE, 0, stream[n + k], 1'b0, 1'b1);
         for (int r = 0; r < RESTART; r++) launch(AFTER_RESET, r, restart[r], 1'b0, 1'b0);
         reset_done = 1'b1;
         break;
@@ -322,6 +322,11 @@ module actuator_tb;
     table_idle(1);
     wait_samples(stream_position + 400);
     start_reset = 1'b1;
+
+    // the shadow bank stays writable while the sample domain is in reset
+    while (!rst) table_idle(1);
+    table_idle(8);
+    table_write(3'd0, 9'(config_words[16]), 36'h2_0000_0000, 1'b0);
     forever table_idle(1);
   end
 

@@ -135,6 +135,8 @@ def main():
         "first": random_tables(rng, 12000, 0.0),
         "second": random_tables(rng, 20000, 0.1),
     }
+    # rounding ties: low indices of the first tables hold multiples of 0.5
+    tables["first"][:, :48] = rng.integers(-8, 8, size=(8, 48, 2)) * 16384
     if args.vectors:
         layout = [(w >> 4 & 7, w & 7) for w in read_hex(f"{args.vectors}/layout.hex")]
         signal_lag = [d for d, _ in layout]
@@ -177,6 +179,9 @@ def main():
         coefficients = rng.integers(-(1 << 17), 1 << 17, size=(8, 5, 2))
         coefficients[rng.random((8, 5, 2)) < 0.05] = -(1 << 17)
         coefficients[:4] >>= 3
+        # rounding ties: a(6,1) = 1 - 1j lands half way for every odd psi_1
+        coefficients[6, 1:] = 0
+        coefficients[6, 1] = (32768, -32768)
         generated = fixed.generate_tables(coefficients, psi)
     if not np.array_equal(generated, reference.generate_tables(coefficients, psi)):
         sys.exit("model and reference table generator disagree")

@@ -1,31 +1,33 @@
 #!/bin/sh
 # Build the actuator unit testbenches with Verilator and run every case
-# usage: tb/actuator/run.sh [case ...]
+# usage: tb/actuator/run.sh [case ...]   (RTL=dir takes the design from a copy, TAG names the build folder)
 # Cases are named in tests/cases/actuator_cases.json; model and model-random take
 # their stream, tables and coefficients from python3 -m dpd.vectors.
 set -e
-out=build/actuator/sim
+out=build/actuator/sim${TAG:+-$TAG}
+rtl=${RTL:-rtl}
 cases=${*:-permuted crossed shared deepest model model-random}
 psi=rtl/gen/psi_rom.hex
 mkdir -p $out
 
-# design lint, then the testbenches with their procedural style allowed
-verilator --lint-only -Wall --top-module actuator rtl/common/sync2_noreset.sv rtl/actuator/mag_index.sv \
-  rtl/actuator/actuator_branch.sv rtl/actuator/actuator.sv
-verilator --lint-only -Wall --top-module table_generator -GPSI_FILE="\"$psi\"" rtl/actuator/table_generator.sv
+# design lint; a lint failure fails the run but the testbenches still run
+status=0
+verilator --lint-only -Wall --top-module actuator $rtl/common/sync2_noreset.sv $rtl/actuator/mag_index.sv \
+  $rtl/actuator/actuator_branch.sv $rtl/actuator/actuator.sv || { status=1; echo "lint: actuator FAILED"; }
+verilator --lint-only -Wall --top-module table_generator -GPSI_FILE="\"$psi\"" $rtl/actuator/table_generator.sv \
+  || { status=1; echo "lint: table_generator FAILED"; }
 flags="--binary --timing --timescale 1ps/1ps -Wall -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME -Wno-BLKSEQ -Wno-PROCASSINIT -O2"
 
 verilator $flags --top-module actuator_tb \
   -Mdir $out/actuator_obj -o actuator_tb \
-  rtl/common/sync2_noreset.sv rtl/actuator/mag_index.sv rtl/actuator/actuator_branch.sv \
-  rtl/actuator/actuator.sv tb/actuator/actuator_tb.sv > $out/build-actuator.log
+  $rtl/common/sync2_noreset.sv $rtl/actuator/mag_index.sv $rtl/actuator/actuator_branch.sv \
+  $rtl/actuator/actuator.sv tb/actuator/actuator_tb.sv > $out/build-actuator.log
 verilator $flags --top-module table_generator_tb \
   -Mdir $out/generator_obj -o table_generator_tb -GPSI_FILE="\"$psi\"" \
-  rtl/actuator/table_generator.sv tb/actuator/table_generator_tb.sv > $out/build-generator.log
+  $rtl/actuator/table_generator.sv tb/actuator/table_generator_tb.sv > $out/build-generator.log
 
-status=0
 for name in $cases; do
-  folder=build/actuator/cases/$name
+  folder=build/actuator/cases${TAG:+-$TAG}/$name
   case $name in
     model)        vectors="--seed 1" ;;
     model-random) vectors="--seed 2 --random-layout" ;;
