@@ -106,3 +106,10 @@ module DELAYF #(
   output logic Z, CFLAG
 );
 endmodule
+
+(* blackbox *)
+module ECLKBRIDGECS (
+  input  logic CLK0, CLK1, SEL,
+  output logic ECSOUT
+);
+endmodule

@@ -1,0 +1,24 @@
+#!/bin/bash
+# Place and route of dpd_top: flow/pnr.sh SEED, or flow/pnr.sh pack for the packing check only
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+mode=${1:?usage: flow/pnr.sh SEED|pack}
+out=${OUT:-build/top}
+netlist=$out/dpd_top.json
+test -s "$netlist" || { echo "no netlist $netlist, run flow/synth.sh first" >&2; exit 1; }
+
+python3 flow/check_pins.py
+
+if [ "$mode" = pack ]; then
+  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$netlist" --lpf constraints/dpd_top.lpf \
+    --pack-only --log "$out/pack.log"
+  exit 0
+fi
+
+run=$out/seed$mode
+mkdir -p "$run"
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$netlist" --lpf constraints/dpd_top.lpf \
+  --placer static --seed "$mode" \
+  --report "$run/report.json" --write "$run/routed.json" --textcfg "$run/dpd_top.config" \
+  --log "$run/pnr.log"
