@@ -107,13 +107,15 @@ def psi_weight(rms_dbfs=PSI_RMS_DBFS):
 def psi_design(rms_dbfs=PSI_RMS_DBFS, hold=PSI_HOLD_MAGNITUDE):
     """psi_0..psi_4 before rounding, float (5, 512) in ROM units.
 
-    psi_1..psi_4 are the monomials r..r^4 orthogonalized (Gram-Schmidt in order) under psi_weight, each scaled so
-    that its peak over r <= hold is 131071 with a positive value at hold. Above hold every psi_k keeps its value
-    at the last index below hold, so the ROM range is spent where the stimulus lives.
+    The magnitude is first held at its value at the last index with r <= hold (index 337 for hold 0.8), so every
+    psi_k is flat above it and the ROM range is spent where the stimulus lives. psi_1..psi_4 are the monomials
+    r..r^4 of that held magnitude, orthogonalized (Gram-Schmidt in order) under psi_weight over all 512 indices,
+    each scaled so that its peak is 131071 with a positive value at the hold.
     """
-    r = index_magnitude()
     weight = psi_weight(rms_dbfs)
-    last = int(np.nonzero(r <= hold)[0][-1])
+    magnitude = index_magnitude()
+    last = int(np.nonzero(magnitude <= hold)[0][-1])
+    r = np.minimum(magnitude, magnitude[last])
     basis = []
     for order in range(N_ORDER):
         v = r ** order
@@ -123,9 +125,7 @@ def psi_design(rms_dbfs=PSI_RMS_DBFS, hold=PSI_HOLD_MAGNITUDE):
     design = np.zeros((N_ORDER, N_INDEX))
     design[0] = PSI_ONE
     for order in range(1, N_ORDER):
-        v = basis[order].copy()
-        v[last + 1:] = v[last]
-        v *= 131071.0 / np.abs(v[:last + 1]).max()
+        v = basis[order] * (131071.0 / np.abs(basis[order]).max())
         design[order] = -v if v[last] < 0 else v
     return design
 
