@@ -154,6 +154,7 @@ module link_rx #(
 
   logic read;
   logic read_rst;
+  logic read_done;
   logic empty;
   logic underflow;
 
@@ -218,13 +219,13 @@ module link_rx #(
       slip_alarm    <= 1'b0;
       retrain       <= 1'b0;
       aligned       <= 1'b0;
-      sample_valid  <= 1'b0;
+      read_done     <= 1'b0;
     end else begin
       margin_alarm  <= 1'b0;
       arrival_alarm <= 1'b0;
       slip_alarm    <= 1'b0;
       retrain       <= 1'b0;
-      sample_valid  <= read && !empty;
+      read_done     <= read && !empty;
 
       case (state)
         IDLE:
@@ -276,6 +277,9 @@ module link_rx #(
         state   <= IDLE;
       end
     end
+
+  // The FIFO clears its output when the read side is reset, so the word is dropped in that cycle too
+  assign sample_valid = read_done && !read_rst;
 
   assign train_req = !(trained_seen && (state == WAIT_DATA || state == RELEASE || state == RUN));
 

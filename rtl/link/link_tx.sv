@@ -1,7 +1,13 @@
-// LVDS transmit link (port list fixed, body follows)
+// LVDS transmit link with frames tied to the reference.
+// ECLKSYNCB and CLKDIVF are restarted at a fixed frame phase, and the divider's start edge is then
+// checked by sampling a sample-domain frame strobe with dac_sclk on a timed path. ALIGNWD is pulsed until
+// the strobe is seen in STROBE_HITS consecutive cycles, and the DAC frame counter starts on that strobe.
+// Samples cross in a Gray FIFO that carries only data; the read side reads three words per frame from a
+// fixed frame after the first write, so the latency does not depend on the pointer synchronizers.
 module link_tx #(
   parameter int LANES        = 12,
-  parameter int STROBE_HITS  = 2
+  parameter int STROBE_HITS  = 2,
+  parameter int TRAIN_FRAMES = 4096
 ) (
   // Clock from the PLL
   input  logic                 dac_eclk,
@@ -28,13 +34,278 @@ module link_tx #(
   output logic [LANES-1:0]     lvds_data
 );
 
-  assign dac_sclk     = 1'b0;
-  assign dac_rst      = 1'b1;
-  assign ready        = 1'b0;
-  assign dac_training = 1'b1;
-  assign alarm        = '0;
-  assign align_count  = '0;
-  assign lvds_clk     = 1'b0;
-  assign lvds_data    = '0;
+  localparam logic [15:0] TRAINING [12] = '{
+    16'hED48, 16'hED28, 16'hED24, 16'hED18, 16'hED14, 16'hED12,
+    16'hECA8, 16'hECA4, 16'hECA2, 16'hEC98, 16'hEC94, 16'hEC92
+  };
+
+  // Clock start at a fixed frame phase
+  logic eclk;
+  logic eclk_stop;
+  logic divider_rst;
+  logic align_word;
+  logic hold;
+  logic request_seen;
+  logic [1:0] start_step;
+
+  ECLKSYNCB edge_sync (.ECLKI(dac_eclk), .STOP(eclk_stop), .ECLKO(eclk));
+
+  CLKDIVF #(.DIV("2.0")) divider (.CLKI(eclk), .RST(divider_rst), .ALIGNWD(align_word), .CDIVX(dac_sclk));
+
+  sync2 #(.RESET_VALUE(1'b1)) request_sync (
+    .clk(sample_clk), .rst(sample_rst), .d(link_rst_req), .q(request_seen)
+  );
+
+  // Divider reset is released on one frame_phase 0 cycle and the edge clock on the next
+  always_ff @(posedge sample_clk or posedge sample_rst)
+    if (sample_rst) begin
+      start_step  <= '0;
+      eclk_stop   <= 1'b1;
+      divider_rst <= 1'b1;
+      hold        <= 1'b1;
+    end else if (request_seen) begin
+      start_step  <= '0;
+      eclk_stop   <= 1'b1;
+      divider_rst <= 1'b1;
+      hold        <= 1'b1;
+    end else if (frame_phase == 2'd0 && start_step != 2'd3) begin
+      start_step  <= start_step + 1'b1;
+      divider_rst <= 1'b0;
+      eclk_stop   <= start_step == 2'd0;
+      hold        <= start_step != 2'd2;
+    end
+
+  reset_sync dac_reset_sync (.clk(dac_sclk), .rst_in(hold | link_rst_req), .rst_out(dac_rst));
+
+  // Sample-domain frame strobe and write start, both launched on the frame_phase 0 edge
+  logic       strobe;
+  logic       writing;
+  logic       locked;
+  logic       locked_seen;
+  logic       idle_high;
+  logic [63:0] write_data;
+  logic       overflow;
+
+  sync2 locked_sync (.clk(sample_clk), .rst(sample_rst), .d(locked), .q(locked_seen));
+
+  always_ff @(posedge sample_clk or posedge sample_rst)
+    if (sample_rst) begin
+      strobe    <= 1'b0;
+      writing   <= 1'b0;
+      idle_high <= 1'b0;
+    end else begin
+      strobe <= frame_phase == 2'd2;
+      if (!locked_seen || hold)        writing <= 1'b0;
+      else if (frame_phase == 2'd2)    writing <= 1'b1;
+      if (frame_phase == 2'd2)         idle_high <= ~idle_high;
+    end
+
+  assign ready      = writing;
+  assign write_data = mute ? {64{idle_high}} : sample_data;
+
+  // Timed crossing into dac_sclk: both clocks come from one VCO
+  logic [1:0] captured;
+
+  always_ff @(posedge dac_sclk or posedge dac_rst)
+    if (dac_rst) captured <= '0;
+    else         captured <= {writing, strobe};
+
+  // Divider phase: count the cycles that see the strobe, slip by ALIGNWD until the count is right
+  typedef enum logic [1:0] {MEASURE, SLIP, LOCKED} align_state_t;
+
+  align_state_t state;
+  logic         strobe_last;
+  logic [2:0]   hits;
+  logic [2:0]   hits_last;
+  logic [3:0]   wait_cycles;
+  logic [3:0]   slips;
+  logic [1:0]   frame_count;
+  logic         align_fail;
+  logic         strobe_rise;
+
+  assign strobe_rise = captured[0] && !strobe_last;
+
+  always_ff @(posedge dac_sclk or posedge dac_rst)
+    if (dac_rst) begin
+      state       <= MEASURE;
+      strobe_last <= 1'b0;
+      hits        <= '0;
+      hits_last   <= '0;
+      wait_cycles <= '0;
+      slips       <= '0;
+      frame_count <= '0;
+      align_word  <= 1'b0;
+      align_fail  <= 1'b0;
+      locked      <= 1'b0;
+    end else begin
+      strobe_last <= captured[0];
+      align_word  <= 1'b0;
+      align_fail  <= 1'b0;
+      frame_count <= frame_count + 1'b1;
+      // A count that did not start on a rising strobe stays at zero and is ignored
+      if (strobe_rise)                 hits <= 3'd1;
+      else if (captured[0] && hits != 0) hits <= hits + 1'b1;
+
+      case (state)
+        // Act only on two equal counts in a row, because the first one after a reset can be partial
+        MEASURE:
+          if (strobe_last && !captured[0] && hits != 0) begin
+            hits_last <= hits;
+            if (hits == hits_last && hits == 3'(STROBE_HITS)) begin
+              state <= LOCKED;
+            end else if (hits == hits_last) begin
+              align_word  <= 1'b1;
+              wait_cycles <= '0;
+              slips       <= slips + 1'b1;
+              align_fail  <= slips == 4'd7;
+              state       <= SLIP;
+            end
+          end
+
+        SLIP: begin
+          wait_cycles <= wait_cycles + 1'b1;
+          hits        <= '0;
+          hits_last   <= '0;
+          if (wait_cycles == 4'd15) state <= MEASURE;
+        end
+
+        LOCKED: begin
+          locked <= 1'b1;
+          if (strobe_rise && frame_count != 2'd3) begin
+            locked     <= 1'b0;
+            align_fail <= 1'b1;
+            hits_last  <= '0;
+            state      <= MEASURE;
+          end
+        end
+
+        default: state <= MEASURE;
+      endcase
+
+      if (strobe_rise) frame_count <= '0;
+    end
+
+  // Data FIFO
+  logic        read;
+  logic [63:0] read_data;
+  logic        underflow;
+
+  async_fifo #(.WIDTH(64), .DEPTH_LOG2(4)) buffer (
+    .wr_clk(sample_clk), .wr_rst(sample_rst || !writing), .wr_en(writing), .wr_data(write_data),
+    .wr_full(), .wr_overflow(overflow),
+    .rd_clk(dac_sclk), .rd_rst(dac_rst || !captured[1]), .rd_en(read), .rd_data(read_data),
+    .rd_empty(), .rd_underflow(underflow)
+  );
+
+  // Reading starts two frames after the strobe that carried the first write
+  logic       reading;
+  logic [1:0] lead;
+  logic [63:0] first;
+  logic [63:0] second;
+  logic [15:0] outgoing [LANES];
+  logic        training;
+  logic [12:0] training_frames;
+  logic        request_dac;
+
+  sync2 train_sync (.clk(dac_sclk), .rst(dac_rst), .d(train_req), .q(request_dac));
+
+  always_ff @(posedge dac_sclk or posedge dac_rst)
+    if (dac_rst) begin
+      reading <= 1'b0;
+      lead    <= '0;
+    end else begin
+      if (!locked || !captured[1]) begin
+        reading <= 1'b0;
+        lead    <= '0;
+      end else if (strobe_rise && !reading) begin
+        lead    <= lead + 1'b1;
+        reading <= lead == 2'd2;
+      end
+    end
+
+  assign read = reading && frame_count != 2'd3;
+
+  // Read data follows one cycle after each read, so s0 and s1 are held and s2 is used as it arrives
+  always_ff @(posedge dac_sclk or posedge dac_rst)
+    if (dac_rst) begin
+      first  <= '0;
+      second <= '0;
+    end else begin
+      if (frame_count == 2'd1) first  <= read_data;
+      if (frame_count == 2'd2) second <= read_data;
+    end
+
+  // Training after reset for TRAIN_FRAMES frames and while requested; switched on frame boundaries
+  always_ff @(posedge dac_sclk or posedge dac_rst)
+    if (dac_rst) begin
+      training        <= 1'b1;
+      training_frames <= '0;
+    end else if (frame_count == 2'd3) begin
+      if (!training_frames[12] && training_frames != 13'(TRAIN_FRAMES)) training_frames <= training_frames + 1'b1;
+      training <= request_dac || !reading || training_frames < 13'(TRAIN_FRAMES - 1);
+    end
+
+  // Status stays up until the last training frame has left the pins
+  logic [2:0] training_tail;
+
+  always_ff @(posedge dac_sclk or posedge dac_rst)
+    if (dac_rst)                            training_tail <= '1;
+    else if (training)                      training_tail <= '1;
+    else if (frame_count == 2'd3 && training_tail != 0) training_tail <= training_tail - 1'b1;
+
+  // Frame words, loaded at frame count 3 and shifted out MSB first
+  always_ff @(posedge dac_sclk or posedge dac_rst)
+    if (dac_rst) begin
+      outgoing <= '{default: '0};
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (frame_count == 2'd3) begin
+          logic [63:0] word;
+          case ((lane % 6) / 2)
+            0:       word = first;
+            1:       word = second;
+            default: word = read_data;
+          endcase
+          if (training) outgoing[lane] <= TRAINING[lane];
+          else          outgoing[lane] <= lane % 2 == 0 ? word[32 * (lane / 6) + 16 +: 16] : word[32 * (lane / 6) +: 16];
+        end else begin
+          outgoing[lane] <= {outgoing[lane][11:0], 4'b0000};
+        end
+      end
+    end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+    ODDRX2F gearing (
+      .SCLK(dac_sclk), .ECLK(eclk), .RST(dac_rst),
+      .D0(outgoing[lane][15]), .D1(outgoing[lane][14]), .D2(outgoing[lane][13]), .D3(outgoing[lane][12]),
+      .Q(lvds_data[lane])
+    );
+  end
+
+  ODDRX2F clock_gearing (
+    .SCLK(dac_sclk), .ECLK(eclk), .RST(dac_rst), .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0), .Q(lvds_clk)
+  );
+
+  // Status into the sample domain
+  logic training_seen;
+  logic underflow_seen;
+  logic fail_seen;
+
+  sync2 training_status (.clk(sample_clk), .rst(sample_rst), .d(training_tail != 0), .q(training_seen));
+
+  sync2 #(.WIDTH(4)) count_status (.clk(sample_clk), .rst(sample_rst), .d(slips), .q(align_count));
+
+  pulse_sync underflow_crossing (
+    .src_clk(dac_sclk), .src_rst(dac_rst), .src_pulse(underflow),
+    .dst_clk(sample_clk), .dst_rst(sample_rst), .dst_pulse(underflow_seen)
+  );
+
+  pulse_sync fail_crossing (
+    .src_clk(dac_sclk), .src_rst(dac_rst), .src_pulse(align_fail),
+    .dst_clk(sample_clk), .dst_rst(sample_rst), .dst_pulse(fail_seen)
+  );
+
+  assign dac_training = training_seen || hold;
+  assign alarm        = {fail_seen, overflow || underflow_seen};
 
 endmodule

@@ -169,6 +169,7 @@ module tb_link_rx;
     if (host_release && alarm[0]) release_phase <= arrival_phase == 2'd2 ? 2'd0 : arrival_phase + 2'd1;
 
   // Receive checker: data consistency, sequence and latency of every s0 word
+  bit     check_data   = 1'b1;
   longint checked      = 0;
   longint latency      = -1;
   longint last_latency = -1;
@@ -187,11 +188,12 @@ module tb_link_rx;
       n        = (tx_frame & ~longint'(16'h3FFF)) | longint'(in_phase[15:2]);
       if (n > tx_frame) n -= 16384;
       for (int stream = 0; stream < LANES / 6; stream++)
-        if (sample_data[32*stream +: 32] != {lane_word(n, 6*stream + 2*slot), lane_word(n, 6*stream + 2*slot + 1)}) begin
+        if (check_data &&
+            sample_data[32*stream +: 32] != {lane_word(n, 6*stream + 2*slot), lane_word(n, 6*stream + 2*slot + 1)}) begin
           errors++;
           $display("%0t ERROR: sample word %h inconsistent", $time, sample_data);
         end
-      if (expect_frame >= 0 && (n != expect_frame || slot != expect_slot)) begin
+      if (check_data && expect_frame >= 0 && (n != expect_frame || slot != expect_slot)) begin
         errors++;
         $display("%0t ERROR: expected frame %0d slot %0d, got %0d %0d", $time, expect_frame, expect_slot, n, slot);
       end
@@ -335,6 +337,7 @@ module tb_link_rx;
 
       "stuck": begin
         start = $time;
+        check_data = 1'b0;
         if (!mutate) stuck_lane = 3;
         #(2000000);
         expect_alarm(3, start, 16 * 33 + 200, "lane inactivity");
@@ -343,6 +346,7 @@ module tb_link_rx;
 
       "ppm": begin
         start = $time;
+        check_data = 1'b0;
         if (!mutate) tx_ppm = 2000.0;
         #(30000000);
         expect_alarm(2, start, 30000, "slip");

@@ -1,0 +1,244 @@
+// Self-checking testbench for link_tx: a pin-level receiver finds the frames from the training words,
+// checks every data frame against the sample stream and measures the latency from sample to pin.
+// +test=<name> selects the case and +mutate spoils its input, so its check must fail.
+`timescale 1ps/1ps
+module tb_link_tx;
+
+  localparam longint FRAME = 32552;
+  localparam int     LANES = 12;
+
+  localparam logic [15:0] TRAINING [12] = '{
+    16'hED48, 16'hED28, 16'hED24, 16'hED18, 16'hED14, 16'hED12,
+    16'hECA8, 16'hECA4, 16'hECA2, 16'hEC98, 16'hEC94, 16'hEC92
+  };
+
+  string test;
+  bit    mutate;
+  int    errors;
+
+  // Reference and PLL; the edge clock sits one VCO period after the sample clock
+  logic ref_clk = 1'b0;
+  logic sample_clk;
+  logic dac_eclk;
+  logic pll_lock;
+
+  initial begin
+    #(FRAME);
+    forever begin
+      ref_clk = 1'b1;
+      #(FRAME / 2);
+      ref_clk = 1'b0;
+      #(FRAME - FRAME / 2);
+    end
+  end
+
+  EHXPLLL #(
+    .CLKI_DIV(1), .CLKFB_DIV(8), .CLKOP_DIV(3), .CLKOS_DIV(8),
+    .CLKOP_CPHASE(3), .CLKOS_CPHASE(7), .CLKOS_ENABLE("ENABLED")
+  ) pll (
+    .CLKI(ref_clk), .CLKFB(1'b0), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
+    .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+    .ENCLKOP(1'b1), .ENCLKOS(1'b1), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(dac_eclk), .CLKOS(sample_clk), .CLKOS2(), .CLKOS3(), .LOCK(pll_lock), .INTLOCK(), .REFCLK(),
+    .CLKINTFB()
+  );
+
+  logic       sample_rst_req = 1'b1;
+  logic       sample_rst;
+  logic [1:0] frame_phase = '0;
+  longint     phase_shift = 0;
+
+  reset_sync sample_reset (.clk(sample_clk), .rst_in(sample_rst_req || !pll_lock), .rst_out(sample_rst));
+
+  always @(posedge sample_clk)
+    frame_phase <= ($time - phase_shift) % FRAME == 0 ? 2'd0 : frame_phase == 2'd2 ? 2'd0 : frame_phase + 2'd1;
+
+  // Sample stream: sample m carries m on antenna 0 and m ^ 5A5A on antenna 1
+  logic        link_rst_req = 1'b0;
+  logic        mute         = 1'b0;
+  logic        train_req    = 1'b0;
+  logic        ready;
+  logic        dac_training;
+  logic [1:0]  alarm;
+  logic [3:0]  align_count;
+  logic        tx_clk;
+  logic [LANES-1:0] tx_data;
+  logic [15:0] sample_count = '0;
+  longint      sample_time [65536];
+
+  function automatic logic [63:0] sample_word(logic [15:0] m);
+    return {m ^ 16'h5A5A, ~(m ^ 16'h5A5A), m, ~m};
+  endfunction
+
+  always @(posedge sample_clk) begin
+    if (ready) sample_time[sample_count] = $time;
+    sample_count <= sample_count + 16'(mutate && test == "align" && sample_count == 16'd9000 ? 2 : 1);
+  end
+
+  link_tx dut (
+    .dac_eclk(dac_eclk), .link_rst_req(link_rst_req), .dac_sclk(), .dac_rst(),
+    .sample_clk(sample_clk), .sample_rst(sample_rst), .frame_phase(frame_phase),
+    .sample_data(sample_word(sample_count)), .mute(mute), .train_req(train_req), .ready(ready),
+    .dac_training(dac_training), .alarm(alarm), .align_count(align_count),
+    .lvds_clk(tx_clk), .lvds_data(tx_data)
+  );
+
+  // Pin receiver: bits taken 1 ns after each clock edge, frame boundary from lane 0's training word
+  logic [15:0] shift [LANES];
+  longint      bit_time [16];
+  int          bit_phase       = -1;
+  int          bits_seen       = 0;
+  longint      training_frames = 0;
+  longint      data_frames     = 0;
+  longint      idle_frames     = 0;
+  longint      latency         = -1;
+  int          expect_sample   = -1;
+  bit          idle_high;
+
+  always @(tx_clk) begin
+    #1000;
+    for (int lane = 0; lane < LANES; lane++) shift[lane] = {shift[lane][14:0], tx_data[lane]};
+    bit_time[bits_seen % 16] = $time - 1000;
+    bits_seen++;
+    if (shift[0] == TRAINING[0] && shift[1] == TRAINING[1]) bit_phase = bits_seen % 16;
+    if (bit_phase >= 0 && bits_seen % 16 == bit_phase) frame_end();
+  end
+
+  task automatic frame_end();
+    bit all_training;
+    bit all_low;
+    bit all_high;
+    logic [15:0] m;
+    all_training = 1'b1;
+    all_low      = 1'b1;
+    all_high     = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (shift[lane] != TRAINING[lane]) all_training = 1'b0;
+      if (shift[lane] != 16'h0000)       all_low      = 1'b0;
+      if (shift[lane] != 16'hFFFF)       all_high     = 1'b0;
+    end
+    if (all_training) begin
+      if (data_frames > 0 && !dac_training && !mute) fail("training frame while dac_training is low");
+      training_frames++;
+      expect_sample = -1;
+      return;
+    end
+    if (all_low || all_high) begin
+      if (idle_frames > 0 && all_high == idle_high) fail("idle frames do not alternate");
+      idle_high = all_high;
+      idle_frames++;
+      expect_sample = -1;
+      return;
+    end
+    // Frames are only judged once the link reports data
+    if (dac_training) return;
+    m = shift[0];
+    for (int slot = 0; slot < 3; slot++)
+      for (int stream = 0; stream < 2; stream++)
+        if ({shift[6*stream + 2*slot], shift[6*stream + 2*slot + 1]} != sample_word(m + 16'(slot))[32*stream +: 32])
+          fail($sformatf("frame with sample %0d: slot %0d stream %0d wrong", m, slot, stream));
+    if (expect_sample >= 0 && int'(m) != expect_sample) fail($sformatf("sample %0d after %0d", m, expect_sample - 3));
+    expect_sample = int'(m + 16'd3);
+    latency = bit_time[(bits_seen - 16) % 16] - sample_time[m];
+    data_frames++;
+  endtask
+
+  always @(negedge dac_training) $display("%0t training ends after %0d frames at the pins", $time, training_frames);
+
+  always @(posedge sample_clk)
+    for (int index = 0; index < 2; index++) if (alarm[index]) $display("%0t alarm %0d", $time, index);
+
+  task automatic fail(input string message);
+    errors++;
+    $display("%0t ERROR: %s", $time, message);
+  endtask
+
+  task automatic wait_data(input longint limit_ns);
+    longint deadline;
+    longint frames_before;
+    deadline = $time + limit_ns * 1000;
+    frames_before   = data_frames;
+    while (data_frames < frames_before + 20 && $time < deadline) #(100000);
+    if (data_frames < frames_before + 20) fail($sformatf("no data frames within %0d ns", limit_ns));
+  endtask
+
+  task automatic restart_receiver();
+    bit_phase       = -1;
+    training_frames = 0;
+    expect_sample   = -1;
+  endtask
+
+  initial begin
+    longint reference;
+    int     counts [$];
+
+    if (!$value$plusargs("test=%s", test)) test = "align";
+    mutate = $test$plusargs("mutate");
+    $display("test %s%s", test, mutate ? " (mutated)" : "");
+
+    #(3000000);
+    sample_rst_req = 1'b0;
+    wait_data(200000);
+    reference = latency;
+    $display("latency %0d ps after %0d training frames, %0d ALIGNWD pulses", reference, training_frames, align_count);
+    if (training_frames < 4096) fail($sformatf("only %0d training frames after the clock started", training_frames));
+
+    case (test)
+      "align": begin
+        #(FRAME * 400);
+        if (latency != reference) fail("latency moved");
+      end
+
+      "resets": begin
+        for (int round = 0; round < 10; round++) begin
+          if (round % 5 == 4) begin
+            sample_rst_req = 1'b1;
+            #(100000);
+            sample_rst_req = 1'b0;
+          end else begin
+            link_rst_req = 1'b1;
+            #(100000);
+            link_rst_req = 1'b0;
+          end
+          if (mutate && round == 2) phase_shift += FRAME / 3;
+          restart_receiver();
+          #(1000000);
+          wait_data(200000);
+          counts.push_back(int'(align_count));
+          $display("reset %0d: latency %0d ps, %0d ALIGNWD pulses", round, latency, align_count);
+          if (latency != reference) fail($sformatf("latency %0d ps differs from %0d ps", latency, reference));
+        end
+        counts.sort();
+        if (counts[0] == counts[counts.size()-1]) fail("CLKDIVF started on one edge only");
+      end
+
+      "request": begin
+        if (!mutate) train_req = 1'b1;
+        restart_receiver();
+        #(FRAME * 100);
+        if (training_frames < 50) fail($sformatf("%0d training frames while requested", training_frames));
+        if (!dac_training && !mutate) fail("dac_training low while training");
+        train_req = 1'b0;
+        wait_data(50000);
+        if (latency != reference) fail("latency moved after training");
+      end
+
+      "mute": begin
+        if (!mutate) mute = 1'b1;
+        #(FRAME * 100);
+        if (idle_frames < 50) fail($sformatf("%0d idle frames while muted", idle_frames));
+        mute = 1'b0;
+        wait_data(50000);
+        if (latency != reference) fail("latency moved after mute");
+      end
+
+      default: fail({"unknown test ", test});
+    endcase
+
+    $display("%0d data frames checked", data_frames);
+    if (errors == 0) $display("PASS %s", test);
+    else             $display("FAIL %s: %0d errors", test, errors);
+    $finish;
+  end
+
+endmodule
