@@ -106,14 +106,15 @@ adaptation domain crosses a four-phase handshake and takes at most about 300 ns 
 inside the eight dummy cycles of a read. A write that has been answered has taken effect in its domain, except
 for the configuration words listed under Configuration crossings.
 
-An access to an unmapped register address reads 0, writes nothing and sets ALARM.bus_error. While the
+A write to an unmapped register address writes nothing and sets ALARM.bus_error. A read of one returns 0 and
+raises no alarm, because the host port fetches one word ahead in a read burst. While the
 adaptation domain is held in reset, every access to its range is refused: a write is discarded, a read returns
 0, and ALARM.access_in_reset is set. The same happens to an access that is in flight when that reset starts, and
 then it is not defined whether a write took effect. Registers of the control domain are always served, because
 the host port is in the same domain.
 
 In a read burst the slave fetches one word ahead, so one word past the last word shifted out is read as well.
-None of the readable registers changes state when read.
+No register changes state when read.
 
 Configuration crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,7 +237,7 @@ transition and should be read twice when they matter.
      - the protection logic muted the DAC and dropped the PA enables
    * - 24
      - bus_error
-     - an access to an unmapped register, or a SPI_DATA write while the SPI master is busy
+     - a write to an unmapped register, or a SPI_DATA write while the SPI master is busy
    * - 25
      - access_in_reset
      - an access to the adaptation domain was refused because it was in reset

@@ -270,7 +270,7 @@ module adapt_regs (
                 state       <= ResultWait;
               end
             end else if (bus_addr[23:16] != 8'h00 || !address_valid) begin
-              bus_error_event <= 1'b1;
+              bus_error_event <= bus_write;
             end else if (bus_write) begin
               case (bus_addr[15:2])
                 14'h00C1:

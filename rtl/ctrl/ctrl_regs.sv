@@ -195,7 +195,8 @@ module ctrl_regs (
       alarm_local <= '0;
       if (remote_valid && remote_refused)
         alarm_local[AlarmAccessInReset] <= 1'b1;
-      if (local_access && !address_valid)
+      // Reads are fetched ahead by the host port, so only writes report an unmapped address.
+      if (local_access && bus_write && !address_valid)
         alarm_local[AlarmBusError] <= 1'b1;
       if (local_access && bus_write && address_valid) begin
         case (bus_addr[23:2])
