@@ -15,8 +15,9 @@ here because the slot result does not depend on it. A slot does, in order:
 3. The solve. A rank flag writes nothing and ends the slot.
 4. The step, new tables into the shadow bank (which never holds the last accepted tables here) and the swap.
 
-An adaptation-domain reset aborts the running slot and sets lambda back to its floor; bank bits, accepted flags and
-each bank's coefficients are kept.
+A lost feedback link aborts the slot, makes each antenna's last accepted bank active again and freezes
+adaptation until the link is back and the aligner has been estimated again. An adaptation-domain reset aborts the
+running slot and sets lambda back to its floor; bank bits, accepted flags and each bank's coefficients are kept.
 """
 from dataclasses import dataclass, field
 
@@ -96,6 +97,7 @@ class Adapter:
         self.engine = engine
         self.plant = plant
         self.thresholds = thresholds
+        self.frozen = False
         self.alignment = [None] * antennas
         self.states = []
         for _ in range(antennas):
@@ -152,6 +154,9 @@ class Adapter:
     def slot(self, antenna):
         state = self.states[antenna]
         record = SlotRecord(antenna)
+        if self.frozen:
+            record.events.append("frozen")
+            return record
         if state.pending:
             decision = self.check(antenna, record)
             if decision == "rollback":
@@ -231,6 +236,17 @@ class Adapter:
                 return "rollback"
             return "accept"
         return "rollback"
+
+    def feedback_lost(self):
+        self.frozen = True
+        for state in self.states:
+            state.active = state.accepted
+
+    def feedback_restored(self):
+        """Estimate the aligner again on every antenna; adaptation resumes only if all of them succeed."""
+        found = [self.estimate_alignment(antenna) for antenna in range(len(self.states))]
+        self.frozen = any(setting is None for setting in found)
+        return not self.frozen
 
     def reset_domain(self):
         for state in self.states:

@@ -213,3 +213,17 @@ def short_alignment_capture():
     plant = loop.Plant(engine, 0, 4, -12.0, length=1 << 16)
     x, y_obs, _ = plant.burst(0, 16384, fixed.passthrough_tables())
     return x, y_obs
+
+
+def test_feedback_loss_restores_accepted_tables_and_freezes():
+    engine = FixedEngine()
+    _, adapter = short_adapter(engine)
+    adapter.estimate_alignment(1)
+    adapter.slot(0)
+    state = adapter.states[0]
+    assert state.pending
+    adapter.feedback_lost()
+    assert state.active == state.accepted == 0
+    assert adapter.slot(0).events == ["frozen"] and adapter.slot(1).events == ["frozen"]
+    assert adapter.feedback_restored()
+    assert adapter.slot(0).events == ["step"]
