@@ -29,7 +29,7 @@ module frame_vernier (
       johnson      <= '0;
     end else begin
       if (frame_phase == 2'd2) frame_number <= frame_number + 1'b1;
-      johnson <= encode(4'(3 * frame_number) + 4'(frame_phase));
+      johnson <= encode({1'b0, frame_number, 1'b0} + 4'(frame_number) + 4'(frame_phase));
     end
 
   // Both-edge samples, the falling-edge one moved onto the rising edge
@@ -55,37 +55,46 @@ module frame_vernier (
     return 2'(value >= first ? value - first : value + 4'd12 - first);
   endfunction
 
-  // Sum over one frame, relative to the first sample
+  // Sum over one frame, relative to the first sample. The decode, the sum and the modulo each have a
+  // register stage of their own, which shifts the sampled instants by a constant and leaves the sum intact.
   logic [3:0] first;
   logic [4:0] steps;
   logic [3:0] rise_value;
   logic [3:0] fall_value;
-
-  assign rise_value = decode(seen_rise);
-  assign fall_value = decode(seen_fall_rise);
+  logic [5:0] total;
+  logic       total_valid;
 
   always_ff @(posedge sclk or posedge rst)
     if (rst) begin
+      rise_value  <= '0;
+      fall_value  <= '0;
       first       <= '0;
       steps       <= '0;
+      total       <= '0;
+      total_valid <= 1'b0;
       phase       <= '0;
       phase_valid <= 1'b0;
     end else begin
-      phase_valid <= 1'b0;
+      rise_value  <= decode(seen_rise);
+      fall_value  <= decode(seen_fall_rise);
+      total_valid <= 1'b0;
+      phase_valid <= total_valid;
+
       if (frame_count == 2'd0) begin
         first <= fall_value;
         steps <= 5'(step(rise_value, fall_value));
       end else begin
-        steps <= steps + step(fall_value, first) + step(rise_value, first);
+        steps <= steps + 5'(step(fall_value, first)) + 5'(step(rise_value, first));
       end
+
       if (frame_count == 2'd3) begin
-        logic [5:0] total;
-        total = 6'(8 * (first % 3)) + 6'(steps) + 6'(step(fall_value, first)) + 6'(step(rise_value, first)) + 6'd17;
-        if (total >= 6'd48)      total = total - 6'd48;
-        else if (total >= 6'd24) total = total - 6'd24;
-        phase       <= total[4:0];
-        phase_valid <= 1'b1;
+        total       <= {1'b0, 2'(first % 4'd3), 3'b000} + 6'(steps) + 6'(step(fall_value, first)) + 6'(step(rise_value, first));
+        total_valid <= 1'b1;
       end
+
+      if (total_valid)
+        phase <= total + 6'd17 >= 6'd48 ? 5'(total + 6'd17 - 6'd48) :
+                 total + 6'd17 >= 6'd24 ? 5'(total + 6'd17 - 6'd24) : 5'(total + 6'd17);
     end
 
 endmodule

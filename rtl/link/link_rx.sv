@@ -236,7 +236,7 @@ module link_rx #(
           if (!empty) begin
             arrival_phase <= frame_phase;
             arrival_known <= 1'b1;
-            countdown     <= 4'(ahead) + 4'(3 * release_frames);
+            countdown     <= 4'(ahead) + {1'b0, release_frames, 1'b0} + 4'(release_frames);
             if (arrival_known && arrival_phase != frame_phase) begin
               arrival_alarm <= 1'b1;
               retrain       <= 1'b1;

@@ -97,6 +97,24 @@ module link_rx_align #(
       if (best_length[lane] < 7'(MIN_EYE)) eye_too_small = 1'b1;
   end
 
+  // Fault flags, registered to keep the comparisons out of the sequencer's paths
+  logic lane_stuck;
+  logic phase_moved;
+  logic fits;
+
+  always_ff @(posedge sclk or posedge rst)
+    if (rst) begin
+      lane_stuck  <= 1'b0;
+      phase_moved <= 1'b0;
+      fits        <= 1'b0;
+    end else begin
+      logic [4:0] drift;
+      drift       = phase >= phase_reference ? phase - phase_reference : phase + 5'd24 - phase_reference;
+      lane_stuck  <= |stuck;
+      phase_moved <= PHASE_CHECK && phase_valid && drift > 5'd1 && drift < 5'd23;
+      fits        <= start_fits;
+    end
+
   // Sequencer
   always_ff @(posedge sclk or posedge rst)
     if (rst) begin
@@ -113,6 +131,7 @@ module link_rx_align #(
       delay_move      <= '0;
       bit_delay       <= '0;
       nibble_delay    <= '0;
+      lane_delay      <= '0;
       trained         <= 1'b0;
       alarm_fail      <= 1'b0;
       alarm_stuck     <= 1'b0;
@@ -231,6 +250,7 @@ module link_rx_align #(
               else                      position[lane] <= position[lane] + 1'b1;
             if (&(found | frame_training)) begin
               start <= '0;
+              timer <= '0;
               state <= DESKEW;
             end else if (checks == 5'd16) begin
               alarm_fail <= 1'b1;
@@ -240,8 +260,9 @@ module link_rx_align #(
         end
 
         // Delay every lane to the latest one
+        // Each candidate start takes two cycles, one to register its check and one to act on it
         DESKEW: begin
-          if (start_fits) begin
+          if (timer[0] && fits) begin
             for (int lane = 0; lane < LANES; lane++) begin
               logic [3:0] total;
               total = position[lane] - start + {2'b00, start[1:0]};
@@ -253,11 +274,12 @@ module link_rx_align #(
             timer      <= '0;
             checks     <= '0;
             state      <= VERIFY;
-          end else if (start == 4'd15) begin
+          end else if (timer[0] && start == 4'd15) begin
             alarm_fail <= 1'b1;
             state      <= FAIL;
+          end else if (timer[0]) begin
+            start <= start + 1'b1;
           end
-          start <= start + 1'b1;
         end
 
         VERIFY: begin
@@ -299,13 +321,11 @@ module link_rx_align #(
 
       // Faults while aligned
       if (state == TRAINED || state == RUN) begin
-        logic [4:0] drift;
-        drift = phase >= phase_reference ? phase - phase_reference : phase + 5'd24 - phase_reference;
-        if (|stuck) begin
+        if (lane_stuck) begin
           alarm_stuck <= 1'b1;
           timer       <= '0;
           state       <= FAIL;
-        end else if (PHASE_CHECK && phase_valid && drift > 5'd1 && drift < 5'd23) begin
+        end else if (phase_moved) begin
           alarm_phase <= 1'b1;
           timer       <= '0;
           state       <= FAIL;

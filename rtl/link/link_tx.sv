@@ -83,6 +83,7 @@ module link_tx #(
   logic       locked;
   logic       locked_seen;
   logic       idle_high;
+  logic       muted;
   logic [63:0] write_data;
   logic       overflow;
 
@@ -93,15 +94,18 @@ module link_tx #(
       strobe    <= 1'b0;
       writing   <= 1'b0;
       idle_high <= 1'b0;
+      muted     <= 1'b1;
     end else begin
       strobe <= frame_phase == 2'd2;
       if (!locked_seen || hold)        writing <= 1'b0;
       else if (frame_phase == 2'd2)    writing <= 1'b1;
       if (frame_phase == 2'd2)         idle_high <= ~idle_high;
+      if (frame_phase == 2'd2)         muted     <= mute;
     end
 
   assign ready      = writing;
-  assign write_data = mute ? {64{idle_high}} : sample_data;
+  // Mute is taken at frame boundaries so that the DAC sees whole idle frames
+  assign write_data = muted ? {64{idle_high}} : sample_data;
 
   // Timed crossing into dac_sclk: both clocks come from one VCO
   logic [1:0] captured;

@@ -52,8 +52,10 @@ module tb_link_rx;
 
   reset_sync sample_reset (.clk(sample_clk), .rst_in(sample_rst_req || !pll_lock), .rst_out(sample_rst));
 
+  longint phase_shift = 0;
+
   always @(posedge sample_clk)
-    frame_phase <= $time % FRAME == 0 ? 2'd0 : frame_phase == 2'd2 ? 2'd0 : frame_phase + 2'd1;
+    frame_phase <= ($time - phase_shift) % FRAME == 0 ? 2'd0 : frame_phase == 2'd2 ? 2'd0 : frame_phase + 2'd1;
 
   // Device under test
   logic [1:0]       release_phase  = 2'd0;
@@ -302,7 +304,7 @@ module tb_link_rx;
             #(100000);
             link_rst_req = 1'b0;
           end
-          if (mutate && round == 2) tx_shift += FRAME;
+          if (mutate && round == 2) phase_shift += FRAME / 3;
           #(1000000);
           wait_aligned(400000);
           settle_latency(value);
@@ -330,6 +332,7 @@ module tb_link_rx;
 
       "slip": begin
         start = $time;
+        check_data = 1'b0;
         if (!mutate) tx_shift += ECLK_PS;
         #(2000000);
         expect_alarm(4, start, 1000, "frame phase");

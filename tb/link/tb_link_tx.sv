@@ -64,6 +64,8 @@ module tb_link_tx;
   logic        tx_clk;
   logic [LANES-1:0] tx_data;
   logic [15:0] sample_count = '0;
+  bit          skipped      = 1'b0;
+  longint      data_frames  = 0;
   longint      sample_time [65536];
 
   function automatic logic [63:0] sample_word(logic [15:0] m);
@@ -72,7 +74,8 @@ module tb_link_tx;
 
   always @(posedge sample_clk) begin
     if (ready) sample_time[sample_count] = $time;
-    sample_count <= sample_count + 16'(mutate && test == "align" && sample_count == 16'd9000 ? 2 : 1);
+    sample_count <= sample_count + 16'(mutate && test == "align" && data_frames == 200 && !skipped ? 2 : 1);
+    if (mutate && data_frames == 200) skipped = 1'b1;
   end
 
   link_tx dut (
@@ -89,7 +92,6 @@ module tb_link_tx;
   int          bit_phase       = -1;
   int          bits_seen       = 0;
   longint      training_frames = 0;
-  longint      data_frames     = 0;
   longint      idle_frames     = 0;
   longint      latency         = -1;
   int          expect_sample   = -1;
@@ -138,7 +140,7 @@ module tb_link_tx;
         if ({shift[6*stream + 2*slot], shift[6*stream + 2*slot + 1]} != sample_word(m + 16'(slot))[32*stream +: 32])
           fail($sformatf("frame with sample %0d: slot %0d stream %0d wrong", m, slot, stream));
     if (expect_sample >= 0 && int'(m) != expect_sample) fail($sformatf("sample %0d after %0d", m, expect_sample - 3));
-    expect_sample = int'(m + 16'd3);
+    expect_sample = int'(16'(m + 16'd3));
     latency = bit_time[(bits_seen - 16) % 16] - sample_time[m];
     data_frames++;
   endtask

@@ -1,0 +1,54 @@
+#!/bin/sh
+# Builds the link testbenches with Verilator and runs every case plain (must pass) and mutated (must fail)
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD:-$root/build/link/tb}
+mkdir -p "$build"
+cd "$build" || exit 1
+
+models="$root/sim/ecp5/*.sv"
+common="$root/rtl/common/*.sv"
+flags="--binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps"
+
+verilator $flags -o rx12 --Mdir rx12 --top-module tb_link_rx \
+  $root/tb/link/tb_link_rx.sv $root/tb/link/lane_delay.sv $root/rtl/link/*.sv $common $models > rx12.build 2>&1 || exit 1
+verilator $flags -o rx6 --Mdir rx6 --top-module tb_link_rx -GLANES=6 \
+  $root/tb/link/tb_link_rx.sv $root/tb/link/lane_delay.sv $root/rtl/link/*.sv $common $models > rx6.build 2>&1 || exit 1
+verilator $flags -o rxfree --Mdir rxfree --top-module tb_link_rx -GPHASE_CHECK=0 \
+  $root/tb/link/tb_link_rx.sv $root/tb/link/lane_delay.sv $root/rtl/link/*.sv $common $models > rxfree.build 2>&1 || exit 1
+verilator $flags -o tx --Mdir tx --top-module tb_link_tx \
+  $root/tb/link/tb_link_tx.sv $root/rtl/link/link_tx.sv $root/rtl/link/async_fifo.sv $common $models > tx.build 2>&1 || exit 1
+verilator $flags -o models --Mdir models --top-module tb_ecp5_models \
+  $root/tb/link/tb_ecp5_models.sv $models > models.build 2>&1 || exit 1
+iverilog -g2012 -o models.vvp $root/tb/link/tb_ecp5_models.sv $models > models_icarus.build 2>&1 || exit 1
+
+status=0
+check() {
+  binary=$1; test=$2; want=$3; shift 3
+  log="$binary.$test.$want.log"
+  timeout 120 "$@" > "$log" 2>&1
+  if grep -q "^PASS" "$log"; then got=pass; else got=fail; fi
+  printf '%-8s %-10s %-5s %s\n' "$binary" "$test" "$want" "$got"
+  [ "$got" = "$want" ] || status=1
+}
+
+for test in align resets gap slip stuck frameslip training margin; do
+  check rx12 $test pass rx12/rx12 +test=$test
+  check rx12 $test fail rx12/rx12 +test=$test +mutate
+done
+check rx6    align pass rx6/rx6 +test=align
+check rx6    align fail rx6/rx6 +test=align +mutate
+check rxfree ppm   pass rxfree/rxfree +test=ppm
+check rxfree ppm   fail rxfree/rxfree +test=ppm +mutate
+
+for test in align resets request mute; do
+  check tx $test pass tx/tx +test=$test
+  check tx $test fail tx/tx +test=$test +mutate
+done
+
+check models verilator pass models/models
+check models verilator fail models/models +mutate
+check models icarus    pass vvp models.vvp
+check models icarus    fail vvp models.vvp +mutate
+
+exit $status

@@ -1,0 +1,43 @@
+# Link clock crossings
+
+Each receive link has its own link domain (`link_sclk`, 122.88 MHz from CLKDIVF on the forwarded clock), and the transmit link has `dac_sclk` (122.88 MHz from CLKDIVF on PLL CLKOP). Every other signal of the links is in the sample domain (`sample_clk`, 92.16 MHz). The receive clocks are not related to the PLL, so every receive crossing is asynchronous. The transmit clocks come from the same VCO as `sample_clk`, and one path between them is timed as synchronous on purpose (row T4).
+
+The bound column says what the routed design must meet for the synchronizer to work. "Skew" means the largest difference of routed delay between the bits of one bus, and "delay" the largest routed delay from the source register to the first synchronizer flop.
+
+## Receive link (`link_rx`, two instances)
+
+| # | Source | Destination | Signal | Synchronizer | Bound |
+|---|---|---|---|---|---|
+| R1 | link | sample | `beat[1]`, free-running activity toggle | `sync2` in `link_clock_monitor` | Toggles every 16.3 ns, sampled every 10.85 ns. Eight quiet sample cycles (87 ns) declare the clock lost. |
+| R2 | any | sample | `link_rst_req` | `sync2` with reset value 1 | Level, held by its source for at least three sample cycles. |
+| R3 | sample | link | `hold` and `link_rst_req` as link reset | `reset_sync` (3 stages) | Asynchronous assertion, release on `link_sclk`. |
+| R4 | sample | edge clock | `eclk_stop`, `divider_rst` | ECLKSYNCB stops on a low clock; CLKDIVF reset is asynchronous | Static while the sequence in `link_clock_monitor` runs; steps are four sample cycles apart. |
+| R5 | sample | link | Johnson count of sample cycles (6 bits) | two `sync2`, one on each `link_sclk` edge | One bit changes per sample period. Skew under 8 ns. |
+| R6 | link | sample | FIFO write pointer, Gray (5 bits) | `sync2` in `async_fifo` | Skew under one `link_sclk` period (8.1 ns). |
+| R7 | sample | link | FIFO read pointer, Gray (5 bits) | `sync2` in `async_fifo` | Skew under one sample period (10.8 ns). |
+| R8 | link | sample | FIFO data (LUT RAM, asynchronous read) | guarded by R6 | Write to read-register delay under two sample periods (21.7 ns). |
+| R9 | link | sample | `trained` level | `sync2` | Level. |
+| R10 | link | sample | frame phase (5 bits), status only | `sync2` | Quasi-static: it changes only during training or at a fault, when a torn value is harmless. |
+| R11 | link | sample | alarm pulses: overflow, lane stuck, frame phase, training seen, alignment failure | `pulse_sync` each | Pulses must be three sample cycles apart. Alignment failures are at least 256 cycles apart; an overflow repeats every frame while it lasts. |
+| R12 | sample | link | retrain request | `pulse_sync` | Sent at most once per training. |
+| R13 | link | host | `eye_tap`, `bit_slip` | none in the link | Quasi-static status, valid while `aligned` is high. The reader must synchronize it. |
+
+## Transmit link (`link_tx`)
+
+| # | Source | Destination | Signal | Synchronizer | Bound |
+|---|---|---|---|---|---|
+| T1 | any | sample | `link_rst_req` | `sync2` with reset value 1 | As R2. |
+| T2 | sample | dac | `hold` and `link_rst_req` as DAC reset | `reset_sync` | As R3. |
+| T3 | sample | edge clock | `eclk_stop`, `divider_rst` | as R4 | Released on frame_phase 0 cycles, one frame apart. |
+| T4 | sample | dac | frame strobe and write start (2 bits) | none, timed path | Both clocks come from one VCO. With CLKOP one VCO period after CLKOS and `STROBE_HITS` = 2, the tightest launch to capture pair is one VCO period (1.36 ns), from the frame_phase 0 edge of `sample_clk` to the next `dac_sclk` edge. Static timing must cover it. |
+| T5 | dac | sample | `locked` level | `sync2` | Level. |
+| T6 | sample | dac | `train_req` | `sync2` | Level. |
+| T7 | sample / dac | dac / sample | FIFO pointers, Gray | `sync2` in `async_fifo` | As R6 and R7. |
+| T8 | sample | dac | FIFO data | none, read two frames after write | Write to read-register delay under one frame (32.6 ns). |
+| T9 | dac | sample | training status, ALIGNWD count (4 bits) | `sync2` | Level and quasi-static count. |
+| T10 | dac | sample | underflow, alignment failure pulses | `pulse_sync` | As R11. |
+| T11 | dac | edge clock | `align_word` to CLKDIVF ALIGNWD | none | One `dac_sclk` cycle wide, taken by CLKDIVF on `dac_eclk`. |
+
+## Notes
+
+The read side of the receive FIFO does not use the pointers to decide when to start. It records the frame phase at which the first word becomes visible and starts reading on the programmed release phase, and the margin check (arrival one sample period before release) keeps one sample period of synchronizer uncertainty on either side. The transmit FIFO is read on a fixed frame count, so its pointers are only used for the slip alarm.
