@@ -1,0 +1,59 @@
+# snezka-dpd build and test entry points
+SHELL := /bin/bash
+PY ?= python3
+SEEDS ?= 1 2 3 4
+
+.PHONY: test lint model-test unit-tb tb-short pins synth pack mutants \
+        release tb-long coverage pnr ooc netlist-smoke four-state clean
+
+# CI: every check that fits in about 20 minutes
+test: lint model-test pins unit-tb tb-short pack mutants
+	@echo "make test: all checks passed"
+
+lint:
+	flow/lint.sh
+
+model-test:
+	cd $(CURDIR) && $(PY) -m pytest -q tests/model
+
+pins:
+	$(PY) flow/check_pins.py
+
+unit-tb:
+	tb/link/run.sh
+	tb/actuator/run.sh
+	tb/adapt/run.sh
+
+tb-short:
+	tb/top/run.sh short 1
+
+synth: build/top/dpd_top.json
+
+build/top/dpd_top.json: $(shell find rtl flow/ecp5_cells.sv -name '*.sv' -o -name '*.hex' 2>/dev/null)
+	flow/synth.sh
+
+pack: build/top/dpd_top.json pins
+	flow/pnr.sh pack
+
+mutants:
+	$(PY) flow/mutants.py run
+
+# Release: full-length and full-size runs, outside CI
+release: tb-long coverage pnr ooc netlist-smoke four-state
+
+tb-long:
+	tb/top/run.sh long 1
+
+coverage:
+	tb/top/run.sh coverage 1
+
+pnr: build/top/dpd_top.json
+	for seed in $(SEEDS); do flow/pnr.sh $$seed & done; wait
+	$(PY) flow/timing_summary.py $(foreach s,$(SEEDS),build/top/seed$(s)/report.json)
+
+ooc:
+	tb/actuator/ooc.sh
+	tb/adapt/ooc.sh
+
+clean:
+	rm -rf build/*
