@@ -76,13 +76,13 @@ module actuator (
   assign bank_in_use = bank;
 
   // table write port
-  logic       in_use_seen;
-  logic       level_last;
-  logic [3:0] hold;
-  logic       writable;
-  logic       write_enable;
-  logic [2:0] write_branch;
-  logic [9:0] write_address;
+  logic        in_use_seen;
+  logic        level_last;
+  logic [3:0]  hold;
+  logic        writable;
+  logic        write_enable;
+  logic [2:0]  write_branch;
+  logic [9:0]  write_address;
   logic [35:0] write_data;
 
   sync2_noreset in_use_crossing (.clk(table_clk), .d(bank), .q(in_use_seen));
