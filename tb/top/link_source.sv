@@ -33,9 +33,11 @@ module link_source #(
   // payload
   logic [31:0] queue [STREAMS][$];
   real         sent_ps [STREAMS][$];
+  logic [31:0] sent_words [STREAMS][$];
   bit          loop_mode = 0;
   logic [31:0] loop_words [STREAMS][$];
   int          loop_index [STREAMS];
+  int          log_base [STREAMS];
 
   initial begin
     clk_p = 1'b0;
@@ -75,8 +77,14 @@ module link_source #(
     queue[stream].push_back(word);
   endtask
 
+  // Loop position of the next logged sample
   task automatic clear_log();
-    foreach (sent_ps[s]) sent_ps[s].delete();
+    foreach (sent_ps[s]) begin
+      sent_ps[s].delete();
+      sent_words[s].delete();
+      if (loop_words[s].size() > 0)
+        log_base[s] = (loop_index[s] - queue[s].size() + loop_words[s].size()) % loop_words[s].size();
+    end
   endtask
 
   function automatic logic [15:0] component(input logic [31:0] word, input int lane);
@@ -109,6 +117,7 @@ module link_source #(
           word[6 * s + 2 * k]     = sample[31:16];
           word[6 * s + 2 * k + 1] = sample[15:0];
           sent_ps[s].push_back(frame_ps + k * SAMPLE_PS);
+          sent_words[s].push_back(sample);
         end
       end else begin
         for (int lane = 6 * s; lane < 6 * s + 6; lane++) word[lane] = idle_high ? 16'hFFFF : 16'h0000;

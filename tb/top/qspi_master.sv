@@ -20,6 +20,52 @@ module qspi_master (
     cs_n = 1'b1;
   end
 
+  // Requests are served by one process, so that callers inline only the hand-off
+  logic [7:0]  command;
+  logic [23:0] address;
+  int          count;
+  int          cut_nibbles = -1;
+  logic [31:0] words [$];
+  logic [31:0] replies [$];
+  bit          request_toggle = 0;
+  bit          done_toggle = 0;
+
+  task automatic transfer(input logic [7:0] new_command, input logic [23:0] new_address, input int new_count);
+    command = new_command;
+    address = new_address;
+    count = new_count;
+    request_toggle = !request_toggle;
+    @(done_toggle);
+  endtask
+
+  task automatic write(input logic [23:0] at, input logic [31:0] value);
+    words.delete();
+    words.push_back(value);
+    transfer(8'h38, at, 1);
+  endtask
+
+  task automatic write_burst(input logic [23:0] at, input logic [31:0] values [$]);
+    words = values;
+    transfer(8'h38, at, values.size());
+  endtask
+
+  task automatic read_burst(input logic [23:0] at, input int number, output logic [31:0] values [$]);
+    transfer(8'hEB, at, number);
+    values = replies;
+  endtask
+
+  task automatic read(input logic [23:0] at, output logic [31:0] value);
+    transfer(8'hEB, at, 1);
+    value = replies[0];
+  endtask
+
+  // Word cut short by CS_N after some nibbles
+  task automatic write_cut(input logic [23:0] at, input logic [31:0] value, input int nibbles);
+    cut_nibbles = nibbles;
+    write(at, value);
+    cut_nibbles = -1;
+  endtask
+
   task automatic send(input logic [3:0] nibble);
     io_out = nibble;
     io_drive = 1;
@@ -38,62 +84,34 @@ module qspi_master (
     sclk = 1'b0;
   endtask
 
-  task automatic begin_transfer(input logic [7:0] command, input logic [23:0] address);
+  always begin
+    logic [3:0]  nibble;
+    logic [31:0] value;
+    @(request_toggle);
     cs_n = 1'b0;
     transactions++;
-    send(command[7:4]);
-    send(command[3:0]);
+    replies.delete();
+    for (int k = 1; k >= 0; k--) send(command[4 * k +: 4]);
     for (int k = 5; k >= 0; k--) send(address[4 * k +: 4]);
-  endtask
-
-  task automatic end_transfer();
+    if (command == 8'h38) begin
+      foreach (words[w])
+        for (int k = 7; k >= 0; k--)
+          if (cut_nibbles < 0 || 7 - k < cut_nibbles) send(words[w][4 * k +: 4]);
+    end else begin
+      repeat (8) receive(nibble);
+      for (int w = 0; w < count; w++) begin
+        for (int k = 7; k >= 0; k--) begin
+          receive(nibble);
+          value[4 * k +: 4] = nibble;
+        end
+        replies.push_back(value);
+      end
+    end
     io_drive = 0;
     #(half_ps);
     cs_n = 1'b1;
     #(cs_high_ps);
-  endtask
-
-  task automatic write_burst(input logic [23:0] address, input logic [31:0] words [$]);
-    begin_transfer(8'h38, address);
-    foreach (words[w])
-      for (int k = 7; k >= 0; k--) send(words[w][4 * k +: 4]);
-    end_transfer();
-  endtask
-
-  task automatic write(input logic [23:0] address, input logic [31:0] value);
-    logic [31:0] words [$];
-    words.push_back(value);
-    write_burst(address, words);
-  endtask
-
-  task automatic read_burst(input logic [23:0] address, input int count, output logic [31:0] words [$]);
-    logic [3:0] nibble;
-    words.delete();
-    begin_transfer(8'hEB, address);
-    io_drive = 0;
-    repeat (8) receive(nibble);
-    for (int w = 0; w < count; w++) begin
-      logic [31:0] value;
-      for (int k = 7; k >= 0; k--) begin
-        receive(nibble);
-        value[4 * k +: 4] = nibble;
-      end
-      words.push_back(value);
-    end
-    end_transfer();
-  endtask
-
-  task automatic read(input logic [23:0] address, output logic [31:0] value);
-    logic [31:0] words [$];
-    read_burst(address, 1, words);
-    value = words[0];
-  endtask
-
-  // Word cut short by CS_N: sends a command, address and some nibbles, then raises CS_N
-  task automatic write_cut(input logic [23:0] address, input logic [31:0] value, input int nibbles);
-    begin_transfer(8'h38, address);
-    for (int k = 7; k > 7 - nibbles; k--) send(value[4 * k +: 4]);
-    end_transfer();
-  endtask
+    done_toggle = !done_toggle;
+  end
 
 endmodule

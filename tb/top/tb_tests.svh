@@ -2,79 +2,16 @@
 
   string  test_name = "loopback";
   string  vector_dir = "build/tb/vectors";
+  string  run_dir = ".";
   int     seed = 1;
-  real    timeout_us = 2000.0;
-
-  // host register map
-  localparam logic [23:0] REG_ID          = 24'h000000;
-  localparam logic [23:0] REG_CONTROL     = 24'h000008;
-  localparam logic [23:0] REG_DAC_ALIGNED = 24'h00000C;
-  localparam logic [23:0] REG_RESET       = 24'h000010;
-  localparam logic [23:0] REG_STATUS      = 24'h000014;
-  localparam logic [23:0] REG_ALARM       = 24'h000018;
-  localparam logic [23:0] REG_ALARM_MASK  = 24'h00001C;
+  real    timeout_us = 3000.0;
+  bit     long_run = 0;
+  bit     tables_by_host = 0;
 
   task automatic wait_us(input real us);
     #(us * 1.0e6);
   endtask
 
-  // hex text, one word a line, // lines skipped
-  task automatic read_hex(input string path, output logic [31:0] words [$]);
-    int    file;
-    string line;
-    logic [31:0] value;
-    words.delete();
-    file = $fopen(path, "r");
-    if (file == 0) begin
-      check(0, "vectors", $sformatf("cannot open %s", path));
-      return;
-    end
-    while ($fgets(line, file)) begin
-      if (line.len() < 1 || line.substr(0, 1) == "//") continue;
-      if ($sscanf(line, "%h", value) == 1) words.push_back(value);
-    end
-    $fclose(file);
-  endtask
-
-  // Latency search: the offset at which 32 received words in a row equal the expected ones
-  function automatic int find_start(input int antenna, input logic [31:0] expected [$], input int first);
-    for (int i = 0; i + 32 < dac.received[antenna].size(); i++) begin
-      bit match = 1;
-      for (int j = 0; j < 32 && match; j++)
-        if (dac.received[antenna][i + j] !== expected[first + j]) match = 0;
-      if (match) return i;
-    end
-    return -1;
-  endfunction
-
-  // Compares every received word whose input sample n is in [first, last) with expected[n], through the
-  // pin time of that input plus the latency
-  function automatic int compare_stream(input int antenna, input logic [31:0] expected [$], input int first,
-                                        input int last, input longint latency_slots, input string name);
-    int by_slot [longint];
-    int errors = 0;
-    int missing = 0;
-    foreach (dac.received_ps[antenna][i]) by_slot[slot_of(dac.received_ps[antenna][i])] = i;
-    for (int n = first; n < last && n < bb.sent_ps[antenna].size(); n++) begin
-      longint slot = slot_of(bb.sent_ps[antenna][n]) + latency_slots;
-      if (!by_slot.exists(slot)) begin
-        missing++;
-        if (missing <= 3)
-          $display("  %s: antenna %0d sample %0d due at %s, no DAC frame", name, antenna, n,
-                   ns(bb.sent_ps[antenna][n] + latency_slots * SAMPLE_PS));
-        continue;
-      end
-      if (dac.received[antenna][by_slot[slot]] !== expected[n]) begin
-        errors++;
-        if (errors <= 5)
-          $display("  %s: antenna %0d sample %0d at %s on dac_d_p: expected %h, got %h", name, antenna, n,
-                   ns(dac.received_ps[antenna][by_slot[slot]]), expected[n], dac.received[antenna][by_slot[slot]]);
-      end
-    end
-    return errors + missing;
-  endfunction
-
-  // global monitors
   task automatic final_report();
     check(dac.pa_on_training == 0, "pa_enable_while_dac_trains",
           dac.pa_on_training == 0 ? $sformatf("%0d DAC training frames, PA enables low in all", dac.training_frames)
@@ -84,12 +21,108 @@
     $finish;
   endtask
 
+  // tables
+
+  // Test-only path: the table memories are written directly, one call per branch, because a host load of
+  // 4,096 entries takes about 19 ms of simulated time per antenna. The host path is used in the long run.
+  // Entries below blank of branch 0 are written as zero, for a host write to fill.
+  task automatic load_tables_direct(input int antenna, input int bank, input int set, input int blank = 0);
+`ifndef LOOPBACK
+    for (int b = 0; b < 8; b++)
+      for (int i = 0; i < 512; i++) begin
+        logic [35:0] entry = b == 0 && i < blank ? 36'h0 : table_words[antenna][set][b * 512 + i];
+        case ({antenna[0], b[2:0]})
+          4'h0: dut.antennas[0].gmp.branch[0].lane.gain_table[{bank[0], i[8:0]}] = entry;
+          4'h1: dut.antennas[0].gmp.branch[1].lane.gain_table[{bank[0], i[8:0]}] = entry;
+          4'h2: dut.antennas[0].gmp.branch[2].lane.gain_table[{bank[0], i[8:0]}] = entry;
+          4'h3: dut.antennas[0].gmp.branch[3].lane.gain_table[{bank[0], i[8:0]}] = entry;
+          4'h4: dut.antennas[0].gmp.branch[4].lane.gain_table[{bank[0], i[8:0]}] = entry;
+          4'h5: dut.antennas[0].gmp.branch[5].lane.gain_table[{bank[0], i[8:0]}] = entry;
+          4'h6: dut.antennas[0].gmp.branch[6].lane.gain_table[{bank[0], i[8:0]}] = entry;
+          4'h7: dut.antennas[0].gmp.branch[7].lane.gain_table[{bank[0], i[8:0]}] = entry;
+          4'h8: dut.antennas[1].gmp.branch[0].lane.gain_table[{bank[0], i[8:0]}] = entry;
+          4'h9: dut.antennas[1].gmp.branch[1].lane.gain_table[{bank[0], i[8:0]}] = entry;
+          4'hA: dut.antennas[1].gmp.branch[2].lane.gain_table[{bank[0], i[8:0]}] = entry;
+          4'hB: dut.antennas[1].gmp.branch[3].lane.gain_table[{bank[0], i[8:0]}] = entry;
+          4'hC: dut.antennas[1].gmp.branch[4].lane.gain_table[{bank[0], i[8:0]}] = entry;
+          4'hD: dut.antennas[1].gmp.branch[5].lane.gain_table[{bank[0], i[8:0]}] = entry;
+          4'hE: dut.antennas[1].gmp.branch[6].lane.gain_table[{bank[0], i[8:0]}] = entry;
+          default: dut.antennas[1].gmp.branch[7].lane.gain_table[{bank[0], i[8:0]}] = entry;
+        endcase
+      end
+`endif
+  endtask
+
+  // Host path: TABLE_ADDR once, then {TABLE_DATA_I, TABLE_DATA_Q} bursts for entries [first, last)
+  task automatic load_tables_host(input int antenna, input int set, input int first, input int last);
+    reg_write(REG_TABLE_ADDR, {19'h0, antenna[0], 12'(first)});
+    for (int entry = first; entry < last; entry++) begin
+      logic [31:0] pair [$];
+      logic [35:0] word = table_words[antenna][set][entry];
+      pair.push_back({14'h0, word[35:18]});
+      pair.push_back({14'h0, word[17:0]});
+      host.write_burst(REG_TABLE_DATA_I, pair);
+    end
+  endtask
+
+  task automatic active_bank(output logic [1:0] bank);
+    logic [31:0] value;
+    reg_read(REG_BANK, value);
+    bank = value[1:0];
+  endtask
+
+  // Loads a set into the shadow bank of an antenna
+  task automatic load_shadow(input int antenna, input int set);
+    logic [1:0] bank;
+    active_bank(bank);
+    if (tables_by_host) load_tables_host(antenna, set, 0, 4096);
+    else load_tables_direct(antenna, !bank[antenna], set);
+  endtask
+
+  // Writes the layout of lag_words, each write avoiding the pairs that other branches hold at that moment
+  task automatic write_layout(input int antenna);
+    logic [7:0] now [8];
+    bit done [8];
+    int left = 8;
+    for (int b = 0; b < 8; b++) begin
+      now[b] = {1'b0, 3'(b), 4'h0};
+      done[b] = now[b] == lag_words[antenna][b];
+      if (done[b]) left--;
+    end
+    while (left > 0) begin
+      bit progress = 0;
+      for (int b = 0; b < 8; b++) begin
+        bit taken = 0;
+        if (done[b]) continue;
+        for (int o = 0; o < 8; o++) if (o != b && now[o] == lag_words[antenna][b]) taken = 1;
+        if (taken) continue;
+        reg_write(REG_LAG + 24'(32 * antenna + 4 * b), {24'h0, lag_words[antenna][b]});
+        now[b] = lag_words[antenna][b];
+        done[b] = 1;
+        left--;
+        progress = 1;
+      end
+      // a cycle of exchanges is broken through a pair that nobody holds or wants
+      if (!progress)
+        for (int b = 0; b < 8 && !progress; b++)
+          if (!done[b]) begin
+            for (int pair = 0; pair < 64 && !progress; pair++) begin
+              logic [7:0] spare = {1'b0, 3'(pair / 8), 1'b0, 3'(pair % 8)};
+              bit used = 0;
+              for (int o = 0; o < 8; o++) if (now[o] == spare || lag_words[antenna][o] == spare) used = 1;
+              if (!used) begin
+                reg_write(REG_LAG + 24'(32 * antenna + 4 * b), {24'h0, spare});
+                now[b] = spare;
+                progress = 1;
+              end
+            end
+          end
+    end
+  endtask
+
   // Model self-check: the baseband transmitter looped straight into the DAC receiver
   task automatic test_loopback();
     logic [31:0] words [$];
-    int start;
-    int errors;
-    for (int k = 0; k < 3000; k++) words.push_back($urandom());
     rst_n = 1;
     bb.training_after_start = 64;
     bb.lane_skew_ps[3] = 700;
@@ -98,18 +131,21 @@
     check(dac.locked && dac.phase >= 0, "loopback_lock", $sformatf("phase %0d after %0d training frames",
           dac.phase, dac.training_frames));
     bb.lane_skew_ps[3] = 0;
-    foreach (words[k]) begin
-      bb.push(0, words[k]);
-      bb.push(1, ~words[k]);
+    for (int k = 0; k < 3000; k++) words.push_back($urandom());
+    for (int antenna = 0; antenna < 2; antenna++) begin
+      expect_words[antenna][0] = words;
+      foreach (words[k]) expect_index[antenna][0][words[k]] = k;
+      start_traffic_words(antenna, words);
     end
+    clear_logs();
     wait_us(40.0);
-    start = find_start(0, words, 0);
-    check(start >= 0, "loopback_find", $sformatf("first word at received index %0d", start));
-    if (start >= 0) begin
-      longint latency = slot_of(dac.received_ps[0][start]) - slot_of(bb.sent_ps[0][0]);
-      errors = compare_stream(0, words, 0, words.size(), latency, "loopback_data");
-      check(errors == 0, "loopback_data", $sformatf("%0d words, latency %0d slots, %0d errors", words.size(),
-            latency, errors));
+    begin
+      bit ok;
+      measure_latency(0, 0, 0.0, ok);
+      check(ok, "loopback_latency", $sformatf("%0d slots, %s", latency_slots, ns(latency_ps)));
+      compare_stream(0, 0.0, $realtime, 0, -1, 0, 0, "loopback_data");
+      check(errors == 0 && matched_old > 1000, "loopback_data", $sformatf("%0d words equal, %0d differ",
+            matched_old, errors));
     end
   endtask
 
@@ -117,20 +153,40 @@
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("vectors=%s", vector_dir));
+    void'($value$plusargs("run=%s", run_dir));
     void'($value$plusargs("timeout_us=%f", timeout_us));
+    long_run = $test$plusargs("long");
+    tables_by_host = $test$plusargs("tables_by_host");
     void'($urandom(seed));
     $display("test %s seed %0d", test_name, seed);
-    fork
-      begin
-        case (test_name)
-          "loopback": test_loopback();
-          default: check(0, "test", $sformatf("unknown test %s", test_name));
-        endcase
+`ifndef LOOPBACK
+    if (test_name != "loopback") begin
+      bit ok;
+      if (test_name == "drift") begin
+        bb.wander_ps = 2000.0;
+        bb.wander_period_ps = 40.0e6;
       end
-      begin
-        wait_us(timeout_us);
-        check(0, "timeout", $sformatf("test %s still running at %0.1f us", test_name, timeout_us));
-      end
-    join_any
+      start_engine(test_name == "capture" ? LOW : TRAFFIC, ok);
+      if (!ok) final_report();
+    end
+`endif
+    case (test_name)
+      "loopback": test_loopback();
+`ifndef LOOPBACK
+      "actuator": test_actuator();
+      "resets": test_resets();
+      "link_faults": test_link_faults();
+      "drift": test_drift();
+      "capture": test_capture();
+`endif
+      default: check(0, "test", $sformatf("unknown test %s", test_name));
+    endcase
+    final_report();
+  end
+
+  initial begin
+    #1;
+    wait_us(timeout_us);
+    check(0, "timeout", $sformatf("test %s still running at %0.1f us", test_name, timeout_us));
     final_report();
   end

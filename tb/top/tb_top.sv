@@ -102,6 +102,11 @@ module tb_top;
     end
   end
 
+  `include "tb_host.svh"
+  `include "tb_check.svh"
   `include "tb_tests.svh"
+`ifndef LOOPBACK
+  `include "tb_dut_tests.svh"
+`endif
 
 endmodule

@@ -1,0 +1,88 @@
+#!/bin/sh
+# Top-level testbench: ./tb/top/run.sh {short|long|coverage} [seed]
+set -u
+cd "$(dirname "$0")/../.."
+mode=${1:-short}
+seed=${2:-1}
+case "$mode" in
+  short|long|coverage) ;;
+  *) echo "usage: tb/top/run.sh {short|long|coverage} [seed]" >&2; exit 2 ;;
+esac
+
+build=build/tb
+vectors=$build/vectors/$seed
+runs=$build/$mode-$seed
+jobs=${TB_JOBS:-3}
+mkdir -p "$build" "$runs"
+rm -f "$runs"/*.log "$runs"/*.hex "$runs"/*.dat
+
+# vectors from the bit-exact model
+python3 tb/top/vectors.py "$vectors" --seed "$seed" > "$runs/vectors.log" 2>&1 || {
+  cat "$runs/vectors.log"; echo "FAIL vectors: tb/top/vectors.py failed"; echo "0 passed, 1 failed"; exit 1; }
+
+# Verilator builds: the models on their own, then dpd_top
+flags="--binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j 3
+  --top-module tb_top -Itb/top -Irtl/gen -CFLAGS -I$PWD/model/pa"
+models="tb/top/tb_pkg.sv tb/top/link_source.sv tb/top/dac_receiver.sv tb/top/qspi_master.sv tb/top/converters.sv
+  tb/top/tb_top.sv tb/top/tb_pa.cpp model/pa/pa_models.cpp"
+rtl=$(ls rtl/common/*.sv rtl/link/*.sv rtl/actuator/*.sv rtl/adapt/*.sv rtl/ctrl/*.sv rtl/top/*.sv sim/ecp5/*.sv)
+coverage=""
+[ "$mode" = coverage ] && coverage="--coverage-line"
+
+verilator $flags -DLOOPBACK $models --Mdir $build/loopback -o Vtb > "$runs/build_loopback.log" 2>&1
+verilator $flags $coverage $models $rtl --Mdir $build/obj_$mode -o Vtb > "$runs/build.log" 2>&1
+for target in loopback obj_$mode; do
+  if [ ! -x $build/$target/Vtb ]; then
+    grep -m 20 "%Error" "$runs"/build*.log
+    echo "FAIL build: $target did not build"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+
+# tests: one simulation per line of the list, a few at a time
+list=tests/cases/tb_$mode.list
+[ "$mode" = coverage ] && list=tests/cases/tb_short.list
+grep -v '^#' "$list" | grep -v '^$' | while read -r name options; do
+  binary=$build/obj_$mode/Vtb
+  [ "$name" = loopback ] && binary=$build/loopback/Vtb
+  mkdir -p "$runs/$name"
+  extra=""
+  [ "$mode" = coverage ] && extra="+verilator+coverage+file+$runs/$name/coverage.dat"
+  echo "$binary +test=$name +seed=$seed +vectors=$vectors +run=$runs/$name $options $extra > $runs/$name.log 2>&1"
+done > "$runs/commands"
+start=$(date +%s)
+xargs -P "$jobs" -I{} sh -c '{}' < "$runs/commands"
+
+# model checks of the dumped captures
+for folder in "$runs"/*/; do
+  ls "$folder"*_x.hex > /dev/null 2>&1 || continue
+  python3 tb/top/check_capture.py "$folder" "$vectors" > "${folder%/}.check.log" 2>&1
+done
+
+# tally: a log without its final count line is a crash and counts as a failure
+pass=0
+fail=0
+for log in "$runs"/*.log; do
+  case "$log" in */build*.log|*/vectors.log|*/coverage.log|*/line_coverage.log) continue ;; esac
+  grep -E '^(PASS|FAIL) ' "$log" | sed "s|^|$(basename "$log" .log): |"
+  p=$(grep -c '^PASS ' "$log")
+  f=$(grep -c '^FAIL ' "$log")
+  if ! grep -qE '^[0-9]+ passed, [0-9]+ failed$' "$log"; then
+    echo "$(basename "$log" .log): FAIL incomplete: no final count line (crash or time-out)"
+    f=$((f + 1))
+  fi
+  pass=$((pass + p))
+  fail=$((fail + f))
+done
+echo "simulation wall time $(( $(date +%s) - start )) s, logs in $runs"
+
+if [ "$mode" = coverage ]; then
+  verilator_coverage --write-info "$runs/coverage.info" "$runs"/*/coverage.dat > "$runs/coverage.log" 2>&1
+  python3 tb/top/line_coverage.py "$runs/coverage.info" rtl/ > "$runs/line_coverage.log" 2>&1
+  grep -E '^(PASS|FAIL) ' "$runs/line_coverage.log"
+  if grep -q '^PASS ' "$runs/line_coverage.log"; then pass=$((pass + 1)); else fail=$((fail + 1)); fi
+fi
+
+echo "$pass passed, $fail failed"
+[ "$fail" -eq 0 ]

@@ -1,0 +1,493 @@
+// Tests of dpd_top, included in tb_top
+
+  longint base_slots = 0;
+  real    base_latency_ps = 0.0;
+  int     swaps = 0;
+  int     set_in_use [2] = '{0, 0};
+
+  task automatic start_engine(input int level, output bit ok);
+    pa[0] = tb_pa_create(pa_model[0], longint'(seed) * 2);
+    pa[1] = tb_pa_create(pa_model[1], longint'(seed) * 2 + 1);
+    load_vectors();
+    start_traffic(level);
+    bring_up(ok);
+  endtask
+
+  // Protection running and both PA enables high, seen at the pins only
+  task automatic wait_running_pins(input real limit_us, output bit ok, output real when_ps);
+    real deadline = $realtime + limit_us * 1.0e6;
+    ok = 0;
+    while ($realtime < deadline) begin
+      if (pa_en == 2'b11) begin
+        ok = 1;
+        when_ps = $realtime;
+        return;
+      end
+      #(100000);
+    end
+  endtask
+
+  // Host view of recovery: protection running with both PA enables
+  task automatic wait_running(input real limit_us, output bit ok);
+    poll(REG_STATUS, 32'h3 << 8 | 32'h3 << 10, 32'h2 << 8 | 32'h3 << 10, limit_us, ok);
+  endtask
+
+  // Latency and sample-exact data over a fresh window of window_us
+  string window_name;
+  real   window_us;
+  bit    window_same;
+  bit    window_go = 0;
+  bit    window_done = 0;
+
+  task automatic check_window(input string name, input real span_us, input bit same_latency);
+    window_name = name;
+    window_us = span_us;
+    window_same = same_latency;
+    window_go = !window_go;
+    @(window_done);
+  endtask
+
+  always @(window_go) begin
+    bit ok;
+    real start;
+    clear_logs();
+    start = $realtime;
+    wait_us(window_us);
+    for (int antenna = 0; antenna < 2; antenna++) begin
+      measure_latency(antenna, set_in_use[antenna], start, ok);
+      if (!ok) begin
+        check(0, $sformatf("%s_a%0d", window_name, antenna),
+              $sformatf("no run of 32 DAC words equal to table set %0d", set_in_use[antenna]));
+        continue;
+      end
+      if (window_same)
+        check(latency_slots == base_slots && latency_ps > base_latency_ps - 50.0 &&
+              latency_ps < base_latency_ps + 50.0, $sformatf("%s_latency_a%0d", window_name, antenna),
+              $sformatf("%s (%0d samples), before %s (%0d samples)", ns(latency_ps), latency_slots,
+                        ns(base_latency_ps), base_slots));
+      compare_stream(antenna, start, $realtime, set_in_use[antenna], -1, 0, 0, window_name);
+      check(errors == 0 && matched_old > 100, $sformatf("%s_a%0d", window_name, antenna),
+            $sformatf("%0d DAC words equal to the model with table set %0d, %0d differ, %0d without input",
+                      matched_old, set_in_use[antenna], errors, no_input));
+    end
+    window_done = !window_done;
+  end
+
+  // Shadow load of one set per antenna, then one swap of both antennas
+  int    swap_sets [2];
+  string swap_name;
+  bit    swap_load;
+  bit    swap_go = 0;
+  bit    swap_done = 0;
+
+  task automatic swap_to(input int set0, input int set1, input string name, input bit load = 1);
+    swap_sets = '{set0, set1};
+    swap_name = name;
+    swap_load = load;
+    swap_go = !swap_go;
+    @(swap_done);
+  endtask
+
+  always @(swap_go) begin
+    logic [1:0] bank;
+    real swap_ps;
+    if (swap_load)
+      for (int antenna = 0; antenna < 2; antenna++) load_shadow(antenna, swap_sets[antenna]);
+    clear_logs();
+    wait_us(3.0);
+    swap_ps = $realtime;
+    reg_write(REG_SWAP, 32'h3);
+    wait_us(15.0);
+    swaps++;
+    active_bank(bank);
+    check(bank == (swaps % 2 ? 2'b11 : 2'b00), $sformatf("%s_bank", swap_name),
+          $sformatf("BANK reads %b after %0d swaps", bank, swaps));
+    for (int antenna = 0; antenna < 2; antenna++) begin
+      compare_stream(antenna, 0.0, $realtime, set_in_use[antenna], swap_sets[antenna], 0, 0, swap_name);
+      check(errors == 0 && matched_new > 500 && switch_ps > swap_ps, $sformatf("%s_a%0d", swap_name, antenna),
+            $sformatf("%0d words on set %0d, then from %s %0d on set %0d, %0d on neither", matched_old,
+                      set_in_use[antenna], ns(switch_ps), matched_new, swap_sets[antenna], errors));
+      set_in_use[antenna] = swap_sets[antenna];
+    end
+    swap_done = !swap_done;
+  end
+
+  // A soft reset of one domain in mid-traffic; the write that ends it is followed at once by an access to a
+  // register of that domain.
+  int  reset_domain;
+  real reset_hold_us;
+  bit  reset_go = 0;
+  bit  reset_done = 0;
+
+  task automatic soft_reset(input int domain, input real hold_us);
+    reset_domain = domain;
+    reset_hold_us = hold_us;
+    reset_go = !reset_go;
+    @(reset_done);
+  endtask
+
+  always @(reset_go) begin
+    logic [31:0] value;
+    if (reset_domain == DOMAIN_CTRL) begin
+      reg_write(REG_RESET, 32'h1 << DOMAIN_CTRL);
+      reg_read(REG_ID, value);
+      check(value == 32'h4450_4401, "ctrl_reset_access", $sformatf("ID reads %h in the first access after", value));
+    end else begin
+      reg_write(REG_RESET, 32'h1 << reset_domain);
+      wait_us(reset_hold_us);
+      reg_write(REG_RESET, 32'h0);
+      if (reset_domain == DOMAIN_SAMPLE) begin
+        reg_write(REG_BB_RELEASE, 32'h0);
+        reg_read(REG_LAG + 24'(4 * 7), value);
+        check(value[7:0] == lag_words[0][7], "sample_reset_access",
+              $sformatf("LAG(0,7) reads %h after the reset, written %h", value[7:0], lag_words[0][7]));
+      end
+      if (reset_domain == DOMAIN_ADAPT) begin
+        reg_read(REG_BANK, value);
+        check(value[1:0] == (swaps % 2 ? 2'b11 : 2'b00), "adapt_reset_access",
+              $sformatf("BANK reads %b after the reset, %0d swaps made", value[1:0], swaps));
+      end
+    end
+    reset_done = !reset_done;
+  end
+
+  // Host recovery after a reset or retrain: confirm the DAC if it trained, request the PAs again
+  string recover_name;
+  bit    recover_ok;
+  bit    recover_go = 0;
+  bit    recover_done = 0;
+
+  task automatic recover(input string name, output bit ok);
+    recover_name = name;
+    recover_go = !recover_go;
+    @(recover_done);
+    ok = recover_ok;
+  endtask
+
+  always @(recover_go) begin
+    logic [31:0] status;
+    bit ok;
+    reg_read(REG_STATUS, status);
+    if (!status[14]) begin
+      reg_read(REG_DAC_ALIGNED, status);
+      if (!status[0]) confirm_dac(200.0, ok);
+    end
+    reg_write(REG_CONTROL, control);
+    wait_running(800.0, recover_ok);
+    if (!recover_ok) begin
+      reg_read(REG_STATUS, status);
+      check(0, $sformatf("%s_recovery", recover_name), $sformatf("STATUS %h at %s, pa_en %b", status,
+            ns($realtime), pa_en));
+    end
+    recover_done = !recover_done;
+  end
+
+  task automatic test_actuator();
+    bit ok;
+    logic [31:0] value;
+
+    // pass-through tables of bank 0
+    clear_logs();
+    wait_us(20.0);
+    measure_latency(0, 0, 0.0, ok);
+    base_slots = latency_slots;
+    base_latency_ps = latency_ps;
+    check(ok && latency_ps <= 1.5e6, "latency", ok ? $sformatf("%s pin to pin (%0d samples), limit 1500 ns",
+          ns(latency_ps), latency_slots) : "no DAC words equal to the pass-through output");
+    check_window("passthrough", 10.0, 1);
+
+    // layout and a first table set
+    for (int antenna = 0; antenna < 2; antenna++) write_layout(antenna);
+    read_alarm(value);
+    check(!value[ALARM_LAG_REFUSED], "layout", $sformatf("16 lag writes, ALARM %h", value));
+    swap_to(1, 1, "swap_1");
+    check_window("tables_1", 10.0, 1);
+
+    // bank 0 again; the first 64 entries of branch 0 go through the host port, the rest directly
+    for (int antenna = 0; antenna < 2; antenna++) begin
+      if (tables_by_host) continue;
+      load_tables_direct(antenna, 0, 2, 64);
+      load_tables_host(antenna, 2, 0, 64);
+    end
+    read_alarm(value);
+    check(!value[ALARM_TABLE_REFUSED], "host_table_writes", $sformatf("ALARM %h after shadow writes", value));
+    swap_to(2, 2, "swap_2", tables_by_host);
+
+    // odd number of swaps, then a sample-domain reset
+    swap_to(3, 3, "swap_3");
+    clear_logs();
+    begin
+      real reset_ps;
+      wait_us(5.0);
+      reset_ps = $realtime;
+      soft_reset(DOMAIN_SAMPLE, 2.0);
+      recover("sample_reset", ok);
+      wait_us(5.0);
+      for (int antenna = 0; antenna < 2; antenna++) begin
+        compare_stream(antenna, 0.0, $realtime, set_in_use[antenna], -1, 1, 1, "sample_reset_banks");
+        check(errors == 0 && matched_old > 100, $sformatf("sample_reset_banks_a%0d", antenna),
+              $sformatf("after 3 swaps: %0d words on set %0d, %0d muted, %0d restart words, %0d on neither",
+                        matched_old, set_in_use[antenna], zeros, excused, errors));
+      end
+    end
+    check_window("after_sample_reset", 10.0, 1);
+
+    // adaptation-domain reset with bank 1 active
+    clear_logs();
+    soft_reset(DOMAIN_ADAPT, 2.0);
+    recover("adapt_reset", ok);
+    wait_us(5.0);
+    for (int antenna = 0; antenna < 2; antenna++) begin
+      compare_stream(antenna, 0.0, $realtime, set_in_use[antenna], -1, 1, 0, "adapt_reset_banks");
+      check(errors == 0 && matched_old > 100, $sformatf("adapt_reset_banks_a%0d", antenna),
+            $sformatf("bank 1 kept: %0d words on set %0d, %0d muted, %0d on another set", matched_old,
+                      set_in_use[antenna], zeros, errors));
+    end
+  endtask
+
+  // Each domain reset alone and each retrain in mid-traffic, latency identical and data exact afterwards
+  task automatic test_resets();
+    bit ok;
+    logic [31:0] value;
+    int order [$] = '{DOMAIN_BB, DOMAIN_OBS, DOMAIN_DAC, DOMAIN_SAMPLE, DOMAIN_ADAPT, DOMAIN_OSC, DOMAIN_CTRL};
+    string names [9] = '{"bb", "obs", "dac", "sample", "adapt", "osc", "", "", "ctrl"};
+    for (int antenna = 0; antenna < 2; antenna++) write_layout(antenna);
+    swap_to(1, 1, "swap_1");
+    check_window("baseline", 10.0, 0);
+    base_slots = latency_slots;
+    base_latency_ps = latency_ps;
+    check(base_latency_ps <= 1.5e6, "latency", $sformatf("%s pin to pin, limit 1500 ns", ns(base_latency_ps)));
+
+    foreach (order[k]) begin
+      string name = {names[order[k]], "_reset"};
+      soft_reset(order[k], 2.0);
+      if (order[k] == DOMAIN_CTRL) begin
+        control = '0;
+        set_control(32'h3, 32'h3);
+      end
+      recover(name, ok);
+      if (ok) check_window(name, 10.0, 1);
+    end
+
+    // retrains requested by the host
+    for (int bit_number = 4; bit_number <= 6; bit_number++) begin
+      string name = bit_number == 4 ? "dac_retrain" : bit_number == 5 ? "bb_retrain" : "obs_retrain";
+      set_control(32'h1 << bit_number, 32'h1 << bit_number);
+      wait_us(5.0);
+      set_control(32'h1 << bit_number, 32'h0);
+      recover(name, ok);
+      if (ok) check_window(name, 10.0, 1);
+    end
+    reg_read(REG_ALARM, value);
+    $display("  ALARM after the reset sequence: %h", value);
+  endtask
+
+  // One baseband fault; mute and PA drop measured at the pins, then recovery with no host access
+  task automatic link_fault(input string name, input int kind);
+    real event_ps;
+    real mute_ps;
+    real drop_ps;
+    real back_ps;
+    longint accesses;
+    bit ok;
+    clear_logs();
+    wait_us(3.0);
+    accesses = host.transactions;
+    event_ps = $realtime;
+    case (kind)
+      0: bb.clock_gap(500000.0);
+      1: bb.slip_one_cycle();
+      default: begin
+        bb.stuck_mask = 12'h020;
+        bb.stuck_value = 12'h000;
+      end
+    endcase
+    wait_us(kind == 2 ? 20.0 : 5.0);
+    bb.stuck_mask = '0;
+    mute_ps = mute_delay(event_ps, 500000.0);
+    drop_ps = pa_drop_delay(event_ps);
+    check(mute_ps >= 0.0 && mute_ps <= 1.0e6, $sformatf("%s_mute", name),
+          mute_ps < 0.0 ? "DAC words not all zero after the fault" : $sformatf("DAC zero %s after the fault", ns(mute_ps)));
+    check(drop_ps >= 0.0 && drop_ps <= 1.0e6, $sformatf("%s_pa_drop", name),
+          drop_ps < 0.0 ? $sformatf("pa_en still %b", pa_en) : $sformatf("pa_en low %s after the fault", ns(drop_ps)));
+    wait_running_pins(800.0, ok, back_ps);
+    check(ok && host.transactions == accesses, $sformatf("%s_recovery", name),
+          ok ? $sformatf("PA enables back %s after the fault with %0d host accesses", ns(back_ps - event_ps),
+                         host.transactions - accesses)
+             : $sformatf("pa_en %b 800 us after the fault", pa_en));
+    wait_us(2.0);
+    if (ok) check_window($sformatf("%s_traffic", name), 10.0, kind != 1);
+    clear_alarm();
+  endtask
+
+  task automatic test_link_faults();
+    bit ok;
+    check_window("baseline", 10.0, 0);
+    base_slots = latency_slots;
+    base_latency_ps = latency_ps;
+    for (int kind = 0; kind < 3; kind++)
+      link_fault(kind == 0 ? "clock_gap" : kind == 1 ? "clock_slip" : "stuck_lane", kind);
+  endtask
+
+  // Phase wander of the baseband clock inside the margin passes; a frequency offset raises the slip alarm
+  task automatic test_drift();
+    bit ok;
+    logic [31:0] alarm;
+    logic [31:0] mutes;
+    real start;
+    real span_us = long_run ? 1000.0 : 150.0;
+    reg_read(REG_MUTE_COUNT, mutes);
+    clear_logs();
+    start = $realtime;
+    wait_us(span_us);
+    measure_latency(0, 0, start, ok);
+    for (int antenna = 0; antenna < 2; antenna++) begin
+      compare_stream(antenna, start, $realtime, 0, -1, 0, 0, "wander");
+      check(errors == 0 && matched_old > 1000, $sformatf("wander_data_a%0d", antenna),
+            $sformatf("+-2 ns wander over %0.0f us: %0d words equal, %0d differ", span_us, matched_old, errors));
+    end
+    read_alarm(alarm);
+    check(alarm[7:0] == 8'h0 && alarm[ALARM_MUTE] == 1'b0 && pa_en == 2'b11, "wander_alarms",
+          $sformatf("ALARM %h, pa_en %b", alarm, pa_en));
+
+    bb.wander_ps = 0.0;
+    bb.ppm = 100.0;
+    start = $realtime;
+    poll(REG_ALARM, 32'h1 << ALARM_BB_SLIP | 32'h1 << ALARM_BB_PHASE, 32'h1 << ALARM_BB_SLIP, 400.0, ok);
+    read_alarm(alarm);
+    check(alarm[ALARM_BB_SLIP], "ppm_slip_alarm",
+          $sformatf("+100 ppm: ALARM %h (bb_slip %b, bb_phase %b) after %s", alarm, alarm[ALARM_BB_SLIP],
+                    alarm[ALARM_BB_PHASE], ns($realtime - start)));
+    check(pa_fall_ps[0] > start && pa_fall_ps[1] > start, "ppm_pa_drop",
+          $sformatf("PA enables dropped at %s and %s", ns(pa_fall_ps[0]), ns(pa_fall_ps[1])));
+  endtask
+
+  // capture and covariance
+
+  task automatic dump_words(input string name, input logic [31:0] words [$]);
+    int file = $fopen({run_dir, "/", name}, "w");
+    $fdisplay(file, "// written by tb_top");
+    foreach (words[w]) $fdisplay(file, "%h", words[w]);
+    $fclose(file);
+  endtask
+
+  // Host readback in bursts of up to 256 words
+  task automatic read_block(input logic [23:0] address, input int count, output logic [31:0] words [$]);
+    logic [31:0] part [$];
+    words.delete();
+    for (int first = 0; first < count; first += 256) begin
+      host.read_burst(address + 24'(4 * first), count - first < 256 ? count - first : 256, part);
+      foreach (part[w]) words.push_back(part[w]);
+    end
+  endtask
+
+  // One capture of the observed antenna into half 0, then the covariance run over it; the buffers, results,
+  // observation words and layout are written to the run folder for check_capture.py
+  task automatic capture_and_covariance(input string name, input int antenna);
+    bit ok;
+    logic [31:0] value;
+    logic [31:0] words [$];
+    real start;
+    reg_write(REG_ALIGN_DELAY, 32'd37);
+    set_control(32'h1 << 3, antenna << 3);
+    wait_us(10.0);
+    obs.clear_log();
+    reg_write(REG_CAPTURE, {29'h0, 1'b0, antenna[0], 1'b1});
+    poll(REG_CAPTURE_STAT, 32'h3, 32'h2, 3000.0, ok);
+    reg_read(REG_CAPTURE_STAT, value);
+    check(ok && !value[2], {name, "_done"}, $sformatf("CAPTURE_STATUS %h", value));
+    if (!ok) return;
+    start = $realtime;
+    reg_write(REG_COV, {29'h0, antenna[0], 1'b0, 1'b1});
+    poll(REG_COV_STATUS, 32'h3, 32'h2, 20000.0, ok);
+    reg_read(REG_COV_CYCLES, value);
+    check(ok, {name, "_covariance_done"}, $sformatf("COV_STATUS done after %s, COV_CYCLES %0d",
+          ns($realtime - start), value));
+    if (!ok) return;
+    reg_write(REG_CAPTURE, {28'h0, 1'b0, 1'b0, antenna[0], 1'b0});
+    words.delete();
+    for (int b = 0; b < 8; b++) begin
+      reg_read(REG_LAG + 24'(32 * antenna + 4 * b), value);
+      words.push_back(value);
+    end
+    words.push_back(antenna);
+    dump_words({name, "_layout.hex"}, words);
+    dump_words({name, "_obs.hex"}, obs.sent_words[0]);
+    if (long_run) begin
+      read_block(REG_CAPTURE_X, 8192, words);
+      dump_words({name, "_x.hex"}, words);
+      read_block(REG_CAPTURE_Y, 2 * 8192, words);
+      dump_words({name, "_y.hex"}, words);
+      words.delete();
+      for (int j = 0; j < 960; j++) begin
+        logic [31:0] part [$];
+        host.read_burst(REG_COV_RESULT + 24'(32 * j), 6, part);
+        foreach (part[w]) words.push_back(part[w]);
+      end
+      dump_words({name, "_cov.hex"}, words);
+    end else begin
+      read_direct(name);
+    end
+    $display("  %s: buffers and results written to %s for check_capture.py", name, run_dir);
+  endtask
+
+  // Test-only readback for the short run: the buffers and the result memory are read directly, because a host
+  // readback of 30,720 words takes about 45 ms of simulated time. A slice of each is read through the host
+  // port as well and compared with the direct copy.
+  task automatic read_direct(input string name);
+    logic [31:0] x_words [$];
+    logic [31:0] y_words [$];
+    logic [31:0] cov_words [$];
+    logic [31:0] host_words [$];
+    int differ = 0;
+    int compared = 0;
+`ifndef LOOPBACK
+    for (int n = 0; n < 8192; n++) begin
+      logic [35:0] x = dut.buffers.x_memory[{1'b0, 13'(n)}];
+      logic [35:0] y = dut.buffers.y_memory[{1'b0, 13'(n)}];
+      x_words.push_back(x[31:0]);
+      y_words.push_back({{14{y[35]}}, y[35:18]});
+      y_words.push_back({{14{y[17]}}, y[17:0]});
+    end
+    for (int j = 0; j < 960; j++) begin
+      logic [131:0] result = dut.array.result_memory[j];
+      logic [65:0] re = result[131:66];
+      logic [65:0] im = result[65:0];
+      cov_words.push_back(re[31:0]);
+      cov_words.push_back(re[63:32]);
+      cov_words.push_back({{30{re[65]}}, re[65:64]});
+      cov_words.push_back(im[31:0]);
+      cov_words.push_back(im[63:32]);
+      cov_words.push_back({{30{im[65]}}, im[65:64]});
+    end
+`endif
+    dump_words({name, "_x.hex"}, x_words);
+    dump_words({name, "_y.hex"}, y_words);
+    dump_words({name, "_cov.hex"}, cov_words);
+
+    // host slices: the first and last 64 samples, the first 10 results and the four power rows
+    read_block(REG_CAPTURE_X, 64, host_words);
+    foreach (host_words[w]) begin compared++; if (host_words[w] !== x_words[w]) differ++; end
+    read_block(REG_CAPTURE_X + 24'(4 * 8128), 64, host_words);
+    foreach (host_words[w]) begin compared++; if (host_words[w] !== x_words[8128 + w]) differ++; end
+    read_block(REG_CAPTURE_Y, 128, host_words);
+    foreach (host_words[w]) begin compared++; if (host_words[w] !== y_words[w]) differ++; end
+    for (int j = 0; j < 960; j++) begin
+      if (j >= 10 && j < 940) continue;
+      host.read_burst(REG_COV_RESULT + 24'(32 * j), 6, host_words);
+      foreach (host_words[w]) begin compared++; if (host_words[w] !== cov_words[6 * j + w]) differ++; end
+    end
+    check(differ == 0, {name, "_host_readback"}, $sformatf("%0d host words against the direct copy, %0d differ",
+          compared, differ));
+  endtask
+
+  task automatic test_capture();
+    bit ok;
+    for (int level = LOW; level <= (long_run ? FULL : LOW); level++) begin
+      if (level == FULL) begin
+        start_traffic(FULL);
+        wait_us(20.0);
+      end
+      capture_and_covariance(level == LOW ? "capture_low" : "capture_full", level - LOW);
+    end
+  endtask

@@ -1,0 +1,217 @@
+// Register access, converter SPI and bring-up, included in tb_top
+
+  localparam logic [23:0] REG_ID            = 24'h000000;
+  localparam logic [23:0] REG_CONTROL       = 24'h000008;
+  localparam logic [23:0] REG_DAC_ALIGNED   = 24'h00000C;
+  localparam logic [23:0] REG_RESET         = 24'h000010;
+  localparam logic [23:0] REG_STATUS        = 24'h000014;
+  localparam logic [23:0] REG_ALARM         = 24'h000018;
+  localparam logic [23:0] REG_ALARM_MASK    = 24'h00001C;
+  localparam logic [23:0] REG_BB_RELEASE    = 24'h000100;
+  localparam logic [23:0] REG_BB_ARRIVAL    = 24'h000108;
+  localparam logic [23:0] REG_LAG           = 24'h000200;
+  localparam logic [23:0] REG_BANK          = 24'h000300;
+  localparam logic [23:0] REG_SWAP          = 24'h000304;
+  localparam logic [23:0] REG_TABLE_ADDR    = 24'h000310;
+  localparam logic [23:0] REG_TABLE_DATA_I  = 24'h000314;
+  localparam logic [23:0] REG_CAPTURE       = 24'h000400;
+  localparam logic [23:0] REG_CAPTURE_FLOOR = 24'h000404;
+  localparam logic [23:0] REG_CAPTURE_STAT  = 24'h000408;
+  localparam logic [23:0] REG_COV           = 24'h000500;
+  localparam logic [23:0] REG_COV_STATUS    = 24'h000504;
+  localparam logic [23:0] REG_COV_CYCLES    = 24'h000508;
+  localparam logic [23:0] REG_SPI_CONTROL   = 24'h000600;
+  localparam logic [23:0] REG_SPI_DATA      = 24'h000604;
+  localparam logic [23:0] REG_CONVERTER     = 24'h000608;
+  localparam logic [23:0] REG_ALIGN_DELAY   = 24'h000700;
+  localparam logic [23:0] REG_MUTE_COUNT    = 24'h000800;
+  localparam logic [23:0] REG_CAPTURE_X     = 24'h100000;
+  localparam logic [23:0] REG_CAPTURE_Y     = 24'h110000;
+  localparam logic [23:0] REG_COV_RESULT    = 24'h200000;
+
+  localparam int ALARM_BB_LOST = 0, ALARM_BB_CLOCK = 1, ALARM_BB_SLIP = 2, ALARM_BB_LANE = 3;
+  localparam int ALARM_BB_PHASE = 4, ALARM_BB_TRAINING = 5, ALARM_BB_MARGIN = 6, ALARM_BB_ARRIVAL = 7;
+  localparam int ALARM_DAC_TRAIN = 16, ALARM_MUTE = 20, ALARM_BUS_ERROR = 21, ALARM_IN_RESET = 22;
+  localparam int ALARM_LAG_REFUSED = 23, ALARM_TABLE_REFUSED = 24, ALARM_SWAP_REFUSED = 26;
+
+  localparam int DOMAIN_BB = 0, DOMAIN_OBS = 1, DOMAIN_DAC = 2, DOMAIN_SAMPLE = 3, DOMAIN_ADAPT = 4;
+  localparam int DOMAIN_OSC = 5, DOMAIN_CTRL = 8;
+
+  logic [31:0] control = '0;
+
+  task automatic reg_write(input logic [23:0] address, input logic [31:0] value);
+    host.write(address, value);
+  endtask
+
+  task automatic reg_read(input logic [23:0] address, output logic [31:0] value);
+    host.read(address, value);
+  endtask
+
+  task automatic set_control(input logic [31:0] mask, input logic [31:0] value);
+    control = (control & ~mask) | (value & mask);
+    reg_write(REG_CONTROL, control);
+  endtask
+
+  // Polls a register until (value & mask) == want; false on time-out.
+  // Tasks with many call sites run in a process of their own and are called through a go/done pair. Every task
+  // call is inlined by the compiler, and the fully inlined test program took minutes to build.
+  logic [23:0] poll_address;
+  logic [31:0] poll_mask;
+  logic [31:0] poll_want;
+  real         poll_limit_us;
+  bit          poll_ok;
+  bit          poll_go = 0;
+  bit          poll_done = 0;
+
+  task automatic poll(input logic [23:0] address, input logic [31:0] mask, input logic [31:0] want,
+                      input real limit_us, output bit ok);
+    poll_address = address;
+    poll_mask = mask;
+    poll_want = want;
+    poll_limit_us = limit_us;
+    poll_go = !poll_go;
+    @(poll_done);
+    ok = poll_ok;
+  endtask
+
+  always @(poll_go) begin
+    logic [31:0] value;
+    real deadline;
+    deadline = $realtime + poll_limit_us * 1.0e6;
+    poll_ok = 0;
+    while ($realtime < deadline && !poll_ok) begin
+      reg_read(poll_address, value);
+      poll_ok = (value & poll_mask) == poll_want;
+    end
+    poll_done = !poll_done;
+  end
+
+  task automatic read_alarm(output logic [31:0] value);
+    reg_read(REG_ALARM, value);
+  endtask
+
+  task automatic clear_alarm();
+    reg_write(REG_ALARM, 32'hFFFF_FFFF);
+  endtask
+
+  // Two-byte converter transfer through SPI_CONTROL and SPI_DATA; spi_sclk = ctrl_clk / 8
+  bit         spi_to_dac;
+  logic [7:0] spi_first;
+  logic [7:0] spi_second;
+  logic [7:0] spi_reply;
+  bit         spi_go = 0;
+  bit         spi_done = 0;
+
+  task automatic converter_transfer(input bit to_dac, input logic [7:0] first, input logic [7:0] second,
+                                    output logic [7:0] reply);
+    spi_to_dac = to_dac;
+    spi_first = first;
+    spi_second = second;
+    spi_go = !spi_go;
+    @(spi_done);
+    reply = spi_reply;
+  endtask
+
+  always @(spi_go) begin
+    logic [31:0] value;
+    bit ok;
+    reg_write(REG_SPI_CONTROL, {16'h0, 8'd3, 6'b0, !spi_to_dac, spi_to_dac});
+    reg_write(REG_SPI_DATA, {24'h0, spi_first});
+    poll(REG_SPI_DATA, 32'h8000_0000, 32'h0, 20.0, ok);
+    reg_write(REG_SPI_DATA, {24'h0, spi_second});
+    poll(REG_SPI_DATA, 32'h8000_0000, 32'h0, 20.0, ok);
+    reg_read(REG_SPI_DATA, value);
+    spi_reply = value[7:0];
+    reg_write(REG_SPI_CONTROL, {16'h0, 8'd3, 8'h0});
+    spi_done = !spi_done;
+  end
+
+  task automatic dac_status(output logic [7:0] status);
+    converter_transfer(1, 8'h81, 8'h00, status);
+  endtask
+
+  task automatic adc_training_request(input bit on);
+    logic [7:0] reply;
+    converter_transfer(0, 8'h02, {7'b0, on}, reply);
+  endtask
+
+  // Reads the DAC's alignment over SPI until it reports lock, then tells the engine
+  real dac_limit_us;
+  bit  dac_ok;
+  bit  dac_go = 0;
+  bit  dac_done = 0;
+
+  task automatic confirm_dac(input real limit_us, output bit ok);
+    dac_limit_us = limit_us;
+    dac_go = !dac_go;
+    @(dac_done);
+    ok = dac_ok;
+  endtask
+
+  always @(dac_go) begin
+    logic [7:0] status;
+    real deadline;
+    deadline = $realtime + dac_limit_us * 1.0e6;
+    dac_ok = 0;
+    while ($realtime < deadline && !dac_ok) begin
+      dac_status(status);
+      dac_ok = status[0];
+    end
+    if (dac_ok) reg_write(REG_DAC_ALIGNED, 32'h1);
+    dac_done = !dac_done;
+  end
+
+  // Host bring-up: reset, converters out of reset, links aligned, DAC confirmed, PA enables requested
+  real bring_up_ps = 0.0;
+
+  task automatic bring_up(output bit ok);
+    logic [31:0] value;
+    bit step;
+    real start = $realtime;
+    ok = 0;
+    rst_n = 1'b0;
+    bb.start();
+    wait_us(1.0);
+    rst_n = 1'b1;
+    poll(REG_STATUS, 32'h1, 32'h1, 50.0, step);
+    if (!step) begin
+      check(0, "bring_up", "PLL lock not seen in STATUS within 50 us");
+      return;
+    end
+    reg_read(REG_ID, value);
+    check(value == 32'h4450_4401, "host_id", $sformatf("ID reads %h", value));
+    reg_write(REG_CONVERTER, 32'h3);
+    poll(REG_STATUS, 32'h1 << 15, 32'h1 << 15, 400.0, step);
+    if (!step) begin
+      check(0, "bring_up", "baseband link not aligned within 400 us of reset");
+      return;
+    end
+    poll(REG_STATUS, 32'h1 << 16, 32'h1 << 16, 400.0, step);
+    if (!step) begin
+      reg_read(REG_STATUS, value);
+      if (value[17]) begin
+        adc_training_request(1);
+        poll(REG_STATUS, 32'h1 << 16, 32'h1 << 16, 200.0, step);
+        adc_training_request(0);
+      end
+      if (!step) begin
+        check(0, "bring_up", "observation link not aligned within 600 us of reset");
+        return;
+      end
+    end
+    confirm_dac(100.0, step);
+    if (!step) begin
+      check(0, "bring_up", "DAC model never reported alignment over SPI");
+      return;
+    end
+    set_control(32'h3, 32'h3);
+    poll(REG_STATUS, 32'h3 << 8, 32'h2 << 8, 300.0, step);
+    if (!step || pa_en !== 2'b11) begin
+      check(0, "bring_up", $sformatf("protection not running or pa_en %b at %s", pa_en, ns($realtime)));
+      return;
+    end
+    bring_up_ps = $realtime - start;
+    clear_alarm();
+    ok = 1;
+    check(1, "bring_up", $sformatf("links aligned, DAC confirmed, PA enabled after %s", ns(bring_up_ps)));
+  endtask
