@@ -229,7 +229,7 @@ module capture #(
 
   // The sample side stays unarmed from its reset until it has seen request low, so a sample-domain reset
   // during a capture is always seen here as armed low, however short the reset was.
-  assign start_ready = adapt_ready && adapt_armed && !request && !adapt_complete
+  assign start_ready = adapt_armed && !request && !adapt_complete
                        && !(array_busy && array_half == start_half);
   assign busy        = request;
   assign busy_half   = request_half;

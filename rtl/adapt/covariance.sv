@@ -406,6 +406,20 @@ module covariance #(
       end
     end
 
+`ifndef SYNTHESIS
+    // A must fit 36 bits and leave the high part of its split inside 18 bits
+    logic signed [39:0] a_wide_i, a_wide_q;
+
+    always_ff @(posedge clk) begin
+      a_wide_i <= 40'(high_i) * 8 + 40'(rounded_low_i);
+      a_wide_q <= 40'(high_q) * 8 + 40'(rounded_low_q);
+      if (tag[6].sum && !power[6])
+        assert (a_wide_i == 40'(a_i) && a_wide_q == 40'(a_q)
+                && a_i[35:17] != 19'h3FFFF && a_q[35:17] != 19'h3FFFF)
+          else $error("A outside the range of the lane split: %0d %0d", a_wide_i, a_wide_q);
+    end
+`endif
+
     // lanes: A split into a signed high and a signed low 18-bit part, so that each product fits one MULT18X18D
     logic signed [17:0] a_high_i, a_high_q, a_low_i, a_low_q;
     logic signed [65:0] lane_zero_i [7:9], lane_zero_q [7:9];

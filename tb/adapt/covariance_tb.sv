@@ -201,6 +201,25 @@ module covariance_tb;
     end
     check_results(0);
 
+    // sample-domain reset during a run leaves the run alone
+    start_run(1, 1'b1);
+    repeat (5000) @(negedge sample_clk);
+    sample_rst = 1'b1;
+    repeat (3) @(negedge sample_clk);
+    sample_rst = 1'b0;
+    check_results(1);
+
+    // adapt-domain reset in mid-run, then a start offered in the first cycle after it
+    start_run(1, 1'b1);
+    repeat (200000) @(negedge adapt_clk);
+    adapt_rst = 1'b1;
+    #1;
+    if (run_busy || run_start_ready || result_read_ready || capture_start_ready) begin
+      $display("FAIL: a port is offered during the adapt-domain reset");
+      errors++;
+    end
+    repeat (3) @(negedge adapt_clk);
+    adapt_rst = 1'b0;
     start_run(1, 1'b1);
     check_results(1);
 
@@ -210,7 +229,7 @@ module covariance_tb;
   end
 
   initial begin
-    #(64'd60_000_000_000);
+    #(64'd80_000_000_000);
     $fatal(1, "FAIL covariance_tb: time-out");
   end
 

@@ -1,0 +1,97 @@
+#!/usr/bin/env bash
+# Capture and covariance testbenches, and the planted faults that they must catch
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=$root/build/covariance/tb
+mkdir -p "$out"
+
+passed=0
+failed=0
+
+verilate() {
+  local name=$1 top=$2
+  shift 2
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-INITIALDLY -Wno-TIMESCALEMOD \
+    --top-module "$top" -Mdir "$out/obj-$name" -o sim "$@" > "$out/build-$name.log" 2>&1
+}
+
+# expect NAME pass|fail COMMAND...: record whether the command ended as expected
+expect() {
+  local name=$1 wanted=$2
+  shift 2
+  if "$@" > "$out/$name.log" 2>&1; then result=pass; else result=fail; fi
+  if [ "$result" = "$wanted" ]; then
+    echo "ok   $name (${result}ed as expected)"
+    passed=$((passed + 1))
+  else
+    echo "BAD  $name (${result}ed, expected to ${wanted}), see $out/$name.log"
+    tail -5 "$out/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+common=("$root/rtl/common/sync2.sv" "$root/rtl/actuator/mag_index.sv")
+capture=$root/rtl/adapt/capture.sv
+covariance=$root/rtl/adapt/covariance.sv
+
+# vectors
+vectors=$out/vectors
+(cd "$root/model" && python3 -m dpd.vectors "$vectors/low-default" --case covariance --rms -20 --seed 1 \
+  && python3 -m dpd.vectors "$vectors/low-random" --case covariance --rms -20 --seed 4 --random-layout \
+  && python3 -m dpd.vectors "$vectors/full-random" --case covariance --rms -1 --seed 2 --random-layout) \
+  > "$out/vectors.log" 2>&1 || { echo "BAD  vector generation, see $out/vectors.log"; failed=$((failed + 1)); }
+python3 "$root/tb/adapt/covariance_case.py" "$vectors/limits" --seed 3 >> "$out/vectors.log" 2>&1 \
+  && python3 "$root/tb/adapt/covariance_case.py" "$vectors/limits-corrupt" --seed 3 --corrupt >> "$out/vectors.log" 2>&1 \
+  || { echo "BAD  limit vectors, see $out/vectors.log"; failed=$((failed + 1)); }
+
+# testbenches on the design
+verilate covariance covariance_tb "${common[@]}" "$capture" "$covariance" "$root/tb/adapt/covariance_tb.sv"
+verilate capture capture_tb "${common[@]}" "$capture" "$root/tb/adapt/capture_tb.sv"
+run_covariance() { (cd "$root" && "$out/obj-$1/sim" +first="$vectors/$2" +second="$vectors/$3"); }
+
+expect capture                 pass "$out/obj-capture/sim"
+expect capture-perturbed       fail "$out/obj-capture/sim" +perturb=77
+expect covariance-default      pass run_covariance covariance low-default full-random
+expect covariance-random       pass run_covariance covariance limits low-random
+expect covariance-corrupt      fail run_covariance covariance low-default limits-corrupt
+
+# planted faults, each in a copy of one source file
+plant() {
+  local name=$1 file=$2 from=$3 to=$4
+  local copy=$out/plant-$name.sv
+  python3 - "$file" "$copy" "$from" "$to" <<'EOF'
+import sys
+source, copy, old, new = sys.argv[1:]
+text = open(source).read()
+if text.count(old) != 1:
+    sys.exit(f"planted fault not applicable: {old!r} occurs {text.count(old)} times")
+open(copy, "w").write(text.replace(old, new))
+EOF
+}
+
+plant window "$capture" "window_end && !remaining_next[REMAINING_WIDTH-1]" "1'b0"
+plant retry "$capture" "if (write_address != '0) retry_count <= saturating_increment(retry_count);" ""
+plant conflict "$capture" "&& !(array_busy && array_half == start_half)" ""
+plant abort "$capture" "end else if (request && !adapt_armed) begin" "end else if (1'b0) begin"
+plant deadline "$capture" "if (time_left == '0) begin" "if (1'b0) begin"
+plant truncate "$covariance" "(weighted_low_i + 36'sd8192)" "(weighted_low_i + 36'sd0)"
+plant gap "$covariance" "parameter int PASS_GAP     = 4" "parameter int PASS_GAP     = 1"
+plant range "$covariance" "a_wide_i <= 40'(high_i) * 8" "a_wide_i <= 40'(high_i) * 16"
+
+for fault in window retry conflict abort deadline; do
+  verilate "capture-$fault" capture_tb "${common[@]}" "$out/plant-$fault.sv" "$root/tb/adapt/capture_tb.sv"
+  expect "capture-planted-$fault" fail "$out/obj-capture-$fault/sim"
+done
+verilate covariance-conflict covariance_tb "${common[@]}" "$out/plant-conflict.sv" "$covariance" \
+  "$root/tb/adapt/covariance_tb.sv"
+expect covariance-planted-conflict fail run_covariance covariance-conflict low-default full-random
+for fault in truncate gap range; do
+  verilate "covariance-$fault" covariance_tb "${common[@]}" "$capture" "$out/plant-$fault.sv" \
+    "$root/tb/adapt/covariance_tb.sv"
+  expect "covariance-planted-$fault" fail run_covariance "covariance-$fault" low-default full-random
+done
+
+grep -h "adapt_clk cycles" "$out/covariance-default.log" | head -1
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
