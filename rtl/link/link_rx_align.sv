@@ -78,18 +78,23 @@ module link_rx_align #(
   assign take = (state == TRAINED || state == RUN) && frame_count == take_phase;
 
   // Deskew start candidate: every lane lies less than half a frame after it, and one lane sits on it
-  always_comb begin
-    logic any_on_start;
-    start_fits   = 1'b1;
-    any_on_start = 1'b0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [3:0] offset;
-      offset = position[lane] - start;
-      if (offset[3])      start_fits   = 1'b0;
-      if (offset == 4'd0) any_on_start = 1'b1;
+  logic [LANES-1:0] lane_after;
+  logic [LANES-1:0] lane_on;
+
+  always_ff @(posedge sclk or posedge rst)
+    if (rst) begin
+      lane_after <= '0;
+      lane_on    <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [3:0] offset;
+        offset           = position[lane] - start;
+        lane_after[lane] <= !offset[3];
+        lane_on[lane]    <= offset == 4'd0;
+      end
     end
-    start_fits = start_fits && any_on_start;
-  end
+
+  assign start_fits = &lane_after && |lane_on;
 
   always_comb begin
     eye_too_small = 1'b0;
@@ -260,9 +265,9 @@ module link_rx_align #(
         end
 
         // Delay every lane to the latest one
-        // Each candidate start takes two cycles, one to register its check and one to act on it
+        // Each candidate start takes four cycles, so that its check passes two register stages
         DESKEW: begin
-          if (timer[0] && fits) begin
+          if (timer[1:0] == 2'd3 && fits) begin
             for (int lane = 0; lane < LANES; lane++) begin
               logic [3:0] total;
               total = position[lane] - start + {2'b00, start[1:0]};
@@ -274,10 +279,10 @@ module link_rx_align #(
             timer      <= '0;
             checks     <= '0;
             state      <= VERIFY;
-          end else if (timer[0] && start == 4'd15) begin
+          end else if (timer[1:0] == 2'd3 && start == 4'd15) begin
             alarm_fail <= 1'b1;
             state      <= FAIL;
-          end else if (timer[0]) begin
+          end else if (timer[1:0] == 2'd3) begin
             start <= start + 1'b1;
           end
         end

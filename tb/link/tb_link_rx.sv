@@ -274,7 +274,7 @@ module tb_link_rx;
     wait_aligned(400000);
     settle_latency(reference);
     $display("latency %0d ps = %0.2f samples (arrival %0d, release %0d)", reference,
-             real'(reference) * 8.0 / 24.0 / real'(ECLK_PS), arrival_phase, release_phase);
+             real'(reference) * 3.0 / real'(FRAME), arrival_phase, release_phase);
     clear_alarms();
 
     case (test)
@@ -294,6 +294,7 @@ module tb_link_rx;
       end
 
       "resets": begin
+        host_release = 1'b0;
         for (int round = 0; round < 8; round++) begin
           if (round % 4 == 3) begin
             sample_rst_req = 1'b1;
