@@ -21,6 +21,8 @@ A rank flag writes nothing. Delta is in real units because R is scaled by 2^48 a
 """
 from dataclasses import dataclass
 
+import numpy as np
+
 from . import fixed
 
 EXPONENT_LIMIT = 1023
@@ -310,7 +312,6 @@ def apply_step(coefficients, step, settings=Settings()):
 
 def generator_coefficients(coefficients):
     """Q2.29 to the generator's Q2.15: sat18((a + 2^13) >> 14), as int (8, 5, 2)."""
-    import numpy as np
     a = np.array(coefficients, dtype=np.int64).reshape(fixed.N_BRANCH, fixed.N_ORDER, 2)
     return fixed.saturate(fixed.round_shift(a, GENERATOR_SHIFT), 18)
 

@@ -91,7 +91,8 @@ def compressive_pa(x, rng):
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m dpd.vectors", description="RTL test vectors")
     parser.add_argument("out")
-    parser.add_argument("--case", default="all", choices=["all", "cordic", "actuator", "tablegen", "covariance", "aligner"])
+    parser.add_argument("--case", default="all",
+                        choices=["all", "cordic", "actuator", "tablegen", "covariance", "aligner"])
     parser.add_argument("--samples", type=int, default=4096)
     parser.add_argument("--rms", type=float, default=-12.0, help="input RMS in dBFS")
     parser.add_argument("--seed", type=int, default=1)

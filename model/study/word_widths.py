@@ -151,7 +151,8 @@ def section_tau(models, iterations):
     noise = 36 * 2.0 ** -settings.mantissa
     print(f"\n## Rank threshold: tau = 2^{settings.tau_log2} = {2.0 ** settings.tau_log2:.2e}, "
           f"n*u = 36 * 2^-{settings.mantissa} = {noise:.2e}\n")
-    print("| PA model | drive (dBFS RMS) | slots | rank flags | least undamped pivot over all slots | margin over tau |")
+    print("| PA model | drive (dBFS RMS) | slots | rank flags | least undamped pivot over all slots "
+          "| margin over tau |")
     print("|---|---|---|---|---|---|")
     for model_id in models:
         for rms in (-12.0, -20.0):
