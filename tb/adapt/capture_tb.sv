@@ -1,5 +1,6 @@
 // Capture buffers: restarts, deadline, resets, half conflicts and host readback
 `timescale 1ps / 1ps
+`include "offer.svh"
 
 module capture_tb;
 
@@ -132,13 +133,8 @@ module capture_tb;
   endtask
 
   task automatic request_capture(input logic half);
-    @(negedge adapt_clk);
     start_half = half;
-    start = 1'b1;
-    #1;
-    while (!start_ready) @(negedge adapt_clk);
-    @(negedge adapt_clk);
-    start = 1'b0;
+    `OFFER(adapt_clk, start, start_ready)
   endtask
 
   bit ended_done, ended_failed;
@@ -156,15 +152,10 @@ module capture_tb;
   endtask
 
   task automatic read_word(input logic stream, input logic half, input int address, output logic [35:0] word);
-    @(negedge adapt_clk);
-    host_read = 1'b1;
     host_read_stream = stream;
     host_read_half = half;
     host_read_address = 13'(address);
-    #1;
-    while (!host_read_ready) @(negedge adapt_clk);
-    @(negedge adapt_clk);
-    host_read = 1'b0;
+    `OFFER(adapt_clk, host_read, host_read_ready)
     while (!host_read_valid) @(negedge adapt_clk);
     word = host_read_data;
   endtask

@@ -1,5 +1,6 @@
 // Capture and covariance array against the bit-exact model, with a capture overlapping a run
 `timescale 1ps / 1ps
+`include "offer.svh"
 
 module covariance_tb;
 
@@ -102,13 +103,8 @@ module covariance_tb;
   endtask
 
   task automatic start_capture(input logic half);
-    @(negedge adapt_clk);
-    capture_half  = half;
-    capture_start = 1'b1;
-    #1;
-    while (!capture_start_ready) @(negedge adapt_clk);
-    @(negedge adapt_clk);
-    capture_start = 1'b0;
+    capture_half = half;
+    `OFFER(adapt_clk, capture_start, capture_start_ready)
   endtask
 
   task automatic wait_capture(input string what);
@@ -124,13 +120,8 @@ module covariance_tb;
       signal_lag[b]   = layout[which][b][6:4];
       envelope_lag[b] = layout[which][b][2:0];
     end
-    @(negedge adapt_clk);
-    run_half  = half;
-    run_start = 1'b1;
-    #1;
-    while (!run_start_ready) @(negedge adapt_clk);
-    @(negedge adapt_clk);
-    run_start = 1'b0;
+    run_half = half;
+    `OFFER(adapt_clk, run_start, run_start_ready)
   endtask
 
   task automatic check_results(input int which);
@@ -140,10 +131,8 @@ module covariance_tb;
     while (!run_done) @(negedge adapt_clk);
     $display("run %0d: %0d adapt_clk cycles, %.3f ms at 61.44 MHz", which, run_cycles, run_cycles / 61440.0);
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      result_read    = 1'b1;
       result_address = 10'(entry);
-      @(negedge adapt_clk);
-      result_read = 1'b0;
+      `OFFER(adapt_clk, result_read, result_read_ready)
       while (!result_valid) @(negedge adapt_clk);
       word = {result_re, result_im};
       if (word !== expected[which][entry]) begin

@@ -12,7 +12,7 @@ failed=0
 verilate() {
   local name=$1 top=$2
   shift 2
-  verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-INITIALDLY -Wno-TIMESCALEMOD \
+  verilator --binary --timing -j 2 -I"$root/tb/adapt" -Wno-fatal -Wno-WIDTH -Wno-INITIALDLY -Wno-TIMESCALEMOD \
     --top-module "$top" -Mdir "$out/obj-$name" -o sim "$@" > "$out/build-$name.log" 2>&1
 }
 
