@@ -194,9 +194,11 @@ def test_forced_rollback_does_not_alternate():
     state = adapter.states[0]
     rejected = []
     returned = []
+    trace = []
     for number in range(10):
         pending = state.tables[state.active].copy() if state.pending else None
         record = adapter.slot(0)
+        trace.append("/".join(decisions([record])))
         if "rollback" in record.events:
             rejected.append(pending)
             assert not any(e in record.events for e in ("step", "accept"))
@@ -205,7 +207,7 @@ def test_forced_rollback_does_not_alternate():
     assert rejected, "no rollback was forced"
     assert not returned, f"rejected tables active again after slots {returned}"
     rollbacks = len(rejected)
-    assert rollbacks <= 2, f"{rollbacks} rollbacks in 10 slots"
+    assert rollbacks <= 2, f"{rollbacks} rollbacks in 10 slots: {trace}"
 
 
 def test_lambda_doubles_on_rollback_and_halves_to_floor(monkeypatch):
@@ -253,6 +255,24 @@ def test_step_outside_validity_window_is_rolled_back(monkeypatch, factor, check)
     record = adapter.slot(0)
     assert record.events == [f"new tables fail {check}", "rollback"], record.events
     assert rolled_back_to_accepted(adapter, accepted)
+
+
+def test_lost_feedback_link_freezes_on_last_accepted_tables():
+    plant, adapter = closed_loop(FixedEngine(), 1, antennas=(0, 1))
+    slots(adapter, 2)
+    state = adapter.states[0]
+    assert state.pending
+    accepted = snapshot(state)
+    adapter.feedback_lost()
+    for chain in plant.chains:
+        chain.set("loop_gain", 0.0)
+    frozen = [adapter.slot(number % 2) for number in range(4)]
+    assert all(record.events == ["frozen"] for record in frozen), [r.events for r in frozen]
+    assert rolled_back_to_accepted(adapter, accepted)
+    for chain in plant.chains:
+        chain.set("loop_gain", 1.0)
+    assert adapter.feedback_restored()
+    assert "step" in adapter.slot(0).events
 
 
 # adaptation-domain reset
