@@ -1,0 +1,1127 @@
+Design specification
+====================
+
+The engine sits between the baseband and the converters of a two-PA small-cell unit. Baseband samples arrive on a
+12-lane LVDS link at 92.16 Msps per antenna, pass through one generalized memory polynomial (GMP) actuator per
+antenna and leave on a 12-lane DAC link. A 6-lane observation link brings back the output of whichever PA the
+observation switch selects. One adapter serves both antennas in turn, one 20 ms slot each, so each antenna is
+updated every 40 ms. In a slot it captures 8,192 samples of the actuator input and the aligned feedback,
+accumulates the Gram matrix and the error cross-correlation, solves the damped normal equations, and writes new
+gain tables into the shadow bank of the antenna's actuator, which then swaps banks without a glitch.
+
+The device is an LFE5U-85F, grade 8, in CABGA756. The links, actuators, capture buffers, covariance array, table
+generator, host port, register files and protection are written in RTL. The feedback aligner is a stub (integer
+delay and unit gain), and the solver, the RV32 control processor and its firmware are not built yet. For those
+parts the bit-exact Python model (model/dpd) is the definition, and this document states it in enough detail to
+write the RTL from it. The host register map and pins are in the interface document (doc/interface.rst), and the
+clocks, resets and crossings in the clock and reset plan (doc/clock_reset.rst).
+
+.. list-table:: Units and their state
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - RTL
+     - Defined by
+   * - Baseband and observation receive links
+     - link, sample
+     - rtl/link/link_rx.sv and below
+     - this document, Link format
+   * - DAC transmit link
+     - dac, sample
+     - rtl/link/link_tx.sv
+     - this document, Link format
+   * - Actuator, two instances
+     - sample, adapt (table writes)
+     - rtl/actuator/actuator.sv
+     - model/dpd/fixed.py
+   * - Feedback aligner
+     - sample
+     - stub, rtl/top/aligner_stub.sv
+     - model/dpd/aligner.py
+   * - Capture buffers
+     - sample, adapt
+     - rtl/adapt/capture.sv
+     - model/dpd/fixed.py, firmware.py
+   * - Covariance array
+     - adapt
+     - rtl/adapt/covariance.sv
+     - model/dpd/fixed.py
+   * - Solver and step
+     - adapt
+     - not built
+     - model/dpd/solver.py
+   * - Table generator
+     - adapt
+     - rtl/actuator/table_generator.sv
+     - model/dpd/fixed.py
+   * - Protection
+     - sample, osc
+     - rtl/ctrl/protection.sv
+     - this document, Protection
+   * - Control processor and firmware
+     - ctrl
+     - not built (the host drives the registers directly)
+     - model/dpd/firmware.py
+
+Link format
+-----------
+
+All three links share one format. A lane runs at 491.52 Mb/s with a forwarded DDR clock of 245.76 MHz, edge
+aligned. A frame is 16 bits on every lane, most significant bit first, which is 32.552 ns, exactly three sample
+periods (T\ :sub:`s` = 10.851 ns) and one period of the 30.72 MHz reference. The IDDRX2F and ODDRX2F gearing moves
+4 bits per 122.88 MHz sclk cycle, so a frame is 4 sclk cycles.
+
+Every lane carries one 16-bit sample component per frame. Lane 6k + j carries, for antenna k (k = 0 on the
+observation link):
+
+.. list-table:: Lane map
+   :header-rows: 1
+
+   * - j
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - component
+     - s0.I
+     - s0.Q
+     - s1.I
+     - s1.Q
+     - s2.I
+     - s2.Q
+
+Here s0, s1 and s2 are consecutive samples in time order. The baseband and DAC links have 12 lanes (192 bits per
+frame, two antennas), and the observation link has 6 (96 bits). Because 12 × 491.52 Mb/s equals
+2 × 92.16 Msps × 32 bits exactly, the links have no spare bits, and alignment relies on a training pattern sent on
+request.
+
+Training
+~~~~~~~~
+
+A transmitter sends a per-lane training word while the receiver's request is asserted, and for at least 4,096
+frames (133 µs) after its own clock starts. Lane n sends word n of the list below (the observation link uses the
+first six). Each word has 8 ones, all 16 of its rotations are distinct, no rotation of one word equals a rotation
+of another, and every 4 cyclically consecutive bits contain a transition. A receiver can therefore find the bit
+and nibble boundary from any lane's word and detect a swapped or misrouted lane.
+
+.. list-table:: Training words
+   :header-rows: 1
+
+   * - Lanes 0 to 5
+     - Lanes 6 to 11
+   * - 0xED48 0xED28 0xED24 0xED18 0xED14 0xED12
+     - 0xECA8 0xECA4 0xECA2 0xEC98 0xEC94 0xEC92
+
+.. list-table:: Training requests
+   :header-rows: 1
+
+   * - Link
+     - Request
+     - Transmitter
+   * - Baseband in
+     - pin bb_train_req, 3.3 V, high while the receiver is not aligned
+     - the baseband
+   * - Observation in
+     - STATUS.obs_train_request and an alarm. The firmware (the host until the processor exists) sends the ADC's
+       training command over the converter SPI.
+     - the ADC
+   * - DAC out
+     - CONTROL.dac_train, and every reset of the dac domain
+     - our link_tx, which sends 4,096 training frames after a reset and then as long as requested
+
+A receiver that loses alignment for any reason raises its request again, so recovery never depends on the far
+end noticing the fault.
+
+Idle frames
+~~~~~~~~~~~
+
+While the DAC is muted, link_tx sends idle frames that alternate 0x0000 and 0xFFFF on every lane, one value per
+frame, and mute takes effect on frame boundaries so the DAC only sees whole idle frames. Every lane therefore
+toggles within any 16 frames, even with no traffic, which lets the far end use the same activity check as our
+receivers. We expect the baseband to send the same idle pattern when it has no traffic.
+
+Receiver
+~~~~~~~~
+
+The receiver (link_rx) runs in its own link domain on the forwarded clock (ECLKSYNCB, then CLKDIVF ÷2 to
+122.88 MHz). Alignment runs on the training words in this order:
+
+#. Eye scan. Every lane's DELAYF is stepped through its 128 taps. At each tap the lane waits 8 sclk cycles to
+   settle and then watches 32 sclk cycles for a nibble that differs from the one a frame earlier. The widest
+   error-free run of taps is kept per lane, and a run shorter than 16 taps is an alignment failure. The scan
+   takes 128 × 43 sclk cycles (45 µs), well inside the 4,096 training frames.
+#. Centre. Each lane's delay is moved to the middle of its widest run.
+#. Slip. Each lane steps a bit delay (0 to 3) and a nibble delay (0 to 3) until its own training word appears at
+   frame count 3. A lane that has not found it after 16 checks fails the alignment.
+#. Deskew. The lanes are delayed to the latest one. The skew between lanes must stay under half a frame
+   (8 bits), otherwise no deskew start fits and the alignment fails.
+#. Verify. Four consecutive frames must show every lane's training word at the chosen frame phase. The link
+   frame phase against the reference (below) is recorded.
+#. Trained. The training request drops. The first frame that is not all training words is the first data frame,
+   and every frame from it on is written into the receive FIFO as three sample words (s0, s1, s2).
+
+A failure waits 256 sclk cycles and starts again from the eye scan.
+
+Every data frame is written into a Gray-coded asynchronous FIFO (16 words of 32 bits per antenna) and read in the
+sample domain. The read side does not start on the pointers. It records the frame phase (sample cycle modulo 3 of
+the reference-aligned frame counter) at which the first word becomes visible, the arrival phase, and starts
+reading at the programmed release phase plus the programmed number of whole frames (BB_RELEASE and OBS_RELEASE,
+frame offset 0 to 3). The arrival must be exactly one sample period ahead of the release edge. An arrival at
+either neighbouring phase raises the margin alarm and retrains, so one sample period of synchronizer uncertainty
+is covered on either side, and a retrain can never move the release silently. An arrival phase that differs from
+the one seen at the previous training raises the arrival alarm and retrains as well. The host sets the release
+phase to the arrival phase plus one once after power-up (BB_ARRIVAL shows it).
+
+Link faults while aligned
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan detected a lost link by a missing clock, a FIFO slip or reappearing training words. None of these sees
+a forwarded clock that drops a single 245.76 MHz cycle: every lane is then framed two bits off, the clock keeps
+running, the FIFO does not slip and no training word appears, so scrambled samples would reach the PAs. Neither
+do they see a data pair that fails under a live clock. Two checks were added for this and apply from the first
+data frame on:
+
+* Frame phase. A vernier (frame_vernier) samples a 12-state Johnson count of sample cycles on both sclk edges,
+  eight times per frame, and sums the eight values. Because the sample and edge clocks come from the same
+  737.28 MHz VCO rate, the sum moves by one for every VCO period (1.36 ns) of phase, over 24 steps per frame. A
+  move of more than one VCO period from the value recorded at training is a fault. A one-eclk slip moves it by
+  three.
+* Lane activity. A lane with no bit transition in 64 sclk cycles (16 frames, 521 ns) is stuck, which is why idle
+  frames toggle.
+
+Either fault, a reappearing training frame, a lost clock or a FIFO underflow drops the aligned output, which
+mutes the DAC and drops the PA enables (see Protection), and raises the training request.
+
+.. list-table:: Receive link alarm vector (ALARM.bb_link and ALARM.obs_link, bit n)
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Raised when
+   * - 0
+     - margin
+     - the arrival is not one sample period ahead of the release edge
+   * - 1
+     - arrival
+     - the arrival phase differs from the previous training
+   * - 2
+     - slip
+     - the receive FIFO underflows or overflows while running
+   * - 3
+     - stuck
+     - a lane shows no transition in 16 frames
+   * - 4
+     - frame phase
+     - the link frame phase moves by more than one VCO period
+   * - 5
+     - training
+     - training words reappear after the first data frame
+   * - 6
+     - clock lost
+     - the forwarded clock has not toggled for 8 sample cycles
+   * - 7
+     - alignment failed
+     - eye too small, no training word found, no deskew start, or a failed verify
+
+The transmit link reports two alarm bits (ALARM.dac_link): a FIFO overflow or underflow, and a failure to find
+the divider phase after 8 ALIGNWD pulses or a strobe seen at the wrong frame count after locking.
+
+Transmitter
+~~~~~~~~~~~
+
+The DAC link's sclk comes from CLKDIVF, whose start edge on the 245.76 MHz edge clock is not defined, and the
+sample and sclk edges come within one VCO period (1.36 ns) of each other. So link_tx does the following after
+each reset of its domain:
+
+#. ECLKSYNCB is stopped and CLKDIVF held in reset. The divider reset is released on a frame-phase-0 sample cycle,
+   and the edge clock on the next one.
+#. A sample-domain strobe, high for one sample cycle per frame, is sampled by dac_sclk on a timed path (both
+   clocks come from one VCO, and this is the only crossing timed as synchronous). The number of sclk edges that
+   see it is 1 or 2 depending on the divider phase. When two counts in a row differ from 2, ALIGNWD is pulsed to
+   slip the divider by one edge clock cycle and the count is taken again.
+#. Once locked, the DAC frame counter starts on the strobe, so the DAC frame boundary has a fixed phase to the
+   reference after every reset.
+#. The sample domain writes three words per frame into a Gray FIFO that carries only data. The DAC side starts
+   reading two frames after the strobe that carried the first write, and reads on a fixed frame count, so the
+   latency does not depend on the pointer synchronizers.
+#. Training is sent for 4,096 frames and while CONTROL.dac_train is set, switched on frame boundaries, and
+   STATUS.dac_training stays up until the last training frame has left the pins.
+
+The plan restored the PA enables as soon as our link was aligned. A DAC still training on our words, or a TX
+reset or DAC retrain in mid-traffic, would then let the DAC convert training words into the PAs. The PA enables
+are now dropped before any TX reset or DAC training reaches the link, and return only after the host (later the
+firmware) has read the DAC's alignment over SPI and set DAC_ALIGNED, with zero samples being sent for the 100 µs
+hold. The sequence is in the interface document, section Protection and DAC link hold.
+
+Deterministic latency
+---------------------
+
+The pin-to-pin latency is the sum of three fixed pipelines. Each is tied to the reference-aligned frame counter,
+so it is the same after every reset, retrain and table swap.
+
+.. list-table:: Pin-to-pin latency, s0 of a frame
+   :header-rows: 1
+
+   * - Stage
+     - Latency
+     - Sample periods
+     - Frames
+     - Source
+   * - Receive: first bit of the baseband frame at the pins to the s0 word in the sample domain, release one
+       sample after arrival, frame offset 0
+     - 128.47 ns
+     - 11.84
+     - 3.95
+     - link testbench (tb/link, test resets), identical over 8 resets
+   * - Actuator: x to y, CORDIC 10 cycles, tap and table read, four products, first sum, three adder levels,
+       rounding and saturation
+     - 217.01 ns
+     - 20
+     - 6.67
+     - RTL (actuator.sv), checked by tb/actuator
+   * - Transmit: sample presented to link_tx to the first bit of its DAC frame at the pins
+     - 112.58 ns
+     - 10.375
+     - 3.46
+     - link testbench (tb/link, test resets), identical over 10 resets with 0 or 1 ALIGNWD pulses
+   * - Total
+     - 458.06 ns
+     - 42.21
+     - 14.07
+     -
+
+The baseband sample enters the actuator through a combinational select (zero when the receiver has no valid
+word), and the actuator output drives link_tx directly, so no other register lies on the path. Each whole frame of
+receive offset (BB_RELEASE frame offset, up to 3) adds 32.55 ns, so the longest setting gives 555.7 ns. Against
+the 1.5 µs limit the margin is at least 944 ns.
+
+The figure is for a sample that is s0 in both frames. The three samples of a baseband frame arrive together and
+leave the receiver one sample period apart, and the DAC frame takes three samples together again, so the latency
+of s1 and s2 differs from s0 by a whole number of sample periods (at most two) if the two frame groupings are
+offset. The offset is fixed by the arrival phase, so every sample's latency stays constant. The top-level
+testbench measures the latency at the pins of dpd_top and requires it to stay within 50 ps over every domain
+reset and retrain. That measurement has not been recorded yet, because the short top-level run does not yet bring
+up the baseband link.
+
+Note that the link testbench prints the receive latency as "10.52 samples". That conversion divides by 12.2 ns
+instead of T\ :sub:`s`; 128,469 ps is 11.84 sample periods.
+
+Clocks
+------
+
+One EHXPLLL, locked to the 30.72 MHz reference on the dedicated input of the upper-right PLL, makes every fabric
+clock except the two receive link clocks, which the baseband and the ADC forward.
+
+.. list-table:: PLL settings
+   :header-rows: 1
+
+   * - Output
+     - Divider
+     - CPHASE
+     - Frequency
+     - Clock
+   * - VCO
+     - CLKI_DIV 1, CLKFB_DIV 8, feedback CLKOP
+     -
+     - 737.28 MHz
+     -
+   * - CLKOP
+     - 3
+     - 2
+     - 245.76 MHz
+     - dac_eclk, dac_sclk = ÷2 by CLKDIVF
+   * - CLKOS
+     - 8
+     - 11 (4 VCO periods late)
+     - 92.16 MHz
+     - sample_clk
+   * - CLKOS2
+     - 12
+     - 11
+     - 61.44 MHz
+     - adapt_clk
+   * - CLKOS3
+     - 16
+     - 15
+     - 46.08 MHz
+     - ctrl_clk
+
+The sample clock is delayed by half a sample period so that the reference edge falls mid-way between two sample
+edges. The frame counter is aligned once after each sample-domain reset to the first reference rise seen after a
+low. The on-chip oscillator (OSCG, DIV 8, about 38.75 MHz) clocks the PA watchdog. Every crossing, the edge clock
+arrangement on the left side and the frame counter are in the clock and reset plan (doc/clock_reset.rst), and the
+link crossings in rtl/link/CROSSINGS.md.
+
+The link testbench checks the transmit link with CLKOP_CPHASE 3 and CLKOS_CPHASE 7, which places each sample
+edge one VCO period before an edge clock edge. dpd_top uses CPHASE 2 and 11. By our count the frame-phase-0
+sample edge then coincides with an edge clock edge, so the timed strobe path has no launch-to-capture separation
+for one divider start, and both divider phases give one strobe hit. This setting has not been simulated at the
+link level, and the top-level run does not yet show the DAC link locking, so the divider phase detection is
+unchecked for the settings in dpd_top.
+
+Resets
+------
+
+Each of the seven domains (bb, obs, dac, sample, adapt, ctrl, osc) has its own reset synchronizer, which asserts
+asynchronously and releases on three edges of the domain's own clock. A link domain is also reset asynchronously
+when its clock stops. The clock and reset plan, section Resets, lists the sources and what a reset of each domain
+alone does. In short:
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Domain
+     - Effect
+     - Recovery
+   * - bb
+     - receiver drops alignment, DAC muted, PA enables dropped, bb_train_req high
+     - retrain, then 100 µs hold, no host access
+   * - obs
+     - receiver drops alignment, captures fail validity, STATUS.obs_train_request
+     - ADC training over SPI, retrain, aligner estimated again before adaptation resumes
+   * - dac
+     - PA enables dropped before the reset reaches the link, link restarts its divider and trains
+     - host sets DAC_ALIGNED after reading the DAC, then 100 µs hold
+   * - sample
+     - PA enables cleared at once, frame counter realigned, actuator outputs zero until the bank level has been
+       seen again, running capture ends as failed (cause 2), receive FIFOs restart
+     - protection holds 100 µs after every condition has cleared. Configuration words are delivered again.
+   * - adapt
+     - capture control, covariance array and table generator stop, running slot aborted
+     - BANK and ACCEPTED keep their values (no reset). λ returns to its floor in the firmware.
+   * - ctrl
+     - every control register to its reset value, PA requests drop, QSPI transaction ignored until CS_N rises,
+       ALARM.restart
+     - host reprograms CONTROL. Other domains keep running.
+   * - osc
+     - watchdog held tripped, PA enables cleared
+     - protection restarts from muted
+
+The plan reset the adaptation domain's bank bits with the rest of the domain. A reset of that domain alone would
+then switch the sample domain to a bank that holds rejected or half-written tables. The active-bank bits, the
+last-accepted flags and the accepted coefficients are therefore outside the adaptation-domain reset, and the
+reset only aborts the running slot.
+
+.. list-table:: Ports that refuse transfers while the logic behind them is in reset
+   :header-rows: 1
+
+   * - Port
+     - Behind it
+     - While in reset
+   * - Register bus to the adapt range (bus_crossing)
+     - adapt
+     - refused, a read returns 0, ALARM.access_in_reset. An access in flight when the reset starts is refused
+       the same way, and whether its write took effect is undefined.
+   * - Capture start (capture.start_ready)
+     - sample or adapt
+     - not ready until the sample side is armed again, which it is only after it has seen the request low.
+       A start in the first adapt cycle after reset is not taken.
+   * - Covariance start (covariance.start_ready)
+     - adapt
+     - not ready in reset and in the first cycle after it
+   * - Capture readback (capture.host_read_ready)
+     - adapt
+     - not ready in reset and in the first cycle after it, nor while the array reads
+   * - Table write port (actuator write side)
+     - adapt
+     - writes discarded in reset, and refused for 8 adapt cycles after it
+   * - Generator coefficient write
+     - adapt
+     - discarded in reset
+   * - Receive FIFO write
+     - link
+     - held in reset while the link is in reset or not trained
+   * - Receive FIFO read, sample_valid
+     - sample
+     - held in reset, no valid word, until the release has passed again
+   * - Transmit FIFO write and read
+     - sample, dac
+     - write side held unless the link is locked and writing, read side held until the strobe carries a write
+   * - Configuration crossings (config_sync)
+     - sample or adapt
+     - accepted in the control domain and delivered after the reset ends
+   * - QSPI slave
+     - ctrl
+     - rest of the transaction ignored until CS_N rises
+
+Number formats
+--------------
+
+Values are two's complement. Qm.f gives the scale, value = integer / 2\ :sup:`f`, and the width column gives
+the bits. ``>>`` is an
+arithmetic (floor) shift, round_n(v) = (v + 2^(n-1)) >> n rounds half up, sat_n clamps to the n-bit range, and
+symsat_n clamps to ±(2^(n-1) − 1). Every cut of a product in the datapath is rounded, never truncated, because a
+truncation bias summed over 8,192 samples makes the Gram matrix indefinite.
+
+.. list-table:: Datapath words
+   :header-rows: 1
+
+   * - Word
+     - Width
+     - Format
+     - Rule
+   * - Link sample, actuator input x, DAC output
+     - 16 + 16
+     - Q1.15, word {I, Q}
+     -
+   * - CORDIC working value
+     - 21
+     - \|I\| << 2, \|Q\| << 2
+     - 8 vectoring steps, no rounding
+   * - Magnitude index
+     - 9
+     - 0 to 511
+     - min(511, X >> 9), full scale gives 421
+   * - ψ ROM entry
+     - 18
+     - Q1.16
+     - ψ\ :sub:`0` = 65,536, not stored. The ROM word is {ψ4, ψ3, ψ2, ψ1}, 72 bits.
+   * - Gain table entry G
+     - 18 + 18
+     - Q2.15, word {GI, GQ}
+     -
+   * - Actuator branch product x·G
+     - 34 per real product, 35 after the first sum
+     - scale 2\ :sup:`30`
+     - exact
+   * - Actuator sum
+     - 38
+     - scale 2\ :sup:`30`
+     - exact over 8 branches, then sat16(round_15)
+   * - Aligner tap h
+     - 18
+     - Q2.16
+     - 32 phases of 4 taps, h\ :sub:`0` = (0, 65536, 0, 0)
+   * - Aligner FIR output w
+     - 20 + 20 (19 used)
+     - Q2.17
+     - round_14 of the exact 4-tap sum, cannot saturate (Σ|h| ≤ 1.32)
+   * - Aligner gain g
+     - 18 + 18
+     - Q3.15
+     -
+   * - Aligned feedback y
+     - 18 + 18
+     - Q1.17, word {yI, yQ}
+     - sat18(round_15(w·g)), complex product
+   * - Error e
+     - 18 + 18
+     - Q2.16
+     - symsat18((y − 4x + 1) >> 1) per component
+   * - Capture x word
+     - 36
+     - {4'b0, xI, xQ}
+     -
+   * - Capture y word
+     - 36
+     - {yI, yQ}
+     -
+   * - Array operand u, v
+     - 18 + 18
+     - x sign-extended, or e, or y
+     -
+   * - z = conj(u)·v
+     - 37 + 37
+     - exact
+     -
+   * - A = z·ψ\ :sub:`k`
+     - 36 + 36
+     - round_14 per component, \|A\| < 2\ :sup:`35`
+     -
+   * - Lane product A·ψ\ :sub:`j`
+     - 53 + 53
+     - exact (lane 0: A << 16)
+     -
+   * - Accumulator, result
+     - 66 + 66
+     - R ≈ R\ :sub:`real` · 2\ :sup:`48`, p ≈ p\ :sub:`real` · 2\ :sup:`49`
+     - exact, cannot overflow for basis rows
+   * - Solver number
+     - 51-bit mantissa, exponent −1022 to 1023
+     - m · 2\ :sup:`e`, \|m\| in [2\ :sup:`50`, 2\ :sup:`51`)
+     - every operation correctly rounded, nearest, ties to even
+   * - Coefficient a(b, k)
+     - 32 + 32
+     - Q2.29
+     - sat32
+   * - Generator coefficient
+     - 18 + 18
+     - Q2.15
+     - sat18(round_14(a))
+   * - Generator sum
+     - 39 + 39
+     - scale 2\ :sup:`31`
+     - exact, then sat18(round_16)
+
+The widths that were open in the plan were set with the model's word-width study (runs/model-word-widths.md,
+model/study/word_widths.py):
+
+* z exact and A at 36 bits. With z and A cut to 18 bits, the Gram matrix of the default layout at −20 dBFS RMS
+  has 7 or 8 negative undamped pivots (least −1.1e-2 to −2.7e-2) on three seeds. With exact z and 36-bit A it has
+  none, least pivot 1.5e-7 to 2.3e-7. The array therefore uses 24 MULT18 per row pipeline, not 14.
+* ψ ROM 18 bits. The least pivot at −20 dBFS hardly moves between 12 and 18 bits, and 18 bits fill one MULT18
+  port.
+* Tables Q2.15. The actuator's output error against float64 tables is −84.3 dB, against −74.5 dB for Q2.13.
+* Solver mantissa 51 bits, not 34. With 34 bits the arithmetic noise n·u = 36 · 2\ :sup:`−34` = 2.1e-9 is less
+  than a factor 80 below the least healthy pivot at −20 dBFS (1.6e-7), so no rank threshold sits well clear of
+  both. With 51 bits n·u = 1.6e-14, and τ = 2\ :sup:`−32` is 14,000 times above the noise and 700 times below
+  the least healthy pivot.
+
+Actuator
+--------
+
+Each antenna has an actuator with eight branches b = 0 to 7. Branch b has a signal lag d\ :sub:`b` and an
+envelope lag m\ :sub:`b`, each 0 to 7 samples. With idx(n) the CORDIC magnitude index of x(n),
+
+.. code-block:: text
+
+   S(n) = Σ_b x(n − d_b) · G_b[idx(n − m_b)]        exact complex integer sum
+   y(n) = sat16((S + 2^14) >> 15)                   per component
+   Re(x·G) = xI·GI − xQ·GQ,  Im(x·G) = xI·GQ + xQ·GI
+
+Samples before the first one after a sample-domain reset count as zero. The output appears 20 sample cycles after
+the input. Each branch holds a 1024 × 36 table (two banks of 512 entries, the bank as top address bit) in two EBR
+next to its four MULT18, so an actuator uses 16 EBR and 32 MULT18.
+
+Magnitude index
+~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   X = |I| << 2 ; Y = |Q| << 2              (|−32768| = 32768)
+   for i in 0..7:
+       if Y >= 0: X, Y = X + (Y >> i), Y − (X >> i)
+       else:      X, Y = X − (Y >> i), Y + (X >> i)
+   idx = min(511, X >> 9)
+
+The CORDIC gain is K = Π\ :sub:`i` √(1 + 2\ :sup:`−2i`) = 1.64674. Index i stands for the magnitude
+r\ :sub:`i` = (i + 0.5) / (256 K) of full scale, so full scale is index 421. The indices above it are reached
+only by samples whose magnitude exceeds full scale, which I and Q together allow up to √2 times.
+
+Basis
+~~~~~
+
+The basis functions are φ(b, k)(n) = x(n − d\ :sub:`b`) · ψ\ :sub:`k`\ (r(n − m\ :sub:`b`)) for k = 0 to 4, so
+there are at most 40 coefficients a(b, k), and table b holds G\ :sub:`b`\ (r) = Σ\ :sub:`k` a(b, k) ψ\ :sub:`k`\ (r).
+ψ\ :sub:`0` = 1, and ψ\ :sub:`1` to ψ\ :sub:`4` are polynomials of degree 1 to 4 in r. They span the same space as
+r\ :sup:`k` but keep the Gram matrix far better conditioned. The ROM is built as follows (model/gen_roms.py writes
+rtl/gen/psi_rom.hex from it):
+
+#. The magnitude is held at its value at the last index with r ≤ 0.8 (index 336), so every ψ\ :sub:`k` is flat
+   above it and the ROM range is spent where the stimulus lives.
+#. The monomials r to r\ :sup:`4` of the held magnitude are orthogonalized in order (Gram-Schmidt) under the
+   weight r² · p(r) over all 512 indices, where p is the Rayleigh density of a complex Gaussian at −12 dBFS RMS.
+#. Each is scaled so that its peak magnitude is 131,071, with a positive value at the hold, and rounded to the
+   nearest integer.
+
+The k = 0 rule
+~~~~~~~~~~~~~~
+
+φ(b, 0) = x(n − d\ :sub:`b`) does not depend on m\ :sub:`b`, so branches that share a signal lag have identical
+k = 0 columns, and an ordinary layout such as (0,0), (0,1), (0,2) is exactly singular. The k = 0 term is therefore
+kept once per distinct signal lag, by the lowest-numbered branch with that lag. The other branches hold
+a(b, 0) = 0, and their k = 0 rows and columns are left out of the solve. The default layout, (d, m) = (0,0),
+(1,1), (2,2), (3,3), (0,1), (1,0), (0,2), (2,0) for branches 0 to 7, has four distinct signal lags and so
+36 unknowns. The register map refuses a layout with two equal (d, m) pairs, which would be singular in every
+order.
+
+Tables and swap
+~~~~~~~~~~~~~~~
+
+The active bank of each antenna is a bit in the adaptation domain (BANK) with no reset, initialized to 0 by the
+bitstream. The sample domain follows it through a two-flop level synchronizer with no reset value, and all eight
+branches switch on the same sample. After a sample-domain reset the actuator outputs zero until it has seen the
+level again (3 sample cycles, STATUS.bank_valid). The bitstream loads bank 0 of branch 0 with 32,768 + 0j at
+every index and every other entry with zero, so the actuator passes samples through until the first tables are
+written.
+
+Table writes go only to the shadow bank. The write side compares the bank level with the in-use bit that the
+sample domain reports back, and refuses writes (TABLE_REFUSED, ALARM.table_refused) for 8 adapt cycles after any
+level change and whenever the two disagree, so a stale report can never open the port. A swap of the antenna
+whose shadow bank the generator is writing is refused (ALARM.swap_refused), and the firmware swaps only after the
+generator has reported done, so the swap reaches the sample domain after the last shadow write.
+
+Feedback aligner
+----------------
+
+The aligner lines up the observed PA output with the actuator input of the observed antenna. The RTL has a stub
+(rtl/top/aligner_stub.sv) with the integer delay D and y = 4 · y\ :sub:`obs`, which equals the full aligner at
+f = 0 and g = 32,768. The full aligner is defined by the model with settings (D, f, g):
+
+.. code-block:: text
+
+   x_cap(n) = x(n − D)                                   D = 0..2047, zero before the first sample
+   s(n)     = Σ_{t=0..3} h_f[t] · y_obs(n + 1 − t)        per component, exact
+   w(n)     = (s + 2^13) >> 14                           Q2.17, 20 bits
+   y(n)     = sat18((w · g + 2^14) >> 15)                complex product, g Q3.15
+
+The phase f = 0 to 31 delays the feedback by f/32 of a sample. The 32 × 4 taps are least-squares fractional
+delays over ±0.2 cycles per sample, rounded to Q2.16 (rtl/gen/aligner_taps.hex), with h\ :sub:`0` forced to a
+pure delay. The tap y\ :sub:`obs`\ (n + 1) is one sample ahead, which the RTL pays for with one more register on
+the reference path.
+
+The plan left the FIR length and width open. The model fixes 4 taps of 18 bits and keeps w at 20 bits, of
+which 19 are used because the taps of any phase sum to at most 1.32 in magnitude. The FIR needs 8 MULT18
+(16 × 18 bits). The gain needs four 19 × 18 products, which take 4 MULT18 with the bit of w above 18 handled in
+LUTs, so the aligner needs 12 MULT18 against the 10 of the estimate. How closely the 4-tap FIR follows a true
+fractional delay over the 20 MHz carrier has not been measured.
+
+Estimation
+~~~~~~~~~~
+
+The firmware estimates (D, f) from the correlation c(l) = Σ conj(x(n − l)) y\ :sub:`obs`\ (n) over 4,096
+samples for l = 0 to 63, exact. With l\ :sub:`p` the lag of the largest \|c\|² (the lowest on a tie), a parabola
+through \|c\|² at l\ :sub:`p` − 1, l\ :sub:`p`, l\ :sub:`p` + 1 gives the peak offset, rounded half up to 1/32
+sample. The total delay T = 32 l\ :sub:`p` + offset gives D = ⌈T/32⌉ and f = 32 D − T. A peak on the edge of the
+range, or a parabola that does not open downwards, fails the estimate. The gain is the least-squares fit of
+g · y\ :sub:`unity` to 4 x\ :sub:`cap`, rounded half up to Q3.15 and saturated to 18 bits, where y\ :sub:`unity`
+is the aligner output with g = 32,768. The model does this in integers on a burst of 16,384 samples, and the
+firmware will do it with the same sums.
+
+Capture
+-------
+
+The capture buffers hold two streams of 8,192 words, x (actuator input of the observed antenna after the
+aligner's integer delay) and y (aligned feedback), in two halves each (ping-pong), 16 EBR per stream per half,
+64 in all. Sample n of a capture is at address n.
+
+A sample counts only while both PA enables are on, the DAC is not muted, both the baseband and the observation
+link are aligned and the observation link delivers a word. A sample that does not count restarts the capture at
+address 0. So does a 256-sample window of x whose power is below the floor (CAPTURE_FLOOR). The window power is
+computed in coarse units, Σ (round(\|xI\| / 128)² + round(\|xQ\| / 128)²) with round(v) = (v + 64) >> 7, in LUTs.
+A capture that has not completed within CAPTURE_DEADLINE sample cycles fails. TDD gaps and muted periods
+therefore restart the capture inside the slot, and the retry count is reported.
+
+The model's window check uses the exact power Σ(xI² + xQ²) with a floor of 2\ :sup:`25` per window (−39 dBFS
+RMS), which corresponds to a coarse floor of about 2,048. The two can disagree on a window whose power lies within
+the coarse rounding of the floor, so the RTL and the model may place a capture differently. This does not affect
+the bit-exact comparison of coefficients, which hands the RTL's capture to the model, but the two checks are not
+bit-exact with each other.
+
+Start, completion and abort cross between the sample and adapt domains by four-phase handshakes. The covariance
+array and the host share one read port of the buffers, and the array has priority.
+
+Covariance array
+----------------
+
+The array computes, from a capture x, y and e = symsat18((y − 4x + 1) >> 1), 192 rows of five complex sums over
+n = 7 to 8191 (8,185 terms, so every lag up to 7 has data). A row is (u, du, v, dv, k, mu, mv, kind):
+
+.. code-block:: text
+
+   z[n]  = conj(u[n − du]) · v[n − dv]                                exact
+   basis: A[n]  = round14(z[n] · ψ_k[idx[n − mu]])                     per component
+          acc_j = Σ_n A[n] · ψ_j[idx[n − mv]]     j = 0..4            (lane 0: A << 16)
+   power: acc_0 = Σ_n z[n], acc_1..4 = 0
+
+.. list-table:: Row list, in array order
+   :header-rows: 1
+
+   * - Rows
+     - Count
+     - Content
+   * - 0 to 179
+     - 180
+     - Gram: for b = 0..7, b2 = b..7, k = 0..4, (x, d\ :sub:`b`, x, d\ :sub:`b2`, k, m\ :sub:`b`, m\ :sub:`b2`).
+       R[(b, k), (b2, j)] = acc\ :sub:`j`, and R is Hermitian.
+   * - 180 to 187
+     - 8
+     - Cross-correlation: for b = 0..7, (x, d\ :sub:`b`, e, 0, 0, m\ :sub:`b`, m\ :sub:`b`).
+       p[(b, j)] = acc\ :sub:`j`.
+   * - 188 to 191
+     - 4
+     - Power: Sx = Σ|x|², Se = Σ|e|², Sy = Σ|y|², Cxy = Σ conj(x) y
+
+In a diagonal block (b = b2) only the entries with j ≥ k are used and mirrored, because rounding A makes the two
+halves differ slightly. The result index is row · 5 + lane, 960 entries of 2 × 66 bits.
+
+Schedule
+~~~~~~~~
+
+A run reads one half of the capture 96 times. Pass p feeds the same read stream to two row pipelines, which take
+rows 2p and 2p + 1. Each pipeline takes its lagged operands and envelope values from shared 8-deep shift registers
+and forms z (4 MULT18), A (4 MULT18, z split at bit 17) and four lanes of A · ψ\ :sub:`j` (4 MULT18 each, A split
+into two signed 18-bit halves), 24 MULT18 per pipeline and 48 for the array. Lane 0 is a shift. Each accumulator
+is split into a 33-bit low part with its carry and a 33-bit high part, so that the add loop at 61.44 MHz is only
+34 bits long. Accumulators are cleared through their flip-flop reset one cycle before the first term of a pass,
+and between passes the ten sums are drained into the result memory.
+
+.. list-table:: Array cycle count
+   :header-rows: 1
+
+   * - Part
+     - adapt_clk cycles
+   * - 96 passes of 8,192 reads
+     - 786,432
+   * - 95 gaps of 4 cycles between passes
+     - 380
+   * - pipeline and last drain
+     - 36
+   * - Total, measured (COV_CYCLES, covariance testbench, default layout)
+     - 786,848 = 12.807 ms
+
+The run is 64 % of the 20 ms slot. The plan had separate phases for capture and accumulation. We overlap them
+instead: the next antenna's capture runs into the free half while the current one is accumulated and solved,
+because with LTE TDD configuration 0 (3 ms of uplink in every 5 ms) a slot can start in the uplink every time and
+a 2 ms retry budget is not enough. The capture deadline is 6 ms (552,960 samples), which spans more than one TDD
+period.
+
+Solver and step
+---------------
+
+The solver is not built. It runs in the adaptation domain, and the model (model/dpd/solver.py) defines it
+exactly. Its number format has a 51-bit mantissa: a nonzero number m · 2\ :sup:`e` has
+2\ :sup:`50` ≤ \|m\| < 2\ :sup:`51`, and E = e + 50 must lie in −1022 to 1023 (an exponent outside that range is
+an error, never a subnormal or infinity). Add, subtract, multiply, divide and conversion from an integer are each
+correctly rounded to nearest with ties to even. Scaling by a power of two moves only the exponent. A complex
+product rounds each real product and then the sum:
+
+.. code-block:: text
+
+   x·y:        re = rnd(rnd(xr·yr) − rnd(xi·yi)),  im = rnd(rnd(xr·yi) + rnd(xi·yr))
+   x·conj(y):  re = rnd(rnd(xr·yr) + rnd(xi·yi)),  im = rnd(rnd(xi·yr) − rnd(xr·yi))
+
+A real multiplier with 51-bit mantissas takes 9 MULT18 (3 × 3 partial products), and two of them make 18.
+
+Operation order
+~~~~~~~~~~~~~~~
+
+The unknowns u = 5b + k are taken in branch order, with k = 0 only on the lowest branch of each signal lag.
+
+#. Energy floor. If any diagonal entry R\ :sub:`uu` is below max(1, (Sx << 18) >> 30), the rank flag is raised.
+#. Scaling. t\ :sub:`u` = ⌊⌊log\ :sub:`2` R\ :sub:`uu`\ ⌋ / 2⌋. A\ :sub:`uv` = F(R\ :sub:`uv`) ·
+   2\ :sup:`−tu−tv` from the array's upper triangle (u ≤ v), and b\ :sub:`u` = F(p\ :sub:`u`) · 2\ :sup:`−tu−1`,
+   where F converts the 66-bit integer with one rounding. The diagonal of A then lies in [1, 4), and the extra
+   2\ :sup:`−1` on b undoes the array's scale of 2\ :sup:`49` on p against 2\ :sup:`48` on R.
+#. Rank test. LDLᴴ of A without damping. A pivot below τ = 2\ :sup:`−32` raises the rank flag.
+#. Damped factorization. LDLᴴ of A + λI with λ = 2\ :sup:`L`, L ≥ −16. λ is added once to A\ :sub:`jj` before
+   the sum.
+#. Substitution: forward, times the pivot reciprocals, backward. Δ\ :sub:`u` = x\ :sub:`u` · 2\ :sup:`−tu`.
+#. Step. a\ :sub:`u` ← sat32(a\ :sub:`u` − Q2.29(μ · Δ\ :sub:`u`)) with μ = 3/4, the product rounded in the
+   format and then to Q2.29 (nearest, ties to even). The generator takes sat18(round_14(a)) as Q2.15.
+
+The factorization of column j, with k ascending in every sum:
+
+.. code-block:: text
+
+   d_j  = A_jj (+ λ) − Σ_{k<j} rnd(rnd(Re c_jk · Re L_jk) + rnd(Im c_jk · Im L_jk))
+   r_j  = rnd(1 / d_j)
+   c_ij = A_ij − Σ_{k<j} c_ik · conj(L_jk)          for i > j, A_ij = conj(A_ji)
+   L_ij = c_ij · r_j                                 each part scaled by r_j
+
+and the substitution:
+
+.. code-block:: text
+
+   forward:   y_i = b_i − Σ_{k<i} L_ik · y_k
+   scale:     z_i = y_i · r_i
+   backward:  x_i = z_i − Σ_{k>i, ascending} x_k · conj(L_ki)
+
+A rank flag writes nothing: coefficients, tables and banks stay bit-identical, and the slot ends. The model study
+shows the default layout above τ on all three PA models at −12 and −20 dBFS (least pivot 1.5e-3 and 1.6e-7), and
+a duplicated branch, an all-zero capture and a constant envelope flagged (runs/model-word-widths.md).
+
+For n = 36 unknowns the two factorizations and the substitutions take about 2 · n³/6 + 2n² ≈ 18,000 complex
+multiply-adds. With two real multipliers a complex product takes two cycles, so the solve needs about 40,000
+adapt cycles (0.65 ms) if independent rows are interleaved to hide the adder latency. The plan's figure of 3 ms
+is kept as the budget. Neither figure is measured.
+
+Rollback check
+~~~~~~~~~~~~~~
+
+The plan predicted the previous coefficients' error power from the new capture as
+Σ|e|² + 2μ·Re(Δᴴp) + μ²·ΔᴴRΔ. That prediction uses the same linear model that produced the step, so a step that
+acts in reverse (for example with the feedback phase turned after alignment) is predicted wrongly and kept. The
+check now measures both tables instead. When an antenna's active bank differs from its last accepted bank, its
+next slot begins with:
+
+#. a capture of 8,192 samples with the new tables, a swap to the accepted bank, a capture of the same length with
+   the accepted tables, and a swap back,
+#. if the new tables' capture fails the Sy floor or the gain window, rollback,
+#. if the accepted tables' capture fails them, or the two drive powers Sx differ by more than 0.5 dB, the pair is
+   retaken once, and a second failure rolls back,
+#. rollback if Se/Sx of the new tables exceeds that of the accepted tables by more than 2 dB, else accept.
+
+Rollback makes the accepted bank active (a swap, since the shadow bank still holds the accepted tables), restores
+the accepted coefficients, doubles λ (up to 2\ :sup:`0`) and ends the slot with no new step. Acceptance marks the
+active bank accepted and halves λ down to its floor. There is no check in a slot that ended in a rollback, so
+rejected tables never return. The 2 dB margin comes from the spread of Se/Sx between two 8,192-sample captures
+with the same tables (1.7 dB RMS, 3.3 dB worst, runs/model-acpr-bar.md), and a step in the wrong direction raises
+Se/Sx by about 5 dB.
+
+The check needs only the power rows of two captures. The array as built always runs all 96 passes (12.8 ms), so
+two check runs and the main run would not fit a slot. The firmware therefore needs a power-only run of the last
+two passes (rows 188 to 191), 16,392 cycles or 0.27 ms, which the RTL does not have yet.
+
+Table generator
+---------------
+
+For the antenna being adapted, the generator writes the shadow bank:
+
+.. code-block:: text
+
+   G_b[i] = sat18((Σ_k a(b, k) · ψ_k[i] + 2^15) >> 16)      per component, a in Q2.15
+
+One order per cycle on two MULT18 (real and imaginary part of a), 5 cycles per entry, 8 × 512 entries in 20,480
+adapt cycles (0.33 ms). Order 0 uses ψ\ :sub:`0` = 65,536 without a ROM read. The coefficients sit in a 64 × 36
+distributed RAM, written from the register map (COEFF_ADDR, COEFF_DATA) and refused while the generator runs.
+The generator keeps its own copy of the 512 × 72 ψ ROM in 2 EBR, and the covariance array another.
+
+Protection
+----------
+
+The protection logic in the sample domain mutes the DAC (the DAC link sends idle frames) and drops both PA
+enables whenever the baseband link is not aligned, the frame counter is not aligned, DAC_ALIGNED is clear, the
+DAC link is training, a DAC link hold is requested, or the oscillator watchdog has tripped. When every condition
+has cleared it keeps muting for 100 µs (9,216 sample cycles), then unmutes and lets pa_en follow
+CONTROL.pa_request. The watchdog runs on the on-chip oscillator and clears the PA enable flops asynchronously when
+the reference, the sample clock or the PLL lock goes away, because the sample-domain logic cannot be trusted then.
+
+The limit is 1 µs from a lost baseband link or clock to a muted DAC and dropped PA enables. The synchronizer
+details are in the clock and reset plan, section Protection timing. With T\ :sub:`s` = 10.85 ns and
+sclk = 8.14 ns:
+
+.. list-table:: Reaction to a baseband fault
+   :header-rows: 1
+
+   * - Fault
+     - Detection
+     - PA enables at the pins
+     - Last data sample at the DAC pins
+   * - Data lanes stuck, clock running
+     - 16 frames without a transition (520.8 ns), 3 sclk cycles to leave the trained state (24.4 ns), two-flop
+       synchronizer and state update (3 T\ :sub:`s`, 32.6 ns)
+     - + 1 T\ :sub:`s`: 588.7 ns
+     - + up to one frame to the next frame boundary (32.6 ns) + transmit latency (112.6 ns): 733.9 ns
+   * - Forwarded clock stopped
+     - 8 quiet sample cycles after a two-flop synchronizer, 124 ns measured (tb/link, test gap), + 1 T\ :sub:`s`
+     - about 146 ns
+     - about 291 ns
+   * - Reference or PLL lost
+     - watchdog: 15 osc_clk cycles plus 3 of synchronizer and register at 38.75 MHz, 465 ns
+     - asynchronous clear: 465 ns
+     - the DAC link loses its clock with the PLL, so the DAC sees no further frames
+
+Every case is inside 1 µs, and the tightest is the stuck-lane case with 266 ns to spare at the DAC. The OSCG
+frequency varies between devices and the watchdog time scales with it, so a device whose oscillator runs more than
+53 % slow would miss the figure for the reference loss. The OSCG tolerance is not checked here.
+
+Recovery needs no host access. A receiver that loses alignment raises its training request, the far end sends
+training, the receiver aligns and releases at the same frame phase, and 100 µs after the last condition has
+cleared the DAC unmutes and the PA enables return to the host's request. A lost feedback link does not mute
+anything. The firmware aborts the slot, makes each antenna's last accepted bank active, and freezes adaptation
+until the observation link is aligned again and the aligner estimate has succeeded on every antenna.
+
+Firmware sequence
+-----------------
+
+The RV32I core and its firmware are not built. Until they are, the host performs the same register accesses
+through the QSPI port, and the model (model/dpd/firmware.py) defines the decisions.
+
+Bring-up after reset:
+
+#. Release the converter resets (CONVERTER) and configure the DAC and the ADC over SPI.
+#. Wait for STATUS.bb_aligned, set the baseband release phase one after the arrival phase (BB_ARRIVAL).
+#. Request the ADC's training pattern over SPI while STATUS.obs_train_request is set, and set the observation
+   release phase the same way.
+#. Read the DAC's alignment over SPI, set DAC_ALIGNED, set CONTROL.pa_request.
+#. Estimate the aligner for each antenna (Feedback aligner, Estimation).
+#. Set CONTROL.adapt_enable and run slots, alternating between the antennas.
+
+.. list-table:: Slot state machine
+   :header-rows: 1
+
+   * - State
+     - Action
+     - Next
+   * - Frozen
+     - feedback link lost or aligner not yet estimated
+     - Frozen, or Check/Capture once every antenna has a new estimate
+   * - Check
+     - only if the active bank differs from the accepted bank, see Rollback check
+     - Rollback ends the slot. Accept goes to Capture. No valid check capture ends the slot.
+   * - Capture
+     - 8,192 valid samples into the free half, deadline 6 ms
+     - Accumulate, or end of slot with no valid capture
+   * - Accumulate
+     - array run, then the Sx and Sy floors and the gain window
+     - Solve, or end of slot (invalid capture, no check, no step)
+   * - Solve
+     - energy floor, rank test, damped solve
+     - Step, or end of slot with the rank flag
+   * - Step
+     - a ← a − μΔ, generator into the shadow bank, swap
+     - end of slot, the new bank pending until the next check
+
+An adaptation-domain reset aborts the running slot and sets λ back to its floor. Bank bits, accepted flags and
+each bank's coefficients are kept.
+
+.. list-table:: Firmware thresholds (model/dpd/firmware.py)
+   :header-rows: 1
+
+   * - Threshold
+     - Value
+     - Meaning
+   * - Window floor
+     - 2\ :sup:`25` per 256 samples
+     - −39 dBFS RMS
+   * - Sx floor
+     - 2\ :sup:`29`
+     - x at −42 dBFS RMS over the 8,185 summed samples
+   * - Sy floor
+     - 2\ :sup:`33`
+     - y at −42 dBFS RMS (y is in Q1.17)
+   * - Gain window
+     - 8 · Sx² ≤ \|Cxy\|² ≤ 32 · Sx²
+     - \|Cxy\|/Sx within ±3 dB of the nominal 4
+   * - Drive match
+     - 1,122 / 1,000
+     - 0.5 dB between the two check captures
+   * - Rollback margin
+     - 1,585 / 1,000
+     - 2 dB on Se/Sx
+   * - Check attempts
+     - 2
+     -
+   * - Capture deadline
+     - 552,960 sample cycles
+     - 6 ms
+   * - λ
+     - 2\ :sup:`−16` to 2\ :sup:`0`
+     - floor set by the study: ACPR flat from 2\ :sup:`−24` to 2\ :sup:`−12`, 4.6 dB worse at 2\ :sup:`−8`
+   * - μ
+     - 3/4
+     -
+   * - τ
+     - 2\ :sup:`−32`
+     -
+
+.. list-table:: Slot time budget
+   :header-rows: 1
+
+   * - Step
+     - Ordinary case
+     - Worst case
+     - Source
+   * - Rollback check: two captures of 89 µs, two power-only runs of 0.27 ms, two swaps
+     - 0.75 ms
+     - 4.5 ms (pair retaken, 3 ms of TDD uplink before the first capture)
+     - derived, power-only run not built
+   * - Main capture
+     - overlapped with the previous slot
+     - overlapped
+     -
+   * - Accumulate
+     - 12.81 ms
+     - 12.81 ms
+     - measured, covariance testbench
+   * - Solve and step
+     - 0.65 ms (estimate)
+     - 3 ms (budget)
+     - not built
+   * - Generate and swap
+     - 0.33 ms
+     - 0.33 ms
+     - RTL cycle count
+   * - Total
+     - 14.5 ms
+     - 20.6 ms
+     -
+
+The ordinary case leaves 5.5 ms of the slot. The worst case overruns the slot by 0.6 ms if the solver takes its
+whole 3 ms budget, and fits with 1.7 ms to spare at the solver estimate, so the solver must stay under 2.3 ms.
+The firmware runs the steps one after another, so an overrun delays the next slot rather than cutting a step
+short.
+
+Closed-loop result
+~~~~~~~~~~~~~~~~~~
+
+In the model, ten slots per antenna on each of the three PA models at −12 dBFS bring the adjacent-channel power
+of the bit-exact run within 0.08 dB of the double-precision twin (runs/model-acpr-bar.md), against the 0.5 dB
+limit:
+
+.. list-table:: ACPR after ten iterations, worse adjacent channel (dBc)
+   :header-rows: 1
+
+   * - PA model
+     - Without DPD
+     - Bit-exact
+     - Double
+     - Difference (dB)
+   * - 0
+     - −37.51 / −37.60
+     - −76.35 / −76.13
+     - −76.39 / −76.21
+     - +0.04 / +0.08
+   * - 1
+     - −35.78 / −35.65
+     - −67.84 / −68.69
+     - −67.83 / −68.70
+     - −0.00 / +0.01
+   * - 2
+     - −34.69 / −34.81
+     - −54.82 / −55.52
+     - −54.84 / −55.52
+     - +0.02 / +0.00
+
+Resource budget
+---------------
+
+The device has 83,640 LUTs, 208 EBR and 156 MULT18X18D. The table sets the requirements' estimate next to what
+has been measured, and names the run record of each figure. Derived multiplier counts come from the RTL or from
+the word widths above.
+
+.. list-table:: Resources per unit, grade 8
+   :header-rows: 1
+
+   * - Unit
+     - Estimate LUT / EBR / MULT18
+     - Measured LUT / EBR / MULT18
+     - Record
+   * - Links, per link (3)
+     - 1,500 / 1 / 0
+     - not measured
+     -
+   * - Actuator, per antenna (2)
+     - 6,000 / 16 / 32
+     - 4,893 / 16 / 32, 3,828 FF
+     - runs/ooc-actuator-grade8.md, out of context, seeds 1 to 3
+   * - Feedback aligner
+     - 4,500 / 4 / 10
+     - not built (12 MULT18 derived)
+     -
+   * - Capture buffers
+     - 1,000 / 64 / 0
+     - not measured (64 EBR by construction)
+     -
+   * - Covariance array
+     - 9,000 / 6 / 28
+     - not measured (48 MULT18 in the RTL)
+     -
+   * - Solver and step
+     - 7,000 / 8 / 8
+     - not built (18 MULT18 derived)
+     -
+   * - Table generator
+     - 1,500 / 0 / 2
+     - 750 / 2 / 2, 376 FF, 36 RAMW
+     - runs/ooc-actuator-grade8.md, out of context, seeds 1 to 3
+   * - Control, host port, protection
+     - 5,000 / 10 / 0
+     - not measured (RV32 core not built)
+     -
+   * - Total
+     - 44,500 / 127 / 112
+     - whole-top run not recorded
+     -
+
+The word widths move the multiplier count above the estimate: 64 in the actuators, 12 in the aligner, 48 in the
+array, 18 in the solver and 2 in the generator make 144 of the device's 156. Any further width must go into
+LUTs. The generator's extra 2 EBR would disappear if it shared the array's ψ ROM through a read port.
+
+The actuator runs cleared 123 MHz for the sample clock and 82 MHz for the adaptation clock on all three seeds
+(Fmax 141.9 to 151.9 MHz and 269.5 to 299.0 MHz), and the generator 144.0 to 152.1 MHz. Grade 7, the routed
+whole top and the in-context placement beside the other units are not measured.
