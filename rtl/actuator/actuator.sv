@@ -42,6 +42,7 @@ module actuator (
 
   // magnitude index and its delay line
   logic [8:0] index_line [8];
+  logic [8:0] index_delayed [1:7];
 
   mag_index magnitude (
     .clk   (clk),
@@ -53,8 +54,12 @@ module actuator (
 
   always_ff @(posedge clk)
     for (int k = 1; k < 8; k++)
-      if (rst) index_line[k] <= '0;
-      else     index_line[k] <= index_line[k-1];
+      if (rst) index_delayed[k] <= '0;
+      else     index_delayed[k] <= index_line[k-1];
+
+  for (genvar k = 1; k < 8; k++) begin : index_taps
+    assign index_line[k] = index_delayed[k];
+  end
 
   // bank level crossing
   // The level has no reset in this domain. A reset to bank 0 here would leave
@@ -122,7 +127,10 @@ module actuator (
 
   for (genvar b = 0; b < BRANCHES; b++) begin : branch
     logic [31:0] tap;
-    assign tap = sample_line[TAP_OFFSET + int'(signal_lag[b])];
+    logic        write_here;
+
+    assign tap        = sample_line[TAP_OFFSET + int'(signal_lag[b])];
+    assign write_here = write_enable && write_branch == 3'(b);
 
     actuator_branch #(.PASS_THROUGH(b == 0)) lane (
       .clk           (clk),
@@ -134,7 +142,7 @@ module actuator (
       .product_re    (branch_re[b]),
       .product_im    (branch_im[b]),
       .table_clk     (table_clk),
-      .table_we      (write_enable && write_branch == b),
+      .table_we      (write_here),
       .table_address (write_address),
       .table_data    (write_data)
     );
@@ -150,12 +158,16 @@ module actuator (
 
   always_ff @(posedge clk)
     if (rst) begin
-      sum4_re <= '{default: '0};
-      sum4_im <= '{default: '0};
-      sum2_re <= '{default: '0};
-      sum2_im <= '{default: '0};
-      sum_re  <= '0;
-      sum_im  <= '0;
+      for (int k = 0; k < 4; k++) begin
+        sum4_re[k] <= '0;
+        sum4_im[k] <= '0;
+      end
+      for (int k = 0; k < 2; k++) begin
+        sum2_re[k] <= '0;
+        sum2_im[k] <= '0;
+      end
+      sum_re <= '0;
+      sum_im <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
         sum4_re[k] <= 36'(branch_re[2*k]) + 36'(branch_re[2*k+1]);

@@ -4,7 +4,7 @@
 // rounds once and saturates to 18 bits. Order 0 uses psi_0 = 65536 without a
 // ROM read. A run writes 8 x 512 entries in 20,480 cycles.
 module table_generator #(
-  parameter string PSI_FILE = "rtl/gen/psi_rom.hex"
+  parameter PSI_FILE = "rtl/gen/psi_rom.hex"
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -156,47 +156,50 @@ module actuator_tb;
   // output checks
   logic valid_last = 1'b0;
 
-  always @(posedge clk) begin
-    automatic int source = edge_count - LATENCY;
-    automatic logic [31:0] want;
-    automatic logic in_reset_window = first_reset >= 0 && edge_count > first_reset;
+  int          source;
+  logic [31:0] want;
+  logic        in_reset_window;
 
-    // muted until the level is seen
-    if (!valid_last && y != '0) begin
+  always @(posedge clk) begin
+    source = edge_count - LATENCY;
+    in_reset_window = first_reset >= 0 && edge_count > first_reset;
+
+    // muted until the level is seen; outputs are unknown only before the first reset edge
+    if (edge_count > 1 && valid_last !== 1'b1 && y !== '0) begin
       errors_reset++;
       $display("reset: y %h after bank_valid was low, edge %0d", y, edge_count);
     end
     valid_last = bank_valid;
-    if (in_reset_window && edge_count <= last_reset + 3 && bank_valid) begin
+    if (in_reset_window && edge_count <= last_reset + 3 && bank_valid !== 1'b0) begin
       errors_reset++;
       $display("reset: bank_valid high at edge %0d, reset released at %0d", edge_count, last_reset + 1);
     end
-    if (in_reset_window && edge_count == last_reset + 4 && !bank_valid) begin
+    if (in_reset_window && edge_count == last_reset + 4 && bank_valid !== 1'b1) begin
       errors_reset++;
       $display("reset: bank_valid still low at edge %0d", edge_count);
     end
 
     if (launch_mute[edge_count - 1]) begin
-      if (y != '0) begin
+      if (y !== '0) begin
         errors_mute++;
         $display("mute: y %h, edge %0d", y, edge_count);
       end
     end else if (source >= 0) begin
       if (in_reset_window && source <= last_reset) begin
-        if (y != '0) begin
+        if (y !== '0) begin
           errors_reset++;
           $display("reset: y %h from a sample before the reset, edge %0d", y, edge_count);
         end
       end else if (launch_phase[source] == IDLE) begin
         // idle samples within the deepest lag of traffic still see it
-        if (y != '0 && !reset_done) begin
+        if (y !== '0 && !reset_done) begin
           errors_unity++;
           $display("idle: y %h, edge %0d", y, edge_count);
         end
       end else if (launch_phase[source] == AFTER_RESET) begin
         checked_restart++;
         want = expect_restart[launch_index[source]];
-        if (y != want) begin
+        if (y !== want) begin
           errors_reset++;
           if (errors_reset < 10)
             $display("restart: sample %0d y %h expected %h", launch_index[source], y, want);
@@ -206,7 +209,7 @@ module actuator_tb;
         want = expected(current_set, launch_index[source]);
         if (next_set != current_set && y == want && y == expected(next_set, launch_index[source]))
           ambiguous = 1'b1;
-        if (y != want) begin
+        if (y !== want) begin
           if (next_set != current_set && y == expected(next_set, launch_index[source])) begin
             // the swap; every later sample must come from the new bank
             if ($time - flip_time < 10 * SAMPLE_PERIOD ||
@@ -267,9 +270,9 @@ module actuator_tb;
     table_cycle(1'b1, branch, index, data, refuse);
   endtask
 
-  task automatic load(input logic [35:0] image [4096]);
+  task automatic load(int set);
     for (int entry = 0; entry < 4096; entry++)
-      table_write(3'(entry / 512), 9'(entry % 512), image[entry], 1'b0);
+      table_write(3'(entry / 512), 9'(entry % 512), set == 1 ? table_first[entry] : table_second[entry], 1'b0);
   endtask
 
   task automatic flip(logic level, int set);
@@ -291,7 +294,7 @@ module actuator_tb;
 
     // first tables into bank 1 under traffic, swap, writes aimed at the bank in flight
     wait_samples(1000);
-    load(table_first);
+    load(1);
     table_idle(4);
     flip(1'b1, 1);
     table_idle(1);
@@ -316,7 +319,7 @@ module actuator_tb;
     wait_samples(stream_position + 300);
 
     // second tables into bank 1, third swap
-    load(table_second);
+    load(2);
     table_idle(4);
     flip(1'b1, 2);
     table_idle(1);
@@ -331,8 +334,8 @@ module actuator_tb;
   end
 
   always @(posedge table_clk) begin
-    if (table_refused) refused_seen++;
-    if (table_refused != refuse_expected[table_edge - 1]) begin
+    if (table_refused === 1'b1) refused_seen++;
+    if (table_edge > 1 && table_refused !== refuse_expected[table_edge - 1]) begin
       errors_refused++;
       $display("refused: %b expected %b, table edge %0d", table_refused,
                refuse_expected[table_edge - 1], table_edge);

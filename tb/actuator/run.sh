@@ -46,4 +46,17 @@ for name in $cases; do
   $out/generator_obj/table_generator_tb +case=$folder > $out/$name-generator.log 2>&1 || status=1
   grep -hE "^check|PASSED|FAILED" $out/$name-actuator.log $out/$name-generator.log | sed "s/^/$name: /"
 done
+# four-state pass of the first case with Icarus, where an unknown output counts as a mismatch
+first=$(echo $cases | cut -d' ' -f1)
+folder=build/actuator/cases${TAG:+-$TAG}/$first
+iverilog -g2012 -o $out/actuator_tb.vvp $rtl/common/sync2_noreset.sv $rtl/actuator/mag_index.sv \
+  $rtl/actuator/actuator_branch.sv $rtl/actuator/actuator.sv tb/actuator/actuator_tb.sv 2> $out/icarus-build.log \
+  || { status=1; cat $out/icarus-build.log; }
+iverilog -g2012 -o $out/table_generator_tb.vvp $rtl/actuator/table_generator.sv tb/actuator/table_generator_tb.sv \
+  2>> $out/icarus-build.log || { status=1; cat $out/icarus-build.log; }
+vvp -n $out/actuator_tb.vvp +case=$folder > $out/$first-actuator-icarus.log 2>&1 || status=1
+vvp -n $out/table_generator_tb.vvp +case=$folder > $out/$first-generator-icarus.log 2>&1 || status=1
+grep -hE "^check|PASSED|FAILED" $out/$first-actuator-icarus.log $out/$first-generator-icarus.log \
+  | sed "s/^/$first (icarus): /"
+
 exit $status

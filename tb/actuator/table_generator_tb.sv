@@ -3,7 +3,7 @@
 
 module table_generator_tb;
 
-  parameter string PSI_FILE = "psi.hex";
+  parameter PSI_FILE = "rtl/gen/psi_rom.hex";
 
   localparam time PERIOD = 16276;
   localparam int  ENTRIES = 4096;
@@ -48,16 +48,18 @@ module table_generator_tb;
   int errors_status = 0;
   int expected_entry = 0;
 
+  int entry;
+
   always @(posedge clk)
     for (int a = 0; a < 2; a++)
-      if (table_we[a]) begin
-        automatic int entry = int'({table_branch, table_index});
+      if (!rst && table_we[a] !== 1'b0) begin
+        entry = int'({table_branch, table_index});
         writes[a]++;
         if (entry != expected_entry % ENTRIES) begin
           errors_order++;
           if (errors_order < 10) $display("order: entry %0d written, %0d expected", entry, expected_entry);
         end
-        if (table_data != expect_generated[entry]) begin
+        if (table_data !== expect_generated[entry]) begin
           errors_values++;
           if (errors_values < 10)
             $display("values: branch %0d index %0d G %h expected %h", table_branch, table_index,
@@ -72,7 +74,7 @@ module table_generator_tb;
     @(negedge clk);
     start   = 1'b0;
     cycles = 1;
-    while (!done) begin
+    while (done !== 1'b1) begin
       @(negedge clk);
       cycles++;
       if (cycles > 30000) begin
@@ -100,7 +102,7 @@ module table_generator_tb;
     end
     coefficient_we = 1'b0;
     @(negedge clk);
-    if (busy || writes[0] + writes[1] != 0) begin
+    if (busy !== 1'b0 || writes[0] + writes[1] != 0) begin
       errors_status++;
       $display("status: busy or writes before start");
     end
@@ -115,7 +117,7 @@ module table_generator_tb;
         coefficient_data    = 36'h0_1234_5678;
         @(negedge clk);
         coefficient_we = 1'b0;
-        if (!coefficient_refused) begin
+        if (coefficient_refused !== 1'b1) begin
           errors_status++;
           $display("status: coefficient write while busy not refused");
         end
@@ -129,7 +131,7 @@ module table_generator_tb;
       end
     join
     $display("antenna 1: %0d cycles, %0d writes", cycles, writes[1]);
-    if (writes[1] != ENTRIES || writes[0] != 0 || !refused || busy || cycles > 20490) begin
+    if (writes[1] != ENTRIES || writes[0] != 0 || refused !== 1'b1 || busy !== 1'b0 || cycles > 20490) begin
       errors_status++;
       $display("status: writes %0d/%0d refused %b busy %b", writes[0], writes[1], refused, busy);
     end
@@ -137,7 +139,7 @@ module table_generator_tb;
     // antenna 0, clean run
     run(1'b0, cycles);
     $display("antenna 0: %0d cycles, %0d writes", cycles, writes[0]);
-    if (writes[0] != ENTRIES || refused) begin
+    if (writes[0] != ENTRIES || refused !== 1'b0) begin
       errors_status++;
       $display("status: writes %0d refused %b", writes[0], refused);
     end
@@ -151,7 +153,7 @@ module table_generator_tb;
     start               = 1'b1;
     repeat (3) @(negedge clk);
     coefficient_we = 1'b0;
-    if (busy || table_we != '0) begin
+    if (busy !== 1'b0 || table_we !== '0) begin
       errors_status++;
       $display("status: busy or writing in reset");
     end
@@ -160,7 +162,7 @@ module table_generator_tb;
     writes = '{0, 0};
     run(1'b0, cycles);
     $display("antenna 0 after reset: %0d cycles, %0d writes", cycles, writes[0]);
-    if (writes[0] != ENTRIES || writes[1] != 0 || refused) begin
+    if (writes[0] != ENTRIES || writes[1] != 0 || refused !== 1'b0) begin
       errors_status++;
       $display("status: writes %0d/%0d refused %b", writes[0], writes[1], refused);
     end
