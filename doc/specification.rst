@@ -4,8 +4,8 @@ Design specification
 The engine sits between the baseband and the converters of a two-PA small-cell unit. Baseband samples arrive on a
 12-lane LVDS link at 92.16 Msps per antenna, pass through one generalized memory polynomial (GMP) actuator per
 antenna and leave on a 12-lane DAC link. A 6-lane observation link brings back the output of whichever PA the
-observation switch selects. One adapter serves both antennas in turn, one 20 ms slot each, so each antenna is
-updated every 40 ms. In a slot it captures 8,192 samples of the actuator input and the aligned feedback,
+observation switch selects. One adapter serves both antennas in turn with one 20 ms slot each, and each antenna
+is updated once in 40 ms. In a slot it captures 8,192 samples of the actuator input and the aligned feedback,
 accumulates the Gram matrix and the error cross-correlation, solves the damped normal equations, and writes new
 gain tables into the shadow bank of the antenna's actuator, which then swaps banks without a glitch.
 
@@ -70,7 +70,7 @@ Link format
 All three links share one format. A lane runs at 491.52 Mb/s with a forwarded DDR clock of 245.76 MHz, edge
 aligned. A frame is 16 bits on every lane, most significant bit first, which is 32.552 ns, exactly three sample
 periods (T\ :sub:`s` = 10.851 ns) and one period of the 30.72 MHz reference. The IDDRX2F and ODDRX2F gearing moves
-4 bits per 122.88 MHz sclk cycle, so a frame is 4 sclk cycles.
+4 bits per 122.88 MHz sclk cycle, and a frame is 4 sclk cycles.
 
 Every lane carries one 16-bit sample component per frame. Lane 6k + j carries, for antenna k (k = 0 on the
 observation link):
@@ -104,7 +104,7 @@ Training
 A transmitter sends a per-lane training word while the receiver's request is asserted, and for at least 4,096
 frames (133 µs) after its own clock starts. Lane n sends word n of the list below (the observation link uses the
 first six). Each word has 8 ones, all 16 of its rotations are distinct, no rotation of one word equals a rotation
-of another, and every 4 cyclically consecutive bits contain a transition. A receiver can therefore find the bit
+of another, and any 4 cyclically consecutive bits contain a transition. A receiver can therefore find the bit
 and nibble boundary from any lane's word and detect a swapped or misrouted lane.
 
 .. list-table:: Training words
@@ -129,17 +129,17 @@ and nibble boundary from any lane's word and detect a swapped or misrouted lane.
        training command over the converter SPI.
      - the ADC
    * - DAC out
-     - CONTROL.dac_train, and every reset of the dac domain
+     - CONTROL.dac_train, and any reset of the dac domain
      - our link_tx, which sends 4,096 training frames after a reset and then as long as requested
 
-A receiver that loses alignment for any reason raises its request again, so recovery never depends on the far
-end noticing the fault.
+A receiver that loses alignment for any reason raises its request again. Recovery does not depend on the far end
+noticing the fault.
 
 Idle frames
 ~~~~~~~~~~~
 
-While the DAC is muted, link_tx sends idle frames that alternate 0x0000 and 0xFFFF on every lane, one value per
-frame, and mute takes effect on frame boundaries so the DAC only sees whole idle frames. Every lane therefore
+While the DAC is muted, link_tx sends idle frames that alternate 0x0000 and 0xFFFF on all lanes, one value per
+frame. Mute takes effect on frame boundaries, and the DAC only sees whole idle frames. Each lane therefore
 toggles within any 16 frames, even with no traffic, which lets the far end use the same activity check as our
 receivers. We expect the baseband to send the same idle pattern when it has no traffic.
 
@@ -149,7 +149,7 @@ Receiver
 The receiver (link_rx) runs in its own link domain on the forwarded clock (ECLKSYNCB, then CLKDIVF ÷2 to
 122.88 MHz). Alignment runs on the training words in this order:
 
-#. Eye scan. Every lane's DELAYF is stepped through its 128 taps. At each tap the lane waits 8 sclk cycles to
+#. Eye scan. Each lane's DELAYF is stepped through its 128 taps. At each tap the lane waits 8 sclk cycles to
    settle and then watches 32 sclk cycles for a nibble that differs from the one a frame earlier. The widest
    error-free run of taps is kept per lane, and a run shorter than 16 taps is an alignment failure. The scan
    takes 128 × 43 sclk cycles (45 µs), well inside the 4,096 training frames.
@@ -158,20 +158,20 @@ The receiver (link_rx) runs in its own link domain on the forwarded clock (ECLKS
    frame count 3. A lane that has not found it after 16 checks fails the alignment.
 #. Deskew. The lanes are delayed to the latest one. The skew between lanes must stay under half a frame
    (8 bits), otherwise no deskew start fits and the alignment fails.
-#. Verify. Four consecutive frames must show every lane's training word at the chosen frame phase. The link
+#. Verify. Four consecutive frames must show each lane's training word at the chosen frame phase. The link
    frame phase against the reference (below) is recorded.
 #. Trained. The training request drops. The first frame that is not all training words is the first data frame,
-   and every frame from it on is written into the receive FIFO as three sample words (s0, s1, s2).
+   and all frames from it on are written into the receive FIFO as three sample words (s0, s1, s2).
 
 A failure waits 256 sclk cycles and starts again from the eye scan.
 
-Every data frame is written into a Gray-coded asynchronous FIFO (16 words of 32 bits per antenna) and read in the
+The receive FIFO is a Gray-coded asynchronous FIFO (16 words of 32 bits per antenna) and read in the
 sample domain. The read side does not start on the pointers. It records the frame phase (sample cycle modulo 3 of
 the reference-aligned frame counter) at which the first word becomes visible, the arrival phase, and starts
 reading at the programmed release phase plus the programmed number of whole frames (BB_RELEASE and OBS_RELEASE,
 frame offset 0 to 3). The arrival must be exactly one sample period ahead of the release edge. An arrival at
-either neighbouring phase raises the margin alarm and retrains, so one sample period of synchronizer uncertainty
-is covered on either side, and a retrain can never move the release silently. An arrival phase that differs from
+either neighbouring phase raises the margin alarm and retrains. One sample period of synchronizer uncertainty is
+thus covered on either side, and a retrain cannot move the release silently. An arrival phase that differs from
 the one seen at the previous training raises the arrival alarm and retrains as well. The host sets the release
 phase to the arrival phase plus one once after power-up (BB_ARRIVAL shows it).
 
@@ -179,8 +179,8 @@ Link faults while aligned
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The plan detected a lost link by a missing clock, a FIFO slip or reappearing training words. None of these sees
-a forwarded clock that drops a single 245.76 MHz cycle: every lane is then framed two bits off, the clock keeps
-running, the FIFO does not slip and no training word appears, so scrambled samples would reach the PAs. Neither
+a forwarded clock that drops a single 245.76 MHz cycle. All lanes are then framed two bits off, while the clock
+keeps running, the FIFO does not slip and no training word appears, and scrambled samples would reach the PAs. Neither
 do they see a data pair that fails under a live clock. Two checks were added for this and apply from the first
 data frame on:
 
@@ -242,11 +242,11 @@ each reset of its domain:
    clocks come from one VCO, and this is the only crossing timed as synchronous). The number of sclk edges that
    see it is 1 or 2 depending on the divider phase. When two counts in a row differ from 2, ALIGNWD is pulsed to
    slip the divider by one edge clock cycle and the count is taken again.
-#. Once locked, the DAC frame counter starts on the strobe, so the DAC frame boundary has a fixed phase to the
-   reference after every reset.
+#. Once locked, the DAC frame counter starts on the strobe. The DAC frame boundary then has a fixed phase to the
+   reference after any reset.
 #. The sample domain writes three words per frame into a Gray FIFO that carries only data. The DAC side starts
-   reading two frames after the strobe that carried the first write, and reads on a fixed frame count, so the
-   latency does not depend on the pointer synchronizers.
+   reading two frames after the strobe that carried the first write and reads on a fixed frame count. The
+   latency therefore does not depend on the pointer synchronizers.
 #. Training is sent for 4,096 frames and while CONTROL.dac_train is set, switched on frame boundaries, and
    STATUS.dac_training stays up until the last training frame has left the pins.
 
@@ -294,16 +294,16 @@ so it is the same after every reset, retrain and table swap.
      -
 
 The baseband sample enters the actuator through a combinational select (zero when the receiver has no valid
-word), and the actuator output drives link_tx directly, so no other register lies on the path. Each whole frame of
-receive offset (BB_RELEASE frame offset, up to 3) adds 32.55 ns, so the longest setting gives 555.7 ns. Against
+word), and the actuator output drives link_tx directly. No other register lies on the path. Each whole frame of
+receive offset (BB_RELEASE frame offset, up to 3) adds 32.55 ns, and the longest setting gives 555.7 ns. Against
 the 1.5 µs limit the margin is at least 944 ns.
 
 The figure is for a sample that is s0 in both frames. The three samples of a baseband frame arrive together and
-leave the receiver one sample period apart, and the DAC frame takes three samples together again, so the latency
-of s1 and s2 differs from s0 by a whole number of sample periods (at most two) if the two frame groupings are
-offset. The offset is fixed by the arrival phase, so every sample's latency stays constant. The top-level
-testbench measures the latency at the pins of dpd_top and requires it to stay within 50 ps over every domain
-reset and retrain. That measurement has not been recorded yet, because the short top-level run does not yet bring
+leave the receiver one sample period apart, and the DAC frame takes three samples together again. If the two
+frame groupings are offset, the latency of s1 and s2 differs from that of s0 by a whole number of sample periods
+(at most two). The offset is fixed by the arrival phase, and the latency of each sample stays constant. The
+top-level testbench measures the latency at the pins of dpd_top and requires it to stay within 50 ps over each
+domain reset and retrain. That measurement has not been recorded yet, because the short top-level run does not yet bring
 up the baseband link.
 
 Note that the link testbench prints the receive latency as "10.52 samples". That conversion divides by 12.2 ns
@@ -351,16 +351,19 @@ clock except the two receive link clocks, which the baseband and the ADC forward
 
 The sample clock is delayed by half a sample period so that the reference edge falls mid-way between two sample
 edges. The frame counter is aligned once after each sample-domain reset to the first reference rise seen after a
-low. The on-chip oscillator (OSCG, DIV 8, about 38.75 MHz) clocks the PA watchdog. Every crossing, the edge clock
+low. The on-chip oscillator (OSCG, DIV 8, about 38.75 MHz) clocks the PA watchdog. The crossings, the edge clock
 arrangement on the left side and the frame counter are in the clock and reset plan (doc/clock_reset.rst), and the
 link crossings in rtl/link/CROSSINGS.md.
 
-The link testbench checks the transmit link with CLKOP_CPHASE 3 and CLKOS_CPHASE 7, which places each sample
-edge one VCO period before an edge clock edge. dpd_top uses CPHASE 2 and 11. By our count the frame-phase-0
-sample edge then coincides with an edge clock edge, so the timed strobe path has no launch-to-capture separation
-for one divider start, and both divider phases give one strobe hit. This setting has not been simulated at the
-link level, and the top-level run does not yet show the DAC link locking, so the divider phase detection is
-unchecked for the settings in dpd_top.
+The link testbench checks the transmit link with CLKOP_CPHASE 3 and CLKOS_CPHASE 7, which places the
+frame-phase-0 sample edge one VCO period before an edge clock edge. dpd_top uses CPHASE 2 and 11 so that the
+reference falls mid-way between sample edges, and then the frame-phase-0 sample edge, which launches the strobe,
+falls exactly on an edge clock edge. A simulation of clock_reset with link_tx at these settings shows the two
+edges at the same instant, and the link locks there only because of the simulator's event order. Whether that
+edge counts decides the strobe hit count, so the divider phase, and with it the DAC latency by one edge clock
+period (4.07 ns), would rest on a path with no timing margin. In the same simulation the edge that starts frame
+phase 1 lies one VCO period before an edge clock edge, so launching the strobe and the write start there would
+restore the designed margin. That change has not been made.
 
 Resets
 ------
@@ -388,12 +391,12 @@ alone does. In short:
    * - sample
      - PA enables cleared at once, frame counter realigned, actuator outputs zero until the bank level has been
        seen again, running capture ends as failed (cause 2), receive FIFOs restart
-     - protection holds 100 µs after every condition has cleared. Configuration words are delivered again.
+     - protection holds 100 µs after all conditions have cleared. Configuration words are delivered again.
    * - adapt
      - capture control, covariance array and table generator stop, running slot aborted
      - BANK and ACCEPTED keep their values (no reset). λ returns to its floor in the firmware.
    * - ctrl
-     - every control register to its reset value, PA requests drop, QSPI transaction ignored until CS_N rises,
+     - all control registers to their reset values, PA requests drop, QSPI transaction ignored until CS_N rises,
        ALARM.restart
      - host reprograms CONTROL. Other domains keep running.
    * - osc
@@ -453,8 +456,8 @@ Number formats
 Values are two's complement. Qm.f gives the scale, value = integer / 2\ :sup:`f`, and the width column gives
 the bits. ``>>`` is an
 arithmetic (floor) shift, round_n(v) = (v + 2^(n-1)) >> n rounds half up, sat_n clamps to the n-bit range, and
-symsat_n clamps to ±(2^(n-1) − 1). Every cut of a product in the datapath is rounded, never truncated, because a
-truncation bias summed over 8,192 samples makes the Gram matrix indefinite.
+symsat_n clamps to ±(2^(n-1) − 1). Each cut of a product in the datapath is rounded rather than truncated,
+because a truncation bias summed over 8,192 samples makes the Gram matrix indefinite.
 
 .. list-table:: Datapath words
    :header-rows: 1
@@ -542,7 +545,7 @@ truncation bias summed over 8,192 samples makes the Gram matrix indefinite.
    * - Solver number
      - 51-bit mantissa, exponent −1022 to 1023
      - m · 2\ :sup:`e`, \|m\| in [2\ :sup:`50`, 2\ :sup:`51`)
-     - every operation correctly rounded, nearest, ties to even
+     - each operation correctly rounded, nearest, ties to even
    * - Coefficient a(b, k)
      - 32 + 32
      - Q2.29
@@ -566,8 +569,8 @@ model/study/word_widths.py):
   port.
 * Tables Q2.15. The actuator's output error against float64 tables is −84.3 dB, against −74.5 dB for Q2.13.
 * Solver mantissa 51 bits, not 34. With 34 bits the arithmetic noise n·u = 36 · 2\ :sup:`−34` = 2.1e-9 is less
-  than a factor 80 below the least healthy pivot at −20 dBFS (1.6e-7), so no rank threshold sits well clear of
-  both. With 51 bits n·u = 1.6e-14, and τ = 2\ :sup:`−32` is 14,000 times above the noise and 700 times below
+  than a factor 80 below the least healthy pivot at −20 dBFS (1.6e-7), and no rank threshold can sit well clear
+  of both. With 51 bits n·u = 1.6e-14, and τ = 2\ :sup:`−32` is 14,000 times above the noise and 700 times below
   the least healthy pivot.
 
 Actuator
@@ -584,7 +587,7 @@ envelope lag m\ :sub:`b`, each 0 to 7 samples. With idx(n) the CORDIC magnitude 
 
 Samples before the first one after a sample-domain reset count as zero. The output appears 20 sample cycles after
 the input. Each branch holds a 1024 × 36 table (two banks of 512 entries, the bank as top address bit) in two EBR
-next to its four MULT18, so an actuator uses 16 EBR and 32 MULT18.
+next to its four MULT18. An actuator uses 16 EBR and 32 MULT18.
 
 Magnitude index
 ~~~~~~~~~~~~~~~
@@ -598,7 +601,7 @@ Magnitude index
    idx = min(511, X >> 9)
 
 The CORDIC gain is K = Π\ :sub:`i` √(1 + 2\ :sup:`−2i`) = 1.64674. Index i stands for the magnitude
-r\ :sub:`i` = (i + 0.5) / (256 K) of full scale, so full scale is index 421. The indices above it are reached
+r\ :sub:`i` = (i + 0.5) / (256 K) of full scale, and full scale is index 421. The indices above it are reached
 only by samples whose magnitude exceeds full scale, which I and Q together allow up to √2 times.
 
 Basis
@@ -610,8 +613,8 @@ there are at most 40 coefficients a(b, k), and table b holds G\ :sub:`b`\ (r) = 
 r\ :sup:`k` but keep the Gram matrix far better conditioned. The ROM is built as follows (model/gen_roms.py writes
 rtl/gen/psi_rom.hex from it):
 
-#. The magnitude is held at its value at the last index with r ≤ 0.8 (index 336), so every ψ\ :sub:`k` is flat
-   above it and the ROM range is spent where the stimulus lives.
+#. The magnitude is held at its value at the last index with r ≤ 0.8 (index 336). Each ψ\ :sub:`k` is then flat
+   above it, and the ROM range is spent where the stimulus lives.
 #. The monomials r to r\ :sup:`4` of the held magnitude are orthogonalized in order (Gram-Schmidt) under the
    weight r² · p(r) over all 512 indices, where p is the Rayleigh density of a complex Gaussian at −12 dBFS RMS.
 #. Each is scaled so that its peak magnitude is 131,071, with a positive value at the hold, and rounded to the
@@ -620,13 +623,13 @@ rtl/gen/psi_rom.hex from it):
 The k = 0 rule
 ~~~~~~~~~~~~~~
 
-φ(b, 0) = x(n − d\ :sub:`b`) does not depend on m\ :sub:`b`, so branches that share a signal lag have identical
-k = 0 columns, and an ordinary layout such as (0,0), (0,1), (0,2) is exactly singular. The k = 0 term is therefore
+φ(b, 0) = x(n − d\ :sub:`b`) does not depend on m\ :sub:`b`. Branches that share a signal lag have identical
+k = 0 columns, and an ordinary layout such as (0,0), (0,1), (0,2) is singular. The k = 0 term is therefore
 kept once per distinct signal lag, by the lowest-numbered branch with that lag. The other branches hold
 a(b, 0) = 0, and their k = 0 rows and columns are left out of the solve. The default layout, (d, m) = (0,0),
 (1,1), (2,2), (3,3), (0,1), (1,0), (0,2), (2,0) for branches 0 to 7, has four distinct signal lags and so
-36 unknowns. The register map refuses a layout with two equal (d, m) pairs, which would be singular in every
-order.
+36 unknowns. The register map refuses a layout with two equal (d, m) pairs, which would be singular in all
+orders.
 
 Tables and swap
 ~~~~~~~~~~~~~~~
@@ -635,14 +638,14 @@ The active bank of each antenna is a bit in the adaptation domain (BANK) with no
 bitstream. The sample domain follows it through a two-flop level synchronizer with no reset value, and all eight
 branches switch on the same sample. After a sample-domain reset the actuator outputs zero until it has seen the
 level again (3 sample cycles, STATUS.bank_valid). The bitstream loads bank 0 of branch 0 with 32,768 + 0j at
-every index and every other entry with zero, so the actuator passes samples through until the first tables are
+every index and all other entries with zero. The actuator thus passes samples through until the first tables are
 written.
 
 Table writes go only to the shadow bank. The write side compares the bank level with the in-use bit that the
 sample domain reports back, and refuses writes (TABLE_REFUSED, ALARM.table_refused) for 8 adapt cycles after any
-level change and whenever the two disagree, so a stale report can never open the port. A swap of the antenna
+level change and whenever the two disagree, and a stale report cannot open the port. A swap of the antenna
 whose shadow bank the generator is writing is refused (ALARM.swap_refused), and the firmware swaps only after the
-generator has reported done, so the swap reaches the sample domain after the last shadow write.
+generator has reported done. The swap therefore reaches the sample domain after the last shadow write.
 
 Feedback aligner
 ----------------
@@ -666,7 +669,7 @@ the reference path.
 The plan left the FIR length and width open. The model fixes 4 taps of 18 bits and keeps w at 20 bits, of
 which 19 are used because the taps of any phase sum to at most 1.32 in magnitude. The FIR needs 8 MULT18
 (16 × 18 bits). The gain needs four 19 × 18 products, which take 4 MULT18 with the bit of w above 18 handled in
-LUTs, so the aligner needs 12 MULT18 against the 10 of the estimate. How closely the 4-tap FIR follows a true
+LUTs. The aligner thus needs 12 MULT18 against the 10 of the estimate. How closely the 4-tap FIR follows a true
 fractional delay over the 20 MHz carrier has not been measured.
 
 Estimation
@@ -697,7 +700,7 @@ therefore restart the capture inside the slot, and the retry count is reported.
 
 The model's window check uses the exact power Σ(xI² + xQ²) with a floor of 2\ :sup:`25` per window (−39 dBFS
 RMS), which corresponds to a coarse floor of about 2,048. The two can disagree on a window whose power lies within
-the coarse rounding of the floor, so the RTL and the model may place a capture differently. This does not affect
+the coarse rounding of the floor, and then the RTL and the model place a capture differently. This does not affect
 the bit-exact comparison of coefficients, which hands the RTL's capture to the model, but the two checks are not
 bit-exact with each other.
 
@@ -708,7 +711,7 @@ Covariance array
 ----------------
 
 The array computes, from a capture x, y and e = symsat18((y − 4x + 1) >> 1), 192 rows of five complex sums over
-n = 7 to 8191 (8,185 terms, so every lag up to 7 has data). A row is (u, du, v, dv, k, mu, mv, kind):
+n = 7 to 8191 (8,185 terms, which gives data at all lags up to 7). A row is (u, du, v, dv, k, mu, mv, kind):
 
 .. code-block:: text
 
@@ -765,7 +768,7 @@ and between passes the ten sums are drained into the result memory.
 
 The run is 64 % of the 20 ms slot. The plan had separate phases for capture and accumulation. We overlap them
 instead: the next antenna's capture runs into the free half while the current one is accumulated and solved,
-because with LTE TDD configuration 0 (3 ms of uplink in every 5 ms) a slot can start in the uplink every time and
+because with LTE TDD configuration 0 (3 ms of uplink in each 5 ms) a slot can start in the uplink each time, and
 a 2 ms retry budget is not enough. The capture deadline is 6 ms (552,960 samples), which spans more than one TDD
 period.
 
@@ -775,7 +778,7 @@ Solver and step
 The solver is not built. It runs in the adaptation domain, and the model (model/dpd/solver.py) defines it
 exactly. Its number format has a 51-bit mantissa: a nonzero number m · 2\ :sup:`e` has
 2\ :sup:`50` ≤ \|m\| < 2\ :sup:`51`, and E = e + 50 must lie in −1022 to 1023 (an exponent outside that range is
-an error, never a subnormal or infinity). Add, subtract, multiply, divide and conversion from an integer are each
+an error, not a subnormal or infinity). Add, subtract, multiply, divide and conversion from an integer are each
 correctly rounded to nearest with ties to even. Scaling by a power of two moves only the exponent. A complex
 product rounds each real product and then the sum:
 
@@ -803,7 +806,7 @@ The unknowns u = 5b + k are taken in branch order, with k = 0 only on the lowest
 #. Step. a\ :sub:`u` ← sat32(a\ :sub:`u` − Q2.29(μ · Δ\ :sub:`u`)) with μ = 3/4, the product rounded in the
    format and then to Q2.29 (nearest, ties to even). The generator takes sat18(round_14(a)) as Q2.15.
 
-The factorization of column j, with k ascending in every sum:
+The factorization of column j, with k ascending in each sum:
 
 .. code-block:: text
 
@@ -825,7 +828,7 @@ shows the default layout above τ on all three PA models at −12 and −20 dBFS
 a duplicated branch, an all-zero capture and a constant envelope flagged (runs/model-word-widths.md).
 
 For n = 36 unknowns the two factorizations and the substitutions take about 2 · n³/6 + 2n² ≈ 18,000 complex
-multiply-adds. With two real multipliers a complex product takes two cycles, so the solve needs about 40,000
+multiply-adds. With two real multipliers a complex product takes two cycles, and the solve needs about 40,000
 adapt cycles (0.65 ms) if independent rows are interleaved to hide the adder latency. The plan's figure of 3 ms
 is kept as the budget. Neither figure is measured.
 
@@ -833,7 +836,7 @@ Rollback check
 ~~~~~~~~~~~~~~
 
 The plan predicted the previous coefficients' error power from the new capture as
-Σ|e|² + 2μ·Re(Δᴴp) + μ²·ΔᴴRΔ. That prediction uses the same linear model that produced the step, so a step that
+Σ|e|² + 2μ·Re(Δᴴp) + μ²·ΔᴴRΔ. That prediction uses the same linear model that produced the step, and a step that
 acts in reverse (for example with the feedback phase turned after alignment) is predicted wrongly and kept. The
 check now measures both tables instead. When an antenna's active bank differs from its last accepted bank, its
 next slot begins with:
@@ -848,7 +851,7 @@ next slot begins with:
 Rollback makes the accepted bank active (a swap, since the shadow bank still holds the accepted tables), restores
 the accepted coefficients, doubles λ (up to 2\ :sup:`0`) and ends the slot with no new step. Acceptance marks the
 active bank accepted and halves λ down to its floor. There is no check in a slot that ended in a rollback, so
-rejected tables never return. The 2 dB margin comes from the spread of Se/Sx between two 8,192-sample captures
+rejected tables do not return. The 2 dB margin comes from the spread of Se/Sx between two 8,192-sample captures
 with the same tables (1.7 dB RMS, 3.3 dB worst, runs/model-acpr-bar.md), and a step in the wrong direction raises
 Se/Sx by about 5 dB.
 
@@ -875,8 +878,8 @@ Protection
 
 The protection logic in the sample domain mutes the DAC (the DAC link sends idle frames) and drops both PA
 enables whenever the baseband link is not aligned, the frame counter is not aligned, DAC_ALIGNED is clear, the
-DAC link is training, a DAC link hold is requested, or the oscillator watchdog has tripped. When every condition
-has cleared it keeps muting for 100 µs (9,216 sample cycles), then unmutes and lets pa_en follow
+DAC link is training, a DAC link hold is requested, or the oscillator watchdog has tripped. When all conditions
+have cleared it keeps muting for 100 µs (9,216 sample cycles), then unmutes and lets pa_en follow
 CONTROL.pa_request. The watchdog runs on the on-chip oscillator and clears the PA enable flops asynchronously when
 the reference, the sample clock or the PLL lock goes away, because the sample-domain logic cannot be trusted then.
 
@@ -903,17 +906,17 @@ sclk = 8.14 ns:
    * - Reference or PLL lost
      - watchdog: 15 osc_clk cycles plus 3 of synchronizer and register at 38.75 MHz, 465 ns
      - asynchronous clear: 465 ns
-     - the DAC link loses its clock with the PLL, so the DAC sees no further frames
+     - the DAC link loses its clock with the PLL, and the DAC sees no further frames
 
-Every case is inside 1 µs, and the tightest is the stuck-lane case with 266 ns to spare at the DAC. The OSCG
-frequency varies between devices and the watchdog time scales with it, so a device whose oscillator runs more than
+All cases are inside 1 µs, and the tightest is the stuck-lane case with 266 ns to spare at the DAC. The OSCG
+frequency varies between devices and the watchdog time scales with it. A device whose oscillator runs more than
 53 % slow would miss the figure for the reference loss. The OSCG tolerance is not checked here.
 
 Recovery needs no host access. A receiver that loses alignment raises its training request, the far end sends
 training, the receiver aligns and releases at the same frame phase, and 100 µs after the last condition has
 cleared the DAC unmutes and the PA enables return to the host's request. A lost feedback link does not mute
 anything. The firmware aborts the slot, makes each antenna's last accepted bank active, and freezes adaptation
-until the observation link is aligned again and the aligner estimate has succeeded on every antenna.
+until the observation link is aligned again and the aligner estimate has succeeded on both antennas.
 
 Firmware sequence
 -----------------
@@ -939,7 +942,7 @@ Bring-up after reset:
      - Next
    * - Frozen
      - feedback link lost or aligner not yet estimated
-     - Frozen, or Check/Capture once every antenna has a new estimate
+     - Frozen, or Check or Capture once both antennas have a new estimate
    * - Check
      - only if the active bank differs from the accepted bank, see Rollback check
      - Rollback ends the slot. Accept goes to Capture. No valid check capture ends the slot.
@@ -1032,9 +1035,9 @@ each bank's coefficients are kept.
      -
 
 The ordinary case leaves 5.5 ms of the slot. The worst case overruns the slot by 0.6 ms if the solver takes its
-whole 3 ms budget, and fits with 1.7 ms to spare at the solver estimate, so the solver must stay under 2.3 ms.
-The firmware runs the steps one after another, so an overrun delays the next slot rather than cutting a step
-short.
+whole 3 ms budget, and fits with 1.7 ms to spare at the solver estimate. The solver must therefore stay under
+2.3 ms. The firmware runs the steps one after another, and an overrun delays the next slot rather than cutting a
+step short.
 
 Closed-loop result
 ~~~~~~~~~~~~~~~~~~
