@@ -125,7 +125,7 @@ and nibble boundary from any lane's word and detect a swapped or misrouted lane.
      - pin bb_train_req, 3.3 V, high while the receiver is not aligned
      - the baseband
    * - Observation in
-     - STATUS.obs_train_request and an alarm. The firmware (the host until the processor exists) sends the ADC's
+     - STATUS.obs_train_request. The firmware (the host until the processor exists) sends the ADC's
        training command over the converter SPI.
      - the ADC
    * - DAC out
@@ -165,8 +165,8 @@ The receiver (link_rx) runs in its own link domain on the forwarded clock (ECLKS
 
 A failure waits 256 sclk cycles and starts again from the eye scan.
 
-The receive FIFO is a Gray-coded asynchronous FIFO (16 words of 32 bits per antenna) and read in the
-sample domain. The read side does not start on the pointers. It records the frame phase (sample cycle modulo 3 of
+The receive FIFO is a Gray-coded asynchronous FIFO of 16 words (32 bits per antenna), read in the sample
+domain. The read side does not start on the pointers. It records the frame phase (sample cycle modulo 3 of
 the reference-aligned frame counter) at which the first word becomes visible, the arrival phase, and starts
 reading at the programmed release phase plus the programmed number of whole frames (BB_RELEASE and OBS_RELEASE,
 frame offset 0 to 3). The arrival must be exactly one sample period ahead of the release edge. An arrival at
@@ -180,13 +180,14 @@ Link faults while aligned
 
 The plan detected a lost link by a missing clock, a FIFO slip or reappearing training words. None of these sees
 a forwarded clock that drops a single 245.76 MHz cycle. All lanes are then framed two bits off, while the clock
-keeps running, the FIFO does not slip and no training word appears, and scrambled samples would reach the PAs. Neither
-do they see a data pair that fails under a live clock. Two checks were added for this and apply from the first
+keeps running, the FIFO does not slip and no training word appears, and scrambled samples would reach the PAs.
+Neither do they see a data pair that fails under a live clock. Two checks were added for this and apply from the first
 data frame on:
 
 * Frame phase. A vernier (frame_vernier) samples a 12-state Johnson count of sample cycles on both sclk edges,
-  eight times per frame, and sums the eight values. Because the sample and edge clocks come from the same
-  737.28 MHz VCO rate, the sum moves by one for every VCO period (1.36 ns) of phase, over 24 steps per frame. A
+  eight times per frame, and sums the eight values. The forwarded clock and the sample clock are both locked to
+  the shared reference, and the eight samples fall at all eight residues of the sample period. The sum therefore
+  moves by one for each VCO period (1.36 ns) of phase, 24 steps per frame. A
   move of more than one VCO period from the value recorded at training is a fault. A one-eclk slip moves it by
   three.
 * Lane activity. A lane with no bit transition in 64 sclk cycles (16 frames, 521 ns) is stuck, which is why idle
@@ -298,16 +299,16 @@ word), and the actuator output drives link_tx directly. No other register lies o
 receive offset (BB_RELEASE frame offset, up to 3) adds 32.55 ns, and the longest setting gives 555.7 ns. Against
 the 1.5 µs limit the margin is at least 944 ns.
 
-The figure is for a sample that is s0 in both frames. The three samples of a baseband frame arrive together and
+The total is for a sample that is s0 in both frames. The three samples of a baseband frame arrive together and
 leave the receiver one sample period apart, and the DAC frame takes three samples together again. If the two
 frame groupings are offset, the latency of s1 and s2 differs from that of s0 by a whole number of sample periods
 (at most two). The offset is fixed by the arrival phase, and the latency of each sample stays constant. The
 top-level testbench measures the latency at the pins of dpd_top and requires it to stay within 50 ps over each
-domain reset and retrain. That measurement has not been recorded yet, because the short top-level run does not yet bring
-up the baseband link.
+domain reset and retrain. That measurement has not been recorded yet, because the short top-level run does not
+yet bring up the baseband link.
 
 Note that the link testbench prints the receive latency as "10.52 samples". That conversion divides by 12.2 ns
-instead of T\ :sub:`s`; 128,469 ps is 11.84 sample periods.
+instead of T\ :sub:`s`, and 128,469 ps is 11.84 sample periods.
 
 Clocks
 ------
@@ -454,9 +455,8 @@ Number formats
 --------------
 
 Values are two's complement. Qm.f gives the scale, value = integer / 2\ :sup:`f`, and the width column gives
-the bits. ``>>`` is an
-arithmetic (floor) shift, round_n(v) = (v + 2^(n-1)) >> n rounds half up, sat_n clamps to the n-bit range, and
-symsat_n clamps to ±(2^(n-1) − 1). Each cut of a product in the datapath is rounded rather than truncated,
+the bits. ``>>`` is an arithmetic (floor) shift, round_n(v) = (v + 2^(n-1)) >> n rounds half up, sat_n clamps to
+the n-bit range, and symsat_n clamps to ±(2^(n-1) − 1). Each cut of a product in the datapath is rounded rather than truncated,
 because a truncation bias summed over 8,192 samples makes the Gram matrix indefinite.
 
 .. list-table:: Datapath words
@@ -766,7 +766,7 @@ and between passes the ten sums are drained into the result memory.
    * - Total, measured (COV_CYCLES, covariance testbench, default layout)
      - 786,848 = 12.807 ms
 
-The run is 64 % of the 20 ms slot. The plan had separate phases for capture and accumulation. We overlap them
+A run forms 2 × 5 × 786,432 = 7.86 million complex lane products, and takes 64 % of the 20 ms slot. The plan had separate phases for capture and accumulation. We overlap them
 instead: the next antenna's capture runs into the free half while the current one is accumulated and solved,
 because with LTE TDD configuration 0 (3 ms of uplink in each 5 ms) a slot can start in the uplink each time, and
 a 2 ms retry budget is not enough. The capture deadline is 6 ms (552,960 samples), which spans more than one TDD
@@ -801,7 +801,7 @@ The unknowns u = 5b + k are taken in branch order, with k = 0 only on the lowest
    2\ :sup:`−1` on b undoes the array's scale of 2\ :sup:`49` on p against 2\ :sup:`48` on R.
 #. Rank test. LDLᴴ of A without damping. A pivot below τ = 2\ :sup:`−32` raises the rank flag.
 #. Damped factorization. LDLᴴ of A + λI with λ = 2\ :sup:`L`, L ≥ −16. λ is added once to A\ :sub:`jj` before
-   the sum.
+   the sum. A damped pivot that is not positive raises the rank flag as well.
 #. Substitution: forward, times the pivot reciprocals, backward. Δ\ :sub:`u` = x\ :sub:`u` · 2\ :sup:`−tu`.
 #. Step. a\ :sub:`u` ← sat32(a\ :sub:`u` − Q2.29(μ · Δ\ :sub:`u`)) with μ = 3/4, the product rounded in the
    format and then to Q2.29 (nearest, ties to even). The generator takes sat18(round_14(a)) as Q2.15.
@@ -857,7 +857,7 @@ Se/Sx by about 5 dB.
 
 The check needs only the power rows of two captures. The array as built always runs all 96 passes (12.8 ms), so
 two check runs and the main run would not fit a slot. The firmware therefore needs a power-only run of the last
-two passes (rows 188 to 191), 16,392 cycles or 0.27 ms, which the RTL does not have yet.
+two passes (rows 188 to 191), about 16,400 cycles or 0.27 ms, which the RTL does not have yet.
 
 Table generator
 ---------------
