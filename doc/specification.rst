@@ -260,8 +260,9 @@ hold. The sequence is in the interface document, section Protection and DAC link
 Deterministic latency
 ---------------------
 
-The pin-to-pin latency is the sum of three fixed pipelines. Each is tied to the reference-aligned frame counter,
-so it is the same after every reset, retrain and table swap.
+The pin-to-pin latency is the sum of three fixed pipelines. The receive release and the DAC frame boundary are
+tied to the reference-aligned frame counter, and the actuator has a fixed depth that a table swap does not
+change. The sum is therefore the same after every reset, retrain and table swap.
 
 .. list-table:: Pin-to-pin latency, s0 of a frame
    :header-rows: 1
@@ -295,9 +296,17 @@ so it is the same after every reset, retrain and table swap.
      -
 
 The baseband sample enters the actuator through a combinational select (zero when the receiver has no valid
-word), and the actuator output drives link_tx directly. No other register lies on the path. Each whole frame of
-receive offset (BB_RELEASE frame offset, up to 3) adds 32.55 ns, and the longest setting gives 555.7 ns. Against
-the 1.5 µs limit the margin is at least 944 ns.
+word), and the actuator output drives link_tx directly. No other register lies on the path. The receive figure
+ends on the sample edge that takes s0 into the actuator, and the transmit figure starts on the edge that writes the
+actuator output into link_tx, 20 sample periods later.
+
+Two figures hold for the testbench conditions only. The receive latency depends on where the baseband frame
+arrives against the sample clock. The release follows the arrival in whole sample periods, so for any arrival it
+lies within one sample period (10.85 ns) of the value above, and for a given board it is fixed. The transmit
+latency was measured with the link testbench's PLL phases (see Clocks), whose offset between sample and edge
+clock differs from dpd_top's by a few VCO periods of 1.36 ns. With these allowances the total stays under 475 ns.
+Each whole frame of receive offset (BB_RELEASE frame offset, up to 3) adds 32.55 ns, so the largest setting gives
+under 573 ns. Against the 1.5 µs limit the margin is more than 900 ns.
 
 The total is for a sample that is s0 in both frames. The three samples of a baseband frame arrive together and
 leave the receiver one sample period apart, and the DAC frame takes three samples together again. If the two
