@@ -89,11 +89,6 @@ module table_generator #(
     fetch_order      <= order;
   end
 
-  // operand register
-  logic signed [17:0] psi;
-  logic signed [17:0] coefficient_i;
-  logic signed [17:0] coefficient_q;
-
   // pipeline control
   logic [DEPTH-1:0] valid_pipe;
   logic [DEPTH-2:0] first_pipe;
@@ -120,6 +115,11 @@ module table_generator #(
       index_pipe[s]  <= index_pipe[s-1];
     end
   end
+
+  // operand register
+  logic signed [17:0] psi;
+  logic signed [17:0] coefficient_i;
+  logic signed [17:0] coefficient_q;
 
   always_ff @(posedge clk) begin
     case (fetch_order)
