@@ -6,7 +6,7 @@
 // Start, result and abort cross between the domains by a four-phase handshake on levels.
 module capture #(
   parameter int ADDRESS_WIDTH = 13,
-  parameter int FLOOR_WIDTH   = 26,
+  parameter int FLOOR_WIDTH   = 32,
   parameter int DEADLINE_WIDTH = 24,
   parameter int RETRY_WIDTH   = 16
 ) (
@@ -55,7 +55,7 @@ module capture #(
 
   localparam int READ_LATENCY = 2;
   localparam int WINDOW_BITS = 8;
-  localparam int REMAINING_WIDTH = FLOOR_WIDTH + 2;
+  localparam int REMAINING_WIDTH = WINDOW_BITS + 32 + 1;
 
   localparam logic [1:0] CAUSE_COMPLETE = 2'd0;
   localparam logic [1:0] CAUSE_DEADLINE = 2'd1;
@@ -80,51 +80,42 @@ module capture #(
   logic sample_request;
   sync2 request_sync (.clk(sample_clk), .rst(sample_rst), .d(request), .q(sample_request));
 
-  // input and window power pipeline
-  logic [31:0] x_stage1, x_stage2, x_stage3;
-  logic [35:0] y_stage1, y_stage2, y_stage3;
-  logic        valid_stage1, valid_stage2, valid_stage3;
-  logic [8:0]  magnitude_i, magnitude_q;
-  logic [17:0] power_stage3;
+  // input and window power pipeline, power = xI^2 + xQ^2 exactly
+  localparam int POWER_LATENCY = 3;
 
-  function automatic logic [8:0] coarse_magnitude(input logic signed [15:0] value);
-    logic [15:0] absolute;
-    absolute = value[15] ? 16'(-value) : 16'(value);
-    return 9'((absolute + 16'd64) >> 7);
-  endfunction
-
-  // Squares are built from shifted partial products so that synthesis keeps them in LUTs, because every
-  // MULT18X18D of the device is budgeted elsewhere.
-  function automatic logic [16:0] square9(input logic [8:0] value);
-    logic [16:0] total;
-    total = '0;
-    for (int bit_index = 0; bit_index < 9; bit_index++)
-      if (value[bit_index]) total = total + (17'(value) << bit_index);
-    return total;
-  endfunction
+  logic [31:0]        x_delay [1:POWER_LATENCY];
+  logic [35:0]        y_delay [1:POWER_LATENCY];
+  logic               valid_delay [1:POWER_LATENCY];
+  logic signed [31:0] square_i, square_q;
+  logic [31:0]        power;
 
   always_ff @(posedge sample_clk) begin
-    x_stage1    <= sample_x;
-    y_stage1    <= sample_y;
-    x_stage2    <= x_stage1;
-    y_stage2    <= y_stage1;
-    magnitude_i <= coarse_magnitude(x_stage1[31:16]);
-    magnitude_q <= coarse_magnitude(x_stage1[15:0]);
-    x_stage3    <= x_stage2;
-    y_stage3    <= y_stage2;
-    power_stage3 <= 18'(square9(magnitude_i)) + 18'(square9(magnitude_q));
+    x_delay[1] <= sample_x;
+    y_delay[1] <= sample_y;
+    for (int stage = 2; stage <= POWER_LATENCY; stage++) begin
+      x_delay[stage] <= x_delay[stage-1];
+      y_delay[stage] <= y_delay[stage-1];
+    end
+
+    square_i <= $signed(x_delay[1][31:16]) * $signed(x_delay[1][31:16]);
+    square_q <= $signed(x_delay[1][15:0]) * $signed(x_delay[1][15:0]);
+    power    <= 32'(square_i) + 32'(square_q);
   end
 
   always_ff @(posedge sample_clk or posedge sample_rst)
-    if (sample_rst) begin
-      valid_stage1 <= 1'b0;
-      valid_stage2 <= 1'b0;
-      valid_stage3 <= 1'b0;
-    end else begin
-      valid_stage1 <= sample_valid;
-      valid_stage2 <= valid_stage1;
-      valid_stage3 <= valid_stage2;
+    if (sample_rst) valid_delay <= '{default: 1'b0};
+    else begin
+      valid_delay[1] <= sample_valid;
+      for (int stage = 2; stage <= POWER_LATENCY; stage++) valid_delay[stage] <= valid_delay[stage-1];
     end
+
+  logic [31:0] x_stage;
+  logic [35:0] y_stage;
+  logic        valid_stage;
+
+  assign x_stage     = x_delay[POWER_LATENCY];
+  assign y_stage     = y_delay[POWER_LATENCY];
+  assign valid_stage = valid_delay[POWER_LATENCY];
 
   // capture state
   logic                              running;
@@ -139,10 +130,10 @@ module capture #(
   logic                              write_enable;
   logic                              window_end;
 
-  assign remaining_next = remaining - REMAINING_WIDTH'(power_stage3);
+  assign remaining_next = remaining - REMAINING_WIDTH'(power);
   assign floor_start    = REMAINING_WIDTH'(floor_held) - 1'sd1;
   assign window_end     = &write_address[WINDOW_BITS-1:0];
-  assign write_enable   = running && valid_stage3 && time_left != '0;
+  assign write_enable   = running && valid_stage && time_left != '0;
 
   function automatic logic [RETRY_WIDTH-1:0] saturating_increment(input logic [RETRY_WIDTH-1:0] value);
     return &value ? value : value + 1'b1;
@@ -184,7 +175,7 @@ module capture #(
       end else begin
         time_left <= time_left - 1'b1;
 
-        if (!valid_stage3) begin
+        if (!valid_stage) begin
           if (write_address != '0) retry_count <= saturating_increment(retry_count);
           write_address <= '0;
           remaining     <= floor_start;
@@ -205,17 +196,33 @@ module capture #(
       end
     end
 
-  // buffers, one memory per stream with the half as top address bit
+  // Buffers, one memory per stream with the half as top address bit. The x buffer leaves out the four zero
+  // bits of its word, so that it maps onto 32 EBR of 16384x1 with no read multiplexer.
   localparam int DEPTH = 2 << ADDRESS_WIDTH;
 
-  logic [35:0] x_memory [DEPTH];
+  logic [31:0] x_memory [DEPTH];
   logic [35:0] y_memory [DEPTH];
 
-  always_ff @(posedge sample_clk)
-    if (write_enable) begin
-      x_memory[{write_half, write_address}] <= {4'b0, x_stage3};
-      y_memory[{write_half, write_address}] <= y_stage3;
+  // The write is registered once more to keep the block-enable decode off the state logic. It still lands
+  // long before the adapt side sees complete, which takes two adapt_clk edges to cross.
+  logic                   memory_write;
+  logic [ADDRESS_WIDTH:0] memory_address;
+  logic [31:0]            memory_x;
+  logic [35:0]            memory_y;
+
+  always_ff @(posedge sample_clk or posedge sample_rst)
+    if (sample_rst) memory_write <= 1'b0;
+    else            memory_write <= write_enable;
+
+  always_ff @(posedge sample_clk) begin
+    memory_address <= {write_half, write_address};
+    memory_x       <= x_stage;
+    memory_y       <= y_stage;
+    if (memory_write) begin
+      x_memory[memory_address] <= memory_x;
+      y_memory[memory_address] <= memory_y;
     end
+  end
 
   //--------------------------------------------------------------------------------------------------------
   // adapt domain
@@ -272,7 +279,8 @@ module capture #(
   // shared read port, the array has priority
   logic                     read_host;
   logic [ADDRESS_WIDTH:0]   read_address;
-  logic [35:0]              x_read, y_read;
+  logic [31:0]              x_read;
+  logic [35:0]              y_read;
   logic [READ_LATENCY-1:0]  host_pending;
   logic                     host_stream_read;
 
@@ -285,9 +293,9 @@ module capture #(
     x_read           <= x_memory[read_address];
     y_read           <= y_memory[read_address];
     host_stream_read <= host_read_stream;
-    array_x          <= x_read[31:0];
+    array_x          <= x_read;
     array_y          <= y_read;
-    host_read_data   <= host_stream_read ? y_read : x_read;
+    host_read_data   <= host_stream_read ? y_read : {4'b0, x_read};
   end
 
   always_ff @(posedge adapt_clk or posedge adapt_rst)

@@ -25,7 +25,7 @@ module capture_tb;
   logic        start = 1'b0;
   logic        start_half = 1'b0;
   logic        start_ready;
-  logic [25:0] window_floor = '0;
+  logic [31:0] window_floor = '0;
   logic [23:0] deadline = 24'hFFFFFF;
   logic        busy, busy_half, done, failed;
   logic [1:0]  end_cause;
@@ -77,16 +77,12 @@ module capture_tb;
   endtask
 
   // Reference rule: a capture is 8,192 consecutive valid samples, and every 256-sample window of them has
-  // a power of at least the floor, power being the sum of ((|I| + 64) >> 7)^2 + ((|Q| + 64) >> 7)^2.
-  function automatic int window_power(input int first);
-    int total;
+  // a power sum(xI^2 + xQ^2) of at least the floor.
+  function automatic longint window_power(input int first);
+    longint total;
     total = 0;
-    for (int t = first; t < first + 256; t++) begin
-      int i_mag, q_mag;
-      i_mag = ($signed(stream_x[t][31:16]) < 0 ? -$signed(stream_x[t][31:16]) : $signed(stream_x[t][31:16]));
-      q_mag = ($signed(stream_x[t][15:0]) < 0 ? -$signed(stream_x[t][15:0]) : $signed(stream_x[t][15:0]));
-      total += ((i_mag + 64) / 128) ** 2 + ((q_mag + 64) / 128) ** 2;
-    end
+    for (int t = first; t < first + 256; t++)
+      total += longint'($signed(stream_x[t][31:16])) ** 2 + longint'($signed(stream_x[t][15:0])) ** 2;
     return total;
   endfunction
 
@@ -182,7 +178,10 @@ module capture_tb;
     scenario = name;
     build_stream(weak_from, weak_to, drop_at, drop_length);
     reference(floor, first, restarts, complete);
-    window_floor = 26'(floor);
+    window_floor = 32'(floor);
+
+    // let the samples of the last stream leave the input pipeline
+    repeat (16) @(negedge sample_clk);
     fork
       request_capture(half);
       begin
@@ -218,8 +217,8 @@ module capture_tb;
 
     run_capture("clean", 1'b0, 0, -1, -1, -1, 0);
     run_capture("validity drop", 1'b1, 0, -1, -1, 3000, 5);
-    run_capture("weak window", 1'b0, 100000, 1000, 1300, -1, 0);
-    run_capture("weak window at the end", 1'b1, 100000, 7936, 8250, -1, 0);
+    run_capture("weak window", 1'b0, 1 << 30, 1000, 1300, -1, 0);
+    run_capture("weak window at the end", 1'b1, 1 << 30, 7936, 8250, -1, 0);
 
     // deadline
     scenario = "deadline";

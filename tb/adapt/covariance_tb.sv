@@ -51,7 +51,7 @@ module covariance_tb;
     .sample_clk, .sample_rst, .sample_x, .sample_y, .sample_valid,
     .adapt_clk, .adapt_rst,
     .start(capture_start), .start_half(capture_half), .start_ready(capture_start_ready),
-    .window_floor(26'd0), .deadline(24'hFFFFFF),
+    .window_floor(32'd0), .deadline(24'hFFFFFF),
     .busy(capture_busy), .busy_half(capture_busy_half), .done(capture_done), .failed(capture_failed),
     .end_cause(capture_cause), .retries(capture_retries),
     .array_busy(run_busy), .array_half(run_busy_half),

@@ -75,18 +75,22 @@ plant retry "$capture" "if (write_address != '0) retry_count <= saturating_incre
 plant conflict "$capture" "&& !(array_busy && array_half == start_half)" ""
 plant abort "$capture" "end else if (request && !adapt_armed) begin" "end else if (1'b0) begin"
 plant deadline "$capture" "if (time_left == '0) begin" "if (1'b0) begin"
+plant withdraw "$capture" "      running  <= 1'b0;
+      complete <= 1'b0;" "      complete <= 1'b0;"
+plant host-reset "$capture" "assign host_read_ready = adapt_ready && !array_read" "assign host_read_ready = !array_read"
+plant result-reset "$covariance" "assign result_read_ready = ready" "assign result_read_ready = 1'b1"
 plant truncate "$covariance" "(weighted_low_i + 36'sd8192)" "(weighted_low_i + 36'sd0)"
 plant gap "$covariance" "parameter int PASS_GAP     = 4" "parameter int PASS_GAP     = 1"
 plant range "$covariance" "a_wide_i <= 40'(high_i) * 8" "a_wide_i <= 40'(high_i) * 16"
 
-for fault in window retry conflict abort deadline; do
+for fault in window retry conflict abort deadline withdraw host-reset; do
   verilate "capture-$fault" capture_tb "${common[@]}" "$out/plant-$fault.sv" "$root/tb/adapt/capture_tb.sv"
   expect "capture-planted-$fault" fail "$out/obj-capture-$fault/sim"
 done
 verilate covariance-conflict covariance_tb "${common[@]}" "$out/plant-conflict.sv" "$covariance" \
   "$root/tb/adapt/covariance_tb.sv"
 expect covariance-planted-conflict fail run_covariance covariance-conflict low-default full-random
-for fault in truncate gap range; do
+for fault in truncate gap range result-reset; do
   verilate "covariance-$fault" covariance_tb "${common[@]}" "$capture" "$out/plant-$fault.sv" \
     "$root/tb/adapt/covariance_tb.sv"
   expect "covariance-planted-$fault" fail run_covariance "covariance-$fault" low-default full-random
