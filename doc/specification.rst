@@ -702,16 +702,12 @@ aligner's integer delay) and y (aligned feedback), in two halves each (ping-pong
 
 A sample counts only while both PA enables are on, the DAC is not muted, both the baseband and the observation
 link are aligned and the observation link delivers a word. A sample that does not count restarts the capture at
-address 0. So does a 256-sample window of x whose power is below the floor (CAPTURE_FLOOR). The window power is
-computed in coarse units, Σ (round(\|xI\| / 128)² + round(\|xQ\| / 128)²) with round(v) = (v + 64) >> 7, in LUTs.
-A capture that has not completed within CAPTURE_DEADLINE sample cycles fails. TDD gaps and muted periods
-therefore restart the capture inside the slot, and the retry count is reported.
-
-The model's window check uses the exact power Σ(xI² + xQ²) with a floor of 2\ :sup:`25` per window (−39 dBFS
-RMS), which corresponds to a coarse floor of about 2,048. The two can disagree on a window whose power lies within
-the coarse rounding of the floor, and then the RTL and the model place a capture differently. This does not affect
-the bit-exact comparison of coefficients, which hands the RTL's capture to the model, but the two checks are not
-bit-exact with each other.
+address 0. So does a 256-sample window of x whose power Σ(xI² + xQ²) is below the floor (CAPTURE_FLOOR,
+32 bits). The power is exact, on two MULT18, and the check is the model's bit for bit. The firmware sets the
+floor to 2\ :sup:`25` per window (−39 dBFS RMS). A capture that has not completed within CAPTURE_DEADLINE sample
+cycles fails. TDD gaps and muted periods therefore restart the capture inside the slot, and the retry count is
+reported. The x buffer stores only the 32 data bits of the x word, because its top four bits are always
+zero.
 
 Start, completion and abort cross between the sample and adapt domains by four-phase handshakes. The covariance
 array and the host share one read port of the buffers, and the array has priority.
@@ -1100,14 +1096,14 @@ the word widths above.
    * - Actuator, per antenna (2)
      - 6,000 / 16 / 32
      - 4,893 / 16 / 32, 3,828 FF
-     - runs/ooc-actuator-grade8.md, out of context, seeds 1 to 3
+     - runs/ooc-actuator-grade8.md, out of context, seeds 1 to 3 at two commits
    * - Feedback aligner
      - 4,500 / 4 / 10
      - not built (12 MULT18 derived)
      -
    * - Capture buffers
      - 1,000 / 64 / 0
-     - not measured (64 EBR by construction)
+     - not measured (64 EBR and 2 MULT18 by construction)
      -
    * - Covariance array
      - 9,000 / 6 / 28
@@ -1130,10 +1126,10 @@ the word widths above.
      - whole-top run not recorded
      -
 
-The word widths move the multiplier count above the estimate: 64 in the actuators, 12 in the aligner, 48 in the
-array, 18 in the solver and 2 in the generator make 144 of the device's 156. Any further width must go into
+The word widths move the multiplier count above the estimate: 64 in the actuators, 12 in the aligner, 2 for the
+capture window power, 48 in the array, 18 in the solver and 2 in the generator make 146 of the device's 156. Any further width must go into
 LUTs. The generator's extra 2 EBR would disappear if it shared the array's ψ ROM through a read port.
 
-The actuator runs cleared 123 MHz for the sample clock and 82 MHz for the adaptation clock on all three seeds
-(Fmax 141.9 to 151.9 MHz and 269.5 to 299.0 MHz), and the generator 144.0 to 152.1 MHz. Grade 7, the routed
+The actuator runs cleared 123 MHz for the sample clock and 82 MHz for the adaptation clock on all seeds of both
+runs (Fmax 141.9 to 151.9 MHz and 269.5 to 307.8 MHz), and the generator 144.0 to 152.1 MHz. Grade 7, the routed
 whole top and the in-context placement beside the other units are not measured.
