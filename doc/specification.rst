@@ -691,7 +691,8 @@ sample. The total delay T = 32 l\ :sub:`p` + offset gives D = ⌈T/32⌉ and f =
 range, or a parabola that does not open downwards, fails the estimate. The gain is the least-squares fit of
 g · y\ :sub:`unity` to 4 x\ :sub:`cap`, rounded half up to Q3.15 and saturated to 18 bits, where y\ :sub:`unity`
 is the aligner output with g = 32,768. The model does this in integers on a burst of 16,384 samples, and the
-firmware will do it with the same sums.
+firmware will do it with the same sums. Each c(l) fits 44 bits and \|c\|² 88 bits, and the parabola terms need
+about 95 bits, so the RV32 firmware carries them as multi-word integers.
 
 Capture
 -------
