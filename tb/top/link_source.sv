@@ -2,6 +2,7 @@
 module link_source #(
   parameter int LANES = 12
 ) (
+  input  logic             enable,
   input  logic             train_req,
   output logic             clk_p,
   output logic [LANES-1:0] d_p
@@ -35,7 +36,9 @@ module link_source #(
   real         sent_ps [STREAMS][$];
   logic [31:0] sent_words [STREAMS][$];
   bit          loop_mode = 0;
-  logic [31:0] loop_words [STREAMS][$];
+  localparam int LOOP_DEPTH = 16384;
+  logic [31:0] loop_words [STREAMS][LOOP_DEPTH];
+  int          loop_length [STREAMS];
   int          loop_index [STREAMS];
   int          log_base [STREAMS];
 
@@ -52,15 +55,6 @@ module link_source #(
     if (wander_ps == 0.0) return 0.0;
     return wander_ps * $sin(2.0 * 3.14159265358979 * t / wander_period_ps);
   endfunction
-
-  task automatic start();
-    running = 1;
-    frames = 0;
-  endtask
-
-  task automatic stop();
-    running = 0;
-  endtask
 
   task automatic clock_gap(input real duration_ps);
     gap = 1;
@@ -82,8 +76,8 @@ module link_source #(
     foreach (sent_ps[s]) begin
       sent_ps[s].delete();
       sent_words[s].delete();
-      if (loop_words[s].size() > 0)
-        log_base[s] = (loop_index[s] - queue[s].size() + loop_words[s].size()) % loop_words[s].size();
+      if (loop_length[s] > 0)
+        log_base[s] = (loop_index[s] - queue[s].size() + loop_length[s]) % loop_length[s];
     end
   endtask
 
@@ -106,10 +100,10 @@ module link_source #(
       return;
     end
     for (int s = 0; s < STREAMS; s++) begin
-      if (loop_mode && queue[s].size() < 3)
+      if (loop_mode && loop_length[s] > 0 && queue[s].size() < 3)
         for (int k = 0; k < 3; k++) begin
           queue[s].push_back(loop_words[s][loop_index[s]]);
-          loop_index[s] = (loop_index[s] + 1) % loop_words[s].size();
+          loop_index[s] = (loop_index[s] + 1) % loop_length[s];
         end
       if (queue[s].size() >= 3) begin
         for (int k = 0; k < 3; k++) begin
@@ -148,7 +142,8 @@ module link_source #(
     longint index;
     logic [LANES-1:0] bits;
     forever begin
-      wait (running);
+      wait (enable);
+      running = 1;
       plan_events();
       foreach (history[k]) history[k] = '0;
       // first frame on the next reference edge
@@ -156,7 +151,7 @@ module link_source #(
       slip_ps = 0.0;
       index = 0;
       frames = 0;
-      while (running) begin
+      while (enable) begin
         real target;
         automatic int phase = int'(index % 16);
         bit_ps = BIT_PS / (1.0 + ppm * 1.0e-6);
@@ -184,6 +179,7 @@ module link_source #(
         index++;
       end
       clk_p = 1'b0;
+      running = 0;
     end
   end
 

@@ -1,9 +1,10 @@
 #!/bin/sh
-# Top-level testbench: ./tb/top/run.sh {short|long|coverage} [seed]
+# Top-level testbench: ./tb/top/run.sh {short|long|coverage} [seed] [test name pattern]
 set -u
 cd "$(dirname "$0")/../.."
 mode=${1:-short}
 seed=${2:-1}
+only=${3:-.}
 case "$mode" in
   short|long|coverage) ;;
   *) echo "usage: tb/top/run.sh {short|long|coverage} [seed]" >&2; exit 2 ;;
@@ -43,7 +44,7 @@ done
 # tests: one simulation per line of the list, a few at a time
 list=tests/cases/tb_$mode.list
 [ "$mode" = coverage ] && list=tests/cases/tb_short.list
-grep -v '^#' "$list" | grep -v '^$' | while read -r name options; do
+grep -v '^#' "$list" | grep -v '^$' | grep -E "^($only)" | while read -r name options; do
   binary=$build/obj_$mode/Vtb
   [ "$name" = loopback ] && binary=$build/loopback/Vtb
   mkdir -p "$runs/$name"

@@ -5,10 +5,15 @@
   localparam int TRAFFIC = 0, LOW = 1, FULL = 2;
   localparam string LEVEL_NAME [3] = '{"traffic", "low", "full"};
 
-  logic [31:0] stim [3][2][$];
-  logic [31:0] expect_words [2][SETS][$];
-  logic [35:0] table_words [2][SETS][$];
-  logic [7:0]  lag_words [2][$];
+  // Fixed arrays rather than arrays of queues: two-level arrays of queues were filled wrongly by this Verilator.
+  localparam int MAX_WORDS = 16384;
+  int          stim_length = 0;
+  int          stim_level = 0;
+  logic [31:0] stim [3][2][MAX_WORDS];
+  logic [31:0] expect_words [2][SETS][MAX_WORDS];
+  logic [35:0] table_words [2][SETS][4096];
+  logic [35:0] coefficient_words [2][SETS][40];
+  logic [7:0]  lag_words [2][8];
   int          expect_index [2][SETS][logic [31:0]];
 
   task automatic read_hex(input string path, output logic [35:0] words [$]);
@@ -33,36 +38,44 @@
     for (int antenna = 0; antenna < 2; antenna++) begin
       for (int level = 0; level < 3; level++) begin
         read_hex($sformatf("%s/stim_%s_%0d.hex", vector_dir, LEVEL_NAME[level], antenna), words);
-        foreach (words[w]) stim[level][antenna].push_back(words[w][31:0]);
+        foreach (words[w]) stim[level][antenna][w] = words[w][31:0];
+        stim_length = words.size();
       end
       read_hex($sformatf("%s/lag_%0d.hex", vector_dir, antenna), words);
-      foreach (words[w]) lag_words[antenna].push_back(words[w][7:0]);
+      foreach (words[w]) lag_words[antenna][w] = words[w][7:0];
       for (int set = 0; set < SETS; set++) begin
         read_hex($sformatf("%s/expect_%0d_%0d.hex", vector_dir, antenna, set), words);
         foreach (words[w]) begin
-          expect_words[antenna][set].push_back(words[w][31:0]);
+          expect_words[antenna][set][w] = words[w][31:0];
           if (!expect_index[antenna][set].exists(words[w][31:0])) expect_index[antenna][set][words[w][31:0]] = w;
         end
-        read_hex($sformatf("%s/table_%0d_%0d.hex", vector_dir, antenna, set), table_words[antenna][set]);
+        read_hex($sformatf("%s/table_%0d_%0d.hex", vector_dir, antenna, set), words);
+        foreach (words[w]) table_words[antenna][set][w] = words[w];
+        if (set > 0) begin
+          read_hex($sformatf("%s/coef_%0d_%0d.hex", vector_dir, antenna, set), words);
+          foreach (words[w]) coefficient_words[antenna][set][w] = words[w];
+        end
       end
     end
   endtask
 
   // Plays one stimulus level in a loop on both antennas
-  task automatic start_traffic_words(input int antenna, input logic [31:0] words [$]);
-    bb.loop_words[antenna] = words;
+  task automatic start_traffic_words(input int antenna, input int length);
+    for (int k = 0; k < length; k++) bb.loop_words[antenna][k] = stim[stim_level][antenna][k];
+    bb.loop_length[antenna] = length;
     bb.loop_index[antenna] = 0;
     bb.queue[antenna].delete();
     bb.loop_mode = 1;
   endtask
 
   task automatic start_traffic(input int level);
-    for (int antenna = 0; antenna < 2; antenna++) start_traffic_words(antenna, stim[level][antenna]);
+    stim_level = level;
+    for (int antenna = 0; antenna < 2; antenna++) start_traffic_words(antenna, stim_length);
   endtask
 
   // Stimulus index of the n-th logged baseband sample
   function automatic int stim_index(input int antenna, input int n);
-    return (bb.log_base[antenna] + n) % bb.loop_words[antenna].size();
+    return (bb.log_base[antenna] + n) % bb.loop_length[antenna];
   endfunction
 
   // latency found by the last measure_latency
@@ -112,7 +125,7 @@
 
   // The first run of 32 DAC words that equals the expected output of one table set fixes the latency
   task automatic run_measure(input int antenna, input int set, input real after_ps, output bit ok);
-    int size = expect_words[antenna][set].size();
+    int size = stim_length;
     ok = 0;
     foreach (dac.received[antenna][i]) begin
       int m;
@@ -146,7 +159,7 @@
     int  by_slot [longint];
     bit  switched = 0;
     int  since_zero = 99;
-    int  size = expect_words[antenna][old_set].size();
+    int  size = stim_length;
     matched_old = 0;
     matched_new = 0;
     zeros = 0;

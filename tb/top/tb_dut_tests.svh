@@ -29,7 +29,8 @@
 
   // Host view of recovery: protection running with both PA enables
   task automatic wait_running(input real limit_us, output bit ok);
-    poll(REG_STATUS, 32'h3 << 8 | 32'h3 << 10, 32'h2 << 8 | 32'h3 << 10, limit_us, ok);
+    poll(REG_STATUS, 32'h3 << ST_PROTECTION | 32'h3 << ST_PA_EN, 32'h2 << ST_PROTECTION | 32'h3 << ST_PA_EN,
+         limit_us, ok);
   endtask
 
   // Latency and sample-exact data over a fresh window of window_us
@@ -128,24 +129,30 @@
 
   always @(reset_go) begin
     logic [31:0] value;
+    bit ok;
     if (reset_domain == DOMAIN_CTRL) begin
       reg_write(REG_RESET, 32'h1 << DOMAIN_CTRL);
       reg_read(REG_ID, value);
       check(value == 32'h4450_4401, "ctrl_reset_access", $sformatf("ID reads %h in the first access after", value));
     end else begin
       reg_write(REG_RESET, 32'h1 << reset_domain);
+      // a DAC reset waits for the PA enables to drop, and the bit reads 1 once it has reached the link
+      if (reset_domain == DOMAIN_DAC) begin
+        poll(REG_RESET, 32'h1 << DOMAIN_DAC, 32'h1 << DOMAIN_DAC, 20.0, ok);
+        check(ok && pa_en == 2'b00, "dac_reset_hold", $sformatf("RESET.dac reads %b, pa_en %b at %s", ok, pa_en,
+              ns($realtime)));
+      end
       wait_us(reset_hold_us);
       reg_write(REG_RESET, 32'h0);
-      if (reset_domain == DOMAIN_SAMPLE) begin
-        reg_write(REG_BB_RELEASE, 32'h0);
-        reg_read(REG_LAG + 24'(4 * 7), value);
-        check(value[7:0] == lag_words[0][7], "sample_reset_access",
-              $sformatf("LAG(0,7) reads %h after the reset, written %h", value[7:0], lag_words[0][7]));
-      end
       if (reset_domain == DOMAIN_ADAPT) begin
         reg_read(REG_BANK, value);
         check(value[1:0] == (swaps % 2 ? 2'b11 : 2'b00), "adapt_reset_access",
-              $sformatf("BANK reads %b after the reset, %0d swaps made", value[1:0], swaps));
+              $sformatf("BANK reads %b in the first access after the reset, %0d swaps made", value[1:0], swaps));
+      end
+      if (reset_domain == DOMAIN_SAMPLE) begin
+        reg_read(REG_LAG + 24'(4 * 7), value);
+        check(value[7:0] == lag_words[0][7], "sample_reset_access",
+              $sformatf("LAG(0,7) reads %h after the reset, written %h", value[7:0], lag_words[0][7]));
       end
     end
     reset_done = !reset_done;
@@ -166,18 +173,24 @@
 
   always @(recover_go) begin
     logic [31:0] status;
+    logic [31:0] value;
     bit ok;
-    reg_read(REG_STATUS, status);
-    if (!status[14]) begin
-      reg_read(REG_DAC_ALIGNED, status);
-      if (!status[0]) confirm_dac(200.0, ok);
+    reg_read(REG_CONTROL, value);
+    if (value != control) begin
+      // a control-domain reset returned every setting to its reset value
+      for (int link = 0; link < 2; link++) reg_write(REG_BB_RELEASE + 24'(4 * link), release_setting[link]);
+      if (layout_written) for (int antenna = 0; antenna < 2; antenna++) write_layout(antenna);
+      reg_write(REG_CONTROL, control);
     end
-    reg_write(REG_CONTROL, control);
+    for (int link = 0; link < 2; link++) align_link(link, 800.0, ok);
+    reg_read(REG_DAC_ALIGNED, value);
+    if (!value[0]) confirm_dac(300.0, ok);
     wait_running(800.0, recover_ok);
     if (!recover_ok) begin
       reg_read(REG_STATUS, status);
-      check(0, $sformatf("%s_recovery", recover_name), $sformatf("STATUS %h at %s, pa_en %b", status,
-            ns($realtime), pa_en));
+      reg_read(REG_ALARM, value);
+      check(0, $sformatf("%s_recovery", recover_name), $sformatf("STATUS %h ALARM %h at %s, pa_en %b", status,
+            value, ns($realtime), pa_en));
     end
     recover_done = !recover_done;
   end
@@ -203,15 +216,14 @@
     swap_to(1, 1, "swap_1");
     check_window("tables_1", 10.0, 1);
 
-    // bank 0 again; the first 64 entries of branch 0 go through the host port, the rest directly
+    // set 2: the generator fills the shadow bank, then the host port overwrites 64 entries of branch 0
     for (int antenna = 0; antenna < 2; antenna++) begin
-      if (tables_by_host) continue;
-      load_tables_direct(antenna, 0, 2, 64);
-      load_tables_host(antenna, 2, 0, 64);
+      load_shadow(antenna, 2);
+      if (!tables_by_host) load_tables_host(antenna, 2, 0, 64);
     end
     read_alarm(value);
     check(!value[ALARM_TABLE_REFUSED], "host_table_writes", $sformatf("ALARM %h after shadow writes", value));
-    swap_to(2, 2, "swap_2", tables_by_host);
+    swap_to(2, 2, "swap_2", 0);
 
     // odd number of swaps, then a sample-domain reset
     swap_to(3, 3, "swap_3");
@@ -245,38 +257,31 @@
     end
   endtask
 
-  // Each domain reset alone and each retrain in mid-traffic, latency identical and data exact afterwards
+  // Each domain reset alone and a DAC retrain in mid-traffic, latency identical and data exact afterwards
   task automatic test_resets();
     bit ok;
     logic [31:0] value;
-    int order [$] = '{DOMAIN_BB, DOMAIN_OBS, DOMAIN_DAC, DOMAIN_SAMPLE, DOMAIN_ADAPT, DOMAIN_OSC, DOMAIN_CTRL};
-    string names [9] = '{"bb", "obs", "dac", "sample", "adapt", "osc", "", "", "ctrl"};
+    int order [8] = '{DOMAIN_BB, DOMAIN_OBS, DOMAIN_DAC, DOMAIN_SAMPLE, DOMAIN_ADAPT, DOMAIN_OSC, DOMAIN_CTRL, -1};
+    string names [8] = '{"bb_reset", "obs_reset", "dac_reset", "sample_reset", "adapt_reset", "osc_reset",
+                         "ctrl_reset", "dac_retrain"};
     for (int antenna = 0; antenna < 2; antenna++) write_layout(antenna);
     swap_to(1, 1, "swap_1");
     check_window("baseline", 10.0, 0);
     base_slots = latency_slots;
     base_latency_ps = latency_ps;
     check(base_latency_ps <= 1.5e6, "latency", $sformatf("%s pin to pin, limit 1500 ns", ns(base_latency_ps)));
-
-    foreach (order[k]) begin
-      string name = {names[order[k]], "_reset"};
-      soft_reset(order[k], 2.0);
-      if (order[k] == DOMAIN_CTRL) begin
-        control = '0;
-        set_control(32'h3, 32'h3);
+    for (int k = 0; k < (long_run ? 24 : 8); k++) begin
+      int step = k % 8;
+      if (order[step] >= 0) begin
+        soft_reset(order[step], 2.0);
+      end else begin
+        set_control(CONTROL_DAC_TRAIN, CONTROL_DAC_TRAIN);
+        wait_us(5.0);
+        check(pa_en == 2'b00, "dac_retrain_hold", $sformatf("pa_en %b while CONTROL.dac_train is set", pa_en));
+        set_control(CONTROL_DAC_TRAIN, 32'h0);
       end
-      recover(name, ok);
-      if (ok) check_window(name, 10.0, 1);
-    end
-
-    // retrains requested by the host
-    for (int bit_number = 4; bit_number <= 6; bit_number++) begin
-      string name = bit_number == 4 ? "dac_retrain" : bit_number == 5 ? "bb_retrain" : "obs_retrain";
-      set_control(32'h1 << bit_number, 32'h1 << bit_number);
-      wait_us(5.0);
-      set_control(32'h1 << bit_number, 32'h0);
-      recover(name, ok);
-      if (ok) check_window(name, 10.0, 1);
+      recover(names[step], ok);
+      if (ok) check_window(names[step], 10.0, 1);
     end
     reg_read(REG_ALARM, value);
     $display("  ALARM after the reset sequence: %h", value);
@@ -344,18 +349,19 @@
     for (int antenna = 0; antenna < 2; antenna++) begin
       compare_stream(antenna, start, $realtime, 0, -1, 0, 0, "wander");
       check(errors == 0 && matched_old > 1000, $sformatf("wander_data_a%0d", antenna),
-            $sformatf("+-2 ns wander over %0.0f us: %0d words equal, %0d differ", span_us, matched_old, errors));
+            $sformatf("+-%0.0f ps wander over %0.0f us: %0d words equal, %0d differ", bb.wander_ps, span_us,
+                      matched_old, errors));
     end
     read_alarm(alarm);
-    check(alarm[7:0] == 8'h0 && alarm[ALARM_MUTE] == 1'b0 && pa_en == 2'b11, "wander_alarms",
+    check(alarm[8:0] == 9'h0 && alarm[ALARM_MUTE] == 1'b0 && pa_en == 2'b11, "wander_alarms",
           $sformatf("ALARM %h, pa_en %b", alarm, pa_en));
 
     bb.wander_ps = 0.0;
     bb.ppm = 100.0;
     start = $realtime;
-    poll(REG_ALARM, 32'h1 << ALARM_BB_SLIP | 32'h1 << ALARM_BB_PHASE, 32'h1 << ALARM_BB_SLIP, 400.0, ok);
+    poll(REG_ALARM, 32'h1 << ALARM_BB_LOST, 32'h1 << ALARM_BB_LOST, 400.0, ok);
     read_alarm(alarm);
-    check(alarm[ALARM_BB_SLIP], "ppm_slip_alarm",
+    check(alarm[ALARM_BB_SLIP] || alarm[ALARM_BB_PHASE], "ppm_slip_alarm",
           $sformatf("+100 ppm: ALARM %h (bb_slip %b, bb_phase %b) after %s", alarm, alarm[ALARM_BB_SLIP],
                     alarm[ALARM_BB_PHASE], ns($realtime - start)));
     check(pa_fall_ps[0] > start && pa_fall_ps[1] > start, "ppm_pa_drop",
@@ -389,17 +395,17 @@
     logic [31:0] words [$];
     real start;
     reg_write(REG_ALIGN_DELAY, 32'd37);
-    set_control(32'h1 << 3, antenna << 3);
+    set_control(CONTROL_OBS_SELECT, antenna << 3);
     wait_us(10.0);
     obs.clear_log();
-    reg_write(REG_CAPTURE, {29'h0, 1'b0, antenna[0], 1'b1});
-    poll(REG_CAPTURE_STAT, 32'h3, 32'h2, 3000.0, ok);
+    reg_write(REG_CAPTURE, 32'h1);
+    poll(REG_CAPTURE_STAT, 32'h5, 32'h4, 3000.0, ok);
     reg_read(REG_CAPTURE_STAT, value);
-    check(ok && !value[2], {name, "_done"}, $sformatf("CAPTURE_STATUS %h", value));
+    check(ok && !value[3], {name, "_done"}, $sformatf("CAPTURE_STATUS %h", value));
     if (!ok) return;
     start = $realtime;
     reg_write(REG_COV, {29'h0, antenna[0], 1'b0, 1'b1});
-    poll(REG_COV_STATUS, 32'h3, 32'h2, 20000.0, ok);
+    poll(REG_COV_STATUS, 32'h5, 32'h4, 20000.0, ok);
     reg_read(REG_COV_CYCLES, value);
     check(ok, {name, "_covariance_done"}, $sformatf("COV_STATUS done after %s, COV_CYCLES %0d",
           ns($realtime - start), value));

@@ -14,9 +14,13 @@
   localparam logic [23:0] REG_SWAP          = 24'h000304;
   localparam logic [23:0] REG_TABLE_ADDR    = 24'h000310;
   localparam logic [23:0] REG_TABLE_DATA_I  = 24'h000314;
+  localparam logic [23:0] REG_TABLE_REFUSED = 24'h00031C;
+  localparam logic [23:0] REG_COEFF_ADDR    = 24'h000320;
+  localparam logic [23:0] REG_COEFF_DATA_I  = 24'h000324;
+  localparam logic [23:0] REG_GENERATOR     = 24'h00032C;
   localparam logic [23:0] REG_CAPTURE       = 24'h000400;
   localparam logic [23:0] REG_CAPTURE_FLOOR = 24'h000404;
-  localparam logic [23:0] REG_CAPTURE_STAT  = 24'h000408;
+  localparam logic [23:0] REG_CAPTURE_STAT  = 24'h00040C;
   localparam logic [23:0] REG_COV           = 24'h000500;
   localparam logic [23:0] REG_COV_STATUS    = 24'h000504;
   localparam logic [23:0] REG_COV_CYCLES    = 24'h000508;
@@ -29,10 +33,19 @@
   localparam logic [23:0] REG_CAPTURE_Y     = 24'h110000;
   localparam logic [23:0] REG_COV_RESULT    = 24'h200000;
 
-  localparam int ALARM_BB_LOST = 0, ALARM_BB_CLOCK = 1, ALARM_BB_SLIP = 2, ALARM_BB_LANE = 3;
-  localparam int ALARM_BB_PHASE = 4, ALARM_BB_TRAINING = 5, ALARM_BB_MARGIN = 6, ALARM_BB_ARRIVAL = 7;
-  localparam int ALARM_DAC_TRAIN = 16, ALARM_MUTE = 20, ALARM_BUS_ERROR = 21, ALARM_IN_RESET = 22;
-  localparam int ALARM_LAG_REFUSED = 23, ALARM_TABLE_REFUSED = 24, ALARM_SWAP_REFUSED = 26;
+  // ALARM bits; the baseband receiver's alarm vector starts at bit 1
+  localparam int ALARM_BB_LOST = 0, ALARM_BB_MARGIN = 1, ALARM_BB_ARRIVAL = 2, ALARM_BB_SLIP = 3;
+  localparam int ALARM_BB_STUCK = 4, ALARM_BB_PHASE = 5, ALARM_BB_TRAINING = 6, ALARM_BB_CLOCK = 7;
+  localparam int ALARM_BB_FAILED = 8, ALARM_DAC_TRAIN = 18, ALARM_RESTART = 22, ALARM_MUTE = 23;
+  localparam int ALARM_BUS_ERROR = 24, ALARM_IN_RESET = 25, ALARM_LAG_REFUSED = 26, ALARM_TABLE_REFUSED = 27;
+  localparam int ALARM_CAPTURE_FAILED = 28, ALARM_SWAP_REFUSED = 29;
+
+  // STATUS bits
+  localparam int ST_PLL_LOCK = 0, ST_PROTECTION = 7, ST_PA_EN = 9, ST_BANK_VALID = 11, ST_DAC_TRAINING = 13;
+  localparam int ST_BB_ALIGNED = 14, ST_OBS_ALIGNED = 15, ST_OBS_TRAIN_REQUEST = 16, ST_FRAME_ALIGNED = 17;
+
+  localparam logic [31:0] CONTROL_PA = 32'h3, CONTROL_ADAPT = 32'h4, CONTROL_OBS_SELECT = 32'h8;
+  localparam logic [31:0] CONTROL_DAC_TRAIN = 32'h10;
 
   localparam int DOMAIN_BB = 0, DOMAIN_OBS = 1, DOMAIN_DAC = 2, DOMAIN_SAMPLE = 3, DOMAIN_ADAPT = 4;
   localparam int DOMAIN_OSC = 5, DOMAIN_CTRL = 8;
@@ -161,8 +174,57 @@
     dac_done = !dac_done;
   end
 
+  // Waits for a receiver to align. A margin alarm sets the release phase to the arrival phase plus one, and the
+  // observation ADC sends its training pattern while the receiver asks for it.
+  int  align_which;
+  real align_limit_us;
+  bit  align_ok;
+  bit  align_go = 0;
+  bit  align_done = 0;
+  bit  adc_pattern_on = 0;
+
+  task automatic align_link(input int link, input real limit_us, output bit ok);
+    align_which = link;
+    align_limit_us = limit_us;
+    align_go = !align_go;
+    @(align_done);
+    ok = align_ok;
+  endtask
+
+  always @(align_go) begin
+    logic [31:0] status;
+    logic [31:0] alarm;
+    logic [31:0] arrival;
+    real deadline;
+    int  margin_bit;
+    margin_bit = align_which ? 10 : ALARM_BB_MARGIN;
+    deadline = $realtime + align_limit_us * 1.0e6;
+    align_ok = 0;
+    while ($realtime < deadline && !align_ok) begin
+      reg_read(REG_STATUS, status);
+      align_ok = status[ST_BB_ALIGNED + align_which];
+      if (align_which == 1 && status[ST_OBS_TRAIN_REQUEST] != adc_pattern_on) begin
+        adc_pattern_on = status[ST_OBS_TRAIN_REQUEST];
+        adc_training_request(adc_pattern_on);
+      end
+      reg_read(REG_ALARM, alarm);
+      if (!align_ok && alarm[margin_bit]) begin
+        reg_read(REG_BB_ARRIVAL + 24'(4 * align_which), arrival);
+        release_setting[align_which] = (arrival[1:0] + 1) % 3;
+        reg_write(REG_BB_RELEASE + 24'(4 * align_which), release_setting[align_which]);
+        reg_write(REG_ALARM, 32'h1 << margin_bit);
+      end
+    end
+    if (align_which == 1 && adc_pattern_on) begin
+      adc_pattern_on = 0;
+      adc_training_request(0);
+    end
+    align_done = !align_done;
+  end
+
   // Host bring-up: reset, converters out of reset, links aligned, DAC confirmed, PA enables requested
   real bring_up_ps = 0.0;
+  logic [31:0] release_setting [2] = '{0, 0};
 
   task automatic bring_up(output bit ok);
     logic [31:0] value;
@@ -170,10 +232,10 @@
     real start = $realtime;
     ok = 0;
     rst_n = 1'b0;
-    bb.start();
+    bb_on = 1;
     wait_us(1.0);
     rst_n = 1'b1;
-    poll(REG_STATUS, 32'h1, 32'h1, 50.0, step);
+    poll(REG_STATUS, 32'h1 << ST_PLL_LOCK, 32'h1 << ST_PLL_LOCK, 50.0, step);
     if (!step) begin
       check(0, "bring_up", "PLL lock not seen in STATUS within 50 us");
       return;
@@ -181,21 +243,13 @@
     reg_read(REG_ID, value);
     check(value == 32'h4450_4401, "host_id", $sformatf("ID reads %h", value));
     reg_write(REG_CONVERTER, 32'h3);
-    poll(REG_STATUS, 32'h1 << 15, 32'h1 << 15, 400.0, step);
-    if (!step) begin
-      check(0, "bring_up", "baseband link not aligned within 400 us of reset");
-      return;
-    end
-    poll(REG_STATUS, 32'h1 << 16, 32'h1 << 16, 400.0, step);
-    if (!step) begin
-      reg_read(REG_STATUS, value);
-      if (value[17]) begin
-        adc_training_request(1);
-        poll(REG_STATUS, 32'h1 << 16, 32'h1 << 16, 200.0, step);
-        adc_training_request(0);
-      end
+
+    for (int link = 0; link < 2; link++) begin
+      align_link(link, 800.0, step);
       if (!step) begin
-        check(0, "bring_up", "observation link not aligned within 600 us of reset");
+        reg_read(REG_STATUS, value);
+        check(0, "bring_up", $sformatf("%s link not aligned at %s, STATUS %h", link ? "observation" : "baseband",
+              ns($realtime), value));
         return;
       end
     end
@@ -204,8 +258,8 @@
       check(0, "bring_up", "DAC model never reported alignment over SPI");
       return;
     end
-    set_control(32'h3, 32'h3);
-    poll(REG_STATUS, 32'h3 << 8, 32'h2 << 8, 300.0, step);
+    set_control(CONTROL_PA | CONTROL_ADAPT, CONTROL_PA | CONTROL_ADAPT);
+    poll(REG_STATUS, 32'h3 << ST_PROTECTION, 32'h2 << ST_PROTECTION, 300.0, step);
     if (!step || pa_en !== 2'b11) begin
       check(0, "bring_up", $sformatf("protection not running or pa_en %b at %s", pa_en, ns($realtime)));
       return;

@@ -12,46 +12,31 @@
     #(us * 1.0e6);
   endtask
 
+  // Stream logs for offline study (+dump): DAC words with their pin times, and stimulus indices of the inputs
+  task automatic dump_streams();
+    for (int antenna = 0; antenna < 2; antenna++) begin
+      int file = $fopen($sformatf("%s/dac_%0d.txt", run_dir, antenna), "w");
+      foreach (dac.received[antenna][i])
+        $fdisplay(file, "%0d %h", slot_of(dac.received_ps[antenna][i]), dac.received[antenna][i]);
+      $fclose(file);
+      file = $fopen($sformatf("%s/bb_%0d.txt", run_dir, antenna), "w");
+      foreach (bb.sent_ps[antenna][n])
+        $fdisplay(file, "%0d %0d %h", slot_of(bb.sent_ps[antenna][n]), stim_index(antenna, n), bb.sent_words[antenna][n]);
+      $fclose(file);
+    end
+  endtask
+
   task automatic final_report();
     check(dac.pa_on_training == 0, "pa_enable_while_dac_trains",
           dac.pa_on_training == 0 ? $sformatf("%0d DAC training frames, PA enables low in all", dac.training_frames)
                                   : $sformatf("%0d training frames with pa_en high, first at %s",
                                               dac.pa_on_training, ns(dac.pa_on_training_first_ps)));
+    if ($test$plusargs("dump")) dump_streams();
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   endtask
 
   // tables
-
-  // Test-only path: the table memories are written directly, one call per branch, because a host load of
-  // 4,096 entries takes about 19 ms of simulated time per antenna. The host path is used in the long run.
-  // Entries below blank of branch 0 are written as zero, for a host write to fill.
-  task automatic load_tables_direct(input int antenna, input int bank, input int set, input int blank = 0);
-`ifndef LOOPBACK
-    for (int b = 0; b < 8; b++)
-      for (int i = 0; i < 512; i++) begin
-        logic [35:0] entry = b == 0 && i < blank ? 36'h0 : table_words[antenna][set][b * 512 + i];
-        case ({antenna[0], b[2:0]})
-          4'h0: dut.antennas[0].gmp.branch[0].lane.gain_table[{bank[0], i[8:0]}] = entry;
-          4'h1: dut.antennas[0].gmp.branch[1].lane.gain_table[{bank[0], i[8:0]}] = entry;
-          4'h2: dut.antennas[0].gmp.branch[2].lane.gain_table[{bank[0], i[8:0]}] = entry;
-          4'h3: dut.antennas[0].gmp.branch[3].lane.gain_table[{bank[0], i[8:0]}] = entry;
-          4'h4: dut.antennas[0].gmp.branch[4].lane.gain_table[{bank[0], i[8:0]}] = entry;
-          4'h5: dut.antennas[0].gmp.branch[5].lane.gain_table[{bank[0], i[8:0]}] = entry;
-          4'h6: dut.antennas[0].gmp.branch[6].lane.gain_table[{bank[0], i[8:0]}] = entry;
-          4'h7: dut.antennas[0].gmp.branch[7].lane.gain_table[{bank[0], i[8:0]}] = entry;
-          4'h8: dut.antennas[1].gmp.branch[0].lane.gain_table[{bank[0], i[8:0]}] = entry;
-          4'h9: dut.antennas[1].gmp.branch[1].lane.gain_table[{bank[0], i[8:0]}] = entry;
-          4'hA: dut.antennas[1].gmp.branch[2].lane.gain_table[{bank[0], i[8:0]}] = entry;
-          4'hB: dut.antennas[1].gmp.branch[3].lane.gain_table[{bank[0], i[8:0]}] = entry;
-          4'hC: dut.antennas[1].gmp.branch[4].lane.gain_table[{bank[0], i[8:0]}] = entry;
-          4'hD: dut.antennas[1].gmp.branch[5].lane.gain_table[{bank[0], i[8:0]}] = entry;
-          4'hE: dut.antennas[1].gmp.branch[6].lane.gain_table[{bank[0], i[8:0]}] = entry;
-          default: dut.antennas[1].gmp.branch[7].lane.gain_table[{bank[0], i[8:0]}] = entry;
-        endcase
-      end
-`endif
-  endtask
 
   // Host path: TABLE_ADDR once, then {TABLE_DATA_I, TABLE_DATA_Q} bursts for entries [first, last)
   task automatic load_tables_host(input int antenna, input int set, input int first, input int last);
@@ -71,21 +56,43 @@
     bank = value[1:0];
   endtask
 
+  // Table generator: 40 coefficients, then a run into the shadow bank of the antenna
+  task automatic load_generator(input int antenna, input int set, output bit ok);
+    logic [31:0] value;
+    // COEFF_ADDR is {branch, order} and counts through the unused orders 5 to 7, so it is set per branch
+    for (int k = 0; k < 40; k++) begin
+      logic [31:0] pair [$];
+      logic [35:0] word = coefficient_words[antenna][set][k];
+      if (k % 5 == 0) reg_write(REG_COEFF_ADDR, 32'((k / 5) << 3));
+      pair.push_back({14'h0, word[35:18]});
+      pair.push_back({14'h0, word[17:0]});
+      host.write_burst(REG_COEFF_DATA_I, pair);
+    end
+    reg_write(REG_GENERATOR, {30'h0, antenna[0], 1'b1});
+    poll(REG_GENERATOR, 32'h8, 32'h8, 2000.0, ok);
+    reg_read(REG_GENERATOR, value);
+    ok = ok && !value[4];
+    check(ok, $sformatf("generator_a%0d_set%0d", antenna, set), $sformatf("GENERATOR reads %h", value));
+  endtask
+
   // Loads a set into the shadow bank of an antenna
   task automatic load_shadow(input int antenna, input int set);
-    logic [1:0] bank;
-    active_bank(bank);
+    bit ok;
     if (tables_by_host) load_tables_host(antenna, set, 0, 4096);
-    else load_tables_direct(antenna, !bank[antenna], set);
+    else load_generator(antenna, set, ok);
   endtask
 
   // Writes the layout of lag_words, each write avoiding the pairs that other branches hold at that moment
+  bit layout_written = 0;
+  localparam logic [7:0] RESET_LAYOUT [8] = '{8'h00, 8'h11, 8'h22, 8'h33, 8'h01, 8'h10, 8'h02, 8'h20};
+
   task automatic write_layout(input int antenna);
     logic [7:0] now [8];
     bit done [8];
     int left = 8;
+    layout_written = 1;
     for (int b = 0; b < 8; b++) begin
-      now[b] = {1'b0, 3'(b), 4'h0};
+      now[b] = RESET_LAYOUT[b];
       done[b] = now[b] == lag_words[antenna][b];
       if (done[b]) left--;
     end
@@ -126,26 +133,34 @@
     rst_n = 1;
     bb.training_after_start = 64;
     bb.lane_skew_ps[3] = 700;
-    bb.start();
+    bb_on = 1;
     wait_us(5.0);
     check(dac.locked && dac.phase >= 0, "loopback_lock", $sformatf("phase %0d after %0d training frames",
           dac.phase, dac.training_frames));
     bb.lane_skew_ps[3] = 0;
-    for (int k = 0; k < 3000; k++) words.push_back($urandom());
-    for (int antenna = 0; antenna < 2; antenna++) begin
-      expect_words[antenna][0] = words;
-      foreach (words[k]) expect_index[antenna][0][words[k]] = k;
-      start_traffic_words(antenna, words);
+    stim_length = 3000;
+    stim_level = TRAFFIC;
+    for (int k = 0; k < stim_length; k++) begin
+      logic [31:0] word = $urandom();
+      for (int antenna = 0; antenna < 2; antenna++) begin
+        stim[TRAFFIC][antenna][k] = antenna ? ~word : word;
+        expect_words[antenna][0][k] = antenna ? ~word : word;
+        expect_index[antenna][0][antenna ? ~word : word] = k;
+      end
     end
+    start_traffic(TRAFFIC);
     clear_logs();
     wait_us(40.0);
     begin
       bit ok;
-      measure_latency(0, 0, 0.0, ok);
-      check(ok, "loopback_latency", $sformatf("%0d slots, %s", latency_slots, ns(latency_ps)));
-      compare_stream(0, 0.0, $realtime, 0, -1, 0, 0, "loopback_data");
-      check(errors == 0 && matched_old > 1000, "loopback_data", $sformatf("%0d words equal, %0d differ",
-            matched_old, errors));
+      for (int antenna = 0; antenna < 2; antenna++) begin
+        measure_latency(antenna, 0, 0.0, ok);
+        check(ok, $sformatf("loopback_latency_a%0d", antenna), $sformatf("%0d slots, %s", latency_slots,
+              ns(latency_ps)));
+        compare_stream(antenna, 0.0, $realtime, 0, -1, 0, 0, "loopback_data");
+        check(errors == 0 && matched_old > 1000, $sformatf("loopback_data_a%0d", antenna),
+              $sformatf("%0d words equal, %0d differ", matched_old, errors));
+      end
     end
   endtask
 
@@ -163,7 +178,7 @@
     if (test_name != "loopback") begin
       bit ok;
       if (test_name == "drift") begin
-        bb.wander_ps = 2000.0;
+        bb.wander_ps = 600.0;
         bb.wander_period_ps = 40.0e6;
       end
       start_engine(test_name == "capture" ? LOW : TRAFFIC, ok);

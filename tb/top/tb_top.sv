@@ -32,8 +32,12 @@ module tb_top;
   logic adc_training;
   logic obs_train_force = 1'b0;
 
-  link_source #(.LANES(12)) bb (.train_req(bb_train_req), .clk_p(bb_clk_p), .d_p(bb_d_p));
-  link_source #(.LANES(6)) obs (.train_req(adc_training || obs_train_force), .clk_p(obs_clk_p), .d_p(obs_d_p));
+  logic bb_on = 1'b0;
+
+  link_source #(.LANES(12)) bb (.enable(bb_on), .train_req(bb_train_req), .clk_p(bb_clk_p), .d_p(bb_d_p));
+  link_source #(.LANES(6)) obs (
+    .enable(adc_reset_n === 1'b1), .train_req(adc_training || obs_train_force), .clk_p(obs_clk_p), .d_p(obs_d_p)
+  );
   dac_receiver #(.LANES(12)) dac (.clk_p(dac_clk_p), .d_p(dac_d_p), .pa_en(pa_en), .enable(dac_reset_n));
   qspi_master host (.sclk(qspi_sclk), .cs_n(qspi_cs_n), .io(qspi_io));
   converters converters (
@@ -74,12 +78,6 @@ module tb_top;
       ref_clk = ~ref_clk;
       edge_time += REF_PS / 2.0;
     end
-  end
-
-  // ADC: no output while held in reset, training for 4,096 frames after its clock starts
-  always @(adc_reset_n) begin
-    if (adc_reset_n) obs.start();
-    else obs.stop();
   end
 
   // closed loop: both PAs see their DAC stream, the observation ADC sends the selected one
