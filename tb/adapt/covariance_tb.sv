@@ -144,6 +144,7 @@ module covariance_tb;
     end
     $display("%s: %0d of %0d entries differ from the model", folder[which], bad, ENTRIES);
     errors += bad;
+    if (errors != 0) $fatal(1, "FAIL covariance_tb: %0d errors", errors);
   endtask
 
   initial begin

@@ -1,14 +1,42 @@
 #!/usr/bin/env bash
-# Out-of-context synthesis and placement of one adapt block
-#   ooc.sh TOP TAG SEED CLOCK=MHZ [CLOCK=MHZ ...]
+# Out-of-context synthesis and placement of the capture buffers and the covariance array on grade 8
+#   ooc.sh                              both blocks, seeds 1 to 3 side by side
+#   ooc.sh TOP TAG SEED CLOCK=MHZ ...   one block and seed
 set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+
+if [ $# -eq 0 ]; then
+  tag=$(git -C "$root" rev-parse --short HEAD)
+  covariance=(covariance "$tag" SEED clk=82)
+  capture=(capture "$tag" SEED sample_clk=123 adapt_clk=82)
+
+  # seed 1 synthesizes, the other two reuse its netlist
+  for block in covariance capture; do
+    declare -n run=$block
+    "$0" "${run[@]/SEED/1}" || true
+    { "$0" "${run[@]/SEED/2}" || true; } &
+    { "$0" "${run[@]/SEED/3}" || true; } &
+    wait
+  done
+
+  met=0
+  for log in "$root"/build/covariance/ooc/*-"$tag"/pnr-*.log; do
+    echo "$log"
+    grep -E "TRELLIS_COMB:|TRELLIS_FF:|DP16KD:|MULT18X18D:" "$log" | head -4
+    grep "Max frequency" "$log" | tail -n 2
+    grep -q "FAIL at" "$log" || met=$((met + 1))
+  done
+  echo "$met of 6 runs meet every clock"
+  [ "$met" -gt 0 ]
+  exit
+fi
 
 top=$1
 tag=$2
 seed=$3
 shift 3
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/covariance/ooc/$top-$tag
 mkdir -p "$out"
 
@@ -27,4 +55,4 @@ done
 
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json "$out/$top.json" \
   --pre-pack "$out/clocks.py" --seed "$seed" --report "$out/report-$seed.json" \
-  --log "$out/pnr-$seed.log" > /dev/null 2>&1
+  --log "$out/pnr-$seed.log" > /dev/null 2>&1 || { echo "nextpnr failed: $out/pnr-$seed.log"; exit 1; }
