@@ -91,7 +91,7 @@ class DoubleEngine:
         x, y, e = x_cap[first:], y[first:], e[first:]
         cxy = np.sum(np.conj(x) * y)
         return (float(np.sum(np.abs(x) ** 2)), float(np.sum(np.abs(e) ** 2)), float(np.sum(np.abs(y) ** 2)),
-                float(abs(cxy) ** 2))
+                (float(cxy.real), float(cxy.imag)))
 
     def basis(self, x_cap):
         index = fixed.mag_index(np.stack([x_cap.real, x_cap.imag], axis=-1).astype(np.int64))
@@ -139,7 +139,7 @@ class DoubleEngine:
                                scale=[int(s) for s in shift])
 
     def step(self, coefficients, solution):
-        mu = self.settings.mu_numerator * 2.0 ** self.settings.mu_log2
+        mu = self.settings.mu_numerator * 2.0 ** (self.settings.mu_log2 - solution.step_shift)
         return np.asarray(coefficients) - mu * solution.step
 
     def complex_coefficients(self, coefficients):

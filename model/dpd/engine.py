@@ -45,17 +45,15 @@ class FixedEngine:
     # array
 
     def powers(self, x_cap, y):
-        """(Sx, Se, Sy, |Cxy|^2) in array units."""
-        sx, se, sy, (re, im) = fixed.powers(x_cap, y)
-        return sx, se, sy, re * re + im * im
+        """(Sx, Se, Sy, Cxy) in array units, Cxy as an (re, im) pair."""
+        return fixed.powers(x_cap, y)
 
     def accumulate(self, x_cap, y):
         return fixed.covariance(x_cap, y, self.layout, self.psi)
 
     def result_powers(self, result):
-        re, im = result[fixed.ROW_CXY, 0]
         return (result[fixed.ROW_SX, 0][0], result[fixed.ROW_SE, 0][0], result[fixed.ROW_SY, 0][0],
-                re * re + im * im)
+                tuple(result[fixed.ROW_CXY, 0]))
 
     # solver
 
@@ -63,7 +61,7 @@ class FixedEngine:
         return solver.solve(result, self.layout, lam_log2, self.settings)
 
     def step(self, coefficients, solution):
-        return solver.apply_step(coefficients, solution.step, self.settings)
+        return solver.apply_step(coefficients, solution.step, self.settings, solution.step_shift)
 
     def complex_coefficients(self, coefficients):
         return np.array([complex(re, im) for re, im in coefficients]) / 2.0 ** solver.COEFFICIENT_FRACTION

@@ -4,26 +4,40 @@ Slots alternate between the antennas, so each antenna gets one slot every 40 ms.
 runs into the free half of the capture buffer while the current one is accumulated and solved, which is invisible
 here because the slot result does not depend on it. A slot does, in order:
 
-1. If the antenna's active bank differs from its last accepted bank, the rollback check: a capture of 8,192
-   samples with the new tables, a glitch-free swap to the accepted bank, a capture of the same length with those,
-   and a swap back. The drive powers must agree within 0.5 dB, else the pair is retaken once and then the step is
-   rolled back. The step is rolled back if the new capture fails the Sy floor or the gain window, or if its Se/Sx
-   exceeds the accepted tables' by more than 2 dB. Rollback makes the accepted bank active, restores its
-   coefficients, doubles lambda and ends the slot. Acceptance marks the active bank accepted and halves lambda
-   down to its floor.
-2. The main capture of 8,192 valid samples, accumulation, the Sx and Sy floors and the gain window.
-3. The solve. A rank flag writes nothing and ends the slot.
-4. The step, new tables into the shadow bank (which never holds the last accepted tables here) and the swap.
+1. If the antenna's active bank differs from its last accepted bank, the rollback check (Adapter.check): a capture
+   of 8,192 samples with the new tables, a glitch-free swap to the accepted bank, a capture of the same length with
+   those, and a swap back. The step is judged at the drive it was fitted for, so a new-tables capture more than
+   0.5 dB away from the fitting capture's Sx is retaken, and the check is deferred to the next slot when no
+   attempt meets that level (twice at most, then any level will do). A pair that exceeds the 2 dB margin is
+   confirmed by a second pair. Accept goes on to the main capture, and every other outcome ends the slot.
+2. The main capture of 8,192 valid samples, accumulation, the Sx and Sy floors, the gain window and the phase
+   window. A capture that fails the phase window has met a loop whose phase moved since the aligner was set, so
+   the aligner is estimated again before the slot ends.
+3. The solve with the antenna's lambda. A rank flag writes nothing and ends the slot.
+4. The step with mu 2^-s (s is the antenna's step shift), new coefficients and tables into the shadow bank (which
+   never holds the last accepted tables here) and the swap. The drive Sx of the main capture is kept as the level
+   at which the step will be judged.
+
+Damping reacts to the check. Every rollback doubles lambda (up to 2^0), and every accepted step halves it down to
+its floor. Against the unit diagonal of the scaled Gram matrix lambda only matters from about 2^-8, so a step that
+is too long is cured by the step shift instead. The second and every further rollback in a row that is blamed on
+the step raises s by one (up to 4), and s drops by one after 8 accepted steps in a row, so a step length that
+failed is tried again only 320 ms later.
 
 A lost feedback link aborts the slot, makes each antenna's last accepted bank active again and freezes
 adaptation until the link is back and the aligner has been estimated again. An adaptation-domain reset aborts the
-running slot and sets lambda back to its floor; bank bits, accepted flags and each bank's coefficients are kept.
+running slot where it stands (Adapter.reset_at names the stage from STAGES). Bank bits, accepted flags, each bank's
+coefficients, lambda, the step shift and a pending check are kept, because they live in the bank registers and
+the firmware, and the reset says nothing about the loop.
 """
 from dataclasses import dataclass, field
 
 import numpy as np
 
 from . import fixed
+
+STAGES = ("check", "check swap", "check accepted capture", "check swap back", "capture", "accumulate", "solve",
+          "generate", "swap")
 
 
 @dataclass(frozen=True)
@@ -37,10 +51,15 @@ class Thresholds:
     sy_floor: int = 1 << 33
     gain_low: int = 8
     gain_high: int = 32
+    phase_tangent: tuple = (1, 1)
     drive_match: tuple = (1122, 1000)
+    level_match: tuple = (1122, 1000)
+    deferrals: int = 2
     rollback_margin: tuple = (1585, 1000)
     lambda_ceiling_log2: int = 0
     check_attempts: int = 2
+    step_shift_limit: int = 4
+    shift_recovery: int = 8
 
 
 @dataclass
@@ -50,10 +69,16 @@ class AntennaState:
     lam_log2: int
     active: int = 0
     accepted: int = 0
+    step_shift: int = 0
+    blamed: int = 0
+    accepted_run: int = 0
+    fit_drive: tuple = (0, 0)
+    deferred: int = 0
     steps: int = 0
     rollbacks: int = 0
     rank_flags: int = 0
     invalid: int = 0
+    realignments: int = 0
 
     @property
     def pending(self):
@@ -65,28 +90,46 @@ class SlotRecord:
     antenna: int
     events: list = field(default_factory=list)
     lam_log2: int = 0
+    step_shift: int = 0
     normalized_error: float = float("nan")
     flag: str = ""
     min_pivot: float = float("nan")
 
 
+class SlotAborted(Exception):
+    def __init__(self, stage):
+        super().__init__(f"slot aborted at {stage}")
+        self.stage = stage
+
+
+def same_drive(first, second, ratio):
+    """True when two drive powers (Sx, summed samples) agree within ratio = (high, low)."""
+    high, low = ratio
+    a = first[0] * second[1]
+    b = second[0] * first[1]
+    return low * a <= high * b and low * b <= high * a
+
+
 def find_capture(x_cap, ok, start, length, thresholds):
     """First start >= start of `length` samples with every flag set and every window above the floor.
 
-    A cleared flag restarts the capture at the next sample, a weak window at the end of that window, as the
-    capture buffer does. Returns (start or None, where to resume the search).
+    The capture buffer restarts at the next sample after a cleared flag and at the end of a weak window, with
+    windows counted from the capture's own start. Jumping past the last cleared flag, or the last weak window, of
+    the span under test gives the same start as that sample-by-sample rule. Returns (start or None, where to
+    resume the search).
     """
-    power = (x_cap.astype(np.int64) ** 2).sum(axis=1)
+    width = thresholds.window
     total = len(x_cap)
     while start + length <= total:
         bad = np.flatnonzero(~ok[start:start + length])
         if bad.size:
-            start += int(bad[0]) + 1
+            start += int(bad[-1]) + 1
             continue
-        windows = power[start:start + length].reshape(-1, thresholds.window).sum(axis=1)
+        span = x_cap_int(x_cap[start:start + length])
+        windows = (span * span).sum(axis=1).reshape(-1, width).sum(axis=1)
         weak = np.flatnonzero(windows < thresholds.window_floor)
         if weak.size:
-            start += (int(weak[0]) + 1) * thresholds.window
+            start += (int(weak[-1]) + 1) * width
             continue
         return start, start
     return None, start
@@ -98,6 +141,8 @@ class Adapter:
         self.plant = plant
         self.thresholds = thresholds
         self.frozen = False
+        self.abort_at = None
+        self.resets = 0
         self.alignment = [None] * antennas
         self.states = []
         for _ in range(antennas):
@@ -119,35 +164,64 @@ class Adapter:
         return self.alignment[antenna]
 
     def capture(self, antenna, length):
-        """A valid capture (x_cap, y) with the active tables, or None when the deadline passes."""
+        """A valid capture (x_cap, y) with the active tables, or None when the deadline passes.
+
+        The plant delivers the block in pieces. Only the part from the search position on is kept and aligned
+        again, so the work stays linear in the time searched. The last aligned sample waits for the next raw
+        sample, because the fractional filter reads one sample ahead.
+        """
+        t = self.thresholds
         setting = self.alignment[antenna]
         tables = self.active_tables(antenna)
         lead = setting.delay + 8
-        block = length + lead
-        x, y_obs, ok = self.plant.burst(antenna, block, tables)
+        x, y_obs, ok = self.plant.burst(antenna, length + lead + 1, tables)
+        received = length + 1
         search = lead
         while True:
             x_cap, y = self.engine.align(x, y_obs, setting)
-            start, search = find_capture(x_cap_int(x_cap), ok, search, length, self.thresholds)
+            start, search = find_capture(x_cap[:-1], ok[:-1], search, length, t)
             if start is not None:
                 return x_cap[start:start + length], y[start:start + length]
-            if len(x) - lead >= self.thresholds.deadline:
+            if received >= t.deadline:
                 return None
-            more = min(16384, self.thresholds.deadline + lead - len(x))
+            more = min(16384, t.deadline - received)
+            received += more
+            kept = search - lead
             x2, y2, ok2 = self.plant.more(antenna, more, tables)
-            x, y_obs, ok = np.concatenate([x, x2]), np.concatenate([y_obs, y2]), np.concatenate([ok, ok2])
+            x, y_obs, ok = (np.concatenate([x[kept:], x2]), np.concatenate([y_obs[kept:], y2]),
+                            np.concatenate([ok[kept:], ok2]))
+            search = lead
 
     def power_check(self, powers):
-        """'' when Sx, Sy and the gain ratio |Cxy|/Sx pass, else the failing check's name."""
-        sx, _, sy, cxy2 = powers
+        """'' when Sx, Sy, the gain ratio |Cxy|/Sx and the phase of Cxy pass, else the failing check's name.
+
+        The phase window keeps Cxy within +-45 degrees of the real axis that the aligner's gain sets (|Im| <= Re
+        with the default tangent 1/1). Beyond 90 degrees a step acts in reverse, and no damping can save it.
+        """
+        sx, _, sy, (re, im) = powers
         t = self.thresholds
         if sx < t.sx_floor:
             return "Sx floor"
         if sy < t.sy_floor:
             return "Sy floor"
-        if not (t.gain_low * sx * sx <= cxy2 <= t.gain_high * sx * sx):
+        if not (t.gain_low * sx * sx <= re * re + im * im <= t.gain_high * sx * sx):
             return "gain window"
+        numerator, denominator = t.phase_tangent
+        if denominator * abs(im) > numerator * re:
+            return "phase window"
         return ""
+
+    def reset_at(self, stage):
+        """Let an adaptation-domain reset land when the next slot reaches this stage."""
+        if stage not in STAGES:
+            raise ValueError(f"no slot stage {stage!r}, expected one of {STAGES}")
+        self.abort_at = stage
+
+    def stage(self, name):
+        """Stage boundary of a slot, where a reset set by reset_at lands."""
+        if self.abort_at == name:
+            self.abort_at = None
+            raise SlotAborted(name)
 
     # slot
 
@@ -157,28 +231,50 @@ class Adapter:
         if self.frozen:
             record.events.append("frozen")
             return record
-        if state.pending:
-            decision = self.check(antenna, record)
-            if decision == "rollback":
-                state.active = state.accepted
-                state.lam_log2 = min(state.lam_log2 + 1, self.thresholds.lambda_ceiling_log2)
-                state.rollbacks += 1
-                record.events.append("rollback")
-                record.lam_log2 = state.lam_log2
-                return record
-            if decision == "accept":
-                state.accepted = state.active
-                state.lam_log2 = max(state.lam_log2 - 1, self.engine.settings.lambda_floor_log2)
-                record.events.append("accept")
-            else:
-                record.events.append("check without capture")
-                return record
+        try:
+            self.run_slot(antenna, record)
+        except SlotAborted as abort:
+            self.reset_domain()
+            record.events.append(f"reset at {abort.stage}")
+        record.lam_log2 = state.lam_log2
+        record.step_shift = state.step_shift
+        return record
 
-        captured = self.capture(antenna, self.thresholds.capture_length)
+    def run_slot(self, antenna, record):
+        state = self.states[antenna]
+        t = self.thresholds
+        if self.alignment[antenna] is None and not self.realign(antenna, record):
+            return
+        if state.pending:
+            self.stage("check")
+            decision = self.check(antenna, record)
+            if decision in ("rollback", "loop moved", "undecided"):
+                self.roll_back(antenna, record, decision)
+                return
+            if decision == "defer":
+                state.deferred += 1
+                record.events.append("check deferred")
+                return
+            if decision != "accept":
+                record.events.append("check without capture")
+                return
+            state.accepted = state.active
+            state.lam_log2 = max(state.lam_log2 - 1, self.engine.settings.lambda_floor_log2)
+            state.deferred = 0
+            state.blamed = 0
+            state.accepted_run += 1
+            if state.accepted_run >= t.shift_recovery:
+                state.step_shift = max(state.step_shift - 1, 0)
+                state.accepted_run = 0
+            record.events.append("accept")
+
+        self.stage("capture")
+        captured = self.capture(antenna, t.capture_length)
         if captured is None:
             state.invalid += 1
             record.events.append("no valid capture")
-            return record
+            return
+        self.stage("accumulate")
         result = self.engine.accumulate(*captured)
         powers = self.engine.result_powers(result)
         record.normalized_error = powers[1] / max(powers[0], 1) / 4.0
@@ -186,8 +282,11 @@ class Adapter:
         if failed:
             state.invalid += 1
             record.events.append(f"invalid: {failed}")
-            return record
+            if failed == "phase window":
+                self.realign(antenna, record)
+            return
 
+        self.stage("solve")
         solution = self.engine.solve(result, state.lam_log2)
         if solution.pivots:
             record.min_pivot = min(solution.pivots)
@@ -195,47 +294,113 @@ class Adapter:
             state.rank_flags += 1
             record.flag = solution.flag
             record.events.append("rank flag")
-            return record
+            return
 
+        self.stage("generate")
         shadow = 1 - state.active
+        solution.step_shift = state.step_shift
         new = self.engine.step(state.coefficients[state.active], solution)
         state.coefficients[shadow] = new
         state.tables[shadow] = self.engine.tables(new)
+        self.stage("swap")
         state.active = shadow
+        state.fit_drive = (powers[0], len(captured[0]) - fixed.FIRST_SUM_SAMPLE)
+        state.deferred = 0
         state.steps += 1
         record.events.append("step")
-        record.lam_log2 = state.lam_log2
-        return record
 
     def check(self, antenna, record):
+        """Judge the pending step on captures with the new and the accepted tables, at the drive it was fitted for.
+
+        Returns accept, rollback (blamed on the step), loop moved (the accepted tables fail a window too),
+        undecided (the drive powers of a pair never agreed), defer (the new tables' capture never came within
+        level_match of the fitting drive while fewer than `deferrals` checks were deferred) or no capture. A pair
+        that exceeds the margin is confirmed by a second pair, and the sums over both pairs decide.
+        """
+        first = self.check_pair(antenna, record)
+        if isinstance(first, str):
+            return first
+        if self.within_margin(*first, record):
+            return "accept"
+        record.events.append("confirm")
+        second = self.check_pair(antenna, record)
+        if isinstance(second, str):
+            return "loop moved" if second == "loop moved" else "rollback"
+        summed = [tuple(a + b for a, b in zip(x[:2], y[:2])) for x, y in zip(first, second)]
+        return "accept" if self.within_margin(*summed, record) else "rollback"
+
+    def check_pair(self, antenna, record):
+        """Powers (new, accepted) of one valid pair, or the outcome when check_attempts found none."""
         state = self.states[antenna]
         t = self.thresholds
+        summed = t.check_length - fixed.FIRST_SUM_SAMPLE
+        outcome = "defer"
         for _ in range(t.check_attempts):
             new = self.capture(antenna, t.check_length)
-            state.active = state.accepted
-            old = self.capture(antenna, t.check_length)
-            state.active = 1 - state.accepted
-            if new is None or old is None:
+            if new is None:
                 return "no capture"
             new_powers = self.engine.powers(*new)
+            failed_new = self.power_check(new_powers)
+            if not failed_new and state.deferred < t.deferrals and \
+                    not same_drive((new_powers[0], summed), state.fit_drive, t.level_match):
+                record.events.append("level mismatch")
+                continue
+
+            self.stage("check swap")
+            state.active = state.accepted
+            self.stage("check accepted capture")
+            old = self.capture(antenna, t.check_length)
+            self.stage("check swap back")
+            state.active = 1 - state.accepted
+            if old is None:
+                return "no capture"
             old_powers = self.engine.powers(*old)
-            if self.power_check(new_powers):
-                record.events.append(f"new tables fail {self.power_check(new_powers)}")
-                return "rollback"
-            if self.power_check(old_powers):
+            failed_old = self.power_check(old_powers)
+            if failed_old:
+                record.events.append(f"accepted tables fail {failed_old}")
+                outcome = "loop moved"
                 continue
-            sx_new, se_new = new_powers[0], new_powers[1]
-            sx_old, se_old = old_powers[0], old_powers[1]
-            high, low = t.drive_match
-            if low * sx_new > high * sx_old or low * sx_old > high * sx_new:
+            if failed_new:
+                record.events.append(f"new tables fail {failed_new}")
+                return "rollback"
+            if not same_drive((new_powers[0], 1), (old_powers[0], 1), t.drive_match):
                 record.events.append("drive mismatch")
+                outcome = "undecided"
                 continue
-            high, low = t.rollback_margin
-            record.normalized_error = se_new / max(sx_new, 1) / 4.0
-            if low * se_new * sx_old > high * se_old * sx_new:
-                return "rollback"
-            return "accept"
-        return "rollback"
+            return new_powers, old_powers
+        return outcome
+
+    def within_margin(self, new_powers, old_powers, record):
+        """Se/Sx of the new tables at most rollback_margin above that of the accepted tables."""
+        (sx_new, se_new), (sx_old, se_old) = new_powers[:2], old_powers[:2]
+        high, low = self.thresholds.rollback_margin
+        record.normalized_error = se_new / max(sx_new, 1) / 4.0
+        return low * se_new * sx_old <= high * se_old * sx_new
+
+    def roll_back(self, antenna, record, cause):
+        """Accepted bank active again and lambda doubled. The step shift grows from the second rollback in a row
+        that is blamed on the step, because one rollback alone can come from the spread of the check."""
+        state = self.states[antenna]
+        t = self.thresholds
+        state.active = state.accepted
+        state.lam_log2 = min(state.lam_log2 + 1, t.lambda_ceiling_log2)
+        if cause == "rollback":
+            state.blamed += 1
+            if state.blamed >= 2:
+                state.step_shift = min(state.step_shift + 1, t.step_shift_limit)
+        state.accepted_run = 0
+        state.deferred = 0
+        state.rollbacks += 1
+        record.events.append("rollback")
+        if cause == "loop moved":
+            self.realign(antenna, record)
+
+    def realign(self, antenna, record):
+        """Estimate the aligner again with the active tables; without an estimate the antenna does not adapt."""
+        self.states[antenna].realignments += 1
+        found = self.estimate_alignment(antenna)
+        record.events.append("aligner estimated" if found is not None else "no alignment")
+        return found is not None
 
     def feedback_lost(self):
         self.frozen = True
@@ -249,8 +414,9 @@ class Adapter:
         return not self.frozen
 
     def reset_domain(self):
-        for state in self.states:
-            state.lam_log2 = self.engine.settings.lambda_floor_log2
+        """Adaptation-domain reset: the running slot is gone, and nothing that the firmware or the bank
+        registers hold changes."""
+        self.resets += 1
 
 
 def x_cap_int(x_cap):
@@ -258,4 +424,4 @@ def x_cap_int(x_cap):
     x_cap = np.asarray(x_cap)
     if np.iscomplexobj(x_cap):
         return np.stack([x_cap.real, x_cap.imag], axis=-1).astype(np.int64)
-    return x_cap
+    return x_cap.astype(np.int64)

@@ -14,8 +14,9 @@ The solve, for the unknowns u = b*5 + k in branch order (k = 0 only on the lowes
 3. Rank test: LDL^H of A without damping; a pivot below tau = 2^-32 raises the rank flag.
 4. Damped factorization: LDL^H of A + lambda I, lambda = 2^L with L >= the floor -16.
 5. Substitution: forward, times the pivot reciprocals, back (order in substitute); Delta_u = x_u 2^(-t_u).
-6. Step: a_u <- sat32(a_u - Q2.29(mu * Delta_u)) with mu = 3/4, each product rounded in the format and then
-   to Q2.29 (nearest, ties to even). The generator takes sat18((a + 2^13) >> 14) as Q2.15.
+6. Step: a_u <- sat32(a_u - Q2.29(mu 2^-s * Delta_u)) with mu = 3/4 and the firmware's step shift s (0 to 4),
+   each product rounded in the format and then to Q2.29 (nearest, ties to even). The shift only moves the
+   exponent of mu. The generator takes sat18((a + 2^13) >> 14) as Q2.15.
 
 A rank flag writes nothing. Delta is in real units because R is scaled by 2^48 and p by 2^49 in the array.
 """
@@ -253,6 +254,7 @@ class Solution:
     pivots: list = None
     damped_pivots: list = None
     scale: list = None
+    step_shift: int = 0
 
 
 def solve(result, layout, lam_log2, settings=Settings()):
@@ -299,10 +301,10 @@ def saturate_coefficient(value):
     return max(-high - 1, min(high, value))
 
 
-def apply_step(coefficients, step, settings=Settings()):
-    """a <- sat32(a - Q2.29(mu * Delta)); coefficients is a list of 40 (re, im) Q2.29 ints."""
+def apply_step(coefficients, step, settings=Settings(), step_shift=0):
+    """a <- sat32(a - Q2.29(mu 2^-step_shift * Delta)); coefficients is a list of 40 (re, im) Q2.29 ints."""
     arith = Arithmetic(settings.mantissa)
-    mu = (settings.mu_numerator, settings.mu_log2)
+    mu = (settings.mu_numerator, settings.mu_log2 - step_shift)
     updated = []
     for (re, im), (dre, dim) in zip(coefficients, step):
         updated.append((saturate_coefficient(re - arith.to_fixed(arith.mul(mu, dre), COEFFICIENT_FRACTION)),

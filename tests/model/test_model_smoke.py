@@ -227,3 +227,124 @@ def test_feedback_loss_restores_accepted_tables_and_freezes():
     assert adapter.slot(0).events == ["frozen"] and adapter.slot(1).events == ["frozen"]
     assert adapter.feedback_restored()
     assert adapter.slot(0).events == ["step"]
+
+
+# capture search, loop phase, level deferral and adaptation resets
+
+def streaming_start(power, ok, start, length, window, floor):
+    """The capture buffer's rule sample by sample: restart after a cleared flag and after a weak window."""
+    begin = start
+    for n in range(start, len(ok)):
+        if not ok[n]:
+            begin = n + 1
+            continue
+        if (n + 1 - begin) % window == 0 and power[n + 1 - window:n + 1].sum() < floor:
+            begin = n + 1
+            continue
+        if n + 1 - begin == length:
+            return begin
+    return None
+
+
+class RecordedPlant:
+    """Fixed streams handed out in the pieces that the adapter asks for."""
+
+    def __init__(self, x, y_obs, ok):
+        self.x, self.y_obs, self.ok = x, y_obs, ok
+        self.position = 0
+
+    def burst(self, antenna, n, tables):
+        self.position = 0
+        return self.more(antenna, n, tables)
+
+    def more(self, antenna, n, tables):
+        part = slice(self.position, self.position + n)
+        self.position += n
+        return self.x[part], self.y_obs[part], self.ok[part]
+
+
+def test_capture_search_matches_the_sample_rule():
+    rng = np.random.default_rng(9)
+    total = 120000
+    x = rng.integers(-6000, 6000, size=(total, 2))
+    y_obs = rng.integers(-6000, 6000, size=(total, 2))
+    ok = np.ones(total, dtype=bool)
+    ok[np.arange(3000, 70000, 6000) + rng.integers(0, 500, size=12)] = False
+    for begin in (20000, 52000, 77000, 77300):
+        x[begin:begin + 300] = 0
+    engine = FixedEngine()
+    thresholds = firmware.Thresholds(deadline=100000)
+    adapter = firmware.Adapter(engine, RecordedPlant(x, y_obs, ok), thresholds)
+    setting = aligner.Setting(5, 7, (30000, 2000))
+    adapter.alignment[0] = setting
+    found = adapter.capture(0, 8192)
+
+    x_cap, y = engine.align(x, y_obs, setting)
+    power = (x_cap * x_cap).sum(axis=1)
+    start = streaming_start(power, ok, setting.delay + 8, 8192, thresholds.window, thresholds.window_floor)
+    assert start is not None and start > 70000
+    assert (found[0] == x_cap[start:start + 8192]).all() and (found[1] == y[start:start + 8192]).all()
+
+
+def test_turned_loop_makes_no_step_until_the_aligner_is_estimated_again():
+    _, adapter = short_adapter(FixedEngine(), 1)
+    chain = adapter.plant.chains[0]
+    state = adapter.states[0]
+    chain.set("loop_phase", chain.get("loop_phase") + 180)
+    record = adapter.slot(0)
+    assert record.events == ["invalid: phase window", "aligner estimated"], record.events
+    assert state.steps == 0
+    records = [adapter.slot(0) for _ in range(2)]
+    assert [r.events for r in records] == [["step"], ["accept", "step"]]
+    assert records[1].normalized_error < records[0].normalized_error / 4
+
+    chain.set("loop_phase", chain.get("loop_phase") + 100)
+    lam, shift = state.lam_log2, state.step_shift
+    record = adapter.slot(0)
+    assert record.events[-2:] == ["rollback", "aligner estimated"], record.events
+    assert all(e in ("accepted tables fail phase window", "rollback", "aligner estimated") for e in record.events)
+    assert state.active == state.accepted and state.step_shift == shift and state.lam_log2 == lam + 1
+    assert [adapter.slot(0).events for _ in range(2)] == [["step"], ["accept", "step"]]
+
+
+def test_check_waits_for_the_fitting_level():
+    from harness import closed_loop
+    plant, adapter = closed_loop(FixedEngine(), 0)
+    state = adapter.states[0]
+    assert adapter.slot(0).events == ["step"]
+    plant.level = lambda antenna, count: -3.0
+    for _ in range(2):
+        assert adapter.slot(0).events == ["level mismatch", "level mismatch", "check deferred"]
+        assert state.pending
+    record = adapter.slot(0)
+    assert "level mismatch" not in record.events and record.events[0] in ("accept", "rollback"), record.events
+    assert state.deferred == 0
+
+
+def test_adaptation_reset_at_a_stage_keeps_banks_and_damping():
+    engine = FixedEngine()
+    _, adapter = short_adapter(engine, 1)
+    state = adapter.states[0]
+    assert adapter.slot(0).events == ["step"]
+    state.lam_log2, state.step_shift = engine.settings.lambda_floor_log2 + 3, 1
+
+    adapter.reset_at("check accepted capture")
+    record = adapter.slot(0)
+    assert record.events == ["reset at check accepted capture"], record.events
+    assert (state.active, state.accepted) == (0, 0) and state.coefficients[0] == engine.identity()
+    assert (state.lam_log2, state.step_shift) == (engine.settings.lambda_floor_log2 + 3, 1)
+
+    assert adapter.slot(0).events == ["step"]
+    adapter.reset_at("swap")
+    record = adapter.slot(0)
+    assert record.events == ["accept", "reset at swap"], record.events
+    assert state.active == state.accepted == 1
+    for bank in (0, 1):
+        assert np.array_equal(state.tables[bank], engine.tables(state.coefficients[bank]))
+    assert adapter.slot(0).events == ["step"] and adapter.resets == 2
+    try:
+        adapter.reset_at("table write")
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("an unknown stage was accepted")
