@@ -1,0 +1,90 @@
+# Out-of-context covariance array and capture buffers, grade 8
+
+The covariance array and the capture buffers were synthesized and placed on their own to see whether they fit
+their share of the device and clear their clocks with a third in hand. The array runs on the adaptation clock
+alone (82 MHz). The capture writes on the sample clock (123 MHz) and is read on the adaptation clock (82 MHz).
+Both blocks meet every clock on all three seeds. The array was run at commit 07a1917, the capture at 2ffe54c
+(the array's sources and the psi ROM image have not changed since 07a1917).
+
+    tb/adapt/ooc.sh covariance c 1 clk=82        # then seeds 2 and 3 side by side
+    tb/adapt/ooc.sh capture e 1 sample_clk=123 adapt_clk=82
+
+The script runs `read_slang` and `synth_ecp5 -top <block>`, then `nextpnr-ecp5 --85k --package CABGA756
+--speed 8 --out-of-context` per seed, with the clocks set by a pre-pack script. Seeds 2 and 3 of a block ran side
+by side and reused the netlist of seed 1. Called without arguments, the script does the same for both blocks
+at the current commit.
+
+## Results
+
+| block | commit | seed | LUT (TRELLIS_COMB) | FF | DP16KD | MULT18X18D | Fmax adapt clock | Fmax sample clock |
+|---|---|---|---|---|---|---|---|---|
+| covariance | 07a1917 | 1 | 8,525 | 9,838 | 10 | 48 | 133.4 MHz | |
+| covariance | 07a1917 | 2 | 8,525 | 9,838 | 10 | 48 | 137.1 MHz | |
+| covariance | 07a1917 | 3 | 8,525 | 9,838 | 10 | 48 | 136.9 MHz | |
+| capture | 2ffe54c | 1 | 719 | 728 | 64 | 2 | 108.6 MHz | 179.6 MHz |
+| capture | 2ffe54c | 2 | 719 | 728 | 64 | 2 | 105.9 MHz | 181.0 MHz |
+| capture | 2ffe54c | 3 | 719 | 728 | 64 | 2 | 107.9 MHz | 185.5 MHz |
+
+Against the estimates, the array uses 8,525 of its 9,000 LUTs and 48 multipliers, the upper end of its range
+(z exact and A at 36 bits, so each 36 x 18 product takes two MULT18X18D). It holds 10 EBR where the estimate
+has 6. Two of them are the psi ROM (512 x 72), read once per sample and shared by both pipelines through an
+8-deep shift register of psi words, and eight hold the 960 results of 132 bits. The capture uses 719 of its
+1,000 LUTs and its 64 EBR, but also 2 multipliers where the estimate has none. They square xI and xQ for the
+window power check, because the model defines that power exactly as the sum of xI^2 + xQ^2 over the window.
+
+## Array cycle count
+
+A full update takes 786,848 adapt_clk cycles, which is 12.81 ms at 61.44 MHz (from `tb/adapt/run.sh`). That is
+96 passes of 8,192 reads, a gap of 4 cycles between passes so that the ten sums of a pass can be drained before
+the accumulators are cleared for the next one, and 36 cycles of pipeline and final drain. The 20 ms slot then
+has 7.2 ms for the solve (under 3 ms) and the table generation (0.35 ms). The capture of the next antenna runs
+into the free half during the accumulation, so its time (up to the model's deadline of 552,960 sample cycles,
+6 ms) is not added to the slot. If the capture had to run inside the slot instead, the slot would need
+12.81 + 6 + 3 + 0.35 = 22.2 ms and would not fit.
+
+## Accumulator load
+
+The first array run cleared each accumulator by loading the first term of a pass through a multiplexer in front
+of the adder, and zeroed the four upper lanes of the power rows with a multiplexer on the term. Both now use the
+flip-flops' synchronous reset instead (a clear one cycle before the first term, and a reset of the lane sum
+registers for power rows), which costs no LUTs. The run of b9bffc9 itself also showed 50 multipliers, because the psi order was selected
+with a part-select at 18 * (k - 1) and synthesis built the index product from two MULT18X18D. The select is now a
+case statement.
+
+| array version | LUT (TRELLIS_COMB) | FF | Fmax seed 1 |
+|---|---|---|---|
+| load multiplexer (b9bffc9, uncommitted psi select fix) | 10,712 | 9,841 | 130.8 MHz |
+| clear by flip-flop reset (07a1917) | 8,525 | 9,838 | 133.4 MHz |
+
+Every seed is limited by a multiplier used without its internal registers, with about 2 ns of routing on each
+side, as in the actuator. The 66-bit accumulators are split into two 33-bit halves with a registered carry and
+are not on the critical path:
+
+    Info:   clk-to-q  0.40  0.40 Source pipeline[1].psi_v_delayed[0]_TRELLIS_FF_Q_25.Q
+    Info:    routing  2.34  2.73 Net pipeline[1].psi_v_delayed[0][528] (45,32) -> (45,58)
+    Info:      logic  3.07  5.80 Source pipeline[1].product_lane[3].part_high_q_TRELLIS_FF_Q_DI_MULT18X18D_P9.P21
+    Info:    routing  1.70  7.49 Net pipeline[1].product_lane[3].part_high_q_TRELLIS_FF_Q_DI[21] (45,58) -> (45,33)
+
+## Capture write side
+
+The first capture run failed the sample clock on every seed (47.9 to 48.9 MHz at 123 MHz). Its window power
+took the squares of 9-bit rounded magnitudes from a chain of nine LUT adds in one cycle. Pipelining those squares
+over three stages cleared the clock (212 to 223 MHz) but took 1,087 LUTs. The model then turned out to define the
+window power exactly, so the squares moved to two MULT18X18D, which also brought the block under its LUT share.
+The buffer write is registered once more so that the EBR block decode sees no state logic.
+
+| capture version | LUT (TRELLIS_COMB) | FF | MULT18X18D | Fmax sample clock (seeds 1 to 3) |
+|---|---|---|---|---|
+| LUT squares in one cycle (07a1917) | 1,113 | 560 | 0 | 48.7, 47.9, 48.9 MHz (fail) |
+| LUT squares over three stages (uncommitted) | 1,087 | 1,052 | 0 | 216.2, 212.4, 222.6 MHz |
+| exact squares on MULT18X18D (2ffe54c) | 719 | 728 | 2 | 179.6, 181.0, 185.5 MHz |
+
+On the read side the slowest path runs from an EBR output through the 8:1 multiplexer of the y buffer, which is
+built from 2048 x 9 blocks. The x buffer holds only the 32 data bits of its word and maps onto 16384 x 1 blocks
+with no multiplexer.
+
+## Not checked
+
+These are out-of-context runs. The clock crossings between the two capture clocks are not timed here, and hold
+was not analysed. Grade 7 was not run. Neither block has been placed inside the whole design, where the array's
+multipliers compete with the actuators' for the DSP columns.
