@@ -313,8 +313,7 @@ leave the receiver one sample period apart, and the DAC frame takes three sample
 frame groupings are offset, the latency of s1 and s2 differs from that of s0 by a whole number of sample periods
 (at most two). The offset is fixed by the arrival phase, and the latency of each sample stays constant. The
 top-level testbench measures the latency at the pins of dpd_top and requires it to stay within 50 ps over each
-domain reset and retrain. That measurement has not been recorded yet, because the short top-level run does not
-yet bring up the baseband link.
+domain reset and retrain. No run record holds that measurement yet.
 
 Note that the link testbench prints the receive latency as "10.52 samples". That conversion divides by 12.2 ns
 instead of T\ :sub:`s`, and 128,469 ps is 11.84 sample periods.
@@ -369,7 +368,7 @@ The link testbench checks the transmit link with CLKOP_CPHASE 3 and CLKOS_CPHASE
 frame-phase-0 sample edge one VCO period before an edge clock edge. dpd_top uses CPHASE 2 and 11 so that the
 reference falls mid-way between sample edges, and then the frame-phase-0 sample edge, which launches the strobe,
 falls exactly on an edge clock edge. A simulation of clock_reset with link_tx at these settings shows the two
-edges at the same instant, and the link locks there only because of the simulator's event order. Whether that
+edges at the same instant. The link locks there, but only because of the simulator's event order. Whether that
 edge counts decides the strobe hit count, so the divider phase, and with it the DAC latency by one edge clock
 period (4.07 ns), would rest on a path with no timing margin. In the same simulation the edge that starts frame
 phase 1 lies one VCO period before an edge clock edge, so launching the strobe and the write start there would
