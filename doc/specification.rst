@@ -141,7 +141,9 @@ Idle frames
 While the DAC is muted, link_tx sends idle frames that alternate 0x0000 and 0xFFFF on all lanes, one value per
 frame. Mute takes effect on frame boundaries, and the DAC only sees whole idle frames. Each lane therefore
 toggles within any 16 frames, even with no traffic, which lets the far end use the same activity check as our
-receivers. We expect the baseband to send the same idle pattern when it has no traffic.
+receivers. The baseband must send the same idle frames, and not zero samples, whenever it has no traffic (a TDD
+uplink period, for example). Sixteen frames of zero samples look like a stuck link to our receiver, which then
+mutes the DAC, retrains, and unmutes only 100 µs after the link has aligned again.
 
 Receiver
 ~~~~~~~~
