@@ -313,7 +313,7 @@ class Adapter:
         """Judge the pending step on captures with the new and the accepted tables, at the drive it was fitted for.
 
         Returns accept, rollback (blamed on the step), loop moved (the accepted tables fail a window too),
-        undecided (the drive powers of a pair never agreed), defer (the new tables' capture never came within
+        undecided (the drive powers of a pair never agreed, and no attempt found a moved loop), defer (the new tables' capture never came within
         level_match of the fitting drive while fewer than `deferrals` checks were deferred) or no capture. A pair
         that exceeds the margin is confirmed by a second pair, and the sums over both pairs decide.
         """
@@ -365,7 +365,7 @@ class Adapter:
                 return "rollback"
             if not same_drive((new_powers[0], 1), (old_powers[0], 1), t.drive_match):
                 record.events.append("drive mismatch")
-                outcome = "undecided"
+                outcome = "undecided" if outcome == "defer" else outcome
                 continue
             return new_powers, old_powers
         return outcome

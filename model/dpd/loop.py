@@ -90,7 +90,8 @@ def run(model_id, engine, iterations=10, rms_dbfs=-12.0, measure=131072, seed=1,
             report["slots"].append(record)
             if verbose:
                 print(f"  {engine.name} PA {model_id} antenna {antenna}: {', '.join(record.events)} "
-                      f"lambda 2^{record.lam_log2} NMSE {10 * np.log10(record.normalized_error):.1f} dB "
+                      f"lambda 2^{record.lam_log2} shift {record.step_shift} "
+                      f"NMSE {10 * np.log10(record.normalized_error):.1f} dB "
                       f"{record.flag}", flush=True)
     for antenna in (0, 1):
         _, _, _, pa_out = plant.burst(antenna, measure, adapter.active_tables(antenna), outputs=True)
