@@ -435,7 +435,8 @@ Capture and covariance
      - adapt
      - RW
      - 0
-     - [25:0] power floor of every 256-sample window of x, in the capture's coarse power units
+     - [31:0] power floor. A 256-sample window of x passes when the sum of xI^2 + xQ^2 over it, with xI and
+       xQ as integers, is at least this value.
    * - 0x000408
      - CAPTURE_DEADLINE
      - adapt

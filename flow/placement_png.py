@@ -41,8 +41,8 @@ def main():
         match = re.match(r"X(\d+)/Y(\d+)/", bel)
         if not match:
             continue
-        path = cell.get("attributes", {}).get("hdlname", name).split(" ")
-        group = path[0] if len(path) > 1 else "top"
+        # Packed cells keep the hierarchical name of their first member, so its first part names the instance.
+        group = name.split(".")[0] if "." in name and not name.startswith("$") else "top"
         placed.append((int(match.group(1)), int(match.group(2)), group))
     if not placed:
         print(f"FAIL no placed cells in {args.routed}")

@@ -45,7 +45,7 @@ module adapt_regs (
   output logic        capture_start,
   output logic        capture_half,
   input  logic        capture_start_ready,
-  output logic [25:0] capture_floor,
+  output logic [31:0] capture_floor,
   output logic [23:0] capture_deadline,
   input  logic        capture_busy,
   input  logic        capture_busy_half,
@@ -154,7 +154,7 @@ module adapt_regs (
       14'h00CB: read_data = {27'd0, generator_refused_flag, generator_done_flag, generator_busy, generator_antenna,
                              1'b0};
       14'h0100: read_data = {28'd0, readback_half, capture_half, 2'b00};
-      14'h0101: read_data = {6'd0, capture_floor};
+      14'h0101: read_data = capture_floor;
       14'h0102: read_data = {8'd0, capture_deadline};
       14'h0103: read_data = {capture_retries, 9'd0, capture_start_refused, capture_end_cause, capture_failed_flag,
                              capture_done_flag, capture_busy_half, capture_busy};
@@ -315,7 +315,7 @@ module adapt_regs (
                     capture_start         <= adapt_enable;
                   end
                 end
-                14'h0101: capture_floor    <= bus_wdata[25:0];
+                14'h0101: capture_floor    <= bus_wdata;
                 14'h0102: capture_deadline <= bus_wdata[23:0];
                 14'h0140: begin
                   covariance_half    <= bus_wdata[1];

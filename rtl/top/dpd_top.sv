@@ -191,7 +191,7 @@ module dpd_top (
   // capture and covariance
   logic        capture_valid;
   logic        capture_start, capture_half, capture_start_ready;
-  logic [25:0] capture_floor;
+  logic [31:0] capture_floor;
   logic [23:0] capture_deadline;
   logic        capture_busy, capture_busy_half, capture_done, capture_failed;
   logic [1:0]  capture_end_cause;
