@@ -81,7 +81,8 @@ register, and holds the domain until it is written 0.
    * - ctrl
      - rst_n, PLL not locked, RESET.ctrl (4 cycles)
      - Every control-domain register returns to its reset value, including CONTROL, so the PA requests drop and
-       the PA enables follow. ALARM.restart is set. Configuration words return to their reset values and are
+       the PA enables follow. CONVERTER and DAC_ALIGNED keep their values, because only rst_n resets them.
+       ALARM.restart is set. Configuration words return to their reset values and are
        delivered again. The QSPI slave ignores the rest of a transaction in progress. The other domains keep
        running.
    * - sample

@@ -165,7 +165,8 @@ Identification and control
      - RW
      - 0
      - [0] dac_aligned. Set by the host after it has read the DAC's alignment over SPI. Cleared by hardware
-       while a DAC link hold is requested and when the DAC link starts training.
+       while a DAC link hold is requested and when the DAC link starts training. Reset by rst_n only, so it
+       survives a control-domain reset.
    * - 0x000010
      - RESET
      - ctrl
@@ -524,7 +525,8 @@ Converters, aligner and counters
      - ctrl
      - RW
      - 0
-     - [0] dac_reset_n pin, [1] adc_reset_n pin (0 holds the converter in reset)
+     - [0] dac_reset_n pin, [1] adc_reset_n pin (0 holds the converter in reset). Reset by rst_n only, so a
+       control-domain reset does not reset the converters.
    * - 0x000700
      - ALIGN_DELAY
      - sample (config)

@@ -185,8 +185,6 @@ module ctrl_regs (
       spi_divider   <= '0;
       spi_select    <= '0;
       spi_start     <= 1'b0;
-      dac_reset_n   <= 1'b0;
-      adc_reset_n   <= 1'b0;
       signal_lag    <= '{DefaultSignalLag, DefaultSignalLag};
       envelope_lag  <= '{DefaultEnvelopeLag, DefaultEnvelopeLag};
       alarm_local   <= '0;
@@ -224,10 +222,6 @@ module ctrl_regs (
               spi_start <= 1'b1;
               spi_tx    <= bus_wdata[7:0];
             end
-          22'h000182: begin
-            dac_reset_n <= bus_wdata[0];
-            adc_reset_n <= bus_wdata[1];
-          end
           22'h0001C0: align_delay <= bus_wdata[10:0];
           default:
             if (bus_addr[23:6] == 18'h00008) begin
@@ -248,15 +242,29 @@ module ctrl_regs (
   // enables are seen off.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      tx_hold       <= 1'b0;
-      tx_released   <= 1'b0;
+      tx_hold     <= 1'b0;
+      tx_released <= 1'b0;
+    end else begin
+      tx_hold <= dac_reset_bit || dac_train_bit;
+      if (!tx_hold)         tx_released <= 1'b0;
+      else if (tx_hold_ack) tx_released <= 1'b1;
+    end
+
+  // converter state
+  // Only the pin reset clears these, because a control-domain reset must not reset the converters or make the
+  // host confirm a DAC alignment that the DAC has kept.
+  always_ff @(posedge clk or posedge hard_rst)
+    if (hard_rst) begin
+      dac_reset_n   <= 1'b0;
+      adc_reset_n   <= 1'b0;
       dac_aligned   <= 1'b0;
       training_last <= 1'b1;
     end else begin
-      tx_hold       <= dac_reset_bit || dac_train_bit;
       training_last <= dac_training;
-      if (!tx_hold)         tx_released <= 1'b0;
-      else if (tx_hold_ack) tx_released <= 1'b1;
+      if (local_access && bus_write && bus_addr[23:2] == 22'h000182) begin
+        dac_reset_n <= bus_wdata[0];
+        adc_reset_n <= bus_wdata[1];
+      end
       if (tx_hold || (dac_training && !training_last))
         dac_aligned <= 1'b0;
       else if (local_access && bus_write && bus_addr[23:2] == 22'h000003)

@@ -335,8 +335,7 @@ module dpd_top (
     .d({9'd0, obs_link_phase, obs_arrival_phase, 9'd0, bb_link_phase, bb_arrival_phase}),
     .q({obs_arrival, bb_arrival})
   );
-  sync2 #(.RESET_VALUE(1'b1)) watchdog_crossing (.clk(ctrl_clk), .rst(ctrl_rst), .d(watchdog_trip),
-                                                 .q(watchdog_seen));
+  sync2 watchdog_crossing (.clk(ctrl_clk), .rst(ctrl_rst), .d(watchdog_trip), .q(watchdog_seen));
 
   logic bb_aligned_last, obs_aligned_last;
 
