@@ -1,8 +1,62 @@
 # ACPR bar: bit-exact model against the double-precision twin
 
-Command, from model/ at commit b9397fb (about 50 seconds on one core):
+Command, from model/ at commit 55fb82b (40 seconds on one core, pinned with taskset and OMP_NUM_THREADS=1):
 
     python3 -m dpd.loop --verbose
+
+The set-up is unchanged from the previous run below: two antennas per PA model with independent OFDM streams at
+-12 dBFS RMS, ten slots per antenna, the default layout, and the ACPR of the worse adjacent channel over 131,072
+samples with the final active tables. This run has the slot rules of runs/model-rollback.md (level-matched and
+confirmed check, step shift, phase window). The bar is met on all three models, and the largest difference is
+0.15 dB.
+
+| PA model | antenna | without DPD (dBc) | bit-exact after 10 (dBc) | double after 10 (dBc) | difference (dB) |
+|---|---|---|---|---|---|
+| 0 | 0 | -37.51 | -76.36 | -76.51 | +0.15 |
+| 0 | 1 | -37.60 | -76.31 | -76.36 | +0.04 |
+| 1 | 0 | -35.78 | -53.46 | -53.46 | +0.00 |
+| 1 | 1 | -35.65 | -68.77 | -68.80 | +0.02 |
+| 2 | 0 | -34.69 | -54.63 | -54.63 | +0.00 |
+| 2 | 1 | -34.81 | -55.57 | -55.57 | -0.00 |
+
+    PA 1 bit-exact ACPR without DPD -35.78 -35.65  after 10 -53.46 -68.77 dBc  steps [9, 10] rollbacks [1, 0] ...
+    PA 1 bit-exact minus double +0.00 +0.02 dB: within 0.5 dB
+      bit-exact PA 1 antenna 0: confirm, rollback lambda 2^-15 shift 0 NMSE -57.1 dB
+      bit-exact PA 2 antenna 0: confirm, accept, step lambda 2^-16 shift 0 NMSE -37.7 dB
+
+Both engines took the same decisions in every slot. There were no rank flags, no invalid captures, no deferrals
+and no step shift. PA model 1 antenna 0 ends 14 dB worse than in the previous run. Its step of slot 7 raised the
+normalized error from -57.8 to -55.1 dB and was accepted inside the 2 dB margin, the next step was rolled back
+after a confirming pair, and the tables active after slot 10 hold an unchecked step. After 9, 11 and 12 slots the
+same antenna reads -55.44, -67.95 and -68.60 dBc. The previous design shows the same kind of outlier on other
+seeds (seed 3 below), so this is the spread of the check near convergence, not a new fault. The difference to
+the double run, which is what the bar judges, stays at 0.00 dB.
+
+### Other seeds
+
+Run with --seed 2 and --seed 3 at the same commit, and for comparison with the slot rules of the previous run
+(commit b7ff43c, bit-exact only). Worse adjacent channel after ten slots, antenna 0 / antenna 1, in dBc.
+
+| seed | PA model | this run, bit-exact | this run, double | previous rules, bit-exact |
+|---|---|---|---|---|
+| 2 | 0 | -76.07 / -76.28 | -76.10 / -76.35 | -75.84 / -76.26 |
+| 2 | 1 | -67.64 / -67.95 | -67.66 / -67.97 | -67.75 / -67.94 |
+| 2 | 2 | -55.19 / -54.86 | -55.19 / -54.86 | -55.18 / -54.87 |
+| 3 | 0 | -76.09 / -75.83 | -76.09 / -75.94 | -76.06 / -60.91 |
+| 3 | 1 | -67.95 / -67.23 | -67.98 / -67.24 | -67.94 / -60.23 |
+| 3 | 2 | -54.58 / -54.73 | -54.57 / -54.74 | -54.59 / -54.75 |
+
+The largest bit-exact minus double difference over both seeds is 0.11 dB.
+
+### Not checked
+
+Only -12 dBFS was run. TDD gaps, drive steps and the link-loss freeze are covered by the model tests, not by this
+run. The word-width study was not run again, since the datapath, the solver arithmetic and the thresholds it
+sets did not change.
+
+## Previous run
+
+Command, from model/ at commit b9397fb (about 50 seconds on one core): python3 -m dpd.loop --verbose
 
 Each PA model drives two antennas with independent OFDM streams at -12 dBFS RMS. Slots alternate between the
 antennas, ten per antenna, with the default layout and the firmware thresholds of dpd.firmware. The ACPR is the
@@ -25,7 +79,7 @@ Both runs took the same decisions in every slot: nine or ten steps per antenna, 
     PA 0 bit-exact minus double +0.04 +0.08 dB: within 0.5 dB
     PA 2 bit-exact minus double +0.02 +0.00 dB: within 0.5 dB
 
-## Rollback margin
+### Rollback margin
 
 An earlier run compared 4,096-sample check captures with a 1 dB margin and rolled back one or two steps per
 antenna near convergence. Taking two captures of 4,096 samples with the same tables on PA model 1 after six
@@ -42,7 +96,7 @@ raises the error by less than about 2 dB can be accepted, which is the cost of c
 
 PA model 1 was refitted between the two runs, so only the rollback counts compare.
 
-## Not checked
+### Not checked in that run
 
 Only seed 1 and -12 dBFS were run for the bar. TDD gaps, drive steps between captures and the link-loss freeze were
 not part of this run.
