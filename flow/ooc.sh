@@ -11,7 +11,7 @@ mkdir -p "$out"
 
 sources=$(find rtl -name '*.sv' | sort | tr '\n' ' ')
 yosys -q -l "$out/synth.log" -p "
-  read_slang flow/ecp5_cells.sv $sources --top $top
+  read_slang -D SYNTHESIS flow/ecp5_cells.sv $sources --top $top
   synth_ecp5 -top $top -nowidelut -json $out/$top.json
 "
 

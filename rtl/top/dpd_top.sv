@@ -171,8 +171,19 @@ module dpd_top (
   logic [31:0] aligned_x;
   logic [35:0] aligned_y;
 
+  // nextpnr puts CLKDIVF n on edge clock n of bank 6 or 7, so both receivers would want CLKDIV0. Feeding this
+  // link through an edge-clock bridge moves it to edge clock 1. Our simulation models have no bridge, and it
+  // passes its input through unchanged, so simulation uses the pin directly.
+  logic obs_edge_clock;
+
+`ifdef SYNTHESIS
+  ECLKBRIDGECS observation_bridge (.CLK0(obs_clk_p), .CLK1(obs_clk_p), .SEL(1'b0), .ECSOUT(obs_edge_clock));
+`else
+  assign obs_edge_clock = obs_clk_p;
+`endif
+
   link_rx #(.LANES(6)) observation_link (
-    .lvds_clk(obs_clk_p), .lvds_data(obs_d_p),
+    .lvds_clk(obs_edge_clock), .lvds_data(obs_d_p),
     .link_rst_req(obs_reset_request), .link_sclk(obs_sclk), .link_rst(obs_rst), .eye_tap(), .bit_slip(),
     .sample_clk, .sample_rst, .frame_phase,
     .release_phase(sample_obs_release[1:0]), .release_frames(sample_obs_release[3:2]),
