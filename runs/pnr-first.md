@@ -23,8 +23,15 @@ nextpnr places a CLKDIVF at the z-index of its edge clock, and both left-side li
 bank, so both wanted CLKDIV0. A two-receiver test design reproduced it on every combination of the PCLK pins of
 banks 6 and 7. Feeding the observation link's ECLKSYNCB through an ECLKBRIDGECS (both inputs on the forwarded
 clock, SEL low) moves that link to edge clock 1 and CLKDIV1, and the test design then routes at 884 MHz. For this
-run link_rx was patched locally with the bridge on the 6-lane instance. The committed link_rx does not have it,
-so the committed tree still fails to pack. The same test confirmed that the upper-right PLL drives bank 3's
+run link_rx was patched locally with the bridge on the 6-lane instance. The bridge has since moved into dpd_top
+(synthesis only), and the committed tree packs:
+
+| tree | flow/pnr.sh pack |
+|---|---|
+| before, no bridge | `ERROR: failed to route bank 6 ECLK0 to X0/Y46/CLKDIV0.CLKI` |
+| after, bridge in dpd_top | packs, bank 6 ECLK0, bank 7 ECLK1, bank 3 ECLK0 |
+
+The same test confirmed that the upper-right PLL drives bank 3's
 ECLKSYNCB directly (G_JURCPLL0CLKOP), so the DAC link needs no second PLL.
 
 The second local change was the working copies of other blocks as they were at the time of synthesis, which
@@ -82,7 +89,7 @@ run because three clocks miss, and on the stopped seed 1 because its report is m
 
 ## Not checked
 
-- The committed tree, which fails to pack until link_rx carries the bridge.
+- Place and route of the committed tree, which has only been packed.
 - Seeds 3 and 4, and any seed of the committed netlist with the new capture.
 - The sample-clock to dac_sclk frame strobe inside the DAC link: nextpnr does not relate two outputs of one PLL,
   so that path is reported as an unrelated crossing and its timing is not checked.
