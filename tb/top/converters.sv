@@ -25,7 +25,8 @@ module converters (
 
   assign adc_training = adc_control[0];
 
-  always @(dac_locked) begin
+  initial forever begin
+    @(dac_locked);
     if (dac_locked_last && !dac_locked) dac_lost = 1;
     dac_locked_last = dac_locked;
   end

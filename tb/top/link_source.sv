@@ -12,6 +12,9 @@ module link_source #(
 
   localparam int STREAMS = LANES / 6;
 
+  // Per-stream storage has two entries even for one stream: queues in a one-entry array lost their pushes here.
+  localparam int STORE = 2;
+
   // line settings
   real ppm = 0.0;
   real wander_ps = 0.0;
@@ -32,19 +35,27 @@ module link_source #(
   real    last_frame_ps = 0.0;
 
   // payload
-  logic [31:0] queue [STREAMS][$];
-  real         sent_ps [STREAMS][$];
-  logic [31:0] sent_words [STREAMS][$];
+  // Samples waiting to be sent, a ring per stream; pushes come from other modules, which queues did not survive
+  localparam int RING = 4096;
+  logic [31:0] ring [STORE][RING];
+  longint      ring_head [STORE];
+  longint      ring_tail [STORE];
+  real         sent_ps [STORE][$];
+  logic [31:0] sent_words [STORE][$];
   bit          loop_mode = 0;
   localparam int LOOP_DEPTH = 16384;
-  logic [31:0] loop_words [STREAMS][LOOP_DEPTH];
-  int          loop_length [STREAMS];
-  int          loop_index [STREAMS];
-  int          log_base [STREAMS];
+  logic [31:0] loop_words [STORE][LOOP_DEPTH];
+  int          loop_length [STORE];
+  int          loop_index [STORE];
+  int          log_base [STORE];
 
   initial begin
     clk_p = 1'b0;
     d_p = '0;
+    foreach (ring_head[stream]) begin
+      ring_head[stream] = 0;
+      ring_tail[stream] = 0;
+    end
     foreach (lane_skew_ps[lane]) lane_skew_ps[lane] = 0;
   end
 
@@ -68,7 +79,8 @@ module link_source #(
   endtask
 
   task automatic push(input int stream, input logic [31:0] word);
-    queue[stream].push_back(word);
+    ring[stream][ring_tail[stream] % RING] = word;
+    ring_tail[stream]++;
   endtask
 
   // Loop position of the next logged sample
@@ -77,7 +89,7 @@ module link_source #(
       sent_ps[s].delete();
       sent_words[s].delete();
       if (loop_length[s] > 0)
-        log_base[s] = (loop_index[s] - queue[s].size() + loop_length[s]) % loop_length[s];
+        log_base[s] = (loop_index[s] - int'(ring_tail[s] - ring_head[s]) + loop_length[s]) % loop_length[s];
     end
   endtask
 
@@ -96,18 +108,21 @@ module link_source #(
     idle_high = !idle_high;
     if (training) begin
       training_frames++;
+      // an ADC does not hold back the samples it could not send while training
+      if (!loop_mode) foreach (ring_head[stream]) ring_head[stream] = ring_tail[stream];
       for (int lane = 0; lane < LANES; lane++) word[lane] = TRAINING_WORD[lane];
       return;
     end
     for (int s = 0; s < STREAMS; s++) begin
-      if (loop_mode && loop_length[s] > 0 && queue[s].size() < 3)
+      if (loop_mode && loop_length[s] > 0 && ring_tail[s] - ring_head[s] < 3)
         for (int k = 0; k < 3; k++) begin
-          queue[s].push_back(loop_words[s][loop_index[s]]);
+          push(s, loop_words[s][loop_index[s]]);
           loop_index[s] = (loop_index[s] + 1) % loop_length[s];
         end
-      if (queue[s].size() >= 3) begin
+      if (ring_tail[s] - ring_head[s] >= 3) begin
         for (int k = 0; k < 3; k++) begin
-          logic [31:0] sample = queue[s].pop_front();
+          logic [31:0] sample = ring[s][ring_head[s] % RING];
+          ring_head[s]++;
           word[6 * s + 2 * k]     = sample[31:16];
           word[6 * s + 2 * k + 1] = sample[15:0];
           sent_ps[s].push_back(frame_ps + k * SAMPLE_PS);

@@ -64,7 +64,7 @@
     for (int k = 0; k < length; k++) bb.loop_words[antenna][k] = stim[stim_level][antenna][k];
     bb.loop_length[antenna] = length;
     bb.loop_index[antenna] = 0;
-    bb.queue[antenna].delete();
+    bb.ring_head[antenna] = bb.ring_tail[antenna];
     bb.loop_mode = 1;
   endtask
 
@@ -83,7 +83,7 @@
   real    latency_ps = 0.0;
 
   // Heavy checks run in their own processes, so that every call site inlines only the hand-off
-  int  job_antenna, job_set, job_old_set, job_new_set;
+  int  job_antenna, job_set, job_old_set, job_new_set, job_slack;
   real job_from_ps, job_to_ps;
   bit  job_allow_zero, job_transient, job_ok;
   string job_name;
@@ -99,8 +99,10 @@
   endtask
 
   task automatic compare_stream(input int antenna, input real from_ps, input real to_ps, input int old_set,
-                                input int new_set, input bit allow_zero, input bit transient, input string name);
+                                input int new_set, input bit allow_zero, input bit transient, input string name,
+                                input int slack = 0);
     job_antenna = antenna;
+    job_slack = slack;
     job_from_ps = from_ps;
     job_to_ps = to_ps;
     job_old_set = old_set;
@@ -112,14 +114,16 @@
     @(job_done);
   endtask
 
-  always @(measure_toggle) begin
+  initial forever begin
+    @(measure_toggle);
     run_measure(job_antenna, job_set, job_from_ps, job_ok);
     job_done = !job_done;
   end
 
-  always @(compare_toggle) begin
+  initial forever begin
+    @(compare_toggle);
     run_compare(job_antenna, job_from_ps, job_to_ps, job_old_set, job_new_set, job_allow_zero, job_transient,
-                job_name);
+                job_name, job_slack);
     job_done = !job_done;
   end
 
@@ -151,11 +155,18 @@
   int  matched_old, matched_new, zeros, excused, errors, no_input;
   real switch_ps;
 
+  // Muted DAC frames are idle frames, all zeros or all ones on every lane
+  function automatic bit muted_word(input logic [31:0] word);
+    return word == 32'h0 || word == 32'hFFFF_FFFF;
+  endfunction
+
   // Every DAC word of one antenna in [from_ps, to_ps) must equal the expected output of table set old_set, or
-  // of new_set from some sample on (never back), or be zero where muting is allowed. After a zero run the first
-  // 7 words of a restarted actuator see zero history, so they are excused when transient is set.
+  // of new_set from some sample on (never back), or be muted where muting is allowed. After a muted run the
+  // first 7 words of a restarted actuator see zero history, so they are excused when transient is set. With
+  // slack, a word may also match the input up to that many samples off the measured latency.
   task automatic run_compare(input int antenna, input real from_ps, input real to_ps, input int old_set,
-                             input int new_set, input bit allow_zero, input bit transient, input string name);
+                             input int new_set, input bit allow_zero, input bit transient, input string name,
+                             input int slack);
     int  by_slot [longint];
     bit  switched = 0;
     int  since_zero = 99;
@@ -175,15 +186,26 @@
       int     m;
       bit     old_ok, new_ok;
       if (t < from_ps || t >= to_ps) continue;
-      slot = slot_of(t) - latency_slots;
-      if (!by_slot.exists(slot)) begin
+      old_ok = 0;
+      new_ok = 0;
+      m = -1;
+      for (int d = -slack; d <= slack; d++) begin
+        int k;
+        slot = slot_of(t) - latency_slots + d;
+        if (!by_slot.exists(slot)) begin
+          m = -1;
+          break;
+        end
+        k = stim_index(antenna, by_slot[slot]);
+        if (d == 0 || m < 0) m = k;
+        if (got === expect_words[antenna][old_set][k]) old_ok = 1;
+        if (new_set >= 0 && got === expect_words[antenna][new_set][k]) new_ok = 1;
+      end
+      if (m < 0) begin
         no_input++;
         continue;
       end
-      m = stim_index(antenna, by_slot[slot]);
-      old_ok = got === expect_words[antenna][old_set][m];
-      new_ok = new_set >= 0 && got === expect_words[antenna][new_set][m];
-      if (got == 32'h0 && allow_zero && !old_ok && !new_ok) begin
+      if (muted_word(got) && allow_zero && !old_ok && !new_ok) begin
         zeros++;
         since_zero = 0;
         continue;
@@ -215,7 +237,7 @@
       foreach (dac.received[antenna][i]) begin
         real t = dac.received_ps[antenna][i];
         if (t < event_ps) continue;
-        if (dac.received[antenna][i] != 32'h0) start = -1.0;
+        if (!muted_word(dac.received[antenna][i])) start = -1.0;
         else if (start < 0.0) start = t;
         if (start >= 0.0 && t - start >= hold_ps) break;
       end
@@ -229,8 +251,16 @@
   real pa_fall_ps [2] = '{-1.0, -1.0};
   real pa_rise_ps [2] = '{-1.0, -1.0};
 
-  always @(pa_en[0]) if (pa_en[0]) pa_rise_ps[0] = $realtime; else pa_fall_ps[0] = $realtime;
-  always @(pa_en[1]) if (pa_en[1]) pa_rise_ps[1] = $realtime; else pa_fall_ps[1] = $realtime;
+  initial begin
+    logic [1:0] last = 2'b00;
+    forever begin
+      @(pa_en);
+      for (int antenna = 0; antenna < 2; antenna++)
+        if (pa_en[antenna] && !last[antenna]) pa_rise_ps[antenna] = $realtime;
+        else if (!pa_en[antenna] && last[antenna]) pa_fall_ps[antenna] = $realtime;
+      last = pa_en;
+    end
+  end
 
   function automatic real pa_drop_delay(input real event_ps);
     real latest = -1.0;

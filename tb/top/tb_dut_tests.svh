@@ -48,9 +48,10 @@
     @(window_done);
   endtask
 
-  always @(window_go) begin
+  initial forever begin
     bit ok;
     real start;
+    @(window_go);
     clear_logs();
     start = $realtime;
     wait_us(window_us);
@@ -89,9 +90,10 @@
     @(swap_done);
   endtask
 
-  always @(swap_go) begin
+  initial forever begin
     logic [1:0] bank;
     real swap_ps;
+    @(swap_go);
     if (swap_load)
       for (int antenna = 0; antenna < 2; antenna++) load_shadow(antenna, swap_sets[antenna]);
     clear_logs();
@@ -127,9 +129,10 @@
     @(reset_done);
   endtask
 
-  always @(reset_go) begin
+  initial forever begin
     logic [31:0] value;
     bit ok;
+    @(reset_go);
     if (reset_domain == DOMAIN_CTRL) begin
       reg_write(REG_RESET, 32'h1 << DOMAIN_CTRL);
       reg_read(REG_ID, value);
@@ -171,13 +174,15 @@
     ok = recover_ok;
   endtask
 
-  always @(recover_go) begin
+  initial forever begin
     logic [31:0] status;
     logic [31:0] value;
     bit ok;
+    @(recover_go);
     reg_read(REG_CONTROL, value);
     if (value != control) begin
-      // a control-domain reset returned every setting to its reset value
+      // a control-domain reset returned every setting to its reset value, the converter resets included
+      reg_write(REG_CONVERTER, 32'h3);
       for (int link = 0; link < 2; link++) reg_write(REG_BB_RELEASE + 24'(4 * link), release_setting[link]);
       if (layout_written) for (int antenna = 0; antenna < 2; antenna++) write_layout(antenna);
       reg_write(REG_CONTROL, control);
@@ -236,7 +241,7 @@
       recover("sample_reset", ok);
       wait_us(5.0);
       for (int antenna = 0; antenna < 2; antenna++) begin
-        compare_stream(antenna, 0.0, $realtime, set_in_use[antenna], -1, 1, 1, "sample_reset_banks");
+        compare_stream(antenna, 0.0, $realtime, set_in_use[antenna], -1, 1, 1, "sample_reset_banks", 2);
         check(errors == 0 && matched_old > 100, $sformatf("sample_reset_banks_a%0d", antenna),
               $sformatf("after 3 swaps: %0d words on set %0d, %0d muted, %0d restart words, %0d on neither",
                         matched_old, set_in_use[antenna], zeros, excused, errors));
@@ -250,7 +255,7 @@
     recover("adapt_reset", ok);
     wait_us(5.0);
     for (int antenna = 0; antenna < 2; antenna++) begin
-      compare_stream(antenna, 0.0, $realtime, set_in_use[antenna], -1, 1, 0, "adapt_reset_banks");
+      compare_stream(antenna, 0.0, $realtime, set_in_use[antenna], -1, 1, 0, "adapt_reset_banks", 2);
       check(errors == 0 && matched_old > 100, $sformatf("adapt_reset_banks_a%0d", antenna),
             $sformatf("bank 1 kept: %0d words on set %0d, %0d muted, %0d on another set", matched_old,
                       set_in_use[antenna], zeros, errors));
@@ -264,11 +269,11 @@
     int order [8] = '{DOMAIN_BB, DOMAIN_OBS, DOMAIN_DAC, DOMAIN_SAMPLE, DOMAIN_ADAPT, DOMAIN_OSC, DOMAIN_CTRL, -1};
     string names [8] = '{"bb_reset", "obs_reset", "dac_reset", "sample_reset", "adapt_reset", "osc_reset",
                          "ctrl_reset", "dac_retrain"};
-    for (int antenna = 0; antenna < 2; antenna++) write_layout(antenna);
-    swap_to(1, 1, "swap_1");
     check_window("baseline", 10.0, 0);
     base_slots = latency_slots;
     base_latency_ps = latency_ps;
+    for (int antenna = 0; antenna < 2; antenna++) write_layout(antenna);
+    swap_to(1, 1, "swap_1");
     check(base_latency_ps <= 1.5e6, "latency", $sformatf("%s pin to pin, limit 1500 ns", ns(base_latency_ps)));
     for (int k = 0; k < (long_run ? 24 : 8); k++) begin
       int step = k % 8;
@@ -313,6 +318,16 @@
     drop_ps = pa_drop_delay(event_ps);
     check(mute_ps >= 0.0 && mute_ps <= 1.0e6, $sformatf("%s_mute", name),
           mute_ps < 0.0 ? "DAC words not all zero after the fault" : $sformatf("DAC zero %s after the fault", ns(mute_ps)));
+    if (kind == 0 && mute_ps >= 0.0) begin
+      int ones = 0;
+      int total = 0;
+      foreach (dac.received[0][i])
+        if (dac.received_ps[0][i] >= event_ps + mute_ps && dac.received_ps[0][i] < event_ps + mute_ps + 400000.0) begin
+          total++;
+          if (dac.received[0][i] == 32'hFFFF_FFFF) ones++;
+        end
+      check(ones == 0, "mute_value", $sformatf("%0d of %0d muted DAC words of antenna 0 are FFFFFFFF (idle frames), where the interface document has the DAC link send zeros", ones, total));
+    end
     check(drop_ps >= 0.0 && drop_ps <= 1.0e6, $sformatf("%s_pa_drop", name),
           drop_ps < 0.0 ? $sformatf("pa_en still %b", pa_en) : $sformatf("pa_en low %s after the fault", ns(drop_ps)));
     wait_running_pins(800.0, ok, back_ps);
@@ -322,6 +337,14 @@
              : $sformatf("pa_en %b 800 us after the fault", pa_en));
     wait_us(2.0);
     if (ok) check_window($sformatf("%s_traffic", name), 10.0, kind != 1);
+    // the slip moved every later input 4.07 ns late against the reference
+    if (ok && kind == 1) begin
+      check(base_latency_ps - latency_ps > 4000.0 && base_latency_ps - latency_ps < 4140.0, "clock_slip_latency",
+            $sformatf("%s after the slip, %s before: the input moved by one eclk cycle", ns(latency_ps),
+                      ns(base_latency_ps)));
+      base_latency_ps = latency_ps;
+      base_slots = latency_slots;
+    end
     clear_alarm();
   endtask
 

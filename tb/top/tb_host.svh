@@ -87,9 +87,10 @@
     ok = poll_ok;
   endtask
 
-  always @(poll_go) begin
+  initial forever begin
     logic [31:0] value;
     real deadline;
+    @(poll_go);
     deadline = $realtime + poll_limit_us * 1.0e6;
     poll_ok = 0;
     while ($realtime < deadline && !poll_ok) begin
@@ -125,9 +126,10 @@
     reply = spi_reply;
   endtask
 
-  always @(spi_go) begin
+  initial forever begin
     logic [31:0] value;
     bit ok;
+    @(spi_go);
     reg_write(REG_SPI_CONTROL, {16'h0, 8'd3, 6'b0, !spi_to_dac, spi_to_dac});
     reg_write(REG_SPI_DATA, {24'h0, spi_first});
     poll(REG_SPI_DATA, 32'h8000_0000, 32'h0, 20.0, ok);
@@ -161,9 +163,10 @@
     ok = dac_ok;
   endtask
 
-  always @(dac_go) begin
+  initial forever begin
     logic [7:0] status;
     real deadline;
+    @(dac_go);
     deadline = $realtime + dac_limit_us * 1.0e6;
     dac_ok = 0;
     while ($realtime < deadline && !dac_ok) begin
@@ -191,12 +194,13 @@
     ok = align_ok;
   endtask
 
-  always @(align_go) begin
+  initial forever begin
     logic [31:0] status;
     logic [31:0] alarm;
     logic [31:0] arrival;
     real deadline;
     int  margin_bit;
+    @(align_go);
     margin_bit = align_which ? 10 : ALARM_BB_MARGIN;
     deadline = $realtime + align_limit_us * 1.0e6;
     align_ok = 0;

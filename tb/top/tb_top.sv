@@ -88,7 +88,8 @@ module tb_top;
   int     pa_model [2] = '{0, 1};
   longint pa_frames = 0;
 
-  always @(dac.frame_toggle) begin
+  initial forever begin
+    @(dac.frame_toggle);
     if (pa[0] != null) begin
       for (int k = 0; k < 3; k++) begin
         logic [31:0] out [2];
