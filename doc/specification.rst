@@ -408,8 +408,8 @@ alone does. In short:
      - BANK and ACCEPTED keep their values (no reset). The firmware keeps the coefficients, λ, the step shift
        and a pending check.
    * - ctrl
-     - all control registers to their reset values, PA requests drop, QSPI transaction ignored until CS_N rises,
-       ALARM.restart
+     - control registers to their reset values except CONVERTER and DAC_ALIGNED (rst_n only), PA requests drop,
+       QSPI transaction ignored until CS_N rises, ALARM.restart
      - host reprograms CONTROL. Other domains keep running.
    * - osc
      - watchdog held tripped, PA enables cleared
@@ -894,9 +894,16 @@ return. The step shift falls by one after 8 accepted steps in a row, so a step l
 after 320 ms at the earliest. Against the unit diagonal of the scaled Gram matrix λ only has an effect from about
 2\ :sup:`−8`, so an overlong step is cured by the shift rather than by damping.
 
-The 2 dB margin comes from the spread of Se/Sx between two 8,192-sample captures with the same tables (1.7 dB RMS,
-3.3 dB worst, runs/model-acpr-bar.md), and a step in the wrong direction raises Se/Sx by about 5 dB. The
-confirming pair keeps one unlucky pair from rolling back a good step.
+The 2 dB margin comes from the spread of Se/Sx between two 8,192-sample captures with the same tables, 0.76 to
+2.55 dB RMS and up to 5.01 dB worst depending on PA model and drive (runs/model-rollback.md). A step in the wrong
+direction raises Se/Sx by about 5 dB. The confirming pair keeps one unlucky pair from rolling back a good step,
+and the level match keeps a change of traffic level from deciding the check. At ±0.5 dB of drive the merit of a
+step moves by 0.8 dB at most, against up to 4.7 dB at 3 dB.
+
+The check has a limit that verification must allow for. A step that raises the normalized error by less than the
+2 dB margin is accepted, so the rule that a step raising error power is rolled back holds only above the margin
+and the spread of the check. Near convergence such a step can cost far more ACPR than its error suggests (see
+Closed-loop result).
 
 The check needs only the power rows of two captures. The array as built always runs all 96 passes (12.8 ms), so
 two check runs and the main run would not fit a slot. The firmware therefore needs a power-only run of the last
@@ -1101,11 +1108,11 @@ Closed-loop result
 ~~~~~~~~~~~~~~~~~~
 
 In the model, ten slots per antenna on each of the three PA models at −12 dBFS bring the adjacent-channel power
-of the bit-exact run within 0.08 dB of the double-precision twin (runs/model-acpr-bar.md), against the 0.5 dB
-limit. That run used the check as it stood before the level match, the confirming pair, the phase window and the
-step shift were added, and it has not been repeated since.
+of the bit-exact run within 0.15 dB of the double-precision twin with the slot rules above (runs/model-acpr-bar.md,
+seed 1), against the 0.5 dB limit. Seeds 2 and 3 stay within 0.11 dB. Both engines took the same decisions in
+every slot.
 
-.. list-table:: ACPR after ten iterations, worse adjacent channel (dBc)
+.. list-table:: ACPR after ten iterations, worse adjacent channel, antenna 0 / antenna 1 (dBc)
    :header-rows: 1
 
    * - PA model
@@ -1115,19 +1122,24 @@ step shift were added, and it has not been repeated since.
      - Difference (dB)
    * - 0
      - −37.51 / −37.60
-     - −76.35 / −76.13
-     - −76.39 / −76.21
-     - +0.04 / +0.08
+     - −76.36 / −76.31
+     - −76.51 / −76.36
+     - +0.15 / +0.04
    * - 1
      - −35.78 / −35.65
-     - −67.84 / −68.69
-     - −67.83 / −68.70
-     - −0.00 / +0.01
+     - −53.46 / −68.77
+     - −53.46 / −68.80
+     - +0.00 / +0.02
    * - 2
      - −34.69 / −34.81
-     - −54.82 / −55.52
-     - −54.84 / −55.52
-     - +0.02 / +0.00
+     - −54.63 / −55.57
+     - −54.63 / −55.57
+     - +0.00 / −0.00
+
+PA model 1, antenna 0 ends about 14 dB worse than its neighbour. Its step of slot 7 raised the normalized error
+from −57.8 to −55.1 dB and was accepted inside the 2 dB margin, and the next step was rolled back after a
+confirming pair. Both engines show the same outlier, so it does not affect the bar, but it is the cost of the
+check's margin described above.
 
 Resource budget
 ---------------
@@ -1177,8 +1189,8 @@ the word widths above.
      -
    * - Total
      - 44,500 / 127 / 112
-     - whole-top run not recorded
-     -
+     - 25,565 / 112 / 118, 22,913 FF, without solver, RV32 core and full aligner
+     - runs/pnr-first.md, whole top, seed 2
 
 The word widths move the multiplier count above the estimate: 64 in the actuators, 12 in the aligner, 2 for the
 capture window power, 48 in the array, 18 in the solver and 2 in the generator make 146 of the device's 156. Any
@@ -1214,5 +1226,41 @@ adaptation clock) on all seeds:
      - 105.9 to 108.6 MHz
      - runs/ooc-covariance-grade8.md
 
-Grade 7, the links on their own, the routed whole top and the placement of each unit beside the others are not
-measured.
+The first whole-top place and route (runs/pnr-first.md) used the capture's earlier window power in LUTs, so its
+sample clock fails on that path, and both receive link clocks miss by a few per cent in the frame vernier and the
+alignment flags. The other clocks pass, and no hold violation was reported.
+
+.. list-table:: Whole top, grade 8, seed 2 (seed 1 did not finish routing)
+   :header-rows: 1
+
+   * - Clock
+     - Fmax
+     - Required
+     - Worst path
+   * - sample_clk
+     - 48.88 MHz
+     - 92.16 MHz
+     - capture window power (since rebuilt on two MULT18)
+   * - bb_sclk
+     - 118.54 MHz
+     - 122.88 MHz
+     - receive frame vernier
+   * - obs_sclk
+     - 116.46 MHz
+     - 122.88 MHz
+     - receive trained flag to frame vernier
+   * - dac_sclk
+     - 228.26 MHz
+     - 122.88 MHz
+     -
+   * - adapt_clk
+     - 90.34 MHz
+     - 61.44 MHz
+     - table generator ψ to product register
+   * - ctrl_clk
+     - 117.90 MHz
+     - 46.08 MHz
+     -
+
+Grade 7, the links on their own, a whole-top run of the current tree, seeds other than 2, and the timed frame
+strobe inside the DAC link (which nextpnr reports as an unrelated crossing) are not measured.
