@@ -774,17 +774,20 @@ and between passes the ten sums are drained into the result memory.
    * - Total, measured (COV_CYCLES, covariance testbench, default layout)
      - 786,848 = 12.807 ms
 
-A run forms 2 × 5 × 786,432 = 7.86 million complex lane products, and takes 64 % of the 20 ms slot. The plan had separate phases for capture and accumulation. We overlap them
-instead: the next antenna's capture runs into the free half while the current one is accumulated and solved,
-because with LTE TDD configuration 0 (3 ms of uplink in each 5 ms) a slot can start in the uplink each time, and
-a 2 ms retry budget is not enough. The capture deadline is 6 ms (552,960 samples), which spans more than one TDD
-period.
+A run forms 2 × 5 × 786,432 = 7.86 million complex lane products and takes 64 % of the 20 ms slot
+(runs/ooc-covariance-grade8.md).
+
+The plan had separate phases for capture and accumulation. We overlap them instead, and the next antenna's
+capture runs into the free half while the current one is accumulated and solved. With LTE TDD configuration 0
+(3 ms of uplink in each 5 ms) a slot can start in the uplink every time, and a 2 ms retry budget is not enough.
+The capture deadline is therefore 6 ms (552,960 samples), which spans more than one TDD period, and a capture
+inside the slot would need 12.81 + 6 + 3 + 0.35 = 22.2 ms.
 
 Solver and step
 ---------------
 
 The solver is not built. It runs in the adaptation domain, and the model (model/dpd/solver.py) defines it
-exactly. Its number format has a 51-bit mantissa: a nonzero number m · 2\ :sup:`e` has
+exactly. Its number format has a 51-bit mantissa, and a nonzero number m · 2\ :sup:`e` has
 2\ :sup:`50` ≤ \|m\| < 2\ :sup:`51`, and E = e + 50 must lie in −1022 to 1023 (an exponent outside that range is
 an error, not a subnormal or infinity). Add, subtract, multiply, divide and conversion from an integer are each
 correctly rounded to nearest with ties to even. Scaling by a power of two moves only the exponent. A complex
@@ -810,7 +813,7 @@ The unknowns u = 5b + k are taken in branch order, with k = 0 only on the lowest
 #. Rank test. LDLᴴ of A without damping. A pivot below τ = 2\ :sup:`−32` raises the rank flag.
 #. Damped factorization. LDLᴴ of A + λI with λ = 2\ :sup:`L`, L ≥ −16. λ is added once to A\ :sub:`jj` before
    the sum. A damped pivot that is not positive raises the rank flag as well.
-#. Substitution: forward, times the pivot reciprocals, backward. Δ\ :sub:`u` = x\ :sub:`u` · 2\ :sup:`−tu`.
+#. Substitution forward, times the pivot reciprocals, and backward. Δ\ :sub:`u` = x\ :sub:`u` · 2\ :sup:`−tu`.
 #. Step. a\ :sub:`u` ← sat32(a\ :sub:`u` − Q2.29(μ · 2\ :sup:`−s` · Δ\ :sub:`u`)) with μ = 3/4 and the
    antenna's step shift s (0 to 4, see Rollback check), the product rounded in the format and then to Q2.29
    (nearest, ties to even). The shift only moves the exponent of μ. The generator takes sat18(round_14(a)) as
@@ -833,7 +836,7 @@ and the substitution:
    scale:     z_i = y_i · r_i
    backward:  x_i = z_i − Σ_{k>i, ascending} x_k · conj(L_ki)
 
-A rank flag writes nothing: coefficients, tables and banks stay bit-identical, and the slot ends. The model study
+A rank flag writes nothing. Coefficients, tables and banks stay bit-identical, and the slot ends. The model study
 shows the default layout above τ on all three PA models at −12 and −20 dBFS (least pivot 1.5e-3 and 1.6e-7), and
 a duplicated branch, an all-zero capture and a constant envelope flagged (runs/model-word-widths.md).
 
