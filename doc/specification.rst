@@ -467,8 +467,8 @@ Number formats
 
 Values are two's complement. Qm.f gives the scale, value = integer / 2\ :sup:`f`, and the width column gives
 the bits. ``>>`` is an arithmetic (floor) shift, round_n(v) = (v + 2^(n-1)) >> n rounds half up, sat_n clamps to
-the n-bit range, and symsat_n clamps to ±(2^(n-1) − 1). Each cut of a product in the datapath is rounded rather than truncated,
-because a truncation bias summed over 8,192 samples makes the Gram matrix indefinite.
+the n-bit range, and symsat_n clamps to ±(2^(n-1) − 1). Each cut of a product in the datapath is rounded rather
+than truncated, because a truncation bias summed over 8,192 samples makes the Gram matrix indefinite.
 
 .. list-table:: Datapath words
    :header-rows: 1
@@ -849,9 +849,9 @@ Rollback check
 ~~~~~~~~~~~~~~
 
 The plan predicted the previous coefficients' error power from the new capture as
-Σ|e|² + 2μ·Re(Δᴴp) + μ²·ΔᴴRΔ. That prediction uses the same linear model that produced the step, and a step that
-acts in reverse (for example with the feedback phase turned after alignment) is predicted wrongly and kept. The
-check now measures both tables instead, at the drive that the step was fitted for. When an antenna's active bank
+Σ|e|² + 2μ·Re(Δᴴp) + μ²·ΔᴴRΔ. That prediction uses the same linear model that produced the step, and a step
+that acts in reverse (for example with the feedback phase turned after alignment) is predicted wrongly and kept.
+The check now measures both tables instead, at the drive that the step was fitted for. When an antenna's active bank
 differs from its last accepted bank, its next slot begins with a check pair:
 
 #. A capture of 8,192 samples with the new tables. If it passes the power checks but its Sx lies more than 0.5 dB
@@ -879,13 +879,13 @@ differs from its last accepted bank, its next slot begins with a check pair:
      - accepted bank active again, λ doubled (up to 2\ :sup:`0`). From the second rollback in a row of this kind
        the step shift s rises by one (up to 4).
    * - loop moved
-     - the accepted tables failed a power check on the last attempt
+     - no valid pair, and the accepted tables failed a power check on some attempt
      - as rollback without raising s, and the aligner is estimated again
    * - undecided
-     - the drive powers of the pair disagreed on the last attempt
+     - no valid pair, the drive powers of a pair disagreed, and no attempt found a moved loop
      - as rollback without raising s
    * - deferred
-     - only the level of the new tables' capture missed
+     - no valid pair, and only the level of the new tables' capture missed
      - slot ends, the check stays pending
    * - no capture
      - a check capture missed its deadline
