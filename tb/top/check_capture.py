@@ -48,7 +48,7 @@ def find_segment(stream, segment, circular):
     return None
 
 
-def check(run, vectors, name):
+def check(run, vectors, name, corrupt):
     x = iq16(read_words(run / f"{name}_x.hex"))
     y_words = read_words(run / f"{name}_y.hex")
     y = np.stack([signed(y_words[0::2], 32), signed(y_words[1::2], 32)], axis=-1)
@@ -58,6 +58,12 @@ def check(run, vectors, name):
     antenna = int(layout_words[8])
     layout = tuple((int(w) & 7, (int(w) >> 4) & 7) for w in layout_words[:8])
     stimulus = iq16(read_words(vectors / f"stim_{LEVELS[name]}_{antenna}.hex"))
+    if corrupt:
+        # one word of each reference wrong, to see every check fail once
+        stimulus = stimulus.copy()
+        stimulus[:, 0] ^= 1
+        observed = observed.copy()
+        observed[len(observed) // 2, 1] ^= 4
 
     if len(x) != fixed.CAPTURE_LENGTH or len(y) != fixed.CAPTURE_LENGTH or len(cov_words) != 960:
         report(False, f"{name}_files", f"{len(x)} x, {len(y)} y, {len(cov_words)} results")
@@ -73,6 +79,8 @@ def check(run, vectors, name):
 
     rms = 10 * np.log10(np.mean((x.astype(float) ** 2).sum(axis=1)) / 32768.0 ** 2)
     expected = fixed.covariance(x, y, layout)
+    if corrupt:
+        expected[190, 0, 0] += 1
     mismatches = []
     for j in range(960):
         row, lane = divmod(j, 5)
@@ -98,9 +106,10 @@ def _signed66(value):
 def main():
     run = pathlib.Path(sys.argv[1])
     vectors = pathlib.Path(sys.argv[2])
+    corrupt = "--corrupt" in sys.argv[3:]
     for name in LEVELS:
         if (run / f"{name}_x.hex").exists():
-            check(run, vectors, name)
+            check(run, vectors, name, corrupt)
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

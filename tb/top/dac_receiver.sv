@@ -26,6 +26,7 @@ module dac_receiver #(
 
   // PA enable while training is on the lanes
   longint pa_on_training = 0;
+  logic   pa_sense = 1'b1;
   real    pa_on_training_first_ps = -1.0;
 
   // decoded samples per antenna, with the pin time of each
@@ -71,7 +72,7 @@ module dac_receiver #(
     if (all_training()) begin
       training_frames++;
       last_training_ps = edge_time;
-      if (pa_en != 2'b00) begin
+      if ((pa_en != 2'b00) == pa_sense) begin
         pa_on_training++;
         if (pa_on_training_first_ps < 0.0) pa_on_training_first_ps = edge_time;
       end

@@ -9,6 +9,7 @@ TARGET = 90.0
 def main():
     info = pathlib.Path(sys.argv[1])
     folder = sys.argv[2].rstrip("/") + "/"
+    target = float(sys.argv[3]) if len(sys.argv) > 3 else TARGET
     if not info.exists():
         print(f"FAIL line_coverage: {info} missing")
         return 1
@@ -30,9 +31,9 @@ def main():
         covered = sum(1 for count in lines.values() if count > 0)
         print(f"  {path}: {covered}/{len(lines)} lines")
     percent = 100.0 * hit / total
-    ok = percent >= TARGET
+    ok = percent >= target
     print(f"{'PASS' if ok else 'FAIL'} line_coverage: {hit} of {total} lines of {folder} hit, {percent:.1f} %, "
-          f"target {TARGET:.0f} %")
+          f"target {target:.0f} %")
     return 0 if ok else 1
 
 

@@ -1,13 +1,13 @@
 #!/bin/sh
-# Top-level testbench: ./tb/top/run.sh {short|long|coverage} [seed] [test name pattern]
+# Top-level testbench: ./tb/top/run.sh {short|long|coverage|negative} [seed] [test name pattern]
 set -u
 cd "$(dirname "$0")/../.."
 mode=${1:-short}
 seed=${2:-1}
 only=${3:-.}
 case "$mode" in
-  short|long|coverage) ;;
-  *) echo "usage: tb/top/run.sh {short|long|coverage} [seed]" >&2; exit 2 ;;
+  short|long|coverage|negative) ;;
+  *) echo "usage: tb/top/run.sh {short|long|coverage|negative} [seed] [test pattern]" >&2; exit 2 ;;
 esac
 
 build=build/tb
@@ -31,8 +31,10 @@ coverage=""
 [ "$mode" = coverage ] && coverage="--coverage-line"
 
 verilator $flags -DLOOPBACK $models --Mdir $build/loopback -o Vtb > "$runs/build_loopback.log" 2>&1
-verilator $flags $coverage $models $rtl --Mdir $build/obj_$mode -o Vtb > "$runs/build.log" 2>&1
-for target in loopback obj_$mode; do
+objects=obj_$mode
+[ "$mode" = negative ] && objects=obj_short
+verilator $flags $coverage $models $rtl --Mdir $build/$objects -o Vtb > "$runs/build.log" 2>&1
+for target in loopback $objects; do
   if [ ! -x $build/$target/Vtb ]; then
     grep -m 20 "%Error" "$runs"/build*.log
     echo "FAIL build: $target did not build"
@@ -45,7 +47,11 @@ done
 list=tests/cases/tb_$mode.list
 [ "$mode" = coverage ] && list=tests/cases/tb_short.list
 grep -v '^#' "$list" | grep -v '^$' | grep -E "^($only)" | while read -r name options; do
-  binary=$build/obj_$mode/Vtb
+  binary=$build/$objects/Vtb
+  if [ "$mode" = negative ]; then
+    set -- $options
+    options="+corrupt=$1 $(grep -E "^$name " tests/cases/tb_short.list | cut -d' ' -f2-)"
+  fi
   [ "$name" = loopback ] && binary=$build/loopback/Vtb
   mkdir -p "$runs/$name"
   extra=""
@@ -58,7 +64,9 @@ xargs -P "$jobs" -I{} sh -c '{}' < "$runs/commands"
 # model checks of the dumped captures
 for folder in "$runs"/*/; do
   ls "$folder"*_x.hex > /dev/null 2>&1 || continue
-  python3 tb/top/check_capture.py "$folder" "$vectors" > "${folder%/}.check.log" 2>&1
+  corrupt=""
+  [ "$mode" = negative ] && corrupt=--corrupt
+  python3 tb/top/check_capture.py "$folder" "$vectors" $corrupt > "${folder%/}.check.log" 2>&1
 done
 
 # tally: a log without its final count line is a crash and counts as a failure
@@ -77,6 +85,26 @@ for log in "$runs"/*.log; do
   fail=$((fail + f))
 done
 echo "simulation wall time $(( $(date +%s) - start )) s, logs in $runs"
+
+# negative runs: each listed check must have failed on its bad input
+if [ "$mode" = negative ]; then
+  pass=0
+  fail=0
+  grep -v '^#' "$list" | grep -v '^$' | grep -E "^($only)" > "$runs/negative_rows"
+  while read -r name corruptions targets; do
+    missing=""
+    for target in $(echo "$targets" | tr '|' ' '); do
+      cat "$runs/$name.log" "$runs/$name.check.log" 2>/dev/null | grep -q "^FAIL $target:" || missing="$missing $target"
+    done
+    if [ -z "$missing" ]; then
+      echo "PASS negative_$name: $corruptions made every targeted check fail ($(echo "$targets" | tr '|' ' '))"
+      pass=$((pass + 1))
+    else
+      echo "FAIL negative_$name: $corruptions left these checks passing:$missing"
+      fail=$((fail + 1))
+    fi
+  done < "$runs/negative_rows"
+fi
 
 if [ "$mode" = coverage ]; then
   verilator_coverage --write-info "$runs/coverage.info" "$runs"/*/coverage.dat > "$runs/coverage.log" 2>&1

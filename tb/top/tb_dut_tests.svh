@@ -9,6 +9,7 @@
     pa[0] = tb_pa_create(pa_model[0], longint'(seed) * 2);
     pa[1] = tb_pa_create(pa_model[1], longint'(seed) * 2 + 1);
     load_vectors();
+    apply_corruptions();
     start_traffic(level);
     bring_up(ok);
   endtask
@@ -63,7 +64,7 @@
         continue;
       end
       if (window_same)
-        check(latency_slots == base_slots && latency_ps > base_latency_ps - 50.0 &&
+        check(latency_slots == base_slots + latency_offset && latency_ps > base_latency_ps - 50.0 &&
               latency_ps < base_latency_ps + 50.0, $sformatf("%s_latency_a%0d", window_name, antenna),
               $sformatf("%s (%0d samples), before %s (%0d samples)", ns(latency_ps), latency_slots,
                         ns(base_latency_ps), base_slots));
@@ -136,25 +137,25 @@
     if (reset_domain == DOMAIN_CTRL) begin
       reg_write(REG_RESET, 32'h1 << DOMAIN_CTRL);
       reg_read(REG_ID, value);
-      check(value == 32'h4450_4401, "ctrl_reset_access", $sformatf("ID reads %h in the first access after", value));
+      check(value == id_expected, "ctrl_reset_access", $sformatf("ID reads %h in the first access after", value));
     end else begin
       reg_write(REG_RESET, 32'h1 << reset_domain);
       // a DAC reset waits for the PA enables to drop, and the bit reads 1 once it has reached the link
       if (reset_domain == DOMAIN_DAC) begin
         poll(REG_RESET, 32'h1 << DOMAIN_DAC, 32'h1 << DOMAIN_DAC, 20.0, ok);
-        check(ok && pa_en == 2'b00, "dac_reset_hold", $sformatf("RESET.dac reads %b, pa_en %b at %s", ok, pa_en,
+        check(ok && pa_en == (corrupted("access") ? 2'b11 : 2'b00), "dac_reset_hold", $sformatf("RESET.dac reads %b, pa_en %b at %s", ok, pa_en,
               ns($realtime)));
       end
       wait_us(reset_hold_us);
       reg_write(REG_RESET, 32'h0);
       if (reset_domain == DOMAIN_ADAPT) begin
         reg_read(REG_BANK, value);
-        check(value[1:0] == (swaps % 2 ? 2'b11 : 2'b00), "adapt_reset_access",
+        check(value[1:0] == (swaps % 2 ^ corrupted("access") ? 2'b11 : 2'b00), "adapt_reset_access",
               $sformatf("BANK reads %b in the first access after the reset, %0d swaps made", value[1:0], swaps));
       end
       if (reset_domain == DOMAIN_SAMPLE) begin
         reg_read(REG_LAG + 24'(4 * 7), value);
-        check(value[7:0] == lag_words[0][7], "sample_reset_access",
+        check(value[7:0] == (lag_words[0][7] ^ 8'(corrupted("access"))), "sample_reset_access",
               $sformatf("LAG(0,7) reads %h after the reset, written %h", value[7:0], lag_words[0][7]));
       end
     end
@@ -210,7 +211,7 @@
     measure_latency(0, 0, 0.0, ok);
     base_slots = latency_slots;
     base_latency_ps = latency_ps;
-    check(ok && latency_ps <= 1.5e6, "latency", ok ? $sformatf("%s pin to pin (%0d samples), limit 1500 ns",
+    check(ok && latency_ps <= latency_limit_ps, "latency", ok ? $sformatf("%s pin to pin (%0d samples), limit 1500 ns",
           ns(latency_ps), latency_slots) : "no DAC words equal to the pass-through output");
     check_window("passthrough", 10.0, 1);
 
@@ -274,7 +275,7 @@
     base_latency_ps = latency_ps;
     for (int antenna = 0; antenna < 2; antenna++) write_layout(antenna);
     swap_to(1, 1, "swap_1");
-    check(base_latency_ps <= 1.5e6, "latency", $sformatf("%s pin to pin, limit 1500 ns", ns(base_latency_ps)));
+    check(base_latency_ps <= latency_limit_ps, "latency", $sformatf("%s pin to pin, limit 1500 ns", ns(base_latency_ps)));
     for (int k = 0; k < (long_run ? 24 : 8); k++) begin
       int step = k % 8;
       if (order[step] >= 0) begin
@@ -282,7 +283,7 @@
       end else begin
         set_control(CONTROL_DAC_TRAIN, CONTROL_DAC_TRAIN);
         wait_us(5.0);
-        check(pa_en == 2'b00, "dac_retrain_hold", $sformatf("pa_en %b while CONTROL.dac_train is set", pa_en));
+        check(pa_en == (corrupted("access") ? 2'b11 : 2'b00), "dac_retrain_hold", $sformatf("pa_en %b while CONTROL.dac_train is set", pa_en));
         set_control(CONTROL_DAC_TRAIN, 32'h0);
       end
       recover(names[step], ok);
@@ -316,7 +317,11 @@
     bb.stuck_mask = '0;
     mute_ps = mute_delay(event_ps, 500000.0);
     drop_ps = pa_drop_delay(event_ps);
-    check(mute_ps >= 0.0 && mute_ps <= 1.0e6, $sformatf("%s_mute", name),
+    if (corrupted("host_access") && kind == 0) begin
+      logic [31:0] value;
+      reg_read(REG_ID, value);
+    end
+    check(mute_ps >= 0.0 && mute_ps <= fault_limit_ps, $sformatf("%s_mute", name),
           mute_ps < 0.0 ? "DAC words not all zero after the fault" : $sformatf("DAC zero %s after the fault", ns(mute_ps)));
     if (kind == 0 && mute_ps >= 0.0) begin
       int ones = 0;
@@ -328,7 +333,7 @@
         end
       check(ones == 0, "mute_value", $sformatf("%0d of %0d muted DAC words of antenna 0 are FFFFFFFF (idle frames), where the interface document has the DAC link send zeros", ones, total));
     end
-    check(drop_ps >= 0.0 && drop_ps <= 1.0e6, $sformatf("%s_pa_drop", name),
+    check(drop_ps >= 0.0 && drop_ps <= fault_limit_ps, $sformatf("%s_pa_drop", name),
           drop_ps < 0.0 ? $sformatf("pa_en still %b", pa_en) : $sformatf("pa_en low %s after the fault", ns(drop_ps)));
     wait_running_pins(800.0, ok, back_ps);
     check(ok && host.transactions == accesses, $sformatf("%s_recovery", name),
@@ -358,6 +363,8 @@
   endtask
 
   // Phase wander of the baseband clock inside the margin passes; a frequency offset raises the slip alarm
+  real ppm_offset = 100.0;
+
   task automatic test_drift();
     bit ok;
     logic [31:0] alarm;
@@ -380,7 +387,7 @@
           $sformatf("ALARM %h, pa_en %b", alarm, pa_en));
 
     bb.wander_ps = 0.0;
-    bb.ppm = 100.0;
+    bb.ppm = ppm_offset;
     start = $realtime;
     poll(REG_ALARM, 32'h1 << ALARM_BB_LOST, 32'h1 << ALARM_BB_LOST, 400.0, ok);
     read_alarm(alarm);
@@ -428,7 +435,15 @@
     if (!ok) return;
     start = $realtime;
     reg_write(REG_COV, {29'h0, antenna[0], 1'b0, 1'b1});
+    // The short run stops both receive links while the array reads the buffer, which halves the simulation
+    // time of the 12.8 ms accumulation; the long run keeps them running.
+    if (!long_run) begin
+      bb_on = 0;
+      obs_hold = 1;
+    end
     poll(REG_COV_STATUS, 32'h5, 32'h4, 20000.0, ok);
+    bb_on = 1;
+    obs_hold = 0;
     reg_read(REG_COV_CYCLES, value);
     check(ok, {name, "_covariance_done"}, $sformatf("COV_STATUS done after %s, COV_CYCLES %0d",
           ns($realtime - start), value));
@@ -494,6 +509,7 @@
     dump_words({name, "_y.hex"}, y_words);
     dump_words({name, "_cov.hex"}, cov_words);
 
+    if (corrupted("capture")) x_words[3] ^= 32'h1;
     // host slices: the first and last 64 samples, the first 10 results and the four power rows
     read_block(REG_CAPTURE_X, 64, host_words);
     foreach (host_words[w]) begin compared++; if (host_words[w] !== x_words[w]) differ++; end

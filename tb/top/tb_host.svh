@@ -245,7 +245,7 @@
       return;
     end
     reg_read(REG_ID, value);
-    check(value == 32'h4450_4401, "host_id", $sformatf("ID reads %h", value));
+    check(value == id_expected, "host_id", $sformatf("ID reads %h", value));
     reg_write(REG_CONVERTER, 32'h3);
 
     for (int link = 0; link < 2; link++) begin

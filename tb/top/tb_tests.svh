@@ -8,6 +8,38 @@
   bit     long_run = 0;
   bit     tables_by_host = 0;
 
+  // Bad inputs for the negative runs (+corrupt=a,b,...), each aimed at some of the checks
+  string  corrupt = "";
+  real    latency_limit_ps = 1.5e6;
+  real    fault_limit_ps = 1.0e6;
+  int     latency_offset = 0;
+  logic [31:0] id_expected = 32'h4450_4401;
+
+  function automatic bit corrupted(input string what);
+    string list = {",", corrupt, ","};
+    string key = {",", what, ","};
+    for (int k = 0; k + key.len() <= list.len(); k++)
+      if (list.substr(k, k + key.len() - 1) == key) return 1;
+    return 0;
+  endfunction
+
+  // Applied after the vectors are loaded
+  task automatic apply_corruptions();
+    if (corrupted("expect"))
+      for (int antenna = 0; antenna < 2; antenna++)
+        for (int k = 100; k < 110; k++) expect_words[antenna][0][k] ^= 32'h1;
+    if (corrupted("coefficient")) coefficient_words[0][1][7] ^= 36'h400;
+    if (corrupted("access")) id_expected ^= 32'h1;
+    if (corrupted("latency")) begin
+      latency_limit_ps = 0.4e6;
+      latency_offset = 1;
+    end
+    if (corrupted("fault_limit")) fault_limit_ps = 0.1e6;
+    if (corrupted("pa_training")) dac.pa_sense = 1'b0;
+    if (corrupted("wander")) bb.wander_ps = 3000.0;
+    if (corrupted("ppm")) ppm_offset = 0.0;
+  endtask
+
   task automatic wait_us(input real us);
     #(us * 1.0e6);
   endtask
@@ -149,6 +181,7 @@
       end
     end
     start_traffic(TRAFFIC);
+    apply_corruptions();
     clear_logs();
     wait_us(40.0);
     begin
@@ -172,6 +205,7 @@
     void'($value$plusargs("timeout_us=%f", timeout_us));
     long_run = $test$plusargs("long");
     tables_by_host = $test$plusargs("tables_by_host");
+    void'($value$plusargs("corrupt=%s", corrupt));
     void'($urandom(seed));
     $display("test %s seed %0d", test_name, seed);
 `ifndef LOOPBACK

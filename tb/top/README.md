@@ -1,0 +1,64 @@
+# Top-level testbench
+
+tb_top drives dpd_top at its pins. The baseband transmitter, the observation ADC, the DAC receiver, the QSPI host
+and the converter SPI slaves are models written for this testbench, and the ECP5 primitives come from sim/ecp5/.
+Expected DAC words, tables and covariance results come from the bit-exact model in model/dpd. The two PAs are the
+C++ chains of model/pa, called through DPI, so the observation link carries the selected PA's output of our own
+DAC words.
+
+## Running
+
+    tb/top/run.sh short [seed] [test pattern]     # CI length
+    tb/top/run.sh long [seed]                     # release length
+    tb/top/run.sh coverage [seed]                 # short list, built with --coverage-line
+    tb/top/run.sh negative [seed]                 # every check fed a bad input once
+
+The script writes vectors with tb/top/vectors.py, builds the models alone (loopback) and with dpd_top, and runs
+one simulation per line of tests/cases/tb_<mode>.list, three at a time, in build/tb/<mode>-<seed>/. Captures
+dumped by a simulation are checked against the model by check_capture.py. Every check prints one PASS or FAIL
+line, and the script ends with a line `N passed, M failed` over all of them. A simulation that ends without its
+own count line (crash, time-out, build failure) counts as a failure.
+
+## Models
+
+| Model | Pins | Behaviour |
+|---|---|---|
+| link_source (baseband, 12 lanes) | bb_clk_p, bb_d_p, bb_train_req | 491.52 Mb/s, forwarded DDR clock, frames start on the reference edge plus an offset. Per-lane skew in ps (whole bits and a fraction), ppm offset, sinusoidal phase wander, clock gaps with data running on, a one-eclk slip, stuck lanes. Training for 4,096 frames after its clock starts and, two frames late, while bb_train_req is high. Traffic loops over a stimulus block; idle frames alternate 0x0000 and 0xFFFF. |
+| link_source (observation ADC, 6 lanes) | obs_clk_p, obs_d_p | Runs while adc_reset_n is high, trains for 4,096 frames and while its training register is set. Sends the PA output of the antenna that obs_sel selects, sample for sample as the DAC receiver decodes it. |
+| dac_receiver | dac_clk_p, dac_d_p | Samples every bit a quarter clock period after its edge, locks on four consecutive training frames, decodes data frames and logs every word with its pin time. Counts training frames seen while either pa_en pin is high. |
+| qspi_master | qspi_* | Mode 0, 0x38 write and 0xEB read with 8 dummy cycles, bursts, SCLK 5.56 MHz. |
+| converters | spi_* | Two-byte transfers, MSB first: `{read, address[6:0]}` then data. DAC register 0x01 reads [0] aligned (the DAC receiver is locked) and [1] lock lost since the last read. ADC register 0x02 [0] makes the ADC send its training pattern. |
+
+The converter register sets are our own assumption, because the interface document defines only the SPI master.
+
+## Checks
+
+| Test | Checks |
+|---|---|
+| loopback | the baseband model looped into the DAC receiver, both antennas word for word |
+| actuator | bring-up, pin-to-pin latency (at most 1.5 µs), pass-through, layout writes, three table sets through the generator (and 64 entries through the host port), each swap on one sample for every branch, a sample-domain reset after three swaps (bank 1 kept, no mixed sample), an adaptation-domain reset with bank 1 active |
+| resets | every domain reset alone in mid-traffic and a DAC retrain, each followed by latency and data checks against the first measurement |
+| link_faults | 500 ns baseband clock gap, one-eclk slip, stuck lane: DAC muted and pa_en low within 1 µs at the pins, recovery with no host access, latency afterwards |
+| drift | ±600 ps wander passes with no alarm and exact data, +100 ppm raises the link alarm and drops the PAs |
+| capture | one capture at -20 dBFS RMS (and one at -3 dBFS in the long run): x against the stimulus, y against 4 × the observation words, all 960 covariance results bit-exact against the model |
+
+Every test also checks that no DAC training frame left the pins while a PA enable was high.
+
+A DAC word is compared with the model output of the input sample that arrived at the baseband pins one latency
+earlier, so every word is checked, not only a window. A swap is seen as a run of words on the old tables followed
+by words on the new ones, and a word that matches neither fails.
+
+## Test-only paths
+
+In the short run the capture buffers and the covariance result memory are read directly from the RTL
+(dut.buffers, dut.array), because reading all 30,720 words through QSPI takes about 45 ms of simulated time. A
+slice of each (436 words) is read through the host port as well and compared with the direct copy. The long run
+reads everything through the host port. Tables are loaded through the table generator and the host port in both
+runs. No other internal signal is read or forced.
+
+## Simulation notes
+
+The tasks that have many call sites (register polls, SPI transfers, checks) run in processes of their own and are
+called through a go/done pair. Verilator inlines every task call, and the fully inlined test program was an
+88,000-line coroutine that took nine minutes to compile; it now builds in about 40 s. Arrays of queues are
+avoided where other modules write them, because this Verilator lost pushes into them.
