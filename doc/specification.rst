@@ -279,7 +279,7 @@ change. The sum is therefore the same after every reset, retrain and table swap.
      - 128.47 ns
      - 11.84
      - 3.95
-     - link testbench (tb/link, test resets), identical over 8 resets
+     - tb_link_rx, test resets, at b4779cb: 128,469 ps after each of 8 resets
    * - Actuator: x to y, CORDIC 10 cycles, tap and table read, four products, first sum, three adder levels,
        rounding and saturation
      - 217.01 ns
@@ -290,7 +290,7 @@ change. The sum is therefore the same after every reset, retrain and table swap.
      - 112.58 ns
      - 10.375
      - 3.46
-     - link testbench (tb/link, test resets), identical over 10 resets with 0 or 1 ALIGNWD pulses
+     - tb_link_tx, test resets, at b4779cb: 112,576 ps after each of 10 resets, with 0 or 1 ALIGNWD pulses
    * - Total
      - 458.06 ns
      - 42.21
@@ -316,9 +316,6 @@ frame groupings are offset, the latency of s1 and s2 differs from that of s0 by 
 (at most two). The offset is fixed by the arrival phase, and the latency of each sample stays constant. The
 top-level testbench measures the latency at the pins of dpd_top and requires it to stay within 50 ps over each
 domain reset and retrain. No run record holds that measurement yet.
-
-Note that the link testbench prints the receive latency as "10.52 samples". That conversion divides by 12.2 ns
-instead of T\ :sub:`s`, and 128,469 ps is 11.84 sample periods.
 
 Clocks
 ------
