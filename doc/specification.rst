@@ -946,19 +946,23 @@ sclk = 8.14 ns:
      - Last data sample at the DAC pins
    * - Data lanes stuck, clock running
      - 16 frames without a transition (520.8 ns), 3 sclk cycles to leave the trained state (24.4 ns), two-flop
-       synchronizer and state update (3 T\ :sub:`s`, 32.6 ns)
-     - + 1 T\ :sub:`s`: 588.7 ns
-     - + up to one frame to the next frame boundary (32.6 ns) + transmit latency (112.6 ns): 733.9 ns
+       synchronizer and state update (3 T\ :sub:`s`, 32.6 ns), 577.8 ns derived. The alarm is seen at 585 ns
+       (tb_link_rx, test stuck, at b4779cb).
+     - + 1 T\ :sub:`s`: about 596 ns
+     - + up to one frame to the next frame boundary (32.6 ns) + transmit latency (112.6 ns): about 741 ns
    * - Forwarded clock stopped
-     - 8 quiet sample cycles after a two-flop synchronizer, 124 ns measured (tb/link, test gap), + 1 T\ :sub:`s`
-     - about 146 ns
-     - about 291 ns
+     - 8 quiet sample cycles after a two-flop synchronizer, seen at 130 ns (tb_link_rx, test gap, at b4779cb),
+       + 1 T\ :sub:`s` to drop the aligned output
+     - about 152 ns
+     - about 297 ns
    * - Reference or PLL lost
      - watchdog: 15 osc_clk cycles plus 3 of synchronizer and register at 38.75 MHz, 465 ns
      - asynchronous clear: 465 ns
      - the DAC link loses its clock with the PLL, and the DAC sees no further frames
 
-All cases are inside 1 µs, and the tightest is the stuck-lane case with 266 ns to spare at the DAC. The OSCG
+All cases are inside 1 µs, and the tightest is the stuck-lane case with about 259 ns to spare at the DAC. The
+top-level testbench checks the stuck lane, a one-eclk slip and a 500 ns clock gap at the pins of dpd_top, and its
+figures are not in a run record yet. The OSCG
 frequency varies between devices and the watchdog time scales with it. A device whose oscillator runs more than
 53 % slow would miss the figure for the reference loss. The OSCG tolerance is not checked here.
 
