@@ -103,8 +103,9 @@ module capture #(
   end
 
   always_ff @(posedge sample_clk or posedge sample_rst)
-    if (sample_rst) valid_delay <= '{default: 1'b0};
-    else begin
+    if (sample_rst) begin
+      for (int stage = 1; stage <= POWER_LATENCY; stage++) valid_delay[stage] <= 1'b0;
+    end else begin
       valid_delay[1] <= sample_valid;
       for (int stage = 2; stage <= POWER_LATENCY; stage++) valid_delay[stage] <= valid_delay[stage-1];
     end

@@ -80,8 +80,8 @@ module covariance #(
   // run sequencer
 
   logic            ready;
-  logic [7:0][2:0] lag_d;
-  logic [7:0][2:0] lag_m;
+  logic [23:0]     lag_d;
+  logic [23:0]     lag_m;
   logic            reading;
   logic [12:0]     address;
   logic [6:0]      pass;
@@ -146,7 +146,7 @@ module covariance #(
 
   // sample tags, aligned with the tap registers
   tag_t tag_issue;
-  tag_t tag_line [TAG_LATENCY];
+  tag_t [TAG_LATENCY-1:0] tag_line;
 
   assign tag_issue.pass_first  = reading && address == 13'd0;
   assign tag_issue.pass_second = reading && address == 13'd1;
@@ -155,8 +155,9 @@ module covariance #(
   assign tag_issue.sum_last    = reading && &address;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) tag_line <= '{default: '0};
-    else begin
+    if (rst) begin
+      for (int stage = 0; stage < TAG_LATENCY; stage++) tag_line[stage] <= '0;
+    end else begin
       tag_line[0] <= tag_issue;
       for (int stage = 1; stage < TAG_LATENCY; stage++) tag_line[stage] <= tag_line[stage-1];
     end
@@ -201,22 +202,22 @@ module covariance #(
     else                            return 18'(halved);
   endfunction
 
-  // tap registers
-  logic [7:0][31:0] x_tap;
-  logic [7:0][71:0] psi_tap;
-  logic [35:0]      e_tap;
-  logic [35:0]      y_tap;
-  tag_t             tag_tap;
-  logic [31:0]      x_front;
-  logic [35:0]      y_front;
+  // tap registers, entry L holds sample n - L
+  logic [8*32-1:0] x_tap;
+  logic [8*72-1:0] psi_tap;
+  logic [35:0]     e_tap;
+  logic [35:0]     y_tap;
+  tag_t            tag_tap;
+  logic [31:0]     x_front;
+  logic [35:0]     y_front;
 
   assign x_front = x_line[FRONT_LATENCY-1];
   assign y_front = y_line[FRONT_LATENCY-1];
   assign tag_tap = tag_line[TAG_LATENCY-1];
 
   always_ff @(posedge clk) begin
-    x_tap   <= {x_tap[6:0], x_front};
-    psi_tap <= {psi_tap[6:0], psi_word};
+    x_tap   <= {x_tap[7*32-1:0], x_front};
+    psi_tap <= {psi_tap[7*72-1:0], psi_word};
     e_tap   <= {error_component(y_front[35:18], x_front[31:16]), error_component(y_front[17:0], x_front[15:0])};
     y_tap   <= y_front;
   end
@@ -230,26 +231,41 @@ module covariance #(
   logic [2:0] order;
   logic [1:0] power_row;
   row_t       row_next;
-  row_t       row [2];
+  row_t [1:0] row;
+
+  // Selects by a variable index are written as case statements, to keep index arithmetic out of the netlist
+  // and to stay within what Icarus accepts.
+  function automatic logic [2:0] lag_of(input logic [23:0] lags, input logic [2:0] branch_index);
+    case (branch_index)
+      3'd0:    return lags[0*3 +: 3];
+      3'd1:    return lags[1*3 +: 3];
+      3'd2:    return lags[2*3 +: 3];
+      3'd3:    return lags[3*3 +: 3];
+      3'd4:    return lags[4*3 +: 3];
+      3'd5:    return lags[5*3 +: 3];
+      3'd6:    return lags[6*3 +: 3];
+      default: return lags[7*3 +: 3];
+    endcase
+  endfunction
 
   always_comb begin
     row_next = '0;
     case (section)
       2'd0: begin
         row_next.u          = SOURCE_X;
-        row_next.u_lag      = lag_d[branch];
+        row_next.u_lag      = lag_of(lag_d, branch);
         row_next.v          = SOURCE_X;
-        row_next.v_lag      = lag_d[branch2];
+        row_next.v_lag      = lag_of(lag_d, branch2);
         row_next.order      = order;
-        row_next.u_envelope = lag_m[branch];
-        row_next.v_envelope = lag_m[branch2];
+        row_next.u_envelope = lag_of(lag_m, branch);
+        row_next.v_envelope = lag_of(lag_m, branch2);
       end
       2'd1: begin
         row_next.u          = SOURCE_X;
-        row_next.u_lag      = lag_d[branch];
+        row_next.u_lag      = lag_of(lag_d, branch);
         row_next.v          = SOURCE_E;
-        row_next.u_envelope = lag_m[branch];
-        row_next.v_envelope = lag_m[branch];
+        row_next.u_envelope = lag_of(lag_m, branch);
+        row_next.v_envelope = lag_of(lag_m, branch);
       end
       default: begin
         row_next.power = 1'b1;
@@ -272,7 +288,8 @@ module covariance #(
       branch2   <= '0;
       order     <= '0;
       power_row <= '0;
-      row       <= '{default: '0};
+      row[0]    <= '0;
+      row[1]    <= '0;
     end else if (start && start_ready) begin
       section   <= '0;
       branch    <= '0;
@@ -280,7 +297,8 @@ module covariance #(
       order     <= '0;
       power_row <= '0;
     end else if (tag_tap.pass_first || tag_tap.pass_second) begin
-      row[tag_tap.pass_second] <= row_next;
+      if (tag_tap.pass_second) row[1] <= row_next;
+      else                     row[0] <= row_next;
 
       case (section)
         2'd0:
@@ -317,13 +335,41 @@ module covariance #(
     endcase
   endfunction
 
+  function automatic logic [71:0] psi_at(input logic [8*72-1:0] taps, input logic [2:0] lag);
+    case (lag)
+      3'd0:    return taps[0*72 +: 72];
+      3'd1:    return taps[1*72 +: 72];
+      3'd2:    return taps[2*72 +: 72];
+      3'd3:    return taps[3*72 +: 72];
+      3'd4:    return taps[4*72 +: 72];
+      3'd5:    return taps[5*72 +: 72];
+      3'd6:    return taps[6*72 +: 72];
+      default: return taps[7*72 +: 72];
+    endcase
+  endfunction
+
+  function automatic logic [31:0] x_at(input logic [8*32-1:0] taps, input logic [2:0] lag);
+    case (lag)
+      3'd0:    return taps[0*32 +: 32];
+      3'd1:    return taps[1*32 +: 32];
+      3'd2:    return taps[2*32 +: 32];
+      3'd3:    return taps[3*32 +: 32];
+      3'd4:    return taps[4*32 +: 32];
+      3'd5:    return taps[5*32 +: 32];
+      3'd6:    return taps[6*32 +: 32];
+      default: return taps[7*32 +: 32];
+    endcase
+  endfunction
+
   function automatic logic [35:0] operand(input source_t source, input logic [2:0] lag,
-                                          input logic [7:0][31:0] x_all, input logic [35:0] e,
+                                          input logic [8*32-1:0] x_all, input logic [35:0] e,
                                           input logic [35:0] y);
+    logic [31:0] x;
+    x = x_at(x_all, lag);
     case (source)
       SOURCE_E: return e;
       SOURCE_Y: return y;
-      default:  return {18'(signed'(x_all[lag][31:16])), 18'(signed'(x_all[lag][15:0]))};
+      default:  return {18'(signed'(x[31:16])), 18'(signed'(x[15:0]))};
     endcase
   endfunction
 
@@ -331,17 +377,18 @@ module covariance #(
   logic [1:0][LANES-1:0][1:0]       accumulator_carry;
   logic [1:0][LANES-1:0][1:0][32:0] accumulator_high;
   logic                             pass_summed;
+  logic [133:0]                     sum_word [2*LANES];
 
   for (genvar pipe = 0; pipe < 2; pipe++) begin : pipeline
 
     // tags per stage, stage 0 being the tap registers
-    tag_t tag   [0:ACCUMULATE_STAGE];
+    tag_t [ACCUMULATE_STAGE:0] tag;
     logic power [1:ACCUMULATE_STAGE];
 
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        tag   <= '{default: '0};
-        power <= '{default: '0};
+        for (int stage = 0; stage <= ACCUMULATE_STAGE; stage++) tag[stage] <= '0;
+        for (int stage = 1; stage <= ACCUMULATE_STAGE; stage++) power[stage] <= 1'b0;
       end else begin
         tag[0]   <= tag_tap;
         power[1] <= row[pipe].power;
@@ -353,12 +400,15 @@ module covariance #(
     logic signed [17:0] u_i, u_q, v_i, v_q;
     logic signed [17:0] psi_u;
     logic signed [17:0] psi_v [1:4];
+    logic        [71:0] psi_v_word;
+
+    assign psi_v_word = psi_at(psi_tap, row[pipe].v_envelope);
 
     always_ff @(posedge clk) begin
       {u_i, u_q} <= operand(row[pipe].u, row[pipe].u_lag, x_tap, e_tap, y_tap);
       {v_i, v_q} <= operand(row[pipe].v, row[pipe].v_lag, x_tap, e_tap, y_tap);
-      psi_u <= psi_order(psi_tap[row[pipe].u_envelope], row[pipe].order);
-      for (int j = 1; j <= 4; j++) psi_v[j] <= psi_tap[row[pipe].v_envelope][18*(j-1) +: 18];
+      psi_u <= psi_order(psi_at(psi_tap, row[pipe].u_envelope), row[pipe].order);
+      for (int j = 1; j <= 4; j++) psi_v[j] <= psi_v_word[18*(j-1) +: 18];
     end
 
     // z = conj(u) v
@@ -376,8 +426,10 @@ module covariance #(
       z_q <= 37'(product_iq) - 37'(product_qi);
       psi_u_delayed[2] <= psi_u;
       psi_u_delayed[3] <= psi_u_delayed[2];
-      psi_v_delayed[2] <= psi_v;
-      for (int stage = 3; stage <= 7; stage++) psi_v_delayed[stage] <= psi_v_delayed[stage-1];
+      for (int j = 1; j <= 4; j++) begin
+        psi_v_delayed[2][j] <= psi_v[j];
+        for (int stage = 3; stage <= 7; stage++) psi_v_delayed[stage][j] <= psi_v_delayed[stage-1][j];
+      end
     end
 
     // A = round14(z psi_u), z split at bit 17
@@ -490,6 +542,12 @@ module covariance #(
       end
     end
 
+    for (genvar lane = 0; lane < LANES; lane++) begin : drain_word
+      assign sum_word[pipe*LANES + lane] = {accumulator_high[pipe][lane][0], accumulator_carry[pipe][lane][0],
+                                            accumulator_low[pipe][lane][0], accumulator_high[pipe][lane][1],
+                                            accumulator_carry[pipe][lane][1], accumulator_low[pipe][lane][1]};
+    end
+
     if (pipe == 0) begin : summed
       assign pass_summed = tag[ACCUMULATE_STAGE].sum_last;
     end
@@ -499,14 +557,11 @@ module covariance #(
   // drain into the result memory
 
   logic        draining;
-  logic        drain_pipe;
-  logic [2:0]  drain_lane;
+  logic [3:0]  drain_entry;
   logic [9:0]  drain_address;
   logic        drain_write;
   logic [9:0]  write_address;
-  logic [1:0][32:0] held_low;
-  logic [1:0]       held_carry;
-  logic [1:0][32:0] held_high;
+  logic [133:0] held;
   logic [131:0] write_data;
   logic        write_enable;
   logic        drain_last;
@@ -515,8 +570,7 @@ module covariance #(
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       draining       <= 1'b0;
-      drain_pipe     <= 1'b0;
-      drain_lane     <= '0;
+      drain_entry    <= '0;
       drain_address  <= '0;
       drain_write    <= 1'b0;
       drain_last     <= 1'b0;
@@ -526,7 +580,7 @@ module covariance #(
       drain_finished <= 1'b0;
     end else begin
       drain_write    <= draining;
-      drain_last     <= draining && drain_pipe && drain_lane == 3'(LANES - 1);
+      drain_last     <= draining && drain_entry == 4'(2 * LANES - 1);
       write_enable   <= drain_write;
       write_last     <= drain_last;
       drain_finished <= write_last;
@@ -535,31 +589,22 @@ module covariance #(
         drain_address  <= '0;
         passes_drained <= '0;
       end else if (pass_summed) begin
-        draining   <= 1'b1;
-        drain_pipe <= 1'b0;
-        drain_lane <= '0;
+        draining    <= 1'b1;
+        drain_entry <= '0;
       end else if (draining) begin
         drain_address <= drain_address + 1'b1;
-        if (drain_lane != 3'(LANES - 1)) drain_lane <= drain_lane + 1'b1;
-        else begin
-          drain_lane <= '0;
-          drain_pipe <= !drain_pipe;
-          if (drain_pipe) begin
-            draining       <= 1'b0;
-            passes_drained <= passes_drained + 1'b1;
-          end
+        drain_entry   <= drain_entry + 1'b1;
+        if (drain_entry == 4'(2 * LANES - 1)) begin
+          draining       <= 1'b0;
+          passes_drained <= passes_drained + 1'b1;
         end
       end
     end
 
   always_ff @(posedge clk) begin
     write_address <= drain_address;
-    for (int part = 0; part < 2; part++) begin
-      held_low[part]   <= accumulator_low[drain_pipe][drain_lane][part];
-      held_carry[part] <= accumulator_carry[drain_pipe][drain_lane][part];
-      held_high[part]  <= accumulator_high[drain_pipe][drain_lane][part];
-    end
-    write_data <= {held_high[0] + 33'(held_carry[0]), held_low[0], held_high[1] + 33'(held_carry[1]), held_low[1]};
+    held       <= sum_word[drain_entry];
+    write_data <= {held[133:101] + 33'(held[100]), held[99:67], held[66:34] + 33'(held[33]), held[32:0]};
   end
 
   // write address follows the held values by one cycle

@@ -60,6 +60,7 @@ module capture_tb;
   bit          streaming;
   int          errors = 0;
   int          perturb = -1;
+  int          seed = 7;
   string       scenario;
 
   function automatic logic signed [15:0] scaled(input int amplitude);
@@ -197,9 +198,16 @@ module capture_tb;
     $display("%s: first sample %0d, retries %0d, reference %0d", name, first, retries, restarts);
   endtask
 
+  // Control outputs must never be unknown, which only a four-state simulator can see. The check uses an XOR
+  // reduction because $isunknown of a concatenation misreports in Icarus.
+  always @(negedge adapt_clk)
+    if ((^{start_ready, busy, busy_half, done, failed, end_cause, host_read_ready, host_read_valid}) === 1'bx) begin
+      $fatal(1, "FAIL: unknown control output at %0t", $time);
+    end
+
   initial begin
     void'($value$plusargs("perturb=%d", perturb));
-    void'($urandom(7));
+    void'($urandom(seed));
 
     // start offered during reset and in the first cycle after it
     repeat (3) @(negedge adapt_clk);

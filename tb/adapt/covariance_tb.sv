@@ -17,6 +17,7 @@ module covariance_tb;
 
   // stimulus and expected results, two cases
   string       folder [2];
+  string       first_folder, second_folder;
   logic [35:0] x_word [2][SAMPLES];
   logic [35:0] y_word [2][SAMPLES];
   logic [7:0]  layout [2][8];
@@ -82,10 +83,12 @@ module covariance_tb;
     $readmemh({folder[which], "/cov_y.hex"}, y_file);
     $readmemh({folder[which], "/layout.hex"}, layout_file);
     $readmemh({folder[which], "/cov_result.hex"}, expected_file);
-    x_word[which]   = x_file;
-    y_word[which]   = y_file;
-    layout[which]   = layout_file;
-    expected[which] = expected_file;
+    for (int n = 0; n < SAMPLES; n++) begin
+      x_word[which][n] = x_file[n];
+      y_word[which][n] = y_file[n];
+    end
+    for (int b = 0; b < 8; b++) layout[which][b] = layout_file[b];
+    for (int entry = 0; entry < ENTRIES; entry++) expected[which][entry] = expected_file[entry];
   endtask
 
   // Inputs change and outputs are sampled on falling edges, away from the DUT's rising edges.
@@ -147,10 +150,21 @@ module covariance_tb;
     if (errors != 0) $fatal(1, "FAIL covariance_tb: %0d errors", errors);
   endtask
 
+  // Control outputs must never be unknown, which only a four-state simulator can see. The check uses an XOR
+  // reduction because $isunknown of a concatenation misreports in Icarus.
+  always @(negedge adapt_clk)
+    if ((^{capture_start_ready, capture_busy, capture_busy_half, capture_done, capture_failed, capture_cause,
+           host_read_ready, host_read_valid, run_start_ready, run_busy, run_busy_half, run_done, array_read,
+           array_read_half, result_read_ready, result_valid}) === 1'bx) begin
+      $fatal(1, "FAIL: unknown control output at %0t", $time);
+    end
+
   initial begin
-    if (!$value$plusargs("first=%s", folder[0]) || !$value$plusargs("second=%s", folder[1])) begin
+    if (!$value$plusargs("first=%s", first_folder) || !$value$plusargs("second=%s", second_folder)) begin
       $fatal(1, "FAIL: +first=DIR and +second=DIR are required");
     end
+    folder[0] = first_folder;
+    folder[1] = second_folder;
     load_case(0);
     load_case(1);
 
@@ -173,6 +187,11 @@ module covariance_tb;
 
     // run on half 0 while the second case is captured into half 1
     start_run(0, 1'b0);
+    if ($test$plusargs("short")) begin
+      repeat (20000) @(negedge adapt_clk);
+      $display("PASS covariance_tb, short run");
+      $finish;
+    end
     repeat (10) @(negedge adapt_clk);
     capture_half = 1'b0;
     #1;

@@ -96,6 +96,24 @@ for fault in truncate gap range result-reset; do
   expect "covariance-planted-$fault" fail run_covariance "covariance-$fault" low-default full-random
 done
 
+# four-state runs in Icarus: the capture testbench whole, the covariance testbench through reset and a start
+icarus() {
+  local name=$1
+  shift
+  iverilog -g2012 -I"$root/tb/adapt" -o "$out/$name.vvp" "$@" > "$out/build-$name.log" 2>&1
+}
+plant busy-reset "$covariance" "      busy       <= 1'b0;
+      busy_half  <= 1'b0;" "      busy_half  <= 1'b0;"
+
+icarus capture-icarus "${common[@]}" "$capture" "$root/tb/adapt/capture_tb.sv"
+icarus covariance-icarus "${common[@]}" "$capture" "$covariance" "$root/tb/adapt/covariance_tb.sv"
+icarus covariance-icarus-busy "${common[@]}" "$capture" "$out/plant-busy-reset.sv" "$root/tb/adapt/covariance_tb.sv"
+run_icarus() { (cd "$root" && vvp -n "$out/$1.vvp" +first="$vectors/low-default" +second="$vectors/limits" +short); }
+
+expect capture-four-state               pass vvp -n "$out/capture-icarus.vvp"
+expect covariance-four-state            pass run_icarus covariance-icarus
+expect covariance-four-state-planted    fail run_icarus covariance-icarus-busy
+
 grep -h "adapt_clk cycles" "$out/covariance-default.log" | head -1
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
