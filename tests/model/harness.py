@@ -91,3 +91,38 @@ def same_snapshot(first, second):
     tables_b, coefficients_b, active_b, accepted_b = second
     return (all(np.array_equal(a, b) for a, b in zip(tables_a, tables_b)) and coefficients_a == coefficients_b
             and (active_a, accepted_a) == (active_b, accepted_b))
+
+
+def slots(adapter, count, antenna=0):
+    return [adapter.slot(antenna) for _ in range(count)]
+
+
+def decisions(records):
+    return [event for record in records for event in record.events if event in ("accept", "rollback", "step")]
+
+
+def db(value):
+    return 10 * np.log10(value)
+
+
+def rolled_back_to_accepted(adapter, accepted_snapshot):
+    state = adapter.states[0]
+    tables, coefficients, _, accepted = accepted_snapshot
+    return (state.active == state.accepted == accepted and np.array_equal(state.tables[accepted], tables[accepted])
+            and state.coefficients[accepted] == coefficients[accepted])
+
+
+def turn(plant, degrees, antenna=0):
+    """Turn the feedback loop phase of one antenna."""
+    chain = plant.chains[antenna]
+    chain.set("loop_phase", chain.get("loop_phase") + degrees)
+
+
+def before_burst(plant, action):
+    """Call action(bursts so far, tables) before every burst, so a test can change the loop at a given capture."""
+    burst = plant.burst
+
+    def hooked(antenna, n, tables):
+        action(plant.count[antenna], tables)
+        return burst(antenna, n, tables)
+    plant.burst = hooked

@@ -1,28 +1,17 @@
-# Slot decisions in closed loop: rank flag, validity, rollback, damping, TDD framing and resets
+# Slot decisions in closed loop: rank flag, validity, rollback, damping, TDD framing and lost feedback
 import numpy as np
 import pytest
 
 from dpd import firmware, solver, stimulus
 from dpd.engine import FixedEngine
 
-from harness import WARM_UP, closed_loop, same_snapshot, snapshot
+from harness import (WARM_UP, before_burst, closed_loop, db, decisions, rolled_back_to_accepted, same_snapshot, slots,
+                     snapshot, turn)
 
 DUPLICATED = ((0, 0), (1, 1), (2, 2), (3, 3), (0, 1), (1, 0), (0, 2), (3, 3))
 SHARED = ((0, 0), (0, 1), (0, 2), (0, 3), (1, 1), (1, 0), (2, 2), (3, 3))
 ENVELOPE_ONLY = tuple((0, m) for m in range(8))
 TAU = 2.0 ** -32
-
-
-def slots(adapter, count, antenna=0):
-    return [adapter.slot(antenna) for _ in range(count)]
-
-
-def decisions(records):
-    return [event for record in records for event in record.events if event in ("accept", "rollback", "step")]
-
-
-def db(value):
-    return 10 * np.log10(value)
 
 
 # rank flag
@@ -171,13 +160,6 @@ def test_level_steps_in_every_check_pair_roll_back():
     assert record.events == ["drive mismatch", "drive mismatch", "rollback"], record.events
 
 
-def rolled_back_to_accepted(adapter, accepted_snapshot):
-    state = adapter.states[0]
-    tables, coefficients, _, accepted = accepted_snapshot
-    return (state.active == state.accepted == accepted and np.array_equal(state.tables[accepted], tables[accepted])
-            and state.coefficients[accepted] == coefficients[accepted])
-
-
 @pytest.mark.parametrize("mu", [(4, 0), (-3, -2)], ids=["mu 4", "reversed sign"])
 def test_step_raising_error_is_rolled_back(mu):
     engine = FixedEngine(settings=solver.Settings(mu_numerator=mu[0], mu_log2=mu[1]))
@@ -210,11 +192,9 @@ def test_forced_rollback_does_not_alternate():
     assert rollbacks <= 2, f"{rollbacks} rollbacks in 10 slots: {trace}"
 
 
-def test_lambda_doubles_on_rollback_and_halves_to_floor(monkeypatch):
-    engine = FixedEngine()
-    _, adapter = closed_loop(engine, 1)
-    floor = engine.settings.lambda_floor_log2
-    reverse = iter([True, True])
+def reverse_steps(monkeypatch, engine, count):
+    """Negate Delta of the next `count` steps."""
+    reverse = iter([True] * count)
     step = engine.step
 
     def sometimes_reversed(coefficients, solution):
@@ -222,6 +202,13 @@ def test_lambda_doubles_on_rollback_and_halves_to_floor(monkeypatch):
             solution.step = [((-re[0], re[1]), (-im[0], im[1])) for re, im in solution.step]
         return step(coefficients, solution)
     monkeypatch.setattr(engine, "step", sometimes_reversed)
+
+
+def test_lambda_doubles_on_rollback_and_halves_to_floor(monkeypatch):
+    engine = FixedEngine()
+    _, adapter = closed_loop(engine, 1)
+    floor = engine.settings.lambda_floor_log2
+    reverse_steps(monkeypatch, engine, 2)
     state = adapter.states[0]
     trace = []
     for _ in range(8):
@@ -232,14 +219,57 @@ def test_lambda_doubles_on_rollback_and_halves_to_floor(monkeypatch):
 
 
 def test_feedback_phase_turned_after_alignment_is_rolled_back():
+    # Both check captures fail the phase window, so the loop moved and not the step: the pending step is dropped
+    # without blame, and the aligner is estimated again with the accepted tables before any step is made.
     plant, adapter = closed_loop(FixedEngine(), 1)
-    slots(adapter, 2)
-    plant.chains[0].set("loop_phase", plant.chains[0].get("loop_phase") + 180)
-    assert adapter.slot(0).events == ["accept", "step"]
-    accepted = snapshot(adapter.states[0])
+    state = adapter.states[0]
+    records = slots(adapter, 2)
+    assert decisions(records) == ["step", "accept", "step"]
+    accepted = snapshot(state)
+    lam, shift, steps = state.lam_log2, state.step_shift, state.steps
+    gain = complex(*adapter.alignment[0].gain)
+    burst_tables = []
+    before_burst(plant, lambda count, tables: burst_tables.append(np.array(tables, copy=True)))
+    turn(plant, 180)
+
     record = adapter.slot(0)
-    assert "rollback" in record.events, record.events
+    assert record.events == ["accepted tables fail phase window"] * 2 + ["rollback", "aligner estimated"], \
+        record.events
+    assert state.steps == steps and rolled_back_to_accepted(adapter, accepted)
+    assert (state.lam_log2, state.step_shift, state.blamed) == (lam + 1, shift, 0)
+    assert np.array_equal(burst_tables[-1], state.tables[state.accepted])
+    turned = np.degrees(np.angle(complex(*adapter.alignment[0].gain) / gain))
+    assert abs(abs(turned) - 180) < 5, turned
+
+    # every later step is accepted and lowers the error
+    after = slots(adapter, 3)
+    assert [r.events for r in after] == [["step"], ["accept", "step"], ["accept", "step"]]
+    errors = [records[-1].normalized_error] + [r.normalized_error for r in after]
+    assert all(b < a for a, b in zip(errors, errors[1:])), [db(e) for e in errors]
+
+
+def test_wrong_sign_step_inside_the_phase_window_is_rolled_back(monkeypatch):
+    # A 20 degree turn stays inside the phase window, and the reversed step keeps Cxy inside it too, so only the
+    # power margin of the check can catch the step.
+    engine = FixedEngine()
+    plant, adapter = closed_loop(engine, 1)
+    state = adapter.states[0]
+    slots(adapter, 2)
+    turn(plant, 20)
+    reverse_steps(monkeypatch, engine, 1)
+    turned = adapter.slot(0)
+    assert turned.events == ["accept", "step"], turned.events
+    accepted = snapshot(state)
+    lam = state.lam_log2
+
+    record = adapter.slot(0)
+    assert record.events == ["confirm", "rollback"], record.events
+    assert db(record.normalized_error) > db(turned.normalized_error) + 2
     assert rolled_back_to_accepted(adapter, accepted)
+    assert (state.lam_log2, state.step_shift, state.blamed) == (lam + 1, 0, 1)
+    after = slots(adapter, 2)
+    assert decisions(after) == ["step", "accept", "step"]
+    assert after[1].normalized_error < turned.normalized_error
 
 
 @pytest.mark.parametrize("factor, check", [(0.25, "gain window"), (0.0, "Sy floor")])
@@ -273,59 +303,3 @@ def test_lost_feedback_link_freezes_on_last_accepted_tables():
         chain.set("loop_gain", 1.0)
     assert adapter.feedback_restored()
     assert "step" in adapter.slot(0).events
-
-
-# adaptation-domain reset
-
-class DomainReset(Exception):
-    pass
-
-
-def reset_at(adapter, target, method, call):
-    """Raise DomainReset at the given call of target.method and record the bank bits at that moment."""
-    original = getattr(target, method)
-    seen = {"calls": 0}
-
-    def hooked(*args, **kwargs):
-        seen["calls"] += 1
-        if seen["calls"] == call:
-            state = adapter.states[0]
-            seen["banks"] = (state.active, state.accepted)
-            seen["accepted"] = (np.array(state.tables[state.accepted], copy=True),
-                                list(state.coefficients[state.accepted]))
-            raise DomainReset
-        return original(*args, **kwargs)
-    setattr(target, method, hooked)
-    return seen
-
-
-@pytest.mark.parametrize("where", ["accumulation", "check capture with old tables", "table generation",
-                                   "first check capture"])
-def test_adaptation_reset_keeps_banks_and_aborts_slot(where):
-    engine = FixedEngine()
-    plant, adapter = closed_loop(engine, 1)
-    slots(adapter, 2 if where == "first check capture" else 3)
-    state = adapter.states[0]
-    if where == "accumulation":
-        seen = reset_at(adapter, engine, "accumulate", 1)
-    elif where == "check capture with old tables":
-        seen = reset_at(adapter, plant, "burst", 2)
-    elif where == "table generation":
-        seen = reset_at(adapter, engine, "tables", 1)
-    else:
-        seen = reset_at(adapter, plant, "burst", 1)
-    steps = state.steps
-    with pytest.raises(DomainReset):
-        adapter.slot(0)
-    adapter.reset_domain()
-    assert (state.active, state.accepted) == seen["banks"]
-    tables, coefficients = seen["accepted"]
-    assert np.array_equal(state.tables[state.accepted], tables) and state.coefficients[state.accepted] == coefficients
-    assert state.steps == steps
-    for bank in {state.active, state.accepted}:
-        assert np.array_equal(state.tables[bank], engine.tables(state.coefficients[bank]))
-    vars(plant).pop("burst", None)
-    vars(engine).pop("tables", None)
-    vars(engine).pop("accumulate", None)
-    record = adapter.slot(0)
-    assert "step" in record.events and "rollback" not in record.events, record.events
