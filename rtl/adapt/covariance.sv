@@ -202,9 +202,10 @@ module covariance #(
     else                            return 18'(halved);
   endfunction
 
-  // tap registers, entry L holds sample n - L
-  logic [8*32-1:0] x_tap;
-  logic [8*72-1:0] psi_tap;
+  // tap registers, entry L holds {psi word, x} of sample n - L
+  localparam int TAP = 72 + 32;
+
+  logic [8*TAP-1:0] tap;
   logic [35:0]     e_tap;
   logic [35:0]     y_tap;
   tag_t            tag_tap;
@@ -216,8 +217,7 @@ module covariance #(
   assign tag_tap = tag_line[TAG_LATENCY-1];
 
   always_ff @(posedge clk) begin
-    x_tap   <= {x_tap[7*32-1:0], x_front};
-    psi_tap <= {psi_tap[7*72-1:0], psi_word};
+    tap     <= {tap[7*TAP-1:0], psi_word, x_front};
     e_tap   <= {error_component(y_front[35:18], x_front[31:16]), error_component(y_front[17:0], x_front[15:0])};
     y_tap   <= y_front;
   end
@@ -335,37 +335,26 @@ module covariance #(
     endcase
   endfunction
 
-  function automatic logic [71:0] psi_at(input logic [8*72-1:0] taps, input logic [2:0] lag);
+  function automatic logic [TAP-1:0] tap_at(input logic [8*TAP-1:0] taps, input logic [2:0] lag);
     case (lag)
-      3'd0:    return taps[0*72 +: 72];
-      3'd1:    return taps[1*72 +: 72];
-      3'd2:    return taps[2*72 +: 72];
-      3'd3:    return taps[3*72 +: 72];
-      3'd4:    return taps[4*72 +: 72];
-      3'd5:    return taps[5*72 +: 72];
-      3'd6:    return taps[6*72 +: 72];
-      default: return taps[7*72 +: 72];
-    endcase
-  endfunction
-
-  function automatic logic [31:0] x_at(input logic [8*32-1:0] taps, input logic [2:0] lag);
-    case (lag)
-      3'd0:    return taps[0*32 +: 32];
-      3'd1:    return taps[1*32 +: 32];
-      3'd2:    return taps[2*32 +: 32];
-      3'd3:    return taps[3*32 +: 32];
-      3'd4:    return taps[4*32 +: 32];
-      3'd5:    return taps[5*32 +: 32];
-      3'd6:    return taps[6*32 +: 32];
-      default: return taps[7*32 +: 32];
+      3'd0:    return taps[0*TAP +: TAP];
+      3'd1:    return taps[1*TAP +: TAP];
+      3'd2:    return taps[2*TAP +: TAP];
+      3'd3:    return taps[3*TAP +: TAP];
+      3'd4:    return taps[4*TAP +: TAP];
+      3'd5:    return taps[5*TAP +: TAP];
+      3'd6:    return taps[6*TAP +: TAP];
+      default: return taps[7*TAP +: TAP];
     endcase
   endfunction
 
   function automatic logic [35:0] operand(input source_t source, input logic [2:0] lag,
-                                          input logic [8*32-1:0] x_all, input logic [35:0] e,
+                                          input logic [8*TAP-1:0] taps, input logic [35:0] e,
                                           input logic [35:0] y);
-    logic [31:0] x;
-    x = x_at(x_all, lag);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [TAP-1:0] x;
+    /* verilator lint_on UNUSEDSIGNAL */
+    x = tap_at(taps, lag);
     case (source)
       SOURCE_E: return e;
       SOURCE_Y: return y;
@@ -400,15 +389,18 @@ module covariance #(
     logic signed [17:0] u_i, u_q, v_i, v_q;
     logic signed [17:0] psi_u;
     logic signed [17:0] psi_v [1:4];
-    logic        [71:0] psi_v_word;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic     [TAP-1:0] psi_u_word, psi_v_word;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    assign psi_v_word = psi_at(psi_tap, row[pipe].v_envelope);
+    assign psi_u_word = tap_at(tap, row[pipe].u_envelope);
+    assign psi_v_word = tap_at(tap, row[pipe].v_envelope);
 
     always_ff @(posedge clk) begin
-      {u_i, u_q} <= operand(row[pipe].u, row[pipe].u_lag, x_tap, e_tap, y_tap);
-      {v_i, v_q} <= operand(row[pipe].v, row[pipe].v_lag, x_tap, e_tap, y_tap);
-      psi_u <= psi_order(psi_at(psi_tap, row[pipe].u_envelope), row[pipe].order);
-      for (int j = 1; j <= 4; j++) psi_v[j] <= psi_v_word[18*(j-1) +: 18];
+      {u_i, u_q} <= operand(row[pipe].u, row[pipe].u_lag, tap, e_tap, y_tap);
+      {v_i, v_q} <= operand(row[pipe].v, row[pipe].v_lag, tap, e_tap, y_tap);
+      psi_u <= psi_order(psi_u_word[TAP-1:32], row[pipe].order);
+      for (int j = 1; j <= 4; j++) psi_v[j] <= psi_v_word[32 + 18*(j-1) +: 18];
     end
 
     // z = conj(u) v
