@@ -44,7 +44,7 @@ module covariance #(
   localparam int PSI_ONE   = 65536;
   localparam int FIRST_SUM = 7;
 
-  // index 10 cycles, psi ROM 1 cycle
+  // The front end must match mag_index, which gives the index 10 cycles after the sample, plus 1 for the ROM.
   localparam int FRONT_LATENCY = 11;
   localparam int TAG_LATENCY   = READ_LATENCY + FRONT_LATENCY;
 
@@ -144,7 +144,7 @@ module covariance #(
   assign capture_read_half    = busy_half;
   assign capture_read_address = address;
 
-  // sample tags, aligned with the tap registers
+  // sample tags, aligned with the inputs of the tap registers
   tag_t tag_issue;
   tag_t [TAG_LATENCY-1:0] tag_line;
 
@@ -206,20 +206,20 @@ module covariance #(
   localparam int TAP = 72 + 32;
 
   logic [8*TAP-1:0] tap;
-  logic [35:0]     e_tap;
-  logic [35:0]     y_tap;
-  tag_t            tag_tap;
-  logic [31:0]     x_front;
-  logic [35:0]     y_front;
+  logic [35:0]      e_tap;
+  logic [35:0]      y_tap;
+  tag_t             tag_tap;
+  logic [31:0]      x_front;
+  logic [35:0]      y_front;
 
   assign x_front = x_line[FRONT_LATENCY-1];
   assign y_front = y_line[FRONT_LATENCY-1];
   assign tag_tap = tag_line[TAG_LATENCY-1];
 
   always_ff @(posedge clk) begin
-    tap     <= {tap[7*TAP-1:0], psi_word, x_front};
-    e_tap   <= {error_component(y_front[35:18], x_front[31:16]), error_component(y_front[17:0], x_front[15:0])};
-    y_tap   <= y_front;
+    tap   <= {tap[7*TAP-1:0], psi_word, x_front};
+    e_tap <= {error_component(y_front[35:18], x_front[31:16]), error_component(y_front[17:0], x_front[15:0])};
+    y_tap <= y_front;
   end
 
   //--------------------------------------------------------------------------------------------------------
