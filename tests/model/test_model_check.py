@@ -4,7 +4,6 @@ from fractions import Fraction
 import numpy as np
 import pytest
 
-from dpd import firmware
 from dpd.engine import FixedEngine
 
 from harness import (before_burst, closed_loop, db, decisions, rolled_back_to_accepted, same_snapshot, slots,
@@ -377,10 +376,12 @@ def test_moved_loop_outranks_a_drive_mismatch(order):
 
 # adaptation-domain reset
 
+STAGES = ("check", "check swap", "check accepted capture", "check swap back", "capture", "accumulate", "solve",
+          "generate", "swap")
 BANK_AT_STAGE = {"check": 1, "check swap": 1, "check accepted capture": 0, "check swap back": 0}
 
 
-@pytest.mark.parametrize("stage", firmware.STAGES)
+@pytest.mark.parametrize("stage", STAGES)
 def test_reset_at_each_stage_keeps_banks_damping_and_pending_check(stage):
     engine = FixedEngine()
     _, adapter = closed_loop(engine, 1)
