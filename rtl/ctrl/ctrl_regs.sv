@@ -68,8 +68,10 @@ module ctrl_regs (
   localparam int AlarmAccessInReset = 25;
   localparam int AlarmLagRefused    = 26;
 
-  localparam logic [2:0] DefaultSignalLag   [8] = '{3'd0, 3'd1, 3'd2, 3'd3, 3'd0, 3'd1, 3'd0, 3'd2};
-  localparam logic [2:0] DefaultEnvelopeLag [8] = '{3'd0, 3'd1, 3'd2, 3'd3, 3'd1, 3'd0, 3'd2, 3'd0};
+  // reset layout, branch 7 first
+  // Flat vectors, because Icarus takes neither packed nor unpacked array parameters.
+  localparam logic [23:0] DefaultSignalLag   = {3'd2, 3'd0, 3'd1, 3'd0, 3'd3, 3'd2, 3'd1, 3'd0};
+  localparam logic [23:0] DefaultEnvelopeLag = {3'd0, 3'd2, 3'd0, 3'd1, 3'd3, 3'd2, 3'd1, 3'd0};
 
   logic        remote_range;
   logic        local_access;
@@ -94,7 +96,7 @@ module ctrl_regs (
 
   // address decode
   // Byte addresses 0x300 to 0x5FF and everything from 0x100000 up belong to the adaptation domain.
-  assign remote_range = (bus_addr[23:12] == 12'h000 && bus_addr[11:8] inside {4'h3, 4'h4, 4'h5})
+  assign remote_range = (bus_addr[23:12] == 12'h000 && bus_addr[11:8] >= 4'h3 && bus_addr[11:8] <= 4'h5)
                         || bus_addr[23:20] != 4'h0;
 
   always_comb begin
@@ -185,8 +187,11 @@ module ctrl_regs (
       spi_divider   <= '0;
       spi_select    <= '0;
       spi_start     <= 1'b0;
-      signal_lag    <= '{DefaultSignalLag, DefaultSignalLag};
-      envelope_lag  <= '{DefaultEnvelopeLag, DefaultEnvelopeLag};
+      for (int antenna = 0; antenna < 2; antenna++)
+        for (int branch = 0; branch < 8; branch++) begin
+          signal_lag[antenna][branch]   <= DefaultSignalLag[3 * branch +: 3];
+          envelope_lag[antenna][branch] <= DefaultEnvelopeLag[3 * branch +: 3];
+        end
       alarm_local   <= '0;
     end else begin
       spi_start   <= 1'b0;

@@ -99,7 +99,8 @@ module qspi_slave (
             if (count == 3'd5) begin
               count <= '0;
               addr  <= {shift[19:0], io_sync[3:2], 2'b00};
-              state <= (shift[27:20] == CommandWrite) ? WriteData : ReadDummy;
+              if (shift[27:20] == CommandWrite) state <= WriteData;
+              else                              state <= ReadDummy;
             end
           end
 

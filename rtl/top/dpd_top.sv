@@ -59,8 +59,6 @@ module dpd_top (
   logic [115:0] sample_word;
   logic [115:0] sample_config;
   logic [96:0]  adapt_config;
-  logic [2:0]   sample_signal_lag   [2][8];
-  logic [2:0]   sample_envelope_lag [2][8];
   logic [2:0]   adapt_signal_lag    [2][8];
   logic [2:0]   adapt_envelope_lag  [2][8];
 
@@ -84,8 +82,6 @@ module dpd_top (
   always_comb
     for (int antenna = 0; antenna < 2; antenna++)
       for (int branch = 0; branch < 8; branch++) begin
-        {sample_envelope_lag[antenna][branch], sample_signal_lag[antenna][branch]} =
-          sample_config[(antenna * 8 + branch) * 6 +: 6];
         {adapt_envelope_lag[antenna][branch], adapt_signal_lag[antenna][branch]} =
           adapt_config[(antenna * 8 + branch) * 6 +: 6];
       end
@@ -127,11 +123,19 @@ module dpd_top (
   logic [35:0] table_data;
 
   for (genvar antenna = 0; antenna < 2; antenna++) begin : antennas
+    // One array per antenna, because Icarus cannot connect a slice of a two-dimensional array to a port.
+    logic [2:0] signal_lag_of   [8];
+    logic [2:0] envelope_lag_of [8];
+
+    for (genvar branch = 0; branch < 8; branch++) begin : branches
+      assign {envelope_lag_of[branch], signal_lag_of[branch]} = sample_config[(antenna * 8 + branch) * 6 +: 6];
+    end
+
     assign x[antenna] = bb_valid ? bb_data[antenna * 32 +: 32] : 32'd0;
 
     actuator gmp (
       .clk(sample_clk), .rst(sample_rst), .x(x[antenna]), .mute(1'b0),
-      .signal_lag(sample_signal_lag[antenna]), .envelope_lag(sample_envelope_lag[antenna]),
+      .signal_lag(signal_lag_of), .envelope_lag(envelope_lag_of),
       .bank_level(active_bank[antenna]), .y(y[antenna]),
       .bank_valid(bank_valid[antenna]), .bank_in_use(bank_in_use[antenna]),
       .table_clk(adapt_clk), .table_rst(adapt_rst), .table_we(table_we[antenna]),
