@@ -9,6 +9,7 @@ module qspi_master (
 
   real  half_ps = 90000.0;
   real  cs_high_ps = 200000.0;
+  real  cs_delay_ps = 90000.0;
   logic [3:0] io_out = '0;
   bit         io_drive = 0;
   longint     transactions = 0;
@@ -108,7 +109,7 @@ module qspi_master (
       end
     end
     io_drive = 0;
-    #(half_ps);
+    #(cs_delay_ps);
     cs_n = 1'b1;
     #(cs_high_ps);
     done_toggle = !done_toggle;

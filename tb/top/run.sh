@@ -29,10 +29,11 @@ models="tb/top/tb_pkg.sv tb/top/link_source.sv tb/top/dac_receiver.sv tb/top/qsp
 rtl=$(ls rtl/common/*.sv rtl/link/*.sv rtl/actuator/*.sv rtl/adapt/*.sv rtl/ctrl/*.sv rtl/top/*.sv sim/ecp5/*.sv)
 coverage=""
 [ "$mode" = coverage ] && coverage="--coverage-line"
-
-verilator $flags -DLOOPBACK $models --Mdir $build/loopback -o Vtb > "$runs/build_loopback.log" 2>&1
 objects=obj_$mode
 [ "$mode" = negative ] && objects=obj_short
+
+rm -f $build/loopback/Vtb $build/$objects/Vtb
+verilator $flags -DLOOPBACK $models --Mdir $build/loopback -o Vtb > "$runs/build_loopback.log" 2>&1
 verilator $flags $coverage $models $rtl --Mdir $build/$objects -o Vtb > "$runs/build.log" 2>&1
 for target in loopback $objects; do
   if [ ! -x $build/$target/Vtb ]; then

@@ -180,13 +180,14 @@
     logic [31:0] value;
     bit ok;
     @(recover_go);
-    reg_read(REG_CONTROL, value);
-    if (value != control) begin
+    reg_read(REG_ALARM, value);
+    if (value[ALARM_RESTART]) begin
       // a control-domain reset returned every setting to its reset value, the converter resets included
       reg_write(REG_CONVERTER, 32'h3);
       for (int link = 0; link < 2; link++) reg_write(REG_BB_RELEASE + 24'(4 * link), release_setting[link]);
       if (layout_written) for (int antenna = 0; antenna < 2; antenna++) write_layout(antenna);
       reg_write(REG_CONTROL, control);
+      reg_write(REG_ALARM, 32'h1 << ALARM_RESTART);
     end
     for (int link = 0; link < 2; link++) align_link(link, 800.0, ok);
     reg_read(REG_DAC_ALIGNED, value);
@@ -263,6 +264,116 @@
     end
   endtask
 
+  // Access at the end of a reset. The tb holds the adaptation domain in reset by forcing its soft-reset request and
+  // releases it at a swept time around the arrival of one host access, one adapt_clk period per step, so that
+  // some step puts the access in the first cycle after the reset ends. Every access must then be either served
+  // or refused with ALARM.access_in_reset, and the served ones must come first.
+  real release_delay_ps = 0.0;
+  bit  release_go = 0;
+
+  initial forever begin
+    @(release_go);
+    #(release_delay_ps);
+    // Forced to the register's own value rather than released: a released net keeps the forced value here
+    // until its driver changes.
+`ifndef LOOPBACK
+    force dut.soft_reset = 6'h0;
+`endif
+  end
+
+  task automatic adapt_reset_edge();
+    logic [31:0] bank;
+    logic [31:0] value;
+    logic [31:0] alarm;
+    logic [31:0] accepted;
+    int served = 0;
+    int refused = 0;
+    int bad = 0;
+    int last_served [2] = '{-1, -1};
+    int first_refused [2] = '{99, 99};
+    reg_read(REG_BANK, bank);
+    for (int step = 0; step < 64; step++) begin
+      bit write_step = step % 2;
+      logic [31:0] previous;
+      reg_read(REG_ACCEPTED, previous);
+      clear_alarm();
+`ifndef LOOPBACK
+      force dut.soft_reset = 6'h1 << DOMAIN_ADAPT;
+`endif
+      wait_us(1.0);
+      // the access leaves the host port after its 8 command and address nibbles, plus 8 data nibbles for a write
+      release_delay_ps = (write_step ? 16 : 8) * 2.0 * host.half_ps - 300000.0 + (step / 2) * 16276.0;
+      release_go = !release_go;
+      if (write_step) reg_write(REG_ACCEPTED, previous ^ 32'h3);
+      else reg_read(REG_BANK, value);
+      wait_us(1.0);
+`ifndef LOOPBACK
+      release dut.soft_reset;
+`endif
+      read_alarm(alarm);
+      if (write_step) reg_read(REG_ACCEPTED, value);
+      if (alarm[ALARM_IN_RESET] && (write_step ? value == previous : value == 32'h0)) begin
+        refused++;
+        if (step / 2 < first_refused[write_step]) first_refused[write_step] = step / 2;
+      end else if (!alarm[ALARM_IN_RESET] && (write_step ? value == (previous ^ 32'h3) : value == bank)) begin
+        served++;
+        if (step / 2 > last_served[write_step]) last_served[write_step] = step / 2;
+      end else begin
+        bad++;
+        $display("  adapt_reset_edge: step %0d (%s), release %s after the access began: read %h, ALARM %h",
+                 step / 2, write_step ? "write ACCEPTED" : "read BANK", ns(release_delay_ps), value, alarm);
+      end
+    end
+    clear_alarm();
+    check(bad == 0 && served > 0 && refused > 0 && last_served[0] < first_refused[0] &&
+          last_served[1] < first_refused[1], "adapt_reset_edge",
+          $sformatf("32 reads and 32 writes, reset released one adapt_clk period later each step: %0d served, %0d refused (reads served to step %0d, refused from %0d; writes %0d, %0d), %0d inconsistent",
+                    served, refused, last_served[0], first_refused[0], last_served[1], first_refused[1], bad));
+  endtask
+
+  // Access at the end of a control-domain reset: the next transaction starts a swept time after RESET.ctrl, in
+  // 4 ns steps, and every transaction whose CS_N falls after ctrl_rst has fallen must be served.
+  real ctrl_rst_fall_ps = -1.0;
+
+  initial forever begin
+`ifndef LOOPBACK
+    @(negedge dut.ctrl_rst);
+`else
+    #(1.0e9);
+`endif
+    ctrl_rst_fall_ps = $realtime;
+  end
+
+  task automatic ctrl_reset_edge();
+    logic [31:0] value;
+    int after = 0;
+    int first_cycle = 0;
+    int bad = 0;
+    real normal_gap = host.cs_high_ps;
+    for (int step = 0; step < 40; step++) begin
+      real start_ps;
+      host.cs_delay_ps = 10000.0;
+      host.cs_high_ps = 87000.0 + step * 4000.0;
+      reg_write(REG_RESET, 32'h1 << DOMAIN_CTRL);
+      host.cs_high_ps = normal_gap;
+      host.cs_delay_ps = host.half_ps;
+      start_ps = $realtime;
+      reg_read(REG_ID, value);
+      if (start_ps > ctrl_rst_fall_ps && ctrl_rst_fall_ps > start_ps - 1.0e6) begin
+        after++;
+        if (start_ps - ctrl_rst_fall_ps < 21701.0) first_cycle++;
+        if (value != id_expected) begin
+          bad++;
+          $display("  ctrl_reset_edge: CS_N fell %s after ctrl_rst fell, ID read %h", ns(start_ps - ctrl_rst_fall_ps),
+                   value);
+        end
+      end
+    end
+    check(bad == 0 && first_cycle > 0, "ctrl_reset_edge",
+          $sformatf("%0d reads began after the reset ended, %0d of them in its first ctrl_clk cycle, %0d wrong",
+                    after, first_cycle, bad));
+  endtask
+
   // Each domain reset alone and a DAC retrain in mid-traffic, latency identical and data exact afterwards
   task automatic test_resets();
     bit ok;
@@ -289,6 +400,12 @@
       recover(names[step], ok);
       if (ok) check_window(names[step], 10.0, 1);
     end
+    adapt_reset_edge();
+    ctrl_reset_edge();
+    control = '0;
+    set_control(CONTROL_PA | CONTROL_ADAPT, CONTROL_PA | CONTROL_ADAPT);
+    recover("after_reset_edges", ok);
+    if (ok) check_window("after_reset_edges", 10.0, 1);
     reg_read(REG_ALARM, value);
     $display("  ALARM after the reset sequence: %h", value);
   endtask
@@ -363,14 +480,13 @@
   endtask
 
   // Phase wander of the baseband clock inside the margin passes; a frequency offset raises the slip alarm
-  real ppm_offset = 100.0;
-
   task automatic test_drift();
     bit ok;
     logic [31:0] alarm;
     logic [31:0] mutes;
     real start;
     real span_us = long_run ? 1000.0 : 150.0;
+    bb.wander_ps = wander_ps;
     reg_read(REG_MUTE_COUNT, mutes);
     clear_logs();
     start = $realtime;

@@ -12,6 +12,7 @@
   localparam logic [23:0] REG_LAG           = 24'h000200;
   localparam logic [23:0] REG_BANK          = 24'h000300;
   localparam logic [23:0] REG_SWAP          = 24'h000304;
+  localparam logic [23:0] REG_ACCEPTED      = 24'h000308;
   localparam logic [23:0] REG_TABLE_ADDR    = 24'h000310;
   localparam logic [23:0] REG_TABLE_DATA_I  = 24'h000314;
   localparam logic [23:0] REG_TABLE_REFUSED = 24'h00031C;

@@ -13,6 +13,8 @@
   real    latency_limit_ps = 1.5e6;
   real    fault_limit_ps = 1.0e6;
   int     latency_offset = 0;
+  real    ppm_offset = 100.0;
+  real    wander_ps = 600.0;
   logic [31:0] id_expected = 32'h4450_4401;
 
   function automatic bit corrupted(input string what);
@@ -27,16 +29,16 @@
   task automatic apply_corruptions();
     if (corrupted("expect"))
       for (int antenna = 0; antenna < 2; antenna++)
-        for (int k = 100; k < 110; k++) expect_words[antenna][0][k] ^= 32'h1;
+        for (int k = 0; k < MAX_WORDS; k += 97) expect_words[antenna][0][k] ^= 32'h1;
     if (corrupted("coefficient")) coefficient_words[0][1][7] ^= 36'h400;
     if (corrupted("access")) id_expected ^= 32'h1;
     if (corrupted("latency")) begin
       latency_limit_ps = 0.4e6;
       latency_offset = 1;
     end
-    if (corrupted("fault_limit")) fault_limit_ps = 0.1e6;
+    if (corrupted("fault_limit")) fault_limit_ps = 0.05e6;
     if (corrupted("pa_training")) dac.pa_sense = 1'b0;
-    if (corrupted("wander")) bb.wander_ps = 3000.0;
+    if (corrupted("wander")) wander_ps = 3000.0;
     if (corrupted("ppm")) ppm_offset = 0.0;
   endtask
 
