@@ -109,10 +109,11 @@
     check(ok, $sformatf("generator_a%0d_set%0d", antenna, set), $sformatf("GENERATOR reads %h", value));
   endtask
 
-  // Loads a set into the shadow bank of an antenna
+  // Loads a set into the shadow bank of an antenna; with +tables_by_host set 2 goes entry by entry through the
+  // host port (about 20 ms of simulated time per antenna)
   task automatic load_shadow(input int antenna, input int set);
     bit ok;
-    if (tables_by_host) load_tables_host(antenna, set, 0, 4096);
+    if (tables_by_host && set == 2) load_tables_host(antenna, set, 0, 4096);
     else load_generator(antenna, set, ok);
   endtask
 
