@@ -31,6 +31,9 @@ CHECKS = [
 
 POOLS = {
     "design": ["rtl/actuator/*.sv", "rtl/adapt/*.sv", "rtl/link/*.sv", "rtl/ctrl/protection.sv"],
+    "actuator": ["rtl/actuator/*.sv"],
+    "adapt": ["rtl/adapt/*.sv"],
+    "link": ["rtl/link/*.sv"],
     "constraints": ["constraints/dpd_top.lpf"],
 }
 
@@ -95,8 +98,12 @@ OPERATORS = {
     "drop-constraint": drop_constraint,
     "change-io-type": change_io_type,
 }
+DESIGN_OPERATORS = ["invert-condition", "swap-plus-minus", "constant-plus-one", "and-to-or", "stuck-at-zero"]
 POOL_OPERATORS = {
-    "design": ["invert-condition", "swap-plus-minus", "constant-plus-one", "and-to-or", "stuck-at-zero"],
+    "design": DESIGN_OPERATORS,
+    "actuator": DESIGN_OPERATORS,
+    "adapt": DESIGN_OPERATORS,
+    "link": DESIGN_OPERATORS,
     "constraints": ["drop-constraint", "change-io-type"],
 }
 
@@ -114,10 +121,15 @@ def read_table():
     return rows
 
 
-def write_table(rows):
-    lines = ["# Planted faults, drawn by flow/mutants.py draw; rows are only added. status: active or",
-             "# 'equivalent: <reason>'. line is the original source line, found again by its text.",
-             "\t".join(COLUMNS)]
+def read_notes():
+    if not TABLE.exists():
+        return ["# Planted faults, drawn by flow/mutants.py draw; rows are only added. status: active or",
+                "# 'equivalent: <reason>'. line is the original source line, found again by its text."]
+    return [line for line in TABLE.read_text().splitlines() if line.startswith("#")]
+
+
+def write_table(rows, notes):
+    lines = notes + ["\t".join(COLUMNS)]
     lines += ["\t".join(row[c] for c in COLUMNS) for row in rows]
     TABLE.write_text("\n".join(lines) + "\n")
 
@@ -153,7 +165,8 @@ def draw(count, seed, pool):
         taken.add((relative, text.strip()))
         added += 1
         print(f"{identifier} {relative}: {name}: {text.strip()}")
-    write_table(rows)
+    first = rows[-count]["id"]
+    write_table(rows, read_notes() + [f"# draw {count} --seed {seed} --pool {pool}: {first} to {rows[-1]['id']}"])
 
 
 def check_for(relative):
