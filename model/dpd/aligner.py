@@ -22,7 +22,14 @@ TAPS = 4
 TAP_ONE = 65536
 GAIN_ONE = 32768
 MAX_DELAY = 2047
+GAIN_LIMIT = (1 << 17) - 1
 DESIGN_BAND = 0.2
+
+# estimate validation
+# The feedback floor over 4,096 observation words is the per-sample level of the capture's Sy floor.
+FEEDBACK_FLOOR = 1 << 28
+PEAK_TO_FLOOR = 16
+PEAK_GUARD = 8
 
 
 def design_taps(band=DESIGN_BAND):
@@ -98,37 +105,58 @@ def correlation(x, y_obs, lags, start, length):
 
 
 def estimate_delay(x, y_obs, max_lag=64, length=4096):
-    """Integer delay D and phase f from the correlation peak with a parabola through |c|^2.
+    """Integer delay D and phase f from the correlation peak with a parabola through |c|^2, or the failed check.
 
-    The peak offset is rounded to 1/32 sample, half up. Returns None when the peak sits on the edge of the
-    search range.
+    The feedback power over the correlation window must reach FEEDBACK_FLOOR, and the peak must stand
+    PEAK_TO_FLOOR above the mean |c|^2 of the lags more than PEAK_GUARD away from it. With the PA off only noise
+    comes back, and its correlation has a largest lag anywhere in the range. The peak offset is rounded to
+    1/32 sample, half up. A peak on the edge of the range or a flat parabola fails too.
     """
+    y_window = fixed.as_iq(y_obs)[max_lag:max_lag + length]
+    if int((y_window * y_window).sum()) < FEEDBACK_FLOOR:
+        return "feedback floor"
+
     lags = range(max_lag)
     power = [re * re + im * im for re, im in correlation(x, y_obs, lags, max_lag, length)]
     peak = max(lags, key=lambda lag: (power[lag], -lag))
+    far = [power[lag] for lag in lags if abs(lag - peak) > PEAK_GUARD]
+    if power[peak] == 0 or len(far) * power[peak] < PEAK_TO_FLOOR * sum(far):
+        return "peak floor"
+
     if peak == 0 or peak == max_lag - 1:
-        return None
+        return "delay range"
     before, centre, after = power[peak - 1], power[peak], power[peak + 1]
     numerator = PHASES * (before - after)
     denominator = 2 * (before - 2 * centre + after)
     if denominator >= 0:
-        return None
+        return "delay range"
     numerator, denominator = -numerator, -denominator
     offset = (2 * numerator + denominator) // (2 * denominator)
     total = PHASES * peak + offset
     delay = -(-total // PHASES)
+    if not 0 <= delay <= min(MAX_DELAY, max_lag - 1):
+        return "delay range"
     return delay, PHASES * delay - total
 
 
 def estimate_gain(x_cap, y_unity):
-    """Least-squares g (Q3.15) so that g * y_unity matches 4 * x_cap; rounding half up, saturated to 18 bits."""
+    """Least-squares g (Q3.15) so that g * y_unity matches 4 * x_cap, rounding half up, or the failed check.
+
+    A gain outside 18 bits is refused rather than saturated, because a saturated gain fails the gain window of
+    every later capture.
+    """
     x_cap = fixed.as_iq(x_cap)
     y_unity = fixed.as_iq(y_unity)
     num_re = int((y_unity[:, 0] * x_cap[:, 0] + y_unity[:, 1] * x_cap[:, 1]).sum())
     num_im = int((y_unity[:, 0] * x_cap[:, 1] - y_unity[:, 1] * x_cap[:, 0]).sum())
     den = int((y_unity[:, 0] ** 2 + y_unity[:, 1] ** 2).sum())
     if den == 0:
-        return None
+        return "feedback floor"
     scale = 4 * GAIN_ONE
-    gain = [(2 * value * scale + den) // (2 * den) for value in (num_re, num_im)]
-    return tuple(max(-131072, min(131071, g)) for g in gain)
+    gain = tuple((2 * value * scale + den) // (2 * den) for value in (num_re, num_im))
+    return gain if fits_gain(gain) else "gain saturated"
+
+
+def fits_gain(gain):
+    """True when both components of a Q3.15 gain fit 18 bits without saturation."""
+    return all(-GAIN_LIMIT - 1 <= g <= GAIN_LIMIT for g in gain)

@@ -56,17 +56,21 @@ class DoubleEngine:
         return np.clip(words, -32768, 32767).astype(np.int64)
 
     def estimate_alignment(self, x, y_obs):
+        """A Setting, or the name of the check that refused the estimate (the same checks as bit-exact)."""
         found = aligner.estimate_delay(x, y_obs)
-        if found is None:
-            return None
+        if isinstance(found, str):
+            return found
         setting = aligner.Setting(*found, gain=1.0)
         x_cap, y = self.align(x, y_obs, setting)
         skip = setting.delay + 8
         x_cap, y = x_cap[skip:], y[skip:]
         den = np.sum(np.abs(y) ** 2)
         if den == 0:
-            return None
-        setting.gain = complex(np.sum(np.conj(y) * 4 * x_cap) / den)
+            return "feedback floor"
+        gain = complex(np.sum(np.conj(y) * 4 * x_cap) / den)
+        if not aligner.fits_gain(np.rint(np.array([gain.real, gain.imag]) * aligner.GAIN_ONE)):
+            return "gain saturated"
+        setting.gain = gain
         return setting
 
     def align(self, x, y_obs, setting):

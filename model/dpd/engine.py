@@ -27,15 +27,16 @@ class FixedEngine:
     # aligner
 
     def estimate_alignment(self, x, y_obs):
+        """A Setting, or the name of the check that refused the estimate."""
         found = aligner.estimate_delay(x, y_obs)
-        if found is None:
-            return None
+        if isinstance(found, str):
+            return found
         setting = aligner.Setting(*found)
         x_cap, y_unity = aligner.align(x, y_obs, setting, self.taps)
         skip = setting.delay + 8
         gain = aligner.estimate_gain(x_cap[skip:], y_unity[skip:])
-        if gain is None:
-            return None
+        if isinstance(gain, str):
+            return gain
         setting.gain = gain
         return setting
 

@@ -12,7 +12,8 @@ here because the slot result does not depend on it. A slot does, in order:
    confirmed by a second pair. Accept goes on to the main capture, and every other outcome ends the slot.
 2. The main capture of 8,192 valid samples, accumulation, the Sx and Sy floors, the gain window and the phase
    window. A capture that fails the phase window has met a loop whose phase moved since the aligner was set, so
-   the aligner is estimated again before the slot ends.
+   the aligner is estimated again before the slot ends. So is a capture that fails the gain window for the
+   second time in a row among those that pass both floors, because a loop gain that moved fails every capture.
 3. The solve with the antenna's lambda. A rank flag writes nothing and ends the slot.
 4. The step with mu 2^-s (s is the antenna's step shift), new coefficients and tables into the shadow bank (which
    never holds the last accepted tables here) and the swap. The drive Sx of the main capture is kept as the level
@@ -24,8 +25,15 @@ is too long is cured by the step shift instead. The second and every further rol
 the step raises s by one (up to 4), and s drops by one after 8 accepted steps in a row, so a step length that
 failed is tried again only 320 ms later.
 
+An aligner estimate is accepted only when the feedback reaches its power floor, the correlation peak stands
+clear of the other lags, the delay lies inside the search range and the gain fits 18 bits unsaturated (see
+aligner.estimate_delay). With the PA off only noise comes back, and a fit to it would fail every later capture.
+A refused estimate keeps the previous setting, and every later slot of that antenna tries the estimate first
+and makes no step until one is accepted.
+
 A lost feedback link aborts the slot, makes each antenna's last accepted bank active again and freezes
-adaptation until the link is back and the aligner has been estimated again. An adaptation-domain reset aborts the
+adaptation until the link is back. Restoring the link estimates the aligner on every antenna, and an antenna
+whose estimate is refused waits for its own slots to retry it. An adaptation-domain reset aborts the
 running slot where it stands (Adapter.reset_at names the stage from STAGES). Bank bits, accepted flags, each bank's
 coefficients, lambda, the step shift and a pending check are kept, because they live in the bank registers and
 the firmware, and the reset says nothing about the loop.
@@ -58,6 +66,7 @@ class Thresholds:
     rollback_margin: tuple = (1585, 1000)
     lambda_ceiling_log2: int = 0
     check_attempts: int = 2
+    gain_window_repeats: int = 2
     step_shift_limit: int = 4
     shift_recovery: int = 8
 
@@ -79,6 +88,9 @@ class AntennaState:
     rank_flags: int = 0
     invalid: int = 0
     realignments: int = 0
+    estimate_due: bool = False
+    refusal: str = ""
+    gain_window_failures: int = 0
 
     @property
     def pending(self):
@@ -159,9 +171,20 @@ class Adapter:
         return state.tables[state.active]
 
     def estimate_alignment(self, antenna, length=16384):
+        """The new setting, or None when the estimate is refused. A refused estimate keeps the previous setting and
+        leaves the estimate due, with the failed check in the antenna's refusal."""
+        state = self.states[antenna]
         x, y_obs, _ = self.plant.burst(antenna, length, self.active_tables(antenna))
-        self.alignment[antenna] = self.engine.estimate_alignment(x, y_obs)
-        return self.alignment[antenna]
+        found = self.engine.estimate_alignment(x, y_obs)
+        state.gain_window_failures = 0
+        if isinstance(found, str):
+            state.estimate_due = True
+            state.refusal = found
+            return None
+        self.alignment[antenna] = found
+        state.estimate_due = False
+        state.refusal = ""
+        return found
 
     def capture(self, antenna, length):
         """A valid capture (x_cap, y) with the active tables, or None when the deadline passes.
@@ -243,7 +266,7 @@ class Adapter:
     def run_slot(self, antenna, record):
         state = self.states[antenna]
         t = self.thresholds
-        if self.alignment[antenna] is None and not self.realign(antenna, record):
+        if (self.alignment[antenna] is None or state.estimate_due) and not self.realign(antenna, record):
             return
         if state.pending:
             self.stage("check")
@@ -279,10 +302,14 @@ class Adapter:
         powers = self.engine.result_powers(result)
         record.normalized_error = powers[1] / max(powers[0], 1) / 4.0
         failed = self.power_check(powers)
+        if failed == "gain window":
+            state.gain_window_failures += 1
+        elif not failed:
+            state.gain_window_failures = 0
         if failed:
             state.invalid += 1
             record.events.append(f"invalid: {failed}")
-            if failed == "phase window":
+            if failed == "phase window" or state.gain_window_failures >= t.gain_window_repeats:
                 self.realign(antenna, record)
             return
 
@@ -406,12 +433,14 @@ class Adapter:
         self.frozen = True
         for state in self.states:
             state.active = state.accepted
+            state.estimate_due = True
 
     def feedback_restored(self):
-        """Estimate the aligner again on every antenna; adaptation resumes only if all of them succeed."""
+        """Estimate the aligner again on every antenna and end the freeze. An antenna whose estimate is refused
+        retries it at the start of each of its slots. True when every estimate was accepted."""
+        self.frozen = False
         found = [self.estimate_alignment(antenna) for antenna in range(len(self.states))]
-        self.frozen = any(setting is None for setting in found)
-        return not self.frozen
+        return all(setting is not None for setting in found)
 
     def reset_domain(self):
         """Adaptation-domain reset: the running slot is gone, and nothing that the firmware or the bank

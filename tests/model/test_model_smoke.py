@@ -307,6 +307,50 @@ def test_turned_loop_makes_no_step_until_the_aligner_is_estimated_again():
     assert [adapter.slot(0).events for _ in range(2)] == [["step"], ["accept", "step"]]
 
 
+def test_estimate_refuses_noise_an_unrelated_feedback_an_edge_peak_and_a_saturated_gain():
+    x = np.asarray(loop.stimulus.ofdm(16384, -12.0, 8), dtype=np.int64)
+    other = np.asarray(loop.stimulus.ofdm(16384, -12.0, 9), dtype=np.int64)
+    noise = np.random.default_rng(4).integers(-8, 9, size=x.shape)
+    cases = {
+        "feedback floor": noise,
+        "peak floor": other,
+        "delay range": fixed.delay(x, 63),
+        "gain saturated": fixed.delay(x, 9) // 8,
+    }
+    for engine in (FixedEngine(), DoubleEngine()):
+        assert not isinstance(engine.estimate_alignment(x, fixed.delay(x, 9) // 2), str)
+        for reason, y_obs in cases.items():
+            assert engine.estimate_alignment(x, y_obs) == reason, (engine.name, reason)
+    assert aligner.estimate_delay(np.zeros_like(x), fixed.delay(x, 9)) == "peak floor"
+
+
+def test_refused_estimate_keeps_the_setting_and_is_tried_in_every_later_slot():
+    _, adapter = short_adapter(FixedEngine(), 1)
+    adapter.estimate_alignment(1)
+    chain = adapter.plant.chains[0]
+    setting = adapter.alignment[0]
+    adapter.feedback_lost()
+    chain.set("enable", 0)
+    assert not adapter.feedback_restored()
+    assert adapter.alignment[0] is setting and adapter.states[0].refusal == "feedback floor"
+    assert adapter.slot(1).events == ["step"]
+    assert [adapter.slot(0).events for _ in range(2)] == [["no alignment"]] * 2
+    chain.set("enable", 1)
+    assert adapter.slot(0).events == ["aligner estimated", "step"]
+    assert adapter.states[0].refusal == "" and not adapter.states[0].estimate_due
+
+
+def test_second_gain_window_failure_in_a_row_estimates_the_aligner_again():
+    _, adapter = short_adapter(FixedEngine(), 1)
+    chain = adapter.plant.chains[0]
+    gain = complex(*adapter.alignment[0].gain)
+    chain.set("loop_gain", chain.get("loop_gain") / 2)
+    records = [adapter.slot(0) for _ in range(3)]
+    assert [r.events for r in records] == [["invalid: gain window"], ["invalid: gain window", "aligner estimated"],
+                                           ["step"]], [r.events for r in records]
+    assert 1.9 < abs(complex(*adapter.alignment[0].gain) / gain) < 2.1
+
+
 def test_check_waits_for_the_fitting_level():
     from harness import closed_loop
     plant, adapter = closed_loop(FixedEngine(), 0)

@@ -10,6 +10,11 @@ samples with the final active tables. This run has the slot rules of runs/model-
 confirmed check, step shift, phase window). The bar is met on all three models, and the largest difference is
 0.15 dB.
 
+The run was repeated, with seeds 1, 2 and 3, after the aligner estimate gained its validation and the re-estimate
+on repeated gain-window failures (runs/model-aligner-estimate.md). Every figure in the tables of this record came
+out the same, because every estimate of the bar passes the new checks and no capture failed a window, so the
+slots took the same decisions.
+
 | PA model | antenna | without DPD (dBc) | bit-exact after 10 (dBc) | double after 10 (dBc) | difference (dB) |
 |---|---|---|---|---|---|
 | 0 | 0 | -37.51 | -76.36 | -76.51 | +0.15 |
