@@ -3,29 +3,29 @@
 The covariance array and the capture buffers were synthesized and placed on their own to see whether they fit
 their share of the device and clear their clocks with a third in hand. The array runs on the adaptation clock
 alone (82 MHz). The capture writes on the sample clock (123 MHz) and is read on the adaptation clock (82 MHz).
-Both blocks meet every clock on all three seeds. The array was run at commit 07a1917, the capture at 2ffe54c
-(the array's sources and the psi ROM image have not changed since 07a1917).
+Both blocks meet every clock on all three seeds. The final runs were made at commit 1afac8a, and the commit
+after it changed only comments.
 
-    tb/adapt/ooc.sh covariance c 1 clk=82        # then seeds 2 and 3 side by side
-    tb/adapt/ooc.sh capture e 1 sample_clk=123 adapt_clk=82
+    tb/adapt/ooc.sh
 
 The script runs `read_slang` and `synth_ecp5 -top <block>`, then `nextpnr-ecp5 --85k --package CABGA756
 --speed 8 --out-of-context` per seed, with the clocks set by a pre-pack script. Seeds 2 and 3 of a block ran side
-by side and reused the netlist of seed 1. Called without arguments, the script does the same for both blocks
-at the current commit.
+by side and reused the netlist of seed 1. Called with a block, tag, seed and clocks (for example
+`tb/adapt/ooc.sh covariance c 1 clk=82`), the script makes one such run, which is how the earlier versions
+below were run.
 
 ## Results
 
 | block | commit | seed | LUT (TRELLIS_COMB) | FF | DP16KD | MULT18X18D | Fmax adapt clock | Fmax sample clock |
 |---|---|---|---|---|---|---|---|---|
-| covariance | 07a1917 | 1 | 8,525 | 9,838 | 10 | 48 | 133.4 MHz | |
-| covariance | 07a1917 | 2 | 8,525 | 9,838 | 10 | 48 | 137.1 MHz | |
-| covariance | 07a1917 | 3 | 8,525 | 9,838 | 10 | 48 | 136.9 MHz | |
-| capture | 2ffe54c | 1 | 719 | 728 | 64 | 2 | 108.6 MHz | 179.6 MHz |
-| capture | 2ffe54c | 2 | 719 | 728 | 64 | 2 | 105.9 MHz | 181.0 MHz |
-| capture | 2ffe54c | 3 | 719 | 728 | 64 | 2 | 107.9 MHz | 185.5 MHz |
+| covariance | 1afac8a | 1 | 8,452 | 9,838 | 10 | 48 | 134.0 MHz | |
+| covariance | 1afac8a | 2 | 8,452 | 9,838 | 10 | 48 | 131.0 MHz | |
+| covariance | 1afac8a | 3 | 8,452 | 9,838 | 10 | 48 | 125.6 MHz | |
+| capture | 1afac8a | 1 | 719 | 728 | 64 | 2 | 108.6 MHz | 179.6 MHz |
+| capture | 1afac8a | 2 | 719 | 728 | 64 | 2 | 105.9 MHz | 181.0 MHz |
+| capture | 1afac8a | 3 | 719 | 728 | 64 | 2 | 107.9 MHz | 185.5 MHz |
 
-Against the estimates, the array uses 8,525 of its 9,000 LUTs and 48 multipliers, the upper end of its range
+Against the estimates, the array uses 8,452 of its 9,000 LUTs and 48 multipliers, the upper end of its range
 (z exact and A at 36 bits, so each 36 x 18 product takes two MULT18X18D). It holds 10 EBR where the estimate
 has 6. Two of them are the psi ROM (512 x 72), read once per sample and shared by both pipelines through an
 8-deep shift register of psi words, and eight hold the 960 results of 132 bits. The capture uses 719 of its
@@ -51,19 +51,29 @@ registers for power rows), which costs no LUTs. The run of b9bffc9 itself also s
 with a part-select at 18 * (k - 1) and synthesis built the index product from two MULT18X18D. The select is now a
 case statement.
 
-| array version | LUT (TRELLIS_COMB) | FF | Fmax seed 1 |
+To let Icarus elaborate the array, the tap registers became flat vectors. Selecting from them with a loop of
+if statements gave priority chains and cost 1,700 LUTs, so the selects are now case statements over one tap
+entry that holds both x and the psi word of a sample.
+
+| array version | LUT (TRELLIS_COMB) | FF | Fmax seeds 1 to 3 |
 |---|---|---|---|
-| load multiplexer (b9bffc9, uncommitted psi select fix) | 10,712 | 9,841 | 130.8 MHz |
-| clear by flip-flop reset (07a1917) | 8,525 | 9,838 | 133.4 MHz |
+| load multiplexer (b9bffc9, uncommitted psi select fix) | 10,712 | 9,841 | 130.8 MHz (seed 1 only) |
+| clear by flip-flop reset (07a1917) | 8,525 | 9,838 | 133.4, 137.1, 136.9 MHz |
+| tap selects as loops, for Icarus (e966425) | 10,193 | 9,838 | 118.5 MHz (seed 1 only) |
+| tap selects as case statements (1afac8a) | 8,452 | 9,838 | 134.0, 131.0, 125.6 MHz |
 
 Every seed is limited by a multiplier used without its internal registers, with about 2 ns of routing on each
 side, as in the actuator. The 66-bit accumulators are split into two 33-bit halves with a registered carry and
 are not on the critical path:
 
-    Info:   clk-to-q  0.40  0.40 Source pipeline[1].psi_v_delayed[0]_TRELLIS_FF_Q_25.Q
-    Info:    routing  2.34  2.73 Net pipeline[1].psi_v_delayed[0][528] (45,32) -> (45,58)
-    Info:      logic  3.07  5.80 Source pipeline[1].product_lane[3].part_high_q_TRELLIS_FF_Q_DI_MULT18X18D_P9.P21
-    Info:    routing  1.70  7.49 Net pipeline[1].product_lane[3].part_high_q_TRELLIS_FF_Q_DI[21] (45,58) -> (45,33)
+    Info:   clk-to-q  0.40  0.40 Source pipeline[0].psi_v_delayed[0]_TRELLIS_FF_Q_10.Q
+    Info:    routing  2.20  2.60 Net pipeline[0].psi_v_delayed[0][513] (32,26) -> (32,58)
+    Info:      logic  3.07  5.66 Source pipeline[0].product_lane[4].part_high_q_TRELLIS_FF_Q_DI_MULT18X18D_P9.P19
+    Info:    routing  2.30  7.96 Net pipeline[0].product_lane[4].part_high_q_TRELLIS_FF_Q_DI[19] (32,58) -> (32,21)
+
+That is seed 3 of 1afac8a, the slowest of the final runs. The placer puts the multipliers of a lane at row 58
+and their operand and product registers about 30 rows away, so registering the operands inside the
+MULT18X18D would gain about 2 ns if the margin is ever needed.
 
 ## Capture write side
 
@@ -77,7 +87,7 @@ The buffer write is registered once more so that the EBR block decode sees no st
 |---|---|---|---|---|
 | LUT squares in one cycle (07a1917) | 1,113 | 560 | 0 | 48.7, 47.9, 48.9 MHz (fail) |
 | LUT squares over three stages (uncommitted) | 1,087 | 1,052 | 0 | 216.2, 212.4, 222.6 MHz |
-| exact squares on MULT18X18D (2ffe54c) | 719 | 728 | 2 | 179.6, 181.0, 185.5 MHz |
+| exact squares on MULT18X18D (2ffe54c and 1afac8a) | 719 | 728 | 2 | 179.6, 181.0, 185.5 MHz |
 
 On the read side the slowest path runs from an EBR output through the 8:1 multiplexer of the y buffer, which is
 built from 2048 x 9 blocks. The x buffer holds only the 32 data bits of its word and maps onto 16384 x 1 blocks
