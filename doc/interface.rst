@@ -601,3 +601,210 @@ a host access meets hardware activity or a reset.
    * - Control-domain reset in mid-transaction
      - the slave ignores the rest of the transaction until CS_N rises; an access in flight may or may not
        complete
+
+Timing budgets of the external interfaces
+-----------------------------------------
+
+Each budget below starts from the figure that the interface must meet and takes away every contribution we
+know of. Figures that come from a far-end part, the board or a device data sheet that we have not checked are
+marked *assumed*. The routed delays inside the FPGA come from nextpnr and are bounded in flow/crossing_bounds.tsv.
+Its rows with pins as source or destination hold the clock-to-pad figures of these tables, while an input path
+shares its group with the rst_n paths and is bounded there only loosely.
+
+LVDS receive links
+~~~~~~~~~~~~~~~~~~
+
+The baseband and observation links are received with IDDRX2F behind a DELAYF per lane. Training centres each
+lane in its eye with a DELAYF scan and takes whole bits with bit slip, so the static skew between the forwarded
+clock and a lane does not enter the budget. What remains is the eye that the far end delivers, the sampling
+window of the input register and what changes after training.
+
+.. list-table:: Receive lane, one unit interval
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Unit interval at 491.52 Mb/s
+     - 2,034 ps
+   * - Data valid window at our pins (far-end jitter, inter-symbol interference, crosstalk)
+     - 1,300 ps, *assumed*
+   * - IDDRX2F setup plus hold
+     - 240 ps, *assumed* (our simulation model uses 120 + 120 ps)
+   * - Eye centring error of the scan, one DELAYF tap each side
+     - 50 ps, *assumed* 25 ps per tap
+   * - Clock-to-data drift after training (temperature, supply), both sides
+     - 500 ps, *assumed* ±250 ps
+   * - Margin
+     - 510 ps, ±255 ps around the sampling point
+
+The far end must also keep the lane-to-lane skew under half a frame (16.3 ns), and its forwarded clock must be
+locked to ref_clk, because the receive buffer has no rate matching. A lasting offset is a fault (the top-level
+testbench sees +100 ppm raise the link alarm and drop the PA enables), and a sinusoidal phase wander of ±600 ps
+passes with no alarm in the same testbench. The DELAYF range (127 taps, about 3.2 ns with the assumed tap) covers
+more than one unit interval, so any static clock-to-lane skew is taken up.
+
+LVDS transmit link
+~~~~~~~~~~~~~~~~~~
+
+The DAC link sends its forwarded clock and its 12 lanes from ODDRX2F cells on the same edge clock of bank 3, edge
+aligned. The DAC must therefore sample half a unit interval after each clock edge, with its own delay, as the
+testbench's DAC model does.
+
+.. list-table:: Transmit lane at the DAC, one unit interval
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Unit interval
+     - 2,034 ps
+   * - Clock-to-lane skew at our pins, both sides
+     - 400 ps, *assumed* ±200 ps (nextpnr does not report I/O cell delays)
+   * - Edge clock jitter from the PLL
+     - 100 ps, *assumed*
+   * - Board skew between the clock pair and a lane, both sides
+     - 200 ps, *assumed* ±100 ps
+   * - DAC setup plus hold
+     - 400 ps, *assumed*
+   * - Margin
+     - 934 ps, ±467 ps around the sampling point
+
+QSPI host port
+~~~~~~~~~~~~~~
+
+SCLK, CS_N and IO each pass a two-flop synchronizer in ctrl_clk (T\ :sub:`c` = 21.7 ns), and the slave acts on
+an SCLK edge when the synchronized level changes. IO is taken from its own synchronizer in the same cycle, so the
+host's data must be stable at the ctrl_clk edge that catches the SCLK rise, which is up to one T\ :sub:`c` after
+it. On a read the slave registers the next nibble in the cycle after it sees the fall, which is two to three
+T\ :sub:`c` after the fall reaches the first flop. The figures assume SCLK at its 5.76 MHz limit with a 50 %
+duty cycle (half period 86.8 ns).
+
+.. list-table:: Host writes (IO into the slave)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - IO changes at the SCLK fall, so it is set up half a period before the rise
+     - 86.8 ns
+   * - Skew between the SCLK and IO paths, pins and board
+     - 5 ns, *assumed*
+   * - Setup margin
+     - 81.8 ns
+   * - Hold needed after the rise, one T\ :sub:`c` plus skew
+     - 26.7 ns
+   * - Hold margin (IO holds for half a period)
+     - 60.1 ns
+
+.. list-table:: Host reads (IO out of the slave), from the SCLK fall at the pin
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - SCLK pin to the first synchronizer flop
+     - 5 ns, *assumed* (nextpnr reports it only inside the rst_n group)
+   * - Synchronizer and output register, three T\ :sub:`c` at most
+     - 65.1 ns
+   * - ctrl_clk to the IO pad
+     - 8 ns, *assumed*, bounded in routing by the ctrl_clk to pins row
+   * - Board delay
+     - 2 ns, *assumed*
+   * - Host input setup
+     - 5 ns, *assumed*
+   * - Total against the half period of 86.8 ns
+     - 85.1 ns, margin 1.7 ns
+
+Reads close at 5.76 MHz only with these assumed figures. Note that the protocol section above allows four
+T\ :sub:`c` for the slave to change IO, one more than the RTL takes, and with four the read would miss by 20 ns.
+A host that samples IO later than the rising edge, or a slower SCLK, gains the difference (at 5 MHz the margin
+is 14.9 ns). CS_N must fall at least one half period before the first SCLK rise and stay high for 87 ns between
+transactions, both far above the synchronizer's 21.7 ns.
+
+Converter SPI
+~~~~~~~~~~~~~
+
+spi_sclk, spi_mosi and the chip selects are registers in ctrl_clk, so the converters see MOSI change with the
+falling edge and hold for a whole half period on either side of the rise. MISO goes through a two-flop
+synchronizer, and the bit is taken in the cycle that drives spi_sclk low. That is the pin level two T\ :sub:`c`
+earlier, 43.4 ns before the falling edge. The converter drives the bit after the previous falling edge, so the
+round trip must fit into two half periods minus 43.4 ns, which is 2 × divider × T\ :sub:`c`.
+
+.. list-table:: MISO round trip at divider 1 (spi_sclk 11.52 MHz)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Time available, 2 × 1 × 21.7 ns
+     - 43.4 ns
+   * - ctrl_clk to the spi_sclk pad
+     - 8 ns, *assumed*
+   * - Board, both ways
+     - 4 ns, *assumed*
+   * - Converter clock-to-MISO
+     - 20 ns, *assumed*
+   * - MISO pad and routing to the synchronizer
+     - 5 ns, *assumed*
+   * - Margin
+     - 6.4 ns
+
+A divider of 0 leaves no time at all for the round trip, so SPI_CONTROL must hold a divider of at least 1, and
+each larger divider adds 43.4 ns.
+
+Reference clock
+~~~~~~~~~~~~~~~
+
+ref_clk (30.72 MHz) feeds the dedicated input of the upper-right PLL and is also sampled by a sample_clk flop to
+align the frame counter. The PLL phases put each sampling edge half a sample period (5.43 ns) from the nearest
+reference edge, so that is the budget for the sampling error.
+
+.. list-table:: Reference sampling, either side of the sampling edge
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Half a sample period
+     - 5.43 ns
+   * - PLL static phase offset between CLKI and its outputs
+     - 0.5 ns, *assumed*
+   * - Reference and PLL output jitter
+     - 0.25 ns, *assumed*
+   * - Sampling flop setup or hold
+     - 0.3 ns, *assumed*
+   * - Left for the reference path to the flop minus the sample clock insertion delay
+     - 4.38 ns
+
+nextpnr reports the reference path only together with the rst_n paths in one group and does not report the
+sample clock insertion delay, so this last figure is not checked. The reference must also meet the PLL's input
+jitter and duty-cycle limits of the device data sheet, which we have not checked.
+
+PA enables and control outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+pa_en must be low at the pins within 1 µs of a lost baseband link or clock. The reaction inside the FPGA is
+derived in the specification (section PA protection), and only the path to the pins is added here.
+
+.. list-table:: Baseband fault to pa_en low at the pins
+   :header-rows: 1
+
+   * - Case
+     - Inside the FPGA
+     - sample_clk to pad
+     - At the pins
+     - Margin to 1 µs
+   * - Stuck data lanes
+     - 596 ns
+     - 15 ns, *assumed*
+     - 611 ns
+     - 389 ns
+   * - Forwarded clock stopped
+     - 152 ns
+     - 15 ns, *assumed*
+     - 167 ns
+     - 833 ns
+   * - Reference or PLL lost (asynchronous clear)
+     - 465 ns
+     - 15 ns, *assumed*
+     - 480 ns
+     - 520 ns
+
+The PA enable switch and the PA's own turn-off time come after our pins and are not in this budget. obs_sel,
+dac_reset_n, adc_reset_n and bb_train_req are levels that change only under register control or at a link
+fault, so they have no timing budget beyond their pin rows in the bound table.

@@ -14,11 +14,7 @@ while [ $# -gt 0 ]; do
   shift
 done
 
-fail() {
-  echo "FAIL $1"
-  echo "0 passed, 1 failed"
-  exit 1
-}
+. flow/fail.sh
 
 out=build/signoff/fourstate
 mkdir -p "$out"
