@@ -104,7 +104,7 @@
     wait_us(15.0);
     swaps++;
     active_bank(bank);
-    check(bank == (swaps % 2 ? 2'b11 : 2'b00), $sformatf("%s_bank", swap_name),
+    check(bank == (swaps % 2 ^ corrupted("access") ? 2'b11 : 2'b00), $sformatf("%s_bank", swap_name),
           $sformatf("BANK reads %b after %0d swaps", bank, swaps));
     for (int antenna = 0; antenna < 2; antenna++) begin
       compare_stream(antenna, 0.0, $realtime, set_in_use[antenna], swap_sets[antenna], 0, 0, swap_name);
@@ -219,7 +219,7 @@
     // layout and a first table set
     for (int antenna = 0; antenna < 2; antenna++) write_layout(antenna);
     read_alarm(value);
-    check(!value[ALARM_LAG_REFUSED], "layout", $sformatf("16 lag writes, ALARM %h", value));
+    check(value[ALARM_LAG_REFUSED] == corrupted("access"), "layout", $sformatf("16 lag writes, ALARM %h", value));
     swap_to(1, 1, "swap_1");
     check_window("tables_1", 10.0, 1);
 
@@ -229,7 +229,7 @@
       if (!tables_by_host) load_tables_host(antenna, 2, 0, 64);
     end
     read_alarm(value);
-    check(!value[ALARM_TABLE_REFUSED], "host_table_writes", $sformatf("ALARM %h after shadow writes", value));
+    check(value[ALARM_TABLE_REFUSED] == corrupted("access"), "host_table_writes", $sformatf("ALARM %h after shadow writes", value));
     swap_to(2, 2, "swap_2", 0);
 
     // odd number of swaps, then a sample-domain reset
@@ -315,7 +315,7 @@
       if (alarm[ALARM_IN_RESET] && (write_step ? value == previous : value == 32'h0)) begin
         refused++;
         if (step / 2 < first_refused[write_step]) first_refused[write_step] = step / 2;
-      end else if (!alarm[ALARM_IN_RESET] && (write_step ? value == (previous ^ 32'h3) : value == bank)) begin
+      end else if (!alarm[ALARM_IN_RESET] && (write_step ? value == (previous ^ 32'h3) : value == (bank ^ 32'(corrupted("access"))))) begin
         served++;
         if (step / 2 > last_served[write_step]) last_served[write_step] = step / 2;
       end else begin
@@ -461,7 +461,8 @@
     if (ok) check_window($sformatf("%s_traffic", name), 10.0, kind != 1);
     // the slip moved every later input 4.07 ns late against the reference
     if (ok && kind == 1) begin
-      check(base_latency_ps - latency_ps > 4000.0 && base_latency_ps - latency_ps < 4140.0, "clock_slip_latency",
+      check(base_latency_ps - latency_ps - latency_offset * SAMPLE_PS > 4000.0 &&
+            base_latency_ps - latency_ps - latency_offset * SAMPLE_PS < 4140.0, "clock_slip_latency",
             $sformatf("%s after the slip, %s before: the input moved by one eclk cycle", ns(latency_ps),
                       ns(base_latency_ps)));
       base_latency_ps = latency_ps;
@@ -503,12 +504,13 @@
           $sformatf("ALARM %h, pa_en %b", alarm, pa_en));
 
     bb.wander_ps = 0.0;
+    clear_alarm();
     bb.ppm = ppm_offset;
     start = $realtime;
     poll(REG_ALARM, 32'h1 << ALARM_BB_LOST, 32'h1 << ALARM_BB_LOST, 400.0, ok);
     read_alarm(alarm);
     check(alarm[ALARM_BB_SLIP] || alarm[ALARM_BB_PHASE], "ppm_slip_alarm",
-          $sformatf("+100 ppm: ALARM %h (bb_slip %b, bb_phase %b) after %s", alarm, alarm[ALARM_BB_SLIP],
+          $sformatf("%0.0f ppm: ALARM %h (bb_slip %b, bb_phase %b) after %s", ppm_offset, alarm, alarm[ALARM_BB_SLIP],
                     alarm[ALARM_BB_PHASE], ns($realtime - start)));
     check(pa_fall_ps[0] > start && pa_fall_ps[1] > start, "ppm_pa_drop",
           $sformatf("PA enables dropped at %s and %s", ns(pa_fall_ps[0]), ns(pa_fall_ps[1])));
@@ -547,7 +549,7 @@
     reg_write(REG_CAPTURE, 32'h1);
     poll(REG_CAPTURE_STAT, 32'h5, 32'h4, 3000.0, ok);
     reg_read(REG_CAPTURE_STAT, value);
-    check(ok && !value[3], {name, "_done"}, $sformatf("CAPTURE_STATUS %h", value));
+    check(ok && value[3] == corrupted("access"), {name, "_done"}, $sformatf("CAPTURE_STATUS %h", value));
     if (!ok) return;
     start = $realtime;
     reg_write(REG_COV, {29'h0, antenna[0], 1'b0, 1'b1});
@@ -561,7 +563,7 @@
     bb_on = 1;
     obs_hold = 0;
     reg_read(REG_COV_CYCLES, value);
-    check(ok, {name, "_covariance_done"}, $sformatf("COV_STATUS done after %s, COV_CYCLES %0d",
+    check(ok && !corrupted("access"), {name, "_covariance_done"}, $sformatf("COV_STATUS done after %s, COV_CYCLES %0d",
           ns($realtime - start), value));
     if (!ok) return;
     reg_write(REG_CAPTURE, {28'h0, 1'b0, 1'b0, antenna[0], 1'b0});

@@ -106,7 +106,8 @@
     poll(REG_GENERATOR, 32'h8, 32'h8, 2000.0, ok);
     reg_read(REG_GENERATOR, value);
     ok = ok && !value[4];
-    check(ok, $sformatf("generator_a%0d_set%0d", antenna, set), $sformatf("GENERATOR reads %h", value));
+    check(ok != corrupted("access"), $sformatf("generator_a%0d_set%0d", antenna, set),
+          $sformatf("GENERATOR reads %h", value));
   endtask
 
   // Loads a set into the shadow bank of an antenna; with +tables_by_host set 2 goes entry by entry through the
