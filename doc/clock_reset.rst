@@ -52,6 +52,16 @@ The VCO runs at 737.28 MHz (30.72 MHz × 24), with the feedback taken from CLKOP
 CLKOS_CPHASE 11 instead of 7, which delays the sample clock by 4 VCO periods, half a sample period (5.43 ns).
 The reference rise then falls mid-way between two sample edges (see Frame counter).
 
+The same phases set the one timed crossing, the frame strobe of the DAC link. Counted in VCO periods from the
+reference edge, dac_eclk rises at 0, 3, 6 and so on, sample_clk at 4, 12 and 20, and dac_sclk at either 0, 6, 12,
+18 or 3, 9, 15, 21, depending on the CLKDIVF start edge. The sample edge at 12 starts frame phase 0 and coincides
+with a dac_sclk edge, so link_tx launches its strobe on the edge at 20, which starts frame phase 1. In the divider
+phase that locks, the strobe rises one VCO period (1.36 ns) before the sclk edge at 21 and falls one after the
+edge at 27. In the other phase the nearest sclk edges are two VCO periods away. nextpnr-ecp5 treats two clocks as related only
+when both trace back through combinational cells to one net, which two PLL outputs do not, so it lists the strobe
+as an unrelated crossing with a delay and no check. tb/link/timing.sh checks that delay against one VCO period.
+Neither figure holds the clock insertion delays of sample_clk and dac_sclk, which nextpnr does not report.
+
 The upper-right PLL reaches bank 3's edge clock directly. We checked this in nextpnr with a small design that
 places ref_clk on B29 and drives bank 3's ECLKSYNCB from CLKOP: nextpnr placed the PLL at X125/Y4 and routed
 CLKOP through G_JURCPLL0CLKOP to the ECLKSYNC0 input of bank 3, so the lower-right PLL is not needed. The

@@ -77,7 +77,12 @@ module link_tx #(
 
   reset_sync dac_reset_sync (.clk(dac_sclk), .rst_in(hold | link_rst_req), .rst_out(dac_rst));
 
-  // Sample-domain frame strobe and write start, both launched on the frame_phase 0 edge
+  // Sample-domain frame strobe and write start
+  // Both are launched on the edge that starts frame phase 1. With the PLL phases of clock_reset that edge lies
+  // one VCO period before a dac_sclk edge in one divider phase and four in the other, while the phase 0 edge
+  // coincides with a dac_sclk edge in one of them.
+  localparam logic [1:0] LaunchAfter = 2'd0;
+
   logic       strobe;
   logic       writing;
   logic       locked;
@@ -96,11 +101,11 @@ module link_tx #(
       idle_high <= 1'b0;
       muted     <= 1'b1;
     end else begin
-      strobe <= frame_phase == 2'd2;
-      if (!locked_seen || hold)        writing <= 1'b0;
-      else if (frame_phase == 2'd2)    writing <= 1'b1;
-      if (frame_phase == 2'd2)         idle_high <= ~idle_high;
-      if (frame_phase == 2'd2)         muted     <= mute;
+      strobe <= frame_phase == LaunchAfter;
+      if (!locked_seen || hold)            writing <= 1'b0;
+      else if (frame_phase == LaunchAfter) writing <= 1'b1;
+      if (frame_phase == LaunchAfter)      idle_high <= ~idle_high;
+      if (frame_phase == LaunchAfter)      muted     <= mute;
     end
 
   assign ready      = writing;

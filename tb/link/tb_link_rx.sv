@@ -20,47 +20,11 @@ module tb_link_rx;
   bit    mutate;
   int    errors;
 
-  // Reference and PLL
-  logic ref_clk = 1'b0;
-  logic sample_clk;
-  logic pll_lock;
-
-  initial begin
-    #(FRAME);
-    forever begin
-      ref_clk = 1'b1;
-      #(FRAME / 2);
-      ref_clk = 1'b0;
-      #(FRAME - FRAME / 2);
-    end
-  end
-
-  EHXPLLL #(
-    .CLKI_DIV(1), .CLKFB_DIV(8), .CLKOP_DIV(3), .CLKOS_DIV(8),
-    .CLKOP_CPHASE(2), .CLKOS_CPHASE(7), .CLKOS_ENABLE("ENABLED")
-  ) pll (
-    .CLKI(ref_clk), .CLKFB(1'b0), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
-    .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
-    .ENCLKOP(1'b1), .ENCLKOS(1'b1), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(), .CLKOS(sample_clk), .CLKOS2(), .CLKOS3(), .LOCK(pll_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
-  );
-
-  // Sample domain reset and reference-aligned frame phase
-  logic       sample_rst_req = 1'b1;
-  logic       sample_rst;
-  logic [1:0] frame_phase = '0;
-
-  reset_sync sample_reset (.clk(sample_clk), .rst_in(sample_rst_req || !pll_lock), .rst_out(sample_rst));
-
-  longint phase_shift = 0;
-
-  always @(posedge sample_clk)
-    frame_phase <= ($time - phase_shift) % FRAME == 0 ? 2'd0 : frame_phase == 2'd2 ? 2'd0 : frame_phase + 2'd1;
+  `include "reference_clocks.svh"
 
   // Device under test
   logic [1:0]       release_phase  = 2'd0;
   logic [1:0]       release_frames = 2'd0;
-  logic             link_rst_req   = 1'b0;
   logic             rx_clk;
   logic [LANES-1:0] rx_data;
   logic             sample_valid;
@@ -74,7 +38,7 @@ module tb_link_rx;
   logic [4*LANES-1:0] bit_slip;
 
   link_rx #(.LANES(LANES), .SCAN_DWELL(16), .PHASE_CHECK(PHASE_CHECK)) dut (
-    .lvds_clk(rx_clk), .lvds_data(rx_data), .link_rst_req(link_rst_req), .link_sclk(), .link_rst(),
+    .lvds_clk(rx_clk), .lvds_data(rx_data), .link_rst_req(bb_reset_request), .link_sclk(), .link_rst(),
     .eye_tap(eye_tap), .bit_slip(bit_slip),
     .sample_clk(sample_clk), .sample_rst(sample_rst), .frame_phase(frame_phase),
     .release_phase(release_phase), .release_frames(release_frames),
@@ -270,7 +234,7 @@ module tb_link_rx;
     if (test == "align" && mutate) swap_lanes = 1'b1;
 
     #(3000000);
-    sample_rst_req = 1'b0;
+    host_rst_n = 1'b1;
     wait_aligned(400000);
     settle_latency(reference);
     $display("latency %0d ps = %0.2f samples (arrival %0d, release %0d)", reference,
@@ -297,15 +261,15 @@ module tb_link_rx;
         host_release = 1'b0;
         for (int round = 0; round < 8; round++) begin
           if (round % 4 == 3) begin
-            sample_rst_req = 1'b1;
+            soft_reset[3] = 1'b1;
             #(200000);
-            sample_rst_req = 1'b0;
+            soft_reset[3] = 1'b0;
           end else begin
-            link_rst_req = 1'b1;
+            soft_reset[0] = 1'b1;
             #(100000);
-            link_rst_req = 1'b0;
+            soft_reset[0] = 1'b0;
           end
-          if (mutate && round == 2) phase_shift += FRAME / 3;
+          if (mutate && round == 2) phase_rotation++;
           #(1000000);
           wait_aligned(400000);
           settle_latency(value);
@@ -373,9 +337,9 @@ module tb_link_rx;
       "margin": begin
         host_release  = 1'b0;
         release_phase = mutate ? release_phase : arrival_phase;
-        link_rst_req  = 1'b1;
+        soft_reset[0] = 1'b1;
         #(100000);
-        link_rst_req  = 1'b0;
+        soft_reset[0] = 1'b0;
         start = $time;
         #(400000000 / 1000);
         while (alarm_time[0] < 0 && $time < start + 300000000) #(100000);

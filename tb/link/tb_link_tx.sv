@@ -16,45 +16,15 @@ module tb_link_tx;
   bit    mutate;
   int    errors;
 
-  // Reference and PLL; the edge clock sits one VCO period after the sample clock
-  logic ref_clk = 1'b0;
-  logic sample_clk;
-  logic dac_eclk;
-  logic pll_lock;
+  `include "reference_clocks.svh"
 
-  initial begin
-    #(FRAME);
-    forever begin
-      ref_clk = 1'b1;
-      #(FRAME / 2);
-      ref_clk = 1'b0;
-      #(FRAME - FRAME / 2);
-    end
-  end
+  // The edge clock reaches the link late by edge_delay, which only the strobe test sets
+  longint edge_delay = 0;
+  logic   link_eclk  = 1'b0;
 
-  EHXPLLL #(
-    .CLKI_DIV(1), .CLKFB_DIV(8), .CLKOP_DIV(3), .CLKOS_DIV(8),
-    .CLKOP_CPHASE(3), .CLKOS_CPHASE(7), .CLKOS_ENABLE("ENABLED")
-  ) pll (
-    .CLKI(ref_clk), .CLKFB(1'b0), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
-    .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
-    .ENCLKOP(1'b1), .ENCLKOS(1'b1), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(dac_eclk), .CLKOS(sample_clk), .CLKOS2(), .CLKOS3(), .LOCK(pll_lock), .INTLOCK(), .REFCLK(),
-    .CLKINTFB()
-  );
-
-  logic       sample_rst_req = 1'b1;
-  logic       sample_rst;
-  logic [1:0] frame_phase = '0;
-  longint     phase_shift = 0;
-
-  reset_sync sample_reset (.clk(sample_clk), .rst_in(sample_rst_req || !pll_lock), .rst_out(sample_rst));
-
-  always @(posedge sample_clk)
-    frame_phase <= ($time - phase_shift) % FRAME == 0 ? 2'd0 : frame_phase == 2'd2 ? 2'd0 : frame_phase + 2'd1;
+  always @(dac_eclk) link_eclk <= #(edge_delay) dac_eclk;
 
   // Sample stream: sample m carries m on antenna 0 and m ^ 5A5A on antenna 1
-  logic        link_rst_req = 1'b0;
   logic        mute         = 1'b0;
   logic        train_req    = 1'b0;
   logic        ready;
@@ -79,12 +49,30 @@ module tb_link_tx;
   end
 
   link_tx dut (
-    .dac_eclk(dac_eclk), .link_rst_req(link_rst_req), .dac_sclk(), .dac_rst(),
+    .dac_eclk(link_eclk), .link_rst_req(dac_reset_request), .dac_sclk(), .dac_rst(),
     .sample_clk(sample_clk), .sample_rst(sample_rst), .frame_phase(frame_phase),
     .sample_data(sample_word(sample_count)), .mute(mute), .train_req(train_req), .ready(ready),
     .dac_training(dac_training), .alarm(alarm), .align_count(align_count),
     .lvds_clk(tx_clk), .lvds_data(tx_data)
   );
+
+  // Strobe margin: every change of the strobe and of the write start must lie at least one VCO period away from
+  // every dac_sclk rising edge, on either side
+  localparam longint VCO = FRAME / 24;
+
+  longint last_sclk   = -1;
+  longint last_launch = -1;
+  longint closest     = FRAME;
+
+  always @(posedge dut.dac_sclk) begin
+    last_sclk = $time;
+    if (last_launch >= 0 && $time - last_launch < closest) closest = $time - last_launch;
+  end
+
+  always @(dut.strobe or dut.writing) begin
+    last_launch = $time;
+    if (last_sclk >= 0 && $time - last_sclk < closest) closest = $time - last_sclk;
+  end
 
   // Pin receiver: bits taken 1 ns after each clock edge, frame boundary from lane 0's training word
   logic [15:0] shift [LANES];
@@ -178,8 +166,9 @@ module tb_link_tx;
     mutate = $test$plusargs("mutate");
     $display("test %s%s", test, mutate ? " (mutated)" : "");
 
+    if (test == "strobe" && mutate) edge_delay = VCO;
     #(3000000);
-    sample_rst_req = 1'b0;
+    host_rst_n = 1'b1;
     wait_data(200000);
     reference = latency;
     $display("latency %0d ps after %0d training frames, %0d ALIGNWD pulses", reference, training_frames, align_count);
@@ -194,15 +183,15 @@ module tb_link_tx;
       "resets": begin
         for (int round = 0; round < 10; round++) begin
           if (round % 5 == 4) begin
-            sample_rst_req = 1'b1;
+            soft_reset[3] = 1'b1;
             #(100000);
-            sample_rst_req = 1'b0;
+            soft_reset[3] = 1'b0;
           end else begin
-            link_rst_req = 1'b1;
+            soft_reset[2] = 1'b1;
             #(100000);
-            link_rst_req = 1'b0;
+            soft_reset[2] = 1'b0;
           end
-          if (mutate && round == 2) phase_shift += FRAME / 3;
+          if (mutate && round == 2) phase_rotation++;
           restart_receiver();
           #(1000000);
           wait_data(200000);
@@ -212,6 +201,11 @@ module tb_link_tx;
         end
         counts.sort();
         if (counts[0] == counts[counts.size()-1]) fail("CLKDIVF started on one edge only");
+      end
+
+      "strobe": begin
+        #(FRAME * 400);
+        if (latency != reference) fail("latency moved");
       end
 
       "request": begin
@@ -237,7 +231,8 @@ module tb_link_tx;
       default: fail({"unknown test ", test});
     endcase
 
-    $display("%0d data frames checked", data_frames);
+    $display("%0d data frames checked, strobe changes %0d ps from the nearest dac_sclk edge", data_frames, closest);
+    if (closest < VCO) fail($sformatf("strobe changes %0d ps from a dac_sclk edge, less than one VCO period", closest));
     if (errors == 0) $display("PASS %s", test);
     else             $display("FAIL %s: %0d errors", test, errors);
     $finish;

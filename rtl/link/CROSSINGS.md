@@ -29,7 +29,7 @@ The bound column says what the routed design must meet for the synchronizer to w
 | T1 | any | sample | `link_rst_req` | `sync2` with reset value 1 | As R2. |
 | T2 | sample | dac | `hold` and `link_rst_req` as DAC reset | `reset_sync` | As R3. |
 | T3 | sample | edge clock | `eclk_stop`, `divider_rst` | as R4 | Released on frame_phase 0 cycles, one frame apart. |
-| T4 | sample | dac | frame strobe and write start (2 bits) | none, timed path | Both clocks come from one VCO. With CLKOP one VCO period after CLKOS and `STROBE_HITS` = 2, the tightest launch to capture pair is one VCO period (1.36 ns), from the frame_phase 0 edge of `sample_clk` to the next `dac_sclk` edge. Static timing must cover it. |
+| T4 | sample | dac | frame strobe and write start (2 bits) | none, timed path | Both clocks come from one VCO. Launched on the edge that starts frame phase 1, which with the PLL phases of `clock_reset` lies one VCO period (1.36 ns) before a `dac_sclk` edge in the locked divider phase (two hits, both one VCO period from the strobe edges) and four VCO periods in the other (one hit, two VCO periods from the neighbouring edges). nextpnr does not relate two PLL outputs, so the path is not checked by it. `tb/link/timing.sh tx` takes the arrival of both nets from the detailed timing report and requires at most 1.356 ns; clock insertion delays are in neither figure. |
 | T5 | dac | sample | `locked` level | `sync2` | Level. |
 | T6 | sample | dac | `train_req` | `sync2` | Level. |
 | T7 | sample / dac | dac / sample | FIFO pointers, Gray | `sync2` in `async_fifo` | As R6 and R7. |
