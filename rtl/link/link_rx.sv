@@ -191,12 +191,19 @@ module link_rx #(
 
   sync2 #(.WIDTH(5)) phase_sync (.clk(sample_clk), .rst(sample_rst), .d(phase), .q(link_phase));
 
+  // Receive depth of lane 0 in bits, set before trained rises and steady while it is high
+  logic [3:0] depth;
+
+  sync2 #(.WIDTH(4)) depth_sync (.clk(sample_clk), .rst(sample_rst), .d(bit_slip[3:0]), .q(depth));
+
   // Release
   typedef enum logic [2:0] {IDLE, WAIT_DATA, RELEASE, RUN, DROP} state_t;
 
   state_t     state;
   logic [3:0] countdown;
   logic [1:0] ahead;
+  logic [3:0] arrival_depth;
+  logic       depth_moved;
   logic       arrival_known;
   logic       margin_alarm;
   logic       arrival_alarm;
@@ -204,6 +211,11 @@ module link_rx #(
 
   // Cycles from the first visible cycle to the release phase
   assign ahead = release_phase >= frame_phase ? release_phase - frame_phase : release_phase + 2'd3 - frame_phase;
+
+  // A pipeline one frame longer or shorter keeps the arrival phase but moves the depth by nine bits or more, while
+  // a retrain at the same latency moves it by six at most (one sample of synchronizer uncertainty and the DELAYF
+  // range), so half a frame separates the two.
+  assign depth_moved = (depth > arrival_depth ? depth - arrival_depth : arrival_depth - depth) >= 4'd8;
 
   assign read_rst = sample_rst || state == IDLE || state == DROP;
   assign read     = state == RUN;
@@ -213,6 +225,7 @@ module link_rx #(
       state         <= IDLE;
       countdown     <= '0;
       arrival_phase <= '0;
+      arrival_depth <= '0;
       arrival_known <= 1'b0;
       margin_alarm  <= 1'b0;
       arrival_alarm <= 1'b0;
@@ -231,13 +244,15 @@ module link_rx #(
         IDLE:
           if (trained_seen && !hold) state <= WAIT_DATA;
 
-        // Arrival must be exactly one sample period ahead of the release edge
+        // Arrival must be exactly one sample period ahead of the release edge, at the phase and depth of the
+        // previous training
         WAIT_DATA:
           if (!empty) begin
             arrival_phase <= frame_phase;
+            arrival_depth <= depth;
             arrival_known <= 1'b1;
             countdown     <= 4'(ahead) + {1'b0, release_frames, 1'b0} + 4'(release_frames);
-            if (arrival_known && arrival_phase != frame_phase) begin
+            if (arrival_known && (arrival_phase != frame_phase || depth_moved)) begin
               arrival_alarm <= 1'b1;
               retrain       <= 1'b1;
               state         <= DROP;

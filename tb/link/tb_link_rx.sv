@@ -222,6 +222,8 @@ module tb_link_rx;
   endtask
 
   // Tests
+  logic [4*LANES-1:0] forced_delay;
+
   initial begin
     longint reference;
     longint value;
@@ -332,6 +334,25 @@ module tb_link_rx;
         if (!mutate) force_training = 2;
         #(2000000);
         expect_alarm(5, start, 1000, "training");
+      end
+
+      // The receiver cannot be made to land a frame later from the pins, so lane 0's depth is forced half a
+      // frame off for one training, as a pipeline a frame longer would show it
+      "depth": begin
+        host_release = 1'b0;
+        forced_delay = dut.align.lane_delay ^ (4*LANES)'(8);
+        if (!mutate) force dut.align.lane_delay = forced_delay;
+        start = $time;
+        soft_reset[0] = 1'b1;
+        #(100000);
+        soft_reset[0] = 1'b0;
+        while (alarm_time[1] < 0 && $time < start + 2000000000) #(100000);
+        expect_alarm(1, start, 2000000, "arrival");
+        if (aligned) fail("aligned at a moved depth");
+        release dut.align.lane_delay;
+        wait_aligned(4000000);
+        settle_latency(value);
+        if (value != reference) fail($sformatf("latency %0d ps after the depth alarm, %0d before", value, reference));
       end
 
       "margin": begin
