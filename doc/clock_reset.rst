@@ -73,10 +73,10 @@ route bank 6 ECLK0 to X0/Y46/CLKDIV0.CLKI"). One receiver must therefore use edg
 edge clock 1 when its ECLKSYNCB is fed through an ECLKBRIDGECS on the left side (both bridge inputs tied to the
 forwarded clock, SEL low). A small two-receiver design with the bridge on the observation link places and routes
 with both links at 884 MHz Fmax, while without it packing fails. The top level therefore feeds the
-observation link's forwarded clock through such a bridge in synthesis, and the whole top then packs with the
-baseband link on bank 6 ECLK0, the observation link on bank 7 ECLK1 and the DAC link on bank 3 ECLK0.
-Simulation connects the pin directly, because the bridge with SEL low only passes CLK0 through and our ECP5
-simulation models have no ECLKBRIDGECS.
+observation link's forwarded clock through such a bridge, and the whole top then packs with the baseband link on
+bank 6 ECLK0, the observation link on bank 7 ECLK1 and the DAC link on bank 3 ECLK0. Simulation uses the same
+bridge, so the RTL and the synthesized netlist have one structure. Our ECLKBRIDGECS model passes CLK0 with SEL low
+and CLK1 with SEL high, without the glitch-free switch of the hardware, which the design never uses.
 
 Resets
 ------

@@ -176,15 +176,10 @@ module dpd_top (
   logic [35:0] aligned_y;
 
   // nextpnr puts CLKDIVF n on edge clock n of bank 6 or 7, so both receivers would want CLKDIV0. Feeding this
-  // link through an edge-clock bridge moves it to edge clock 1. Our simulation models have no bridge, and it
-  // passes its input through unchanged, so simulation uses the pin directly.
+  // link through an edge-clock bridge moves it to edge clock 1.
   logic obs_edge_clock;
 
-`ifdef SYNTHESIS
   ECLKBRIDGECS observation_bridge (.CLK0(obs_clk_p), .CLK1(obs_clk_p), .SEL(1'b0), .ECSOUT(obs_edge_clock));
-`else
-  assign obs_edge_clock = obs_clk_p;
-`endif
 
   link_rx #(.LANES(6)) observation_link (
     .lvds_clk(obs_edge_clock), .lvds_data(obs_d_p),

@@ -42,7 +42,7 @@ module tb_ecp5_models;
 
   OSCG #(.DIV(8)) oscillator (.OSC(osc));
 
-  integer count_eclk = 0, count_sample = 0, count_adapt = 0, count_ctrl = 0, count_osc = 0;
+  integer count_eclk = 0, count_sample = 0, count_adapt = 0, count_ctrl = 0, count_osc = 0, count_bridged = 0;
   integer ref_edges = 0, aligned_edges = 0;
   time    last_ref = 0;
 
@@ -67,7 +67,15 @@ module tb_ecp5_models;
   wire gated, sclk, line, delayed, cflag;
   wire [3:0] received;
 
-  ECLKSYNCB edge_sync (.ECLKI(eclk), .STOP(stop), .ECLKO(gated));
+  // The bridge passes CLK0 with SEL low, as on the observation link, and CLK1 with SEL high
+  reg  bridge_select = 1'b0;
+  wire bridged;
+
+  ECLKBRIDGECS bridge (.CLK0(eclk), .CLK1(sample_clk), .SEL(bridge_select), .ECSOUT(bridged));
+
+  always @(posedge bridged) count_bridged = count_bridged + 1;
+
+  ECLKSYNCB edge_sync (.ECLKI(bridged), .STOP(stop), .ECLKO(gated));
   CLKDIVF #(.DIV("2.0")) divider (.CLKI(gated), .RST(divider_rst), .ALIGNWD(align), .CDIVX(sclk));
   ODDRX2F serializer (.SCLK(sclk), .ECLK(gated), .RST(gear_rst), .D0(send[3]), .D1(send[2]), .D2(send[1]),
                       .D3(send[0]), .Q(line));
@@ -146,13 +154,23 @@ module tb_ecp5_models;
     $display("%0t PLL locked", $time);
     #1000000;
     count_eclk = 0; count_sample = 0; count_adapt = 0; count_ctrl = 0; count_osc = 0; aligned_edges = 0;
+    count_bridged = 0;
     #10000000;
     expect_count("CLKOP", count_eclk, 2456, 2459);
+    expect_count("ECLKBRIDGECS CLK0", count_bridged, 2456, 2459);
     expect_count("CLKOS", count_sample, 921, 922);
     expect_count("CLKOS2", count_adapt, 614, 615);
     expect_count("CLKOS3", count_ctrl, 460, 461);
     expect_count("OSCG", count_osc, 386, 389);
     if (aligned_edges < 300) fail($sformatf("CLKOS on the reference edge only %0d times", aligned_edges));
+
+    bridge_select = 1'b1;
+    #1000000;
+    count_bridged = 0;
+    #10000000;
+    expect_count("ECLKBRIDGECS CLK1", count_bridged, 921, 922);
+    bridge_select = 1'b0;
+    #1000000;
 
     // Divider start edge and word alignment
     stop = 1'b0;
