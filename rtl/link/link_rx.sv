@@ -56,8 +56,11 @@ module link_rx #(
 
   reset_sync link_reset_sync (.clk(sclk), .rst_in(hold | link_rst_req), .rst_out(link_rst));
 
-  // Free-running beat for the activity check; it has no reset so that it runs while the domain is held
+  // Free-running beat for the activity check
+  // It has no reset, so that it runs while the domain is held, and takes its power-up value from the declaration.
+  /* verilator lint_off PROCASSINIT */
   logic [1:0] beat = '0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge sclk) beat <= beat + 1'b1;
 

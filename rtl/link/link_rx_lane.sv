@@ -47,7 +47,7 @@ module link_rx_lane #(
     end
 
   assign window  = {previous, input_word};
-  assign aligned = window[bit_delay +: 4];
+  assign aligned = window[3'(bit_delay) +: 4];
 
   // Nibble delay
   logic [3:0] delay_line [3];

@@ -20,20 +20,20 @@ module CLKDIVF #(
   logic align_old = 1'b0;
   int   skip      = 0;
 
-  always @(posedge RST) divided <= 1'b0;
-
   initial skip = $urandom % 2;
 
   always @(negedge RST) skip = $urandom % 2;
 
-  always @(posedge CLKI) begin
-    if (!RST) begin
+  always @(posedge CLKI or posedge RST)
+    if (RST) begin
+      divided <= 1'b0;
+    end else begin
       if (ALIGNWD && !align_old) skip++;
       if (skip > 0) skip--;
       else          divided <= ~divided;
     end
-    align_old <= ALIGNWD;
-  end
+
+  always @(posedge CLKI) align_old <= ALIGNWD;
 
   assign CDIVX = divided;
 

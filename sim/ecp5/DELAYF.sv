@@ -43,7 +43,9 @@ module DELAYF #(
   initial forever begin
     if (due.size() == 0) @(change);
     else begin
+      /* verilator lint_off ZERODLY */
       if (due[0] > $time) #(due[0] - $time);
+      /* verilator lint_on ZERODLY */
       out = level.pop_front();
       void'(due.pop_front());
     end

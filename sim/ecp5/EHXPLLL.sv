@@ -152,7 +152,10 @@ module EHXPLLL #(
   initial forever begin
     if (period == 0) #(1000);
     else begin
+      // A period is at least a few hundred ps, so this delay is never zero
+      /* verilator lint_off ZERODLY */
       #(period / 4);
+      /* verilator lint_on ZERODLY */
       if (period != 0 && $time - last_edge > period + period / 2) begin
         steady  = 0;
         locked  = 1'b0;
@@ -197,7 +200,9 @@ module EHXPLLL #(
       for (int k = 0; k < UNITS; k += STEP) begin
         longint due;
         due = start + this_period * k / UNITS;
+        /* verilator lint_off ZERODLY */
         if (due > $time) #(due - $time);
+        /* verilator lint_on ZERODLY */
         if (RST || !running) disable one_period;
         for (int o = 0; o < 4; o++) begin
           longint phase;
