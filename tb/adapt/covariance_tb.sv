@@ -37,6 +37,10 @@ module covariance_tb;
   logic [12:0] array_read_address;
   logic [31:0] array_x;
   logic [35:0] array_y;
+  logic        host_read = 1'b0;
+  logic        host_read_stream = 1'b0;
+  logic        host_read_half = 1'b0;
+  logic [12:0] host_read_address = '0;
   logic        host_read_ready, host_read_valid;
   logic [35:0] host_read_data;
 
@@ -57,8 +61,8 @@ module covariance_tb;
     .end_cause(capture_cause), .retries(capture_retries),
     .array_busy(run_busy), .array_half(run_busy_half),
     .array_read, .array_read_half, .array_read_address, .array_x, .array_y,
-    .host_read(1'b0), .host_read_ready, .host_read_stream(1'b0), .host_read_half(1'b0),
-    .host_read_address(13'd0), .host_read_valid, .host_read_data
+    .host_read, .host_read_ready, .host_read_stream, .host_read_half, .host_read_address,
+    .host_read_valid, .host_read_data
   );
 
   covariance array (
@@ -108,6 +112,24 @@ module covariance_tb;
   task automatic start_capture(input logic half);
     capture_half = half;
     `OFFER(adapt_clk, capture_start, capture_start_ready)
+  endtask
+
+  // A host read waits for a gap between the array's passes, and must not disturb the array.
+  task automatic host_readback(input int which, input logic stream_y, input int address);
+    logic [35:0] expected_word;
+    int          waited;
+    host_read_stream  = stream_y;
+    host_read_half    = 1'b0;
+    host_read_address = 13'(address);
+    waited = $time;
+    `OFFER(adapt_clk, host_read, host_read_ready)
+    while (!host_read_valid) @(negedge adapt_clk);
+    expected_word = stream_y ? y_word[0][address] : {4'b0, x_word[0][address][31:0]};
+    if (host_read_data !== expected_word) begin
+      $display("FAIL: host read of half 0 word %0d gave %h, expected %h", address, host_read_data, expected_word);
+      errors++;
+    end
+    $display("host read %0d of half 0 answered after %0d adapt_clk cycles", which, ($time - waited) / 16276);
   endtask
 
   task automatic wait_capture(input string what);
@@ -204,6 +226,8 @@ module covariance_tb;
       stream(1);
     join
     wait_capture("overlapping capture");
+    host_readback(0, 1'b0, 1234);
+    host_readback(1, 1'b1, 4321);
     if (!run_busy) begin
       $display("FAIL: the overlapping capture did not overlap the run");
       errors++;

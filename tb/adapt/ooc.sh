@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Out-of-context synthesis and placement of the capture buffers and the covariance array on grade 8
+# Out-of-context synthesis and placement of the capture buffers and the covariance array
 #   ooc.sh                              both blocks, seeds 1 to 3 side by side
 #   ooc.sh TOP TAG SEED CLOCK=MHZ ...   one block and seed
+# SPEED selects the grade (8 unless set).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -53,6 +54,6 @@ for clock in "$@"; do
   echo "ctx.addClock(\"${clock%%=*}\", ${clock##*=})" >> "$out/clocks.py"
 done
 
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json "$out/$top.json" \
+nextpnr-ecp5 --85k --package CABGA756 --speed "${SPEED:-8}" --out-of-context --json "$out/$top.json" \
   --pre-pack "$out/clocks.py" --seed "$seed" --report "$out/report-$seed.json" \
   --log "$out/pnr-$seed.log" > /dev/null 2>&1 || { echo "nextpnr failed: $out/pnr-$seed.log"; exit 1; }

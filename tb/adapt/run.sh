@@ -78,6 +78,7 @@ plant deadline "$capture" "if (time_left == '0) begin" "if (1'b0) begin"
 plant withdraw "$capture" "      running  <= 1'b0;
       complete <= 1'b0;" "      complete <= 1'b0;"
 plant host-reset "$capture" "assign host_read_ready = adapt_ready && !array_read" "assign host_read_ready = !array_read"
+plant host-stream "$capture" "host_stream_read ? y_read : {4'b0, x_read}" "host_stream_read ? {4'b0, x_read} : y_read"
 plant result-reset "$covariance" "assign result_read_ready = ready" "assign result_read_ready = 1'b1"
 plant truncate "$covariance" "(weighted_low_i + 36'sd8192)" "(weighted_low_i + 36'sd0)"
 plant gap "$covariance" "parameter int PASS_GAP     = 4" "parameter int PASS_GAP     = 1"
@@ -90,6 +91,9 @@ done
 verilate covariance-conflict covariance_tb "${common[@]}" "$out/plant-conflict.sv" "$covariance" \
   "$root/tb/adapt/covariance_tb.sv"
 expect covariance-planted-conflict fail run_covariance covariance-conflict low-default full-random
+verilate covariance-host-stream covariance_tb "${common[@]}" "$out/plant-host-stream.sv" "$covariance" \
+  "$root/tb/adapt/covariance_tb.sv"
+expect covariance-planted-host-stream fail run_covariance covariance-host-stream low-default full-random
 for fault in truncate gap range result-reset; do
   verilate "covariance-$fault" covariance_tb "${common[@]}" "$capture" "$out/plant-$fault.sv" \
     "$root/tb/adapt/covariance_tb.sv"
@@ -114,6 +118,6 @@ expect capture-four-state               pass vvp -n "$out/capture-icarus.vvp"
 expect covariance-four-state            pass run_icarus covariance-icarus
 expect covariance-four-state-planted    fail run_icarus covariance-icarus-busy
 
-grep -h "adapt_clk cycles" "$out/covariance-default.log" | head -1
+grep -h "^run 0:" "$out/covariance-default.log"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -93,8 +93,20 @@ On the read side the slowest path runs from an EBR output through the 8:1 multip
 built from 2048 x 9 blocks. The x buffer holds only the 32 data bits of its word and maps onto 16384 x 1 blocks
 with no multiplexer.
 
+## Grade 7, one seed
+
+For an early look at the later target, seed 1 of both blocks was placed on grade 7 from the same netlists
+(`SPEED=7 tb/adapt/ooc.sh covariance g7 1 clk=82`, and the same for the capture). Both still meet their clocks.
+The capture's read side has the least margin. Its path starts at an EBR output without the block's output
+register (5.05 ns clock to output on grade 7) and runs through the 8:1 multiplexer of the y buffer.
+
+| block | LUT (TRELLIS_COMB) | Fmax adapt clock | Fmax sample clock |
+|---|---|---|---|
+| covariance | 8,452 | 113.7 MHz | |
+| capture | 719 | 88.3 MHz | 160.8 MHz |
+
 ## Not checked
 
 These are out-of-context runs. The clock crossings between the two capture clocks are not timed here, and hold
-was not analysed. Grade 7 was not run. Neither block has been placed inside the whole design, where the array's
-multipliers compete with the actuators' for the DSP columns.
+was not analysed. Grade 7 was run on one seed only. Neither block has been placed inside the whole design, where
+the array's multipliers compete with the actuators' for the DSP columns.
