@@ -36,7 +36,7 @@ module capture #(
   input  logic                      array_busy,
   input  logic                      array_half,
 
-  // covariance array read, fixed latency READ_LATENCY
+  // covariance array read, data three adapt_clk cycles after the address
   input  logic                      array_read,
   input  logic                      array_read_half,
   input  logic [ADDRESS_WIDTH-1:0]  array_read_address,
@@ -53,7 +53,7 @@ module capture #(
   output logic [35:0]               host_read_data
 );
 
-  localparam int READ_LATENCY = 2;
+  localparam int READ_LATENCY = 3;
   localparam int WINDOW_BITS = 8;
   localparam int REMAINING_WIDTH = WINDOW_BITS + 32 + 1;
 
@@ -197,12 +197,14 @@ module capture #(
       end
     end
 
-  // Buffers, one memory per stream with the half as top address bit. The x buffer leaves out the four zero
-  // bits of its word, so that it maps onto 32 EBR of 16384x1 with no read multiplexer.
+  // Buffers, with the half as top address bit. The x buffer leaves out the four zero bits of its word, so
+  // that it maps onto 32 EBR of 16384x1 with no read multiplexer. The y buffer is eight banks of 2048 words,
+  // 4 EBR of 2048x9 each, whose outputs are registered before the bank select (see the read port).
   localparam int DEPTH = 2 << ADDRESS_WIDTH;
+  localparam int BANKS = 8;
+  localparam int BANK_BITS = ADDRESS_WIDTH + 1 - 3;
 
   logic [31:0] x_memory [DEPTH];
-  logic [35:0] y_memory [DEPTH];
 
   // The write is registered once more to keep the block-enable decode off the state logic. It still lands
   // long before the adapt side sees complete, which takes two adapt_clk edges to cross.
@@ -219,10 +221,7 @@ module capture #(
     memory_address <= {write_half, write_address};
     memory_x       <= x_stage;
     memory_y       <= y_stage;
-    if (memory_write) begin
-      x_memory[memory_address] <= memory_x;
-      y_memory[memory_address] <= memory_y;
-    end
+    if (memory_write) x_memory[memory_address] <= memory_x;
   end
 
   //--------------------------------------------------------------------------------------------------------
@@ -277,26 +276,44 @@ module capture #(
       end
     end
 
-  // shared read port, the array has priority
+  // Shared read port, the array has priority. An EBR output without the block's own register leaves little
+  // of a grade-7 adapt_clk period for the y bank select, so every bank output is registered first.
   logic                     read_host;
   logic [ADDRESS_WIDTH:0]   read_address;
-  logic [31:0]              x_read;
-  logic [35:0]              y_read;
+  logic [31:0]              x_read, x_held;
+  logic [35:0]              y_bank_word [BANKS];
+  logic [2:0]               bank_read, bank_held;
   logic [READ_LATENCY-1:0]  host_pending;
-  logic                     host_stream_read;
+  logic [1:0]               host_stream_read;
 
   assign host_read_ready = adapt_ready && !array_read;
   assign read_host       = host_read && host_read_ready;
   assign read_address    = array_read ? {array_read_half, array_read_address}
                                       : {host_read_half, host_read_address};
 
+  for (genvar bank = 0; bank < BANKS; bank++) begin : y_bank
+    logic [35:0] memory [2 ** BANK_BITS];
+    logic [35:0] read_word;
+
+    always_ff @(posedge sample_clk)
+      if (memory_write && memory_address[ADDRESS_WIDTH -: 3] == 3'(bank))
+        memory[memory_address[BANK_BITS-1:0]] <= memory_y;
+
+    always_ff @(posedge adapt_clk) begin
+      read_word         <= memory[read_address[BANK_BITS-1:0]];
+      y_bank_word[bank] <= read_word;
+    end
+  end
+
   always_ff @(posedge adapt_clk) begin
     x_read           <= x_memory[read_address];
-    y_read           <= y_memory[read_address];
-    host_stream_read <= host_read_stream;
-    array_x          <= x_read;
-    array_y          <= y_read;
-    host_read_data   <= host_stream_read ? y_read : {4'b0, x_read};
+    x_held           <= x_read;
+    bank_read        <= read_address[ADDRESS_WIDTH -: 3];
+    bank_held        <= bank_read;
+    host_stream_read <= {host_stream_read[0], host_read_stream};
+    array_x          <= x_held;
+    array_y          <= y_bank_word[bank_held];
+    host_read_data   <= host_stream_read[1] ? y_bank_word[bank_held] : {4'b0, x_held};
   end
 
   always_ff @(posedge adapt_clk or posedge adapt_rst)

@@ -6,7 +6,7 @@
 // accumulators. Between passes the ten sums are drained into the result memory at index row*5 + lane.
 module covariance #(
   parameter     PSI_FILE     = "rtl/gen/psi_rom.hex",
-  parameter int READ_LATENCY = 2,
+  parameter int READ_LATENCY = 3,   // must match the capture read port
   parameter int PASS_GAP     = 4
 ) (
   input  logic            clk,
