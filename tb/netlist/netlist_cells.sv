@@ -284,18 +284,6 @@ module MULT18X18D #(
 
 endmodule
 
-// Edge-clock bridge: SEL low passes CLK0
-module ECLKBRIDGECS (
-  input  CLK0,
-  input  CLK1,
-  input  SEL,
-  output ECSOUT
-);
-
-  assign ECSOUT = SEL ? CLK1 : CLK0;
-
-endmodule
-
 // Tristate driver of the bidirectional host pins, which nextpnr turns into the pin's own buffer
 module \$_TBUF_ (
   input  A,
