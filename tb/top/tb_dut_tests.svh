@@ -457,6 +457,15 @@
           ok ? $sformatf("PA enables back %s after the fault with %0d host accesses", ns(back_ps - event_ps),
                          host.transactions - accesses)
              : $sformatf("pa_en %b 800 us after the fault", pa_en));
+    if (!ok) begin
+      logic [31:0] status;
+      logic [31:0] alarm;
+      reg_read(REG_STATUS, status);
+      reg_read(REG_ALARM, alarm);
+      $display("  %s: no recovery, STATUS %h ALARM %h BB_ARRIVAL read next", name, status, alarm);
+      reg_read(REG_BB_ARRIVAL, status);
+      $display("  %s: BB_ARRIVAL %h, release setting %h", name, status, release_setting[0]);
+    end
     wait_us(2.0);
     if (ok) check_window($sformatf("%s_traffic", name), 10.0, kind != 1);
     // the slip moved every later input 4.07 ns late against the reference
@@ -605,8 +614,15 @@
     int compared = 0;
 `ifndef LOOPBACK
     for (int n = 0; n < 8192; n++) begin
-      logic [35:0] x = dut.buffers.x_memory[{1'b0, 13'(n)}];
-      logic [35:0] y = dut.buffers.y_memory[{1'b0, 13'(n)}];
+      logic [31:0] x = dut.buffers.x_memory[{1'b0, 13'(n)}];
+      logic [35:0] y;
+      // half 0: banks 0 to 3 of 2048 words
+      case (n / 2048)
+        0: y = dut.buffers.y_bank[0].memory[n % 2048];
+        1: y = dut.buffers.y_bank[1].memory[n % 2048];
+        2: y = dut.buffers.y_bank[2].memory[n % 2048];
+        default: y = dut.buffers.y_bank[3].memory[n % 2048];
+      endcase
       x_words.push_back(x[31:0]);
       y_words.push_back({{14{y[35]}}, y[35:18]});
       y_words.push_back({{14{y[17]}}, y[17:0]});
