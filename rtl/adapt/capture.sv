@@ -131,6 +131,8 @@ module capture #(
   logic                              write_enable;
   logic                              window_end;
 
+  // A window starts with remaining = floor - 1 and loses each sample's power, so it is weak (power below the
+  // floor) exactly when remaining is still non-negative after its last sample. One subtraction does the compare.
   assign remaining_next = remaining - REMAINING_WIDTH'(power);
   assign floor_start    = REMAINING_WIDTH'(floor_held) - 1'sd1;
   assign window_end     = &write_address[WINDOW_BITS-1:0];
