@@ -10,7 +10,7 @@ case "$mode" in
   *) echo "usage: tb/top/run.sh {short|long|coverage|negative} [seed] [test pattern]" >&2; exit 2 ;;
 esac
 
-build=build/tb
+build=${TB_BUILD:-build/tb}
 vectors=$build/vectors/$seed
 runs=$build/$mode-$seed
 jobs=${TB_JOBS:-3}

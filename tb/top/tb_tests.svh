@@ -15,6 +15,7 @@
   int     latency_offset = 0;
   real    ppm_offset = 100.0;
   real    wander_ps = 600.0;
+  localparam int LANE_SKEW_PS [3] = '{0, 700, 2400};
   logic [31:0] id_expected = 32'h4450_4401;
 
   function automatic bit corrupted(input string what);
@@ -215,6 +216,13 @@
 `ifndef LOOPBACK
     if (test_name != "loopback") begin
       bit ok;
+      // Eye positions: each lane of both links is late against its forwarded clock by 0, 0.7 or 2.4 ns. The
+      // link-fault and capture tests keep the lanes aligned, the first because its slip case then moves the
+      // arrival phase, the second because skewed lanes slow its long accumulation down.
+      if (test_name != "link_faults" && test_name != "capture") begin
+        for (int lane = 0; lane < 12; lane++) bb.lane_skew_ps[lane] = LANE_SKEW_PS[lane % 3];
+        for (int lane = 0; lane < 6; lane++) obs.lane_skew_ps[lane] = LANE_SKEW_PS[(lane + 1) % 3];
+      end
       if (test_name == "drift") begin
         bb.wander_ps = 600.0;
         bb.wander_period_ps = 40.0e6;

@@ -13,7 +13,8 @@ DAC words.
     tb/top/run.sh coverage [seed]                 # short list, built with --coverage-line
     tb/top/run.sh negative [seed]                 # every check fed a bad input once
 
-The script writes vectors with tb/top/vectors.py, builds the models alone (loopback) and with dpd_top, and runs
+TB_BUILD moves the build and run folders (default build/tb), and TB_JOBS sets how many simulations run at once
+(default 3). The script writes vectors with tb/top/vectors.py, builds the models alone (loopback) and with dpd_top, and runs
 one simulation per line of tests/cases/tb_<mode>.list, three at a time, in build/tb/<mode>-<seed>/. Captures
 dumped by a simulation are checked against the model by check_capture.py. Every check prints one PASS or FAIL
 line, and the script ends with a line `N passed, M failed` over all of them. A simulation that ends without its
@@ -42,7 +43,9 @@ The converter register sets are our own assumption, because the interface docume
 | drift | ±600 ps wander passes with no alarm and exact data, +100 ppm raises the link alarm and drops the PAs |
 | capture | one capture at -20 dBFS RMS (and one at -3 dBFS in the long run): x against the stimulus, y against 4 × the observation words, all 960 covariance results bit-exact against the model |
 
-Every test also checks that no DAC training frame left the pins while a PA enable was high.
+Every test also checks that no DAC training frame left the pins while a PA enable was high. In the actuator,
+reset and drift tests the lanes of both receive links are 0, 0.7 and 2.4 ns late against their forwarded clocks
+in turn, so the eye scan, bit slip and deskew have work to do.
 
 A DAC word is compared with the model output of the input sample that arrived at the baseband pins one latency
 earlier, so every word is checked, not only a window. A swap is seen as a run of words on the old tables followed
