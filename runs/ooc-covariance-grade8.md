@@ -3,8 +3,8 @@
 The covariance array and the capture buffers were synthesized and placed on their own to see whether they fit
 their share of the device and clear their clocks with a third in hand. The array runs on the adaptation clock
 alone (82 MHz). The capture writes on the sample clock (123 MHz) and is read on the adaptation clock (82 MHz).
-Both blocks meet every clock on all three seeds. The final runs were made at commit 1afac8a, and the commit
-after it changed only comments.
+Both blocks meet every clock on all three seeds. The final runs were made at commit eed14dd, and the commit
+after it changed only a comment.
 
     tb/adapt/ooc.sh
 
@@ -12,44 +12,44 @@ The script runs `read_slang` and `synth_ecp5 -top <block>`, then `nextpnr-ecp5 -
 --speed 8 --out-of-context` per seed, with the clocks set by a pre-pack script. Seeds 2 and 3 of a block ran side
 by side and reused the netlist of seed 1. Called with a block, tag, seed and clocks (for example
 `tb/adapt/ooc.sh covariance c 1 clk=82`), the script makes one such run, which is how the earlier versions
-below were run.
+below were run. SPEED=7 in the environment selects grade 7.
 
 ## Results
 
 | block | commit | seed | LUT (TRELLIS_COMB) | FF | DP16KD | MULT18X18D | Fmax adapt clock | Fmax sample clock |
 |---|---|---|---|---|---|---|---|---|
-| covariance | 1afac8a | 1 | 8,452 | 9,838 | 10 | 48 | 134.0 MHz | |
-| covariance | 1afac8a | 2 | 8,452 | 9,838 | 10 | 48 | 131.0 MHz | |
-| covariance | 1afac8a | 3 | 8,452 | 9,838 | 10 | 48 | 125.6 MHz | |
-| capture | 1afac8a | 1 | 719 | 728 | 64 | 2 | 108.6 MHz | 179.6 MHz |
-| capture | 1afac8a | 2 | 719 | 728 | 64 | 2 | 105.9 MHz | 181.0 MHz |
-| capture | 1afac8a | 3 | 719 | 728 | 64 | 2 | 107.9 MHz | 185.5 MHz |
+| covariance | eed14dd | 1 | 8,455 | 9,843 | 10 | 48 | 134.6 MHz | |
+| covariance | eed14dd | 2 | 8,455 | 9,843 | 10 | 48 | 133.7 MHz | |
+| covariance | eed14dd | 3 | 8,455 | 9,843 | 10 | 48 | 132.5 MHz | |
+| capture | eed14dd | 1 | 699 | 1,053 | 64 | 2 | 179.4 MHz | 183.6 MHz |
+| capture | eed14dd | 2 | 699 | 1,053 | 64 | 2 | 171.1 MHz | 182.0 MHz |
+| capture | eed14dd | 3 | 699 | 1,053 | 64 | 2 | 180.5 MHz | 183.0 MHz |
 
-Against the estimates, the array uses 8,452 of its 9,000 LUTs and 48 multipliers, the upper end of its range
+Against the estimates, the array uses 8,455 of its 9,000 LUTs and 48 multipliers, the upper end of its range
 (z exact and A at 36 bits, so each 36 x 18 product takes two MULT18X18D). It holds 10 EBR where the estimate
 has 6. Two of them are the psi ROM (512 x 72), read once per sample and shared by both pipelines through an
-8-deep shift register of psi words, and eight hold the 960 results of 132 bits. The capture uses 719 of its
+8-deep shift register of psi words, and eight hold the 960 results of 132 bits. The capture uses 699 of its
 1,000 LUTs and its 64 EBR, but also 2 multipliers where the estimate has none. They square xI and xQ for the
 window power check, because the model defines that power exactly as the sum of xI^2 + xQ^2 over the window.
 
 ## Array cycle count
 
-A full update takes 786,848 adapt_clk cycles, which is 12.81 ms at 61.44 MHz (from `tb/adapt/run.sh`). That is
+A full update takes 786,849 adapt_clk cycles, which is 12.81 ms at 61.44 MHz (from `tb/adapt/run.sh`). That is
 96 passes of 8,192 reads, a gap of 4 cycles between passes so that the ten sums of a pass can be drained before
-the accumulators are cleared for the next one, and 36 cycles of pipeline and final drain. The 20 ms slot then
+the accumulators are cleared for the next one, and 37 cycles of pipeline and final drain. The 20 ms slot then
 has 7.2 ms for the solve (under 3 ms) and the table generation (0.35 ms). The capture of the next antenna runs
 into the free half during the accumulation, so its time (up to the model's deadline of 552,960 sample cycles,
 6 ms) is not added to the slot. If the capture had to run inside the slot instead, the slot would need
 12.81 + 6 + 3 + 0.35 = 22.2 ms and would not fit.
 
-## Accumulator load
+## Array versions
 
 The first array run cleared each accumulator by loading the first term of a pass through a multiplexer in front
 of the adder, and zeroed the four upper lanes of the power rows with a multiplexer on the term. Both now use the
 flip-flops' synchronous reset instead (a clear one cycle before the first term, and a reset of the lane sum
-registers for power rows), which costs no LUTs. The run of b9bffc9 itself also showed 50 multipliers, because the psi order was selected
-with a part-select at 18 * (k - 1) and synthesis built the index product from two MULT18X18D. The select is now a
-case statement.
+registers for power rows), which costs no LUTs. The run of b9bffc9 itself also showed 50 multipliers, because
+the psi order was selected with a part-select at 18 * (k - 1) and synthesis built the index product from two
+MULT18X18D. The select is now a case statement.
 
 To let Icarus elaborate the array, the tap registers became flat vectors. Selecting from them with a loop of
 if statements gave priority chains and cost 1,700 LUTs, so the selects are now case statements over one tap
@@ -61,52 +61,55 @@ entry that holds both x and the psi word of a sample.
 | clear by flip-flop reset (07a1917) | 8,525 | 9,838 | 133.4, 137.1, 136.9 MHz |
 | tap selects as loops, for Icarus (e966425) | 10,193 | 9,838 | 118.5 MHz (seed 1 only) |
 | tap selects as case statements (1afac8a) | 8,452 | 9,838 | 134.0, 131.0, 125.6 MHz |
+| read latency 3 (eed14dd) | 8,455 | 9,843 | 134.6, 133.7, 132.5 MHz |
 
 Every seed is limited by a multiplier used without its internal registers, with about 2 ns of routing on each
 side, as in the actuator. The 66-bit accumulators are split into two 33-bit halves with a registered carry and
-are not on the critical path:
+are not on the critical path. This is seed 3 of 1afac8a:
 
     Info:   clk-to-q  0.40  0.40 Source pipeline[0].psi_v_delayed[0]_TRELLIS_FF_Q_10.Q
     Info:    routing  2.20  2.60 Net pipeline[0].psi_v_delayed[0][513] (32,26) -> (32,58)
     Info:      logic  3.07  5.66 Source pipeline[0].product_lane[4].part_high_q_TRELLIS_FF_Q_DI_MULT18X18D_P9.P19
     Info:    routing  2.30  7.96 Net pipeline[0].product_lane[4].part_high_q_TRELLIS_FF_Q_DI[19] (32,58) -> (32,21)
 
-That is seed 3 of 1afac8a, the slowest of the final runs. The placer puts the multipliers of a lane at row 58
-and their operand and product registers about 30 rows away, so registering the operands inside the
-MULT18X18D would gain about 2 ns if the margin is ever needed.
+The placer puts the multipliers of a lane at row 58 and their operand and product registers about 30 rows
+away, so registering the operands inside the MULT18X18D would gain about 2 ns if the margin is ever needed.
 
-## Capture write side
+## Capture versions
 
 The first capture run failed the sample clock on every seed (47.9 to 48.9 MHz at 123 MHz). Its window power
 took the squares of 9-bit rounded magnitudes from a chain of nine LUT adds in one cycle. Pipelining those squares
-over three stages cleared the clock (212 to 223 MHz) but took 1,087 LUTs. The model then turned out to define the
-window power exactly, so the squares moved to two MULT18X18D, which also brought the block under its LUT share.
-The buffer write is registered once more so that the EBR block decode sees no state logic.
+over three stages cleared the clock but took 1,087 LUTs. The model then turned out to define the window power
+exactly, so the squares moved to two MULT18X18D, which also brought the block under its LUT share. The buffer
+write is registered once more so that the EBR block decode sees no state logic.
 
-| capture version | LUT (TRELLIS_COMB) | FF | MULT18X18D | Fmax sample clock (seeds 1 to 3) |
-|---|---|---|---|---|
-| LUT squares in one cycle (07a1917) | 1,113 | 560 | 0 | 48.7, 47.9, 48.9 MHz (fail) |
-| LUT squares over three stages (uncommitted) | 1,087 | 1,052 | 0 | 216.2, 212.4, 222.6 MHz |
-| exact squares on MULT18X18D (2ffe54c and 1afac8a) | 719 | 728 | 2 | 179.6, 181.0, 185.5 MHz |
+On the read side, the y buffer (2048 x 9 blocks, eight deep) first went from an EBR output straight through its
+8:1 multiplexer. The EBR has 4.3 ns from clock to output on grade 8 and 5.05 ns on grade 7 without its own
+output register, which synthesis does not use, so that path left only 7 % of margin on grade 7. The y buffer is
+now eight banks whose outputs are registered before the bank select, at one more cycle of read latency and 325
+flip-flops.
 
-On the read side the slowest path runs from an EBR output through the 8:1 multiplexer of the y buffer, which is
-built from 2048 x 9 blocks. The x buffer holds only the 32 data bits of its word and maps onto 16384 x 1 blocks
-with no multiplexer.
+| capture version | LUT | FF | MULT18X18D | Fmax sample clock, seeds 1 to 3 | Fmax adapt clock, seeds 1 to 3 |
+|---|---|---|---|---|---|
+| LUT squares in one cycle (07a1917) | 1,113 | 560 | 0 | 48.7, 47.9, 48.9 MHz (fail) | 121.7, 110.8, 111.7 MHz |
+| LUT squares over three stages (uncommitted) | 1,087 | 1,052 | 0 | 216.2, 212.4, 222.6 MHz | 124.3, 114.0, 117.9 MHz |
+| exact squares on MULT18X18D (2ffe54c, 1afac8a) | 719 | 728 | 2 | 179.6, 181.0, 185.5 MHz | 108.6, 105.9, 107.9 MHz |
+| banked y buffer (eed14dd) | 699 | 1,053 | 2 | 183.6, 182.0, 183.0 MHz | 179.4, 171.1, 180.5 MHz |
 
 ## Grade 7, one seed
 
-For an early look at the later target, seed 1 of both blocks was placed on grade 7 from the same netlists
-(`SPEED=7 tb/adapt/ooc.sh covariance g7 1 clk=82`, and the same for the capture). Both still meet their clocks.
-The capture's read side has the least margin. Its path starts at an EBR output without the block's output
-register (5.05 ns clock to output on grade 7) and runs through the 8:1 multiplexer of the y buffer.
+For an early look at the later target, seed 1 of both blocks was placed on grade 7
+(`SPEED=7 tb/adapt/ooc.sh covariance g7 1 clk=82`, and the same for the capture). Both meet their clocks.
 
-| block | LUT (TRELLIS_COMB) | Fmax adapt clock | Fmax sample clock |
-|---|---|---|---|
-| covariance | 8,452 | 113.7 MHz | |
-| capture | 719 | 88.3 MHz | 160.8 MHz |
+| block | commit | LUT (TRELLIS_COMB) | Fmax adapt clock | Fmax sample clock |
+|---|---|---|---|---|
+| covariance | 1afac8a | 8,452 | 113.7 MHz | |
+| capture | 1afac8a | 719 | 88.3 MHz | 160.8 MHz |
+| capture | eed14dd | 699 | 129.1 MHz | 161.2 MHz |
 
 ## Not checked
 
 These are out-of-context runs. The clock crossings between the two capture clocks are not timed here, and hold
-was not analysed. Grade 7 was run on one seed only. Neither block has been placed inside the whole design, where
-the array's multipliers compete with the actuators' for the DSP columns.
+was not analysed. Grade 7 was run on one seed only, and the array on grade 7 only before the read latency
+changed. Neither block has been placed inside the whole design, where the array's multipliers compete with the
+actuators' for the DSP columns.
