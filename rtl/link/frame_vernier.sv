@@ -55,9 +55,13 @@ module frame_vernier (
     return 2'(value >= first ? value - first : value + 4'd12 - first);
   endfunction
 
-  // Sum over one frame, relative to the first sample. The decode, the sum and the modulo each have a
-  // register stage of their own, which shifts the sampled instants by a constant and leaves the sum intact.
+  // Sum over one frame, relative to the first sample. The decode, the steps of each sample pair, the sum and
+  // the modulo each have a register stage of their own, which delays the result by a constant and leaves the
+  // sampled instants and the sum intact.
   logic [3:0] first;
+  logic [1:0] first_third;
+  logic [2:0] pair;
+  logic [1:0] pair_count;
   logic [4:0] steps;
   logic [3:0] rise_value;
   logic [3:0] fall_value;
@@ -69,6 +73,9 @@ module frame_vernier (
       rise_value  <= '0;
       fall_value  <= '0;
       first       <= '0;
+      first_third <= '0;
+      pair        <= '0;
+      pair_count  <= '0;
       steps       <= '0;
       total       <= '0;
       total_valid <= 1'b0;
@@ -77,18 +84,24 @@ module frame_vernier (
     end else begin
       rise_value  <= decode(seen_rise);
       fall_value  <= decode(seen_fall_rise);
+      pair_count  <= frame_count;
       total_valid <= 1'b0;
       phase_valid <= total_valid;
 
+      // The first falling-edge sample of a frame is the reference of its pair and of the rest of the frame
       if (frame_count == 2'd0) begin
-        first <= fall_value;
-        steps <= 5'(step(rise_value, fall_value));
+        first       <= fall_value;
+        first_third <= 2'(fall_value % 4'd3);
+        pair        <= 3'(step(rise_value, fall_value));
       end else begin
-        steps <= steps + 5'(step(fall_value, first)) + 5'(step(rise_value, first));
+        pair <= 3'(step(fall_value, first)) + 3'(step(rise_value, first));
       end
 
-      if (frame_count == 2'd3) begin
-        total       <= {1'b0, 2'(first % 4'd3), 3'b000} + 6'(steps) + 6'(step(fall_value, first)) + 6'(step(rise_value, first));
+      if (pair_count == 2'd0) steps <= 5'(pair);
+      else                    steps <= steps + 5'(pair);
+
+      if (pair_count == 2'd3) begin
+        total       <= {1'b0, first_third, 3'b000} + 6'(steps) + 6'(pair);
         total_valid <= 1'b1;
       end
 

@@ -75,7 +75,12 @@ module link_rx_align #(
     if (rst) frame_count <= '0;
     else     frame_count <= frame_count + 1'b1;
 
-  assign take = (state == TRAINED || state == RUN) && frame_count == take_phase;
+  // Take is registered one cycle ahead to keep the state decode off the receive FIFO's write path. It misses
+  // the take of the cycle that enters TRAINED, which still carries training, and may follow RUN by one cycle,
+  // when the buffer is already being dropped.
+  always_ff @(posedge sclk or posedge rst)
+    if (rst) take <= 1'b0;
+    else     take <= (state == TRAINED || state == RUN) && frame_count + 1'b1 == take_phase;
 
   // Deskew start candidate: every lane lies less than half a frame after it, and one lane sits on it
   logic [LANES-1:0] lane_after;
@@ -106,18 +111,22 @@ module link_rx_align #(
   logic lane_stuck;
   logic phase_moved;
   logic fits;
+  logic slip_due;
 
   always_ff @(posedge sclk or posedge rst)
     if (rst) begin
       lane_stuck  <= 1'b0;
       phase_moved <= 1'b0;
       fits        <= 1'b0;
+      slip_due    <= 1'b0;
     end else begin
       logic [4:0] drift;
       drift       = phase >= phase_reference ? phase - phase_reference : phase + 5'd24 - phase_reference;
       lane_stuck  <= |stuck;
       phase_moved <= PHASE_CHECK && phase_valid && drift > 5'd1 && drift < 5'd23;
       fits        <= start_fits;
+      // The slip check of the next cycle, one cycle early: the timer only restarts on a check
+      slip_due    <= state == SLIP && timer >= 8'd14 && frame_count == 2'd2;
     end
 
   // Sequencer
@@ -247,7 +256,7 @@ module link_rx_align #(
             bit_delay[2*lane +: 2]    <= position[lane][1:0];
             nibble_delay[2*lane +: 2] <= position[lane][3:2];
           end
-          if (timer >= 8'd15 && frame_count == 2'd3) begin
+          if (slip_due) begin
             timer  <= '0;
             checks <= checks + 1'b1;
             for (int lane = 0; lane < LANES; lane++)
