@@ -280,11 +280,11 @@ change. The sum is therefore the same after every reset, retrain and table swap.
      - 11.84
      - 3.95
      - tb_link_rx, test resets, at b4779cb: 128,469 ps after each of 8 resets
-   * - Actuator: x to y, CORDIC 10 cycles, tap and table read, four products, first sum, three adder levels,
-       rounding and saturation
-     - 217.01 ns
-     - 20
-     - 6.67
+   * - Actuator: x to y, CORDIC 10 cycles, tap and table read, four products (two cycles each in a
+       MULT18X18D), first sum, three adder levels, rounding and saturation
+     - 227.86 ns
+     - 21
+     - 7.00
      - RTL (actuator.sv), checked by tb/actuator
    * - Transmit: sample presented to link_tx to the first bit of its DAC frame at the pins
      - 112.58 ns
@@ -292,23 +292,23 @@ change. The sum is therefore the same after every reset, retrain and table swap.
      - 3.46
      - tb_link_tx, test resets, at b4779cb: 112,576 ps after each of 10 resets, with 0 or 1 ALIGNWD pulses
    * - Total
-     - 458.06 ns
-     - 42.21
-     - 14.07
+     - 468.91 ns
+     - 43.21
+     - 14.40
      -
 
 The baseband sample enters the actuator through a combinational select (zero when the receiver has no valid
 word), and the actuator output drives link_tx directly. No other register lies on the path. The receive figure
 ends on the sample edge that takes s0 into the actuator, and the transmit figure starts on the edge that writes the
-actuator output into link_tx, 20 sample periods later.
+actuator output into link_tx, 21 sample periods later.
 
 Two figures hold for the testbench conditions only. The receive latency depends on where the baseband frame
 arrives against the sample clock. The release follows the arrival in whole sample periods, so for any arrival it
 lies within one sample period (10.85 ns) of the value above, and for a given board it is fixed. The transmit
 latency was measured with the link testbench's PLL phases (see Clocks), whose offset between sample and edge
-clock differs from dpd_top's by a few VCO periods of 1.36 ns. With these allowances the total stays under 475 ns.
+clock differs from dpd_top's by a few VCO periods of 1.36 ns. With these allowances the total stays under 486 ns.
 Each whole frame of receive offset (BB_RELEASE frame offset, up to 3) adds 32.55 ns, so the largest setting gives
-under 573 ns. Against the 1.5 µs limit the margin is more than 900 ns.
+under 584 ns. Against the 1.5 µs limit the margin is more than 900 ns.
 
 The total is for a sample that is s0 in both frames. The three samples of a baseband frame arrive together and
 leave the receiver one sample period apart, and the DAC frame takes three samples together again. If the two
@@ -593,7 +593,7 @@ envelope lag m\ :sub:`b`, each 0 to 7 samples. With idx(n) the CORDIC magnitude 
    y(n) = sat16((S + 2^14) >> 15)                   per component
    Re(x·G) = xI·GI − xQ·GQ,  Im(x·G) = xI·GQ + xQ·GI
 
-Samples before the first one after a sample-domain reset count as zero. The output appears 20 sample cycles after
+Samples before the first one after a sample-domain reset count as zero. The output appears 21 sample cycles after
 the input. Each branch holds a 1024 × 36 table (two banks of 512 entries, the bank as top address bit) in two EBR
 next to its four MULT18. An actuator uses 16 EBR and 32 MULT18.
 

@@ -2,7 +2,7 @@
 // Each of the eight branches multiplies the sample delayed by its signal lag with
 // the gain that its own table holds for the magnitude index delayed by its
 // envelope lag. The branch products are summed exactly, rounded once and
-// saturated to 16 bits, 20 clk cycles after the sample is presented on x. The
+// saturated to 16 bits, 21 clk cycles after the sample is presented on x. The
 // table banks swap on one sample for every branch, following the adaptation
 // domain's bank level, and table writes are accepted only into the idle bank.
 module actuator (

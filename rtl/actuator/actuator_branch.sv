@@ -42,6 +42,8 @@ module actuator_branch #(
   end
 
   // complex product
+  // Each product takes two cycles inside its MULT18X18D, so the fabric registers on either side are the only
+  // cells that routing reaches from the multiplier.
   logic signed [17:0] gain_i;
   logic signed [17:0] gain_q;
   logic signed [15:0] tap_i;
@@ -55,18 +57,21 @@ module actuator_branch #(
     if (rst) begin
       tap_i <= '0;
       tap_q <= '0;
-      ii    <= '0;
-      qq    <= '0;
-      iq    <= '0;
-      qi    <= '0;
     end else begin
       tap_i <= sample_i;
       tap_q <= sample_q;
-      ii    <= tap_i * gain_i;
-      qq    <= tap_q * gain_q;
-      iq    <= tap_i * gain_q;
-      qi    <= tap_q * gain_i;
     end
+
+  logic signed [17:0] operand_i;
+  logic signed [17:0] operand_q;
+
+  assign operand_i = {{2{tap_i[15]}}, tap_i};
+  assign operand_q = {{2{tap_q[15]}}, tap_q};
+
+  registered_multiplier #(.WIDTH(34)) multiply_ii (.clk(clk), .rst(rst), .a(operand_i), .b(gain_i), .product(ii));
+  registered_multiplier #(.WIDTH(34)) multiply_qq (.clk(clk), .rst(rst), .a(operand_q), .b(gain_q), .product(qq));
+  registered_multiplier #(.WIDTH(34)) multiply_iq (.clk(clk), .rst(rst), .a(operand_i), .b(gain_q), .product(iq));
+  registered_multiplier #(.WIDTH(34)) multiply_qi (.clk(clk), .rst(rst), .a(operand_q), .b(gain_i), .product(qi));
 
   // first sum
   always_ff @(posedge clk)

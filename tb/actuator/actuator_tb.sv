@@ -2,7 +2,7 @@
 
 module actuator_tb;
 
-  localparam int LATENCY = 20;
+  localparam int LATENCY = 21;
   localparam int STREAM  = 16384;
   localparam int RESTART = 2048;
   localparam int CYCLES  = 40000;

@@ -1,16 +1,18 @@
 #!/bin/sh
 # Out-of-context synthesis and placement of one actuator or the table generator
-# usage: tb/actuator/ooc.sh actuator|table_generator [seed ...]
+# usage: tb/actuator/ooc.sh actuator|table_generator [seed ...]   (OUT=dir for the build, PRE_PLACE=script to
+# constrain placement, for example flow/floorplan.py)
 set -e
 top=$1
 shift
 seeds=${*:-1 2 3}
-out=build/actuator/ooc-$top
+out=${OUT:-build/actuator}/ooc-$top
 mkdir -p $out
 
 case $top in
   actuator)
-    sources="rtl/common/sync2_noreset.sv rtl/actuator/mag_index.sv rtl/actuator/actuator_branch.sv rtl/actuator/actuator.sv"
+    sources="flow/ecp5_cells.sv rtl/common/sync2_noreset.sv rtl/actuator/mag_index.sv rtl/actuator/registered_multiplier.sv \
+      rtl/actuator/actuator_branch.sv rtl/actuator/actuator.sv"
     clocks="ctx.addClock('clk', 123)\nctx.addClock('table_clk', 82)" ;;
   table_generator)
     sources="rtl/actuator/table_generator.sv"
@@ -25,7 +27,7 @@ printf "$clocks\n" > $out/clocks.py
 
 for seed in $seeds; do
   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-    --json $out/$top.json --pre-pack $out/clocks.py --seed $seed \
+    --json $out/$top.json --pre-pack $out/clocks.py ${PRE_PLACE:+--pre-place $PRE_PLACE} --seed $seed \
     --report $out/report-$seed.json --log $out/nextpnr-$seed.log --quiet &
 done
 wait

@@ -12,16 +12,16 @@ mkdir -p $out
 
 # design lint; a lint failure fails the run but the testbenches still run
 status=0
-verilator --lint-only -Wall --top-module actuator $rtl/common/sync2_noreset.sv $rtl/actuator/mag_index.sv \
-  $rtl/actuator/actuator_branch.sv $rtl/actuator/actuator.sv || { status=1; echo "lint: actuator FAILED"; }
+actuator="$rtl/common/sync2_noreset.sv $rtl/actuator/mag_index.sv $rtl/actuator/registered_multiplier.sv
+  $rtl/actuator/actuator_branch.sv $rtl/actuator/actuator.sv sim/ecp5/MULT18X18D.sv"
+verilator --lint-only -Wall --timescale 1ps/1ps --top-module actuator flow/lint.vlt $actuator || { status=1; echo "lint: actuator FAILED"; }
 verilator --lint-only -Wall --top-module table_generator -GPSI_FILE="\"$psi\"" $rtl/actuator/table_generator.sv \
   || { status=1; echo "lint: table_generator FAILED"; }
 flags="--binary --timing --timescale 1ps/1ps -Wall -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME -Wno-BLKSEQ -Wno-PROCASSINIT -O2"
 
 verilator $flags --top-module actuator_tb \
   -Mdir $out/actuator_obj -o actuator_tb \
-  $rtl/common/sync2_noreset.sv $rtl/actuator/mag_index.sv $rtl/actuator/actuator_branch.sv \
-  $rtl/actuator/actuator.sv tb/actuator/actuator_tb.sv > $out/build-actuator.log
+  $actuator tb/actuator/actuator_tb.sv > $out/build-actuator.log
 verilator $flags --top-module table_generator_tb \
   -Mdir $out/generator_obj -o table_generator_tb -GPSI_FILE="\"$psi\"" \
   $rtl/actuator/table_generator.sv tb/actuator/table_generator_tb.sv > $out/build-generator.log
@@ -49,8 +49,7 @@ done
 # four-state pass of the first case with Icarus, where an unknown output counts as a mismatch
 first=$(echo $cases | cut -d' ' -f1)
 folder=build/actuator/cases${TAG:+-$TAG}/$first
-iverilog -g2012 -o $out/actuator_tb.vvp $rtl/common/sync2_noreset.sv $rtl/actuator/mag_index.sv \
-  $rtl/actuator/actuator_branch.sv $rtl/actuator/actuator.sv tb/actuator/actuator_tb.sv 2> $out/icarus-build.log \
+iverilog -g2012 -o $out/actuator_tb.vvp $actuator tb/actuator/actuator_tb.sv 2> $out/icarus-build.log \
   || { status=1; cat $out/icarus-build.log; }
 iverilog -g2012 -o $out/table_generator_tb.vvp $rtl/actuator/table_generator.sv tb/actuator/table_generator_tb.sv \
   2>> $out/icarus-build.log || { status=1; cat $out/icarus-build.log; }
