@@ -210,6 +210,7 @@ module capture_tb;
     void'($urandom(seed));
 
     // start offered during reset and in the first cycle after it
+    scenario = "reset";
     repeat (3) @(negedge adapt_clk);
     start = 1'b1;
     #1;

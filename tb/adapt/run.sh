@@ -74,6 +74,7 @@ plant window "$capture" "window_end && !remaining_next[REMAINING_WIDTH-1]" "1'b0
 plant retry "$capture" "if (write_address != '0) retry_count <= saturating_increment(retry_count);" ""
 plant conflict "$capture" "&& !(array_busy && array_half == start_half)" ""
 plant abort "$capture" "end else if (request && !adapt_armed) begin" "end else if (1'b0) begin"
+plant armed "$capture" "assign start_ready = adapt_armed && !request" "assign start_ready = !request"
 plant deadline "$capture" "if (time_left == '0) begin" "if (1'b0) begin"
 plant withdraw "$capture" "      running  <= 1'b0;
       complete <= 1'b0;" "      complete <= 1'b0;"
@@ -84,7 +85,7 @@ plant truncate "$covariance" "(weighted_low_i + 36'sd8192)" "(weighted_low_i + 3
 plant gap "$covariance" "parameter int PASS_GAP     = 4" "parameter int PASS_GAP     = 1"
 plant range "$covariance" "a_wide_i <= 40'(high_i) * 8" "a_wide_i <= 40'(high_i) * 16"
 
-for fault in window retry conflict abort deadline withdraw host-reset; do
+for fault in window retry conflict abort armed deadline withdraw host-reset; do
   verilate "capture-$fault" capture_tb "${common[@]}" "$out/plant-$fault.sv" "$root/tb/adapt/capture_tb.sv"
   expect "capture-planted-$fault" fail "$out/obj-capture-$fault/sim"
 done
