@@ -15,6 +15,7 @@ module registered_multiplier #(
   logic [35:0] p;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The cascade inputs SRIA and SRIB stay unconnected, because nextpnr finds no route from a constant to them.
   /* verilator lint_off PINMISSING */
   MULT18X18D #(
     .REG_INPUTA_CLK   ("CLK0"),
@@ -40,12 +41,6 @@ module registered_multiplier #(
     .CLK0(clk), .CLK1(1'b0), .CLK2(1'b0), .CLK3(1'b0),
     .CE0(1'b1), .CE1(1'b0), .CE2(1'b0), .CE3(1'b0),
     .RST0(rst), .RST1(1'b0), .RST2(1'b0), .RST3(1'b0),
-    .SRIA17(1'b0), .SRIA16(1'b0), .SRIA15(1'b0), .SRIA14(1'b0), .SRIA13(1'b0), .SRIA12(1'b0), .SRIA11(1'b0),
-    .SRIA10(1'b0), .SRIA9(1'b0), .SRIA8(1'b0), .SRIA7(1'b0), .SRIA6(1'b0), .SRIA5(1'b0), .SRIA4(1'b0),
-    .SRIA3(1'b0), .SRIA2(1'b0), .SRIA1(1'b0), .SRIA0(1'b0),
-    .SRIB17(1'b0), .SRIB16(1'b0), .SRIB15(1'b0), .SRIB14(1'b0), .SRIB13(1'b0), .SRIB12(1'b0), .SRIB11(1'b0),
-    .SRIB10(1'b0), .SRIB9(1'b0), .SRIB8(1'b0), .SRIB7(1'b0), .SRIB6(1'b0), .SRIB5(1'b0), .SRIB4(1'b0),
-    .SRIB3(1'b0), .SRIB2(1'b0), .SRIB1(1'b0), .SRIB0(1'b0),
     .P35(p[35]), .P34(p[34]), .P33(p[33]), .P32(p[32]), .P31(p[31]), .P30(p[30]), .P29(p[29]), .P28(p[28]),
     .P27(p[27]), .P26(p[26]), .P25(p[25]), .P24(p[24]), .P23(p[23]), .P22(p[22]), .P21(p[21]), .P20(p[20]),
     .P19(p[19]), .P18(p[18]), .P17(p[17]), .P16(p[16]), .P15(p[15]), .P14(p[14]), .P13(p[13]), .P12(p[12]),
