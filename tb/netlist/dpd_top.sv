@@ -26,20 +26,13 @@ module dpd_top (
 
   dpd_top_netlist netlist (.*);
 
-  // Signals and memories that tests outside the smoke list reach into. The netlist has none of them, so they
-  // are placeholders that only let tb_top compile, and no smoke check reads them.
+  // Names that tests outside the smoke list reach into. The netlist has none of them, so the wrapper declares
+  // them and holds idle, unconnected RTL copies of the two units whose memories those tests read. They only let
+  // tb_top compile, and no smoke check reads them.
   logic [5:0] soft_reset = '0;
   logic       ctrl_rst = 1'b1;
 
-  netlist_placeholder buffers ();
-  netlist_placeholder array ();
-
-endmodule
-
-module netlist_placeholder;
-
-  logic [31:0]  x_memory      [16384];
-  logic [35:0]  y_memory      [16384];
-  logic [131:0] result_memory [1024];
+  capture buffers ();
+  covariance array ();
 
 endmodule
