@@ -547,11 +547,13 @@ when STATUS.obs_train_request is set.
 Protection and DAC link hold
 ----------------------------
 
-The protection logic mutes the DAC samples (the DAC link sends zeros) and drops both PA enables whenever the
+The protection logic mutes the DAC and drops both PA enables whenever the
 baseband link is not aligned, the frame counter is not aligned, dac_aligned is clear, the DAC link is training,
-a DAC link hold is requested, or the oscillator watchdog has tripped. When every condition has cleared, it keeps
-sending zeros for 100 us (9,216 sample cycles) and then unmutes and lets pa_en follow CONTROL.pa_request. No host
-access is needed to recover. The reaction time is derived in the clock and reset plan.
+a DAC link hold is requested, or the oscillator watchdog has tripped. A muted DAC link sends idle frames, which
+alternate 0x0000 and 0xFFFF on every lane from one frame to the next, so the DAC sees samples of 0 and -1 LSB and
+every lane keeps toggling. When every condition has cleared, it stays muted for 100 us (9,216 sample cycles) and
+then unmutes and lets pa_en follow CONTROL.pa_request. No host access is needed to recover. The reaction time is
+derived in the clock and reset plan.
 
 Writing RESET.dac or CONTROL.dac_train to 1 requests a DAC link hold. The control domain clears dac_aligned and
 asks the protection logic to drop the PA enables, and only when both pa_en pins are low does the reset or the
