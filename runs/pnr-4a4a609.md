@@ -17,7 +17,7 @@ Synthesis took 119 s: 15,013 LUT4, 4,203 CCU2C, 23,223 FF, 112 DP16KD, 116 MULT1
 | seed | router | outcome | sample_clk | bb_sclk | obs_sclk | dac_sclk | adapt_clk | ctrl_clk |
 |---|---|---|---|---|---|---|---|---|
 | 1 | router1 | routed in 2,680 s | 74.00 FAIL | 137.17 | 120.16 FAIL | 247.59 | 99.31 | 122.23 |
-| 2 | router1 | see below | | | | | | |
+| 2 | router1 | stopped after 4,090 s of routing with 59,679 arcs left | | | | | | |
 | 3 | router2 | stopped at iteration 33, overuse rising again (3,350 to 4,170) | | | | | | |
 | 4 | router2 | stopped at iteration 11, 10,500 overused wires | | | | | | |
 
@@ -50,5 +50,5 @@ not converge and router1 needs 45 minutes.
 
 ## Not checked
 
-Seeds 2 to 4 gave no timing figures (seed 2's router1 was still running when this was written). The bitstream was
+Seeds 2 to 4 gave no timing figures. The bitstream was
 not packed. Crossing delays were not compared with their bounds.
