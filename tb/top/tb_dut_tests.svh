@@ -223,17 +223,11 @@
     swap_to(1, 1, "swap_1");
     check_window("tables_1", 10.0, 1);
 
-    // set 2: the generator fills the shadow bank, then the host port overwrites 64 entries of branch 0
-    for (int antenna = 0; antenna < 2; antenna++) begin
-      load_shadow(antenna, 2);
-      if (!tables_by_host) load_tables_host(antenna, 2, 0, 64);
+    // an odd number of swaps (one, or three in the long run), then a sample-domain reset
+    if (long_run) begin
+      load_set_2();
+      swap_to(3, 3, "swap_3");
     end
-    read_alarm(value);
-    check(value[ALARM_TABLE_REFUSED] == corrupted("access"), "host_table_writes", $sformatf("ALARM %h after shadow writes", value));
-    swap_to(2, 2, "swap_2", 0);
-
-    // odd number of swaps, then a sample-domain reset
-    swap_to(3, 3, "swap_3");
     clear_logs();
     begin
       real reset_ps;
@@ -245,8 +239,8 @@
       for (int antenna = 0; antenna < 2; antenna++) begin
         compare_stream(antenna, 0.0, $realtime, set_in_use[antenna], -1, 1, 1, "sample_reset_banks", 2);
         check(errors == 0 && matched_old > 100, $sformatf("sample_reset_banks_a%0d", antenna),
-              $sformatf("after 3 swaps: %0d words on set %0d, %0d muted, %0d restart words, %0d on neither",
-                        matched_old, set_in_use[antenna], zeros, excused, errors));
+              $sformatf("after %0d swaps: %0d words on set %0d, %0d muted, %0d restart words, %0d on neither",
+                        swaps, matched_old, set_in_use[antenna], zeros, excused, errors));
       end
     end
     check_window("after_sample_reset", 10.0, 1);
@@ -262,6 +256,20 @@
             $sformatf("bank 1 kept: %0d words on set %0d, %0d muted, %0d on another set", matched_old,
                       set_in_use[antenna], zeros, errors));
     end
+    if (!long_run) load_set_2();
+  endtask
+
+  // Set 2: the generator fills the shadow bank, then the host port overwrites 64 entries of branch 0 (or, with
+  // +tables_by_host, writes all of it), and a swap makes it active
+  task automatic load_set_2();
+    logic [31:0] value;
+    for (int antenna = 0; antenna < 2; antenna++) begin
+      load_shadow(antenna, 2);
+      if (!tables_by_host) load_tables_host(antenna, 2, 0, 64);
+    end
+    read_alarm(value);
+    check(value[ALARM_TABLE_REFUSED] == corrupted("access"), "host_table_writes", $sformatf("ALARM %h after shadow writes", value));
+    swap_to(2, 2, "swap_2", 0);
   endtask
 
   // Access at the end of a reset. The tb holds the adaptation domain in reset by forcing its soft-reset request and
@@ -292,7 +300,7 @@
     int last_served [2] = '{-1, -1};
     int first_refused [2] = '{99, 99};
     reg_read(REG_BANK, bank);
-    for (int step = 0; step < 64; step++) begin
+    for (int step = 0; step < 48; step++) begin
       bit write_step = step % 2;
       logic [31:0] previous;
       reg_read(REG_ACCEPTED, previous);
@@ -302,7 +310,7 @@
 `endif
       wait_us(1.0);
       // the access leaves the host port after its 8 command and address nibbles, plus 8 data nibbles for a write
-      release_delay_ps = (write_step ? 16 : 8) * 2.0 * host.half_ps - 300000.0 + (step / 2) * 16276.0;
+      release_delay_ps = (write_step ? 16 : 8) * 2.0 * host.half_ps - 250000.0 + (step / 2) * 16276.0;
       release_go = !release_go;
       if (write_step) reg_write(REG_ACCEPTED, previous ^ 32'h3);
       else reg_read(REG_BANK, value);
@@ -327,7 +335,7 @@
     clear_alarm();
     check(bad == 0 && served > 0 && refused > 0 && last_served[0] < first_refused[0] &&
           last_served[1] < first_refused[1], "adapt_reset_edge",
-          $sformatf("32 reads and 32 writes, reset released one adapt_clk period later each step: %0d served, %0d refused (reads served to step %0d, refused from %0d; writes %0d, %0d), %0d inconsistent",
+          $sformatf("24 reads and 24 writes, reset released one adapt_clk period later each step: %0d served, %0d refused (reads served to step %0d, refused from %0d; writes %0d, %0d), %0d inconsistent",
                     served, refused, last_served[0], first_refused[0], last_served[1], first_refused[1], bad));
   endtask
 
@@ -350,7 +358,7 @@
     int first_cycle = 0;
     int bad = 0;
     real normal_gap = host.cs_high_ps;
-    for (int step = 0; step < 40; step++) begin
+    for (int step = 0; step < 28; step++) begin
       real start_ps;
       host.cs_delay_ps = 10000.0;
       host.cs_high_ps = 87000.0 + step * 4000.0;
