@@ -104,12 +104,12 @@ For an early look at the later target, seed 1 of both blocks was placed on grade
 | block | commit | LUT (TRELLIS_COMB) | Fmax adapt clock | Fmax sample clock |
 |---|---|---|---|---|
 | covariance | 1afac8a | 8,452 | 113.7 MHz | |
+| covariance | eed14dd | 8,455 | 115.1 MHz | |
 | capture | 1afac8a | 719 | 88.3 MHz | 160.8 MHz |
 | capture | eed14dd | 699 | 129.1 MHz | 161.2 MHz |
 
 ## Not checked
 
 These are out-of-context runs. The clock crossings between the two capture clocks are not timed here, and hold
-was not analysed. Grade 7 was run on one seed only, and the array on grade 7 only before the read latency
-changed. Neither block has been placed inside the whole design, where the array's multipliers compete with the
+was not analysed. Grade 7 was run on one seed only. Neither block has been placed inside the whole design, where the array's multipliers compete with the
 actuators' for the DSP columns.
