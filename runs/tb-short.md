@@ -32,6 +32,12 @@ until the host writes BB_RELEASE again. It recovered before commit 63d78bb, whic
 whole arrival between trainings. stuck_lane_pa_drop and stuck_lane_recovery fail after it only because the PA
 enables never came back from the slip.
 
+With the lanes skewed by 0, 0.7 and 2.4 ns (commit e7fdbf0 and later; the link-fault run that showed it was made before that test went back to aligned lanes), the same slip moved the arrival by 4.07
+ns without leaving its phase, and the link came back after 201.1 µs with no host access. So whether a slip
+recovers depends on where the arrival sits in its sample period. The skewed lanes also raise the pin-to-pin
+latency to 464.723 ns (43 samples), because deskew delays every lane to the latest one, and it stayed identical
+after every domain reset and the DAC retrain.
+
 A 100 ppm offset is caught by the frame-phase check (ALARM bit 5) before the elastic buffer slips (bit 3). The
 check accepts either bit and prints which one was raised.
 
