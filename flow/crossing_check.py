@@ -67,13 +67,32 @@ def endpoint(path, index):
     return f"{side.get('cell', '?')}.{side.get('port', '?')}"
 
 
+def single_nets(report):
+    """Cross-domain nets of the detailed report (--detailed-timing-report), by pair, worst routing delay first."""
+    nets = {}
+    for net in report.get("detailed_net_timings", []):
+        try:
+            source = domain_of(net["event"])
+        except ValueError:
+            continue
+        for sink in net.get("endpoints", []):
+            try:
+                destination = domain_of(sink["event"])
+            except ValueError:
+                continue
+            if source != destination:
+                nets.setdefault((source, destination), []).append(
+                    (max(sink["delay"]), f"{net['driver']}.{net['port']}", f"{sink['cell']}.{sink['port']}"))
+    return {key: sorted(value, reverse=True) for key, value in nets.items()}
+
+
 def check(report_path, bounds):
     problems, rows = [], []
     if not report_path.is_file():
-        return [f"no report {report_path}"], rows
+        return [f"no report {report_path}"], rows, {}
     report = json.loads(report_path.read_text())
     if "critical_paths" not in report:
-        return [f"{report_path}: no critical_paths section"], rows
+        return [f"{report_path}: no critical_paths section"], rows, {}
 
     worst = {}
     for entry in report["critical_paths"]:
@@ -104,7 +123,7 @@ def check(report_path, bounds):
             problems.append(f"{source} -> {destination}: {delay:.3f} ns over the {bound:.2f} ns bound ({kind})")
         rows.append((source, destination, delay, bound, verdict, endpoint(entry["path"], 0),
                      endpoint(entry["path"], -1)))
-    return problems, rows
+    return problems, rows, single_nets(report)
 
 
 def main():
@@ -122,7 +141,7 @@ def main():
         print(f"FAIL {problem}")
 
     for report in args.reports:
-        problems, rows = check(report, bounds)
+        problems, rows, nets = check(report, bounds)
         print(f"## {report}")
         print("| source | destination | worst path (ns) | bound (ns) | verdict | from | to |")
         print("|---|---|---|---|---|---|---|")
@@ -130,6 +149,14 @@ def main():
             print(f"| {source} | {destination} | {delay:.3f} | {bound:.2f} | {verdict} | {start[:60]} | {end[:60]} |")
         for problem in problems:
             print(f"FAIL {problem}")
+
+        # Routing delays of the single-net crossings in each failing pair, to show which crossing the worst path
+        # belongs to. They inform only and change no verdict.
+        for source, destination, _, bound, verdict, _, _ in rows:
+            if verdict == "FAIL" and (source, destination) in nets:
+                print(f"nets from {source} to {destination}, routing delay only, bound {bound:.2f} ns:")
+                for delay, driver, sink in nets[(source, destination)][:8]:
+                    print(f"  {delay:.3f} ns  {driver[:70]} -> {sink[:70]}")
         print("crossings", "FAILED" if problems else "within bounds", "\n")
         failed |= bool(problems)
     return 1 if failed else 0
