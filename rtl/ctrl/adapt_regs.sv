@@ -99,6 +99,11 @@ module adapt_regs (
   localparam logic [23:0] DefaultDeadline = 24'd184320;
 
   state_t      state;
+  // Accesses are whole words, so the byte address bits are not decoded.
+  logic        unused_byte_address;
+
+  assign unused_byte_address = ^bus_addr[1:0];
+
   logic [1:0]  accepted;
   logic [12:0] table_address;
   logic [17:0] table_i;

@@ -95,7 +95,7 @@ module dpd_top (
   assign adapt_adapt_enable = adapt_config[96];
 
   // baseband link
-  logic        bb_sclk, bb_rst;
+  logic        bb_rst;
   logic        bb_valid, bb_aligned;
   logic [63:0] bb_data;
   logic [7:0]  bb_alarm;
@@ -104,7 +104,7 @@ module dpd_top (
 
   link_rx #(.LANES(12)) baseband_link (
     .lvds_clk(bb_clk_p), .lvds_data(bb_d_p),
-    .link_rst_req(bb_reset_request), .link_sclk(bb_sclk), .link_rst(bb_rst), .eye_tap(), .bit_slip(),
+    .link_rst_req(bb_reset_request), .link_sclk(), .link_rst(bb_rst), .eye_tap(), .bit_slip(),
     .sample_clk, .sample_rst, .frame_phase,
     .release_phase(sample_bb_release[1:0]), .release_frames(sample_bb_release[3:2]),
     .sample_valid(bb_valid), .sample_data(bb_data), .aligned(bb_aligned), .train_req(bb_train_req),
@@ -116,7 +116,7 @@ module dpd_top (
   logic [31:0] y [2];
   logic        mute;
   logic [1:0]  active_bank;
-  logic [1:0]  bank_valid, bank_in_use;
+  logic [1:0]  bank_valid;
   logic [1:0]  table_we, table_refused;
   logic [2:0]  table_branch;
   logic [8:0]  table_index;
@@ -137,20 +137,20 @@ module dpd_top (
       .clk(sample_clk), .rst(sample_rst), .x(x[antenna]), .mute(1'b0),
       .signal_lag(signal_lag_of), .envelope_lag(envelope_lag_of),
       .bank_level(active_bank[antenna]), .y(y[antenna]),
-      .bank_valid(bank_valid[antenna]), .bank_in_use(bank_in_use[antenna]),
+      .bank_valid(bank_valid[antenna]), .bank_in_use(),
       .table_clk(adapt_clk), .table_rst(adapt_rst), .table_we(table_we[antenna]),
       .table_branch, .table_index, .table_data, .table_refused(table_refused[antenna])
     );
   end
 
   // DAC link
-  logic       dac_sclk, dac_rst, tx_ready, dac_training;
+  logic       dac_rst, dac_training;
   logic [1:0] tx_alarm;
 
   link_tx #(.LANES(12)) dac_link (
-    .dac_eclk, .link_rst_req(dac_reset_request), .dac_sclk, .dac_rst,
+    .dac_eclk, .link_rst_req(dac_reset_request), .dac_sclk(), .dac_rst,
     .sample_clk, .sample_rst, .frame_phase, .sample_data({y[1], y[0]}), .mute,
-    .train_req(dac_train), .ready(tx_ready), .dac_training, .alarm(tx_alarm), .align_count(),
+    .train_req(dac_train), .ready(), .dac_training, .alarm(tx_alarm), .align_count(),
     .lvds_clk(dac_clk_p), .lvds_data(dac_d_p)
   );
 
@@ -166,7 +166,7 @@ module dpd_top (
   );
 
   // observation link and aligner
-  logic        obs_sclk, obs_rst;
+  logic        obs_rst;
   logic        obs_valid, obs_aligned, obs_train_req;
   logic [31:0] obs_data;
   logic [7:0]  obs_alarm;
@@ -183,7 +183,7 @@ module dpd_top (
 
   link_rx #(.LANES(6)) observation_link (
     .lvds_clk(obs_edge_clock), .lvds_data(obs_d_p),
-    .link_rst_req(obs_reset_request), .link_sclk(obs_sclk), .link_rst(obs_rst), .eye_tap(), .bit_slip(),
+    .link_rst_req(obs_reset_request), .link_sclk(), .link_rst(obs_rst), .eye_tap(), .bit_slip(),
     .sample_clk, .sample_rst, .frame_phase,
     .release_phase(sample_obs_release[1:0]), .release_frames(sample_obs_release[3:2]),
     .sample_valid(obs_valid), .sample_data(obs_data), .aligned(obs_aligned), .train_req(obs_train_req),
