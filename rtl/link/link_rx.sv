@@ -205,7 +205,8 @@ module link_rx #(
   state_t     state;
   logic [3:0] countdown;
   logic [1:0] ahead;
-  logic [3:0] arrival_depth;
+  logic [1:0] reference_phase;
+  logic [3:0] reference_depth;
   logic       depth_moved;
   logic       arrival_known;
   logic       margin_alarm;
@@ -218,24 +219,25 @@ module link_rx #(
   // A pipeline one frame longer or shorter keeps the arrival phase but moves the depth by nine bits or more, while
   // a retrain at the same latency moves it by six at most (one sample of synchronizer uncertainty and the DELAYF
   // range), so half a frame separates the two.
-  assign depth_moved = (depth > arrival_depth ? depth - arrival_depth : arrival_depth - depth) >= 4'd8;
+  assign depth_moved = (depth > reference_depth ? depth - reference_depth : reference_depth - depth) >= 4'd8;
 
   assign read_rst = sample_rst || state == IDLE || state == DROP;
   assign read     = state == RUN;
 
   always_ff @(posedge sample_clk or posedge sample_rst)
     if (sample_rst) begin
-      state         <= IDLE;
-      countdown     <= '0;
-      arrival_phase <= '0;
-      arrival_depth <= '0;
-      arrival_known <= 1'b0;
-      margin_alarm  <= 1'b0;
-      arrival_alarm <= 1'b0;
-      slip_alarm    <= 1'b0;
-      retrain       <= 1'b0;
-      aligned       <= 1'b0;
-      read_done     <= 1'b0;
+      state           <= IDLE;
+      countdown       <= '0;
+      arrival_phase   <= '0;
+      reference_phase <= '0;
+      reference_depth <= '0;
+      arrival_known   <= 1'b0;
+      margin_alarm    <= 1'b0;
+      arrival_alarm   <= 1'b0;
+      slip_alarm      <= 1'b0;
+      retrain         <= 1'b0;
+      aligned         <= 1'b0;
+      read_done       <= 1'b0;
     end else begin
       margin_alarm  <= 1'b0;
       arrival_alarm <= 1'b0;
@@ -248,14 +250,13 @@ module link_rx #(
           if (trained_seen && !hold) state <= WAIT_DATA;
 
         // Arrival must be exactly one sample period ahead of the release edge, at the phase and depth of the
-        // previous training
+        // first training that was released after the sample-domain reset. That reference is never replaced, so
+        // a training that lands elsewhere keeps the link down, whatever release the host programs afterwards.
         WAIT_DATA:
           if (!empty) begin
             arrival_phase <= frame_phase;
-            arrival_depth <= depth;
-            arrival_known <= 1'b1;
             countdown     <= 4'(ahead) + {1'b0, release_frames, 1'b0} + 4'(release_frames);
-            if (arrival_known && (arrival_phase != frame_phase || depth_moved)) begin
+            if (arrival_known && (reference_phase != frame_phase || depth_moved)) begin
               arrival_alarm <= 1'b1;
               retrain       <= 1'b1;
               state         <= DROP;
@@ -265,6 +266,11 @@ module link_rx #(
               state        <= DROP;
             end else begin
               state <= RELEASE;
+              if (!arrival_known) begin
+                reference_phase <= frame_phase;
+                reference_depth <= depth;
+                arrival_known   <= 1'b1;
+              end
             end
           end
 

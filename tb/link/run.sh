@@ -33,7 +33,7 @@ check() {
   [ "$got" = "$want" ] || status=1
 }
 
-for test in align resets gap slip stuck frameslip training margin depth; do
+for test in align resets gap slip stuck frameslip training margin depth bringup rebase; do
   check rx12 $test pass rx12/rx12 +test=$test
   check rx12 $test fail rx12/rx12 +test=$test +mutate
 done

@@ -184,6 +184,24 @@ module tb_link_rx;
         $display("%0t alarm %0d", $time, index);
       end
 
+  bit ever_aligned = 1'b0;
+
+  // Late arrival: the receiver sees its first word one sample cycle later than the buffer shows it, as after a
+  // retrain whose write lands on the other side of a sample edge
+  bit late_arrival = 1'b0;
+  bit delayed      = 1'b0;
+
+  always @(negedge sample_clk) begin
+    release dut.empty;
+    if (dut.state != 3'd1) delayed = 1'b0;
+    else if (late_arrival && !delayed && !dut.buffer.rd_empty) begin
+      force dut.empty = 1'b1;
+      delayed = 1'b1;
+    end
+  end
+
+  always @(posedge aligned) ever_aligned = 1'b1;
+
   always @(aligned) $display("%0t aligned %b (arrival %0d, release %0d, link phase %0d)",
                              $time, aligned, arrival_phase, release_phase, link_phase);
 
@@ -235,8 +253,18 @@ module tb_link_rx;
     $display("test %s%s, %0d lanes", test, mutate ? " (mutated)" : "", LANES);
     if (test == "align" && mutate) swap_lanes = 1'b1;
 
+    // Bring-up: the host moves the release after the first margin alarm, except in the bring-up test, which
+    // starts from the reset value of the release and watches the alarms first
+    if (test == "bringup") host_release = mutate;
     #(3000000);
     host_rst_n = 1'b1;
+    if (test == "bringup") begin
+      start = $time;
+      while (alarm_count[0] < 3 && $time < start + 2000000000) #(100000);
+      if (alarm_count[0] < 3) fail($sformatf("%0d margin alarms at the reset value of the release", alarm_count[0]));
+      if (ever_aligned || checked > 0) fail("a sample was released before the host set the release");
+      release_phase = arrival_phase == 2'd2 ? 2'd0 : arrival_phase + 2'd1;
+    end
     wait_aligned(400000);
     settle_latency(reference);
     $display("latency %0d ps = %0.2f samples (arrival %0d, release %0d)", reference,
@@ -353,6 +381,32 @@ module tb_link_rx;
         wait_aligned(4000000);
         settle_latency(value);
         if (value != reference) fail($sformatf("latency %0d ps after the depth alarm, %0d before", value, reference));
+      end
+
+      "bringup": ;
+
+      // The first word seen one sample late after each retrain, with a host that follows every margin alarm
+      // with a new release: the receiver must stay down rather than run at the moved latency
+      "rebase": begin
+        start = $time;
+        late_arrival = !mutate;
+        soft_reset[0] = 1'b1;
+        #(100000);
+        soft_reset[0] = 1'b0;
+        while ($time < start + 3000000000) begin
+          #(1000000);
+          if (aligned) begin
+            settle_latency(value);
+            if (value != reference) fail($sformatf("released at %0d ps, %0d before", value, reference));
+            break;
+          end
+        end
+        expect_alarm(1, start, 3000000, "arrival");
+        if (aligned) fail("aligned after the reference moved");
+        late_arrival = 1'b0;
+        wait_aligned(6000000);
+        settle_latency(value);
+        if (value != reference) fail($sformatf("latency %0d ps after the reference came back, %0d before", value, reference));
       end
 
       "margin": begin
