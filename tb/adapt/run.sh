@@ -9,11 +9,15 @@ mkdir -p "$out"
 passed=0
 failed=0
 
+# A failed build removes its binary and counts as a failed check, so a planted fault is never caught by a
+# simulator that did not build
 verilate() {
   local name=$1 top=$2
   shift 2
+  rm -f "$out/obj-$name/sim"
   verilator --binary --timing -j 2 -I"$root/tb/adapt" -Wno-fatal -Wno-WIDTH -Wno-INITIALDLY -Wno-TIMESCALEMOD \
-    --top-module "$top" -Mdir "$out/obj-$name" -o sim "$@" > "$out/build-$name.log" 2>&1
+    --top-module "$top" -Mdir "$out/obj-$name" -o sim "$@" > "$out/build-$name.log" 2>&1 \
+    || { echo "BAD  build $name, see $out/build-$name.log"; failed=$((failed + 1)); }
 }
 
 # expect NAME pass|fail COMMAND...: record whether the command ended as expected
@@ -60,6 +64,7 @@ expect covariance-corrupt      fail run_covariance covariance low-default limits
 plant() {
   local name=$1 file=$2 from=$3 to=$4
   local copy=$out/plant-$name.sv
+  rm -f "$copy"
   python3 - "$file" "$copy" "$from" "$to" <<'EOF'
 import sys
 source, copy, old, new = sys.argv[1:]
@@ -68,6 +73,7 @@ if text.count(old) != 1:
     sys.exit(f"planted fault not applicable: {old!r} occurs {text.count(old)} times")
 open(copy, "w").write(text.replace(old, new))
 EOF
+  [ -s "$copy" ] || { echo "BAD  plant $name"; failed=$((failed + 1)); }
 }
 
 plant window "$capture" "window_end && !remaining_next[REMAINING_WIDTH-1]" "1'b0"
@@ -79,7 +85,7 @@ plant deadline "$capture" "if (time_left == '0) begin" "if (1'b0) begin"
 plant withdraw "$capture" "      running  <= 1'b0;
       complete <= 1'b0;" "      complete <= 1'b0;"
 plant host-reset "$capture" "assign host_read_ready = adapt_ready && !array_read" "assign host_read_ready = !array_read"
-plant host-stream "$capture" "host_stream_read ? y_read : {4'b0, x_read}" "host_stream_read ? {4'b0, x_read} : y_read"
+plant host-stream "$capture" "host_stream_read[1] ? y_bank_word[bank_held] : {4'b0, x_held}" "host_stream_read[1] ? {4'b0, x_held} : y_bank_word[bank_held]"
 plant result-reset "$covariance" "assign result_read_ready = ready" "assign result_read_ready = 1'b1"
 plant truncate "$covariance" "(weighted_low_i + 36'sd8192)" "(weighted_low_i + 36'sd0)"
 plant gap "$covariance" "parameter int PASS_GAP     = 4" "parameter int PASS_GAP     = 1"
@@ -105,7 +111,9 @@ done
 icarus() {
   local name=$1
   shift
-  iverilog -g2012 -I"$root/tb/adapt" -o "$out/$name.vvp" "$@" > "$out/build-$name.log" 2>&1
+  rm -f "$out/$name.vvp"
+  iverilog -g2012 -I"$root/tb/adapt" -o "$out/$name.vvp" "$@" > "$out/build-$name.log" 2>&1 \
+    || { echo "BAD  build $name, see $out/build-$name.log"; failed=$((failed + 1)); }
 }
 plant busy-reset "$covariance" "      busy       <= 1'b0;
       busy_half  <= 1'b0;" "      busy_half  <= 1'b0;"
