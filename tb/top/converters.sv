@@ -20,8 +20,6 @@ module converters (
   logic [7:0] adc_control = '0;
   logic       dac_lost = 0;
   logic       dac_locked_last = 0;
-  longint     transfers = 0;
-  longint     dac_status_reads = 0;
 
   assign adc_training = adc_control[0];
 
@@ -66,17 +64,13 @@ module converters (
         count++;
         if (count == 8 && shift[7]) begin
           reply = read_register(dac, shift[6:0]);
-          if (dac && shift[6:0] == 7'h01) begin
-            dac_status_reads++;
-            dac_lost = 0;
-          end
+          if (dac && shift[6:0] == 7'h01) dac_lost = 0;
         end
         if (count >= 8 && count < 16) begin
           @(negedge sclk or posedge dac_cs_n or posedge adc_cs_n);
           miso = reply[15 - count];
         end
         if (count == 16) begin
-          transfers++;
           if (!shift[15] && !dac && shift[14:8] == 7'h02) adc_control = shift[7:0];
         end
       end

@@ -22,7 +22,6 @@ module dac_receiver #(
   longint data_frames = 0;
   longint bits_seen = 0;
   real    last_edge_ps = 0.0;
-  real    last_training_ps = -1.0;
 
   // PA enable while training is on the lanes
   longint pa_on_training = 0;
@@ -71,7 +70,6 @@ module dac_receiver #(
     // training at any bit position moves the frame boundary after 4 frames
     if (all_training()) begin
       training_frames++;
-      last_training_ps = edge_time;
       if ((pa_en != 2'b00) == pa_sense) begin
         pa_on_training++;
         if (pa_on_training_first_ps < 0.0) pa_on_training_first_ps = edge_time;

@@ -249,15 +249,13 @@
 
   // PA enable edges at the pins
   real pa_fall_ps [2] = '{-1.0, -1.0};
-  real pa_rise_ps [2] = '{-1.0, -1.0};
 
   initial begin
     logic [1:0] last = 2'b00;
     forever begin
       @(pa_en);
       for (int antenna = 0; antenna < 2; antenna++)
-        if (pa_en[antenna] && !last[antenna]) pa_rise_ps[antenna] = $realtime;
-        else if (!pa_en[antenna] && last[antenna]) pa_fall_ps[antenna] = $realtime;
+        if (!pa_en[antenna] && last[antenna]) pa_fall_ps[antenna] = $realtime;
       last = pa_en;
     end
   end

@@ -216,6 +216,13 @@
           ns(latency_ps), latency_slots) : "no DAC words equal to the pass-through output");
     check_window("passthrough", 10.0, 1);
 
+    // a word cut short by CS_N is discarded
+    reg_write(REG_ALIGN_DELAY, 32'd37);
+    host.write_cut(REG_ALIGN_DELAY, 32'd100, 5);
+    reg_read(REG_ALIGN_DELAY, value);
+    check(value == (32'd37 ^ 32'(corrupted("access"))), "qspi_cut_word", $sformatf("ALIGN_DELAY reads %0d after 5 of 8 nibbles of 100, written 37 before",
+          value));
+
     // layout and a first table set
     for (int antenna = 0; antenna < 2; antenna++) write_layout(antenna);
     read_alarm(value);

@@ -67,6 +67,8 @@
                                   : $sformatf("%0d training frames with pa_en high, first at %s",
                                               dac.pa_on_training, ns(dac.pa_on_training_first_ps)));
     if ($test$plusargs("dump")) dump_streams();
+    $display("  models: %0d DAC data frames, %0d DAC training frames, %0d DAC frame phase changes, %0d PA frames",
+             dac.data_frames, dac.training_frames, dac.phase_changes, pa_frames);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   endtask

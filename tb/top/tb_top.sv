@@ -30,7 +30,6 @@ module tb_top;
 
   // far-end models
   logic adc_training;
-  logic obs_train_force = 1'b0;
 
   logic bb_on = 1'b0;
 
@@ -38,7 +37,7 @@ module tb_top;
   logic obs_hold = 1'b0;
 
   link_source #(.LANES(6)) obs (
-    .enable(adc_reset_n === 1'b1 && !obs_hold), .train_req(adc_training || obs_train_force), .clk_p(obs_clk_p), .d_p(obs_d_p)
+    .enable(adc_reset_n === 1'b1 && !obs_hold), .train_req(adc_training), .clk_p(obs_clk_p), .d_p(obs_d_p)
   );
   dac_receiver #(.LANES(12)) dac (.clk_p(dac_clk_p), .d_p(dac_d_p), .pa_en(pa_en), .enable(dac_reset_n));
   qspi_master host (.sclk(qspi_sclk), .cs_n(qspi_cs_n), .io(qspi_io));
