@@ -20,11 +20,13 @@ ECLKSYNCB and CLKDIVF as 164 MHz on link_sclk.
 
 ## Receiver timing
 
-| seed | before (MHz) | after (MHz) |
-|---|---|---|
-| 1 | 147.91 | 173.01 |
-| 2 | 158.00 | 176.15 |
-| 3 | 145.86 | 168.12 |
+| seed | before (MHz) | after the pipelining (MHz) | after the arrival reference change (MHz) |
+|---|---|---|---|
+| 1 | 147.91 | 173.01 | 173.04 |
+| 2 | 158.00 | 176.15 | 169.52 |
+| 3 | 145.86 | 168.12 | 170.47 |
+
+The last column is the tree with the fixed arrival reference of the receiver, which adds only sample-domain logic.
 
 The worst paths before the change were the two that the whole-top run showed. Seed 1 ended in the frame vernier,
 whose sum of eight samples, its offset and its modulo were one chain of carry logic into `phase`. Seeds 2 and 3
