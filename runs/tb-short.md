@@ -41,6 +41,22 @@ after every domain reset and the DAC retrain.
 A 100 ppm offset is caught by the frame-phase check (ALARM bit 5) before the elastic buffer slips (bit 3). The
 check accepts either bit and prints which one was raised.
 
+## Latest short run
+
+At commit fce5421 the short run gave 137 passed and 1 failed (mute_value), in 7 min 42 s with two simulations
+at a time on a machine with a load average near 10. ctrl_reset_edge now passes (5 reads in the first
+ctrl_clk cycle after the reset, none wrong), and so does the slip recovery, after commit 7069ffc kept the
+first training's arrival as the reference.
+
+| Test | Checks | Failed | Figures |
+|---|---|---|---|
+| loopback | 6 | 0 | |
+| actuator | 35 | 0 | latency 464.723 ns (43 samples), the receive pipeline is longer since efcbfde |
+| resets | 54 | 0 | latency identical after every domain reset, the DAC retrain and the release sweeps |
+| link_faults | 26 | 1 | gap: muted 227 ns, pa_en low 82 ns, back after 200.6 µs; stuck lane: muted 726 ns, pa_en low 603 ns |
+| drift | 8 | 0 | 100 ppm: frame-phase alarm after 9.2 µs |
+| capture | 6 + 3 | 0 | all 960 results equal the model at -20 dBFS RMS |
+
 ## Causes and fixes
 
 The first bring-up stalled in the baseband receiver. It wants its elastic-buffer release one sample period after
