@@ -110,8 +110,23 @@ A write to an unmapped register address writes nothing and sets ALARM.bus_error.
 raises no alarm, because the host port fetches one word ahead in a read burst. While the
 adaptation domain is held in reset, every access to its range is refused: a write is discarded, a read returns
 0, and ALARM.access_in_reset is set. The same happens to an access that is in flight when that reset starts, and
-then it is not defined whether a write took effect. Registers of the control domain are always served, because
-the host port is in the same domain.
+then it is not defined whether a write took effect. Registers of the control domain are always served outside a
+control-domain reset, because the host port is in the same domain.
+
+A control-domain reset (rst_n, PLL loss or RESET.ctrl) holds the host port and the control registers together,
+so the port accepts nothing while it lasts. The slave's pin synchronizers have no reset and keep following
+SCLK, CS_N and IO, so the slave knows at the end of the reset whether CS_N is already low. The rule is:
+
+- A transaction whose CS_N falls while the reset is held, earlier than one ctrl_clk cycle before its end, is
+  refused as a whole. The slave ignores it until CS_N rises and never drives IO in it, so a write changes
+  nothing and a read returns whatever the host sees on undriven IO.
+- A transaction whose CS_N falls later, in the last cycle of the reset, in the first cycle after it or any
+  time after that, is served in full.
+
+A RESET.ctrl write starts the reset 3 to 4 ctrl_clk cycles after the last SCLK rise of its data word, and the
+reset ends 7 cycles later (4 cycles of the soft reset and 3 of the reset synchronizer). A host that lets CS_N
+fall for its next transaction at least 12 ctrl_clk cycles (260 ns) after that SCLK rise is therefore always
+served, and ALARM.restart shows that the reset took place.
 
 In a read burst the slave fetches one word ahead, so one word past the last word shifted out is read as well.
 No register changes state when read.
@@ -603,6 +618,9 @@ a host access meets hardware activity or a reset.
    * - Control-domain reset in mid-transaction
      - the slave ignores the rest of the transaction until CS_N rises; an access in flight may or may not
        complete
+   * - Transaction that begins while a control-domain reset ends
+     - refused whole if CS_N fell more than one ctrl_clk cycle before the reset ended, otherwise served in
+       full (see Register bus rules)
 
 Timing budgets of the external interfaces
 -----------------------------------------

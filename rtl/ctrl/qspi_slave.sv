@@ -50,10 +50,12 @@ module qspi_slave (
   logic [23:0] fetch_addr;
 
   // pin synchronizers
-  // CS_N resets to selected so that a reset in mid-transaction waits for a real deselect.
-  sync2 #(.WIDTH(1)) sclk_s (.clk(clk), .rst(rst), .d(qspi_sclk), .q(sclk_sync));
-  sync2 #(.WIDTH(1)) cs_s (.clk(clk), .rst(rst), .d(qspi_cs_n), .q(cs_n_sync));
-  sync2 #(.WIDTH(4)) io_s (.clk(clk), .rst(rst), .d(qspi_io_in), .q(io_sync));
+  // They have no reset and keep following the pins while the domain is held, so at the end of a reset CS_N is
+  // already known. A transaction that began during the reset is ignored until CS_N rises, and one that begins in
+  // the first cycle after it is served. A reset value of either level would get one of these wrong.
+  sync2_noreset #(.WIDTH(1)) sclk_s (.clk(clk), .d(qspi_sclk), .q(sclk_sync));
+  sync2_noreset #(.WIDTH(1)) cs_s (.clk(clk), .d(qspi_cs_n), .q(cs_n_sync));
+  sync2_noreset #(.WIDTH(4)) io_s (.clk(clk), .d(qspi_io_in), .q(io_sync));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) sclk_last <= 1'b0;
