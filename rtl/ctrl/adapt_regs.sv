@@ -9,7 +9,10 @@ module adapt_regs (
   // bus crossing, destination side
   input  logic        bus_valid,
   input  logic        bus_write,
+  // Accesses are whole words, so the two byte address bits are never decoded.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [23:0] bus_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] bus_wdata,
   output logic        bus_ready,
   output logic [31:0] bus_rdata,
@@ -99,11 +102,6 @@ module adapt_regs (
   localparam logic [23:0] DefaultDeadline = 24'd184320;
 
   state_t      state;
-  // Accesses are whole words, so the byte address bits are not decoded.
-  logic        unused_byte_address;
-
-  assign unused_byte_address = ^bus_addr[1:0];
-
   logic [1:0]  accepted;
   logic [12:0] table_address;
   logic [17:0] table_i;
