@@ -90,8 +90,8 @@ array runs brought it to 164 s (the long run keeps them running).
 words with a bit flipped every 97 samples, one generator coefficient bit flipped, wrong expected register values,
 a latency limit of 400 ns and an expected latency one sample off, a 50 ns fault limit, a host access during
 recovery, ±3 ns wander, no ppm offset, PA-enable sense inverted in the training monitor, and one word of the
-stimulus, the observation stream and the model's covariance changed. All six rows passed: the 39 named checks
-failed on their bad inputs. The line-coverage check failed with a target of 101 % and with a missing coverage
+stimulus, the observation stream and the model's covariance changed. All six rows passed at commit fce5421, the actuator row
+after its list fix: the 38 named checks failed on their bad inputs. The line-coverage check failed with a target of 101 % and with a missing coverage
 file. bring_up, swap_2, swap_3, mute_value and the reset-recovery checks were each seen failing on real faults
 during the bring-up above, and loopback_lock and loopback_latency have not been seen failing.
 
