@@ -37,8 +37,8 @@ The converter register sets are our own assumption, because the interface docume
 | Test | Checks |
 |---|---|
 | loopback | the baseband model looped into the DAC receiver, both antennas word for word |
-| actuator | bring-up, pin-to-pin latency (at most 1.5 µs), pass-through, layout writes, three table sets through the generator (and 64 entries through the host port), each swap on one sample for every branch, a sample-domain reset after three swaps (bank 1 kept, no mixed sample), an adaptation-domain reset with bank 1 active |
-| resets | every domain reset alone in mid-traffic and a DAC retrain, each followed by latency and data checks against the first measurement |
+| actuator | bring-up, pin-to-pin latency (at most 1.5 µs), a QSPI word cut short, pass-through, layout writes, table sets through the generator and the host port, each swap on one sample for every branch, a sample-domain reset after an odd number of swaps (bank 1 kept, no mixed sample), an adaptation-domain reset with bank 1 active |
+| resets | every domain reset alone in mid-traffic and a DAC retrain, each followed by latency and data checks against the first measurement; an adaptation-domain reset released one adapt_clk period later on each of 48 host accesses (each must be served or refused with ALARM.access_in_reset, served ones first), and reads started in 4 ns steps after a control-domain reset (every read starting after the reset must return the ID) |
 | link_faults | 500 ns baseband clock gap, one-eclk slip, stuck lane: DAC muted and pa_en low within 1 µs at the pins, recovery with no host access, latency afterwards |
 | drift | ±600 ps wander passes with no alarm and exact data, +100 ppm raises the link alarm and drops the PAs |
 | capture | one capture at -20 dBFS RMS (and one at -3 dBFS in the long run): x against the stimulus, y against 4 × the observation words, all 960 covariance results bit-exact against the model |
@@ -57,7 +57,9 @@ In the short run the capture buffers and the covariance result memory are read d
 (dut.buffers.x_memory, dut.buffers.y_bank, dut.array.result_memory), because reading all 30,720 words through QSPI takes about 45 ms of simulated time. A
 slice of each (436 words) is read through the host port as well and compared with the direct copy. The long run
 reads everything through the host port. Tables are loaded through the table generator and the host port in both
-runs. No other internal signal is read or forced.
+runs. Two reset tests reach inside as well. adapt_reset_edge forces dut.soft_reset to hold the adaptation
+domain in reset and releases it at swept times around one host access, and ctrl_reset_edge times its next
+transaction from the fall of dut.ctrl_rst. No other internal signal is read or forced.
 
 ## Simulation notes
 
