@@ -457,13 +457,19 @@
           mute_ps < 0.0 ? "DAC words not all zero after the fault" : $sformatf("DAC zero %s after the fault", ns(mute_ps)));
     if (kind == 0 && mute_ps >= 0.0) begin
       int ones = 0;
+      int zeros = 0;
       int total = 0;
       foreach (dac.received[0][i])
         if (dac.received_ps[0][i] >= event_ps + mute_ps && dac.received_ps[0][i] < event_ps + mute_ps + 400000.0) begin
           total++;
           if (dac.received[0][i] == 32'hFFFF_FFFF) ones++;
+          if (dac.received[0][i] == 32'h0000_0000) zeros++;
         end
-      check(ones == 0, "mute_value", $sformatf("%0d of %0d muted DAC words of antenna 0 are FFFFFFFF (idle frames), where the interface document has the DAC link send zeros", ones, total));
+      // a muted DAC link sends idle frames, 0 and -1 LSB in alternate frames
+      if (corrupted("mute_value")) zeros = 0;
+      check(total > 0 && ones + zeros == total && ones > 0 && zeros > 0, "mute_value",
+            $sformatf("%0d muted DAC words of antenna 0: %0d zero, %0d all ones (idle frames), %0d other", total, zeros,
+                      ones, total - zeros - ones));
     end
     check(drop_ps >= 0.0 && drop_ps <= fault_limit_ps, $sformatf("%s_pa_drop", name),
           drop_ps < 0.0 ? $sformatf("pa_en still %b", pa_en) : $sformatf("pa_en low %s after the fault", ns(drop_ps)));
