@@ -30,7 +30,8 @@ rewritten without a change of function (commit 0190a2f, Verilator lint unchanged
 | rtl/ctrl/qspi_slave.sv:102 | conditional operator between two enum values ("requires an explicit cast") | if and else |
 | rtl/top/dpd_top.sv:134 | slice of a two-dimensional unpacked array on a port ("Array slices are not yet supported for continuous assignment") | one lag array per antenna |
 
-The link blocks still stop the compile. They belong to another unit and were not edited here:
+The link blocks still stop the compile (line numbers at 0190a2f). They belong to another unit and were not
+edited here:
 
 | file:line | construct | Icarus 13 message |
 |---|---|---|
@@ -82,7 +83,8 @@ releases it, so the register keeps the X:
 
 ## Not checked
 
-- The sign-off command itself has not passed, because of the link files above.
+- The sign-off command itself has not passed, because of the link files above. It still stopped on them at
+  fce5421.
 - Pins during reset (before 1,192.2 ns) are not checked. The requirement is after reset.
 - Our ECP5 models start their outputs at 0, not X, so an unknown that would come out of a real primitive's
   power-up state is not modelled.
