@@ -38,7 +38,7 @@ statements. Declarations, port lists and comments are not counted, so 1,897 is w
 | rtl/ctrl/ctrl_regs.sv | 152 / 155 | 98.1 % | 203, 217, 234 |
 | rtl/link/link_rx.sv | 78 / 79 | 98.7 % | 296 |
 
-The other 17 files are fully covered. In capture.sv the lines not hit are the capture deadline, the restart of a
+The other 16 files are fully covered. In capture.sv the lines not hit are the capture deadline, the restart of a
 capture after an invalid sample or a window under the power floor, the retry counter and a capture aborted by
 the adaptation side, so none of the capture's failure paths runs in the short list. In covariance.sv most of
 the lines not hit are the default branches of case functions (psi order, tap select), which Verilator counts
