@@ -1,7 +1,8 @@
 #!/bin/sh
 # Out-of-context synthesis and placement of one actuator or the table generator
-# usage: tb/actuator/ooc.sh actuator|table_generator [seed ...]   (OUT=dir for the build, PRE_PLACE=script to
-# constrain placement, for example flow/floorplan.py)
+# usage: tb/actuator/ooc.sh actuator|table_generator [seed ...]
+# OUT=dir takes the build elsewhere, PLACER=name picks the placer, and PRE_PLACE=flow/floorplan.py applies the
+# floorplan and checks the placement against it.
 set -e
 top=$1
 shift
@@ -25,14 +26,25 @@ esac
 yosys -q -l $out/yosys.log -p "read_slang $sources --top $top; synth_ecp5 -top $top -json $out/$top.json; tee -o $out/stat.txt stat"
 printf "$clocks\n" > $out/clocks.py
 
+jobs=""
 for seed in $seeds; do
   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-    --json $out/$top.json --pre-pack $out/clocks.py ${PRE_PLACE:+--pre-place $PRE_PLACE} --seed $seed \
-    --report $out/report-$seed.json --log $out/nextpnr-$seed.log --quiet &
+    --json $out/$top.json --pre-pack $out/clocks.py ${PLACER:+--placer $PLACER} ${PRE_PLACE:+--pre-place $PRE_PLACE} \
+    --seed $seed \
+    --report $out/report-$seed.json --write $out/routed-$seed.json --log $out/nextpnr-$seed.log --quiet &
+  jobs="$jobs $!"
 done
-wait
+# every seed is waited for, and any failed seed fails the script after the summary
+failed=0
+for job in $jobs; do
+  wait $job || failed=1
+done
 
 for seed in $seeds; do
   echo "seed $seed"
   grep -E "Max frequency|Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_RAMW):" $out/nextpnr-$seed.log | tail -8
+  if [ -n "$PRE_PLACE" ]; then
+    python3 flow/floorplan.py $out/routed-$seed.json || failed=1
+  fi
 done
+exit $failed
