@@ -3,8 +3,8 @@ SHELL := /bin/bash
 PY ?= python3
 SEEDS ?= 1 2 3 4
 
-.PHONY: test lint model-test unit-tb tb-short pins synth pack mutants \
-        release tb-long coverage pnr ooc netlist-smoke four-state clean
+.PHONY: test lint model-test unit-tb tb-link tb-actuator tb-adapt tb-short pins synth pack mutants \
+        release tb-long coverage pnr crossings ooc netlist-smoke four-state clean
 
 # CI: every check that fits in about 20 minutes
 test: lint model-test pins unit-tb tb-short pack mutants
@@ -19,9 +19,15 @@ model-test:
 pins:
 	$(PY) flow/check_pins.py
 
-unit-tb:
+unit-tb: tb-link tb-actuator tb-adapt
+
+tb-link:
 	tb/link/run.sh
+
+tb-actuator:
 	tb/actuator/run.sh
+
+tb-adapt:
 	tb/adapt/run.sh
 
 tb-short:
@@ -39,7 +45,7 @@ mutants:
 	$(PY) flow/mutants.py run
 
 # Release: full-length and full-size runs, outside CI
-release: tb-long coverage pnr ooc netlist-smoke four-state
+release: tb-long coverage pnr crossings ooc netlist-smoke four-state
 
 tb-long:
 	tb/top/run.sh long 1
@@ -49,7 +55,17 @@ coverage:
 
 pnr: build/top/dpd_top.json
 	for seed in $(SEEDS); do flow/pnr.sh $$seed & done; wait
-	$(PY) flow/timing_summary.py $(foreach s,$(SEEDS),build/top/seed$(s)/report.json)
+	for seed in $(SEEDS); do ecppack --compress build/top/seed$$seed/dpd_top.config build/top/seed$$seed/dpd_top.bit || exit 1; done
+	$(PY) flow/timing_summary.py $(foreach s,$(SEEDS),build/top/seed$(s))
+
+crossings:
+	$(PY) flow/crossing_check.py $(foreach s,$(SEEDS),build/top/seed$(s)/report.json)
+
+four-state:
+	tb/fourstate/run.sh
+
+netlist-smoke: build/top/dpd_top.json
+	tb/netlist/run.sh --json build/top/dpd_top.json
 
 ooc:
 	tb/actuator/ooc.sh

@@ -209,7 +209,7 @@ def run_one(row):
         return row["id"], "error", str(error)
     command = check_for(row["file"])
     log = copy / "mutant-check.log"
-    env = dict(os.environ, TB_JOBS="2")
+    env = dict(os.environ, TB_JOBS="2", FAIL_FAST="1")
     with open(log, "w") as handle:
         try:
             result = subprocess.run(command, cwd=copy, stdout=handle, stderr=subprocess.STDOUT, env=env,

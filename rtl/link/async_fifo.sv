@@ -70,6 +70,19 @@ module async_fifo #(
       end
     end
 
+`ifndef SYNTHESIS
+  // The pointers cross bit by bit through two-flop synchronizers, so every step must change one Gray bit only
+  always_ff @(posedge wr_clk or posedge wr_rst)
+    if (!wr_rst && wr_en && !wr_full)
+      assert ($countones(to_gray(wr_binary + 1'b1) ^ wr_gray) == 1)
+        else $error("async_fifo: write pointer step changes %0d Gray bits", $countones(to_gray(wr_binary + 1'b1) ^ wr_gray));
+
+  always_ff @(posedge rd_clk or posedge rd_rst)
+    if (!rd_rst && rd_en && !rd_empty)
+      assert ($countones(to_gray(rd_binary + 1'b1) ^ rd_gray) == 1)
+        else $error("async_fifo: read pointer step changes %0d Gray bits", $countones(to_gray(rd_binary + 1'b1) ^ rd_gray));
+`endif
+
   sync2 #(.WIDTH(DEPTH_LOG2 + 1)) write_pointer_sync (
     .clk(rd_clk), .rst(rd_rst), .d(wr_gray), .q(wr_gray_seen)
   );

@@ -32,6 +32,8 @@ expect() {
     echo "BAD  $name (${result}ed, expected to ${wanted}), see $out/$name.log"
     tail -5 "$out/$name.log"
     failed=$((failed + 1))
+    # the planted-fault runner only needs to know that some check failed
+    if [ -n "${FAIL_FAST:-}" ]; then echo "$passed passed, $failed failed"; exit 1; fi
   fi
 }
 

@@ -8,7 +8,7 @@ cd "$build" || exit 1
 
 models="$root/sim/ecp5/*.sv"
 common="$root/rtl/common/*.sv"
-flags="--binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -I$root/tb/link"
+flags="--binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -I$root/tb/link"
 
 verilator $flags -o rx12 --Mdir rx12 --top-module tb_link_rx \
   $root/tb/link/tb_link_rx.sv $root/tb/link/lane_delay.sv $root/rtl/link/*.sv $root/rtl/top/clock_reset.sv $common $models > rx12.build 2>&1 || exit 1
