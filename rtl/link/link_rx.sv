@@ -35,10 +35,7 @@ module link_rx #(
   output logic [4:0]           link_phase
 );
 
-  localparam logic [15:0] TRAINING [12] = '{
-    16'hED48, 16'hED28, 16'hED24, 16'hED18, 16'hED14, 16'hED12,
-    16'hECA8, 16'hECA4, 16'hECA2, 16'hEC98, 16'hEC94, 16'hEC92
-  };
+  localparam logic [191:0] TRAINING_FLAT = {16'hEC92, 16'hEC94, 16'hEC98, 16'hECA2, 16'hECA4, 16'hECA8, 16'hED12, 16'hED14, 16'hED18, 16'hED24, 16'hED28, 16'hED48};
 
   // Clocking
   logic eclk;
@@ -80,7 +77,7 @@ module link_rx #(
   logic [LANES-1:0]     stuck;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
-    link_rx_lane #(.TRAINING(TRAINING[lane])) receiver (
+    link_rx_lane #(.TRAINING(TRAINING_FLAT[16*lane +: 16])) receiver (
       .pad(lvds_data[lane]), .eclk(eclk), .sclk(sclk), .rst(link_rst),
       .delay_load_n(delay_load_n), .delay_move(delay_move[lane]),
       .bit_delay(bit_delay[2*lane +: 2]), .nibble_delay(nibble_delay[2*lane +: 2]),
@@ -137,14 +134,14 @@ module link_rx #(
   always_ff @(posedge sclk or posedge link_rst)
     if (link_rst) begin
       writing <= 1'b0;
-      held    <= '{default: '0};
+      held[0] <= '0; held[1] <= '0;
       pending <= '0;
     end else begin
       if (!trained)         writing <= 1'b0;
       else if (frame_write) writing <= 1'b1;
 
       if (frame_write) begin
-        held    <= '{word[1], word[2]};
+        held[0] <= word[1]; held[1] <= word[2];
         pending <= 2'd2;
       end else if (pending != 0) begin
         held[0] <= held[1];

@@ -55,7 +55,7 @@ module link_rx_lane #(
 
   always_ff @(posedge sclk or posedge rst)
     if (rst) begin
-      delay_line <= '{default: '0};
+      for (int i = 0; i < 3; i++) delay_line[i] <= '0;
     end else begin
       delay_line[0] <= aligned;
       delay_line[1] <= delay_line[0];

@@ -34,10 +34,7 @@ module link_tx #(
   output logic [LANES-1:0]     lvds_data
 );
 
-  localparam logic [15:0] TRAINING [12] = '{
-    16'hED48, 16'hED28, 16'hED24, 16'hED18, 16'hED14, 16'hED12,
-    16'hECA8, 16'hECA4, 16'hECA2, 16'hEC98, 16'hEC94, 16'hEC92
-  };
+  localparam logic [191:0] TRAINING_FLAT = {16'hEC92, 16'hEC94, 16'hEC98, 16'hECA2, 16'hECA4, 16'hECA8, 16'hED12, 16'hED14, 16'hED18, 16'hED24, 16'hED28, 16'hED48};
 
   // Clock start at a fixed frame phase
   logic eclk;
@@ -265,7 +262,7 @@ module link_tx #(
   // Frame words, loaded at frame count 3 and shifted out MSB first
   always_ff @(posedge dac_sclk or posedge dac_rst)
     if (dac_rst) begin
-      outgoing <= '{default: '0};
+      for (int lane = 0; lane < LANES; lane++) outgoing[lane] <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (frame_count == 2'd3) begin
@@ -275,7 +272,7 @@ module link_tx #(
             1:       word = second;
             default: word = read_data;
           endcase
-          if (training) outgoing[lane] <= TRAINING[lane];
+          if (training) outgoing[lane] <= TRAINING_FLAT[16*lane +: 16];
           else          outgoing[lane] <= lane % 2 == 0 ? word[32 * (lane / 6) + 16 +: 16] : word[32 * (lane / 6) +: 16];
         end else begin
           outgoing[lane] <= {outgoing[lane][11:0], 4'b0000};
