@@ -47,7 +47,9 @@ module link_rx #(
 
   ECLKSYNCB edge_sync (.ECLKI(lvds_clk), .STOP(eclk_stop), .ECLKO(eclk));
 
-  CLKDIVF #(.DIV("2.0")) divider (.CLKI(eclk), .RST(divider_rst), .ALIGNWD(1'b0), .CDIVX(sclk));
+  logic align_word;
+
+  CLKDIVF #(.DIV("2.0")) divider (.CLKI(eclk), .RST(divider_rst), .ALIGNWD(align_word), .CDIVX(sclk));
 
   assign link_sclk = sclk;
 
@@ -106,7 +108,8 @@ module link_rx #(
   link_rx_align #(.LANES(LANES), .DWELL(SCAN_DWELL), .PHASE_CHECK(PHASE_CHECK)) align (
     .sclk(sclk), .rst(link_rst), .retrain(retrain_link),
     .delay_load_n(delay_load_n), .delay_move(delay_move), .bit_delay(bit_delay),
-    .nibble_delay(nibble_delay), .frame_training(frame_training), .repeat_error(repeat_error),
+    .nibble_delay(nibble_delay), .align_word(align_word), .frame_training(frame_training),
+    .repeat_error(repeat_error),
     .stuck(stuck), .frame_count(frame_count), .phase_valid(phase_valid), .phase(phase),
     .trained(trained), .take(take), .eye_tap(eye_tap), .lane_delay(bit_slip),
     .alarm_fail(fail_link), .alarm_stuck(stuck_link), .alarm_phase(phase_link),

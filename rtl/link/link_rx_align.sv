@@ -29,6 +29,9 @@ module link_rx_align #(
   input  logic               phase_valid,
   input  logic [4:0]         phase,
 
+  // Divider word alignment
+  output logic               align_word,
+
   // State
   output logic               trained,
   output logic               take,
@@ -44,7 +47,7 @@ module link_rx_align #(
 
   typedef enum logic [3:0] {
     SCAN_START, SCAN_SETTLE, SCAN_DWELL, SCAN_NEXT, CENTRE_LOAD, CENTRE_STEP,
-    SLIP, DESKEW, VERIFY, TRAINED, RUN, FAIL
+    SLIP, DESKEW, WORD_SLIP, VERIFY, TRAINED, RUN, FAIL
   } state_t;
 
   state_t state;
@@ -55,6 +58,7 @@ module link_rx_align #(
   logic [3:0]  start;
   logic [4:0]  checks;
   logic [4:0]  phase_reference;
+  logic [1:0]  word_slips;
 
   logic [LANES-1:0] lane_error;
   logic [LANES-1:0] found;
@@ -139,6 +143,8 @@ module link_rx_align #(
       start           <= '0;
       checks          <= '0;
       phase_reference <= '0;
+      word_slips      <= '0;
+      align_word      <= 1'b0;
       lane_error      <= '0;
       found           <= '0;
       delay_load_n    <= 1'b0;
@@ -160,6 +166,7 @@ module link_rx_align #(
       end
     end else begin
       delay_move     <= '0;
+      align_word     <= 1'b0;
       alarm_fail     <= 1'b0;
       alarm_stuck    <= 1'b0;
       alarm_phase    <= 1'b0;
@@ -175,6 +182,7 @@ module link_rx_align #(
           trained      <= 1'b0;
           tap          <= '0;
           timer        <= '0;
+          word_slips   <= '0;
           for (int lane = 0; lane < LANES; lane++) begin
             run_length[lane]  <= '0;
             best_length[lane] <= '0;
@@ -274,9 +282,17 @@ module link_rx_align #(
         end
 
         // Delay every lane to the latest one
-        // Each candidate start takes four cycles, so that its check passes two register stages
+        // Each candidate start takes four cycles, so that its check passes two register stages. The earliest lane
+        // must need two or three bits of delay. With zero or one the divider has started on the other eclk edge,
+        // which would take every frame two bits earlier than after another reset, so the divider is held for one
+        // eclk cycle by ALIGNWD and the slip search runs again.
         DESKEW: begin
-          if (timer[1:0] == 2'd3 && fits) begin
+          if (timer[1:0] == 2'd3 && fits && !start[1] && word_slips != 2'd2) begin
+            align_word <= 1'b1;
+            word_slips <= word_slips + 1'b1;
+            timer      <= '0;
+            state      <= WORD_SLIP;
+          end else if (timer[1:0] == 2'd3 && fits) begin
             for (int lane = 0; lane < LANES; lane++) begin
               logic [3:0] total;
               total = position[lane] - start + {2'b00, start[1:0]};
@@ -295,6 +311,15 @@ module link_rx_align #(
             start <= start + 1'b1;
           end
         end
+
+        WORD_SLIP:
+          if (timer == 8'd15) begin
+            timer  <= '0;
+            checks <= '0;
+            found  <= '0;
+            for (int lane = 0; lane < LANES; lane++) position[lane] <= '0;
+            state <= SLIP;
+          end
 
         VERIFY: begin
           if (frame_count == take_phase && timer >= 8'd16) begin
