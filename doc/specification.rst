@@ -159,7 +159,11 @@ The receiver (link_rx) runs in its own link domain on the forwarded clock (ECLKS
 #. Slip. Each lane steps a bit delay (0 to 3) and a nibble delay (0 to 3) until its own training word appears at
    frame count 3. A lane that has not found it after 16 checks fails the alignment.
 #. Deskew. The lanes are delayed to the latest one. The skew between lanes must stay under half a frame
-   (8 bits), otherwise no deskew start fits and the alignment fails.
+   (8 bits), otherwise no deskew start fits and the alignment fails. If the earliest lane then needs zero or one
+   bit of delay, CLKDIVF has started on the other edge clock edge. The divider is held for one eclk cycle with
+   ALIGNWD, which moves the nibble grid by two bits, and the slip search runs again (at most twice per
+   training). The earliest lane thus always needs two or three bits, and the time at which a frame is taken
+   depends on the pins alone, not on the divider's start edge.
 #. Verify. Four consecutive frames must show each lane's training word at the chosen frame phase. The link
    frame phase against the reference (below) is recorded.
 #. Trained. The training request drops. The first frame that is not all training words is the first data frame,
@@ -173,9 +177,19 @@ the reference-aligned frame counter) at which the first word becomes visible, th
 reading at the programmed release phase plus the programmed number of whole frames (BB_RELEASE and OBS_RELEASE,
 frame offset 0 to 3). The arrival must be exactly one sample period ahead of the release edge. An arrival at
 either neighbouring phase raises the margin alarm and retrains. One sample period of synchronizer uncertainty is
-thus covered on either side, and a retrain cannot move the release silently. An arrival phase that differs from
-the one seen at the previous training raises the arrival alarm and retrains as well. The host sets the release
-phase to the arrival phase plus one once after power-up (BB_ARRIVAL shows it).
+thus covered on either side, and a retrain cannot move the release silently.
+
+The first training after a sample-domain reset whose arrival passes the margin rule is released, and its arrival
+phase and lane 0's receive depth become the reference. The reference is never replaced until the next
+sample-domain reset. A later training whose arrival differs from it in phase, or in depth by eight bits or more
+(a pipeline one frame longer keeps the phase but moves the depth by nine bits or more), raises the arrival alarm
+and retrains. If a retrain lands elsewhere, the link therefore stays down and the DAC muted rather than running
+at another latency, whatever release the host programs afterwards.
+
+At bring-up the release setting has its reset value (phase 0, offset 0). If the first arrival does not pass the
+margin rule, the margin alarm repeats on every training and BB_ARRIVAL shows the arrival phase. The host reacts
+to the margin alarm by writing the release phase as the arrival phase plus one (modulo 3), and the next training
+is released and becomes the reference. The same holds for OBS_RELEASE and OBS_ARRIVAL.
 
 Link faults while aligned
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -242,7 +256,9 @@ each reset of its domain:
 #. ECLKSYNCB is stopped and CLKDIVF held in reset. The divider reset is released on a frame-phase-0 sample cycle,
    and the edge clock on the next one.
 #. A sample-domain strobe, high for one sample cycle per frame, is sampled by dac_sclk on a timed path (both
-   clocks come from one VCO, and this is the only crossing timed as synchronous). The number of sclk edges that
+   clocks come from one VCO, and this is the only crossing timed as synchronous). The strobe and the write
+   start are launched on the sample edge that starts frame phase 1, which lies one VCO period (1.36 ns) before
+   the dac_sclk edge that takes them with the top level's PLL phases. The number of sclk edges that
    see it is 1 or 2 depending on the divider phase. When two counts in a row differ from 2, ALIGNWD is pulsed to
    slip the divider by one edge clock cycle and the count is taken again.
 #. Once locked, the DAC frame counter starts on the strobe. The DAC frame boundary then has a fixed phase to the
@@ -276,10 +292,10 @@ change. The sum is therefore the same after every reset, retrain and table swap.
      - Source
    * - Receive: first bit of the baseband frame at the pins to the s0 word in the sample domain, release one
        sample after arrival, frame offset 0
-     - 128.47 ns
-     - 11.84
-     - 3.95
-     - tb_link_rx, test resets, at b4779cb: 128,469 ps after each of 8 resets
+     - 133.89 ns
+     - 12.34
+     - 4.11
+     - tb_link_rx, test resets, at b111d55: 133,894 ps after each of 8 resets
    * - Actuator: x to y, CORDIC 10 cycles, tap and table read, four products (two cycles each in a
        MULT18X18D), first sum, three adder levels, rounding and saturation
      - 227.86 ns
@@ -290,32 +306,38 @@ change. The sum is therefore the same after every reset, retrain and table swap.
      - 112.58 ns
      - 10.375
      - 3.46
-     - tb_link_tx, test resets, at b4779cb: 112,576 ps after each of 10 resets, with 0 or 1 ALIGNWD pulses
+     - tb_link_tx, test resets, at b111d55: 112,576 ps after each of 10 resets, with 0 or 1 ALIGNWD pulses
    * - Total
-     - 468.91 ns
-     - 43.21
-     - 14.40
+     - 474.33 ns
+     - 43.71
+     - 14.57
      -
+   * - Pin to pin in dpd_top, lanes skewed by 0, 0.7 and 2.4 ns
+     - 464.723 ns
+     - 43
+     -
+     - tb/top, test actuator (runs/tb-short.md), identical after every domain reset, the DAC retrain and the
+       release sweeps
 
 The baseband sample enters the actuator through a combinational select (zero when the receiver has no valid
 word), and the actuator output drives link_tx directly. No other register lies on the path. The receive figure
 ends on the sample edge that takes s0 into the actuator, and the transmit figure starts on the edge that writes the
 actuator output into link_tx, 21 sample periods later.
 
-Two figures hold for the testbench conditions only. The receive latency depends on where the baseband frame
-arrives against the sample clock. The release follows the arrival in whole sample periods, so for any arrival it
-lies within one sample period (10.85 ns) of the value above, and for a given board it is fixed. The transmit
-latency was measured with the link testbench's PLL phases (see Clocks), whose offset between sample and edge
-clock differs from dpd_top's by a few VCO periods of 1.36 ns. With these allowances the total stays under 486 ns.
-Each whole frame of receive offset (BB_RELEASE frame offset, up to 3) adds 32.55 ns, so the largest setting gives
-under 584 ns. Against the 1.5 µs limit the margin is more than 900 ns.
+The link testbenches run on clock_reset itself, so both link figures hold for the top level's PLL phases. The
+receive latency depends on where the baseband frame arrives against the sample clock. The release follows the
+arrival in whole sample periods, so for any arrival it lies within one sample period (10.85 ns) of the value
+above, and for a given board it is fixed. That is why the top level, whose lanes arrive at other times than in
+the link testbench, measures 9.6 ns less than the sum of the stages. With this allowance the total stays under
+486 ns. Each whole frame of receive offset (BB_RELEASE frame offset, up to 3) adds 32.55 ns, so the largest
+setting gives under 584 ns. Against the 1.5 µs limit the margin is more than 900 ns.
 
 The total is for a sample that is s0 in both frames. The three samples of a baseband frame arrive together and
 leave the receiver one sample period apart, and the DAC frame takes three samples together again. If the two
 frame groupings are offset, the latency of s1 and s2 differs from that of s0 by a whole number of sample periods
 (at most two). The offset is fixed by the arrival phase, and the latency of each sample stays constant. The
 top-level testbench measures the latency at the pins of dpd_top and requires it to stay within 50 ps over each
-domain reset and retrain. No run record holds that measurement yet.
+domain reset and retrain. The synthesized netlist gives the same 464.723 ns (runs/signoff-netlist.md).
 
 Clocks
 ------
@@ -363,15 +385,13 @@ low. The on-chip oscillator (OSCG, DIV 8, about 38.75 MHz) clocks the PA watchdo
 arrangement on the left side and the frame counter are in the clock and reset plan (doc/clock_reset.rst), and the
 link crossings in rtl/link/CROSSINGS.md.
 
-The link testbench checks the transmit link with CLKOP_CPHASE 3 and CLKOS_CPHASE 7, which places the
-frame-phase-0 sample edge one VCO period before an edge clock edge. dpd_top uses CPHASE 2 and 11 so that the
-reference falls mid-way between sample edges, and then the frame-phase-0 sample edge, which launches the strobe,
-falls exactly on an edge clock edge. A simulation of clock_reset with link_tx at these settings shows the two
-edges at the same instant. The link locks there, but only because of the simulator's event order. Whether that
-edge counts decides the strobe hit count, so the divider phase, and with it the DAC latency by one edge clock
-period (4.07 ns), would rest on a path with no timing margin. In the same simulation the edge that starts frame
-phase 1 lies one VCO period before an edge clock edge, so launching the strobe and the write start there would
-restore the designed margin. That change has not been made.
+With CPHASE 2 and 11 the sample edge that starts frame phase 0 falls exactly on an edge clock edge, and a
+strobe launched there would decide the divider phase, and with it the DAC latency by one edge clock period
+(4.07 ns), on a path with no timing margin. link_tx therefore launches the strobe and the write start on the
+sample edge that starts frame phase 1, which lies one VCO period before the dac_sclk edge that takes them. The
+link testbenches run on clock_reset with these settings and check the strobe margin in every transmit run.
+The routed strobe paths arrive 0.93 to 1.18 ns after launch on three seeds, inside one VCO period
+(runs/ooc-link-grade8.md), but the difference between the two clocks' insertion delays is not reported.
 
 Resets
 ------
@@ -392,7 +412,7 @@ alone does. In short:
      - retrain, then 100 µs hold, no host access
    * - obs
      - receiver drops alignment, captures fail validity, STATUS.obs_train_request
-     - ADC training over SPI, retrain, aligner estimated again before adaptation resumes
+     - ADC training over SPI, retrain, aligner estimated again on each antenna before it adapts
    * - dac
      - PA enables dropped before the reset reaches the link, link restarts its divider and trains
      - host sets DAC_ALIGNED after reading the DAC, then 100 µs hold
@@ -686,12 +706,36 @@ Estimation
 The firmware estimates (D, f) from the correlation c(l) = Σ conj(x(n − l)) y\ :sub:`obs`\ (n) over 4,096
 samples for l = 0 to 63, exact. With l\ :sub:`p` the lag of the largest \|c\|² (the lowest on a tie), a parabola
 through \|c\|² at l\ :sub:`p` − 1, l\ :sub:`p`, l\ :sub:`p` + 1 gives the peak offset, rounded half up to 1/32
-sample. The total delay T = 32 l\ :sub:`p` + offset gives D = ⌈T/32⌉ and f = 32 D − T. A peak on the edge of the
-range, or a parabola that does not open downwards, fails the estimate. The gain is the least-squares fit of
-g · y\ :sub:`unity` to 4 x\ :sub:`cap`, rounded half up to Q3.15 and saturated to 18 bits, where y\ :sub:`unity`
-is the aligner output with g = 32,768. The model does this in integers on a burst of 16,384 samples, and the
+sample. The total delay T = 32 l\ :sub:`p` + offset gives D = ⌈T/32⌉ and f = 32 D − T. The gain is the
+least-squares fit of g · y\ :sub:`unity` to 4 x\ :sub:`cap`, rounded half up to Q3.15, where y\ :sub:`unity` is
+the aligner output with g = 32,768. The model does this in integers on a burst of 16,384 samples, and the
 firmware will do it with the same sums. Each c(l) fits 44 bits and \|c\|² 88 bits, and the parabola terms need
 about 95 bits, so the RV32 firmware carries them as multi-word integers.
+
+An estimate is accepted only when the following hold, checked in this order. The first that fails names the
+refusal.
+
+#. Feedback floor. Σ(y\ :sub:`I`\ ² + y\ :sub:`Q`\ ²) of the y\ :sub:`obs` words over the 4,096 samples
+   n = 64 to 4159 is at least 2\ :sup:`28`. This is the per-sample level of the capture's Sy floor, because
+   2\ :sup:`33` over 8,192 samples is counted in Q1.17 units, which are four times the observation words.
+#. Peak floor. The far lags are those more than 8 from l\ :sub:`p`. With N\ :sub:`far` of them,
+   N\ :sub:`far` · \|c(l\ :sub:`p`)\|² ≥ 16 · Σ\ :sub:`far` \|c(l)\|², so the peak stands 12 dB above their
+   mean, and \|c(l\ :sub:`p`)\|² > 0.
+#. Delay range. The peak is not on lag 0 or 63, the parabola opens downwards, and 0 ≤ D ≤ 63.
+#. Gain. The rounded gain fits 18 bits in both components (−131,072 to 131,071). A gain outside that range
+   is refused, not saturated.
+
+A refused estimate writes nothing to the aligner, so the previous setting stays, and the antenna's estimate is
+due. While it is due, every slot of that antenna begins with the estimate and, if it is refused again, ends with
+"no alignment" (no capture, no check, no step). The other antenna adapts meanwhile. With the PA on, the model
+shows the peak 23.7 to 24.8 dB above the far lags and a feedback power of 2\ :sup:`33.6` or more at −24 dBFS.
+With the PA off the feedback power is 2\ :sup:`17.1` and the peak 4.9 to 8.6 dB, and with the noise raised to
+−30 dBFS (feedback power 2\ :sup:`32`) the peak floor refuses at 3.9 to 6.3 dB (runs/model-aligner-estimate.md).
+
+A main capture that passes both power floors and fails the gain window counts one gain-window failure. A
+capture that passes every window clears the count, a floor failure leaves it as it is, and every estimate
+attempt clears it. The second gain-window failure in a row estimates the aligner again before the slot ends,
+as a failed phase window does at the first.
 
 Capture
 -------
@@ -848,8 +892,16 @@ Rollback check
 The plan predicted the previous coefficients' error power from the new capture as
 Σ|e|² + 2μ·Re(Δᴴp) + μ²·ΔᴴRΔ. That prediction uses the same linear model that produced the step, and a step
 that acts in reverse (for example with the feedback phase turned after alignment) is predicted wrongly and kept.
-The check now measures both tables instead, at the drive that the step was fitted for. When an antenna's active bank
-differs from its last accepted bank, its next slot begins with a check pair:
+The check now measures both tables instead, at the drive that the step was fitted for.
+
+Every capture is judged on the array's power rows, summed over samples 7 to 8191. It passes when
+Sx ≥ 2\ :sup:`29`, Sy ≥ 2\ :sup:`33`, 8 Sx² ≤ \|Cxy\|² ≤ 32 Sx² and \|Im Cxy\| ≤ Re Cxy, checked in that order,
+and the first failure names the outcome. The phase window is needed because a loop turned by more than
+90 degrees makes every step act in reverse, while within 45 degrees the step μ = 3/4 still contracts
+(\|1 − μ e\ :sup:`jθ`\| < 1 needs μ < 2 cos θ). A main capture that fails the phase window makes no step, and
+the aligner is estimated again at once with the active tables.
+
+When an antenna's active bank differs from its last accepted bank, its next slot begins with a check pair:
 
 #. A capture of 8,192 samples with the new tables. If it passes the power checks but its Sx lies more than 0.5 dB
    from the Sx of the capture that the step was fitted on, it is retaken, because residual distortion depends on
@@ -888,8 +940,10 @@ differs from its last accepted bank, its next slot begins with a check pair:
      - a check capture missed its deadline
      - slot ends, the check stays pending
 
-Rollback makes the accepted bank active with a swap, since the shadow bank still holds the accepted tables, and
-the slot ends with no new step. There is no check in a slot that ended in a rollback, so rejected tables do not
+An accept clears the deferral count and the count of blamed rollbacks. Every rollback clears the count of
+accepted steps and the deferral count. A loop-moved rollback estimates the aligner again with the accepted
+tables before the slot ends. Rollback makes the accepted bank active with a swap, since the shadow bank still
+holds the accepted tables, and the slot ends with no new step. There is no check in a slot that ended in a rollback, so rejected tables do not
 return. The step shift falls by one after 8 accepted steps in a row, so a step length that failed is tried again
 after 320 ms at the earliest. Against the unit diagonal of the scaled Gram matrix λ only has an effect from about
 2\ :sup:`−8`, so an overlong step is cured by the shift rather than by damping.
@@ -961,16 +1015,18 @@ sclk = 8.14 ns:
      - the DAC link loses its clock with the PLL, and the DAC sees no further frames
 
 All cases are inside 1 µs, and the tightest is the stuck-lane case with about 259 ns to spare at the DAC. The
-top-level testbench checks the stuck lane, a one-eclk slip and a 500 ns clock gap at the pins of dpd_top, and its
-figures are not in a run record yet. The OSCG
-frequency varies between devices and the watchdog time scales with it. A device whose oscillator runs more than
-53 % slow would miss the figure for the reference loss. The OSCG tolerance is not checked here.
+top-level testbench checks the stuck lane, a one-eclk slip and a 500 ns clock gap at the pins of dpd_top. For the
+gap it sees the DAC muted after 227 ns and pa_en low after 82 ns, and for the stuck lane 726 ns and 603 ns
+(runs/tb-short.md). The OSCG frequency varies between devices and the watchdog time scales with it. A device
+whose oscillator runs more than 53 % slow would miss the figure for the reference loss.
 
 Recovery needs no host access. A receiver that loses alignment raises its training request, the far end sends
 training, the receiver aligns and releases at the same frame phase, and 100 µs after the last condition has
 cleared the DAC unmutes and the PA enables return to the host's request. A lost feedback link does not mute
-anything. The firmware aborts the slot, makes each antenna's last accepted bank active, and freezes adaptation
-until the observation link is aligned again and the aligner estimate has succeeded on both antennas.
+anything. The firmware aborts the slot, makes each antenna's last accepted bank active, marks the estimate due
+on both antennas and freezes adaptation. When the observation link is aligned again, the aligner is estimated
+on both antennas and the freeze ends. Each antenna resumes on its own once its estimate is accepted, and an
+antenna whose estimate is refused retries at the start of each of its slots while the other adapts.
 
 Firmware sequence
 -----------------
@@ -981,9 +1037,10 @@ through the QSPI port, and the model (model/dpd/firmware.py) defines the decisio
 Bring-up after reset:
 
 #. Release the converter resets (CONVERTER) and configure the DAC and the ADC over SPI.
-#. Wait for STATUS.bb_aligned, set the baseband release phase one after the arrival phase (BB_ARRIVAL).
+#. Wait for STATUS.bb_aligned. While the baseband margin alarm (ALARM.bb_link bit 0) repeats, write the release
+   phase as the BB_ARRIVAL phase plus one. This is done once, and the release is never moved afterwards.
 #. Request the ADC's training pattern over SPI while STATUS.obs_train_request is set, and set the observation
-   release phase the same way.
+   release phase the same way from OBS_ARRIVAL.
 #. Read the DAC's alignment over SPI, set DAC_ALIGNED, set CONTROL.pa_request.
 #. Estimate the aligner for each antenna (Feedback aligner, Estimation).
 #. Set CONTROL.adapt_enable and run slots, alternating between the antennas.
@@ -995,8 +1052,11 @@ Bring-up after reset:
      - Action
      - Next
    * - Frozen
-     - feedback link lost or aligner not yet estimated
-     - Frozen, or Check or Capture once both antennas have a new estimate
+     - feedback link lost, both estimates due
+     - Estimate on both antennas once the observation link is aligned again
+   * - Estimate
+     - only if the antenna's estimate is due, see Estimation
+     - Check or Capture if accepted, otherwise end of slot (no alignment)
    * - Check
      - only if the active bank differs from the accepted bank, see Rollback check
      - Accept goes to Capture. Every other outcome ends the slot.
@@ -1005,7 +1065,8 @@ Bring-up after reset:
      - Accumulate, or end of slot with no valid capture
    * - Accumulate
      - array run, then the Sx and Sy floors, the gain window and the phase window
-     - Solve, or end of slot (invalid capture, no step). A failed phase window estimates the aligner again.
+     - Solve, or end of slot (invalid capture, no step). A failed phase window, or the second failed gain
+       window in a row, estimates the aligner again with the active tables before the slot ends.
    * - Solve
      - energy floor, rank test, damped solve
      - Step, or end of slot with the rank flag
@@ -1015,8 +1076,15 @@ Bring-up after reset:
      - end of slot, the new bank pending until the next check
 
 An adaptation-domain reset aborts the running slot where it stands. Bank bits, accepted flags, each bank's
-coefficients, λ, the step shift and a pending check are kept, because they live in the bank registers and the
-firmware, and the reset says nothing about the loop.
+coefficients and tables, λ, the step shift, the counts and a pending check are kept, because they live in the
+bank registers and the firmware (control domain), and the reset says nothing about the loop. λ does not return
+to its floor. The model lets the reset land at each stage boundary (check, check swap, accepted-tables capture,
+swap back, capture, accumulate, solve, generate, swap), with these consequences:
+
+* During the accepted-tables capture of a check, BANK equals ACCEPTED. The unchecked step is dropped, and its
+  bank is rewritten by the next step.
+* At generate, nothing has been written to the shadow bank yet.
+* At swap, the shadow bank holds the new tables but is never made active, and the next step rewrites it.
 
 .. list-table:: Firmware thresholds (model/dpd/firmware.py)
    :header-rows: 1
@@ -1060,9 +1128,21 @@ firmware, and the reset says nothing about the loop.
    * - Capture deadline
      - 552,960 sample cycles
      - 6 ms
+   * - Estimate feedback floor
+     - 2\ :sup:`28`
+     - over 4,096 observation words
+   * - Estimate peak floor
+     - 16
+     - 12 dB over the mean of the lags more than 8 from the peak
+   * - Estimate gain
+     - −131,072 to 131,071
+     - per component, refused rather than saturated
+   * - Gain-window failures
+     - 2 in a row
+     - before the aligner is estimated again
    * - λ
      - 2\ :sup:`−16` to 2\ :sup:`0`
-     - floor set by the study: ACPR flat from 2\ :sup:`−24` to 2\ :sup:`−12`, 4.6 dB worse at 2\ :sup:`−8`
+     - doubles on every rollback, halves on every accept. Floor set by the study: ACPR flat from 2\ :sup:`−24` to 2\ :sup:`−12`, 4.6 dB worse at 2\ :sup:`−8`
    * - μ
      - 3/4
      -
@@ -1161,24 +1241,25 @@ the word widths above.
      - Record
    * - Links, per link (3)
      - 1,500 / 1 / 0
-     - not measured
-     -
+     - baseband receiver 1,606 LUT4 and 265 carry cells, observation receiver 951 and 157, transmitter 350
+       and 19. No EBR (the FIFOs use distributed RAM), no MULT18.
+     - runs/ooc-link-grade8.md, synth_ecp5 of each link alone
    * - Actuator, per antenna (2)
      - 6,000 / 16 / 32
-     - 4,893 / 16 / 32, 3,828 FF
-     - runs/ooc-actuator-grade8.md, out of context, seeds 1 to 3 at two commits
+     - 4,893 / 16 / 32, 2,740 FF (the product registers sit inside the multipliers)
+     - runs/pnr-floorplan.md, one actuator out of context
    * - Feedback aligner
      - 4,500 / 4 / 10
      - not built (12 MULT18 derived)
      -
    * - Capture buffers
      - 1,000 / 64 / 0
-     - not measured (64 EBR and 2 MULT18 by construction)
-     -
+     - 699 / 64 / 2, 1,053 FF
+     - runs/ooc-covariance-grade8.md, out of context at eed14dd
    * - Covariance array
      - 9,000 / 6 / 28
-     - not measured (48 MULT18 in the RTL)
-     -
+     - 8,455 / 10 / 48, 9,843 FF
+     - runs/ooc-covariance-grade8.md, out of context at eed14dd
    * - Solver and step
      - 7,000 / 8 / 8
      - not built (18 MULT18 derived)
@@ -1186,85 +1267,155 @@ the word widths above.
    * - Table generator
      - 1,500 / 0 / 2
      - 750 / 2 / 2, 376 FF, 36 RAMW
-     - runs/ooc-actuator-grade8.md, out of context, seeds 1 to 3
+     - runs/ooc-actuator-grade8.md, out of context
    * - Control, host port, protection
      - 5,000 / 10 / 0
      - not measured (RV32 core not built)
      -
    * - Total
      - 44,500 / 127 / 112
-     - 25,565 / 112 / 118, 22,913 FF, without solver, RV32 core and full aligner
-     - runs/pnr-first.md, whole top, seed 2
+     - 25,694 / 112 / 116, 21,427 FF, without solver, RV32 core and full aligner
+     - runs/pnr-floorplan.md, whole top with the actuator floorplan, seed 1
 
 The word widths move the multiplier count above the estimate: 64 in the actuators, 12 in the aligner, 2 for the
 capture window power, 48 in the array, 18 in the solver and 2 in the generator make 146 of the device's 156. Any
 further width must go into LUTs. The array holds 10 EBR against the 6 of the estimate, 2 for its ψ ROM and 8 for
 the 960 results of 132 bits, and the generator 2 for its own ψ ROM. Sharing one ROM through a read port would
-save 2 EBR. The measured units (two actuators, generator, capture and array) use 19,780 LUTs, 108 EBR and
-116 MULT18 together, against 23,500 LUTs, 102 EBR and 94 MULT18 estimated for them.
+save 2 EBR. The measured units (two actuators, generator, capture and array) use 19,690 LUTs, 108 EBR and
+116 MULT18 together, against 23,500 LUTs, 102 EBR and 94 MULT18 estimated for them. The baseband receiver is
+over its 1,500 LUTs once its carry cells are counted, while the three links together (2,907 LUT4 and 441 carry
+cells) stay inside 4,500.
 
 Every out-of-context run cleared its clocks with a third in hand (123 MHz for the sample clock, 82 MHz for the
-adaptation clock) on all seeds:
+adaptation clock, 164 MHz for link_sclk) on all seeds:
 
-.. list-table:: Out-of-context Fmax, grade 8, seeds 1 to 3
+.. list-table:: Out-of-context Fmax, grade 8
    :header-rows: 1
 
    * - Unit
      - Sample clock
-     - Adaptation clock
+     - Other clock
      - Record
-   * - Actuator (two commits)
-     - 141.9 to 151.9 MHz
-     - 269.5 to 307.8 MHz (table writes)
-     - runs/ooc-actuator-grade8.md
+   * - Actuator, registered multipliers
+     - 180.1 to 186.4 MHz (seeds 1 and 2, four placements)
+     - 280.7 to 313.0 MHz (table writes)
+     - runs/pnr-floorplan.md
    * - Table generator
      -
-     - 144.0 to 152.1 MHz
+     - 144.0 to 152.1 MHz (adapt), seeds 1 to 3
      - runs/ooc-actuator-grade8.md
    * - Covariance array
      -
-     - 133.4 to 137.1 MHz
+     - 132.5 to 134.6 MHz (adapt), seeds 1 to 3
      - runs/ooc-covariance-grade8.md
    * - Capture buffers
-     - 179.6 to 185.5 MHz
-     - 105.9 to 108.6 MHz
+     - 182.0 to 183.6 MHz, seeds 1 to 3
+     - 171.1 to 180.5 MHz (adapt)
      - runs/ooc-covariance-grade8.md
+   * - Baseband receiver on its own pins
+     -
+     - 169.5 to 173.0 MHz (link_sclk), seeds 1 to 3
+     - runs/ooc-link-grade8.md
+   * - DAC transmitter on its own pins
+     - 236.5 to 259.3 MHz
+     - 246.4 to 280.3 MHz (dac_sclk), seeds 1 to 3
+     - runs/ooc-link-grade8.md
 
-The first whole-top place and route (runs/pnr-first.md) used the capture's earlier window power in LUTs, so its
-sample clock fails on that path, and both receive link clocks miss by a few per cent in the frame vernier and the
-alignment flags. The other clocks pass, and no hold violation was reported.
+On grade 7 one seed each gives 115.1 MHz for the array and 129.1 MHz (adapt) and 161.2 MHz (sample) for the
+capture (runs/ooc-covariance-grade8.md).
 
-.. list-table:: Whole top, grade 8, seed 2 (seed 1 did not finish routing)
+The whole top does not meet its clocks yet. The latest runs (runs/pnr-floorplan.md) place the actuators with
+the floorplan and route with router2. They were synthesized from 60a6376 with an uncommitted receive-link change
+in the tree.
+
+.. list-table:: Whole top, grade 8, actuator floorplan, router2
    :header-rows: 1
 
    * - Clock
-     - Fmax
      - Required
+     - Seed 1
+     - Seed 2
      - Worst path
    * - sample_clk
-     - 48.88 MHz
      - 92.16 MHz
-     - capture window power (since rebuilt on two MULT18)
+     - 87.34 MHz
+     - 87.05 MHz
+     - signal-lag select in front of an actuator tap register (7.19 ns on one net)
    * - bb_sclk
-     - 118.54 MHz
      - 122.88 MHz
-     - receive frame vernier
+     - 103.09 MHz
+     - 88.90 MHz
+     - alignment reset register to the frame vernier, pulled across the die
    * - obs_sclk
-     - 116.46 MHz
      - 122.88 MHz
-     - receive trained flag to frame vernier
+     - 111.88 MHz
+     - 123.37 MHz
+     - as bb_sclk
    * - dac_sclk
-     - 228.26 MHz
      - 122.88 MHz
+     - 227.69 MHz
+     - 197.98 MHz
      -
    * - adapt_clk
-     - 90.34 MHz
      - 61.44 MHz
-     - table generator ψ to product register
+     - 90.02 MHz
+     - 88.11 MHz
+     -
    * - ctrl_clk
-     - 117.90 MHz
      - 46.08 MHz
+     - 73.44 MHz
+     - 77.77 MHz
      -
 
-Grade 7, the links on their own, a whole-top run of the current tree, seeds other than 2, and the timed frame
-strobe inside the DAC link (which nextpnr reports as an unrelated crossing) are not measured.
+The actuator now gives every branch its own registered copy of its lags and selects the tap by comparison
+(2d81bce), which removes the sample_clk path above. No whole-top run has been made since. The earlier run at
+4a4a609 without the floorplan reached 74.0 MHz on sample_clk (runs/pnr-4a4a609.md), and the crossing check of
+that run finds 29 of 32 domain pairs within their bounds (runs/signoff-crossings.md, see the clock and reset
+plan).
+
+Known gaps
+----------
+
+The following targets are missed or parts are missing. Each is also a reason why the figures above are not a
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - State
+   * - Rollback margin
+     - A step that raises the normalized error by less than 2 dB is accepted, so "a step that raises error
+       power is rolled back" holds only above the margin and the check's spread. In the model this costs PA
+       model 1, antenna 0 about 14 dB of ACPR against its neighbour after ten slots (−53.46 against
+       −68.77 dBc). The bar against the double-precision twin is still met, because both engines take the same
+       decision.
+   * - Slot budget
+     - The worst case, a confirmed check under TDD configuration 0, takes 22.0 ms at the 3 ms solver budget and
+       overruns the 20 ms slot. It fits only if the solver stays under 1 ms, which is an estimate.
+   * - Power-only array run
+     - The check needs the last two passes of the array alone (0.27 ms). The RTL always runs all 96 passes
+       (12.8 ms), so the check as specified cannot run in the time budget on the current array.
+   * - Units not built
+     - The solver and step, the full feedback aligner (the RTL has a delay-only stub), the RV32 control
+       processor and its firmware. The model defines them, and the host takes the firmware's place in the
+       testbenches.
+   * - Whole-top timing
+     - sample_clk and both receive link clocks miss on grade 8, grade 7 has not been run on the whole top, and
+       three reset groups exceed their crossing bounds, which hides the strobe and reference sampling paths.
+   * - Slip recovery
+     - A one-eclk slip at the pins moves the take by two bits. Whether that crosses a sample edge depends on
+       where the arrival sits, and a crossing keeps the link down for good, because the receiver accepts only
+       an arrival exactly one sample ahead of the release and never replaces its reference. The skewed lanes of
+       the top-level testbench recover. Unskewed lanes have not been rerun since the divider hold was added.
+   * - Receive gearing
+     - IDDRX2F has its own ALIGNWD input, which the design leaves at 0 because our model follows the divider.
+       Whether the hardware needs the same pulse there has not been checked.
+   * - Transmit start
+     - link_tx steps its clock start on frame-phase-0 cycles, but the frame phase is held at 0 until the frame
+       counter has aligned after a sample-domain reset, so the two releases can fall on consecutive cycles
+       rather than at a fixed frame phase. ALIGNWD corrects the divider afterwards and the latency does not
+       move.
+   * - Oscillator tolerance
+     - A device whose OSCG runs more than 53 % slow misses the 1 µs reaction to a reference loss. The tolerance
+       is not checked.
