@@ -60,7 +60,13 @@ phase that locks, the strobe rises one VCO period (1.36 ns) before the sclk edge
 edge at 27. In the other phase the nearest sclk edges are two VCO periods away. nextpnr-ecp5 treats two clocks as related only
 when both trace back through combinational cells to one net, which two PLL outputs do not, so it lists the strobe
 as an unrelated crossing with a delay and no check. tb/link/timing.sh checks that delay against one VCO period.
-Neither figure holds the clock insertion delays of sample_clk and dac_sclk, which nextpnr does not report.
+Neither figure holds the clock insertion delays of sample_clk and dac_sclk, which nextpnr does not report. On the
+transmitter placed on its own pins, the routed strobe and write-start paths arrive 0.93 to 1.18 ns after launch on
+three seeds (runs/ooc-link-grade8.md), which leaves 0.18 to 0.43 ns for that difference.
+
+The receive links have no such strobe. Their CLKDIVF also starts on either edge clock edge, and the receiver
+corrects it after deskew with ALIGNWD (see the specification, section Receiver), so the first write into the
+receive FIFO does not depend on the divider's start edge.
 
 The upper-right PLL reaches bank 3's edge clock directly. We checked this in nextpnr with a small design that
 places ref_clk on B29 and drives bank 3's ECLKSYNCB from CLKOP: nextpnr placed the PLL at X125/Y4 and routed
@@ -96,8 +102,8 @@ register, and holds the domain until it is written 0.
      - Every control-domain register returns to its reset value, including CONTROL, so the PA requests drop and
        the PA enables follow. CONVERTER and DAC_ALIGNED keep their values, because only rst_n resets them.
        ALARM.restart is set. Configuration words return to their reset values and are
-       delivered again. The QSPI slave ignores the rest of a transaction in progress. The other domains keep
-       running.
+       delivered again. The QSPI slave ignores the rest of a transaction in progress. Its pin synchronizers
+       have no reset and keep running through the reset. The other domains keep running.
    * - sample
      - rst_n, PLL not locked, RESET.sample
      - The PA enables are cleared at once (asynchronously) and the protection logic starts again from muted,
@@ -142,7 +148,8 @@ Clock crossings
 ---------------
 
 Every crossing of the top level and the control blocks is listed here. The link blocks list their own
-(rtl/link/CROSSINGS.md). No crossing other than the TX frame strobe inside the DAC link is timed as
+(rtl/link/CROSSINGS.md). flow/crossing_bounds.tsv holds one bound per pair of domains, the tightest of the
+synchronizers below, and flow/crossing_check.py compares it with the routed delays of a nextpnr report. No crossing other than the TX frame strobe inside the DAC link is timed as
 synchronous, so every path below is a false path for nextpnr, and its bound is the synchronizer's.
 
 .. list-table::
@@ -196,14 +203,38 @@ synchronous, so every path below is a false path for nextpnr, and its bound is t
      - sample
      - active bank level
      - sync2_noreset inside the actuator, no reset value
+   * - ctrl
+     - osc, bb, obs, dac
+     - RESET.osc, RESET.bb, RESET.obs, RESET.dac (held levels)
+     - reset_sync of the receiving domain, asserted asynchronously, released on its own clock
+   * - bb, obs, dac
+     - ctrl
+     - link domain reset status (STATUS reset bits)
+     - sync2 of the status word
+   * - sample
+     - adapt
+     - capture complete and armed
+     - sync2 inside the capture unit
+   * - adapt
+     - sample
+     - capture request, with the floor and deadline words held while it is up
+     - sync2 inside the capture unit, four-phase handshake
    * - pins
      - ctrl
-     - qspi_sclk, qspi_cs_n, qspi_io, spi_miso
+     - qspi_sclk, qspi_cs_n, qspi_io
+     - sync2_noreset, so a transaction whose CS_N falls in the first ctrl_clk cycle after a control-domain
+       reset is served
+   * - pins
+     - ctrl
+     - spi_miso
      - sync2
    * - pins
      - sample
      - ref_clk
      - one sampling flop placed by the PLL phase, two more flops
+
+The capture unit's handshake is its own and does not pass through config_sync. A soft-reset bit is a level that the host
+holds, so its path needs no more than the release of the receiving reset synchronizer.
 
 Multi-bit words cross only through the handshakes, which hold the data for at least two cycles of the
 receiving clock before it is taken. The status bus and the arrival phases are independent bits or quasi-static
@@ -224,3 +255,41 @@ The oscillator watchdog trips after 15 osc_clk cycles without a change of the re
 sample-clock divider bit, or when the synchronized lock drops. At 38.75 MHz that is 387 ns plus 3 cycles of
 synchronizer and register, 465 ns, and the trip clears the PA enable flops without a clock. The OSCG frequency
 varies between devices, so the figure scales with it.
+
+Routed crossings
+----------------
+
+The crossing check has been run on two routed designs, seed 1 of 4a4a609 and seed 2 of the first whole-top run
+(runs/signoff-crossings.md). Of 32 domain pairs, 29 are within their bounds on both. Three pairs fail, each on a
+reset path that shares its group with a tighter crossing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Bound
+     - 4a4a609 seed 1
+     - First run seed 2
+     - Worst path
+   * - pins to sample_clk
+     - 5.43 ns
+     - 7.035 ns
+     - 7.372 ns
+     - rst_n into a sample-domain reset synchronizer
+   * - sample_clk to dac_sclk
+     - 1.36 ns
+     - 3.187 ns
+     - 2.057 ns
+     - DAC link hold into the DAC reset synchronizer
+   * - pins to dac_sclk
+     - 8.14 ns
+     - 8.923 ns
+     - 6.126 ns
+     - rst_n into the DAC reset synchronizer
+
+nextpnr reports only the worst path of a group, so the frame strobe and the reference sampling path, whose
+bounds set the first two rows, stay unchecked in the whole top. The third costs at most one cycle of release
+latency, because only the first stage of a reset synchronizer sees a changing value when rst_n releases. The
+three crossing kinds above that the first version of this plan lacked (soft resets into the osc, link and DAC
+reset synchronizers, link reset status into the control domain, and the capture unit's own handshake) were found
+in these reports.
