@@ -4,20 +4,22 @@ Design review
 The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding
 below is a concrete case that broke the plan, with the change we made and the test or run that covers it. The
 second table holds cases found later by reading the plan again. The status column says what the current
-design does with the case; "open" rows are also listed in the README's known issues.
+design does with the case. "Fixed in the model" means that the unit is defined by the model and not yet built
+in RTL, and an open part is also listed under known gaps in the specification.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 40 8 30 30
+   :widths: 4 36 7 27 30 8
 
    * - Ref
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - R1
      - Covariance products cut to 18 bits with a monomial basis. At -15 dBFS RMS most k = 4 products round to
        zero, and the Gram matrix comes out indefinite (negative eigenvalues and LDLᴴ pivots). Truncation makes
@@ -25,30 +27,41 @@ First review
      - high
      - Orthogonal basis ψ\ :sub:`k` in a ROM, rounding at every cut, z exact and A at 36 bits with 66-bit
        accumulators (24 MULT18 per row pipeline).
-     - Model study (runs/model-word-widths.md): no negative undamped pivot at -20 dBFS. RTL array bit-exact
-       against the model at -20 dBFS and full scale (tb/adapt, tb/top).
+     - Model: test_covariance_full_length, test_covariance_matches_integer_loops and
+       test_saturated_cross_row_stays_within_66_bits, and the word-width study (runs/model-word-widths.md) with no
+       negative undamped pivot at -20 dBFS. RTL: tb/adapt covariance cases low-default, low-random, full-random and
+       limits bit-exact, and tb/top capture_low_covariance (960 results at -20 dBFS, runs/tb-short.md).
+     - fixed
    * - R2
      - The rank test cannot tell a healthy basis from a deficient one once damping is added, since a duplicated
        branch then gives pivots of order λ.
      - high
      - Energy floor on the diagonal, then an undamped factorization of the unit-diagonal matrix with pivot
        threshold τ set above the arithmetic noise, then the damped one with λ above its floor.
-     - Model tests: duplicated (d, m) layout and all-zero capture raise the flag and leave coefficients and
-       tables bit-identical; default layout is never flagged on the three PA models.
+     - Model: test_duplicated_pair_flags_and_writes_nothing, test_zero_capture_flags_and_writes_nothing,
+       test_default_layout_adapts_without_flag, test_rank_flags, test_duplicated_pair_raises_rank_flag and
+       test_zero_capture_raises_rank_flag.
+     - fixed in the model, solver not built
    * - R3
      - φ(b, 0) does not depend on the envelope lag, so branches that share a signal lag have identical k = 0
        columns and an ordinary layout is singular.
      - high
      - The k = 0 term is kept once per distinct signal lag. Equal (d, m) pairs are refused by the register map.
-     - Model test with a shared-signal-lag layout that adapts; register write of a duplicate pair refused
-       (tb/top).
+     - Model: test_shared_signal_lags_adapt, test_k0_kept_once_per_signal_lag, test_shared_lags_need_the_k0_rule
+       and test_equal_pairs_refused. tb/top actuator check layout (duplicate pair refused), tb/actuator case
+       shared.
+     - fixed
    * - R4
      - A capture taken in a TDD gap or with the PA off gives zero or noise-only data, a division by zero or a
        gain that climbs by μ every step.
      - high
      - Capture validity (PA enables, mute, link alignment, 256-sample window power floor) with restarts, floors
        on Σ|x|² and Σ|y|² and a window on the gain ratio. An invalid capture ends the slot with no step.
-     - Model tests: TDD gaps at several phases, PA disabled for 50 slots, zero input.
+     - Model: test_tdd_gaps_keep_adapting, test_pa_disabled_for_50_slots_changes_nothing,
+       test_zero_input_makes_no_step, test_capture_search_matches_the_sample_rule and
+       test_estimate_with_the_pa_off_does_not_stop_adaptation. RTL: tb/adapt capture testbench with its planted
+       faults, tb/top capture_low_done and capture_low_x.
+     - fixed
    * - R5
      - CLKDIVF starts on either ECLK edge and the sample-to-sclk crossing has 1.36 ns between edges, so DAC
        samples move by a fraction of a frame after a reset. On receive, a quarter-frame guard is finer than the
@@ -57,45 +70,63 @@ First review
      - TX ECLKSYNCB and CLKDIVF released at a fixed reference-aligned state, sclk phase measured against a
        sample-domain frame strobe on a timed path and corrected by ALIGNWD. RX release margin of one sample
        period on both sides and an alarm when the arrival changes between trainings.
-     - CLKDIVF models with a random start edge; latency at the pins identical over resets of each domain and
-       retrains (tb/link, tb/top).
+     - tb/link: tb_link_tx resets and strobe (112,576 ps after each of 10 resets), tb_link_rx resets, margin,
+       depth, bringup and rebase (133,894 ps after each of 8 resets), and the model testbench of the random CLKDIVF
+       start. tb/top: resets bb_reset_latency_a0 and dac_retrain_hold, actuator after_sample_reset_latency_a0 and
+       _a1 (464.723 ns every time, runs/tb-short.md), and the netlist run (runs/signoff-netlist.md). Whether a slip
+       recovers still depends on the arrival position (known gaps of the specification).
+     - fixed, slip recovery open
    * - R6
      - A sample-domain reset alone clears the bank select while bank 1 is live, so the generator later writes
        the live bank.
      - high
      - The active-bank bit is owned by the adaptation domain and reaches the sample domain by a level
        synchronizer with no reset value there. The antenna stays muted until it has arrived.
-     - Sample-domain reset after an odd number of swaps (tb/actuator, tb/top).
+     - tb/actuator cases with the planted faults of runs/ooc-actuator-grade8.md (bank_valid and bank register in
+       reset), tb/top actuator sample_reset_banks_a0 and _a1 after an odd number of swaps.
+     - fixed
    * - R7
      - A receiver that resets waits for training that the far end never sends, so the DAC stays muted.
      - high
      - Every receiver drives a training request (bb_train_req pin, SPI command to the ADC).
-     - 500 ns clock gap and link-domain resets in mid-traffic recover with no host access (tb/top).
+     - tb/link tb_link_rx gap and tb_link_tx request. tb/top link_faults clock_gap_mute, clock_gap_pa_drop and
+       clock_gap_recovery (back after 200.6 µs with no host access), and every link-domain reset of the resets test
+       (runs/tb-short.md).
+     - fixed
    * - R8
      - Comparing normalized error power of captures 40 ms apart lets a traffic level change decide the
        rollback.
      - medium
      - Replaced, see S2. The check compares two back-to-back captures at matched drive.
-     - Model tests: ±3 dB traffic steps roll back no good step; a step with μ too large is rolled back.
+     - Model: test_level_steps_roll_back_no_good_step, test_level_step_inside_a_check_pair_is_retaken,
+       test_level_steps_in_every_check_pair_roll_back, test_check_capture_off_the_fitting_drive_is_retaken,
+       test_check_is_deferred_twice_then_taken_at_any_level and test_step_raising_error_is_rolled_back, with the
+       spread of runs/model-rollback.md. A step below the 2 dB margin is kept (runs/model-acpr-bar.md, PA model 1,
+       antenna 0).
+     - fixed in the model, margin open
    * - R9
      - After a rollback nothing changes, so the antenna alternates between good and bad tables.
      - medium
      - λ doubles after a rollback and halves after each accepted step down to its floor. No check in the slot
        after a rollback, and a per-antenna flag records the bank holding the last accepted tables.
-     - Model test that forces a rollback: no alternation over ten iterations.
+     - Model: test_forced_rollback_does_not_alternate, test_lambda_doubles_on_rollback_and_halves_to_floor,
+       test_step_shift_grows_from_the_second_blamed_rollback_in_a_row, test_step_shift_stops_at_four and
+       test_step_shift_comes_back_after_eight_accepts_in_a_row.
+     - fixed in the model
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 40 8 30 30
+   :widths: 4 36 7 27 30 8
 
    * - Ref
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - S1
      - The baseband clock drops one 245.76 MHz cycle, so every lane is framed two bits off. The FIFO does not
        slip, the clock detector sees a running clock and no training word appears, so scrambled samples reach
@@ -104,7 +135,11 @@ Second review
      - The RX frame boundary is compared with the reference-aligned frame counter to one ECLK cycle, every lane
        must toggle within 16 frames (idle frames alternate 0 and -1), and a failure mutes, drops the PA enables
        and retrains.
-     - One-cycle clock slip and a stuck lane, each muting within 1 µs (tb/link, tb/top).
+     - Model: test_idle_frames_toggle and test_lane_without_transition_for_16_frames_is_flagged. tb/link tb_link_rx
+       frameslip, slip, stuck and training. tb/top link_faults clock_slip_recovery, clock_slip_latency,
+       stuck_lane_mute, stuck_lane_pa_drop and stuck_lane_recovery, drift ppm_slip_alarm and ppm_pa_drop (runs/tb-
+       short.md).
+     - fixed, slip recovery open
    * - S2
      - The rollback prediction Σ|e|² + 2μ·Re(Δᴴp) + μ²·ΔᴴRΔ uses the same linear model that produced the step.
        With the loop phase turned so the step acts in reverse, the measured error is below the prediction and a
@@ -113,32 +148,46 @@ Second review
      - The step is checked by measurement: two short captures back to back, new and previous tables, at drive
        powers within 0.5 dB. The step is rolled back when the new tables' normalized error is higher by more
        than a margin.
-     - Model tests: reversed step rolled back; ±3 dB traffic steps roll back no good step.
+     - Model: test_feedback_phase_turned_after_alignment_is_rolled_back,
+       test_wrong_sign_step_inside_the_phase_window_is_rolled_back,
+       test_turn_beyond_the_phase_window_is_caught_before_a_step,
+       test_pair_over_the_margin_is_confirmed_by_a_second_pair, test_moved_loop_outranks_a_drive_mismatch and
+       test_rollback_not_blamed_on_the_step_keeps_the_shift.
+     - fixed in the model
    * - S3
      - A bad step that pushes the gain outside the validity window makes every later capture invalid, so it is
        never checked and stays on air.
      - high
      - A capture that fails the gain window or Σ|y|² floor while a step is unchecked restores the last accepted
        tables and coefficients.
-     - Model test with a step that moves the gain outside the window.
+     - Model: test_step_outside_validity_window_is_rolled_back and
+       test_second_gain_window_failure_in_a_row_estimates_the_aligner_again.
+     - fixed in the model
    * - S4
      - Slots locked to an LTE TDD configuration 0 frame can start in the 3 ms uplink every time, beyond a 2 ms
        retry budget, so no capture ever succeeds.
      - high
      - The next antenna's capture runs in the free half while the current one is accumulated and solved, and
        its retries span more than one TDD period.
-     - Model test with TDD configuration 0 at the worst phase.
+     - Model: test_tdd_configuration_0_outside_a_two_millisecond_window and test_tdd_locked_slots_still_adapt. The
+       worst slot with a confirmed check takes 22.0 ms at the 3 ms solver budget (specification, Slot time budget).
+     - fixed, slot budget open
    * - S5
      - An adaptation-domain reset alone clears the active-bank bits and last-accepted flags, so the sample
        domain follows to a rejected or half-written bank.
      - high
      - Active-bank bits, last-accepted flags and accepted coefficients are set at configuration only and are
        outside the adaptation-domain reset, which aborts the running slot.
-     - Adapt-domain reset with bank 1 active (tb/top); model test of the reset.
+     - Model: test_reset_at_each_stage_keeps_banks_damping_and_pending_check and
+       test_adaptation_reset_at_a_stage_keeps_banks_and_damping. tb/top actuator adapt_reset_banks_a0 and _a1 with
+       bank 1 active, resets adapt_reset_edge (48 accesses).
+     - fixed
    * - S6
      - PA enables return while the DAC link is still training, so the DAC can convert training words into the
        PAs. A TX-domain reset or a DAC retrain in mid-traffic does the same.
      - high
      - PA enables are dropped before any TX reset or DAC training and return only after the DAC is reported
        aligned and zero samples are being sent.
-     - PA enables held low while the DAC link trains (tb/top).
+     - tb/top pa_enable_while_dac_trains in every test, resets dac_reset_hold and dac_retrain_hold. tb/link
+       tb_link_tx mute and request.
+     - fixed
