@@ -306,7 +306,10 @@ Links
      - ctrl
      - RO
      - 0
-     - [1:0] arrival phase and [6:2] link phase of the baseband frame boundary, measured at the last training
+     - [1:0] arrival phase and [6:2] link phase of the baseband frame boundary, measured at the last training.
+       While the margin alarm (ALARM.bb_link bit 0) repeats at bring-up, the host writes BB_RELEASE phase as this
+       phase plus one, once. The first training released after a sample-domain reset is the reference, and a
+       later write does not move it.
    * - 0x00010C
      - OBS_ARRIVAL
      - ctrl
