@@ -126,32 +126,17 @@ module actuator (
   logic signed [34:0] branch_im [BRANCHES];
 
   for (genvar b = 0; b < BRANCHES; b++) begin : branch
-    logic [2:0]  signal_select;
-    logic [2:0]  envelope_select;
     logic [31:0] tap;
     logic        write_here;
 
-    // Each branch keeps its own copy of its lags, so the selects of its 32-bit tap and 9-bit index multiplexers
-    // are driven from beside the branch rather than from the configuration register. A lag change thus takes
-    // effect one sample later, well inside the 8 samples for which the output is undefined after it.
-    always_ff @(posedge clk) begin
-      signal_select   <= signal_lag[b];
-      envelope_select <= envelope_lag[b];
-    end
-
-    always_comb begin
-      tap = sample_line[TAP_OFFSET];
-      for (int k = 1; k < 8; k++)
-        if (signal_select == 3'(k)) tap = sample_line[TAP_OFFSET + k];
-    end
-
+    assign tap        = sample_line[TAP_OFFSET + int'(signal_lag[b])];
     assign write_here = write_enable && write_branch == 3'(b);
 
     actuator_branch #(.PASS_THROUGH(b == 0)) lane (
       .clk           (clk),
       .rst           (rst),
       .bank          (bank),
-      .index         (index_line[envelope_select]),
+      .index         (index_line[envelope_lag[b]]),
       .sample_i      (tap[31:16]),
       .sample_q      (tap[15:0]),
       .product_re    (branch_re[b]),
