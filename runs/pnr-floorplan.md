@@ -100,11 +100,19 @@ front of a tap register:
 With only the sites fixed, 4,579 of the 14,647 actuator cells (seed 1) land outside their actuator box, and
 branch logic lies up to 80 tiles from its own multipliers (median 10, 95 % within 35). The box levels would
 hold it, but the static placer ignores regions while it spreads and then searches outward for a legal bel. At
-the actuator level that search had not finished after 9 minutes on two seeds (the run without a floorplan was
-routing 7.5 minutes after its start), and with branch boxes alone it ran for 25 minutes, so those runs were
-stopped. The HeAP
+the actuator level that search had not finished after 9 minutes on two seeds, nor after 22 minutes on a third
+attempt with seed 1 (the run without a floorplan was routing 7.5 minutes after its start), and with branch
+boxes alone it ran for 25 minutes, so those runs were stopped. The HeAP
 placer failed on the whole top before reaching the floorplan, on a distributed RAM of the baseband receive
 buffer (`Unable to find legal placement for cell 'baseband_link.buffer.memory.0.0$DPRAM_COMB0'`).
+
+A fix for the tap select was tried and taken back. Each branch registered its own copy of its lags and chose
+the tap by comparison instead of an index sum (2d81bce, reverted in e74f73c). The unit testbench passed, but on
+the whole top (synthesized at 2d81bce, with the receive-link work's uncommitted changes to rtl/link in the tree)
+the worst sample_clk path stayed on the select, now a decoded select net of 7.13 ns from (83,36) to (74,45),
+and sample_clk reached only 81.24 MHz on seed 1 (baseband link 92.03 MHz, router2 converged in 413 s). Seed 2
+still had 1,446 overused wires after 49 router2 iterations and was stopped. A 7 ns net across about 18 tiles
+points to detours around congestion inside the actuator area rather than to distance.
 
 bb_sclk and obs_sclk fail on reset fan-out that the fixed actuators pull across the die. On seed 1 the
 baseband alignment reset register sits at (95,43) and reaches the vernier flip-flops at (38,64) through 4.17 ns
