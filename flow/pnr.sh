@@ -19,6 +19,6 @@ fi
 run=$out/seed$mode
 mkdir -p "$run"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$netlist" --lpf constraints/dpd_top.lpf \
-  --placer static --pre-place flow/floorplan.py --seed "$mode" \
+  --placer static --router router2 --pre-place flow/floorplan.py --seed "$mode" \
   --report "$run/report.json" --detailed-timing-report --write "$run/routed.json" --textcfg "$run/dpd_top.config" \
   --log "$run/pnr.log"

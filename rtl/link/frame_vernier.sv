@@ -39,7 +39,9 @@ module frame_vernier (
 
   sync2 #(.WIDTH(6)) rise_sync (.clk(sclk), .rst(rst), .d(johnson), .q(seen_rise));
 
-  sync2 #(.WIDTH(6)) fall_sync (.clk(~sclk), .rst(rst), .d(johnson), .q(seen_fall));
+  // The falling-edge pair takes no link reset. It samples a count of the sample domain and needs none, and a
+  // reset into it is a half-cycle path from the reset synchronizer, which routing across the die cannot meet.
+  sync2_noreset #(.WIDTH(6)) fall_sync (.clk(~sclk), .d(johnson), .q(seen_fall));
 
   always_ff @(posedge sclk or posedge rst)
     if (rst) seen_fall_rise <= '0;
