@@ -86,6 +86,13 @@ The run must then fail passthrough_a0 and still pass passthrough_a1. On the earl
     PASS passthrough_a1: 877 DAC words equal to the model with table set 0, 0 differ, 42 without input
     PASS negative_netlist: the cleared table failed passthrough_a0 and left antenna 1 passing
 
+## Rerun at 6781b77
+
+After the actuator's multipliers became registered MULT18X18D instances, the run was repeated on a clean export of
+6781b77 (`flow/synth.sh && tb/netlist/run.sh --json build/top/dpd_top.json`, 28 min 32 s of CPU). The seven checks
+pass with the same latency as the RTL, 464.723 ns (43 samples). As before, the run ends on the testbench's own
+520 µs time-out, which the script expects.
+
 ## Not checked
 
 - Only the start of one test runs on the netlist. Table swaps, resets, link faults, drift and the capture are not
