@@ -126,37 +126,17 @@ module actuator (
   logic signed [34:0] branch_im [BRANCHES];
 
   for (genvar b = 0; b < BRANCHES; b++) begin : branch
-    logic [7:0]  signal_select;
-    logic [7:0]  envelope_select;
     logic [31:0] tap;
-    logic [8:0]  index;
     logic        write_here;
 
-    // lag selects
-    // Each branch decodes its lags into registered one-hot selects of its own and picks the tap and the index
-    // with an AND-OR multiplexer. The select then starts beside the branch and no index arithmetic lies in
-    // the path, at the cost of a lag change taking effect one sample later.
-    always_ff @(posedge clk) begin
-      signal_select   <= 8'b1 << signal_lag[b];
-      envelope_select <= 8'b1 << envelope_lag[b];
-    end
-
-    always_comb begin
-      tap   = '0;
-      index = '0;
-      for (int k = 0; k < 8; k++) begin
-        tap   = tap | (sample_line[TAP_OFFSET + k] & {32{signal_select[k]}});
-        index = index | (index_line[k] & {9{envelope_select[k]}});
-      end
-    end
-
+    assign tap        = sample_line[TAP_OFFSET + int'(signal_lag[b])];
     assign write_here = write_enable && write_branch == 3'(b);
 
     actuator_branch #(.PASS_THROUGH(b == 0)) lane (
       .clk           (clk),
       .rst           (rst),
       .bank          (bank),
-      .index         (index),
+      .index         (index_line[envelope_lag[b]]),
       .sample_i      (tap[31:16]),
       .sample_q      (tap[15:0]),
       .product_re    (branch_re[b]),
