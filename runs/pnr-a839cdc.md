@@ -38,6 +38,8 @@ Seeds 1 to 3 ran side by side and seed 4 after them, at a machine load average o
 | 2097c56 | 3 | stopped at iteration 62, 4,055 overused wires | (84.01) | (113.60) | (118.61) | (173.46) | (80.72) | (112.32) |
 | 2097c56 | 4 | stopped at iteration 26, 1,811 overused wires and rising | (93.78) | (97.17) | (109.73) | | | |
 | a839cdc RTL | 1 | routed, 50 iterations | **87.45** | **120.57** | 138.31 | 192.49 | 85.17 | 85.87 |
+| a839cdc RTL | 2 | routed, 75 iterations | **88.76** | **104.31** | **121.76** | 202.59 | 87.34 | 81.67 |
+| a839cdc RTL | 3, 4 | still routing when this was written (39 and 330 overused wires at iterations 74 and 57) | | | | | | |
 
 Figures in MHz. Those in parentheses are nextpnr's estimates after placement, because a run that is stopped
 writes no report. Figures in bold fail. osc_clk reached 352.11 MHz against 45.00 MHz on the routed run.
@@ -92,9 +94,13 @@ The placement picture is runs/pnr-a839cdc-seed1.png.
 - sample_clk misses on every run. The best routed figure is 87.45 MHz (a839cdc RTL, seed 1), limited by the
   sample reset net above. The best estimate, 93.78 MHz on seed 4 with the one-hot selects, never routed.
 - bb_sclk misses at 120.57 MHz, limited by the aligner to buffer write enable path above.
-- Seeds 2 to 4 of the a839cdc RTL were not run, so the four-seed record is still missing for a routable tree.
+- Seeds 3 and 4 of the a839cdc RTL had not finished routing, so the four-seed record is still incomplete.
+  On seed 2 the worst sample_clk path again starts on `sample_rst` (4.33 ns of routing from (105,41)), the
+  worst bb_sclk path is again the aligner logic, and obs_sclk misses by 1.2 MHz on the aligner's
+  `start_fits` logic. Seed 2 has the same utilization, packs, shows no hold failure, and fails the same
+  crossing pairs except pins to sample_clk, which passes.
 - Four crossing pairs fail, as listed.
-- The run of 6781b77 was still routing when this was written and has no figures.
+- The run of 6781b77 was stopped at iteration 186 with 14 overused wires and has no figures.
 - tb/link/run.sh passed every case (plain and mutated) with the vernier change. tb/actuator/run.sh passed every
   case with the one-hot selects (now taken back). The top-level testbench, the four-state run and the netlist
   smoke test were not rerun with the vernier change.
