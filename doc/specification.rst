@@ -1324,11 +1324,10 @@ adaptation clock, 164 MHz for link_sclk) on all seeds:
 On grade 7 one seed each gives 115.1 MHz for the array and 129.1 MHz (adapt) and 161.2 MHz (sample) for the
 capture (runs/ooc-covariance-grade8.md).
 
-The whole top does not meet its clocks yet. The latest runs (runs/pnr-floorplan.md) place the actuators with
-the floorplan and route with router2. They were synthesized from 60a6376 with an uncommitted receive-link change
-in the tree.
+The whole top does not meet its clocks yet. The latest routed runs (runs/pnr-a839cdc.md) use the RTL of a839cdc,
+place the actuators with the floorplan and route with router2.
 
-.. list-table:: Whole top, grade 8, actuator floorplan, router2
+.. list-table:: Whole top, grade 8, actuator floorplan, router2, RTL of a839cdc
    :header-rows: 1
 
    * - Clock
@@ -1338,40 +1337,40 @@ in the tree.
      - Worst path
    * - sample_clk
      - 92.16 MHz
-     - 87.34 MHz
-     - 87.05 MHz
-     - signal-lag select in front of an actuator tap register (7.19 ns on one net)
+     - 87.45 MHz
+     - 88.76 MHz
+     - the sample-domain reset net, 10.75 ns of routing from its register to the actuator delay line (seed 1)
    * - bb_sclk
      - 122.88 MHz
-     - 103.09 MHz
-     - 88.90 MHz
-     - alignment reset register to the frame vernier, pulled across the die
+     - 120.57 MHz
+     - 104.31 MHz
+     - six LUT levels from a lane nibble register through the aligner into the receive buffer's write enable
    * - obs_sclk
      - 122.88 MHz
-     - 111.88 MHz
-     - 123.37 MHz
-     - as bb_sclk
+     - 138.31 MHz
+     - 121.76 MHz
+     - the aligner's deskew fit logic (seed 2)
    * - dac_sclk
      - 122.88 MHz
-     - 227.69 MHz
-     - 197.98 MHz
+     - 192.49 MHz
+     - 202.59 MHz
      -
    * - adapt_clk
      - 61.44 MHz
-     - 90.02 MHz
-     - 88.11 MHz
+     - 85.17 MHz
+     - 87.34 MHz
      -
    * - ctrl_clk
      - 46.08 MHz
-     - 73.44 MHz
-     - 77.77 MHz
+     - 85.87 MHz
+     - 81.67 MHz
      -
 
-The actuator now gives every branch its own registered copy of its lags and selects the tap by comparison
-(2d81bce), which removes the sample_clk path above. No whole-top run has been made since. The earlier run at
-4a4a609 without the floorplan reached 74.0 MHz on sample_clk (runs/pnr-4a4a609.md), and the crossing check of
-that run finds 29 of 32 domain pairs within their bounds (runs/signoff-crossings.md, see the clock and reset
-plan).
+No hold failure is reported, and the bitstream packs on both seeds. The earlier attempts are kept in their run
+records: 74.0 MHz on sample_clk without multiplier registers or floorplan (runs/pnr-4a4a609.md), 87.34 MHz with
+both (runs/pnr-floorplan.md), 81.24 MHz with per-branch lag registers and a one-hot select that did not route
+(runs/pnr-floorplan.md, runs/pnr-a839cdc.md). The crossing check fails four pairs on these runs, see the clock and
+reset plan.
 
 Known gaps
 ----------
@@ -1401,8 +1400,9 @@ sign-off.
        processor and its firmware. The model defines them, and the host takes the firmware's place in the
        testbenches.
    * - Whole-top timing
-     - sample_clk and both receive link clocks miss on grade 8, grade 7 has not been run on the whole top, and
-       three reset groups exceed their crossing bounds, which hides the strobe and reference sampling paths.
+     - sample_clk (best 88.76 MHz) and bb_sclk (best 120.57 MHz) miss on grade 8, obs_sclk passes on one of two
+       seeds, grade 7 has not been run on the whole top, and four domain pairs exceed their crossing bounds, which
+       hides the strobe and reference sampling paths.
    * - Slip recovery
      - A one-eclk slip at the pins moves the take by two bits. Whether that crosses a sample edge depends on
        where the arrival sits, and a crossing keeps the link down for good, because the receiver accepts only
