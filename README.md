@@ -48,6 +48,7 @@ Figures below name the commit or run record they come from. Runs of the whole to
 | Bit-exact model within 0.5 dB of double precision after ten iterations, three PA models | worst difference 0.15 dB (PA 0), ACPR after ten iterations -76.4, -53.5/-68.8 and -54.6/-55.6 dBc per PA and antenna, -37.5 to -34.7 dBc without DPD | runs/model-acpr-bar.md (55fb82b, unchanged at 58c6ef6) |
 | Covariance widths: no negative undamped pivot at -20 dBFS RMS | least pivot 1.5e-7 with exact z and 36-bit A (18-bit z and A give 7 to 8 negative pivots) | runs/model-word-widths.md |
 | Model tests (R2, R3, R4, R8, R9 and the second-review cases, unit checks) | 172 passed | make test at 9519b33 |
+| Long top-level testbench (host-port table load, 24 domain resets, 1 ms of wander, two captures with full readback) | 219 passed, 0 failed | runs/tb-long.md (6781b77) |
 | Short top-level testbench at the pins | 138 passed, 0 failed; pin-to-pin latency 464.723 ns (43 samples) after every domain reset and retrain | make test at 9519b33 |
 | Link unit testbench, every case plain and with a bad input | 40 of 40 outcomes as expected | make test at 9519b33 |
 | Capture and covariance unit testbench, all 960 results bit-exact at -20 dBFS and full scale | 22 passed, 0 failed; a full update takes 786,849 adapt_clk cycles (12.81 ms) | make test at 9519b33 |
@@ -66,7 +67,6 @@ Figures below name the commit or run record they come from. Runs of the whole to
 | Whole top meets every clock on grade 8 | not met after three attempts on the sample clock: best routed sample_clk 88.76 MHz against 92.16 (74.0 without multiplier registers, 87.34 with registers and the actuator floorplan, 81.24 with per-branch lag registers, and a one-hot lag select that did not route), now limited by the sample-domain reset net (10.75 ns of routing); bb_sclk best 120.57 MHz against 122.88 (six LUT levels into the receive buffer write enable); obs_sclk 138.31 MHz on seed 1, 121.76 on seed 2; no hold failure; the bitstream packs | runs/pnr-a839cdc.md (RTL of a839cdc, seeds 1 and 2), runs/pnr-floorplan.md, runs/pnr-4a4a609.md |
 | Grade 7 | not run on the whole top; the covariance array (115.1 MHz) and capture pass out of context on one grade-7 seed | runs/ooc-covariance-grade8.md |
 | Crossings bounded in routed delays | four domain pairs fail on the a839cdc runs: bb_sclk and obs_sclk to the pins have no bound, pins to sample_clk 5.79 ns against 5.43 ns (a reset), sample_clk to dac_sclk 2.54 ns against 1.36 ns on the frame strobe, which nextpnr does not relate because both are PLL outputs (the link's own strobe check gave 0.92 to 1.18 ns on its standalone runs) | runs/pnr-a839cdc.md, runs/signoff-crossings.md, doc/clock_reset.rst |
-| Long testbench run on the current tree | last run at d3d7d45: 206 passed, 5 failed, four of them fixed since | runs/tb-long.md |
 
 ### Not built yet
 

@@ -24,3 +24,20 @@ The five failures (mute_value, clock_slip_recovery with the two stuck-lane check
 are those of the short runs on that tree. All but mute_value pass in the short run at commit fce5421, and
 the long run has not been repeated on that tree. The script's final line after the tally reported a syntax
 error, because run.sh was edited while it ran. The tally itself (206 passed, 5 failed) had been printed before.
+
+## Rerun at 6781b77
+
+The long list was run again on a clean export of 6781b77, after the fixes of the control-domain reset edge, the
+slip recovery, the receive divider hold and the registered multipliers (`TB_JOBS=3 tb/top/run.sh long 1`,
+71 min 22 s). Every check passed: 219 passed, 0 failed.
+
+| Test | Checks | Failed | Figures |
+|---|---|---|---|
+| loopback | 6 | 0 | |
+| actuator | 38 | 0 | latency 464.723 ns (43 samples) pin to pin |
+| resets | 128 | 0 | latency identical after every domain reset and DAC retrain |
+| link_faults | 26 | 0 | a one-eclk slip moves the latency by 4.07 ns (464.723 to 460.655 ns), as the input moved |
+| drift | 8 | 0 | |
+| capture | 7 + 6 | 0 | 960 of 960 covariance results equal the model at -20.0 and -3.4 dBFS RMS, COV_CYCLES 786,849 |
+
+The frame vernier change of 2097c56 came after this export, so the long run has not been made on it.
