@@ -104,3 +104,18 @@ The placement picture is runs/pnr-a839cdc-seed1.png.
 - tb/link/run.sh passed every case (plain and mutated) with the vernier change. tb/actuator/run.sh passed every
   case with the one-hot selects (now taken back). The top-level testbench, the four-state run and the netlist
   smoke test were not rerun with the vernier change.
+
+## Seeds 3 and 4
+
+Seeds 3 and 4 of the same RTL were run again from a clean export of aa97f77 (RTL as a839cdc), side by side, after
+the first attempt at them was stopped from outside. Neither routed. Seed 3 came down to 49 overused wires by
+iteration 112 and then rose again to 627 at iteration 224; seed 4 reached 303 at iteration 60 and 1,900 at
+iteration 88. Both were stopped at 15:10 with no report, so they have no timing figures.
+
+| seed | router2 overused wires at iteration 10 | 30 | 60 | 100 | last |
+|---|---|---|---|---|---|
+| 3 | 1,619 | 239 | 88 | 59 | 627 at 224 |
+| 4 | 1,932 | 379 | 303 | | 1,900 at 88 |
+
+So the four-seed record of a routable tree is still missing: two of four seeds route, and the design sits close
+to router2's limit in the actuator area.
