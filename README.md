@@ -64,7 +64,7 @@ Figures below name the commit or run record they come from. Runs of the whole to
 
 | Target | Best figure and cause | Source |
 |---|---|---|
-| Whole top meets every clock on grade 8 | not met after three attempts on the sample clock: best routed sample_clk 88.76 MHz against 92.16 (74.0 without multiplier registers, 87.34 with registers and the actuator floorplan, 81.24 with per-branch lag registers, and a one-hot lag select that did not route), now limited by the sample-domain reset net (10.75 ns of routing); bb_sclk best 120.57 MHz against 122.88 (six LUT levels into the receive buffer write enable); obs_sclk 138.31 MHz on seed 1, 121.76 on seed 2; no hold failure; the bitstream packs | runs/pnr-a839cdc.md (RTL of a839cdc, seeds 1 and 2), runs/pnr-floorplan.md, runs/pnr-4a4a609.md |
+| Whole top meets every clock on grade 8 | not met after three attempts on the sample clock: best routed sample_clk 88.76 MHz against 92.16 (74.0 without multiplier registers, 87.34 with registers and the actuator floorplan, 81.24 with per-branch lag registers, and a one-hot lag select that did not route), now limited by the sample-domain reset net (10.75 ns of routing); bb_sclk best 120.57 MHz against 122.88 (six LUT levels into the receive buffer write enable); obs_sclk 138.31 MHz on seed 1, 121.76 on seed 2; no hold failure; the bitstream packs; seeds 3 and 4 did not route (router2 diverged) | runs/pnr-a839cdc.md (RTL of a839cdc, seeds 1 to 4), runs/pnr-floorplan.md, runs/pnr-4a4a609.md |
 | Grade 7 | not run on the whole top; the covariance array (115.1 MHz) and capture pass out of context on one grade-7 seed | runs/ooc-covariance-grade8.md |
 | Crossings bounded in routed delays | four domain pairs fail on the a839cdc runs: bb_sclk and obs_sclk to the pins have no bound, pins to sample_clk 5.79 ns against 5.43 ns (a reset), sample_clk to dac_sclk 2.54 ns against 1.36 ns on the frame strobe, which nextpnr does not relate because both are PLL outputs (the link's own strobe check gave 0.92 to 1.18 ns on its standalone runs) | runs/pnr-a839cdc.md, runs/signoff-crossings.md, doc/clock_reset.rst |
 
