@@ -231,6 +231,14 @@ Identification and control
      - RO
      - 0
      - address of the instruction in the execute stage, and of the faulting instruction after a halt
+   * - 0x00002C
+     - FW_CONFIG
+     - ctrl
+     - RW
+     - 0, by rst_n only
+     - Read by the firmware when it starts. [0] aligner_given: ALIGN_* of both antennas hold a setting from the
+       host, so the first slots make no estimate (a loop-moved outcome or a restored feedback link still
+       estimates again). [1] pair_check: the rollback check runs on check pairs instead of the interleaved meter.
 
 STATUS bits are two-flop synchronized copies of levels in their own domains. Multi-bit fields can be seen in
 transition and should be read twice when they matter.

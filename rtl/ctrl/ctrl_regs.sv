@@ -104,6 +104,7 @@ module ctrl_regs (
   logic [2:0]  soft_ctrl_count;
   logic        lag_duplicate;
   logic [31:0] firmware_status [64];
+  logic [1:0]  firmware_config;
   logic        firmware_window;
   logic        align_window;
 
@@ -133,6 +134,7 @@ module ctrl_regs (
       22'h000008: read_data = {31'd0, cpu_run};
       22'h000009: read_data = {28'd0, cpu_halt_cause, cpu_halted, cpu_running};
       22'h00000A: read_data = cpu_pc;
+      22'h00000B: read_data = {30'd0, firmware_config};
       22'h000040: read_data = {28'd0, bb_release};
       22'h000041: read_data = {28'd0, obs_release};
       22'h000042: read_data = {16'd0, bb_arrival};
@@ -304,6 +306,10 @@ module ctrl_regs (
   always_ff @(posedge clk or posedge hard_rst)
     if (hard_rst) cpu_run <= 1'b0;
     else if (local_access && bus_write && bus_addr[23:2] == 22'h000008) cpu_run <= bus_wdata[0];
+
+  always_ff @(posedge clk or posedge hard_rst)
+    if (hard_rst) firmware_config <= 2'b00;
+    else if (local_access && bus_write && bus_addr[23:2] == 22'h00000B) firmware_config <= bus_wdata[1:0];
 
   // DAC link hold
   // A TX reset or training request first holds the protection logic, and reaches the link only after the PA

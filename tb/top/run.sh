@@ -45,8 +45,8 @@ for target in loopback $objects; do
 done
 
 # tests: one simulation per line of the list, a few at a time
-list=tests/cases/tb_$mode.list
-[ "$mode" = coverage ] && list=tests/cases/tb_short.list
+list=${TB_LIST:-tests/cases/tb_$mode.list}
+[ "$mode" = coverage ] && list=${TB_LIST:-tests/cases/tb_short.list}
 grep -v '^#' "$list" | grep -v '^$' | grep -E "^($only)" | while read -r name options; do
   binary=$build/$objects/Vtb
   if [ "$mode" = negative ]; then

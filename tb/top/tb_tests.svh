@@ -253,7 +253,9 @@
 `endif
       default:
 `ifndef LOOPBACK
-        if (closed_loop_test()) test_adapt();
+        if (test_name.len() > 11 && test_name.substr(0, 10) == "adapt_event") test_events();
+        else if (closed_loop_test()) test_adapt();
+        else if (test_name.len() > 5 && test_name.substr(0, 4) == "slip_") test_slip();
         else
 `endif
           check(0, "test", $sformatf("unknown test %s", test_name));

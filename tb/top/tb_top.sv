@@ -109,6 +109,8 @@ module tb_top;
   `include "tb_dut_tests.svh"
   `include "tb_reset_edges.svh"
   `include "tb_adapt.svh"
+  `include "tb_events.svh"
+  `include "tb_slip.svh"
 `endif
 
 endmodule
