@@ -545,9 +545,14 @@ module covariance #(
         part_low_q  <= a_low_q * psi_v_delayed[7][lane];
       end
 
-      // power rows sum nothing in these lanes
+      // Power rows sum nothing in these lanes. Each lane has its own copy of the power flag, which on the
+      // routed die was one net across every lane of both pipelines.
+      logic power_here;
+
+      (* keep *) always_ff @(posedge clk) power_here <= power[7];
+
       always_ff @(posedge clk)
-        if (power[8]) begin
+        if (power_here) begin
           sum_high_i <= '0;
           sum_high_q <= '0;
           sum_low_i  <= '0;
@@ -567,12 +572,20 @@ module covariance #(
     // term of a pass, through the flip-flops' own reset, so that no load multiplexer sits in the add loop.
     for (genvar lane = 0; lane < LANES; lane++) begin : accumulate
       for (genvar part = 0; part < 2; part++) begin : component
+        // pass controls, one copy per accumulator for the same reason
+        logic clear_here, sum_here;
+
+        (* keep *) always_ff @(posedge clk) begin
+          clear_here <= tag[ACCUMULATE_STAGE-2].sum_first;
+          sum_here   <= tag[ACCUMULATE_STAGE-1].sum;
+        end
+
         always_ff @(posedge clk)
-          if (tag[ACCUMULATE_STAGE-1].sum_first) begin
+          if (clear_here) begin
             accumulator_carry[pipe][lane][part] <= 1'b0;
             accumulator_low[pipe][lane][part]   <= '0;
             accumulator_high[pipe][lane][part]  <= '0;
-          end else if (tag[ACCUMULATE_STAGE].sum) begin
+          end else if (sum_here) begin
             {accumulator_carry[pipe][lane][part], accumulator_low[pipe][lane][part]} <=
               34'(accumulator_low[pipe][lane][part]) + 34'(term[lane][part][32:0]);
             accumulator_high[pipe][lane][part] <= accumulator_high[pipe][lane][part] + term[lane][part][65:33]
@@ -645,9 +658,30 @@ module covariance #(
       end
     end
 
+  // The drain multiplexer is split by pipeline, each half with its own copy of the entry count, so that no
+  // single select net reaches all 134 bits of the ten sums.
+  logic [3:0]   entry_select [2];
+  logic [133:0] pipe_word [2];
+  logic         upper_pipe;
+
+  for (genvar pipe = 0; pipe < 2; pipe++) begin : drain_select
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst)
+        entry_select[pipe] <= '0;
+      else if (!(start && start_ready)) begin
+        if (pass_summed)   entry_select[pipe] <= '0;
+        else if (draining) entry_select[pipe] <= entry_select[pipe] + 1'b1;
+      end
+
+    always_ff @(posedge clk)
+      pipe_word[pipe] <= sum_word[pipe * LANES + 32'(entry_select[pipe]) % LANES];
+  end
+
+  assign held = upper_pipe ? pipe_word[1] : pipe_word[0];
+
   always_ff @(posedge clk) begin
     write_address <= drain_address;
-    held       <= sum_word[drain_entry];
+    upper_pipe <= drain_entry >= 4'(LANES);
     write_data <= {held[133:101] + 33'(held[100]), held[99:67], held[66:34] + 33'(held[33]), held[32:0]};
   end
 

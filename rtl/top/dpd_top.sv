@@ -47,6 +47,17 @@ module dpd_top (
     .frame_phase, .frame_aligned, .ref_rise, .ref_phase_error
   );
 
+  // Adaptation-domain reset copies, one per unit. They all release on the same adapt_clk edge, one after
+  // adapt_rst, so the units still leave reset together.
+  logic       array_rst, solver_rst, generator_rst, capture_adapt_rst, registers_adapt_rst;
+  logic [1:0] table_rst;
+
+  reset_copy array_reset     (.clk(adapt_clk), .rst_in(adapt_rst), .rst_out(array_rst));
+  reset_copy solver_reset    (.clk(adapt_clk), .rst_in(adapt_rst), .rst_out(solver_rst));
+  reset_copy generator_reset (.clk(adapt_clk), .rst_in(adapt_rst), .rst_out(generator_rst));
+  reset_copy capture_reset   (.clk(adapt_clk), .rst_in(adapt_rst), .rst_out(capture_adapt_rst));
+  reset_copy registers_reset (.clk(adapt_clk), .rst_in(adapt_rst), .rst_out(registers_adapt_rst));
+
   // configuration from the control domain
   logic [2:0]  signal_lag   [2][8];
   logic [2:0]  envelope_lag [2][8];
@@ -146,12 +157,14 @@ module dpd_top (
 
     assign x[antenna] = bb_valid ? bb_data[antenna * 32 +: 32] : 32'd0;
 
+    reset_copy table_reset (.clk(adapt_clk), .rst_in(adapt_rst), .rst_out(table_rst[antenna]));
+
     actuator gmp (
       .clk(sample_clk), .rst(sample_rst), .x(x[antenna]), .mute(1'b0),
       .signal_lag(signal_lag_of), .envelope_lag(envelope_lag_of),
       .bank_level(active_bank[antenna]), .y(y[antenna]),
       .bank_valid(bank_valid[antenna]), .bank_in_use(),
-      .table_clk(adapt_clk), .table_rst(adapt_rst), .table_we(table_we[antenna]),
+      .table_clk(adapt_clk), .table_rst(table_rst[antenna]), .table_we(table_we[antenna]),
       .table_branch, .table_index, .table_data, .table_refused(table_refused[antenna]),
       .table_read(table_read[antenna]), .table_read_bank, .table_read_data(table_read_data[antenna])
     );
@@ -211,8 +224,13 @@ module dpd_top (
 
   assign observed_align = sample_align[sample_obs_select];
 
+  logic aligner_rst, capture_sample_rst;
+
+  reset_copy aligner_reset        (.clk(sample_clk), .rst_in(sample_rst), .rst_out(aligner_rst));
+  reset_copy capture_sample_reset (.clk(sample_clk), .rst_in(sample_rst), .rst_out(capture_sample_rst));
+
   aligner feedback_aligner (
-    .clk(sample_clk), .rst(sample_rst),
+    .clk(sample_clk), .rst(aligner_rst),
     .delay(observed_align[10:0]), .fraction(observed_align[15:11]),
     .gain_i(observed_align[33:16]), .gain_q(observed_align[51:34]),
     .x_in(x[sample_obs_select]), .y_obs(obs_valid ? obs_data : 32'd0),
@@ -259,8 +277,8 @@ module dpd_top (
   assign capture_valid = valid_line[ALIGNER_LATENCY-1];
 
   capture buffers (
-    .sample_clk, .sample_rst, .sample_x(aligned_x), .sample_y(aligned_y), .sample_valid(capture_valid),
-    .adapt_clk, .adapt_rst,
+    .sample_clk, .sample_rst(capture_sample_rst), .sample_x(aligned_x), .sample_y(aligned_y), .sample_valid(capture_valid),
+    .adapt_clk, .adapt_rst(capture_adapt_rst),
     .start(capture_start), .start_half(capture_half), .start_ready(capture_start_ready),
     .window_floor(capture_floor), .deadline(capture_deadline),
     .busy(capture_busy), .busy_half(capture_busy_half), .done(capture_done), .failed(capture_failed),
@@ -273,7 +291,7 @@ module dpd_top (
   );
 
   covariance array (
-    .clk(adapt_clk), .rst(adapt_rst),
+    .clk(adapt_clk), .rst(array_rst),
     .signal_lag(covariance_signal_lag), .envelope_lag(covariance_envelope_lag),
     .start(covariance_start), .start_half(covariance_half), .start_mode(covariance_mode),
     .start_ready(covariance_start_ready),
@@ -306,7 +324,7 @@ module dpd_top (
   assign result_address = solver_busy ? solver_result_address : host_result_address;
 
   solver damped_solver (
-    .clk(adapt_clk), .rst(adapt_rst),
+    .clk(adapt_clk), .rst(solver_rst),
     .start(solver_start), .start_ready(solver_start_ready), .antenna(solver_antenna),
     .active_bank(solver_active_bank), .lambda_log2(solver_lambda_log2), .step_shift(solver_step_shift),
     .signal_lag(solver_signal_lag), .busy(solver_busy), .done(solver_done), .flag(solver_flag),
@@ -330,7 +348,7 @@ module dpd_top (
   logic [35:0] generator_table_data;
 
   table_generator generator (
-    .clk(adapt_clk), .rst(adapt_rst),
+    .clk(adapt_clk), .rst(generator_rst),
     .start(generator_start), .antenna(generator_antenna), .busy(generator_busy), .done(generator_done),
     .refused(generator_refused),
     .coefficient_we, .coefficient_address, .coefficient_data, .coefficient_refused,
@@ -397,13 +415,13 @@ module dpd_top (
     .src_clk(ctrl_clk), .src_rst(ctrl_rst),
     .src_valid(remote_valid), .src_write(remote_write), .src_addr(remote_addr), .src_wdata(remote_wdata),
     .src_done(remote_done), .src_refused(remote_refused), .src_rdata(remote_rdata),
-    .dst_clk(adapt_clk), .dst_rst(adapt_rst),
+    .dst_clk(adapt_clk), .dst_rst(registers_adapt_rst),
     .dst_valid(adapt_bus_valid), .dst_write(adapt_bus_write), .dst_addr(adapt_bus_addr),
     .dst_wdata(adapt_bus_wdata), .dst_ready(adapt_bus_ready), .dst_rdata(adapt_bus_rdata)
   );
 
   adapt_regs adapt_registers (
-    .clk(adapt_clk), .rst(adapt_rst),
+    .clk(adapt_clk), .rst(registers_adapt_rst),
     .bus_valid(adapt_bus_valid), .bus_write(adapt_bus_write), .bus_addr(adapt_bus_addr),
     .bus_wdata(adapt_bus_wdata), .bus_ready(adapt_bus_ready), .bus_rdata(adapt_bus_rdata),
     .adapt_enable(adapt_adapt_enable), .signal_lag(adapt_signal_lag), .envelope_lag(adapt_envelope_lag),
