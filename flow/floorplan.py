@@ -19,23 +19,34 @@ LOWER_DSP_ROW = 58
 # the covariance array's right end there, and with antenna 1 in groups 7 to 10 they were packed into its branches.
 ACTUATOR_GROUPS = {0: (1, 2, 3, 4), 1: (5, 6, 7, 8)}
 
-# Multipliers of the other units, by cell name prefix, filled in name order into (DSP row, group) sites. The
-# covariance array takes row 10 right of group 0, one pipeline in each half, the aligner group 0 of all three
-# rows next to the observation link, and the solver the right end of rows 34 and 58. Group 9 of rows 34 and 58
-# and two sites of each solver group stay free for the generator, the capture power and later units. Left to
-# the placer, the array's multipliers spread over all three rows among the solver's and antenna 1's, and the
-# router diverged there (runs/pnr-integration.md).
-UNIT_MULTS = (
-    ("array.pipeline[0].", [(10, group) for group in range(1, 7)]),
-    ("array.pipeline[1].", [(10, group) for group in range(7, 13)]),
-    ("feedback_aligner.", [(10, 0), (34, 0), (58, 0)]),
-    ("damped_solver.multiply_0", [(34, group) for group in (10, 11, 12)]),
-    ("damped_solver.multiply_1", [(58, group) for group in (10, 11, 12)]),
+# Multipliers and block RAMs of the other units, by cell name prefix, filled in name order into (row, group)
+# sites. The covariance array takes DSP row 10 right of group 0, one pipeline in each half, the aligner group 0 of
+# all three DSP rows next to the observation link, and the solver the right end of DSP rows 34 and 58. Group 9 of
+# rows 34 and 58 and two sites of each solver group stay free for the generator, the capture power and the
+# meter. The capture buffers take EBR rows 22 (x, under the array) and 70 (y), the array's result and psi
+# memories and the solver's store the right end of row 22, the solver's matrix the right of row 70 and the
+# processor the middle of row 82. Left to the placer, the array's multipliers spread over all three DSP rows
+# among the solver's and antenna 1's and the router diverged there, and the capture buffers and the processor's
+# memories were spread over the whole die (runs/pnr-integration.md).
+UNIT_SITES = (
+    ("array.pipeline[0].", "MULT18X18D", [(10, group) for group in range(1, 7)]),
+    ("array.pipeline[1].", "MULT18X18D", [(10, group) for group in range(7, 13)]),
+    ("feedback_aligner.", "MULT18X18D", [(10, 0), (34, 0), (58, 0)]),
+    ("damped_solver.multiply_0", "MULT18X18D", [(34, group) for group in (10, 11, 12)]),
+    ("damped_solver.multiply_1", "MULT18X18D", [(58, group) for group in (10, 11, 12)]),
+    ("buffers.x_group", "DP16KD", [(22, group) for group in range(1, 9)]),
+    ("buffers.y_bank", "DP16KD", [(70, group) for group in range(1, 9)]),
+    ("array.result_memory", "DP16KD", [(22, 9), (22, 10)]),
+    ("array.psi_memory", "DP16KD", [(22, 11)]),
+    ("damped_solver.store", "DP16KD", [(22, 12)]),
+    ("damped_solver.matrix", "DP16KD", [(70, 10), (70, 11)]),
+    ("processor.memory", "DP16KD", [(82, group) for group in (5, 6, 7)]),
 )
 
 
-def unit_sites(groups):
-    return [(GROUP_COLUMNS[group] + offset, row) for row, group in groups for offset in MULT_OFFSETS]
+def unit_sites(kind, groups):
+    offsets = MULT_OFFSETS if kind == "MULT18X18D" else EBR_OFFSETS
+    return [(GROUP_COLUMNS[group] + offset, row) for row, group in groups for offset in offsets]
 
 
 # FLOORPLAN=sites (the default) fixes the multipliers and tables to their sites, actuator also keeps every actuator
@@ -164,18 +175,18 @@ def constrain(ctx):
         for name, place in zip(sorted(names), places):
             ctx.cells[name].setAttr("BEL", str(sites[kind][place]))
 
-    # multipliers of the other units
-    for prefix, groups in UNIT_MULTS:
-        names = sorted(name for name, kind in cells.items() if kind == "MULT18X18D" and name.startswith(prefix))
-        places = unit_sites(groups)
+    # multipliers and block RAMs of the other units
+    for prefix, site_kind, groups in UNIT_SITES:
+        names = sorted(name for name, kind in cells.items() if kind == site_kind and name.startswith(prefix))
+        places = unit_sites(site_kind, groups)
         if len(names) > len(places):
-            raise RuntimeError(f"floorplan: {len(names)} MULT18X18D of {prefix} for {len(places)} sites")
+            raise RuntimeError(f"floorplan: {len(names)} {site_kind} of {prefix} for {len(places)} sites")
         for name, place in zip(names, places):
-            if place not in sites["MULT18X18D"]:
-                raise RuntimeError(f"floorplan: no MULT18X18D site at X{place[0]}/Y{place[1]}")
-            ctx.cells[name].setAttr("BEL", str(sites["MULT18X18D"][place]))
+            if place not in sites[site_kind]:
+                raise RuntimeError(f"floorplan: no {site_kind} site at X{place[0]}/Y{place[1]}")
+            ctx.cells[name].setAttr("BEL", str(sites[site_kind][place]))
         if names:
-            print(f"floorplan: {prefix}: {len(names)} MULT18X18D in {len(places)} sites")
+            print(f"floorplan: {prefix}: {len(names)} {site_kind} in {len(places)} sites")
 
     for region in sorted(counts):
         summary = ", ".join(f"{count} {kind}" for kind, count in sorted(counts[region].items()))
@@ -204,12 +215,12 @@ def check(path):
     for name, cell in cells.items():
         owner = classify(name, "" in prefixes)
         if owner is None:
-            for prefix, groups in UNIT_MULTS:
-                if cell["type"] == "MULT18X18D" and name.startswith(prefix):
+            for prefix, site_kind, groups in UNIT_SITES:
+                if cell["type"] == site_kind and name.startswith(prefix):
                     bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
                     match = re.match(r"X(\d+)/Y(\d+)/", bel)
-                    if not match or (int(match.group(1)), int(match.group(2))) not in unit_sites(groups):
-                        faults.append(f"{name} (MULT18X18D) at {bel or 'no site'}, outside the sites of {prefix}")
+                    if not match or (int(match.group(1)), int(match.group(2))) not in unit_sites(site_kind, groups):
+                        faults.append(f"{name} ({site_kind}) at {bel or 'no site'}, outside the sites of {prefix}")
             continue
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
         if bel is None:

@@ -206,24 +206,37 @@ module capture #(
   localparam int BANKS = 8;
   localparam int BANK_BITS = ADDRESS_WIDTH + 1 - 3;
 
-  logic [31:0] x_memory [DEPTH];
+  localparam int X_GROUPS = 8;
 
   // The write is registered once more to keep the block-enable decode off the state logic. It still lands
-  // long before the adapt side sees complete, which takes two adapt_clk edges to cross.
-  logic                   memory_write;
-  logic [ADDRESS_WIDTH:0] memory_address;
-  logic [31:0]            memory_x;
+  // long before the adapt side sees complete, which takes two adapt_clk edges to cross. The x buffer is
+  // written in groups of four EBR, each with its own copy of the address and strobe, because one address
+  // register driving all 32 blocks was the slowest sample-domain path of the whole top.
   logic [35:0]            memory_y;
+  logic [31:0]            x_read;
+  logic [ADDRESS_WIDTH:0] read_address;
 
-  always_ff @(posedge sample_clk or posedge sample_rst)
-    if (sample_rst) memory_write <= 1'b0;
-    else            memory_write <= write_enable;
+  always_ff @(posedge sample_clk) memory_y <= y_stage;
 
-  always_ff @(posedge sample_clk) begin
-    memory_address <= {write_half, write_address};
-    memory_x       <= x_stage;
-    memory_y       <= y_stage;
-    if (memory_write) x_memory[memory_address] <= memory_x;
+  for (genvar group = 0; group < X_GROUPS; group++) begin : x_group
+    logic [3:0]             memory [DEPTH];
+    logic                   group_write;
+    logic [ADDRESS_WIDTH:0] group_address;
+    logic [3:0]             group_x;
+
+    (* keep *) always_ff @(posedge sample_clk or posedge sample_rst)
+      if (sample_rst) group_write <= 1'b0;
+      else            group_write <= write_enable;
+
+    (* keep *) always_ff @(posedge sample_clk) begin
+      group_address <= {write_half, write_address};
+      group_x       <= x_stage[4 * group +: 4];
+    end
+
+    always_ff @(posedge sample_clk)
+      if (group_write) memory[group_address] <= group_x;
+
+    always_ff @(posedge adapt_clk) x_read[4 * group +: 4] <= memory[read_address];
   end
 
   //--------------------------------------------------------------------------------------------------------
@@ -281,8 +294,7 @@ module capture #(
   // Shared read port, the array has priority. An EBR output without the block's own register leaves little
   // of a grade-7 adapt_clk period for the y bank select, so every bank output is registered first.
   logic                     read_host;
-  logic [ADDRESS_WIDTH:0]   read_address;
-  logic [31:0]              x_read, x_held;
+  logic [31:0]              x_held;
   logic [35:0]              y_bank_word [BANKS];
   logic [2:0]               bank_read, bank_held;
   logic [READ_LATENCY-1:0]  host_pending;
@@ -321,7 +333,6 @@ module capture #(
   end
 
   always_ff @(posedge adapt_clk) begin
-    x_read           <= x_memory[read_address];
     x_held           <= x_read;
     bank_read        <= read_address[ADDRESS_WIDTH -: 3];
     bank_held        <= bank_read;

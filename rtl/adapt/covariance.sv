@@ -233,9 +233,9 @@ module covariance #(
   // tap registers, entry L holds {psi word, x} of sample n - L
   localparam int TAP = 72 + 32;
 
-  logic [8*TAP-1:0] tap;
-  logic [35:0]      e_tap;
-  logic [35:0]      y_tap;
+  logic [8*TAP-1:0] tap   [2];
+  logic [35:0]      e_tap [2];
+  logic [35:0]      y_tap [2];
   tag_t             tag_tap;
   logic [31:0]      x_front;
   logic [35:0]      y_front;
@@ -258,10 +258,15 @@ module covariance #(
 
   assign x_shifted = coarse == '0 ? x_front : coarse_line[coarse_pointer - {coarse, 3'b000}];
 
-  always_ff @(posedge clk) begin
-    tap   <= {tap[7*TAP-1:0], psi_word, x_shifted};
-    e_tap <= {error_component(y_front[35:18], x_front[31:16]), error_component(y_front[17:0], x_front[15:0])};
-    y_tap <= y_front;
+  // Each pipeline has its own copy of the taps, since its multipliers sit at one end of DSP row 10 and the
+  // other pipeline's at the other.
+  for (genvar pipe = 0; pipe < 2; pipe++) begin : tap_copy
+    (* keep *) always_ff @(posedge clk) begin
+      tap[pipe]   <= {tap[pipe][7*TAP-1:0], psi_word, x_shifted};
+      e_tap[pipe] <= {error_component(y_front[35:18], x_front[31:16]),
+                      error_component(y_front[17:0], x_front[15:0])};
+      y_tap[pipe] <= y_front;
+    end
   end
 
   //--------------------------------------------------------------------------------------------------------
@@ -440,12 +445,12 @@ module covariance #(
     logic     [TAP-1:0] psi_u_word, psi_v_word;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign psi_u_word = tap_at(tap, row[pipe].u_envelope);
-    assign psi_v_word = tap_at(tap, row[pipe].v_envelope);
+    assign psi_u_word = tap_at(tap[pipe], row[pipe].u_envelope);
+    assign psi_v_word = tap_at(tap[pipe], row[pipe].v_envelope);
 
     always_ff @(posedge clk) begin
-      {u_i, u_q} <= operand(row[pipe].u, row[pipe].u_lag, tap, e_tap, y_tap);
-      {v_i, v_q} <= operand(row[pipe].v, row[pipe].v_lag, tap, e_tap, y_tap);
+      {u_i, u_q} <= operand(row[pipe].u, row[pipe].u_lag, tap[pipe], e_tap[pipe], y_tap[pipe]);
+      {v_i, v_q} <= operand(row[pipe].v, row[pipe].v_lag, tap[pipe], e_tap[pipe], y_tap[pipe]);
       psi_u <= psi_order(psi_u_word[TAP-1:32], row[pipe].order);
       for (int j = 1; j <= 4; j++) psi_v[j] <= psi_v_word[32 + 18*(j-1) +: 18];
     end

@@ -77,7 +77,12 @@ module link_tx #(
       hold        <= start_step != 2'd2;
     end
 
-  reset_sync dac_reset_sync (.clk(dac_sclk), .rst_in(hold | link_rst_req), .rst_out(dac_rst));
+  // The exported copy goes to the status crossing at the control registers, so that the one used here stays
+  // with the link.
+  logic tx_rst;
+
+  reset_sync dac_reset_sync (.clk(dac_sclk), .rst_in(hold | link_rst_req), .rst_out(tx_rst));
+  reset_copy status_reset   (.clk(dac_sclk), .rst_in(tx_rst), .rst_out(dac_rst));
 
   // Sample-domain frame strobe and write start
   // Both are launched on the edge that starts frame phase 1. With the PLL phases of clock_reset that edge lies
@@ -117,8 +122,8 @@ module link_tx #(
   // Timed crossing into dac_sclk: both clocks come from one VCO
   logic [1:0] captured;
 
-  always_ff @(posedge dac_sclk or posedge dac_rst)
-    if (dac_rst) captured <= '0;
+  always_ff @(posedge dac_sclk or posedge tx_rst)
+    if (tx_rst) captured <= '0;
     else         captured <= {writing, strobe};
 
   // Divider phase: count the cycles that see the strobe, slip by ALIGNWD until the count is right
@@ -136,8 +141,8 @@ module link_tx #(
 
   assign strobe_rise = captured[0] && !strobe_last;
 
-  always_ff @(posedge dac_sclk or posedge dac_rst)
-    if (dac_rst) begin
+  always_ff @(posedge dac_sclk or posedge tx_rst)
+    if (tx_rst) begin
       state       <= MEASURE;
       strobe_last <= 1'b0;
       hits        <= '0;
@@ -204,7 +209,7 @@ module link_tx #(
   async_fifo #(.WIDTH(64), .DEPTH_LOG2(4)) buffer (
     .wr_clk(sample_clk), .wr_rst(local_rst || !writing), .wr_en(writing), .wr_data(write_data),
     .wr_full(), .wr_overflow(overflow),
-    .rd_clk(dac_sclk), .rd_rst(dac_rst || !captured[1]), .rd_en(read), .rd_data(read_data),
+    .rd_clk(dac_sclk), .rd_rst(tx_rst || !captured[1]), .rd_en(read), .rd_data(read_data),
     .rd_empty(), .rd_underflow(underflow)
   );
 
@@ -218,10 +223,10 @@ module link_tx #(
   logic [12:0] training_frames;
   logic        request_dac;
 
-  sync2 train_sync (.clk(dac_sclk), .rst(dac_rst), .d(train_req), .q(request_dac));
+  sync2 train_sync (.clk(dac_sclk), .rst(tx_rst), .d(train_req), .q(request_dac));
 
-  always_ff @(posedge dac_sclk or posedge dac_rst)
-    if (dac_rst) begin
+  always_ff @(posedge dac_sclk or posedge tx_rst)
+    if (tx_rst) begin
       reading <= 1'b0;
       lead    <= '0;
     end else begin
@@ -237,8 +242,8 @@ module link_tx #(
   assign read = reading && frame_count != 2'd3;
 
   // Read data follows one cycle after each read, so s0 and s1 are held and s2 is used as it arrives
-  always_ff @(posedge dac_sclk or posedge dac_rst)
-    if (dac_rst) begin
+  always_ff @(posedge dac_sclk or posedge tx_rst)
+    if (tx_rst) begin
       first  <= '0;
       second <= '0;
     end else begin
@@ -247,8 +252,8 @@ module link_tx #(
     end
 
   // Training after reset for TRAIN_FRAMES frames and while requested; switched on frame boundaries
-  always_ff @(posedge dac_sclk or posedge dac_rst)
-    if (dac_rst) begin
+  always_ff @(posedge dac_sclk or posedge tx_rst)
+    if (tx_rst) begin
       training        <= 1'b1;
       training_frames <= '0;
     end else if (frame_count == 2'd3) begin
@@ -259,14 +264,14 @@ module link_tx #(
   // Status stays up until the last training frame has left the pins
   logic [2:0] training_tail;
 
-  always_ff @(posedge dac_sclk or posedge dac_rst)
-    if (dac_rst)                            training_tail <= '1;
+  always_ff @(posedge dac_sclk or posedge tx_rst)
+    if (tx_rst)                            training_tail <= '1;
     else if (training)                      training_tail <= '1;
     else if (frame_count == 2'd3 && training_tail != 0) training_tail <= training_tail - 1'b1;
 
   // Frame words, loaded at frame count 3 and shifted out MSB first
-  always_ff @(posedge dac_sclk or posedge dac_rst)
-    if (dac_rst) begin
+  always_ff @(posedge dac_sclk or posedge tx_rst)
+    if (tx_rst) begin
       for (int lane = 0; lane < LANES; lane++) outgoing[lane] <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
@@ -287,14 +292,14 @@ module link_tx #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     ODDRX2F gearing (
-      .SCLK(dac_sclk), .ECLK(eclk), .RST(dac_rst),
+      .SCLK(dac_sclk), .ECLK(eclk), .RST(tx_rst),
       .D0(outgoing[lane][15]), .D1(outgoing[lane][14]), .D2(outgoing[lane][13]), .D3(outgoing[lane][12]),
       .Q(lvds_data[lane])
     );
   end
 
   ODDRX2F clock_gearing (
-    .SCLK(dac_sclk), .ECLK(eclk), .RST(dac_rst), .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0), .Q(lvds_clk)
+    .SCLK(dac_sclk), .ECLK(eclk), .RST(tx_rst), .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0), .Q(lvds_clk)
   );
 
   // Status into the sample domain
@@ -307,12 +312,12 @@ module link_tx #(
   sync2 #(.WIDTH(4)) count_status (.clk(sample_clk), .rst(local_rst), .d(slips), .q(align_count));
 
   pulse_sync underflow_crossing (
-    .src_clk(dac_sclk), .src_rst(dac_rst), .src_pulse(underflow),
+    .src_clk(dac_sclk), .src_rst(tx_rst), .src_pulse(underflow),
     .dst_clk(sample_clk), .dst_rst(local_rst), .dst_pulse(underflow_seen)
   );
 
   pulse_sync fail_crossing (
-    .src_clk(dac_sclk), .src_rst(dac_rst), .src_pulse(align_fail),
+    .src_clk(dac_sclk), .src_rst(tx_rst), .src_pulse(align_fail),
     .dst_clk(sample_clk), .dst_rst(local_rst), .dst_pulse(fail_seen)
   );
 
