@@ -268,7 +268,7 @@ module solver (
 
   logic [65:0]        convert_re, convert_im;
   logic signed [7:0]  convert_log2;
-  read_tag_t          convert_tag [4];
+  read_tag_t [3:0]    convert_tag;
   logic [3:0]         convert_valid;
 
   solver_convert convert_real (
@@ -306,7 +306,7 @@ module solver (
 
   // load results pass the accumulating adder, which adds lambda on a damped diagonal
   logic [65:0]          load_im [ADD_DEPTH];
-  read_tag_t            load_tag [ADD_DEPTH];
+  read_tag_t [ADD_DEPTH-1:0] load_tag;
   logic [ADD_DEPTH-1:0] load_valid;
 
   always_ff @(posedge clk or posedge rst)
@@ -326,7 +326,7 @@ module solver (
   // issue
 
   op_t        candidate, sequenced;
-  op_t        stage [1:DEPTH];
+  op_t [DEPTH:1] stage;
   logic       issue;
   logic       l_valid [2];
   logic       y_valid;
@@ -502,17 +502,17 @@ module solver (
       kind_t kind;
       logic  slot, reciprocal_slot, first;
       first           = stage[MUL_A - 1].mul;
-      kind            = first ? stage[MUL_A - 1].kind : stage[MUL_A].kind;
+      kind            = kind_t'(first ? stage[MUL_A - 1].kind : stage[MUL_A].kind);
       slot            = first ? stage[MUL_A - 1].slot : stage[MUL_A].slot;
       reciprocal_slot = first ? stage[MUL_A - 1].reciprocal_slot : stage[MUL_A].reciprocal_slot;
       mu_shift        <= first ? stage[MUL_A - 1].shift : stage[MUL_A].shift;
       mul_first       <= first;
-      x_source        <= first ? X_READ : kind == DIAG ? X_NEXT_C : X_HELD;
+      x_source        <= x_source_t'(first ? X_READ : kind == DIAG ? X_NEXT_C : X_HELD);
       case (kind)
-        TERM:        y_source <= slot ? Y_L1 : Y_L0;
+        TERM:        y_source <= y_source_t'(slot ? Y_L1 : Y_L0);
         // the second cycle of a DIAG forms the L of two steps ahead with the reciprocal
-        DIAG:        y_source <= first ? (slot ? Y_L1 : Y_L0) : reciprocal_slot ? Y_R1 : Y_R0;
-        LMUL, SCALE: y_source <= reciprocal_slot ? Y_R1 : Y_R0;
+        DIAG:        y_source <= y_source_t'(first ? (slot ? Y_L1 : Y_L0) : reciprocal_slot ? Y_R1 : Y_R0);
+        LMUL, SCALE: y_source <= y_source_t'(reciprocal_slot ? Y_R1 : Y_R0);
         FWD, BWD:    y_source <= Y_VECTOR;
         default:     y_source <= Y_MU;
       endcase
@@ -880,7 +880,7 @@ module solver (
       base_k         <= '0;
     end else if (sequence_start_backward) begin
       // rows from n - 2 down, base_k holding the start of column row_i
-      sequence_state <= unknowns > 6'd1 ? S_ROW : S_END;
+      sequence_state <= sequence_t'(unknowns > 6'd1 ? S_ROW : S_END);
       row_i          <= unknowns - 6'd2;
       base_k         <= triangle - 10'd3;
     end else if (sequence_start_step) begin
@@ -891,14 +891,14 @@ module solver (
         S_WAIT:
           if (factor_k == unknowns) sequence_state <= S_END;
           else if (reciprocal_valid[factor_k[0]])
-            sequence_state <= factor_k == unknowns - 6'd1 ? (damped ? S_LOADY : S_NEXT) : S_LMUL_FIRST;
+            sequence_state <= sequence_t'(factor_k == unknowns - 6'd1 ? (damped ? S_LOADY : S_NEXT) : S_LMUL_FIRST);
         // a step is its TERMs, then its DIAG, which also forms the L of two steps ahead
         S_LMUL_FIRST:
           if (advance) begin
             step_j <= factor_k + 6'd1;
             base_j <= base_k + 10'(unknowns - factor_k);
             row_i  <= factor_k + 6'd2;
-            sequence_state <= factor_k + 6'd2 <= unknowns - 6'd1 ? S_LMUL : S_DIAG;
+            sequence_state <= sequence_t'(factor_k + 6'd2 <= unknowns - 6'd1 ? S_LMUL : S_DIAG);
           end
         S_LMUL: if (advance) sequence_state <= S_TERM;
         S_TERM:
@@ -909,9 +909,9 @@ module solver (
         S_DIAG:
           if (advance) begin
             if (step_j == unknowns - 6'd1) begin
-              sequence_state <= damped ? S_LOADY : S_NEXT;
+              sequence_state <= sequence_t'(damped ? S_LOADY : S_NEXT);
             end else begin
-              sequence_state <= step_j + 6'd1 == unknowns - 6'd1 ? S_DIAG : S_TERM;
+              sequence_state <= sequence_t'(step_j + 6'd1 == unknowns - 6'd1 ? S_DIAG : S_TERM);
               base_j         <= base_j + 10'(unknowns - step_j);
               step_j         <= step_j + 6'd1;
               row_i          <= step_j + 6'd2;
@@ -920,7 +920,7 @@ module solver (
         S_LOADY: if (advance) sequence_state <= S_SCALE;
         S_SCALE:
           if (advance) begin
-            sequence_state <= factor_k == unknowns - 6'd1 ? S_NEXT : S_FWD;
+            sequence_state <= sequence_t'(factor_k == unknowns - 6'd1 ? S_NEXT : S_FWD);
             row_i          <= factor_k + 6'd1;
           end
         S_FWD:
