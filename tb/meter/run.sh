@@ -1,0 +1,82 @@
+#!/usr/bin/env bash
+# Interleaved meter against the model's sums, and the runs that must fail
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+here=$root/tb/meter
+out=${METER_TB_OUT:-$root/build/meter-tb}
+jobs=${JOBS:-4}
+mkdir -p "$out"
+
+passed=0
+failed=0
+
+for tool in verilator python3 timeout; do
+  command -v "$tool" > /dev/null || { echo "FAIL tool $tool not found"; echo "0 passed, 1 failed"; exit 1; }
+done
+
+# vectors from the model, and one case again with a corrupted expected word
+cases=$(python3 "$here/meter_case.py" --list x) || { echo "FAIL case list"; echo "0 passed, 1 failed"; exit 1; }
+rm -rf "$out/cases" "$out/corrupt" "$out/logs"
+mkdir -p "$out/cases" "$out/corrupt" "$out/logs"
+printf '%s\n' $cases | xargs -P "$jobs" -I{} sh -c \
+  "python3 '$here/meter_case.py' '$out/cases' --case {} > '$out/logs/{}.vectors' 2>&1 || echo 'vectors {}' >> '$out/logs/vector-failures'"
+python3 "$here/meter_case.py" "$out/corrupt" --case steady --corrupt > "$out/logs/corrupt.vectors" 2>&1 \
+  || echo "vectors corrupt" >> "$out/logs/vector-failures"
+if [ -s "$out/logs/vector-failures" ]; then
+  sed 's/^/FAIL /' "$out/logs/vector-failures"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# testbench
+build() {
+  local name=$1 source=$2
+  rm -rf "$out/obj-$name"
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Wno-INITIALDLY -Wno-TIMESCALEMOD --top-module meter_tb \
+    -y "$root/rtl/common" -y "$root/rtl/actuator" -y "$root/rtl/adapt" -y "$root/sim/ecp5" -Mdir "$out/obj-$name" -o sim "$source" \
+    "$here/meter_tb.sv" > "$out/build-$name.log" 2>&1
+}
+build meter "$root/rtl/adapt/meter.sv" || { echo "FAIL testbench build, see $out/build-meter.log"; echo "0 passed, 1 failed"; exit 1; }
+
+# simulate NAME CASE_FOLDER BINARY: PASS or FAIL line of one case
+simulate() {
+  local name=$1 folder=$2 binary=$3
+  timeout 1200 "$binary" +case="$folder" > "$out/logs/$name.log" 2>&1
+  if grep -q "^PASS " "$out/logs/$name.log"; then
+    echo "PASS $name"
+  else
+    echo "FAIL $name, see $out/logs/$name.log"
+    grep -m4 "^FAIL run" "$out/logs/$name.log" | sed 's/^/  /'
+  fi
+}
+export -f simulate
+export out
+
+printf '%s\n' $cases | xargs -P "$jobs" -I{} bash -c \
+  'simulate {} "$out/cases/{}" "$out/obj-meter/sim" > "$out/logs/{}.result"'
+for name in $cases; do
+  cat "$out/logs/$name.result"
+  if grep -q "^PASS" "$out/logs/$name.result"; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+done
+
+# expect_fail NAME CASE_FOLDER BINARY: a run that must fail its checks, not crash
+expect_fail() {
+  local name=$1
+  simulate "$@" > "$out/logs/$name.result"
+  if grep -q "^PASS" "$out/logs/$name.result"; then
+    echo "BAD  $name passed, expected to fail"
+    failed=$((failed + 1))
+  elif grep -q "^FAIL run" "$out/logs/$name.log"; then
+    echo "ok   $name failed as expected: $(grep -m1 '^FAIL run' "$out/logs/$name.log")"
+    passed=$((passed + 1))
+  else
+    echo "BAD  $name ended without a check failing, see $out/logs/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+expect_fail corrupt-expected "$out/corrupt/steady" "$out/obj-meter/sim"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
