@@ -1,5 +1,5 @@
 #!/bin/bash
-# Four-state power-up run of dpd_top in Icarus: tb/fourstate/run.sh [--negative] [--replace FILE]...
+# Four-state power-up run of dpd_top in Icarus, with its negative run
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -39,29 +39,40 @@ grep -E ": (error:|syntax error|sorry: (unpacked|packed|\"inside\"|Array slices)
 [ $status -eq 0 ] && [ -s "$out/tb.vvp" ] || fail "build: Icarus cannot compile the design (messages above, $out/build.log)"
 echo "Icarus warnings about constant selects in always_* processes: $(grep -c 'constant selects' "$out/build.log")"
 
-# the run starts at power-up and lasts past the end of DAC link training (4,096 frames, 133 us)
-plant=""
-[ $negative -eq 1 ] && plant=+plant_x
-start=$(date +%s)
-timeout "${FOURSTATE_TIMEOUT:-900}" vvp -n "$out/tb.vvp" +run_us=150 $plant > "$out/sim.log" 2>&1
-status=$?
-[ $status -eq 124 ] && fail "time-out: vvp ran past ${FOURSTATE_TIMEOUT:-900} s"
-grep -E "^(rst_n|every|planted|NOTE)" "$out/sim.log"
-grep -E "^(PASS|FAIL) " "$out/sim.log"
-grep -qE "^[0-9]+ passed, [0-9]+ failed$" "$out/sim.log" || fail "incomplete: no count line in $out/sim.log (exit $status)"
-echo "simulation wall time $(( $(date +%s) - start )) s"
+# The run starts at power-up and lasts past the end of DAC link training (4,096 frames, 133 us). The negative
+# run plants an X on the observation select register and on the solver flag, and both must be reported.
+simulate() {
+  timeout "${FOURSTATE_TIMEOUT:-900}" vvp -n "$out/tb.vvp" +run_us=150 "$@"
+  [ $? -eq 124 ] && echo "FAIL time-out: vvp ran past ${FOURSTATE_TIMEOUT:-900} s"
+}
 
-passed=$(grep -c "^PASS " "$out/sim.log")
-failed=$(grep -c "^FAIL " "$out/sim.log")
-if [ $negative -eq 1 ]; then
-  if grep -q "^FAIL fourstate_obs_sel:" "$out/sim.log"; then
-    echo "PASS negative_fourstate: the planted X on obs_sel was reported"
-    passed=1 failed=0
+passed=0
+failed=0
+start=$(date +%s)
+if [ $negative -eq 0 ]; then
+  simulate > "$out/sim.log" 2>&1
+  grep -E "^(rst_n|every|NOTE)" "$out/sim.log"
+  grep -E "^(PASS|FAIL) " "$out/sim.log"
+  if grep -qE "^[0-9]+ passed, [0-9]+ failed$" "$out/sim.log"; then
+    passed=$(grep -c "^PASS " "$out/sim.log")
+    failed=$(grep -c "^FAIL " "$out/sim.log")
   else
-    echo "FAIL negative_fourstate: the planted X on obs_sel was not reported"
-    passed=0 failed=1
+    echo "FAIL incomplete: no count line in $out/sim.log"
+    failed=1
   fi
 fi
+
+simulate +plant_x > "$out/negative.log" 2>&1
+grep -E "^planted" "$out/negative.log"
+if grep -q "^FAIL fourstate_obs_sel:" "$out/negative.log" && grep -q "^FAIL fourstate_solver:" "$out/negative.log"; then
+  echo "PASS negative_fourstate: the planted X on obs_sel and on the solver flag were reported"
+  passed=$((passed + 1))
+else
+  echo "FAIL negative_fourstate: a planted X (obs_sel, solver flag) was not reported ($out/negative.log)"
+  failed=$((failed + 1))
+fi
+echo "simulation wall time $(( $(date +%s) - start )) s"
+
 echo "$passed passed, $failed failed"
 if [ ${#replacements[@]} -gt 0 ]; then
   echo "NOTE not a sign-off run: ${#replacements[@]} file(s) replaced"
