@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
-"""Check the routed cross-domain paths of a nextpnr report against flow/crossing_bounds.tsv.
+"""Check every routed clock crossing of a nextpnr run against its own bound in flow/crossing_bounds.tsv.
 
-nextpnr reports one path per pair of clock edges, the worst one. A pair passes when that path is within the
-tightest bound listed for the pair, which then bounds every path of the pair only because it is the worst one."""
+The crossings come from the detailed net timings of the report (--detailed-timing-report). An endpoint entry there
+carries the arrival time at that register input, which is the whole path from the launching clock edge (clock to
+output, routing and logic) without setup time and without clock insertion delay. nextpnr names the launching
+clock only once per net, so the launching registers of every endpoint are found by walking back through the
+combinational cells of the routed netlist (routed.json next to the report)."""
 
 import argparse
 import json
@@ -14,150 +17,424 @@ from timing_summary import EXPECTED
 
 ROOT = Path(__file__).resolve().parent.parent
 PINS = "pins"
+ASYNC = "<async>"
+PLANTS = ("section", "netlist", "unmatched", "unused", "bound", "clock")
+
+# Combinational arcs of the ECP5 cells as nextpnr times them, output port to input ports
+COMB_OUTPUTS = {
+    "F": ("A", "B", "C", "D", "FCI"),
+    "FCO": ("A", "B", "C", "D", "FCI"),
+    "OFX": ("A", "B", "C", "D", "M", "F1", "FXA", "FXB"),
+}
+RAMW_ARCS = {"WADO3": "A0", "WDO1": "A1", "WADO1": "B0", "WDO3": "B1",
+             "WADO2": "C0", "WDO0": "C1", "WADO0": "D0", "WDO2": "D1"}
+CLOCK_CELLS = {"DCCA", "TRELLIS_ECLKBUF", "ECLKSYNCB", "ECLKBRIDGECS", "EHXPLLL", "OSCG", "CLKDIVF"}
 
 
-def domain_of(clock):
-    """Domain name of a report clock such as 'posedge $glbnet$sample_clk', PINS for '<async>'."""
-    if clock == "<async>":
+class CheckError(Exception):
+    pass
+
+
+def domain_of(event):
+    """Domain name of a report clock event such as 'posedge $glbnet$sample_clk', PINS for '<async>'."""
+    if event == ASYNC:
         return PINS
-    match = re.fullmatch(r"(posedge|negedge) (.+)", clock)
+    match = re.fullmatch(r"(posedge|negedge) (.+)", event)
     if not match:
-        raise ValueError(f"unparsed clock {clock!r}")
+        raise CheckError(f"unparsed clock event {event!r}")
     found = [name for name, pattern in EXPECTED.items() if re.search(pattern, match.group(2))]
     if len(found) != 1:
-        raise ValueError(f"clock {clock!r} matches {found or 'no domain'}")
+        raise CheckError(f"clock {event!r} matches {found or 'no domain'}")
     return found[0]
 
 
+# Bound table
+
+class Row:
+    def __init__(self, number, source, destination, crossing, capture, launch, logic, bound, reason):
+        self.number, self.source, self.destination, self.crossing = number, source, destination, crossing
+        self.capture_pattern, self.launch_pattern, self.logic = capture, launch, logic
+        self.bound, self.reason = bound, reason
+        self.capture = re.compile(capture)
+        self.launch = re.compile("" if launch == "-" else launch)
+
+    def label(self):
+        return f"{self.source} -> {self.destination} {self.crossing} /{self.capture_pattern}/"
+
+
 def read_bounds(path):
-    bounds, problems = {}, []
+    rows, problems = [], []
+    known = set(EXPECTED) | {PINS}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
             continue
         fields = line.split("\t")
-        if len(fields) != 5:
-            problems.append(f"{path.name}:{number}: expected 5 tab-separated fields, found {len(fields)}")
+        where = f"{path.name}:{number}"
+        if len(fields) != 8:
+            problems.append(f"{where}: expected 8 tab-separated fields, found {len(fields)}")
             continue
-        source, destination, kind, bound, reason = fields
-        known = set(EXPECTED) | {PINS}
+        source, destination, crossing, capture, launch, logic, bound, reason = fields
         if source not in known or destination not in known or source == destination:
-            problems.append(f"{path.name}:{number}: bad clock pair {source} -> {destination}")
+            problems.append(f"{where}: bad clock pair {source} -> {destination}")
+            continue
+        if logic not in ("flag", "allowed"):
+            problems.append(f"{where}: logic must be flag or allowed, not {logic!r}")
             continue
         try:
-            value = float(bound)
+            rows.append(Row(number, source, destination, crossing, capture, launch, logic, float(bound), reason))
         except ValueError:
-            problems.append(f"{path.name}:{number}: bound {bound!r} is not a number")
-            continue
-        if (source, destination) in bounds:
-            problems.append(f"{path.name}:{number}: pair {source} -> {destination} listed twice")
-            continue
-        bounds[(source, destination)] = (value, kind, reason)
-    if not bounds:
+            problems.append(f"{where}: bound {bound!r} is not a number")
+        except re.error as error:
+            problems.append(f"{where}: bad pattern: {error}")
+    if not rows:
         problems.append(f"{path}: no bounds")
-    return bounds, problems
+    return rows, problems
 
 
-def path_delay(path):
-    return sum(step["delay"] for step in path)
+# Routed netlist
 
+class Netlist:
+    """Drivers and clocks of the routed netlist that nextpnr wrote with --write."""
 
-def endpoint(path, index):
-    step = path[index]
-    side = step["from"] if index == 0 else step["to"]
-    return f"{side.get('cell', '?')}.{side.get('port', '?')}"
+    def __init__(self, path, clock_events):
+        module = json.loads(path.read_text())["modules"]
+        if len(module) != 1:
+            raise CheckError(f"{path}: expected one module, found {len(module)}")
+        top = next(iter(module.values()))
+        self.cells = top["cells"]
+        self.driver = {}
+        for name, cell in self.cells.items():
+            for port, bits in cell["connections"].items():
+                if cell["port_directions"].get(port) == "output":
+                    for bit in bits:
+                        self.driver[bit] = (name, port)
+        for name, port in top.get("ports", {}).items():
+            if port["direction"] == "input":
+                for bit in port["bits"]:
+                    self.driver.setdefault(bit, (f"$port${name}", "O"))
 
+        # Clock nets by the names that the report uses for them
+        clock_names = {re.fullmatch(r"(?:posedge|negedge) (.+)", event).group(1)
+                       for event in clock_events if event != ASYNC}
+        self.clock_of_bit = {}
+        for name, net in top["netnames"].items():
+            if name in clock_names:
+                for bit in net["bits"]:
+                    self.clock_of_bit[bit] = name
+        missing = clock_names - set(self.clock_of_bit.values())
+        if missing:
+            raise CheckError(f"{path}: clock nets {sorted(missing)} of the report are not in the netlist")
+        self.memo, self.visiting = {}, set()
 
-def single_nets(report):
-    """Cross-domain nets of the detailed report (--detailed-timing-report), by pair, worst routing delay first."""
-    nets = {}
-    for net in report.get("detailed_net_timings", []):
-        try:
-            source = domain_of(net["event"])
-        except ValueError:
-            continue
-        for sink in net.get("endpoints", []):
-            try:
-                destination = domain_of(sink["event"])
-            except ValueError:
+    def sources(self, cell):
+        """RTL files of a cell, which name its module when synthesis has renamed the cell."""
+        if cell.startswith("$port$"):
+            return ""
+        source = self.cells[cell].get("attributes", {}).get("src", "")
+        return " ".join(sorted({entry.split(":")[0] for entry in source.split("|") if entry.startswith("rtl/")}))
+
+    def input_bit(self, cell, port):
+        bits = self.cells[cell]["connections"].get(port, [])
+        return bits[0] if bits and isinstance(bits[0], int) else None
+
+    def clock_event(self, cell, clock_port, inverted=False):
+        bit = self.input_bit(cell, clock_port)
+        if bit not in self.clock_of_bit:
+            raise CheckError(f"{cell}.{clock_port} is clocked by a net that the report does not name")
+        return f"{'negedge' if inverted else 'posedge'} {self.clock_of_bit[bit]}"
+
+    def arcs(self, cell, port):
+        """('start', event) for a launching output, ('comb', input ports) for a combinational one."""
+        if cell.startswith("$port$"):
+            return "start", ASYNC
+        info = self.cells[cell]
+        kind, parameters = info["type"], info["parameters"]
+        connected = {name for name, bits in info["connections"].items() if bits and isinstance(bits[0], int)}
+        if kind == "TRELLIS_FF":
+            return "start", self.clock_event(cell, "CLK", parameters.get("CLKMUX") == "INV")
+        if kind == "TRELLIS_IO":
+            return "start", ASYNC
+        if kind == "IOLOGIC":
+            return "start", self.clock_event(cell, "CLK")
+        if kind == "DP16KD":
+            half = re.fullmatch(r"DO([AB])\d+", port)
+            if not half:
+                raise CheckError(f"{cell}.{port}: unexpected DP16KD output")
+            pseudo_dual = int(str(parameters.get("DATA_WIDTH_A", "0")).strip() or "0", 2) == 36
+            clock = "CLKB" if pseudo_dual else f"CLK{half.group(1)}"
+            return "start", self.clock_event(cell, clock, parameters.get(f"{clock}MUX") == "INV")
+        if kind == "MULT18X18D":
+            clocks = [name for name in ("CLK0", "CLK1", "CLK2", "CLK3") if name in connected]
+            if clocks:
+                return "start", self.clock_event(cell, clocks[0])
+            return "comb", tuple(name for name in connected if re.fullmatch(r"[AB]\d+", name))
+        if kind == "TRELLIS_COMB":
+            if port == "F" and not connected & {"A", "B", "C", "D", "FCI"}:
+                return "comb", ()
+            return "comb", tuple(name for name in COMB_OUTPUTS.get(port, ()) if name in connected)
+        if kind == "TRELLIS_RAMW":
+            return "comb", tuple(name for name in (RAMW_ARCS.get(port),) if name in connected)
+        if kind in CLOCK_CELLS:
+            return "comb", ()
+        raise CheckError(f"{cell}: cell type {kind} is not modelled")
+
+    def events_at(self, node):
+        """Clock events that launch a path into this output (cell, port), memoized."""
+        stack = [node]
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
                 continue
-            if source != destination:
-                nets.setdefault((source, destination), []).append(
-                    (max(sink["delay"]), f"{net['driver']}.{net['port']}", f"{sink['cell']}.{sink['port']}"))
-    return {key: sorted(value, reverse=True) for key, value in nets.items()}
+            kind, value = self.arcs(*current)
+            if kind == "start":
+                self.memo[current] = frozenset((value,))
+                stack.pop()
+                continue
+            inputs = [self.driver[bit] for bit in (self.input_bit(current[0], port) for port in value)
+                      if bit in self.driver]
+            pending = [other for other in inputs if other not in self.memo]
+            if pending and current not in self.visiting:
+                self.visiting.add(current)
+                stack.extend(pending)
+                continue
+            self.memo[current] = frozenset().union(*(self.memo.get(other, frozenset()) for other in inputs))
+            stack.pop()
+        return self.memo[node]
+
+    def launch_events(self, bit):
+        return self.events_at(self.driver[bit]) if bit in self.driver else frozenset()
+
+    def cone(self, bit, event):
+        """Launching cells of one clock event behind this net, and the combinational cells on those paths."""
+        launchers, logic, seen = set(), set(), set()
+        stack = [self.driver[bit]] if bit in self.driver else []
+        while stack:
+            node = stack.pop()
+            if node in seen or event not in self.events_at(node):
+                continue
+            seen.add(node)
+            kind, value = self.arcs(*node)
+            if kind == "start":
+                launchers.add(node[0])
+                continue
+            logic.add(node[0])
+            stack.extend(self.driver[b] for b in (self.input_bit(node[0], p) for p in value) if b in self.driver)
+        return sorted(launchers), sorted(logic)
 
 
-def check(report_path, bounds):
-    problems, rows = [], []
-    if not report_path.is_file():
-        return [f"no report {report_path}"], rows, {}
-    report = json.loads(report_path.read_text())
-    if "critical_paths" not in report:
-        return [f"{report_path}: no critical_paths section"], rows, {}
+# Crossings of one routed run
 
+class Crossing:
+    def __init__(self, source, destination, cell, port, delay, how):
+        self.source, self.destination, self.cell, self.port = source, destination, cell, port
+        self.delay, self.how = delay, how
+        self.launchers, self.launch, self.logic, self.mixed, self.capture, self.row = [], [], [], False, "", None
+
+    def endpoint(self):
+        return f"{self.cell}.{self.port}"
+
+
+def worst_paths(report):
+    """Arrival at the endpoint of the worst path of each pair of clock events, without its setup time."""
     worst = {}
-    for entry in report["critical_paths"]:
-        try:
-            source, destination = domain_of(entry["from"]), domain_of(entry["to"])
-        except (KeyError, ValueError) as error:
-            problems.append(f"{report_path}: {error}")
+    for entry in report.get("critical_paths", []):
+        steps = entry.get("path") or []
+        if entry["from"] == entry["to"] or not steps:
             continue
-        if source == destination or not entry.get("path"):
-            continue
-        delay = path_delay(entry["path"])
-        key = (source, destination)
-        if key not in worst or delay > worst[key][0]:
-            worst[key] = (delay, entry)
+        if any(step["type"] == "setup" and step["delay"] < 0 for step in steps):
+            raise CheckError(f"negative setup time on the path from {entry['from']} to {entry['to']}")
+        arrival = sum(step["delay"] for step in steps if step["type"] != "setup")
+        end = steps[-1]["to"]
+        worst[(entry["from"], entry["to"])] = (end["cell"], end["port"], arrival,
+                                                sum(step["delay"] for step in steps))
+    return worst
 
-    for key in sorted(set(worst) | set(bounds)):
-        source, destination = key
-        if key not in bounds:
-            problems.append(f"{source} -> {destination}: reported ({worst[key][0]:.3f} ns) but has no bound")
+
+def arrivals(cell, port, event, delays, launches, worst):
+    """Arrival of each launching clock event at one endpoint, and how it was found.
+
+    The report lists one arrival per launching clock but names the clock only once per net. A single arrival is
+    its clock's. Otherwise an arrival is known where the worst path of its pair of clocks ends at this endpoint,
+    and a last unknown one is what remains. Any other is bounded by the worst path of its pair, whose setup time
+    is never negative, and by the latest arrival that is left."""
+    if len(launches) == 1:
+        return {next(iter(launches)): (delays[0], "net")}
+    found, left = {}, list(delays)
+    for launch in launches:
+        path = worst.get((launch, event))
+        if path and path[:2] == (cell, port):
+            found[launch] = (path[2], "path")
+            close = [value for value in left if abs(value - path[2]) < 1e-6]
+            if close:
+                left.remove(close[0])
+    unknown = [launch for launch in launches if launch not in found]
+    if len(unknown) == 1 and len(left) == 1:
+        found[unknown[0]] = (left[0], "left")
+    else:
+        for launch in unknown:
+            limit = max(left or delays)
+            if (launch, event) in worst:
+                limit = min(limit, worst[(launch, event)][3])
+            found[launch] = (limit, "bound")
+    return found
+
+
+def find_crossings(report, netlist):
+    """Every endpoint that a path from another domain reaches, with the worst arrival of that path."""
+    endpoints = {}
+    for net in report["detailed_net_timings"]:
+        for sink in net.get("endpoints", []):
+            entry = endpoints.setdefault((sink["cell"], sink["port"], sink["event"]), [])
+            entry.append(sink["delay"][1])
+    worst = worst_paths(report)
+
+    crossings, problems = [], []
+    for (cell, port, event), delays in endpoints.items():
+        destination = domain_of(event)
+        if cell not in netlist.cells:
+            problems.append(f"{cell}: endpoint of the report is not in the netlist")
             continue
-        bound, kind, _ = bounds[key]
-        if key not in worst:
-            problems.append(f"{source} -> {destination}: listed ({kind}) but missing from the report")
+        bit = netlist.input_bit(cell, port)
+        launches = netlist.launch_events(bit)
+        if len(launches) != len(delays):
+            problems.append(f"{cell}.{port}: {len(delays)} arrivals in the report, {len(launches)} launching "
+                            f"clocks in the netlist")
             continue
-        delay, entry = worst[key]
-        verdict = "pass" if delay <= bound else "FAIL"
-        if verdict == "FAIL":
-            problems.append(f"{source} -> {destination}: {delay:.3f} ns over the {bound:.2f} ns bound ({kind})")
-        rows.append((source, destination, delay, bound, verdict, endpoint(entry["path"], 0),
-                     endpoint(entry["path"], -1)))
-    return problems, rows, single_nets(report)
+        domains = {domain_of(launch) for launch in launches}
+        if domains == {destination}:
+            continue
+        times = arrivals(cell, port, event, delays, launches, worst)
+        for source in sorted(domains - {destination}):
+            mine = [launch for launch in launches if domain_of(launch) == source]
+            delay, how = max(times[launch] for launch in mine)
+            crossing = Crossing(source, destination, cell, port, delay, how)
+            for launch in mine:
+                launchers, logic = netlist.cone(bit, launch)
+                crossing.launchers += launchers
+                crossing.logic += logic
+            crossing.logic = sorted(set(crossing.logic))
+            crossing.mixed = destination in domains
+            crossing.capture = f"{cell}.{port} {netlist.sources(cell)}".rstrip()
+            crossing.launch = [f"{name} {netlist.sources(name)}".rstrip() for name in crossing.launchers]
+            crossings.append(crossing)
+    return crossings, problems
+
+
+def check(report_path, rows, plant=None):
+    if not report_path.is_file():
+        raise CheckError(f"no report {report_path}")
+    report = json.loads(report_path.read_text())
+    if plant == "section":
+        report.pop("detailed_net_timings", None)
+    if "detailed_net_timings" not in report:
+        raise CheckError(f"{report_path}: no detailed_net_timings section (run nextpnr with --detailed-timing-report)")
+    if plant == "clock":
+        report["detailed_net_timings"][0]["endpoints"][0]["event"] = "posedge $glbnet$spare_clk"
+
+    netlist_path = report_path.with_name("routed.json")
+    if plant == "netlist":
+        netlist_path = report_path.with_name("missing-routed.json")
+    if not netlist_path.is_file():
+        raise CheckError(f"no routed netlist {netlist_path}")
+    events = {net["event"] for net in report["detailed_net_timings"]}
+    events |= {sink["event"] for net in report["detailed_net_timings"] for sink in net.get("endpoints", [])}
+    for event in events:
+        domain_of(event)
+    netlist = Netlist(netlist_path, events)
+
+    crossings, problems = find_crossings(report, netlist)
+    for crossing in crossings:
+        for row in rows:
+            if (row.source, row.destination) == (crossing.source, crossing.destination) \
+                    and row.capture.search(crossing.capture) \
+                    and all(row.launch.search(launcher) for launcher in crossing.launch):
+                crossing.row = row
+                break
+        if crossing.row is None:
+            problems.append(f"{crossing.source} -> {crossing.destination} {crossing.endpoint()} "
+                            f"({crossing.delay:.3f} ns from {', '.join(crossing.launchers[:2])}) matches no row")
+        elif crossing.delay > crossing.row.bound:
+            problems.append(f"{crossing.source} -> {crossing.destination} {crossing.endpoint()}: "
+                            f"{crossing.delay:.3f} ns ({crossing.how}) over the {crossing.row.bound:.3f} ns "
+                            f"bound of {crossing.row.crossing}")
+    for row in rows:
+        if not any(crossing.row is row for crossing in crossings):
+            problems.append(f"row {row.number} ({row.label()}) matches no crossing")
+    return crossings, problems
+
+
+def plant_rows(rows, plant):
+    if plant == "unmatched":
+        return rows[1:]
+    if plant == "unused":
+        return rows + [Row(0, "ctrl_clk", "sample_clk", "planted", "no_such_cell", "-", "flag", 10.0, "planted")]
+    if plant == "bound":
+        first = rows[0]
+        return [Row(first.number, first.source, first.destination, first.crossing, first.capture_pattern,
+                    first.launch_pattern, first.logic, 0.1, first.reason)] + rows[1:]
+    return rows
+
+
+def print_run(report, crossings, problems, rows):
+    print(f"## {report}")
+    print("| row | source | destination | crossing | endpoints | worst (ns) | bound (ns) | verdict | worst endpoint |")
+    print("|---|---|---|---|---|---|---|---|---|")
+    for row in rows:
+        matched = [c for c in crossings if c.row is row]
+        if not matched:
+            print(f"| {row.number} | {row.source} | {row.destination} | {row.crossing} | 0 | | "
+                  f"{row.bound:.3f} | FAIL | |")
+            continue
+        worst = max(matched, key=lambda c: c.delay)
+        verdict = "pass" if worst.delay <= row.bound else "FAIL"
+        print(f"| {row.number} | {row.source} | {row.destination} | {row.crossing} | {len(matched)} | "
+              f"{worst.delay:.3f} {worst.how} | {row.bound:.3f} | {verdict} | {worst.endpoint()[:70]} |")
+
+    # A LUT in front of a synchronizer can glitch when its inputs change together, and the glitch can be sampled
+    flagged = [c for c in crossings if c.logic and c.row and c.row.logic == "flag"]
+    for row in rows:
+        mine = sorted((c for c in flagged if c.row is row), key=lambda c: c.cell)
+        if mine:
+            mixed = sum(c.mixed for c in mine)
+            print(f"FLAG logic in front of {len(mine)} endpoints of row {row.number} ({row.source} -> "
+                  f"{row.destination} {row.crossing}), {mixed} with destination-domain inputs: "
+                  f"{', '.join(c.endpoint() for c in mine[:3])[:160]}")
+    for problem in problems:
+        print(f"FAIL {problem}")
+    print(f"{len(crossings)} crossing endpoints, {len(flagged)} with logic in front of a synchronizer, "
+          f"crossings {'FAILED' if problems else 'within bounds'}\n")
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("reports", nargs="+", type=Path, help="nextpnr --report JSON files of routed runs")
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("reports", nargs="+", type=Path, help="nextpnr --report JSON files with routed.json beside")
     parser.add_argument("--bounds", type=Path, default=ROOT / "flow/crossing_bounds.tsv")
+    parser.add_argument("--plant", choices=PLANTS, help="corrupt the inputs in memory; the check must then fail")
+    parser.add_argument("--list", action="store_true", help="print every crossing endpoint")
     args = parser.parse_args()
 
     if not args.bounds.is_file():
         print(f"FAIL no bound table {args.bounds}")
         return 1
-    bounds, table_problems = read_bounds(args.bounds)
+    rows, table_problems = read_bounds(args.bounds)
     failed = bool(table_problems)
     for problem in table_problems:
         print(f"FAIL {problem}")
+    rows = plant_rows(rows, args.plant)
 
     for report in args.reports:
-        problems, rows, nets = check(report, bounds)
-        print(f"## {report}")
-        print("| source | destination | worst path (ns) | bound (ns) | verdict | from | to |")
-        print("|---|---|---|---|---|---|---|")
-        for source, destination, delay, bound, verdict, start, end in rows:
-            print(f"| {source} | {destination} | {delay:.3f} | {bound:.2f} | {verdict} | {start[:60]} | {end[:60]} |")
-        for problem in problems:
-            print(f"FAIL {problem}")
-
-        # Routing delays of the single-net crossings in each failing pair, to show which crossing the worst path
-        # belongs to. They inform only and change no verdict.
-        for source, destination, _, bound, verdict, _, _ in rows:
-            if verdict == "FAIL" and (source, destination) in nets:
-                print(f"nets from {source} to {destination}, routing delay only, bound {bound:.2f} ns:")
-                for delay, driver, sink in nets[(source, destination)][:8]:
-                    print(f"  {delay:.3f} ns  {driver[:70]} -> {sink[:70]}")
-        print("crossings", "FAILED" if problems else "within bounds", "\n")
+        try:
+            crossings, problems = check(report, rows, args.plant)
+        except (CheckError, KeyError, ValueError, json.JSONDecodeError) as error:
+            print(f"## {report}\nFAIL {error}\ncrossings FAILED\n")
+            failed = True
+            continue
+        if args.list:
+            for c in sorted(crossings, key=lambda c: (c.source, c.destination, c.cell, c.port)):
+                print(f"{c.source}\t{c.destination}\t{c.delay:.3f}\t{c.how}\t{len(c.logic)}\t{c.capture}\t"
+                      f"{' | '.join(sorted(set(c.launch))[:4])}\t{c.row.number if c.row else ''}")
+        print_run(report, crossings, problems, rows)
         failed |= bool(problems)
     return 1 if failed else 0
 
