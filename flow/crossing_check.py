@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Check every routed clock crossing of a nextpnr run against its own bound in flow/crossing_bounds.tsv.
-
-The crossings come from the detailed net timings of the report (--detailed-timing-report). An endpoint entry there
-carries the arrival time at that register input, which is the whole path from the launching clock edge (clock to
-output, routing and logic) without setup time and without clock insertion delay. nextpnr names the launching
-clock only once per net, so the launching registers of every endpoint are found by walking back through the
-combinational cells of the routed netlist (routed.json next to the report)."""
+"""Check every routed clock crossing of a nextpnr run against its own row of flow/crossing_bounds.tsv."""
 
 import argparse
 import json
@@ -266,8 +260,10 @@ def arrivals(cell, port, event, delays, launches, worst):
         if path and path[:2] == (cell, port):
             found[launch] = (path[2], "path")
             close = [value for value in left if abs(value - path[2]) < 1e-6]
-            if close:
-                left.remove(close[0])
+            if not close:
+                raise CheckError(f"{cell}.{port}: the worst path from {launch} arrives at {path[2]:.3f} ns, "
+                                 f"which is not among its arrivals {delays}")
+            left.remove(close[0])
     unknown = [launch for launch in launches if launch not in found]
     if len(unknown) == 1 and len(left) == 1:
         found[unknown[0]] = (left[0], "left")
@@ -282,6 +278,8 @@ def arrivals(cell, port, event, delays, launches, worst):
 
 def find_crossings(report, netlist):
     """Every endpoint that a path from another domain reaches, with the worst arrival of that path."""
+    # The delay of an endpoint is its arrival time, the whole path from the launching clock edge through every
+    # LUT to this input, without setup time and without clock insertion delay.
     endpoints = {}
     for net in report["detailed_net_timings"]:
         for sink in net.get("endpoints", []):
@@ -343,6 +341,8 @@ def check(report_path, rows, plant=None):
         domain_of(event)
     netlist = Netlist(netlist_path, events)
 
+    # The first row of the pair whose capture pattern matches the capturing cell and whose launch pattern matches
+    # every launching cell takes the crossing
     crossings, problems = find_crossings(report, netlist)
     for crossing in crossings:
         for row in rows:

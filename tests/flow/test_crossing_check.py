@@ -1,0 +1,219 @@
+"""Tests of flow/crossing_check.py on a small routed design written here."""
+
+import json
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[2]
+CHECKER = ROOT / "flow/crossing_check.py"
+CTRL = "posedge $glbnet$ctrl_clk"
+SAMPLE = "posedge $glbnet$sample_clk"
+ASYNC = "<async>"
+
+BOUNDS = [
+    ("ctrl_clk", "sample_clk", "config_sync words", r"\.M rtl/ctrl/config_sync\.sv$", r" rtl/ctrl/config_sync\.sv$",
+     "flag", "10.85", "held word"),
+    ("ctrl_clk", "sample_clk", "sync2", r" rtl/common/sync2\.sv$", "-", "flag", "10.85", "one sample period"),
+    ("pins", "sample_clk", "rst_n", r"\.LSR rtl/common/reset_sync\.sv$", r"^rst_n\$tr_io$", "flag", "10.85",
+     "one sample period"),
+]
+
+
+def flop(clock_bit, inputs, output, source):
+    connections = {"CLK": [clock_bit], "Q": [output], **inputs}
+    directions = {name: "input" for name in connections}
+    directions["Q"] = "output"
+    return {"type": "TRELLIS_FF", "parameters": {"CLKMUX": "CLK"}, "attributes": {"src": source},
+            "port_directions": directions, "connections": connections}
+
+
+def lut(inputs, output):
+    connections = {"F": [output], **inputs}
+    directions = {name: "input" for name in inputs}
+    directions["F"] = "output"
+    return {"type": "TRELLIS_COMB", "parameters": {"MODE": "LOGIC"}, "attributes": {},
+            "port_directions": directions, "connections": connections}
+
+
+def design():
+    """Netlist and report of four crossings into the sample domain.
+
+    A configuration word (hold to word) and a flag (flag to flag_sync.meta) cross directly. gated_sync.meta takes a
+    LUT of a ctrl register and a sample register, so it has two arrivals. rst_n reaches a reset synchronizer."""
+    ctrl, sample = 1, 2
+    cells = {
+        "hold": flop(ctrl, {"DI": [20]}, 10, "rtl/ctrl/config_sync.sv:40.3"),
+        "word": flop(sample, {"M": [10]}, 11, "rtl/ctrl/config_sync.sv:60.3"),
+        "flag": flop(ctrl, {"DI": [21]}, 12, "rtl/ctrl/ctrl_regs.sv:80.3"),
+        "flag_sync.meta": flop(sample, {"M": [12]}, 13, "rtl/common/sync2.sv:12.5"),
+        "level": flop(ctrl, {"DI": [22]}, 14, "rtl/ctrl/ctrl_regs.sv:90.3"),
+        "local": flop(sample, {"DI": [23]}, 15, "rtl/ctrl/protection.sv:30.3"),
+        "mix": lut({"A": [14], "B": [15]}, 16),
+        "gated_sync.meta": flop(sample, {"DI": [16]}, 17, "rtl/common/sync2.sv:12.5"),
+        "rst_n$tr_io": {"type": "TRELLIS_IO", "parameters": {}, "attributes": {},
+                        "port_directions": {"O": "output"}, "connections": {"O": [18]}},
+        "reset.chain": flop(sample, {"LSR": [18], "DI": [19]}, 24, "rtl/common/reset_sync.sv:14.3"),
+    }
+    netlist = {"modules": {"top": {
+        "ports": {}, "cells": cells,
+        "netnames": {"$glbnet$ctrl_clk": {"bits": [ctrl]}, "$glbnet$sample_clk": {"bits": [sample]}}}}}
+
+    def net(name, driver, event, *sinks):
+        return {"net": name, "driver": driver, "port": "Q", "event": event, "sources": [],
+                "endpoints": [{"cell": cell, "port": port, "event": SAMPLE, "delay": [delay - 0.3, delay]}
+                              for cell, port, delay in sinks]}
+
+    def path(start, arrival, cell, port):
+        return {"from": start, "to": SAMPLE, "path": [
+            {"type": "clk-to-q", "delay": 0.4, "from": {"cell": "x", "port": "Q"}, "to": {"cell": "x", "port": "Q"}},
+            {"type": "routing", "delay": arrival - 0.4, "from": {"cell": "x", "port": "Q"},
+             "to": {"cell": cell, "port": port}},
+            {"type": "setup", "delay": 0.0, "from": {"cell": cell, "port": port}, "to": {"cell": cell, "port": port}}]}
+
+    # The LUT output carries both clocks, so gated_sync.meta has two arrivals under the ctrl event of its net
+    report = {
+        "fmax": {},
+        "critical_paths": [path(CTRL, 4.2, "gated_sync.meta", "DI"), path(ASYNC, 6.0, "reset.chain", "LSR")],
+        "detailed_net_timings": [
+            net("hold", "hold", CTRL, ("word", "M", 3.1)),
+            net("flag", "flag", CTRL, ("flag_sync.meta", "M", 1.2)),
+            net("mix", "mix", CTRL, ("gated_sync.meta", "DI", 4.2), ("gated_sync.meta", "DI", 2.5)),
+            net("rst_n", "rst_n$tr_io", ASYNC, ("reset.chain", "LSR", 6.0)),
+        ],
+    }
+    return netlist, report
+
+
+def write_case(folder, netlist, report, rows=BOUNDS):
+    run = folder / "seed1"
+    run.mkdir(parents=True, exist_ok=True)
+    (run / "routed.json").write_text(json.dumps(netlist))
+    (run / "report.json").write_text(json.dumps(report))
+    bounds = folder / "bounds.tsv"
+    bounds.write_text("# source\tdestination\tcrossing\tcapture\tlaunch\tlogic\tbound_ns\treason\n"
+                      + "".join("\t".join(row) + "\n" for row in rows))
+    return run / "report.json", bounds
+
+
+def run_checker(report, bounds, *options):
+    result = subprocess.run([sys.executable, str(CHECKER), str(report), "--bounds", str(bounds), *options],
+                            capture_output=True, text=True, timeout=60)
+    return result.returncode, result.stdout + result.stderr
+
+
+@pytest.fixture
+def case(tmp_path):
+    netlist, report = design()
+    return write_case(tmp_path, netlist, report)
+
+
+def test_good_design_passes(case):
+    code, output = run_checker(*case)
+    assert code == 0, output
+    assert "4 crossing endpoints" in output
+    assert "crossings within bounds" in output
+
+
+def test_shared_arrival_taken_from_worst_path(case):
+    code, output = run_checker(*case, "--list")
+    assert code == 0, output
+    line = next(row for row in output.splitlines() if row.startswith("ctrl_clk\tsample_clk\t")
+                and "gated_sync.meta.DI" in row)
+    assert line.split("\t")[2:4] == ["4.200", "path"]
+
+
+def test_logic_in_front_of_synchronizer_is_flagged(case):
+    code, output = run_checker(*case)
+    assert code == 0, output
+    flags = [line for line in output.splitlines() if line.startswith("FLAG")]
+    assert len(flags) == 1, output
+    assert "gated_sync.meta.DI" in flags[0] and "1 with destination-domain inputs" in flags[0]
+
+
+def test_missing_section_fails(tmp_path):
+    netlist, report = design()
+    del report["detailed_net_timings"]
+    code, output = run_checker(*write_case(tmp_path, netlist, report))
+    assert code == 1
+    assert "no detailed_net_timings section" in output
+
+
+def test_missing_netlist_fails(case):
+    report, bounds = case
+    report.with_name("routed.json").unlink()
+    code, output = run_checker(report, bounds)
+    assert code == 1
+    assert "no routed netlist" in output
+
+
+def test_unmatched_crossing_fails(tmp_path):
+    netlist, report = design()
+    rows = [row for row in BOUNDS if row[2] != "sync2"]
+    code, output = run_checker(*write_case(tmp_path, netlist, report, rows))
+    assert code == 1
+    assert "flag_sync.meta.M (1.200 ns from flag) matches no row" in output
+
+
+def test_row_matching_nothing_fails(tmp_path):
+    netlist, report = design()
+    rows = BOUNDS + [("ctrl_clk", "sample_clk", "spare", r"^spare\.", "-", "flag", "10.85", "unused")]
+    code, output = run_checker(*write_case(tmp_path, netlist, report, rows))
+    assert code == 1
+    assert "row 5 (ctrl_clk -> sample_clk spare" in output and "matches no crossing" in output
+
+
+def test_lowered_bound_fails(tmp_path):
+    netlist, report = design()
+    rows = [row[:6] + ("4.00",) + row[7:] if row[2] == "sync2" else row for row in BOUNDS]
+    code, output = run_checker(*write_case(tmp_path, netlist, report, rows))
+    assert code == 1
+    assert "gated_sync.meta.DI: 4.200 ns (path) over the 4.000 ns bound of sync2" in output
+
+
+def test_unknown_clock_in_report_fails(tmp_path):
+    netlist, report = design()
+    report["detailed_net_timings"][0]["endpoints"][0]["event"] = "posedge $glbnet$spare_clk"
+    code, output = run_checker(*write_case(tmp_path, netlist, report))
+    assert code == 1
+    assert "spare_clk' matches no domain" in output
+
+
+def test_unknown_clock_in_table_fails(tmp_path):
+    netlist, report = design()
+    rows = BOUNDS + [("spare_clk", "sample_clk", "spare", ".", "-", "flag", "10.85", "unknown clock")]
+    code, output = run_checker(*write_case(tmp_path, netlist, report, rows))
+    assert code == 1
+    assert "bad clock pair spare_clk -> sample_clk" in output
+
+
+def test_report_and_netlist_disagreeing_fails(tmp_path):
+    netlist, report = design()
+    report["detailed_net_timings"][1]["endpoints"].append(dict(report["detailed_net_timings"][1]["endpoints"][0]))
+    code, output = run_checker(*write_case(tmp_path, netlist, report))
+    assert code == 1
+    assert "flag_sync.meta.M: 2 arrivals in the report, 1 launching clocks in the netlist" in output
+
+
+def test_unmodelled_cell_fails(tmp_path):
+    netlist, report = design()
+    netlist["modules"]["top"]["cells"]["mix"]["type"] = "ALU54B"
+    code, output = run_checker(*write_case(tmp_path, netlist, report))
+    assert code == 1
+    assert "cell type ALU54B is not modelled" in output
+
+
+@pytest.mark.parametrize("plant, message", [
+    ("section", "no detailed_net_timings section"),
+    ("netlist", "no routed netlist"),
+    ("unmatched", "matches no row"),
+    ("unused", "matches no crossing"),
+    ("bound", "over the 0.100 ns bound"),
+    ("clock", "matches no domain"),
+])
+def test_planted_faults_fail(case, plant, message):
+    code, output = run_checker(*case, "--plant", plant)
+    assert code == 1, output
+    assert message in output
