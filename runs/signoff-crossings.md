@@ -1,72 +1,115 @@
 # Clock crossings against their routed delays
 
-Every crossing of the clock plan and of the link blocks' crossing list must be bounded in the routed design.
-flow/crossing_check.py reads the `critical_paths` section of a nextpnr `--report` file, takes every group whose
-source and destination clocks belong to different domains (pins count as a domain of their own, `<async>` in the
-report), and compares its path delay with flow/crossing_bounds.tsv. The table has one row per pair of domains,
-with the synchronizers that the pair contains and the tightest bound among them. A pair that the report has and
-the table lacks fails, as does a listed pair that the report lacks.
+flow/crossing_check.py now checks each crossing on its own. It reads the `detailed_net_timings` section that
+flow/pnr.sh asks nextpnr for (`--detailed-timing-report`) and the routed netlist beside it (`routed.json`). An
+endpoint entry of that section gives, for one register or pad input, a `[min, max]` pair per launching clock.
+We read nextpnr's report writer and timing analyser to find what the pair is: it is the arrival time at that
+input, summed from the clock-to-output of the launching register through every routing hop and LUT, with no
+setup time and no clock insertion delay. So the maximum is the whole path delay, and no walk through the logic
+is needed to get it. Summing the segments of every cross-domain path in `critical_paths` (setup left out) gave
+the endpoint's value to the picosecond on all 36 such paths of f6a4927 seed 1.
 
-nextpnr reports one path per pair of clock edges, the worst one, and nextpnr 0.11.1 writes these cross-domain
-groups without any extra option. A pair that passes is therefore bounded for every one of its paths, but only
-because the reported path is the worst one. A pair that fails has at least one path over the tightest bound, and
-the report does not say whether the paths of the crossing with that bound are among them.
+The walk back through the netlist is still needed for two other reasons. The report names the launching clock
+once per net, from the first arrival of its first endpoint, so an input behind a LUT that mixes domains has
+several arrivals and only one is labelled. The checker therefore finds the launching registers of every
+endpoint by walking back through the combinational cells (LUT, carry, LUT RAM write ports, unregistered
+multipliers, as nextpnr times them) and requires as many launching clocks as the report has arrivals. Where an
+endpoint has more than one, an arrival is known when the worst path of its pair of clocks ends there, and a last
+one is what remains. Otherwise the latest remaining arrival, capped by the pair's worst path, is taken as an
+upper bound. The output marks each figure `net`, `path`, `left` or `bound`. The walk also names the LUTs between
+the domains.
 
-    python3 flow/crossing_check.py /var/cache/snezka-dpd/runs/src-4a4a609/build/top/seed1/report.json
+flow/crossing_bounds.tsv has 69 rows, keyed by source and destination domain and two patterns. The capture
+pattern is matched against `cell.port` of the capturing input followed by the RTL files of its `src` attribute,
+because synthesis renames many flops after a neighbouring net (the delivered words of config_sync appear as
+`aligner.line.0.2_DOB8_..._TRELLIS_FF_Q_1`, with `rtl/ctrl/config_sync.sv` as source). The launch pattern must
+match every launching register of that source domain (`-` matches any). The first matching row takes the crossing.
+A crossing that matches no row fails, and so does a row that matches nothing. A row marked `flag` expects no
+logic in front of its first flop, so a LUT there is listed. A row marked `allowed` covers held words that are
+decoded only under their synchronized qualifier (bus crossing access and response, capture settings and result,
+event vectors).
+
+    python3 flow/crossing_check.py RUN/build/top/seed1/report.json [more reports]
+    python3 -m pytest -q tests/flow
 
 ## Results
 
-Two routed runs were read: seed 1 of commit 4a4a609 (the first routed run of a committed tree) and seed 2 of the
-first whole-top run (runs/pnr-first.md, a locally patched tree). Pairs within their bounds are summarized.
+Five routed whole-top runs were read: seeds 1 to 4 of f6a4927 and seeds 1 and 2 of 2097c56. Each has 1,901
+crossing endpoints, all matched, and every row matches at least one of them. The route of 6ae359c had not
+finished routing when this was written. The rows that fail on at least one run:
 
-| pair | bound (ns) | 4a4a609 seed 1 (ns) | first run seed 2 (ns) | worst path |
-|---|---|---|---|---|
-| pins to sample_clk | 5.43 | 7.035 FAIL | 7.372 FAIL | rst_n pin to a sample-domain reset synchronizer |
-| sample_clk to dac_sclk | 1.36 | 3.187 FAIL | 2.057 FAIL | sample-domain hold level to the DAC reset synchronizer |
-| pins to dac_sclk | 8.14 | 8.923 FAIL | 6.126 | rst_n pin to the DAC reset synchronizer |
-| pins to obs_sclk | 8.14 | 7.218 | 7.901 | rst_n pin to the link reset synchronizer |
-| ctrl_clk to adapt_clk | 16.28 | 7.927 | 8.396 | into the read path of the adaptation registers |
-| ctrl_clk to pins | 8.00 | 6.544 | 5.505 | QSPI output register to the IO buffer |
-| the other 26 pairs | 8.00 to 22.22 | within | within | |
+| row | crossing | bound (ns) | f6a4927 s1 | s2 | s3 | s4 | 2097c56 s1 | s2 |
+|---|---|---|---|---|---|---|---|---|
+| 32 | T4 frame strobe and write start, sample to dac | 1.356 | 2.310 | 1.826 | 1.678 | 2.179 | 2.094 | 1.407 |
+| 70 | rst_n into the DAC reset synchronizer | 8.14 | 9.356 | 6.280 | 7.839 | 8.509 | 5.371 | 4.646 |
+| 68 | rst_n into the baseband link reset | 8.14 | 7.517 | 7.678 | 7.377 | 8.704 | 6.251 | 4.977 |
+| 59 | ref_clk sampling flop | 4.38 | 4.383 | 4.176 | 4.941 | 3.976 | 2.288 | 2.600 |
+| 64 | spi_miso to its synchronizer | 5.00 | 5.906 | 4.865 | 5.535 | 5.427 | 2.847 | 2.914 |
+| 16 | converter SPI outputs | 8.00 | 8.205 | 7.437 | 7.255 | 7.260 | 4.816 | 4.482 |
+| 17 | dac_reset_n, adc_reset_n, obs_sel, host_alarm | 8.00 | 6.700 | 6.479 | 6.798 | 8.646 | 4.309 | 3.794 |
 
-    FAIL pins -> dac_sclk: 8.923 ns over the 8.14 ns bound (rst_n into reset_sync)
-    FAIL pins -> sample_clk: 7.035 ns over the 5.43 ns bound (ref_clk sampling flop, rst_n into reset_sync)
-    FAIL sample_clk -> dac_sclk: 3.187 ns over the 1.36 ns bound (timed frame strobe (T4), reset_sync, sync2, Gray write pointer, FIFO data)
-    crossings FAILED
+    FAIL sample_clk -> dac_sclk dac_link.captured_TRELLIS_FF_Q.M: 2.310 ns (net) over the 1.356 ns bound of T4 frame strobe
+    FAIL pins -> dac_sclk dac_link.dac_reset_sync.rst_out_TRELLIS_FF_Q.LSR: 9.356 ns (path) over the 8.140 ns bound of rst_n
+    FAIL pins -> ctrl_clk registers.spi.miso_s.meta_TRELLIS_FF_Q.M: 5.906 ns (net) over the 5.000 ns bound of spi_miso
+    1901 crossing endpoints, 76 with logic in front of a synchronizer, crossings FAILED
 
-All three failures are reset paths, and each shares its group with a crossing that has a tighter bound:
+Every run fails. The frame strobe is the one that matters. It fails on all six runs, while the transmitter on
+its own pins meets it (0.93 to 1.18 ns, runs/ooc-link-grade8.md), so in the whole top the strobe and write-start
+flops of the sample domain are placed away from `captured` in the DAC domain. It needs a placement constraint
+that keeps the three flops together. The reference path, MISO and the SPI outputs now meet or miss the figures
+that the interface budgets assume (4.38 ns, 5 ns, 8 ns) rather than the bound of the whole pair. MISO costs up to
+0.9 ns of the 6.4 ns margin of its budget. The rst_n paths into the link and DAC reset synchronizers only delay
+the release by up to one cycle, since only the first stage sees a changing value, but their bound of one
+destination period is kept.
 
-- sample_clk to dac_sclk holds the frame strobe (T4), which the link's crossing list times as synchronous with
-  1.36 ns from launch to capture. The worst path of the group is the DAC link hold into its reset synchronizer,
-  so the strobe path is not shown. nextpnr does not relate the two PLL outputs either, so even the strobe's own
-  path would be a data delay with no clock skew. The T4 bound stays unchecked.
-- pins to sample_clk holds the ref_clk sampling flop, whose path must stay inside half a sample period of the
-  planned sampling point. The worst path is rst_n into a reset synchronizer, so the reference path is not
-  shown.
-- pins to dac_sclk is rst_n into the DAC link's reset synchronizer, 0.8 ns over one dac_sclk period. When rst_n
-  releases, only the first stage of a reset synchronizer samples a value other than its reset value, so this
-  costs at most one cycle of release latency. The bound of one period for every reset input was set before this
-  run, and we leave it as it is.
+Compared with the check of one path per pair, the reset paths into the sample domain (7.647 and 8.158 ns on
+f6a4927 seed 1) now pass against their own bound of one sample period, and the strobe and reference paths that
+they hid are shown. The receive links' ALIGNWD (bb_sclk and obs_sclk into CLKDIVF) and rst_n straight into the
+control registers that only rst_n clears (CONVERTER, DAC_ALIGNED, FW_CONFIG and the processor run bit) are crossings that neither
+the clock plan nor rtl/link/CROSSINGS.md lists. T6 (train_req) arrives from control registers, not from the
+sample domain as the link's list says.
 
-A report without the `critical_paths` section, a table with the ctrl_clk to adapt_clk row removed, a table
-with a row for an unknown clock and a table with the bb_sclk to sample_clk bound lowered to 1 ns each made the
-check fail, with `no critical_paths section`, `reported (8.396 ns) but has no bound`, `bad clock pair` and
-`1.116 ns over the 1.00 ns bound`.
+## Logic in front of a synchronizer
 
-## Crossings missing from the clock plan
+76 endpoints of 26 rows (78 on 2097c56) have a LUT between the launching register and the first flop. None of them was changed.
 
-The report has three kinds of crossing that neither the clock plan nor rtl/link/CROSSINGS.md lists. The table
-has rows for them:
+| kind | rows | what the LUT does |
+|---|---|---|
+| reset requests | 5, 8, 10 to 13, 24, 28, 33, 61, 62, 65, 67 to 70 | ORs rst_n, PLL lock, the soft reset bit and the link hold into the LSR of a reset synchronizer, where a glitch asserts the domain reset |
+| watchdog clear | 44 | ORs the osc-domain trip with the sample reset into the PA enable reset |
+| link reset requests | 3, 60 | the same OR into the `request_sync` flop (R2, T1) |
+| hard reset | 66 | inverts rst_n into the LSR of 7 control-register flops, whose release is not synchronized to ctrl_clk |
+| status and levels | 14, 19, 56 | T6 train_req, `tx_hold_ack || sample_rst` into hold_ack_crossing, two status_crossing bits, T9 training status |
+| pads | 15, 16, 36 | QSPI output enables, both SPI chip selects and bb_train_req reach their pads through a LUT, so a glitch is seen outside |
 
-- soft reset bits of the control domain into the reset synchronizers of the osc, link and DAC domains
-  (ctrl_clk to osc_clk, bb_sclk, obs_sclk and dac_sclk),
-- the reset outputs of the link domains into the STATUS synchronizer of the control domain (bb_sclk, obs_sclk
-  and dac_sclk to ctrl_clk),
-- the capture unit's own handshake between the sample and adaptation domains (request, complete and armed
-  through sync2, and the held floor and deadline words).
+The chip selects are the most exposed, since a glitch on CS_N can start or end a converter transaction, and the
+interface document describes them as registers. The hard reset is safe for the registers that only the bus writes,
+because ctrl_rst comes from rst_n too and holds the bus for three more ctrl_clk edges. It is not shown safe for
+`training_last`, which follows the synchronized dac_training on every edge, so its D input can change at the
+release.
+
+## Negative runs
+
+tests/flow/test_crossing_check.py builds a small routed design and report and runs the checker on them (18
+tests). Each check was seen to fail on a bad input: a report without the section (`no detailed_net_timings
+section`), no routed netlist, a crossing with its row removed (`matches no row`), a row that matches nothing, a
+lowered bound (`4.200 ns (path) over the 4.000 ns bound`), an unknown clock in the report (`matches no domain`)
+and in the table (`bad clock pair`), a report with one arrival more than the netlist has clocks, and a cell type
+that is not modelled. `--plant` makes the same faults on a real report. On f6a4927 seed 1 each of the six plants
+failed with its own message, and the report of 4a4a609, written without `--detailed-timing-report`, fails with
+`no detailed_net_timings section`. Disabling the bound comparison in the checker made two tests fail.
 
 ## Not checked
 
-- Seeds 2 to 4 of commit 4a4a609 were still routing when this was written.
-- Paths within a group other than the worst one, in particular T4 and the reference sampling path.
-- Clock insertion delays and skew between domains, which nextpnr does not report for unrelated clocks.
+- Clock insertion delays and the skew between unrelated clocks, which nextpnr does not report. T4 and the
+  reference sampling are held on their data paths alone.
+- Crossings that nextpnr does not time: the receive and transmit FIFO data in LUT RAM (R8, T8), whose write port
+  ends in the write domain with no arc to the read data, the capture EBR (written in sample, read in adapt),
+  the PLL lock (EHXPLLL has no timing), and the I/O cell delays.
+- Minimum delays. Only the maximum of each arrival is held to its bound.
+- Bus skew. R5 to R7 bound the skew between the bits of a bus, and the check holds each delay to that figure,
+  which is sufficient but not necessary.
+- The `allowed` rows identify held words by the RTL file of their launching registers, so a signal of the same
+  module that reached that logic without its synchronizer would pass as held data.
+- The grade-7 run of 6ae359c does not write `routed.json`, so it cannot be checked as it is run.
+- Multicycle and false paths inside one clock are not part of this check.
