@@ -21,7 +21,8 @@ GUARD = THRESHOLDS.meter_guard
 LOOK_AHEAD = 2
 BINS = fixed.N_INDEX >> THRESHOLDS.meter_bin_shift
 PREROLL = 1024
-CAUSE = {"complete": 0, "deadline": 1, "aborted": 2}
+# end causes, and 3 for a run that an adaptation-domain reset stops without an end report
+CAUSE = {"complete": 0, "deadline": 1, "aborted": 2, "adapt reset": 3}
 
 
 @dataclass
@@ -36,7 +37,7 @@ class Run:
     y: np.ndarray = None
     valid: np.ndarray = None
     tag: np.ndarray = None
-    # (sample, action) inside the run: abort, reset LENGTH, start (refused)
+    # (sample, action) inside the run: abort, reset LENGTH (sample domain), adapt_reset LENGTH, start (refused)
     actions: list = field(default_factory=list)
     outcome: str = "complete"
     # a start in the first cycle after a reset: the run either takes it or refuses it
@@ -227,6 +228,13 @@ def deadline_zero():
     return [run]
 
 
+def deadline_one():
+    # no window can be decided after one sample, so the meter fails at once
+    run = steady_run(4096, 27, outcome="deadline")
+    run.deadline = 1
+    return [run]
+
+
 def early_window():
     """Strong pairs before D and weak ones after it in the first window. The model's x_cap is zero before D, so
     that window misses the floor although the pairs at the meter's input before D would lift it over."""
@@ -260,6 +268,11 @@ def reset_then_start():
     return [first, steady_run(300_000, 24, active=1, antenna=1, after_reset=True)]
 
 
+def adapt_reset_then_start():
+    first = steady_run(200_000, 29, antenna=1, actions=[(120_000, "adapt_reset 12")], outcome="adapt reset")
+    return [first, steady_run(300_000, 30, antenna=1, after_reset=True)]
+
+
 def refused_start():
     return [steady_run(300_000, 25, actions=[(40_000, "start"), (200_000, "start")])]
 
@@ -278,10 +291,12 @@ CASES = {
     "deadline-exact": deadline_edge(0),
     "deadline-short": deadline_edge(1),
     "deadline-zero": deadline_zero,
+    "deadline-one": deadline_one,
     "early-window": early_window,
     "no-downlink": no_downlink,
     "abort-then-restart": abort_then_restart,
     "reset-then-start": reset_then_start,
+    "adapt-reset-then-start": adapt_reset_then_start,
     "refused-start": refused_start,
 }
 
@@ -321,7 +336,7 @@ def write_case(name, out, corrupt=False):
             if model_sums(run)[0] is not None:
                 raise SystemExit(f"{name}: run {index} completes in the model, expected its deadline")
             end = run.deadline - 1
-        if run.outcome == "aborted":
+        if run.outcome in ("aborted", "adapt reset"):
             end = -1
         lines = preroll_lines(run, 1000 + index) + stream_lines(run)
         (folder / f"run{index}.hex").write_text("\n".join([header] + lines) + "\n")

@@ -88,7 +88,8 @@ module meter_tb;
       action_length[run][a] = 0;
       if ($fscanf(control, " action %d %s", action_sample[run][a], action_kind[run][a]) != 2)
         $fatal(1, "control.txt: bad action line");
-      if (action_kind[run][a] == "reset" && $fscanf(control, " %d", action_length[run][a]) != 1)
+      if ((action_kind[run][a] == "reset" || action_kind[run][a] == "adapt_reset")
+          && $fscanf(control, " %d", action_length[run][a]) != 1)
         $fatal(1, "control.txt: reset without a length");
     end
     if ($fscanf(control, " sums %d", sum_count[run]) != 1) $fatal(1, "control.txt: no sums line");
@@ -114,6 +115,7 @@ module meter_tb;
   bit     ended [RUNS];
   bit     interleave_stopped;
   int     rises [RUNS];
+  longint adapt_reset_cycle;
 
   function automatic bit scheduled(input longint sample);
     return sample >= 0 && ((sample / 512) % 2) == 1;
@@ -267,6 +269,15 @@ module meter_tb;
     if (ready_seen) fail(run, "start_ready high while the sample domain is in reset");
   endtask
 
+  // The adapt side forgets the run without an end report, and the sample side must stop interleaving.
+  task automatic adapt_reset(input int run, input int length);
+    @(negedge adapt_clk);
+    adapt_rst = 1'b1;
+    adapt_reset_cycle = cycle;
+    repeat (length) @(negedge adapt_clk);
+    adapt_rst = 1'b0;
+  endtask
+
   task automatic actions(input int run);
     for (int a = 0; a < action_count[run]; a++) begin
       wait_sample(run, action_sample[run][a]);
@@ -286,6 +297,10 @@ module meter_tb;
           sample_reset(run, action_length[run][a]);
           if (run + 1 < run_count && after_reset[run + 1]) start_run(run + 1, 1'b1);
         end
+        "adapt_reset": begin
+          adapt_reset(run, action_length[run][a]);
+          if (run + 1 < run_count && after_reset[run + 1]) start_run(run + 1, 1'b1);
+        end
         default: $fatal(1, "unknown action %s", action_kind[run][a]);
       endcase
     end
@@ -297,6 +312,16 @@ module meter_tb;
   task automatic wait_end(input int run);
     int waited;
     waited = 0;
+    if (outcome[run] == 3) begin
+      while (!ended[run] && waited < samples[run] + 100_000) begin
+        @(negedge adapt_clk);
+        waited++;
+      end
+      if (pulse_done.size() != 0) fail(run, "end reported for a run stopped by an adaptation-domain reset");
+      ended_done = 1'b0;
+      ended_cause = 2'd3;
+      return;
+    end
     while (pulse_done.size() == 0 && waited < samples[run] + 100_000) begin
       @(negedge adapt_clk);
       waited++;
@@ -316,6 +341,13 @@ module meter_tb;
 
   task automatic check_end(input int run);
     longint reported, latest;
+    if (outcome[run] == 3) begin
+      if (!ended[run]) fail(run, "the sample side runs on after an adaptation-domain reset");
+      else if (end_cycle[run] - adapt_reset_cycle > 64)
+        fail(run, $sformatf("running fell %0d sample cycles after the adaptation-domain reset",
+                            end_cycle[run] - adapt_reset_cycle));
+      return;
+    end
     if (outcome[run] == 0 && !ended_done) fail(run, $sformatf("failed with cause %0d, expected done", ended_cause));
     if (outcome[run] != 0 && ended_done) fail(run, "done, expected failed");
     if (ended_cause !== 2'(outcome[run])) fail(run, $sformatf("end cause %0d, expected %0d", ended_cause, outcome[run]));
@@ -399,8 +431,14 @@ module meter_tb;
         wait_end(run);
       join
       check_end(run);
-      if (outcome[run] == 0) check_results(run);
-      $display("run %0d: %s, cause %0d", run, ended_done ? "done" : "failed", ended_cause);
+      if (outcome[run] == 0) begin
+        check_results(run);
+        // the sums hold while traffic goes on
+        repeat (2000) @(negedge adapt_clk);
+        check_results(run);
+      end
+      if (outcome[run] == 3) $display("run %0d: stopped by the adaptation-domain reset", run);
+      else $display("run %0d: %s, cause %0d", run, ended_done ? "done" : "failed", ended_cause);
       repeat (40) @(negedge sample_clk);
     end
 

@@ -15,19 +15,13 @@ for tool in verilator python3 timeout; do
   command -v "$tool" > /dev/null || { echo "FAIL tool $tool not found"; echo "0 passed, 1 failed"; exit 1; }
 done
 
-# vectors from the model, and one case again with a corrupted expected word
+# vectors from the model, and one case again with a corrupted expected word; a case without vectors fails alone
 cases=$(python3 "$here/meter_case.py" --list x) || { echo "FAIL case list"; echo "0 passed, 1 failed"; exit 1; }
 rm -rf "$out/cases" "$out/corrupt" "$out/logs"
 mkdir -p "$out/cases" "$out/corrupt" "$out/logs"
 printf '%s\n' $cases | xargs -P "$jobs" -I{} sh -c \
-  "python3 '$here/meter_case.py' '$out/cases' --case {} > '$out/logs/{}.vectors' 2>&1 || echo 'vectors {}' >> '$out/logs/vector-failures'"
-python3 "$here/meter_case.py" "$out/corrupt" --case steady --corrupt > "$out/logs/corrupt.vectors" 2>&1 \
-  || echo "vectors corrupt" >> "$out/logs/vector-failures"
-if [ -s "$out/logs/vector-failures" ]; then
-  sed 's/^/FAIL /' "$out/logs/vector-failures"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
+  "python3 '$here/meter_case.py' '$out/cases' --case {} > '$out/logs/{}.vectors' 2>&1 || rm -rf '$out/cases/{}'"
+python3 "$here/meter_case.py" "$out/corrupt" --case steady --corrupt > "$out/logs/corrupt.vectors" 2>&1
 
 # testbench
 build() {
@@ -54,7 +48,9 @@ export -f simulate
 export out
 
 printf '%s\n' $cases | xargs -P "$jobs" -I{} bash -c \
-  'simulate {} "$out/cases/{}" "$out/obj-meter/sim" > "$out/logs/{}.result"'
+  'if [ -s "$out/cases/{}/control.txt" ]; then simulate {} "$out/cases/{}" "$out/obj-meter/sim"; else
+     echo "FAIL {}: no vectors, see $out/logs/{}.vectors"; tail -1 "$out/logs/{}.vectors" | sed "s/^/  /"; fi \
+     > "$out/logs/{}.result"'
 for name in $cases; do
   cat "$out/logs/$name.result"
   if grep -q "^PASS" "$out/logs/$name.result"; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
