@@ -7,7 +7,7 @@ We read nextpnr's report writer and timing analyser to find what the pair is: it
 input, summed from the clock-to-output of the launching register through every routing hop and LUT, with no
 setup time and no clock insertion delay. So the maximum is the whole path delay, and no walk through the logic
 is needed to get it. Summing the segments of every cross-domain path in `critical_paths` (setup left out) gave
-the endpoint's value to the picosecond on all 36 such paths of f6a4927 seed 1.
+the endpoint's value to the picosecond on all 36 such paths of each run read below.
 
 The walk back through the netlist is still needed for two other reasons. The report names the launching clock
 once per net, from the first arrival of its first endpoint, so an input behind a LUT that mixes domains has
