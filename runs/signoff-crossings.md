@@ -55,8 +55,10 @@ finished routing when this was written. The rows that fail on at least one run:
 
 Every run fails. The frame strobe is the one that matters. It fails on all six runs, while the transmitter on
 its own pins meets it (0.93 to 1.18 ns, runs/ooc-link-grade8.md), so in the whole top the strobe and write-start
-flops of the sample domain are placed away from `captured` in the DAC domain. It needs a placement constraint
-that keeps the three flops together. The reference path, MISO and the SPI outputs now meet or miss the figures
+flops of the sample domain are placed away from `captured` in the DAC domain. On f6a4927 seed 1 the strobe flop
+is at X47/Y60 and `captured[0]` at X75/Y65, while on 2097c56 seed 2 (1.407 ns) they are nine rows apart in one
+column. It needs a placement constraint that keeps the three flops together. Four more routed reports in the
+build cache (4d5b88d, 81e473e, 82109fb) fail T4 as well, at 1.629 to 3.017 ns. The reference path, MISO and the SPI outputs now meet or miss the figures
 that the interface budgets assume (4.38 ns, 5 ns, 8 ns) rather than the bound of the whole pair. MISO costs up to
 0.9 ns of the 6.4 ns margin of its budget. The rst_n paths into the link and DAC reset synchronizers only delay
 the release by up to one cycle, since only the first stage sees a changing value, but their bound of one
