@@ -3,16 +3,17 @@
 import sys
 from pathlib import Path
 
-KINDS = ("event", "solve", "capture 0", "capture 1", "state")
+KINDS = ("event", "solve", "capture 0", "capture 1", "meter 0", "meter 1", "state")
 NAMES = {1: "step", 2: "frozen", 3: "no alignment", 4: "check deferred", 5: "check without capture", 6: "rollback",
          7: "no valid capture", 8: "invalid", 9: "rank flag", 10: "reset", 11: "feedback lost", 12: "generator refused",
          13: "timeout", 16: "aligner estimated", 17: "accept", 18: "level mismatch", 19: "confirm",
-         20: "accepted tables fail", 21: "new tables fail", 22: "drive mismatch", 23: "feedback restored"}
+         20: "accepted tables fail", 21: "new tables fail", 22: "drive mismatch", 23: "feedback restored",
+         24: "meter"}
 
 
 def kind(line):
     fields = line.split()
-    return " ".join(fields[:2]) if fields[0] == "capture" else fields[0]
+    return " ".join(fields[:2]) if fields[0] in ("capture", "meter") else fields[0]
 
 
 def describe(line):
@@ -40,11 +41,11 @@ def compare(trace, log):
         elif fields[0] == "end":
             ended = line
         elif fields[0] == "left":
-            if fields[3] != "0" or fields[5] != "0":
-                problems.append(f"antenna {fields[1]}: the firmware left {fields[3]} captures and {fields[5]} "
-                                "solver runs of the trace unused")
+            if fields[3] != "0" or fields[5] != "0" or fields[7] != "0":
+                problems.append(f"antenna {fields[1]}: the firmware left {fields[3]} captures, {fields[5]} "
+                                f"solver runs and {fields[7]} meter runs of the trace unused")
         elif line.endswith(" killed"):
-            # a capture stopped by a reset or a lost link, which the model never started
+            # a capture or meter stopped by a reset or a lost link, which the model never started
             continue
         elif kind(line) in found:
             found[kind(line)].append(line)

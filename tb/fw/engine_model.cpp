@@ -17,13 +17,14 @@ namespace {
 // register addresses (interface version 0x02)
 enum : uint32_t {
   ID = 0x000, CONTROL = 0x008, DAC_ALIGNED = 0x00C, RESET = 0x010, STATUS = 0x014, ALARM = 0x018,
-  ALARM_MASK = 0x01C, BB_RELEASE = 0x100, OBS_RELEASE = 0x104, BB_ARRIVAL = 0x108, OBS_ARRIVAL = 0x10C,
+  ALARM_MASK = 0x01C, FW_CONFIG = 0x02C, BB_RELEASE = 0x100, OBS_RELEASE = 0x104, BB_ARRIVAL = 0x108, OBS_ARRIVAL = 0x10C,
   BANK = 0x300, SWAP = 0x304, ACCEPTED = 0x308, GENERATOR = 0x32C,
   SOLVER_CONTROL = 0x330, SOLVER_STATUS = 0x334, SOLVER_CYCLES = 0x338,
   CAPTURE_CONTROL = 0x400, CAPTURE_FLOOR = 0x404, CAPTURE_DEADLINE = 0x408, CAPTURE_STATUS = 0x40C,
+  METER_CONTROL = 0x410, METER_STATUS = 0x414, METER_DEADLINE = 0x418,
   COV_CONTROL = 0x500, COV_STATUS = 0x504, COV_CYCLES = 0x508,
   SPI_CONTROL = 0x600, SPI_DATA = 0x604, CONVERTER = 0x608,
-  ALIGN = 0x700, FW_WINDOW = 0xA00, FW_GLOBAL = 0xA80, RESULTS = 0x200000,
+  ALIGN = 0x700, FW_WINDOW = 0xA00, FW_GLOBAL = 0xA80, METER_RESULTS = 0x160000, RESULTS = 0x200000,
 };
 
 const uint32_t ID_VALUE = 0x44504402u;
@@ -31,6 +32,8 @@ const int RESULT_COUNT = 960;
 const int EVENT_FIRST = 16, EVENT_WORDS = 16;
 const char *MODES[] = {"full", "power", "correlation", "refused"};
 const int SKIP_CYCLES = 2000;
+const int METER_BINS = 16;
+const uint32_t METER_DEADLINE_RESET = 1105920;
 
 struct Entry {
   bool valid = false;
@@ -47,6 +50,19 @@ struct Capture {
   bool resolved = false, killed = false, valid = false, extra = false;
   Entry entry;
   std::string modes;
+};
+
+// One meter run of the trace: sums per physical bank and bin, or a run that reached its deadline
+struct MeterEntry {
+  bool valid = false;
+  int64_t se[2][METER_BINS] = {};
+  uint32_t count[2][METER_BINS] = {};
+};
+
+struct Meter {
+  int antenna = 0, bank = 0, accepted = 0, slot = 0;
+  int reads = 0;
+  bool resolved = false, killed = false, extra = false;
 };
 
 struct Trigger {
@@ -69,12 +85,14 @@ struct Model {
 
   std::deque<Entry> entries[2];
   std::deque<int> flags[2];
+  std::deque<MeterEntry> meter_entries[2];
   std::vector<Trigger> triggers;
   std::map<int, bool> link_changes;
   std::vector<Poke> pokes;
   std::deque<std::pair<int, int32_t>> poke_queue;
   std::map<std::string, int> layout;
-  uint32_t floor_expected = 0, deadline_expected = 0;
+  uint32_t floor_expected = 0, deadline_expected = 0, meter_deadline_expected = 0;
+  uint32_t config = 0;
 
   std::map<uint32_t, uint32_t> regs;
   uint32_t fw_window[64] = {};
@@ -87,8 +105,14 @@ struct Model {
   int halves[2] = {-1, -1};
   uint32_t capture_status = 0;
   uint32_t cov_status = 0;
+  int array_reads = 0;
   uint32_t solver_status = 0;
   uint32_t generator_status = 0;
+  std::vector<Meter> meters;
+  int meter_running = -1;
+  uint32_t meter_status = 0;
+  MeterEntry meter_result;
+  bool meter_result_valid = false;
   std::map<uint32_t, int64_t> result_re, result_im;
 
   void note(const char *format, ...) {
@@ -108,9 +132,22 @@ struct Model {
       if (t.slot == slot && t.op == op && t.ordinal == ordinal) {
         in_reset = true;
         kill_capture();
+        kill_meter(0);
         return true;
       }
     return false;
+  }
+
+  // An adaptation-domain reset or an abort ends a running meter (failed, end cause 2).
+  void kill_meter(uint32_t status) {
+    if (meter_running < 0) return;
+    Meter &m = meters[meter_running];
+    if (!m.resolved) {
+      m.killed = true;
+      m.resolved = true;
+    }
+    meter_running = -1;
+    meter_status = status;
   }
 
   void kill_capture() {
@@ -134,6 +171,7 @@ struct Model {
 
   void start_capture(uint32_t control) {
     int half = (control >> 2) & 1;
+    if (meter_running >= 0) anomaly("capture start while the meter runs");
     if (capture_running >= 0) {
       anomaly("capture start while a capture runs");
       capture_status = 1u << 6;
@@ -162,6 +200,11 @@ struct Model {
     if (capture_running < 0) return capture_status;
     Capture &c = captures[capture_running];
     if (++c.reads == 1) return 1u | (uint32_t(c.half) << 1);
+    // a reset that lands on a capture taken ahead, before the firmware learns of its end
+    if (trigger("capture-end")) {
+      capture_status = 0;
+      return capture_status;
+    }
     resolve(c);
     capture_running = -1;
     return capture_status;
@@ -182,6 +225,75 @@ struct Model {
     if (c.valid) halves[c.half] = int(&c - &captures[0]);
   }
 
+  // interleaved meter
+
+  void start_meter(uint32_t control) {
+    int antenna = (control >> 1) & 1;
+    if (meter_running >= 0 || capture_running >= 0) {
+      anomaly(meter_running >= 0 ? "meter start while the meter runs" : "meter start while a capture runs");
+      meter_status |= 1u << 3;
+      return;
+    }
+    if (((regs[CONTROL] >> 3) & 1) != uint32_t(antenna)) anomaly("meter start with the other antenna's observation");
+    if (regs[CAPTURE_FLOOR] != floor_expected) anomaly("meter start with a window floor other than the model's");
+    if (regs[METER_DEADLINE] != meter_deadline_expected) anomaly("meter deadline differs from the model's");
+    Meter m;
+    m.antenna = antenna;
+    m.bank = (regs[BANK] >> antenna) & 1;
+    m.accepted = (regs[ACCEPTED] >> antenna) & 1;
+    m.slot = slot;
+    meters.push_back(m);
+    meter_status = 0;
+    meter_result_valid = false;
+    if (trigger("meter")) {
+      meters.back().killed = true;
+      meters.back().resolved = true;
+      return;
+    }
+    meter_running = int(meters.size()) - 1;
+  }
+
+  // Like a capture: busy at the first status read after the start, resolved from the trace at the next one.
+  uint32_t read_meter_status() {
+    if (meter_running < 0) return meter_status;
+    Meter &m = meters[meter_running];
+    if (++m.reads == 1) return 1u | (1u << 6);
+    m.resolved = true;
+    meter_running = -1;
+    std::deque<MeterEntry> &queue = meter_entries[m.antenna];
+    if (queue.empty()) {
+      m.extra = true;
+      meter_status = (1u << 2) | (1u << 4);
+      return meter_status;
+    }
+    meter_result = queue.front();
+    queue.pop_front();
+    meter_result_valid = meter_result.valid;
+    meter_status = meter_result.valid ? 1u << 1 : (1u << 2) | (1u << 4);
+    trigger("meter-end");
+    return meter_status;
+  }
+
+  uint32_t read_meter_result(uint32_t address) {
+    uint32_t offset = address - METER_RESULTS;
+    uint32_t bank = offset >> 8, bin = (offset >> 4) & 0xF, word = (offset >> 2) & 3;
+    if (meter_running >= 0) {
+      anomaly("meter result read while the meter runs");
+      return 0;
+    }
+    if (!meter_result_valid) {
+      anomaly("meter result read without a completed meter run");
+      return 0;
+    }
+    int64_t se = meter_result.se[bank][bin];
+    switch (word) {
+    case 0: return uint32_t(uint64_t(se));
+    case 1: return uint32_t(uint64_t(se) >> 32) & 0xFFFFFFu;
+    case 2: return meter_result.count[bank][bin];
+    default: return 0;
+    }
+  }
+
   // covariance array
 
   void start_array(uint32_t control) {
@@ -196,6 +308,7 @@ struct Model {
       return;
     }
     cov_status = 1u << 2;
+    array_reads = 0;
     int index = halves[half];
     if (index < 0) {
       anomaly("array run on a half without a valid capture");
@@ -226,6 +339,13 @@ struct Model {
     result_re[950] = e.powers[2];
     result_re[955] = e.powers[3];
     result_im[955] = e.powers[4];
+  }
+
+  // The array is done from its start on. A reset can land on its second status read, the first one after the
+  // start's own refusal check, while the firmware waits for it.
+  uint32_t read_cov_status() {
+    if (cov_status == 1u << 2 && ++array_reads == 2 && trigger("array-end")) cov_status = 0;
+    return cov_status;
   }
 
   uint32_t read_result(uint32_t address) {
@@ -293,13 +413,17 @@ struct Model {
 
   uint32_t read(uint32_t address) {
     if (address >= RESULTS && address < RESULTS + 32 * RESULT_COUNT) return read_result(address);
+    if (address >= METER_RESULTS && address < METER_RESULTS + 0x200) return read_meter_result(address);
     if (address >= FW_WINDOW && address < FW_WINDOW + 0x100) return fw_window[(address - FW_WINDOW) / 4];
     if (address >= ALIGN && address < ALIGN + 0x20 && (address & 0xF) < 0xC) return regs[address];
     switch (address) {
     case ID: return ID_VALUE;
     case STATUS: return status();
     case CAPTURE_STATUS: return read_capture_status();
-    case COV_STATUS: return cov_status;
+    case METER_STATUS: return read_meter_status();
+    case METER_CONTROL: return uint32_t(meters.empty() ? 0 : meters.back().antenna << 1);
+    case FW_CONFIG: return config;
+    case COV_STATUS: return read_cov_status();
     case COV_CYCLES: return 786849;
     case SOLVER_STATUS: return solver_status;
     case SOLVER_CYCLES: return 54918;
@@ -307,7 +431,7 @@ struct Model {
     case SPI_DATA: return 0x01;
     case ALARM: case BB_ARRIVAL: case OBS_ARRIVAL: return 0;
     case CONTROL: case DAC_ALIGNED: case BANK: case ACCEPTED: case SPI_CONTROL: case CONVERTER: case BB_RELEASE:
-    case OBS_RELEASE: case CAPTURE_FLOOR: case CAPTURE_DEADLINE: case ALARM_MASK:
+    case OBS_RELEASE: case CAPTURE_FLOOR: case CAPTURE_DEADLINE: case ALARM_MASK: case METER_DEADLINE:
       return regs[address];
     }
     char text[64];
@@ -330,7 +454,7 @@ struct Model {
       return;
     }
     switch (address) {
-    case CONTROL: case DAC_ALIGNED: case SPI_CONTROL: case SPI_DATA: case CONVERTER: case BB_RELEASE:
+    case DAC_ALIGNED: case SPI_CONTROL: case SPI_DATA: case CONVERTER: case BB_RELEASE:
     case OBS_RELEASE: case ALARM: case ALARM_MASK:
       regs[address] = value;
       return;
@@ -343,8 +467,22 @@ struct Model {
     case ACCEPTED:
       regs[ACCEPTED] = value & 3;
       return;
+    case METER_DEADLINE:
+      regs[METER_DEADLINE] = value & 0xFFFFFFu;
+      return;
+    case METER_CONTROL:
+      if (value & 4) kill_meter((1u << 2) | (2u << 4));
+      if (value & 1) start_meter(value);
+      return;
+    case CONTROL:
+      if (meter_running >= 0 && ((value ^ regs[CONTROL]) & (1u << 3)))
+        anomaly("observation select changed while the meter runs");
+      regs[address] = value;
+      return;
     case SWAP:
       if (generator_status & 1u << 2) anomaly("swap while the generator runs");
+      if (meter_running >= 0 && (value >> meters[meter_running].antenna & 1))
+        anomaly("swap of the metered antenna while the meter runs");
       if (!trigger("swap")) regs[BANK] ^= value & 3;
       return;
     case CAPTURE_CONTROL:
@@ -357,6 +495,7 @@ struct Model {
       if (value & 1) start_solver(value);
       return;
     case GENERATOR:
+      if ((value & 1) && meter_running >= 0) anomaly("generator start while the meter runs");
       if (value & 1) generator_status = trigger("generator") ? 0 : 1u << 3;
       return;
     }
@@ -389,6 +528,7 @@ struct Model {
   bool load(const char *path) {
     std::ifstream in(path);
     if (!in) return false;
+    regs[METER_DEADLINE] = METER_DEADLINE_RESET;
     std::string line;
     while (std::getline(in, line)) {
       std::istringstream s(line);
@@ -398,7 +538,23 @@ struct Model {
       if (kind == "slots") {
         ok = bool(s >> slots);
       } else if (kind == "thresholds") {
-        ok = bool(s >> floor_expected >> deadline_expected);
+        ok = bool(s >> floor_expected >> deadline_expected >> meter_deadline_expected);
+      } else if (kind == "config") {
+        ok = bool(s >> config);
+      } else if (kind == "align") {
+        int antenna;
+        uint32_t words[3];
+        ok = bool(s >> antenna >> words[0] >> words[1] >> words[2]);
+        for (int w = 0; w < 3 && ok; w++) regs[ALIGN + 0x10 * (antenna & 1) + 4 * w] = words[w];
+      } else if (kind == "meter") {
+        int antenna;
+        std::string result;
+        MeterEntry e;
+        ok = bool(s >> antenna >> result);
+        e.valid = result == "valid";
+        for (int p = 0; p < 2 && ok && e.valid; p++)
+          for (int j = 0; j < METER_BINS && ok; j++) ok = bool(s >> e.se[p][j] >> e.count[p][j]);
+        if (ok) meter_entries[antenna & 1].push_back(e);
       } else if (kind == "capture") {
         int antenna;
         std::string result;
@@ -465,7 +621,12 @@ struct Model {
              (c.setting[0] >> 16) & 0x1F, gain_i, gain_q, c.modes.empty() ? "-" : c.modes.c_str(),
              c.killed ? " killed" : c.extra ? " extra" : c.resolved ? "" : " unresolved");
       }
-      note("left %d captures %zu solves %zu", a, entries[a].size(), flags[a].size());
+      for (const Meter &m : meters)
+        if (m.antenna == a)
+          note("meter %d bank %d accepted %d%s", a, m.bank, m.accepted,
+               m.killed ? " killed" : m.extra ? " extra" : m.resolved ? "" : " unresolved");
+      note("left %d captures %zu solves %zu meters %zu", a, entries[a].size(), flags[a].size(),
+           meter_entries[a].size());
     }
     note("end %s slot %d", reason, slot);
     fclose(log);

@@ -24,14 +24,33 @@ CAUSES = {"rollback": 0, "loop moved": 1, "undecided": 2}
 CODES = {"step": 1, "frozen": 2, "no alignment": 3, "check deferred": 4, "check without capture": 5, "rollback": 6,
          "no valid capture": 7, "invalid": 8, "rank flag": 9, "reset at": 10, "feedback lost": 11,
          "aligner estimated": 16, "accept": 17, "level mismatch": 18, "confirm": 19, "accepted tables fail": 20,
-         "new tables fail": 21, "drive mismatch": 22, "feedback restored": 23}
+         "new tables fail": 21, "drive mismatch": 22, "feedback restored": 23, "meter": 24}
 FLAGS = {"energy floor": 1, "pivot below tau": 2, "damped pivot not positive": 3}
 STAGE_IDLE = 10
 # the unit operation that a reset at each slot stage stops
 RESET_OPERATION = {"check": "capture", "check swap": "swap", "check accepted capture": "capture",
                    "check swap back": "swap", "capture": "capture", "accumulate": "array", "solve": "solver",
                    "generate": "generator", "swap": "swap"}
+# With the interleaved check the meter starts after the array, and the model reaches the stage accumulate once
+# the meter has ended, so a reset there lands while the firmware waits for the array.
+RESET_INTERLEAVED = {"check": "meter", "accumulate": "array-end"}
+CONFIG_ALIGNER_GIVEN = 1
+CONFIG_PAIR_CHECK = 2
+RATIO_ONE = 128
 SWAP_STAGES = ("check swap", "check swap back", "swap")
+
+
+def meter_ratio(old, new):
+    """The firmware's detail of a meter decision: 128 times the new tables' error power over the accepted ones',
+    255 when it does not fit or the accepted power is 0."""
+    power = [0, 0]
+    for (se_old, n_old), (se_new, n_new) in zip(old, new):
+        if n_old and n_new:
+            power[0] += (n_old + n_new) * (se_old // n_old)
+            power[1] += (n_old + n_new) * (se_new // n_new)
+    if power[0] <= 0:
+        return 255
+    return min(255, power[1] * RATIO_ONE // power[0])
 
 
 def flag_code(flag):
@@ -61,6 +80,11 @@ class Recorder:
 
     def __init__(self, engine, plant, live, thresholds=firmware.Thresholds()):
         self.adapter = adapter = firmware.Adapter(engine, plant, thresholds)
+        self.config = CONFIG_PAIR_CHECK if thresholds.check_mode == "pairs" else 0
+        self.given = []
+        self.recording = True
+        self.meters = [[], []]
+        self.meter_ran = False
         self.engine = engine
         self.plant = plant
         self.live = set(live)
@@ -72,7 +96,6 @@ class Recorder:
         self.states = []
         self.controls = []
         self.slot_events = []
-        self.initial = set()
         self.counts = {}
         self.slot_calls = [0, 0]
         self.accepts = [0, 0]
@@ -86,7 +109,7 @@ class Recorder:
 
         capture, power_check, stage = adapter.capture, adapter.power_check, adapter.stage
         judge, roll_back, realign = adapter.judge_capture, adapter.roll_back, adapter.realign
-        estimate = adapter.estimate_alignment
+        estimate, meter_sums = adapter.estimate_alignment, adapter.meter_sums
         accumulate, solve, estimate_delay = engine.accumulate, engine.solve, engine.estimate_delay
 
         def recorded_capture(antenna, length, setting=None):
@@ -94,10 +117,13 @@ class Recorder:
             used = adapter.alignment[antenna] if setting is None else setting
             entry = {"antenna": antenna, "bank": adapter.states[antenna].active, "mode": "-",
                      "setting": (used.delay, used.fraction, *used.gain)}
-            self.count("capture")
+            # a capture taken ahead was started in the slot before
+            if not (setting is None and adapter.prefetched == antenna):
+                self.count("capture")
             result = capture(antenna, length, setting) if antenna in self.live else None
             entry["valid"] = result is not None
-            self.captures[antenna].append(entry)
+            if self.recording:
+                self.captures[antenna].append(entry)
             self.last = entry
             return result
 
@@ -138,7 +164,17 @@ class Recorder:
         def recorded_stage(name):
             if adapter.abort_at == name:
                 operation = RESET_OPERATION[name]
-                ordinal = self.counts.get(operation, 0) + 1
+                interleaved = adapter.thresholds.check_mode == "interleaved"
+                if interleaved and name in RESET_INTERLEAVED and (name == "check" or self.meter_ran):
+                    operation = RESET_INTERLEAVED[name]
+                # The firmware starts the array on the main capture before it starts the meter.
+                if interleaved and (name == "check" or operation == "array-end"):
+                    self.last["mode"] = "full"
+                    self.count("array")
+                # A capture taken ahead in the slot before is already running, and the reset ends it.
+                if name == "capture" and adapter.prefetched == self.slot_number % 2:
+                    operation = "capture-end"
+                ordinal = self.counts["array"] if operation == "array-end" else self.counts.get(operation, 0) + 1
                 self.controls.append(f"reset {self.slot_number} {operation} {ordinal}")
             elif name in SWAP_STAGES:
                 self.count("swap")
@@ -154,12 +190,27 @@ class Recorder:
             return found
 
         def recorded_estimate(antenna):
-            self.estimates[antenna] += 1
+            self.estimates[antenna] += self.recording
             return estimate(antenna)
+
+        # the meter's sums by physical bank: the new tables run in the active bank
+        def recorded_meter_sums(antenna, new_tables, old_tables):
+            state = adapter.states[antenna]
+            entry = {"bank": state.active, "accepted": state.accepted}
+            self.count("meter")
+            self.meter_ran = True
+            sums = meter_sums(antenna, new_tables, old_tables) if antenna in self.live else None
+            if sums is not None:
+                old, new = sums
+                entry["sums"] = [new, old] if state.active == 0 else [old, new]
+                entry["ratio"] = meter_ratio(old, new)
+            self.meters[antenna].append(entry)
+            return sums
 
         adapter.capture, adapter.power_check, adapter.stage = recorded_capture, recorded_power_check, recorded_stage
         adapter.judge_capture, adapter.roll_back, adapter.realign = recorded_judge, recorded_roll_back, recorded_realign
         adapter.estimate_alignment = recorded_estimate
+        adapter.meter_sums = recorded_meter_sums
         engine.accumulate, engine.solve, engine.estimate_delay = recorded_accumulate, recorded_solve, \
             recorded_estimate_delay
         current[0] = self
@@ -178,9 +229,23 @@ class Recorder:
     # case actions
 
     def estimate_at_start(self, antenna):
-        """The estimate that the firmware makes at the start of the antenna's first slot."""
-        assert self.adapter.estimate_alignment(antenna) is not None
-        self.initial.add(antenna)
+        """The model's estimate before the first slot, which the host writes into ALIGN_* for the firmware to take
+        as given (FW_CONFIG.aligner_given). Its captures are not the firmware's."""
+        self.recording = False
+        found = self.adapter.estimate_alignment(antenna)
+        self.recording = True
+        assert found is not None
+        self.given_alignment()
+
+    def given_alignment(self):
+        """Every antenna without an estimate starts from the unity setting that the host leaves in ALIGN_*."""
+        adapter = self.adapter
+        for antenna in range(2):
+            if adapter.alignment[antenna] is None:
+                adapter.alignment[antenna] = aligner.Setting()
+            adapter.states[antenna].estimate_due = False
+        self.given = [adapter.alignment[a] for a in range(2)]
+        self.config |= CONFIG_ALIGNER_GIVEN
 
     # The firmware alternates the antennas, so a case on antenna 0 alone gets a slot of antenna 1 between its own.
     # Antenna 1 then has no feedback, and each of its estimates is refused for want of a capture.
@@ -194,12 +259,11 @@ class Recorder:
 
     def run_slot(self, antenna):
         self.counts = {}
+        self.meter_ran = False
         self.causes, self.refusals, self.flags = [], [], []
         record = self.adapter.slot(antenna)
         slot = self.slot_number
-        if antenna in self.initial:
-            self.initial.discard(antenna)
-            self.events.append((slot, antenna, CODES["aligner estimated"], 0))
+        meters = iter(self.meters[antenna][-self.counts.get("meter", 0):] if self.counts.get("meter") else [])
         causes, refusals, flags = iter(self.causes), iter(self.refusals), iter(self.flags)
         for event in record.events:
             detail = 0
@@ -218,6 +282,8 @@ class Recorder:
                 event, detail = name + " fail", CHECKS[check]
             elif event.startswith("reset at "):
                 event, detail = "reset at", firmware.STAGES.index(event[9:])
+            elif event.startswith("meter "):
+                event, detail = "meter", next(entry["ratio"] for entry in meters if "ratio" in entry)
             if event == "accept":
                 self.accepts[antenna] += 1
             self.events.append((slot, antenna, CODES[event], detail))
@@ -253,17 +319,14 @@ class Recorder:
         self.slot_since_loss = False
 
     def feedback_restored(self):
-        # the firmware sees a link come back only at a slot boundary, so at least one frozen slot lies between
+        # The firmware sees a link come back only at a slot boundary, so at least one frozen slot lies between.
+        # Each antenna then estimates in its own next slot.
         if not self.slot_since_loss:
             self.slot(self.slot_number % 2)
         slot, antenna = self.slot_number, self.slot_number % 2
         self.controls.append(f"restored {slot}")
         self.events.append((slot, antenna, CODES["feedback restored"], 0))
-        found = self.adapter.feedback_restored()
-        for a, state in enumerate(self.adapter.states):
-            self.events.append((slot, a, 3, REFUSALS[state.refusal]) if state.estimate_due
-                               else (slot, a, CODES["aligner estimated"], 0))
-        return found
+        self.adapter.feedback_restored()
 
     def poke(self, antenna, **fields):
         """Firmware state that a case sets directly, written into the firmware's data memory before the slot."""
@@ -278,7 +341,11 @@ class Recorder:
 
     def write(self, path, thresholds):
         lines = ["# generated by tb/fw/record_slots.py", f"slots {self.slot_number}",
-                 f"thresholds {thresholds.window_floor} {thresholds.deadline}"]
+                 f"thresholds {thresholds.window_floor} {thresholds.deadline} {thresholds.meter_deadline}",
+                 f"config {self.config}"]
+        for antenna, setting in enumerate(self.given):
+            words = (setting.delay | setting.fraction << 16, setting.gain[0] & 0x3FFFF, setting.gain[1] & 0x3FFFF)
+            lines.append(f"align {antenna} {' '.join(map(str, words))}")
         lines += self.controls_in_order()
         for slot, antenna, code, detail in self.events:
             lines.append(f"expect event {slot} {antenna} {code} {detail}")
@@ -288,6 +355,9 @@ class Recorder:
             for entry in self.captures[antenna]:
                 lines.append(f"expect capture {antenna} bank {entry['bank']} align "
                              f"{' '.join(map(str, entry['setting']))} mode {entry['mode'] if entry['valid'] else '-'}")
+        for antenna in range(2):
+            for entry in self.meters[antenna]:
+                lines.append(f"expect meter {antenna} bank {entry['bank']} accepted {entry['accepted']}")
         lines += [f"expect {line}" for line in self.states]
         Path(path).write_text("\n".join(lines) + "\n")
 
@@ -303,6 +373,14 @@ class Recorder:
                 lines.append(f"capture {antenna} valid {entry['mode']} {' '.join(map(str, powers))}")
                 if "correlation" in entry:
                     lines.append(f"correlation {antenna} {' '.join(map(str, entry['correlation']))}")
+        for antenna in range(2):
+            for entry in self.meters[antenna]:
+                if "sums" not in entry:
+                    lines.append(f"meter {antenna} failed")
+                    continue
+                values = [v for bank in entry["sums"] for se, count in bank for v in (se, count)]
+                assert all(0 <= se < 1 << 56 and 0 <= count < 1 << 19 for bank in entry["sums"] for se, count in bank)
+                lines.append(f"meter {antenna} valid {' '.join(map(str, values))}")
         lines += list(solves)
         lines += [c for c in self.controls if not c.startswith("solve")]
         # the register map holds every array sum in 64 bits
@@ -313,12 +391,20 @@ class Recorder:
 
 # sessions in the manner of harness.closed_loop, with the recorder in place before the first estimate
 
-def session(engine=None, model_id=1, length=1 << 17, seed=5, antennas=(0,), tdd=None, phase=0):
+# the rollback check of the case being recorded, "pairs" (FW_CONFIG.pair_check) or the default
+CHECK = {"mode": "pairs"}
+
+
+def session(engine=None, model_id=1, length=1 << 17, seed=5, antennas=(0,), tdd=None, phase=0, given=True):
+    """Plant and recorder. With given, the model estimates the aligner of each live antenna on continuous traffic
+    before the first slot and the host hands the setting to the firmware. Without it, each antenna's first slot
+    makes the estimate, on the traffic of the case."""
     engine = engine or FixedEngine()
     plant = harness.Plant(engine, model_id, [harness.traffic(length, seed + a) for a in range(2)])
-    recorder = Recorder(engine, plant, antennas or (0,))
-    for antenna in antennas:
-        recorder.estimate_at_start(antenna)
+    recorder = Recorder(engine, plant, antennas or (0,), firmware.Thresholds(check_mode=CHECK["mode"]))
+    if given:
+        for antenna in antennas:
+            recorder.estimate_at_start(antenna)
     plant.streams = [harness.traffic(length, seed + a, tdd, phase) for a in range(2)]
     return plant, recorder
 
@@ -460,8 +546,9 @@ def lost_feedback():
         r.slot(number % 2)
     for chain in plant.chains:
         chain.set("loop_gain", 1.0)
-    assert r.feedback_restored()
+    r.feedback_restored()
     r.slots(2)
+    assert not any(state.estimate_due for state in r.adapter.states)
     return r
 
 
@@ -597,8 +684,22 @@ def reset_at(stage):
     floor = engine.settings.lambda_floor_log2
     r.slot(0)
     r.poke(0, lam_log2=floor + 3, step_shift=2, blamed=1, deferred=1)
+    # the slot of antenna 1 comes first, so that the reset lands in antenna 0's slot
+    r.slot(1)
     r.adapter.reset_at(stage)
     r.slots(2)
+    return r
+
+
+def reset_at_capture_ahead():
+    # Both antennas adapt, so antenna 1's capture was taken ahead during antenna 0's accumulation.
+    _, r = session(antennas=(0, 1))
+    r.slot(0)
+    r.slot(1)
+    r.slot(0)
+    r.adapter.reset_at("capture")
+    for number in range(3):
+        r.slot(1 - number % 2)
     return r
 
 
@@ -668,6 +769,43 @@ def check_without_capture():
     return r
 
 
+# cases of the interleaved check and the slot schedule
+
+def estimate_only_slots():
+    """No setting given: the first slot of each antenna estimates and makes no step."""
+    _, r = session(antennas=(0, 1), given=False)
+    for number in range(6):
+        r.slot(number % 2)
+    return r
+
+
+def quiet_meter(plant, slots):
+    """No downlink while the meter of the next `slots` meter runs of antenna 0 waits for traffic."""
+    interleaved = plant.interleaved
+    left = [slots]
+
+    def hooked(antenna, n, tables, other, period, offset):
+        if offset == 0 and antenna == 0:
+            left[0] -= 1
+        if left[0] < 0 or antenna != 0:
+            return interleaved(antenna, n, tables, other, period, offset)
+        traffic = plant.streams
+        plant.streams = [np.zeros_like(stream) for stream in traffic]
+        try:
+            return interleaved(antenna, n, tables, other, period, offset)
+        finally:
+            plant.streams = traffic
+    plant.interleaved = hooked
+
+
+def meter_deadline():
+    plant, r = session()
+    r.slot(0)
+    quiet_meter(plant, 1)
+    r.slots(3)
+    return r
+
+
 CASES = {
     "duplicated-pair-flags": duplicated_pair,
     **{f"default-layout-pa{m}": (default_layout, m) for m in range(3)},
@@ -708,16 +846,35 @@ CASES = {
     "moved-loop-before-drive-mismatch": (moved_loop, "moved loop first"),
     **{"reset-at-" + stage.replace(" ", "-"): (reset_at, stage) for stage in firmware.STAGES},
     "reset-at-solve-with-capture-ahead": reset_with_capture_ahead,
+    "reset-at-capture-taken-ahead": reset_at_capture_ahead,
     "estimate-refused-gain-saturated": (refused_estimate, "loop gain"),
     "estimate-refused-noise": (refused_estimate, "noise"),
     "estimate-refused-long-delay": (refused_estimate, "delay"),
     "gain-window-twice-realigns": gain_window_twice,
     "check-without-capture": check_without_capture,
+    "estimate-only-slots": estimate_only_slots,
 }
+
+# the same cases with the default rollback check, the bank-interleaved meter, and the cases of the meter itself
+INTERLEAVED = ("duplicated-pair-flags", "default-layout-pa0", "default-layout-pa1", "default-layout-pa2", "shared-lags",
+               "envelope-only-lags", "tdd-gaps-0", "tdd-gaps-46080", "tdd-configuration-0", "pa-disabled-50-slots",
+               "zero-input", "level-steps-pa1", "mu-4-rolled-back", "reversed-step-rolled-back",
+               "forced-rollback-no-alternation", "lambda-doubles-and-halves", "phase-turned-after-alignment",
+               "wrong-sign-step-in-phase-window", "new-tables-fail-gain-window", "new-tables-fail-sy-floor",
+               "feedback-lost-and-restored", "turn-beyond-phase-window-50", "turn-inside-phase-window",
+               "failed-estimate-retried", "estimate-pa-off-turned-loop", "estimate-pa-off-restored-link",
+               "step-shift-grows", "step-shift-recovers", "not-blamed-loop-gain-halved", "reset-at-capture",
+               "reset-at-check", "reset-at-accumulate", "reset-at-solve", "reset-at-generate", "reset-at-swap",
+               "reset-at-solve-with-capture-ahead", "reset-at-capture-taken-ahead", "estimate-refused-gain-saturated", "estimate-refused-noise",
+               "estimate-refused-long-delay", "gain-window-twice-realigns", "check-without-capture",
+               "estimate-only-slots")
+CASES.update({f"interleaved-{name}": CASES[name] for name in INTERLEAVED})
+CASES["interleaved-meter-deadline"] = meter_deadline
 
 
 def record(job):
     name, out = job
+    CHECK["mode"] = "interleaved" if name.startswith("interleaved-") else "pairs"
     case = CASES[name]
     function, arguments = (case, ()) if callable(case) else (case[0], case[1:])
     recorder = function(*arguments)

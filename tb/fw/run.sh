@@ -4,7 +4,7 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tb/fw
-out=$root/build/fw-test
+out=$root/build/fw-tb
 jobs=${JOBS:-$(nproc)}
 mkdir -p "$out"
 cd "$root"
@@ -22,18 +22,25 @@ abort() {
   exit 1
 }
 
-# firmware image, and a copy with one threshold planted wrong (rollback margin 1.54 instead of 1.585)
+# firmware image, and copies with a fault planted: the pair check's rollback margin 1.54 instead of 1.585, and
+# the meter's banks read the wrong way round
 fw/build.sh > "$out/firmware.log" 2>&1 || abort "firmware build, see $out/firmware.log"
 mkdir -p "$out/image"
 cp build/fw/imem.hex build/fw/dmem.hex build/fw/firmware.elf "$out/image/"
 
-planted=$out/planted
-rm -rf "$planted"
-mkdir -p "$planted"
-cp -r fw "$planted/fw"
-sed -i 's/^#define MARGIN_HIGH           1585$/#define MARGIN_HIGH           1540/' "$planted/fw/firmware.h"
-cmp -s fw/firmware.h "$planted/fw/firmware.h" && abort "planted threshold not found in fw/firmware.h"
-"$planted/fw/build.sh" > "$out/planted.log" 2>&1 || abort "planted firmware build, see $out/planted.log"
+# plant NAME FILE SED_EXPRESSION: a copy of fw/ with one line changed, built in its own folder
+plant() {
+  local name=$1 file=$2 expression=$3
+  local copy=$out/planted-$name
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp -r fw "$copy/fw"
+  sed -i "$expression" "$copy/fw/$file"
+  cmp -s "fw/$file" "$copy/fw/$file" && abort "planted $name not found in fw/$file"
+  "$copy/fw/build.sh" > "$out/planted-$name.log" 2>&1 || abort "planted $name build, see $out/planted-$name.log"
+}
+plant margin firmware.h 's/^#define MARGIN_HIGH           1585$/#define MARGIN_HIGH           1540/'
+plant meter-banks hardware.c 's/uint32_t bank = (uint32_t)(entry ? new_bank : !new_bank);/uint32_t bank = (uint32_t)(entry ? !new_bank : new_bank);/'
 
 # where a case sets firmware state before a slot
 riscv64-unknown-elf-gcc -march=rv32i -mabi=ilp32 -O2 -ffreestanding -c -Ifw -o "$out/layout.o" "$here/layout.c" \
@@ -51,19 +58,24 @@ for name, value in zip(names, struct.unpack("<7I", open(sys.argv[1], "rb").read(
 EOF
 }
 layout "$out/image/firmware.elf" > "$out/layout.txt" || abort "no symbol fw in the firmware image"
-layout "$planted/build/fw/firmware.elf" > "$planted/layout.txt" || abort "no symbol fw in the planted image"
+for name in margin meter-banks; do
+  layout "$out/planted-$name/build/fw/firmware.elf" > "$out/planted-$name/layout.txt" \
+    || abort "no symbol fw in the planted image $name"
+done
 
 # traces and testbench side by side
 rm -rf "$out/traces" "$out/logs"
 mkdir -p "$out/traces" "$out/logs"
-timeout 900 python3 "$here/record_slots.py" "$out/traces" --jobs "$jobs" > "$out/record.log" 2>&1 &
+# FW_CASES limits the run to some cases, which leaves the runs that must fail without their traces
+cases=${FW_CASES:-$(python3 "$here/record_slots.py" --list x)}
+timeout 1800 python3 "$here/record_slots.py" "$out/traces" --jobs "$jobs" $(printf -- '--case %s ' $cases) \
+  > "$out/record.log" 2>&1 &
 recorder=$!
 rm -rf "$out/obj"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Wno-INITIALDLY -Wno-MULTIDRIVEN --top-module tb_firmware -Mdir "$out/obj" \
   -o sim rtl/ctrl/cpu/*.sv "$here/tb_firmware.sv" "$here/engine_model.cpp" > "$out/build.log" 2>&1 \
   || { wait $recorder; abort "testbench build, see $out/build.log"; }
 wait $recorder || abort "trace recorder, see $out/record.log"
-cases=$(python3 "$here/record_slots.py" --list x)
 for name in $cases; do
   [ -s "$out/traces/$name.trace" ] || abort "no trace for $name"
 done
@@ -109,13 +121,24 @@ expect_fail() {
   fi
 }
 
-# a solver flag of the trace turned into a rank flag, a run cut short and the firmware with the planted margin
+# a solver flag of the trace turned into a rank flag, the banks of a meter run swapped in the trace, a run cut
+# short, and the firmware with each planted fault
 corrupt=$out/traces/corrupt-solver-flag.trace
 awk '!done && $1 == "solve" && $3 == 0 {$3 = 2; done = 1} {print}' "$out/traces/default-layout-pa1.trace" > "$corrupt"
 expect_fail corrupt-solver-flag simulate corrupt-solver-flag "$corrupt" "$out/image" "$out/layout.txt"
+corrupt=$out/traces/corrupt-meter-banks.trace
+awk '!done && $1 == "meter" && $3 == "valid" {
+       line = $1 " " $2 " " $3
+       for (k = 36; k <= 67; k++) line = line " " $k
+       for (k = 4; k <= 35; k++) line = line " " $k
+       print line; done = 1; next
+     } {print}' "$out/traces/interleaved-default-layout-pa1.trace" > "$corrupt"
+expect_fail corrupt-meter-banks simulate corrupt-meter-banks "$corrupt" "$out/image" "$out/layout.txt"
 expect_fail time-out simulate time-out "$out/traces/default-layout-pa1.trace" "$out/image" "$out/layout.txt" 100000
-expect_fail planted-margin simulate planted-margin "$out/traces/confirm-within-margin.trace" "$planted/build/fw" \
-  "$planted/layout.txt"
+expect_fail planted-margin simulate planted-margin "$out/traces/confirm-within-margin.trace" \
+  "$out/planted-margin/build/fw" "$out/planted-margin/layout.txt"
+expect_fail planted-meter-banks simulate planted-meter-banks "$out/traces/interleaved-default-layout-pa1.trace" \
+  "$out/planted-meter-banks/build/fw" "$out/planted-meter-banks/layout.txt"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
