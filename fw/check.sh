@@ -29,16 +29,17 @@ else
   failed=$((failed + 1))
 fi
 
+drops="--drop 0:1 --drop 9:3 --drop 30:1 --drop 55:4 --drop 80:2 --drop 83:6 --drop 100:1 --drop 102:1"
 for seed in 1 2 3; do
   run "$out/firmware" --seed "$seed" --slots 200
+  run "$out/firmware" --seed "$seed" --slots 200 --pair-check
 done
-for seed in 4 5; do
-  run "$out/firmware" --seed "$seed" --slots 150 --drop 0:1 --drop 9:3 --drop 30:1 --drop 55:4 --drop 80:2 \
-    --drop 83:6 --drop 100:1 --drop 102:1
-done
+run "$out/firmware" --seed 3 --slots 100 --aligner-given
+run "$out/firmware" --seed 4 --slots 150 $drops
+run "$out/firmware" --seed 5 --slots 150 $drops --pair-check
 
-# Planted faults, each in a copy of fw/ under build: the level match kept for one deferral too many, and a
-# lost carry in the wide addition. Both runs must fail.
+# Planted faults, each in a copy of fw/ under build: the level match kept for one deferral too many, a lost
+# carry in the wide addition, and meter bins that only one bank saw kept. Every run must fail.
 planted() {
   local name=$1 file=$2 from=$3 to=$4
   shift 4
@@ -64,7 +65,9 @@ planted() {
 }
 
 planted deferral slot.c 's->deferred < DEFERRALS' 's->deferred <= DEFERRALS' \
-  fw/native/harness.py "$out/mutant-deferral/firmware" --seed 3 --slots 200
+  fw/native/harness.py "$out/mutant-deferral/firmware" --seed 3 --slots 200 --pair-check
+planted bins decision.c 'if (!m->count\[0\]\[bin\] || !m->count\[1\]\[bin\])' \
+  'if (!m->count[0][bin] \&\& !m->count[1][bin])' fw/native/harness.py "$out/mutant-bins/firmware" --seed 1 --slots 200
 planted carry wide.c 'carry = (sum < x) | (out < sum);' 'carry = (sum < x);' \
   fw/native/arithmetic.py "$out/mutant-carry/arithmetic"
 

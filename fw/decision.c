@@ -131,3 +131,59 @@ int estimate_gain(const wide *sy, const wide *cxy_re, const wide *cxy_im, int32_
   *gain_q = (int32_t)gain[1].w[0];
   return REFUSAL_NONE;
 }
+
+// Restoring division of high:low by count in place. The remainder stays below 2 count, so count must be below
+// 2^31; the meter's counts are below 2^19. A dividend below 2^32 needs only the steps of its low word.
+static void divide(uint32_t *high, uint32_t *low, uint32_t count)
+{
+  uint32_t rest = 0;
+  int bit = 0;
+  if (!*high) {
+    *high = *low;
+    *low = 0;
+    bit = 32;
+  }
+  for (; bit < 64; bit++) {
+    rest = (rest << 1) | (*high >> 31);
+    *high = (*high << 1) | (*low >> 31);
+    *low <<= 1;
+    if (rest >= count) {
+      rest -= count;
+      *low |= 1;
+    }
+  }
+}
+
+// Each bank's mean Se per pair in a bin, weighted by the pooled count of the bin, over the bins that both banks
+// saw. The new tables pass when their power is at most the meter margin above the accepted tables'. ratio gets
+// 128 P_new / P_old, at most 255.
+int meter_accepts(const struct meter *m, uint32_t *ratio)
+{
+  wide power[2];
+  wide_set(&power[0], 0);
+  wide_set(&power[1], 0);
+  for (int bin = 0; bin < METER_BINS; bin++) {
+    uint32_t pooled = m->count[0][bin] + m->count[1][bin];
+    if (!m->count[0][bin] || !m->count[1][bin])
+      continue;
+    for (int bank = 0; bank < 2; bank++) {
+      wide term;
+      wide_set(&term, 0);
+      term.w[0] = m->se_low[bank][bin];
+      term.w[1] = m->se_high[bank][bin];
+      divide(&term.w[1], &term.w[0], m->count[bank][bin]);
+      wide_mul_int(&term, &term, (int32_t)pooled);
+      wide_add(&power[bank], &power[bank], &term);
+    }
+  }
+
+  wide scaled;
+  *ratio = 255;
+  if (wide_sign(&power[0]) > 0) {
+    wide_mul_int(&scaled, &power[1], METER_RATIO_ONE);
+    wide_floor_div(&scaled, &scaled, &power[0]);
+    if (scaled.w[0] < 255 && !scaled.w[1])
+      *ratio = scaled.w[0];
+  }
+  return compare_scaled(&power[1], METER_MARGIN_LOW, &power[0], METER_MARGIN_HIGH) <= 0;
+}

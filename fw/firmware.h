@@ -5,7 +5,7 @@
 #include <stdint.h>
 #include "wide.h"
 
-#define FIRMWARE_VERSION 0x00010000u
+#define FIRMWARE_VERSION 0x00020000u
 #define ANTENNAS 2
 
 // thresholds of model/dpd/firmware.py
@@ -31,6 +31,13 @@
 #define GAIN_WINDOW_REPEATS   2
 #define STEP_SHIFT_LIMIT      4
 #define SHIFT_RECOVERY        8
+
+// interleaved meter
+#define METER_MARGIN_HIGH     1023
+#define METER_MARGIN_LOW      1000
+#define METER_DEADLINE        1105920u
+#define METER_BINS            16
+#define METER_RATIO_ONE       128
 
 // aligner estimate
 #define MAX_LAG               64
@@ -77,6 +84,7 @@ enum event {
   EVENT_NEW_TABLES_FAIL = 21,
   EVENT_DRIVE_MISMATCH = 22,
   EVENT_FEEDBACK_RESTORED = 23,
+  EVENT_METER = 24,
 };
 
 // power_check results, the detail of EVENT_INVALID and the table failures
@@ -126,6 +134,13 @@ struct powers {
   wide sx, se, sy, cxy_re, cxy_im;
 };
 
+// Se and pair count of each magnitude bin, for the accepted bank [0] and the new bank [1]
+struct meter {
+  uint32_t se_low[2][METER_BINS];
+  uint32_t se_high[2][METER_BINS];
+  uint32_t count[2][METER_BINS];
+};
+
 struct setting {
   int32_t delay, fraction, gain_i, gain_q;
 };
@@ -161,6 +176,7 @@ struct firmware {
   uint32_t bring_up;
   int current_slot_antenna;
   int stage;
+  int pair_check;
 };
 
 extern struct firmware fw;
@@ -172,6 +188,7 @@ int same_drive(const wide *first_power, int32_t first_count, const wide *second_
 int within_margin(const wide *sx_new, const wide *se_new, const wide *sx_old, const wide *se_old);
 int estimate_delay(const wide *power, const wide *feedback, int32_t *delay, int32_t *fraction);
 int estimate_gain(const wide *sy, const wide *cxy_re, const wide *cxy_im, int32_t *gain_i, int32_t *gain_q);
+int meter_accepts(const struct meter *m, uint32_t *ratio);
 
 // slots
 void firmware_init(void);

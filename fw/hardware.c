@@ -157,6 +157,16 @@ void hw_write_alignment(int antenna, const struct setting *setting)
     quiet();
 }
 
+// ALIGN_* as the host wrote them, gains sign-extended from 18 bits
+void hw_read_alignment(int antenna, struct setting *setting)
+{
+  uint32_t delay = reg_read(REG_ALIGN_DELAY(antenna));
+  setting->delay = (int32_t)(delay & ALIGN_DELAY_MASK);
+  setting->fraction = (int32_t)((delay >> ALIGN_FRACTION_SHIFT) & ALIGN_FRACTION_MASK);
+  setting->gain_i = (int32_t)(reg_read(REG_ALIGN_GAIN_I(antenna)) << 14) >> 14;
+  setting->gain_q = (int32_t)(reg_read(REG_ALIGN_GAIN_Q(antenna)) << 14) >> 14;
+}
+
 // capture
 
 int hw_capture_start(int half)
@@ -226,6 +236,36 @@ int hw_read_correlation(wide *power, wide *feedback)
     wide_add(&power[lag], &re, &im);
   }
   read_result(feedback, RESULT_FEEDBACK, RESULT_WORD_RE);
+  return service();
+}
+
+// interleaved meter
+
+int hw_meter_start(int antenna)
+{
+  uint32_t control = METER_START | ((uint32_t)antenna << METER_ANTENNA_SHIFT);
+  return start_unit(REG_METER_CONTROL, control, REG_METER_STATUS, METER_REFUSED);
+}
+
+int hw_meter_finish(int *done)
+{
+  uint32_t status;
+  TRY(poll_unit(REG_METER_STATUS, METER_BUSY, METER_DONE | METER_FAILED, METER_LIMIT, &status));
+  *done = (status & METER_DONE) != 0;
+  return OK;
+}
+
+// The meter's results by physical bank, into the accepted [0] and new [1] entries.
+int hw_read_meter(int new_bank, struct meter *m)
+{
+  for (int entry = 0; entry < 2; entry++) {
+    uint32_t bank = (uint32_t)(entry ? new_bank : !new_bank);
+    for (uint32_t bin = 0; bin < METER_BINS; bin++) {
+      m->se_low[entry][bin] = reg_read(REG_METER_RESULT(bank, bin, METER_WORD_SE_LOW));
+      m->se_high[entry][bin] = reg_read(REG_METER_RESULT(bank, bin, METER_WORD_SE_HIGH));
+      m->count[entry][bin] = reg_read(REG_METER_RESULT(bank, bin, METER_WORD_COUNT));
+    }
+  }
   return service();
 }
 

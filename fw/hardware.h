@@ -11,6 +11,7 @@
 #define ARRAY_LIMIT            1000000u
 #define SOLVER_LIMIT           500000u
 #define GENERATOR_LIMIT        100000u
+#define METER_LIMIT            600000u
 #define START_ATTEMPTS         8
 #define SPI_DIVIDER            3u
 #define DAC_CHECK_CYCLES       46080u
@@ -26,6 +27,7 @@ extern struct watch watch;
 int service(void);
 int hw_select(int antenna);
 void hw_write_alignment(int antenna, const struct setting *setting);
+void hw_read_alignment(int antenna, struct setting *setting);
 int hw_capture_start(int half);
 int hw_capture_finish(int *valid);
 int hw_array_start(int half, int antenna, uint32_t mode);
@@ -33,6 +35,9 @@ int hw_array_finish(void);
 int hw_array(int half, int antenna, uint32_t mode);
 int hw_read_powers(struct powers *p);
 int hw_read_correlation(wide *power, wide *feedback);
+int hw_meter_start(int antenna);
+int hw_meter_finish(int *done);
+int hw_read_meter(int new_bank, struct meter *m);
 int hw_solve(int antenna, int32_t lambda_log2, int32_t step_shift, uint32_t *flag);
 int hw_generate(int antenna, int *refused);
 int hw_swap(int antenna);

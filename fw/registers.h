@@ -21,6 +21,7 @@
 #define REG_CPU_CONTROL        0x000020u
 #define REG_CPU_STATUS         0x000024u
 #define REG_CPU_PC             0x000028u
+#define REG_FW_CONFIG          0x00002Cu
 
 #define ID_VALUE               0x44504402u
 
@@ -68,6 +69,9 @@
 #define ALARM_SWAP_REFUSED     (1u << 29)
 
 #define CPU_CONTROL_RUN        (1u << 0)
+
+#define FW_CONFIG_ALIGNER_GIVEN (1u << 0)
+#define FW_CONFIG_PAIR_CHECK   (1u << 1)
 
 // links
 #define REG_BB_RELEASE         0x000100u
@@ -143,6 +147,22 @@
 #define CAPTURE_REFUSED        (1u << 6)
 #define CAPTURE_RETRIES_SHIFT  16
 
+// interleaved meter
+#define REG_METER_CONTROL      0x000410u
+#define REG_METER_STATUS       0x000414u
+#define REG_METER_DEADLINE     0x000418u
+
+#define METER_START            (1u << 0)
+#define METER_ANTENNA_SHIFT    1
+#define METER_ABORT            (1u << 2)
+#define METER_BUSY             (1u << 0)
+#define METER_DONE             (1u << 1)
+#define METER_FAILED           (1u << 2)
+#define METER_REFUSED          (1u << 3)
+#define METER_CAUSE_SHIFT      4
+#define METER_CAUSE_MASK       0x3u
+#define METER_INTERLEAVE       (1u << 6)
+
 // covariance array
 #define REG_COV_CONTROL        0x000500u
 #define REG_COV_STATUS         0x000504u
@@ -165,6 +185,7 @@
 #define REG_CAPTURE_Y(n, w)    (0x110000u + 8u * (n) + 4u * (w))
 #define REG_COEFFICIENT(a, bank, u, w) (0x120000u + 0x400u * (a) + 0x200u * (bank) + 8u * (u) + 4u * (w))
 #define REG_COV_RESULT(j, w)   (0x200000u + 32u * (j) + 4u * (w))
+#define REG_METER_RESULT(p, j, w) (0x160000u + 0x100u * (p) + 0x10u * (j) + 4u * (w))
 
 // result indices, 5 * row + lane
 #define RESULT_SX              940u
@@ -175,6 +196,11 @@
 #define RESULT_FEEDBACK        320u
 #define RESULT_WORD_RE         0u
 #define RESULT_WORD_IM         3u
+
+// meter results, physical bank p and bin j
+#define METER_WORD_SE_LOW      0u
+#define METER_WORD_SE_HIGH     1u
+#define METER_WORD_COUNT       2u
 
 // converters
 #define REG_SPI_CONTROL        0x000600u

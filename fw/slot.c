@@ -1,4 +1,4 @@
-// Adaptation slot: estimate, rollback check, capture, accumulate, solve, step and the feedback freeze
+// Adaptation slot: estimate, capture, rollback check, accumulate, solve, step and the feedback freeze
 #include "firmware.h"
 #include "hal.h"
 #include "hardware.h"
@@ -26,14 +26,21 @@ struct pair {
 
 static const struct setting unity = {0, 0, GAIN_ONE, 0};
 
+static struct meter meter;
+static int metering;
+
 void firmware_init(void)
 {
+  uint32_t config = reg_read(REG_FW_CONFIG);
+  fw.pair_check = (config & FW_CONFIG_PAIR_CHECK) != 0;
   for (int a = 0; a < ANTENNAS; a++) {
     struct antenna_state *s = &fw.antenna[a];
     s->lambda_log2 = LAMBDA_FLOOR_LOG2;
-    s->estimate_due = 1;
+    s->estimate_due = !(config & FW_CONFIG_ALIGNER_GIVEN);
     s->alignment = unity;
-    s->hardware = unity;
+    if (!s->estimate_due)
+      hw_read_alignment(a, &s->alignment);
+    s->hardware = s->alignment;
   }
 }
 
@@ -299,10 +306,8 @@ static int roll_back(int antenna, int cause)
   fw.stage = STAGE_ROLLBACK;
   finish(antenna, EVENT_ROLLBACK, cause);
   TRY(restore_accepted(antenna));
-  if (cause == CAUSE_LOOP_MOVED) {
-    int found;
-    TRY(realign(antenna, &found));
-  }
+  if (cause == CAUSE_LOOP_MOVED)
+    s->estimate_due = 1;
   return OK;
 }
 
@@ -325,43 +330,57 @@ static void accept(int antenna)
 
 // slot
 
+// The pair check runs before the main capture. The interleaved meter runs on the traffic after it, together
+// with the accumulation, and decides only once the main capture has passed its power checks.
+static int pair_check(int antenna, int *ended)
+{
+  struct antenna_state *s = &fw.antenna[antenna];
+  int decision;
+
+  *ended = 1;
+  fw.stage = STAGE_CHECK;
+  TRY(check(antenna, &decision));
+  switch (decision) {
+  case CHECK_ROLLBACK:
+    return roll_back(antenna, CAUSE_ROLLBACK);
+  case CHECK_LOOP_MOVED:
+    return roll_back(antenna, CAUSE_LOOP_MOVED);
+  case CHECK_UNDECIDED:
+    return roll_back(antenna, CAUSE_UNDECIDED);
+  case CHECK_DEFER:
+    s->deferred++;
+    finish(antenna, EVENT_CHECK_DEFERRED, 0);
+    return OK;
+  case CHECK_ACCEPT:
+    accept(antenna);
+    *ended = 0;
+    return OK;
+  default:
+    finish(antenna, EVENT_CHECK_WITHOUT_CAPTURE, 0);
+    return OK;
+  }
+}
+
 static int run_slot(int antenna)
 {
   struct antenna_state *s = &fw.antenna[antenna];
-  int found, half, valid, refused;
-  uint32_t flag;
+  int found, half, valid, refused, ended, metered = 0, accepts = 0;
+  uint32_t flag, ratio = 0;
   struct powers p;
 
+  // A slot that estimates does nothing else, so that it fits the slot.
   if (s->estimate_due) {
     TRY(realign(antenna, &found));
-    if (!found) {
-      s->outcome = EVENT_NO_ALIGNMENT | ((uint32_t)s->refusal << 8);
-      return OK;
-    }
+    s->outcome = found ? EVENT_ALIGNER_ESTIMATED : EVENT_NO_ALIGNMENT | ((uint32_t)s->refusal << 8);
+    return OK;
   }
 
-  if (hw_bank(antenna) != hw_accepted(antenna)) {
-    int decision;
-    fw.stage = STAGE_CHECK;
-    TRY(check(antenna, &decision));
-    switch (decision) {
-    case CHECK_ROLLBACK:
-      return roll_back(antenna, CAUSE_ROLLBACK);
-    case CHECK_LOOP_MOVED:
-      return roll_back(antenna, CAUSE_LOOP_MOVED);
-    case CHECK_UNDECIDED:
-      return roll_back(antenna, CAUSE_UNDECIDED);
-    case CHECK_DEFER:
-      s->deferred++;
-      finish(antenna, EVENT_CHECK_DEFERRED, 0);
+  int pending = hw_bank(antenna) != hw_accepted(antenna);
+  if (pending && fw.pair_check) {
+    TRY(pair_check(antenna, &ended));
+    if (ended)
       return OK;
-    case CHECK_ACCEPT:
-      accept(antenna);
-      break;
-    default:
-      finish(antenna, EVENT_CHECK_WITHOUT_CAPTURE, 0);
-      return OK;
-    }
+    pending = 0;
   }
 
   fw.stage = STAGE_CAPTURE;
@@ -372,9 +391,22 @@ static int run_slot(int antenna)
     return OK;
   }
 
+  // The observation select serves one antenna, so the other antenna's capture waits for the meter's end.
   fw.stage = STAGE_ACCUMULATE;
   TRY(hw_array_start(half, antenna, COV_MODE_FULL));
+  if (pending) {
+    fw.stage = STAGE_CHECK;
+    TRY(hw_meter_start(antenna));
+    metering = 1;
+    TRY(hw_meter_finish(&metered));
+    metering = 0;
+  }
   TRY(start_prefetch(1 - antenna));
+  if (metered) {
+    TRY(hw_read_meter(hw_bank(antenna), &meter));
+    accepts = meter_accepts(&meter, &ratio);
+  }
+  fw.stage = STAGE_ACCUMULATE;
   TRY(hw_array_finish());
   TRY(hw_read_powers(&p));
   s->last_sx = p.sx;
@@ -385,11 +417,24 @@ static int run_slot(int antenna)
   else if (failed == PASS)
     s->gain_window_failures = 0;
   if (failed != PASS) {
+    int moved = failed == PHASE_WINDOW || s->gain_window_failures >= GAIN_WINDOW_REPEATS;
     s->invalid++;
     finish(antenna, EVENT_INVALID, failed);
-    if (failed == PHASE_WINDOW || s->gain_window_failures >= GAIN_WINDOW_REPEATS)
-      TRY(realign(antenna, &found));
+    if (pending && failed != SX_FLOOR)
+      return roll_back(antenna, moved ? CAUSE_LOOP_MOVED : CAUSE_UNDECIDED);
+    s->estimate_due |= moved;
     return OK;
+  }
+
+  if (pending) {
+    if (!metered) {
+      finish(antenna, EVENT_CHECK_WITHOUT_CAPTURE, 0);
+      return OK;
+    }
+    status_event(antenna, EVENT_METER, (int)ratio);
+    if (!accepts)
+      return roll_back(antenna, CAUSE_ROLLBACK);
+    accept(antenna);
   }
 
   fw.stage = STAGE_SOLVE;
@@ -417,9 +462,13 @@ static int run_slot(int antenna)
   return OK;
 }
 
+// A meter left running would keep both banks in the actuator and refuse the swap back to the accepted bank.
 static void aborted(int antenna, int result)
 {
   discard_prefetch();
+  if (metering && result != ABORT_RESET)
+    reg_write(REG_METER_CONTROL, METER_ABORT);
+  metering = 0;
   if (result == ABORT_FEEDBACK) {
     feedback_lost(fw.stage);
     fw.antenna[antenna].outcome = EVENT_FEEDBACK_LOST | ((uint32_t)fw.stage << 8);
@@ -446,6 +495,7 @@ void slot(int antenna)
   } else {
     reg_write(REG_CAPTURE_FLOOR, WINDOW_FLOOR);
     reg_write(REG_CAPTURE_DEADLINE, CAPTURE_DEADLINE);
+    reg_write(REG_METER_DEADLINE, METER_DEADLINE);
     result = repair_banks();
   }
 
@@ -477,21 +527,11 @@ void feedback_lost(int stage)
     status_antenna(a);
 }
 
+// Both estimates are due since the loss, and each antenna makes its own in its next slot, because two estimates
+// do not fit one slot.
 void feedback_restored(void)
 {
   fw.frozen = 0;
   watch.feedback = 1;
   status_event(fw.current_slot_antenna, EVENT_FEEDBACK_RESTORED, 0);
-  for (int a = 0; a < ANTENNAS; a++) {
-    int found;
-    int result = estimate_alignment(a, &found);
-    if (result != OK) {
-      aborted(a, result);
-      return;
-    }
-    if (found)
-      status_event(a, EVENT_ALIGNER_ESTIMATED, 0);
-    else
-      status_event(a, EVENT_NO_ALIGNMENT, fw.antenna[a].refusal);
-  }
 }

@@ -91,12 +91,16 @@ static int length(const wide *a)
   return n;
 }
 
-// Adds x * y << (32 * at) to the product, four bits of y at a time from a table of the multiples of x. Without
-// a multiplier this takes about a third of the cycles of the library's 64-bit multiply.
+// Adds x * y << (32 * at) to the product, four bits of y at a time from a table of the multiples of x, from
+// the highest nibble of y that is not zero. Without a multiplier this takes about a third of the cycles of the
+// library's 64-bit multiply.
 static void add_row(wide *product, const uint32_t *multiple_low, const uint32_t *multiple_high, uint32_t y, int at)
 {
   uint32_t low = 0, high = 0;
-  for (int shift = 28; shift >= 0; shift -= 4) {
+  int top = 28;
+  while (!(y >> top))
+    top -= 4;
+  for (int shift = top; shift >= 0; shift -= 4) {
     high = (high << 4) | (low >> 28);
     low <<= 4;
     uint32_t k = (y >> shift) & 15u;
@@ -115,8 +119,8 @@ static void add_row(wide *product, const uint32_t *multiple_low, const uint32_t 
   }
 }
 
-// The signed product, from the magnitudes so that only their significant words are multiplied. It must fit
-// 192 bits.
+// The signed product, from the magnitudes so that only their significant words are multiplied, with a table
+// for each word of the shorter one. It must fit 192 bits.
 void wide_mul(wide *r, const wide *a, const wide *b)
 {
   wide x, y, product;
@@ -126,6 +130,13 @@ void wide_mul(wide *r, const wide *a, const wide *b)
   wide_abs(&y, b);
   int nx = length(&x);
   int ny = length(&y);
+  if (nx > ny) {
+    wide swap = x;
+    x = y;
+    y = swap;
+    nx = ny;
+    ny = length(&y);
+  }
   wide_set(&product, 0);
   for (int i = 0; i < nx; i++) {
     multiple_low[0] = multiple_high[0] = 0;

@@ -2,9 +2,10 @@
 """Runs the native firmware against a register-level model of the engine and the model's Adapter on the same
 capture results, and compares every slot event, solver start, capture setting and final count.
 
-Each antenna has its own sequence of scripted captures (valid or not, power rows, solver flag and a probe
-signal with a known delay). The firmware takes them through the register model in the order it starts its
-captures, and firmware.Adapter takes them in the order it calls capture, so both see the same inputs.
+Each antenna has its own sequence of scripted captures (valid or not, power rows, solver flag, a probe signal
+with a known delay, and the sums of a meter run on the traffic after it). The firmware takes them through the
+register model in the order it starts its captures, and firmware.Adapter takes them in the order it calls
+capture, so both see the same inputs. A meter run belongs to the main capture before it.
 """
 import argparse
 import re
@@ -18,11 +19,12 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 from dpd import aligner, firmware, solver  # noqa: E402
 
 # register addresses (fw/registers.h)
-STATUS, CONTROL, DAC_ALIGNED, ALARM = 0x14, 0x08, 0x0C, 0x18
+STATUS, CONTROL, DAC_ALIGNED, ALARM, FW_CONFIG = 0x14, 0x08, 0x0C, 0x18, 0x2C
 BANK, SWAP, ACCEPTED, GENERATOR = 0x300, 0x304, 0x308, 0x32C
 SOLVER_CONTROL, SOLVER_STATUS, SOLVER_CYCLES = 0x330, 0x334, 0x338
 CAPTURE_CONTROL, CAPTURE_FLOOR, CAPTURE_DEADLINE, CAPTURE_STATUS = 0x400, 0x404, 0x408, 0x40C
 COV_CONTROL, COV_STATUS, COV_CYCLES = 0x500, 0x504, 0x508
+METER_CONTROL, METER_STATUS, METER_DEADLINE, METER_RESULT = 0x410, 0x414, 0x418, 0x160000
 SPI_CONTROL, SPI_DATA, CONVERTER = 0x600, 0x604, 0x608
 FW_BASE, FW_GLOBAL = 0xA00, 0xA80
 
@@ -31,6 +33,8 @@ DEADLINE_CYCLES = 276480
 ARRAY_CYCLES = {0: 590000, 1: 12300, 2: 200000}
 SOLVER_RUN = 40000
 GENERATOR_RUN = 16000
+METER_RUN = 131000
+GIVEN = [(5, 3, 30000, -1000), (9, 17, 29000, 2500)]
 
 REFUSALS = {"no capture": 1, "feedback floor": 2, "peak floor": 3, "delay range": 4, "gain saturated": 5}
 CHECKS = {"Sx floor": 1, "Sy floor": 2, "gain window": 3, "phase window": 4}
@@ -41,7 +45,7 @@ NAMES = {1: "step", 2: "frozen", 3: "no alignment", 4: "check deferred", 5: "che
          7: "no valid capture", 8: "invalid", 9: "rank flag", 10: "reset", 11: "feedback lost",
          12: "generator refused", 13: "timeout", 16: "aligner estimated", 17: "accept", 18: "level mismatch",
          19: "confirm", 20: "accepted tables fail", 21: "new tables fail", 22: "drive mismatch",
-         23: "feedback restored"}
+         23: "feedback restored", 24: "meter"}
 
 
 class Item:
@@ -69,6 +73,26 @@ class Item:
         self.kind = ("zero" if kind < 0.03 else "noise" if kind < 0.06 else "edge" if kind < 0.09 else "signal")
         self.alpha = float(rng.random())
         self._signals = None
+        self.meter = None if rng.random() < 0.05 else self.meter_sums(rng)
+
+    @staticmethod
+    def meter_sums(rng):
+        """[accepted bank, new bank] of (Se, pairs) per bin: the new bank's mean within about 0.3 dB of the
+        accepted bank's, some bins seen by one bank only, and means up to 2^37 so that Se needs its 56 bits."""
+        total = 1 << 18
+        weights = rng.dirichlet(np.ones(16) * 0.7)
+        counts = rng.multinomial(total, weights)
+        split = rng.binomial(counts, 0.5)
+        change = 10 ** (rng.normal(0.05, 0.25) / 10)
+        sums = [[], []]
+        for j in range(16):
+            mean = int(2.0 ** rng.uniform(8, 37))
+            for bank, n in enumerate((int(counts[j] - split[j]), int(split[j]))):
+                if rng.random() < 0.04:
+                    n = 0
+                bank_mean = mean * (change if bank else 1.0) * 10 ** (rng.normal(0, 0.05) / 10)
+                sums[bank].append((min(int(bank_mean * n) + int(rng.integers(0, max(n, 1))), (1 << 56) - 1), n))
+        return sums
 
     def __len__(self):
         return fixed_length
@@ -144,6 +168,11 @@ class Hardware:
         self.generator = None
         self.generator_flags = 0
         self.align = {a: [0, 0, 32768, 0] for a in range(2)}
+        self.config = 0
+        self.meter = None
+        self.meter_flags = 0
+        self.meter_sums = None
+        self.meter_bank = 0
         self.fw = {}
         self.events = []
         self.solves = []
@@ -177,9 +206,14 @@ class Hardware:
         if g and t >= g["end"]:
             self.generator = None
             self.generator_flags = 1 << 3
+        m = self.meter
+        if m and t >= m["end"]:
+            self.meter = None
+            self.meter_flags = (1 << 1) if m["sums"] is not None else (1 << 2) | (1 << 4)
+            self.meter_sums = m["sums"]
 
     def next_end(self):
-        ends = [u["end"] for u in (self.capture, self.array, self.solver, self.generator) if u]
+        ends = [u["end"] for u in (self.capture, self.array, self.solver, self.generator, self.meter) if u]
         return min(ends) if ends else None
 
     # register access
@@ -206,6 +240,20 @@ class Hardware:
             value = self.solver_flags | (1 if self.solver else 0)
             if self.solver:
                 skip = self.solver["end"] - self.time if polling else 0
+        elif address == METER_STATUS:
+            value = self.meter_flags | (1 if self.meter else 0) | ((1 << 6) if self.meter else 0)
+            if self.meter:
+                skip = self.meter["end"] - self.time if polling else 0
+        elif METER_RESULT <= address < METER_RESULT + 0x200:
+            physical, bin_, word = (address - METER_RESULT) >> 8, (address >> 4) & 15, (address >> 2) & 3
+            if self.meter or self.meter_sums is None:
+                self.anomaly(f"meter result read {address:#x} while the meter runs or without a result")
+                value = 0
+            else:
+                se, count = self.meter_sums[int(physical == self.meter_bank)][bin_]
+                value = [se & 0xFFFFFFFF, se >> 32, count, 0][word]
+        elif address == FW_CONFIG:
+            value = self.config
         elif address == SOLVER_CYCLES:
             value = SOLVER_RUN
         elif address == GENERATOR:
@@ -224,7 +272,10 @@ class Hardware:
                      0xFFFFFFFF if part >> 65 else 0][word % 3]
         elif address in self.regs:
             value = self.regs[address]
-        elif 0x700 <= address < 0x720 or address in (ALARM, SPI_CONTROL, CONVERTER, 0x100, 0x104, 0x108, 0x10C):
+        elif 0x700 <= address < 0x720:
+            delay, fraction, gain_i, gain_q = self.align[(address - 0x700) // 16]
+            value = [delay | fraction << 16, gain_i & 0x3FFFF, gain_q & 0x3FFFF, 0][(address % 16) // 4]
+        elif address in (ALARM, SPI_CONTROL, CONVERTER, 0x100, 0x104, 0x108, 0x10C):
             value = 0
         else:
             self.anomaly(f"read of unmodelled register {address:#x}")
@@ -239,6 +290,8 @@ class Hardware:
         elif address == SWAP:
             if self.generator:
                 self.anomaly("swap while the generator runs")
+            if self.meter:
+                self.anomaly("swap while the meter interleaves the banks")
             self.regs[BANK] ^= value & 3
         elif address == GENERATOR:
             if value & 1:
@@ -266,6 +319,15 @@ class Hardware:
         elif address == CAPTURE_DEADLINE:
             if value != 552960:
                 self.anomaly(f"capture deadline {value}")
+        elif address == METER_DEADLINE:
+            if value != 1105920:
+                self.anomaly(f"meter deadline {value}")
+        elif address == METER_CONTROL:
+            if value & 1:
+                self.start_meter((value >> 1) & 1)
+            elif value & 4:
+                self.meter = None
+                self.meter_flags = (1 << 2) | (2 << 4)
         elif address == COV_CONTROL:
             if value & 1:
                 self.start_array((value >> 1) & 1, (value >> 2) & 1, (value >> 4) & 3)
@@ -283,7 +345,27 @@ class Hardware:
         else:
             self.anomaly(f"write of unmodelled register {address:#x}")
 
+    def start_meter(self, antenna):
+        if self.meter or self.capture or self.generator:
+            self.anomaly("meter start while the meter, a capture or the generator runs")
+            self.meter_flags = 1 << 3
+            return
+        if antenna != (self.regs[CONTROL] >> 3) & 1:
+            self.anomaly("meter start on an antenna that is not observed")
+        item = self.last_full
+        if item is None or item.rng_seed[1] != antenna:
+            self.anomaly("meter start without a main capture of its antenna")
+        sums = item.meter if item else None
+        if not self.obs_up:
+            sums = None
+        self.meter = {"end": self.time + (METER_RUN if sums is not None else DEADLINE_CYCLES * 2), "sums": sums}
+        self.meter_bank = (self.regs[BANK] >> antenna) & 1
+        self.meter_flags = 0
+        self.meter_sums = None
+
     def start_capture(self, half):
+        if self.meter:
+            self.anomaly("capture start while the meter runs")
         if self.capture:
             self.anomaly("capture start while a capture runs")
             self.capture_flags = 1 << 6
@@ -437,14 +519,33 @@ class ScriptedEngine:
         return coefficients
 
 
+def meter_ratio(sums):
+    """128 P_new / P_old as the firmware reports it with the meter event, at most 255."""
+    power = [0, 0]
+    for (se_old, n_old), (se_new, n_new) in zip(*sums):
+        if n_old and n_new:
+            power[0] += (n_old + n_new) * (se_old // n_old)
+            power[1] += (n_old + n_new) * (se_new // n_new)
+    return min(255, 128 * power[1] // power[0]) if power[0] else 255
+
+
 class ScriptedAdapter(firmware.Adapter):
-    def __init__(self, sequences, engine):
-        super().__init__(engine, plant=None)
+    def __init__(self, sequences, engine, thresholds, alignment):
+        super().__init__(engine, plant=None, thresholds=thresholds, alignment=alignment)
         engine.adapter = self
         self.sequences = sequences
         self.discarded = set()
         self.next_item = [0, 0]
         self.capture_log = {0: {}, 1: {}}
+        self.last_item = [None, None]
+
+    def meter_sums(self, antenna, new_tables, old_tables):
+        return self.last_item[antenna].meter
+
+    def meter_decision(self, sums, record):
+        if sums is not None:
+            record.events.append(f"ratio {meter_ratio(sums)}")
+        return super().meter_decision(sums, record)
 
     def capture(self, antenna, length, setting=None):
         while (antenna, self.next_item[antenna]) in self.discarded:
@@ -452,6 +553,7 @@ class ScriptedAdapter(firmware.Adapter):
         index = self.next_item[antenna]
         self.next_item[antenna] += 1
         item = self.sequences.item(antenna, index)
+        self.last_item[antenna] = item
         setting = self.alignment[antenna] if setting is None else setting
         self.capture_log[antenna][index] = (self.states[antenna].active, setting.delay, setting.fraction,
                                             tuple(setting.gain))
@@ -465,13 +567,18 @@ class ScriptedAdapter(firmware.Adapter):
 def model_events(record, adapter, slot):
     out = []
     refusal = REFUSALS.get(adapter.states[record.antenna].refusal, 0)
-    cause = None
+    cause = ratio = None
     for event in record.events:
         a = record.antenna
         if event.startswith("cause "):
             cause = CAUSES[event[6:]]
             continue
-        if event == "rollback":
+        if event.startswith("ratio "):
+            ratio = int(event[6:])
+            continue
+        if event.startswith("meter "):
+            out.append((slot, a, 24, ratio))
+        elif event == "rollback":
             out.append((slot, a, 6, cause))
         elif event.startswith("invalid: "):
             out.append((slot, a, 8, CHECKS[event[9:]]))
@@ -492,9 +599,10 @@ def model_events(record, adapter, slot):
     return out
 
 
-def run_model(sequences, discarded, drops, slots):
+def run_model(sequences, discarded, drops, slots, check_mode, given):
     engine = ScriptedEngine()
-    adapter = ScriptedAdapter(sequences, engine)
+    alignment = [aligner.Setting(d, f, gain=(i, q)) for d, f, i, q in GIVEN] if given else None
+    adapter = ScriptedAdapter(sequences, engine, firmware.Thresholds(check_mode=check_mode), alignment)
     adapter.discarded = discarded
     restores = {after + length + 1 for after, length in drops}
     lost_after = {after for after, _ in drops}
@@ -504,9 +612,6 @@ def run_model(sequences, discarded, drops, slots):
         if slot in restores:
             events.append((slot, antenna, 23, 0))
             adapter.feedback_restored()
-            for a in range(2):
-                state = adapter.states[a]
-                events.append((slot, a, 3, REFUSALS[state.refusal]) if state.estimate_due else (slot, a, 16, 0))
         record = adapter.slot(antenna)
         events += model_events(record, adapter, slot)
         if slot in lost_after:
@@ -546,14 +651,20 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--slots", type=int, default=60)
     parser.add_argument("--drop", action="append", default=[], help="after:length, feedback lost after a slot")
+    parser.add_argument("--pair-check", action="store_true", help="FW_CONFIG.pair_check")
+    parser.add_argument("--aligner-given", action="store_true", help="FW_CONFIG.aligner_given, ALIGN_* preset")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
     drops = [tuple(int(v) for v in d.split(":")) for d in args.drop]
 
     sequences = Sequences(args.seed)
     hardware = Hardware(sequences, drops, args.slots)
+    hardware.config = int(args.aligner_given) | int(args.pair_check) << 1
+    if args.aligner_given:
+        hardware.align = {a: list(GIVEN[a]) for a in range(2)}
     run_firmware(args.binary, hardware)
-    adapter, engine, model = run_model(sequences, hardware.discarded, drops, args.slots)
+    adapter, engine, model = run_model(sequences, hardware.discarded, drops, args.slots,
+                                       "pairs" if args.pair_check else "interleaved", args.aligner_given)
     fw_events = firmware_events(hardware)
     if args.verbose:
         for event in fw_events:
@@ -590,7 +701,8 @@ def main():
     for event in model:
         codes[NAMES[event[2]]] = codes.get(NAMES[event[2]], 0) + 1
     summary = ", ".join(f"{name} {count}" for name, count in sorted(codes.items()))
-    label = f"seed {args.seed}, {args.slots} slots" + (f", drops {args.drop}" if drops else "")
+    label = (f"seed {args.seed}, {args.slots} slots, {'pair' if args.pair_check else 'interleaved'} check" +
+             (", aligner given" if args.aligner_given else "") + (f", drops {args.drop}" if drops else ""))
     if failures:
         print(f"FAIL {label}")
         for failure in failures[:10]:

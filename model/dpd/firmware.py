@@ -4,20 +4,22 @@ Slots alternate between the antennas, so each antenna gets one slot every 40 ms.
 runs into the free half of the capture buffer while the current one is accumulated and solved, which is invisible
 here because the slot result does not depend on it. A slot does, in order:
 
-1. If the antenna's active bank differs from its last accepted bank, the rollback check (Adapter.check): a capture
-   of 8,192 samples with the new tables, a glitch-free swap to the accepted bank, a capture of the same length with
-   those, and a swap back. The step is judged at the drive it was fitted for, so a new-tables capture more than
-   0.5 dB away from the fitting capture's Sx is retaken, and the check is deferred to the next slot when no
-   attempt meets that level (twice at most, then any level will do). A pair that exceeds the 2 dB margin is
-   confirmed by a second pair. Accept goes on to the main capture, and every other outcome ends the slot.
-2. The main capture of 8,192 valid samples, accumulation, the Sx and Sy floors, the gain window and the phase
-   window. A capture that fails the phase window has met a loop whose phase moved since the aligner was set, so
-   the aligner is estimated again before the slot ends. So is a capture that fails the gain window for the
-   second time in a row among those that pass both floors, because a loop gain that moved fails every capture.
-3. The solve with the antenna's lambda. A rank flag writes nothing and ends the slot.
-4. The step with mu 2^-s (s is the antenna's step shift), new coefficients and tables into the shadow bank (which
+1. If the antenna's aligner estimate is due (first slot, a moved loop, a restored feedback link), the estimate,
+   and nothing else. A slot that estimates makes no step, so that it fits the 20 ms of a slot.
+2. The main capture of 8,192 valid samples with the active tables, accumulation, the Sx and Sy floors, the gain
+   window and the phase window. A capture that fails the phase window has met a loop whose phase moved since the
+   aligner was set, so the estimate becomes due for the antenna's next slot. So does a capture that fails the
+   gain window for the second time in a row among those that pass both floors, because a loop gain that moved
+   fails every capture.
+3. If the antenna's active bank differs from its last accepted bank, the rollback check. The default is the
+   bank-interleaved meter (Adapter.meter_check), which the hardware runs while the array accumulates the main
+   capture. A main capture that fails the Sy floor, the gain or the phase window while a step is pending drops the
+   step without blame. The check pair of captures (Adapter.check, check_mode "pairs") runs before the main capture instead.
+   Accept goes on, and every other outcome ends the slot.
+4. The solve with the antenna's lambda. A rank flag writes nothing and ends the slot.
+5. The step with mu 2^-s (s is the antenna's step shift), new coefficients and tables into the shadow bank (which
    never holds the last accepted tables here) and the swap. The drive Sx of the main capture is kept as the level
-   at which the step will be judged.
+   at which a pair check will judge the step.
 
 Damping reacts to the check. Every rollback doubles lambda (up to 2^0), and every accepted step halves it down to
 its floor. Against the unit diagonal of the scaled Gram matrix lambda only matters from about 2^-8, so a step that
@@ -29,20 +31,24 @@ An aligner estimate is accepted only when the feedback reaches its power floor, 
 clear of the other lags, the delay lies inside the search range and the gain fits 18 bits unsaturated (see
 aligner.estimate_delay). With the PA off only noise comes back, and a fit to it would fail every later capture.
 A refused estimate keeps the previous setting, and every later slot of that antenna tries the estimate first
-and makes no step until one is accepted.
+and makes no step until one is accepted. An adapter built with a given alignment (FW_CONFIG.aligner_given)
+starts without an estimate.
 
-A lost feedback link aborts the slot, makes each antenna's last accepted bank active again and freezes
-adaptation until the link is back. Restoring the link estimates the aligner on every antenna, and an antenna
-whose estimate is refused waits for its own slots to retry it. An adaptation-domain reset aborts the
-running slot where it stands (Adapter.reset_at names the stage from STAGES). Bank bits, accepted flags, each bank's
-coefficients, lambda, the step shift and a pending check are kept, because they live in the bank registers and
-the firmware, and the reset says nothing about the loop.
+A lost feedback link aborts the slot, makes each antenna's last accepted bank active again, marks both estimates
+due and freezes adaptation until the link is back. Each antenna then estimates in its own next slot. An
+adaptation-domain reset aborts the running slot where it stands (Adapter.reset_at names the stage from STAGES).
+Bank bits, accepted flags, each bank's coefficients, lambda, the step shift and a pending check are kept, because
+they live in the bank registers and the firmware, and the reset says nothing about the loop.
+
+Every slot record carries the time that the hardware would take for it (SlotRecord.duration, in microseconds),
+from the samples that its captures and meter waited for, the units' cycle counts and the processor's work
+(Timing).
 """
 from dataclasses import dataclass, field
 
 import numpy as np
 
-from . import fixed
+from . import fixed, solver
 
 STAGES = ("check", "check swap", "check accepted capture", "check swap back", "capture", "accumulate", "solve",
           "generate", "swap")
@@ -70,13 +76,38 @@ class Thresholds:
     step_shift_limit: int = 4
     shift_recovery: int = 8
     # "pairs": the check pair of captures below; "interleaved": the bank-interleaved meter (Adapter.meter_check)
-    check_mode: str = "pairs"
+    check_mode: str = "interleaved"
     meter_samples: int = 1 << 18
     meter_period: int = 512
     meter_guard: int = 32
     meter_deadline: int = 1105920
     meter_margin: tuple = (1023, 1000)
     meter_bin_shift: int = 5
+
+
+@dataclass(frozen=True)
+class Timing:
+    """Clock rates, unit cycle counts from the RTL, and processor work in ctrl_clk cycles with its register
+    accesses."""
+    sample_mhz: float = 92.16
+    adapt_mhz: float = 61.44
+    ctrl_mhz: float = 46.08
+    full_cycles: int = 786849
+    power_cycles: int = 16425
+    correlation_cycles: int = 137445
+    solver_cycles: tuple = ((36, 39899), (40, 53163))
+    generator_cycles: int = 20480
+    settle_cycles: int = 1100
+    slot_cycles: int = 3000
+    judge_cycles: int = 13000
+    delay_cycles: int = 200000
+    gain_cycles: int = 6000
+    meter_cycles: int = 8000
+    swap_cycles: int = 200
+
+    def solver(self, unknowns):
+        """Cycles of the smallest measured solve that covers this many unknowns."""
+        return next(cycles for count, cycles in self.solver_cycles if unknowns <= count)
 
 
 @dataclass
@@ -114,6 +145,8 @@ class SlotRecord:
     normalized_error: float = float("nan")
     flag: str = ""
     min_pivot: float = float("nan")
+    duration: float = 0.0
+    timeline: list = field(default_factory=list)
 
 
 class SlotAborted(Exception):
@@ -156,14 +189,17 @@ def find_capture(x_cap, ok, start, length, thresholds):
 
 
 class Adapter:
-    def __init__(self, engine, plant, thresholds=Thresholds(), antennas=2):
+    def __init__(self, engine, plant, thresholds=Thresholds(), antennas=2, alignment=None, timing=Timing()):
         self.engine = engine
         self.plant = plant
         self.thresholds = thresholds
+        self.timing = timing
         self.frozen = False
         self.abort_at = None
         self.resets = 0
-        self.alignment = [None] * antennas
+        self.alignment = [None] * antennas if alignment is None else list(alignment)
+        self.prefetched = None
+        self.timeline = []
         self.states = []
         for _ in range(antennas):
             identity = engine.identity()
@@ -191,11 +227,17 @@ class Adapter:
         found = "no capture"
         probe = self.capture(antenna, length, self.engine.unity())
         if probe is not None:
+            self.spend_array("correlation")
+            self.spend_processor("processor", self.timing.delay_cycles)
             found = self.engine.estimate_delay(*probe)
         if not isinstance(found, str):
             trial = self.engine.unity(*found)
             measured = self.capture(antenna, length, trial)
-            found = "no capture" if measured is None else self.engine.estimate_gain(*measured)
+            found = "no capture"
+            if measured is not None:
+                self.spend_array("power")
+                self.spend_processor("processor", self.timing.gain_cycles)
+                found = self.engine.estimate_gain(*measured)
             if not isinstance(found, str):
                 trial.gain = found
                 found = trial
@@ -216,26 +258,62 @@ class Adapter:
         sample, because the fractional filter reads one sample ahead.
         """
         t = self.thresholds
+        if setting is None and self.prefetched == antenna:
+            self.spend("capture taken ahead", 0.0)
+        else:
+            self.spend("settle", self.timing.settle_cycles / self.timing.ctrl_mhz)
+        self.prefetched = None
         setting = self.alignment[antenna] if setting is None else setting
         tables = self.active_tables(antenna)
         lead = setting.delay + 8
         x, y_obs, ok = self.plant.burst(antenna, length + lead + 1, tables)
         received = length + 1
         search = lead
+        dropped = 0
         while True:
             x_cap, y = self.engine.align(x, y_obs, setting)
             start, search = find_capture(x_cap[:-1], ok[:-1], search, length, t)
             if start is not None:
+                self.spend_capture(dropped + start + length + 1)
                 return x_cap[start:start + length], y[start:start + length]
             if received >= t.deadline:
+                self.spend_capture(t.deadline)
                 return None
             more = min(16384, t.deadline - received)
             received += more
             kept = search - lead
+            dropped += kept
             x2, y2, ok2 = self.plant.more(antenna, more, tables)
             x, y_obs, ok = (np.concatenate([x[kept:], x2]), np.concatenate([y_obs[kept:], y2]),
                             np.concatenate([ok[kept:], ok2]))
             search = lead
+
+    # slot time
+
+    def spend(self, step, microseconds):
+        self.timeline.append((step, microseconds))
+
+    def spend_capture(self, samples):
+        """A capture's samples, unless it ran while the other antenna was accumulated (taken ahead)."""
+        if self.timeline and self.timeline[-1][0] == "capture taken ahead":
+            return
+        self.spend("capture", samples / self.timing.sample_mhz)
+
+    def spend_array(self, mode):
+        cycles = {"full": self.timing.full_cycles, "power": self.timing.power_cycles,
+                  "correlation": self.timing.correlation_cycles}[mode]
+        self.spend(f"array {mode}", cycles / self.timing.adapt_mhz)
+
+    def spend_processor(self, step, cycles):
+        self.spend(step, cycles / self.timing.ctrl_mhz)
+
+    def take_ahead(self, antenna):
+        """The hardware starts the capture of the other antenna's next slot during this accumulation when that
+        slot is sure to begin with a capture of the active tables at the current alignment."""
+        other = 1 - antenna
+        if len(self.states) > 1 and not self.frozen and self.alignment[other] is not None and \
+                not self.states[other].estimate_due:
+            self.prefetched = other
 
     def power_check(self, powers):
         """'' when Sx, Sy, the gain ratio |Cxy|/Sx and the phase of Cxy pass, else the failing check's name.
@@ -273,22 +351,27 @@ class Adapter:
     def slot(self, antenna):
         state = self.states[antenna]
         record = SlotRecord(antenna)
+        self.timeline = record.timeline
+        self.spend_processor("processor", self.timing.slot_cycles)
         if self.frozen:
             record.events.append("frozen")
-            return record
-        try:
-            self.run_slot(antenna, record)
-        except SlotAborted as abort:
-            self.reset_domain()
-            record.events.append(f"reset at {abort.stage}")
+        else:
+            try:
+                self.run_slot(antenna, record)
+            except SlotAborted as abort:
+                self.reset_domain()
+                record.events.append(f"reset at {abort.stage}")
         record.lam_log2 = state.lam_log2
         record.step_shift = state.step_shift
+        record.duration = sum(microseconds for _, microseconds in record.timeline)
+        self.timeline = []
         return record
 
     def run_slot(self, antenna, record):
         state = self.states[antenna]
         t = self.thresholds
-        if (self.alignment[antenna] is None or state.estimate_due) and not self.realign(antenna, record):
+        if self.alignment[antenna] is None or state.estimate_due:
+            self.realign(antenna, record)
             return
         if t.check_mode == "interleaved":
             self.run_slot_interleaved(antenna, record)
@@ -314,22 +397,19 @@ class Adapter:
             state.invalid += 1
             record.events.append("no valid capture")
             return
+        self.take_ahead(antenna)
         self.stage("accumulate")
         result = self.engine.accumulate(*captured)
+        self.spend_array("full")
         powers = self.engine.result_powers(result)
         failed, loop_moved = self.judge_capture(state, powers, record)
         if failed:
-            if loop_moved:
-                self.realign(antenna, record)
+            state.estimate_due |= loop_moved
             return
 
         self.solve_and_step(antenna, record, result, powers, len(captured[0]))
 
-    def judge_capture(self, state, powers, record):
-        """(failed check or '', loop moved) of a main capture, with the count of gain-window failures kept.
-
-        A failed phase window, or the second failed gain window in a row, means that the loop moved since the
-        aligner was set."""
+    def judge_powers(self, state, powers, record):
         record.normalized_error = powers[1] / max(powers[0], 1) / 4.0
         failed = self.power_check(powers)
         if failed == "gain window":
@@ -342,10 +422,20 @@ class Adapter:
         record.events.append(f"invalid: {failed}")
         return failed, failed == "phase window" or state.gain_window_failures >= self.thresholds.gain_window_repeats
 
+    def judge_capture(self, state, powers, record):
+        """(failed check or '', loop moved) of a main capture, with the count of gain-window failures kept.
+
+        A failed phase window, or the second failed gain window in a row, means that the loop moved since the
+        aligner was set."""
+        self.spend_processor("processor", self.timing.judge_cycles)
+        return self.judge_powers(state, powers, record)
+
     def solve_and_step(self, antenna, record, result, powers, length):
         state = self.states[antenna]
         self.stage("solve")
         solution = self.engine.solve(result, state.lam_log2)
+        layout = getattr(self.engine, "layout", fixed.DEFAULT_LAYOUT)
+        self.spend("solver", self.timing.solver(len(solver.unknowns(layout))) / self.timing.adapt_mhz)
         if solution.pivots:
             record.min_pivot = min(solution.pivots)
         if solution.flag:
@@ -360,7 +450,9 @@ class Adapter:
         new = self.engine.step(state.coefficients[state.active], solution)
         state.coefficients[shadow] = new
         state.tables[shadow] = self.engine.tables(new)
+        self.spend("generator", self.timing.generator_cycles / self.timing.adapt_mhz)
         self.stage("swap")
+        self.spend_processor("processor", self.timing.swap_cycles)
         state.active = shadow
         state.fit_drive = (powers[0], length - fixed.FIRST_SUM_SAMPLE)
         state.deferred = 0
@@ -382,10 +474,13 @@ class Adapter:
     def run_slot_interleaved(self, antenna, record):
         """Main capture first, then the check of a pending step on the bank-interleaved meter.
 
-        The hardware runs the meter while the array accumulates the main capture, so the check adds no time to
-        the slot. The main capture is taken with the new tables and is only used when the check accepts them.
-        A main capture that fails the gain or phase window while a step is pending means that the loop moved, and
-        the step is dropped without blame.
+        The hardware starts the meter and the accumulation of the main capture together and waits for both, so
+        the check adds no time to the slot. The main capture is taken with the new tables and is only used when
+        the check accepts them. A main capture that fails the Sy floor, the gain or the phase window while a step
+        is pending drops the step without blame, because the new tables or a moved loop can cause it, and tables
+        that silence the feedback would otherwise stay active. Without drive (Sx floor) the check waits. The
+        capture of the other antenna's next slot waits for the meter's end, because the observation select serves
+        one antenna.
         """
         state = self.states[antenna]
         t = self.thresholds
@@ -395,18 +490,27 @@ class Adapter:
             state.invalid += 1
             record.events.append("no valid capture")
             return
+        self.take_ahead(antenna)
+        check_pending = state.pending
+        sums = None
+        self.meter_time = 0.0
+        if check_pending:
+            self.stage("check")
+            sums = self.meter_sums(antenna, state.tables[state.active], state.tables[state.accepted])
+            self.meter_time += self.timing.meter_cycles / self.timing.ctrl_mhz
+        self.stage("accumulate")
+        self.spend("array full and meter", max(self.timing.full_cycles / self.timing.adapt_mhz, self.meter_time))
         powers = self.engine.powers(*captured)
         failed, loop_moved = self.judge_capture(state, powers, record)
         if failed:
-            if state.pending and failed in ("gain window", "phase window"):
+            if check_pending and failed != "Sx floor":
                 self.roll_back(antenna, record, "loop moved" if loop_moved else "undecided")
-            elif loop_moved:
-                self.realign(antenna, record)
+            else:
+                state.estimate_due |= loop_moved
             return
 
-        if state.pending:
-            self.stage("check")
-            decision = self.meter_check(antenna, record)
+        if check_pending:
+            decision = self.meter_decision(sums, record)
             if decision == "rollback":
                 self.roll_back(antenna, record, "rollback")
                 return
@@ -415,7 +519,6 @@ class Adapter:
                 return
             self.accept(state, record)
 
-        self.stage("accumulate")
         result = self.engine.accumulate(*captured)
         self.solve_and_step(antenna, record, result, powers, len(captured[0]))
 
@@ -469,8 +572,12 @@ class Adapter:
             counted = np.cumsum(keep_new | keep_old)
             if limit and counted[-1] >= t.meter_samples:
                 inside = counted <= t.meter_samples
+                # the last pair counts at the end of its window
+                last = int(np.searchsorted(counted, t.meter_samples))
+                self.meter_time = ((last // width + 1) * width + 2) / self.timing.sample_mhz
                 return self.engine.meter_powers(x_cap[:limit], y[:limit], keep_old & inside, keep_new & inside,
                                                 t.meter_bin_shift)
+        self.meter_time = t.meter_deadline / self.timing.sample_mhz
         return None
 
     def meter_check(self, antenna, record):
@@ -484,7 +591,9 @@ class Adapter:
         return self.meter_check_tables(antenna, state.tables[state.active], state.tables[state.accepted], record)
 
     def meter_check_tables(self, antenna, new_tables, old_tables, record):
-        sums = self.meter_sums(antenna, new_tables, old_tables)
+        return self.meter_decision(self.meter_sums(antenna, new_tables, old_tables), record)
+
+    def meter_decision(self, sums, record):
         if sums is None:
             return "no capture"
         old, new = sums
@@ -528,6 +637,7 @@ class Adapter:
             new = self.capture(antenna, t.check_length)
             if new is None:
                 return "no capture"
+            self.spend_checked()
             new_powers = self.engine.powers(*new)
             failed_new = self.power_check(new_powers)
             if not failed_new and state.deferred < t.deferrals and \
@@ -537,12 +647,15 @@ class Adapter:
 
             self.stage("check swap")
             state.active = state.accepted
+            self.spend_processor("processor", self.timing.swap_cycles)
             self.stage("check accepted capture")
             old = self.capture(antenna, t.check_length)
             self.stage("check swap back")
             state.active = 1 - state.accepted
+            self.spend_processor("processor", self.timing.swap_cycles)
             if old is None:
                 return "no capture"
+            self.spend_checked()
             old_powers = self.engine.powers(*old)
             failed_old = self.power_check(old_powers)
             if failed_old:
@@ -559,6 +672,10 @@ class Adapter:
             return new_powers, old_powers
         return outcome
 
+    def spend_checked(self):
+        self.spend_array("power")
+        self.spend_processor("processor", self.timing.judge_cycles)
+
     def within_margin(self, new_powers, old_powers, record):
         """Se/Sx of the new tables at most rollback_margin above that of the accepted tables."""
         (sx_new, se_new), (sx_old, se_old) = new_powers[:2], old_powers[:2]
@@ -568,7 +685,8 @@ class Adapter:
 
     def roll_back(self, antenna, record, cause):
         """Accepted bank active again and lambda doubled. The step shift grows from the second rollback in a row
-        that is blamed on the step, because one rollback alone can come from the spread of the check."""
+        that is blamed on the step, because one rollback alone can come from the spread of the check. A moved loop
+        makes the estimate due for the antenna's next slot."""
         state = self.states[antenna]
         t = self.thresholds
         state.active = state.accepted
@@ -581,8 +699,8 @@ class Adapter:
         state.deferred = 0
         state.rollbacks += 1
         record.events.append("rollback")
-        if cause == "loop moved":
-            self.realign(antenna, record)
+        self.spend_processor("processor", self.timing.swap_cycles)
+        state.estimate_due |= cause == "loop moved"
 
     def realign(self, antenna, record):
         """Estimate the aligner again with the active tables; without an estimate the antenna does not adapt."""
@@ -593,21 +711,42 @@ class Adapter:
 
     def feedback_lost(self):
         self.frozen = True
+        self.prefetched = None
         for state in self.states:
             state.active = state.accepted
             state.estimate_due = True
 
     def feedback_restored(self):
-        """Estimate the aligner again on every antenna and end the freeze. An antenna whose estimate is refused
-        retries it at the start of each of its slots. True when every estimate was accepted."""
+        """End the freeze. Both estimates stay due, and each antenna estimates in its own next slot, because two
+        estimates do not fit one slot."""
         self.frozen = False
-        found = [self.estimate_alignment(antenna) for antenna in range(len(self.states))]
-        return all(setting is not None for setting in found)
 
     def reset_domain(self):
-        """Adaptation-domain reset: the running slot is gone, and nothing that the firmware or the bank
-        registers hold changes."""
+        """Adaptation-domain reset: the running slot and a capture taken ahead are gone, and nothing that the
+        firmware or the bank registers hold changes."""
         self.resets += 1
+        self.prefetched = None
+
+
+def slot_kind(record):
+    """The kind of a slot for the time budget, from its events."""
+    events = record.events
+    if "aligner estimated" in events or "no alignment" in events:
+        return "estimate"
+    if "step" in events:
+        return "check and step" if "accept" in events else "step"
+    if "rollback" in events:
+        return "rollback"
+    return "no step"
+
+
+def longest_slots(records):
+    """The longest duration of each slot kind in microseconds."""
+    longest = {}
+    for record in records:
+        kind = slot_kind(record)
+        longest[kind] = max(longest.get(kind, 0.0), record.duration)
+    return longest
 
 
 def x_cap_int(x_cap):

@@ -1,10 +1,10 @@
 """Closed loop: stimulus, actuator, PA chain and observation around the adapter, and the ACPR after adaptation.
 
     python3 -m dpd.loop [--models 0,1,2] [--engines bit-exact,double] [--iterations 10] [--rms -12]
-                        [--measure 131072] [--seed 1] [--layout d,m/...] [--check pairs|interleaved]
+                        [--measure 131072] [--seed 1] [--layout d,m/...] [--check interleaved|pairs]
 
 prints one line per model and engine with the ACPR (dBc, worse side) of each antenna without DPD and after the
-iterations, and the bit-exact minus double difference.
+iterations, the longest slot of each kind, and the bit-exact minus double difference.
 """
 import argparse
 import sys
@@ -96,12 +96,13 @@ class Plant:
         return x, y_obs, self.ok(antenna, position), pa_out
 
 
-def run(model_id, engine, iterations=10, rms_dbfs=-12.0, measure=131072, seed=1, verbose=False, check="pairs",
-        hook=None):
+def run(model_id, engine, iterations=10, rms_dbfs=-12.0, measure=131072, seed=1, verbose=False,
+        check="interleaved", hook=None, tdd=None):
     """Adapt both antennas for `iterations` slots each, alternating, and measure ACPR before and after.
 
+    The first slot of each antenna estimates its aligner, as in the firmware, and the iterations follow.
     hook(plant, adapter) runs once before the first slot, for studies that watch the decisions."""
-    plant = Plant(engine, model_id, seed, rms_dbfs)
+    plant = Plant(engine, model_id, seed, rms_dbfs, tdd=tdd)
     adapter = firmware.Adapter(engine, plant, firmware.Thresholds(check_mode=check))
     if hook is not None:
         hook(plant, adapter)
@@ -109,17 +110,17 @@ def run(model_id, engine, iterations=10, rms_dbfs=-12.0, measure=131072, seed=1,
     for antenna in (0, 1):
         _, _, _, pa_out = plant.burst(antenna, measure, adapter.active_tables(antenna), outputs=True)
         report["before"].append(acpr.acpr(pa_out[WARM_UP:]).worst)
-        if adapter.estimate_alignment(antenna) is None:
-            raise RuntimeError(f"no alignment on antenna {antenna}")
-    for _ in range(iterations):
+    for number in range(iterations + 1):
         for antenna in (0, 1):
             record = adapter.slot(antenna)
             report["slots"].append(record)
+            if number == 0 and adapter.states[antenna].estimate_due:
+                raise RuntimeError(f"no alignment on antenna {antenna}")
             if verbose:
                 print(f"  {engine.name} PA {model_id} antenna {antenna}: {', '.join(record.events)} "
                       f"lambda 2^{record.lam_log2} shift {record.step_shift} "
                       f"NMSE {10 * np.log10(record.normalized_error):.1f} dB "
-                      f"{record.flag}", flush=True)
+                      f"{record.flag} {record.duration / 1000:.2f} ms", flush=True)
     for antenna in (0, 1):
         _, _, _, pa_out = plant.burst(antenna, measure, adapter.active_tables(antenna), outputs=True)
         report["after"].append(acpr.acpr(pa_out[WARM_UP:]).worst)
@@ -140,7 +141,7 @@ def main(argv=None):
     parser.add_argument("--measure", type=int, default=131072)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--layout", default=None)
-    parser.add_argument("--check", choices=("pairs", "interleaved"), default="pairs")
+    parser.add_argument("--check", choices=("interleaved", "pairs"), default="interleaved")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args(argv)
     layout = fixed.DEFAULT_LAYOUT if args.layout is None else \
@@ -160,6 +161,9 @@ def main(argv=None):
                   f"  steps {[s.steps for s in states]} rollbacks {[s.rollbacks for s in states]}"
                   f" flags {[s.rank_flags for s in states]} invalid {[s.invalid for s in states]}"
                   f"  ({time.time() - began:.0f} s)", flush=True)
+            longest = firmware.longest_slots(report["slots"])
+            print(f"PA {model_id} {name:9s} longest slot " +
+                  ", ".join(f"{kind} {duration / 1000:.2f} ms" for kind, duration in longest.items()), flush=True)
         if "bit-exact" in after and "double" in after:
             difference = [a - b for a, b in zip(after["bit-exact"], after["double"])]
             worst = max(abs(d) for d in difference)

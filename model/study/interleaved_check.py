@@ -77,13 +77,16 @@ def bar(models, seeds):
         for seed in seeds:
             decisions = []
 
+            # The meter's decision comes after the main capture's judgement, and no burst starts in between, so
+            # the plant's last burst is the meter's.
             def hook(plant, adapter):
-                judge = adapter.meter_check
+                judge = adapter.meter_decision
 
-                def watched(antenna, record):
+                def watched(sums, record):
+                    antenna = record.antenna
                     state = adapter.states[antenna]
                     new, old = state.tables[state.active], state.tables[state.accepted]
-                    outcome = judge(antenna, record)
+                    outcome = judge(sums, record)
                     start = (plant.slot_count[antenna] * plant.stride) % len(plant.stimulus[antenna])
                     setting = adapter.alignment[antenna]
                     change = db(true_ratio(plant, antenna, new, setting, start, seed, model_id)
@@ -91,7 +94,7 @@ def bar(models, seeds):
                     meter = float(record.events[-1].split()[1])
                     decisions.append((antenna, outcome, change, meter))
                     return outcome
-                adapter.meter_check = watched
+                adapter.meter_decision = watched
 
             report = loop.run(model_id, FixedEngine(), 10, -12.0, 131072, seed, check="interleaved", hook=hook)
             wrong = [d for d in decisions if (d[1] == "accept" and d[2] > 0.5) or (d[1] == "rollback" and d[2] < -0.5)]

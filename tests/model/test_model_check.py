@@ -4,14 +4,20 @@ from fractions import Fraction
 import numpy as np
 import pytest
 
+from dpd import firmware
 from dpd.engine import FixedEngine
 
-from harness import (before_burst, closed_loop, db, decisions, rolled_back_to_accepted, same_snapshot, slots,
-                     snapshot, turn)
+import harness
+from harness import before_burst, db, decisions, rolled_back_to_accepted, same_snapshot, slots, snapshot, turn
 
 MU = Fraction(3, 4)
 MARGIN = Fraction(1585, 1000)
 LEVEL_MATCH = Fraction(1122, 1000)
+
+
+def closed_loop(engine, model_id=1, **options):
+    """The closed loop with the pair check, which FW_CONFIG.pair_check selects."""
+    return harness.closed_loop(engine, model_id, thresholds=firmware.Thresholds(check_mode="pairs"), **options)
 
 
 def levels_by_burst(plant, levels, default=0.0):
@@ -100,7 +106,9 @@ def test_turn_beyond_the_phase_window_is_caught_before_a_step(degrees):
     before = snapshot(state)
     turn(plant, degrees)
     record = adapter.slot(0)
-    assert record.events == ["invalid: phase window", "aligner estimated"], record.events
+    assert record.events == ["invalid: phase window"], record.events
+    assert state.estimate_due
+    assert adapter.slot(0).events == ["aligner estimated"]
     assert state.steps == 0 and same_snapshot(before, snapshot(state))
     assert (state.lam_log2, state.step_shift) == (adapter.engine.settings.lambda_floor_log2, 0)
     assert adapter.slot(0).events == ["step"]
@@ -129,11 +137,12 @@ def test_failed_estimate_is_tried_again_before_every_slot():
     first = plant.count[0]
     before_burst(plant, lambda count, tables: setattr(plant, "streams", quiet) if count == first + 1 else None)
     record = adapter.slot(0)
-    assert record.events == ["invalid: phase window", "no alignment"], record.events
-    assert adapter.slot(0).events == ["no alignment"]
+    assert record.events == ["invalid: phase window"], record.events
+    assert [adapter.slot(0).events for _ in range(2)] == [["no alignment"]] * 2
     assert state.steps == 0 and same_snapshot(before, snapshot(state))
     plant.streams = traffic
-    assert adapter.slot(0).events == ["aligner estimated", "step"]
+    assert adapter.slot(0).events == ["aligner estimated"]
+    assert adapter.slot(0).events == ["step"]
     assert adapter.slot(0).events == ["accept", "step"]
 
 
@@ -147,11 +156,12 @@ def test_estimate_with_the_pa_off_does_not_stop_adaptation(cause):
         turn(plant, 180)
         first = plant.count[0]
         before_burst(plant, lambda count, tables: chain.set("enable", 0) if count == first + 1 else None)
-        assert adapter.slot(0).events[0] == "invalid: phase window"
+        assert adapter.slot(0).events == ["invalid: phase window"]
     else:
         adapter.feedback_lost()
         chain.set("enable", 0)
         adapter.feedback_restored()
+    assert adapter.slot(0).events == ["no alignment"]
     chain.set("enable", 1)
     records = slots(adapter, 4)
     assert "step" in decisions(records), [r.events for r in records]
@@ -278,8 +288,7 @@ CONFIRMATION = {
     "sums decide": ([4.0, 1.25], {}, ["confirm", "rollback"]),
     "no second pair at the level": ([1.62], {"level": 1.0}, ["confirm"] + ["level mismatch"] * 2 + ["rollback"]),
     "loop moved before the second pair": ([1.62], {"turn": 180},
-                                          ["confirm"] + ["accepted tables fail phase window"] * 2
-                                          + ["rollback", "aligner estimated"]),
+                                          ["confirm"] + ["accepted tables fail phase window"] * 2 + ["rollback"]),
 }
 
 
@@ -306,6 +315,7 @@ def test_pair_over_the_margin_is_confirmed_by_a_second_pair(case):
     if "rollback" in expected:
         assert rolled_back_to_accepted(adapter, accepted) and state.lam_log2 == lam + 1
         assert state.blamed == (0 if "turn" in change else 1)
+        assert state.estimate_due == ("turn" in change)
         if len(pairs) == 2:
             assert not within_margin(pairs)
     else:
@@ -339,12 +349,13 @@ def test_rollback_not_blamed_on_the_step_keeps_the_shift(cause):
         expected = ["drive mismatch", "drive mismatch", "rollback"]
     else:
         plant.chains[0].set("loop_gain", plant.chains[0].get("loop_gain") / 2)
-        expected = ["accepted tables fail gain window"] * 2 + ["rollback", "aligner estimated"]
+        expected = ["accepted tables fail gain window"] * 2 + ["rollback"]
     record = adapter.slot(0)
     assert record.events == expected, record.events
     assert rolled_back_to_accepted(adapter, accepted)
     assert (state.lam_log2, state.step_shift) == (lam + 1, 0)
     if cause != "undecided":
+        assert adapter.slot(0).events == ["aligner estimated"]
         assert np.array_equal(burst_tables[-1], state.tables[state.accepted])
         assert 1.9 < abs(complex(*adapter.alignment[0].gain) / gain) < 2.1
     plant.level = lambda antenna, count: 0.0
@@ -368,8 +379,9 @@ def test_moved_loop_outranks_a_drive_mismatch(order):
         before_burst(plant, lambda count, tables: turn(plant, 180) if count in (first, first + 2) else None)
         expected = ["accepted tables fail phase window", "drive mismatch"]
     record = adapter.slot(0)
-    assert record.events == expected + ["rollback", "aligner estimated"], record.events
+    assert record.events == expected + ["rollback"], record.events
     assert rolled_back_to_accepted(adapter, accepted) and state.blamed == 0
+    assert adapter.slot(0).events == ["aligner estimated"]
     plant.level = lambda antenna, count: 0.0
     assert decisions(slots(adapter, 2)) == ["step", "accept", "step"]
 

@@ -12,6 +12,7 @@ DUPLICATED = ((0, 0), (1, 1), (2, 2), (3, 3), (0, 1), (1, 0), (0, 2), (3, 3))
 SHARED = ((0, 0), (0, 1), (0, 2), (0, 3), (1, 1), (1, 0), (2, 2), (3, 3))
 ENVELOPE_ONLY = tuple((0, m) for m in range(8))
 TAU = 2.0 ** -32
+PAIRS = firmware.Thresholds(check_mode="pairs")
 
 
 # rank flag
@@ -123,8 +124,9 @@ def error_power(adapter, plant, tables, level, length=32768):
 
 @pytest.mark.parametrize("model_id", [0, 1, 2])
 def test_level_steps_roll_back_no_good_step(model_id):
-    # A step is good when it lowers the error power summed over the two traffic levels it meets.
-    plant, adapter = closed_loop(FixedEngine(), model_id)
+    # A step is good when it lowers the error power summed over the two traffic levels it meets. The pair check
+    # judges it at the level it was fitted for, and the interleaved check at the level of its own slot.
+    plant, adapter = closed_loop(FixedEngine(), model_id, thresholds=PAIRS)
     state = adapter.states[0]
     level = [0.0]
     plant.level = lambda antenna, count: level[0]
@@ -143,7 +145,7 @@ def test_level_steps_roll_back_no_good_step(model_id):
 
 
 def test_level_step_inside_a_check_pair_is_retaken():
-    plant, adapter = closed_loop(FixedEngine(), 1)
+    plant, adapter = closed_loop(FixedEngine(), 1, thresholds=PAIRS)
     slots(adapter, 1)
     first = plant.count[0]
     plant.level = lambda antenna, count: 3.0 if count == first + 2 else 0.0
@@ -152,7 +154,7 @@ def test_level_step_inside_a_check_pair_is_retaken():
 
 
 def test_level_steps_in_every_check_pair_roll_back():
-    plant, adapter = closed_loop(FixedEngine(), 1)
+    plant, adapter = closed_loop(FixedEngine(), 1, thresholds=PAIRS)
     slots(adapter, 1)
     first = plant.count[0]
     plant.level = lambda antenna, count: 3.0 if count in (first + 2, first + 4) else 0.0
@@ -221,7 +223,7 @@ def test_lambda_doubles_on_rollback_and_halves_to_floor(monkeypatch):
 def test_feedback_phase_turned_after_alignment_is_rolled_back():
     # Both check captures fail the phase window, so the loop moved and not the step: the pending step is dropped
     # without blame, and the aligner is estimated again with the accepted tables before any step is made.
-    plant, adapter = closed_loop(FixedEngine(), 1)
+    plant, adapter = closed_loop(FixedEngine(), 1, thresholds=PAIRS)
     state = adapter.states[0]
     records = slots(adapter, 2)
     assert decisions(records) == ["step", "accept", "step"]
@@ -233,8 +235,8 @@ def test_feedback_phase_turned_after_alignment_is_rolled_back():
     turn(plant, 180)
 
     record = adapter.slot(0)
-    assert record.events == ["accepted tables fail phase window"] * 2 + ["rollback", "aligner estimated"], \
-        record.events
+    assert record.events == ["accepted tables fail phase window"] * 2 + ["rollback"], record.events
+    assert adapter.slot(0).events == ["aligner estimated"]
     assert state.steps == steps and rolled_back_to_accepted(adapter, accepted)
     assert (state.lam_log2, state.step_shift, state.blamed) == (lam + 1, shift, 0)
     assert np.array_equal(burst_tables[-1], state.tables[state.accepted])
@@ -253,7 +255,7 @@ def test_wrong_sign_step_inside_the_phase_window_is_rolled_back(monkeypatch):
     # A 20 degree turn stays inside the phase window, and the reversed step keeps Cxy inside it too, so only the
     # power margin of the check can catch the step.
     engine = FixedEngine()
-    plant, adapter = closed_loop(engine, 1)
+    plant, adapter = closed_loop(engine, 1, thresholds=PAIRS)
     state = adapter.states[0]
     slots(adapter, 2)
     turn(plant, 20)
@@ -273,19 +275,22 @@ def test_wrong_sign_step_inside_the_phase_window_is_rolled_back(monkeypatch):
     assert after[1].normalized_error < turned.normalized_error
 
 
+@pytest.mark.parametrize("mode", ["interleaved", "pairs"])
 @pytest.mark.parametrize("factor, check", [(0.25, "gain window"), (0.0, "Sy floor")])
-def test_step_outside_validity_window_is_rolled_back(monkeypatch, factor, check):
+def test_step_outside_validity_window_is_rolled_back(monkeypatch, factor, check, mode):
     engine = FixedEngine()
-    _, adapter = closed_loop(engine, 1)
+    _, adapter = closed_loop(engine, 1, thresholds=firmware.Thresholds(check_mode=mode))
     slots(adapter, 2)
     step = engine.step
     monkeypatch.setattr(engine, "step", lambda coefficients, solution: [
         (int(re * factor), int(im * factor)) for re, im in step(coefficients, solution)])
-    assert adapter.slot(0).events == ["accept", "step"]
+    assert decisions([adapter.slot(0)]) == ["accept", "step"]
     accepted = snapshot(adapter.states[0])
     record = adapter.slot(0)
-    assert record.events == [f"new tables fail {check}", "rollback"], record.events
+    failed = f"new tables fail {check}" if mode == "pairs" else f"invalid: {check}"
+    assert record.events == [failed, "rollback"], record.events
     assert rolled_back_to_accepted(adapter, accepted)
+    assert adapter.states[0].blamed == (mode == "pairs")
 
 
 def test_lost_feedback_link_freezes_on_last_accepted_tables():
@@ -302,5 +307,6 @@ def test_lost_feedback_link_freezes_on_last_accepted_tables():
     assert rolled_back_to_accepted(adapter, accepted)
     for chain in plant.chains:
         chain.set("loop_gain", 1.0)
-    assert adapter.feedback_restored()
+    adapter.feedback_restored()
+    assert [adapter.slot(number % 2).events for number in range(2)] == [["aligner estimated"]] * 2
     assert "step" in adapter.slot(0).events

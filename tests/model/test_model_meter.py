@@ -403,8 +403,7 @@ def test_meter_without_downlink_leaves_the_check_pending():
 # moved loop at the main capture
 
 WINDOW_FAILURES = {
-    "phase window": ("loop_phase", lambda degrees: degrees + 180, ["invalid: phase window", "rollback",
-                                                                   "aligner estimated"]),
+    "phase window": ("loop_phase", lambda degrees: degrees + 180, ["invalid: phase window", "rollback"]),
     "gain window": ("loop_gain", lambda g: g / 2, ["invalid: gain window", "rollback"]),
 }
 
@@ -420,9 +419,11 @@ def check_window_failure_drops_the_step(fw, window):
     log = CallLog(plant, adapter)
     record = adapter.slot(0)
     assert record.events == expected, record.events
-    assert "meter" not in log.names() and "step" not in log.names()
+    # the meter runs with the accumulation, before the main capture's power rows are known
+    assert log.names() == ["capture", "meter"], log.names()
     assert rolled_back_to_accepted(adapter, accepted)
     assert (state.blamed, state.step_shift) == (1, 0)
+    assert state.estimate_due == (window == "phase window")
 
 
 @pytest.mark.parametrize("window", list(WINDOW_FAILURES))
@@ -512,29 +513,29 @@ def test_bit_exact_and_double_meters_decide_alike():
 # default mode
 
 def check_default_mode(fw):
-    assert fw.Thresholds().check_mode == "pairs"
+    assert fw.Thresholds().check_mode == "interleaved"
     plant, adapter = meter_loop(fw, mode=fw.Thresholds().check_mode)
     state = adapter.states[0]
     assert adapter.slot(0).events == ["step"]
     new_tables, accepted_tables = (np.array(state.tables[bank], copy=True) for bank in (state.active, state.accepted))
     log = CallLog(plant, adapter)
-    assert adapter.slot(0).events == ["accept", "step"]
-    assert log.names() == ["capture"] * 3 + ["accumulate", "solve", "step"], log.names()
-    ran = [call[1] for call in log.calls[:3]]
-    assert [np.array_equal(t, new_tables) for t in ran] == [True, False, True]
-    assert np.array_equal(ran[1], accepted_tables)
+    assert adapter.slot(0).events[1:] == ["accept", "step"]
+    assert log.names() == ["capture", "meter", "accumulate", "solve", "step"], log.names()
+    (_, captured, _), (_, meter_new, meter_old) = log.calls[:2]
+    assert np.array_equal(captured, new_tables)
+    assert np.array_equal(meter_new, new_tables) and np.array_equal(meter_old, accepted_tables)
 
 
-def test_default_check_mode_is_the_pair_check():
+def test_default_check_mode_is_the_interleaved_check():
     check_default_mode(firmware)
 
 
 # planted faults
 
 PLANTED = {
-    "check in every slot": ([("        if state.pending:\n            self.stage(\"check\")\n            decision = "
-                              "self.meter_check", "        if True:\n            self.stage(\"check\")\n"
-                              "            decision = self.meter_check")], check_slot_order),
+    "check in every slot": ([("        if check_pending:\n            self.stage(\"check\")\n            sums = "
+                              "self.meter_sums", "        if True:\n            self.stage(\"check\")\n"
+                              "            sums = self.meter_sums")], check_slot_order),
     "window failure blamed": ([("self.roll_back(antenna, record, \"loop moved\" if loop_moved else \"undecided\")",
                                 "self.roll_back(antenna, record, \"rollback\")")],
                               lambda fw: check_window_failure_drops_the_step(fw, "gain window")),
@@ -552,8 +553,8 @@ PLANTED = {
                        check_integer_decision),
     "comparison flipped": ([("low * power[1] <= high * power[0]", "low * power[1] >= high * power[0]")],
                            check_integer_decision),
-    "interleaved by default": ([("check_mode: str = \"pairs\"", "check_mode: str = \"interleaved\"")],
-                               check_default_mode),
+    "pairs by default": ([("check_mode: str = \"interleaved\"", "check_mode: str = \"pairs\"")],
+                         check_default_mode),
     "margin of the pair check": ([("meter_margin: tuple = (1023, 1000)", "meter_margin: tuple = (1585, 1000)")],
                                  check_small_raise),
 }

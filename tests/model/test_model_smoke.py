@@ -97,6 +97,7 @@ def test_link_round_trip():
 from dpd import aligner, firmware, loop, solver  # noqa: E402
 from dpd.double import DoubleEngine  # noqa: E402
 from dpd.engine import FixedEngine  # noqa: E402
+from harness import decisions  # noqa: E402
 
 
 def test_rounding_ties_to_even():
@@ -153,9 +154,9 @@ def test_aligner_identity_and_estimate():
     assert aligner.estimate_delay(x, delayed) in [(7, f) for f in (23, 24, 25)]
 
 
-def short_adapter(engine, model_id=0):
+def short_adapter(engine, model_id=0, thresholds=firmware.Thresholds()):
     plant = loop.Plant(engine, model_id, 3, -12.0, length=1 << 17)
-    adapter = firmware.Adapter(engine, plant)
+    adapter = firmware.Adapter(engine, plant, thresholds)
     adapter.estimate_alignment(0)
     return plant, adapter
 
@@ -225,7 +226,8 @@ def test_feedback_loss_restores_accepted_tables_and_freezes():
     adapter.feedback_lost()
     assert state.active == state.accepted == 0
     assert adapter.slot(0).events == ["frozen"] and adapter.slot(1).events == ["frozen"]
-    assert adapter.feedback_restored()
+    adapter.feedback_restored()
+    assert adapter.slot(0).events == ["aligner estimated"]
     assert adapter.slot(0).events == ["step"]
 
 
@@ -292,19 +294,20 @@ def test_turned_loop_makes_no_step_until_the_aligner_is_estimated_again():
     state = adapter.states[0]
     chain.set("loop_phase", chain.get("loop_phase") + 180)
     record = adapter.slot(0)
-    assert record.events == ["invalid: phase window", "aligner estimated"], record.events
+    assert record.events == ["invalid: phase window"], record.events
+    assert adapter.slot(0).events == ["aligner estimated"]
     assert state.steps == 0
     records = [adapter.slot(0) for _ in range(2)]
-    assert [r.events for r in records] == [["step"], ["accept", "step"]]
+    assert decisions(records) == ["step", "accept", "step"], [r.events for r in records]
     assert records[1].normalized_error < records[0].normalized_error / 4
 
     chain.set("loop_phase", chain.get("loop_phase") + 100)
     lam, shift = state.lam_log2, state.step_shift
     record = adapter.slot(0)
-    assert record.events[-2:] == ["rollback", "aligner estimated"], record.events
-    assert all(e in ("accepted tables fail phase window", "rollback", "aligner estimated") for e in record.events)
+    assert record.events == ["invalid: phase window", "rollback"], record.events
     assert state.active == state.accepted and state.step_shift == shift and state.lam_log2 == lam + 1
-    assert [adapter.slot(0).events for _ in range(2)] == [["step"], ["accept", "step"]]
+    assert adapter.slot(0).events == ["aligner estimated"]
+    assert decisions([adapter.slot(0) for _ in range(2)]) == ["step", "accept", "step"]
 
 
 def test_estimate_refuses_noise_an_unrelated_feedback_an_edge_peak_and_a_saturated_gain():
@@ -331,12 +334,13 @@ def test_refused_estimate_keeps_the_setting_and_is_tried_in_every_later_slot():
     setting = adapter.alignment[0]
     adapter.feedback_lost()
     chain.set("enable", 0)
-    assert not adapter.feedback_restored()
+    adapter.feedback_restored()
+    assert adapter.slot(0).events == ["no alignment"]
     assert adapter.alignment[0] is setting and adapter.states[0].refusal == "feedback floor"
-    assert adapter.slot(1).events == ["step"]
+    assert [adapter.slot(1).events for _ in range(2)] == [["aligner estimated"], ["step"]]
     assert [adapter.slot(0).events for _ in range(2)] == [["no alignment"]] * 2
     chain.set("enable", 1)
-    assert adapter.slot(0).events == ["aligner estimated", "step"]
+    assert [adapter.slot(0).events for _ in range(2)] == [["aligner estimated"], ["step"]]
     assert adapter.states[0].refusal == "" and not adapter.states[0].estimate_due
 
 
@@ -345,15 +349,15 @@ def test_second_gain_window_failure_in_a_row_estimates_the_aligner_again():
     chain = adapter.plant.chains[0]
     gain = complex(*adapter.alignment[0].gain)
     chain.set("loop_gain", chain.get("loop_gain") / 2)
-    records = [adapter.slot(0) for _ in range(3)]
-    assert [r.events for r in records] == [["invalid: gain window"], ["invalid: gain window", "aligner estimated"],
+    records = [adapter.slot(0) for _ in range(4)]
+    assert [r.events for r in records] == [["invalid: gain window"], ["invalid: gain window"], ["aligner estimated"],
                                            ["step"]], [r.events for r in records]
     assert 1.9 < abs(complex(*adapter.alignment[0].gain) / gain) < 2.1
 
 
 def test_check_waits_for_the_fitting_level():
     from harness import closed_loop
-    plant, adapter = closed_loop(FixedEngine(), 0)
+    plant, adapter = closed_loop(FixedEngine(), 0, thresholds=firmware.Thresholds(check_mode="pairs"))
     state = adapter.states[0]
     assert adapter.slot(0).events == ["step"]
     plant.level = lambda antenna, count: -3.0
@@ -367,7 +371,7 @@ def test_check_waits_for_the_fitting_level():
 
 def test_adaptation_reset_at_a_stage_keeps_banks_and_damping():
     engine = FixedEngine()
-    _, adapter = short_adapter(engine, 1)
+    _, adapter = short_adapter(engine, 1, firmware.Thresholds(check_mode="pairs"))
     state = adapter.states[0]
     assert adapter.slot(0).events == ["step"]
     state.lam_log2, state.step_shift = engine.settings.lambda_floor_log2 + 3, 1
