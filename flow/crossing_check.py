@@ -216,6 +216,22 @@ class Netlist:
             stack.extend(self.driver[b] for b in (self.input_bit(node[0], p) for p in value) if b in self.driver)
         return sorted(launchers), sorted(logic)
 
+    def inputs_of_logic(self, bit):
+        """Registers and pads of any clock behind the combinational cells in front of this input."""
+        starts, seen = set(), set()
+        stack = [self.driver[bit]] if bit in self.driver else []
+        while stack:
+            node = stack.pop()
+            if node in seen:
+                continue
+            seen.add(node)
+            kind, value = self.arcs(*node)
+            if kind == "start":
+                starts.add(node)
+                continue
+            stack.extend(self.driver[b] for b in (self.input_bit(node[0], p) for p in value) if b in self.driver)
+        return starts
+
 
 # Crossings of one routed run
 
@@ -224,6 +240,7 @@ class Crossing:
         self.source, self.destination, self.cell, self.port = source, destination, cell, port
         self.delay, self.how = delay, how
         self.launchers, self.launch, self.logic, self.mixed, self.capture, self.row = [], [], [], False, "", None
+        self.inputs = 1
 
     def endpoint(self):
         return f"{self.cell}.{self.port}"
@@ -313,6 +330,7 @@ def find_crossings(report, netlist):
                 crossing.logic += logic
             crossing.logic = sorted(set(crossing.logic))
             crossing.mixed = destination in domains
+            crossing.inputs = len(netlist.inputs_of_logic(bit)) if crossing.logic else 1
             crossing.capture = f"{cell}.{port} {netlist.sources(cell)}".rstrip()
             crossing.launch = [f"{name} {netlist.sources(name)}".rstrip() for name in crossing.launchers]
             crossings.append(crossing)
@@ -391,8 +409,10 @@ def print_run(report, crossings, problems, rows):
         print(f"| {row.number} | {row.source} | {row.destination} | {row.crossing} | {len(matched)} | "
               f"{worst.delay:.3f} {worst.how} | {row.bound:.3f} | {verdict} | {worst.endpoint()[:70]} |")
 
-    # A LUT in front of a synchronizer can glitch when its inputs change together, and the glitch can be sampled
-    flagged = [c for c in crossings if c.logic and c.row and c.row.logic == "flag"]
+    # A LUT in front of a synchronizer can glitch when two of its inputs change together, and the glitch can be
+    # sampled. Logic of one register alone (an inverter) cannot, so it is counted but not flagged.
+    gated = [c for c in crossings if c.logic and c.row and c.row.logic == "flag"]
+    flagged = [c for c in gated if c.inputs > 1]
     for row in rows:
         mine = sorted((c for c in flagged if c.row is row), key=lambda c: c.cell)
         if mine:
@@ -402,7 +422,8 @@ def print_run(report, crossings, problems, rows):
                   f"{', '.join(c.endpoint() for c in mine[:3])[:160]}")
     for problem in problems:
         print(f"FAIL {problem}")
-    print(f"{len(crossings)} crossing endpoints, {len(flagged)} with logic in front of a synchronizer, "
+    print(f"{len(crossings)} crossing endpoints, {len(flagged)} with logic of several inputs in front of a "
+          f"synchronizer and {len(gated) - len(flagged)} with logic of one input, "
           f"crossings {'FAILED' if problems else 'within bounds'}\n")
 
 
@@ -432,7 +453,7 @@ def main():
             continue
         if args.list:
             for c in sorted(crossings, key=lambda c: (c.source, c.destination, c.cell, c.port)):
-                print(f"{c.source}\t{c.destination}\t{c.delay:.3f}\t{c.how}\t{len(c.logic)}\t{c.capture}\t"
+                print(f"{c.source}\t{c.destination}\t{c.delay:.3f}\t{c.how}\t{len(c.logic)}/{c.inputs}\t{c.capture}\t"
                       f"{' | '.join(sorted(set(c.launch))[:4])}\t{c.row.number if c.row else ''}")
         print_run(report, crossings, problems, rows)
         failed |= bool(problems)

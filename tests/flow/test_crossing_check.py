@@ -39,10 +39,11 @@ def lut(inputs, output):
 
 
 def design():
-    """Netlist and report of four crossings into the sample domain.
+    """Netlist and report of five crossings into the sample domain.
 
     A configuration word (hold to word) and a flag (flag to flag_sync.meta) cross directly. gated_sync.meta takes a
-    LUT of a ctrl register and a sample register, so it has two arrivals. rst_n reaches a reset synchronizer."""
+    LUT of a ctrl register and a sample register, so it has two arrivals, and inverted_sync.meta an inverter of one
+    ctrl register. rst_n reaches a reset synchronizer."""
     ctrl, sample = 1, 2
     cells = {
         "hold": flop(ctrl, {"DI": [20]}, 10, "rtl/ctrl/config_sync.sv:40.3"),
@@ -53,6 +54,9 @@ def design():
         "local": flop(sample, {"DI": [23]}, 15, "rtl/ctrl/protection.sv:30.3"),
         "mix": lut({"A": [14], "B": [15]}, 16),
         "gated_sync.meta": flop(sample, {"DI": [16]}, 17, "rtl/common/sync2.sv:12.5"),
+        "enable": flop(ctrl, {"DI": [25]}, 26, "rtl/ctrl/ctrl_regs.sv:95.3"),
+        "invert": lut({"A": [26]}, 27),
+        "inverted_sync.meta": flop(sample, {"DI": [27]}, 28, "rtl/common/sync2.sv:12.5"),
         "rst_n$tr_io": {"type": "TRELLIS_IO", "parameters": {}, "attributes": {},
                         "port_directions": {"O": "output"}, "connections": {"O": [18]}},
         "reset.chain": flop(sample, {"LSR": [18], "DI": [19]}, 24, "rtl/common/reset_sync.sv:14.3"),
@@ -82,6 +86,7 @@ def design():
             net("flag", "flag", CTRL, ("flag_sync.meta", "M", 1.2)),
             net("mix", "mix", CTRL, ("gated_sync.meta", "DI", 4.2), ("gated_sync.meta", "DI", 2.5)),
             net("rst_n", "rst_n$tr_io", ASYNC, ("reset.chain", "LSR", 6.0)),
+            net("invert", "invert", CTRL, ("inverted_sync.meta", "DI", 2.0)),
         ],
     }
     return netlist, report
@@ -113,7 +118,7 @@ def case(tmp_path):
 def test_good_design_passes(case):
     code, output = run_checker(*case)
     assert code == 0, output
-    assert "4 crossing endpoints" in output
+    assert "5 crossing endpoints" in output
     assert "crossings within bounds" in output
 
 
@@ -131,6 +136,8 @@ def test_logic_in_front_of_synchronizer_is_flagged(case):
     flags = [line for line in output.splitlines() if line.startswith("FLAG")]
     assert len(flags) == 1, output
     assert "gated_sync.meta.DI" in flags[0] and "1 with destination-domain inputs" in flags[0]
+    assert "inverted_sync" not in flags[0]
+    assert "1 with logic of several inputs in front of a synchronizer and 1 with logic of one input" in output
 
 
 def test_missing_section_fails(tmp_path):

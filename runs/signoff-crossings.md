@@ -51,7 +51,7 @@ finished routing when this was written. The rows that fail on at least one run:
     FAIL sample_clk -> dac_sclk dac_link.captured_TRELLIS_FF_Q.M: 2.310 ns (net) over the 1.356 ns bound of T4 frame strobe
     FAIL pins -> dac_sclk dac_link.dac_reset_sync.rst_out_TRELLIS_FF_Q.LSR: 9.356 ns (path) over the 8.140 ns bound of rst_n
     FAIL pins -> ctrl_clk registers.spi.miso_s.meta_TRELLIS_FF_Q.M: 5.906 ns (net) over the 5.000 ns bound of spi_miso
-    1901 crossing endpoints, 76 with logic in front of a synchronizer, crossings FAILED
+    1901 crossing endpoints, 63 with logic of several inputs in front of a synchronizer and 13 with logic of one input, crossings FAILED
 
 Every run fails. The frame strobe is the one that matters. It fails on all six runs, while the transmitter on
 its own pins meets it (0.93 to 1.18 ns, runs/ooc-link-grade8.md), so in the whole top the strobe and write-start
@@ -73,22 +73,23 @@ sample domain as the link's list says.
 
 ## Logic in front of a synchronizer
 
-76 endpoints of 26 rows (78 on 2097c56) have a LUT between the launching register and the first flop. None of them was changed.
+On f6a4927, 76 endpoints have a LUT between the launching register and the first flop of a `flag` row. In 13 of
+them the LUT is a function of one register alone (rst_n inverted into the 7 control-register flops that only
+rst_n clears, the QSPI output enables inverted into the pad's T input, and both SPI chip selects, which are
+`!spi_select`), and an inverter cannot glitch, so these are counted but not flagged. The other 63, in 23 rows
+(65 on 2097c56), are listed. None of them was changed.
 
 | kind | rows | what the LUT does |
 |---|---|---|
 | reset requests | 5, 8, 10 to 13, 24, 28, 33, 61, 62, 65, 67 to 70 | ORs rst_n, PLL lock, the soft reset bit and the link hold into the LSR of a reset synchronizer, where a glitch asserts the domain reset |
 | watchdog clear | 44 | ORs the osc-domain trip with the sample reset into the PA enable reset |
 | link reset requests | 3, 60 | the same OR into the `request_sync` flop (R2, T1) |
-| hard reset | 66 | inverts rst_n into the LSR of 7 control-register flops, whose release is not synchronized to ctrl_clk |
-| status and levels | 14, 19, 56 | T6 train_req, `tx_hold_ack || sample_rst` into hold_ack_crossing, two status_crossing bits, T9 training status |
-| pads | 15, 16, 36 | QSPI output enables, both SPI chip selects and bb_train_req reach their pads through a LUT, so a glitch is seen outside |
+| status and levels | 14, 19, 56 | T6 train_req, `tx_hold_ack \|\| sample_rst` into hold_ack_crossing, two status_crossing bits, T9 training status |
+| pad | 36 | bb_train_req is `!(trained_seen && state ...)` in front of its pad, so a glitch reaches the baseband |
 
-The chip selects are the most exposed, since a glitch on CS_N can start or end a converter transaction, and the
-interface document describes them as registers. The hard reset is safe for the registers that only the bus writes,
-because ctrl_rst comes from rst_n too and holds the bus for three more ctrl_clk edges. It is not shown safe for
-`training_last`, which follows the synchronized dac_training on every edge, so its D input can change at the
-release.
+The hard reset is safe for the registers that only the bus writes, because ctrl_rst comes from rst_n too and
+holds the bus for three more ctrl_clk edges. It is not shown safe for `training_last`, which follows the
+synchronized dac_training on every edge, so its D input can change at the release.
 
 ## Negative runs
 
