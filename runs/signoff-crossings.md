@@ -34,7 +34,7 @@ event vectors).
 
 ## Results
 
-Five routed whole-top runs were read: seeds 1 to 4 of f6a4927 and seeds 1 and 2 of 2097c56. Each has 1,901
+Six routed whole-top runs were read: seeds 1 to 4 of f6a4927 and seeds 1 and 2 of 2097c56. Each has 1,901
 crossing endpoints, all matched, and every row matches at least one of them. The route of 6ae359c had not
 finished routing when this was written. The rows that fail on at least one run:
 
@@ -53,23 +53,23 @@ finished routing when this was written. The rows that fail on at least one run:
     FAIL pins -> ctrl_clk registers.spi.miso_s.meta_TRELLIS_FF_Q.M: 5.906 ns (net) over the 5.000 ns bound of spi_miso
     1901 crossing endpoints, 63 with logic of several inputs in front of a synchronizer and 13 with logic of one input, crossings FAILED
 
-Every run fails. The frame strobe is the one that matters. It fails on all six runs, while the transmitter on
-its own pins meets it (0.93 to 1.18 ns, runs/ooc-link-grade8.md), so in the whole top the strobe and write-start
-flops of the sample domain are placed away from `captured` in the DAC domain. On f6a4927 seed 1 the strobe flop
-is at X47/Y60 and `captured[0]` at X75/Y65, while on 2097c56 seed 2 (1.407 ns) they are nine rows apart in one
-column. It needs a placement constraint that keeps the three flops together. Four more routed reports in the
-build cache (4d5b88d, 81e473e, 82109fb) fail T4 as well, at 1.629 to 3.017 ns. The reference path, MISO and the SPI outputs now meet or miss the figures
-that the interface budgets assume (4.38 ns, 5 ns, 8 ns) rather than the bound of the whole pair. MISO costs up to
-0.9 ns of the 6.4 ns margin of its budget. The rst_n paths into the link and DAC reset synchronizers only delay
-the release by up to one cycle, since only the first stage sees a changing value, but their bound of one
-destination period is kept.
+Every run fails. The frame strobe is the one that matters. It fails on all six runs, while the transmitter on its
+own pins meets it (0.93 to 1.18 ns, runs/ooc-link-grade8.md), so in the whole top the strobe and write-start flops
+of the sample domain are placed away from `captured` in the DAC domain. On f6a4927 seed 1 the strobe flop is at
+X47/Y60 and `captured[0]` at X75/Y65, while on 2097c56 seed 2 (1.407 ns) they are nine rows apart in one column. It
+needs a placement constraint that keeps the three flops together. Four more routed reports in the build cache
+(4d5b88d, 81e473e, 82109fb) fail T4 as well, at 1.629 to 3.017 ns. The reference path, MISO and the SPI outputs now
+meet or miss the figures that the interface budgets assume (4.38 ns, 5 ns, 8 ns) rather than the bound of the whole
+pair. MISO costs up to 0.9 ns of the 6.4 ns margin of its budget. The rst_n paths into the link and DAC reset
+synchronizers only delay the release by up to one cycle, since only the first stage sees a changing value, but
+their bound of one destination period is kept.
 
-Compared with the check of one path per pair, the reset paths into the sample domain (7.647 and 8.158 ns on
-f6a4927 seed 1) now pass against their own bound of one sample period, and the strobe and reference paths that
-they hid are shown. The receive links' ALIGNWD (bb_sclk and obs_sclk into CLKDIVF) and rst_n straight into the
-control registers that only rst_n clears (CONVERTER, DAC_ALIGNED, FW_CONFIG and the processor run bit) are crossings that neither
-the clock plan nor rtl/link/CROSSINGS.md lists. T6 (train_req) arrives from control registers, not from the
-sample domain as the link's list says.
+Compared with the check of one path per pair, the reset paths into the sample domain (7.647 and 8.158 ns on f6a4927
+seed 1) now pass against their own bound of one sample period, and the strobe and reference paths that they hid are
+shown. The receive links' ALIGNWD (bb_sclk and obs_sclk into CLKDIVF) and rst_n straight into the control registers
+that only rst_n clears (CONVERTER, DAC_ALIGNED, FW_CONFIG and the processor run bit) are crossings that neither the
+clock plan nor rtl/link/CROSSINGS.md lists. T6 (train_req) arrives from control registers, not from the sample
+domain as the link's list says.
 
 ## Logic in front of a synchronizer
 
