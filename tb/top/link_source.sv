@@ -75,7 +75,17 @@ module link_source #(
 
   // One eclk period with no edges; every later bit arrives 4.07 ns late
   task automatic slip_one_cycle();
-    slip_ps += 2.0 * BIT_PS;
+    slip(1);
+  endtask
+
+  // Whole eclk periods late (positive) or early. A late slip holds the clock and data. An early one sends the
+  // next four bits per period at twice the bit rate, which puts one extra eclk cycle on the clock pin, because
+  // a forwarded clock cannot move earlier without edges to spare.
+  int squeeze_bits = 0;
+
+  task automatic slip(input int cycles);
+    if (cycles > 0) slip_ps += 2.0 * BIT_PS * cycles;
+    else squeeze_bits += -4 * cycles;
   endtask
 
   task automatic push(input int stream, input logic [31:0] word);
@@ -164,12 +174,17 @@ module link_source #(
       // first frame on the next reference edge
       t0 = REF_START_PS + offset_ps + FRAME_PS * $ceil(($realtime - REF_START_PS + 1.0) / FRAME_PS);
       slip_ps = 0.0;
+      squeeze_bits = 0;
       index = 0;
       frames = 0;
       while (enable) begin
         real target;
         automatic int phase = int'(index % 16);
         bit_ps = BIT_PS / (1.0 + ppm * 1.0e-6);
+        if (squeeze_bits > 0) begin
+          slip_ps -= bit_ps / 2.0;
+          squeeze_bits--;
+        end
         target = t0 + index * bit_ps + slip_ps;
         target += wander_at(target);
         if (phase == 0) begin
