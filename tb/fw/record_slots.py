@@ -85,6 +85,8 @@ class Recorder:
         self.recording = True
         self.meters = [[], []]
         self.meter_ran = False
+        # changes the model's meter sums [old, new] before the firmware sees them
+        self.meter_transform = None
         self.engine = engine
         self.plant = plant
         self.live = set(live)
@@ -200,6 +202,8 @@ class Recorder:
             self.count("meter")
             self.meter_ran = True
             sums = meter_sums(antenna, new_tables, old_tables) if antenna in self.live else None
+            if sums is not None and self.meter_transform:
+                sums = self.meter_transform(sums)
             if sums is not None:
                 old, new = sums
                 entry["sums"] = [new, old] if state.active == 0 else [old, new]
@@ -555,9 +559,10 @@ def lost_feedback():
 # cases of test_model_check.py
 
 def turn_beyond(degrees):
+    # the estimate comes in the slot after the failed window, and a step in the one after that
     plant, r = session()
     harness.turn(plant, degrees)
-    r.slots(2)
+    r.slots(3)
     return r
 
 
@@ -582,7 +587,9 @@ def failed_estimate():
 
 
 def pa_off_estimate(cause):
-    # The firmware makes its first estimate in its first slot, so a link lost before any slot finds no estimate.
+    """The PA goes off for the estimate that a turned loop or a restored link makes due, which the feedback floor
+    refuses, and comes back for the retry. The estimate runs in the antenna's slot after the one that made it due.
+    A link lost before any slot leaves the firmware without a setting."""
     plant, r = session(antennas=(0,) if cause == "turned loop" else ())
     chain = plant.chains[0]
     if cause == "turned loop":
@@ -594,6 +601,7 @@ def pa_off_estimate(cause):
         r.feedback_lost()
         chain.set("enable", 0)
         r.feedback_restored()
+    r.slot(0)
     chain.set("enable", 1)
     r.slots(4)
     return r
@@ -798,6 +806,34 @@ def quiet_meter(plant, slots):
     plant.interleaved = hooked
 
 
+def at_margin(extra):
+    """Meter sums [old, new] whose new-bank error power lies exactly at the meter margin (extra 0, the largest
+    power that accepts) or one bin step above it (extra 1). The new bank keeps the old bank's mean in every bin
+    but the one with most pairs, whose mean is raised by as much as the margin allows."""
+    high, low = firmware.Thresholds().meter_margin
+
+    def transform(sums):
+        old, new = sums
+        means = [se // n if n else 0 for se, n in old]
+        pooled = [n_old + n_new if n_old and n_new else 0 for (_, n_old), (_, n_new) in zip(old, new)]
+        power = sum(p * m for p, m in zip(pooled, means))
+        widest = max(range(len(pooled)), key=pooled.__getitem__)
+        raised = list(means)
+        raised[widest] += (high - low) * power // (low * pooled[widest]) + extra
+        return [old, [(mean * n, n) for mean, (_, n) in zip(raised, new)]]
+    return transform
+
+
+def meter_margin(extra):
+    _, r = session()
+    r.slot(0)
+    r.meter_transform = at_margin(extra)
+    r.slot(0)
+    r.meter_transform = None
+    r.slots(2)
+    return r
+
+
 def meter_deadline():
     plant, r = session()
     r.slot(0)
@@ -870,6 +906,8 @@ INTERLEAVED = ("duplicated-pair-flags", "default-layout-pa0", "default-layout-pa
                "estimate-only-slots")
 CASES.update({f"interleaved-{name}": CASES[name] for name in INTERLEAVED})
 CASES["interleaved-meter-deadline"] = meter_deadline
+CASES["interleaved-meter-at-margin"] = (meter_margin, 0)
+CASES["interleaved-meter-over-margin"] = (meter_margin, 1)
 
 
 def record(job):

@@ -22,8 +22,8 @@ abort() {
   exit 1
 }
 
-# firmware image, and copies with a fault planted: the pair check's rollback margin 1.54 instead of 1.585, and
-# the meter's banks read the wrong way round
+# firmware image, and copies with a fault planted: the pair check's rollback margin 1.54 instead of 1.585, the
+# meter's banks read the wrong way round, and the meter's margin 1.022 instead of 1.023
 fw/build.sh > "$out/firmware.log" 2>&1 || abort "firmware build, see $out/firmware.log"
 mkdir -p "$out/image"
 cp build/fw/imem.hex build/fw/dmem.hex build/fw/firmware.elf "$out/image/"
@@ -41,6 +41,7 @@ plant() {
 }
 plant margin firmware.h 's/^#define MARGIN_HIGH           1585$/#define MARGIN_HIGH           1540/'
 plant meter-banks hardware.c 's/uint32_t bank = (uint32_t)(entry ? new_bank : !new_bank);/uint32_t bank = (uint32_t)(entry ? !new_bank : new_bank);/'
+plant meter-margin firmware.h 's/^#define METER_MARGIN_HIGH     1023$/#define METER_MARGIN_HIGH     1022/'
 
 # where a case sets firmware state before a slot
 riscv64-unknown-elf-gcc -march=rv32i -mabi=ilp32 -O2 -ffreestanding -c -Ifw -o "$out/layout.o" "$here/layout.c" \
@@ -58,7 +59,7 @@ for name, value in zip(names, struct.unpack("<7I", open(sys.argv[1], "rb").read(
 EOF
 }
 layout "$out/image/firmware.elf" > "$out/layout.txt" || abort "no symbol fw in the firmware image"
-for name in margin meter-banks; do
+for name in margin meter-banks meter-margin; do
   layout "$out/planted-$name/build/fw/firmware.elf" > "$out/planted-$name/layout.txt" \
     || abort "no symbol fw in the planted image $name"
 done
@@ -139,6 +140,8 @@ expect_fail planted-margin simulate planted-margin "$out/traces/confirm-within-m
   "$out/planted-margin/build/fw" "$out/planted-margin/layout.txt"
 expect_fail planted-meter-banks simulate planted-meter-banks "$out/traces/interleaved-default-layout-pa1.trace" \
   "$out/planted-meter-banks/build/fw" "$out/planted-meter-banks/layout.txt"
+expect_fail planted-meter-margin simulate planted-meter-margin "$out/traces/interleaved-meter-at-margin.trace" \
+  "$out/planted-meter-margin/build/fw" "$out/planted-meter-margin/layout.txt"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
