@@ -74,5 +74,31 @@ expect_fail() {
 
 expect_fail corrupt-expected "$out/corrupt/steady" "$out/obj-meter/sim"
 
+# planted faults, each in a copy of the meter and each run on the case that is written to catch it
+plant() {
+  local name=$1 from=$2 to=$3
+  python3 - "$root/rtl/adapt/meter.sv" "$out/plant-$name.sv" "$from" "$to" <<'EOF'
+import sys
+source, copy, old, new = sys.argv[1:]
+text = open(source).read()
+if text.count(old) != 1:
+    sys.exit(f"planted fault not applicable: {old!r} occurs {text.count(old)} times")
+open(copy, "w").write(text.replace(old, new))
+EOF
+}
+planted() {
+  local name=$1 case=$2 from=$3 to=$4
+  if plant "$name" "$from" "$to" > "$out/logs/plant-$name.log" 2>&1 && build "$name" "$out/plant-$name.sv"; then
+    expect_fail "planted-$name" "$out/cases/$case" "$out/obj-$name/sim"
+  else
+    echo "BAD  planted-$name not built, see $out/logs/plant-$name.log and $out/build-$name.log"
+    failed=$((failed + 1))
+  fi
+}
+planted guard-short guard-edges "localparam int SPAN         = 35;" "localparam int SPAN         = 34;"
+planted floor-strict floor-equal "(REMAINING_WIDTH'(floor_held)) - REMAINING_WIDTH'(1);" "(REMAINING_WIDTH'(floor_held));"
+planted x-before-delay early-window "power <= zero_delay[3] ? '0 : " "power <= "
+planted pairs-before-delay steady "early_left    <= 12'(sample_delay) + 12'(GUARD);" "early_left    <= 12'(GUARD);"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
