@@ -183,12 +183,16 @@ module meter_tb;
   bit         pulse_done [$];
   logic [1:0] pulse_cause [$];
 
-  always @(negedge adapt_clk)
+  bit seen_active [RUNS];
+
+  always @(negedge adapt_clk) begin
+    if (interleave_active) seen_active[live] = 1'b1;
     if (done || failed) begin
       if (done && failed) fail(live, "done and failed in one cycle");
       pulse_done.push_back(done);
       pulse_cause.push_back(end_cause);
     end
+  end
 
   task automatic load_stream(input int run);
     $readmemh($sformatf("%s/run%0d.hex", folder, run), stream, 0, samples[run] + PREROLL_MAX - 1);
@@ -356,6 +360,8 @@ module meter_tb;
       return;
     end
     if (rises[run] != 1) fail(run, $sformatf("running rose %0d times", rises[run]));
+    if (end_cycle[run] - first_cycle[run] > 100 && !seen_active[run])
+      fail(run, "interleave_active never high while the run interleaved");
     if (end_sample[run] >= 0) begin
       reported = end_cycle[run] - first_cycle[run] - PAIR_LATENCY;
       latest = (last_pair[run] + 256 > end_sample[run] ? last_pair[run] + 256 : end_sample[run]) + END_SLACK;
