@@ -16,4 +16,12 @@ int tb_pa_step(void *chain, int word) {
     return (int)(((unsigned)(unsigned short)out_i << 16) | (unsigned short)out_q);
 }
 
+int tb_pa_set(void *chain, const char *name, double value) {
+    return pa_set_param((pa_chain *)chain, name, value);
+}
+
+double tb_pa_get(void *chain, const char *name) {
+    return pa_get_param((const pa_chain *)chain, name);
+}
+
 }
