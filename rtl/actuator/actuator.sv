@@ -5,6 +5,8 @@
 // saturated to 16 bits, 21 clk cycles after the sample is presented on x. The
 // table banks swap on one sample for every branch, following the adaptation
 // domain's bank level, and table writes are accepted only into the idle bank.
+// While the meter interleaves, a sample presented with interleave high takes
+// the other bank, and table writes are refused.
 // The datapath has no reset. A mark per delay line position tells whether it
 // holds a sample taken since the reset, and unmarked samples enter the branches
 // as zero, so the output is the same as with a cleared pipeline.
@@ -16,12 +18,14 @@ module actuator (
   input  logic [2:0]  signal_lag   [8],
   input  logic [2:0]  envelope_lag [8],
   input  logic        bank_level,
+  input  logic        interleave,
   output logic [31:0] y,
   output logic        bank_valid,
   output logic        bank_in_use,
 
   input  logic        table_clk,
   input  logic        table_rst,
+  input  logic        table_lock,
   input  logic        table_we,
   input  logic [2:0]  table_branch,
   input  logic [8:0]  table_index,
@@ -96,6 +100,19 @@ module actuator (
   always_ff @(posedge clk)
     bank <= bank_sync;
 
+  // interleave
+  // The other-bank flag of a sample follows it down to the table read, so every branch reads one bank for each
+  // output sample. bank_select equals bank whenever no interleave runs.
+  logic [9:0] other_line;
+  logic       bank_select;
+
+  always_ff @(posedge clk)
+    if (local_rst) other_line <= '0;
+    else           other_line <= {other_line[8:0], interleave};
+
+  always_ff @(posedge clk)
+    bank_select <= bank_sync ^ other_line[9];
+
   // Two counts after the local release are three sample cycles after rst, as before the copy
   always_ff @(posedge clk)
     if (local_rst)       settle <= '0;
@@ -135,8 +152,8 @@ module actuator (
       write_enable  <= 1'b0;
       table_refused <= 1'b0;
     end else begin
-      write_enable  <= table_we && writable;
-      table_refused <= table_we && !writable;
+      write_enable  <= table_we && writable && !table_lock;
+      table_refused <= table_we && !(writable && !table_lock);
     end
 
   always_ff @(posedge table_clk) begin
@@ -198,7 +215,7 @@ module actuator (
 
     actuator_branch #(.PASS_THROUGH(b == 0)) lane (
       .clk           (clk),
-      .bank          (bank),
+      .bank          (bank_select),
       .index         (index),
       .sample_i      (tap[31:16]),
       .sample_q      (tap[15:0]),

@@ -2,6 +2,7 @@
 // x runs through a 2,048-word delay line in EBR, and y_obs through a 4-tap FIR whose taps the fraction picks
 // from a 32-phase ROM, then through the complex gain, rounded and saturated to Q1.17. The FIR looks one sample
 // ahead, so the pair (x(m - D), y(m)) leaves on the edge that comes 11 edges after the one that sampled x(m).
+// The bank tag of each x sample travels with it through the delay line.
 module aligner #(
   parameter TAP_FILE = "rtl/gen/aligner_taps.hex"
 ) (
@@ -12,8 +13,10 @@ module aligner #(
   input  logic [17:0] gain_i,
   input  logic [17:0] gain_q,
   input  logic [31:0] x_in,
+  input  logic        tag_in,
   input  logic [31:0] y_obs,
   output logic [31:0] x_out,
+  output logic        tag_out,
   output logic [35:0] y_out
 );
 
@@ -53,16 +56,16 @@ module aligner #(
   //--------------------------------------------------------------------------------------------------------
   // reference delay line
 
-  logic [31:0] x_sample;
-  logic [31:0] x_direct [1:2];
+  logic [32:0] x_sample;
+  logic [32:0] x_direct [1:2];
   logic [10:0] write_address;
   logic        wrapped;
   logic [10:0] read_address;
-  logic [31:0] line [2048];
-  logic [31:0] line_read, line_held;
+  logic [32:0] line [2048];
+  logic [32:0] line_read, line_held;
   logic        bypass [0:2];
   logic        before_start [0:2];
-  logic [31:0] x_aligned [0:7];
+  logic [32:0] x_aligned [0:7];
 
   // Sample x(j) sits at address j + 1. With D = 0 the read would meet the write of the same address, so that
   // sample is taken from the registers beside the line instead.
@@ -76,7 +79,7 @@ module aligner #(
     end
 
   always_ff @(posedge clk) begin
-    x_sample            <= x_in;
+    x_sample            <= {tag_in, x_in};
     line[write_address] <= x_sample;
     read_address        <= write_address - delay_held + 1'b1;
     bypass[0]           <= delay_held == '0;
@@ -195,11 +198,12 @@ module aligner #(
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      x_out <= '0;
-      y_out <= '0;
+      x_out   <= '0;
+      tag_out <= 1'b0;
+      y_out   <= '0;
     end else if (primed) begin
-      x_out <= x_aligned[7];
-      y_out <= {saturate(scaled_re), saturate(scaled_im)};
+      {tag_out, x_out} <= x_aligned[7];
+      y_out   <= {saturate(scaled_re), saturate(scaled_im)};
     end
 
 endmodule

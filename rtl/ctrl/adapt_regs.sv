@@ -1,7 +1,7 @@
 // Register block of the adaptation domain, behind the bus crossing. It owns the active bank of each antenna,
 // the host path into the shadow tables and the coefficient memory of the table generator, and starts and reads
-// back the capture and the covariance array. Accesses that need a unit's answer wait for it, and readback of a
-// unit that is busy returns 0 and reports the refusal.
+// back the capture, the covariance array and the interleaved meter. Accesses that need a unit's answer wait for
+// it, and readback of a unit that is busy returns 0 and reports the refusal.
 module adapt_regs (
   input  logic        clk,
   input  logic        rst,
@@ -109,6 +109,24 @@ module adapt_regs (
   input  logic        store_ready,
   input  logic [31:0] store_rdata,
 
+  // interleaved meter
+  output logic        meter_start,
+  output logic        meter_antenna,
+  output logic        meter_abort,
+  input  logic        meter_start_ready,
+  output logic [23:0] meter_deadline,
+  input  logic        meter_busy,
+  input  logic        meter_busy_antenna,
+  input  logic        meter_done,
+  input  logic        meter_failed,
+  input  logic [1:0]  meter_end_cause,
+  input  logic        meter_interleave_active,
+  output logic        meter_read,
+  output logic [6:0]  meter_read_address,
+  input  logic        meter_read_valid,
+  input  logic [31:0] meter_read_data,
+  output logic [1:0]  table_lock,
+
   // events for the alarm register
   output logic        table_refused_event,
   output logic        swap_refused_event,
@@ -117,19 +135,23 @@ module adapt_regs (
   output logic        bus_error_event
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     Idle,
     TableWait,
     CaptureWait,
     ResultWait,
     StoreWait,
     TableReadWait,
+    MeterWait,
     Respond,
     Release
   } state_t;
 
   // Default capture deadline: 2 ms of sample cycles.
   localparam logic [23:0] DefaultDeadline = 24'd184320;
+
+  // Default meter deadline: 12 ms of sample cycles.
+  localparam logic [23:0] DefaultMeterDeadline = 24'd1105920;
 
   state_t      state;
   logic [1:0]  accepted;
@@ -169,6 +191,12 @@ module adapt_regs (
   logic        capture_attempt;
   logic        store_window;
   logic        solver_may_start;
+  logic        meter_window;
+  logic        meter_may_start;
+  logic        meter_attempt;
+  logic        meter_done_flag;
+  logic        meter_failed_flag;
+  logic        meter_start_refused;
 
   // Active bank and accepted flags have no reset, so an adaptation-domain reset keeps the bank in use.
   // Their write strobes come from the reset part below and are low during a reset.
@@ -215,6 +243,10 @@ module adapt_regs (
       14'h0141: read_data = {28'd0, covariance_start_refused, covariance_done_flag, covariance_busy_half,
                              covariance_busy};
       14'h0142: read_data = covariance_cycles;
+      14'h0104: read_data = {30'd0, meter_busy_antenna, 1'b0};
+      14'h0105: read_data = {25'd0, meter_interleave_active, meter_end_cause, meter_start_refused, meter_failed_flag,
+                             meter_done_flag, meter_busy};
+      14'h0106: read_data = {8'd0, meter_deadline};
       default:  address_valid = 1'b0;
     endcase
   end
@@ -228,6 +260,10 @@ module adapt_regs (
 
   assign solver_active_bank = active_bank[solver_antenna];
   assign solver_may_start   = solver_start_ready && adapt_enable && !covariance_busy && !generator_busy;
+  assign meter_may_start    = meter_start_ready && adapt_enable && !capture_busy && !generator_busy;
+
+  // Both banks of an interleaved antenna are read, so its tables take no write and its bank does not swap.
+  assign table_lock = {meter_busy && meter_busy_antenna, meter_busy && !meter_busy_antenna};
 
   // generator coefficient port, the solver has priority
   always_comb
@@ -246,6 +282,9 @@ module adapt_regs (
   assign store_window   = bus_addr[23:11] == 13'h0240;
   // 0x140000 to 0x15FFFF table readback, {antenna, bank, branch, index} in bits 16 to 3
   assign table_window   = bus_addr[23:17] == 7'h0A;
+  // 0x160000 to 0x1601FF meter sums, {bank, bin, word} in bits 8 to 2
+  assign meter_window   = bus_addr[23:9] == 15'h0B00;
+  assign meter_read_address = bus_addr[8:2];
   assign store_address  = bus_addr[10:2];
 
   // table port, the generator has priority
@@ -307,6 +346,13 @@ module adapt_regs (
       covariance_mode          <= '0;
       covariance_request       <= 1'b0;
       capture_attempt          <= 1'b0;
+      meter_attempt            <= 1'b0;
+      meter_start              <= 1'b0;
+      meter_antenna            <= 1'b0;
+      meter_abort              <= 1'b0;
+      meter_deadline           <= DefaultMeterDeadline;
+      meter_read               <= 1'b0;
+      meter_start_refused      <= 1'b0;
       generator_start          <= 1'b0;
       generator_antenna        <= 1'b0;
       capture_start            <= 1'b0;
@@ -347,6 +393,10 @@ module adapt_regs (
       accepted_write         <= 1'b0;
       covariance_request     <= 1'b0;
       capture_attempt        <= 1'b0;
+      meter_attempt          <= 1'b0;
+      meter_start            <= 1'b0;
+      meter_abort            <= 1'b0;
+      meter_read             <= 1'b0;
 
       if (covariance_request) begin
         covariance_start_refused <= !(covariance_start_ready && adapt_enable);
@@ -373,6 +423,15 @@ module adapt_regs (
                 result_word        <= {2'b00, bus_addr[2]};
                 wait_count         <= '0;
                 state              <= TableReadWait;
+              end
+            end else if (meter_window) begin
+              bus_rdata <= '0;
+              if (bus_write) begin
+              end else if (meter_busy) begin
+                readback_refused_event <= 1'b1;
+              end else begin
+                meter_read <= 1'b1;
+                state      <= MeterWait;
               end
             end else if (store_window) begin
               bus_rdata   <= '0;
@@ -406,8 +465,10 @@ module adapt_regs (
                 14'h00C1:
                   for (int antenna = 0; antenna < 2; antenna++)
                     if (bus_wdata[antenna]) begin
-                      if (generator_busy && generator_antenna == 1'(antenna)) swap_refused_event <= 1'b1;
-                      else swap[antenna] <= 1'b1;
+                      if (generator_busy && generator_antenna == 1'(antenna) || table_lock[antenna])
+                        swap_refused_event <= 1'b1;
+                      else
+                        swap[antenna] <= 1'b1;
                     end
                 14'h00C2: accepted_write <= 1'b1;
                 14'h00C4: table_address <= bus_wdata[12:0];
@@ -457,6 +518,16 @@ module adapt_regs (
                     capture_start         <= capture_start_ready && adapt_enable;
                   end
                 end
+                14'h0104: begin
+                  meter_antenna <= bus_wdata[1];
+                  meter_abort   <= bus_wdata[2];
+                  if (bus_wdata[0]) begin
+                    meter_attempt       <= 1'b1;
+                    meter_start_refused <= !meter_may_start;
+                    meter_start         <= meter_may_start;
+                  end
+                end
+                14'h0106: meter_deadline   <= bus_wdata[23:0];
                 14'h0101: capture_floor    <= bus_wdata;
                 14'h0102: capture_deadline <= bus_wdata[23:0];
                 14'h0140: begin
@@ -520,6 +591,12 @@ module adapt_regs (
           end
         end
 
+        MeterWait:
+          if (meter_read_valid) begin
+            bus_rdata <= meter_read_data;
+            state     <= Respond;
+          end
+
         StoreWait:
           if (store_ready) begin
             store_valid <= 1'b0;
@@ -547,6 +624,8 @@ module adapt_regs (
       generator_done_flag    <= 1'b0;
       generator_refused_flag <= 1'b0;
       solver_done_flag       <= 1'b0;
+      meter_done_flag        <= 1'b0;
+      meter_failed_flag      <= 1'b0;
     end else begin
       capture_failed_event <= capture_failed;
       if (capture_attempt)      {capture_done_flag, capture_failed_flag} <= 2'b00;
@@ -559,6 +638,9 @@ module adapt_regs (
       if (generator_refused || coefficient_refused || coefficient_discarded) generator_refused_flag <= 1'b1;
       if (solver_start)         solver_done_flag <= 1'b0;
       if (solver_done)          solver_done_flag <= 1'b1;
+      if (meter_attempt)        {meter_done_flag, meter_failed_flag} <= 2'b00;
+      if (meter_done)           meter_done_flag   <= 1'b1;
+      if (meter_failed)         meter_failed_flag <= 1'b1;
     end
 
 endmodule

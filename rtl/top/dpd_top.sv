@@ -134,6 +134,9 @@ module dpd_top (
   logic [1:0]  table_read;
   logic        table_read_bank;
   logic [35:0] table_read_data [2];
+  logic [1:0]  table_lock;
+  logic [1:0]  bank_in_use;
+  logic [1:0]  meter_interleave;
 
   for (genvar antenna = 0; antenna < 2; antenna++) begin : antennas
     // One array per antenna, because Icarus cannot connect a slice of a two-dimensional array to a port.
@@ -149,9 +152,9 @@ module dpd_top (
     actuator gmp (
       .clk(sample_clk), .rst(sample_rst), .x(x[antenna]), .mute(1'b0),
       .signal_lag(signal_lag_of), .envelope_lag(envelope_lag_of),
-      .bank_level(active_bank[antenna]), .y(y[antenna]),
-      .bank_valid(bank_valid[antenna]), .bank_in_use(),
-      .table_clk(adapt_clk), .table_rst(adapt_rst), .table_we(table_we[antenna]),
+      .bank_level(active_bank[antenna]), .interleave(meter_interleave[antenna]), .y(y[antenna]),
+      .bank_valid(bank_valid[antenna]), .bank_in_use(bank_in_use[antenna]),
+      .table_clk(adapt_clk), .table_rst(adapt_rst), .table_lock(table_lock[antenna]), .table_we(table_we[antenna]),
       .table_branch, .table_index, .table_data, .table_refused(table_refused[antenna]),
       .table_read(table_read[antenna]), .table_read_bank, .table_read_data(table_read_data[antenna])
     );
@@ -188,6 +191,7 @@ module dpd_top (
   logic [4:0]  obs_link_phase;
   logic [31:0] aligned_x;
   logic [35:0] aligned_y;
+  logic        aligned_tag;
 
   // nextpnr puts CLKDIVF n on edge clock n of bank 6 or 7, so both receivers would want CLKDIV0. Feeding this
   // link through an edge-clock bridge moves it to edge clock 1.
@@ -215,8 +219,9 @@ module dpd_top (
     .clk(sample_clk), .rst(sample_rst),
     .delay(observed_align[10:0]), .fraction(observed_align[15:11]),
     .gain_i(observed_align[33:16]), .gain_q(observed_align[51:34]),
-    .x_in(x[sample_obs_select]), .y_obs(obs_valid ? obs_data : 32'd0),
-    .x_out(aligned_x), .y_out(aligned_y)
+    .x_in(x[sample_obs_select]), .tag_in(bank_in_use[sample_obs_select] ^ meter_interleave[sample_obs_select]),
+    .y_obs(obs_valid ? obs_data : 32'd0),
+    .x_out(aligned_x), .tag_out(aligned_tag), .y_out(aligned_y)
   );
 
   // capture and covariance
@@ -270,6 +275,28 @@ module dpd_top (
     .host_read(capture_read), .host_read_ready(capture_read_ready), .host_read_stream(capture_read_stream),
     .host_read_half(capture_read_half), .host_read_address(capture_read_address),
     .host_read_valid(capture_read_valid), .host_read_data(capture_read_data)
+  );
+
+  // interleaved meter, on the same pairs and flags as the capture
+  logic        meter_start, meter_antenna, meter_abort, meter_start_ready;
+  logic [23:0] meter_deadline;
+  logic        meter_busy, meter_busy_antenna, meter_done, meter_failed, meter_interleave_active;
+  logic [1:0]  meter_end_cause;
+  logic        meter_read, meter_read_valid;
+  logic [6:0]  meter_read_address;
+  logic [31:0] meter_read_data;
+
+  meter interleaved_meter (
+    .sample_clk, .sample_rst, .sample_delay(observed_align[10:0]),
+    .pair_x(aligned_x), .pair_y(aligned_y), .pair_valid(capture_valid), .pair_tag(aligned_tag),
+    .interleave(meter_interleave), .running(),
+    .adapt_clk, .adapt_rst,
+    .start(meter_start), .start_antenna(meter_antenna), .start_ready(meter_start_ready), .abort_run(meter_abort),
+    .window_floor(capture_floor), .deadline(meter_deadline),
+    .busy(meter_busy), .busy_antenna(meter_busy_antenna), .done(meter_done), .failed(meter_failed),
+    .end_cause(meter_end_cause), .interleave_active(meter_interleave_active),
+    .result_read(meter_read), .result_address(meter_read_address), .result_valid(meter_read_valid),
+    .result_data(meter_read_data)
   );
 
   covariance array (
@@ -426,6 +453,9 @@ module dpd_top (
     .solver_least_pivot_exponent, .solver_cycles,
     .solver_coefficient_we, .solver_coefficient_address, .solver_coefficient_data,
     .store_valid, .store_write, .store_address, .store_wdata, .store_ready, .store_rdata,
+    .meter_start, .meter_antenna, .meter_abort, .meter_start_ready, .meter_deadline, .meter_busy,
+    .meter_busy_antenna, .meter_done, .meter_failed, .meter_end_cause, .meter_interleave_active,
+    .meter_read, .meter_read_address, .meter_read_valid, .meter_read_data, .table_lock,
     .table_refused_event, .swap_refused_event, .capture_failed_event, .readback_refused_event,
     .bus_error_event(adapt_bus_error)
   );
