@@ -53,6 +53,8 @@ module actuator_tb;
   logic [2:0]  signal_lag [8];
   logic [2:0]  envelope_lag [8];
   logic        bank_level = 1'b0;
+  logic        interleave = 1'b0;
+  logic        table_lock = 1'b0;
   logic [31:0] y;
   logic        bank_valid;
   logic        bank_in_use;
