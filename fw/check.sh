@@ -29,6 +29,25 @@ else
   failed=$((failed + 1))
 fi
 
+# instruction counts of the arithmetic on the rv32i simulator, which must fail with a corrupted adder
+if timeout 600 python3 fw/native/count.py > "$out/count.log" 2>&1; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+fi
+cat "$out/count.log"
+if timeout 600 python3 fw/native/count.py --corrupt > "$out/count-corrupt.log" 2>&1; then
+  echo "FAIL corrupted simulator adder not caught"
+  failed=$((failed + 1))
+elif grep -q '^FAIL' "$out/count-corrupt.log"; then
+  echo "PASS corrupted simulator adder caught: $(grep -m1 '^FAIL' "$out/count-corrupt.log" | cut -c6-90)"
+  passed=$((passed + 1))
+else
+  echo "FAIL corrupted simulator run crashed"
+  cat "$out/count-corrupt.log"
+  failed=$((failed + 1))
+fi
+
 drops="--drop 0:1 --drop 9:3 --drop 30:1 --drop 55:4 --drop 80:2 --drop 83:6 --drop 100:1 --drop 102:1"
 for seed in 1 2 3; do
   run "$out/firmware" --seed "$seed" --slots 200
@@ -38,8 +57,9 @@ run "$out/firmware" --seed 3 --slots 100 --aligner-given
 run "$out/firmware" --seed 4 --slots 150 $drops
 run "$out/firmware" --seed 5 --slots 150 $drops --pair-check
 
-# Planted faults, each in a copy of fw/ under build: the level match kept for one deferral too many, a lost
-# carry in the wide addition, and meter bins that only one bank saw kept. Every run must fail.
+# Planted faults, each in a copy of fw/ under build: the level match kept for one deferral too many, meter bins
+# that only one bank saw kept, a lost carry in the wide addition, and a square's cross products counted four
+# times. Every run must fail.
 planted() {
   local name=$1 file=$2 from=$3 to=$4
   shift 4
@@ -70,6 +90,7 @@ planted bins decision.c 'if (!m->count\[0\]\[bin\] || !m->count\[1\]\[bin\])' \
   'if (!m->count[0][bin] \&\& !m->count[1][bin])' fw/native/harness.py "$out/mutant-bins/firmware" --seed 1 --slots 200
 planted carry wide.c 'carry = (sum < x) | (out < sum);' 'carry = (sum < x);' \
   fw/native/arithmetic.py "$out/mutant-carry/arithmetic"
+planted square wide.c 'factor <<= 1;' 'factor <<= 2;' fw/native/arithmetic.py "$out/mutant-square/arithmetic"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

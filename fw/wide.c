@@ -91,6 +91,21 @@ static int length(const wide *a)
   return n;
 }
 
+// Adds high:low << (32 * at) to the product.
+static void add_words(wide *product, uint32_t low, uint32_t high, int at)
+{
+  uint32_t carry = 0;
+  for (int i = at; i < WIDE_WORDS; i++) {
+    uint32_t word = i == at ? low : i == at + 1 ? high : 0;
+    if (i > at + 1 && !carry)
+      break;
+    uint32_t sum = product->w[i] + word;
+    uint32_t out = sum + carry;
+    carry = (sum < word) | (out < sum);
+    product->w[i] = out;
+  }
+}
+
 // Adds x * y << (32 * at) to the product, four bits of y at a time from a table of the multiples of x, from
 // the highest nibble of y that is not zero. Without a multiplier this takes about a third of the cycles of the
 // library's 64-bit multiply.
@@ -107,24 +122,31 @@ static void add_row(wide *product, const uint32_t *multiple_low, const uint32_t 
     low += multiple_low[k];
     high += multiple_high[k] + (low < multiple_low[k]);
   }
-  uint32_t carry = 0;
-  for (int i = at; i < WIDE_WORDS; i++) {
-    uint32_t word = i == at ? low : i == at + 1 ? high : 0;
-    if (i > at + 1 && !carry)
-      break;
-    uint32_t sum = product->w[i] + word;
-    uint32_t out = sum + carry;
-    carry = (sum < word) | (out < sum);
-    product->w[i] = out;
+  add_words(product, low, high, at);
+}
+
+// The 15 multiples of x for add_row. Without the empty asm gcc rebuilds the table as k * x through __muldi3,
+// which is slower than the whole product, because rv32i has no multiplier.
+static void fill_table(uint32_t *multiple_low, uint32_t *multiple_high, uint32_t x)
+{
+  multiple_low[0] = multiple_high[0] = 0;
+  for (int k = 1; k < 16; k++) {
+    uint32_t low = multiple_low[k - 1] + x;
+    __asm__("" : "+r"(low));
+    multiple_low[k] = low;
+    multiple_high[k] = multiple_high[k - 1] + (low < x);
   }
 }
 
 // The signed product, from the magnitudes so that only their significant words are multiplied, with a table
-// for each word of the shorter one. It must fit 192 bits.
+// for each word of the shorter one. A square (a and b the same object) takes each cross product x_i x_j once,
+// against 2 x_j when that fits a word, and squares a top word below 2^16 by shift and add without a table. The
+// product must fit 192 bits.
 void wide_mul(wide *r, const wide *a, const wide *b)
 {
   wide x, y, product;
   uint32_t multiple_low[16], multiple_high[16];
+  int square = a == b;
   int negative = (wide_sign(a) < 0) != (wide_sign(b) < 0);
   wide_abs(&x, a);
   wide_abs(&y, b);
@@ -139,18 +161,31 @@ void wide_mul(wide *r, const wide *a, const wide *b)
   }
   wide_set(&product, 0);
   for (int i = 0; i < nx; i++) {
-    multiple_low[0] = multiple_high[0] = 0;
-    for (int k = 1; k < 16; k++) {
-      // Without the empty asm gcc rebuilds this table as k * x.w[i] through __muldi3, which is slower than the
-      // whole product, because rv32i has no multiplier.
-      uint32_t low = multiple_low[k - 1] + x.w[i];
-      __asm__("" : "+r"(low));
-      multiple_low[k] = low;
-      multiple_high[k] = multiple_high[k - 1] + (low < x.w[i]);
+    uint32_t word = x.w[i];
+    if (!word)
+      continue;
+    if (square && i == nx - 1 && word < 0x10000u) {
+      uint32_t small = 0;
+      for (uint32_t bits = word, multiple = word; bits; bits >>= 1, multiple <<= 1)
+        if (bits & 1)
+          small += multiple;
+      if (2 * i < WIDE_WORDS)
+        add_words(&product, small, 0, 2 * i);
+      continue;
     }
-    for (int j = 0; j < ny && i + j < WIDE_WORDS; j++)
-      if (y.w[j])
-        add_row(&product, multiple_low, multiple_high, y.w[j], i + j);
+    fill_table(multiple_low, multiple_high, word);
+    for (int j = square ? i : 0; j < ny && i + j < WIDE_WORDS; j++) {
+      uint32_t factor = y.w[j];
+      if (!factor)
+        continue;
+      if (square && j > i) {
+        if (factor >> 31)
+          add_row(&product, multiple_low, multiple_high, factor, i + j);
+        else
+          factor <<= 1;
+      }
+      add_row(&product, multiple_low, multiple_high, factor, i + j);
+    }
   }
   if (negative)
     wide_neg(&product, &product);
@@ -174,18 +209,6 @@ static int top_bit(const wide *a)
   return -1;
 }
 
-static void shift_left(wide *a, int count)
-{
-  for (; count >= 32; count -= 32) {
-    for (int i = WIDE_WORDS - 1; i > 0; i--)
-      a->w[i] = a->w[i - 1];
-    a->w[0] = 0;
-  }
-  if (count)
-    for (int i = WIDE_WORDS - 1; i >= 0; i--)
-      a->w[i] = (a->w[i] << count) | (i ? a->w[i - 1] >> (32 - count) : 0);
-}
-
 static void shift_right_one(wide *a)
 {
   for (int i = 0; i < WIDE_WORDS - 1; i++)
@@ -204,7 +227,8 @@ void wide_floor_div(wide *r, const wide *numerator, const wide *denominator)
   wide_set(&q, 0);
   int shift = top_bit(&rest) - top_bit(&d);
   if (shift >= 0) {
-    shift_left(&d, shift);
+    for (int k = 0; k < shift; k++)
+      wide_add(&d, &d, &d);
     for (int bit = shift; bit >= 0; bit--) {
       if (wide_compare(&rest, &d) >= 0) {
         wide_sub(&rest, &rest, &d);
@@ -224,11 +248,11 @@ void wide_floor_div(wide *r, const wide *numerator, const wide *denominator)
   *r = q;
 }
 
-// True when a lies in the signed range of the given width (bits <= 32).
+// True when a lies in the signed range of the given width (bits below 32), that is a + 2^(bits-1) in [0, 2^bits).
 int wide_fits(const wide *a, int bits)
 {
-  wide high, low;
-  wide_set(&high, (int32_t)((1u << (bits - 1)) - 1u));
-  wide_set(&low, -(int32_t)((1u << (bits - 1)) - 1u) - 1);
-  return wide_compare(a, &low) >= 0 && wide_compare(a, &high) <= 0;
+  wide offset;
+  wide_set(&offset, 1 << (bits - 1));
+  wide_add(&offset, &offset, a);
+  return wide_sign(&offset) >= 0 && top_bit(&offset) < bits;
 }

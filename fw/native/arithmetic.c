@@ -38,6 +38,11 @@ int main(void)
       else
         wide_sub(&r, &a, &b);
       print_wide(&r);
+    } else if (!strcmp(op, "square")) {
+      if (!read_wide(&a))
+        return 1;
+      wide_mul(&a, &a, &a);
+      print_wide(&a);
     } else if (!strcmp(op, "power")) {
       struct powers p;
       if (!read_wide(&p.sx) || !read_wide(&p.se) || !read_wide(&p.sy) || !read_wide(&p.cxy_re) ||

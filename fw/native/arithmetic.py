@@ -46,6 +46,8 @@ def main():
         a, b = sample(rng), sample(rng)
         lines.append(f"mul {words(a)} {words(b)}")
         expected.append(("mul", a * b))
+        lines.append(f"square {words(a)}")
+        expected.append(("square", a * a))
         lines.append(f"add {words(a)} {words(b)}")
         expected.append(("add", a + b))
         lines.append(f"sub {words(a)} {words(b)}")
@@ -96,7 +98,7 @@ def main():
             print(f"FAIL arithmetic: no answer to {lines[index]}")
             sys.exit(1)
         fields = answers[index].split()
-        if op in ("mul", "add", "sub", "div"):
+        if op in ("mul", "square", "add", "sub", "div"):
             got = signed192(fields[0])
             want_mod = (want + (1 << 191)) % (1 << 192) - (1 << 191)
             ok = got == want_mod and want == want_mod

@@ -3,10 +3,11 @@
 
     python3 fw/native/count.py [--seed 1] [--corrupt]
 
-builds fw/native/bench.c for rv32i and natively on inputs from the harness's scripted captures, runs the rv32i
-image here with the execute cycles of cpu_system (register shifts, loads and stores 2 cycles, all else 1), and
-prints the counts between the bench's marks. Both builds must return the same results. --corrupt flips the
-carry of every ADD in the simulator, a fault that the comparison must catch.
+builds fw/native/bench.c for rv32i and natively on the probe and gain captures of an aligner estimate in the
+model's closed loop (PA model 0, -12 dBFS) and the sums of a meter run after it, runs the rv32i image here with
+the execute cycles of cpu_system (register shifts, loads and stores 2 cycles, all else 1), and prints the counts
+between the bench's marks. Both builds must return the model's delay, fraction, gain and meter decision.
+--corrupt flips the carry of every ADD in the simulator, a fault that the comparison must catch.
 """
 import argparse
 import subprocess
@@ -17,6 +18,8 @@ here = Path(__file__).resolve().parent
 root = here.parents[1]
 sys.path[:0] = [str(here), str(root / "model"), str(root / "fw")]
 import harness  # noqa: E402
+from dpd import aligner, firmware, fixed, loop  # noqa: E402
+from dpd.engine import FixedEngine  # noqa: E402
 from image import segments  # noqa: E402
 
 MARK_ADDRESS = 0x00020010
@@ -32,22 +35,37 @@ def words66(value):
 
 
 def write_inputs(path, seed):
-    item = harness.Item(seed, 0, 3)
-    while item.meter is None or item.kind != "signal":
-        item = harness.Item(seed, 0, item.rng_seed[2] + 1)
-    values, feedback = item.correlation()
-    sx, se, sy, (re, im) = item.powers
+    """The header of the bench's inputs, and the model's results on them."""
+    engine = FixedEngine()
+    adapter = firmware.Adapter(engine, loop.Plant(engine, 0, seed, -12.0, length=1 << 17))
+    x_cap, y = adapter.capture(0, fixed.CAPTURE_LENGTH, engine.unity())
+    values = aligner.correlation(x_cap, y, range(64), 64, 4096)
+    window = fixed.as_iq(y)[64:4160]
+    feedback = int((window * window).sum())
+    delay, fraction = engine.estimate_delay(x_cap, y)
+    measured = adapter.capture(0, fixed.CAPTURE_LENGTH, engine.unity(delay, fraction))
+    powers = engine.powers(*measured)
+    sx, se, sy, (re, im) = powers
+    gain = aligner.gain_from_powers(powers)
+    adapter.alignment[0] = aligner.Setting(delay, fraction, gain=gain)
+    tables = adapter.active_tables(0)
+    meter = adapter.meter_sums(0, tables, tables)
+    record = firmware.SlotRecord(0)
+    accepts = adapter.meter_decision(meter, record) == "accept"
+    expected = [0, 0, adapter.power_check(powers) != "", int(accepts), delay, fraction, *gain,
+                harness.meter_ratio(meter)]
     lines = ["static const uint32_t correlation[64][2][3] = {"]
     lines += [f"  {{{words66(int(c[0]))}, {words66(int(c[1]))}}}," for c in values]
     lines += ["};", f"static const uint32_t feedback_words[3] = {words66(feedback)};",
               "static const uint32_t power_words[5][3] = {"]
     lines += [f"  {words66(v)}," for v in (sx, se, sy, re, im)]
     lines += ["};", "static const uint32_t meter_words[2][16][3] = {"]
-    for bank in item.meter:
+    for bank in meter:
         lines.append("  {" + ", ".join(f"{{0x{se & 0xFFFFFFFF:08x}u, 0x{se >> 32:08x}u, {n}u}}"
                                        for se, n in bank) + "},")
     lines.append("};")
     path.write_text("\n".join(lines) + "\n")
+    return expected
 
 
 def signed(value):
@@ -189,7 +207,7 @@ def main():
 
     out = root / "build/fw-check/count"
     out.mkdir(parents=True, exist_ok=True)
-    write_inputs(out / "bench_input.h", args.seed)
+    model = write_inputs(out / "bench_input.h", args.seed)
     sources = [str(here / "bench.c"), str(root / "fw/wide.c"), str(root / "fw/decision.c")]
     flags = ["-march=rv32i", "-mabi=ilp32", "-O2", "-ffreestanding", "-nostdlib", "-std=c11",
              "-fno-tree-loop-distribute-patterns", f"-I{out}"]
@@ -200,6 +218,9 @@ def main():
     subprocess.run(["gcc", "-DFW_NATIVE", "-O2", "-std=c11", f"-I{out}", "-o", str(native), *sources], check=True)
     expected = [int(v) for v in subprocess.run([str(native)], capture_output=True, text=True,
                                                check=True).stdout.split()]
+    if expected != model:
+        print(f"FAIL native results {expected} differ from the model's {model}")
+        return 1
 
     core = Core(elf.read_bytes(), args.corrupt)
     start = symbol(elf, "_start")
@@ -216,7 +237,7 @@ def main():
     if sorted(marks) != list(range(1, len(STEPS) + 2)):
         print(f"FAIL marks {sorted(marks)}")
         return 1
-    print(f"PASS rv32i results equal the native build's (delay {got[4]}, fraction {got[5]}, gain "
+    print(f"PASS rv32i and native results equal the model's (delay {got[4]}, fraction {got[5]}, gain "
           f"{got[6]} {got[7]}, meter ratio {got[8]} of 128)")
     for number, name in enumerate(STEPS, 1):
         instructions = marks[number + 1][0] - marks[number][0]

@@ -98,12 +98,14 @@ class Timing:
     solver_cycles: tuple = ((36, 39899), (40, 53163))
     generator_cycles: int = 20480
     settle_cycles: int = 1100
+    # Instruction counts of fw/native/count.py at cpu_system's execute cycles, and 27 cycles a register access,
+    # which the estimate's time on the RTL core gives with the counts of the firmware it ran
     slot_cycles: int = 3000
-    judge_cycles: int = 13000
-    delay_cycles: int = 200000
-    gain_cycles: int = 6000
-    meter_cycles: int = 8000
-    swap_cycles: int = 200
+    judge_cycles: int = 10400
+    delay_cycles: int = 156000
+    gain_cycles: int = 13000
+    meter_cycles: int = 35600
+    swap_cycles: int = 300
 
     def solver(self, unknowns):
         """Cycles of the smallest measured solve that covers this many unknowns."""
@@ -499,7 +501,8 @@ class Adapter:
             sums = self.meter_sums(antenna, state.tables[state.active], state.tables[state.accepted])
             self.meter_time += self.timing.meter_cycles / self.timing.ctrl_mhz
         self.stage("accumulate")
-        self.spend("array full and meter", max(self.timing.full_cycles / self.timing.adapt_mhz, self.meter_time))
+        self.spend("array full and meter" if check_pending else "array full",
+                   max(self.timing.full_cycles / self.timing.adapt_mhz, self.meter_time))
         powers = self.engine.powers(*captured)
         failed, loop_moved = self.judge_capture(state, powers, record)
         if failed:

@@ -97,17 +97,18 @@ class Plant:
 
 
 def run(model_id, engine, iterations=10, rms_dbfs=-12.0, measure=131072, seed=1, verbose=False,
-        check="interleaved", hook=None, tdd=None):
+        check="interleaved", hook=None, tdd=None, tdd_phase=0):
     """Adapt both antennas for `iterations` slots each, alternating, and measure ACPR before and after.
 
-    The first slot of each antenna estimates its aligner, as in the firmware, and the iterations follow.
-    hook(plant, adapter) runs once before the first slot, for studies that watch the decisions."""
-    plant = Plant(engine, model_id, seed, rms_dbfs, tdd=tdd)
+    The first slot of each antenna estimates its aligner, as in the firmware, and the iterations follow. A measure
+    of 0 leaves out the ACPR. hook(plant, adapter) runs once before the first slot, for studies that watch the
+    decisions."""
+    plant = Plant(engine, model_id, seed, rms_dbfs, tdd=tdd, tdd_phase=tdd_phase)
     adapter = firmware.Adapter(engine, plant, firmware.Thresholds(check_mode=check))
     if hook is not None:
         hook(plant, adapter)
     report = {"model": model_id, "engine": engine.name, "before": [], "after": [], "slots": []}
-    for antenna in (0, 1):
+    for antenna in (0, 1) if measure else ():
         _, _, _, pa_out = plant.burst(antenna, measure, adapter.active_tables(antenna), outputs=True)
         report["before"].append(acpr.acpr(pa_out[WARM_UP:]).worst)
     for number in range(iterations + 1):
@@ -121,7 +122,7 @@ def run(model_id, engine, iterations=10, rms_dbfs=-12.0, measure=131072, seed=1,
                       f"lambda 2^{record.lam_log2} shift {record.step_shift} "
                       f"NMSE {10 * np.log10(record.normalized_error):.1f} dB "
                       f"{record.flag} {record.duration / 1000:.2f} ms", flush=True)
-    for antenna in (0, 1):
+    for antenna in (0, 1) if measure else ():
         _, _, _, pa_out = plant.burst(antenna, measure, adapter.active_tables(antenna), outputs=True)
         report["after"].append(acpr.acpr(pa_out[WARM_UP:]).worst)
     report["states"] = adapter.states
