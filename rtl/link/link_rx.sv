@@ -1,8 +1,9 @@
 // LVDS receive link with deterministic release into the sample domain.
 // The forwarded clock drives the IDDRX2F gearing through ECLKSYNCB and CLKDIVF. link_rx_align centres,
 // word-aligns and deskews the lanes on the training pattern, then writes every data frame as three sample
-// words into a Gray FIFO. The sample domain releases the FIFO at a programmed phase of the reference-aligned
-// frame counter, checks the arrival margin, and raises the training request on any alarm.
+// words into a Gray FIFO. The first training released after a sample-domain reset sets the release phase of the
+// reference-aligned frame counter, and every later training is released at that same phase when its arrival lies
+// within one sample period of the first. Any alarm raises the training request.
 module link_rx #(
   parameter int LANES       = 12,
   parameter int WIDTH       = LANES / 6 * 32,
@@ -113,6 +114,7 @@ module link_rx #(
   logic       retrain_link;
   logic       trained;
   logic       take;
+  logic [4:0] write_phase;
   logic       fail_link;
   logic       stuck_link;
   logic       phase_link;
@@ -129,7 +131,7 @@ module link_rx #(
     .nibble_delay(nibble_delay), .align_word(align_word), .frame_training(frame_training),
     .repeat_error(repeat_error),
     .stuck(stuck), .frame_count(frame_count), .phase_valid(phase_valid), .phase(phase),
-    .trained(trained), .take(take), .eye_tap(eye_tap), .lane_delay(bit_slip),
+    .trained(trained), .take(take), .write_phase(write_phase), .eye_tap(eye_tap), .lane_delay(bit_slip),
     .alarm_fail(fail_link), .alarm_stuck(stuck_link), .alarm_phase(phase_link),
     .alarm_training(training_link)
   );
@@ -190,7 +192,7 @@ module link_rx #(
   logic empty;
   logic underflow;
 
-  async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(4)) buffer (
+  async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(5)) buffer (
     .wr_clk(sclk), .wr_rst(write_rst || !trained), .wr_en(write), .wr_data(write_data),
     .wr_full(), .wr_overflow(overflow),
     .rd_clk(sample_clk), .rd_rst(read_hold), .rd_en(read), .rd_data(sample_data),
@@ -223,10 +225,14 @@ module link_rx #(
 
   sync2 #(.WIDTH(5)) phase_sync (.clk(sample_clk), .rst(local_rst), .d(phase), .q(link_phase));
 
-  // Receive depth of lane 0 in bits, set before trained rises and steady while it is high
+  // Receive depth of lane 0 in bits and the write phase of the frame, both set before trained rises and steady
+  // while it is high
   logic [3:0] depth;
+  logic [4:0] position;
 
   sync2 #(.WIDTH(4)) depth_sync (.clk(sample_clk), .rst(local_rst), .d(bit_slip[3:0]), .q(depth));
+
+  sync2 #(.WIDTH(5)) position_sync (.clk(sample_clk), .rst(local_rst), .d(write_phase), .q(position));
 
   // Release
   typedef enum logic [2:0] {IDLE, WAIT_DATA, RELEASE, RUN, DROP} state_t;
@@ -234,33 +240,60 @@ module link_rx #(
   state_t     state;
   state_t     next;
   logic [3:0] countdown;
+  logic [3:0] delay;
   logic [1:0] ahead;
-  logic [1:0] reference_phase;
+  logic [1:0] waited;
+  logic [1:0] release_at;
+  logic [1:0] frames_at;
+  logic       reference_known;
+  logic [1:0] reference_release;
+  logic [1:0] reference_frames;
   logic [3:0] reference_depth;
-  logic       depth_moved;
-  logic       arrival_known;
-  logic       arrival_moved;
+  logic [4:0] reference_position;
+  logic       outside;
+  logic       untimed;
+  logic       refused_margin;
+  logic       refused_arrival;
   logic       link_down;
   logic       slipped;
   logic       margin_alarm;
   logic       arrival_alarm;
   logic       slip_alarm;
 
+  // Once a reference exists, every release keeps its phase and frame offset, whatever the host writes later
+  assign release_at = reference_known ? reference_release : release_phase;
+  assign frames_at  = reference_known ? reference_frames : release_frames;
+
   // Cycles from the first visible cycle to the release phase
-  assign ahead = release_phase >= frame_phase ? release_phase - frame_phase : release_phase + 2'd3 - frame_phase;
+  assign ahead = release_at >= frame_phase ? release_at - frame_phase : release_at + 2'd3 - frame_phase;
+  assign delay = 4'(ahead) + {1'b0, frames_at, 1'b0} + 4'(frames_at);
 
-  // A pipeline one frame longer or shorter keeps the arrival phase but moves the depth by nine bits or more, while
-  // a retrain at the same latency moves it by six at most (one sample of synchronizer uncertainty and the DELAYF
-  // range), so half a frame separates the two.
-  assign depth_moved = (depth > reference_depth ? depth - reference_depth : reference_depth - depth) >= 4'd8;
+  // Window around the reference, registered from quasi-static values
+  // A pipeline one frame longer keeps the arrival phase but moves the depth by nine bits or more, while a retrain
+  // at the same latency moves it by six at most. A write that has moved by a sample period or more shows the
+  // arrival phase of a move the other way, so the write phase may move by six VCO periods at most, which leaves
+  // one for the vernier's reading and one for the pointer synchronizer.
+  always_ff @(posedge sample_clk or posedge local_rst)
+    if (local_rst) begin
+      outside <= 1'b0;
+    end else begin
+      logic [3:0] depth_step;
+      logic [4:0] shift;
+      depth_step = depth > reference_depth ? depth - reference_depth : reference_depth - depth;
+      shift      = position >= reference_position ? position - reference_position
+                                                  : position + 5'd24 - reference_position;
+      outside    <= depth_step >= 4'd8 || (PHASE_CHECK && shift > 5'd6 && shift < 5'd18);
+    end
 
-  // Arrival must be exactly one sample period ahead of the release edge, at the phase and depth of the first
-  // training that was released after the sample-domain reset. That reference is never replaced, so a training
-  // that lands elsewhere keeps the link down, whatever release the host programs afterwards.
-  assign arrival_moved = arrival_known && (reference_phase != frame_phase || depth_moved);
-  assign link_down     = !trained_seen || hold;
-  assign slipped       = underflow || sample_event[0];
-  assign read          = state == RUN;
+  // The synchronizer shows a word in the third cycle of WAIT_DATA at the earliest, and a word seen there may have
+  // been written before the read side left reset, so its arrival is not known. It raises the arrival alarm rather
+  // than the margin alarm, so that a host setting the release from the margin alarm does not follow it.
+  assign untimed         = waited != 2'd3;
+  assign refused_arrival = untimed || (reference_known && outside);
+  assign refused_margin  = !reference_known && ahead != 2'd1;
+  assign link_down       = !trained_seen || hold;
+  assign slipped         = underflow || sample_event[0];
+  assign read            = state == RUN;
 
   always_comb begin
     next = state;
@@ -269,8 +302,9 @@ module link_rx #(
       // if and else rather than a conditional, which Icarus refuses between enum values
       WAIT_DATA:
         if (!empty) begin
-          if (arrival_moved || ahead != 2'd1) next = DROP;
-          else                                next = RELEASE;
+          if (refused_arrival || refused_margin) next = DROP;
+          else if (delay == 4'd0)                next = RUN;
+          else                                   next = RELEASE;
         end
       RELEASE:   if (countdown == 4'd1) next = RUN;
       RUN:       if (slipped) next = DROP;
@@ -285,19 +319,22 @@ module link_rx #(
   // leaves RUN is dropped, as the reset clears it.
   always_ff @(posedge sample_clk or posedge local_rst)
     if (local_rst) begin
-      state           <= IDLE;
-      read_hold       <= 1'b1;
-      read_done       <= 1'b0;
-      countdown       <= '0;
-      arrival_phase   <= '0;
-      reference_phase <= '0;
-      reference_depth <= '0;
-      arrival_known   <= 1'b0;
-      margin_alarm    <= 1'b0;
-      arrival_alarm   <= 1'b0;
-      slip_alarm      <= 1'b0;
-      retrain         <= 1'b0;
-      aligned         <= 1'b0;
+      state              <= IDLE;
+      read_hold          <= 1'b1;
+      read_done          <= 1'b0;
+      countdown          <= '0;
+      waited             <= '0;
+      arrival_phase      <= '0;
+      reference_known    <= 1'b0;
+      reference_release  <= '0;
+      reference_frames   <= '0;
+      reference_depth    <= '0;
+      reference_position <= '0;
+      margin_alarm       <= 1'b0;
+      arrival_alarm      <= 1'b0;
+      slip_alarm         <= 1'b0;
+      retrain            <= 1'b0;
+      aligned            <= 1'b0;
     end else begin
       state         <= next;
       read_hold     <= next == IDLE || next == DROP;
@@ -307,21 +344,26 @@ module link_rx #(
       slip_alarm    <= 1'b0;
       retrain       <= 1'b0;
 
+      if (state != WAIT_DATA) waited <= '0;
+      else if (untimed)       waited <= waited + 1'b1;
+
       case (state)
         WAIT_DATA:
           if (!empty) begin
             arrival_phase <= frame_phase;
-            countdown     <= 4'(ahead) + {1'b0, release_frames, 1'b0} + 4'(release_frames);
-            if (arrival_moved) begin
+            countdown     <= delay;
+            if (refused_arrival) begin
               arrival_alarm <= 1'b1;
               retrain       <= 1'b1;
-            end else if (ahead != 2'd1) begin
+            end else if (refused_margin) begin
               margin_alarm <= 1'b1;
               retrain      <= 1'b1;
-            end else if (!arrival_known) begin
-              reference_phase <= frame_phase;
-              reference_depth <= depth;
-              arrival_known   <= 1'b1;
+            end else if (!reference_known) begin
+              reference_known    <= 1'b1;
+              reference_release  <= release_phase;
+              reference_frames   <= release_frames;
+              reference_depth    <= depth;
+              reference_position <= position;
             end
           end
 

@@ -35,6 +35,7 @@ module link_rx_align #(
   // State
   output logic               trained,
   output logic               take,
+  output logic [4:0]         write_phase,
   output logic [7*LANES-1:0] eye_tap,
   output logic [4*LANES-1:0] lane_delay,
 
@@ -85,6 +86,19 @@ module link_rx_align #(
   always_ff @(posedge sclk or posedge rst)
     if (rst) take <= 1'b0;
     else     take <= (state == TRAINED || state == RUN) && frame_count + 1'b1 == take_phase;
+
+  // Time of the frame write against the reference frame, in VCO periods modulo a frame. The vernier gives the
+  // phase of frame count 0 and every take step is one sclk (six VCO periods) later. Both are set before trained
+  // rises and held while it is high.
+  always_ff @(posedge sclk or posedge rst)
+    if (rst) begin
+      write_phase <= '0;
+    end else begin
+      logic [5:0] sum;
+      // Six per take step as two shifted copies, because synthesis maps a product to a MULT18X18D
+      sum         = 6'(phase_reference) + {2'b00, take_phase, 2'b00} + {3'b000, take_phase, 1'b0};
+      write_phase <= sum >= 6'd24 ? 5'(sum - 6'd24) : 5'(sum);
+    end
 
   // Deskew start candidate: every lane lies less than half a frame after it, and one lane sits on it
   logic [LANES-1:0] lane_after;

@@ -23,33 +23,48 @@ verilator $flags -o models --Mdir models --top-module tb_ecp5_models \
   $root/tb/link/tb_ecp5_models.sv $models > models.build 2>&1 || exit 1
 iverilog -g2012 -o models.vvp $root/tb/link/tb_ecp5_models.sv $models > models_icarus.build 2>&1 || exit 1
 
+# One line per run: binary, case name, wanted outcome, command
+rm -f cases
+add() {
+  echo "$*" >> cases
+}
+
+for test in align resets gap slip slipearly stuck frameslip training margin depth bringup late untimed window; do
+  add rx12 $test pass rx12/rx12 +test=$test
+  add rx12 $test fail rx12/rx12 +test=$test +mutate
+done
+# the largest frame offset puts the most words in the FIFO
+for test in slipearly window; do
+  add rx12 ${test}3 pass rx12/rx12 +test=$test +frames=3
+  add rx12 ${test}3 fail rx12/rx12 +test=$test +frames=3 +mutate
+done
+for test in align slip slipearly; do
+  add rx6 $test pass rx6/rx6 +test=$test
+  add rx6 $test fail rx6/rx6 +test=$test +mutate
+done
+add rxfree ppm pass rxfree/rxfree +test=ppm
+add rxfree ppm fail rxfree/rxfree +test=ppm +mutate
+
+for test in align resets strobe request mute; do
+  add tx $test pass tx/tx +test=$test
+  add tx $test fail tx/tx +test=$test +mutate
+done
+
+add models verilator pass models/models
+add models verilator fail models/models +mutate
+add models icarus    pass vvp models.vvp
+add models icarus    fail vvp models.vvp +mutate
+
+# A run that times out or crashes has no PASS line and counts as failed
+rm -f ./*.log
+xargs -P "${JOBS:-4}" -L 1 sh -c 'log="$0.$1.$2.log"; shift 2; timeout 300 "$@" > "$log" 2>&1' < cases
+
 status=0
-check() {
-  binary=$1; test=$2; want=$3; shift 3
+while read -r binary test want command; do
   log="$binary.$test.$want.log"
-  timeout 120 "$@" > "$log" 2>&1
   if grep -q "^PASS" "$log"; then got=pass; else got=fail; fi
   printf '%-8s %-10s %-5s %s\n' "$binary" "$test" "$want" "$got"
   [ "$got" = "$want" ] || status=1
-}
-
-for test in align resets gap slip stuck frameslip training margin depth bringup rebase; do
-  check rx12 $test pass rx12/rx12 +test=$test
-  check rx12 $test fail rx12/rx12 +test=$test +mutate
-done
-check rx6    align pass rx6/rx6 +test=align
-check rx6    align fail rx6/rx6 +test=align +mutate
-check rxfree ppm   pass rxfree/rxfree +test=ppm
-check rxfree ppm   fail rxfree/rxfree +test=ppm +mutate
-
-for test in align resets strobe request mute; do
-  check tx $test pass tx/tx +test=$test
-  check tx $test fail tx/tx +test=$test +mutate
-done
-
-check models verilator pass models/models
-check models verilator fail models/models +mutate
-check models icarus    pass vvp models.vvp
-check models icarus    fail vvp models.vvp +mutate
+done < cases
 
 exit $status

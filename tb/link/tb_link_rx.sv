@@ -57,6 +57,7 @@ module tb_link_rx;
   int               force_training = 0;
   bit               swap_lanes    = 1'b0;
   int               min_training  = 64;
+  bit               early_data    = 1'b0;
   logic             tx_clk        = 1'b0;
   logic [LANES-1:0] tx_bits       = '0;
   longint           frame_start [16384];
@@ -86,7 +87,9 @@ module tb_link_rx;
       longint n;
       int     k;
       due = T0 + longint'(elapsed) + tx_shift;
-      if (due > $time) #(due - $time);
+      // Bits that are late after the timing moved earlier go out 250 ps apart, so the clock gains a short cycle
+      if (due > $time)        #(due - $time);
+      else if (bit_index > 0) #(250);
       n = bit_index / 16;
       k = int'(bit_index % 16);
       if (k == 0) begin
@@ -94,7 +97,9 @@ module tb_link_rx;
         tx_frame = n;
         frame_start[n % 16384] = $time;
         request_history = {request_history[6:0], train_req};
-        training = request_history[3] || clock_frames < min_training || force_training > 0;
+        // A far end that ends training as soon as the link domain has trained, ignoring the request
+        if (early_data) training = !dut.trained || clock_frames < min_training || force_training > 0;
+        else            training = request_history[3] || clock_frames < min_training || force_training > 0;
         if (force_training > 0) force_training--;
         clock_frames++;
         for (int lane = 0; lane < LANES; lane++)
@@ -186,6 +191,13 @@ module tb_link_rx;
 
   bit ever_aligned = 1'b0;
 
+  // Peak FIFO fill while released, in words
+  int peak_fill = 0;
+
+  always @(posedge sample_clk)
+    if (dut.state == 3'd3 && dut.trained && int'(6'(dut.buffer.wr_binary - dut.buffer.rd_binary)) > peak_fill)
+      peak_fill = int'(6'(dut.buffer.wr_binary - dut.buffer.rd_binary));
+
   // Late arrival: the receiver sees its first word one sample cycle later than the buffer shows it, as after a
   // retrain whose write lands on the other side of a sample edge
   bit late_arrival = 1'b0;
@@ -200,10 +212,16 @@ module tb_link_rx;
     end
   end
 
-  always @(posedge aligned) ever_aligned = 1'b1;
+  longint aligned_time = -1;
 
-  always @(aligned) $display("%0t aligned %b (arrival %0d, release %0d, link phase %0d)",
-                             $time, aligned, arrival_phase, release_phase, link_phase);
+  always @(posedge aligned) begin
+    ever_aligned = 1'b1;
+    aligned_time = $time;
+  end
+
+  always @(aligned) $display("%0t aligned %b (arrival %0d, release %0d, link phase %0d, write phase %0d, reference %0d, take %0d)",
+                             $time, aligned, arrival_phase, release_phase, link_phase, dut.position,
+                             dut.reference_position, dut.align.take_phase);
 
   task automatic fail(input string message);
     errors++;
@@ -247,10 +265,12 @@ module tb_link_rx;
     longint value;
     longint start;
     int     phases [$];
+    int     frames;
 
     if (!$value$plusargs("test=%s", test)) test = "align";
+    if ($value$plusargs("frames=%d", frames)) release_frames = 2'(frames);
     mutate = $test$plusargs("mutate");
-    $display("test %s%s, %0d lanes", test, mutate ? " (mutated)" : "", LANES);
+    $display("test %s%s, %0d lanes, frame offset %0d", test, mutate ? " (mutated)" : "", LANES, release_frames);
     if (test == "align" && mutate) swap_lanes = 1'b1;
 
     // Bring-up: the host moves the release after the first margin alarm, except in the bring-up test, which
@@ -325,12 +345,83 @@ module tb_link_rx;
         if (value != reference) fail($sformatf("latency %0d ps after the gap, %0d before", value, reference));
       end
 
-      "slip": begin
+      // One eclk either way at the pins: the frame phase alarm, then a retrain with no host that releases at the
+      // reference's timing, so the latency from the moved input changes by exactly the move
+      "slip", "slipearly": begin
+        longint move;
+        host_release = 1'b0;
+        move  = test == "slip" ? ECLK_PS : -ECLK_PS;
         start = $time;
         check_data = 1'b0;
-        if (!mutate) tx_shift += ECLK_PS;
+        if (!mutate) tx_shift += move;
         #(2000000);
         expect_alarm(4, start, 1000, "frame phase");
+        check_data = 1'b1;
+        wait_aligned(4000000);
+        settle_latency(value);
+        $display("latency %0d ps after a move of %0d ps (arrival %0d, write phase %0d, reference %0d)", value, move,
+                 arrival_phase, dut.position, dut.reference_position);
+        if (value != reference - move)
+          fail($sformatf("latency %0d ps after the slip, expected %0d ps", value, reference - move));
+        if (alarm_count[0] > 0 || alarm_count[1] > 0) fail("margin or arrival alarm after the slip");
+      end
+
+      // The input moves in 1 ns steps up to 12 ns later and earlier, with a link reset at each step. A training
+      // whose write phase lies within six VCO periods of the reference must run at the reference's output timing,
+      // and any other must raise the arrival alarm and stay down.
+      "window": begin
+        int  accepted;
+        int  refused_late;
+        int  refused_early;
+        int  crossed;
+        host_release = 1'b0;
+        accepted = 0;
+        refused_late = 0;
+        refused_early = 0;
+        crossed = 0;
+        for (int step = 0; step < 25; step++) begin
+          longint move;
+          int     shift;
+          bit     in_window;
+          move = step < 24 ? longint'(step < 12 ? step + 1 : 11 - step) * 1000 : 0;
+          clear_alarms();
+          soft_reset[0] = 1'b1;
+          #(100000);
+          if (!mutate) tx_shift = move;
+          soft_reset[0] = 1'b0;
+          start = $time;
+          while (!aligned && alarm_time[1] < 0 && $time < start + 200000000) #(100000);
+          if (!aligned && alarm_time[1] < 0) begin
+            fail($sformatf("move %0d ps: neither aligned nor an arrival alarm", move));
+            continue;
+          end
+          shift  = (int'(dut.position) - int'(dut.reference_position) + 36) % 24 - 12;
+          in_window = shift >= -6 && shift <= 6;
+          if (aligned) begin
+            settle_latency(value);
+            accepted++;
+            if (int'(arrival_phase) != (int'(dut.reference_release) + 2) % 3) crossed++;
+          end else begin
+            #(100000000);
+            if (move > 0) refused_late++;
+            else          refused_early++;
+          end
+          $display("move %0d ps: write phase %0d against %0d (%0d VCO periods), arrival %0d, %s, latency %0d ps", move,
+                   dut.position, dut.reference_position, shift, arrival_phase, aligned ? "released" : "refused",
+                   aligned ? value : -1);
+          if (aligned != in_window)
+            fail($sformatf("move %0d ps: %s at %0d VCO periods", move, aligned ? "released" : "refused", shift));
+          if (aligned && value != reference - move)
+            fail($sformatf("move %0d ps: latency %0d ps, expected %0d ps", move, value, reference - move));
+          if (!aligned && alarm_count[1] < 2)
+            fail($sformatf("move %0d ps: %0d arrival alarms while refused", move, alarm_count[1]));
+          if (alarm_count[0] > 0 || alarm_count[2] > 0)
+            fail($sformatf("move %0d ps: margin or slip alarm", move));
+        end
+        $display("%0d released (%0d on another arrival phase), %0d refused late, %0d refused early, FIFO fill %0d words at most",
+                 accepted, crossed, refused_late, refused_early, peak_fill);
+        if (crossed == 0) fail("no release on another arrival phase than the reference");
+        if (refused_late == 0 || refused_early == 0) fail("no refusal on one side");
       end
 
       "stuck": begin
@@ -385,40 +476,70 @@ module tb_link_rx;
 
       "bringup": ;
 
-      // The first word seen one sample late after each retrain, with a host that follows every margin alarm
-      // with a new release: the receiver must stay down rather than run at the moved latency
-      "rebase": begin
-        start = $time;
+      // The first word seen one sample late after a retrain, as when the write lands on the other side of a
+      // sample edge: released at the reference's timing, so the latency does not move
+      "late": begin
+        logic [1:0] first_phase;
+        host_release = 1'b0;
+        first_phase = arrival_phase;
         late_arrival = !mutate;
         soft_reset[0] = 1'b1;
         #(100000);
         soft_reset[0] = 1'b0;
-        while ($time < start + 3000000000) begin
-          #(1000000);
-          if (aligned) begin
-            settle_latency(value);
-            if (value != reference) fail($sformatf("released at %0d ps, %0d before", value, reference));
-            break;
-          end
-        end
-        expect_alarm(1, start, 3000000, "arrival");
-        if (aligned) fail("aligned after the reference moved");
-        late_arrival = 1'b0;
-        wait_aligned(6000000);
+        #(1000000);
+        wait_aligned(4000000);
         settle_latency(value);
-        if (value != reference) fail($sformatf("latency %0d ps after the reference came back, %0d before", value, reference));
+        late_arrival = 1'b0;
+        $display("arrival %0d, before %0d, latency %0d ps", arrival_phase, first_phase, value);
+        if (arrival_phase != (first_phase == 2'd2 ? 2'd0 : first_phase + 2'd1)) fail("arrival not one sample later");
+        if (value != reference) fail($sformatf("latency %0d ps after the late arrival, %0d before", value, reference));
+        if (alarm_count[0] > 0 || alarm_count[1] > 0) fail("margin or arrival alarm");
       end
 
+      // A far end that sends data as soon as the link domain has trained, with the sample side seeing trained only
+      // once the first word is in the FIFO: the word shows in the first cycle the read side can see it, which
+      // must raise the arrival alarm rather than be released
+      "untimed": begin
+        host_release = 1'b0;
+        early_data = 1'b1;
+        soft_reset[0] = 1'b1;
+        #(100000);
+        if (!mutate) force dut.trained_seen = 1'b0;
+        soft_reset[0] = 1'b0;
+        start = $time;
+        while (dut.buffer.wr_binary == '0 && $time < start + 200000000) #(1000);
+        #(20000);
+        release dut.trained_seen;
+        #(1000000);
+        expect_alarm(1, start, 200000, "arrival");
+        if (alarm_count[0] > 0) fail("margin alarm for an untimed arrival");
+        if (aligned_time > start) fail("the untimed arrival was released");
+        early_data = 1'b0;
+        wait_aligned(4000000);
+        settle_latency(value);
+        if (value != reference) fail($sformatf("latency %0d ps after the arrival alarm, %0d before", value, reference));
+      end
+
+      // With a reference, a release written at the arrival phase is not used and a retrain runs at the reference's
+      // latency. A sample-domain reset clears the reference, and the same setting then raises the margin alarm.
       "margin": begin
         host_release  = 1'b0;
         release_phase = mutate ? release_phase : arrival_phase;
         soft_reset[0] = 1'b1;
         #(100000);
         soft_reset[0] = 1'b0;
+        #(1000000);
+        wait_aligned(4000000);
+        settle_latency(value);
+        if (value != reference) fail($sformatf("latency %0d ps after a release write, %0d before", value, reference));
+        if (alarm_count[0] > 0) fail("margin alarm with a reference");
+        soft_reset[3] = 1'b1;
+        #(200000);
+        soft_reset[3] = 1'b0;
         start = $time;
-        #(400000000 / 1000);
         while (alarm_time[0] < 0 && $time < start + 300000000) #(100000);
         expect_alarm(0, start, 300000, "margin");
+        if (aligned) fail("aligned at a release on the arrival phase");
       end
 
       default: fail({"unknown test ", test});

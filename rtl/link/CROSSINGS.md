@@ -13,12 +13,13 @@ The bound column says what the routed design must meet for the synchronizer to w
 | R3 | sample | link | `hold` and `link_rst_req` as link reset | `reset_sync` (3 stages) | Asynchronous assertion, release on `link_sclk`. |
 | R4 | sample | edge clock | `eclk_stop`, `divider_rst` | ECLKSYNCB stops on a low clock; CLKDIVF reset is asynchronous | Static while the sequence in `link_clock_monitor` runs; steps are four sample cycles apart. |
 | R5 | sample | link | Johnson count of sample cycles (6 bits) | two `sync2`, one on each `link_sclk` edge | One bit changes per sample period. Skew under 8 ns. |
-| R6 | link | sample | FIFO write pointer, Gray (5 bits) | `sync2` in `async_fifo` | Skew under one `link_sclk` period (8.1 ns). |
-| R7 | sample | link | FIFO read pointer, Gray (5 bits) | `sync2` in `async_fifo` | Skew under one sample period (10.8 ns). |
+| R6 | link | sample | FIFO write pointer, Gray (6 bits) | `sync2` in `async_fifo` | Skew under one `link_sclk` period (8.1 ns). |
+| R7 | sample | link | FIFO read pointer, Gray (6 bits) | `sync2` in `async_fifo` | Skew under one sample period (10.8 ns). |
 | R8 | link | sample | FIFO data (LUT RAM, asynchronous read) | guarded by R6 | Write to read-register delay under two sample periods (21.7 ns). |
 | R9 | link | sample | `trained` level | `sync2` | Level. |
 | R10 | link | sample | frame phase (5 bits), status only | `sync2` | Quasi-static: it changes only during training or at a fault, when a torn value is harmless. |
 | R10a | link | sample | receive depth of lane 0 (4 bits), arrival check | `sync2` | Quasi-static: set during deskew, before `trained` rises, and held while it is high. |
+| R10b | link | sample | write phase (5 bits), arrival check | `sync2` | Quasi-static: registered from the frame phase recorded at the end of verify and the take phase, on the edge on which `trained` rises, and held while it is high. The first word reaches the FIFO at least four frames later. |
 | R11 | link | sample | alarm pulses: overflow, lane stuck, frame phase, training seen, alignment failure | `pulse_sync` each | Pulses must be three sample cycles apart. Alignment failures are at least 256 cycles apart; an overflow repeats every frame while it lasts. |
 | R12 | sample | link | retrain request | `pulse_sync` | Sent at most once per training. |
 | R13 | link | host | `eye_tap`, `bit_slip` | none in the link | Quasi-static status, valid while `aligned` is high. The reader must synchronize it. |
@@ -43,6 +44,6 @@ The bound column says what the routed design must meet for the synchronizer to w
 
 Every sample-domain register of a link is reset by the link's own copy of `sample_rst` (`reset_copy`), which is asserted with it and released one sample edge later. The FIFO read side of a receive link is held in reset by a register (`read_hold`) in IDLE and DROP, and `sample_valid` is a register too, so no reset reaches the sample data combinationally. The FIFO read word has no reset and is valid only in the cycle after a read.
 
-The read side of the receive FIFO does not use the pointers to decide when to start. It records the frame phase at which the first word becomes visible and starts reading on the programmed release phase, and the margin check (arrival one sample period before release) keeps one sample period of synchronizer uncertainty on either side. The transmit FIFO is read on a fixed frame count, so its pointers are only used for the slip alarm.
+The read side of the receive FIFO does not use the pointers to decide when to start. It records the frame phase at which the first word becomes visible and starts reading on a fixed phase of the reference-aligned frame counter. The first release after a sample-domain reset needs the arrival one sample period before the programmed release phase, and it fixes that phase and the frame offset for every later training. A later arrival may then lie one sample period either side of the first, which covers one sample period of synchronizer uncertainty plus a move of the write by up to six VCO periods, measured by the write phase (R10b). The transmit FIFO is read on a fixed frame count, so its pointers are only used for the slip alarm.
 
-The arrival phase and lane 0's depth (R10a) of the first training released after a sample-domain reset are kept as the reference, and a later training that differs from it is never released. A retrain that lands elsewhere, or a host that moves the release to follow it, therefore leaves the link down and the DAC muted instead of running at another latency.
+A word that is visible in the third sample cycle after the read side leaves reset, the first in which the pointer synchronizer can show it, may have been written earlier, so it is not released. The far end keeps training until the training request drops, which happens on that same edge, so the first data word comes several frames later.
