@@ -337,7 +337,7 @@ def find_crossings(report, netlist):
     return crossings, problems
 
 
-def check(report_path, rows, plant=None):
+def check(report_path, rows, plant=None, netlist_path=None):
     if not report_path.is_file():
         raise CheckError(f"no report {report_path}")
     report = json.loads(report_path.read_text())
@@ -348,7 +348,7 @@ def check(report_path, rows, plant=None):
     if plant == "clock":
         report["detailed_net_timings"][0]["endpoints"][0]["event"] = "posedge $glbnet$spare_clk"
 
-    netlist_path = report_path.with_name("routed.json")
+    netlist_path = netlist_path or report_path.with_name("routed.json")
     if plant == "netlist":
         netlist_path = report_path.with_name("missing-routed.json")
     if not netlist_path.is_file():
@@ -431,6 +431,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("reports", nargs="+", type=Path, help="nextpnr --report JSON files with routed.json beside")
     parser.add_argument("--bounds", type=Path, default=ROOT / "flow/crossing_bounds.tsv")
+    parser.add_argument("--netlist", type=Path,
+                        help="routed.json of another run of the same synthesized netlist, for a report whose run "
+                             "wrote none (packing does not depend on the seed or the speed grade)")
     parser.add_argument("--plant", choices=PLANTS, help="corrupt the inputs in memory; the check must then fail")
     parser.add_argument("--list", action="store_true", help="print every crossing endpoint")
     args = parser.parse_args()
@@ -446,7 +449,7 @@ def main():
 
     for report in args.reports:
         try:
-            crossings, problems = check(report, rows, args.plant)
+            crossings, problems = check(report, rows, args.plant, args.netlist)
         except (CheckError, KeyError, ValueError, json.JSONDecodeError) as error:
             print(f"## {report}\nFAIL {error}\ncrossings FAILED\n")
             failed = True

@@ -140,6 +140,16 @@ def test_logic_in_front_of_synchronizer_is_flagged(case):
     assert "1 with logic of several inputs in front of a synchronizer and 1 with logic of one input" in output
 
 
+def test_netlist_of_another_run(case, tmp_path):
+    report, bounds = case
+    other = tmp_path / "seed2"
+    other.mkdir()
+    report.with_name("routed.json").rename(other / "routed.json")
+    code, output = run_checker(report, bounds, "--netlist", str(other / "routed.json"))
+    assert code == 0, output
+    assert "5 crossing endpoints" in output
+
+
 def test_missing_section_fails(tmp_path):
     netlist, report = design()
     del report["detailed_net_timings"]
