@@ -26,13 +26,103 @@ module dpd_top (
 
   dpd_top_netlist netlist (.*);
 
-  // Names that tests outside the smoke list reach into. The netlist has none of them, so the wrapper declares
-  // them and holds idle, unconnected RTL copies of the two units whose memories those tests read. They only let
-  // tb_top compile, and no smoke check reads them.
-  logic [5:0] soft_reset = '0;
-  logic       ctrl_rst = 1'b1;
+  // Names that tests outside the smoke list reach into. The flattened netlist has none of them, so they are
+  // declared here with the widths of the RTL and held idle. They only let tb_top compile, and no smoke check
+  // reads them. Clocks stay low and resets high, so the testbench's monitors on them never fire.
+  logic         sample_clk = 1'b0, adapt_clk = 1'b0, ctrl_clk = 1'b0;
+  logic         ctrl_rst = 1'b1, sample_rst = 1'b1, dac_rst = 1'b1, bb_rst = 1'b1, obs_rst = 1'b1;
+  logic [5:0]   soft_reset = '0;
+  logic         bb_valid = 1'b0, obs_valid = 1'b0, bb_aligned = 1'b0, obs_aligned = 1'b0, obs_train_req = 1'b0;
+  logic [63:0]  bb_data = '0;
+  logic [31:0]  obs_data = '0;
+  logic         sample_obs_select = 1'b0;
+  logic [208:0] sample_word = '0, sample_config = '0;
 
-  capture buffers ();
-  covariance array ();
+  // adaptation strobes and results
+  logic         capture_start = 1'b0, capture_done = 1'b0, capture_failed = 1'b0;
+  logic [1:0]   capture_end_cause = '0;
+  logic         covariance_start = 1'b0, covariance_half = 1'b0, covariance_done = 1'b0;
+  logic [1:0]   covariance_mode = '0;
+  logic [31:0]  covariance_cycles = '0;
+  logic         solver_start = 1'b0, solver_antenna = 1'b0, solver_active_bank = 1'b0, solver_done = 1'b0;
+  logic signed [5:0] solver_lambda_log2 = '0;
+  logic [2:0]   solver_step_shift = '0;
+  logic [1:0]   solver_flag = '0;
+  logic [5:0]   solver_flag_unknown = '0;
+  logic [31:0]  solver_cycles = '0;
+  logic         generator_start = 1'b0, generator_antenna = 1'b0, generator_done = 1'b0;
+  logic         bus_valid = 1'b0, bus_done = 1'b0, bus_write = 1'b0;
+  logic [23:0]  bus_addr = '0;
+  logic [31:0]  bus_wdata = '0;
 
+  if (1) begin : buffers
+    logic        memory_write = 1'b0;
+    logic [13:0] memory_address = '0;
+    logic [31:0] memory_x = '0;
+    logic [35:0] memory_y = '0;
+    logic [31:0] x_memory [16384];
+    for (genvar bank = 0; bank < 4; bank++) begin : y_bank
+      logic [35:0] memory [2048];
+    end
+  end
+
+  if (1) begin : array
+    logic [131:0] result_memory [1024];
+  end
+
+  if (1) begin : adapt_registers
+    logic        capture_half = 1'b0, covariance_antenna = 1'b0, accepted_write = 1'b0, capture_attempt = 1'b0;
+    logic [1:0]  swap = '0;
+    logic [31:0] bus_wdata = '0;
+  end
+
+  if (1) begin : damped_solver
+    logic [3:0]  run = '0;
+    logic        busy = 1'b0, reader_active = 1'b0;
+    logic [2:0]  outstanding = '0;
+    logic [31:0] run_cycles = '0;
+    logic [5:0]  unknowns = '0;
+  end
+
+  for (genvar antenna = 0; antenna < 2; antenna++) begin : antennas
+    if (1) begin : gmp
+      for (genvar branch_index = 0; branch_index < 8; branch_index++) begin : branch
+        if (1) begin : lane
+          logic [35:0] gain_table [1024];
+        end
+      end
+    end
+  end
+
+  if (1) begin : baseband_link
+    netlist_align_names align ();
+  end
+
+  if (1) begin : observation_link
+    netlist_align_names align ();
+  end
+
+  if (1) begin : dac_link
+    logic        writing = 1'b0, read = 1'b0, dac_sclk = 1'b0;
+    logic [63:0] write_data = '0;
+    logic [3:0]  slips = '0;
+    if (1) begin : buffer
+      logic        wr_full = 1'b0, rd_empty = 1'b1;
+      logic [63:0] rd_data = '0;
+    end
+  end
+
+  if (1) begin : sample_crossing
+    logic         req = 1'b0, req_seen = 1'b0, req_last = 1'b0;
+    logic [208:0] hold = '0;
+  end
+
+endmodule
+
+// names of a receive link's alignment that the reset-edge tests watch
+module netlist_align_names;
+  logic [3:0] state = '0;
+  logic [4:0] phase = '0, phase_reference = '0;
+  logic [1:0] take_phase = '0;
+  logic       alarm_phase = 1'b0;
 endmodule
