@@ -97,13 +97,13 @@ class Plant:
 
 
 def run(model_id, engine, iterations=10, rms_dbfs=-12.0, measure=131072, seed=1, verbose=False,
-        check="interleaved", hook=None, tdd=None, tdd_phase=0):
+        check="interleaved", hook=None, tdd=None, tdd_phase=0, length=1 << 19):
     """Adapt both antennas for `iterations` slots each, alternating, and measure ACPR before and after.
 
     The first slot of each antenna estimates its aligner, as in the firmware, and the iterations follow. A measure
     of 0 leaves out the ACPR. hook(plant, adapter) runs once before the first slot, for studies that watch the
     decisions."""
-    plant = Plant(engine, model_id, seed, rms_dbfs, tdd=tdd, tdd_phase=tdd_phase)
+    plant = Plant(engine, model_id, seed, rms_dbfs, length, tdd, tdd_phase)
     adapter = firmware.Adapter(engine, plant, firmware.Thresholds(check_mode=check))
     if hook is not None:
         hook(plant, adapter)

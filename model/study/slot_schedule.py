@@ -6,8 +6,9 @@
 
 runs the closed loop of dpd.loop (the first slot of each antenna estimates its aligner) and reports the longest
 slot of each kind with its steps. --tdd gates the traffic with LTE TDD configuration 0 (2 ms downlink, 3 ms
-uplink), where every burst of the model's plant starts at another phase of the frame, and --phases shifts the
-frame by each listed number of samples in turn. The run fails when a slot takes more than 20 ms.
+uplink) over a stimulus of two whole frames, where every burst of the model's plant starts at another phase of
+the frame, and --phases shifts the frame by each listed number of samples in turn. The run fails when a slot
+takes more than 20 ms.
 """
 import argparse
 import pathlib
@@ -49,7 +50,7 @@ def main():
     runs = [(m, s, p) for m in args.models.split(",") for s in args.seeds.split(",") for p in args.phases.split(",")]
     for model_id, seed, phase in ((int(m), int(s), int(p)) for m, s, p in runs):
         report = loop.run(model_id, FixedEngine(), args.iterations, measure=0, seed=seed, check=args.check, tdd=tdd,
-                          tdd_phase=phase)
+                          tdd_phase=phase, length=2 * sum(stimulus.TDD_CONFIG0) if tdd else 1 << 19)
         for record in report["slots"]:
             slots += 1
             kind = firmware.slot_kind(record)

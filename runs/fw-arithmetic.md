@@ -1,0 +1,49 @@
+# Firmware arithmetic on the rv32i simulator
+
+The aligner estimate took about 4.8 ms of processor time in the closed loop at the pins (runs/tb-adapt.md), most
+of it in the 128 squares of the correlation words. We rewrote the multiply of fw/wide.c so that no decision can
+change and counted instructions and cycles before and after with fw/native/count.py, a small RV32I simulator that
+charges the execute cycles of cpu_system (register shifts, loads and stores 2 cycles, everything else 1). It runs
+fw/native/bench.c on the two captures of an aligner estimate in the model's closed loop (PA model 0, -12 dBFS,
+seed 1) and the meter sums that follow, and the rv32i results, the native build's and the model's must agree.
+
+    python3 fw/native/count.py            # after, at 65d53bc
+    python3 fw/native/count.py --corrupt  # must fail: the simulator's adder loses a carry
+
+The before column is the same bench with fw/wide.c of 84e6647 and the squares made by the general multiply.
+
+| Step | Before: instructions | cycles | After: instructions | cycles |
+|---|---|---|---|---|
+| 128 correlation squares | 152,686 | 186,821 | 102,232 | 126,360 |
+| delay and fraction | 16,729 | 20,427 | 15,668 | 19,211 |
+| gain | 8,181 | 10,466 | 9,804 | 12,472 |
+| estimate arithmetic in all | 177,596 | 217,714 (4.72 ms) | 127,704 | 158,043 (3.43 ms) |
+| capture judgement (power rows) | 9,852 | 12,209 | 7,897 | 9,925 |
+| meter decision (new) | 28,156 | 33,045 | 27,857 | 32,962 |
+
+    PASS rv32i and native results equal the model's (delay 8, fraction 20, gain 25622 -23515, meter ratio 126 of 128)
+      correlation squares      102232 instructions   126360 cycles
+
+The before figure of 217,714 cycles (4.72 ms) agrees with the 4.8 ms seen at the pins once the 24 µs settle wait,
+the 89 µs gain capture and about 390 register reads are added, which puts a register access at about 27 ctrl_clk
+cycles. The model's slot times use that figure (Timing in model/dpd/firmware.py).
+
+## What changed
+
+- A square (both operands the same object) takes each cross product once, against twice the word when that fits,
+  and a top word below 2^16 is squared by shift and add without building a table. For the 2-word correlation
+  words this saves one of four rows and one of two tables.
+- A product builds its tables from the operand with fewer words, so a multiply by a constant builds one table.
+- A row starts at the highest nibble of its multiplier that is not zero.
+- The divisor of the floor division is shifted by doubling, and the range test of 18 bits uses the top bit,
+  which frees the code for the above. The gain quotient costs about 2,000 cycles more for it.
+
+fw/native/arithmetic.py now also checks squares (35,903 operations against Python), and fw/check.sh plants a
+fault in the doubled cross product, which it catches.
+
+## Not done
+
+The estimate was not rerun at the pins, so the 3.5 ms expected there (4.8 ms less the 59,671 cycles saved) is derived, not measured. The instruction
+memory holds 16,332 of 16,384 bytes after this change and the meter code, so a further firmware change needs code
+to be freed first. The meter decision (33,000 cycles) runs while the array is still accumulating and adds no slot
+time, so it was left as it is.

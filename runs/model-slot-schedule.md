@@ -1,0 +1,63 @@
+# Slot times from the model's schedule
+
+Every slot record of the model now carries the time the hardware would take for it: the samples that each
+capture and the meter waited for at 92.16 MHz, the array, solver and generator cycle counts from the RTL at
+61.44 MHz (786,849 full, 16,425 power only, 137,445 correlation, 39,899 and 53,163 for 36 and 40 unknowns, 20,480
+for the generator), the 24 µs settle before a capture, and the processor's work from the instruction counts of
+runs/fw-arithmetic.md with 27 ctrl_clk cycles a register access. A capture taken during the other antenna's
+accumulation costs nothing, and the meter runs inside the full array run. The runs used the model of 65d53bc
+and model/study/slot_schedule.py, the TDD sweep with the stimulus of whole frames that the study gains in the
+commit of this record:
+
+    OMP_NUM_THREADS=1 python3 model/study/slot_schedule.py --iterations 10 [--check pairs]
+    OMP_NUM_THREADS=1 python3 model/study/slot_schedule.py --tdd --models 1 --seeds 1 --iterations 5 --phases P [--check pairs]
+
+with P = 0, 46,080, ..., 414,720 (ten phases of the 5 ms frame), one run per phase side by side.
+
+## Interleaved check (default)
+
+| Slot | Continuous traffic, 198 slots (ms) | TDD configuration 0, ten phases, 120 slots (ms) | Steps of the longest under TDD (ms) |
+|---|---|---|---|
+| step, capture not taken ahead | 14.20 | 16.89 | capture 2.78, array 12.81, power checks 0.23, solver 0.65, generator 0.33 |
+| check and step | 14.09 | 14.09 | capture taken ahead, array and meter 12.81, power checks 0.23, solver 0.65, generator 0.33 |
+| rollback | 13.10 | not seen | array and meter 12.81, power checks 0.23 |
+| estimate | 6.46 | 11.14 | captures 2.81 and 2.04, correlation 2.24, arithmetic 3.39, power only 0.27, gain 0.28 |
+
+No slot took more than 20 ms. The meter's traffic took up to 9.04 ms under TDD configuration 0 (eight phases,
+tests/model harness), inside the 12.81 ms array run, against 9.05 ms from the frame: 3.05 ms of downlink for
+2^18 pairs with 35 of every 512 lost at the bank changes, which can span two uplinks.
+
+The model's plant starts every burst at another stimulus position, so the two captures of an estimate do not keep
+their real time relation, and the longest figures above need not be the worst case. The worst case from the frame
+is 12.7 ms for an estimate slot (both captures waiting 3.2 ms) and 17.6 ms for a step slot whose capture was not
+taken ahead, with 40 unknowns, which the specification's slot budget derives.
+
+## Pair check (FW_CONFIG.pair_check)
+
+| Slot | Continuous traffic (ms) | TDD configuration 0 (ms) | Steps of the longest under TDD (ms) |
+|---|---|---|---|
+| check and step | 16.54 (a confirmed pair) | **20.60** | power only 0.27 and checks 0.24 on the capture taken ahead, accepted capture 3.12, power only and checks 0.50, main capture 2.35, array 12.81, solver 0.65, generator 0.33 |
+| step | 14.20 | 16.89 | as the interleaved step slot |
+| rollback | 2.41 (a confirmed pair) | not seen | |
+| estimate | 6.46 | 11.14 | as above |
+
+    FAIL 1 slot kinds take more than 20 ms
+
+Two of the ten frame phases ended with a slot over 20 ms. With the pair check the accepted-tables capture and the
+main capture come after the slot has started, and each can wait for the next downlink, so a check of a single
+pair already overruns the slot. A confirmed or retaken check adds one to three more pairs. The pair check
+therefore does not meet F2 under TDD configuration 0. We did not change it, because every fix that we found
+either depends on the slot's elapsed time (which would make the decisions depend on timing the model cannot
+replay exactly) or drops the main capture that the pair check's decisions rest on.
+
+## A first sweep that was wrong
+
+The first TDD sweep used the plant's default stimulus of 2^19 samples, which is 5.69 ms and not a whole number of
+frames. Where the cyclic stimulus wraps, the uplink of one frame joined that of the next, and captures waited
+up to 3.80 ms, more than TDD configuration 0 allows. The study now uses two whole frames (921,600 samples).
+
+## Not checked
+
+The times are not measured at the pins. The processor figures rest on the instruction counts and on the one
+RTL run of runs/tb-adapt.md, and the bus time between the units' done flags and the firmware's polls is inside
+the 3,000 cycles per slot.
