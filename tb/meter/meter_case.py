@@ -304,10 +304,10 @@ CASES = {
 # files
 
 def stream_lines(run):
-    """One line per sample: {valid, tag, x I[15:0] Q[15:0], y I[17:0] Q[17:0]} as 70-bit hex."""
+    """One line per sample: {valid, tag, x I[15:0] Q[15:0], y I[17:0] Q[17:0]} as 70-bit hex (18 digits)."""
     x_word, y_word = fixed.capture_words(run.x, run.y)
     flags = (run.valid.astype(np.int64) << 1) | run.tag
-    return [f"{int(f):02x}{int(xw):08x}{int(yw):09x}" for f, xw, yw in zip(flags, x_word, y_word)]
+    return [f"{int(f):x}{int(xw):08x}{int(yw):09x}" for f, xw, yw in zip(flags, x_word, y_word)]
 
 
 def preroll_lines(run, seed):

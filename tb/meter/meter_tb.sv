@@ -61,7 +61,9 @@ module meter_tb;
   int    deadline_value [RUNS];
   int    action_count [RUNS];
   int    action_sample [RUNS][ACTIONS];
-  string action_kind [RUNS][ACTIONS];
+  // actions inside a run, coded as numbers, which Icarus 13 can compare where it cannot compare string arrays
+  typedef enum int {ABORT, START, SAMPLE_RESET, ADAPT_RESET} action_code;
+  action_code action_kind [RUNS][ACTIONS];
   int    action_length [RUNS][ACTIONS];
   longint expected_se [RUNS][2][16];
   int    expected_count [RUNS][2][16];
@@ -85,12 +87,19 @@ module meter_tb;
     if (preroll != PREROLL_MAX || samples[run] > STREAM_MAX || action_count[run] > ACTIONS)
       $fatal(1, "run %0d does not fit the testbench", run);
     for (int a = 0; a < action_count[run]; a++) begin
-      action_length[run][a] = 0;
-      if ($fscanf(control, " action %d %s", action_sample[run][a], action_kind[run][a]) != 2)
-        $fatal(1, "control.txt: bad action line");
-      if ((action_kind[run][a] == "reset" || action_kind[run][a] == "adapt_reset")
-          && $fscanf(control, " %d", action_length[run][a]) != 1)
+      int sample, length;
+      string kind;
+      length = 0;
+      if ($fscanf(control, " action %d %s", sample, kind) != 2) $fatal(1, "control.txt: bad action line");
+      if ((kind == "reset" || kind == "adapt_reset") && $fscanf(control, " %d", length) != 1)
         $fatal(1, "control.txt: reset without a length");
+      if (kind == "abort")            action_kind[run][a] = ABORT;
+      else if (kind == "start")       action_kind[run][a] = START;
+      else if (kind == "reset")       action_kind[run][a] = SAMPLE_RESET;
+      else if (kind == "adapt_reset") action_kind[run][a] = ADAPT_RESET;
+      else $fatal(1, "control.txt: unknown action %s", kind);
+      action_sample[run][a] = sample;
+      action_length[run][a] = length;
     end
     if ($fscanf(control, " sums %d", sum_count[run]) != 1) $fatal(1, "control.txt: no sums line");
     for (int k = 0; k < sum_count[run]; k++) begin
@@ -175,6 +184,21 @@ module meter_tb;
       end
     end
   end
+
+  // No output may be unknown once its domain is out of reset (seen in the four-state run). The reduction is
+  // used because Icarus 13 reports every concatenation as unknown to $isunknown.
+  function automatic bit unknown(input logic [63:0] value);
+    return (^value) === 1'bx;
+  endfunction
+
+  always @(negedge sample_clk)
+    if (!sample_rst && unknown({interleave, running}))
+      fail(live, $sformatf("unknown sample-domain output in cycle %0d", cycle));
+
+  always @(negedge adapt_clk)
+    if (!adapt_rst && (unknown({start_ready, busy, busy_antenna, done, failed, interleave_active, result_valid})
+                       || ((done || failed) && unknown(end_cause)) || (result_valid && unknown(result_data))))
+      fail(live, "unknown adapt-domain output");
 
   //--------------------------------------------------------------------------------------------------------
   // adapt side
@@ -290,22 +314,21 @@ module meter_tb;
         return;
       end
       case (action_kind[run][a])
-        "abort": begin
+        ABORT: begin
           @(negedge adapt_clk);
           abort = 1'b1;
           @(negedge adapt_clk);
           abort = 1'b0;
         end
-        "start": refused_start(run);
-        "reset": begin
+        START: refused_start(run);
+        SAMPLE_RESET: begin
           sample_reset(run, action_length[run][a]);
           if (run + 1 < run_count && after_reset[run + 1]) start_run(run + 1, 1'b1);
         end
-        "adapt_reset": begin
+        ADAPT_RESET: begin
           adapt_reset(run, action_length[run][a]);
           if (run + 1 < run_count && after_reset[run + 1]) start_run(run + 1, 1'b1);
         end
-        default: $fatal(1, "unknown action %s", action_kind[run][a]);
       endcase
     end
   endtask

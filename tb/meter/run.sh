@@ -97,8 +97,47 @@ planted() {
 }
 planted guard-short guard-edges "localparam int SPAN         = 35;" "localparam int SPAN         = 34;"
 planted floor-strict floor-equal "(REMAINING_WIDTH'(floor_held)) - REMAINING_WIDTH'(1);" "(REMAINING_WIDTH'(floor_held));"
-planted x-before-delay early-window "power <= zero_delay[3] ? '0 : " "power <= "
+planted x-before-delay early-window "power <= zero_delay[POWER_STAGE-1] ? '0 : " "power <= "
 planted pairs-before-delay steady "early_left    <= 12'(sample_delay) + 12'(GUARD);" "early_left    <= 12'(GUARD);"
+
+# four-state runs in Icarus: both reset cases, and a copy whose busy antenna is left without reset
+icarus() {
+  local name=$1 source=$2
+  rm -f "$out/$name.vvp"
+  iverilog -g2012 -Y .sv -y "$root/rtl/common" -y "$root/rtl/actuator" -y "$root/rtl/adapt" -y "$root/sim/ecp5" \
+    -o "$out/$name.vvp" "$source" "$here/meter_tb.sv" > "$out/build-$name.log" 2>&1
+}
+four_state() {
+  local name=$1 case=$2 binary=$3
+  timeout 1200 vvp -n "$binary" +case="$out/cases/$case" > "$out/logs/$name.log" 2>&1
+  if grep -q "^PASS " "$out/logs/$name.log"; then echo "PASS $name"; else echo "FAIL $name, see $out/logs/$name.log"; fi
+}
+if ! command -v iverilog > /dev/null; then
+  echo "FAIL four-state runs: iverilog not found"
+  failed=$((failed + 1))
+elif icarus four-state "$root/rtl/adapt/meter.sv" && plant unreset-antenna "      request_antenna  <= 1'b0;
+" "" > "$out/logs/plant-unreset-antenna.log" 2>&1 && icarus four-state-planted "$out/plant-unreset-antenna.sv"; then
+  four_state four-state-reset reset-then-start "$out/four-state.vvp" > "$out/logs/four-state-reset.result" &
+  four_state four-state-adapt-reset adapt-reset-then-start "$out/four-state.vvp" \
+    > "$out/logs/four-state-adapt-reset.result" &
+  timeout 1200 vvp -n "$out/four-state-planted.vvp" +case="$out/cases/deadline-zero" \
+    > "$out/logs/four-state-planted.log" 2>&1 &
+  wait
+  for name in four-state-reset four-state-adapt-reset; do
+    cat "$out/logs/$name.result"
+    if grep -q "^PASS" "$out/logs/$name.result"; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+  done
+  if grep -q "^FAIL run 0: unknown adapt-domain output" "$out/logs/four-state-planted.log"; then
+    echo "ok   four-state-planted failed as expected: $(grep -m1 '^FAIL run' "$out/logs/four-state-planted.log")"
+    passed=$((passed + 1))
+  else
+    echo "BAD  four-state-planted did not report an unknown output, see $out/logs/four-state-planted.log"
+    failed=$((failed + 1))
+  fi
+else
+  echo "FAIL four-state build, see $out/build-four-state.log"
+  failed=$((failed + 1))
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
