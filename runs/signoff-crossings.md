@@ -34,50 +34,59 @@ event vectors).
 
 ## Results
 
-Six routed whole-top runs were read: seeds 1 to 4 of f6a4927 and seeds 1 and 2 of 2097c56. Each has 1,901
-crossing endpoints, all matched, and every row matches at least one of them. The route of 6ae359c had not
-finished routing when this was written. The rows that fail on at least one run:
+Ten routed whole-top runs were read: seeds 1 to 4 of f6a4927, seeds 1 and 2 of 2097c56, and seeds 1 to 3 and the
+grade-7 seed of 6ae359c, the first tree with every unit in. The grade-7 run writes no routed netlist, so it was
+checked with `--netlist` on the netlist of grade-8 seed 1, whose cells and nets are those of every run of the same
+synthesis (all 2,142 endpoints had as many arrivals as launching clocks). Seed 4 of 6ae359c had not finished
+routing when this was written. Every endpoint matched a row and every row matched an endpoint on every run. The
+rows that fail somewhere, in ns:
 
-| row | crossing | bound (ns) | f6a4927 s1 | s2 | s3 | s4 | 2097c56 s1 | s2 |
-|---|---|---|---|---|---|---|---|---|
-| 32 | T4 frame strobe and write start, sample to dac | 1.356 | 2.310 | 1.826 | 1.678 | 2.179 | 2.094 | 1.407 |
-| 70 | rst_n into the DAC reset synchronizer | 8.14 | 9.356 | 6.280 | 7.839 | 8.509 | 5.371 | 4.646 |
-| 68 | rst_n into the baseband link reset | 8.14 | 7.517 | 7.678 | 7.377 | 8.704 | 6.251 | 4.977 |
-| 59 | ref_clk sampling flop | 4.38 | 4.383 | 4.176 | 4.941 | 3.976 | 2.288 | 2.600 |
-| 64 | spi_miso to its synchronizer | 5.00 | 5.906 | 4.865 | 5.535 | 5.427 | 2.847 | 2.914 |
-| 16 | converter SPI outputs | 8.00 | 8.205 | 7.437 | 7.255 | 7.260 | 4.816 | 4.482 |
-| 17 | dac_reset_n, adc_reset_n, obs_sel, host_alarm | 8.00 | 6.700 | 6.479 | 6.798 | 8.646 | 4.309 | 3.794 |
+| run | endpoints | 32 T4 strobe (1.356) | 70 rst_n to dac (8.14) | 68 rst_n to bb (8.14) | 69 rst_n to obs (8.14) | 59 ref_clk (4.38) | 64 MISO (5.00) | 16 SPI out (8.00) | 17 levels out (8.00) |
+|---|---|---|---|---|---|---|---|---|---|
+| f6a4927 seed 1 | 1901 | 2.310 | 9.356 | 7.517 | 7.923 | 4.383 | 5.906 | 8.205 | 6.700 |
+| f6a4927 seed 2 | 1901 | 1.826 | 6.280 | 7.678 | 7.230 | 4.176 | 4.865 | 7.437 | 6.479 |
+| f6a4927 seed 3 | 1901 | 1.678 | 7.839 | 7.377 | 7.180 | 4.941 | 5.535 | 7.255 | 6.798 |
+| f6a4927 seed 4 | 1901 | 2.179 | 8.509 | 8.704 | 7.368 | 3.976 | 5.427 | 7.260 | 8.646 |
+| 2097c56 seed 1 | 1901 | 2.094 | 5.371 | 6.251 | 4.616 | 2.288 | 2.847 | 4.816 | 4.309 |
+| 2097c56 seed 2 | 1901 | 1.407 | 4.646 | 4.977 | 4.959 | 2.600 | 2.914 | 4.482 | 3.794 |
+| 6ae359c seed 1 | 2142 | 3.248 | 7.183 | 7.296 | 9.192 | 4.760 | 6.407 | 8.347 | 8.079 |
+| 6ae359c seed 2 | 2142 | 3.820 | 9.243 | 7.352 | 9.548 | 5.143 | 6.000 | 9.683 | 7.939 |
+| 6ae359c seed 3 | 2142 | 3.388 | 9.572 | 7.994 | 9.163 | 5.157 | 5.996 | 9.072 | 7.618 |
+| 6ae359c grade 7 | 2142 | 3.977 | 11.412 | 9.595 | 10.436 | 5.698 | 7.079 | 9.943 | 9.059 |
 
-    FAIL sample_clk -> dac_sclk dac_link.captured_TRELLIS_FF_Q.M: 2.310 ns (net) over the 1.356 ns bound of T4 frame strobe
-    FAIL pins -> dac_sclk dac_link.dac_reset_sync.rst_out_TRELLIS_FF_Q.LSR: 9.356 ns (path) over the 8.140 ns bound of rst_n
-    FAIL pins -> ctrl_clk registers.spi.miso_s.meta_TRELLIS_FF_Q.M: 5.906 ns (net) over the 5.000 ns bound of spi_miso
-    1901 crossing endpoints, 63 with logic of several inputs in front of a synchronizer and 13 with logic of one input, crossings FAILED
+    FAIL sample_clk -> dac_sclk dac_link.captured_TRELLIS_FF_Q.M: 3.248 ns (net) over the 1.356 ns bound of T4 frame strobe
+    FAIL pins -> obs_sclk observation_link.link_reset_sync.chain_TRELLIS_FF_Q.LSR: 9.192 ns (path) over the 8.140 ns bound of rst_n
+    FAIL pins -> ctrl_clk registers.spi.miso_s.meta_TRELLIS_FF_Q.M: 6.407 ns (net) over the 5.000 ns bound of spi_miso
+    2142 crossing endpoints, 63 with logic of several inputs in front of a synchronizer and 16 with logic of one input, crossings FAILED
 
-Every run fails. The frame strobe is the one that matters. It fails on all six runs, while the transmitter on its
-own pins meets it (0.93 to 1.18 ns, runs/ooc-link-grade8.md), so in the whole top the strobe and write-start flops
-of the sample domain are placed away from `captured` in the DAC domain. On f6a4927 seed 1 the strobe flop is at
-X47/Y60 and `captured[0]` at X75/Y65, while on 2097c56 seed 2 (1.407 ns) they are nine rows apart in one column. It
-needs a placement constraint that keeps the three flops together. Four more routed reports in the build cache
-(4d5b88d, 81e473e, 82109fb) fail T4 as well, at 1.629 to 3.017 ns. The reference path, MISO and the SPI outputs now
-meet or miss the figures that the interface budgets assume (4.38 ns, 5 ns, 8 ns) rather than the bound of the whole
-pair. MISO costs up to 0.9 ns of the 6.4 ns margin of its budget. The rst_n paths into the link and DAC reset
-synchronizers only delay the release by up to one cycle, since only the first stage sees a changing value, but
-their bound of one destination period is kept.
+Every run fails. The frame strobe is the one that matters. It fails on all ten runs, and by 1.9 to 2.6 ns on
+6ae359c, while the transmitter on its own pins meets it (0.93 to 1.18 ns, runs/ooc-link-grade8.md). In the whole
+top the strobe flop of the sample domain is placed with its sample-domain loads, away from `captured` in the DAC
+domain: at X47/Y60 against X75/Y65 on f6a4927 seed 1, and at X39/Y64 against X89/Y74 on 6ae359c seed 1. On
+2097c56 seed 2 (1.407 ns) the two are nine rows apart in one column. It needs a placement constraint that keeps
+the strobe, write-start and capture flops together. Four more routed reports in the build cache (4d5b88d, 81e473e,
+82109fb) fail T4 as well, at 1.629 to 3.017 ns.
 
-Compared with the check of one path per pair, the reset paths into the sample domain (7.647 and 8.158 ns on f6a4927
-seed 1) now pass against their own bound of one sample period, and the strobe and reference paths that they hid are
-shown. The receive links' ALIGNWD (bb_sclk and obs_sclk into CLKDIVF) and rst_n straight into the control registers
-that only rst_n clears (CONVERTER, DAC_ALIGNED, FW_CONFIG and the processor run bit) are crossings that neither the
-clock plan nor rtl/link/CROSSINGS.md lists. T6 (train_req) arrives from control registers, not from the sample
-domain as the link's list says.
+The reference path, MISO and the SPI and level outputs are now held to the figures that the interface budgets
+assume (4.38 ns, 5 ns, 8 ns) rather than to the bound of the whole pair, and on 6ae359c each misses them on every
+seed. MISO at 6.407 ns takes 1.4 ns of the 6.4 ns margin of its budget. The rst_n paths into the link and DAC
+reset synchronizers only delay the release by up to one cycle, since only the first stage sees a changing value,
+but their bound of one destination period is kept. The other 61 rows are within their bounds on every run.
+
+Compared with the check of one path per pair, the rst_n paths into the sample domain (7.647 and 8.158 ns on
+f6a4927 seed 1) now pass against their own bound of one sample period, and the strobe and reference paths that
+they hid are shown. The receive links' ALIGNWD (bb_sclk and obs_sclk into CLKDIVF) and rst_n straight into the
+control registers that only rst_n clears (CONVERTER, DAC_ALIGNED, FW_CONFIG and the processor run bit) are
+crossings that neither the clock plan nor rtl/link/CROSSINGS.md lists. T6 (train_req) arrives from control
+registers, not from the sample domain as the link's list says.
 
 ## Logic in front of a synchronizer
 
-On f6a4927, 76 endpoints have a LUT between the launching register and the first flop of a `flag` row. In 13 of
-them the LUT is a function of one register alone (rst_n inverted into the 7 control-register flops that only
-rst_n clears, the QSPI output enables inverted into the pad's T input, and both SPI chip selects, which are
-`!spi_select`), and an inverter cannot glitch, so these are counted but not flagged. The other 63, in 23 rows
-(65 on 2097c56), are listed. None of them was changed.
+On f6a4927, 76 endpoints have a LUT between the launching register and the first flop of a `flag` row (79 on
+6ae359c). In 13 of them (16 on 6ae359c) the LUT is a function of one register alone (rst_n inverted into the 7
+control-register flops that only rst_n clears, 10 on 6ae359c, the QSPI output enables inverted into the pad's T
+input, and both SPI chip selects, which are `!spi_select`), and an inverter cannot glitch, so these are counted but
+not flagged. The other 63, in 23 rows (65 on 2097c56, 63 on 6ae359c), are listed. None of them was changed.
 
 | kind | rows | what the LUT does |
 |---|---|---|
@@ -114,5 +123,5 @@ failed with its own message, and the report of 4a4a609, written without `--detai
   which is sufficient but not necessary.
 - The `allowed` rows identify held words by the RTL file of their launching registers, so a signal of the same
   module that reached that logic without its synchronizer would pass as held data.
-- The grade-7 run of 6ae359c does not write `routed.json`, so it cannot be checked as it is run.
+- The grade-7 run of 6ae359c writes no `routed.json` and was checked on the netlist of grade-8 seed 1.
 - Multicycle and false paths inside one clock are not part of this check.
