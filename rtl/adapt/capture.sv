@@ -97,10 +97,18 @@ module capture #(
       y_delay[stage] <= y_delay[stage-1];
     end
 
-    square_i <= $signed(x_delay[1][31:16]) * $signed(x_delay[1][31:16]);
-    square_q <= $signed(x_delay[1][15:0]) * $signed(x_delay[1][15:0]);
-    power    <= 32'(square_i) + 32'(square_q);
+    power <= 32'(square_i) + 32'(square_q);
   end
+
+  // The squares use the multipliers' own input and output registers, the input one taking the place of
+  // x_delay[1], so the latency is unchanged and the multiplier may sit away from the buffers.
+  registered_multiplier #(.WIDTH(32)) square_i_multiplier (
+    .clk(sample_clk), .a(18'(signed'(sample_x[31:16]))), .b(18'(signed'(sample_x[31:16]))), .product(square_i)
+  );
+
+  registered_multiplier #(.WIDTH(32)) square_q_multiplier (
+    .clk(sample_clk), .a(18'(signed'(sample_x[15:0]))), .b(18'(signed'(sample_x[15:0]))), .product(square_q)
+  );
 
   always_ff @(posedge sample_clk or posedge sample_rst)
     if (sample_rst) begin

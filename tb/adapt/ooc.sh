@@ -41,7 +41,8 @@ shift 3
 out=$root/build/covariance/ooc/$top-$tag
 mkdir -p "$out"
 
-sources=("$root/rtl/common/sync2.sv" "$root/rtl/actuator/mag_index.sv" "$root/rtl/adapt/capture.sv"
+sources=("$root/rtl/common/sync2.sv" "$root/rtl/actuator/mag_index.sv" "$root/rtl/actuator/registered_multiplier.sv"
+         "$root/rtl/adapt/capture.sv"
          "$root/rtl/adapt/covariance.sv")
 
 if [ ! -f "$out/$top.json" ]; then

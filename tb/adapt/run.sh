@@ -37,7 +37,8 @@ expect() {
   fi
 }
 
-common=("$root/rtl/common/sync2.sv" "$root/rtl/actuator/mag_index.sv")
+common=("$root/rtl/common/sync2.sv" "$root/rtl/actuator/mag_index.sv" "$root/rtl/actuator/registered_multiplier.sv"
+        "$root/sim/ecp5/MULT18X18D.sv")
 capture=$root/rtl/adapt/capture.sv
 covariance=$root/rtl/adapt/covariance.sv
 
