@@ -271,8 +271,9 @@ module dpd_top (
   logic [65:0] result_re, result_im;
 
   // A capture counts only while both PAs transmit unmuted and both links deliver. The flag of sample n waits
-  // for the aligner's pair (x(n - D), y(n)), which leaves it ALIGNER_LATENCY cycles after sample n went in.
-  localparam int ALIGNER_LATENCY = 11;
+  // for the aligner's pair (x(n - D), y(n)), which is registered 11 edges after the edge on which both the
+  // aligner and the first flag register take sample n, so the line is 12 registers long.
+  localparam int ALIGNER_LATENCY = 12;
 
   logic [ALIGNER_LATENCY-1:0] valid_line;
 

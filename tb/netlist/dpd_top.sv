@@ -56,11 +56,13 @@ module dpd_top (
   logic [31:0]  bus_wdata = '0;
 
   if (1) begin : buffers
-    logic        memory_write = 1'b0;
-    logic [13:0] memory_address = '0;
-    logic [31:0] memory_x = '0;
     logic [35:0] memory_y = '0;
-    logic [31:0] x_memory [16384];
+    for (genvar group = 0; group < 8; group++) begin : x_group
+      logic        group_write = 1'b0;
+      logic [13:0] group_address = '0;
+      logic [3:0]  group_x = '0;
+      logic [3:0]  memory [16384];
+    end
     for (genvar bank = 0; bank < 4; bank++) begin : y_bank
       logic [35:0] memory [2048];
     end

@@ -22,7 +22,11 @@
   logic [67:0] capture_shadow [16384];
 
   always @(posedge dut.sample_clk)
-    if (dut.buffers.memory_write) capture_shadow[dut.buffers.memory_address] = {dut.buffers.memory_y, dut.buffers.memory_x};
+    if (dut.buffers.x_group[0].group_write)
+      capture_shadow[dut.buffers.x_group[0].group_address] = {
+        dut.buffers.memory_y, dut.buffers.x_group[7].group_x, dut.buffers.x_group[6].group_x,
+        dut.buffers.x_group[5].group_x, dut.buffers.x_group[4].group_x, dut.buffers.x_group[3].group_x,
+        dut.buffers.x_group[2].group_x, dut.buffers.x_group[1].group_x, dut.buffers.x_group[0].group_x};
 
   task automatic loop_note(input string line);
     if (loop_events != 0) begin

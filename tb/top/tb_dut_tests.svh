@@ -635,7 +635,11 @@
     int compared = 0;
 `ifndef LOOPBACK
     for (int n = 0; n < 8192; n++) begin
-      logic [31:0] x = dut.buffers.x_memory[{1'b0, 13'(n)}];
+      logic [13:0] address = {1'b0, 13'(n)};
+      logic [31:0] x = {dut.buffers.x_group[7].memory[address], dut.buffers.x_group[6].memory[address],
+                        dut.buffers.x_group[5].memory[address], dut.buffers.x_group[4].memory[address],
+                        dut.buffers.x_group[3].memory[address], dut.buffers.x_group[2].memory[address],
+                        dut.buffers.x_group[1].memory[address], dut.buffers.x_group[0].memory[address]};
       logic [35:0] y;
       // half 0: banks 0 to 3 of 2048 words
       case (n / 2048)

@@ -54,7 +54,7 @@ by words on the new ones, and a word that matches neither fails.
 ## Test-only paths
 
 In the short run the capture buffers and the covariance result memory are read directly from the RTL
-(dut.buffers.x_memory, dut.buffers.y_bank, dut.array.result_memory), because reading all 30,720 words through QSPI takes about 45 ms of simulated time. A
+(dut.buffers.x_group, dut.buffers.y_bank, dut.array.result_memory), because reading all 30,720 words through QSPI takes about 45 ms of simulated time. A
 slice of each (436 words) is read through the host port as well and compared with the direct copy. The long run
 reads everything through the host port. Tables are loaded through the table generator and the host port in both
 runs. Two reset tests reach inside as well. adapt_reset_edge forces dut.soft_reset to hold the adaptation
