@@ -93,6 +93,7 @@ struct Model {
   std::map<std::string, int> layout;
   uint32_t floor_expected = 0, deadline_expected = 0, meter_deadline_expected = 0;
   uint32_t config = 0;
+  int config_reads = 0;
 
   std::map<uint32_t, uint32_t> regs;
   uint32_t fw_window[64] = {};
@@ -422,7 +423,10 @@ struct Model {
     case CAPTURE_STATUS: return read_capture_status();
     case METER_STATUS: return read_meter_status();
     case METER_CONTROL: return uint32_t(meters.empty() ? 0 : meters.back().antenna << 1);
-    case FW_CONFIG: return config;
+    case FW_CONFIG:
+      // read once when the firmware starts
+      if (++config_reads > 1) anomaly("FW_CONFIG read again");
+      return config;
     case COV_STATUS: return read_cov_status();
     case COV_CYCLES: return 786849;
     case SOLVER_STATUS: return solver_status;
