@@ -14,8 +14,8 @@ here because the slot result does not depend on it. A slot does, in order:
 3. If the antenna's active bank differs from its last accepted bank, the rollback check. The default is the
    bank-interleaved meter (Adapter.meter_check), which the hardware runs while the array accumulates the main
    capture. A main capture that fails the Sy floor, the gain or the phase window while a step is pending drops the
-   step without blame. The check pair of captures (Adapter.check, check_mode "pairs") runs before the main capture instead.
-   Accept goes on, and every other outcome ends the slot.
+   step without blame. The check pair of captures (Adapter.check, check_mode "pairs") runs before the main capture
+   instead. Accept goes on, and every other outcome ends the slot.
 4. The solve with the antenna's lambda. A rank flag writes nothing and ends the slot.
 5. The step with mu 2^-s (s is the antenna's step shift), new coefficients and tables into the shadow bank (which
    never holds the last accepted tables here) and the swap. The drive Sx of the main capture is kept as the level
@@ -202,6 +202,7 @@ class Adapter:
         self.alignment = [None] * antennas if alignment is None else list(alignment)
         self.prefetched = None
         self.timeline = []
+        self.meter_time = 0.0
         self.states = []
         for _ in range(antennas):
             identity = engine.identity()
