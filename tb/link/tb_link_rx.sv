@@ -374,7 +374,11 @@ module tb_link_rx;
         int  refused_late;
         int  refused_early;
         int  crossed;
+        logic [1:0] edge_released;
+        logic [1:0] edge_refused;
         host_release = 1'b0;
+        edge_released = '0;
+        edge_refused  = '0;
         accepted = 0;
         refused_late = 0;
         refused_early = 0;
@@ -409,6 +413,8 @@ module tb_link_rx;
           $display("move %0d ps: write phase %0d against %0d (%0d VCO periods), arrival %0d, %s, latency %0d ps", move,
                    dut.position, dut.reference_position, shift, arrival_phase, aligned ? "released" : "refused",
                    aligned ? value : -1);
+          if (aligned && (shift == 6 || shift == -6)) edge_released[shift > 0] = 1'b1;
+          if (!aligned && (shift == 7 || shift == -7)) edge_refused[shift > 0] = 1'b1;
           if (aligned != in_window)
             fail($sformatf("move %0d ps: %s at %0d VCO periods", move, aligned ? "released" : "refused", shift));
           if (aligned && value != reference - move)
@@ -422,6 +428,9 @@ module tb_link_rx;
                  accepted, crossed, refused_late, refused_early, peak_fill);
         if (crossed == 0) fail("no release on another arrival phase than the reference");
         if (refused_late == 0 || refused_early == 0) fail("no refusal on one side");
+        if (!(&edge_released) || !(&edge_refused))
+          fail($sformatf("margin edges not all seen: released at -6 %b, +6 %b, refused at -7 %b, +7 %b", edge_released[0],
+                         edge_released[1], edge_refused[0], edge_refused[1]));
       end
 
       "stuck": begin
