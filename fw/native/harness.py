@@ -144,9 +144,10 @@ class Sequences:
 class Hardware:
     """Register model of the engine as the firmware sees it."""
 
-    def __init__(self, sequences, drops, slots):
+    def __init__(self, sequences, drops, slots, meter_losses=()):
         self.sequences = sequences
         self.drops = dict(drops)
+        self.meter_losses = set(meter_losses)
         self.restores = {}
         self.slots = slots
         self.time = 0
@@ -356,6 +357,10 @@ class Hardware:
         if item is None or item.rng_seed[1] != antenna:
             self.anomaly("meter start without a main capture of its antenna")
         sums = item.meter if item else None
+        # a feedback loss in the middle of the meter, restored after the next slot
+        if self.slot_count in self.meter_losses:
+            self.obs_up = False
+            self.restores[self.slot_count + 1] = True
         if not self.obs_up:
             sums = None
         self.meter = {"end": self.time + (METER_RUN if sums is not None else DEADLINE_CYCLES * 2), "sums": sums}
@@ -529,9 +534,15 @@ def meter_ratio(sums):
     return min(255, 128 * power[1] // power[0]) if power[0] else 255
 
 
+class LinkLost(Exception):
+    """The feedback link goes down while the meter runs."""
+
+
 class ScriptedAdapter(firmware.Adapter):
     def __init__(self, sequences, engine, thresholds, alignment):
         super().__init__(engine, plant=None, thresholds=thresholds, alignment=alignment)
+        self.check_mode_interleaved = thresholds.check_mode == "interleaved"
+        self.lose_at_meter = False
         engine.adapter = self
         self.sequences = sequences
         self.discarded = set()
@@ -541,6 +552,12 @@ class ScriptedAdapter(firmware.Adapter):
 
     def meter_sums(self, antenna, new_tables, old_tables):
         return self.last_item[antenna].meter
+
+    def stage(self, name):
+        if name == "check" and self.check_mode_interleaved and self.lose_at_meter:
+            self.lose_at_meter = False
+            raise LinkLost()
+        super().stage(name)
 
     def meter_decision(self, sums, record):
         if sums is not None:
@@ -599,12 +616,12 @@ def model_events(record, adapter, slot):
     return out
 
 
-def run_model(sequences, discarded, drops, slots, check_mode, given):
+def run_model(sequences, discarded, drops, slots, check_mode, given, meter_losses=()):
     engine = ScriptedEngine()
     alignment = [aligner.Setting(d, f, gain=(i, q)) for d, f, i, q in GIVEN] if given else None
     adapter = ScriptedAdapter(sequences, engine, firmware.Thresholds(check_mode=check_mode), alignment)
     adapter.discarded = discarded
-    restores = {after + length + 1 for after, length in drops}
+    restores = {after + length + 1 for after, length in drops} | {slot + 2 for slot in meter_losses}
     lost_after = {after for after, _ in drops}
     events = []
     for slot in range(slots):
@@ -612,7 +629,15 @@ def run_model(sequences, discarded, drops, slots, check_mode, given):
         if slot in restores:
             events.append((slot, antenna, 23, 0))
             adapter.feedback_restored()
-        record = adapter.slot(antenna)
+        adapter.lose_at_meter = slot in meter_losses
+        try:
+            record = adapter.slot(antenna)
+        except LinkLost:
+            events.append((slot, 0, 11, 0))
+            adapter.feedback_lost()
+            continue
+        if adapter.lose_at_meter:
+            raise SystemExit(f"slot {slot} ran no meter, so no feedback loss could land in it")
         events += model_events(record, adapter, slot)
         if slot in lost_after:
             events.append((slot + 1, 0, 11, 0))
@@ -651,6 +676,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--slots", type=int, default=60)
     parser.add_argument("--drop", action="append", default=[], help="after:length, feedback lost after a slot")
+    parser.add_argument("--meter-loss", action="append", type=int, default=[],
+                        help="feedback lost while the meter of this slot runs, back after the next slot")
     parser.add_argument("--pair-check", action="store_true", help="FW_CONFIG.pair_check")
     parser.add_argument("--aligner-given", action="store_true", help="FW_CONFIG.aligner_given, ALIGN_* preset")
     parser.add_argument("--verbose", action="store_true")
@@ -658,13 +685,14 @@ def main():
     drops = [tuple(int(v) for v in d.split(":")) for d in args.drop]
 
     sequences = Sequences(args.seed)
-    hardware = Hardware(sequences, drops, args.slots)
+    hardware = Hardware(sequences, drops, args.slots, args.meter_loss)
     hardware.config = int(args.aligner_given) | int(args.pair_check) << 1
     if args.aligner_given:
         hardware.align = {a: list(GIVEN[a]) for a in range(2)}
     run_firmware(args.binary, hardware)
     adapter, engine, model = run_model(sequences, hardware.discarded, drops, args.slots,
-                                       "pairs" if args.pair_check else "interleaved", args.aligner_given)
+                                       "pairs" if args.pair_check else "interleaved", args.aligner_given,
+                                       args.meter_loss)
     fw_events = firmware_events(hardware)
     if args.verbose:
         for event in fw_events:
@@ -702,7 +730,8 @@ def main():
         codes[NAMES[event[2]]] = codes.get(NAMES[event[2]], 0) + 1
     summary = ", ".join(f"{name} {count}" for name, count in sorted(codes.items()))
     label = (f"seed {args.seed}, {args.slots} slots, {'pair' if args.pair_check else 'interleaved'} check" +
-             (", aligner given" if args.aligner_given else "") + (f", drops {args.drop}" if drops else ""))
+             (", aligner given" if args.aligner_given else "") + (f", drops {args.drop}" if drops else "") +
+             (f", losses in the meter of slots {args.meter_loss}" if args.meter_loss else ""))
     if failures:
         print(f"FAIL {label}")
         for failure in failures[:10]:
