@@ -6,6 +6,16 @@ import sys
 TARGET = 90.0
 
 
+def ranges(numbers):
+    spans = []
+    for number in sorted(numbers):
+        if spans and number == spans[-1][1] + 1:
+            spans[-1][1] = number
+        else:
+            spans.append([number, number])
+    return ", ".join(str(a) if a == b else f"{a}-{b}" for a, b in spans)
+
+
 def main():
     info = pathlib.Path(sys.argv[1])
     folder = sys.argv[2].rstrip("/") + "/"
@@ -27,13 +37,21 @@ def main():
     if total == 0:
         print(f"FAIL line_coverage: no lines of {folder} in {info}")
         return 1
-    for path, lines in sorted(files.items()):
+
+    # least covered first
+    def share(item):
+        lines = item[1]
+        return sum(1 for count in lines.values() if count > 0) / len(lines) if lines else 1.0
+
+    for path, lines in sorted(files.items(), key=lambda item: (share(item), item[0])):
         covered = sum(1 for count in lines.values() if count > 0)
-        print(f"  {path}: {covered}/{len(lines)} lines")
+        missed = [number for number, count in lines.items() if count == 0]
+        detail = f", not hit: {ranges(missed)}" if missed else ""
+        print(f"  {path}: {covered}/{len(lines)} lines, {100.0 * share((path, lines)):.1f} %{detail}")
     percent = 100.0 * hit / total
     ok = percent >= target
     print(f"{'PASS' if ok else 'FAIL'} line_coverage: {hit} of {total} lines of {folder} hit, {percent:.1f} %, "
-          f"target {target:.0f} %")
+          f"target {target:g} %")
     return 0 if ok else 1
 
 

@@ -1,65 +1,69 @@
 # Line coverage of the top-level testbench
 
-The release needs the top-level testbench to cover 90 % of the RTL's lines. We ran the coverage mode of the
-testbench on exports of two commits, so that edits in progress in the shared checkout could not enter the build,
-with two simulations at a time.
+The release needs the top-level testbench to cover 90 % of the RTL's lines. The coverage mode of tb/top/run.sh
+builds dpd_top with Verilator's --coverage-line, runs every test of the short list, the closed-loop update
+(adapt) included, and tb/top/line_coverage.py counts the lines of rtl/ in the lcov file that
+verilator_coverage writes from the simulations. We ran it on an export of 07b888f, so that edits in progress in
+the shared checkout could not enter the build, one simulation at a time:
 
-    git archive d005082 | tar -x -C build/signoff/coverage-tree
-    cd build/signoff/coverage-tree && TB_JOBS=2 tb/top/run.sh coverage 1
+    git archive 07b888f | tar -x -C build/signoff/tree-07b888f
+    cd build/signoff/tree-07b888f && make firmware && TB_BUILD=build/signoff-tb/coverage TB_JOBS=1 tb/top/run.sh coverage 1
 
-tb/top/line_coverage.py read the lcov file that verilator_coverage wrote from the six simulations of the short
-list:
+It took 87 min, of which 48 min were the closed-loop test. Every check passed:
 
-| commit | lines hit | coverage | checks | wall time |
+    adapt: PASS adapt_slots: 1 of 1 slots reported by the firmware in 24597780.000 ns
+    adapt.loop: PASS loop_slot_1: banks, accepted flags, lambda, shift, aligner, 160 coefficients and 16 tables equal the model
+    PASS line_coverage: 3093 of 3209 lines of rtl/ hit, 96.4 %, target 90 %
+    182 passed, 0 failed
+
+| commit | units in the top | lines hit | coverage | checks |
 |---|---|---|---|---|
-| 579d5d6 | 1,788 of 1,881 | 95.1 % | 141 passed, 2 failed | 4 min 51 s |
-| d005082 | 1,804 of 1,897 | 95.1 % | 139 passed, 0 failed | 7 min 28 s |
+| d005082 | links, actuators, capture, array, generator, control | 1,804 of 1,897 | 95.1 % | 139 passed, 0 failed |
+| 07b888f | the same, with the aligner, solver, processor and firmware | 3,093 of 3,209 | 96.4 % | 182 passed, 0 failed |
 
-    PASS line_coverage: 1804 of 1897 lines of rtl/ hit, 95.1 %, target 90 %
-    139 passed, 0 failed
+The figure counts the lines that Verilator instruments, which are the lines holding statements. Declarations,
+port lists and comments are not counted.
 
-The figure counts the lines that Verilator instruments with --coverage-line, which are the lines holding
-statements. Declarations, port lists and comments are not counted, so 1,897 is well under the length of the RTL.
+## Least covered files at 07b888f
 
-## Least covered files at d005082
+line_coverage.py now lists the files from the least covered up, with the lines not hit. 25 of the 43 files are
+fully covered.
 
 | file | lines hit | share | lines not hit |
 |---|---|---|---|
-| rtl/adapt/capture.sv | 110 / 129 | 85.3 % | 141-142, 173-177, 181-188, 274-277 |
-| rtl/adapt/covariance.sv | 261 / 288 | 90.6 % | 200-202, 240-247, 330-334, 340-347, 359-361 |
-| rtl/ctrl/bus_crossing.sv | 39 / 42 | 92.9 % | 63-65 |
-| rtl/ctrl/adapt_regs.sv | 203 / 217 | 93.5 % | 153, 160-161, 258, 260, 270, 291-293, 321-322, 331, 341-342 |
-| rtl/link/link_rx_align.sv | 186 / 197 | 94.4 % | 270-271, 291-293, 302-303, 321-323, 333 |
-| rtl/actuator/actuator.sv | 63 / 66 | 95.5 % | 198-200 |
-| rtl/link/link_tx.sv | 116 / 121 | 95.9 % | 184-187, 191 |
-| rtl/actuator/table_generator.sv | 91 / 94 | 96.8 % | 162-164 |
-| rtl/ctrl/qspi_slave.sv | 95 / 98 | 96.9 % | 93, 135, 167 |
-| rtl/link/link_clock_monitor.sv | 37 / 38 | 97.4 % | 81 |
-| rtl/ctrl/ctrl_regs.sv | 152 / 155 | 98.1 % | 203, 217, 234 |
-| rtl/link/link_rx.sv | 78 / 79 | 98.7 % | 296 |
+| rtl/adapt/covariance.sv | 274 / 301 | 91.0 % | 228-230, 283-290, 377-381, 387-394, 406-408 |
+| rtl/adapt/solver_multiply.sv | 36 / 39 | 92.3 % | 100-102 |
+| rtl/adapt/capture.sv | 123 / 133 | 92.5 % | 141-142, 185-188, 274-277 |
+| rtl/ctrl/bus_crossing.sv | 40 / 43 | 93.0 % | 60-62 |
+| rtl/ctrl/cpu/rv32_core.sv | 83 / 89 | 93.3 % | 225-226, 230, 282-284 |
+| rtl/link/link_rx_align.sv | 210 / 221 | 95.0 % | 294-295, 323-325, 343-344, 362-364, 374 |
+| rtl/link/link_rx.sv | 84 / 88 | 95.5 % | 279, 315-317 |
+| rtl/adapt/aligner.sv | 66 / 69 | 95.7 % | 188-190 |
+| rtl/link/link_tx.sv | 116 / 121 | 95.9 % | 186-189, 193 |
+| rtl/actuator/actuator.sv | 72 / 75 | 96.0 % | 246-248 |
+| rtl/ctrl/adapt_regs.sv | 292 / 303 | 96.4 % | 364, 366, 385, 387, 397, 418-420, 469, 479-480 |
+| rtl/adapt/solver.sv | 612 / 630 | 97.1 % | 299-300, 361, 716-717, 746, 1108-1111, 1119-1122, 1154, 1159-1161 |
 
-The other 16 files are fully covered. In capture.sv the lines not hit are the capture deadline, the restart of a
-capture after an invalid sample or a window under the power floor, the retry counter and a capture aborted by
-the adaptation side, so none of the capture's failure paths runs in the short list. In covariance.sv most of
-the lines not hit are the default branches of case functions (psi order, tap select), which Verilator counts
-per line although every call takes another branch. In bus_crossing.sv the refusal of an access while the
-adaptation domain is in reset is not reached in this list.
+In covariance.sv most of the lines not hit are case branches of small functions (the branch lag select, the psi
+order and tap select defaults) and the saturation of the error term, which no stimulus reaches. In capture.sv
+the retry after a window under the power floor, the saturating retry count and a capture aborted from the
+adaptation side do not run, so its failure paths are still untested at the pins. The processor never halts in
+the closed loop, so the halt causes (misaligned fetch, illegal instruction, trap) are not hit in rv32_core.sv.
+They are covered by tb/cpu. In bus_crossing.sv an access refused because the adaptation domain is in reset is not
+reached. In the solver the lines not hit are the ends of a run with a flag (energy floor, a pivot below tau or not
+positive, an exponent out of range), since the one update at the pins writes its step. tb/solver covers these.
 
-## Failures in the earlier run
+The script was seen to fail on the same lcov file with a target above the figure and on a missing file:
 
-At 579d5d6 two checks failed in the same simulations, and that coverage figure is counted over them as they
-ran:
-
-    link_faults: FAIL mute_value: 18 of 37 muted DAC words of antenna 0 are FFFFFFFF (idle frames), where the interface document has the DAC link send zeros
-    resets: FAIL ctrl_reset_edge: 30 reads began after the reset ended, 6 of them in its first ctrl_clk cycle, 6 wrong
-
-Both pass at d005082, after the interface document took the idle frames of a muted link and the QSPI pin
-synchronizers were let run through a control-domain reset. A first attempt on commit e966425 did not build,
-because tb/top/tb_tests.svh used ppm_offset before its declaration was committed
-(`Can't find definition of variable: 'ppm_offset'`).
+    python3 tb/top/line_coverage.py .../coverage.info rtl/ 99.9
+    FAIL line_coverage: 3093 of 3209 lines of rtl/ hit, 96.4 %, target 99.9 %
+    python3 tb/top/line_coverage.py /nonexistent rtl/
+    FAIL line_coverage: /nonexistent missing
 
 ## Not checked
 
-- Only seed 1 and the short list were run. The long list and the negative mode were not run for coverage.
+- Only seed 1 and the short list were run. The long list, the ten-iteration closed loops and the negative mode
+  were not run for coverage.
 - Branch, toggle and expression coverage were not measured.
 - The figure is Verilator's own line count. No second tool was used to count the lines.
+- The meter and the other files added to the shared checkout after 07b888f are not in this figure.
