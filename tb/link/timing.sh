@@ -1,17 +1,18 @@
 #!/bin/bash
-# Place and route of one link alone on its real pins: tb/link/timing.sh rx|tx SEED [SCLK_MHZ]
-# nextpnr refuses --out-of-context with DELAYF and IOLOGIC, so the baseband receiver (rx_timing_top, bank 6) and
-# the DAC transmitter (tx_timing_top, bank 3) keep their pins and clock tree. The forwarded clock of the receiver
-# is constrained at twice the wanted link_sclk. For the transmitter the sample_clk to dac_sclk strobe path is
-# checked against one VCO period, because nextpnr does not relate two PLL outputs and only reports its delay.
+# Place and route of one link alone on its real pins: tb/link/timing.sh rx|obs|tx SEED [SCLK_MHZ]
+# nextpnr refuses --out-of-context with DELAYF and IOLOGIC, so the baseband receiver (rx_timing_top, bank 6), the
+# observation receiver (obs_timing_top, bank 7) and the DAC transmitter (tx_timing_top, bank 3) keep their pins and
+# clock tree. The forwarded clock of a receiver is constrained at twice the wanted link_sclk. For the transmitter
+# the sample_clk to dac_sclk strobe path is checked against one VCO period, because nextpnr does not relate two PLL
+# outputs and only reports its delay.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-link=${1:?usage: tb/link/timing.sh rx|tx SEED [SCLK_MHZ]}
-seed=${2:?usage: tb/link/timing.sh rx|tx SEED [SCLK_MHZ]}
+link=${1:?usage: tb/link/timing.sh rx|obs|tx SEED [SCLK_MHZ]}
+seed=${2:?usage: tb/link/timing.sh rx|obs|tx SEED [SCLK_MHZ]}
 sclk=${3:-164}
-case $link in rx|tx) ;; *) echo "unknown link $link" >&2; exit 1 ;; esac
+case $link in rx|obs|tx) ;; *) echo "unknown link $link" >&2; exit 1 ;; esac
 top=${link}_timing_top
 out=${OUT:-build/link/${link}_timing}/seed$seed
 mkdir -p "$out"
@@ -31,15 +32,17 @@ python3 - "$link" "$eclk" constraints/dpd_top.lpf > "$out/pins.lpf" <<'PY'
 import re, sys
 link, eclk, source = sys.argv[1:]
 status = ["spi_sclk", "spi_mosi", "spi_dac_cs_n", "spi_adc_cs_n", "dac_reset_n", "adc_reset_n", "pa_en[0]", "pa_en[1]"]
-ports = r"bb_clk_p|bb_train_req|bb_d_p\[\d+\]" if link == "rx" else r"dac_clk_p|dac_d_p\[\d+\]"
+ports = {"rx": r"bb_clk_p|bb_train_req|bb_d_p\[\d+\]", "obs": r"obs_clk_p|obs_d_p\[\d+\]",
+         "tx": r"dac_clk_p|dac_d_p\[\d+\]"}[link]
+clock = {"rx": "bb_clk_p", "obs": "obs_clk_p"}.get(link)
 keep = re.compile(rf'"(ref_clk|rst_n|qspi_io\[\d+\]|{ports})"')
 for line in open(source):
     match = re.search(r'"([^"]+)"', line)
     if not match:
         continue
     name = match.group(1)
-    if line.startswith("FREQUENCY PORT") and name == "bb_clk_p":
-        print(f'FREQUENCY PORT "bb_clk_p" {eclk} MHz;')
+    if line.startswith("FREQUENCY PORT") and name == clock:
+        print(f'FREQUENCY PORT "{clock}" {eclk} MHz;')
     elif keep.search(line):
         print(line.rstrip())
     elif name in status:
