@@ -4,7 +4,7 @@ Every slot record of the model now carries the time the hardware would take for 
 capture and the meter waited for at 92.16 MHz, the array, solver and generator cycle counts from the RTL at
 61.44 MHz (786,849 full, 16,425 power only, 137,445 correlation, 39,899 and 53,163 for 36 and 40 unknowns, 20,480
 for the generator), the 24 µs settle before a capture, and the processor's work from the instruction counts of
-runs/fw-arithmetic.md with 27 ctrl_clk cycles a register access. A capture taken during the other antenna's
+runs/model-firmware-arithmetic.md with 27 ctrl_clk cycles a register access. A capture taken during the other antenna's
 accumulation costs nothing, and the meter runs inside the full array run. The runs used the model of 65d53bc
 and model/study/slot_schedule.py, the TDD sweep with the stimulus of whole frames that the study gains in the
 commit of this record:

@@ -41,9 +41,33 @@ cycles. The model's slot times use that figure (Timing in model/dpd/firmware.py)
 fw/native/arithmetic.py now also checks squares (35,903 operations against Python), and fw/check.sh plants a
 fault in the doubled cross product, which it catches.
 
+## At the pins
+
+`TB_BUILD=build/fw-check/tb tb/top/run.sh short 1 'adapt +'` ran the closed-loop line of the short list (one slot)
+on the tree of f6ca9ce, where the first slot of antenna 0 is an estimate slot and makes no step. It passed,
+9 of 9, with the model's replay equal (2 RTL captures, aligner, banks, 160 coefficients and 16 tables). The
+estimate now takes 3.44 ms from the end of the correlation run to the gain capture, against the 3.5 ms expected
+from the counts (4.8 ms less the 59,671 cycles saved), and the whole slot 6.64 ms.
+
+| Event (from the processor's start) | Before, ef5afda (µs) | Now, f6ca9ce (µs) |
+|---|---|---|
+| correlation run ends | 2,675.9 | 2,687.2 |
+| gain capture done | 7,513.5 | 6,132.1 |
+| estimate on the processor, settle and gain capture | 4,837.6 | 3,444.9 |
+| power-only run | 7,515.8 to 7,783.1 | 6,134.4 to 6,401.7 |
+| end of the slot | 22,216.0 (with the step) | 6,674.4 (estimate only) |
+
+    adapt: PASS adapt_slots: 1 of 1 slots reported by the firmware in 9053520.000 ns
+    adapt.loop: PASS loop_slot_1: banks, accepted flags, lambda, shift, aligner, 160 coefficients and 16 tables equal the model
+    adapt.loop: PASS loop_captures: 2 RTL captures before the last report, 0 not used by the model
+    9 passed, 0 failed
+
+The line still asks for one slot, so with the estimate-only slot it no longer reaches a step at the pins. A step
+needs three slots (both estimates, then the step of antenna 0), or FW_CONFIG.aligner_given set by the host.
+
 ## Not done
 
-The estimate was not rerun at the pins, so the 3.5 ms expected there (4.8 ms less the 59,671 cycles saved) is derived, not measured. The instruction
-memory holds 16,332 of 16,384 bytes after this change and the meter code, so a further firmware change needs code
-to be freed first. The meter decision (33,000 cycles) runs while the array is still accumulating and adds no slot
-time, so it was left as it is.
+The instruction memory holds 16,332 of 16,384 bytes after this change and the meter code, so a further firmware
+change needs code to be freed first. The meter decision (33,000 cycles) runs while the array is still
+accumulating and adds no slot time, so it was left as it is. The interleaved check did not run at the pins,
+because the one-slot line ends before any check.
