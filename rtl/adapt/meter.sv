@@ -225,48 +225,79 @@ module meter #(
   //--------------------------------------------------------------------------------------------------------
   // window power, x of pairs before D counts as zero
 
-  logic signed [31:0] square_i, square_q;
-  logic               zero_delay [2:3];
-  logic [4:2]         live_window;
-  logic               first_window [2:4], last_window [2:4], odd_window [2:4];
-  logic [31:0]        power;
-  logic signed [REMAINING_WIDTH-1:0] remaining, remaining_next, floor_start;
-  logic [1:0]         window_strong;
+  // The squares of x are built in LUTs from the eight radix-4 digits of |x|, so the meter takes only the two
+  // MULT18 of |e|^2. Each digit picks 0, a, 2a or 3a, and three adder levels join the rows: a^2 is in stage 6.
+  localparam int POWER_STAGE = 7;
 
-  registered_multiplier #(.WIDTH(32)) square_x_i (
-    .clk(sample_clk), .a(18'(signed'(x_input[31:16]))), .b(18'(signed'(x_input[31:16]))), .product(square_i));
-  registered_multiplier #(.WIDTH(32)) square_x_q (
-    .clk(sample_clk), .a(18'(signed'(x_input[15:0]))), .b(18'(signed'(x_input[15:0]))), .product(square_q));
+  logic [30:0] square_x [2];
+
+  for (genvar c = 0; c < 2; c++) begin : square_x_lane
+    logic signed [15:0] sample;
+    logic [15:0]        magnitude, magnitude_held;
+    logic [17:0]        triple;
+    logic [17:0]        row [8];
+    logic [19:0]        pair_sum [4];
+    logic [23:0]        quad_sum [2];
+
+    assign sample = x_input[16*(1-c) +: 16];
+
+    always_comb
+      for (int k = 0; k < 8; k++)
+        case (magnitude_held[2*k +: 2])
+          2'd0:    row[k] = '0;
+          2'd1:    row[k] = 18'(magnitude_held);
+          2'd2:    row[k] = 18'(magnitude_held) << 1;
+          default: row[k] = triple;
+        endcase
+
+    always_ff @(posedge sample_clk) begin
+      magnitude      <= sample[15] ? 16'(-17'(sample)) : 16'(sample);
+      magnitude_held <= magnitude;
+      triple         <= 18'(magnitude) + (18'(magnitude) << 1);
+      for (int j = 0; j < 4; j++) pair_sum[j] <= 20'(row[2*j]) + (20'(row[2*j+1]) << 2);
+      for (int m = 0; m < 2; m++) quad_sum[m] <= 24'(pair_sum[2*m]) + (24'(pair_sum[2*m+1]) << 4);
+      square_x[c] <= 31'(quad_sum[0]) + (31'(quad_sum[1]) << 8);
+    end
+  end
+
+  logic                              zero_delay [2:POWER_STAGE-1];
+  logic [POWER_STAGE:2]              live_window;
+  logic                              first_window [2:POWER_STAGE];
+  logic                              last_window [2:POWER_STAGE];
+  logic                              odd_window [2:POWER_STAGE];
+  logic [31:0]                       power;
+  logic signed [REMAINING_WIDTH-1:0] remaining, remaining_next, floor_start;
+  logic [1:0]                        window_strong;
 
   always_ff @(posedge sample_clk) begin
     zero_delay[2]   <= zero_input;
-    zero_delay[3]   <= zero_delay[2];
     first_window[2] <= first_input;
     last_window[2]  <= last_input;
     odd_window[2]   <= odd_input;
-    for (int stage = 3; stage <= 4; stage++) begin
+    for (int stage = 3; stage <= POWER_STAGE; stage++) begin
+      if (stage < POWER_STAGE) zero_delay[stage] <= zero_delay[stage-1];
       first_window[stage] <= first_window[stage-1];
       last_window[stage]  <= last_window[stage-1];
       odd_window[stage]   <= odd_window[stage-1];
     end
-    power <= zero_delay[3] ? '0 : 32'(square_i) + 32'(square_q);
+    power <= zero_delay[POWER_STAGE-1] ? '0 : 32'(square_x[0]) + 32'(square_x[1]);
   end
 
   always_ff @(posedge sample_clk or posedge sample_rst)
     if (sample_rst) live_window <= '0;
-    else            live_window <= {live_window[3:2], live_input};
+    else            live_window <= {live_window[POWER_STAGE-1:2], live_input};
 
   // As in the capture, a window starts at floor - 1 and is strong when its power drives that below zero.
   assign floor_start    = $signed(REMAINING_WIDTH'(floor_held)) - REMAINING_WIDTH'(1);
-  assign remaining_next = (first_window[4] ? floor_start : remaining) - REMAINING_WIDTH'(power);
+  assign remaining_next = (first_window[POWER_STAGE] ? floor_start : remaining) - REMAINING_WIDTH'(power);
 
   always_ff @(posedge sample_clk or posedge sample_rst)
     if (sample_rst) begin
-      remaining <= '0;
+      remaining     <= '0;
       window_strong <= '0;
-    end else if (live_window[4]) begin
+    end else if (live_window[POWER_STAGE]) begin
       remaining <= remaining_next;
-      if (last_window[4]) window_strong[odd_window[4]] <= remaining_next[REMAINING_WIDTH-1];
+      if (last_window[POWER_STAGE]) window_strong[odd_window[POWER_STAGE]] <= remaining_next[REMAINING_WIDTH-1];
     end
 
   //--------------------------------------------------------------------------------------------------------
