@@ -35,11 +35,11 @@ event vectors).
 ## Results
 
 Ten routed whole-top runs were read: seeds 1 to 4 of f6a4927, seeds 1 and 2 of 2097c56, and seeds 1 to 3 and the
-grade-7 seed of 6ae359c, the first tree with every unit in. The grade-7 run writes no routed netlist, so it was
-checked with `--netlist` on the netlist of grade-8 seed 1, whose cells and nets are those of every run of the same
-synthesis (all 2,142 endpoints had as many arrivals as launching clocks). Seed 4 of 6ae359c was stopped while
-diverging (1,040 overused wires at router iteration 100) and has no report. Every endpoint matched a row and every
-row matched an endpoint on every run. The rows that fail somewhere, in ns:
+grade-7 seed of 6ae359c, which has the aligner, solver and processor but not yet the meter. The grade-7 run writes
+no routed netlist, so it was checked with `--netlist` on the netlist of grade-8 seed 1, whose cells and nets are
+those of every run of the same synthesis (all 2,142 endpoints had as many arrivals as launching clocks). Seed 4 of
+6ae359c was stopped while diverging (1,040 overused wires at router iteration 100) and has no report. Every
+endpoint matched a row and every row matched an endpoint on every run. The rows that fail somewhere, in ns:
 
 | run | endpoints | 32 T4 strobe (1.356) | 70 rst_n to dac (8.14) | 68 rst_n to bb (8.14) | 69 rst_n to obs (8.14) | 59 ref_clk (4.38) | 64 MISO (5.00) | 16 SPI out (8.00) | 17 levels out (8.00) |
 |---|---|---|---|---|---|---|---|---|---|
