@@ -3,13 +3,12 @@ SHELL := /bin/bash
 PY ?= python3
 SEEDS ?= 1 2 3 4
 
-.PHONY: test lint model-test unit-tb tb-link tb-actuator tb-adapt tb-aligner tb-solver tb-cpu tb-fw fw-check firmware \
-        tb-short pins synth pack mutants release tb-long tb-solver-long tb-cpu-netlist coverage pnr crossings ooc \
-        ooc-solver netlist-smoke \
-        four-state clean
+.PHONY: test lint model-test flow-test unit-tb tb-link tb-actuator tb-adapt tb-aligner tb-meter tb-solver tb-cpu tb-fw \
+        fw-check firmware tb-short pins synth pack mutants release tb-long tb-solver-long tb-cpu-netlist coverage pnr \
+        crossings ooc ooc-solver ooc-meter model-schedule netlist-smoke four-state clean
 
 # CI: every check that fits in about 20 minutes
-test: lint model-test pins unit-tb fw-check tb-short pack mutants
+test: lint model-test flow-test pins unit-tb fw-check tb-short pack mutants
 	@echo "make test: all checks passed"
 
 lint:
@@ -18,10 +17,13 @@ lint:
 model-test:
 	cd $(CURDIR) && $(PY) -m pytest -q tests/model
 
+flow-test:
+	cd $(CURDIR) && $(PY) -m pytest -q tests/flow
+
 pins:
 	$(PY) flow/check_pins.py
 
-unit-tb: tb-link tb-actuator tb-adapt tb-aligner tb-solver tb-cpu tb-fw
+unit-tb: tb-link tb-actuator tb-adapt tb-aligner tb-meter tb-solver tb-cpu tb-fw
 
 # The firmware image goes into the processor's instruction memory in every simulation and at synthesis. It
 # takes seconds, so it is built every time.
@@ -39,6 +41,9 @@ tb-actuator:
 
 tb-adapt:
 	tb/adapt/run.sh
+
+tb-meter:
+	tb/meter/run.sh
 
 tb-aligner:
 	tb/aligner/run.sh
@@ -73,7 +78,8 @@ mutants:
 	$(PY) flow/mutants.py run
 
 # Release: full-length and full-size runs, outside CI
-release: tb-long tb-solver-long tb-cpu-netlist coverage pnr crossings ooc ooc-solver netlist-smoke four-state
+release: tb-long tb-solver-long tb-cpu-netlist coverage pnr crossings ooc ooc-solver ooc-meter model-schedule \
+         netlist-smoke four-state
 
 tb-long: firmware
 	tb/top/run.sh long 1
@@ -101,6 +107,14 @@ ooc:
 
 ooc-solver:
 	for seed in 1 2 3; do OUT=build/ooc flow/ooc.sh solver 82 $$seed & done; wait
+
+ooc-meter:
+	tb/meter/ooc.sh 1 2
+
+# longest slot of each kind from the model's schedule under TDD configuration 0, both checks
+model-schedule:
+	cd $(CURDIR) && for p in 0 92160 184320 276480 368640; do $(PY) model/study/slot_schedule.py --tdd --models 1 \
+	  --seeds 1 --iterations 5 --phases $$p || exit 1; done
 
 clean:
 	rm -rf build/*
