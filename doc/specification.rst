@@ -169,25 +169,101 @@ The receiver (link_rx) runs in its own link domain on the forwarded clock (ECLKS
 
 A failure waits 256 sclk cycles and starts again from the eye scan.
 
-The receive FIFO is a Gray-coded asynchronous FIFO of 16 words (32 bits per antenna), read in the sample
-domain. The read side does not start on the pointers. It records the frame phase (sample cycle modulo 3 of
-the reference-aligned frame counter) at which the first word becomes visible, the arrival phase, and starts
-reading at the programmed release phase plus the programmed number of whole frames (BB_RELEASE and OBS_RELEASE,
-frame offset 0 to 3). The arrival must be exactly one sample period ahead of the release edge. An arrival at
-either neighbouring phase raises the margin alarm and retrains. One sample period of synchronizer uncertainty is
-thus covered on either side, and a retrain cannot move the release silently.
+The receive FIFO is a Gray-coded asynchronous FIFO of 32 words (32 bits per antenna), read in the sample domain.
+The read side does not start on the pointers. It records the frame phase (sample cycle modulo 3 of the
+reference-aligned frame counter) at which the first word becomes visible, the arrival phase, and starts reading
+on a fixed frame phase, the release.
 
-The first training after a sample-domain reset whose arrival passes the margin rule is released, and its arrival
-phase and lane 0's receive depth become the reference. The reference is never replaced until the next
-sample-domain reset. A later training whose arrival differs from it in phase, or in depth by eight bits or more
-(a pipeline one frame longer keeps the phase but moves the depth by nine bits or more), raises the arrival alarm
-and retrains. If a retrain lands elsewhere, the link therefore stays down and the DAC muted rather than running
-at another latency, whatever release the host programs afterwards.
+The first training after a sample-domain reset is released at the programmed release phase plus the programmed
+number of whole frames (BB_RELEASE and OBS_RELEASE, frame offset 0 to 3), and only if its arrival is exactly one
+sample period ahead of the release edge. An arrival at either other phase raises the margin alarm and retrains.
+The training that is released becomes the reference. Its release phase and frame offset, lane 0's receive depth
+and its write phase (below) are kept until the next sample-domain reset, and a later write of BB_RELEASE has no
+effect until then.
+
+Every later training is released at the reference's release phase and frame offset. Its arrival may lie one
+sample period before the reference's, on it, or one sample period after it, and the release edge then follows
+the arrival by two, one or no sample periods, plus three per frame of offset. The first word therefore leaves the
+receiver at the same time against the reference frame as after bring-up, whatever the arrival. If the baseband
+input itself has moved, the pin-to-pin latency changes by the move in the other direction. For example, after a
+one-eclk slip the input arrives 4.07 ns later, the DAC words leave at the same time as before, and the latency
+measured from the moved input is 4.07 ns shorter.
+
+The write phase is the time of the frame write in the link domain against the reference frame, in VCO periods
+modulo a frame (24). It is the frame phase of the vernier (see Link faults while aligned) at the end of verify,
+plus six for each link_sclk cycle of the take phase, so an input one eclk later raises it by three. A later
+training is refused with the arrival alarm, and retrains, if its write phase differs from the reference's by
+more than six VCO periods either way, or its lane 0 depth by eight bits or more (a pipeline one frame longer).
+The link then stays down and the DAC muted, and the alarm repeats at every training until the input is back
+inside the window or the sample domain is reset.
+
+A word that is already visible in the third sample cycle after the read side leaves reset, the first cycle in
+which the pointer synchronizer can show one, may have been written earlier, so its arrival is not known. It is
+not released, and it raises the arrival alarm rather than the margin alarm, so that a release set from the
+margin alarm at bring-up does not follow it. A far end that sends training while the request is asserted never
+causes this, because the request drops on the same edge and the first data word comes several frames later.
 
 At bring-up the release setting has its reset value (phase 0, offset 0). If the first arrival does not pass the
 margin rule, the margin alarm repeats on every training and BB_ARRIVAL shows the arrival phase. The host reacts
 to the margin alarm by writing the release phase as the arrival phase plus one (modulo 3), and the next training
-is released and becomes the reference. The same holds for OBS_RELEASE and OBS_ARRIVAL.
+is released and becomes the reference. The same holds for OBS_RELEASE and OBS_ARRIVAL. On the observation link,
+releasing every training at the reference's time keeps the loop delay from the DAC through the PA and the ADC
+unchanged, so the aligner's delay setting stays valid after a slip of the observation clock.
+
+Release window
+^^^^^^^^^^^^^^
+
+The window follows from the three arrival phases of a frame, the read pipeline, the two synchronizers and the
+FIFO depth.
+
+* The reference arrives one cycle before its release. A training that arrives on the release cycle itself is
+  read in the next cycle, as the reference is, so one sample period late is the latest arrival that keeps the
+  release. An arrival two sample periods late would show the phase of one sample period early, so the window is
+  one sample period either way.
+* The pointer synchronizer can show a write that lands near a sample edge one cycle early or late, so the
+  arrival can differ from the reference's by one sample period with no move at all. A write that moves by less
+  than one sample period (8 VCO periods, 10.85 ns) still arrives inside the window.
+* The vernier reads each frame phase to within one VCO period, so a write phase within six VCO periods of the
+  reference's is a true move of less than eight. A true move of five VCO periods (6.78 ns) or less is always
+  accepted, a move of eight or more is always refused, and between them the reading decides. A one-eclk slip
+  (three VCO periods) is accepted at any arrival, also when the new training picks the neighbouring DELAYF eye
+  and the take moves by another eclk (six in all).
+* Moves are seen modulo one frame (24 VCO periods, 32.55 ns), because the vernier and the arrival phase both
+  repeat every frame. A late move of 18 VCO periods is therefore taken as an early move of six and released,
+  with the latency from the input changed by the reduced move.
+* The FIFO holds the words from the first write to the first read. The earliest accepted arrival with frame
+  offset 3 fills it to 15 words in tb_link_rx, which leaves 17 of 32. With 16 words, frame offset 3 overflowed at
+  every training, even at the reference arrival. The depth does not change the latency, because the read does
+  not start on the pointers.
+
+.. list-table:: Release window, tb/link (tb/link/run.sh, 27 cases and their 27 mutants, 54 of 54 as wanted)
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - Result
+   * - slip
+     - one eclk late
+     - frame phase alarm after 137 ns, retrain with no host access, latency 129,825 ps against 133,894 ps
+   * - slipearly
+     - one eclk early (the forwarded clock gains a short cycle)
+     - frame phase alarm after 126 ns, latency 137,963 ps
+   * - slipearly3
+     - one eclk early, frame offset 3
+     - latency 235,619 ps against 231,550 ps
+   * - window, window3
+     - moved in 1 ns steps from −12 to +12 ns with a link reset at each step, frame offset 0 and 3
+     - released from −9 to +8 ns (write phase −6 to +6), at the reference latency minus the move, and refused
+       with the arrival alarm from +9 ns and from −10 ns. The FIFO held at most 6 and 15 words.
+   * - late
+     - first word seen one cycle late after a retrain
+     - arrival phase 1 against 0, released, latency unchanged
+   * - untimed
+     - far end sends data as soon as the link trains
+     - arrival alarm, nothing released, then recovery at the reference latency
+   * - margin
+     - release written after the reference exists, then a sample-domain reset
+     - ignored with a reference, margin alarm after the reset
 
 Link faults while aligned
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -218,10 +294,11 @@ mutes the DAC and drops the PA enables (see Protection), and raises the training
      - Raised when
    * - 0
      - margin
-     - the arrival is not one sample period ahead of the release edge
+     - before a reference exists, the arrival is not one sample period ahead of the programmed release edge
    * - 1
      - arrival
-     - the arrival phase differs from the previous training
+     - the write phase differs from the reference's by more than six VCO periods, lane 0's depth by eight bits
+       or more, or the first word was visible in the first cycle the read side can show it
    * - 2
      - slip
      - the receive FIFO underflows or overflows while running
@@ -329,6 +406,11 @@ above, and for a given board it is fixed. That is why the top level, whose lanes
 the link testbench, measures 9.6 ns less than the sum of the stages. With this allowance the total stays under
 486 ns. Each whole frame of receive offset (BB_RELEASE frame offset, up to 3) adds 32.55 ns, so the largest
 setting gives under 584 ns. Against the 1.5 µs limit the margin is more than 900 ns.
+
+After a retrain the release stays on the reference's frame phase, so a move of the baseband input inside the
+release window leaves the DAC timing unchanged and changes the latency from the input by the move in the other
+direction. After a one-eclk late slip, tb/top (link_faults, clock_slip_latency) measures 460.655 ns from the
+moved input, against 464.723 ns before it.
 
 The total is for a sample that is s0 in both frames. The three samples of a baseband frame arrive together and
 leave the receiver one sample period apart, and the DAC frame takes three samples together again. If the two
@@ -1732,10 +1814,12 @@ sign-off.
      - Icarus 13 stops with an internal assertion on member selects of the solver's arrays of packed structs, so
        the top-level four-state run does not build.
    * - Slip recovery
-     - A one-eclk slip at the pins moves the take by two bits. Whether that crosses a sample edge depends on
-       where the arrival sits, and a crossing keeps the link down for good, because the receiver accepts only
-       an arrival exactly one sample ahead of the release and never replaces its reference. The skewed lanes of
-       the top-level testbench recover. Unskewed lanes have not been rerun since the divider hold was added.
+     - A move of the baseband input by more than six VCO periods (8.14 ns) from the reference, such as a
+       baseband that restarts on another phase of the reference, keeps the link down with the arrival alarm
+       until the sample domain is reset. The firmware does not reset it, so the host must. Between five and eight
+       VCO periods the vernier's reading decides. A move of the data alone against an unchanged forwarded clock
+       is not seen by any check, and scrambled samples reach the actuator (tb_link_rx, a two-bit data move
+       without a clock cycle, 240 inconsistent words and no alarm).
    * - Receive gearing
      - IDDRX2F has its own ALIGNWD input, which the design leaves at 0 because our model follows the divider.
        Whether the hardware needs the same pulse there has not been checked.
