@@ -9,8 +9,8 @@
   localparam int DEMAND_ALARM = 0, DEMAND_RECOVER = 1, DEMAND_EITHER = 2;
   localparam string DEMAND_NAME [3] = '{"alarm", "recovery", "either"};
 
-  // Planted faults of the negative lines: checks whose names end in one of +slip_fails= must fail, and their
-  // lines print as info instead
+  // Planted faults of the negative lines: checks whose names end in one of the +slip_fails= suffixes must fail,
+  // and their lines print as info instead
   string slip_fails = "";
   string slip_failed [$];
 
@@ -37,14 +37,14 @@
     return text.len() >= tail.len() && text.substr(text.len() - tail.len(), text.len() - 1) == tail;
   endfunction
 
-  // Outcome demanded for an input moved by moved_ps from the reference training, in VCO periods (1.356 ns).
+  // Outcome demanded for an input moved by move_ps from the reference training, in VCO periods (1.356 ns).
   // Up to 5 either way the link must come back at the same output timing. From 8 the arrival alarm must keep
   // it down, late always, and early up to 17, beyond which the write phase wraps to the next frame. Between 5
   // and 8, and early from 18, either outcome may happen, but a recovery must still keep the output timing.
   localparam real VCO_PS = FRAME_PS / 24.0;
 
-  function automatic int slip_demand(input real moved_ps);
-    real vco = moved_ps / VCO_PS;
+  function automatic int slip_demand(input real move_ps);
+    real vco = move_ps / VCO_PS;
     if (vco > -5.5 && vco < 5.5) return DEMAND_RECOVER;
     if (vco > 7.5 || (vco < -7.5 && vco > -17.5)) return DEMAND_ALARM;
     return DEMAND_EITHER;
@@ -67,10 +67,9 @@
     slip_pa_rises++;
   end
 
-  // Latency and exact data of both antennas over 10 us; the output must keep its place against the reference,
-  // so the latency moves by exactly the arrival's move
+  // Latency and exact data of both antennas over 10 us. The output must keep its place against the reference,
+  // so the latency changes by exactly minus the move of the input.
   real slip_base_ps [2];
-  longint slip_base_slots [2];
 
   task automatic slip_window(input string name, input bit baseline, output string summary);
     real start;
@@ -90,10 +89,9 @@
       want = slip_base_ps[antenna] - bb.slip_ps + latency_offset * SAMPLE_PS;
       if (baseline) begin
         slip_base_ps[antenna] = latency_ps;
-        slip_base_slots[antenna] = latency_slots;
       end else begin
         slip_check(latency_ps > want - 50.0 && latency_ps < want + 50.0, $sformatf("%s_latency_a%0d", name, antenna),
-                   $sformatf("%s (%0d samples) with the input %s late, %s before the slips", ns(latency_ps),
+                   $sformatf("%s (%0d samples) with the input moved %s, %s before the slips", ns(latency_ps),
                              latency_slots, ns(moved_ps()), ns(slip_base_ps[antenna])));
       end
       compare_stream(antenna, start, $realtime, 0, -1, 0, 0, name);
@@ -155,7 +153,7 @@
     slip_link_up = ok;
     if (ok) begin
       slip_check(demand != DEMAND_ALARM && host.transactions == accesses, {name, "_recovery"},
-                 $sformatf("PA enables back %s after the slip with %0d host accesses, arrival %s late, %s demanded",
+                 $sformatf("PA enables back %s after the slip with %0d host accesses, input moved %s, %s demanded",
                            ns(back_ps - event_ps), host.transactions - accesses, ns(moved_ps()),
                            DEMAND_NAME[demand]));
       wait_us(2.0);
@@ -171,7 +169,7 @@
     reg_read(REG_STATUS, status);
     outcome = $sformatf("down, ALARM %h, BB_ARRIVAL %h (phase %0d), STATUS %h", alarm, arrival, arrival[1:0], status);
     if (demand == DEMAND_RECOVER) begin
-      slip_check(0, {name, "_recovery"}, $sformatf("pa_en %b %s after the slip, arrival %s late: %s", pa_en,
+      slip_check(0, {name, "_recovery"}, $sformatf("pa_en %b %s after the slip, input moved %s: %s", pa_en,
                  ns($realtime - event_ps), ns(moved_ps()), outcome));
       return;
     end
@@ -184,7 +182,7 @@
       raised = alarm[ALARM_BB_ARRIVAL] && !status[ST_BB_ALIGNED] && loud == 0 &&
                slip_pa_rises == rises && pa_en == 2'b00;
       slip_check(raised != corrupted("slip_alarm"), {name, "_alarm"},
-                 $sformatf("arrival %s late, %s demanded: %s, %0d DAC words not idle, %0d PA enable rises", ns(moved_ps()),
+                 $sformatf("input moved %s, %s demanded: %s, %0d DAC words not idle, %0d PA enable rises", ns(moved_ps()),
                            DEMAND_NAME[demand], outcome, loud, slip_pa_rises - rises));
     end
   endtask
@@ -219,7 +217,7 @@
     foreach (steps[k]) begin
       string step = $sformatf("%s_%0d_%s", name, k + 1, step_name(steps[k]));
       slip_step(step, steps[k], outcome);
-      summary = {summary, $sformatf("\n    %s (arrival %s late): %s", step_name(steps[k]), ns(moved_ps()), outcome)};
+      summary = {summary, $sformatf("\n    %s (input moved %s): %s", step_name(steps[k]), ns(moved_ps()), outcome)};
     end
   endtask
 
@@ -252,11 +250,11 @@
     // negative lines: every targeted check must have failed
     if (slip_fails != "") begin
       string targets [$];
-      split(slip_fails, "|", targets);
+      split(slip_fails, ":", targets);
       foreach (targets[t]) begin
         int hits = 0;
         foreach (slip_failed[f]) if (ends_with(slip_failed[f], targets[t])) hits++;
-        check(hits > 0, {test_name, "_", targets[t]}, $sformatf("%0d checks ending in %s failed under +corrupt=%s",
+        check(hits > 0, {test_name, targets[t]}, $sformatf("%0d checks ending in %s failed under +corrupt=%s",
               hits, targets[t], corrupt));
       end
     end
