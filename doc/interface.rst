@@ -239,6 +239,7 @@ Identification and control
      - Read by the firmware when it starts. [0] aligner_given: ALIGN_* of both antennas hold a setting from the
        host, so the first slots make no estimate (a loop-moved outcome or a restored feedback link still
        estimates again). [1] pair_check: the rollback check runs on check pairs instead of the interleaved meter.
+       The firmware reads it once, so a change takes effect at the next start through CPU_CONTROL.run.
 
 STATUS bits are two-flop synchronized copies of levels in their own domains. Multi-bit fields can be seen in
 transition and should be read twice when they matter.
@@ -299,7 +300,8 @@ transition and should be read twice when they matter.
      - a bank swap was refused
    * - 30
      - readback_refused
-     - a capture or covariance readback was refused because the array was running
+     - a capture or covariance readback was refused because the array or the solver was running, a table
+       readback because the generator was running, or a meter result read because the meter was busy
    * - 31
      - host_overrun
      - a QSPI write word completed while the previous access was still in progress, and was dropped
@@ -322,7 +324,8 @@ Links
      - RW
      - 0
      - [1:0] frame phase (0 to 2, a 3 is stored as 2) and [3:2] frame offset at which the baseband elastic
-       buffer is released
+       buffer is released. Used until a training has been released after a sample-domain reset (see
+       BB_ARRIVAL).
    * - 0x000104
      - OBS_RELEASE
      - sample (config)
@@ -336,8 +339,9 @@ Links
      - 0
      - [1:0] arrival phase and [6:2] link phase of the baseband frame boundary, measured at the last training.
        While the margin alarm (ALARM.bb_link bit 0) repeats at bring-up, the host writes BB_RELEASE phase as this
-       phase plus one, once. The first training released after a sample-domain reset is the reference, and a
-       later write does not move it.
+       phase plus one, once. The first training released after a sample-domain reset is the reference. Every
+       later training is released at its phase and frame offset, and BB_RELEASE is not used again until the
+       next sample-domain reset.
    * - 0x00010C
      - OBS_ARRIVAL
      - ctrl
@@ -478,7 +482,8 @@ sample-domain reset cannot switch an antenna to the other bank. After a sample-d
 stays zero until the bank level has been seen again (STATUS.bank_valid). The shadow bank is the one that BANK
 does not name. A host table write is refused when the actuator sees its target bank in use, which also covers
 the 8 adapt_clk cycles after a swap while the new level crosses to the sample domain, and while the table
-generator runs. A generator run that meets a refused write still completes and reports GENERATOR.refused.
+generator runs. Table writes of an antenna are also refused while the interleaved meter runs on it (see
+METER_CONTROL). A generator run that meets a refused write still completes and reports GENERATOR.refused.
 
 Capture and covariance
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -518,6 +523,27 @@ Capture and covariance
      - 0
      - [0] busy, [1] half being captured, [2] done, [3] failed, [5:4] end cause (0 complete, 1 deadline,
        2 aborted by a sample-domain reset), [6] start refused, [31:16] retries of the last capture
+   * - 0x000410
+     - METER_CONTROL
+     - adapt
+     - RW
+     - 0
+     - Write: [0] start (W1P), [1] antenna, [2] abort (W1P). Read: [1] antenna of the last start that ran
+       (0 after an adaptation-domain reset).
+   * - 0x000414
+     - METER_STATUS
+     - adapt
+     - RO
+     - 0
+     - [0] busy, [1] done (2\ :sup:`18` pairs counted), [2] failed, [3] start refused, [5:4] end cause
+       (0 complete, 1 deadline, 2 aborted by METER_CONTROL.abort or a sample-domain reset), [6] interleave
+       active in the actuator
+   * - 0x000418
+     - METER_DEADLINE
+     - adapt
+     - RW
+     - 1,105,920
+     - [23:0] sample cycles the meter may take before it fails (reset value 12 ms)
    * - 0x000500
      - COV_CONTROL
      - adapt
@@ -563,6 +589,14 @@ Capture and covariance
      - undefined
      - entry i of branch b in bank c of antenna a, w = 0 GI and w = 1 GQ, each sign extended from 18 bits. Refused
        (reads 0, ALARM.readback_refused) while the table generator runs.
+   * - 0x160000 + 0x100p + 0x10j + 4w
+     - METER_RESULT (bank p = 0, 1, bin j = 0 to 15)
+     - adapt
+     - RO
+     - undefined
+     - w = 0 Se[31:0], w = 1 Se[55:32], w = 2 pair count [18:0] of physical bank p and bin j, w = 3 reads 0.
+       Valid after done until the next start. Refused (reads 0, ALARM.readback_refused) while
+       METER_STATUS.busy is set.
    * - 0x200000 + 32j + 4w
      - COV_RESULT (j = row * 5 + lane, 0 to 959)
      - adapt
@@ -576,6 +610,17 @@ the unit is busy, and for a capture into the half that the array is reading. A r
 refused, never both, because both follow from the same ready state of the unit. A capture counts a sample only while both PA enables are on, the DAC is not
 muted and both links deliver aligned samples. Addresses inside the window ranges but beyond the listed n, j or
 w read undefined data and raise no alarm.
+
+The done, failed and start refused bits of METER_STATUS follow the same rule. A meter start is refused without
+adapt_enable, while the meter is busy, while a capture runs and while the table generator runs. Abort ends a
+running meter as failed with end cause 2, and so does a sample-domain reset. After a failure the sums hold the
+pairs counted so far. The meter uses CAPTURE_FLOOR as its window floor, taken with the start. While
+METER_STATUS.busy is set for antenna a, every table write to a is refused (TABLE_REFUSED counts a host write,
+GENERATOR.refused a generator write) and a SWAP bit for a is refused (ALARM.swap_refused), while the other
+antenna is unaffected. The meter reads the aligner's pairs of the observed antenna, so CONTROL.obs_select must
+name the metered antenna. The meter cannot check this, and a start for the other antenna is not refused. A
+capture start is not refused while the meter runs either, and such a capture would hold interleaved traffic, so
+the firmware starts a capture only after the meter has ended.
 
 Converters, aligner and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -677,7 +722,9 @@ The firmware writes the FW_STATUS window after every slot and at every event. Wo
    * - 9, 10
      - Sx of the last accumulated main capture, bits [31:0] and [63:32]
    * - 11
-     - [0] frozen, [1] estimate due, [2] check pending (BANK differs from ACCEPTED)
+     - [0] frozen, [1] estimate due (also after a failed phase window, a second failed gain window in a row
+       and a loop-moved rollback, until the antenna's next slot estimates), [2] check pending (BANK differs
+       from ACCEPTED)
    * - 12
      - invalid captures (no valid capture and failed power checks of main captures)
    * - 13
@@ -693,7 +740,7 @@ The firmware writes the FW_STATUS window after every slot and at every event. Wo
    * - k
      - Content
    * - 0
-     - firmware version, 0x0001_0000
+     - firmware version, 0x0002_0000
    * - 1
      - slots run
    * - 2
@@ -722,8 +769,9 @@ The firmware writes the FW_STATUS window after every slot and at every event. Wo
      - event ring, event n at word 16 + (n mod 16): [7:0] code, [15:8] detail, [16] antenna, [31:17] slot
        number (bits [14:0] of global word 1 when the event was written)
 
-Codes 1 to 15 end a slot and are the outcome of word 13. Codes from 16 are events inside a slot. The events of
-a slot come in the order of the model's SlotRecord.events.
+Codes 1 to 15 end a slot and are the outcome of word 13. Codes from 16 are events inside a slot, except that
+code 16 is also the outcome of a slot that made its aligner estimate and nothing else. The events of a slot come
+in the order of the model's SlotRecord.events.
 
 .. list-table:: Event and outcome codes
    :header-rows: 1
@@ -795,9 +843,14 @@ a slot come in the order of the model's SlotRecord.events.
    * - 23
      - feedback restored
      -
+   * - 24
+     - meter (interleaved check decided)
+     - ⌊128 · P\ :sub:`new` / P\ :sub:`old`\ ⌋, at most 255 (255 also when P\ :sub:`old` is 0), so 128 is
+       0 dB and the margin of 1.023 lies at 130.9
 
-A feedback loss seen between slots carries the antenna of the slot before and stage 10. A restored link
-writes code 23 and then code 16 or 3 for antenna 0 and 1 before the events of the slot.
+A feedback loss seen between slots carries the antenna of the slot before and stage 10. A restored link writes
+code 23 before the events of the slot. Both estimates have been due since the loss, so the slot's antenna and
+then the other antenna each estimate in their next slot.
 
 Protection and DAC link hold
 ----------------------------
@@ -859,6 +912,23 @@ The cases below are those where an access meets hardware activity or a reset.
      - refused, CAPTURE_STATUS.start_refused
    * - Covariance start while it runs
      - refused, COV_STATUS.start_refused
+   * - Meter start while the meter, a capture or the generator runs, or without adapt_enable
+     - refused, METER_STATUS.start_refused
+   * - Table write or SWAP of the antenna that the meter interleaves
+     - refused (TABLE_REFUSED or GENERATOR.refused, ALARM.swap_refused) until METER_STATUS.busy falls, which
+       is 16 sample cycles after the interleave has stopped. The other antenna is served.
+   * - Capture start while the meter runs
+     - accepted, and the capture holds interleaved traffic. The firmware orders the two.
+   * - Meter start for the antenna that CONTROL.obs_select does not name
+     - accepted. The meter counts the observed antenna's pairs, which are not interleaved, so every count falls
+       into the bank that antenna has in use. The firmware sets obs_select first.
+   * - METER_RESULT read while the meter is busy
+     - refused, reads 0, ALARM.readback_refused
+   * - Sample-domain reset during a meter run
+     - the run ends as failed with end cause 2, the interleave stops at once
+   * - Adaptation-domain reset during a meter run
+     - the request drops, the sample side stops the interleave within a few sample cycles, and no status of
+       that run is reported
    * - Covariance start on a half that is still being captured
      - accepted, the array reads whatever the buffer holds, order free; the host waits for CAPTURE_STATUS.done
    * - Sample-domain reset during a capture
@@ -882,8 +952,8 @@ Timing budgets of the external interfaces
 Each budget below starts from the figure that the interface must meet and takes away every contribution we
 know of. Figures that come from a far-end part, the board or a device data sheet that we have not checked are
 marked *assumed*. The routed delays inside the FPGA come from nextpnr and are bounded in flow/crossing_bounds.tsv.
-Its rows with pins as source or destination hold the clock-to-pad figures of these tables, while an input path
-shares its group with the rst_n paths and is bounded there only loosely.
+Its rows with pins as source or destination hold the figures of these tables, the input paths included, each on
+its own.
 
 LVDS receive links
 ~~~~~~~~~~~~~~~~~~
@@ -974,7 +1044,7 @@ duty cycle (half period 86.8 ns).
    * - Item
      - Figure
    * - SCLK pin to the first synchronizer flop
-     - 5 ns, *assumed* (nextpnr reports it only inside the rst_n group)
+     - 5 ns, *assumed*, bounded in routing by the QSPI inputs row
    * - Synchronizer and output register, three T\ :sub:`c` at most
      - 65.1 ns
    * - ctrl_clk to the IO pad
@@ -1022,6 +1092,11 @@ round trip must fit into two half periods minus 43.4 ns, which is 2 × divider �
 A divider of 0 leaves no time at all for the round trip, so SPI_CONTROL refuses it, and each larger divider
 adds 43.4 ns.
 
+In routing, MISO took 5.996 to 6.407 ns to its synchronizer on seeds 1 to 3 of 6ae359c, so those runs leave a
+margin of 5.0 to 5.4 ns at divider 1. spi_sclk, spi_mosi and the chip selects took up to 9.683 ns to their pads
+against the 8 ns assumed (runs/signoff-crossings.md). The chip selects reach their pads through an inverter
+(they are the complement of the select bits).
+
 Reference clock
 ~~~~~~~~~~~~~~~
 
@@ -1045,9 +1120,10 @@ reference edge, so that is the budget for the sampling error.
    * - Left for the reference path to the flop minus the sample clock insertion delay
      - 4.38 ns
 
-nextpnr reports the reference path only together with the rst_n paths in one group and does not report the
-sample clock insertion delay, so this last figure is not checked. The reference must also meet the PLL's input
-jitter and duty-cycle limits of the device data sheet, which we have not checked.
+The reference path to the flop is held to 4.38 ns in routing on its own. That is sufficient only because the
+sample clock insertion delay, which nextpnr does not report, is positive. The path took 4.760 to 5.157 ns on
+seeds 1 to 3 of 6ae359c (5.698 ns on grade 7), over the figure (runs/signoff-crossings.md). The reference must
+also meet the PLL's input jitter and duty-cycle limits of the device data sheet, which we have not checked.
 
 PA enables and control outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1081,4 +1157,6 @@ derived in the specification (section PA protection), and only the path to the p
 
 The PA enable switch and the PA's own turn-off time come after our pins and are not in this budget. obs_sel,
 dac_reset_n, adc_reset_n and bb_train_req are levels that change only under register control or at a link
-fault, so they have no timing budget beyond their pin rows in the bound table.
+fault, so they have no timing budget beyond their pin rows in the bound table. The row of obs_sel, dac_reset_n,
+adc_reset_n and host_alarm holds them to the 8 ns of the host port, which they exceeded on seed 1 of 6ae359c
+(8.079 ns), on its grade-7 run (9.059 ns) and on seed 4 of f6a4927 (8.646 ns).
