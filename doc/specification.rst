@@ -791,8 +791,10 @@ and add the terms w[0] · g in LUTs. The aligner thus uses 12 MULT18 against the
 With edge 0 the first rising edge of sample_clk with rst low and x(n), y\ :sub:`obs`\ (n) the inputs sampled on
 edge n, the pair (x(n − D), y(n)) is registered on edge n + 11, and the outputs are zero through edge 10. The
 latency is the same after every reset. At D = 0 the sample would collide with the write in the delay line, so
-it comes from two registers beside it. The capture validity flag is delayed to match, so the flag of sample n
-goes with its pair. Only the window taps, the write address, a warm-up count and the output registers are reset.
+it comes from two registers beside it. The capture validity flag of sample n is formed on edge n and passes a
+line of 12 registers in dpd_top (ALIGNER_LATENCY), so it leaves the line together with the pair of sample n. An
+11-register line put the flag of sample n + 1 beside the pair of sample n (a Verilator run of the aligner with
+that line showed the pair of sample 39 beside the flag of sample 40). Only the window taps, the write address, a warm-up count and the output registers are reset.
 
 .. list-table:: Setting latency
    :header-rows: 1
@@ -839,23 +841,29 @@ refusal.
    is refused, not saturated.
 
 A refused estimate writes nothing to the aligner, so the previous setting stays, and the antenna's estimate is
-due. While it is due, every slot of that antenna begins with the estimate and, if it is refused again, ends with
-"no alignment" (no capture, no check, no step). The other antenna adapts meanwhile. With the PA on, the model
+due. While it is due, every slot of that antenna is an estimate slot, which makes the estimate and ends, with
+"no alignment" when the estimate is refused again (no capture, no check, no step). The other antenna adapts
+meanwhile. With the PA on, the model
 shows the peak 23.7 to 24.8 dB above the far lags and a feedback power of 2\ :sup:`33.6` or more at −24 dBFS.
 With the PA off the feedback power is 2\ :sup:`17.1` and the peak 4.9 to 8.6 dB, and with the noise raised to
 −30 dBFS (feedback power 2\ :sup:`32`) the peak floor refuses at 3.9 to 6.3 dB (runs/model-aligner-estimate.md).
 
 A main capture that passes both power floors and fails the gain window counts one gain-window failure. A
 capture that passes every window clears the count, a floor failure leaves it as it is, and every estimate
-attempt clears it. The second gain-window failure in a row estimates the aligner again before the slot ends,
-as a failed phase window does at the first.
+attempt clears it. The second gain-window failure in a row makes the estimate due for the antenna's next slot,
+as a failed phase window does at the first. An estimate cannot share a slot with a full accumulation, because
+12.8 ms of array run and up to 12.7 ms of estimate do not fit in 20 ms.
 
 Capture
 -------
 
 The capture buffers hold two streams of 8,192 words, x (actuator input of the observed antenna after the
-aligner's integer delay) and y (aligned feedback), in two halves each (ping-pong), 16 EBR per stream per half,
-64 in all. Sample n of a capture is at address n.
+aligner's integer delay) and y (aligned feedback), in two halves each (ping-pong), with the half as the top
+address bit. Each stream takes 32 EBR, 64 in all. Sample n of a capture is at address n. The x buffer keeps the 32
+data bits of x in 32 EBR of 16,384 × 1, written in eight groups of four, each group with its own copy of the
+address and write strobe, because a single address register driving all 32 blocks was the slowest sample-domain
+path of the whole top. The y buffer is eight banks of 2,048 words, each 4 EBR of 2,048 × 9, whose outputs are
+registered before the bank select.
 
 A sample counts only while both PA enables are on, the DAC is not muted, both the baseband and the observation
 link are aligned and the observation link delivers a word. A sample that does not count restarts the capture at
@@ -863,8 +871,7 @@ address 0. So does a 256-sample window of x whose power Σ(xI² + xQ²) is below
 32 bits). The power is exact, on two MULT18, and the check is the model's bit for bit. The firmware sets the
 floor to 2\ :sup:`25` per window (−39 dBFS RMS). A capture that has not completed within CAPTURE_DEADLINE sample
 cycles fails. TDD gaps and muted periods therefore restart the capture inside the slot, and the retry count is
-reported. The x buffer stores only the 32 data bits of the x word, because its top four bits are always
-zero.
+reported. The top four bits of the x word are always zero and are not stored.
 
 Start, completion and abort cross between the sample and adapt domains by four-phase handshakes. The covariance
 array and the host share one read port of the buffers, and the array has priority.
@@ -1111,7 +1118,10 @@ Sx ≥ 2\ :sup:`29`, Sy ≥ 2\ :sup:`33`, 8 Sx² ≤ \|Cxy\|² ≤ 32 Sx² and \
 and the first failure names the outcome. The phase window is needed because a loop turned by more than
 90 degrees makes every step act in reverse, while within 45 degrees the step μ = 3/4 still contracts
 (\|1 − μ e\ :sup:`jθ`\| < 1 needs μ < 2 cos θ). A main capture that fails the phase window makes no step, and
-the aligner is estimated again at once with the active tables.
+the antenna's next slot estimates the aligner again.
+
+The pair check described here runs when FW_CONFIG.pair_check is set. The default is the interleaved check of the
+next section.
 
 When an antenna's active bank differs from its last accepted bank, its next slot begins with a check pair:
 
@@ -1141,7 +1151,7 @@ When an antenna's active bank differs from its last accepted bank, its next slot
        the step shift s rises by one (up to 4).
    * - loop moved
      - no valid pair, and the accepted tables failed a power check on some attempt
-     - as rollback without raising s, and the aligner is estimated again
+     - as rollback without raising s, and the next slot estimates the aligner
    * - undecided
      - no valid pair, the drive powers of a pair disagreed, and no attempt found a moved loop
      - as rollback without raising s
@@ -1153,8 +1163,8 @@ When an antenna's active bank differs from its last accepted bank, its next slot
      - slot ends, the check stays pending
 
 An accept clears the deferral count and the count of blamed rollbacks. Every rollback clears the count of
-accepted steps and the deferral count. A loop-moved rollback estimates the aligner again with the accepted
-tables before the slot ends. Rollback makes the accepted bank active with a swap, since the shadow bank still
+accepted steps and the deferral count. A loop-moved rollback makes the estimate due for the antenna's next slot,
+which makes it with the accepted tables. Rollback makes the accepted bank active with a swap, since the shadow bank still
 holds the accepted tables, and the slot ends with no new step. There is no check in a slot that ended in a rollback, so rejected tables do not
 return. The step shift falls by one after 8 accepted steps in a row, so a step length that failed is tried again
 after 320 ms at the earliest. Against the unit diagonal of the scaled Gram matrix λ only has an effect from about
@@ -1178,9 +1188,9 @@ Interleaved check
 ~~~~~~~~~~~~~~~~~
 
 The pair check's 2 dB margin is set by the spread of two short captures, not by the tables. The interleaved check
-removes that spread by measuring both banks on the same traffic. It is defined in the model
-(``Thresholds(check_mode="interleaved")`` in model/dpd/firmware.py) and will replace the pair check once its
-meter is built. The firmware and the RTL run the pair check today.
+removes that spread by measuring both banks on the same traffic. It is the default check of the model
+(``Thresholds.check_mode``) and of the firmware, which runs it on the meter (rtl/adapt/meter.sv, registers
+METER_CONTROL, METER_STATUS, METER_DEADLINE and METER_RESULT) unless FW_CONFIG.pair_check selects the pair check.
 
 While the check runs, the antenna's actuator alternates between the new and the accepted tables every 512 samples,
 switching all branches on the same sample. The bank of each x sample travels with it through the aligner's delay
@@ -1207,16 +1217,95 @@ both antennas, no accepted step raised the error power by more than 0.12 dB (mea
 the same traffic per bank), no rollback discarded a step that lowered it by more than 0.15 dB, and the ACPR bar
 holds within 0.12 dB (runs/model-interleaved-check.md).
 
-The slot order changes with it. The main capture is taken first, with the new tables. If it fails the gain or
-phase window while a step is pending, the loop has moved and the step is dropped without blame. Otherwise the
-meter runs while the array accumulates the main capture, and the main capture is used only if the check accepts.
-A rollback swaps the accepted bank back and ends the slot. Because the meter overlaps the accumulation, the check
-adds no time to the slot. Under LTE TDD configuration 0 its 2.84 ms of traffic take up to 7.2 ms, well inside the
-12.81 ms accumulation.
+The slot order changes with it. The main capture is taken first, with the new tables, and is normally the
+capture taken during the other antenna's accumulation. The firmware then starts the full array run on it and the
+meter together, so the meter sees the traffic that follows the main capture. When the meter has ended, the
+firmware starts the capture for the other antenna's next slot (the observation select serves one antenna at a
+time), reads the 96 result words and works out the decision (about 33,000 ctrl_clk cycles), all while the array
+still runs. The decision is used only once the array has finished and the main capture has passed its power
+checks.
 
-The meter needs, in the sample domain, a bank tag bit in the aligner's delay line, the interleave in the actuator
-(with table writes refused while both banks are in use), a magnitude index of x\ :sub:`cap`, two MULT18 for \|e\|²
-and 32 accumulators of 56 and 19 bits.
+If the main capture fails the Sy floor, the gain window or the phase window while a step is pending, the step is
+dropped without blame, and a failed phase window or the second gain-window failure in a row also makes the
+estimate due. The Sy floor is included because tables that silence the feedback would otherwise stay active,
+with every later capture failing that floor before any check decides. Without drive (Sx floor) the check stays
+pending. An accept goes on to the solve with the main capture's accumulation, and a rollback swaps the accepted
+bank back and ends the slot. A meter that ends at its deadline leaves the check pending ("check without
+capture"). Because the meter overlaps the accumulation, the check adds no time to the slot. Under LTE TDD
+configuration 0 its 2.84 ms of downlink traffic, 3.05 ms with the pairs lost at the bank changes, take up to
+9.1 ms, inside the 12.81 ms of the array run.
+
+The check judges a step at the traffic level of its own slot. When the drive changes by 6 dB from one slot of an
+antenna to the next, a step fitted at the high level can raise the error at the low level by 4 to 14 dB and is
+rolled back, although it lowers the error summed over both levels. With drive alternating like this, every other
+step is kept (runs/model-interleaved-check-bar.md). The pair check's level match defers such a check instead.
+With the slot order above, the bar of the ten-iteration loop is unchanged: no accepted step raised the error by
+more than 0.12 dB, and the eleven rollbacks discarded true changes of −0.15 to +0.06 dB
+(runs/model-interleaved-check-bar.md).
+
+Meter
+^^^^^
+
+A start (METER_CONTROL) names the antenna. From the meter's sample 0 on, that antenna's actuator takes its other
+bank for samples 512 to 1,023, 1,536 to 2,047 and so on, counted at its input, and its active bank in between.
+The other-bank flag of each sample follows it down the actuator's pipeline to the table read, so all eight
+branches switch on the same output sample and the pin-to-pin latency does not change. The physical bank of each
+x sample is written with it into the aligner's delay line (one bit beside the 32 bits of x, in the spare bits of
+the same four EBR), so the pair (x\ :sub:`cap`\ (n), y(n)) arrives with the bank that produced x(n − D). The
+meter takes the pairs and the validity flags exactly as the capture does, and counts pair n from 12 sample
+cycles after sample n entered the actuator.
+
+For every pair the meter forms e as the array does, \|e\|² on two MULT18, and the bin idx >> 5 with its own copy
+of the CORDIC index. The window power \|x\ :sub:`cap`\ \|² is built in LUTs from the eight radix-4 digits of each
+\|x\| component, each picking 0, a, 2a or 3a, in three adder levels, so the meter takes no more multipliers than
+the two for \|e\|². A pair is kept when a run counter shows the flag high and the tag unchanged over the 35 pairs
+from n − 32 to n + 2. As in the model, no pair before D + 32 is counted, and x\ :sub:`cap` counts as zero for
+n < D in the window sums. The window verdict (the sum of \|x\ :sub:`cap`\ \|² over 256 pairs counted from the
+meter's start, at least CAPTURE_FLOOR) is known only after the window's last sample, so every pair waits
+256 samples in a delay line of 512 × 41 bits (2 EBR) holding \|e\|², the bin, the keep flag and the bank. On
+leaving the delay line, a pair is counted when it was kept and its window is strong, and one read-modify-write
+per sample adds \|e\|² and 1 into the cell of its bank and bin. The 32 cells of 56 + 19 bits sit in LUT RAM and
+are cleared in the first 32 cycles of a run. The read comes one cycle before the add, and when the pair ahead
+adds to the same cell, its new sum is taken from a register instead.
+
+The meter ends at its 2\ :sup:`18`-th counted pair (done). Like the model it judges only whole windows whose last
+pair has its two look-ahead samples, so with a deadline of N samples only pairs below ⌊(N − 2) / 256⌋ · 256 can
+count, and the meter fails when the first pair beyond them leaves the delay line (end cause 1). The end is
+decided 270 sample cycles after the pair that causes it reached the meter. The meter then drops the interleave,
+waits 16 sample cycles for the actuator pipeline to drain and reports the end to the adaptation domain. Until
+that report METER_STATUS.busy stays set, and table writes and SWAP of that antenna are refused, so neither can
+meet a sample that still reads the other bank.
+
+.. list-table:: Meter alone, out of context, grade 8 (tb/meter/ooc.sh, seeds 1 and 2, targets 123 MHz sample and 82 MHz adapt)
+   :header-rows: 1
+
+   * - Window power
+     - LUT
+     - FF
+     - LUT RAM
+     - EBR
+     - MULT18
+     - sample_clk (MHz)
+     - adapt_clk (MHz)
+   * - in LUTs, as built (47cd122)
+     - 3,472
+     - 1,749
+     - 38
+     - 2
+     - 2
+     - 155.2, 158.1
+     - 187.8, 187.2
+   * - on two MULT18 (7ebee3b)
+     - 2,577
+     - 1,323
+     - 38
+     - 2
+     - 4
+     - 173.2, 167.6
+     - 197.9, 190.2
+
+The LUT squarer costs about 900 LUTs and 430 FF to save two MULT18. On grade 7 the sample clock reaches 139.3 and
+137.8 MHz with the squarer in LUTs and 146.5 and 145.0 MHz with the multipliers.
 
 Table generator
 ---------------
@@ -1279,9 +1368,9 @@ Recovery needs no host access. A receiver that loses alignment raises its traini
 training, the receiver aligns and releases at the same frame phase, and 100 µs after the last condition has
 cleared the DAC unmutes and the PA enables return to the host's request. A lost feedback link does not mute
 anything. The firmware aborts the slot, makes each antenna's last accepted bank active, marks the estimate due
-on both antennas and freezes adaptation. When the observation link is aligned again, the aligner is estimated
-on both antennas and the freeze ends. Each antenna resumes on its own once its estimate is accepted, and an
-antenna whose estimate is refused retries at the start of each of its slots while the other adapts.
+on both antennas and freezes adaptation. When the observation link is aligned again the freeze ends, and each
+antenna estimates its aligner in its own next slot. Each antenna resumes on its own once its estimate is
+accepted, and an antenna whose estimate is refused retries in each of its slots while the other adapts.
 
 Control processor
 -----------------
@@ -1394,17 +1483,24 @@ Firmware sequence
 The RV32I core runs the firmware in fw/, which is the C form of model/dpd/firmware.py with the aligner
 estimate of the section Feedback aligner. It is built with riscv64-unknown-elf-gcc for rv32i/ilp32 at -O2,
 freestanding and linked with libgcc, into build/fw/imem.hex and build/fw/dmem.hex (``make firmware``). Code and
-constants take 14,876 of the 16 KB of instruction memory, and .data, .bss and the stack sit in the 4 KB data
-memory. start.S copies .data from instruction memory on every start, so a restart through CPU_CONTROL.run
+constants take 16,332 of the 16,384 bytes of instruction memory, and .data, .bss and the stack sit in the 4 KB
+data memory. start.S copies .data from instruction memory on every start, so a restart through CPU_CONTROL.run
 begins from the same state as the bitstream. Register addresses and fields are in fw/registers.h only.
 
 The 66-bit array sums and every product and quotient formed from them are carried as signed 192-bit integers,
-which holds every decision exact for any value the result memory can hold. An aligner estimate takes about
-130,000 ctrl_clk cycles (2.8 ms) of processor time, most of it in the squares of the correlation words, and a
-slot without an estimate about 13,000 cycles.
+which holds every decision exact for any value the result memory can hold. Products use a table of the 15
+multiples of each word of the shorter operand and add four bits at a time. A square takes each cross product
+once, and a top word below 2\ :sup:`16` is squared by shift and add. On the instruction counts of
+fw/native/count.py, an aligner estimate's arithmetic takes 158,043 ctrl_clk cycles (3.43 ms), the judgement of a
+capture's power rows 9,925 and the meter's decision 32,962, and a register access takes about 27 cycles. At the
+pins the estimate took 3.44 ms from the end of the correlation run to the gain capture, and the whole estimate
+slot 6.64 ms (runs/model-firmware-arithmetic.md).
 
 Bring-up after a start of the firmware:
 
+#. Read FW_CONFIG, once. With aligner_given the setting of each antenna is read from ALIGN_* and no estimate is
+   due, otherwise both estimates are due and the setting is the unity setting. pair_check selects the pair
+   check. A change of FW_CONFIG takes effect at the next start through CPU_CONTROL.run.
 #. Release the converter resets (CONVERTER), wait 100 µs, and read the DAC and ADC identification registers
    over SPI (kept in FW_STATUS).
 #. Wait for STATUS.bb_aligned without a limit. While the baseband margin alarm (ALARM.bb_link bit 0) is set,
@@ -1413,36 +1509,37 @@ Bring-up after a start of the firmware:
    STATUS.obs_train_request is set and the observation release set the same way from OBS_ARRIVAL. Without the
    feedback link the bring-up goes on and adaptation starts frozen.
 #. Read the DAC's alignment over SPI until it reports lock, then set DAC_ALIGNED.
-#. Write CAPTURE_FLOOR (2\ :sup:`25`), CAPTURE_DEADLINE (552,960) and the unity aligner setting of both
-   antennas, select antenna 0, set CONTROL.pa_request and adapt_enable, and wait up to 10 ms for the protection
-   to run.
-#. Run a slot every 921,600 ctrl_clk cycles (20 ms), alternating between the antennas from antenna 0. Both
-   estimates are due, so the first slot of each antenna begins with its estimate. The estimate needs captures,
-   so it cannot come before adapt_enable as the plan had it.
+#. Write CAPTURE_FLOOR (2\ :sup:`25`), CAPTURE_DEADLINE (552,960) and the setting of both antennas, select
+   antenna 0, set CONTROL.pa_request and adapt_enable, and wait up to 10 ms for the protection to run.
+#. Run a slot every 921,600 ctrl_clk cycles (20 ms), alternating between the antennas from antenna 0. Unless
+   the host gave the alignment, the first slot of each antenna is its estimate slot.
 
 The firmware follows STATUS.obs_train_request with the ADC's training pattern at all times, and every 1 ms it
 sets DAC_ALIGNED again from the DAC's SPI status when it is clear and no DAC link hold or training is in
 progress, so both links recover without the host.
 
-Each slot writes CAPTURE_FLOOR and CAPTURE_DEADLINE again first, because an adaptation-domain reset returns them
-to their reset values. The check, capture, accumulate, solve and step then follow the model exactly. The
-active and accepted banks are read from BANK and ACCEPTED, never cached. A swap is read back from BANK, and a
-swap that an adaptation-domain reset lost aborts the slot. Rejected tables are marked before their swap back,
-so a swap back lost to a reset is repeated at the start of the next slot.
+Each slot writes CAPTURE_FLOOR, CAPTURE_DEADLINE and METER_DEADLINE (1,105,920) again first, because an
+adaptation-domain reset returns them to their reset values. The slot then follows the model exactly. It is an
+estimate slot if the estimate is due. Otherwise it runs the pair check if that is selected and a step is
+pending, then the main capture, the accumulation (with the interleaved meter if a step is pending), the power
+checks, the meter's decision, the solve and the step. The active and accepted banks are read from BANK and
+ACCEPTED, never cached. A swap is read back from BANK, and a swap that an adaptation-domain reset lost aborts the
+slot. Rejected tables are marked before their swap back, so a swap back lost to a reset is repeated at the start
+of the next slot.
 
-While an antenna is accumulated, the capture of the other antenna's next slot runs into the free half, but
-only when that slot is sure to begin with a capture of the active tables at the current alignment, that is
-when adaptation is not frozen and the other antenna's estimate is not due. That capture is then the first
-check capture or the main capture of the slot, so no decision changes. It is dropped at a feedback loss or an
-adaptation-domain reset, and a realignment after the accumulation waits for it before it switches the
-observation select back. A capture always goes to the half that does not hold the capture taken ahead.
+While an antenna is accumulated, the capture of the other antenna's next slot runs into the free half, but only
+when that slot is sure to begin with a capture of the active tables at the current alignment, that is when
+adaptation is not frozen and the other antenna's estimate is not due. With a pending interleaved check that
+capture starts when the meter has ended, otherwise with the array run. It is then the first check capture or the
+main capture of the slot, so no decision changes. It is dropped at a feedback loss or an adaptation-domain reset.
+A capture always goes to the half that does not hold the capture taken ahead.
 
-A lost feedback link (STATUS.obs_aligned low) is seen in every wait. It aborts the slot, makes the accepted
-bank active again on both antennas, marks both estimates due and freezes adaptation. At the first slot time
-at which the link is aligned again, the firmware estimates the aligner on both antennas and then runs that
-slot. An adaptation-domain reset (STATUS bit adapt, or a unit that shows neither busy nor done after a start)
-aborts the slot at the stage it has reached. A slot that overruns delays the next one, and the schedule
-restarts from the end of the overrun.
+A lost feedback link (STATUS.obs_aligned low) is seen in every wait. It aborts the slot and a running meter (so
+that the swap back is not refused), makes the accepted bank active again on both antennas, marks both estimates
+due and freezes adaptation. At the first slot time at which the link is aligned again the freeze ends, and each
+antenna estimates in its own next slot, because two estimates do not fit in one slot. An adaptation-domain reset
+(STATUS bit adapt, or a unit that shows neither busy nor done after a start) aborts the slot at the stage it has
+reached. A slot that overruns delays the next one, and the schedule restarts from the end of the overrun.
 
 .. list-table:: Slot state machine
    :header-rows: 1
@@ -1452,33 +1549,36 @@ restarts from the end of the overrun.
      - Next
    * - Frozen
      - feedback link lost, both estimates due
-     - Estimate on both antennas once the observation link is aligned again
+     - the next slot times, until the observation link is aligned again
    * - Estimate
      - only if the antenna's estimate is due, see Estimation
-     - Check or Capture if accepted, otherwise end of slot (no alignment)
-   * - Check
-     - only if the active bank differs from the accepted bank, see Rollback check
-     - Accept goes to Capture. Every other outcome ends the slot.
+     - end of slot (aligner estimated, or no alignment)
+   * - Pair check
+     - only with FW_CONFIG.pair_check and a pending step, see Rollback check
+     - accept goes to Capture, every other outcome ends the slot
    * - Capture
-     - 8,192 valid samples into the free half, deadline 6 ms
+     - 8,192 valid samples into the free half, deadline 6 ms, normally taken during the other antenna's slot
      - Accumulate, or end of slot with no valid capture
    * - Accumulate
-     - array run, then the Sx and Sy floors, the gain window and the phase window
-     - Solve, or end of slot (invalid capture, no step). A failed phase window, or the second failed gain
-       window in a row, estimates the aligner again with the active tables before the slot ends.
+     - full array run, with the interleaved meter if a step is pending, then the Sx and Sy floors, the gain
+       window and the phase window
+     - Solve after an accept or without a pending step. A failed window ends the slot (no step) and drops a
+       pending step unless Sx failed. A failed phase window, or the second failed gain window in a row, makes
+       the estimate due. A meter rollback ends the slot, and a meter without result leaves the check pending.
    * - Solve
      - energy floor, rank test, damped solve
      - Step, or end of slot with the rank flag
    * - Step
      - a ← a − μ 2\ :sup:`−s` Δ, generator into the shadow bank, swap, Sx of the capture kept as the level at which
-       the step will be judged
+       a pair check will judge the step
      - end of slot, the new bank pending until the next check
 
 An adaptation-domain reset aborts the running slot where it stands. Bank bits, accepted flags, each bank's
 coefficients and tables, λ, the step shift, the counts and a pending check are kept, because they live in the
 bank registers and the firmware (control domain), and the reset says nothing about the loop. λ does not return
 to its floor. The model lets the reset land at each stage boundary (check, check swap, accepted-tables capture,
-swap back, capture, accumulate, solve, generate, swap), with these consequences:
+swap back, capture, accumulate, solve, generate, swap). In the interleaved slot the stage check is the meter's
+start and accumulate the wait for the array. The consequences are:
 
 * During the accepted-tables capture of a check, BANK equals ACCEPTED. The unchecked step is dropped, and its
   bank is rewritten by the next step.
@@ -1518,6 +1618,12 @@ swap back, capture, accumulate, solve, generate, swap), with these consequences:
    * - Rollback margin
      - 1,585 / 1,000
      - 2 dB on Se/Sx
+   * - Meter margin
+     - 1,023 / 1,000
+     - 0.1 dB on the binned error power of the interleaved check
+   * - Meter deadline
+     - 1,105,920 sample cycles
+     - 12 ms
    * - Check attempts
      - 2
      - per pair
@@ -1549,89 +1655,116 @@ swap back, capture, accumulate, solve, generate, swap), with these consequences:
      - 2\ :sup:`−32`
      -
 
-.. list-table:: Slot time budget with the pair check
+.. list-table:: Slot time budget, interleaved check, TDD configuration 0, 40 unknowns
    :header-rows: 1
 
    * - Step
-     - Ordinary case
-     - Worst case
+     - Estimate slot
+     - Step slot
      - Source
-   * - Rollback check, a pair is two captures of 89 µs, two power-only runs of 0.267 ms, two swaps and their
-       24 µs settle waits
-     - 0.76 ms, one pair
-     - 6.0 ms, four attempts (two pairs retaken once) and 3 ms of TDD uplink before the first capture
-     - cycle counts of the power-only mode and the firmware's settle wait
-   * - Main capture
-     - overlapped with the previous slot
-     - overlapped
+   * - Processor time of the slot (status words, bank reads)
+     - 0.07 ms
+     - 0.07 ms
+     - about 3,000 ctrl_clk cycles
+   * - Capture, after the 24 µs settle wait
+     - 2 × up to 3.2 ms (probe and gain)
+     - up to 3.2 ms if not taken ahead, otherwise 0
+     - 3 ms of uplink, a restart at the start of the downlink, 89 µs of samples
+   * - Array run
+     - 2.24 ms correlation, 0.27 ms power only
+     - 12.81 ms full, with the meter (up to 9.1 ms) and its 0.7 ms decision inside it
+     - COV_CYCLES 137,445, 16,425 and 786,849
+   * - Processor arithmetic
+     - 3.39 ms correlation words and delay, 0.28 ms gain
+     - 0.23 ms power checks
+     - fw/native/count.py at 27 cycles a register access
+   * - Solve
      -
-   * - Accumulate
-     - 12.81 ms
-     - 12.81 ms
-     - COV_CYCLES, covariance testbench
-   * - Solve and step
-     - 0.65 ms (36 unknowns)
-     - 0.87 ms (40 unknowns), 0.91 ms with reader stalls
-     - SOLVER_CYCLES, solver testbench
+     - 0.87 ms (0.65 ms with the default 36 unknowns)
+     - SOLVER_CYCLES 53,163 (39,899)
    * - Generate and swap
-     - 0.33 ms
-     - 0.33 ms
-     - RTL cycle count
-   * - Processor time outside the waits
-     - 0.3 ms
-     - 0.3 ms
-     - firmware on cpu_system
-   * - Total
-     - 14.9 ms
-     - 20.3 ms
+     -
+     - 0.34 ms
+     - 20,480 cycles
+   * - Worst slot
+     - 12.7 ms
+     - 17.6 ms
      -
 
-The ordinary case leaves about 5 ms of the slot. The worst case, a confirmed check under TDD configuration 0,
-overruns the slot by about 0.3 ms with 40 unknowns and fits only with the 36 unknowns of the default layout and no
-estimate in the slot. A slot that also estimates the aligner adds two captures, a correlation run of 2.24 ms, a
-power-only run and the estimate's processor time. The firmware runs the steps one after another, and an overrun
-delays the next slot rather than cutting a step short. A deferred check ends the slot early and does not add to
-it.
+The step slot with its capture taken ahead, the ordinary case, takes 14.1 ms (14.3 ms with 40 unknowns), and a
+slot that rolls back 13.1 ms. A capture is not taken ahead when the other antenna's slot ran no accumulation (an
+estimate, a frozen or an invalid slot), and the step slot then waits for its own capture. The capture taken ahead
+starts when the meter ends, at the latest about 12.4 ms into the slot, and is done 3.2 ms later at worst, before
+the next slot begins. Every slot therefore ends within 20 ms, with 2.4 ms in hand at worst. The model's schedule
+gives the same picture from the samples that its captures and meter waited for: no slot over 20 ms on continuous
+traffic or at ten phases of the TDD frame, and at most 16.89 ms for a step slot and 11.14 ms for an estimate slot
+(runs/model-slot-schedule.md).
 
-With the interleaved check the check overlaps the accumulation, and the worst slot is the main capture after up
-to 3 ms of uplink, the accumulation, the solve, the generator and the processor time, 17.4 ms with 40 unknowns. That check runs in
-the model only (see Interleaved check).
+With FW_CONFIG.pair_check the check's captures come before the main capture, and only the first can be taken
+ahead. Under TDD configuration 0 a single pair whose accepted-tables capture and main capture both wait for the
+downlink takes 20.60 ms in the model, and a confirmed or retaken check takes more, so the pair check does not keep
+every slot within 20 ms. An overrun delays the next slot and is counted in FW_STATUS.
 
 Closed-loop result
 ~~~~~~~~~~~~~~~~~~
 
-In the model, ten slots per antenna on each of the three PA models at −12 dBFS bring the adjacent-channel power
-of the bit-exact run within 0.09 dB of the double-precision twin with the slot rules above and the two-capture
-aligner estimate (runs/model-acpr-bar.md, seeds 1 to 3), against the 0.5 dB limit. Both engines took the same
-decisions in every slot, and every step was accepted.
+In the model, ten slots per antenna on each of the three PA models at −12 dBFS, after the first estimate slot
+of each antenna, bring the adjacent-channel power of the bit-exact run within 0.12 dB of the double-precision twin
+with the interleaved check (runs/model-acpr-bar-interleaved.md, seeds 1 to 3), against the 0.5 dB limit. Both
+engines took the same decisions in every slot. The check rolled back one step of PA model 1, antenna 0 on each
+seed and one or two steps of PA model 2. With FW_CONFIG.pair_check the figures are those of runs/model-acpr-bar.md,
+0.09 dB at worst, with every step accepted. Without DPD the worse adjacent channel lies at −34.7 to −37.6 dBc on
+seed 1.
 
-.. list-table:: ACPR after ten iterations, seed 1, worse adjacent channel, antenna 0 / antenna 1 (dBc)
+.. list-table:: ACPR after ten iterations, interleaved check, worse adjacent channel, bit-exact / double (dBc)
    :header-rows: 1
 
    * - PA model
-     - Without DPD
-     - Bit-exact
-     - Double
-     - Difference (dB)
+     - Antenna
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Worst difference (dB)
    * - 0
-     - −37.51 / −37.60
-     - −76.28 / −76.44
-     - −76.32 / −76.50
-     - +0.04 / +0.05
+     - 0
+     - −76.19 / −76.21
+     - −76.44 / −76.55
+     - −76.36 / −76.41
+     - +0.12
+   * - 0
+     - 1
+     - −76.23 / −76.25
+     - −76.44 / −76.52
+     - −75.72 / −75.71
+     - +0.08
    * - 1
-     - −35.78 / −35.65
-     - −68.33 / −68.88
-     - −68.33 / −68.91
-     - +0.00 / +0.03
+     - 0
+     - −67.52 / −67.52
+     - −67.96 / −68.00
+     - −67.73 / −67.75
+     - +0.04
+   * - 1
+     - 1
+     - −68.48 / −68.48
+     - −68.41 / −68.42
+     - −66.76 / −66.79
+     - +0.03
    * - 2
-     - −34.69 / −34.81
-     - −54.93 / −54.48
-     - −54.94 / −54.48
-     - +0.01 / −0.00
+     - 0
+     - −55.35 / −55.35
+     - −54.17 / −54.17
+     - −54.95 / −54.96
+     - +0.01
+   * - 2
+     - 1
+     - −54.78 / −54.78
+     - −55.02 / −55.02
+     - −53.81 / −53.81
+     - +0.00
 
-With the earlier one-burst estimate, PA model 1, antenna 0 ended 14 dB worse than its neighbour, because a step
-that raised the normalized error from −57.8 to −55.1 dB was accepted inside the 2 dB margin. That outlier is gone
-on these seeds, but the margin that allowed it is unchanged (see Rollback check).
+With the earlier one-burst estimate and the pair check, PA model 1, antenna 0 ended 14 dB worse than its
+neighbour, because a step that raised the normalized error from −57.8 to −55.1 dB was accepted inside the 2 dB
+margin. The pair check keeps that margin (see Rollback check).
 
 Resource budget
 ---------------
@@ -1792,27 +1925,27 @@ sign-off.
    * - Gap
      - State
    * - Rollback margin
-     - The firmware and RTL run the pair check, so a step that raises the normalized error by less than 2 dB
-       is accepted. The interleaved check, which rolls back such steps down to its 0.34 dB resolution, is in the
-       model only; its meter, the actuator's bank interleave and the bank tag in the aligner are not built.
+     - The interleaved check runs in the firmware on the meter registers and passes tb/fw on the RTL core
+       against the model's meter sums, and the meter passes its own testbench against the model, but the check
+       has not run with the meter RTL at the pins (tb/top). It judges a step at the drive of its own slot, so
+       under drive that changes by 6 dB between an antenna's slots it rolls back every other step. The pair
+       check, still selectable, accepts a step that raises the normalized error by less than 2 dB.
    * - Slot budget
-     - With the pair check the worst slot (a confirmed check under TDD configuration 0, 40 unknowns) takes
-       20.3 ms from the measured cycle counts, and a slot that estimates the aligner overruns (22.2 ms at the
-       pins for a first slot, of which 4.8 ms are the estimate's arithmetic on the processor).
+     - Met with the interleaved check from the cycle counts and the model's schedule (17.6 ms worst under TDD
+       configuration 0 with 40 unknowns). At the pins only an estimate slot has run since the change (6.64 ms).
+       With FW_CONFIG.pair_check a slot can take 20.6 ms or more under TDD configuration 0.
    * - Closed loop at the pins
-     - One complete update is run and bit-exact (runs/tb-adapt.md). The ten-iteration runs are written but not
-       run, and the rollback, rank-flag, link-loss, TDD and reset cases are tested in the model and in tb/fw
-       only. Tables are compared in full from the actuators' memories, and over the host port (TABLE_READ) only at
-       the first and last eight entries of each branch and bank in the short run.
+     - One complete update was run bit-exact with the firmware of ef5afda (runs/tb-adapt.md). With the current
+       firmware the first slot of an antenna only estimates, so the one-slot line of the short list
+       (runs/model-firmware-arithmetic.md) reaches no step and no check. The ten-iteration runs are written but
+       not run. Tables are compared in full from the actuators' memories, and over the host port (TABLE_READ)
+       only at the first and last eight entries of each branch and bank in the short run.
    * - Whole-top timing
      - Before the solver, aligner and processor were in, two of four seeds of the final tree met every clock on
        grade 8 and two diverged in router2 (runs/pnr-structure.md). The whole top with every unit in uses 50 %
        of the LUTs and 146 of 156 MULT18, and its routing had not converged when this was written
        (runs/pnr-integration.md). Six domain pairs exceed their crossing bounds on the earlier runs, and grade 7
        has not been completed on the whole top.
-   * - Four-state run
-     - Icarus 13 stops with an internal assertion on member selects of the solver's arrays of packed structs, so
-       the top-level four-state run does not build.
    * - Slip recovery
      - A move of the baseband input by more than six VCO periods (8.14 ns) from the reference, such as a
        baseband that restarts on another phase of the reference, keeps the link down with the arrival alarm
