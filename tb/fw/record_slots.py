@@ -3,6 +3,7 @@
 import argparse
 import multiprocessing
 import sys
+import time
 import types
 from pathlib import Path
 
@@ -912,12 +913,13 @@ CASES["interleaved-meter-over-margin"] = (meter_margin, 1)
 
 def record(job):
     name, out = job
+    began = time.monotonic()
     CHECK["mode"] = "interleaved" if name.startswith("interleaved-") else "pairs"
     case = CASES[name]
     function, arguments = (case, ()) if callable(case) else (case[0], case[1:])
     recorder = function(*arguments)
     recorder.write(Path(out) / f"{name}.trace", recorder.adapter.thresholds)
-    return name, recorder.slot_number
+    return name, recorder.slot_number, time.monotonic() - began
 
 
 def main():
@@ -935,9 +937,11 @@ def main():
     if unknown:
         sys.exit(f"unknown cases: {unknown}")
     Path(args.out).mkdir(parents=True, exist_ok=True)
+    # the interleaved cases take longest (their meter runs), so they go first
+    names.sort(key=lambda n: not n.startswith("interleaved-"))
     with multiprocessing.Pool(args.jobs) as pool:
-        for name, slots in pool.imap_unordered(record, [(n, args.out) for n in names]):
-            print(f"recorded {name}: {slots} slots")
+        for name, slots, seconds in pool.imap_unordered(record, [(n, args.out) for n in names]):
+            print(f"recorded {name}: {slots} slots in {seconds:.1f} s")
 
 
 if __name__ == "__main__":
