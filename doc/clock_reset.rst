@@ -108,14 +108,16 @@ register, and holds the domain until it is written 0.
      - rst_n, PLL not locked, RESET.sample
      - The PA enables are cleared at once (asynchronously) and the protection logic starts again from muted,
        so it waits 100 us after all conditions are met. The frame counter is realigned to the reference. The
-       actuators output 0 until they have seen the bank level again. A running capture ends as failed. Both
-       receive FIFOs restart and the links realign their release. Lags and release settings are delivered
+       actuators output 0 until they have seen the bank level again. A running capture ends as failed, and so
+       does a running meter (end cause 2), whose interleave stops at once. Both receive FIFOs restart and the
+       links take a new release reference at their next training. Lags and release settings are delivered
        again from the control domain.
    * - adapt
      - rst_n, PLL not locked, RESET.adapt
-     - Capture control, covariance array and table generator stop. BANK and ACCEPTED keep their values
-       because they have no reset. Table writes are refused while the reset is held. Accesses to the adapt
-       register range are refused (ALARM.access_in_reset).
+     - Capture control, covariance array, solver and table generator stop. The meter's adapt side drops its
+       request, so the sample side stops the interleave within a few sample cycles, and no status is reported
+       for that run. BANK and ACCEPTED keep their values because they have no reset. Table writes are refused
+       while the reset is held. Accesses to the adapt register range are refused (ALARM.access_in_reset).
    * - bb, obs
      - rst_n, PLL not locked, RESET.bb or RESET.obs, loss of the link's own clock
      - The receiver drops alignment and requests training (bb_train_req, or STATUS.obs_train_request). For the
@@ -136,12 +138,14 @@ clock stops, and released on the same clock once the clock is back.
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
 
-A domain reset leaves its synchronizer on one net, and every unit of the actuators and links takes a
-registered copy of it at its boundary (rtl/common/reset_copy.sv in the links, the same flop written out in the
-actuator). The copy is asserted asynchronously with the domain reset and released on the next edge of the domain clock, so the domain reset itself has only a few loads
-per unit and the copy is placed with the logic it resets. Inside a receive link the link reset has one copy per
-lane, one for the alignment and one for the FIFO write side, because the synchronizer output also feeds the
-status word and is placed towards the control registers.
+A domain reset leaves its synchronizer on one net, and every unit takes a registered copy of it at its boundary
+(rtl/common/reset_copy.sv, or the same flop written out in the actuator). The copy is asserted asynchronously
+with the domain reset and released on the next edge of the domain clock, so the domain reset itself has only a
+few loads per unit and the copy is placed with the logic it resets. Inside a receive link the link reset has one
+copy per lane, one for the alignment and one for the FIFO write side, because the synchronizer output also feeds
+the status word and is placed towards the control registers. The DAC link keeps its synchronizer output for
+itself and exports a copy to the status crossing, because the shared net was placed at the control registers,
+7.3 ns from the link.
 
 .. list-table:: Registered reset copies
    :header-rows: 1
@@ -150,8 +154,8 @@ status word and is placed towards the control registers.
      - Reset
      - Copies
    * - actuator (each antenna)
-     - sample
-     - 1
+     - sample, adapt (table port)
+     - 1 each
    * - link_rx (each link)
      - sample
      - 1
@@ -159,8 +163,20 @@ status word and is placed towards the control registers.
      - link
      - one per lane, alignment, FIFO write side
    * - link_tx
+     - sample, dac (status export)
+     - 1 each
+   * - aligner
      - sample
      - 1
+   * - capture
+     - sample, adapt
+     - 1 each
+   * - meter
+     - sample, adapt
+     - 1 each
+   * - covariance array, solver, table generator, adaptation registers
+     - adapt
+     - 1 each
 
 Registers that only carry data take no reset: the actuator delay line, magnitude index pipeline, tap, multiplier
 and adder registers, the receive hold words and the FIFO read words. The specification counts samples taken
@@ -172,8 +188,11 @@ STATUS.bank_valid still rises three sample cycles after the reset, and the first
 taken. The receive link's sample_valid and the read-side reset of its FIFO are registers, so no reset reaches the
 sample data combinationally.
 
-The actuator's table write port (adaptation domain) keeps the domain reset itself, because a write in the first
-adapt cycle after the reset must be refused and a copy released one edge later would discard it instead.
+Every adaptation-domain unit, the actuators' table ports and the adaptation registers with the adapt side of the
+bus crossing included, releases on the same adapt_clk edge, one after adapt_rst. No unit can therefore issue a
+transfer to another that is still in reset, and an access in the first cycle after the reset meets every unit
+out of reset together. The configuration crossing into the adaptation domain and the alarm event crossing take
+adapt_rst itself.
 
 Frame counter
 -------------
@@ -190,9 +209,10 @@ Clock crossings
 ---------------
 
 Every crossing of the top level and the control blocks is listed here. The link blocks list their own
-(rtl/link/CROSSINGS.md). flow/crossing_bounds.tsv holds one bound per pair of domains, the tightest of the
-synchronizers below, and flow/crossing_check.py compares it with the routed delays of a nextpnr report. No crossing other than the TX frame strobe inside the DAC link is timed as
-synchronous, so every path below is a false path for nextpnr, and its bound is the synchronizer's.
+(rtl/link/CROSSINGS.md). No crossing other than the TX frame strobe inside the DAC link is timed as synchronous,
+so every path below is a false path for nextpnr, and its bound is the synchronizer's. flow/crossing_bounds.tsv
+gives each crossing its own bound, and flow/crossing_check.py holds every routed path that ends in another domain
+to it (see Routed crossings).
 
 .. list-table::
    :header-rows: 1
@@ -274,8 +294,43 @@ synchronous, so every path below is a false path for nextpnr, and its bound is t
      - sample
      - ref_clk
      - one sampling flop placed by the PLL phase, two more flops
+   * - pins
+     - ctrl
+     - rst_n into CONVERTER, DAC_ALIGNED, FW_CONFIG and the processor run bit
+     - none, asserted and released asynchronously, while ctrl_rst holds the register bus for three more ctrl_clk
+       edges
+   * - bb, obs
+     - edge clock
+     - align_word into the receive CLKDIVF (ALIGNWD)
+     - none, a pulse one link_sclk cycle wide
+   * - adapt
+     - sample
+     - meter request, with antenna, floor (32 bits) and deadline (24 bits) held while it is up
+     - sync2 inside the meter, four-phase handshake like the capture's. The sample side reads the held words two
+       or more cycles after the request level, and they stay stable until complete has crossed back.
+   * - adapt
+     - sample
+     - meter abort level
+     - sync2, held until complete crosses back
+   * - sample
+     - adapt
+     - meter complete with its end cause (2 bits held), armed, running (METER_STATUS.interleave_active)
+     - sync2 inside the meter. The cause is stable while complete is high.
+   * - sample
+     - adapt
+     - meter sum memory (LUT RAM, asynchronous read) and its read-address select
+     - none, static while read. The adapt side reads only while busy is low, at least 16 sample cycles plus the
+       complete synchronizer after the last write. Paths must stay below 16 sample periods (174 ns), and were
+       5.7 and 5.6 ns on the meter routed alone.
+   * - adapt
+     - sample
+     - host read address through the meter's sum memory into the sample-side cell register
+     - none, that register is not used while no run is on, and the first read of a run that counts comes about
+       280 cycles after its start. Routed alone, 3.6 and 3.8 ns.
 
-The capture unit's handshake is its own and does not pass through config_sync. A soft-reset bit is a level that the host
+The capture unit's and the meter's handshakes are their own and do not pass through config_sync. The meter's
+interleave is a sample-domain register, and the actuators' table lock is in the adaptation domain with their
+table ports, so neither adds a crossing. A soft-reset bit is a level that the host
 holds, so its path needs no more than the release of the receiving reset synchronizer.
 
 Multi-bit words cross only through the handshakes, which hold the data for at least two cycles of the
@@ -301,37 +356,81 @@ varies between devices, so the figure scales with it.
 Routed crossings
 ----------------
 
-The crossing check has been run on two routed designs, seed 1 of 4a4a609 and seed 2 of the first whole-top run
-(runs/signoff-crossings.md). Of 32 domain pairs, 29 are within their bounds on both. Three pairs fail, each on a
-reset path that shares its group with a tighter crossing:
+flow/crossing_check.py reads the detailed net timings of a nextpnr report and the routed netlist beside it. For
+each register or pad input, nextpnr gives the arrival time from every launching clock, which is the whole path
+from the clock edge through the LUTs in between, without setup time and without clock insertion delay. The
+check walks back through the combinational cells of the netlist to find the launching registers of each input,
+because the report names the launching clock only once per net. Every input reached from another domain is a
+crossing, and it must match a row of flow/crossing_bounds.tsv by its source and destination domains, a pattern
+of the capturing cell and port with its RTL file, and a pattern that every launching register matches. The first
+matching row holds the crossing to its bound. A crossing without a row fails, and so does a row that matches
+nothing. A LUT in front of a synchronizer is listed, because a glitch there can be sampled, except in the rows of
+held words that are decoded only after their qualifier has been synchronized. A LUT of one register (an
+inverter) is counted but not listed, because it cannot glitch.
 
-.. list-table::
+The check was run on ten routed reports of the whole top (runs/signoff-crossings.md): seeds 1 to 4 of f6a4927,
+seeds 1 and 2 of 2097c56, and seeds 1 to 3 and the grade-7 seed of 6ae359c, the tree with every unit in except
+the meter. Every crossing input matched a row and every row matched an input, and every run fails on the rows
+below.
+
+.. list-table:: Routed crossings that fail somewhere (ns)
    :header-rows: 1
 
-   * - Pair
+   * - Crossing
      - Bound
-     - 4a4a609 seed 1
-     - First run seed 2
-     - Worst path
-   * - pins to sample_clk
-     - 5.43 ns
-     - 7.035 ns
-     - 7.372 ns
-     - rst_n into a sample-domain reset synchronizer
-   * - sample_clk to dac_sclk
-     - 1.36 ns
-     - 3.187 ns
-     - 2.057 ns
-     - DAC link hold into the DAC reset synchronizer
-   * - pins to dac_sclk
-     - 8.14 ns
-     - 8.923 ns
-     - 6.126 ns
-     - rst_n into the DAC reset synchronizer
+     - f6a4927, seeds 1 to 4
+     - 2097c56, seeds 1 and 2
+     - 6ae359c, seeds 1 to 3
+     - 6ae359c, grade 7
+   * - T4 frame strobe and write start
+     - 1.356
+     - 2.310, 1.826, 1.678, 2.179
+     - 2.094, 1.407
+     - 3.248, 3.820, 3.388
+     - 3.977
+   * - rst_n into the DAC reset synchronizer
+     - 8.14
+     - 9.356, 6.280, 7.839, 8.509
+     - 5.371, 4.646
+     - 7.183, 9.243, 9.572
+     - 11.412
+   * - rst_n into the baseband link reset synchronizer
+     - 8.14
+     - 7.517, 7.678, 7.377, 8.704
+     - 6.251, 4.977
+     - 7.296, 7.352, 7.994
+     - 9.595
+   * - rst_n into the observation link reset synchronizer
+     - 8.14
+     - 7.923, 7.230, 7.180, 7.368
+     - 4.616, 4.959
+     - 9.192, 9.548, 9.163
+     - 10.436
+   * - ref_clk sampling flop
+     - 4.38
+     - 4.383, 4.176, 4.941, 3.976
+     - 2.288, 2.600
+     - 4.760, 5.143, 5.157
+     - 5.698
 
-nextpnr reports only the worst path of a group, so the frame strobe and the reference sampling path, whose
-bounds set the first two rows, stay unchecked in the whole top. The third costs at most one cycle of release
-latency, because only the first stage of a reset synchronizer sees a changing value when rst_n releases. The
-three crossing kinds above that the first version of this plan lacked (soft resets into the osc, link and DAC
-reset synchronizers, link reset status into the control domain, and the capture unit's own handshake) were found
-in these reports.
+Each run of 6ae359c has 2,142 crossing inputs (1,901 on the earlier trees). The MISO, SPI and control-level rows
+also fail on some runs, against the figures of the interface budgets (interface document, Timing budgets of the
+external interfaces), and the other 61 rows are within their bounds on every run. The frame strobe fails on
+every run, although the transmitter on its own pins meets it (0.93 to 1.18 ns), because its sample-domain flop is
+placed with its sample-domain loads, far from the DAC-domain flop that captures it (X39/Y64 against X89/Y74 on
+seed 1 of 6ae359c). Its launch and capture flops need a placement constraint that keeps them together. The rst_n
+paths cost at most one cycle of release latency, because only the first stage of a reset synchronizer sees a
+changing value.
+
+63 inputs in 23 rows have a LUT of several inputs in front of their first flop. Most of them are the OR of the
+reset sources (rst_n, PLL lock, the soft reset bit, the link hold) in front of a reset synchronizer, where a
+glitch asserts the domain reset. The others are the watchdog trip ORed with the sample reset into the PA enable
+reset, the link reset requests, a few status levels, and bb_train_req at its pad, where a glitch reaches the
+baseband. None was changed.
+
+The figures hold no clock insertion delay or skew between the clocks, which nextpnr does not report, so T4 and
+the reference sampling are checked on their data paths alone. nextpnr does not time the FIFO data in LUT RAM
+(R8, T8), the capture EBR, the PLL lock or the I/O cell delays, so the check does not cover them. Only maximum
+delays are checked, and a bus skew bound (R5 to R7) is checked through the delay of each bit. The grade-7 run
+writes no routed netlist and was checked on the netlist of grade-8 seed 1 of the same synthesis. No report has
+yet been read with the meter in.
