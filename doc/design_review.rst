@@ -75,9 +75,8 @@ First review
      - tb/link: tb_link_tx resets and strobe (112,576 ps after each of 10 resets), tb_link_rx resets, margin,
        depth, bringup and rebase (133,894 ps after each of 8 resets), and the model testbench of the random CLKDIVF
        start. tb/top: resets bb_reset_latency_a0 and dac_retrain_hold, actuator after_sample_reset_latency_a0 and
-       _a1 (464.723 ns every time, runs/tb-short.md), and the netlist run (runs/signoff-netlist.md). Whether a slip
-       recovers still depends on the arrival position (known gaps of the specification).
-     - fixed, slip recovery open
+       _a1 (464.723 ns every time, runs/tb-short.md), and the netlist run (runs/signoff-netlist.md). Slips, see F3.
+     - fixed
    * - R6
      - A sample-domain reset alone clears the bank select while bank 1 is live, so the generator later writes
        the live bank.
@@ -104,8 +103,10 @@ First review
        test_level_steps_in_every_check_pair_roll_back, test_check_capture_off_the_fitting_drive_is_retaken,
        test_check_is_deferred_twice_then_taken_at_any_level and test_step_raising_error_is_rolled_back, with the
        spread of runs/model-rollback.md. A step below the 2 dB margin is kept (runs/model-acpr-bar.md, PA model 1,
-       antenna 0).
-     - fixed in the model, margin open
+       antenna 0). With the interleaved check, which judges a step at the drive of its own slot, level steps of
+       6 dB between an antenna's slots roll back every other step (runs/model-interleaved-check-bar.md), so that
+       test runs with the pair check only.
+     - fixed with the pair check; open with the interleaved check under level steps between slots
    * - R9
      - After a rollback nothing changes, so the antenna alternates between good and bad tables.
      - medium
@@ -140,8 +141,9 @@ Second review
      - Model: test_idle_frames_toggle and test_lane_without_transition_for_16_frames_is_flagged. tb/link tb_link_rx
        frameslip, slip, stuck and training. tb/top link_faults clock_slip_recovery, clock_slip_latency,
        stuck_lane_mute, stuck_lane_pa_drop and stuck_lane_recovery, drift ppm_slip_alarm and ppm_pa_drop (runs/tb-
-       short.md).
-     - fixed, slip recovery open
+       short.md). Recovery from the slip at any arrival, see F3. A move of the data alone against an unchanged
+       clock is still not seen (tb_link_rx).
+     - fixed, data move without a clock cycle open
    * - S2
      - The rollback prediction Σ|e|² + 2μ·Re(Δᴴp) + μ²·ΔᴴRΔ uses the same linear model that produced the step.
        With the loop phase turned so the step acts in reverse, the measured error is below the prediction and a
@@ -171,9 +173,9 @@ Second review
      - high
      - The next antenna's capture runs in the free half while the current one is accumulated and solved, and
        its retries span more than one TDD period.
-     - Model: test_tdd_configuration_0_outside_a_two_millisecond_window and test_tdd_locked_slots_still_adapt. The
-       worst slot with a confirmed check takes 22.0 ms at the 3 ms solver budget (specification, Slot time budget).
-     - fixed, slot budget open
+     - Model: test_tdd_configuration_0_outside_a_two_millisecond_window and test_tdd_locked_slots_still_adapt. Slot
+       times, see F2.
+     - fixed
    * - S5
      - An adaptation-domain reset alone clears the active-bank bits and last-accepted flags, so the sample
        domain follows to a rejected or half-written bank.
@@ -212,27 +214,41 @@ Review of the built adapter
        antenna 0 accepted a step from −57.8 to −55.1 dB and ended 14 dB worse than on other seeds, because two
        89 µs captures of the same tables differ by 1 to 2.7 dB.
      - high
-     - Interleaved check: both banks alternate every 512 samples on the same traffic, and a meter binned by
-       magnitude compares their error power over 2\ :sup:`18` pairs, with a resolution of 0.34 dB at worst.
-     - runs/model-interleaved-check.md: over three PA models, three seeds and both antennas no accepted step
-       raised the error by more than 0.12 dB and no rollback dropped a gain of more than 0.15 dB;
-       tests/model/test_model_meter.py (31 tests).
-     - fixed in the model only; meter RTL and firmware open
+     - Interleaved check, the default in the model and the firmware: both banks alternate every 512 samples on
+       the same traffic, and a meter binned by magnitude compares their error power over 2\ :sup:`18` pairs, with
+       a resolution of 0.34 dB at worst. The pair check stays selectable (FW_CONFIG.pair_check).
+     - runs/model-interleaved-check-bar.md: over three PA models, three seeds and both antennas no accepted step
+       raised the error by more than 0.12 dB and no rollback dropped a gain of more than 0.15 dB.
+       tests/model/test_model_meter.py (31 tests). tb/meter: the meter RTL equal to the model's sums in 20 of 21
+       cases. fw/check.sh and tb/fw compare the firmware's meter decisions with the model's on register models
+       of METER_* (planted faults caught).
+     - fixed in the model, the firmware and the meter RTL; not yet run together at the pins
    * - F2
-     - The worst slot took 22.0 ms with the 3 ms solver budget.
+     - The worst slot took 22.0 ms with the 3 ms solver budget, and a first slot with its aligner estimate
+       took 22.2 ms at the pins.
      - medium
-     - Power-only array mode (0.267 ms), solver measured at 0.65 and 0.87 ms. With the interleaved check the
-       check overlaps the accumulation.
-     - Specification, Slot time budget, from the measured cycle counts: 20.3 ms worst with the pair check and
-       40 unknowns, 17.4 ms with the interleaved check.
-     - open
+     - A slot that estimates the aligner makes no step, and a re-estimate found during a slot is made in the
+       antenna's next slot. The interleaved meter runs inside the accumulation, and the estimate's arithmetic
+       takes 3.4 ms instead of 4.7 ms.
+     - Specification, Slot time budget: 12.7 ms for an estimate slot and 17.6 ms for a step slot under TDD
+       configuration 0 with 40 unknowns, from cycle counts. runs/model-slot-schedule.md,
+       tests/model/test_model_schedule.py (12 tests, 3 planted faults), and an estimate slot of 6.64 ms at the
+       pins (runs/model-firmware-arithmetic.md).
+     - fixed with the interleaved check (step slot times derived, not measured); open with the pair check
+       (20.6 ms under TDD configuration 0)
    * - F3
      - A one-eclk slip whose arrival crosses a sample edge leaves the baseband link down, because only one
        arrival is accepted.
      - high
-     - None yet.
-     - tb/top clock_slip cases cover slips whose arrival stays inside the margin only.
-     - open
+     - Every later training is released at the reference's phase and frame offset when its write phase lies
+       within six VCO periods and its arrival within one sample period of the reference, and anything else
+       raises the arrival alarm. The output timing does not move.
+     - tb/link slip, slipearly, slipearly3, window, window3, late, untimed and margin with their mutants
+       (54 of 54). tb/top link_faults clock_slip_* (460.655 ns after a late slip). The slip_* pin sweep of
+       tests/cases/tb_slip.list at 98b9d40 passed every slip of 1, 2 and 3 eclk at all 11 arrival points, skewed
+       and aligned (2,817 checks), and failed its 6-eclk lines (112 checks), which expect a refusal where the
+       receiver takes the move modulo a frame.
+     - fixed; a move beyond six VCO periods needs a sample-domain reset
    * - F4
      - First-cycle access after a link-domain or sample-domain reset was covered only by traffic checks.
      - medium
@@ -240,4 +256,12 @@ Review of the built adapter
        found a phase alarm raised on the first TRAINED cycle (the drift was judged against the old reference)
        and a capture start flagged refused that still ran; both are fixed.
      - tb/top reset_edges (34 checks) with a planted wrong expectation in tb_negative.list.
+     - fixed
+   * - F5
+     - With frame offset 3 the earliest accepted arrival writes 15 words before the first read, so the 16-word
+       receive FIFO overflowed at every training, even at the reference arrival (tb_link_rx resets at frame
+       offset 3 raised the slip alarm after each alignment).
+     - high
+     - Receive FIFO of 32 words. The read does not start on the pointers, so the latency does not change.
+     - tb/link slipearly3 and window3 (at most 15 of 32 words)
      - fixed
