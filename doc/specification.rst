@@ -1766,6 +1766,120 @@ With the earlier one-burst estimate and the pair check, PA model 1, antenna 0 en
 neighbour, because a step that raised the normalized error from −57.8 to −55.1 dB was accepted inside the 2 dB
 margin. The pair check keeps that margin (see Rollback check).
 
+Verification
+------------
+
+Each unit has its own testbench, which compares it with the model bit for bit, and tb/top runs dpd_top at its
+pins with the firmware on the processor. The sections below describe the testbenches of the meter and the
+firmware decisions and the release runs of the whole top. Every run named here has a planted fault or a
+corrupted input that it must catch.
+
+Meter testbench
+~~~~~~~~~~~~~~~
+
+The meter is tested alone at its ports (tb/meter/run.sh). A generator writes the pair stream that the aligner
+would deliver and takes the expected sums from the model's own meter code, run on the same pairs, so every rule
+of the interleaved check (guard, flag, window floor, x before D, stop and deadline) is the model's. The
+testbench plays pair n in the cycle that the meter's start latency gives, checks the interleave schedule on both
+antennas, the end cause and the moment the run ends, and compares all 32 bins word for word, twice, 2,000 adapt
+cycles apart.
+
+.. list-table:: tb/meter/run.sh on the meter as built (47cd122), 27 passed and 1 failed
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - 21 cases: steady traffic on both banks and both antennas, a delay of 2,047, TDD configuration 0, traffic
+       near the floor, the floor equal to a window's power and one above, low flags alone and in runs, flag
+       drops and bank glitches at the guard edges, rails and saturation, strong pairs before D, the deadline at
+       the shortest value that completes, one less, 0, 1 and with no downlink, abort, a reset of either domain in
+       mid-run with a start in the first cycle after it, starts while running
+     - 20 equal to the model. Deadline 1 fails, because the model's meter_sums raises IndexError there and
+       gives no vectors.
+   * - Both reset cases again in Icarus, four-state
+     - no output unknown once its domain is out of reset, sums equal to the model
+   * - One expected word corrupted, four faults planted in the meter (guard one short, a window equal to the
+       floor judged weak, x before D counted, pairs before D + 32 counted), and a four-state run of a copy whose
+       busy antenna has no reset
+     - all fail, as they must
+
+A complete run stops after exactly 2\ :sup:`18` counted pairs, and the meter ends 14 to 29 cycles after the last
+counted pair leaves its 256-sample delay line. The testbench drives the meter's ports alone, so the register
+rules of adapt_regs and the actuator (refused starts, the table lock, the SWAP refusal, METER_RESULT while busy)
+and the tag through the aligner's delay line are not covered by it. A run after a failure (partial sums) and
+results read during a run are not checked either.
+
+Firmware decision test
+~~~~~~~~~~~~~~~~~~~~~~
+
+The firmware image runs on cpu_system in Verilator against a register map of the engine that answers from a
+recorded trace (tb/fw/run.sh). The trace comes from the model's firmware cases, run through firmware.Adapter. For
+each antenna it holds every capture in order with its power rows (and for an estimate probe the correlation
+lags), every meter run with its sums by physical bank or its deadline, every solver flag, and the resets and link
+changes of the case. The firmware's decisions are then compared with the model's: every slot event and its
+detail, every solver start, the bank, aligner setting and array mode of every capture, the bank bits at every
+meter start, and at every slot end the bank bits, the accepted bits and the FW_STATUS words of that antenna.
+
+Each case runs with the pair check (FW_CONFIG.pair_check) and most run again with the interleaved check. The
+model's first estimate is handed to the firmware as the host's setting (FW_CONFIG.aligner_given), except in the
+cases that test the estimate of a first slot. The register map flags a capture, swap, generator start or change
+of the observation select while the meter runs. The units answer at once and the cycle counter moves ahead while
+the firmware polls STATUS, so the test checks decisions and not slot timing. A reset lands at the start of a unit
+operation, at the meter's start, at the wait for the array after the meter, or at the end of a capture taken
+ahead, and the feedback link is lost and restored only at slot boundaries.
+
+.. list-table:: tb/fw/run.sh on exports of 5b91cd2 and f6ca9ce (firmware of 65d53bc), 118 of 118
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - 112 cases, 66 with the pair check and 46 with the interleaved check (rank flag, invalid captures, TDD gaps,
+       rollbacks, confirm pairs, level and drive mismatch, deferrals, moved loop, phase window, the estimate
+       refusals, slots that only estimate, feedback lost and restored, resets at every slot stage and on a capture
+       taken ahead, λ and step-shift rules, the meter at its margin, over it and without downlink)
+     - all agree: 968 slots, 1,335 events, 338 solver starts, 1,278 capture starts and 101 meter starts
+   * - A trace with a solver flag corrupted, a meter's banks swapped in the trace, a run cut at 100,000 cycles,
+       and the firmware with the pair margin 1.54, with the meter's banks read the wrong way round and with the
+       meter margin 1.022
+     - all fail, as they must
+
+The meter's time, a meter refused at its start and a meter aborted by a feedback loss inside a slot are not
+exercised here. fw/check.sh runs the firmware natively against a register model of METER_* and covers the
+abort (a feedback loss in the middle of the meter).
+
+Release runs of the whole top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four-state run (tb/fourstate/run.sh) starts dpd_top from power-up in Icarus 13 and fails any control pin or
+unit output that is X or Z once the ctrl, sample, adapt, osc and DAC link resets have ended. It checks 28 pins
+and 136 outputs of the 18 units for 150 µs, during which the host starts a solver run and the processor. The
+testbench asserts rst_n and the PLL reset term 1 ns after time zero, because a level set at time zero gives no
+edge and the reset synchronizers would start from X. The receive links stay in reset in that run, because their
+forwarded clocks are held.
+
+.. list-table:: Release runs of the whole top
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Result
+     - Record
+   * - Four-state run, with X planted on the observation select and the solver flag as its negative run
+     - 07b888f
+     - 47 passed, 0 failed, the planted X reported
+     - runs/signoff-fourstate.md
+   * - Line coverage of the short list with the closed-loop update (tb/top/run.sh coverage)
+     - 07b888f
+     - 3,093 of 3,209 RTL lines, 96.4 % (bar 90 %), 182 checks passed
+     - runs/signoff-coverage.md
+   * - Smoke test on the synthesized netlist (tb/netlist/run.sh, start of the actuator test)
+     - 6781b77
+     - 7 of 7, 464.723 ns pin to pin (43 samples), as in the RTL
+     - runs/signoff-netlist.md
+
+None of these runs has yet been repeated with the meter, the interleaved firmware and the reference-timed
+release in the tree.
+
 Resource budget
 ---------------
 
@@ -1827,8 +1941,10 @@ save 2 EBR. The measured units (two actuators, generator, capture and array) use
 over its 1,500 LUTs once its carry cells are counted, while the three links together (2,907 LUT4 and 441 carry
 cells) stay inside 4,500.
 
-Every out-of-context run cleared its clocks with a third in hand (123 MHz for the sample clock, 82 MHz for the
-adaptation clock, 164 MHz for link_sclk) on all seeds:
+The out-of-context runs aim at a third above each clock (123 MHz for the sample clock, 82 MHz for the adaptation
+clock, 164 MHz for link_sclk). Every unit clears that target on every seed except the two receivers with the
+reference-timed release, which miss 164.04 MHz on link_sclk on three of their six seeds (161.32 MHz at worst,
+1.7 % under):
 
 .. list-table:: Out-of-context Fmax, grade 8
    :header-rows: 1
@@ -1853,10 +1969,18 @@ adaptation clock, 164 MHz for link_sclk) on all seeds:
      - 182.0 to 183.6 MHz, seeds 1 to 3
      - 171.1 to 180.5 MHz (adapt)
      - runs/ooc-covariance-grade8.md
-   * - Baseband receiver on its own pins
-     -
-     - 169.5 to 173.0 MHz (link_sclk), seeds 1 to 3
-     - runs/ooc-link-grade8.md
+   * - Baseband receiver on its own pins, reference-timed release
+     - 178.5 to 185.8 MHz
+     - 162.92, 163.91 and 164.26 MHz (link_sclk), seeds 1 to 3
+     - tb/link/timing.sh rx on the receiver of 8dab49b (before it, 169.5 to 173.0 MHz in runs/ooc-link-grade8.md)
+   * - Observation receiver on its bank 7 pins, behind the edge clock bridge
+     - 199.6 to 210.7 MHz
+     - 185.70, 167.84 and 161.32 MHz (link_sclk), seeds 1 to 3
+     - tb/link/timing.sh obs at e34b62b
+   * - Interleaved meter, window power in LUTs
+     - 155.2 and 158.1 MHz, seeds 1 and 2
+     - 187.8 and 187.2 MHz (adapt)
+     - tb/meter/ooc.sh at 47cd122
    * - DAC transmitter on its own pins
      - 236.5 to 259.3 MHz
      - 246.4 to 280.3 MHz (dac_sclk), seeds 1 to 3
