@@ -7,7 +7,9 @@ antenna and leave on a 12-lane DAC link. A 6-lane observation link brings back t
 observation switch selects. One adapter serves both antennas in turn with one 20 ms slot each, and each antenna
 is updated once in 40 ms. In a slot it captures 8,192 samples of the actuator input and the aligned feedback,
 accumulates the Gram matrix and the error cross-correlation, solves the damped normal equations, and writes new
-gain tables into the shadow bank of the antenna's actuator, which then swaps banks without a glitch.
+gain tables into the shadow bank of the antenna's actuator, which then swaps banks without a glitch. In the
+antenna's next slot a meter compares the error power of the new and the accepted tables on the same traffic, with
+the actuator alternating between its banks, and a step that raised the error is rolled back.
 
 The device is an LFE5U-85F, grade 8, in CABGA756. Every unit is written in RTL, and the RV32I control processor
 runs our own C firmware (fw/). The bit-exact Python model (model/dpd) defines every datapath and every firmware
@@ -41,6 +43,10 @@ clocks, resets and crossings in the clock and reset plan (doc/clock_reset.rst).
      - sample, adapt
      - rtl/adapt/capture.sv
      - model/dpd/fixed.py, firmware.py
+   * - Interleaved meter
+     - sample, adapt
+     - rtl/adapt/meter.sv
+     - model/dpd/firmware.py (meter_sums)
    * - Covariance array
      - adapt
      - rtl/adapt/covariance.sv
@@ -1915,6 +1921,10 @@ the word widths above.
      - 9,000 / 6 / 28
      - 8,900 / 10 / 48, 9,837 FF, 32 RAMW (with the power-only and correlation modes)
      - runs/ooc-covariance-grade8.md, out of context at e971fcb
+   * - Interleaved meter
+     - not estimated
+     - 3,472 / 2 / 2, 1,749 FF, 38 RAMW (window power in LUTs)
+     - tb/meter/ooc.sh at 47cd122, out of context
    * - Solver and step
      - 7,000 / 8 / 8
      - 9,042 LUT4 and 1,539 CCU2C (13,076 logic cells) / 8 / 18, 7,988 FF, 56 RAMW
@@ -1929,12 +1939,14 @@ the word widths above.
      - runs/ooc-cpu-grade8.md, out of context
    * - Total
      - 44,500 / 127 / 112
-     - 42,414 TRELLIS_COMB / 130 / 146, 31,317 FF, every unit in
-     - whole top at f681f6e placed on grade 8 (runs/pnr-integration.md)
+     - 42,414 TRELLIS_COMB / 130 / 146, 31,317 FF, every unit in but the meter. With the meter, synthesis
+       gives 29,040 LUT4 and 6,829 CCU2C / 132 / 148, 33,525 FF.
+     - whole top at f681f6e placed on grade 8 (runs/pnr-integration.md), flow/synth.sh at 364e9df
 
 The word widths move the multiplier count above the estimate: 64 in the actuators, 12 in the aligner, 2 for the
-capture window power, 48 in the array, 18 in the solver and 2 in the generator make 146 of the device's 156,
-which is what the whole top maps. Any further width must go into LUTs. The array holds 10 EBR against the 6 of the estimate, 2 for its ψ ROM and 8 for
+capture window power, 48 in the array, 18 in the solver, 2 in the generator and 2 for the meter's \|e\|² make 148
+of the device's 156, which is what the whole top maps. The meter builds its window power in LUTs to stay at two
+multipliers, and any further width must go into LUTs as well. The array holds 10 EBR against the 6 of the estimate, 2 for its ψ ROM and 8 for
 the 960 results of 132 bits, and the generator 2 for its own ψ ROM. Sharing one ROM through a read port would
 save 2 EBR. The measured units (two actuators, generator, capture and array) use 19,690 LUTs, 108 EBR and
 116 MULT18 together, against 23,500 LUTs, 102 EBR and 94 MULT18 estimated for them. The baseband receiver is
@@ -1989,8 +2001,9 @@ reference-timed release, which miss 164.04 MHz on link_sclk on three of their si
 On grade 7 one seed each gives 115.1 MHz for the array and 129.1 MHz (adapt) and 161.2 MHz (sample) for the
 capture (runs/ooc-covariance-grade8.md).
 
-The whole top does not meet its clocks yet. The latest routed runs (runs/pnr-a839cdc.md) use the RTL of a839cdc,
-place the actuators with the floorplan and route with router2.
+The whole top does not meet its clocks yet. The latest routed runs with a run record of their clocks
+(runs/pnr-a839cdc.md) use the RTL of a839cdc, place the actuators with the floorplan and route with router2.
+Later trees routed as well (see Known gaps), but their clock figures are not recorded.
 
 .. list-table:: Whole top, grade 8, actuator floorplan, router2, RTL of a839cdc
    :header-rows: 1
@@ -2034,8 +2047,9 @@ place the actuators with the floorplan and route with router2.
 No hold failure is reported, and the bitstream packs on both seeds. The earlier attempts are kept in their run
 records: 74.0 MHz on sample_clk without multiplier registers or floorplan (runs/pnr-4a4a609.md), 87.34 MHz with
 both (runs/pnr-floorplan.md), 81.24 MHz with per-branch lag registers and a one-hot select that did not route
-(runs/pnr-floorplan.md, runs/pnr-a839cdc.md). The crossing check fails four pairs on these runs, see the clock and
-reset plan.
+(runs/pnr-floorplan.md, runs/pnr-a839cdc.md). The crossing check of one bound per domain pair failed four pairs
+on these runs (runs/pnr-a839cdc.md). The per-crossing check of the later runs is in the clock and reset plan,
+section Routed crossings.
 
 Known gaps
 ----------
@@ -2066,10 +2080,11 @@ sign-off.
        only at the first and last eight entries of each branch and bank in the short run.
    * - Whole-top timing
      - Before the solver, aligner and processor were in, two of four seeds of the final tree met every clock on
-       grade 8 and two diverged in router2 (runs/pnr-structure.md). The whole top with every unit in uses 50 %
-       of the LUTs and 146 of 156 MULT18, and its routing had not converged when this was written
-       (runs/pnr-integration.md). Six domain pairs exceed their crossing bounds on the earlier runs, and grade 7
-       has not been completed on the whole top.
+       grade 8 and two diverged in router2 (runs/pnr-structure.md). With every unit in but the meter, seeds 1 to
+       3 and the grade-7 seed of 6ae359c routed and were read by the crossing check (runs/signoff-crossings.md),
+       seed 4 diverged, and no run record gives their clock figures yet. The frame strobe (T4), rst_n into the DAC
+       and link reset synchronizers and the reference path exceed their crossing bounds on those runs. No routed
+       run with the meter exists.
    * - Slip recovery
      - A move of the baseband input by more than six VCO periods (8.14 ns) from the reference, such as a
        baseband that restarts on another phase of the reference, keeps the link down with the arrival alarm
