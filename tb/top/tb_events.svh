@@ -363,7 +363,8 @@
 
   task automatic turn_loop(input bit on);
     void'(tb_pa_set(pa[0], "loop_phase", turn_phase + (on ? 35.0 : 0.0)));
-    loop_note($sformatf("loop phase of antenna 0 %s", on ? "turned by 35 degrees" : "back"));
+    if (on) loop_note("loop phase of antenna 0 turned by 35 degrees");
+    else loop_note("loop phase of antenna 0 turned back");
   endtask
 
   always @(posedge dut.adapt_clk)
