@@ -504,10 +504,12 @@ alone does. In short:
      - host sets DAC_ALIGNED after reading the DAC, then 100 µs hold
    * - sample
      - PA enables cleared at once, frame counter realigned, actuator outputs zero until the bank level has been
-       seen again, running capture ends as failed (cause 2), receive FIFOs restart
+       seen again, running capture and meter end as failed (cause 2), receive FIFOs restart and take a new
+       release reference
      - protection holds 100 µs after all conditions have cleared. Configuration words are delivered again.
    * - adapt
-     - capture control, covariance array and table generator stop, running slot aborted
+     - capture control, covariance array, solver, table generator and the meter's adapt side stop (the meter's
+       interleave ends within a few sample cycles), running slot aborted
      - BANK and ACCEPTED keep their values (no reset). The firmware keeps the coefficients, λ, the step shift
        and a pending check.
    * - ctrl
@@ -540,6 +542,11 @@ reset only aborts the running slot.
    * - Covariance start (covariance.start_ready)
      - adapt
      - not ready in reset and in the first cycle after it
+   * - Meter start (meter.start_ready)
+     - sample or adapt
+     - not ready until the sample side is armed again after it has seen the request low, as for the capture. A
+       start offered from the first adapt cycle after a sample-domain reset is taken 3 cycles later, and after an
+       adaptation-domain reset 2 cycles later (tb/meter, reset-then-start and adapt-reset-then-start).
    * - Capture readback (capture.host_read_ready)
      - adapt
      - not ready in reset and in the first cycle after it, nor while the array reads
