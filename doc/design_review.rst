@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding
-below is a concrete case that broke the plan, with the change we made and the test or run that covers it. The
-second table holds cases found later by reading the plan again. The status column says what the current
-design does with the case. "Fixed in the model" means that the rule is in the model and in the firmware, whose
-decisions tb/fw compares with the model's on the RTL core, and an open part is also listed under known gaps in
-the specification.
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below
+is a concrete case that broke the plan, with the change we made and the test or run that covers it. The second
+table holds cases found later by reading the plan again, and the third cases found in the built design. The status
+column says what the current design does with the case. "Fixed in the model" means that the rule is in the model
+and in the firmware, whose decisions tb/fw compares with the model's on the RTL core, and an open part is also
+listed under known gaps in the specification.
 
 First review
 ------------
@@ -196,8 +196,8 @@ Second review
        tb_link_tx mute and request.
      - fixed
 
-Review of the built adapter
----------------------------
+Review of the built design
+--------------------------
 
 .. list-table::
    :header-rows: 1

@@ -1253,7 +1253,7 @@ antenna to the next, a step fitted at the high level can raise the error at the 
 rolled back, although it lowers the error summed over both levels. With drive alternating like this, every other
 step is kept (runs/model-interleaved-check-bar.md). The pair check's level match defers such a check instead.
 With the slot order above, the bar of the ten-iteration loop is unchanged: no accepted step raised the error by
-more than 0.12 dB, and the eleven rollbacks discarded true changes of −0.15 to +0.06 dB
+more than 0.12 dB, and the rollbacks discarded true changes of −0.15 to +0.06 dB
 (runs/model-interleaved-check-bar.md).
 
 Meter
