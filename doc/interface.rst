@@ -915,8 +915,8 @@ The cases below are those where an access meets hardware activity or a reset.
    * - Meter start while the meter, a capture or the generator runs, or without adapt_enable
      - refused, METER_STATUS.start_refused
    * - Table write or SWAP of the antenna that the meter interleaves
-     - refused (TABLE_REFUSED or GENERATOR.refused, ALARM.swap_refused) until METER_STATUS.busy falls, which
-       is 16 sample cycles after the interleave has stopped. The other antenna is served.
+     - refused (TABLE_REFUSED or GENERATOR.refused, ALARM.swap_refused) until METER_STATUS.busy falls, 16 sample
+       cycles and the end report's synchronizer after the interleave has stopped. The other antenna is served.
    * - Capture start while the meter runs
      - accepted, and the capture holds interleaved traffic. The firmware orders the two.
    * - Meter start for the antenna that CONTROL.obs_select does not name
