@@ -397,7 +397,8 @@ Banks and tables
      - adapt
      - W1P
      - 0
-     - [1:0] toggle the active bank of the antenna
+     - [1:0] toggle the active bank of the antenna. A bit is refused (ALARM.swap_refused) while the generator
+       writes that antenna's shadow bank or the meter interleaves it.
    * - 0x000308
      - ACCEPTED
      - adapt
