@@ -235,8 +235,10 @@ FIFO depth.
   (three VCO periods) is accepted at any arrival, also when the new training picks the neighbouring DELAYF eye
   and the take moves by another eclk (six in all).
 * Moves are seen modulo one frame (24 VCO periods, 32.55 ns), because the vernier and the arrival phase both
-  repeat every frame. A late move of 18 VCO periods is therefore taken as an early move of six and released,
-  with the latency from the input changed by the reduced move.
+  repeat every frame. A late move of 18 VCO periods (six eclk) is therefore taken as an early move of six and
+  released, and the DAC words then leave one frame later than before the move (the latency from the moved input
+  becomes 472.862 ns instead of 464.723 ns). An early move of six eclk comes back one frame earlier (456.585 ns).
+  The receiver cannot tell these moves from short ones without a frame count on the link.
 * The FIFO holds the words from the first write to the first read. The earliest accepted arrival with frame
   offset 3 fills it to 15 words in tb_link_rx, which leaves 17 of 32. With 16 words, frame offset 3 overflowed at
   every training, even at the reference arrival. The depth does not change the latency, because the read does
@@ -2096,7 +2098,8 @@ sign-off.
      - A move of the baseband input by more than six VCO periods (8.14 ns) from the reference, such as a
        baseband that restarts on another phase of the reference, keeps the link down with the arrival alarm
        until the sample domain is reset. The firmware does not reset it, so the host must. Between five and eight
-       VCO periods the vernier's reading decides. A move of the data alone against an unchanged forwarded clock
+       VCO periods the vernier's reading decides. A move of 18 to 23 VCO periods either way is taken modulo a
+       frame and released, and the DAC output then runs one frame (32.55 ns) later or earlier than before. A move of the data alone against an unchanged forwarded clock
        is not seen by any check, and scrambled samples reach the actuator (tb_link_rx, a two-bit data move
        without a clock cycle, 240 inconsistent words and no alarm).
    * - Receive gearing
