@@ -248,7 +248,8 @@ Review of the built design
        tests/cases/tb_slip.list at 98b9d40 passed every slip of 1, 2 and 3 eclk at all 11 arrival points, skewed
        and aligned (2,817 checks), and failed its 6-eclk lines (112 checks), which expect a refusal where the
        receiver takes the move modulo a frame.
-     - fixed; a move beyond six VCO periods needs a sample-domain reset
+     - fixed for moves within six VCO periods; a larger move needs a sample-domain reset, and a six-eclk move
+       comes back one frame off (open)
    * - F4
      - First-cycle access after a link-domain or sample-domain reset was covered only by traffic checks.
      - medium
