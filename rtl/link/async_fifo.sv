@@ -5,6 +5,7 @@ module async_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
+  input  logic             wr_slot,
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
@@ -36,8 +37,10 @@ module async_fifo #(
 
   assign wr_gray_next = wr_en && !wr_full ? to_gray(wr_binary + 1'b1) : wr_gray;
 
+  // The RAM takes wr_data in every cycle of wr_slot, which must cover wr_en, so that a late wr_en only reaches the
+  // pointers. A slot without wr_en writes the word the pointer has not passed yet, which the reader cannot see.
   always_ff @(posedge wr_clk)
-    if (wr_en && !wr_full) memory[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+    if (wr_slot && !wr_full) memory[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
 
   always_ff @(posedge wr_clk or posedge wr_rst)
     if (wr_rst) begin

@@ -138,8 +138,8 @@ module link_rx #(
 
   // Frame to sample words: s0 is written with the frame, s1 and s2 in the next two cycles.
   // The first data frame is the one that ends training, and every frame after it is written.
-  // The write enable is three LUT levels from registers (the training flags, take, writing, the registered
-  // pending flag and the FIFO's registered full flag), so it needs no pipeline stage and adds no latency.
+  // The write enable of the pointers is three LUT levels from registers (the training flags, take, writing, the
+  // registered pending flag and the FIFO's registered full flag), so it needs no pipeline stage and adds no latency.
   logic [WIDTH-1:0] word [3];
   logic [WIDTH-1:0] held [2];
   logic [1:0]       pending;
@@ -192,8 +192,11 @@ module link_rx #(
   logic empty;
   logic underflow;
 
+  // The RAM is written on every take and the two words after a frame, and only the pointer waits for the training
+  // flags, which come from every lane across the bank and would otherwise drive the write enable of all 32 words.
   async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(5)) buffer (
-    .wr_clk(sclk), .wr_rst(write_rst || !trained), .wr_en(write), .wr_data(write_data),
+    .wr_clk(sclk), .wr_rst(write_rst || !trained), .wr_slot(take || pending_any), .wr_en(write),
+    .wr_data(write_data),
     .wr_full(), .wr_overflow(overflow),
     .rd_clk(sample_clk), .rd_rst(read_hold), .rd_en(read), .rd_data(sample_data),
     .rd_empty(empty), .rd_underflow(underflow)

@@ -207,7 +207,7 @@ module link_tx #(
   logic        underflow;
 
   async_fifo #(.WIDTH(64), .DEPTH_LOG2(4)) buffer (
-    .wr_clk(sample_clk), .wr_rst(local_rst || !writing), .wr_en(writing), .wr_data(write_data),
+    .wr_clk(sample_clk), .wr_rst(local_rst || !writing), .wr_slot(writing), .wr_en(writing), .wr_data(write_data),
     .wr_full(), .wr_overflow(overflow),
     .rd_clk(dac_sclk), .rd_rst(tx_rst || !captured[1]), .rd_en(read), .rd_data(read_data),
     .rd_empty(), .rd_underflow(underflow)

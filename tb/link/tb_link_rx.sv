@@ -219,9 +219,10 @@ module tb_link_rx;
     aligned_time = $time;
   end
 
-  always @(aligned) $display("%0t aligned %b (arrival %0d, release %0d, link phase %0d, write phase %0d, reference %0d, take %0d)",
-                             $time, aligned, arrival_phase, release_phase, link_phase, dut.position,
-                             dut.reference_position, dut.align.take_phase);
+  always @(aligned)
+    $display("%0t aligned %b (arrival %0d, release %0d, link phase %0d, write phase %0d, reference %0d, take %0d)",
+             $time, aligned, arrival_phase, release_phase, link_phase, dut.position, dut.reference_position,
+             dut.align.take_phase);
 
   task automatic fail(input string message);
     errors++;
@@ -424,13 +425,13 @@ module tb_link_rx;
           if (alarm_count[0] > 0 || alarm_count[2] > 0)
             fail($sformatf("move %0d ps: margin or slip alarm", move));
         end
-        $display("%0d released (%0d on another arrival phase), %0d refused late, %0d refused early, FIFO fill %0d words at most",
-                 accepted, crossed, refused_late, refused_early, peak_fill);
+        $display("%0d released (%0d on another arrival phase), %0d refused late, %0d refused early, %s %0d words",
+                 accepted, crossed, refused_late, refused_early, "FIFO fill at most", peak_fill);
         if (crossed == 0) fail("no release on another arrival phase than the reference");
         if (refused_late == 0 || refused_early == 0) fail("no refusal on one side");
         if (!(&edge_released) || !(&edge_refused))
-          fail($sformatf("margin edges not all seen: released at -6 %b, +6 %b, refused at -7 %b, +7 %b", edge_released[0],
-                         edge_released[1], edge_refused[0], edge_refused[1]));
+          fail($sformatf("margin edges not all seen: released at -6 %b, +6 %b, refused at -7 %b, +7 %b",
+                         edge_released[0], edge_released[1], edge_refused[0], edge_refused[1]));
       end
 
       "stuck": begin
