@@ -1963,9 +1963,9 @@ over its 1,500 LUTs once its carry cells are counted, while the three links toge
 cells) stay inside 4,500.
 
 The out-of-context runs aim at a third above each clock (123 MHz for the sample clock, 82 MHz for the adaptation
-clock, 164 MHz for link_sclk). Every unit clears that target on every seed except the two receivers with the
-reference-timed release, which miss 164.04 MHz on link_sclk on three of their six seeds (161.32 MHz at worst,
-1.7 % under):
+clock, 164 MHz for link_sclk). Every unit clears that target on every seed except the baseband receiver with
+the reference-timed release, which misses 164.04 MHz on link_sclk on two of three seeds (158.96 MHz at worst,
+3.1 % under):
 
 .. list-table:: Out-of-context Fmax, grade 8
    :header-rows: 1
@@ -1991,13 +1991,13 @@ reference-timed release, which miss 164.04 MHz on link_sclk on three of their si
      - 171.1 to 180.5 MHz (adapt)
      - runs/ooc-covariance-grade8.md
    * - Baseband receiver on its own pins, reference-timed release
-     - 178.5 to 185.8 MHz
-     - 162.92, 163.91 and 164.26 MHz (link_sclk), seeds 1 to 3
-     - tb/link/timing.sh rx on the receiver of 8dab49b (before it, 169.5 to 173.0 MHz in runs/ooc-link-grade8.md)
+     - 180.96 to 194.78 MHz
+     - 163.91, 158.96 and 165.34 MHz (link_sclk), seeds 1 to 3
+     - tb/link/timing.sh rx at d5b0b18 (before the release change, 169.5 to 173.0 MHz in runs/ooc-link-grade8.md)
    * - Observation receiver on its bank 7 pins, behind the edge clock bridge
-     - 199.6 to 210.7 MHz
-     - 185.70, 167.84 and 161.32 MHz (link_sclk), seeds 1 to 3
-     - tb/link/timing.sh obs at e34b62b
+     - 190.08 to 205.42 MHz
+     - 168.89, 164.61 and 164.04 MHz (link_sclk), seeds 1 to 3
+     - tb/link/timing.sh obs at d5b0b18
    * - Interleaved meter, window power in LUTs
      - 155.2 and 158.1 MHz, seeds 1 and 2
      - 187.8 and 187.2 MHz (adapt)
