@@ -184,7 +184,7 @@ The first training after a sample-domain reset is released at the programmed rel
 number of whole frames (BB_RELEASE and OBS_RELEASE, frame offset 0 to 3), and only if its arrival is exactly one
 sample period ahead of the release edge. An arrival at either other phase raises the margin alarm and retrains.
 The training that is released becomes the reference. Its release phase and frame offset, lane 0's receive depth
-and its write phase (below) are kept until the next sample-domain reset, and a later write of BB_RELEASE has no
+and its write phase (below) are kept until the next sample-domain reset, and a later write of the release has no
 effect until then.
 
 Every later training is released at the reference's release phase and frame offset. Its arrival may lie one
