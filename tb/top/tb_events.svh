@@ -470,13 +470,14 @@
 
   // feedback loss
 
+  // Frozen bits of both antennas; while frozen, both antennas must also be on their accepted banks
   task automatic frozen_state(input string name, input bit want_frozen);
     logic [31:0] state [2];
     logic [1:0] bank, accepted;
     fw_read(0, FW_STATE, state[0]);
     fw_read(1, FW_STATE, state[1]);
     banks(bank, accepted);
-    check(state[0][0] == want_frozen && state[1][0] == want_frozen && bank == accepted, name,
+    check(state[0][0] == want_frozen && state[1][0] == want_frozen && (!want_frozen || bank == accepted), name,
           $sformatf("FW_STATUS state %h and %h, BANK %b ACCEPTED %b", state[0], state[1], bank, accepted));
   endtask
 
