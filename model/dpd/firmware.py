@@ -568,7 +568,7 @@ class Adapter:
             valid = np.convolve(good, kernel)[2:2 + len(good)]
 
             # whole windows only, and the last two pairs wait for their look-ahead
-            limit = (len(x_cap) - 2) // width * width
+            limit = max(0, (len(x_cap) - 2) // width * width)
             words = x_cap_int(x_cap[:limit])
             strong = np.repeat((words * words).sum(axis=1).reshape(-1, width).sum(axis=1) >= t.window_floor, width)
             keep_new = (ones[:limit] == span) & (valid[:limit] == span) & strong

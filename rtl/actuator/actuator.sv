@@ -55,7 +55,7 @@ module actuator (
 
   // sample delay line and its marks
   logic [31:0]            sample_line [LINE_LENGTH];
-  logic [LINE_LENGTH-1:1] marked;
+  logic [7:1]             marked;
 
   always_ff @(posedge clk)
     for (int k = 0; k < LINE_LENGTH; k++)
@@ -64,7 +64,7 @@ module actuator (
 
   always_ff @(posedge clk)
     if (local_rst) marked <= '0;
-    else           marked <= {marked[LINE_LENGTH-2:1], 1'b1};
+    else           marked <= {marked[6:1], 1'b1};
 
   // magnitude index and its delay line
   // index_line[k] belongs to the sample at sample_line[INDEX_DELAY + k]. The CORDIC runs without reset,
@@ -183,17 +183,11 @@ module actuator (
   logic signed [34:0] branch_re [BRANCHES];
   logic signed [34:0] branch_im [BRANCHES];
 
-  // Candidate taps and marks, indexed by the lag alone so that no adder lies in the select
+  // Candidate taps, indexed by the lag alone so that no adder lies in the select
   logic [31:0] tap_candidate [8];
-  logic [7:0]  tap_marked;
-  logic [7:0]  index_marked;
 
   always_comb
-    for (int k = 0; k < 8; k++) begin
-      tap_candidate[k] = sample_line[TAP_OFFSET + k];
-      tap_marked[k]    = marked[TAP_OFFSET + k];
-      index_marked[k]  = marked[INDEX_DELAY + k];
-    end
+    for (int k = 0; k < 8; k++) tap_candidate[k] = sample_line[TAP_OFFSET + k];
 
   for (genvar b = 0; b < BRANCHES; b++) begin : branch
     logic [2:0]  signal_lag_here;
@@ -201,6 +195,22 @@ module actuator (
     logic [31:0] tap;
     logic [8:0]  index;
     logic        write_here;
+    logic [7:0]  tap_marked;
+    logic [7:0]  index_marked;
+
+    // Each branch keeps its own copy of the marks, since the index select goes straight into the table's read
+    // address and one shared mark register reached all eight tables on the routed die.
+    logic [LINE_LENGTH-1:1] marked_here;
+
+    (* keep *) always_ff @(posedge clk)
+      if (local_rst) marked_here <= '0;
+      else           marked_here <= {marked_here[LINE_LENGTH-2:1], 1'b1};
+
+    always_comb
+      for (int k = 0; k < 8; k++) begin
+        tap_marked[k]   = marked_here[TAP_OFFSET + k];
+        index_marked[k] = marked_here[INDEX_DELAY + k];
+      end
 
     // Each branch keeps its own lags, so a lag bit from the configuration crossing has one load here and the
     // select nets stay inside the branch. A lag change takes effect one sample later.

@@ -4,9 +4,11 @@
     check_loop.py RUN_FOLDER [--corrupt]
 
 The model's firmware (dpd.firmware.Adapter) takes every capture that the RTL took, in the RTL's order, in place
-of its own plant, so it makes its decisions on the same data. Each antenna's first slot estimates its aligner, as
-the firmware's does. After each slot the aligner settings, banks, accepted flags, lambda, step shift, both banks'
-coefficients and both banks' tables of both antennas must equal what the testbench read from the RTL.
+of its own plant, and the meter sums that the RTL reported in the slot, so it makes its decisions on the same
+data. Each antenna's first slot estimates its aligner, as the firmware's does, unless the host gave the setting
+(FW_CONFIG.aligner_given, read from the first dump). After each slot the aligner settings, banks, accepted flags,
+lambda, step shift, both banks' coefficients and both banks' tables of both antennas must equal what the
+testbench read from the RTL.
 """
 import argparse
 import pathlib
@@ -19,7 +21,7 @@ from check_capture import report
 import check_capture
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
-from dpd import firmware, fixed  # noqa: E402
+from dpd import aligner, firmware, fixed  # noqa: E402
 from dpd.engine import FixedEngine  # noqa: E402
 
 def signed(value, bits):
@@ -61,7 +63,7 @@ def read_state(path):
     state = {"status": {}, "align": {}, "coefficients": {}, "tables": {}}
     for line in path.read_text().splitlines():
         field = line.split()
-        if field[0] in ("bank", "accepted"):
+        if field[0] in ("bank", "accepted", "config"):
             state[field[0]] = int(field[1], 16)
         elif field[0] == "status":
             state["status"][int(field[1])] = [int(word, 16) for word in field[2:]]
@@ -70,6 +72,14 @@ def read_state(path):
         elif field[0] == "coefficients":
             words = [signed(int(word, 16), 32) for word in field[3:]]
             state["coefficients"][(int(field[1]), int(field[2]))] = list(zip(words[0::2], words[1::2]))
+        elif field[0] == "meter":
+            words = [int(word, 16) for word in field[1:]]
+            if len(words) != 2 + 2 * 16 * 3:
+                raise ValueError(f"{path}: meter line with {len(words)} words")
+            sums = words[2:]
+            state["meter"] = {"control": words[0], "status": words[1],
+                              "banks": [[(sums[48 * bank + 3 * j] | sums[48 * bank + 3 * j + 1] << 32,
+                                          sums[48 * bank + 3 * j + 2]) for j in range(16)] for bank in range(2)]}
         elif field[0] == "table":
             words = [int(word, 16) for word in field[3:]]
             state["tables"][(int(field[1]), int(field[2]))] = words
@@ -81,8 +91,9 @@ def read_state(path):
 class ReplayAdapter(firmware.Adapter):
     """The model's slot rules fed with the RTL's captures instead of a plant."""
 
-    def __init__(self, engine, captures):
-        super().__init__(engine, plant=None)
+    def __init__(self, engine, captures, alignment=None):
+        super().__init__(engine, plant=None, alignment=alignment)
+        self.slot_state = {}
         self.queue = {0: [], 1: []}
         for antenna, capture in captures:
             self.queue[antenna].append(capture)
@@ -91,6 +102,19 @@ class ReplayAdapter(firmware.Adapter):
         if not self.queue[antenna]:
             raise LookupError(f"the model wants a capture of antenna {antenna} that the RTL did not take")
         return self.queue[antenna].pop(0)
+
+    def meter_sums(self, antenna, new_tables, old_tables):
+        """The sums that the RTL meter reported in this slot, as [accepted bank, active bank]."""
+        meter = self.slot_state.get("meter")
+        if meter is None:
+            raise LookupError("the model wants a meter run that the state dump does not have")
+        if (meter["control"] >> 1) & 1 != antenna or not (meter["status"] >> 1) & 1:
+            if (meter["status"] >> 2) & 1:
+                return None
+            raise LookupError(f"the model wants a meter run of antenna {antenna}, the RTL's METER_CONTROL "
+                              f"{meter['control']:08x} METER_STATUS {meter['status']:08x}")
+        state = self.states[antenna]
+        return [meter["banks"][state.accepted], meter["banks"][state.active]]
 
 
 def compare(adapter, state, name, corrupt):
@@ -148,10 +172,20 @@ def main():
     except LookupError as fault:
         report(False, "loop_events", str(fault))
         return
-    adapter = ReplayAdapter(FixedEngine(), captures)
+    # FW_CONFIG.aligner_given: the model starts from the ALIGN_* words that the host wrote before the first slot
+    first = read_state(states[0])
+    alignment = None
+    if first.get("config", 0) & 1:
+        alignment = []
+        for antenna in range(2):
+            delay_word, gain_i, gain_q = first["align"][antenna]
+            alignment.append(aligner.Setting(delay_word & 0x7FF, (delay_word >> 16) & 0x1F,
+                                             (signed(gain_i, 18), signed(gain_q, 18))))
+    adapter = ReplayAdapter(FixedEngine(), captures, alignment)
     try:
         for slot in range(1, len(states)):
             antenna = (slot - 1) % 2
+            adapter.slot_state = read_state(states[slot])
             record = adapter.slot(antenna)
             compare(adapter, read_state(states[slot]), f"loop_slot_{slot}",
                     args.corrupt and slot == 1)

@@ -3,6 +3,9 @@
   localparam logic [23:0] REG_CPU_CONTROL = 24'h000020;
   localparam logic [23:0] REG_CPU_STATUS  = 24'h000024;
   localparam logic [23:0] REG_CPU_PC      = 24'h000028;
+  localparam logic [23:0] REG_FIRMWARE_CONFIG = 24'h00002C;
+  localparam logic [23:0] REG_METER       = 24'h000410;
+  localparam logic [23:0] REG_METER_SUMS  = 24'h160000;
   localparam logic [23:0] REG_SOLVER      = 24'h000330;
   localparam logic [23:0] REG_ALIGN       = 24'h000700;
   localparam logic [23:0] REG_FW_STATUS   = 24'h000A00;
@@ -108,6 +111,21 @@
     $fdisplay(file, "bank %h", value);
     reg_read(REG_ACCEPTED, value);
     $fdisplay(file, "accepted %h", value);
+    reg_read(REG_FIRMWARE_CONFIG, value);
+    $fdisplay(file, "config %h", value);
+
+    // meter: METER_CONTROL, METER_STATUS, then Se low, Se high and count of bins 0 to 15 of banks 0 and 1
+    $fwrite(file, "meter");
+    reg_read(REG_METER, value);
+    $fwrite(file, " %h", value);
+    reg_read(REG_METER + 24'h4, value);
+    $fwrite(file, " %h", value);
+    for (int bank = 0; bank < 2; bank++)
+      for (int bin = 0; bin < 16; bin++) begin
+        read_block(REG_METER_SUMS + 24'(256 * bank + 16 * bin), 3, words);
+        $fwrite(file, " %h %h %h", words[0], words[1], words[2]);
+      end
+    $fdisplay(file, "");
     for (int antenna = 0; antenna < 2; antenna++) begin
       read_block(REG_FW_STATUS + 24'(64 * antenna), 16, words);
       $fwrite(file, "status %0d", antenna);
@@ -164,7 +182,29 @@
     int   polls = 0;
     real  deadline;
     bit   ok;
+    string alignment;
     void'($value$plusargs("slots=%d", loop_slots));
+
+    // +alignment=FILE: the host writes ALIGN_* of both antennas from lines "antenna delay_word gain_i gain_q"
+    // (hex words) and sets FW_CONFIG.aligner_given, so the first slots make no estimate
+    if ($value$plusargs("alignment=%s", alignment)) begin
+      int file = $fopen(alignment, "r");
+      int antenna, lines = 0;
+      logic [31:0] delay_word, gain_i, gain_q;
+      check(file != 0, "alignment_file", $sformatf("cannot open %s", alignment));
+      if (file != 0) begin
+        while ($fscanf(file, "%d %h %h %h", antenna, delay_word, gain_i, gain_q) == 4) begin
+          reg_write(REG_ALIGN + 24'(16 * antenna), delay_word);
+          reg_write(REG_ALIGN + 24'(16 * antenna + 4), gain_i);
+          reg_write(REG_ALIGN + 24'(16 * antenna + 8), gain_q);
+          lines++;
+        end
+        $fclose(file);
+        check(lines == 2, "alignment_file", $sformatf("%0d settings in %s, one per antenna wanted", lines, alignment));
+        reg_write(REG_FIRMWARE_CONFIG, 32'h1);
+      end
+    end
+
     loop_events = $fopen($sformatf("%s/loop_events.txt", run_dir), "w");
     loop_start_ps = $realtime;
     loop_running = 1;
