@@ -192,9 +192,14 @@ def main():
             print(f"  slot {slot} antenna {antenna}: {', '.join(record.events)}")
     except LookupError as fault:
         report(False, "loop_replay", str(fault))
-    left = sum(len(queue) for queue in adapter.queue.values())
+    # the capture that the last slot took ahead for the other antenna's next slot stays in its queue
+    ahead = adapter.prefetched
+    left = sum(len(queue) for antenna, queue in adapter.queue.items() if antenna != ahead)
+    if ahead is not None:
+        left += max(0, len(adapter.queue[ahead]) - 1)
     report(left == 0, "loop_captures", f"{len(captures)} RTL captures before the last report, {left} not used by "
-           "the model")
+           "the model" + (f", one taken ahead for antenna {ahead}" if ahead is not None and adapter.queue[ahead]
+                          else ""))
 
 
 if __name__ == "__main__":

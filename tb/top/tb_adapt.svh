@@ -191,7 +191,7 @@
       int file = $fopen(alignment, "r");
       int antenna, lines = 0;
       logic [31:0] delay_word, gain_i, gain_q;
-      check(file != 0, "alignment_file", $sformatf("cannot open %s", alignment));
+      check(file != 0, "alignment_file", $sformatf("%s opened", alignment));
       if (file != 0) begin
         while ($fscanf(file, "%d %h %h %h", antenna, delay_word, gain_i, gain_q) == 4) begin
           reg_write(REG_ALIGN + 24'(16 * antenna), delay_word);
