@@ -1809,8 +1809,8 @@ cycles apart.
        drops and bank glitches at the guard edges, rails and saturation, strong pairs before D, the deadline at
        the shortest value that completes, one less, 0, 1 and with no downlink, abort, a reset of either domain in
        mid-run with a start in the first cycle after it, starts while running
-     - 20 equal to the model. Deadline 1 fails, because the model's meter_sums raises IndexError there and
-       gives no vectors.
+     - 20 equal to the model. Deadline 1 fails, because the model's meter_sums raised IndexError there and
+       gave no vectors. The model fails such a deadline since fbd81e7, and tb/meter has not been run since.
    * - Both reset cases again in Icarus, four-state
      - no output unknown once its domain is out of reset, sums equal to the model
    * - One expected word corrupted, four faults planted in the meter (guard one short, a window equal to the
@@ -2010,55 +2010,75 @@ the reference-timed release, which misses 164.04 MHz on link_sclk on two of thre
 On grade 7 one seed each gives 115.1 MHz for the array and 129.1 MHz (adapt) and 161.2 MHz (sample) for the
 capture (runs/ooc-covariance-grade8.md).
 
-The whole top does not meet its clocks yet. The latest routed runs with a run record of their clocks
-(runs/pnr-a839cdc.md) use the RTL of a839cdc, place the actuators with the floorplan and route with router2.
-Later trees routed as well (see Known gaps), but their clock figures are not recorded.
+The whole top does not meet its clocks yet. The first routed runs with every unit in but the meter are those of
+6ae359c (runs/pnr-route.md), with the array's, aligner's and solver's multipliers fixed to sites and a reset copy
+per unit. Seeds 1 to 3 and the grade-7 seed routed, and seed 4 was stopped while diverging. The tree maps to
+43,196 TRELLIS_COMB (51.6 %), 31,639 TRELLIS_FF, 130 DP16KD and 146 MULT18X18D, and no log reports a hold
+violation.
 
-.. list-table:: Whole top, grade 8, actuator floorplan, router2, RTL of a839cdc
+.. list-table:: Whole top, every unit in but the meter, router2, RTL of 6ae359c (MHz)
    :header-rows: 1
 
    * - Clock
      - Required
      - Seed 1
      - Seed 2
-     - Worst path
+     - Seed 3
+     - Grade 7
    * - sample_clk
-     - 92.16 MHz
-     - 87.45 MHz
-     - 88.76 MHz
-     - the sample-domain reset net, 10.75 ns of routing from its register to the actuator delay line (seed 1)
-   * - bb_sclk
-     - 122.88 MHz
-     - 120.57 MHz
-     - 104.31 MHz
-     - six LUT levels from a lane nibble register through the aligner into the receive buffer's write enable
-   * - obs_sclk
-     - 122.88 MHz
-     - 138.31 MHz
-     - 121.76 MHz
-     - the aligner's deskew fit logic (seed 2)
-   * - dac_sclk
-     - 122.88 MHz
-     - 192.49 MHz
-     - 202.59 MHz
-     -
+     - 92.16
+     - 97.31
+     - 76.21
+     - 86.63
+     - 77.08
    * - adapt_clk
-     - 61.44 MHz
-     - 85.17 MHz
-     - 87.34 MHz
-     -
+     - 61.44
+     - 71.84
+     - 59.64
+     - 64.49
+     - 69.59
    * - ctrl_clk
-     - 46.08 MHz
-     - 85.87 MHz
-     - 81.67 MHz
-     -
+     - 46.08
+     - 50.54
+     - 54.66
+     - 54.78
+     - 42.39
+   * - dac_sclk
+     - 122.88
+     - 105.91
+     - 130.67
+     - 134.26
+     - 124.15
+   * - bb_sclk
+     - 122.88
+     - 127.99
+     - 132.05
+     - 127.37
+     - 108.00
+   * - obs_sclk
+     - 122.88
+     - 129.05
+     - 139.43
+     - 133.12
+     - 112.21
 
-No hold failure is reported, and the bitstream packs on both seeds. The earlier attempts are kept in their run
-records: 74.0 MHz on sample_clk without multiplier registers or floorplan (runs/pnr-4a4a609.md), 87.34 MHz with
-both (runs/pnr-floorplan.md), 81.24 MHz with per-branch lag registers and a one-hot select that did not route
-(runs/pnr-floorplan.md, runs/pnr-a839cdc.md). The crossing check of one bound per domain pair failed four pairs
-on these runs (runs/pnr-a839cdc.md). The per-crossing check of the later runs is in the clock and reset plan,
-section Routed crossings.
+Each miss has a single cause, and none lies in the array or the actuators. On seed 1 the DAC link's reset
+synchronizer was placed at the status crossing, far from the link. On seed 2 and on grade 7 the capture x
+buffer's address register reached EBR across the die (12.3 to 12.5 ns of routing), and on seed 3 the capture's
+unregistered window-power square landed on a free multiplier site right of antenna 1. Seed 2's adapt_clk miss is
+an array tap register driving the other pipeline's ψ multiplexer, and grade 7's ctrl_clk miss runs from the
+instruction memory through the register file and the PC back into the instruction memory. The next tree
+(ffc34f2) writes the x buffer in eight groups with their own address copies, registers the squares in the
+multipliers, gives each array pipeline its own taps, keeps the DAC reset synchronizer with the link and fixes the
+capture, array, solver and processor memories to sites. Its routed figures are not recorded yet.
+
+Before the aligner, solver and processor were in, the RTL of a839cdc with the actuator floorplan routed on two
+seeds with sample_clk at 87.45 and 88.76 MHz, bb_sclk at 120.57 and 104.31 MHz and obs_sclk at 121.76 MHz on
+seed 2, the other clocks met, and the bitstream packed (runs/pnr-a839cdc.md). The earlier attempts are kept in their run records: 74.0 MHz on
+sample_clk without multiplier registers or floorplan (runs/pnr-4a4a609.md), 87.34 MHz with both
+(runs/pnr-floorplan.md), 81.24 MHz with per-branch lag registers and a one-hot select that did not route
+(runs/pnr-floorplan.md, runs/pnr-a839cdc.md). The per-crossing check of the routed runs is in the clock and reset
+plan, section Routed crossings.
 
 Known gaps
 ----------
@@ -2083,17 +2103,18 @@ sign-off.
        With FW_CONFIG.pair_check a slot can take 20.6 ms or more under TDD configuration 0.
    * - Closed loop at the pins
      - One complete update was run bit-exact with the firmware of ef5afda (runs/tb-adapt.md). With the current
-       firmware the first slot of an antenna only estimates, so the one-slot line of the short list
-       (runs/model-firmware-arithmetic.md) reaches no step and no check. The ten-iteration runs are written but
-       not run. Tables are compared in full from the actuators' memories, and over the host port (TABLE_READ)
+       firmware the first slot of an antenna only estimates, so the one-slot line of the short list now has the
+       host give the aligner setting (FW_CONFIG.aligner_given), and its slot makes a step equal to the model
+       (79dbad1, no run record yet). No line at the pins reaches an interleaved check, so the meter RTL has not
+       run in the closed loop. The ten-iteration runs are written but not run. Tables are compared in full from the actuators' memories, and over the host port (TABLE_READ)
        only at the first and last eight entries of each branch and bank in the short run.
    * - Whole-top timing
-     - Before the solver, aligner and processor were in, two of four seeds of the final tree met every clock on
-       grade 8 and two diverged in router2 (runs/pnr-structure.md). With every unit in but the meter, seeds 1 to
-       3 and the grade-7 seed of 6ae359c routed and were read by the crossing check (runs/signoff-crossings.md),
-       seed 4 diverged, and no run record gives their clock figures yet. The frame strobe (T4), rst_n into the DAC
-       and link reset synchronizers and the reference path exceed their crossing bounds on those runs. No routed
-       run with the meter exists.
+     - With every unit in but the meter, seeds 1 to 3 and the grade-7 seed of 6ae359c routed and seed 4
+       diverged (runs/pnr-route.md). sample_clk misses 92.16 MHz on seeds 2 and 3 and on grade 7, adapt_clk on
+       seed 2, dac_sclk on seed 1 and ctrl_clk, bb_sclk and obs_sclk on grade 7. The frame strobe (T4), rst_n
+       into the DAC and link reset synchronizers and the reference path exceed their crossing bounds on those
+       runs (runs/signoff-crossings.md). No routed figures exist yet for the tree with the meter and the fixes
+       that followed.
    * - Slip recovery
      - A move of the baseband input by more than six VCO periods (8.14 ns) from the reference, such as a
        baseband that restarts on another phase of the reference, keeps the link down with the arrival alarm
