@@ -1948,9 +1948,9 @@ the word widths above.
      - runs/ooc-cpu-grade8.md, out of context
    * - Total
      - 44,500 / 127 / 112
-     - 42,414 TRELLIS_COMB / 130 / 146, 31,317 FF, every unit in but the meter. With the meter, synthesis
-       gives 29,040 LUT4 and 6,829 CCU2C / 132 / 148, 33,525 FF.
-     - whole top at f681f6e placed on grade 8 (runs/pnr-integration.md), flow/synth.sh at 364e9df
+     - 43,196 TRELLIS_COMB (51.6 %) / 130 / 146, 31,639 FF, every unit in but the meter. With the meter,
+       synthesis gives 29,040 LUT4 and 6,829 CCU2C / 132 / 148, 33,525 FF.
+     - whole top at 6ae359c routed on grade 8 (runs/pnr-route.md), flow/synth.sh at 364e9df
 
 The word widths move the multiplier count above the estimate: 64 in the actuators, 12 in the aligner, 2 for the
 capture window power, 48 in the array, 18 in the solver, 2 in the generator and 2 for the meter's \|e\|² make 148
