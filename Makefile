@@ -5,7 +5,7 @@ SEEDS ?= 1 2 3 4
 
 .PHONY: test lint model-test flow-test unit-tb tb-link tb-actuator tb-adapt tb-aligner tb-meter tb-solver tb-cpu tb-fw \
         fw-check firmware tb-short pins synth pack mutants release tb-long tb-solver-long tb-cpu-netlist coverage pnr \
-        crossings ooc ooc-solver ooc-meter model-schedule netlist-smoke four-state clean
+        crossings ooc ooc-solver ooc-meter model-schedule netlist-smoke four-state tb-long-loops tb-events tb-slip clean
 
 # CI: every check that fits in about 20 minutes
 test: lint model-test flow-test pins unit-tb fw-check tb-short pack mutants
@@ -78,11 +78,25 @@ mutants:
 	$(PY) flow/mutants.py run
 
 # Release: full-length and full-size runs, outside CI
-release: tb-long tb-solver-long tb-cpu-netlist coverage pnr crossings ooc ooc-solver ooc-meter model-schedule \
-         netlist-smoke four-state
+release: tb-long tb-long-loops tb-events tb-slip tb-solver-long tb-cpu-netlist coverage pnr crossings ooc ooc-solver \
+         ooc-meter model-schedule netlist-smoke four-state
 
 tb-long: firmware
-	tb/top/run.sh long 1
+	mkdir -p build/tb
+	grep -v '^adapt_models' tests/cases/tb_long.list > build/tb/tb_long_without_loops.list
+	TB_LIST=build/tb/tb_long_without_loops.list tb/top/run.sh long 1
+
+# ten steps per antenna in the closed loop, two runs of about 7 hours each
+tb-long-loops: firmware
+	tb/top/run.sh long 1 'adapt_models'
+
+# closed-loop events (rollback, rank flag, link losses, TDD, resets at each slot stage, latency) and the
+# baseband arrival and slip sweep, at the pins
+tb-events: firmware
+	TB_BUILD=build/tb-events TB_LIST=tests/cases/tb_events.list tb/top/run.sh long 1
+
+tb-slip: firmware
+	TB_BUILD=build/tb-slip TB_LIST=tests/cases/tb_slip.list tb/top/run.sh short 1
 
 coverage: firmware
 	tb/top/run.sh coverage 1
