@@ -158,7 +158,11 @@ class Netlist:
             clock = "CLKB" if pseudo_dual else f"CLK{half.group(1)}"
             return "start", self.clock_event(cell, clock, parameters.get(f"{clock}MUX") == "INV")
         if kind == "MULT18X18D":
-            clocks = [name for name in ("CLK0", "CLK1", "CLK2", "CLK3") if name in connected]
+            # The packer ties the clock inputs of an unregistered multiplier to those of its neighbour in the DSP
+            # block, so only the register settings tell whether it is clocked.
+            stages = ("OUTPUT", "PIPELINE", "INPUTA", "INPUTB")
+            clocks = [parameters.get(f"REG_{stage}_CLK", "NONE") for stage in stages]
+            clocks = [clock for clock in clocks if clock != "NONE"]
             if clocks:
                 return "start", self.clock_event(cell, clocks[0])
             return "comb", tuple(name for name in connected if re.fullmatch(r"[AB]\d+", name))
@@ -304,7 +308,16 @@ def find_crossings(report, netlist):
             entry.append(sink["delay"][1])
     worst = worst_paths(report)
 
+    # The launching clock that the report names for a net is that of the first arrival at its first endpoint
     crossings, problems = [], []
+    for net in report["detailed_net_timings"]:
+        first = (net.get("endpoints") or [None])[0]
+        if first and first["cell"] in netlist.cells:
+            launches = netlist.launch_events(netlist.input_bit(first["cell"], first["port"]))
+            if net["event"] not in launches:
+                problems.append(f"{first['cell']}.{first['port']}: the report launches it from {net['event']}, the "
+                                f"netlist from {', '.join(sorted(launches)) or 'nothing'}")
+
     for (cell, port, event), delays in endpoints.items():
         destination = domain_of(event)
         if cell not in netlist.cells:

@@ -214,6 +214,31 @@ def test_report_and_netlist_disagreeing_fails(tmp_path):
     assert "flag_sync.meta.M: 2 arrivals in the report, 1 launching clocks in the netlist" in output
 
 
+def test_net_launched_from_another_clock_fails(tmp_path):
+    netlist, report = design()
+    report["detailed_net_timings"][0]["event"] = SAMPLE
+    code, output = run_checker(*write_case(tmp_path, netlist, report))
+    assert code == 1
+    assert f"word.M: the report launches it from {SAMPLE}, the netlist from {CTRL}" in output
+
+
+def test_unregistered_multiplier_passes_its_inputs_clock(tmp_path):
+    netlist, report = design()
+    cells = netlist["modules"]["top"]["cells"]
+    # The multiplier's clock input is tied to the sample clock, as the packer does beside a registered neighbour
+    cells["square"] = {"type": "MULT18X18D", "parameters": {"REG_OUTPUT_CLK": "NONE"}, "attributes": {},
+                       "port_directions": {"A0": "input", "CLK0": "input", "P0": "output"},
+                       "connections": {"A0": [12], "CLK0": [2], "P0": [30]}}
+    cells["square_sync.meta"] = flop(2, {"DI": [30]}, 31, "rtl/common/sync2.sv:12.5")
+    report["detailed_net_timings"].append(
+        {"net": "square", "driver": "square", "port": "P0", "event": CTRL, "sources": [],
+         "endpoints": [{"cell": "square_sync.meta", "port": "DI", "event": SAMPLE, "delay": [2.0, 2.6]}]})
+    code, output = run_checker(*write_case(tmp_path, netlist, report), "--list")
+    assert code == 0, output
+    assert any(line.startswith("ctrl_clk\tsample_clk\t2.600\tnet\t1/1\tsquare_sync.meta.DI")
+               for line in output.splitlines()), output
+
+
 def test_unmodelled_cell_fails(tmp_path):
     netlist, report = design()
     netlist["modules"]["top"]["cells"]["mix"]["type"] = "ALU54B"
