@@ -13,13 +13,17 @@ The walk back through the netlist is still needed for two other reasons. The rep
 once per net, from the first arrival of its first endpoint, so an input behind a LUT that mixes domains has
 several arrivals and only one is labelled. The checker therefore finds the launching registers of every
 endpoint by walking back through the combinational cells (LUT, carry, LUT RAM write ports, unregistered
-multipliers, as nextpnr times them) and requires as many launching clocks as the report has arrivals. Where an
+multipliers, as nextpnr times them) and requires as many launching clocks as the report has arrivals, and the
+clock that the report names for each net among them. A multiplier counts as clocked only by its register
+settings, because the packer ties the clock inputs of an unregistered one to those of its neighbour in the DSP
+block (on ffc34f2 the table generator's unregistered products share a block with the capture's sample-domain
+squares, and were first taken as sample-domain launches). Where an
 endpoint has more than one, an arrival is known when the worst path of its pair of clocks ends there, and a last
 one is what remains. Otherwise the latest remaining arrival, capped by the pair's worst path, is taken as an
 upper bound. The output marks each figure `net`, `path`, `left` or `bound`. The walk also names the LUTs between
 the domains.
 
-flow/crossing_bounds.tsv has 69 rows, keyed by source and destination domain and two patterns. The capture
+flow/crossing_bounds.tsv has 71 rows, keyed by source and destination domain and two patterns. The capture
 pattern is matched against `cell.port` of the capturing input followed by the RTL files of its `src` attribute,
 because synthesis renames many flops after a neighbouring net (the delivered words of config_sync appear as
 `aligner.line.0.2_DOB8_..._TRELLIS_FF_Q_1`, with `rtl/ctrl/config_sync.sv` as source). The launch pattern must
@@ -34,44 +38,50 @@ event vectors).
 
 ## Results
 
-Ten routed whole-top runs were read: seeds 1 to 4 of f6a4927, seeds 1 and 2 of 2097c56, and seeds 1 to 3 and the
-grade-7 seed of 6ae359c, which has the aligner, solver and processor but not yet the meter. The grade-7 run writes
-no routed netlist, so it was checked with `--netlist` on the netlist of grade-8 seed 1, whose cells and nets are
-those of every run of the same synthesis (all 2,142 endpoints had as many arrivals as launching clocks). Seed 4 of
-6ae359c was stopped while diverging (1,040 overused wires at router iteration 100) and has no report. Every
-endpoint matched a row and every row matched an endpoint on every run. The rows that fail somewhere, in ns:
+Eleven routed whole-top runs were read: seeds 1 to 4 of f6a4927, seeds 1 and 2 of 2097c56, seeds 1 to 3 and the
+grade-7 seed of 6ae359c (aligner, solver and processor in, no meter), and seed 1 of ffc34f2 (with the meter). The
+grade-7 run writes no routed netlist, so it was checked with `--netlist` on the netlist of grade-8 seed 1, whose
+cells and nets are those of every run of the same synthesis (all 2,142 endpoints had as many arrivals as launching
+clocks). Seed 4 of 6ae359c was stopped while diverging (1,040 overused wires at router iteration 100), and seeds 2
+to 4 and grade 7 of ffc34f2 were still routing with over 1,000 overused wires when this was written. Every endpoint
+matched a row on every run. Every row matched an endpoint on ffc34f2, and on the older trees all but the two meter
+rows (71, 72) did, so those runs also fail on them. The rows that fail somewhere, in ns:
 
-| run | endpoints | 32 T4 strobe (1.356) | 70 rst_n to dac (8.14) | 68 rst_n to bb (8.14) | 69 rst_n to obs (8.14) | 59 ref_clk (4.38) | 64 MISO (5.00) | 16 SPI out (8.00) | 17 levels out (8.00) |
-|---|---|---|---|---|---|---|---|---|---|
-| f6a4927 seed 1 | 1901 | 2.310 | 9.356 | 7.517 | 7.923 | 4.383 | 5.906 | 8.205 | 6.700 |
-| f6a4927 seed 2 | 1901 | 1.826 | 6.280 | 7.678 | 7.230 | 4.176 | 4.865 | 7.437 | 6.479 |
-| f6a4927 seed 3 | 1901 | 1.678 | 7.839 | 7.377 | 7.180 | 4.941 | 5.535 | 7.255 | 6.798 |
-| f6a4927 seed 4 | 1901 | 2.179 | 8.509 | 8.704 | 7.368 | 3.976 | 5.427 | 7.260 | 8.646 |
-| 2097c56 seed 1 | 1901 | 2.094 | 5.371 | 6.251 | 4.616 | 2.288 | 2.847 | 4.816 | 4.309 |
-| 2097c56 seed 2 | 1901 | 1.407 | 4.646 | 4.977 | 4.959 | 2.600 | 2.914 | 4.482 | 3.794 |
-| 6ae359c seed 1 | 2142 | 3.248 | 7.183 | 7.296 | 9.192 | 4.760 | 6.407 | 8.347 | 8.079 |
-| 6ae359c seed 2 | 2142 | 3.820 | 9.243 | 7.352 | 9.548 | 5.143 | 6.000 | 9.683 | 7.939 |
-| 6ae359c seed 3 | 2142 | 3.388 | 9.572 | 7.994 | 9.163 | 5.157 | 5.996 | 9.072 | 7.618 |
-| 6ae359c grade 7 | 2142 | 3.977 | 11.412 | 9.595 | 10.436 | 5.698 | 7.079 | 9.943 | 9.059 |
+| run | endpoints | 32 T4 strobe (1.356) | 70 rst_n to dac (8.14) | 68 rst_n to bb (8.14) | 69 rst_n to obs (8.14) | 59 ref_clk (4.38) | 63 QSPI in (5.00) | 64 MISO (5.00) | 16 SPI out (8.00) | 17 levels out (8.00) |
+|---|---|---|---|---|---|---|---|---|---|---|
+| f6a4927 seed 1 | 1,901 | 2.310 | 9.356 | 7.517 | 7.923 | 4.383 | 4.271 | 5.906 | 8.205 | 6.700 |
+| f6a4927 seed 2 | 1,901 | 1.826 | 6.280 | 7.678 | 7.230 | 4.176 | 3.741 | 4.865 | 7.437 | 6.479 |
+| f6a4927 seed 3 | 1,901 | 1.678 | 7.839 | 7.377 | 7.180 | 4.941 | 4.093 | 5.535 | 7.255 | 6.798 |
+| f6a4927 seed 4 | 1,901 | 2.179 | 8.509 | 8.704 | 7.368 | 3.976 | 4.011 | 5.427 | 7.260 | 8.646 |
+| 2097c56 seed 1 | 1,901 | 2.094 | 5.371 | 6.251 | 4.616 | 2.288 | 1.373 | 2.847 | 4.816 | 4.309 |
+| 2097c56 seed 2 | 1,901 | 1.407 | 4.646 | 4.977 | 4.959 | 2.600 | 2.160 | 2.914 | 4.482 | 3.794 |
+| 6ae359c seed 1 | 2,142 | 3.248 | 7.183 | 7.296 | 9.192 | 4.760 | 3.582 | 6.407 | 8.347 | 8.079 |
+| 6ae359c seed 2 | 2,142 | 3.820 | 9.243 | 7.352 | 9.548 | 5.143 | 3.291 | 6.000 | 9.683 | 7.939 |
+| 6ae359c seed 3 | 2,142 | 3.388 | 9.572 | 7.994 | 9.163 | 5.157 | 3.570 | 5.996 | 9.072 | 7.618 |
+| 6ae359c grade 7 | 2,142 | 3.977 | 11.412 | 9.595 | 10.436 | 5.698 | 3.843 | 7.079 | 9.943 | 9.059 |
+| ffc34f2 seed 1 | 2,384 | 1.642 | 11.181 | 10.515 | 11.830 | 7.182 | 6.392 | 4.036 | 6.015 | 6.624 |
 
-    FAIL sample_clk -> dac_sclk dac_link.captured_TRELLIS_FF_Q.M: 3.248 ns (net) over the 1.356 ns bound of T4 frame strobe
-    FAIL pins -> obs_sclk observation_link.link_reset_sync.chain_TRELLIS_FF_Q.LSR: 9.192 ns (path) over the 8.140 ns bound of rst_n
-    FAIL pins -> ctrl_clk registers.spi.miso_s.meta_TRELLIS_FF_Q.M: 6.407 ns (net) over the 5.000 ns bound of spi_miso
-    2142 crossing endpoints, 63 with logic of several inputs in front of a synchronizer and 16 with logic of one input, crossings FAILED
+    FAIL sample_clk -> dac_sclk dac_link.captured_TRELLIS_FF_Q.M: 1.642 ns (net) over the 1.356 ns bound of T4 frame strobe
+    FAIL pins -> sample_clk clocks.ref_capture_TRELLIS_FF_Q.M: 7.182 ns (net) over the 4.380 ns bound of ref_clk sampling
+    FAIL pins -> ctrl_clk host_port.sclk_s.meta_TRELLIS_FF_Q.M: 6.392 ns (net) over the 5.000 ns bound of QSPI inputs
+    2384 crossing endpoints, 63 with logic of several inputs in front of a synchronizer and 16 with logic of one input, crossings FAILED
 
-Every run fails. The frame strobe is the one that matters. It fails on all ten runs, and by 1.9 to 2.6 ns on
+Every run fails. The frame strobe is the one that matters. It fails on all eleven runs, and by 1.9 to 2.6 ns on
 6ae359c, while the transmitter on its own pins meets it (0.93 to 1.18 ns, runs/ooc-link-grade8.md). In the whole
 top the strobe flop of the sample domain is placed with its sample-domain loads, away from `captured` in the DAC
-domain: at X47/Y60 against X75/Y65 on f6a4927 seed 1, and at X39/Y64 against X89/Y74 on 6ae359c seed 1. On
-2097c56 seed 2 (1.407 ns) the two are nine rows apart in one column. It needs a placement constraint that keeps
-the strobe, write-start and capture flops together. Four more routed reports in the build cache (4d5b88d, 81e473e,
-82109fb) fail T4 as well, at 1.629 to 3.017 ns.
+domain: at X47/Y60 against X75/Y65 on f6a4927 seed 1, and at X39/Y64 against X89/Y74 on 6ae359c seed 1. On 2097c56
+seed 2 (1.407 ns) the two are nine rows apart in one column. It needs a placement constraint that keeps the strobe,
+write-start and capture flops together. Four more routed reports in the build cache (4d5b88d, 81e473e, 82109fb)
+fail T4 as well, at 1.629 to 3.017 ns.
 
-The reference path, MISO and the SPI and level outputs are now held to the figures that the interface budgets
-assume (4.38 ns, 5 ns, 8 ns) rather than to the bound of the whole pair, and on 6ae359c each misses them on every
-seed. MISO at 6.407 ns takes 1.4 ns of the 6.4 ns margin of its budget. The rst_n paths into the link and DAC
-reset synchronizers only delay the release by up to one cycle, since only the first stage sees a changing value,
-but their bound of one destination period is kept. The other 61 rows are within their bounds on every run.
+The reference path, the QSPI and MISO inputs and the SPI and level outputs are now held to the figures that the
+interface budgets assume (4.38 ns, 5 ns, 8 ns) rather than to the bound of the whole pair. On 6ae359c the
+reference, MISO and SPI outputs miss them on every seed. On ffc34f2 seed 1 the reference path takes 7.182 ns, which
+keeps the sampling edge inside the half period only if the sample clock insertion delay, which nextpnr does not
+report, is at least 1.75 ns (2.80 ns for the budget), and the QSPI inputs take up to 6.392 ns. MISO at 6.407 ns
+takes 1.4 ns of the 6.4 ns margin of its budget. The rst_n paths into the link and DAC reset synchronizers only
+delay the release by up to one cycle, since only the first stage sees a changing value, but their bound of one
+destination period is kept. The other 62 rows are within their bounds on every run where they match.
 
 Compared with the check of one path per pair, the rst_n paths into the sample domain (7.647 and 8.158 ns on
 f6a4927 seed 1) now pass against their own bound of one sample period, and the strobe and reference paths that
@@ -102,21 +112,25 @@ synchronized dac_training on every edge, so its D input can change at the releas
 
 ## Negative runs
 
-tests/flow/test_crossing_check.py builds a small routed design and report and runs the checker on them (18
-tests). Each check was seen to fail on a bad input: a report without the section (`no detailed_net_timings
-section`), no routed netlist, a crossing with its row removed (`matches no row`), a row that matches nothing, a
-lowered bound (`4.200 ns (path) over the 4.000 ns bound`), an unknown clock in the report (`matches no domain`)
-and in the table (`bad clock pair`), a report with one arrival more than the netlist has clocks, and a cell type
-that is not modelled. `--plant` makes the same faults on a real report. On f6a4927 seed 1 each of the six plants
-failed with its own message, and the report of 4a4a609, written without `--detailed-timing-report`, fails with
-`no detailed_net_timings section`. Disabling the bound comparison in the checker made two tests fail.
+tests/flow/test_crossing_check.py builds a small routed design and report and runs the checker on them (21 tests).
+Each check was seen to fail on a bad input: a report without the section (`no detailed_net_timings section`), no
+routed netlist, a crossing with its row removed (`matches no row`), a row that matches nothing, a lowered bound
+(`4.200 ns (path) over the 4.000 ns bound`), an unknown clock in the report (`matches no domain`) and in the table
+(`bad clock pair`), a report with one arrival more than the netlist has clocks, a net whose named clock the netlist
+does not find (`the report launches it from`), and a cell type that is not modelled. An unregistered multiplier
+with its clock input tied to another domain passes its inputs' clock. `--plant` makes the same faults on a real
+report. On f6a4927 seed 1 each of the six plants failed with its own message, and the report of 4a4a609, written
+without `--detailed-timing-report`, fails with `no detailed_net_timings section`. Disabling the bound comparison in
+the checker made two tests fail, and going back to taking any connected multiplier clock or dropping the named-
+clock check made one each fail.
 
 ## Not checked
 
 - Clock insertion delays and the skew between unrelated clocks, which nextpnr does not report. T4 and the
   reference sampling are held on their data paths alone.
-- Crossings that nextpnr does not time: the receive and transmit FIFO data in LUT RAM (R8, T8), whose write port
-  ends in the write domain with no arc to the read data, the capture EBR (written in sample, read in adapt),
+- Crossings that nextpnr does not time: the receive and transmit FIFO data in LUT RAM (R8, T8) and the meter's sum
+  memory, whose write port ends in the write domain with no arc to the read data, the capture EBR (written in
+  sample, read in adapt),
   the PLL lock (EHXPLLL has no timing), and the I/O cell delays.
 - Minimum delays. Only the maximum of each arrival is held to its bound.
 - Bus skew. R5 to R7 bound the skew between the bits of a bus, and the check holds each delay to that figure,
