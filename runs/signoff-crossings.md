@@ -121,8 +121,8 @@ does not find (`the report launches it from`), and a cell type that is not model
 with its clock input tied to another domain passes its inputs' clock. `--plant` makes the same faults on a real
 report. On f6a4927 seed 1 each of the six plants failed with its own message, and the report of 4a4a609, written
 without `--detailed-timing-report`, fails with `no detailed_net_timings section`. Disabling the bound comparison in
-the checker made two tests fail, and going back to taking any connected multiplier clock or dropping the named-
-clock check made one each fail.
+the checker made two tests fail, and going back to taking any connected multiplier clock or dropping the
+named-clock check made one each fail.
 
 ## Not checked
 
@@ -130,8 +130,7 @@ clock check made one each fail.
   reference sampling are held on their data paths alone.
 - Crossings that nextpnr does not time: the receive and transmit FIFO data in LUT RAM (R8, T8) and the meter's sum
   memory, whose write port ends in the write domain with no arc to the read data, the capture EBR (written in
-  sample, read in adapt),
-  the PLL lock (EHXPLLL has no timing), and the I/O cell delays.
+  sample, read in adapt), the PLL lock (EHXPLLL has no timing), and the I/O cell delays.
 - Minimum delays. Only the maximum of each arrival is held to its bound.
 - Bus skew. R5 to R7 bound the skew between the bits of a bus, and the check holds each delay to that figure,
   which is sufficient but not necessary.
