@@ -320,8 +320,9 @@ to it (see Routed crossings).
      - adapt
      - meter sum memory (LUT RAM, asynchronous read) and its read-address select
      - none, static while read. The adapt side reads only while busy is low, at least 16 sample cycles plus the
-       complete synchronizer after the last write. Paths must stay below 16 sample periods (174 ns), and were
-       5.7 and 5.6 ns on the meter routed alone.
+       complete synchronizer after the last write. Paths must stay below 16 sample periods (174 ns). On the
+       meter routed alone they took 5.7 and 5.6 ns, and nextpnr does not time the memory's write port to its
+       read data.
    * - adapt
      - sample
      - host read address through the meter's sum memory into the sample-side cell register
@@ -368,10 +369,11 @@ nothing. A LUT in front of a synchronizer is listed, because a glitch there can 
 held words that are decoded only after their qualifier has been synchronized. A LUT of one register (an
 inverter) is counted but not listed, because it cannot glitch.
 
-The check was run on ten routed reports of the whole top (runs/signoff-crossings.md): seeds 1 to 4 of f6a4927,
-seeds 1 and 2 of 2097c56, and seeds 1 to 3 and the grade-7 seed of 6ae359c, the tree with every unit in except
-the meter. Every crossing input matched a row and every row matched an input, and every run fails on the rows
-below.
+The check was run on eleven routed reports of the whole top (runs/signoff-crossings.md): seeds 1 to 4 of
+f6a4927, seeds 1 and 2 of 2097c56, seeds 1 to 3 and the grade-7 seed of 6ae359c (every unit in but the meter),
+and seed 1 of ffc34f2, the first with the meter. Every crossing input matched one of the 71 rows on every run.
+Every row matched an input on ffc34f2, while on the older trees the two meter rows match nothing, so those runs
+fail on them as well. Every run fails on the rows below.
 
 .. list-table:: Routed crossings that fail somewhere (ns)
    :header-rows: 1
@@ -382,45 +384,52 @@ below.
      - 2097c56, seeds 1 and 2
      - 6ae359c, seeds 1 to 3
      - 6ae359c, grade 7
+     - ffc34f2, seed 1
    * - T4 frame strobe and write start
      - 1.356
      - 2.310, 1.826, 1.678, 2.179
      - 2.094, 1.407
      - 3.248, 3.820, 3.388
      - 3.977
+     - 1.642
    * - rst_n into the DAC reset synchronizer
      - 8.14
      - 9.356, 6.280, 7.839, 8.509
      - 5.371, 4.646
      - 7.183, 9.243, 9.572
      - 11.412
+     - 11.181
    * - rst_n into the baseband link reset synchronizer
      - 8.14
      - 7.517, 7.678, 7.377, 8.704
      - 6.251, 4.977
      - 7.296, 7.352, 7.994
      - 9.595
+     - 10.515
    * - rst_n into the observation link reset synchronizer
      - 8.14
      - 7.923, 7.230, 7.180, 7.368
      - 4.616, 4.959
      - 9.192, 9.548, 9.163
      - 10.436
+     - 11.830
    * - ref_clk sampling flop
      - 4.38
      - 4.383, 4.176, 4.941, 3.976
      - 2.288, 2.600
      - 4.760, 5.143, 5.157
      - 5.698
+     - 7.182
 
-Each run of 6ae359c has 2,142 crossing inputs (1,901 on the earlier trees). The MISO, SPI and control-level rows
-also fail on some runs, against the figures of the interface budgets (interface document, Timing budgets of the
-external interfaces), and the other 61 rows are within their bounds on every run. The frame strobe fails on
-every run, although the transmitter on its own pins meets it (0.93 to 1.18 ns), because its sample-domain flop is
-placed with its sample-domain loads, far from the DAC-domain flop that captures it (X39/Y64 against X89/Y74 on
-seed 1 of 6ae359c). Its launch and capture flops need a placement constraint that keeps them together. The rst_n
-paths cost at most one cycle of release latency, because only the first stage of a reset synchronizer sees a
-changing value.
+Each run of 6ae359c has 2,142 crossing inputs and ffc34f2 has 2,384 (1,901 on the earlier trees). The QSPI
+inputs, MISO, SPI and control-level rows also fail on some runs, against the figures of the interface budgets
+(interface document, Timing budgets of the external interfaces), and the other rows are within their bounds on
+every run where they match. The two meter rows (held settings and host read address into the sample domain,
+end cause and sums into the adaptation domain) pass on ffc34f2. The frame strobe fails on every run, although the transmitter on its own pins meets it (0.93 to
+1.18 ns), because its sample-domain flop is placed with its sample-domain loads, far from the DAC-domain flop
+that captures it (X39/Y64 against X89/Y74 on seed 1 of 6ae359c). Its launch and capture flops need a placement
+constraint that keeps them together. The rst_n paths cost at most one cycle of release latency, because only the
+first stage of a reset synchronizer sees a changing value.
 
 63 inputs in 23 rows have a LUT of several inputs in front of their first flop. Most of them are the OR of the
 reset sources (rst_n, PLL lock, the soft reset bit, the link hold) in front of a reset synchronizer, where a
@@ -430,7 +439,9 @@ baseband. None was changed.
 
 The figures hold no clock insertion delay or skew between the clocks, which nextpnr does not report, so T4 and
 the reference sampling are checked on their data paths alone. nextpnr does not time the FIFO data in LUT RAM
-(R8, T8), the capture EBR, the PLL lock or the I/O cell delays, so the check does not cover them. Only maximum
+(R8, T8), the meter's sum memory, the capture EBR, the PLL lock or the I/O cell delays, so the check does not
+cover them. Only maximum
 delays are checked, and a bus skew bound (R5 to R7) is checked through the delay of each bit. The grade-7 run
-writes no routed netlist and was checked on the netlist of grade-8 seed 1 of the same synthesis. No report has
-yet been read with the meter in.
+writes no routed netlist and was checked on the netlist of grade-8 seed 1 of the same synthesis. A multiplier
+counts as clocked only by its register settings, because the packer ties the clock inputs of an unregistered one
+to those of its neighbour in the DSP block.

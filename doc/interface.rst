@@ -1057,7 +1057,9 @@ duty cycle (half period 86.8 ns).
    * - Total against the half period of 86.8 ns
      - 85.1 ns, margin 1.7 ns
 
-Reads close at 5.76 MHz only with these assumed figures. Note that the protocol section above allows four
+Reads close at 5.76 MHz only with these assumed figures. In routing, SCLK, CS_N and IO took up to 6.392 ns to
+their synchronizers on seed 1 of ffc34f2, 1.4 ns over the assumed 5 ns, which leaves 0.3 ns of the read margin
+(runs/signoff-crossings.md). Note that the protocol section above allows four
 T\ :sub:`c` for the slave to change IO, one more than the RTL takes, and with four the read would miss by 20 ns.
 A host that samples IO later than the rising edge, or a slower SCLK, gains the difference (at 5 MHz the margin
 is 14.9 ns). CS_N must fall at least one half period before the first SCLK rise and stay high for 87 ns between
@@ -1123,7 +1125,9 @@ reference edge, so that is the budget for the sampling error.
 
 The reference path to the flop is held to 4.38 ns in routing on its own. That is sufficient only because the
 sample clock insertion delay, which nextpnr does not report, is positive. The path took 4.760 to 5.157 ns on
-seeds 1 to 3 of 6ae359c (5.698 ns on grade 7), over the figure (runs/signoff-crossings.md). The reference must
+seeds 1 to 3 of 6ae359c (5.698 ns on grade 7) and 7.182 ns on seed 1 of ffc34f2, over the figure
+(runs/signoff-crossings.md). At 7.182 ns the sampling edge stays inside the half period only if the sample clock
+insertion delay is at least 1.75 ns. The reference must
 also meet the PLL's input jitter and duty-cycle limits of the device data sheet, which we have not checked.
 
 PA enables and control outputs
