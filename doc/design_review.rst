@@ -244,10 +244,11 @@ Review of the built design
        within six VCO periods and its arrival within one sample period of the reference, and anything else
        raises the arrival alarm. The output timing does not move.
      - tb/link slip, slipearly, slipearly3, window, window3, late, untimed and margin with their mutants
-       (54 of 54). tb/top link_faults clock_slip_* (460.655 ns after a late slip). The slip_* pin sweep of
-       tests/cases/tb_slip.list at 98b9d40 passed every slip of 1, 2 and 3 eclk at all 11 arrival points, skewed
-       and aligned (2,817 checks), and failed its 6-eclk lines (112 checks), which expect a refusal where the
-       receiver takes the move modulo a frame.
+       (54 of 54). tb/top link_faults clock_slip_* (460.655 ns after a late slip) and the slip_* sweep of
+       tests/cases/tb_slip.list (22 arrivals from power-on, 16 slips each, 2,827 passed and 110 failed): one- and
+       two-eclk slips recover at the same output timing at every arrival, three-eclk slips stay down with the
+       arrival alarm, and six-eclk moves come back one frame off with no alarm (the 110 failures). Before the
+       fix 18 of 44 one-eclk slips stayed down.
      - fixed for moves within six VCO periods; a larger move needs a sample-domain reset, and a six-eclk move
        comes back one frame off (open)
    * - F4

@@ -1786,7 +1786,7 @@ Verification
 
 Each unit has its own testbench, which compares it with the model bit for bit, and tb/top runs dpd_top at its
 pins with the firmware on the processor. The sections below describe the testbenches of the meter and the
-firmware decisions and the release runs of the whole top. Every run named here has a planted fault or a
+firmware decisions, the slip sweep at the pins and the release runs of the whole top. Every run named here has a planted fault or a
 corrupted input that it must catch.
 
 Meter testbench
@@ -1862,6 +1862,44 @@ The meter's time, a meter refused at its start and a meter aborted by a feedback
 exercised here. fw/check.sh runs the firmware natively against a register model of METER_* and covers the
 abort (a feedback loss in the middle of the meter).
 
+Slip sweep at the pins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slip lines of tb/top (tests/cases/tb_slip.list) start dpd_top from power-on with the baseband frames
+arriving at 11 points across a sample period (steps of 0.986 ns), with the lanes aligned or skewed by 0, 0.7 and
+2.4 ns. After bring-up each point makes 16 slips of 1, 2, 3 and 6 eclk either way, every second one bringing the
+input back to the reference. A late slip holds the forwarded clock and the data, and an early one sends four bits
+per period at twice the rate, which puts one extra eclk cycle on the clock pin. Each slip must mute the DAC and
+drop both PA enables within 1 µs with no wrong word before the mute. A move within the release window must then
+recover with no host access, with the DAC words at the same time against the reference (the latency from the
+moved input changed by exactly the move, within 50 ps), and a move beyond it must leave the link down with
+ALARM.bb_arrival, idle DAC words and both PA enables low.
+
+.. list-table:: Slip sweep, 22 points of 16 slips, on the receiver of 8dab49b (export of 2d6a307)
+   :header-rows: 1
+
+   * - Slip
+     - Result
+   * - 1 and 2 eclk away from the reference, 88 slips
+     - all recovered at the same output timing
+   * - 3 eclk away, 44 slips
+     - all stayed down with the arrival alarm
+   * - 6 eclk away, 44 slips
+     - all came back one frame late (late slip) or early (early slip) with no alarm, which fails 110 checks
+   * - back to the reference, 176 slips
+     - all recovered at the baseline latency
+   * - every slip
+     - no word other than the model's output or idle before the mute, DAC idle 190.6 to 311.8 ns and PA enables
+       low 62.6 to 177.5 ns after the slip, recovery after 112.2 to 152.2 µs
+   * - two negative lines (a latency offset, a 50 ns fault limit, a host read during recovery, an inverted
+       alarm expectation)
+     - each targeted check failed, as it must
+
+The tally is 2,827 passed and 110 failed. With the receiver before the reference-timed release, only 26 of the 44
+one-eclk slips away from the reference recovered, and 18 stayed down. Only the baseband link at frame offset 0
+was swept, with ideal clocks, so the part of the window that depends on the vernier's reading is always seen on
+one side.
+
 Release runs of the whole top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1911,9 +1949,9 @@ the word widths above.
      - Record
    * - Links, per link (3)
      - 1,500 / 1 / 0
-     - baseband receiver 1,606 LUT4 and 265 carry cells, observation receiver 951 and 157, transmitter 350
+     - baseband receiver 1,601 LUT4 and 268 carry cells, observation receiver 998 and 160, transmitter 353
        and 19. No EBR (the FIFOs use distributed RAM), no MULT18.
-     - runs/ooc-link-grade8.md, synth_ecp5 of each link alone
+     - synth_ecp5 of each link alone at d5b0b18 (before the reference-timed release, runs/ooc-link-grade8.md)
    * - Actuator, per antenna (2)
      - 6,000 / 16 / 32
      - 4,893 / 16 / 32, 2,740 FF (the product registers sit inside the multipliers)
@@ -1959,7 +1997,7 @@ multipliers, and any further width must go into LUTs as well. The array holds 10
 the 960 results of 132 bits, and the generator 2 for its own ψ ROM. Sharing one ROM through a read port would
 save 2 EBR. The measured units (two actuators, generator, capture and array) use 19,690 LUTs, 108 EBR and
 116 MULT18 together, against 23,500 LUTs, 102 EBR and 94 MULT18 estimated for them. The baseband receiver is
-over its 1,500 LUTs once its carry cells are counted, while the three links together (2,907 LUT4 and 441 carry
+over its 1,500 LUTs once its carry cells are counted, while the three links together (2,952 LUT4 and 447 carry
 cells) stay inside 4,500.
 
 The out-of-context runs aim at a third above each clock (123 MHz for the sample clock, 82 MHz for the adaptation
