@@ -106,7 +106,7 @@ First review
        antenna 0). With the interleaved check, which judges a step at the drive of its own slot, level steps of
        6 dB between an antenna's slots roll back every other step (runs/model-interleaved-check-bar.md), so that
        test runs with the pair check only.
-     - fixed with the pair check; open with the interleaved check under level steps between slots
+     - fixed with the pair check, open with the interleaved check under level steps between slots
    * - R9
      - After a rollback nothing changes, so the antenna alternates between good and bad tables.
      - medium
@@ -222,7 +222,7 @@ Review of the built design
        tests/model/test_model_meter.py (31 tests). tb/meter: the meter RTL equal to the model's sums in 20 of 21
        cases. fw/check.sh and tb/fw compare the firmware's meter decisions with the model's on register models
        of METER_* (planted faults caught).
-     - fixed in the model, the firmware and the meter RTL; not yet run together at the pins
+     - fixed in the model, the firmware and the meter RTL, not yet run together at the pins
    * - F2
      - The worst slot took 22.0 ms with the 3 ms solver budget, and a first slot with its aligner estimate
        took 22.2 ms at the pins.
@@ -234,7 +234,7 @@ Review of the built design
        configuration 0 with 40 unknowns, from cycle counts. runs/model-slot-schedule.md,
        tests/model/test_model_schedule.py (12 tests, 3 planted faults), and an estimate slot of 6.64 ms at the
        pins (runs/model-firmware-arithmetic.md).
-     - fixed with the interleaved check (step slot times derived, not measured); open with the pair check
+     - fixed with the interleaved check (step slot times derived, not measured), open with the pair check
        (20.6 ms under TDD configuration 0)
    * - F3
      - A one-eclk slip whose arrival crosses a sample edge leaves the baseband link down, because only one
@@ -249,14 +249,14 @@ Review of the built design
        two-eclk slips recover at the same output timing at every arrival, three-eclk slips stay down with the
        arrival alarm, and six-eclk moves come back one frame off with no alarm (the 110 failures). Before the
        fix 18 of 44 one-eclk slips stayed down.
-     - fixed for moves within six VCO periods; a larger move needs a sample-domain reset, and a six-eclk move
+     - fixed for moves within six VCO periods. A larger move needs a sample-domain reset, and a six-eclk move
        comes back one frame off (open)
    * - F4
      - First-cycle access after a link-domain or sample-domain reset was covered only by traffic checks.
      - medium
      - tb/top reset_edges sweeps the end of the bb, obs, dac and sample resets against the first transfer. It
        found a phase alarm raised on the first TRAINED cycle (the drift was judged against the old reference)
-       and a capture start flagged refused that still ran; both are fixed.
+       and a capture start flagged refused that still ran. Both are fixed.
      - tb/top reset_edges (34 checks) with a planted wrong expectation in tb_negative.list.
      - fixed
    * - F5

@@ -276,7 +276,7 @@ transition and should be read twice when they matter.
      - the oscillator watchdog saw the reference, the sample clock or PLL lock go away and cleared the PA enables
    * - 22
      - restart
-     - the control domain has been reset (pin, PLL loss or soft reset); set by the reset itself
+     - the control domain has been reset (pin, PLL loss or soft reset), set by the reset itself
    * - 23
      - mute
      - the protection logic muted the DAC and dropped the PA enables
@@ -931,7 +931,7 @@ The cases below are those where an access meets hardware activity or a reset.
      - the request drops, the sample side stops the interleave within a few sample cycles, and no status of
        that run is reported
    * - Covariance start on a half that is still being captured
-     - accepted, the array reads whatever the buffer holds, order free; the host waits for CAPTURE_STATUS.done
+     - accepted, the array reads whatever the buffer holds, order free. The host waits for CAPTURE_STATUS.done.
    * - Sample-domain reset during a capture
      - the capture ends with failed and end cause 2
    * - Adaptation-domain reset during a generator run or covariance run
@@ -941,7 +941,7 @@ The cases below are those where an access meets hardware activity or a reset.
    * - Write of a configuration word while the receiving domain is in reset
      - accepted in the control domain and delivered after the reset
    * - Control-domain reset in mid-transaction
-     - the slave ignores the rest of the transaction until CS_N rises; an access in flight may or may not
+     - the slave ignores the rest of the transaction until CS_N rises. An access in flight may or may not
        complete
    * - Transaction that begins while a control-domain reset ends
      - refused whole if CS_N fell more than one ctrl_clk cycle before the reset ended, otherwise served in

@@ -1441,7 +1441,7 @@ two requests. The core has one access outstanding at most.
      - loads and stores of every width
    * - 0x0002_0000
      - 4 B
-     - ctrl_clk cycle counter, low word; a read latches the high word
+     - ctrl_clk cycle counter, low word. A read latches the high word.
      - word loads
    * - 0x0002_0004
      - 4 B
@@ -1982,7 +1982,7 @@ the word widths above.
      - runs/ooc-actuator-grade8.md, out of context
    * - Control, host port, protection
      - 5,000 / 10 / 0
-     - processor 1,696 / 10 / 0 (245 FF, 32 RAMW); host port, registers and protection not measured alone
+     - processor 1,696 / 10 / 0 (245 FF, 32 RAMW). Host port, registers and protection not measured alone.
      - runs/ooc-cpu-grade8.md, out of context
    * - Total
      - 44,500 / 127 / 112
