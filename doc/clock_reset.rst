@@ -56,13 +56,13 @@ The same phases set the one timed crossing, the frame strobe of the DAC link. Co
 reference edge, dac_eclk rises at 0, 3, 6 and so on, sample_clk at 4, 12 and 20, and dac_sclk at either 0, 6, 12,
 18 or 3, 9, 15, 21, depending on the CLKDIVF start edge. The sample edge at 12 starts frame phase 0 and coincides
 with a dac_sclk edge, so link_tx launches its strobe on the edge at 20, which starts frame phase 1. In the divider
-phase that locks, the strobe rises one VCO period (1.36 ns) before the sclk edge at 21 and falls one after the
-edge at 27. In the other phase the nearest sclk edges are two VCO periods away. nextpnr-ecp5 treats two clocks as related only
-when both trace back through combinational cells to one net, which two PLL outputs do not, so it lists the strobe
-as an unrelated crossing with a delay and no check. tb/link/timing.sh checks that delay against one VCO period.
-Neither figure holds the clock insertion delays of sample_clk and dac_sclk, which nextpnr does not report. On the
-transmitter placed on its own pins, the routed strobe and write-start paths arrive 0.93 to 1.18 ns after launch on
-three seeds (runs/ooc-link-grade8.md), which leaves 0.18 to 0.43 ns for that difference.
+phase that locks, the strobe rises one VCO period (1.36 ns) before the sclk edge at 21 and falls one after the edge
+at 27. In the other phase the nearest sclk edges are two VCO periods away. nextpnr-ecp5 treats two clocks as
+related only when both trace back through combinational cells to one net, which two PLL outputs do not, so it lists
+the strobe as an unrelated crossing with a delay and no check. tb/link/timing.sh checks that delay against one VCO
+period. Neither figure holds the clock insertion delays of sample_clk and dac_sclk, which nextpnr does not report.
+On the transmitter placed on its own pins, the routed strobe and write-start paths arrive 0.93 to 1.18 ns after
+launch on three seeds (runs/ooc-link-grade8.md), which leaves 0.18 to 0.43 ns for that difference.
 
 The receive links have no such strobe. Their CLKDIVF also starts on either edge clock edge, and the receiver
 corrects it after deskew with ALIGNWD (see the specification, section Receiver), so the first write into the
@@ -421,15 +421,15 @@ fail on them as well. Every run fails on the rows below.
      - 5.698
      - 7.182
 
-Each run of 6ae359c has 2,142 crossing inputs and ffc34f2 has 2,384 (1,901 on the earlier trees). The QSPI
-inputs, MISO, SPI and control-level rows also fail on some runs, against the figures of the interface budgets
-(interface document, Timing budgets of the external interfaces), and the other rows are within their bounds on
-every run where they match. The two meter rows (held settings and host read address into the sample domain,
-end cause and sums into the adaptation domain) pass on ffc34f2. The frame strobe fails on every run, although the transmitter on its own pins meets it (0.93 to
-1.18 ns), because its sample-domain flop is placed with its sample-domain loads, far from the DAC-domain flop
-that captures it (X39/Y64 against X89/Y74 on seed 1 of 6ae359c). Its launch and capture flops need a placement
-constraint that keeps them together. The rst_n paths cost at most one cycle of release latency, because only the
-first stage of a reset synchronizer sees a changing value.
+Each run of 6ae359c has 2,142 crossing inputs and ffc34f2 has 2,384 (1,901 on the earlier trees). The QSPI inputs,
+MISO, SPI and control-level rows also fail on some runs, against the figures of the interface budgets (interface
+document, Timing budgets of the external interfaces), and the other rows are within their bounds on every run where
+they match. The two meter rows (held settings and host read address into the sample domain, end cause and sums into
+the adaptation domain) pass on ffc34f2. The frame strobe fails on every run, although the transmitter on its own
+pins meets it (0.93 to 1.18 ns), because its sample-domain flop is placed with its sample-domain loads, far from
+the DAC-domain flop that captures it (X39/Y64 against X89/Y74 on seed 1 of 6ae359c). Its launch and capture flops
+need a placement constraint that keeps them together. The rst_n paths cost at most one cycle of release latency,
+because only the first stage of a reset synchronizer sees a changing value.
 
 63 inputs in 23 rows have a LUT of several inputs in front of their first flop. Most of them are the OR of the
 reset sources (rst_n, PLL lock, the soft reset bit, the link hold) in front of a reset synchronizer, where a

@@ -608,9 +608,9 @@ Capture and covariance
 Done, failed and the refusal flags of CAPTURE_STATUS and COV_STATUS are sticky and cleared by the next start
 request, whether it is run or refused. A start is refused (and the refusal flag set) without adapt_enable, while
 the unit is busy, and for a capture into the half that the array is reading. A request is either run or flagged
-refused, never both, because both follow from the same ready state of the unit. A capture counts a sample only while both PA enables are on, the DAC is not
-muted and both links deliver aligned samples. Addresses inside the window ranges but beyond the listed n, j or
-w read undefined data and raise no alarm.
+refused, never both, because both follow from the same ready state of the unit. A capture counts a sample only
+while both PA enables are on, the DAC is not muted and both links deliver aligned samples. Addresses inside the
+window ranges but beyond the listed n, j or w read undefined data and raise no alarm.
 
 The done, failed and start refused bits of METER_STATUS follow the same rule. A meter start is refused without
 adapt_enable, while the meter is busy, while a capture runs and while the table generator runs. Abort ends a

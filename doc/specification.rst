@@ -13,8 +13,9 @@ the actuator alternating between its banks, and a step that raised the error is 
 
 The device is an LFE5U-85F, grade 8, in CABGA756. Every unit is written in RTL, and the RV32I control processor
 runs our own C firmware (fw/). The bit-exact Python model (model/dpd) defines every datapath and every firmware
-decision, and this document states it in enough detail to verify the RTL and the firmware against it. The host register map and pins are in the interface document (doc/interface.rst), and the
-clocks, resets and crossings in the clock and reset plan (doc/clock_reset.rst).
+decision, and this document states it in enough detail to verify the RTL and the firmware against it. The host
+register map and pins are in the interface document (doc/interface.rst), and the clocks, resets and crossings in
+the clock and reset plan (doc/clock_reset.rst).
 
 .. list-table:: Units and their state
    :header-rows: 1
@@ -276,11 +277,11 @@ FIFO depth.
 Link faults while aligned
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The plan detected a lost link by a missing clock, a FIFO slip or reappearing training words. None of these sees
-a forwarded clock that drops a single 245.76 MHz cycle. All lanes are then framed two bits off, while the clock
-keeps running, the FIFO does not slip and no training word appears, and scrambled samples would reach the PAs.
-Neither do they see a data pair that fails under a live clock. Two checks were added for this and apply from the first
-data frame on:
+The plan detected a lost link by a missing clock, a FIFO slip or reappearing training words. None of these sees a
+forwarded clock that drops a single 245.76 MHz cycle. All lanes are then framed two bits off, while the clock keeps
+running, the FIFO does not slip and no training word appears, and scrambled samples would reach the PAs. Neither do
+they see a data pair that fails under a live clock. Two checks were added for this and apply from the first data
+frame on:
 
 * Frame phase. A vernier (frame_vernier) samples a 12-state Johnson count of sample cycles on both sclk edges,
   eight times per frame, and sums the eight values. The forwarded clock and the sample clock are both locked to
@@ -736,10 +737,10 @@ Basis
 ~~~~~
 
 The basis functions are φ(b, k)(n) = x(n − d\ :sub:`b`) · ψ\ :sub:`k`\ (r(n − m\ :sub:`b`)) for k = 0 to 4, so
-there are at most 40 coefficients a(b, k), and table b holds G\ :sub:`b`\ (r) = Σ\ :sub:`k` a(b, k) ψ\ :sub:`k`\ (r).
-ψ\ :sub:`0` = 1, and ψ\ :sub:`1` to ψ\ :sub:`4` are polynomials of degree 1 to 4 in r. They span the same space as
-r\ :sup:`k` but keep the Gram matrix far better conditioned. The ROM is built as follows (model/gen_roms.py writes
-rtl/gen/psi_rom.hex from it):
+there are at most 40 coefficients a(b, k), and table b holds G\ :sub:`b`\ (r) = Σ\ :sub:`k` a(b, k)
+ψ\ :sub:`k`\ (r). ψ\ :sub:`0` = 1, and ψ\ :sub:`1` to ψ\ :sub:`4` are polynomials of degree 1 to 4 in r. They span the same
+space as r\ :sup:`k` but keep the Gram matrix far better conditioned. The ROM is built as follows
+(model/gen_roms.py writes rtl/gen/psi_rom.hex from it):
 
 #. The magnitude is held at its value at the last index with r ≤ 0.8 (index 336). Each ψ\ :sub:`k` is then flat
    above it, and the ROM range is spent where the stimulus lives.
@@ -805,11 +806,12 @@ and add the terms w[0] · g in LUTs. The aligner thus uses 12 MULT18 against the
 
 With edge 0 the first rising edge of sample_clk with rst low and x(n), y\ :sub:`obs`\ (n) the inputs sampled on
 edge n, the pair (x(n − D), y(n)) is registered on edge n + 11, and the outputs are zero through edge 10. The
-latency is the same after every reset. At D = 0 the sample would collide with the write in the delay line, so
-it comes from two registers beside it. The capture validity flag of sample n is formed on edge n and passes a
-line of 12 registers in dpd_top (ALIGNER_LATENCY), so it leaves the line together with the pair of sample n. An
-11-register line put the flag of sample n + 1 beside the pair of sample n (a Verilator run of the aligner with
-that line showed the pair of sample 39 beside the flag of sample 40). Only the window taps, the write address, a warm-up count and the output registers are reset.
+latency is the same after every reset. At D = 0 the sample would collide with the write in the delay line, so it
+comes from two registers beside it. The capture validity flag of sample n is formed on edge n and passes a line of
+12 registers in dpd_top (ALIGNER_LATENCY), so it leaves the line together with the pair of sample n. An 11-register
+line put the flag of sample n + 1 beside the pair of sample n (a Verilator run of the aligner with that line showed
+the pair of sample 39 beside the flag of sample 40). Only the window taps, the write address, a warm-up count and
+the output registers are reset.
 
 .. list-table:: Setting latency
    :header-rows: 1
@@ -846,8 +848,9 @@ An estimate is accepted only when the following hold, checked in this order. The
 refusal.
 
 #. Feedback floor. Σ(y\ :sub:`I`\ ² + y\ :sub:`Q`\ ²) of the y\ :sub:`obs` words over the 4,096 samples
-   n = 64 to 4159 is at least 2\ :sup:`28` (2\ :sup:`32` in the probe capture's units). This is the per-sample level of the capture's Sy floor, because
-   2\ :sup:`33` over 8,192 samples is counted in Q1.17 units, which are four times the observation words.
+   n = 64 to 4159 is at least 2\ :sup:`28` (2\ :sup:`32` in the probe capture's units). This is the per-sample
+   level of the capture's Sy floor, because 2\ :sup:`33` over 8,192 samples is counted in Q1.17 units, which are
+   four times the observation words.
 #. Peak floor. The far lags are those more than 8 from l\ :sub:`p`. With N\ :sub:`far` of them,
    N\ :sub:`far` · \|c(l\ :sub:`p`)\|² ≥ 16 · Σ\ :sub:`far` \|c(l)\|², so the peak stands 12 dB above their
    mean, and \|c(l\ :sub:`p`)\|² > 0.
@@ -1177,13 +1180,13 @@ When an antenna's active bank differs from its last accepted bank, its next slot
      - a check capture missed its deadline
      - slot ends, the check stays pending
 
-An accept clears the deferral count and the count of blamed rollbacks. Every rollback clears the count of
-accepted steps and the deferral count. A loop-moved rollback makes the estimate due for the antenna's next slot,
-which makes it with the accepted tables. Rollback makes the accepted bank active with a swap, since the shadow bank still
-holds the accepted tables, and the slot ends with no new step. There is no check in a slot that ended in a rollback, so rejected tables do not
-return. The step shift falls by one after 8 accepted steps in a row, so a step length that failed is tried again
-after 320 ms at the earliest. Against the unit diagonal of the scaled Gram matrix λ only has an effect from about
-2\ :sup:`−8`, so an overlong step is cured by the shift rather than by damping.
+An accept clears the deferral count and the count of blamed rollbacks. Every rollback clears the count of accepted
+steps and the deferral count. A loop-moved rollback makes the estimate due for the antenna's next slot, which makes
+it with the accepted tables. Rollback makes the accepted bank active with a swap, since the shadow bank still holds
+the accepted tables, and the slot ends with no new step. There is no check in a slot that ended in a rollback, so
+rejected tables do not return. The step shift falls by one after 8 accepted steps in a row, so a step length that
+failed is tried again after 320 ms at the earliest. Against the unit diagonal of the scaled Gram matrix λ only has
+an effect from about 2\ :sup:`−8`, so an overlong step is cured by the shift rather than by damping.
 
 The 2 dB margin comes from the spread of Se/Sx between two 8,192-sample captures with the same tables, 0.76 to
 2.55 dB RMS and up to 5.01 dB worst depending on PA model and drive (runs/model-rollback.md). A step in the wrong
@@ -1662,7 +1665,8 @@ start and accumulate the wait for the array. The consequences are:
      - before the aligner is estimated again
    * - λ
      - 2\ :sup:`−16` to 2\ :sup:`0`
-     - doubles on every rollback, halves on every accept. Floor set by the study: ACPR flat from 2\ :sup:`−24` to 2\ :sup:`−12`, 4.6 dB worse at 2\ :sup:`−8`
+     - doubles on every rollback, halves on every accept. Floor set by the study: ACPR flat from 2\ :sup:`−24` to
+       2\ :sup:`−12`, 4.6 dB worse at 2\ :sup:`−8`
    * - μ
      - 3/4
      -
@@ -1784,10 +1788,10 @@ margin. The pair check keeps that margin (see Rollback check).
 Verification
 ------------
 
-Each unit has its own testbench, which compares it with the model bit for bit, and tb/top runs dpd_top at its
-pins with the firmware on the processor. The sections below describe the testbenches of the meter and the
-firmware decisions, the slip sweep at the pins and the release runs of the whole top. Every run named here has a planted fault or a
-corrupted input that it must catch.
+Each unit has its own testbench, which compares it with the model bit for bit, and tb/top runs dpd_top at its pins
+with the firmware on the processor. The sections below describe the testbenches of the meter and the firmware
+decisions, the slip sweep at the pins and the release runs of the whole top. Every run named here has a planted
+fault or a corrupted input that it must catch.
 
 Meter testbench
 ~~~~~~~~~~~~~~~
@@ -1993,12 +1997,12 @@ the word widths above.
 The word widths move the multiplier count above the estimate: 64 in the actuators, 12 in the aligner, 2 for the
 capture window power, 48 in the array, 18 in the solver, 2 in the generator and 2 for the meter's \|e\|² make 148
 of the device's 156, which is what the whole top maps. The meter builds its window power in LUTs to stay at two
-multipliers, and any further width must go into LUTs as well. The array holds 10 EBR against the 6 of the estimate, 2 for its ψ ROM and 8 for
-the 960 results of 132 bits, and the generator 2 for its own ψ ROM. Sharing one ROM through a read port would
-save 2 EBR. The measured units (two actuators, generator, capture and array) use 19,690 LUTs, 108 EBR and
-116 MULT18 together, against 23,500 LUTs, 102 EBR and 94 MULT18 estimated for them. The baseband receiver is
-over its 1,500 LUTs once its carry cells are counted, while the three links together (2,952 LUT4 and 447 carry
-cells) stay inside 4,500.
+multipliers, and any further width must go into LUTs as well. The array holds 10 EBR against the 6 of the estimate,
+2 for its ψ ROM and 8 for the 960 results of 132 bits, and the generator 2 for its own ψ ROM. Sharing one ROM
+through a read port would save 2 EBR. The measured units (two actuators, generator, capture and array) use 19,690
+LUTs, 108 EBR and 116 MULT18 together, against 23,500 LUTs, 102 EBR and 94 MULT18 estimated for them. The baseband
+receiver is over its 1,500 LUTs once its carry cells are counted, while the three links together (2,952 LUT4 and
+447 carry cells) stay inside 4,500.
 
 The out-of-context runs aim at a third above each clock (123 MHz for the sample clock, 82 MHz for the adaptation
 clock, 164 MHz for link_sclk). Every unit clears that target on every seed except the baseband receiver with
@@ -2111,10 +2115,10 @@ multipliers, gives each array pipeline its own taps, keeps the DAC reset synchro
 capture, array, solver and processor memories to sites. Its routed figures are not recorded yet.
 
 Before the aligner, solver and processor were in, the RTL of a839cdc with the actuator floorplan routed on two
-seeds with sample_clk at 87.45 and 88.76 MHz, bb_sclk at 120.57 and 104.31 MHz and obs_sclk at 121.76 MHz on
-seed 2, the other clocks met, and the bitstream packed (runs/pnr-a839cdc.md). The earlier attempts are kept in their run records: 74.0 MHz on
-sample_clk without multiplier registers or floorplan (runs/pnr-4a4a609.md), 87.34 MHz with both
-(runs/pnr-floorplan.md), 81.24 MHz with per-branch lag registers and a one-hot select that did not route
+seeds with sample_clk at 87.45 and 88.76 MHz, bb_sclk at 120.57 and 104.31 MHz and obs_sclk at 121.76 MHz on seed
+2, the other clocks met, and the bitstream packed (runs/pnr-a839cdc.md). The earlier attempts are kept in their run
+records: 74.0 MHz on sample_clk without multiplier registers or floorplan (runs/pnr-4a4a609.md), 87.34 MHz with
+both (runs/pnr-floorplan.md), 81.24 MHz with per-branch lag registers and a one-hot select that did not route
 (runs/pnr-floorplan.md, runs/pnr-a839cdc.md). The per-crossing check of the routed runs is in the clock and reset
 plan, section Routed crossings.
 
@@ -2143,9 +2147,10 @@ sign-off.
      - One complete update was run bit-exact with the firmware of ef5afda (runs/tb-adapt.md). With the current
        firmware the first slot of an antenna only estimates, so the one-slot line of the short list now has the
        host give the aligner setting (FW_CONFIG.aligner_given), and its slot makes a step equal to the model
-       (79dbad1, no run record yet). No line at the pins reaches an interleaved check, so the meter RTL has not
-       run in the closed loop. The ten-iteration runs are written but not run. Tables are compared in full from the actuators' memories, and over the host port (TABLE_READ)
-       only at the first and last eight entries of each branch and bank in the short run.
+       (79dbad1, no run record yet). No line at the pins reaches an interleaved check, so the meter RTL has not run
+       in the closed loop. The ten-iteration runs are written but not run. Tables are compared in full from the
+       actuators' memories, and over the host port (TABLE_READ) only at the first and last eight entries of each
+       branch and bank in the short run.
    * - Whole-top timing
      - With every unit in but the meter, seeds 1 to 3 and the grade-7 seed of 6ae359c routed and seed 4
        diverged (runs/pnr-route.md). sample_clk misses 92.16 MHz on seeds 2 and 3 and on grade 7, adapt_clk on
@@ -2154,13 +2159,13 @@ sign-off.
        runs (runs/signoff-crossings.md). No routed figures exist yet for the tree with the meter and the fixes
        that followed.
    * - Slip recovery
-     - A move of the baseband input by more than six VCO periods (8.14 ns) from the reference, such as a
-       baseband that restarts on another phase of the reference, keeps the link down with the arrival alarm
-       until the sample domain is reset. The firmware does not reset it, so the host must. Between five and eight
-       VCO periods the vernier's reading decides. A move of 18 to 23 VCO periods either way is taken modulo a
-       frame and released, and the DAC output then runs one frame (32.55 ns) later or earlier than before. A move of the data alone against an unchanged forwarded clock
-       is not seen by any check, and scrambled samples reach the actuator (tb_link_rx, a two-bit data move
-       without a clock cycle, 240 inconsistent words and no alarm).
+     - A move of the baseband input by more than six VCO periods (8.14 ns) from the reference, such as a baseband
+       that restarts on another phase of the reference, keeps the link down with the arrival alarm until the sample
+       domain is reset. The firmware does not reset it, so the host must. Between five and eight VCO periods the
+       vernier's reading decides. A move of 18 to 23 VCO periods either way is taken modulo a frame and released,
+       and the DAC output then runs one frame (32.55 ns) later or earlier than before. A move of the data alone
+       against an unchanged forwarded clock is not seen by any check, and scrambled samples reach the actuator
+       (tb_link_rx, a two-bit data move without a clock cycle, 240 inconsistent words and no alarm).
    * - Receive gearing
      - IDDRX2F has its own ALIGNWD input, which the design leaves at 0 because our model follows the divider.
        Whether the hardware needs the same pulse there has not been checked.
