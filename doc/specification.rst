@@ -1790,8 +1790,8 @@ Verification
 
 Each unit has its own testbench, which compares it with the model bit for bit, and tb/top runs dpd_top at its pins
 with the firmware on the processor. The sections below describe the testbenches of the meter and the firmware
-decisions, the slip sweep at the pins and the release runs of the whole top. Every run named here has a planted
-fault or a corrupted input that it must catch.
+decisions, the closed-loop event lines and the slip sweep at the pins, and the release runs of the whole top. Every
+run named here has a planted fault or a corrupted input that it must catch.
 
 Meter testbench
 ~~~~~~~~~~~~~~~
@@ -1865,6 +1865,54 @@ ahead, and the feedback link is lost and restored only at slot boundaries.
 The meter's time, a meter refused at its start and a meter aborted by a feedback loss inside a slot are not
 exercised here. fw/check.sh runs the firmware natively against a register model of METER_* and covers the
 abort (a feedback loss in the middle of the meter).
+
+Closed-loop events at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The event lines of tb/top (tests/cases/tb_events.list) run dpd_top with the firmware on the processor and PA
+model 0 on both antennas, and plant one fault each at a stage of a slot. The host writes a known aligner setting
+and FW_CONFIG.aligner_given before it releases the processor. Faults are timed on internal strobes (capture,
+array, solver and generator start, the firmware's SWAP write), because the host port is too slow to hit a stage,
+but every judgement uses the pins and the documented registers only. A latency monitor judges every 200 µs
+window of both antennas for the whole run against the first pin-to-pin latency, within 50 ps, so it holds for
+tables that the firmware made.
+
+.. list-table:: Event lines at the pins, seed 1, tree of 07b888f with the pair-check firmware of that tree
+   :header-rows: 1
+
+   * - Line
+     - Fault
+     - Result
+   * - adapt_event_rollback
+     - loop phase of antenna 0 turned by 35° while the step's capture is taken
+     - 16 passed. The check pair exceeded the margin, the confirming pair agreed, and the rollback (code 6,
+       cause 0) restored the accepted bank, whose 336 coefficient and table words and 877 DAC words equal those
+       before the step. Every window stayed at 464.723 ns across eight swaps.
+   * - adapt_event_rank
+     - constant-envelope QPSK on both antennas
+     - 12 passed. Rank flag 2 at unknown 1 after 920 solver cycles, no step, 1,344 words of both banks of both
+       antennas unchanged
+   * - adapt_event_baseband_loss
+     - 500 ns gap of the baseband clock at a capture start
+     - 15 passed. DAC muted after 199.4 ns and pa_en low after 76.0 ns, PA enables back after 150.5 µs with no
+       host access, and the slot went on to its step
+   * - adapt_event_tdd
+     - LTE TDD configuration 0, every slot starting in 3 ms of uplink
+     - 13 passed. A step on each antenna with no mute, 205 windows without traffic at the DAC pins
+   * - adapt_event_feedback_loss
+     - observation link stopped for 2.6 ms during the other antenna's correlation run
+     - 17 passed, 2 failed. The pending step was swapped back and adaptation froze and resumed with no host
+       write. After the link returned, antenna 1's FW_STATUS words still read frozen and estimate due, with the
+       old estimate count, until its own next slot.
+   * - adapt_event_reset_swap
+     - adaptation-domain reset forced at the firmware's SWAP write
+     - 10 passed, 1 failed. BANK and ACCEPTED unchanged, reset outcome at stage 8, active banks unchanged. The
+       line timed out at 50 ms before the next step, and now has 65 ms (not rerun).
+
+The resets at capture, accumulation, solve, generator and check and the latency line were not run in time. All
+the runs above used the firmware of 07b888f, which estimates in the same slot as its step and runs the pair
+check, so the slots overran 20 ms (28.1 ms and 25.0 ms under TDD configuration 0, 29.4 ms after the restored
+link). None of these lines has yet run with the interleaved check.
 
 Slip sweep at the pins
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -2147,10 +2195,13 @@ sign-off.
      - One complete update was run bit-exact with the firmware of ef5afda (runs/tb-adapt.md). With the current
        firmware the first slot of an antenna only estimates, so the one-slot line of the short list now has the
        host give the aligner setting (FW_CONFIG.aligner_given), and its slot makes a step equal to the model
-       (79dbad1, no run record yet). No line at the pins reaches an interleaved check, so the meter RTL has not run
-       in the closed loop. The ten-iteration runs are written but not run. Tables are compared in full from the
-       actuators' memories, and over the host port (TABLE_READ) only at the first and last eight entries of each
-       branch and bank in the short run.
+       (79dbad1, no run record yet). The event lines (rollback, rank flag, baseband and feedback loss, TDD, a
+       reset at the swap) ran only with the pair-check firmware of 07b888f. Two checks of the feedback-loss line
+       fail on antenna 1's FW_STATUS words after the restored link, the reset line timed out, and the resets at
+       the other stages were not run. No line at the pins reaches an interleaved check, so the meter RTL has not
+       run in the closed loop. The ten-iteration runs are written but not run. Tables are compared in full from
+       the actuators' memories, and over the host port (TABLE_READ) only at the first and last eight entries of
+       each branch and bank in the short run.
    * - Whole-top timing
      - With every unit in but the meter, seeds 1 to 3 and the grade-7 seed of 6ae359c routed and seed 4
        diverged (runs/pnr-route.md). sample_clk misses 92.16 MHz on seeds 2 and 3 and on grade 7, adapt_clk on
