@@ -34,12 +34,16 @@ if [ -z "$json" ]; then
   json=$out/dpd_top.json
 fi
 [ -s "$json" ] || fail "netlist: no $json"
-# The negative run clears the pass-through table of antenna 0 in the netlist, so its samples leave as zeros.
+# The negative run clears the pass-through table of antenna 0 in the netlist, so its samples leave as zeros, and
+# the processor's instruction memory, so its first instruction is illegal and it halts.
 damage=""
 if [ $negative -eq 1 ]; then
   table='c:antennas?0?.gmp.branch?0?.lane.gain_table.0.1'
-  for slice in $(seq 0 63); do damage="$damage setparam -set INITVAL_$(printf %02X $slice) 0 $table;"; done
-  damage="select -assert-count 1 $table; $damage"
+  program='c:processor.memory.instruction_memory.0.*'
+  for slice in $(seq 0 63); do
+    damage="$damage setparam -set INITVAL_$(printf %02X $slice) 0 $table $program;"
+  done
+  damage="select -assert-count 1 $table; select -assert-count 8 $program; $damage"
 fi
 yosys -q -l "$out/write.log" -p "read_json $json; $damage rename dpd_top dpd_top_netlist; write_verilog -noattr $out/new.v" \
   > /dev/null 2>&1 || fail "netlist: yosys could not write $out/new.v"
@@ -48,7 +52,7 @@ echo "netlist $json written as $out/netlist.v in $(( $(date +%s) - start )) s"
 
 # The smoke subset is the start of the actuator test: bring-up, pin-to-pin latency and pass-through on both
 # antennas. The testbench's own time-out ends the run once they are done, so its timeout line is expected.
-smoke="host_id bring_up latency passthrough_latency_a0 passthrough_a0 passthrough_latency_a1 passthrough_a1"
+actuator_checks="host_id bring_up latency passthrough_latency_a0 passthrough_a0 passthrough_latency_a1 passthrough_a1"
 stop_us=520
 
 vectors=$out/vectors/$seed
@@ -88,35 +92,54 @@ PY
   fail "build: duplicate modules ${duplicates:-none}, where only our DP16KD should replace the library's blackbox"
 echo "netlist testbench ready after $(( $(date +%s) - start )) s"
 
-sim_start=$(date +%s)
-timeout "${NETLIST_TIMEOUT:-5400}" "$out/obj/Vtb" +test=actuator +seed=$seed +vectors=$vectors +run=$out/actuator \
-  +timeout_us=$stop_us > "$out/actuator.log" 2>&1
-status=$?
-[ $status -eq 124 ] && fail "time-out: the netlist simulation ran past ${NETLIST_TIMEOUT:-5400} s"
-grep -E "^(PASS|FAIL) " "$out/actuator.log"
-echo "netlist simulation of ${stop_us} us took $(( $(date +%s) - sim_start )) s, total $(( $(date +%s) - start )) s"
-grep -qE "^[0-9]+ passed, [0-9]+ failed$" "$out/actuator.log" || fail "incomplete: no count line in $out/actuator.log"
-
+# smoke TEST US CHECK...: run TEST for US microseconds, count the named checks, and fail on any failing line
+# other than the testbench's own time-out, which ends the run as expected
 passed=0
 failed=0
-for check in $smoke; do
-  if grep -q "^PASS $check:" "$out/actuator.log"; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
-done
-unexpected=$(grep "^FAIL " "$out/actuator.log" | grep -v "^FAIL timeout:" | wc -l)
-grep -q "^FAIL timeout:" "$out/actuator.log" || unexpected=$((unexpected + 1))
+smoke() {
+  local test=$1 run_us=$2 log=$out/$1.log
+  shift 2
+  local sim_start=$(date +%s)
+  timeout "${NETLIST_TIMEOUT:-5400}" "$out/obj/Vtb" +test=$test +slots=1 +seed=$seed +vectors=$vectors \
+    +run=$out/$test +timeout_us=$run_us > "$log" 2>&1
+  [ $? -eq 124 ] && fail "time-out: the netlist simulation ran past ${NETLIST_TIMEOUT:-5400} s"
+  grep -E "^(PASS|FAIL) " "$log"
+  echo "netlist simulation of ${run_us} us took $(( $(date +%s) - sim_start )) s, total $(( $(date +%s) - start )) s"
+  grep -qE "^[0-9]+ passed, [0-9]+ failed$" "$log" || fail "incomplete: no count line in $log"
+  for check in "$@"; do
+    if grep -q "^PASS $check:" "$log"; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+  done
+  local unexpected=$(grep "^FAIL " "$log" | grep -v "^FAIL timeout:" | wc -l)
+  grep -q "^FAIL timeout:" "$log" || unexpected=$((unexpected + 1))
+  [ "$unexpected" -eq 0 ] || echo "FAIL netlist_$test: $unexpected failing line(s) other than the expected time-out"
+  failed=$((failed + (unexpected > 0 ? 1 : 0)))
+}
+
+smoke actuator $stop_us $actuator_checks
+
+# The processor's smoke run is the start of the closed-loop test: the host releases the processor, whose
+# firmware is the netlist's own instruction memory, and reads CPU_STATUS. It is cut at 2 ms, before the first
+# state dump is compared with the wrapper's idle table names.
+smoke adapt 2000 pll_lock cpu_running
 
 if [ $negative -eq 1 ]; then
+  passed=0
+  failed=0
   if grep -q "^FAIL passthrough_a0:" "$out/actuator.log" && grep -q "^PASS passthrough_a1:" "$out/actuator.log"; then
     echo "PASS negative_netlist: the cleared table failed passthrough_a0 and left antenna 1 passing"
-    echo "1 passed, 0 failed"
-    exit 0
+    passed=$((passed + 1))
+  else
+    echo "FAIL negative_netlist: the cleared table of antenna 0 was not caught by passthrough_a0 alone"
+    failed=$((failed + 1))
   fi
-  echo "FAIL negative_netlist: the cleared table of antenna 0 was not caught by passthrough_a0 alone"
-  echo "0 passed, 1 failed"
-  exit 1
+  if grep -q "^FAIL cpu_running:" "$out/adapt.log"; then
+    echo "PASS negative_netlist_processor: the cleared instruction memory failed cpu_running"
+    passed=$((passed + 1))
+  else
+    echo "FAIL negative_netlist_processor: the cleared instruction memory left cpu_running passing"
+    failed=$((failed + 1))
+  fi
 fi
 
-[ "$unexpected" -eq 0 ] || echo "FAIL netlist_smoke: $unexpected failing line(s) other than the expected time-out"
-failed=$((failed + (unexpected > 0 ? 1 : 0)))
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
