@@ -42,7 +42,8 @@ First review
      - Model: test_duplicated_pair_flags_and_writes_nothing, test_zero_capture_flags_and_writes_nothing,
        test_default_layout_adapts_without_flag, test_rank_flags, test_duplicated_pair_raises_rank_flag and
        test_zero_capture_raises_rank_flag. RTL: tb/solver duplicated-pair, zero-capture and constant-envelope
-       bit-exact with the model, and 1,479 cases of the long set.
+       bit-exact with the model, and 1,479 cases of the long set. At the pins, tb/top adapt_event_rank (no step,
+       both banks unchanged).
      - fixed
    * - R3
      - φ(b, 0) does not depend on the envelope lag, so branches that share a signal lag have identical k = 0
@@ -62,7 +63,8 @@ First review
      - Model: test_tdd_gaps_keep_adapting, test_pa_disabled_for_50_slots_changes_nothing,
        test_zero_input_makes_no_step, test_capture_search_matches_the_sample_rule and
        test_estimate_with_the_pa_off_does_not_stop_adaptation. RTL: tb/adapt capture testbench with its planted
-       faults, tb/top capture_low_done and capture_low_x.
+       faults, tb/top capture_low_done and capture_low_x, and adapt_event_tdd (a step on each antenna under TDD
+       configuration 0).
      - fixed
    * - R5
      - CLKDIVF starts on either ECLK edge and the sample-to-sclk crossing has 1.36 ns between edges, so DAC
@@ -156,7 +158,8 @@ Second review
        test_wrong_sign_step_inside_the_phase_window_is_rolled_back,
        test_turn_beyond_the_phase_window_is_caught_before_a_step,
        test_pair_over_the_margin_is_confirmed_by_a_second_pair, test_moved_loop_outranks_a_drive_mismatch and
-       test_rollback_not_blamed_on_the_step_keeps_the_shift.
+       test_rollback_not_blamed_on_the_step_keeps_the_shift. At the pins, tb/top adapt_event_rollback with the
+       pair check (a step fitted on a turned loop rolled back, accepted tables restored word for word).
      - fixed in the model
    * - S3
      - A bad step that pushes the gain outside the validity window makes every later capture invalid, so it is
@@ -184,7 +187,8 @@ Second review
        outside the adaptation-domain reset, which aborts the running slot.
      - Model: test_reset_at_each_stage_keeps_banks_damping_and_pending_check and
        test_adaptation_reset_at_a_stage_keeps_banks_and_damping. tb/top actuator adapt_reset_banks_a0 and _a1 with
-       bank 1 active, resets adapt_reset_edge (48 accesses).
+       bank 1 active, resets adapt_reset_edge (48 accesses), and adapt_event_reset_swap (banks and tables
+       unchanged after a reset at the firmware's swap).
      - fixed
    * - S6
      - PA enables return while the DAC link is still training, so the DAC can convert training words into the
