@@ -1,43 +1,63 @@
 # Top-level testbench, long run
 
-`tb/top/run.sh long 1` was run once, built from the tree at commit d3d7d45, three simulations at a
-time. It took 48 min 29 s, most of it the capture test (120 ms simulated, 2,764 s). The long list loads table
-set 2 entry by entry through the host port (8,192 entries, about 38 ms simulated), runs three rounds of the
-domain resets, drifts for 1 ms, keeps both receive links running during accumulation, and reads every capture
-and result word through the host port.
+The long list runs every test of the short list at release length: table set 2 loaded entry by entry through
+the host port (8,192 entries, about 38 ms simulated), three rounds of the domain resets, 1 ms of drift, both
+receive links running during accumulation, every capture and result word read through the host port, and the
+reset-edge sweeps. Its two ten-iteration closed loops (adapt_models_0_1, adapt_models_2_0, 20 slots each) take
+hours and were left out of this run.
 
-| Test | Checks | Failed | Figures |
+## Run at 07b888f, every unit in
+
+We ran the list without the two closed loops on an export of 07b888f, one simulation at a time, so that the
+edits in progress in the shared checkout could not enter it:
+
+    git archive 07b888f | tar -x -C build/signoff/tree-07b888f
+    cd build/signoff/tree-07b888f && make firmware
+    grep -v '^adapt_models' tests/cases/tb_long.list > ../long-without-models.list
+    TB_LIST=$PWD/../long-without-models.list TB_BUILD=build/signoff-tb/long TB_JOBS=1 tb/top/run.sh long 1
+
+The capture test is the longest of the list, so it ran as a second process of the same tree and list
+(`TB_BUILD=build/signoff-tb/long-capture ... tb/top/run.sh long 1 capture`), and the first run's own capture
+simulation was stopped once the second had a head start. The first run therefore reports capture as
+incomplete, and its tally is 240 passed, 1 failed for that reason alone. The second process was paused twice
+(SIGSTOP and SIGCONT) to keep three simulations on the machine, which does not change simulated time.
+
+| Test | Checks | Failed | Wall time | Figures |
+|---|---|---|---|---|
+| loopback | 6 | 0 | under 1 min | |
+| actuator | 38 | 0 | 74 min | set 2 through the host port, swaps 1 to 3, sample and adaptation resets, latency 464.723 ns (43 samples) pin to pin |
+| resets | 128 | 0 | 10 min | three rounds of every domain reset and DAC retrain, reset edges of the adaptation and control domains |
+| link_faults | 26 | 0 | 1 min | clock gap: DAC zero after 227 ns, pa_en low after 82 ns, back after 151.5 us with no host access; a one-eclk slip moves the latency to 460.655 ns |
+| drift | 8 | 0 | 3 min | ±600 ps wander over 1 ms: 92,116 words equal on antenna 0 |
+| reset_edges | 34 | 0 | 7 min | bb, obs, dac and sample resets swept against the first transfer |
+| capture | not finished | | over 150 min | see below |
+
+    actuator: PASS swap_3_a0: 532 words on set 2, then from 40579597.637 ns 1797 on set 3, 0 on neither
+    resets: PASS adapt_reset_edge: 24 reads and 24 writes, reset released one adapt_clk period later each step: 26 served, 22 refused (reads served to step 12, refused from 13; writes 12, 13), 0 inconsistent
+    link_faults: PASS clock_slip_latency: 460.655 ns after the slip, 464.723 ns before: the input moved by one eclk cycle
+    drift: PASS wander_data_a0: +-600 ps wander over 1000 us: 92116 words equal, 0 differ
+    reset_edges: PASS reset_edges_bb: 8 releases one eclk period apart: 4 training frames served, 4 data frames refused, 0 inconsistent
+
+The capture test had not finished when this was written. Its process had run for about 150 min of wall time,
+paused for about 24 min of it. It had dumped the -20 dBFS capture (x, y) and its 960 covariance results read
+over the host port, and was in the full-scale case. The testbench buffers its log, so none of its checks can be
+read before it ends, and the model's check of the dumped captures runs only after that.
+
+The pin-to-pin latency is 464.723 or 464.724 ns (43 samples) in all 50 latency checks of the resets test, after
+every domain reset and DAC retrain. The actuator test took 74 min on its own at this load.
+
+## Earlier runs
+
+| commit | wall time | result | note |
 |---|---|---|---|
-| loopback | 6 | 0 | |
-| actuator | 37 | 0 | set 2 through the host port, then swaps 2 and 3 on one sample each, 1,801 words on the new set |
-| resets | 128 | 1 | 24 domain resets and DAC retrains, latency identical every time |
-| link_faults | 19 | 4 | as in the short run of that tree |
-| drift | 8 | 0 | ±600 ps wander over 1 ms: 92,117 words equal on each antenna |
-| capture | 7 + 6 | 0 | both captures and all 960 results of each equal the model |
+| d3d7d45 | 48 min 29 s, three at a time | 206 passed, 5 failed | mute_value, clock_slip_recovery and its two stuck-lane checks, ctrl_reset_edge, all failing in the short runs of that tree too |
+| 6781b77 | 71 min 22 s, three at a time | 219 passed, 0 failed | after the fixes of the control-domain reset edge, slip recovery, receive divider hold and registered multipliers |
+| 07b888f | 110 min one at a time, 12 min of it the stopped capture | 240 passed, 0 failed in six tests, capture not finished | every unit in, without the two closed loops |
 
-    PASS capture_low_covariance: 960 results at -20.0 dBFS RMS ... 960 equal the model
-    PASS capture_full_x: 8192 x words equal the stimulus of antenna 1 from sample 3570
-    PASS capture_full_covariance: 960 results at -3.4 dBFS RMS ... 960 equal the model
+## Not checked
 
-The -3.4 dBFS capture is the full-scale case: OFDM with its crest clipped at 8 dB, so its peaks reach full scale.
-The five failures (mute_value, clock_slip_recovery with the two stuck-lane checks after it, ctrl_reset_edge)
-are those of the short runs on that tree. All but mute_value pass in the short run at commit fce5421, and
-the long run has not been repeated on that tree. The script's final line after the tally reported a syntax
-error, because run.sh was edited while it ran. The tally itself (206 passed, 5 failed) had been printed before.
-
-## Rerun at 6781b77
-
-The long list was run again on a clean export of 6781b77, after the fixes of the control-domain reset edge, the
-slip recovery, the receive divider hold and the registered multipliers (`TB_JOBS=3 tb/top/run.sh long 1`,
-71 min 22 s). Every check passed: 219 passed, 0 failed.
-
-| Test | Checks | Failed | Figures |
-|---|---|---|---|
-| loopback | 6 | 0 | |
-| actuator | 38 | 0 | latency 464.723 ns (43 samples) pin to pin |
-| resets | 128 | 0 | latency identical after every domain reset and DAC retrain |
-| link_faults | 26 | 0 | a one-eclk slip moves the latency by 4.07 ns (464.723 to 460.655 ns), as the input moved |
-| drift | 8 | 0 | |
-| capture | 7 + 6 | 0 | 960 of 960 covariance results equal the model at -20.0 and -3.4 dBFS RMS, COV_CYCLES 786,849 |
-
-The frame vernier change of 2097c56 came after this export, so the long run has not been made on it.
+- adapt_models_0_1 and adapt_models_2_0, the ten-iteration closed loops on three PA models, were not run (about
+  6 hours each).
+- The long capture test did not finish in the time of this run, so the capture, the array at full scale and
+  every result word over the host port are not signed off at 07b888f.
+- Only seed 1 was run.
