@@ -39,7 +39,7 @@ the start of the closed-loop test, cut at 2 ms: the host sets CPU_CONTROL.run, a
 must pass, with the firmware taken from the netlist's own instruction memory. Any failing line other than the
 time-out fails either run.
 
-We ran it on an export of 07b888f with the firmware built there, after flow/synth.sh (2 min):
+We ran it on an export of 07b888f with the firmware built there, after flow/synth.sh (5 min):
 
     cd build/signoff/tree-07b888f && make firmware && flow/synth.sh && tb/netlist/run.sh --json build/top/dpd_top.json
 
@@ -67,7 +67,7 @@ words equal on both antennas). The run with the processor:
 
 | step | wall time |
 |---|---|
-| flow/synth.sh (65,222 cells, 27,124 LUT4, 31,439 TRELLIS_FF) | 2 min |
+| flow/synth.sh (65,222 cells, 27,124 LUT4, 31,439 TRELLIS_FF) | 303 s |
 | write_verilog (44 MB) | 9 to 21 s |
 | Verilator build of the netlist, -j 3, under the team's load | 2,494 to 3,899 s |
 | actuator smoke, 520 us | 118 to 381 s |
