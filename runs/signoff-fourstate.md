@@ -86,6 +86,10 @@ checkout could not enter it. It took 99 s for the sign-off run and 210 s with th
     PASS negative_fourstate: the planted X on obs_sel and on the solver flag were reported
     47 passed, 0 failed
 
+The same run on an export of 6abac4c, which has the meter and the actuator's bank interleave in, gave 47
+passed, 0 failed in 218 s, with the resets ending at 1,212.6 ns. The meter's own outputs are not in the checked
+set yet.
+
 pa_en stays low, bb_train_req and host_alarm high, as after any power-up. The DAC clock and lanes toggle
 through the training words. The aligner's outputs stay at zero, because both links are in reset.
 
