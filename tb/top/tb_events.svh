@@ -337,14 +337,17 @@
   // Compares every bank of both antennas with the snapshot, or only the active banks
   task automatic banks_intact(input string name, input bit active_only, input logic [1:0] bank);
     int differ, compared, total_differ = 0, total = 0;
+    string what;
     for (int k = 0; k < 4; k++) begin
       if (active_only && bank[k / 2] != k % 2) continue;
       compare_bank(k / 2, k % 2, 0, differ, compared);
       total_differ += differ;
       total += compared;
     end
+    if (active_only) what = "the active banks";
+    else what = "both banks of both antennas";
     check(total_differ == 0 && total > 0, name, $sformatf("%0d coefficient and table words of %s read over the host port, %0d differ from before",
-          total, active_only ? "the active banks" : "both banks of both antennas", total_differ));
+          total, what, total_differ));
     compare_bank(0, bank[0], 1, differ, compared);
     check(differ != 0, {name, "_negative"}, $sformatf("with one snapshot word flipped the compare finds %0d differences",
           differ));
