@@ -1526,7 +1526,9 @@ Bring-up after a start of the firmware:
 #. Wait up to 10 ms for STATUS.obs_aligned, with the ADC's training pattern requested over SPI while
    STATUS.obs_train_request is set and the observation release set the same way from OBS_ARRIVAL. Without the
    feedback link the bring-up goes on and adaptation starts frozen.
-#. Read the DAC's alignment over SPI until it reports lock, then set DAC_ALIGNED.
+#. Read the DAC's alignment over SPI until it reports lock, then set DAC_ALIGNED. The firmware does not ask for a
+   DAC retrain here, so the processor must be released while the DAC link still sends its start-up training
+   (4,096 frames, about 133 µs after PLL lock). Otherwise the bring-up waits for ever (see Known gaps).
 #. Write CAPTURE_FLOOR (2\ :sup:`25`), CAPTURE_DEADLINE (552,960) and the setting of both antennas, select
    antenna 0, set CONTROL.pa_request and adapt_enable, and wait up to 10 ms for the protection to run.
 #. Run a slot every 921,600 ctrl_clk cycles (20 ms), alternating between the antennas from antenna 0. Unless
@@ -1970,20 +1972,27 @@ forwarded clocks are held.
      - Result
      - Record
    * - Four-state run, with X planted on the observation select and the solver flag as its negative run
-     - 07b888f
-     - 47 passed, 0 failed, the planted X reported
+     - 07b888f, and 6abac4c with the meter in
+     - 47 passed, 0 failed on both, the planted X reported. The meter's own outputs are not in the checked set.
      - runs/signoff-fourstate.md
    * - Line coverage of the short list with the closed-loop update (tb/top/run.sh coverage)
      - 07b888f
      - 3,093 of 3,209 RTL lines, 96.4 % (bar 90 %), 182 checks passed
      - runs/signoff-coverage.md
-   * - Smoke test on the synthesized netlist (tb/netlist/run.sh, start of the actuator test)
-     - 6781b77
-     - 7 of 7, 464.723 ns pin to pin (43 samples), as in the RTL
+   * - Smoke test on the synthesized netlist (tb/netlist/run.sh): start of the actuator test, and the processor
+       released on the netlist for 2 ms
+     - 07b888f
+     - 9 passed, 0 failed, 464.723 ns pin to pin (43 samples) as in the RTL, processor running. The negative run
+       clears antenna 0's table and the instruction memory, and both are caught.
      - runs/signoff-netlist.md
+   * - Long list without the two ten-iteration loops (loopback, actuator, resets, link faults, drift, reset
+       edges, capture)
+     - 07b888f
+     - 253 passed, 0 failed, both captures and their 960 results equal the model
+     - runs/tb-long.md
 
-None of these runs has yet been repeated with the meter, the interleaved firmware and the reference-timed
-release in the tree.
+The coverage and netlist figures are for 07b888f, before the meter, the interleaved firmware and the
+reference-timed release, and only the four-state run has been repeated with the meter in.
 
 Resource budget
 ---------------
@@ -2217,6 +2226,16 @@ sign-off.
        and the DAC output then runs one frame (32.55 ns) later or earlier than before. A move of the data alone
        against an unchanged forwarded clock is not seen by any check, and scrambled samples reach the actuator
        (tb_link_rx, a two-bit data move without a clock cycle, 240 inconsistent words and no alarm).
+   * - Late processor start
+     - When CPU_CONTROL.run rises more than about 130 µs after PLL lock, the DAC link's start-up training has
+       ended before the firmware releases the converter resets, and the firmware stays in bring-up state 4 for
+       good, because it polls the DAC's SPI status without setting CONTROL.dac_train (tb/top event lines with
+       0.57 ms of host reads before the release, firmware of 07b888f). A real DAC that leaves reset after the
+       link's training would hang the same way.
+   * - FW_STATUS after a restored link
+     - After a restored feedback link the antenna that is not in the slot keeps reading frozen and estimate due,
+       with its old estimate count, until its own next slot (adapt_event_feedback_loss, 2 failed checks,
+       firmware of 07b888f), although the interface document says the window is written at every event.
    * - Receive gearing
      - IDDRX2F has its own ALIGNWD input, which the design leaves at 0 because our model follows the divider.
        Whether the hardware needs the same pulse there has not been checked.
