@@ -271,3 +271,20 @@ Review of the built design
      - Receive FIFO of 32 words. The read does not start on the pointers, so the latency does not change.
      - tb/link slipearly3 and window3 (at most 15 of 32 words)
      - fixed
+   * - F6
+     - The processor is released more than about 130 µs after PLL lock, so the DAC link's start-up training has
+       ended before the firmware releases the converter resets. The DAC never locks, and the firmware polls its
+       SPI status for good in bring-up state 4 with the PA enables low.
+     - high
+     - None yet. The firmware would have to request a DAC retrain (CONTROL.dac_train) when the DAC does not
+       report lock. The tests release the processor at once.
+     - tb/top event lines with 0.57 ms of host reads before CPU_CONTROL.run (firmware of 07b888f)
+     - open
+   * - F7
+     - After a restored feedback link, the antenna that is not in the slot keeps its FW_STATUS words (frozen,
+       estimate due, old estimate count) until its own next slot, so the host reads a stale state for 20 to
+       30 ms.
+     - low
+     - None yet. The firmware would have to rewrite both antennas' words when the freeze ends.
+     - tb/top adapt_event_feedback_loss, feedback_estimates and feedback_thawed fail (firmware of 07b888f)
+     - open
