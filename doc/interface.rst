@@ -696,7 +696,9 @@ when STATUS.obs_train_request is set.
 Firmware status
 ---------------
 
-The firmware writes the FW_STATUS window after every slot and at every event. Words of antenna a are at
+The firmware writes the FW_STATUS window after every slot and at every event, with one exception: after a
+restored feedback link the words of the antenna that is not in the slot are rewritten only in its own next slot
+(specification, Known gaps). Words of antenna a are at
 0x000A00 + 0x40·a + 4k, global words at 0x000A80 + 4k.
 
 .. list-table:: Words of antenna a
