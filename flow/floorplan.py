@@ -23,12 +23,12 @@ ACTUATOR_GROUPS = {0: (1, 2, 3, 4), 1: (5, 6, 7, 8)}
 # sites. The covariance array takes DSP row 10 right of group 0, one pipeline in each half, the aligner group 0 of
 # all three DSP rows next to the observation link, and the solver the right end of DSP rows 34 and 58. Group 9 of
 # rows 34 and 58 and two sites of each solver group stay free for the generator, the capture power and the
-# meter. The capture's x buffer takes EBR row 22 under the array, and the array's result and psi memories and
-# the solver's store the right end of that row. Left to the placer, the array's multipliers spread over all
-# three DSP rows among the solver's and antenna 1's and the router diverged there, and the x buffer was spread
-# over the whole die (runs/pnr-integration.md). The y banks and the processor's memories are left to the placer,
-# because fixed to rows 70 and 82 they drew the control registers down among the actuators, where three of four
-# seeds diverged (runs/pnr-route.md).
+# meter. The capture's x buffer takes EBR row 22 under the array, its y banks the left of row 70 beside the
+# aligner's delay line, and the array's result and psi memories and the solver's store the right end of row 22.
+# Left to the placer, the array's multipliers spread over all three DSP rows among the solver's and antenna 1's
+# and the router diverged there, and the capture buffers were spread over the whole die (runs/pnr-integration.md,
+# runs/pnr-route.md). The processor's memories are left to the placer, because fixed to row 82 they drew the
+# control registers down among the actuators, where three of four seeds diverged (runs/pnr-route.md).
 UNIT_SITES = (
     ("array.pipeline[0].", "MULT18X18D", [(10, group) for group in range(1, 7)]),
     ("array.pipeline[1].", "MULT18X18D", [(10, group) for group in range(7, 13)]),
@@ -36,6 +36,7 @@ UNIT_SITES = (
     ("damped_solver.multiply_0", "MULT18X18D", [(34, group) for group in (10, 11, 12)]),
     ("damped_solver.multiply_1", "MULT18X18D", [(58, group) for group in (10, 11, 12)]),
     ("buffers.x_group", "DP16KD", [(22, group) for group in range(1, 9)]),
+    ("buffers.y_bank", "DP16KD", [(70, group) for group in range(0, 8)]),
     ("array.result_memory", "DP16KD", [(22, 9), (22, 10)]),
     ("array.psi_memory", "DP16KD", [(22, 11)]),
     ("damped_solver.store", "DP16KD", [(22, 12)]),
