@@ -246,7 +246,7 @@ Review of the built design
      - high
      - Every later training is released at the reference's phase and frame offset when its write phase lies
        within six VCO periods and its arrival within one sample period of the reference, and anything else
-       raises the arrival alarm. The output timing does not move.
+       raises the arrival alarm. Inside that window the output timing does not move.
      - tb/link slip, slipearly, slipearly3, window, window3, late, untimed and margin with their mutants
        (54 of 54). tb/top link_faults clock_slip_* (460.655 ns after a late slip) and the slip_* sweep of
        tests/cases/tb_slip.list (22 arrivals from power-on, 16 slips each, 2,827 passed and 110 failed): one- and
