@@ -73,7 +73,82 @@ capture's unregistered squares landed.
   processor's memories (row 82, groups 5 to 7) are fixed to sites.
 - The tree also has the meter with its interleave (main at 6842a16, 150 MULT18X18D and 132 DP16KD in all).
 
+With the meter the tree maps to 46,167 TRELLIS_COMB (55.2 %), 33,098 TRELLIS_FF, 132 DP16KD and 150
+MULT18X18D. Only seed 1 routed (iteration 126):
+
+| Seed | overused wires at iteration 1 / 5 / 10 / 20 / 30 | least | end |
+|---|---|---|---|
+| 1 | 63,038 / 9,082 / 2,335 / 401 / 153 | | routed at iteration 126 |
+| 2 | 63,690 / 9,072 / 2,801 / 888 / 621 | 578 at 28 | stopped at 51, 1,924 and rising |
+| 3 | 63,198 / 8,911 / 2,577 / 761 / 510 | 413 at 45 | stopped at 62, 1,090 and rising |
+| 4 | 63,735 / 9,293 / 2,764 / 852 / 432 | 303 at 38 | stopped at 71, 1,417 and rising |
+| grade 7 | 63,882 / 10,304 / 2,866 / 941 / 470 | 341 at 44 | stopped at 66, 1,177 and rising |
+
+Seed 1 met adapt_clk (77.06 MHz), ctrl_clk (55.56), obs_sclk (142.29) and missed sample_clk (86.54), bb_sclk
+(116.84) and dac_sclk (117.08). The x buffer, the taps and the capture squares no longer appear; the new worst
+paths were antenna 1's shared mark register into the table read addresses (10.27 ns of routing), the DAC link's
+reset into its output words (7.86 ns) and a receive nibble into the FIFO's LUT RAM write enable (6.82 ns).
+
+The maps of the diverging seeds name the cause. In seed 2 at iteration 30, 147 of the cells in the 60 hottest
+tiles were antenna 1's, 121 the adaptation registers', 111 antenna 0's, 94 the control registers' and 73 the
+sample configuration crossing's. Fixed to EBR row 82, the processor's memories had pulled the processor to the
+bottom of the die (y 78 to 91, against 18 to 28 in 6ae359c), and with it the control registers (y 39 to 73
+against 23 to 31) and the host port, right through both actuator boxes.
+
+## Third step (7d615c7)
+
+- The y banks, the solver's matrix and the processor's memories are left to the placer again. Only the x
+  buffer's groups and the array's and solver's small memories stay on EBR row 22.
+- Each actuator branch has its own copy of the sample marks, so no mark register reaches all eight tables.
+- The tree also has the receive FIFO written on every take slot (d5b0b18), the meter's window power in LUTs
+  (148 MULT18X18D) and the capture validity line of 12 registers.
+
+The tree maps to 47,025 TRELLIS_COMB (56.2 %), 33,777 TRELLIS_FF, 132 DP16KD and 148 MULT18X18D. Seeds 1 to 3
+routed, no log reports a hold violation, and seed 4 and the grade-7 seed diverged:
+
+| Seed | overused wires at iteration 1 / 5 / 10 / 20 / 30 | end |
+|---|---|---|
+| 1 | 66,177 / 10,455 / 2,882 / 570 / 206 | routed at iteration 200 |
+| 2 | 65,492 / 9,674 / 2,610 / 555 / 260 | routed at iteration 150 |
+| 3 | 65,133 / 9,373 / 2,620 / 445 / 126 | routed at iteration 113 |
+| 4 | 65,601 / 10,072 / 2,828 / 644 / 266 | least 33 at 101, stopped at 200 with 400 and rising |
+| grade 7 | 66,554 / 11,485 / 3,653 / 939 / 393 | least 59 at 107, stopped at 111 with 910 and rising |
+
+| Clock (constraint) | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|
+| sample_clk (92.16) | **76.48** | **84.71** | **86.83** |
+| adapt_clk (61.44) | 68.89 | 78.31 | 70.65 |
+| ctrl_clk (46.08) | 47.04 | 46.42 | 51.04 |
+| dac_sclk (122.88) | **94.90** | **109.54** | **92.06** |
+| bb_sclk (122.88) | 126.65 | **119.01** | **120.98** |
+| obs_sclk (122.88) | 139.63 | 134.55 | 133.23 |
+
+    seed 1 sample_clk antenna 1 branch 6 lag -> index select -> table read address   11.79 ns routing
+    seed 2 sample_clk antenna 1 branch 6 lag -> index select -> table read address   10.70 ns routing
+    seed 3 sample_clk capture write strobe -> y bank 2 write address                 10.04 ns routing
+    seed 1 dac_sclk   DAC link reset -> ODDRX2F reset of dac_d_p[1]                  10.04 ns routing
+    seed 3 dac_sclk   DAC link reset -> T4 capture flops                             10.18 ns routing
+    seed 3 adapt_clk  array read address -> y bank 6 read address                    13.40 ns routing
+    seed 2 ctrl_clk   instruction memory -> instruction memory address               15.66 ns routing
+
+Left to the placer, the y banks were spread over EBR rows 22, 46 and 70 from x = 4 to 120 (seed 3), and the
+processor's memories over rows 46 and 70. The index select of each branch goes from the shared index line
+straight into its table's read address, and the tables of antenna 1 are fixed 38 columns apart, so that path is
+one routing detour from failing on any seed. The DAC link's reset drives about 400 loads from the link's
+logic to the twelve output cells.
+
+## Fourth step (a176a05)
+
+The same netlist as 7d615c7 (the commit changes only flow/floorplan.py), with the y banks fixed to groups 0 to 7
+of EBR row 70, beside the aligner's delay line.
+
 Results: see below.
+
+## What is left
+
+The next fixes are in the RTL: a registered table index in each branch, which adds one sample (10.85 ns) to
+the pin-to-pin latency and takes the shared index line off the table address, and a reset tree inside the DAC
+link with a copy per group of output cells.
 
 ## Placement
 

@@ -71,3 +71,30 @@ number as 4096a + 2048c + 512b + i, which lets the branch field run into the ban
 The ten-iteration runs of the long list (adapt_models_0_1 and adapt_models_2_0, 20 slots each) were not run:
 at this speed each needs about 6 hours. The rollback, rank-flag, feedback-loss, baseband-loss, TDD and
 adaptation-reset cases at the pins are not written yet, and pin-to-pin latency is not measured in this test.
+
+## With the host's aligner setting and the interleaved-check firmware
+
+The firmware now makes no step in a slot that estimates the aligner, so the one-slot line of CI would end after
+an estimate. The line now has the host write ALIGN_* of both antennas and FW_CONFIG.aligner_given before it
+releases the processor (`+alignment=tests/cases/adapt_alignment.txt`, the setting that the firmware estimated for
+PA model 0 at seed 1 in the one-slot run of 2ead5f8: D 55, f 20, g 25424 − 25922j), so the first slot is a step.
+The run below was made on the tree of 79dbad1 with the same setting from a file outside the repository and PA
+model 1 on antenna 1 (the CI line sets `+pa_model1=0`), at a machine load of 20 to 35, in 1,662 s of wall time:
+
+    adapt: PASS adapt_slots: 1 of 1 slots reported by the firmware in 17018840.000 ns
+    adapt.loop: PASS loop_slot_1: banks, accepted flags, lambda, shift, aligner, 160 coefficients and 16 tables equal the model
+      slot 1 antenna 0: step
+    adapt.loop: PASS loop_captures: 2 RTL captures before the last report, 0 not used by the model, one taken ahead for antenna 1
+
+| Event (from the processor's start) | Time (µs) | Figure |
+|---|---|---|
+| main capture of antenna 0 done | 423.9 | |
+| full array run | 427.9 to 13,234.7 | 786,849 adapt cycles |
+| capture of antenna 1 taken ahead | 546.6 | during the accumulation |
+| solver | 13,464.2 to 14,113.7 | 39,899 adapt cycles, flag 0 |
+| generator | 14,118.5 to 14,452.0 | |
+| swap, end of slot 1 | 14,457.0, 14,471.6 | |
+
+The slot took 14.4 ms. The first try of check_loop.py failed loop_captures with one capture unused: the capture
+of antenna 1 that the firmware takes during antenna 0's accumulation is used by the model only in antenna 1's next
+slot, so the replay now expects it (79dbad1).
