@@ -2047,9 +2047,8 @@ the word widths above.
      - runs/ooc-cpu-grade8.md, out of context
    * - Total
      - 44,500 / 127 / 112
-     - 43,196 TRELLIS_COMB (51.6 %) / 130 / 146, 31,639 FF, every unit in but the meter. With the meter,
-       synthesis gives 29,040 LUT4 and 6,829 CCU2C / 132 / 148, 33,525 FF.
-     - whole top at 6ae359c routed on grade 8 (runs/pnr-route.md), flow/synth.sh at 364e9df
+     - 47,025 TRELLIS_COMB (56.2 %) / 132 / 148, 33,777 FF, every unit in
+     - whole top at 7d615c7 routed on grade 8 (runs/pnr-route.md)
 
 The word widths move the multiplier count above the estimate: 64 in the actuators, 12 in the aligner, 2 for the
 capture window power, 48 in the array, 18 in the solver, 2 in the generator and 2 for the meter's \|e\|² make 148
@@ -2109,13 +2108,13 @@ the reference-timed release, which misses 164.04 MHz on link_sclk on two of thre
 On grade 7 one seed each gives 115.1 MHz for the array and 129.1 MHz (adapt) and 161.2 MHz (sample) for the
 capture (runs/ooc-covariance-grade8.md).
 
-The whole top does not meet its clocks yet. The first routed runs with every unit in but the meter are those of
-6ae359c (runs/pnr-route.md), with the array's, aligner's and solver's multipliers fixed to sites and a reset copy
-per unit. Seeds 1 to 3 and the grade-7 seed routed, and seed 4 was stopped while diverging. The tree maps to
-43,196 TRELLIS_COMB (51.6 %), 31,639 TRELLIS_FF, 130 DP16KD and 146 MULT18X18D, and no log reports a hold
-violation.
+The whole top does not meet its clocks yet. The latest routed runs are those of 7d615c7 (runs/pnr-route.md), the
+tree with every unit in, the meter included, the x buffer's eight write groups, a reset copy per unit and the
+array's, aligner's and solver's multipliers fixed to sites. It maps to 47,025 TRELLIS_COMB (56.2 %), 33,777
+TRELLIS_FF, 132 DP16KD and 148 MULT18X18D. Seeds 1 to 3 routed with no hold violation reported, and seed 4 and
+the grade-7 seed diverged.
 
-.. list-table:: Whole top, every unit in but the meter, router2, RTL of 6ae359c (MHz)
+.. list-table:: Whole top, every unit in, router2, RTL of 7d615c7 (MHz)
    :header-rows: 1
 
    * - Clock
@@ -2123,59 +2122,53 @@ violation.
      - Seed 1
      - Seed 2
      - Seed 3
-     - Grade 7
    * - sample_clk
      - 92.16
-     - 97.31
-     - 76.21
-     - 86.63
-     - 77.08
+     - 76.48
+     - 84.71
+     - 86.83
    * - adapt_clk
      - 61.44
-     - 71.84
-     - 59.64
-     - 64.49
-     - 69.59
+     - 68.89
+     - 78.31
+     - 70.65
    * - ctrl_clk
      - 46.08
-     - 50.54
-     - 54.66
-     - 54.78
-     - 42.39
+     - 47.04
+     - 46.42
+     - 51.04
    * - dac_sclk
      - 122.88
-     - 105.91
-     - 130.67
-     - 134.26
-     - 124.15
+     - 94.90
+     - 109.54
+     - 92.06
    * - bb_sclk
      - 122.88
-     - 127.99
-     - 132.05
-     - 127.37
-     - 108.00
+     - 126.65
+     - 119.01
+     - 120.98
    * - obs_sclk
      - 122.88
-     - 129.05
-     - 139.43
-     - 133.12
-     - 112.21
+     - 139.63
+     - 134.55
+     - 133.23
 
-Each miss has a single cause, and none lies in the array or the actuators. On seed 1 the DAC link's reset
-synchronizer was placed at the status crossing, far from the link. On seed 2 and on grade 7 the capture x
-buffer's address register reached EBR across the die (12.3 to 12.5 ns of routing), and on seed 3 the capture's
-unregistered window-power square landed on a free multiplier site right of antenna 1. Seed 2's adapt_clk miss is
-an array tap register driving the other pipeline's ψ multiplexer, and grade 7's ctrl_clk miss runs from the
-instruction memory through the register file and the PC back into the instruction memory. The next tree
-(ffc34f2) writes the x buffer in eight groups with their own address copies, registers the squares in the
-multipliers, gives each array pipeline its own taps, keeps the DAC reset synchronizer with the link and fixes the
-capture, array, solver and processor memories to sites. Its routed figures are not recorded yet.
+On seeds 1 and 2 the sample clock's worst path runs from a branch lag of antenna 1 through the index select
+straight into the table read address (10.7 to 11.8 ns of routing), because the tables of antenna 1 are fixed
+38 columns apart. On seed 3 it is the capture write strobe into a y bank's address, with the y banks spread over
+three EBR rows by the placer, which a176a05 fixes to EBR row 70 (not yet routed). dac_sclk fails on the DAC
+link's reset, which drives about 400 loads out to the twelve output cells. The next fixes are in the RTL: a
+registered table index in each branch, which adds one sample (10.85 ns) to the pin-to-pin latency, and a reset
+tree inside the DAC link.
 
-Before the aligner, solver and processor were in, the RTL of a839cdc with the actuator floorplan routed on two
-seeds with sample_clk at 87.45 and 88.76 MHz, bb_sclk at 120.57 and 104.31 MHz and obs_sclk at 121.76 MHz on seed
-2, the other clocks met, and the bitstream packed (runs/pnr-a839cdc.md). The earlier attempts are kept in their run
-records: 74.0 MHz on sample_clk without multiplier registers or floorplan (runs/pnr-4a4a609.md), 87.34 MHz with
-both (runs/pnr-floorplan.md), 81.24 MHz with per-branch lag registers and a one-hot select that did not route
+The first routed runs with every unit in but the meter (6ae359c, seeds 1 to 3 and grade 7) reached sample_clk
+97.31, 76.21, 86.63 and 77.08 MHz, and their misses came from the capture x buffer's single address register,
+the capture's unregistered squares, the DAC link's shared reset synchronizer and an array tap register that
+reached across the die, which the later trees changed. Before the aligner, solver and processor were in, the RTL
+of a839cdc with the actuator floorplan routed on two seeds with sample_clk at 87.45 and 88.76 MHz and the
+bitstream packed (runs/pnr-a839cdc.md). The earlier attempts are kept in their run records: 74.0 MHz on
+sample_clk without multiplier registers or floorplan (runs/pnr-4a4a609.md), 87.34 MHz with both
+(runs/pnr-floorplan.md), 81.24 MHz with per-branch lag registers and a one-hot select that did not route
 (runs/pnr-floorplan.md, runs/pnr-a839cdc.md). The per-crossing check of the routed runs is in the clock and reset
 plan, section Routed crossings.
 
@@ -2198,13 +2191,14 @@ sign-off.
        check, still selectable, accepts a step that raises the normalized error by less than 2 dB.
    * - Slot budget
      - Met with the interleaved check from the cycle counts and the model's schedule (17.6 ms worst under TDD
-       configuration 0 with 40 unknowns). At the pins only an estimate slot has run since the change (6.64 ms).
+       configuration 0 with 40 unknowns). At the pins an estimate slot took 6.64 ms and a step slot 14.4 ms on
+       continuous traffic, and no slot with a check or under TDD has run with the current firmware.
        With FW_CONFIG.pair_check a slot can take 20.6 ms or more under TDD configuration 0.
    * - Closed loop at the pins
      - One complete update was run bit-exact with the firmware of ef5afda (runs/tb-adapt.md). With the current
        firmware the first slot of an antenna only estimates, so the one-slot line of the short list now has the
        host give the aligner setting (FW_CONFIG.aligner_given), and its slot makes a step equal to the model
-       (79dbad1, no run record yet). The event lines (rollback, rank flag, baseband and feedback loss, TDD, a
+       in 14.4 ms (runs/tb-adapt.md, 79dbad1). The event lines (rollback, rank flag, baseband and feedback loss, TDD, a
        reset at the swap) ran only with the pair-check firmware of 07b888f. Two checks of the feedback-loss line
        fail on antenna 1's FW_STATUS words after the restored link, the reset line timed out, and the resets at
        the other stages were not run. No line at the pins reaches an interleaved check, so the meter RTL has not
@@ -2212,12 +2206,11 @@ sign-off.
        the actuators' memories, and over the host port (TABLE_READ) only at the first and last eight entries of
        each branch and bank in the short run.
    * - Whole-top timing
-     - With every unit in but the meter, seeds 1 to 3 and the grade-7 seed of 6ae359c routed and seed 4
-       diverged (runs/pnr-route.md). sample_clk misses 92.16 MHz on seeds 2 and 3 and on grade 7, adapt_clk on
-       seed 2, dac_sclk on seed 1 and ctrl_clk, bb_sclk and obs_sclk on grade 7. The frame strobe (T4), rst_n
-       into the DAC and link reset synchronizers and the reference path exceed their crossing bounds on those
-       runs (runs/signoff-crossings.md). No routed figures exist yet for the tree with the meter and the fixes
-       that followed.
+     - With every unit in (7d615c7), seeds 1 to 3 routed and seed 4 and the grade-7 seed diverged
+       (runs/pnr-route.md). sample_clk (76.48 to 86.83 MHz) and dac_sclk (92.06 to 109.54 MHz) miss on every
+       routed seed and bb_sclk on seeds 2 and 3. The frame strobe (T4), rst_n into the DAC and link reset
+       synchronizers and the reference path exceed their crossing bounds on every routed run that the check has
+       read (runs/signoff-crossings.md). Grade 7 has no routed run with every unit in.
    * - Slip recovery
      - A move of the baseband input by more than six VCO periods (8.14 ns) from the reference, such as a baseband
        that restarts on another phase of the reference, keeps the link down with the arrival alarm until the sample
