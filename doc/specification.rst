@@ -1910,8 +1910,11 @@ tables that the firmware made.
      - adaptation-domain reset forced at the firmware's SWAP write
      - 10 passed, 1 failed. BANK and ACCEPTED unchanged, reset outcome at stage 8, active banks unchanged. The
        line timed out at 50 ms before the next step, and now has 65 ms (not rerun).
+   * - adapt_event_reset_accumulation
+     - RESET.adapt written 1 ms into the full array run
+     - 14 passed. Reset outcome at stage 5, banks and tables unchanged, and the next slot went on
 
-The resets at capture, accumulation, solve, generator and check and the latency line were not run in time. All
+The resets at capture, solve, generator and check and the latency line were not run in time. All
 the runs above used the firmware of 07b888f, which estimates in the same slot as its step and runs the pair
 check, so the slots overran 20 ms (28.1 ms and 25.0 ms under TDD configuration 0, 29.4 ms after the restored
 link). None of these lines has yet run with the interleaved check.
@@ -2199,7 +2202,7 @@ sign-off.
        firmware the first slot of an antenna only estimates, so the one-slot line of the short list now has the
        host give the aligner setting (FW_CONFIG.aligner_given), and its slot makes a step equal to the model
        in 14.4 ms (runs/tb-adapt.md, 79dbad1). The event lines (rollback, rank flag, baseband and feedback loss, TDD, a
-       reset at the swap) ran only with the pair-check firmware of 07b888f. Two checks of the feedback-loss line
+       reset at the swap and in the accumulation) ran only with the pair-check firmware of 07b888f. Two checks of the feedback-loss line
        fail on antenna 1's FW_STATUS words after the restored link, the reset line timed out, and the resets at
        the other stages were not run. No line at the pins reaches an interleaved check, so the meter RTL has not
        run in the closed loop. The ten-iteration runs are written but not run. Tables are compared in full from
