@@ -737,8 +737,8 @@ Basis
 ~~~~~
 
 The basis functions are φ(b, k)(n) = x(n − d\ :sub:`b`) · ψ\ :sub:`k`\ (r(n − m\ :sub:`b`)) for k = 0 to 4, so
-there are at most 40 coefficients a(b, k), and table b holds G\ :sub:`b`\ (r) = Σ\ :sub:`k` a(b, k)
-ψ\ :sub:`k`\ (r). ψ\ :sub:`0` = 1, and ψ\ :sub:`1` to ψ\ :sub:`4` are polynomials of degree 1 to 4 in r. They span the same
+there are at most 40 coefficients a(b, k), and table b holds G\ :sub:`b`\ (r) = Σ\ :sub:`k` a(b, k) ψ\ :sub:`k`\
+(r). ψ\ :sub:`0` = 1, and ψ\ :sub:`1` to ψ\ :sub:`4` are polynomials of degree 1 to 4 in r. They span the same
 space as r\ :sup:`k` but keep the Gram matrix far better conditioned. The ROM is built as follows
 (model/gen_roms.py writes rtl/gen/psi_rom.hex from it):
 
@@ -2200,14 +2200,14 @@ sign-off.
    * - Closed loop at the pins
      - One complete update was run bit-exact with the firmware of ef5afda (runs/tb-adapt.md). With the current
        firmware the first slot of an antenna only estimates, so the one-slot line of the short list now has the
-       host give the aligner setting (FW_CONFIG.aligner_given), and its slot makes a step equal to the model
-       in 14.4 ms (runs/tb-adapt.md, 79dbad1). The event lines (rollback, rank flag, baseband and feedback loss, TDD, a
-       reset at the swap and in the accumulation) ran only with the pair-check firmware of 07b888f. Two checks of the feedback-loss line
-       fail on antenna 1's FW_STATUS words after the restored link, the reset line timed out, and the resets at
-       the other stages were not run. No line at the pins reaches an interleaved check, so the meter RTL has not
-       run in the closed loop. The ten-iteration runs are written but not run. Tables are compared in full from
-       the actuators' memories, and over the host port (TABLE_READ) only at the first and last eight entries of
-       each branch and bank in the short run.
+       host give the aligner setting (FW_CONFIG.aligner_given), and its slot makes a step equal to the model in
+       14.4 ms (runs/tb-adapt.md, 79dbad1). The event lines (rollback, rank flag, baseband and feedback loss, TDD,
+       a reset at the swap and in the accumulation) ran only with the pair-check firmware of 07b888f. Two checks of
+       the feedback-loss line fail on antenna 1's FW_STATUS words after the restored link, the swap reset line
+       timed out, and the resets at the other stages were not run. No line at the pins reaches an interleaved
+       check, so the meter RTL has not run in the closed loop. The ten-iteration runs are written but not run.
+       Tables are compared in full from the actuators' memories, and over the host port (TABLE_READ) only at the
+       first and last eight entries of each branch and bank in the short run.
    * - Whole-top timing
      - With every unit in (7d615c7), seeds 1 to 3 routed and seed 4 and the grade-7 seed diverged
        (runs/pnr-route.md). sample_clk (76.48 to 86.83 MHz) and dac_sclk (92.06 to 109.54 MHz) miss on every
