@@ -223,9 +223,9 @@ Review of the built design
        a resolution of 0.34 dB at worst. The pair check stays selectable (FW_CONFIG.pair_check).
      - runs/model-interleaved-check-bar.md: over three PA models, three seeds and both antennas no accepted step
        raised the error by more than 0.12 dB and no rollback dropped a gain of more than 0.15 dB.
-       tests/model/test_model_meter.py (31 tests). tb/meter: the meter RTL equal to the model's sums in 20 of 21
-       cases. fw/check.sh and tb/fw compare the firmware's meter decisions with the model's on register models
-       of METER_* (planted faults caught).
+       tests/model/test_model_meter.py (31 tests). tb/meter: the meter RTL equal to the model's sums in all 21
+       cases (28 of 28 with the four-state and planted runs). fw/check.sh and tb/fw compare the firmware's meter
+       decisions with the model's on register models of METER_* (planted faults caught).
      - fixed in the model, the firmware and the meter RTL, not yet run together at the pins
    * - F2
      - The worst slot took 22.0 ms with the 3 ms solver budget, and a first slot with its aligner estimate

@@ -1805,7 +1805,7 @@ testbench plays pair n in the cycle that the meter's start latency gives, checks
 antennas, the end cause and the moment the run ends, and compares all 32 bins word for word, twice, 2,000 adapt
 cycles apart.
 
-.. list-table:: tb/meter/run.sh on the meter as built (47cd122), 27 passed and 1 failed
+.. list-table:: tb/meter/run.sh on an export of 1c1980d (meter of 47cd122), 28 passed, 0 failed
    :header-rows: 1
 
    * - Run
@@ -1815,8 +1815,8 @@ cycles apart.
        drops and bank glitches at the guard edges, rails and saturation, strong pairs before D, the deadline at
        the shortest value that completes, one less, 0, 1 and with no downlink, abort, a reset of either domain in
        mid-run with a start in the first cycle after it, starts while running
-     - 20 equal to the model. Deadline 1 fails, because the model's meter_sums raised IndexError there and
-       gave no vectors. The model fails such a deadline since fbd81e7, and tb/meter has not been run since.
+     - all equal to the model. Before the model's fix of fbd81e7, deadline 1 failed for want of vectors,
+       because the model's meter_sums raised IndexError there.
    * - Both reset cases again in Icarus, four-state
      - no output unknown once its domain is out of reset, sums equal to the model
    * - One expected word corrupted, four faults planted in the meter (guard one short, a window equal to the
