@@ -76,9 +76,9 @@ five place-and-route runs and other simulations. CI_FINAL
 
 | Target | Best figure and cause | Source |
 |---|---|---|
-| Whole top with every unit meets every clock on grade 8 | not met. The whole top with every unit now routes: three of four seeds of 6ae359c and 7d615c7, the first routed runs of the whole top with every unit in. Best: 6ae359c seed 1 met every clock but dac_sclk (105.91 MHz against 122.88; sample_clk 97.31, adapt_clk 71.84, ctrl_clk 50.54). Each remaining miss is a long net to block RAMs or pins at fixed sites: the index select of antenna 1 into its table read addresses (10.3 to 10.7 ns of routing), the DAC link's reset into its output words and capture flops (7.9 to 10.2 ns), the receive FIFO write side (6.6 to 6.8 ns), and the capture y banks' addresses when they are spread. Five structural attempts are recorded; the next fix is a registered table index per branch (one sample of latency) and a reset tree inside the DAC link | runs/pnr-route.md, runs/pnr-integration.md |
-| Grade 7, whole top | routed once (6ae359c): sample_clk 77.08, adapt_clk 69.59, ctrl_clk 42.39, dac_sclk 124.15, bb_sclk 108.00, obs_sclk 112.21 MHz | runs/pnr-route.md |
-| Crossings bounded in routed delays | the per-crossing check fails on every routed run: the T4 frame strobe 1.407 to 3.977 ns against 1.356 ns (its launch flop sits with its sample-domain loads, far from the capture flop), rst_n into the DAC and link resets up to 11.83 ns (8.14), the ref_clk sampling flop up to 7.18 ns (4.38), QSPI and MISO inputs and the SPI outputs | runs/signoff-crossings.md |
+| Whole top with every unit meets every clock on grade 8 | not met. With the routing structure of runs/pnr-route.md the whole top with every unit routes: all four seeds and the grade-7 seed of a176a05 (56 % of the LUTs, 148 of 156 MULT18), none with a hold violation. Best: a176a05 seed 2 met every clock but sample_clk (90.98 MHz against 92.16) and dac_sclk (109.48 against 122.88); 6ae359c seed 1 met every clock but dac_sclk (105.91). Two causes decide every seed: antenna 1's index select goes from the shared index line straight into its table read addresses, 38 columns apart (9.9 to 14.5 ns of routing), and the DAC link's one reset synchronizer drives about 400 loads out to the output cells (8.2 to 10.5 ns). ctrl_clk keeps little margin (43.57 to 49.26 MHz) with the processor's memories spread. Five structural runs are recorded; the next fixes are a table index registered in each branch (one sample of latency) and a reset tree in the DAC link | runs/pnr-route.md, runs/pnr-integration.md |
+| Grade 7, whole top | routed on 6ae359c and a176a05. a176a05: sample_clk 70.38, adapt_clk 70.03, ctrl_clk 39.60, dac_sclk 83.64, bb_sclk 110.13, obs_sclk 95.32 MHz; 6ae359c: 77.08, 69.59, 42.39, 124.15, 108.00, 112.21 MHz | runs/pnr-route.md |
+| Crossings bounded in routed delays | the per-crossing check fails on every routed run: on a176a05 the T4 frame strobe at 1.87 to 2.86 ns against 1.356 ns (its launch flop sits with its sample-domain loads, far from the capture flop), the ref_clk sampling flop at 4.97 to 5.16 ns (4.38), rst_n into the link and DAC resets up to 9.05 ns (8.14), MISO up to 6.05 ns (5.00) and on three seeds the SPI and level outputs up to 9.24 ns (8.00); seed 2 fails five rows | runs/signoff-crossings.md, runs/pnr-route.md |
 | Every slot fits 20 ms (F2) | computed: worst 17.6 ms for a step slot and 12.7 ms for an estimate slot under TDD configuration 0 with 40 unknowns with the interleaved check, from the RTL cycle counts and the firmware schedule, and no slot of the model's TDD sweep over 16.9 ms; at the pins the one step slot of CI took 14.4 ms. Not yet shown at the pins under TDD with this firmware: the event runs, made with the earlier firmware, saw estimate slots of 25.0 to 29.4 ms | runs/model-slot-schedule.md, tb/top adapt |
 | Ten closed-loop iterations per antenna at the pins, three PA models | written (adapt_models_0_1, adapt_models_2_0, 22 slots each with the meter's sums in the replay) but not run: about 7 hours each | tests/cases/tb_long.list |
 | Slip of six eclk (24.4 ns) | taken modulo a frame it falls inside the release window, so the link comes back without the alarm and the DAC output one frame off, at all 22 arrival points; 110 failing checks stay listed in the sweep | doc/design_review.rst F3, tests/cases/tb_slip.list |

@@ -139,10 +139,52 @@ logic to the twelve output cells.
 
 ## Fourth step (a176a05)
 
-The same netlist as 7d615c7 (the commit changes only flow/floorplan.py), with the y banks fixed to groups 0 to 7
-of EBR row 70, beside the aligner's delay line.
+The same netlist as 7d615c7 (the commit changes only flow/floorplan.py, so the run used 7d615c7's synthesis),
+with the y banks fixed to groups 0 to 7 of EBR row 70, beside the aligner's delay line. All four seeds and, for
+the second time, the grade-7 seed routed, and no log reports a hold violation:
 
-Results: see below.
+| Seed | overused wires at iteration 1 / 5 / 10 / 20 / 30 | end |
+|---|---|---|
+| 1 | 65,523 / 10,316 / 2,697 / 542 / 208 | routed at iteration 155 |
+| 2 | 66,126 / 10,440 / 2,705 / 415 / 154 | routed at iteration 72 |
+| 3 | 65,126 / 9,127 / 2,381 / 381 / 83 | routed at iteration 98 |
+| 4 | 65,707 / 9,000 / 2,292 / 418 / 176 | routed at iteration 85 |
+| grade 7 | 66,186 / 11,398 / 3,207 / 450 / 126 | routed at iteration 180 |
+
+| Clock (constraint) | seed 1 | seed 2 | seed 3 | seed 4 | grade 7 |
+|---|---|---|---|---|---|
+| sample_clk (92.16) | **66.92** | **90.98** | **89.92** | **64.22** | **70.38** |
+| adapt_clk (61.44) | 62.03 | 75.75 | 69.44 | 82.84 | 70.03 |
+| ctrl_clk (46.08) | **43.57** | 46.49 | 49.26 | 48.82 | **39.60** |
+| dac_sclk (122.88) | **112.30** | **109.48** | **89.86** | **102.66** | **83.64** |
+| bb_sclk (122.88) | 127.29 | 127.34 | 132.43 | 130.74 | **110.13** |
+| obs_sclk (122.88) | 126.34 | 129.13 | 136.82 | 130.79 | **95.32** |
+
+    seed 1 sample_clk antenna 1 branch 5 mark copy -> index select -> table read address 13.83 ns routing
+    seed 2 sample_clk antenna 1 branch 4 lag -> index select -> table read address    9.88 ns routing
+    seed 4 sample_clk antenna 1 branch 0 lag -> index select -> table read address   14.46 ns routing
+    seed 3 sample_clk capture write strobe -> retry count                              9.65 ns routing
+    seed 2 dac_sclk   DAC link reset -> ODDRX2F reset of dac_clk_p                     8.64 ns routing
+    seed 3 dac_sclk   DAC link reset -> failure toggle of the DAC link                10.45 ns routing
+    grade 7 ctrl_clk  instruction memory -> register file write data                  18.11 ns routing
+
+With the y banks together, seed 2 missed sample_clk by 1.3 % and met every clock but it and dac_sclk. The two
+causes named above remain, and they decide every seed: antenna 1's index select into its table read addresses,
+and the DAC link's reset, whose one synchronizer output drives about 400 loads from the link's logic to the
+output cells at the pins. The processor's memories, left to the placer, are spread again, which costs ctrl_clk
+its margin (43.57 to 49.26 MHz against 46.08, a miss on seed 1) and grade 7 its ctrl_clk. On seed 1 even the
+branch's own mark copy is 13.8 ns from its table, so the select must be registered at the table itself.
+
+runs/pnr-route-a176a05-seed2.png is seed 2 of a176a05: array green along the top, solver red on the right,
+antenna 0 yellow and antenna 1 blue across the middle, meter orange, baseband link purple at the bottom left,
+observation link magenta at the top left, aligner pink, processor teal.
+
+flow/crossing_check.py fails on every seed of a176a05, on the same rows as the earlier runs (runs/signoff-crossings.md):
+the T4 frame strobe 1.87 to 2.86 ns and the write start 1.40 to 1.45 ns against 1.356 ns, the ref_clk sampling
+flop 4.97 to 5.16 ns against 4.38, rst_n into the link and DAC reset synchronizers up to 9.05 ns against 8.14,
+MISO 5.33 to 6.05 ns against 5.00, and on seeds 1, 3 and 4 the converter SPI and level outputs up to 9.24 ns
+against 8.00. Seed 2 fails five rows. `ecppack --compress` packs seed 2's configuration (1,401,527 bytes, not
+committed).
 
 ## What is left
 
