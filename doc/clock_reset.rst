@@ -369,7 +369,11 @@ nothing. A LUT in front of a synchronizer is listed, because a glitch there can 
 held words that are decoded only after their qualifier has been synchronized. A LUT of one register (an
 inverter) is counted but not listed, because it cannot glitch.
 
-The check was run on eleven routed reports of the whole top (runs/signoff-crossings.md): seeds 1 to 4 of
+On the four routed seeds of a176a05 it fails on the same rows (runs/pnr-route.md): the T4 frame strobe 1.87 to
+2.86 ns and the write start 1.40 to 1.45 ns against 1.356 ns, the reference path 4.97 to 5.16 ns against
+4.38 ns, rst_n into the link and DAC reset synchronizers up to 9.05 ns against 8.14 ns, MISO 5.33 to 6.05 ns
+against 5.00 ns, and on seeds 1, 3 and 4 the converter SPI and level outputs up to 9.24 ns against 8.00 ns.
+Before it, the check was run on eleven routed reports of the whole top (runs/signoff-crossings.md): seeds 1 to 4 of
 f6a4927, seeds 1 and 2 of 2097c56, seeds 1 to 3 and the grade-7 seed of 6ae359c (every unit in but the meter),
 and seed 1 of ffc34f2, the first with the meter. Every crossing input matched one of the 71 rows on every run.
 Every row matched an input on ffc34f2, while on the older trees the two meter rows match nothing, so those runs

@@ -2051,7 +2051,7 @@ the word widths above.
    * - Total
      - 44,500 / 127 / 112
      - 47,025 TRELLIS_COMB (56.2 %) / 132 / 148, 33,777 FF, every unit in
-     - whole top at 7d615c7 routed on grade 8 (runs/pnr-route.md)
+     - whole top at 7d615c7, routed on grade 8 with the floorplan of a176a05 (runs/pnr-route.md)
 
 The word widths move the multiplier count above the estimate: 64 in the actuators, 12 in the aligner, 2 for the
 capture window power, 48 in the array, 18 in the solver, 2 in the generator and 2 for the meter's \|e\|² make 148
@@ -2111,13 +2111,14 @@ the reference-timed release, which misses 164.04 MHz on link_sclk on two of thre
 On grade 7 one seed each gives 115.1 MHz for the array and 129.1 MHz (adapt) and 161.2 MHz (sample) for the
 capture (runs/ooc-covariance-grade8.md).
 
-The whole top does not meet its clocks yet. The latest routed runs are those of 7d615c7 (runs/pnr-route.md), the
-tree with every unit in, the meter included, the x buffer's eight write groups, a reset copy per unit and the
-array's, aligner's and solver's multipliers fixed to sites. It maps to 47,025 TRELLIS_COMB (56.2 %), 33,777
-TRELLIS_FF, 132 DP16KD and 148 MULT18X18D. Seeds 1 to 3 routed with no hold violation reported, and seed 4 and
-the grade-7 seed diverged.
+The whole top does not meet its clocks yet. The latest routed runs are those of a176a05 (runs/pnr-route.md), the
+tree with every unit in, the meter included, the x buffer's eight write groups, a reset copy per unit, the
+array's, aligner's and solver's multipliers fixed to sites and the capture y banks fixed beside the aligner's
+delay line. Its synthesis (that of 7d615c7) maps to 47,025 TRELLIS_COMB (56.2 %), 33,777 TRELLIS_FF, 132 DP16KD
+and 148 MULT18X18D. All four seeds and the grade-7 seed routed with no hold violation reported, and the
+bitstream of seed 2 packs.
 
-.. list-table:: Whole top, every unit in, router2, RTL of 7d615c7 (MHz)
+.. list-table:: Whole top, every unit in, router2, RTL of 7d615c7 with the floorplan of a176a05 (MHz)
    :header-rows: 1
 
    * - Clock
@@ -2125,54 +2126,66 @@ the grade-7 seed diverged.
      - Seed 1
      - Seed 2
      - Seed 3
+     - Seed 4
+     - Grade 7
    * - sample_clk
      - 92.16
-     - 76.48
-     - 84.71
-     - 86.83
+     - 66.92
+     - 90.98
+     - 89.92
+     - 64.22
+     - 70.38
    * - adapt_clk
      - 61.44
-     - 68.89
-     - 78.31
-     - 70.65
+     - 62.03
+     - 75.75
+     - 69.44
+     - 82.84
+     - 70.03
    * - ctrl_clk
      - 46.08
-     - 47.04
-     - 46.42
-     - 51.04
+     - 43.57
+     - 46.49
+     - 49.26
+     - 48.82
+     - 39.60
    * - dac_sclk
      - 122.88
-     - 94.90
-     - 109.54
-     - 92.06
+     - 112.30
+     - 109.48
+     - 89.86
+     - 102.66
+     - 83.64
    * - bb_sclk
      - 122.88
-     - 126.65
-     - 119.01
-     - 120.98
+     - 127.29
+     - 127.34
+     - 132.43
+     - 130.74
+     - 110.13
    * - obs_sclk
      - 122.88
-     - 139.63
-     - 134.55
-     - 133.23
+     - 126.34
+     - 129.13
+     - 136.82
+     - 130.79
+     - 95.32
 
-On seeds 1 and 2 the sample clock's worst path runs from a branch lag of antenna 1 through the index select
-straight into the table read address (10.7 to 11.8 ns of routing), because the tables of antenna 1 are fixed
-38 columns apart. On seed 3 it is the capture write strobe into a y bank's address, with the y banks spread over
-three EBR rows by the placer, which a176a05 fixes to EBR row 70 (not yet routed). dac_sclk fails on the DAC
-link's reset, which drives about 400 loads out to the twelve output cells. The next fixes are in the RTL: a
+Seed 2 misses only sample_clk (by 1.3 %) and dac_sclk. Two causes decide every seed. The sample clock's worst
+path runs from a branch lag or mark copy of antenna 1 through the index select straight into its table read
+address (9.9 to 14.5 ns of routing), because the tables of antenna 1 are fixed 38 columns apart, so the select
+must be registered at the table itself. dac_sclk fails on the DAC link's reset, whose one synchronizer output
+drives about 400 loads out to the output cells at the pins. The processor's memories, left to the placer, are
+spread again, which costs ctrl_clk its margin (a miss on seed 1 and on grade 7). The next fixes are in the RTL: a
 registered table index in each branch, which adds one sample (10.85 ns) to the pin-to-pin latency, and a reset
 tree inside the DAC link.
 
-The first routed runs with every unit in but the meter (6ae359c, seeds 1 to 3 and grade 7) reached sample_clk
-97.31, 76.21, 86.63 and 77.08 MHz, and their misses came from the capture x buffer's single address register,
-the capture's unregistered squares, the DAC link's shared reset synchronizer and an array tap register that
-reached across the die, which the later trees changed. Before the aligner, solver and processor were in, the RTL
-of a839cdc with the actuator floorplan routed on two seeds with sample_clk at 87.45 and 88.76 MHz and the
-bitstream packed (runs/pnr-a839cdc.md). The earlier attempts are kept in their run records: 74.0 MHz on
-sample_clk without multiplier registers or floorplan (runs/pnr-4a4a609.md), 87.34 MHz with both
-(runs/pnr-floorplan.md), 81.24 MHz with per-branch lag registers and a one-hot select that did not route
-(runs/pnr-floorplan.md, runs/pnr-a839cdc.md). The per-crossing check of the routed runs is in the clock and reset
+The earlier routed runs are kept in their records. With every unit in but the meter, 6ae359c reached sample_clk
+97.31, 76.21, 86.63 and 77.08 MHz on seeds 1 to 3 and grade 7, and 7d615c7 with the meter 76.48, 84.71 and
+86.83 MHz on seeds 1 to 3 (runs/pnr-route.md). Before the aligner, solver and processor were in, the RTL of
+a839cdc with the actuator floorplan routed on two seeds with sample_clk at 87.45 and 88.76 MHz
+(runs/pnr-a839cdc.md), after 74.0 MHz without multiplier registers or floorplan (runs/pnr-4a4a609.md) and
+87.34 MHz with both (runs/pnr-floorplan.md). The per-crossing check of the routed runs is in the clock and reset
 plan, section Routed crossings.
 
 Known gaps
@@ -2209,11 +2222,11 @@ sign-off.
        Tables are compared in full from the actuators' memories, and over the host port (TABLE_READ) only at the
        first and last eight entries of each branch and bank in the short run.
    * - Whole-top timing
-     - With every unit in (7d615c7), seeds 1 to 3 routed and seed 4 and the grade-7 seed diverged
-       (runs/pnr-route.md). sample_clk (76.48 to 86.83 MHz) and dac_sclk (92.06 to 109.54 MHz) miss on every
-       routed seed and bb_sclk on seeds 2 and 3. The frame strobe (T4), rst_n into the DAC and link reset
-       synchronizers and the reference path exceed their crossing bounds on every routed run that the check has
-       read (runs/signoff-crossings.md). Grade 7 has no routed run with every unit in.
+     - With every unit in (7d615c7 with the floorplan of a176a05), all four seeds and the grade-7 seed routed
+       (runs/pnr-route.md). sample_clk (64.22 to 90.98 MHz) and dac_sclk (89.86 to 112.30 MHz) miss on every
+       seed, ctrl_clk on seed 1, and grade 7 misses every clock but adapt_clk. The frame strobe (T4), rst_n into
+       the DAC and link reset synchronizers, the reference path and MISO exceed their crossing bounds on every
+       seed.
    * - Slip recovery
      - A move of the baseband input by more than six VCO periods (8.14 ns) from the reference, such as a baseband
        that restarts on another phase of the reference, keeps the link down with the arrival alarm until the sample
