@@ -45,8 +45,9 @@ Full-size runs, outside CI:
 ## Status
 
 Figures below name the commit or run record they come from. Runs of the whole top are recorded in runs/pnr-*.md.
-CI (`make test` from a clean clone with an empty HOME) passed at 79dbad1 in 45 min 37 s, on a machine loaded with
-five place-and-route runs and other simulations. CI_FINAL
+CI (`make test` from a clean clone with an empty HOME) passed at 2c68834, the last commit that changes code or
+tests before the documents and run records that follow it, in 33 min 13 s with two place-and-route runs alongside,
+and at 79dbad1 in 45 min 37 s with five. Both are above the 20-minute aim (see Known issues).
 
 ### Met
 
@@ -54,22 +55,22 @@ five place-and-route runs and other simulations. CI_FINAL
 |---|---|---|
 | Bit-exact model within 0.5 dB of double precision after ten iterations, three PA models | worst difference 0.12 dB with the interleaved check (the default) and 0.09 dB with the pair check, seeds 1 to 3, both antennas | runs/model-acpr-bar-interleaved.md, runs/model-acpr-bar.md |
 | A step that raises error power is rolled back (model, interleaved check, F1) | no accepted step raised the error power by more than 0.12 dB, and the rollbacks discarded steps whose true change was −0.15 to +0.06 dB, over three PA models, three seeds and both antennas; resolution 0.34 dB | runs/model-interleaved-check-bar.md |
-| Interleaved meter in RTL, bit-exact | 28 of 28: every case equal to the model's sums per bank and bin, each run stopping at the 2^18-th counted pair, two four-state runs, six planted faults caught | tb/meter in CI at 79dbad1 |
-| Firmware runs the interleaved check, decisions equal the model's on the RTL core | 118 of 118 (66 cases with the pair check, 46 interleaved, 6 runs that must fail) | tb/fw in CI at 79dbad1 |
-| One complete update at the pins, firmware on the RTL processor, bit-exact | with the host's aligner setting (FW_CONFIG.aligner_given) the first slot captures, accumulates, solves, generates and swaps; 160 coefficients and all 16 tables equal the model replaying the RTL captures, the tables also over the host port; the slot took 14.4 ms | tb/top adapt in CI at 79dbad1, runs/tb-adapt.md |
+| Interleaved meter in RTL, bit-exact | 28 of 28: every case equal to the model's sums per bank and bin, each run stopping at the 2^18-th counted pair, two four-state runs, six planted faults caught | tb/meter in CI at 2c68834 |
+| Firmware runs the interleaved check, decisions equal the model's on the RTL core | 118 of 118 (66 cases with the pair check, 46 interleaved, 6 runs that must fail) | tb/fw in CI at 2c68834 |
+| One complete update at the pins, firmware on the RTL processor, bit-exact | with the host's aligner setting (FW_CONFIG.aligner_given) the first slot captures, accumulates, solves, generates and swaps; 160 coefficients and all 16 tables equal the model replaying the RTL captures, the tables also over the host port; the slot took 14.4 ms | tb/top adapt in CI at 2c68834, runs/tb-adapt.md |
 | Slip recovery at the same output timing (F3), for slips within the release window | every slip of 1 and 2 eclk either way recovers without the host at all 22 arrival points (11 across a sample period, skewed and aligned lanes), the latency moved by exactly the input move; 3 eclk raises the arrival alarm and stays down | tb/top slip_* (receiver of 8dab49b), doc/design_review.rst F3 |
 | Solver bit-exact with the model | 189 of 189 in CI, 1,479 of 1,479 in the long set | tb/solver |
 | RV32I processor against the ISA | 114 of 114 | tb/cpu |
 | Aligner and array modes bit-exact | 21 of 21 | tb/aligner |
-| Model tests | 217 passed | make test at 79dbad1 |
-| Short top-level testbench at the pins | 183 passed, 0 failed, pin-to-pin latency 464.723 ns after every domain reset and retrain | make test at 79dbad1 |
+| Model tests | 217 passed | make test at 2c68834 |
+| Short top-level testbench at the pins | 183 passed, 0 failed, pin-to-pin latency 464.723 ns after every domain reset and retrain | make test at 2c68834 |
 | Four-state run, no unknown control output after reset | 47 passed: 28 pins and 136 outputs of 18 units known for 150 µs, with a solver run and the processor started by the host | runs/signoff-fourstate.md (07b888f) |
 | Line coverage of the RTL | 96.4 % (3,093 of 3,209 lines) | runs/signoff-coverage.md (07b888f) |
 | Netlist smoke test | 9 of 9 on the synthesized netlist (latency 464.723 ns, 877 words equal per antenna, the processor starting from the netlist's memory), both planted faults caught | runs/signoff-netlist.md (07b888f) |
 | Long top-level testbench (without the ten-step loops) | 253 passed, 0 failed | runs/tb-long.md (07b888f) |
 | Protection within 1 µs, recovery without the host | 500 ns clock gap: DAC muted after 227 ns, pa_en low after 82 ns; slips: mute after 191 to 312 ns, PA enables low after 63 to 178 ns | runs/tb-short.md, slip sweep |
 | Every port has its pin and I/O standard | 53 port bits on banks 1, 3, 4, 6 and 7 | flow/check_pins.py |
-| Planted faults caught by the checks (one in the constraints) | 8 of 8 active rows caught (M01 to M06, M08, M09); M07 is equivalent and stays listed | make test at 79dbad1 |
+| Planted faults caught by the checks (one in the constraints) | 8 of 8 active rows caught (M01 to M06, M08, M09); M07 is equivalent and stays listed | make test at 2c68834 |
 | Out-of-context units a third above their clocks, grade 8 | meter 155.2 and 158.1 MHz sample clock (123), solver 92.62 to 101.10 MHz (82), aligner 185.4 to 190.4 (123), covariance with modes 129.3 to 140.3 (82), actuator 172.5 to 182 (123), capture 171 to 182; the processor 64.58 to 66.27 (62) | runs/ooc-*-grade8.md, doc/specification.rst |
 
 ### Open
@@ -102,8 +103,8 @@ five place-and-route runs and other simulations. CI_FINAL
   no unit test.
 - A data move with no change of the forwarded clock is not detected by the receiver; nothing checks the data
   after training.
-- CI takes about 45 minutes on a loaded machine (the model tests 16 minutes, the closed-loop update at the pins
-  about 30), above its 20-minute aim.
+- CI takes 33 to 46 minutes here (the model tests 13 to 16 minutes, the closed-loop update at the pins about 25),
+  above its 20-minute aim.
 - The solver uses about 9,000 LUT4 and 1,500 CCU2C against its 7,000-LUT estimate, and the design 148 of the
   device's 156 MULT18 (the estimate was 112): 64 actuators, 48 array, 18 solver, 12 aligner, 2 generator, 2
   capture, 2 meter.
