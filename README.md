@@ -101,6 +101,8 @@ and at 79dbad1 in 45 min 37 s with five. Both are above the 20-minute aim (see K
 - The meter is exercised at the pins only by the closed-loop runs that reach a check, which are in the long list;
   its refusals in the register file (start, SWAP and table writes while it interleaves, results while busy) have
   no unit test.
+- A meter start for the antenna that CONTROL.obs_select does not name is not refused; the meter then measures
+  the observed antenna. The firmware always selects the antenna first.
 - A data move with no change of the forwarded clock is not detected by the receiver; nothing checks the data
   after training.
 - CI takes 33 to 46 minutes here (the model tests 13 to 16 minutes, the closed-loop update at the pins about 25),
