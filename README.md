@@ -102,7 +102,8 @@ and at 79dbad1 in 45 min 37 s with five. Both are above the 20-minute aim (see K
   its refusals in the register file (start, SWAP and table writes while it interleaves, results while busy) have
   no unit test.
 - A meter start for the antenna that CONTROL.obs_select does not name is not refused; the meter then measures
-  the observed antenna. The firmware always selects the antenna first.
+  the observed antenna. The firmware starts the meter after the antenna's own main capture, which selected it;
+  no test at the pins covers this.
 - A data move with no change of the forwarded clock is not detected by the receiver; nothing checks the data
   after training.
 - CI takes 33 to 46 minutes here (the model tests 13 to 16 minutes, the closed-loop update at the pins about 25),
