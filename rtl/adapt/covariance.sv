@@ -629,6 +629,14 @@ module covariance #(
   assign drain_kept = !correlation || drain_entry == 4'd0
                       || (drain_entry == 4'(LANES) && passes_drained != last_pass);
 
+  // next drain entry, for the count and its copies in the drain multiplexer
+  logic [3:0] drain_entry_next;
+
+  assign drain_entry_next = start && start_ready ? drain_entry
+                          : pass_summed          ? 4'd0
+                          : draining             ? drain_entry + 1'b1
+                          :                        drain_entry;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       draining       <= 1'b0;
@@ -646,16 +654,15 @@ module covariance #(
       write_enable   <= drain_write;
       write_last     <= drain_last;
       drain_finished <= write_last;
+      drain_entry    <= drain_entry_next;
 
       if (start && start_ready) begin
         drain_address  <= start_mode == MODE_POWER ? 10'(POWER_PASS * 2 * LANES) : '0;
         passes_drained <= start_mode == MODE_POWER ? 7'(POWER_PASS) : '0;
       end else if (pass_summed) begin
-        draining    <= 1'b1;
-        drain_entry <= '0;
+        draining <= 1'b1;
       end else if (draining) begin
         drain_address <= drain_address + 1'b1;
-        drain_entry   <= drain_entry + 1'b1;
         if (drain_entry == 4'(2 * LANES - 1)) begin
           draining       <= 1'b0;
           passes_drained <= passes_drained + 1'b1;
@@ -671,12 +678,8 @@ module covariance #(
 
   for (genvar pipe = 0; pipe < 2; pipe++) begin : drain_select
     (* keep *) always_ff @(posedge clk or posedge rst)
-      if (rst)
-        entry_select[pipe] <= '0;
-      else if (!(start && start_ready)) begin
-        if (pass_summed)   entry_select[pipe] <= '0;
-        else if (draining) entry_select[pipe] <= entry_select[pipe] + 1'b1;
-      end
+      if (rst) entry_select[pipe] <= '0;
+      else     entry_select[pipe] <= drain_entry_next;
 
     always_ff @(posedge clk)
       pipe_word[pipe] <= sum_word[pipe * LANES + 32'(entry_select[pipe]) % LANES];
