@@ -88,6 +88,12 @@ def read_state(path):
     return state
 
 
+def align_setting(words):
+    """aligner.Setting from the ALIGN_DELAY, ALIGN_GAIN_I and ALIGN_GAIN_Q words."""
+    delay_word, gain_i, gain_q = words
+    return aligner.Setting(delay_word & 0x7FF, (delay_word >> 16) & 0x1F, (signed(gain_i, 18), signed(gain_q, 18)))
+
+
 class ReplayAdapter(firmware.Adapter):
     """The model's slot rules fed with the RTL's captures instead of a plant."""
 
@@ -132,8 +138,8 @@ def compare(adapter, state, name, corrupt):
                                f"{model.lam_log2}/{model.step_shift}")
         setting = adapter.alignment[antenna]
         if setting is not None:
-            delay_word, gain_i, gain_q = state["align"][antenna]
-            rtl = (delay_word & 0x7FF, (delay_word >> 16) & 0x1F, (signed(gain_i, 18), signed(gain_q, 18)))
+            found = align_setting(state["align"][antenna])
+            rtl = (found.delay, found.fraction, tuple(found.gain))
             if rtl != (setting.delay, setting.fraction, tuple(setting.gain)):
                 differences.append(f"antenna {antenna} aligner RTL {rtl} model "
                                    f"{(setting.delay, setting.fraction, tuple(setting.gain))}")
@@ -176,19 +182,14 @@ def main():
     first = read_state(states[0])
     alignment = None
     if first.get("config", 0) & 1:
-        alignment = []
-        for antenna in range(2):
-            delay_word, gain_i, gain_q = first["align"][antenna]
-            alignment.append(aligner.Setting(delay_word & 0x7FF, (delay_word >> 16) & 0x1F,
-                                             (signed(gain_i, 18), signed(gain_q, 18))))
+        alignment = [align_setting(first["align"][antenna]) for antenna in range(2)]
     adapter = ReplayAdapter(FixedEngine(), captures, alignment)
     try:
         for slot in range(1, len(states)):
             antenna = (slot - 1) % 2
             adapter.slot_state = read_state(states[slot])
             record = adapter.slot(antenna)
-            compare(adapter, read_state(states[slot]), f"loop_slot_{slot}",
-                    args.corrupt and slot == 1)
+            compare(adapter, adapter.slot_state, f"loop_slot_{slot}", args.corrupt and slot == 1)
             print(f"  slot {slot} antenna {antenna}: {', '.join(record.events)}")
     except LookupError as fault:
         report(False, "loop_replay", str(fault))
