@@ -45,9 +45,10 @@ Full-size runs, outside CI:
 ## Status
 
 Figures below name the commit or run record they come from. Runs of the whole top are recorded in runs/pnr-*.md.
-CI (`make test` from a clean clone with an empty HOME) passed at 2c68834, the last commit that changes code or
-tests before the documents and run records that follow it, in 33 min 13 s with two place-and-route runs alongside,
-and at 79dbad1 in 45 min 37 s with five. Both are above the 20-minute aim (see Known issues).
+CI (`make test` from a clean clone with an empty HOME) passed at d669fc6, the last commit that changes code or
+tests, in 25 min 58 s on an otherwise quiet machine (183 top-level checks, 217 model tests, 8 of 8 planted faults
+caught, the figures below unchanged), at 2c68834 in 33 min 13 s with two place-and-route runs alongside, and at
+79dbad1 in 45 min 37 s with five. All are above the 20-minute aim (see Known issues).
 
 ### Met
 
@@ -106,8 +107,8 @@ and at 79dbad1 in 45 min 37 s with five. Both are above the 20-minute aim (see K
   no test at the pins covers this.
 - A data move with no change of the forwarded clock is not detected by the receiver; nothing checks the data
   after training.
-- CI takes 33 to 46 minutes here (the model tests 13 to 16 minutes, the closed-loop update at the pins about 25),
-  above its 20-minute aim.
+- CI takes 26 to 46 minutes here depending on the machine's load (the model tests 8 to 16 minutes, the closed-loop
+  update at the pins about 20 to 25), above its 20-minute aim.
 - The solver uses about 9,000 LUT4 and 1,500 CCU2C against its 7,000-LUT estimate, and the design 148 of the
   device's 156 MULT18 (the estimate was 112): 64 actuators, 48 array, 18 solver, 12 aligner, 2 generator, 2
   capture, 2 meter.
