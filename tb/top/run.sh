@@ -22,8 +22,9 @@ python3 tb/top/vectors.py "$vectors" --seed "$seed" > "$runs/vectors.log" 2>&1 |
   cat "$runs/vectors.log"; echo "FAIL vectors: tb/top/vectors.py failed"; echo "0 passed, 1 failed"; exit 1; }
 
 # Verilator builds: the models on their own, then dpd_top
+# -O2 instead of Verilator's default -Os: the adapt run simulates 2 ms in 64 s instead of 102 s on this machine
 flags="--binary --timing --assert --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j 3
-  --top-module tb_top -Itb/top -Irtl/gen -CFLAGS -I$PWD/model/pa"
+  -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_GLOBAL=-O2 --top-module tb_top -Itb/top -Irtl/gen -CFLAGS -I$PWD/model/pa"
 models="tb/top/tb_pkg.sv tb/top/link_source.sv tb/top/dac_receiver.sv tb/top/qspi_master.sv tb/top/converters.sv
   tb/top/tb_top.sv tb/top/tb_pa.cpp model/pa/pa_models.cpp"
 rtl="$(find rtl -name '*.sv' | sort) $(ls sim/ecp5/*.sv)"
