@@ -62,7 +62,11 @@ related only when both trace back through combinational cells to one net, which 
 the strobe as an unrelated crossing with a delay and no check. tb/link/timing.sh checks that delay against one VCO
 period. Neither figure holds the clock insertion delays of sample_clk and dac_sclk, which nextpnr does not report.
 On the transmitter placed on its own pins, the routed strobe and write-start paths arrive 0.93 to 1.18 ns after
-launch on three seeds (runs/ooc-link-grade8.md), which leaves 0.18 to 0.43 ns for that difference.
+launch on three seeds (runs/ooc-link-grade8.md), which leaves 0.18 to 0.43 ns for that difference. On the whole
+top the placer put the launch flops with their sample-domain loads, 1.4 to 2.9 ns of routing from their capture,
+so the write start has a copy of its own (strobe_writing) that only the capture takes, and flow/floorplan.py
+fixes both launch flops in one tile and both capture flops in the next tile to the right, among the DAC link's
+logic.
 
 The receive links have no such strobe. Their CLKDIVF also starts on either edge clock edge, and the receiver
 corrects it after deskew with ALIGNWD (see the specification, section Receiver), so the first write into the
@@ -131,8 +135,12 @@ register, and holds the domain until it is written 0.
      - The watchdog output is held tripped, so the PA enables are cleared, and the protection logic starts
        again from muted when the reset ends.
 
-The link domains have no clock outside their link blocks, so the top level passes each link an asynchronous
-reset request and the link synchronizes it on its own clock. A link domain is also reset asynchronously when its
+The link domains have no clock outside their link blocks, so the top level passes each link a reset request
+and the link synchronizes it on its own clock. The request is the PLL reset (rst_n or no lock) passed through a
+reset synchronizer of its own in ctrl_clk, asserted with rst_n and released three ctrl_clk edges later, ORed with
+the link's RESET bit. rst_n therefore reaches only synchronizers of the clock and reset block, and each link sees
+a request launched by a ctrl_clk flop; from the pad straight to the link synchronizers it took 8.3 to 9.0 ns on
+a176a05, over one link period. A link domain is also reset asynchronously when its
 clock stops, and released on the same clock once the clock is back.
 
 Reset distribution
@@ -143,9 +151,12 @@ A domain reset leaves its synchronizer on one net, and every unit takes a regist
 with the domain reset and released on the next edge of the domain clock, so the domain reset itself has only a
 few loads per unit and the copy is placed with the logic it resets. Inside a receive link the link reset has one
 copy per lane, one for the alignment and one for the FIFO write side, because the synchronizer output also feeds
-the status word and is placed towards the control registers. The DAC link keeps its synchronizer output for
-itself and exports a copy to the status crossing, because the shared net was placed at the control registers,
-7.3 ns from the link.
+the status word and is placed towards the control registers. In the DAC link the synchronizer output drives only
+registered copies, all released on the same edge: one for the control logic, one for each pair of lanes with
+their output cells, one for the clock lane and one exported to the status crossing. One net from the
+synchronizer to about 400 loads out to the output cells took 8.2 to 10.5 ns on a176a05, against the 8.14 ns
+period. The two words that hold the first samples of a frame take no reset, because they are loaded in every
+frame and the lanes send training words until reading runs.
 
 .. list-table:: Registered reset copies
    :header-rows: 1
@@ -163,8 +174,8 @@ itself and exports a copy to the status crossing, because the shared net was pla
      - link
      - one per lane, alignment, FIFO write side
    * - link_tx
-     - sample, dac (status export)
-     - 1 each
+     - sample; dac
+     - 1; control, each pair of lanes, clock lane, status export
    * - aligner
      - sample
      - 1
@@ -203,7 +214,10 @@ two more flops, and the first rise after a low is phase 0. Afterwards a rise at 
 ALARM.ref_phase but does not move the counter. With the sample clock delayed by half a sample period, the
 sampling edge lies 5.4 ns from each reference edge, minus the difference between the reference input path
 delay and the sample clock insertion delay. That difference is not reported by nextpnr, which does not relate
-the PLL input to its outputs, so it is listed under unchecked items in the run records.
+the PLL input to its outputs, so it is listed under unchecked items in the run records. The sampling flop
+cannot go into the pad's input register, because the pad also feeds the PLL and nextpnr then refuses to pack it
+there (tried on a small design with ref_clk on B29), so flow/floorplan.py fixes it in the free tile nearest the
+pad, as it does the first MISO synchronizer flop and the flops that drive the converter SPI and reset pads.
 
 Clock crossings
 ---------------

@@ -43,6 +43,140 @@ UNIT_SITES = (
 )
 
 
+# Flops that time a crossing on their data path alone (flow/crossing_bounds.tsv). Left to the placer, the
+# reference sampling flop sat 4.97 to 5.16 ns of routing from its pad against 4.38, MISO's first synchronizer
+# flop 5.3 to 6.0 ns against 5.0, the converter SPI and reset outputs 8.0 to 9.2 ns against 8.0, and the T4
+# frame strobe ran 1.4 to 2.9 ns from its sample-domain flops to their dac_sclk capture against 1.356
+# (runs/pnr-route.md). Each pad flop goes into the free tile nearest its pad, and the T4 launch and capture
+# flops into two neighbouring tiles among the DAC link's logic.
+PAD_FLOPS = (
+    ("ref_clk", "in"),
+    ("spi_miso", "in"),
+    ("spi_sclk", "out"),
+    ("spi_mosi", "out"),
+    ("spi_dac_cs_n", "out"),
+    ("spi_adc_cs_n", "out"),
+    ("dac_reset_n", "out"),
+    ("adc_reset_n", "out"),
+)
+PAD_DISTANCE = 3
+STROBE_NETS = ("dac_link.strobe", "dac_link.strobe_writing")
+STROBE_TARGET = (118, 78)
+
+
+def pad_flop(pad, direction, cells, drivers, users):
+    """The flop at a pad: the driver of an output pad's data, or the one flop that an input pad's data reaches."""
+    io = f"{pad}$tr_io"
+    if io not in cells:
+        raise RuntimeError(f"floorplan: no pad cell {io}")
+    if direction == "out":
+        net = next((net for net, pins in users.items() if (io, "I") in pins), None)
+        flop = drivers.get(net, (None, None))[0]
+        if flop is None or cells[flop] != "TRELLIS_FF":
+            raise RuntimeError(f"floorplan: {pad} is not driven by a flop ({flop})")
+        return flop
+    net = next((net for net, pin in drivers.items() if pin == (io, "O")), None)
+    flops = [cell for cell, port in users.get(net, []) if cells[cell] == "TRELLIS_FF"]
+    if len(flops) != 1:
+        raise RuntimeError(f"floorplan: {pad} reaches {len(flops)} flops, where one is planned")
+    return flops[0]
+
+
+def place_flops(ctx, cells):
+    drivers = {}
+    users = {}
+    for item in ctx.nets:
+        net = item.second
+        name = str(item.first)
+        if net.driver.cell is not None:
+            drivers[name] = (str(net.driver.cell.name), str(net.driver.port))
+        pins = []
+        iterator = iter(net.users)
+        while True:
+            try:
+                user = next(iterator)
+            except StopIteration:
+                break
+            if user.cell is not None:
+                pins.append((str(user.cell.name), str(user.port)))
+        users[name] = pins
+
+    free = {}
+    pads = {}
+    for bel in ctx.getBels():
+        kind = str(ctx.getBelType(bel))
+        if kind == "TRELLIS_FF" and ctx.checkBelAvail(bel):
+            loc = ctx.getBelLocation(bel)
+            free.setdefault((loc.x, loc.y), []).append(str(bel))
+        elif kind == "TRELLIS_IO":
+            bound = ctx.getBoundBelCell(bel)
+            if bound is not None:
+                loc = ctx.getBelLocation(bel)
+                pads[str(bound.name)] = (loc.x, loc.y)
+    for item in ctx.cells:
+        if str(item.second.type) != "TRELLIS_IO" or str(item.first) in pads:
+            continue
+        iterator = iter(item.second.attrs)
+        while True:
+            try:
+                attr = next(iterator)
+            except StopIteration:
+                break
+            if str(attr.first) == "BEL":
+                match = re.match(r"X(\d+)/Y(\d+)/", str(attr.second))
+                if match:
+                    pads[str(item.first)] = (int(match.group(1)), int(match.group(2)))
+
+    taken = set()
+
+    def nearest_tile(target, need):
+        options = sorted((abs(x - target[0]) + abs(y - target[1]), x, y) for (x, y), bels in free.items()
+                         if (x, y) not in taken and len(bels) >= need)
+        if not options:
+            raise RuntimeError(f"floorplan: no free tile near {target}")
+        return options[0]
+
+    for pad, direction in PAD_FLOPS:
+        flop = pad_flop(pad, direction, cells, drivers, users)
+        where = pads.get(f"{pad}$tr_io")
+        if where is None:
+            raise RuntimeError(f"floorplan: pad {pad} has no site")
+        distance, x, y = nearest_tile(where, 1)
+        if distance > PAD_DISTANCE:
+            raise RuntimeError(f"floorplan: the free tile nearest {pad} is {distance} tiles away")
+        taken.add((x, y))
+        bel = sorted(free[(x, y)])[0]
+        ctx.cells[flop].setAttr("BEL", bel)
+        print(f"floorplan: {flop} at {bel}, {distance} tiles from {pad} at X{where[0]}/Y{where[1]}")
+
+    # T4: launch flops in one tile, their capture flops in the next tile to the right
+    launch = []
+    capture = []
+    for net in STROBE_NETS:
+        if net not in drivers or cells[drivers[net][0]] != "TRELLIS_FF":
+            raise RuntimeError(f"floorplan: {net} is not driven by a flop")
+        flops = [cell for cell, port in users[net] if cells[cell] == "TRELLIS_FF"]
+        if len(flops) != 1 or len(users[net]) != 1:
+            raise RuntimeError(f"floorplan: {net} has {len(users[net])} loads, where one capture flop is planned")
+        launch.append(drivers[net][0])
+        capture.append(flops[0])
+    options = sorted((abs(x - STROBE_TARGET[0]) + abs(y - STROBE_TARGET[1]), x, y) for (x, y), bels in free.items()
+                     if (x, y) not in taken and (x + 1, y) not in taken and len(bels) >= 8
+                     and len(free.get((x + 1, y), [])) >= 8)
+    if not options:
+        raise RuntimeError("floorplan: no pair of free tiles for the T4 flops")
+    _, x, y = options[0]
+    for flops, tile, slots in ((launch, (x, y), ("SLICEA.FF0", "SLICEB.FF0")),
+                               (capture, (x + 1, y), ("SLICEA.FF0", "SLICEA.FF1"))):
+        taken.add(tile)
+        for flop, slot in zip(flops, slots):
+            bel = f"X{tile[0]}/Y{tile[1]}/{slot}"
+            if bel not in free[tile]:
+                raise RuntimeError(f"floorplan: {bel} is not a free flop site")
+            ctx.cells[flop].setAttr("BEL", bel)
+            print(f"floorplan: {flop} at {bel} (T4)")
+
+
 def unit_sites(kind, groups):
     offsets = MULT_OFFSETS if kind == "MULT18X18D" else EBR_OFFSETS
     return [(GROUP_COLUMNS[group] + offset, row) for row, group in groups for offset in offsets]
@@ -187,6 +321,8 @@ def constrain(ctx):
         if names:
             print(f"floorplan: {prefix}: {len(names)} {site_kind} in {len(places)} sites")
 
+    place_flops(ctx, cells)
+
     for region in sorted(counts):
         summary = ", ".join(f"{count} {kind}" for kind, count in sorted(counts[region].items()))
         print(f"floorplan ({LEVEL}): {region}: {summary}")
@@ -197,6 +333,63 @@ def constrain(ctx):
             if (mults, ebrs) != (4, 2):
                 raise RuntimeError(f"floorplan: antenna {antenna} branch {branch} has {mults} MULT18X18D and {ebrs} "
                                    "DP16KD, where the plan has sites for 4 and 2")
+
+
+def check_flops(cells):
+    """The pad flops within PAD_DISTANCE tiles of their pads and the T4 capture flops next to their launch flops."""
+    drivers = {}
+    users = {}
+    for name, cell in cells.items():
+        for port, bits in cell.get("connections", {}).items():
+            direction = cell.get("port_directions", {}).get(port)
+            for bit in bits:
+                if direction == "output":
+                    drivers[bit] = (name, port)
+                elif direction == "input":
+                    users.setdefault(bit, []).append((name, port))
+
+    def where(name):
+        match = re.match(r"X(\d+)/Y(\d+)/", cells[name].get("attributes", {}).get("NEXTPNR_BEL", ""))
+        return (int(match.group(1)), int(match.group(2))) if match else None
+
+    faults = []
+    for pad, direction in PAD_FLOPS:
+        io = f"{pad}$tr_io"
+        if io not in cells:
+            faults.append(f"no pad cell {io}")
+            continue
+        if direction == "out":
+            flops = [drivers.get(bit, (None,))[0] for bit in cells[io]["connections"].get("I", [])]
+        else:
+            flops = [cell for bit in cells[io]["connections"].get("O", []) for cell, _ in users.get(bit, [])
+                     if cells[cell]["type"] == "TRELLIS_FF"]
+        if len(flops) != 1 or flops[0] is None or cells[flops[0]]["type"] != "TRELLIS_FF":
+            faults.append(f"{pad}: {flops} where one flop is planned")
+            continue
+        a, b = where(io), where(flops[0])
+        if a is None or b is None or abs(a[0] - b[0]) + abs(a[1] - b[1]) > PAD_DISTANCE:
+            faults.append(f"{flops[0]} at {b}, more than {PAD_DISTANCE} tiles from {pad} at {a}")
+    names = {}
+    for name, cell in cells.items():
+        if cell["type"] == "TRELLIS_FF":
+            for bit in cell["connections"].get("Q", []):
+                names[bit] = name
+    for net in STROBE_NETS:
+        found = False
+        for name, cell in cells.items():
+            if cell["type"] != "TRELLIS_FF":
+                continue
+            for port in ("M", "DI"):
+                for bit in cell["connections"].get(port, []):
+                    source = names.get(bit)
+                    if source and source.startswith(net + "_"):
+                        found = True
+                        a, b = where(source), where(name)
+                        if a is None or b is None or abs(a[0] - b[0]) + abs(a[1] - b[1]) > 1:
+                            faults.append(f"T4: {name} at {b} is not next to {source} at {a}")
+        if not found:
+            faults.append(f"T4: no capture flop of {net} found")
+    return faults
 
 
 def check(path):
@@ -235,6 +428,7 @@ def check(path):
             faults.append(f"{name} ({cell['type']}) at {bel}, outside antenna {owner[0]} branch {owner[1]}")
     if not antennas or checked == 0:
         faults.append("no placed actuator cell found")
+    faults += check_flops(cells)
     print(f"{path}: {checked} actuator cells of antennas {sorted(antennas)} checked, {len(faults)} outside")
     return faults
 

@@ -69,15 +69,18 @@ module actuator (
   // magnitude index and its delay line
   // index_line[k] belongs to the sample at sample_line[INDEX_DELAY + k]. The CORDIC runs without reset,
   // because the branches mask the index of an unmarked sample.
+  // index_early is index_line[0] one cycle ahead, for the branches' index registers.
   logic [8:0] index_line [8];
   logic [8:0] index_delayed [1:7];
+  logic [8:0] index_early;
 
   mag_index magnitude (
-    .clk   (clk),
-    .rst   (1'b0),
-    .in_i  (sample_line[0][31:16]),
-    .in_q  (sample_line[0][15:0]),
-    .index (index_line[0])
+    .clk         (clk),
+    .rst         (1'b0),
+    .in_i        (sample_line[0][31:16]),
+    .in_q        (sample_line[0][15:0]),
+    .index       (index_line[0]),
+    .index_early (index_early)
   );
 
   always_ff @(posedge clk)
@@ -102,16 +105,16 @@ module actuator (
 
   // interleave
   // The other-bank flag of a sample follows it down to the table read, so every branch reads one bank for each
-  // output sample. bank_select equals bank whenever no interleave runs.
+  // output sample. The bank select equals bank whenever no interleave runs.
+  // Each branch registers bank_next as its own copy of the bank select.
   logic [9:0] other_line;
-  logic       bank_select;
+  logic       bank_next;
 
   always_ff @(posedge clk)
     if (local_rst) other_line <= '0;
     else           other_line <= {other_line[8:0], interleave};
 
-  always_ff @(posedge clk)
-    bank_select <= bank_sync ^ other_line[9];
+  assign bank_next = bank_sync ^ other_line[9];
 
   // Two counts after the local release are three sample cycles after rst, as before the copy
   always_ff @(posedge clk)
@@ -189,27 +192,39 @@ module actuator (
   always_comb
     for (int k = 0; k < 8; k++) tap_candidate[k] = sample_line[TAP_OFFSET + k];
 
+  // The index of a branch is selected one cycle ahead, from index_early and index_line, with the marks one
+  // position earlier, and registered in the branch next to its table. The table's read address then comes
+  // from that register alone, as the tap does; the routed die had the shared index line and the select logic
+  // in front of the table's address pins. The output is the same as when the select fed the address.
+  logic [8:0] index_ahead [8];
+
+  always_comb begin
+    index_ahead[0] = index_early;
+    for (int k = 1; k < 8; k++) index_ahead[k] = index_line[k-1];
+  end
+
   for (genvar b = 0; b < BRANCHES; b++) begin : branch
     logic [2:0]  signal_lag_here;
     logic [2:0]  envelope_lag_here;
     logic [31:0] tap;
-    logic [8:0]  index;
+    logic [8:0]  index_select;
     logic        write_here;
     logic [7:0]  tap_marked;
-    logic [7:0]  index_marked;
+    logic [7:0]  index_marked_ahead;
 
-    // Each branch keeps its own copy of the marks, since the index select goes straight into the table's read
-    // address and one shared mark register reached all eight tables on the routed die.
+    // Each branch keeps its own copy of the marks, so that one shared mark register does not reach all eight
+    // tables on the routed die.
     logic [LINE_LENGTH-1:1] marked_here;
 
     (* keep *) always_ff @(posedge clk)
       if (local_rst) marked_here <= '0;
       else           marked_here <= {marked_here[LINE_LENGTH-2:1], 1'b1};
 
+    // A position ahead is cleared by the reset on the same edge as the marks themselves.
     always_comb
       for (int k = 0; k < 8; k++) begin
-        tap_marked[k]   = marked_here[TAP_OFFSET + k];
-        index_marked[k] = marked_here[INDEX_DELAY + k];
+        tap_marked[k]         = marked_here[TAP_OFFSET + k];
+        index_marked_ahead[k] = !local_rst && marked_here[INDEX_DELAY - 1 + k];
       end
 
     // Each branch keeps its own lags, so a lag bit from the configuration crossing has one load here and the
@@ -219,14 +234,14 @@ module actuator (
       envelope_lag_here <= envelope_lag[b];
     end
 
-    assign tap        = tap_marked[signal_lag_here] ? tap_candidate[signal_lag_here] : '0;
-    assign index      = index_marked[envelope_lag_here] ? index_line[envelope_lag_here] : '0;
-    assign write_here = write_enable && write_branch == 3'(b);
+    assign tap          = tap_marked[signal_lag_here] ? tap_candidate[signal_lag_here] : '0;
+    assign index_select = index_marked_ahead[envelope_lag_here] ? index_ahead[envelope_lag_here] : '0;
+    assign write_here   = write_enable && write_branch == 3'(b);
 
     actuator_branch #(.PASS_THROUGH(b == 0)) lane (
       .clk           (clk),
-      .bank          (bank_select),
-      .index         (index),
+      .bank_next     (bank_next),
+      .index_next    (index_select),
       .sample_i      (tap[31:16]),
       .sample_q      (tap[15:0]),
       .product_re    (branch_re[b]),

@@ -7,8 +7,8 @@ module actuator_branch #(
   parameter bit PASS_THROUGH = 1'b0
 ) (
   input  logic               clk,
-  input  logic               bank,
-  input  logic        [8:0]  index,
+  input  logic               bank_next,
+  input  logic        [8:0]  index_next,
   input  logic signed [15:0] sample_i,
   input  logic signed [15:0] sample_q,
   output logic signed [34:0] product_re,
@@ -36,8 +36,18 @@ module actuator_branch #(
     table_q <= gain_table[table_address];
   end
 
+  // The bank and the index are registered here, one cycle before the table read, so that the read address
+  // comes from registers of this branch only. keep holds the eight bank copies apart.
+  logic        bank;
+  logic [8:0]  index;
   logic [35:0] gain_read;
   logic [35:0] gain;
+
+  (* keep *) always_ff @(posedge clk)
+    bank <= bank_next;
+
+  always_ff @(posedge clk)
+    index <= index_next;
 
   always_ff @(posedge clk) begin
     gain_read <= gain_table[{bank, index}];

@@ -2,13 +2,15 @@
 // The sample is folded into the first quadrant and scaled by 4, and eight
 // pipelined add-shift steps rotate it onto the positive real axis. The index is
 // the CORDIC-gained magnitude divided by 512 and clamped to 511, ten cycles after
-// the sample.
+// the sample. index_early is the same value one cycle before, unregistered, for a
+// user that registers the index where it is read.
 module mag_index (
   input  logic              clk,
   input  logic              rst,
   input  logic signed [15:0] in_i,
   input  logic signed [15:0] in_q,
-  output logic        [8:0]  index
+  output logic        [8:0]  index,
+  output logic        [8:0]  index_early
 );
 
   localparam int STEPS = 8;
@@ -46,8 +48,10 @@ module mag_index (
   logic [WIDTH-10:0] coarse;
   assign coarse = x_stage[STEPS][WIDTH-1:9];
 
+  assign index_early = (coarse > 511) ? 9'd511 : coarse[8:0];
+
   always_ff @(posedge clk)
     if (rst) index <= '0;
-    else     index <= (coarse > 511) ? 9'd511 : coarse[8:0];
+    else     index <= index_early;
 
 endmodule

@@ -206,7 +206,8 @@ module covariance #(
     .rst   (rst),
     .in_i  (capture_x[31:16]),
     .in_q  (capture_x[15:0]),
-    .index (index)
+    .index (index),
+    .index_early ()
   );
 
   always_ff @(posedge clk) begin

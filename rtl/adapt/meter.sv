@@ -338,7 +338,7 @@ module meter #(
   logic [8:0] index;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  mag_index magnitude (.clk(sample_clk), .rst(1'b0), .in_i(x_input[31:16]), .in_q(x_input[15:0]), .index(index));
+  mag_index magnitude (.clk(sample_clk), .rst(1'b0), .in_i(x_input[31:16]), .in_q(x_input[15:0]), .index(index), .index_early());
 
   //--------------------------------------------------------------------------------------------------------
   // alignment to stage 11 and the delay line

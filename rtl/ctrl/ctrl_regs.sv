@@ -380,8 +380,16 @@ module ctrl_regs (
     .rx_byte(spi_rx), .busy(spi_busy), .spi_sclk(spi_sclk), .spi_mosi(spi_mosi), .spi_miso(spi_miso)
   );
 
-  assign spi_dac_cs_n = !spi_select[0];
-  assign spi_adc_cs_n = !spi_select[1];
+  // The chip selects are flops of their own, so that each pad is driven by a flop placed next to it rather than
+  // through an inverter; they follow SPI_CONTROL one ctrl_clk cycle later, before any transfer can start.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      spi_dac_cs_n <= 1'b1;
+      spi_adc_cs_n <= 1'b1;
+    end else begin
+      spi_dac_cs_n <= !spi_select[0];
+      spi_adc_cs_n <= !spi_select[1];
+    end
   assign dac_train    = dac_train_bit && tx_released;
 
 endmodule

@@ -77,12 +77,26 @@ module link_tx #(
       hold        <= start_step != 2'd2;
     end
 
-  // The exported copy goes to the status crossing at the control registers, so that the one used here stays
-  // with the link.
-  logic tx_rst;
+  // Link-domain reset tree. The synchronizer output drives only registered copies, all asserted with it and
+  // released on the same later edge: one for the control logic, one for each pair of lanes with its output
+  // cells, one for the clock lane, and the exported copy for the status crossing at the control registers.
+  // On the routed die one net from the synchronizer to about 400 loads out to the output cells took 8.2 to
+  // 10.5 ns of the 8.14 ns period.
+  localparam int LaneGroups = (LANES + 1) / 2;
 
-  reset_sync dac_reset_sync (.clk(dac_sclk), .rst_in(hold | link_rst_req), .rst_out(tx_rst));
-  reset_copy status_reset   (.clk(dac_sclk), .rst_in(tx_rst), .rst_out(dac_rst));
+  logic                  tx_rst_root;
+  logic                  tx_rst;
+  logic [LaneGroups-1:0] lane_rst;
+  logic                  clock_lane_rst;
+
+  reset_sync dac_reset_sync (.clk(dac_sclk), .rst_in(hold | link_rst_req), .rst_out(tx_rst_root));
+  reset_copy control_reset  (.clk(dac_sclk), .rst_in(tx_rst_root), .rst_out(tx_rst));
+  reset_copy clock_reset    (.clk(dac_sclk), .rst_in(tx_rst_root), .rst_out(clock_lane_rst));
+  reset_copy status_reset   (.clk(dac_sclk), .rst_in(tx_rst_root), .rst_out(dac_rst));
+
+  for (genvar g = 0; g < LaneGroups; g++) begin : lane_resets
+    reset_copy lane_reset (.clk(dac_sclk), .rst_in(tx_rst_root), .rst_out(lane_rst[g]));
+  end
 
   // Sample-domain frame strobe and write start
   // Both are launched on the edge that starts frame phase 1. With the PLL phases of clock_reset that edge lies
@@ -92,6 +106,7 @@ module link_tx #(
 
   logic       strobe;
   logic       writing;
+  logic       strobe_writing;
   logic       locked;
   logic       locked_seen;
   logic       idle_high;
@@ -103,16 +118,29 @@ module link_tx #(
 
   always_ff @(posedge sample_clk or posedge local_rst)
     if (local_rst) begin
-      strobe    <= 1'b0;
-      writing   <= 1'b0;
       idle_high <= 1'b0;
       muted     <= 1'b1;
     end else begin
+      if (frame_phase == LaunchAfter) idle_high <= ~idle_high;
+      if (frame_phase == LaunchAfter) muted     <= mute;
+    end
+
+  // The two T4 launch flops, strobe and strobe_writing, are taken only by the dac_sclk capture, so that both can
+  // be placed next to it (flow/floorplan.py); strobe_writing is a copy of writing, which stays with the FIFO's
+  // write side. keep on all three stops yosys from merging the copies.
+  (* keep *) always_ff @(posedge sample_clk or posedge local_rst)
+    if (local_rst)                       writing <= 1'b0;
+    else if (!locked_seen || hold)       writing <= 1'b0;
+    else if (frame_phase == LaunchAfter) writing <= 1'b1;
+
+  (* keep *) always_ff @(posedge sample_clk or posedge local_rst)
+    if (local_rst) begin
+      strobe         <= 1'b0;
+      strobe_writing <= 1'b0;
+    end else begin
       strobe <= frame_phase == LaunchAfter;
-      if (!locked_seen || hold)            writing <= 1'b0;
-      else if (frame_phase == LaunchAfter) writing <= 1'b1;
-      if (frame_phase == LaunchAfter)      idle_high <= ~idle_high;
-      if (frame_phase == LaunchAfter)      muted     <= mute;
+      if (!locked_seen || hold)            strobe_writing <= 1'b0;
+      else if (frame_phase == LaunchAfter) strobe_writing <= 1'b1;
     end
 
   assign ready      = writing;
@@ -124,7 +152,7 @@ module link_tx #(
 
   always_ff @(posedge dac_sclk or posedge tx_rst)
     if (tx_rst) captured <= '0;
-    else         captured <= {writing, strobe};
+    else         captured <= {strobe_writing, strobe};
 
   // Divider phase: count the cycles that see the strobe, slip by ALIGNWD until the count is right
   typedef enum logic [1:0] {MEASURE, SLIP, LOCKED} align_state_t;
@@ -218,7 +246,6 @@ module link_tx #(
   logic [1:0] lead;
   logic [63:0] first;
   logic [63:0] second;
-  logic [15:0] outgoing [LANES];
   logic        training;
   logic [12:0] training_frames;
   logic        request_dac;
@@ -241,15 +268,12 @@ module link_tx #(
 
   assign read = reading && frame_count != 2'd3;
 
-  // Read data follows one cycle after each read, so s0 and s1 are held and s2 is used as it arrives
-  always_ff @(posedge dac_sclk or posedge tx_rst)
-    if (tx_rst) begin
-      first  <= '0;
-      second <= '0;
-    end else begin
-      if (frame_count == 2'd1) first  <= read_data;
-      if (frame_count == 2'd2) second <= read_data;
-    end
+  // Read data follows one cycle after each read, so s0 and s1 are held and s2 is used as it arrives. The two
+  // words take no reset: they are loaded in every frame, and the lanes send training words until reading runs.
+  always_ff @(posedge dac_sclk) begin
+    if (frame_count == 2'd1) first  <= read_data;
+    if (frame_count == 2'd2) second <= read_data;
+  end
 
   // Training after reset for TRAIN_FRAMES frames and while requested; switched on frame boundaries
   always_ff @(posedge dac_sclk or posedge tx_rst)
@@ -269,37 +293,34 @@ module link_tx #(
     else if (training)                      training_tail <= '1;
     else if (frame_count == 2'd3 && training_tail != 0) training_tail <= training_tail - 1'b1;
 
-  // Frame words, loaded at frame count 3 and shifted out MSB first
-  always_ff @(posedge dac_sclk or posedge tx_rst)
-    if (tx_rst) begin
-      for (int lane = 0; lane < LANES; lane++) outgoing[lane] <= '0;
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (frame_count == 2'd3) begin
-          logic [63:0] word;
-          case ((lane % 6) / 2)
-            0:       word = first;
-            1:       word = second;
-            default: word = read_data;
-          endcase
-          if (training) outgoing[lane] <= TRAINING_FLAT[16*lane +: 16];
-          else          outgoing[lane] <= lane % 2 == 0 ? word[32 * (lane / 6) + 16 +: 16] : word[32 * (lane / 6) +: 16];
-        end else begin
-          outgoing[lane] <= {outgoing[lane][11:0], 4'b0000};
-        end
-      end
-    end
-
+  // Frame words, loaded at frame count 3 and shifted out MSB first, each lane on its pair's reset copy
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+    localparam int Offset = 32 * (lane / 6) + (lane % 2 == 0 ? 16 : 0);
+
+    logic [15:0] data_word;
+    logic [15:0] outgoing;
+
+    always_comb
+      case ((lane % 6) / 2)
+        0:       data_word = first[Offset +: 16];
+        1:       data_word = second[Offset +: 16];
+        default: data_word = read_data[Offset +: 16];
+      endcase
+
+    always_ff @(posedge dac_sclk or posedge lane_rst[lane / 2])
+      if (lane_rst[lane / 2])       outgoing <= '0;
+      else if (frame_count == 2'd3) outgoing <= training ? TRAINING_FLAT[16*lane +: 16] : data_word;
+      else                          outgoing <= {outgoing[11:0], 4'b0000};
+
     ODDRX2F gearing (
-      .SCLK(dac_sclk), .ECLK(eclk), .RST(tx_rst),
-      .D0(outgoing[lane][15]), .D1(outgoing[lane][14]), .D2(outgoing[lane][13]), .D3(outgoing[lane][12]),
+      .SCLK(dac_sclk), .ECLK(eclk), .RST(lane_rst[lane / 2]),
+      .D0(outgoing[15]), .D1(outgoing[14]), .D2(outgoing[13]), .D3(outgoing[12]),
       .Q(lvds_data[lane])
     );
   end
 
   ODDRX2F clock_gearing (
-    .SCLK(dac_sclk), .ECLK(eclk), .RST(tx_rst), .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0), .Q(lvds_clk)
+    .SCLK(dac_sclk), .ECLK(eclk), .RST(clock_lane_rst), .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0), .Q(lvds_clk)
   );
 
   // Status into the sample domain

@@ -64,10 +64,18 @@ module clock_reset (
   reset_sync adapt_reset  (.clk(adapt_clk),  .rst_in(pll_reset || soft_reset[SoftAdapt]),  .rst_out(adapt_rst));
   reset_sync osc_reset    (.clk(osc_clk),    .rst_in(host_reset || soft_reset[SoftOsc]),   .rst_out(osc_rst));
 
-  // Link domains synchronize these on their own clocks, which exist only inside the link blocks.
-  assign bb_reset_request  = pll_reset || soft_reset[SoftBb];
-  assign obs_reset_request = pll_reset || soft_reset[SoftObs];
-  assign dac_reset_request = pll_reset || soft_reset[SoftDac];
+  // Link domains synchronize these on their own clocks, which exist only inside the link blocks. The requests
+  // start from a copy of the PLL reset released on ctrl_clk, so that rst_n reaches only synchronizers of this
+  // block and each link sees a request launched by a ctrl_clk flop (asserted with rst_n or a lock loss, released
+  // three ctrl_clk edges later). On the routed die rst_n ran from its pad through the request logic to the link
+  // synchronizers in 8.3 to 9.0 ns, over one link period.
+  logic link_pll_reset;
+
+  reset_sync link_request_reset (.clk(ctrl_clk), .rst_in(pll_reset), .rst_out(link_pll_reset));
+
+  assign bb_reset_request  = link_pll_reset || soft_reset[SoftBb];
+  assign obs_reset_request = link_pll_reset || soft_reset[SoftObs];
+  assign dac_reset_request = link_pll_reset || soft_reset[SoftDac];
 
   // reference sampling
   // The flops reset high so that the first rise counts only after the reference has been seen low.
