@@ -276,10 +276,13 @@ Review of the built design
        ended before the firmware releases the converter resets. The DAC never locks, and the firmware polls its
        SPI status for good in bring-up state 4 with the PA enables low.
      - high
-     - None yet. The firmware would have to request a DAC retrain (CONTROL.dac_train) when the DAC does not
-       report lock. The tests release the processor at once.
-     - tb/top event lines with 0.57 ms of host reads before CPU_CONTROL.run (firmware of 07b888f)
-     - open
+     - In bring-up state 4 the firmware sets CONTROL.dac_train until STATUS.dac_training shows the link's
+       training and then waits for the DAC's lock, so the DAC is trained after it has left reset, whenever the
+       processor starts.
+     - tb/top adapt in CI releases the processor 300 µs late: bring-up reaches state 6 and the slot is
+       bit-exact (4,123 DAC training frames, 27 of them from the request). The same run with the firmware
+       before the change stays in state 4 (poll at 3.58 ms).
+     - fixed
    * - F7
      - After a restored feedback link, the antenna that is not in the slot keeps its FW_STATUS words (frozen,
        estimate due, old estimate count) until its own next slot, so the host reads a stale state for 20 to

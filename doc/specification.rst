@@ -1528,9 +1528,10 @@ Bring-up after a start of the firmware:
 #. Wait up to 10 ms for STATUS.obs_aligned, with the ADC's training pattern requested over SPI while
    STATUS.obs_train_request is set and the observation release set the same way from OBS_ARRIVAL. Without the
    feedback link the bring-up goes on and adaptation starts frozen.
-#. Read the DAC's alignment over SPI until it reports lock, then set DAC_ALIGNED. The firmware does not ask for a
-   DAC retrain here, so the processor must be released while the DAC link still sends its start-up training
-   (4,096 frames, about 133 µs after PLL lock). Otherwise the bring-up waits for ever (see Known gaps).
+#. Set CONTROL.dac_train until STATUS.dac_training shows the DAC link's training, clear it, then read the DAC's
+   alignment over SPI until it reports lock and set DAC_ALIGNED. The DAC leaves reset only in step 2, so it can
+   have missed the link's start-up training (4,096 frames, about 133 µs after the DAC link reset), as it does when
+   the processor is released late.
 #. Write CAPTURE_FLOOR (2\ :sup:`25`), CAPTURE_DEADLINE (552,960) and the setting of both antennas, select
    antenna 0, set CONTROL.pa_request and adapt_enable, and wait up to 10 ms for the protection to run.
 #. Run a slot every 921,600 ctrl_clk cycles (20 ms), alternating between the antennas from antenna 0. Unless
@@ -2237,12 +2238,6 @@ sign-off.
        and the DAC output then runs one frame (32.55 ns) later or earlier than before. A move of the data alone
        against an unchanged forwarded clock is not seen by any check, and scrambled samples reach the actuator
        (tb_link_rx, a two-bit data move without a clock cycle, 240 inconsistent words and no alarm).
-   * - Late processor start
-     - When CPU_CONTROL.run rises more than about 130 µs after PLL lock, the DAC link's start-up training has
-       ended before the firmware releases the converter resets, and the firmware stays in bring-up state 4 for
-       good, because it polls the DAC's SPI status without setting CONTROL.dac_train (tb/top event lines with
-       0.57 ms of host reads before the release, firmware of 07b888f). A real DAC that leaves reset after the
-       link's training would hang the same way.
    * - FW_STATUS after a restored link
      - After a restored feedback link the antenna that is not in the slot keeps reading frozen and estimate due,
        with its old estimate count, until its own next slot (adapt_event_feedback_loss, 2 failed checks,

@@ -49,8 +49,15 @@ static int align_link(int observation, uint32_t limit)
   }
 }
 
+// The DAC leaves reset only when the firmware releases it, so it may have missed the link's start-up training
+// (4096 frames, 133 us after the DAC link reset), as it does when the processor is started late. The firmware
+// therefore asks for training once, holds the request until the link shows it, and then waits for the DAC.
 static void confirm_dac_at_bring_up(void)
 {
+  hw_control(CONTROL_DAC_TRAIN, CONTROL_DAC_TRAIN);
+  while (!(reg_read(REG_STATUS) & STATUS_DAC_TRAINING))
+    ;
+  hw_control(CONTROL_DAC_TRAIN, 0u);
   while (!(spi_transfer(SPI_SELECT_DAC, SPI_READ | DAC_REG_STATUS, 0u) & DAC_STATUS_ALIGNED))
     follow_adc_training(reg_read(REG_STATUS));
   reg_write(REG_DAC_ALIGNED, DAC_ALIGNED_BIT);

@@ -226,6 +226,8 @@ class Hardware:
         skip = 0
         if address == STATUS:
             value = 1 | (2 << 7) | (1 << 14) | (1 << 17) | (int(self.obs_up) << 15)
+            # the DAC link trains while CONTROL.dac_train is set
+            value |= ((self.regs[CONTROL] >> 4) & 1) << 13
             end = self.next_end()
             skip = 4000 if end is None else max(0, min(4000, end - self.time))
         elif address == CAPTURE_STATUS:

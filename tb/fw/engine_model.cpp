@@ -165,6 +165,8 @@ struct Model {
     uint32_t value = 1u | (2u << 7) | (3u << 9) | (1u << 14) | (1u << 17);
     if (obs_aligned) value |= 1u << 15;
     if (in_reset) value |= 1u << 5;
+    // the DAC link trains while CONTROL.dac_train is set
+    if (regs[CONTROL] & (1u << 4)) value |= 1u << 13;
     return value;
   }
 

@@ -183,7 +183,10 @@
     real  deadline;
     bit   ok;
     string alignment;
+    real  cpu_delay_us = 0.0;
     void'($value$plusargs("slots=%d", loop_slots));
+    // +cpu_delay_us=N: the host releases the processor N us later, after the DAC link's start-up training
+    void'($value$plusargs("cpu_delay_us=%f", cpu_delay_us));
 
     // +alignment=FILE: the host writes ALIGN_* of both antennas from lines "antenna delay_word gain_i gain_q"
     // (hex words) and sets FW_CONFIG.aligner_given, so the first slots make no estimate
@@ -205,6 +208,10 @@
       end
     end
 
+    if (cpu_delay_us > 0.0) begin
+      wait_us(cpu_delay_us);
+      $display("processor released at %0.3f us, %0.1f us late", $realtime / 1.0e6, cpu_delay_us);
+    end
     loop_events = $fopen($sformatf("%s/loop_events.txt", run_dir), "w");
     loop_start_ps = $realtime;
     loop_running = 1;
