@@ -82,6 +82,20 @@ def pad_flop(pad, direction, cells, drivers, users):
     return flops[0]
 
 
+def lock_flop(ctx, flop, tile, slice_name, index, drivers, users, cells):
+    """Fixes a flop, and the LUT that feeds its DI input with it, because the packer pairs the two in one slice
+    and a pair with only its flop fixed failed an assertion in the placer's refinement."""
+    ctx.cells[flop].setAttr("BEL", f"X{tile[0]}/Y{tile[1]}/{slice_name}.FF{index}")
+    for net, pins in users.items():
+        if (flop, "DI") in pins:
+            lut, port = drivers.get(net, (None, None))
+            if lut is None or cells[lut] != "TRELLIS_COMB" or port != "F":
+                raise RuntimeError(f"floorplan: the DI input of {flop} comes from {lut}.{port}, not from a LUT")
+            ctx.cells[lut].setAttr("BEL", f"X{tile[0]}/Y{tile[1]}/{slice_name}.K{index}")
+            return f"{flop} with {lut}"
+    return flop
+
+
 def place_flops(ctx, cells):
     drivers = {}
     users = {}
@@ -145,9 +159,8 @@ def place_flops(ctx, cells):
         if distance > PAD_DISTANCE:
             raise RuntimeError(f"floorplan: the free tile nearest {pad} is {distance} tiles away")
         taken.add((x, y))
-        bel = sorted(free[(x, y)])[0]
-        ctx.cells[flop].setAttr("BEL", bel)
-        print(f"floorplan: {flop} at {bel}, {distance} tiles from {pad} at X{where[0]}/Y{where[1]}")
+        locked = lock_flop(ctx, flop, (x, y), "SLICEA", 0, drivers, users, cells)
+        print(f"floorplan: {locked} at X{x}/Y{y}/SLICEA, {distance} tiles from {pad} at X{where[0]}/Y{where[1]}")
 
     # T4: launch flops in one tile, their capture flops in the next tile to the right
     launch = []
@@ -166,15 +179,12 @@ def place_flops(ctx, cells):
     if not options:
         raise RuntimeError("floorplan: no pair of free tiles for the T4 flops")
     _, x, y = options[0]
-    for flops, tile, slots in ((launch, (x, y), ("SLICEA.FF0", "SLICEB.FF0")),
-                               (capture, (x + 1, y), ("SLICEA.FF0", "SLICEA.FF1"))):
+    for flops, tile, slots in ((launch, (x, y), (("SLICEA", 0), ("SLICEB", 0))),
+                               (capture, (x + 1, y), (("SLICEA", 0), ("SLICEA", 1)))):
         taken.add(tile)
-        for flop, slot in zip(flops, slots):
-            bel = f"X{tile[0]}/Y{tile[1]}/{slot}"
-            if bel not in free[tile]:
-                raise RuntimeError(f"floorplan: {bel} is not a free flop site")
-            ctx.cells[flop].setAttr("BEL", bel)
-            print(f"floorplan: {flop} at {bel} (T4)")
+        for flop, (slice_name, index) in zip(flops, slots):
+            locked = lock_flop(ctx, flop, tile, slice_name, index, drivers, users, cells)
+            print(f"floorplan: {locked} at X{tile[0]}/Y{tile[1]}/{slice_name} (T4)")
 
 
 def unit_sites(kind, groups):
