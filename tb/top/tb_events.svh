@@ -542,7 +542,8 @@
     wait_event('{CODE_FEEDBACK_RESTORED}, -1, found, 30000.0, found);
     check(found >= 0, "feedback_restored_event", found >= 0 ? event_text(event_words[found]) : "no restored event");
     if (found < 0) return;
-    wait_event('{CODE_STEP}, -1, found + 1, 45000.0, step_event);
+    // Each antenna first makes its estimate in a slot of its own, so the first step comes two slot pairs later.
+    wait_event('{CODE_STEP}, -1, found + 1, 65000.0, step_event);
     check(step_event >= 0 && host_writes == writes, "feedback_resumed",
           step_event >= 0 ? $sformatf("%s after the restored link, %0d host writes since the link came back",
                                       event_text(event_words[step_event]), host_writes - writes)
@@ -582,8 +583,10 @@
     event_start(4'b0000, ok);
     if (!ok) return;
     accesses = host.transactions;
+    // The firmware's first slot can start antenna 0's capture before the latency is measured, so the gap may
+    // come with antenna 0's next slot, two slot periods later.
     gap_armed = 1;
-    while (gap_ps < 0.0 && $realtime < event_release_ps + 20.0e9) #(100000);
+    while (gap_ps < 0.0 && $realtime < event_release_ps + 45.0e9) #(100000);
     check(gap_ps >= 0.0, "baseband_gap", gap_ps >= 0.0 ? $sformatf("clock gap at %s", ns(gap_ps - event_release_ps))
           : "no capture of antenna 0 started");
     if (gap_ps < 0.0) return;

@@ -98,3 +98,21 @@ model 1 on antenna 1 (the CI line sets `+pa_model1=0`), at a machine load of 20 
 The slot took 14.4 ms. The first try of check_loop.py failed loop_captures with one capture unused: the capture
 of antenna 1 that the firmware takes during antenna 0's accumulation is used by the model only in antenna 1's next
 slot, so the replay now expects it (79dbad1).
+
+## Processor released 300 µs late (c2a7742)
+
+CI's line now releases the processor 300 µs after the point where it was released before (+cpu_delay_us=300,
+at 332.4 µs of simulated time), after the DAC link's start-up training of 4,096 frames has ended. The firmware
+of 39a77d9 stayed in bring-up state 4 on this line: the poll at 3.58 ms still read state 4 with CONTROL 0, and
+the run ended at its 4 ms limit. With the firmware of c2a7742, which sets CONTROL.dac_train in state 4 until
+STATUS.dac_training is seen, the same line (run from the fw-dac tree of c2a7742, 566 s of wall time at a load
+of about 13) gave:
+
+    adapt: processor released at 332.410 us, 300.0 us late
+    adapt: PASS adapt_slots: 1 of 1 slots reported by the firmware in 17018840.000 ns
+    adapt: PASS pa_enable_while_dac_trains: 4123 DAC training frames, PA enables low in all
+    adapt.loop: PASS loop_slot_1: banks, accepted flags, lambda, shift, aligner, 160 coefficients and 16 tables equal the model
+    adapt.loop: PASS loop_captures: 2 RTL captures before the last report, 0 not used by the model, one taken ahead for antenna 1
+
+The 27 training frames above the start-up 4,096 are the requested ones. Times from the processor's start are
+those of the run before within 3 µs (main capture 426.3 µs, swap 14,457.0 µs, 14.5 ms for the slot).
