@@ -217,7 +217,7 @@ delay and the sample clock insertion delay. That difference is not reported by n
 the PLL input to its outputs, so it is listed under unchecked items in the run records. The sampling flop
 cannot go into the pad's input register, because the pad also feeds the PLL and nextpnr then refuses to pack it
 there (tried on a small design with ref_clk on B29), so flow/floorplan.py fixes it in the free tile nearest the
-pad, as it does the first MISO synchronizer flop and the flops that drive the converter SPI and reset pads.
+pad, as it does the first MISO synchronizer flop.
 
 Clock crossings
 ---------------

@@ -1100,9 +1100,9 @@ adds 43.4 ns.
 In routing, MISO took 5.996 to 6.407 ns to its synchronizer on seeds 1 to 3 of 6ae359c, so those runs leave a
 margin of 5.0 to 5.4 ns at divider 1. spi_sclk, spi_mosi and the chip selects took up to 9.683 ns to their pads
 against the 8 ns assumed (runs/signoff-crossings.md). The chip selects are now flops of their own that follow
-SPI_CONTROL one ctrl_clk cycle later, and the flops that drive spi_sclk, spi_mosi, the chip selects and the two
-converter resets, and MISO's first synchronizer flop, are fixed in the free tile nearest their pads
-(flow/floorplan.py).
+SPI_CONTROL one ctrl_clk cycle later, and MISO's first synchronizer flop is fixed in the free tile nearest its pad
+(flow/floorplan.py). The output flops are left to the placer, because fixed at their pads with their input logic
+they drew the control logic and the processor into the actuators (fca54a1, runs/pnr-route.md).
 
 Reference clock
 ~~~~~~~~~~~~~~~

@@ -45,19 +45,14 @@ UNIT_SITES = (
 
 # Flops that time a crossing on their data path alone (flow/crossing_bounds.tsv). Left to the placer, the
 # reference sampling flop sat 4.97 to 5.16 ns of routing from its pad against 4.38, MISO's first synchronizer
-# flop 5.3 to 6.0 ns against 5.0, the converter SPI and reset outputs 8.0 to 9.2 ns against 8.0, and the T4
-# frame strobe ran 1.4 to 2.9 ns from its sample-domain flops to their dac_sclk capture against 1.356
-# (runs/pnr-route.md). Each pad flop goes into the free tile nearest its pad, and the T4 launch and capture
-# flops into two neighbouring tiles among the DAC link's logic.
+# flop 5.3 to 6.0 ns against 5.0, and the T4 frame strobe ran 1.4 to 2.9 ns from its sample-domain flops to their
+# dac_sclk capture against 1.356 (runs/pnr-route.md). Each input flop goes into the free tile nearest its pad,
+# and the T4 launch and capture flops into two neighbouring tiles among the DAC link's logic. The converter SPI
+# and reset outputs are not fixed: with their flops and input LUTs at the pads in the lower right corner, the
+# processor moved from (48, 24) into antenna 1's actuator and router2 diverged on every seed (fca54a1).
 PAD_FLOPS = (
     ("ref_clk", "in"),
     ("spi_miso", "in"),
-    ("spi_sclk", "out"),
-    ("spi_mosi", "out"),
-    ("spi_dac_cs_n", "out"),
-    ("spi_adc_cs_n", "out"),
-    ("dac_reset_n", "out"),
-    ("adc_reset_n", "out"),
 )
 PAD_DISTANCE = 3
 STROBE_NETS = ("dac_link.strobe", "dac_link.strobe_writing")

@@ -220,11 +220,12 @@ module actuator (
       if (local_rst) marked_here <= '0;
       else           marked_here <= {marked_here[LINE_LENGTH-2:1], 1'b1};
 
-    // A position ahead is cleared by the reset on the same edge as the marks themselves.
+    // The index taken ahead in the cycle of a reset can come from a marked position, but every tap is unmarked
+    // in the next cycle, so its product is zero and the output is the same.
     always_comb
       for (int k = 0; k < 8; k++) begin
         tap_marked[k]         = marked_here[TAP_OFFSET + k];
-        index_marked_ahead[k] = !local_rst && marked_here[INDEX_DELAY - 1 + k];
+        index_marked_ahead[k] = marked_here[INDEX_DELAY - 1 + k];
       end
 
     // Each branch keeps its own lags, so a lag bit from the configuration crossing has one load here and the
