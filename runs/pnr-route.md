@@ -186,11 +186,40 @@ MISO 5.33 to 6.05 ns against 5.00, and on seeds 1, 3 and 4 the converter SPI and
 against 8.00. Seed 2 fails five rows. `ecppack --compress` packs seed 2's configuration (1,401,527 bytes, not
 committed).
 
-## What is left
+## Index register, DAC reset tree and fixed flops (39a77d9, fca54a1)
 
-The next fixes are in the RTL: a registered table index in each branch, which adds one sample (10.85 ns) to
-the pin-to-pin latency and takes the shared index line off the table address, and a reset tree inside the DAC
-link with a copy per group of output cells.
+Both causes were fixed in the RTL without a change of latency. Each branch now selects its magnitude index one
+cycle ahead, from the CORDIC's unregistered output and the index line, and registers it with its own copy of
+the bank select next to its table; the table read address comes from those registers alone (tb/actuator 91
+passed, tb/top short 183 passed on 39a77d9). The DAC link's synchronizer drives only registered copies: the
+control logic, each pair of lanes with its output cells, the clock lane and the status export. The link reset
+requests start from a reset synchronizer in ctrl_clk, so rst_n reaches only the clock block. flow/floorplan.py
+also fixed the T4 launch flops (the strobe and a copy of the write start that only the capture takes) and their
+capture flops in two neighbouring tiles at X118/Y78 and X119/Y78, and the flops at the reference, MISO, SPI and
+converter reset pads in the free tile nearest each pad.
+
+39a77d9 fixed each of these flops alone. On all five runs nextpnr's refinement placer stopped at its first
+iteration with `Assertion failure: slot == nullptr (ecp5/arch.h:585)`: the packer pairs a flop with the LUT that
+feeds its DI input, and the pair cannot have only its flop fixed. fca54a1 fixes the LUT in the same slice, and
+placement then completed, but router2 diverged on every run:
+
+| Run | overused wires at iteration 10 / 20 / 30 / 40 | last |
+|---|---|---|
+| seed 1 | 3,380 / 1,087 / 957 / 1,765 | 5,177 at 48 |
+| seed 2 | 3,349 / 885 / 418 / 246 | 1,587 at 89 (170 at 60) |
+| seed 3 | 3,562 / 1,043 / 558 / 584 | 4,588 at 59 |
+| seed 4 | 3,508 / 1,087 / 582 / 683 | 3,569 at 55 |
+| grade 7 | 4,054 / 1,371 / 1,309 / 2,432 | stopped |
+
+The runs were stopped there. The congestion maps (flow/congestion.py, seed 2 at iteration 85 and seed 1 at 40)
+put the overuse in the actuators, x 35 to 57 and y 32 to 58, with antenna 1's local reset (159 pins, 64 of them
+new in the index select) and the lag and readback selects as the nets with most pins there, and control cells
+(registers, guard, processor, meter) among the actuators' cells. Against seed 2 of a176a05 the placement moved
+the processor from (48, 24) to (81, 42), inside antenna 1, the meter from (67, 41) to (48, 31) and the guard
+from x 33 to 48. The SPI and converter reset flops with their input LUTs, fixed in the lower right corner, pull
+the SPI master and the control registers toward it. d84ae4f therefore fixes only the two input flops and the
+T4 flops, and the index select takes the marks without the reset term (the taps are all unmarked in the cycle
+after a reset, so the output is the same).
 
 ## Placement
 
