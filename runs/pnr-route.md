@@ -199,9 +199,10 @@ capture flops in two neighbouring tiles at X118/Y78 and X119/Y78, and the flops 
 converter reset pads in the free tile nearest each pad.
 
 39a77d9 fixed each of these flops alone. On all five runs nextpnr's refinement placer stopped at its first
-iteration with `Assertion failure: slot == nullptr (ecp5/arch.h:585)`: the packer pairs a flop with the LUT that
-feeds its DI input, and the pair cannot have only its flop fixed. fca54a1 fixes the LUT in the same slice, and
-placement then completed, but router2 diverged on every run:
+iteration with `Assertion failure: slot == nullptr (ecp5/arch.h:585)`. The packer pairs a flop with the LUT that
+feeds its DI input, and most of the fixed flops have such a LUT. fca54a1 fixes that LUT in the same slice as
+its flop; the assertion did not come back (a test of the same netlist passed refinement iteration 5), and
+placement completed, but router2 diverged on every run:
 
 | Run | overused wires at iteration 10 / 20 / 30 / 40 | last |
 |---|---|---|
