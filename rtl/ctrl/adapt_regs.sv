@@ -18,6 +18,7 @@ module adapt_regs (
   output logic [31:0] bus_rdata,
 
   input  logic        adapt_enable,
+  input  logic        obs_select,
   input  logic [2:0]  signal_lag   [2][8],
   input  logic [2:0]  envelope_lag [2][8],
 
@@ -189,6 +190,7 @@ module adapt_regs (
   logic [8:0]  table_read_index;
   logic        covariance_request;
   logic        capture_attempt;
+  logic        capture_may_start;
   logic        store_window;
   logic        solver_may_start;
   logic        meter_window;
@@ -260,7 +262,11 @@ module adapt_regs (
 
   assign solver_active_bank = active_bank[solver_antenna];
   assign solver_may_start   = solver_start_ready && adapt_enable && !covariance_busy && !generator_busy;
-  assign meter_may_start    = meter_start_ready && adapt_enable && !capture_busy && !generator_busy;
+  assign capture_may_start  = capture_start_ready && adapt_enable && !meter_busy;
+
+  // A meter start must name the observed antenna, because the meter reads only that antenna's pairs.
+  assign meter_may_start    = meter_start_ready && adapt_enable && !capture_busy && !generator_busy
+                              && bus_wdata[1] == obs_select;
 
   // Both banks of an interleaved antenna are read, so its tables take no write and its bank does not swap.
   assign table_lock = {meter_busy && meter_busy_antenna, meter_busy && !meter_busy_antenna};
@@ -514,8 +520,8 @@ module adapt_regs (
                   // The refusal and the start come from the same ready, so a start is either run or refused.
                   if (bus_wdata[0]) begin
                     capture_attempt       <= 1'b1;
-                    capture_start_refused <= !(capture_start_ready && adapt_enable);
-                    capture_start         <= capture_start_ready && adapt_enable;
+                    capture_start_refused <= !capture_may_start;
+                    capture_start         <= capture_may_start;
                   end
                 end
                 14'h0104: begin

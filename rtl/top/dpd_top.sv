@@ -73,7 +73,7 @@ module dpd_top (
   logic [95:0]  lag_word;
   logic [208:0] sample_word;
   logic [208:0] sample_config;
-  logic [96:0]  adapt_config;
+  logic [97:0]  adapt_config;
   logic [2:0]   adapt_signal_lag    [2][8];
   logic [2:0]   adapt_envelope_lag  [2][8];
 
@@ -94,8 +94,8 @@ module dpd_top (
     .dst_clk(sample_clk), .dst_rst(sample_rst), .dst_data(sample_config), .dst_loaded()
   );
 
-  config_sync #(.WIDTH(97)) adapt_crossing (
-    .src_clk(ctrl_clk), .src_rst(ctrl_rst), .src_data({adapt_enable, lag_word}), .src_idle(),
+  config_sync #(.WIDTH(98)) adapt_crossing (
+    .src_clk(ctrl_clk), .src_rst(ctrl_rst), .src_data({obs_select, adapt_enable, lag_word}), .src_idle(),
     .dst_clk(adapt_clk), .dst_rst(adapt_rst), .dst_data(adapt_config), .dst_loaded()
   );
 
@@ -109,11 +109,12 @@ module dpd_top (
   logic [3:0]  sample_bb_release, sample_obs_release;
   logic [51:0] sample_align [2];
   logic        sample_obs_select;
-  logic        adapt_adapt_enable;
+  logic        adapt_adapt_enable, adapt_obs_select;
 
   assign {sample_obs_select, sample_align[1], sample_align[0], sample_obs_release, sample_bb_release} =
     sample_config[208:96];
   assign adapt_adapt_enable = adapt_config[96];
+  assign adapt_obs_select   = adapt_config[97];
 
   // baseband link
   logic        bb_rst;
@@ -458,7 +459,7 @@ module dpd_top (
     .clk(adapt_clk), .rst(registers_adapt_rst),
     .bus_valid(adapt_bus_valid), .bus_write(adapt_bus_write), .bus_addr(adapt_bus_addr),
     .bus_wdata(adapt_bus_wdata), .bus_ready(adapt_bus_ready), .bus_rdata(adapt_bus_rdata),
-    .adapt_enable(adapt_adapt_enable), .signal_lag(adapt_signal_lag), .envelope_lag(adapt_envelope_lag),
+    .adapt_enable(adapt_adapt_enable), .obs_select(adapt_obs_select), .signal_lag(adapt_signal_lag), .envelope_lag(adapt_envelope_lag),
     .active_bank, .table_we, .table_branch, .table_index, .table_data, .table_refused,
     .table_read, .table_read_bank, .table_read_data,
     .generator_start, .generator_antenna, .generator_busy, .generator_done, .generator_refused,
