@@ -50,7 +50,6 @@ module adapt_regs_tb;
   `include "harness.svh"
 
   // bus master, one access at a time as the crossing delivers them
-
   task automatic access(input bit write, input logic [23:0] address, input logic [31:0] data,
                         output logic [31:0] value);
     int cycles = 0;
@@ -337,7 +336,8 @@ module adapt_regs_tb;
       int events_before;
       events_before = readback_refusals;
       read_register(METER_RESULT + 24'h0124, value);
-      check(value == {16'h5EED, 9'd0, 7'h49}, $sformatf("read %08h, expected the word of bank 1, bin 2, word 1", value));
+      check(value == {16'h5EED, 9'd0, 7'h49},
+            $sformatf("read %08h, expected the word of bank 1, bin 2, word 1", value));
       check(readback_refusals == events_before, "readback_refused raised for a read while idle");
     end
     end_test();

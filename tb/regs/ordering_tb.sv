@@ -157,14 +157,16 @@ module ordering_tb;
   endtask
 
   // figures over all phases
-  longint load_most = 0, load_least = 1000, margin_least = 1000;
+  longint load_most = 0, load_least = 1000, margin_least = 1000, judge_least = 1000;
   int     stale = 0;
   longint stale_load_most = 0;
 
   task automatic measure(input bit quiet);
     longint load = load_edge - first_edge + 1;
     longint margin = judge_edge - load_edge;
+    longint judge = judge_edge - first_edge + 1;
     if (quiet) begin
+      if (judge < judge_least) judge_least = judge;
       if (load > load_most) load_most = load;
       if (load < load_least) load_least = load;
       if (margin < margin_least) margin_least = margin;
@@ -250,7 +252,8 @@ module ordering_tb;
 
     $display("FIGURE obs_select arrives %0d to %0d adapt edges after the CONTROL write is answered", load_least,
              load_most);
-    $display("FIGURE the next meter start is decoded at least %0d adapt edges after it arrives", margin_least);
+    $display("FIGURE the next meter start is decoded %0d or more adapt edges after the answer, %0d or more after %s",
+             judge_least, margin_least, "the select arrives");
     $display("FIGURE behind a LAG change the select arrives up to %0d adapt edges after the answer", stale_load_most);
     $display("FIGURE behind a LAG change %0d of %0d starts without a wait were judged on the previous select", stale,
              ITERATIONS);

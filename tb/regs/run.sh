@@ -19,7 +19,7 @@ build() {
   local name=$1 top=$2
   shift 2
   rm -rf "$out/obj-$name"
-  verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-INITIALDLY -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
+  verilator --binary --timing -j 1 -Wno-fatal -Wno-WIDTH -Wno-INITIALDLY -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
     -I"$here" --top-module "$top" -Mdir "$out/obj-$name" -o sim "$@" > "$out/build-$name.log" 2>&1
 }
 
