@@ -5,7 +5,7 @@ SEEDS ?= 1 2 3 4
 
 .PHONY: test lint model-test flow-test unit-tb tb-link tb-actuator tb-adapt tb-aligner tb-meter tb-solver tb-cpu tb-fw \
         fw-check firmware tb-short pins synth pack mutants release tb-long tb-solver-long tb-cpu-netlist coverage pnr \
-        crossings ooc ooc-solver ooc-meter model-schedule netlist-smoke four-state tb-long-loops tb-events tb-slip clean
+        crossings ooc ooc-solver ooc-meter model-schedule netlist-smoke four-state tb-long-loops tb-events tb-slip tb-regs clean
 
 # CI: every check that fits in about 20 minutes
 test: lint model-test flow-test pins unit-tb fw-check tb-short pack mutants
@@ -23,7 +23,7 @@ flow-test:
 pins:
 	$(PY) flow/check_pins.py
 
-unit-tb: tb-link tb-actuator tb-adapt tb-aligner tb-meter tb-solver tb-cpu tb-fw
+unit-tb: tb-link tb-actuator tb-adapt tb-aligner tb-meter tb-solver tb-cpu tb-fw tb-regs
 
 # The firmware image goes into the processor's instruction memory in every simulation and at synthesis. It
 # takes seconds, so it is built every time.
@@ -53,6 +53,9 @@ tb-solver:
 
 tb-solver-long:
 	tb/solver/run.sh long
+
+tb-regs:
+	tb/regs/run.sh
 
 tb-cpu:
 	tb/cpu/run.sh

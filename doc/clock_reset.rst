@@ -241,7 +241,7 @@ to it (see Routed crossings).
      - config_sync, four-phase handshake with held data
    * - ctrl
      - adapt
-     - lags and adapt_enable (97 bits)
+     - lags, adapt_enable and obs_select (98 bits)
      - config_sync
    * - ctrl
      - adapt

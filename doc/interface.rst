@@ -137,7 +137,9 @@ Configuration crossings
 The branch lags, release settings, aligner delay and observation select are kept in the control domain. A
 config crossing delivers each of two words, one to the sample domain and one to the adaptation domain, whenever
 it changes. The receiving domain loads every field of the word in the same cycle, within 12 cycles of its own
-clock after the write has been answered. After a reset of the receiving domain the word is delivered again,
+clock after the write has been answered. A write that follows another change of the same word within about
+300 ns waits for that delivery, and then takes up to 23 adapt_clk cycles for the adaptation word (the sample
+word's figure for this case, at most 27 sample_clk cycles by the same count, was not measured). After a reset of the receiving domain the word is delivered again,
 so these settings survive a sample-domain or adaptation-domain reset. A control-domain reset returns them to
 their reset values, which are then delivered.
 
@@ -173,7 +175,7 @@ Identification and control
      - 0
      - [1:0] pa_request, PA enable request per antenna. [2] adapt_enable, without it capture and covariance
        starts are refused. [3] obs_select, drives obs_sel and selects the antenna whose actuator input goes to
-       the aligner. [4] dac_train, the DAC link sends training while set (see DAC link hold).
+       the aligner. A meter start for the other antenna is refused. [4] dac_train, the DAC link sends training while set (see DAC link hold).
    * - 0x00000C
      - DAC_ALIGNED
      - ctrl
@@ -607,21 +609,29 @@ Capture and covariance
 
 Done, failed and the refusal flags of CAPTURE_STATUS and COV_STATUS are sticky and cleared by the next start
 request, whether it is run or refused. A start is refused (and the refusal flag set) without adapt_enable, while
-the unit is busy, and for a capture into the half that the array is reading. A request is either run or flagged
+the unit is busy, for a capture into the half that the array is reading, and for a capture while the meter is
+busy. A request is either run or flagged
 refused, never both, because both follow from the same ready state of the unit. A capture counts a sample only
 while both PA enables are on, the DAC is not muted and both links deliver aligned samples. Addresses inside the
 window ranges but beyond the listed n, j or w read undefined data and raise no alarm.
 
 The done, failed and start refused bits of METER_STATUS follow the same rule. A meter start is refused without
-adapt_enable, while the meter is busy, while a capture runs and while the table generator runs. Abort ends a
-running meter as failed with end cause 2, and so does a sample-domain reset. After a failure the sums hold the
-pairs counted so far. The meter uses CAPTURE_FLOOR as its window floor, taken with the start. While
-METER_STATUS.busy is set for antenna a, every table write to a is refused (TABLE_REFUSED counts a host write,
-GENERATOR.refused a generator write) and a SWAP bit for a is refused (ALARM.swap_refused), while the other
-antenna is unaffected. The meter reads the aligner's pairs of the observed antenna, so CONTROL.obs_select must
-name the metered antenna. The meter cannot check this, and a start for the other antenna is not refused. A
-capture start is not refused while the meter runs either, and such a capture would hold interleaved traffic, so
-the firmware starts a capture only after the meter has ended.
+adapt_enable, while the meter is busy, while a capture runs, while the table generator runs, and when its
+antenna is not the one that CONTROL.obs_select names, because the meter reads only the aligner's pairs of the
+observed antenna. A capture start is refused while METER_STATUS.busy is set, whichever antenna the meter
+interleaves, because the capture would hold interleaved traffic. Abort ends a running meter as failed with end
+cause 2, and so does a sample-domain reset. After a failure the sums hold the pairs counted so far. The meter
+uses CAPTURE_FLOOR as its window floor, taken with the start. While METER_STATUS.busy is set for antenna a,
+every table write to a is refused (TABLE_REFUSED counts a host write, GENERATOR.refused a generator write) and a
+SWAP bit for a is refused (ALARM.swap_refused), while the other antenna is unaffected.
+
+The meter start is judged against the adaptation domain's copy of obs_select, which travels with adapt_enable
+in the adaptation configuration word. The copy is loaded within 7 adapt_clk cycles after the CONTROL write has
+been answered, and the next access to the adaptation domain is decoded no sooner than 8 cycles after it, so a
+start that follows the CONTROL write sees the new value. This holds while no earlier change of the word is
+still being delivered. A LAG or CONTROL write answered shortly before can hold the word back for up to 23
+adapt_clk cycles, so a start that must see a new obs_select is requested at least 19 ctrl_clk cycles (412 ns)
+after the CONTROL write has been answered.
 
 Converters, aligner and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -921,10 +931,11 @@ The cases below are those where an access meets hardware activity or a reset.
      - refused (TABLE_REFUSED or GENERATOR.refused, ALARM.swap_refused) until METER_STATUS.busy falls, 16 sample
        cycles and the end report's synchronizer after the interleave has stopped. The other antenna is served.
    * - Capture start while the meter runs
-     - accepted, and the capture holds interleaved traffic. The firmware orders the two.
+     - refused, CAPTURE_STATUS.start_refused, for either antenna, until METER_STATUS.busy falls
    * - Meter start for the antenna that CONTROL.obs_select does not name
-     - accepted. The meter counts the observed antenna's pairs, which are not interleaved, so every count falls
-       into the bank that antenna has in use. The firmware sets obs_select first.
+     - refused, METER_STATUS.start_refused. The start is judged on obs_select as the adaptation domain has it,
+       which follows a CONTROL write in time for the next start unless a LAG or CONTROL change was still being
+       delivered (see METER_STATUS)
    * - METER_RESULT read while the meter is busy
      - refused, reads 0, ALARM.readback_refused
    * - Sample-domain reset during a meter run
