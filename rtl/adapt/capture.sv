@@ -224,7 +224,24 @@ module capture #(
   logic [31:0]            x_read;
   logic [ADDRESS_WIDTH:0] read_address;
 
-  always_ff @(posedge sample_clk) memory_y <= y_stage;
+  // The y banks take the write one cycle later than the x buffer, from a registered copy of the write strobe,
+  // half and address, with their data delayed to match; the bank select then runs from registers to registers
+  // along the banks, where the strobe's own logic reached them in 9.6 to 11.8 ns on the routed die.
+  logic [35:0]            memory_y_held;
+  logic                   y_write;
+  logic [ADDRESS_WIDTH:0] y_address;
+
+  always_ff @(posedge sample_clk) begin
+    memory_y      <= y_stage;
+    memory_y_held <= memory_y;
+  end
+
+  (* keep *) always_ff @(posedge sample_clk or posedge sample_rst)
+    if (sample_rst) y_write <= 1'b0;
+    else            y_write <= write_enable;
+
+  (* keep *) always_ff @(posedge sample_clk)
+    y_address <= {write_half, write_address};
 
   for (genvar group = 0; group < X_GROUPS; group++) begin : x_group
     logic [3:0]             memory [DEPTH];
@@ -322,17 +339,17 @@ module capture #(
     logic                 bank_write;
     logic                 bank_selected;
 
-    assign bank_selected = write_enable && {write_half, write_address[ADDRESS_WIDTH-1 -: 2]} == 3'(bank);
+    assign bank_selected = y_write && y_address[ADDRESS_WIDTH -: 3] == 3'(bank);
 
     always_ff @(posedge sample_clk or posedge sample_rst)
       if (sample_rst) bank_write <= 1'b0;
       else            bank_write <= bank_selected;
 
     always_ff @(posedge sample_clk)
-      if (bank_selected) bank_address <= write_address[BANK_BITS-1:0];
+      bank_address <= y_address[BANK_BITS-1:0];
 
     always_ff @(posedge sample_clk)
-      if (bank_write) memory[bank_address] <= memory_y;
+      if (bank_write) memory[bank_address] <= memory_y_held;
 
     always_ff @(posedge adapt_clk) begin
       read_word         <= memory[read_address[BANK_BITS-1:0]];

@@ -23,7 +23,9 @@ module clock_reset (
   output logic       obs_reset_request,
   output logic       dac_reset_request,
 
-  output logic [1:0] frame_phase,
+  output logic [1:0] bb_frame_phase,
+  output logic [1:0] obs_frame_phase,
+  output logic [1:0] dac_frame_phase,
   output logic       frame_aligned,
   output logic       ref_rise,
   output logic       ref_phase_error
@@ -98,6 +100,14 @@ module clock_reset (
 
   // frame counter
   // Phase 0 is the cycle in which the reference rise is seen. It is aligned once and only checked afterwards.
+  // Each link takes a copy of its own, loaded from the same next phase, so the counter stays with the reference
+  // sampling flops; on the routed die one counter driving all three links ran 11.7 ns around its own loop.
+  logic [1:0] frame_phase;
+  logic [1:0] phase_next;
+
+  assign phase_next = !frame_aligned ? (ref_rise ? 2'd1 : frame_phase)
+                                     : (frame_phase == 2'd2 ? 2'd0 : frame_phase + 2'd1);
+
   always_ff @(posedge sample_clk or posedge sample_rst)
     if (sample_rst) begin
       frame_phase     <= '0;
@@ -105,14 +115,19 @@ module clock_reset (
       ref_phase_error <= 1'b0;
     end else begin
       ref_phase_error <= frame_aligned && ref_rise && frame_phase != 2'd0;
-      if (!frame_aligned) begin
-        if (ref_rise) begin
-          frame_aligned <= 1'b1;
-          frame_phase   <= 2'd1;
-        end
-      end else begin
-        frame_phase <= (frame_phase == 2'd2) ? 2'd0 : frame_phase + 1'b1;
-      end
+      frame_phase     <= phase_next;
+      if (ref_rise) frame_aligned <= 1'b1;
+    end
+
+  (* keep *) always_ff @(posedge sample_clk or posedge sample_rst)
+    if (sample_rst) begin
+      bb_frame_phase  <= '0;
+      obs_frame_phase <= '0;
+      dac_frame_phase <= '0;
+    end else begin
+      bb_frame_phase  <= phase_next;
+      obs_frame_phase <= phase_next;
+      dac_frame_phase <= phase_next;
     end
 
 endmodule

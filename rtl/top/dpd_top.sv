@@ -36,7 +36,7 @@ module dpd_top (
   logic       bb_reset_request, obs_reset_request, dac_reset_request;
   logic [5:0] soft_reset;
   logic       ctrl_soft_reset;
-  logic [1:0] frame_phase;
+  logic [1:0] bb_frame_phase, obs_frame_phase, dac_frame_phase;
   logic       frame_aligned, ref_rise, ref_phase_error;
 
   clock_reset clocks (
@@ -44,7 +44,7 @@ module dpd_top (
     .dac_eclk, .sample_clk, .adapt_clk, .ctrl_clk, .osc_clk, .pll_lock,
     .ctrl_rst, .sample_rst, .adapt_rst, .osc_rst,
     .bb_reset_request, .obs_reset_request, .dac_reset_request,
-    .frame_phase, .frame_aligned, .ref_rise, .ref_phase_error
+    .bb_frame_phase, .obs_frame_phase, .dac_frame_phase, .frame_aligned, .ref_rise, .ref_phase_error
   );
 
   // Adaptation-domain reset copies, one per unit. They all release on the same adapt_clk edge, one after
@@ -127,7 +127,7 @@ module dpd_top (
   link_rx #(.LANES(12)) baseband_link (
     .lvds_clk(bb_clk_p), .lvds_data(bb_d_p),
     .link_rst_req(bb_reset_request), .link_sclk(), .link_rst(bb_rst), .eye_tap(), .bit_slip(),
-    .sample_clk, .sample_rst, .frame_phase,
+    .sample_clk, .sample_rst, .frame_phase(bb_frame_phase),
     .release_phase(sample_bb_release[1:0]), .release_frames(sample_bb_release[3:2]),
     .sample_valid(bb_valid), .sample_data(bb_data), .aligned(bb_aligned), .train_req(bb_train_req),
     .alarm(bb_alarm), .arrival_phase(bb_arrival_phase), .link_phase(bb_link_phase)
@@ -181,7 +181,7 @@ module dpd_top (
 
   link_tx #(.LANES(12)) dac_link (
     .dac_eclk, .link_rst_req(dac_reset_request), .dac_sclk(), .dac_rst,
-    .sample_clk, .sample_rst, .frame_phase, .sample_data({y[1], y[0]}), .mute,
+    .sample_clk, .sample_rst, .frame_phase(dac_frame_phase), .sample_data({y[1], y[0]}), .mute,
     .train_req(dac_train), .ready(), .dac_training, .alarm(tx_alarm), .align_count(),
     .lvds_clk(dac_clk_p), .lvds_data(dac_d_p)
   );
@@ -217,7 +217,7 @@ module dpd_top (
   link_rx #(.LANES(6)) observation_link (
     .lvds_clk(obs_edge_clock), .lvds_data(obs_d_p),
     .link_rst_req(obs_reset_request), .link_sclk(), .link_rst(obs_rst), .eye_tap(), .bit_slip(),
-    .sample_clk, .sample_rst, .frame_phase,
+    .sample_clk, .sample_rst, .frame_phase(obs_frame_phase),
     .release_phase(sample_obs_release[1:0]), .release_frames(sample_obs_release[3:2]),
     .sample_valid(obs_valid), .sample_data(obs_data), .aligned(obs_aligned), .train_req(obs_train_req),
     .alarm(obs_alarm), .arrival_phase(obs_arrival_phase), .link_phase(obs_link_phase)

@@ -143,7 +143,7 @@ module tb_fourstate;
   `OUTPUT(0, dut.adapt_rst)
   `OUTPUT(0, dut.osc_rst)
   `OUTPUT(0, dut.pll_lock)
-  `OUTPUT(0, dut.frame_phase)
+  `OUTPUT(0, dut.dac_frame_phase)
   `OUTPUT(0, dut.frame_aligned)
   `OUTPUT(0, dut.ref_rise)
   `OUTPUT(0, dut.ref_phase_error)
