@@ -222,6 +222,48 @@ the SPI master and the control registers toward it. d84ae4f therefore fixes only
 T4 flops, and the index select takes the marks without the reset term (the taps are all unmarked in the cycle
 after a reset, so the output is the same).
 
+## Input flops and T4 fixed, output flops free (d84ae4f)
+
+With only the reference and MISO flops and the T4 flops fixed, router2 converged on every run (overused wires
+at iteration 20: 396, 316, 433, 445; routed at iterations 55 to 80) and no run reports a hold violation. 47,037
+TRELLIS_COMB (56.2 %), 33,927 TRELLIS_FF, 132 DP16KD, 148 of 156 MULT18X18D. Fmax in MHz:
+
+| Clock (constraint) | seed 1 | seed 2 | seed 3 | seed 4 | grade 7 |
+|---|---|---|---|---|---|
+| sample_clk (92.16) | **79.18** | **88.67** | **74.62** | **63.56** | **72.73** |
+| adapt_clk (61.44) | 79.98 | 69.72 | 77.85 | **60.90** | 61.51 |
+| ctrl_clk (46.08) | **45.78** | 48.45 | 46.77 | **45.06** | **37.16** |
+| dac_sclk (122.88) | 156.89 | 156.84 | 151.31 | 175.65 | **111.45** |
+| bb_sclk (122.88) | 130.48 | **118.12** | 126.69 | 130.77 | **108.61** |
+| obs_sclk (122.88) | 134.03 | 135.87 | 134.37 | 136.07 | **115.04** |
+
+dac_sclk is met with a third to spare on every grade-8 seed, and the index path no longer shows. The worst
+paths are new:
+
+    seed 1 sample_clk frame counter -> frame counter                                11.69 ns routing
+    seed 2 sample_clk capture write strobe -> y bank 0 address                       9.62 ns routing
+    seed 3 sample_clk capture write strobe -> y bank 3 address                      11.75 ns routing
+    seed 4 sample_clk antenna 0 branch 7 signal lag -> tap register                 14.69 ns routing
+    seed 2 bb_sclk    lane 3 nibble -> held word                                     6.99 ns routing
+    seed 4 adapt_clk  array read strobe -> y bank 7 read address                    15.67 ns routing
+    seeds 1, 4 ctrl   instruction memory -> instruction memory address         15.74, 16.45 ns routing
+    grade 7 ctrl      instruction memory -> register file write data                19.77 ns routing
+
+The frame counter drove all three links from the reference flops' corner, the y banks took their address enable
+straight from the capture's strobe logic, and five to seven of the instruction memory's eight blocks sat in
+group 0 of rows 22 and 46 with the rest at X87 to X91 of row 46, so the fetch loop crossed the die twice.
+
+flow/crossing_check.py passes on seeds 2 and 3. The T4 strobe now arrives in 0.85 to 0.92 ns (1.06 on grade 7)
+against 1.356, the reference sampling flop in 0.75 ns against 4.38, MISO in 0.79 ns against 5.00, and rst_n
+reaches only the clock block. Seed 1 fails two control-level outputs (obs_sel 8.06 and dac_reset_n 8.42 ns
+against 8.00), seed 4 obs_sel (8.24 ns) and 15 y bank read addresses behind the bus crossing (up to 17.63 ns
+against 16.28, the same path as its adapt_clk miss), and grade 7 adds the SPI clock and data (8.57, 8.16 ns).
+The four rows for rst_n straight into the link synchronizers matched no crossing and were removed.
+`ecppack --compress` packs seed 2 (1,405,083 bytes, not committed). runs/pnr-route-d84ae4f-seed2.png is seed 2:
+array green along the top, solver red on the right, antenna 0 yellow and antenna 1 blue in the middle, meter
+orange, baseband link purple at the bottom left, observation link magenta at the top left, capture buffers lime,
+aligner pink, processor teal, registers brown.
+
 ## Placement
 
 runs/pnr-route-seed1.png is seed 1 of 6ae359c: the array green along the top over DSP row 10, the solver red on
