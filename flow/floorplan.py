@@ -27,10 +27,10 @@ ACTUATOR_GROUPS = {0: (1, 2, 3, 4), 1: (5, 6, 7, 8)}
 # aligner's delay line, and the array's result and psi memories and the solver's store the right end of row 22.
 # Left to the placer, the array's multipliers spread over all three DSP rows among the solver's and antenna 1's
 # and the router diverged there, and the capture buffers were spread over the whole die (runs/pnr-integration.md,
-# runs/pnr-route.md). The processor's instruction memory takes group 0 of EBR rows 22 and 46, where the placer
-# itself put five to seven of its eight blocks on d84ae4f, with the others 80 columns away at row 46, which the
-# fetch loop then crossed twice (ctrl_clk 45.06 to 48.45 MHz). Fixed to row 82 the processor's memories had drawn
-# the control registers down among the actuators, where three of four seeds diverged (runs/pnr-route.md).
+# runs/pnr-route.md). The processor's memories are left to the placer. Fixed to row 82 they drew the control
+# registers down among the actuators, where three of four seeds diverged, and with the instruction memory fixed
+# to group 0 of rows 22 and 46 the processor moved to the left edge, the adaptation registers and the generator
+# into antenna 1, and router2 diverged on three of four seeds (runs/pnr-route.md).
 UNIT_SITES = (
     ("array.pipeline[0].", "MULT18X18D", [(10, group) for group in range(1, 7)]),
     ("array.pipeline[1].", "MULT18X18D", [(10, group) for group in range(7, 13)]),
@@ -42,7 +42,6 @@ UNIT_SITES = (
     ("array.result_memory", "DP16KD", [(22, 9), (22, 10)]),
     ("array.psi_memory", "DP16KD", [(22, 11)]),
     ("damped_solver.store", "DP16KD", [(22, 12)]),
-    ("processor.memory.instruction_memory", "DP16KD", [(22, 0), (46, 0)]),
 )
 
 
