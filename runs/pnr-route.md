@@ -264,6 +264,27 @@ array green along the top, solver red on the right, antenna 0 yellow and antenna
 orange, baseband link purple at the bottom left, observation link magenta at the top left, capture buffers lime,
 aligner pink, processor teal, registers brown.
 
+## Frame phase copies, y bank write copy, instruction memory fixed (1755491)
+
+Each link takes its own registered copy of the frame phase from the counter's next phase, the y banks take
+their write from a registered copy of the strobe, half and address (data delayed to match, tb/adapt 22 of 22
+and tb/top short 183 of 183 on this tree), and the instruction memory was fixed to group 0 of EBR rows 22 and
+46. The processor then sat at (13, 38) instead of (51, 22), the adaptation registers moved from (81, 34) to
+(61, 34) and the generator from (90, 42) to (78, 34), both into antenna 1, and router2 diverged there (the
+readback select of antenna 1, 145 pins, and the adaptation reset led the hot tiles at x 58 to 70, y 33 to 48):
+
+| Run | overused wires at iteration 10 / 20 / 30 / 40 | last |
+|---|---|---|
+| seed 1 | 2,451 / 505 / 278 / 155 | 1,146 at 101 |
+| seed 2 | 2,801 / 759 / 395 / 309 | 618 at 63 |
+| seed 3 | 2,624 / 868 / 746 / 1,186 | 2,098 at 48 |
+| seed 4 | 2,787 / 621 / 329 / 404 | 1,646 at 64 |
+| grade 7 | | routed at 83 |
+
+The grade-8 runs were stopped. The grade-7 run routed: sample_clk 58.38, adapt_clk 69.72, ctrl_clk 48.72 (met
+on grade 7 for the first time), dac_sclk 143.27 (met), bb_sclk 104.57, obs_sclk 116.99 MHz. The instruction
+memory is left to the placer again in 63b10fb.
+
 ## Placement
 
 runs/pnr-route-seed1.png is seed 1 of 6ae359c: the array green along the top over DSP row 10, the solver red on
