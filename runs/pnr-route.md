@@ -281,7 +281,7 @@ readback select of antenna 1, 145 pins, and the adaptation reset led the hot til
 | seed 4 | 2,787 / 621 / 329 / 404 | 1,646 at 64 |
 | grade 7 | | routed at 83 |
 
-The grade-8 runs were stopped. The grade-7 run routed: sample_clk 58.38, adapt_clk 69.72, ctrl_clk 48.72 (met
+The grade-8 runs were stopped. The grade-7 run routed: sample_clk 58.38, adapt_clk 66.98, ctrl_clk 48.72 (met
 on grade 7 for the first time), dac_sclk 143.27 (met), bb_sclk 104.57, obs_sclk 116.99 MHz. The instruction
 memory is left to the placer again in 63b10fb.
 
