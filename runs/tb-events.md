@@ -1,0 +1,62 @@
+# Closed-loop event tests at the pins
+
+`TB_JOBS=3 TB_BUILD=build/tb-events TB_LIST=tests/cases/tb_events.list tb/top/run.sh long 1` on an export of
+39a77d9 (the interleaved-check firmware, before the bring-up training request of c2a7742, which the event lines
+do not need because they release the processor at once), at a machine load of 10 to 14. The run was stopped after
+eight of the twelve lines to leave the machine to the ten-iteration runs; reset_solve, reset_generator,
+reset_swap and the latency line were not run on this firmware. Simulated time and wall time per line:
+
+| Line | Result | Simulated, wall |
+|---|---|---|
+| adapt_event_rank | 12 passed, 0 failed | 17 ms, 527 s |
+| adapt_event_rollback | 16 passed, 0 failed | 55 ms, 2,086 s |
+| adapt_event_tdd | 13 passed, 0 failed | 35 ms, 824 s |
+| adapt_event_reset_check | 15 passed, 0 failed | 74 ms, 3,417 s |
+| adapt_event_feedback_loss | 17 passed, 2 failed | 86 ms, 3,314 s |
+| adapt_event_baseband_loss | 7 passed, 1 failed | 20 ms, 983 s |
+| adapt_event_reset_capture | 11 passed, 2 failed | 47 ms, 2,334 s |
+| adapt_event_reset_accumulation | 8 passed, 3 failed | 50 ms, 2,224 s (limit) |
+
+What passed:
+
+    rank_flag: SOLVER_STATUS 0000010a (flag 2 at unknown 1), FW_STATUS outcome 00000209, 1 rank flags, 0 steps
+    rank_banks: 1344 coefficient and table words of both banks of both antennas read over the host port, 0 differ from before
+    rollback_event: antenna 0: code 6 detail 0 antenna 0 slot 2 (code 6 detail 0 expected, a rollback blamed on the step)
+    rollback_tables: active bank 0 of antenna 0: 336 coefficient and table words read over the host port, 0 differ from the tables before the step
+    rollback_dac: antenna 0 after the rollback: 877 DAC words equal the pass-through output at 43 samples, 0 differ
+    tdd_step_a0: code 1 detail 0 antenna 0 slot 0 at 17165260.000 ns
+    tdd_step_a1: code 1 detail 0 antenna 1 slot 1 at 34121300.000 ns
+    tdd_gaps: 123 and 123 windows of 200 us without traffic at the DAC pins
+    reset_check_outcome: code 10 detail 0 antenna 0 slot 2 (stage 0 expected)
+    reset_banks: accepted bank 0 of antenna 0: 0 of 336 words differ from before the reset
+    feedback_accepted_tables: antenna 0 on bank 0: 0 of 336 words differ from the accepted tables
+    feedback_dac: antenna 0 while frozen: 874 DAC words equal the output of the accepted tables, 0 differ
+    feedback_thawed: FW_STATUS state 00000000 and 00000000, BANK 00 ACCEPTED 00
+
+Every line that ran kept the pin-to-pin latency at 464.723 ns (43 samples) in every 200 µs window with traffic,
+and each line's latency check failed against 44 samples, as it must.
+
+Slot times at the pins under TDD configuration 0 (from the testbench's event file; slots start every 20 ms):
+antenna 0's step slot ran from 0.36 to 17.52 ms (17.2 ms, main capture done 3.48 ms into the downlink gaps), and
+antenna 1's from 20.36 to 34.40 ms (14.0 ms, on the capture taken ahead during antenna 0's accumulation). Without
+TDD, antenna 0's check slot with the rollback (rollback line) took 13.1 ms, from 40.36 to 53.41 ms.
+
+What failed, and why:
+
+- baseband_gap: the line arms the baseband clock gap for antenna 0's next capture start after it has measured the
+  latency, but this firmware starts antenna 0's first capture at once (the host gives the aligner setting), 0.36
+  ms after the release, before the latency is measured. The next one comes with antenna 0's next slot at 40 ms,
+  and the line waited only 20 ms. 2c34790 waits 45 ms (limit 75 ms).
+- feedback_resumed: no step within 45 ms of the restored link. After a restored link each antenna makes its
+  estimate in a slot of its own (40.47 and 60.47 ms) and the first step comes in the slot after (80.47 ms).
+  2c34790 waits 65 ms (limit 120 ms).
+- feedback_idle: COV_STATUS still busy 1.5 ms after the loss. The link was dropped 0.5 ms into antenna 1's
+  accumulation, the firmware aborted the slot within 218 ns of the loss, but the array run it had started goes
+  on to its end (33.17 ms) on the capture taken before the loss. The specification aborts the slot and a running
+  meter on a feedback loss, not an array run, and no table or bank changed. The check stays as it is, failing.
+- reset_capture and reset_accumulation: reset_bank_flags (BANK 01 and 11 after the reset, 00 before) and the
+  stage outcome (no reset outcome of antenna 0; code 10 stage 0 where stage 5 was expected), and the
+  accumulation line reached its 50 ms limit. The lines trigger on antenna 0's capture and accumulation by time,
+  and with this firmware the first of them is the capture taken ahead in antenna 1's slot.
+
+The two reruns with the waits of 2c34790 and the reset-stage lines are in the sections below when they were run.
