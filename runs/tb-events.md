@@ -51,7 +51,7 @@ What failed, and why:
   estimate in a slot of its own (40.47 and 60.47 ms) and the first step comes in the slot after (80.47 ms).
   2c34790 waits 65 ms (limit 120 ms).
 - feedback_idle: COV_STATUS still busy 1.5 ms after the loss. The link was dropped 0.5 ms into antenna 1's
-  accumulation, the firmware aborted the slot within 218 ns of the loss, but the array run it had started goes
+  accumulation, the firmware reported the loss 218 µs after it and ended the slot, but the array run it had started goes
   on to its end (33.17 ms) on the capture taken before the loss. The specification aborts the slot and a running
   meter on a feedback loss, not an array run, and no table or bank changed. The check stays as it is, failing.
 - reset_capture and reset_accumulation: reset_bank_flags (BANK 01 and 11 after the reset, 00 before) and the
