@@ -59,4 +59,26 @@ What failed, and why:
   accumulation line reached its 50 ms limit. The lines trigger on antenna 0's capture and accumulation by time,
   and with this firmware the first of them is the capture taken ahead in antenna 1's slot.
 
-The two reruns with the waits of 2c34790 and the reset-stage lines are in the sections below when they were run.
+## Reruns with the waits of 2c34790 (e2f9957)
+
+`TB_JOBS=2 ... tb/top/run.sh long 1 'adapt_event_(baseband_loss|feedback_loss)'` on an export of e2f9957:
+
+| Line | Result | Simulated, wall |
+|---|---|---|
+| adapt_event_baseband_loss | 14 passed, 1 failed | 21 ms, 805 s |
+| adapt_event_feedback_loss | 18 passed, 1 failed | 95 ms, 3,161 s |
+
+    baseband_gap: clock gap at 20366779.922 ns
+    baseband_mute: DAC muted 199.381 ns after the gap began
+    baseband_pa_drop: pa_en low 75.954 ns after the gap began
+    baseband_recovery: PA enables back 150530.078 ns after the gap with 0 host accesses
+    baseband_adaptation: antenna 0 went on: code 1 detail 0 antenna 0 slot 0
+    feedback_restored_event: code 23 detail 0 antenna 0 slot 2
+    feedback_resumed: code 1 detail 0 antenna 0 slot 4 after the restored link, 0 host writes since the link came back
+    feedback_estimates: aligner estimates 1 and 1, 0 and 0 before the link came back
+
+feedback_idle still fails, for the reason above. baseband_dac fails: after the recovery the line compares
+antenna 0's DAC words with the output of the pass-through tables (set 0 of the test vectors), but with this
+firmware antenna 0 has already stepped (bank 1, swap at 14.46 ms) when the gap comes at 20.37 ms, so 874 of 874
+words differ. The testbench has expected outputs only for the table sets of its vectors, not for tables that
+the firmware makes during the run, so the line cannot yet check the DAC words on the stepped tables.
