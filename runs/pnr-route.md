@@ -285,6 +285,44 @@ The grade-8 runs were stopped. The grade-7 run routed: sample_clk 58.38, adapt_c
 on grade 7 for the first time), dac_sclk 143.27 (met), bb_sclk 104.57, obs_sclk 116.99 MHz. The instruction
 memory is left to the placer again in 63b10fb.
 
+## Frame phase copies and y bank write copy, memories free (63b10fb)
+
+The tree of 1755491 with the instruction memory left to the placer again (and the meter refusals of db809da,
+which add obs_select to the adaptation word). router2 converged on every run (overused wires at iteration 20:
+495, 451, 522, 400; routed at iterations 65 to 131, grade 7 at 121), no hold violation, 47,104 TRELLIS_COMB
+(56.3 %). Fmax in MHz:
+
+| Clock (constraint) | seed 1 | seed 2 | seed 3 | seed 4 | grade 7 |
+|---|---|---|---|---|---|
+| sample_clk (92.16) | **69.82** | **74.09** | **64.86** | **79.57** | **59.20** |
+| adapt_clk (61.44) | **57.33** | 74.26 | 69.74 | 67.55 | **55.18** |
+| ctrl_clk (46.08) | **45.98** | **44.67** | **41.04** | **45.87** | **38.07** |
+| dac_sclk (122.88) | 165.54 | 150.11 | **117.55** | 140.27 | 133.07 |
+| bb_sclk (122.88) | 128.58 | 125.14 | 127.89 | **118.95** | **113.56** |
+| obs_sclk (122.88) | 127.00 | 132.24 | 127.47 | 138.62 | **109.29** |
+
+The frame counter and the y bank write no longer show. One path now limits sample_clk on every run:
+
+    seeds 1 to 3 sample antenna 1 branch 4 signal lag -> tap mux -> tap register   12.27 to 14.20 ns routing
+    seed 4 and grade 7     the same path in antenna 1 branch 5 and antenna 0 branch 0  11.35, 15.81 ns
+    every run   adapt_clk  array read strobe -> y bank read address (row 70)       12.72 to 17.27 ns
+    every run   ctrl_clk   instruction memory -> instruction memory address         15.83 to 19.32 ns
+    seed 3      dac_sclk   clock lane reset copy, 7.82 ns from the synchronizer
+
+The signal lag register of a branch selects among the eight shared tap registers for all 32 bits of the tap, and
+its nets (133 pins each) run across the antenna. A select taken one cycle ahead and registered in the branch,
+as for the magnitude index, would take it off the tap register, but in the cycle of a reset the tap taken
+ahead can come from a marked position and would reach y one sample after the output mask opens, so that select
+needs the reset term (or the mask one sample more) and was not made in this session. The y banks at row 70 take
+their read address from the array at row 10, and the instruction memory's blocks are still split between the
+two ends of row 46.
+
+flow/crossing_check.py passes the T4 strobe (0.85 to 1.06 ns), the reference (0.75 to 0.86 ns), MISO and every
+reset row on every run. It fails the converter SPI and level outputs on every run (8.23 to 8.71 ns against 8.00),
+and on seed 1 and grade 7 the bus crossing into the y bank read address and the capture deadline enables (up to
+17.94 ns against 16.28), the same long paths as adapt_clk. `ecppack --compress` packs seed 4 (1,407,765
+bytes, not committed). runs/pnr-route-63b10fb-seed4.png is seed 4, with the colours of the d84ae4f picture.
+
 ## Placement
 
 runs/pnr-route-seed1.png is seed 1 of 6ae359c: the array green along the top over DSP row 10, the solver red on
