@@ -26,7 +26,8 @@ clock_reset clocks (
   .dac_eclk(dac_eclk), .sample_clk(sample_clk), .adapt_clk(), .ctrl_clk(), .osc_clk(), .pll_lock(),
   .ctrl_rst(), .sample_rst(sample_rst), .adapt_rst(), .osc_rst(),
   .bb_reset_request(bb_reset_request), .obs_reset_request(), .dac_reset_request(dac_reset_request),
-  .frame_phase(reference_phase), .frame_aligned(), .ref_rise(), .ref_phase_error()
+  .bb_frame_phase(reference_phase), .obs_frame_phase(), .dac_frame_phase(), .frame_aligned(), .ref_rise(),
+  .ref_phase_error()
 );
 
 // A rotated frame phase stands for a reference that has moved

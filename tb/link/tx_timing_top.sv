@@ -16,7 +16,8 @@ module tx_timing_top (
     .dac_eclk, .sample_clk, .adapt_clk(), .ctrl_clk(), .osc_clk(), .pll_lock(),
     .ctrl_rst(), .sample_rst, .adapt_rst(), .osc_rst(),
     .bb_reset_request(), .obs_reset_request(), .dac_reset_request,
-    .frame_phase, .frame_aligned(), .ref_rise(), .ref_phase_error()
+    .bb_frame_phase(), .obs_frame_phase(), .dac_frame_phase(frame_phase), .frame_aligned(), .ref_rise(),
+    .ref_phase_error()
   );
 
   // Sample source: a 64-bit LFSR, with mute and training request from pins
