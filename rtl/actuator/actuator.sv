@@ -75,11 +75,11 @@ module actuator (
   logic [8:0] index_early;
 
   mag_index magnitude (
-    .clk         (clk),
-    .rst         (1'b0),
-    .in_i        (sample_line[0][31:16]),
-    .in_q        (sample_line[0][15:0]),
-    .index       (index_line[0]),
+    .clk   (clk),
+    .rst   (1'b0),
+    .in_i  (sample_line[0][31:16]),
+    .in_q  (sample_line[0][15:0]),
+    .index (index_line[0]),
     .index_early (index_early)
   );
 
