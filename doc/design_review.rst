@@ -237,9 +237,11 @@ Review of the built design
      - Specification, Slot time budget: 12.7 ms for an estimate slot and 17.6 ms for a step slot under TDD
        configuration 0 with 40 unknowns, from cycle counts. runs/model-slot-schedule.md,
        tests/model/test_model_schedule.py (12 tests, 3 planted faults), an estimate slot of 6.64 ms at the pins
-       (runs/model-firmware-arithmetic.md) and a step slot of 14.4 ms at the pins (runs/tb-adapt.md).
-     - fixed with the interleaved check (TDD and check slots derived, not measured), open with the pair check
-       (20.6 ms under TDD configuration 0)
+       (runs/model-firmware-arithmetic.md) and a step slot of 14.4 ms at the pins (runs/tb-adapt.md). At the
+       pins under TDD configuration 0 the step slots took 17.2 and 14.0 ms, and a check slot with its rollback
+       13.1 ms without TDD (runs/tb-events.md).
+     - fixed with the interleaved check (a check slot under TDD derived, not measured at the pins), open with
+       the pair check (20.6 ms under TDD configuration 0)
    * - F3
      - A one-eclk slip whose arrival crosses a sample edge leaves the baseband link down, because only one
        arrival is accepted.

@@ -44,11 +44,8 @@ Full-size runs, outside CI:
 
 ## Status
 
-Figures below name the commit or run record they come from. Runs of the whole top are recorded in runs/pnr-*.md.
-CI (`make test` from a clean clone with an empty HOME) passed at d669fc6, the last commit that changes code or
-tests, in 25 min 58 s on an otherwise quiet machine (183 top-level checks, 217 model tests, 8 of 8 planted faults
-caught, the figures below unchanged), at 2c68834 in 33 min 13 s with two place-and-route runs alongside, and at
-79dbad1 in 45 min 37 s with five. All are above the 20-minute aim (see Known issues).
+Figures below name the commit or run record they come from. Runs of the whole top are recorded in
+runs/pnr-*.md. CI (`make test` from a clean clone with an empty HOME) CI_LINE
 
 ### Met
 
@@ -58,13 +55,16 @@ caught, the figures below unchanged), at 2c68834 in 33 min 13 s with two place-a
 | A step that raises error power is rolled back (model, interleaved check, F1) | no accepted step raised the error power by more than 0.12 dB, and the rollbacks discarded steps whose true change was −0.15 to +0.06 dB, over three PA models, three seeds and both antennas; resolution 0.34 dB | runs/model-interleaved-check-bar.md |
 | Interleaved meter in RTL, bit-exact | 28 of 28: every case equal to the model's sums per bank and bin, each run stopping at the 2^18-th counted pair, two four-state runs, six planted faults caught | tb/meter in CI at 2c68834 |
 | Firmware runs the interleaved check, decisions equal the model's on the RTL core | 118 of 118 (66 cases with the pair check, 46 interleaved, 6 runs that must fail) | tb/fw in CI at 2c68834 |
-| One complete update at the pins, firmware on the RTL processor, bit-exact | with the host's aligner setting (FW_CONFIG.aligner_given) the first slot captures, accumulates, solves, generates and swaps; 160 coefficients and all 16 tables equal the model replaying the RTL captures, the tables also over the host port; the slot took 14.4 ms | tb/top adapt in CI at 2c68834, runs/tb-adapt.md |
+| One complete update at the pins, firmware on the RTL processor, bit-exact | with the host's aligner setting (FW_CONFIG.aligner_given) the first slot captures, accumulates, solves, generates and swaps; 160 coefficients and all 16 tables equal the model replaying the RTL captures, the tables also over the host port; the slot took 14.5 ms. The host releases the processor 300 µs late, after the DAC link's start-up training, and the firmware asks for training itself | tb/top adapt in CI, runs/tb-adapt.md (c2a7742) |
+| Ten closed-loop iterations per antenna at the pins, three PA models | LOOPS_LINE | runs/tb-adapt.md (5aeb3a0) |
 | Slip recovery at the same output timing (F3), for slips within the release window | every slip of 1 and 2 eclk either way recovers without the host at all 22 arrival points (11 across a sample period, skewed and aligned lanes), the latency moved by exactly the input move; 3 eclk raises the arrival alarm and stays down | tb/top slip_* (receiver of 8dab49b), doc/design_review.rst F3 |
 | Solver bit-exact with the model | 189 of 189 in CI, 1,479 of 1,479 in the long set | tb/solver |
 | RV32I processor against the ISA | 114 of 114 | tb/cpu |
 | Aligner and array modes bit-exact | 21 of 21 | tb/aligner |
 | Model tests | 217 passed | make test at 2c68834 |
-| Short top-level testbench at the pins | 183 passed, 0 failed, pin-to-pin latency 464.723 ns after every domain reset and retrain | make test at 2c68834 |
+| Short top-level testbench at the pins | 183 passed, 0 failed, pin-to-pin latency 464.723 ns after every domain reset and retrain | tb/top short at 1755491 |
+| Meter and capture refusals in the adaptation registers | 29 of 29: every meter refusal, a meter start for the antenna that CONTROL.obs_select does not name, a capture start while the meter runs, the sticky flags, and the ordering of obs_select against the next start over 66 clock phases; 7 planted faults caught | tb/regs (db809da) |
+| Closed-loop events at the pins on the interleaved-check firmware | rank flag (both banks of both antennas unchanged), rollback (previous tables back on air, 877 DAC words exact), TDD configuration 0 (both antennas stepped), adaptation reset in the check stage, feedback loss (frozen on the accepted tables, 874 DAC words exact, resumed without the host); the latency stayed 464.723 ns in every 200 µs window of every line | runs/tb-events.md (39a77d9, e2f9957) |
 | Four-state run, no unknown control output after reset | 47 passed: 28 pins and 136 outputs of 18 units known for 150 µs, with a solver run and the processor started by the host | runs/signoff-fourstate.md (07b888f) |
 | Line coverage of the RTL | 96.4 % (3,093 of 3,209 lines) | runs/signoff-coverage.md (07b888f) |
 | Netlist smoke test | 9 of 9 on the synthesized netlist (latency 464.723 ns, 877 words equal per antenna, the processor starting from the netlist's memory), both planted faults caught | runs/signoff-netlist.md (07b888f) |
@@ -78,19 +78,15 @@ caught, the figures below unchanged), at 2c68834 in 33 min 13 s with two place-a
 
 | Target | Best figure and cause | Source |
 |---|---|---|
-| Whole top with every unit meets every clock on grade 8 | not met. With the routing structure of runs/pnr-route.md the whole top with every unit routes: all four seeds and the grade-7 seed of a176a05 (56 % of the LUTs, 148 of 156 MULT18), none with a hold violation. Best: a176a05 seed 2 met every clock but sample_clk (90.98 MHz against 92.16) and dac_sclk (109.48 against 122.88); 6ae359c seed 1 met every clock but dac_sclk (105.91). Two causes decide every seed: antenna 1's index select goes from the shared index line straight into its table read addresses, 38 columns apart (9.9 to 14.5 ns of routing), and the DAC link's one reset synchronizer drives about 400 loads out to the output cells (8.2 to 10.5 ns). ctrl_clk keeps little margin (43.57 to 49.26 MHz) with the processor's memories spread. Five structural runs are recorded; the next fixes are a table index registered in each branch (one sample of latency) and a reset tree in the DAC link | runs/pnr-route.md, runs/pnr-integration.md |
-| Grade 7, whole top | routed on 6ae359c and a176a05. a176a05: sample_clk 70.38, adapt_clk 70.03, ctrl_clk 39.60, dac_sclk 83.64, bb_sclk 110.13, obs_sclk 95.32 MHz; 6ae359c: 77.08, 69.59, 42.39, 124.15, 108.00, 112.21 MHz | runs/pnr-route.md |
-| Crossings bounded in routed delays | the per-crossing check fails on every routed run: on a176a05 the T4 frame strobe at 1.87 to 2.86 ns against 1.356 ns (its launch flop sits with its sample-domain loads, far from the capture flop), the ref_clk sampling flop at 4.97 to 5.16 ns (4.38), rst_n into the link and DAC resets up to 9.05 ns (8.14), MISO up to 6.05 ns (5.00) and on three seeds the SPI and level outputs up to 9.24 ns (8.00); seed 2 fails five rows | runs/signoff-crossings.md, runs/pnr-route.md |
-| Every slot fits 20 ms (F2) | computed: worst 17.6 ms for a step slot and 12.7 ms for an estimate slot under TDD configuration 0 with 40 unknowns with the interleaved check, from the RTL cycle counts and the firmware schedule, and no slot of the model's TDD sweep over 16.9 ms; at the pins the one step slot of CI took 14.4 ms. Not yet shown at the pins under TDD with this firmware: the event runs, made with the earlier firmware, saw estimate slots of 25.0 to 29.4 ms | runs/model-slot-schedule.md, tb/top adapt |
-| Ten closed-loop iterations per antenna at the pins, three PA models | written (adapt_models_0_1, adapt_models_2_0, 22 slots each with the meter's sums in the replay) but not run: about 7 hours each | tests/cases/tb_long.list |
+| Whole top with every unit meets every clock on grade 8 | not met. Best: d84ae4f seed 2 met every clock but sample_clk (88.67 MHz against 92.16) and bb_sclk (118.12 against 122.88), with the crossing check passing and the bitstream packed. Since a176a05 the table index is registered in each branch (no added latency) and the DAC link has a reset tree, and dac_sclk is met on every grade-8 seed of d84ae4f (151 to 176 MHz) and three of four of 63b10fb. On 63b10fb (every run routed, no hold violation) one path limits sample_clk on every seed, 64.86 to 79.57 MHz: a branch's signal lag register selecting among the shared tap registers for all 32 tap bits (11.4 to 14.2 ns of routing). adapt_clk misses on one seed (the y bank read address from the array, row 10 to row 70) and ctrl_clk on all four by up to 5 MHz (the instruction memory's blocks split between the two ends of row 46). Fixing the converter output flops at their pads (fca54a1) or the instruction memory to group 0 (1755491) moved the control logic and the processor into the actuators and made router2 diverge; both are undone | runs/pnr-route.md |
+| Grade 7, whole top | routed on 63b10fb: sample_clk 59.20, adapt_clk 55.18, ctrl_clk 38.07, dac_sclk 133.07 (met), bb_sclk 113.56, obs_sclk 109.29 MHz; on 1755491 ctrl_clk (48.72) and dac_sclk (143.27) were met; d84ae4f: 72.73, 61.51 (met), 37.16, 111.45, 108.61, 115.04 MHz | runs/pnr-route.md |
+| Crossings bounded in routed delays | the check passes on seeds 2 and 3 of d84ae4f and fails on every run of 63b10fb. On all nine routed runs of both trees the T4 frame strobe (0.85 to 1.06 ns against 1.356, launch and capture flops fixed side by side), the reference sampling flop (0.75 to 0.86 ns against 4.38, fixed next to its pad), MISO (0.79 to 0.90 ns against 5.00) and every reset row pass (rst_n reaches only the clock block). What fails: the converter SPI and level outputs at 8.06 to 8.71 ns against 8.00 (their flops are left to the placer), and on two runs the bus crossing into the y bank read address and the capture deadline (up to 17.94 ns against 16.28) | runs/pnr-route.md |
+| Every slot fits 20 ms (F2) | computed: worst 17.6 ms for a step slot and 12.7 ms for an estimate slot under TDD configuration 0 with 40 unknowns, from the RTL cycle counts and the firmware schedule, and no slot of the model's TDD sweep over 16.9 ms. At the pins with this firmware: step slots of 17.2 and 14.0 ms under TDD configuration 0, a check slot with its rollback of 13.1 ms, the CI step slot 14.5 ms; a check slot under TDD has not run at the pins. The pair check, when selected, takes 20.6 ms under TDD | runs/model-slot-schedule.md, runs/tb-events.md |
 | Slip of six eclk (24.4 ns) | taken modulo a frame it falls inside the release window, so the link comes back without the alarm and the DAC output one frame off, at all 22 arrival points; 110 failing checks stay listed in the sweep | doc/design_review.rst F3, tests/cases/tb_slip.list |
-| Closed-loop events at the pins (rollback, rank flag, feedback and baseband loss, TDD, adaptation reset at each stage, latency across swaps) | written and run on 07b888f with the pair-check firmware: rank flag (both banks of both antennas unchanged), baseband loss (muted after 199 ns, PA enables low after 76 ns, recovery without the host), rollback (previous tables back on air, 877 DAC words exact), TDD configuration 0 (both antennas stepped) and an adaptation reset in the accumulation all pass; the feedback-loss test passes 17 of 19 (the firmware leaves the other antenna's FW_STATUS words stale after the link returns); the swap-stage reset timed out before adaptation resumed; the capture, solve, generator and check stage resets and the latency line were not run; the latency stayed 464.723 ns in every 200 µs window of every run | tests/cases/tb_events.list |
+| Closed-loop events at the pins, every line | EVENTS_LINE | runs/tb-events.md |
 
 ### Known issues
 
-- The firmware hangs at bring-up state 4 (DAC confirmation) when the processor is released more than about
-  130 µs after PLL lock, because the DAC link's start-up training is over by then and the firmware never asks
-  for a retrain (found by the event tests).
 - After a restored feedback link the firmware rewrites the FW_STATUS words of the slot's antenna only; the other
   antenna reads frozen and estimate due for about one more slot.
 - With the pair check selected (FW_CONFIG.pair_check), a confirmed check under TDD configuration 0 takes 20.6 ms,
@@ -98,13 +94,20 @@ caught, the figures below unchanged), at 2c68834 in 33 min 13 s with two place-a
 - The interleaved check judges a step at the traffic level of its own slot. With the drive alternating by ±3 dB
   between an antenna's slots it rolls back every other step on PA models 1 and 2; that case runs with the pair
   check only.
-- The instruction memory has 52 bytes left (16,332 of 16,384), so the next firmware change has to free code first.
-- The meter is exercised at the pins only by the closed-loop runs that reach a check, which are in the long list;
-  its refusals in the register file (start, SWAP and table writes while it interleaves, results while busy) have
-  no unit test.
-- A meter start for the antenna that CONTROL.obs_select does not name is not refused; the meter then measures
-  the observed antenna. The firmware starts the meter after the antenna's own main capture, which selected it;
-  no test at the pins covers this.
+- The instruction memory has 8 bytes left (16,376 of 16,384), so the next firmware change has to free code first.
+  A rewrite of both antennas' FW_STATUS words at a restored link needed 24 bytes more and was left out.
+- A meter start is judged on the adaptation domain's copy of CONTROL.obs_select. Behind another change of the
+  adaptation configuration word still in delivery (a LAG or CONTROL write shortly before), that copy can lag the
+  write by up to 23 adapt_clk cycles, so a host must wait 412 ns after such a CONTROL write before the start
+  (tb/regs measures 15 cycles). The firmware waits far longer. A CONTROL write that changes obs_select while the
+  meter runs is not refused.
+- A feedback loss ends the slot and a running meter, but an array run already started goes on to its end on the
+  capture taken before the loss (adapt_event_feedback_loss, feedback_idle fails; no table or bank changes).
+- adapt_event_baseband_loss cannot check the DAC words after the recovery on tables that the firmware made during
+  the run: the testbench has expected outputs only for its vector table sets, and with this firmware antenna 0
+  has stepped before the gap (baseband_dac fails).
+- The converter SPI and level output flops are left to the placer, and their routed clock-to-pad paths exceed
+  the 8 ns of the SPI budget by up to 0.71 ns; fixed at the pads they pulled the control logic into the actuators.
 - A data move with no change of the forwarded clock is not detected by the receiver; nothing checks the data
   after training.
 - CI takes 26 to 46 minutes here depending on the machine's load (the model tests 8 to 16 minutes, the closed-loop
@@ -123,4 +126,5 @@ caught, the figures below unchanged), at 2c68834 in 33 min 13 s with two place-a
 - Our ECP5 simulation models start at 0, so a four-state run cannot show an unknown that a real primitive's
   power-up would give; the receive links stay in reset in the four-state run.
 - The four-state, netlist, coverage and long runs were made at 07b888f, before the meter, the slip recovery and
-  the routing changes.
+  the routing changes. The out-of-context figures predate the branch index register, the DAC link's reset tree,
+  the capture's y bank write copy and the frame phase copies, and were not run again.
