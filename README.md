@@ -45,7 +45,10 @@ Full-size runs, outside CI:
 ## Status
 
 Figures below name the commit or run record they come from. Runs of the whole top are recorded in
-runs/pnr-*.md. CI (`make test` from a clean clone with an empty HOME) CI_LINE
+runs/pnr-*.md. CI (`make test` from a clean clone with an empty HOME) passed at 27c709b, the last commit that
+changes code or tests, in 23 min 27 s with the two ten-iteration simulations and an event simulation alongside
+(183 top-level checks, 217 model tests, tb/regs 29, 8 of 8 planted faults caught). That is above the 20-minute
+aim (see Known issues).
 
 ### Met
 
@@ -110,8 +113,9 @@ runs/pnr-*.md. CI (`make test` from a clean clone with an empty HOME) CI_LINE
   the 8 ns of the SPI budget by up to 0.71 ns; fixed at the pads they pulled the control logic into the actuators.
 - A data move with no change of the forwarded clock is not detected by the receiver; nothing checks the data
   after training.
-- CI takes 26 to 46 minutes here depending on the machine's load (the model tests 8 to 16 minutes, the closed-loop
-  update at the pins about 20 to 25), above its 20-minute aim.
+- CI takes 23 to 46 minutes here depending on the machine's load (23 min 27 s at 27c709b with the top-level
+  testbench built with -O2, whose simulations took 898 s; the model tests about 6 minutes), above its 20-minute
+  aim.
 - The solver uses about 9,000 LUT4 and 1,500 CCU2C against its 7,000-LUT estimate, and the design 148 of the
   device's 156 MULT18 (the estimate was 112): 64 actuators, 48 array, 18 solver, 12 aligner, 2 generator, 2
   capture, 2 meter.
