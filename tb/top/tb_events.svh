@@ -23,6 +23,7 @@
   localparam int FW_SLOTS = 1, FW_EVENTS = 4, FW_FEEDBACK_LOSSES = 5, FW_RESETS = 6, FW_STEPS = 12;
 
   real event_release_ps = 0.0;
+  logic [31:0] event_config = 32'h1;
 
   task automatic fw_read(input int antenna, input int k, output logic [31:0] value);
     reg_read(antenna < 0 ? REG_FW_GLOBAL + 24'(4 * k) : REG_FW_STATUS + 24'(64 * antenna + 4 * k), value);
@@ -270,8 +271,8 @@
 
   // start
 
-  // Host setup before the processor runs: the aligner setting and FW_CONFIG.aligner_given, which a firmware
-  // without that option ignores (it then estimates the aligner in each antenna's first slot). Then the
+  // Host setup before the processor runs: the aligner setting and FW_CONFIG (event_config, aligner_given unless
+  // a test clears it, and then each antenna estimates its aligner in its first slot). Then the
   // processor is released, and the first latency is found once the firmware has brought the PAs up. The banks
   // are read after that, because the firmware must come out of reset while the DAC link still sends its
   // start-up training: it never asks for a DAC retrain, so a late start leaves the DAC unlocked for good.
@@ -285,7 +286,7 @@
     loop_running = 1;
     for (int antenna = 0; antenna < 2; antenna++)
       for (int w = 0; w < 3; w++) reg_write(REG_ALIGN + 24'(16 * antenna + 4 * w), KNOWN_ALIGN[w]);
-    reg_write(REG_FW_CONFIG, 32'h1);
+    reg_write(REG_FW_CONFIG, event_config);
     event_release_ps = $realtime;
     reg_write(REG_CPU_CONTROL, 32'h1);
     ok = 0;
@@ -681,24 +682,33 @@
 
   // adaptation-domain reset at a slot stage
 
-  // Each stage is found by the strobe that starts it; the host then writes RESET.adapt at an offset inside the
-  // stage. The swap is one register write of the firmware right after the generator, which a host write cannot
-  // overtake, so that reset is forced on the soft-reset register's output (as reset_edges does) when the
+  // Each stage is found in a slot of antenna 0 by the strobe that starts it, and the host then writes RESET.adapt
+  // inside the stage. The swap is one register write of the firmware right after the generator, which a host write
+  // cannot overtake, so that reset is forced on the soft-reset register's output (as reset_edges does) when the
   // firmware's SWAP write appears on the register bus; it is asserted asynchronously and so reaches the
   // adaptation domain before the write does.
   string reset_stage = "";
   bit    reset_armed = 0;
   bit    reset_trigger = 0;
+  real   reset_trigger_ps = 0.0;
   int    antenna_swaps = 0;
+  int    bank_changes = 0;
+  int    bank_changes_at_reset = -1;
   bit    estimate_seen = 0;
   bit    estimate_done = 0;
-  bit    firmware_estimates = 1;
   logic [1:0] trigger_mode = 2'd0;
+  logic [1:0] array_mode = 2'd0;
+  bit    array_antenna = 0;
 
   always @(posedge dut.adapt_clk)
     if (loop_running) begin
       bit hit = 0;
       if (dut.adapt_registers.swap[0]) antenna_swaps++;
+      if (dut.adapt_registers.swap != 2'b00 || dut.adapt_registers.accepted_write) bank_changes++;
+      if (dut.covariance_start) begin
+        array_mode = dut.covariance_mode;
+        array_antenna = dut.adapt_registers.covariance_antenna;
+      end
       if (dut.covariance_start && !dut.adapt_registers.covariance_antenna) begin
         trigger_mode = dut.covariance_mode;
         if (dut.covariance_mode == 2'd2) estimate_seen = 1;
@@ -706,11 +716,11 @@
       if (dut.covariance_done && estimate_seen && trigger_mode == 2'd1) estimate_done = 1;
       if (reset_armed)
         case (reset_stage)
-          // the main capture: after the aligner estimate, or the first one when the firmware takes ALIGN as given
-          "capture": hit = dut.capture_start && dut.capture_start_ready && !dut.sample_obs_select &&
-                           (estimate_done || !firmware_estimates);
-          "accumulation": hit = dut.covariance_start && dut.covariance_mode == 2'd0 &&
-                                !dut.adapt_registers.covariance_antenna;
+          // the first capture of antenna 0 after its aligner estimate, which is the main capture of its next slot
+          "capture": hit = dut.capture_start && dut.capture_start_ready && !dut.sample_obs_select && estimate_done;
+          // the end of the meter that runs beside antenna 0's full array run
+          "accumulation": hit = (dut.meter_done || dut.meter_failed) && !dut.meter_busy_antenna &&
+                                dut.covariance_busy && array_mode == 2'd0 && !array_antenna;
           "solve": hit = dut.solver_start && !dut.solver_antenna;
           "generator": hit = dut.generator_start && !dut.generator_antenna;
           "check": hit = dut.covariance_start && !dut.adapt_registers.covariance_antenna && antenna_swaps > 0;
@@ -719,6 +729,7 @@
       if (hit) begin
         reset_armed = 0;
         reset_trigger = 1;
+        reset_trigger_ps = $realtime;
       end
     end
 
@@ -726,41 +737,59 @@
     if (reset_armed && reset_stage == "swap" && dut.bus_valid && dut.bus_write && dut.bus_addr == REG_SWAP &&
         dut.bus_wdata[0]) begin
       force dut.soft_reset = 6'h1 << DOMAIN_ADAPT;
+      bank_changes_at_reset = bank_changes;
       reset_armed = 0;
       reset_trigger = 1;
+      reset_trigger_ps = $realtime;
     end
 
+  // BANK and ACCEPTED as the reset will find them, and the tables of the active and accepted banks
+  task automatic reset_before(output logic [1:0] bank, output logic [1:0] accepted);
+    logic [3:0] kept;
+    banks(bank, accepted);
+    bank_changes = 0;
+    for (int k = 0; k < 4; k++) kept[k] = bank[k / 2] == k % 2 || accepted[k / 2] == k % 2;
+    snapshot_banks(kept);
+    loop_note($sformatf("before the reset: BANK %b ACCEPTED %b, banks %b read", bank, accepted, kept));
+  endtask
+
+  // Stages, their FW_STATUS stage codes, the latest start of each stage after the processor is released, and the
+  // time from the stage's strobe to the reset. Antenna 0 takes its own capture only where no capture was taken
+  // ahead for it, which after its first slot needs an estimate in each antenna's first slot, so that line runs
+  // without FW_CONFIG.aligner_given. In the interleaved slot the meter's run and decision count as the check, and
+  // the accumulation is the wait for the array after them: the decision takes about 0.7 ms after the meter ends,
+  // and the array finishes about 9.7 ms after it.
   task automatic test_event_reset();
     bit ok;
     int found, stage_index, reset_event;
     logic [1:0] bank, accepted, bank_after, accepted_after;
-    logic [31:0] value;
     string names [6] = '{"capture", "accumulation", "solve", "generator", "swap", "check"};
     int    codes [6] = '{4, 5, 6, 7, 8, 0};
+    real   start_limits_ms [6] = '{55.0, 55.0, 30.0, 30.0, 30.0, 70.0};
+    real   offsets_us [6] = '{30.0, 2000.0, 30.0, 30.0, 0.0, 30.0};
     reset_stage = test_name.substr(18, test_name.len() - 1);
     stage_index = -1;
     foreach (names[k]) if (names[k] == reset_stage) stage_index = k;
     check(stage_index >= 0, "reset_stage", $sformatf("stage %s", reset_stage));
     if (stage_index < 0) return;
-    event_start(4'b0101, ok);
+    if (reset_stage == "capture") event_config = 32'h0;
+    event_start(4'b0000, ok);
     if (!ok) return;
-    fw_read(-1, 0, value);
-    firmware_estimates = value == 32'h0001_0000;
-    loop_note($sformatf("firmware version %h, %s", value, firmware_estimates ? "estimates first" : "takes ALIGN as given"));
 
-    // the check needs a step of antenna 0 first; its banks are taken again after it
-    if (reset_stage == "check") begin
-      wait_event('{CODE_STEP}, 0, 0, 60000.0, found);
-      check(found >= 0, "reset_check_step", found >= 0 ? event_text(event_words[found]) : "no step of antenna 0");
+    // Slot 0 steps antenna 0 and slot 1 antenna 1, and the accumulation of slot 2 is the first to carry a meter.
+    // The check needs the step of antenna 0, and reads BANK and ACCEPTED again when its stage begins.
+    if (reset_stage == "accumulation" || reset_stage == "check") begin
+      int antenna = reset_stage == "check" ? 0 : 1;
+      wait_event('{CODE_STEP}, antenna, 0, 40000.0, found);
+      check(found >= 0, $sformatf("reset_%s_step", reset_stage),
+            found >= 0 ? event_text(event_words[found]) : $sformatf("no step of antenna %0d", antenna));
       if (found < 0) return;
-      read_bank(0, 0, bank_before[0]);
-      read_bank(0, 1, bank_before[1]);
     end
-    banks(bank, accepted);
+    reset_before(bank, accepted);
     reset_armed = 1;
-    while (!reset_trigger && $realtime < event_release_ps + 70.0e9) #(100000);
+    while (!reset_trigger && $realtime < event_release_ps + start_limits_ms[stage_index] * 1.0e9) #(100000);
     check(reset_trigger, "reset_trigger", $sformatf("stage %s of antenna 0 %s", reset_stage,
-          reset_trigger ? $sformatf("began at %s", ns($realtime - event_release_ps)) : "never began"));
+          reset_trigger ? $sformatf("began at %s", ns(reset_trigger_ps - event_release_ps)) : "never began"));
     if (!reset_trigger) return;
 
     if (reset_stage == "swap") begin
@@ -770,20 +799,23 @@
       wait_us(0.1);
       release dut.soft_reset;
     end else begin
-      if (reset_stage == "check") banks(bank, accepted);
-      wait_us(reset_stage == "accumulation" ? 1000.0 : 30.0);
+      if (reset_stage == "check") begin
+        banks(bank, accepted);
+        bank_changes = 0;
+      end
+      if (reset_trigger_ps + offsets_us[stage_index] * 1.0e6 > $realtime)
+        wait_us((reset_trigger_ps + offsets_us[stage_index] * 1.0e6 - $realtime) / 1.0e6);
+      bank_changes_at_reset = bank_changes;
       reg_write(REG_RESET, 32'h1 << DOMAIN_ADAPT);
-      loop_note($sformatf("RESET.adapt written in stage %s", reset_stage));
+      loop_note($sformatf("RESET.adapt written in stage %s, %s after its start", reset_stage,
+                          ns($realtime - reset_trigger_ps)));
       wait_us(2.0);
       reg_write(REG_RESET, 32'h0);
     end
-    reg_read(REG_BANK, value);
-    bank_after = value[1:0];
-    reg_read(REG_ACCEPTED, value);
-    accepted_after = value[1:0];
-    check(bank_after == bank && accepted_after == accepted, "reset_bank_flags",
-          $sformatf("BANK %b ACCEPTED %b in the first accesses after the reset, %b and %b before", bank_after,
-                    accepted_after, bank, accepted));
+    banks(bank_after, accepted_after);
+    check(bank_changes_at_reset == 0 && bank_after == bank && accepted_after == accepted, "reset_bank_flags",
+          $sformatf("BANK %b ACCEPTED %b in the first accesses after the reset, %b and %b before, %0d bank writes between",
+                    bank_after, accepted_after, bank, accepted, bank_changes_at_reset));
 
     // the check may be cut in any of its stages, or in the accumulation that the interleaved check overlaps
     wait_event('{CODE_RESET}, 0, 0, 25000.0, reset_event);
@@ -804,8 +836,8 @@
     end
     if (reset_event < 0) return;
 
-    // adaptation goes on: a later slot steps, estimates the aligner or decides a check
-    wait_event('{CODE_STEP, CODE_ESTIMATED, CODE_ACCEPT, CODE_ROLLBACK}, -1, reset_event + 1, 45000.0, found);
+    // adaptation goes on: the other antenna's next slot, which now takes its own capture, ends within 40 ms
+    wait_event('{CODE_STEP, CODE_ESTIMATED, CODE_ACCEPT, CODE_ROLLBACK}, -1, reset_event + 1, 40000.0, found);
     check(found >= 0, "reset_resumed", found >= 0 ? $sformatf("after the reset: %s", event_text(event_words[found]))
           : "no step, estimate or check outcome after the reset");
   endtask
