@@ -702,7 +702,9 @@
 
   always @(posedge dut.adapt_clk)
     if (loop_running) begin
-      bit hit = 0;
+      // A variable of the block is static and its initializer runs once, so it is cleared on every edge.
+      bit hit;
+      hit = 0;
       if (dut.adapt_registers.swap[0]) antenna_swaps++;
       if (dut.adapt_registers.swap != 2'b00 || dut.adapt_registers.accepted_write) bank_changes++;
       if (dut.covariance_start) begin
