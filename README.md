@@ -59,7 +59,7 @@ aim (see Known issues).
 | Interleaved meter in RTL, bit-exact | 28 of 28: every case equal to the model's sums per bank and bin, each run stopping at the 2^18-th counted pair, two four-state runs, six planted faults caught | tb/meter in CI at 2c68834 |
 | Firmware runs the interleaved check, decisions equal the model's on the RTL core | 118 of 118 (66 cases with the pair check, 46 interleaved, 6 runs that must fail) | tb/fw in CI at 2c68834 |
 | One complete update at the pins, firmware on the RTL processor, bit-exact | with the host's aligner setting (FW_CONFIG.aligner_given) the first slot captures, accumulates, solves, generates and swaps; 160 coefficients and all 16 tables equal the model replaying the RTL captures, the tables also over the host port; the slot took 14.5 ms. The host releases the processor 300 µs late, after the DAC link's start-up training, and the firmware asks for training itself | tb/top adapt in CI, runs/tb-adapt.md (c2a7742) |
-| Ten closed-loop iterations per antenna at the pins, three PA models | LOOPS_LINE | runs/tb-adapt.md (5aeb3a0) |
+| Ten closed-loop iterations per antenna at the pins, three PA models | met for bit-exactness: two runs (PA models 0 and 1 on antennas 0 and 1, then 2 and 0), 22 slots each with ten update iterations per antenna; after every slot the coefficients, banks, flags and all 16 tables equal the model replaying that slot's RTL captures (27 of 27 and 23 of 23 per run, the replay's planted mismatch caught). Slots: estimate 6.3 ms, step 14.0 to 14.1 ms, check 13.0 ms. Of the 20 steps, 3 were accepted and 17 rolled back (see Open for the ACPR) | runs/tb-adapt.md (5aeb3a0) |
 | Slip recovery at the same output timing (F3), for slips within the release window | every slip of 1 and 2 eclk either way recovers without the host at all 22 arrival points (11 across a sample period, skewed and aligned lanes), the latency moved by exactly the input move; 3 eclk raises the arrival alarm and stays down | tb/top slip_* (receiver of 8dab49b), doc/design_review.rst F3 |
 | Solver bit-exact with the model | 189 of 189 in CI, 1,479 of 1,479 in the long set | tb/solver |
 | RV32I processor against the ISA | 114 of 114 | tb/cpu |
@@ -86,7 +86,7 @@ aim (see Known issues).
 | Crossings bounded in routed delays | the check passes on seeds 2 and 3 of d84ae4f and fails on every run of 63b10fb. On all nine routed runs of both trees the T4 frame strobe (0.85 to 1.06 ns against 1.356, launch and capture flops fixed side by side), the reference sampling flop (0.75 to 0.86 ns against 4.38, fixed next to its pad), MISO (0.79 to 0.90 ns against 5.00) and every reset row pass (rst_n reaches only the clock block). What fails: the converter SPI and level outputs at 8.06 to 8.71 ns against 8.00 (their flops are left to the placer), and on two runs the bus crossing into the y bank read address and the capture deadline (up to 17.94 ns against 16.28) | runs/pnr-route.md |
 | Every slot fits 20 ms (F2) | computed: worst 17.6 ms for a step slot and 12.7 ms for an estimate slot under TDD configuration 0 with 40 unknowns, from the RTL cycle counts and the firmware schedule, and no slot of the model's TDD sweep over 16.9 ms. At the pins with this firmware: step slots of 17.2 and 14.0 ms under TDD configuration 0, a check slot with its rollback of 13.1 ms, the CI step slot 14.5 ms; a check slot under TDD has not run at the pins. The pair check, when selected, takes 20.6 ms under TDD | runs/model-slot-schedule.md, runs/tb-events.md |
 | Slip of six eclk (24.4 ns) | taken modulo a frame it falls inside the release window, so the link comes back without the alarm and the DAC output one frame off, at all 22 arrival points; 110 failing checks stay listed in the sweep | doc/design_review.rst F3, tests/cases/tb_slip.list |
-| Closed-loop events at the pins, every line | EVENTS_LINE | runs/tb-events.md |
+| Closed-loop events at the pins, every line | not complete. Run and passed: rank flag 12/0, rollback 16/0, TDD configuration 0 13/0, adaptation reset in the capture 14/0, accumulation 15/0, solve 14/0, generator 14/0 and check 15/0 stages. Listed misses: feedback loss 18/1 (an array run started before the loss runs on) and baseband loss 14/1 (no expected DAC output for run-time tables; recovery 150.5 µs, DAC muted after 199 ns, PA enable low after 76 ns). Not run: adaptation reset in the swap stage, and the latency line across every table swap as its own test. ACPR at the PA output is not shown to improve at the pins: the testbench's traffic stimulus already fills the adjacent channels (−26 to −30 dBc at the actuator input), so ACPR stays −24 to −30 dBc | runs/tb-events.md |
 
 ### Known issues
 

@@ -116,3 +116,43 @@ of about 13) gave:
 
 The 27 training frames above the start-up 4,096 are the requested ones. Times from the processor's start are
 those of the run before within 3 µs (main capture 426.3 µs, swap 14,457.0 µs, 14.5 ms for the slot).
+
+## Ten iterations per antenna at the pins (5aeb3a0)
+
+`TB_JOBS=2 TB_BUILD=build/tb tb/top/run.sh long 1 'adapt_models'` on an export of 5aeb3a0 (the interleaved-check
+firmware; the bring-up training request of c2a7742 came later and changes only bring-up), the two lines side by
+side at a machine load of 7 to 14: 437 ms of simulated time in 17,302 s and 17,252 s of wall time (25.4 µs/s).
+The firmware estimated its own aligner setting in each antenna's first slot and then ran ten slots per antenna.
+
+    adapt_models_0_1: PASS adapt_slots: 22 of 22 slots reported by the firmware in 436903370.000 ns
+    adapt_models_0_1: 27 passed, 0 failed
+    adapt_models_0_1.loop: 23 passed, 0 failed (loop_slot_1 to loop_slot_22, loop_captures; loop_check_negative fails as it must)
+    adapt_models_2_0: PASS adapt_slots: 22 of 22 slots reported by the firmware in 436903370.000 ns
+    adapt_models_2_0: 27 passed, 0 failed
+    adapt_models_2_0.loop: 23 passed, 0 failed
+
+After every one of the 22 slots of both runs, the banks, accepted flags, λ, step shift, aligner setting, 160
+coefficients and all 16 tables equal the model replaying that slot's RTL captures (25 captures per run, none
+unused), and the tables read over the host port equal the table memories. PA models 0 and 1 run on antennas 0
+and 1 in the first run, models 2 and 0 in the second.
+
+The decisions (the model's and the RTL's, which are the same):
+
+| Run, antenna (PA model) | accepted steps | rollbacks (meter) |
+|---|---|---|
+| 0_1, antenna 0 (0) | 1 (slot 5, −9.87 dB) | 4 (+0.93 to +1.58 dB) |
+| 0_1, antenna 1 (1) | 1 (slot 6, −5.74 dB) | 4 (+1.48 to +2.40 dB) |
+| 2_0, antenna 0 (2) | 0 | 5 (+4.22 to +4.86 dB) |
+| 2_0, antenna 1 (0) | 1 (slot 6, −9.95 dB) | 4 (+0.34 to +1.40 dB) |
+
+Every step after the first accepted one raised the metered error and was rolled back, and on PA model 2 no step
+was accepted. The model's own ACPR runs (runs/model-acpr-bar-interleaved.md) accept ten steps on PA model 0 with
+a band-limited stimulus. The stimulus of these lines is the testbench's traffic vectors, whose actuator input
+already has −26 to −30 dBc in the adjacent channels, so ACPR at the PA output, computed with model/dpd/acpr.py from
+the observation captures, stays at −24 to −30 dBc from the first capture to the last (for example antenna 0 of
+0_1: −27.04/−24.09 dBc at 0.45 ms, −26.69/−24.07 dBc at 420.45 ms) and cannot show the linearization. Why later
+steps raise the error on this stimulus was not investigated.
+
+Slot times, from the firmware's slot reports, the same in both runs: estimate slots 6.3 ms, step slots 14.0 to
+14.1 ms, check slots with their meter 13.0 ms; no slot overran, since every slot began 20 ms after the one
+before.

@@ -82,3 +82,20 @@ antenna 0's DAC words with the output of the pass-through tables (set 0 of the t
 firmware antenna 0 has already stepped (bank 1, swap at 14.46 ms) when the gap comes at 20.37 ms, so 874 of 874
 words differ. The testbench has expected outputs only for the table sets of its vectors, not for tables that
 the firmware makes during the run, so the line cannot yet check the DAC words on the stepped tables.
+
+## Reset-stage lines after the schedule fix (85cb4e6, 164ef61)
+
+The reset lines were changed to follow the firmware's slot schedule (85cb4e6: each stage is hit in a slot of
+antenna 0, BANK, ACCEPTED and the tables are read just before the stage) and the stage trigger was fixed
+(164ef61: its hit flag is cleared on every adaptation clock edge; before, after the first hit it fired on every
+edge). Runs of `tb/top/run.sh long 1` with this list, one line each; only the result lines were kept:
+
+| Line | Export | Result |
+|---|---|---|
+| adapt_event_reset_capture | 85cb4e6 | 14 passed, 0 failed (the reset came 15.7 ns after the capture start, from the trigger fault that 164ef61 fixes) |
+| adapt_event_reset_accumulation | 164ef61 | 15 passed, 0 failed |
+| adapt_event_reset_solve | 164ef61 | 14 passed, 0 failed |
+| adapt_event_reset_generator | 164ef61 | 14 passed, 0 failed |
+
+Not run on these commits: reset_capture with the fixed trigger, reset_check (changed by 85cb4e6), reset_swap and
+the latency line.
