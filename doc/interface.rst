@@ -374,7 +374,8 @@ A LAG write whose (d, m) equals that of another branch of the same antenna is re
 ALARM.lag_refused, and the register keeps its value. Two branches exchange their pairs through a free pair,
 which always exists because there are 64 pairs and 8 branches. The reset layout (d, m) for branches 0 to 7 is
 (0,0), (1,1), (2,2), (3,3), (0,1), (1,0), (0,2), (2,0) for both antennas. A lag change takes effect in the
-actuator one sample after it arrives, so the output is not defined for 8 samples after it.
+actuator one sample (envelope lag) or two samples (signal lag) after it arrives, so the output is not defined for
+8 samples after it.
 
 Banks and tables
 ~~~~~~~~~~~~~~~~

@@ -716,9 +716,11 @@ next to its four MULT18. An actuator uses 16 EBR and 32 MULT18.
 The actuator has no reset in its datapath. It marks each delay line position that holds a sample taken since the
 reset, treats the tap and magnitude index of an unmarked position as zero, and holds its output at zero for the
 first eight samples, which gives the same output as a cleared pipeline. Each branch registers its own signal and
-envelope lag, so a lag change takes effect one sample later. Each branch also selects its magnitude index one
-cycle ahead and registers it, with its own copy of the bank select, next to its table, so that the table's read
-address comes from registers of the branch alone; the output timing is unchanged.
+envelope lag. Each branch also selects its magnitude index one cycle ahead and registers it, with its own copy of
+the bank select, next to its table, so that the table's read address comes from registers of the branch alone,
+and it selects its tap one cycle ahead from the delay line one position earlier and registers it with its mark,
+so that the shared delay line and the lag select end at a register of the branch; the output timing is unchanged.
+An envelope lag change takes effect one sample after it arrives and a signal lag change two samples after.
 
 Magnitude index
 ~~~~~~~~~~~~~~~

@@ -12,7 +12,7 @@ from timing_summary import EXPECTED
 ROOT = Path(__file__).resolve().parent.parent
 PINS = "pins"
 ASYNC = "<async>"
-PLANTS = ("section", "netlist", "unmatched", "unused", "bound", "clock")
+PLANTS = ("section", "netlist", "unmatched", "unused", "bound", "clock", "ioreg")
 
 # Combinational arcs of the ECP5 cells as nextpnr times them, output port to input ports
 COMB_OUTPUTS = {
@@ -71,8 +71,8 @@ def read_bounds(path):
         if source not in known or destination not in known or source == destination:
             problems.append(f"{where}: bad clock pair {source} -> {destination}")
             continue
-        if logic not in ("flag", "allowed"):
-            problems.append(f"{where}: logic must be flag or allowed, not {logic!r}")
+        if logic not in ("flag", "allowed", "ioreg"):
+            problems.append(f"{where}: logic must be flag, allowed or ioreg, not {logic!r}")
             continue
         try:
             rows.append(Row(number, source, destination, crossing, capture, launch, logic, float(bound), reason))
@@ -148,7 +148,7 @@ class Netlist:
             return "start", self.clock_event(cell, "CLK", parameters.get("CLKMUX") == "INV")
         if kind == "TRELLIS_IO":
             return "start", ASYNC
-        if kind == "IOLOGIC":
+        if kind in ("IOLOGIC", "SIOLOGIC"):
             return "start", self.clock_event(cell, "CLK")
         if kind == "DP16KD":
             half = re.fullmatch(r"DO([AB])\d+", port)
@@ -350,6 +350,36 @@ def find_crossings(report, netlist):
     return crossings, problems
 
 
+def io_register_crossings(netlist, rows, plant, problems):
+    """Pads driven from the output register of their own IOLOGIC. nextpnr times no path from that register to the
+    pad, which runs inside the I/O cell, so an ioreg row holds the structure: every pad that its capture pattern
+    names is driven on IOLDO by an IOLOGIC or SIOLOGIC clocked in the row's source domain, with no fabric routing
+    between them. A pad of such a row driven through the fabric instead fails."""
+    found = []
+    for row in rows:
+        pads = sorted(name for name, cell in netlist.cells.items()
+                      if cell["type"] == "TRELLIS_IO" and row.capture.search(f"{name}.IOLDO"))
+        if not pads:
+            problems.append(f"row {row.number} ({row.label()}) names no pad of the netlist")
+        for pad in pads:
+            bit = netlist.input_bit(pad, "IOLDO")
+            driver = netlist.driver.get(bit) if bit is not None and plant != "ioreg" else None
+            if driver is None or netlist.cells[driver[0]]["type"] not in ("IOLOGIC", "SIOLOGIC"):
+                problems.append(f"{pad}: row {row.number} ({row.crossing}) wants the pad driven from its IOLOGIC "
+                                f"output register, but IOLDO is driven by {driver[0] if driver else 'nothing'}")
+                continue
+            event = netlist.clock_event(driver[0], "CLK")
+            if domain_of(event) != row.source:
+                problems.append(f"{pad}: its IOLOGIC register is clocked by {event}, not {row.source}")
+                continue
+            crossing = Crossing(row.source, row.destination, pad, "IOLDO", 0.0, "ioreg")
+            crossing.launchers, crossing.row = [driver[0]], row
+            crossing.capture = f"{pad}.IOLDO"
+            crossing.launch = [driver[0]]
+            found.append(crossing)
+    return found
+
+
 def check(report_path, rows, plant=None, netlist_path=None):
     if not report_path.is_file():
         raise CheckError(f"no report {report_path}")
@@ -375,8 +405,13 @@ def check(report_path, rows, plant=None, netlist_path=None):
     # The first row of the pair whose capture pattern matches the capturing cell and whose launch pattern matches
     # every launching cell takes the crossing
     crossings, problems = find_crossings(report, netlist)
+    crossings += io_register_crossings(netlist, [row for row in rows if row.logic == "ioreg"], plant, problems)
     for crossing in crossings:
+        if crossing.row is not None:
+            continue
         for row in rows:
+            if row.logic == "ioreg":
+                continue
             if (row.source, row.destination) == (crossing.source, crossing.destination) \
                     and row.capture.search(crossing.capture) \
                     and all(row.launch.search(launcher) for launcher in crossing.launch):

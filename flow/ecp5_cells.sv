@@ -166,3 +166,12 @@ module MULT18X18D #(
   output logic SIGNEDP
 );
 endmodule
+
+(* blackbox *)
+module OFS1P3DX #(
+  parameter GSR = "ENABLED"
+) (
+  input  logic CD, D, SP, SCLK,
+  output logic Q
+);
+endmodule

@@ -50,8 +50,9 @@ UNIT_SITES = (
 # flop 5.3 to 6.0 ns against 5.0, and the T4 frame strobe ran 1.4 to 2.9 ns from its sample-domain flops to their
 # dac_sclk capture against 1.356 (runs/pnr-route.md). Each input flop goes into the free tile nearest its pad,
 # and the T4 launch and capture flops into two neighbouring tiles among the DAC link's logic. The converter SPI
-# and reset outputs are not fixed: with their flops and input LUTs at the pads in the lower right corner, the
-# processor moved from (48, 24) into antenna 1's actuator and router2 diverged on every seed (fca54a1).
+# and level outputs are not fixed here: with their flops and input LUTs fixed at the pads in the lower right
+# corner, the processor moved from (48, 24) into antenna 1's actuator and router2 diverged on every seed
+# (fca54a1). Their flops are now the output registers of the pads' IOLOGIC (syn_useioff in the RTL).
 PAD_FLOPS = (
     ("ref_clk", "in"),
     ("spi_miso", "in"),

@@ -1,5 +1,6 @@
 #!/bin/bash
-# Place and route of dpd_top: flow/pnr.sh SEED, or flow/pnr.sh pack for the packing check only
+# Place and route of dpd_top: flow/pnr.sh SEED, or flow/pnr.sh pack for the packing check only.
+# SPEED=7 routes on grade 7 into build/top/grade7-seedN (grade 8 is the default).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -16,7 +17,10 @@ if [ "$mode" = pack ]; then
   exit 0
 fi
 
+speed=${SPEED:-8}
+case "$speed" in 6|7|8) ;; *) echo "SPEED must be 6, 7 or 8" >&2; exit 1 ;; esac
 run=$out/seed$mode
+[ "$speed" = 8 ] || run=$out/grade$speed-seed$mode
 mkdir -p "$run"
 
 # CONGESTION=1 keeps router2's heatmap of every iteration and the placement, for flow/congestion.py
@@ -27,7 +31,7 @@ if [ -n "${CONGESTION:-}" ]; then
   congestion=(--router2-heatmap "$run/heat/router2" --pre-route flow/placement_dump.py)
 fi
 
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$netlist" --lpf constraints/dpd_top.lpf \
+nextpnr-ecp5 --85k --package CABGA756 --speed "$speed" --json "$netlist" --lpf constraints/dpd_top.lpf \
   --placer static --router router2 --pre-place flow/floorplan.py --seed "$mode" "${congestion[@]}" \
   --report "$run/report.json" --detailed-timing-report --write "$run/routed.json" --textcfg "$run/dpd_top.config" \
   --log "$run/pnr.log"

@@ -187,10 +187,10 @@ module actuator (
   logic signed [34:0] branch_im [BRANCHES];
 
   // Candidate taps, indexed by the lag alone so that no adder lies in the select
-  logic [31:0] tap_candidate [8];
+  logic [31:0] tap_candidate_ahead [8];
 
   always_comb
-    for (int k = 0; k < 8; k++) tap_candidate[k] = sample_line[TAP_OFFSET + k];
+    for (int k = 0; k < 8; k++) tap_candidate_ahead[k] = sample_line[TAP_OFFSET - 1 + k];
 
   // The index of a branch is selected one cycle ahead, from index_early and index_line, with the marks one
   // position earlier, and registered in the branch next to its table. The table's read address then comes
@@ -207,9 +207,11 @@ module actuator (
     logic [2:0]  signal_lag_here;
     logic [2:0]  envelope_lag_here;
     logic [31:0] tap;
+    logic [31:0] tap_ahead;
+    logic        tap_ahead_marked;
+    logic [7:0]  tap_marked_ahead;
     logic [8:0]  index_select;
     logic        write_here;
-    logic [7:0]  tap_marked;
     logic [7:0]  index_marked_ahead;
 
     // Each branch keeps its own copy of the marks, so that one shared mark register does not reach all eight
@@ -224,7 +226,7 @@ module actuator (
     // in the next cycle, so its product is zero and the output is the same.
     always_comb
       for (int k = 0; k < 8; k++) begin
-        tap_marked[k]         = marked_here[TAP_OFFSET + k];
+        tap_marked_ahead[k]   = marked_here[TAP_OFFSET - 1 + k];
         index_marked_ahead[k] = marked_here[INDEX_DELAY - 1 + k];
       end
 
@@ -235,7 +237,17 @@ module actuator (
       envelope_lag_here <= envelope_lag[b];
     end
 
-    assign tap          = tap_marked[signal_lag_here] ? tap_candidate[signal_lag_here] : '0;
+    // The tap is selected one cycle ahead, from the line one position earlier, and registered in the branch with
+    // its mark, so that the lag's select nets and the shared line end at this register and the branch's tap
+    // register takes it from here. The mark taken ahead is cleared in a cycle of local_rst, as marked_here is, so
+    // it equals the mark that the same position of the line has in the next cycle. The tap follows a signal lag
+    // change one sample later than the envelope lag, two samples after the lag arrives.
+    always_ff @(posedge clk) begin
+      tap_ahead        <= tap_candidate_ahead[signal_lag_here];
+      tap_ahead_marked <= tap_marked_ahead[signal_lag_here] && !local_rst;
+    end
+
+    assign tap          = tap_ahead_marked ? tap_ahead : '0;
     assign index_select = index_marked_ahead[envelope_lag_here] ? index_ahead[envelope_lag_here] : '0;
     assign write_here   = write_enable && write_branch == 3'(b);
 

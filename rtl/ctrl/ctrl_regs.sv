@@ -28,6 +28,7 @@ module ctrl_regs (
   output logic [1:0]  pa_request,
   output logic        adapt_enable,
   output logic        obs_select,
+  output logic        obs_sel,
   output logic        dac_train,
   output logic        dac_aligned,
   output logic [5:0]  soft_reset,
@@ -96,6 +97,7 @@ module ctrl_regs (
   logic [7:0]  spi_rx;
   logic        spi_busy;
   logic        dac_reset_bit;
+  logic        dac_reset_level, adc_reset_level;
   logic        dac_train_bit;
   logic [7:0]  spi_tx;
   logic        tx_released;
@@ -141,7 +143,7 @@ module ctrl_regs (
       22'h000043: read_data = {16'd0, obs_arrival};
       22'h000180: read_data = {16'd0, spi_divider, 6'd0, spi_select};
       22'h000181: read_data = {spi_busy, 23'd0, spi_rx};
-      22'h000182: read_data = {30'd0, adc_reset_n, dac_reset_n};
+      22'h000182: read_data = {30'd0, adc_reset_level, dac_reset_level};
       22'h000200: read_data = mute_count;
       default:
         if (align_window && bus_addr[3:2] != 2'd3)
@@ -210,6 +212,14 @@ module ctrl_regs (
         bus_rdata <= bus_write ? 32'd0 : read_data;
       end
     end
+
+  // obs_sel is a copy of obs_select, written by the same access, in the output register of its pad's IOLOGIC.
+  // It is that primitive rather than an inferred flop, because synthesis merges an inferred copy with obs_select,
+  // and the merged flop, which also drives the logic, cannot go into the IOLOGIC.
+  OFS1P3DX #(.GSR("DISABLED")) obs_sel_register (
+    .CD(rst), .SP(local_access && bus_write && address_valid && bus_addr[23:2] == 22'h000002),
+    .D(bus_wdata[3]), .SCLK(clk), .Q(obs_sel)
+  );
 
   // control-domain registers
   always_ff @(posedge clk or posedge rst)
@@ -327,17 +337,31 @@ module ctrl_regs (
   // converter state
   // Only the pin reset clears these, because a control-domain reset must not reset the converters or make the
   // host confirm a DAC alignment that the DAC has kept.
+  // The reset levels are kept twice: the readback copy, and the pad copy in the output register of the pad's
+  // IOLOGIC, written by the same access and cleared by the same pin reset (OFS1P3DX, for the reason given at
+  // obs_sel).
+  logic converter_reset_write;
+
+  assign converter_reset_write = local_access && bus_write && bus_addr[23:2] == 22'h000182;
+
+  OFS1P3DX #(.GSR("DISABLED")) dac_reset_register (
+    .CD(hard_rst), .SP(converter_reset_write), .D(bus_wdata[0]), .SCLK(clk), .Q(dac_reset_n)
+  );
+  OFS1P3DX #(.GSR("DISABLED")) adc_reset_register (
+    .CD(hard_rst), .SP(converter_reset_write), .D(bus_wdata[1]), .SCLK(clk), .Q(adc_reset_n)
+  );
+
   always_ff @(posedge clk or posedge hard_rst)
     if (hard_rst) begin
-      dac_reset_n   <= 1'b0;
-      adc_reset_n   <= 1'b0;
+      dac_reset_level <= 1'b0;
+      adc_reset_level <= 1'b0;
       dac_aligned   <= 1'b0;
       training_last <= 1'b1;
     end else begin
       training_last <= dac_training;
-      if (local_access && bus_write && bus_addr[23:2] == 22'h000182) begin
-        dac_reset_n <= bus_wdata[0];
-        adc_reset_n <= bus_wdata[1];
+      if (converter_reset_write) begin
+        dac_reset_level <= bus_wdata[0];
+        adc_reset_level <= bus_wdata[1];
       end
       if (tx_hold || (dac_training && !training_last))
         dac_aligned <= 1'b0;
@@ -354,9 +378,14 @@ module ctrl_regs (
         alarm <= (alarm & ~bus_wdata) | alarm_set | alarm_local;
     end
 
+  // host_alarm drives only its pad and sits in the pad's IOLOGIC output register
+  (* syn_useioff *) logic host_alarm_pad;
+
+  assign host_alarm = host_alarm_pad;
+
   always_ff @(posedge clk or posedge rst)
-    if (rst) host_alarm <= 1'b0;
-    else     host_alarm <= |(alarm & alarm_mask);
+    if (rst) host_alarm_pad <= 1'b0;
+    else     host_alarm_pad <= |(alarm & alarm_mask);
 
   always_ff @(posedge clk or posedge rst)
     if (rst)                         mute_count <= '0;
@@ -380,15 +409,22 @@ module ctrl_regs (
     .rx_byte(spi_rx), .busy(spi_busy), .spi_sclk(spi_sclk), .spi_mosi(spi_mosi), .spi_miso(spi_miso)
   );
 
-  // The chip selects are flops of their own, so that each pad is driven by a flop placed next to it rather than
-  // through an inverter; they follow SPI_CONTROL one ctrl_clk cycle later, before any transfer can start.
+  // The chip selects are flops of their own, in the output registers of their pads' IOLOGIC (syn_useioff), rather
+  // than an inverter after SPI_CONTROL; they follow SPI_CONTROL one ctrl_clk cycle later, before any transfer
+  // can start.
+  (* syn_useioff *) logic dac_cs_pad;
+  (* syn_useioff *) logic adc_cs_pad;
+
+  assign spi_dac_cs_n = dac_cs_pad;
+  assign spi_adc_cs_n = adc_cs_pad;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      spi_dac_cs_n <= 1'b1;
-      spi_adc_cs_n <= 1'b1;
+      dac_cs_pad <= 1'b1;
+      adc_cs_pad <= 1'b1;
     end else begin
-      spi_dac_cs_n <= !spi_select[0];
-      spi_adc_cs_n <= !spi_select[1];
+      dac_cs_pad <= !spi_select[0];
+      adc_cs_pad <= !spi_select[1];
     end
   assign dac_train    = dac_train_bit && tx_released;
 

@@ -1,5 +1,6 @@
 // Converter SPI master, mode 0, one byte per start, MSB first
 // MISO is taken when SCLK falls, so the two-flop delay still sees the bit the slave drove for that rising edge.
+// SCLK and MOSI drive only their pads, and syn_useioff puts each flop in the output register of its pad's IOLOGIC.
 module spi_master (
   input  logic       clk,
   input  logic       rst,
@@ -8,8 +9,8 @@ module spi_master (
   input  logic [7:0] tx_byte,
   output logic [7:0] rx_byte,
   output logic       busy,
-  output logic       spi_sclk,
-  output logic       spi_mosi,
+  (* syn_useioff *) output logic spi_sclk,
+  (* syn_useioff *) output logic spi_mosi,
   input  logic       spi_miso
 );
 

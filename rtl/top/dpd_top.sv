@@ -223,8 +223,6 @@ module dpd_top (
     .alarm(obs_alarm), .arrival_phase(obs_arrival_phase), .link_phase(obs_link_phase)
   );
 
-  assign obs_sel = obs_select;
-
   // setting word {gain Q, gain I, fraction, delay} of the observed antenna
   logic [51:0] observed_align;
 
@@ -555,7 +553,7 @@ module dpd_top (
     .clk(ctrl_clk), .rst(ctrl_rst), .hard_rst(!rst_n),
     .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_done, .bus_rdata,
     .remote_valid, .remote_write, .remote_addr, .remote_wdata, .remote_done, .remote_refused, .remote_rdata,
-    .pa_request, .adapt_enable, .obs_select, .dac_train, .dac_aligned, .soft_reset, .ctrl_soft_reset,
+    .pa_request, .adapt_enable, .obs_select, .obs_sel, .dac_train, .dac_aligned, .soft_reset, .ctrl_soft_reset,
     .tx_hold, .tx_hold_ack(status_tx_hold_ack), .dac_training(status[13]),
     .signal_lag, .envelope_lag, .bb_release, .obs_release,
     .align_delay, .align_fraction, .align_gain_i, .align_gain_q,

@@ -39,7 +39,7 @@ EOF
 registers=$root/rtl/ctrl/adapt_regs.sv
 config=$root/rtl/ctrl/config_sync.sv
 crossing=("$root/rtl/common/sync2.sv" "$root/rtl/ctrl/bus_crossing.sv" "$root/rtl/ctrl/ctrl_regs.sv"
-          "$root/rtl/ctrl/spi_master.sv")
+          "$root/rtl/ctrl/spi_master.sv" "$root/sim/ecp5/OFS1P3DX.sv")
 
 rm -f "$out"/plant-*.sv
 plant unobserved "$registers" "

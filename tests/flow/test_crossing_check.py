@@ -259,3 +259,56 @@ def test_planted_faults_fail(case, plant, message):
     code, output = run_checker(*case, "--plant", plant)
     assert code == 1, output
     assert message in output
+
+
+IOREG_ROW = ("ctrl_clk", "pins", "converter SPI", r"^spi_sclk\$tr_io\.IOLDO$", "-", "ioreg", "8.00",
+             "output register in the pad's IOLOGIC")
+
+
+def with_pad(driver_type="SIOLOGIC", clock_bit=1):
+    """The design with spi_sclk's pad driven on IOLDO by driver_type, clocked by clock_bit."""
+    netlist, report = design()
+    cells = netlist["modules"]["top"]["cells"]
+    cells["spi_sclk_register"] = {"type": driver_type, "parameters": {}, "attributes": {},
+                                  "port_directions": {"CLK": "input", "TXDATA0": "input", "IOLDO": "output"},
+                                  "connections": {"CLK": [clock_bit], "TXDATA0": [40], "IOLDO": [41]}}
+    cells["spi_sclk$tr_io"] = {"type": "TRELLIS_IO", "parameters": {}, "attributes": {},
+                               "port_directions": {"IOLDO": "input"}, "connections": {"IOLDO": [41]}}
+    return netlist, report
+
+
+def test_pad_from_its_io_register_passes(tmp_path):
+    code, output = run_checker(*write_case(tmp_path, *with_pad(), BOUNDS + [IOREG_ROW]), "--list")
+    assert code == 0, output
+    assert any(line.startswith("ctrl_clk\tpins\t0.000\tioreg\t") and "spi_sclk$tr_io.IOLDO" in line
+               for line in output.splitlines()), output
+
+
+def test_pad_through_the_fabric_fails(tmp_path):
+    netlist, report = with_pad("TRELLIS_COMB")
+    cells = netlist["modules"]["top"]["cells"]
+    cells["spi_sclk_register"]["port_directions"] = {"A": "input", "IOLDO": "output"}
+    cells["spi_sclk_register"]["connections"] = {"A": [40], "IOLDO": [41]}
+    code, output = run_checker(*write_case(tmp_path, netlist, report, BOUNDS + [IOREG_ROW]))
+    assert code == 1
+    assert "wants the pad driven from its IOLOGIC output register, but IOLDO is driven by spi_sclk_register" in output
+
+
+def test_io_register_on_another_clock_fails(tmp_path):
+    code, output = run_checker(*write_case(tmp_path, *with_pad(clock_bit=2), BOUNDS + [IOREG_ROW]))
+    assert code == 1
+    assert "its IOLOGIC register is clocked by posedge $glbnet$sample_clk, not ctrl_clk" in output
+
+
+def test_io_register_row_without_pad_fails(case):
+    report, bounds = case
+    bounds.write_text(bounds.read_text() + "\t".join(IOREG_ROW) + "\n")
+    code, output = run_checker(report, bounds)
+    assert code == 1
+    assert "names no pad of the netlist" in output
+
+
+def test_planted_io_register_fault_fails(tmp_path):
+    code, output = run_checker(*write_case(tmp_path, *with_pad(), BOUNDS + [IOREG_ROW]), "--plant", "ioreg")
+    assert code == 1, output
+    assert "IOLDO is driven by nothing" in output

@@ -86,7 +86,7 @@ aim (see Known issues).
 | Crossings bounded in routed delays | the check passes on seeds 2 and 3 of d84ae4f and fails on every run of 63b10fb. On all nine routed runs of both trees the T4 frame strobe (0.85 to 1.06 ns against 1.356, launch and capture flops fixed side by side), the reference sampling flop (0.75 to 0.86 ns against 4.38, fixed next to its pad), MISO (0.79 to 0.90 ns against 5.00) and every reset row pass (rst_n reaches only the clock block). What fails: the converter SPI and level outputs at 8.06 to 8.71 ns against 8.00 (their flops are left to the placer), and on two runs the bus crossing into the y bank read address and the capture deadline (up to 17.94 ns against 16.28) | runs/pnr-route.md |
 | Every slot fits 20 ms (F2) | computed: worst 17.6 ms for a step slot and 12.7 ms for an estimate slot under TDD configuration 0 with 40 unknowns, from the RTL cycle counts and the firmware schedule, and no slot of the model's TDD sweep over 16.9 ms. At the pins with this firmware: step slots of 17.2 and 14.0 ms under TDD configuration 0, a check slot with its rollback of 13.1 ms, the CI step slot 14.5 ms; a check slot under TDD has not run at the pins. The pair check, when selected, takes 20.6 ms under TDD | runs/model-slot-schedule.md, runs/tb-events.md |
 | Slip of six eclk (24.4 ns) | taken modulo a frame it falls inside the release window, so the link comes back without the alarm and the DAC output one frame off, at all 22 arrival points; 110 failing checks stay listed in the sweep | doc/design_review.rst F3, tests/cases/tb_slip.list |
-| Closed-loop events at the pins, every line | not complete. Run and passed: rank flag 12/0, rollback 16/0, TDD configuration 0 13/0, adaptation reset in the capture 14/0, accumulation 15/0, solve 14/0, generator 14/0 and check 15/0 stages. Listed misses: feedback loss 18/1 (an array run started before the loss runs on) and baseband loss 14/1 (no expected DAC output for run-time tables; recovery 150.5 µs, DAC muted after 199 ns, PA enable low after 76 ns). Not run: adaptation reset in the swap stage, and the latency line across every table swap as its own test. ACPR at the PA output is not shown to improve at the pins: the testbench's traffic stimulus already fills the adjacent channels (−26 to −30 dBc at the actuator input), so ACPR stays −24 to −30 dBc | runs/tb-events.md |
+| Closed-loop events at the pins, every line | every line has run; 10 of 12 pass. Passed: rank flag 12/0, rollback 16/0, TDD configuration 0 13/0, adaptation reset in the capture 14/0, accumulation 15/0, solve 14/0, generator 14/0, check 15/0 and swap 14/0 stages, and the latency line 8/0 (43 samples, 464.723 ns, in all 273 windows of 200 µs over three slots and two table swaps). Listed misses: feedback loss 18/1 (an array run started before the loss runs on) and baseband loss 14/1 (no expected DAC output for run-time tables; recovery 150.5 µs, DAC muted after 199 ns, PA enable low after 76 ns). ACPR at the PA output is not shown to improve at the pins: the testbench's traffic stimulus already fills the adjacent channels (−26 to −30 dBc at the actuator input), so ACPR stays −24 to −30 dBc | runs/tb-events.md (39a77d9, e2f9957, 164ef61, 30788ae) |
 
 ### Known issues
 

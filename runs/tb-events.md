@@ -97,5 +97,34 @@ edge). Runs of `tb/top/run.sh long 1` with this list, one line each; only the re
 | adapt_event_reset_solve | 164ef61 | 14 passed, 0 failed |
 | adapt_event_reset_generator | 164ef61 | 14 passed, 0 failed |
 
-Not run on these commits: reset_capture with the fixed trigger, reset_check (changed by 85cb4e6), reset_swap and
-the latency line.
+## The remaining reset stages and the latency line (30788ae)
+
+`TB_JOBS=4 TB_BUILD=build/tb-events TB_LIST=tests/cases/tb_events.list tb/top/run.sh long 1
+'adapt_event_(reset_capture|reset_check|reset_swap|latency)'` on a clone of 30788ae (the RTL and testbench of
+164ef61, with the fixed trigger): 51 passed, 0 failed.
+
+| Line | Result | Simulated, wall |
+|---|---|---|
+| adapt_event_reset_capture | 14 passed, 0 failed | 75 ms, 3,504 s |
+| adapt_event_reset_check | 15 passed, 0 failed | 74 ms, 3,419 s |
+| adapt_event_reset_swap | 14 passed, 0 failed | 35 ms, 1,672 s |
+| adapt_event_latency | 8 passed, 0 failed | 55 ms, 2,669 s |
+
+    reset_trigger: stage capture of antenna 0 began at 40358804.662 ns
+    reset_bank_flags: BANK 00 ACCEPTED 00 in the first accesses after the reset, 00 and 00 before, 0 bank writes between
+    reset_capture_outcome: code 10 detail 4 antenna 0 slot 2 (stage 4 expected)
+    reset_banks: 672 coefficient and table words of the active banks read over the host port, 0 differ from before
+    reset_trigger: stage check of antenna 0 began at 40337596.979 ns
+    reset_check_outcome: code 10 detail 0 antenna 0 slot 2 (stage 0 expected)
+    reset_banks: accepted bank 0 of antenna 0: 0 of 336 words differ from before the reset
+    reset_trigger: stage swap of antenna 0 began at 14440136.042 ns
+    reset_swap_outcome: code 10 detail 8 antenna 0 slot 0 (stage 8 expected)
+    reset_banks: 672 coefficient and table words of the active banks read over the host port, 0 differ from before
+    reset_resumed: after the reset: code 1 detail 0 antenna 1 slot 1
+    latency_slots: 3 of 3 slots, 2 swaps of antenna 0
+    adapt_event_latency_latency_a0: 273 windows of 200 us at 43 samples (464.723 ns), 0 off, 0 without traffic
+    adapt_event_latency_latency_a1: 273 windows of 200 us at 43 samples (464.723 ns), 0 off, 0 without traffic
+
+Each line's snapshot compare found the one word flipped in its negative check, and each latency check failed
+against 44 samples, as it must. With these, every line of tests/cases/tb_events.list has run on the present
+firmware; feedback_loss and baseband_loss keep their one failing check each (above).
