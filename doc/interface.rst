@@ -1113,8 +1113,13 @@ In routing, MISO took 5.996 to 6.407 ns to its synchronizer on seeds 1 to 3 of 6
 margin of 5.0 to 5.4 ns at divider 1. spi_sclk, spi_mosi and the chip selects took up to 9.683 ns to their pads
 against the 8 ns assumed (runs/signoff-crossings.md). The chip selects are now flops of their own that follow
 SPI_CONTROL one ctrl_clk cycle later, and MISO's first synchronizer flop is fixed in the free tile nearest its pad
-(flow/floorplan.py). The output flops are left to the placer, because fixed at their pads with their input logic
-they drew the control logic and the processor into the actuators (fca54a1, runs/pnr-route.md).
+(flow/floorplan.py). Fixed in fabric tiles at their pads with their input logic, the output flops drew the
+control logic and the processor into the actuators (fca54a1, runs/pnr-route.md). Since 98fdccd spi_sclk,
+spi_mosi, both chip selects, dac_reset_n, adc_reset_n, obs_sel and host_alarm come from the output registers of
+their pads' IOLOGIC, so no fabric routing lies between the flop and the pad; the 8 ns above then stands for the
+clock insertion and the I/O cell's own clock-to-pad delay, which nextpnr does not report. dac_reset_n, adc_reset_n
+and obs_sel are copies of their register bits, written by the same access, because a flop in the IOLOGIC drives
+only its pad.
 
 Reference clock
 ~~~~~~~~~~~~~~~

@@ -45,9 +45,10 @@ Full-size runs, outside CI:
 ## Status
 
 Figures below name the commit or run record they come from. Runs of the whole top are recorded in
-runs/pnr-*.md. CI (`make test` from a clean clone with an empty HOME) passed at 27c709b, the last commit that
-changes code or tests, in 23 min 27 s with the two ten-iteration simulations and an event simulation alongside
-(183 top-level checks, 217 model tests, tb/regs 29, 8 of 8 planted faults caught). That is above the 20-minute
+runs/pnr-*.md. CI (`make test` from a clean clone with an empty HOME) passed at 98fdccd in 25 min 29 s with five
+place-and-route runs alongside (183 top-level checks, 217 model tests, tb/regs 29, 8 of 8 planted faults caught).
+After 98fdccd only the crossing bound table (one row), records and documents changed; tests/flow was not rerun in
+a clean clone on them. That is above the 20-minute
 aim (see Known issues).
 
 ### Met
@@ -81,9 +82,9 @@ aim (see Known issues).
 
 | Target | Best figure and cause | Source |
 |---|---|---|
-| Whole top with every unit meets every clock on grade 8 | not met. Best: d84ae4f seed 2 met every clock but sample_clk (88.67 MHz against 92.16) and bb_sclk (118.12 against 122.88), with the crossing check passing and the bitstream packed. Since a176a05 the table index is registered in each branch (no added latency) and the DAC link has a reset tree, and dac_sclk is met on every grade-8 seed of d84ae4f (151 to 176 MHz) and three of four of 63b10fb. On 63b10fb (every run routed, no hold violation) one path limits sample_clk on every seed, 64.86 to 79.57 MHz: a branch's signal lag register selecting among the shared tap registers for all 32 tap bits (11.4 to 14.2 ns of routing). adapt_clk misses on one seed (the y bank read address from the array, row 10 to row 70) and ctrl_clk on all four by up to 5 MHz (the instruction memory's blocks split between the two ends of row 46). Fixing the converter output flops at their pads (fca54a1) or the instruction memory to group 0 (1755491) moved the control logic and the processor into the actuators and made router2 diverge; both are undone | runs/pnr-route.md |
-| Grade 7, whole top | routed on 63b10fb: sample_clk 59.20, adapt_clk 55.18, ctrl_clk 38.07, dac_sclk 133.07 (met), bb_sclk 113.56, obs_sclk 109.29 MHz; on 1755491 ctrl_clk (48.72) and dac_sclk (143.27) were met; d84ae4f: 72.73, 61.51 (met), 37.16, 111.45, 108.61, 115.04 MHz | runs/pnr-route.md |
-| Crossings bounded in routed delays | the check passes on seeds 2 and 3 of d84ae4f and fails on every run of 63b10fb. On all nine routed runs of both trees the T4 frame strobe (0.85 to 1.06 ns against 1.356, launch and capture flops fixed side by side), the reference sampling flop (0.75 to 0.86 ns against 4.38, fixed next to its pad), MISO (0.79 to 0.90 ns against 5.00) and every reset row pass (rst_n reaches only the clock block). What fails: the converter SPI and level outputs at 8.06 to 8.71 ns against 8.00 (their flops are left to the placer), and on two runs the bus crossing into the y bank read address and the capture deadline (up to 17.94 ns against 16.28) | runs/pnr-route.md |
+| Whole top with every unit meets every clock on grade 8 | not met. 98fdccd (tap select ahead in each branch, pad output registers in IOLOGIC): seeds 1 and 3 routed with sample_clk 88.61 and 89.56 MHz (64.86 to 79.57 on 63b10fb), ctrl_clk 45.97 and 44.87, seed 3 bb_sclk 120.11, every other clock met; seeds 2 and 4 diverged in router2. sample_clk is now limited by the clock block's frame alignment taking the DAC link's locked flag through a LUT in the DAC link's corner (10.4 ns routing), ctrl_clk by the instruction memory's fetch loop. Best earlier: d84ae4f seed 2, every clock but sample_clk 88.67 and bb_sclk 118.12 | runs/pnr-route.md |
+| Grade 7, whole top | routed on 98fdccd: sample_clk 77.02, adapt_clk 65.79 (met), ctrl_clk 39.04, dac_sclk 115.15, bb_sclk 115.05, obs_sclk 113.83 MHz; on 63b10fb 59.20, 55.18, 38.07, 133.07 (met), 113.56, 109.29 | runs/pnr-route.md |
+| Crossings bounded in routed delays | the check passes on every routed run of 98fdccd (seeds 1 and 3, grade 7); seeds 2 and 4 did not route. The converter SPI and level outputs come from their pads' IOLOGIC registers and the check holds that structure; the T4 strobe, reference, MISO and reset rows pass as before. On 63b10fb it failed every run | runs/pnr-route.md |
 | Every slot fits 20 ms (F2) | computed: worst 17.6 ms for a step slot and 12.7 ms for an estimate slot under TDD configuration 0 with 40 unknowns, from the RTL cycle counts and the firmware schedule, and no slot of the model's TDD sweep over 16.9 ms. At the pins with this firmware: step slots of 17.2 and 14.0 ms under TDD configuration 0, a check slot with its rollback of 13.1 ms, the CI step slot 14.5 ms; a check slot under TDD has not run at the pins. The pair check, when selected, takes 20.6 ms under TDD | runs/model-slot-schedule.md, runs/tb-events.md |
 | Slip of six eclk (24.4 ns) | taken modulo a frame it falls inside the release window, so the link comes back without the alarm and the DAC output one frame off, at all 22 arrival points; 110 failing checks stay listed in the sweep | doc/design_review.rst F3, tests/cases/tb_slip.list |
 | Closed-loop events at the pins, every line | every line has run; 10 of 12 pass. Passed: rank flag 12/0, rollback 16/0, TDD configuration 0 13/0, adaptation reset in the capture 14/0, accumulation 15/0, solve 14/0, generator 14/0, check 15/0 and swap 14/0 stages, and the latency line 8/0 (43 samples, 464.723 ns, in all 273 windows of 200 µs over three slots and two table swaps). Listed misses: feedback loss 18/1 (an array run started before the loss runs on) and baseband loss 14/1 (no expected DAC output for run-time tables; recovery 150.5 µs, DAC muted after 199 ns, PA enable low after 76 ns). ACPR at the PA output is not shown to improve at the pins: the testbench's traffic stimulus already fills the adjacent channels (−26 to −30 dBc at the actuator input), so ACPR stays −24 to −30 dBc | runs/tb-events.md (39a77d9, e2f9957, 164ef61, 30788ae) |

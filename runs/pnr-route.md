@@ -329,3 +329,36 @@ runs/pnr-route-seed1.png is seed 1 of 6ae359c: the array green along the top ove
 the right, antenna 0 yellow and antenna 1 blue across the middle, the baseband link orange at the bottom left,
 the aligner cyan and the observation link lime at the left, the processor pink under the array, the capture
 buffers magenta and the register file brown in the upper middle.
+
+## Tap select ahead, pad output registers in IOLOGIC (98fdccd)
+
+Each branch selects its tap one cycle ahead and registers it with its mark; the converter SPI, reset, obs_sel and
+host_alarm flops are the output registers of their pads' IOLOGIC. `flow/pnr.sh 1..4` and `SPEED=7 flow/pnr.sh 1`.
+Seeds 1 and 3 and grade 7 routed; router2 diverged on seeds 2 (overused wires 212 at iteration 40, 15,886 at 99)
+and 4 (81 from iteration 100 to 150, 13,201 at 190), and both were stopped. Fmax in MHz:
+
+| Clock (constraint) | seed 1 | seed 3 | grade 7 |
+|---|---|---|---|
+| sample_clk (92.16) | **88.61** | **89.56** | **77.02** |
+| adapt_clk (61.44) | 66.88 | 75.86 | 65.79 |
+| ctrl_clk (46.08) | **45.97** | **44.87** | **39.04** |
+| dac_sclk (122.88) | 154.77 | 152.39 | **115.15** |
+| bb_sclk (122.88) | 129.63 | **120.11** | **115.05** |
+| obs_sclk (122.88) | 149.23 | 129.27 | **113.83** |
+
+The tap select no longer shows (sample_clk 64.86 to 79.57 on 63b10fb). Worst paths:
+
+    seeds 1, 3  sample_clk  clocks.phase_next (42,39) -> LUT beside dac_link.locked_sync (118,78) -> clocks.frame_aligned (42,43), 10.4 to 10.5 ns routing
+    seeds 1, 3  ctrl_clk    instruction memory DOA -> instruction memory address, 15.3 to 15.8 ns routing
+    seed 1      adapt_clk   array read strobe -> y bank 6 read address, 14.2 ns routing (met)
+    seed 3      bb_sclk     lane 3 nibble -> buffer write Gray pointer, 6.7 ns routing
+
+flow/crossing_check.py passes on all three routed runs, the first tree on which it passes on every routed run:
+the converter SPI and level rows (kind ioreg) find each pad driven from its IOLOGIC register on ctrl_clk, and a
+new row bounds the pin reset's asynchronous clear of the dac_reset_n and adc_reset_n registers (12.07 to 12.87 ns
+against 21.70; nextpnr times the IOLOGIC LSR, which it does not for fabric flops). `--plant ioreg` fails both rows,
+as it must. `ecppack --compress` packs seed 1. runs/pnr-route-98fdccd-seed1.png is seed 1.
+
+Next: the frame alignment logic of the clock block takes the DAC link's locked flag through a LUT that the placer
+puts in the DAC link's corner; registering that flag in the clock block takes the path apart. Seeds 2 and 4 were
+not mapped for their overuse.
