@@ -100,8 +100,6 @@ module clock_reset (
 
   // frame counter
   // Phase 0 is the cycle in which the reference rise is seen. It is aligned once and only checked afterwards.
-  // Each link takes a copy of its own, loaded from the same next phase, so the counter stays with the reference
-  // sampling flops; on the routed die one counter driving all three links ran 11.7 ns around its own loop.
   logic [1:0] frame_phase;
   logic [1:0] phase_next;
 
@@ -119,15 +117,25 @@ module clock_reset (
       if (ref_rise) frame_aligned <= 1'b1;
     end
 
-  (* keep *) always_ff @(posedge sample_clk or posedge sample_rst)
-    if (sample_rst) begin
-      bb_frame_phase  <= '0;
-      obs_frame_phase <= '0;
-      dac_frame_phase <= '0;
-    end else begin
-      bb_frame_phase  <= phase_next;
-      obs_frame_phase <= phase_next;
-      dac_frame_phase <= phase_next;
-    end
+  // link phase copies
+  // Each link counts its own copy, which sits with the link, and takes only a registered advance flag from here.
+  // The phase stays 0 until the first reference rise and counts from then on, so advance is frame_aligned or
+  // ref_rise one cycle ahead. On the routed die the copies loaded from phase_next pulled a shared LUT of the
+  // counter into the DAC link's corner and the counter's own loop ran 10.4 ns through it.
+  logic advance_next;
+
+  assign advance_next = frame_aligned || ref_rise || (ref_capture && !ref_sample);
+
+  frame_phase_copy bb_copy  (.clk(sample_clk), .rst(sample_rst), .advance_next, .phase(bb_frame_phase));
+  frame_phase_copy obs_copy (.clk(sample_clk), .rst(sample_rst), .advance_next, .phase(obs_frame_phase));
+  frame_phase_copy dac_copy (.clk(sample_clk), .rst(sample_rst), .advance_next, .phase(dac_frame_phase));
+
+`ifndef SYNTHESIS
+  always_ff @(posedge sample_clk)
+    if (!sample_rst)
+      assert (bb_frame_phase == frame_phase && obs_frame_phase == frame_phase && dac_frame_phase == frame_phase)
+        else $error("clock_reset: link frame phases %0d %0d %0d against %0d", bb_frame_phase, obs_frame_phase,
+                    dac_frame_phase, frame_phase);
+`endif
 
 endmodule

@@ -11,14 +11,14 @@ common="$root/rtl/common/*.sv"
 flags="--binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -I$root/tb/link"
 
 verilator $flags -o rx12 --Mdir rx12 --top-module tb_link_rx \
-  $root/tb/link/tb_link_rx.sv $root/tb/link/lane_delay.sv $root/rtl/link/*.sv $root/rtl/top/clock_reset.sv $common $models > rx12.build 2>&1 || exit 1
+  $root/tb/link/tb_link_rx.sv $root/tb/link/lane_delay.sv $root/rtl/link/*.sv $root/rtl/top/clock_reset.sv $root/rtl/top/frame_phase_copy.sv $common $models > rx12.build 2>&1 || exit 1
 verilator $flags -o rx6 --Mdir rx6 --top-module tb_link_rx -GLANES=6 \
-  $root/tb/link/tb_link_rx.sv $root/tb/link/lane_delay.sv $root/rtl/link/*.sv $root/rtl/top/clock_reset.sv $common $models > rx6.build 2>&1 || exit 1
+  $root/tb/link/tb_link_rx.sv $root/tb/link/lane_delay.sv $root/rtl/link/*.sv $root/rtl/top/clock_reset.sv $root/rtl/top/frame_phase_copy.sv $common $models > rx6.build 2>&1 || exit 1
 verilator $flags -o rxfree --Mdir rxfree --top-module tb_link_rx -GPHASE_CHECK=0 \
-  $root/tb/link/tb_link_rx.sv $root/tb/link/lane_delay.sv $root/rtl/link/*.sv $root/rtl/top/clock_reset.sv $common $models > rxfree.build 2>&1 || exit 1
+  $root/tb/link/tb_link_rx.sv $root/tb/link/lane_delay.sv $root/rtl/link/*.sv $root/rtl/top/clock_reset.sv $root/rtl/top/frame_phase_copy.sv $common $models > rxfree.build 2>&1 || exit 1
 verilator $flags -o tx --Mdir tx --top-module tb_link_tx \
   $root/tb/link/tb_link_tx.sv $root/rtl/link/link_tx.sv $root/rtl/link/async_fifo.sv \
-  $root/rtl/top/clock_reset.sv $common $models > tx.build 2>&1 || exit 1
+  $root/rtl/top/clock_reset.sv $root/rtl/top/frame_phase_copy.sv $common $models > tx.build 2>&1 || exit 1
 verilator $flags -o models --Mdir models --top-module tb_ecp5_models \
   $root/tb/link/tb_ecp5_models.sv $models > models.build 2>&1 || exit 1
 iverilog -g2012 -o models.vvp $root/tb/link/tb_ecp5_models.sv $models > models_icarus.build 2>&1 || exit 1

@@ -17,10 +17,10 @@ top=${link}_timing_top
 out=${OUT:-build/link/${link}_timing}/seed$seed
 mkdir -p "$out"
 
-if [ ! -s "$out/../$top.json" ] || [ -n "$(find rtl/link rtl/common rtl/top/clock_reset.sv tb/link/$top.sv \
+if [ ! -s "$out/../$top.json" ] || [ -n "$(find rtl/link rtl/common rtl/top/clock_reset.sv rtl/top/frame_phase_copy.sv tb/link/$top.sv \
     tb/link/receiver_timing.sv -newer "$out/../$top.json")" ]; then
   yosys -q -l "$out/../synth.log" -p "
-    read_slang -D SYNTHESIS flow/ecp5_cells.sv rtl/common/*.sv rtl/link/*.sv rtl/top/clock_reset.sv \
+    read_slang -D SYNTHESIS flow/ecp5_cells.sv rtl/common/*.sv rtl/link/*.sv rtl/top/clock_reset.sv rtl/top/frame_phase_copy.sv \
       tb/link/receiver_timing.sv tb/link/$top.sv --top $top
     synth_ecp5 -top $top -nowidelut -json $out/../$top.json
     tee -q -o $out/../synth_stat.txt stat
