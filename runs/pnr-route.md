@@ -362,3 +362,49 @@ as it must. `ecppack --compress` packs seed 1. runs/pnr-route-98fdccd-seed1.png 
 Next: the frame alignment logic of the clock block takes the DAC link's locked flag through a LUT that the placer
 puts in the DAC link's corner; registering that flag in the clock block takes the path apart. Seeds 2 and 4 were
 not mapped for their overuse.
+
+## Frame phase copies in the links (9858765)
+
+Each link counts its own frame phase copy from an advance flag registered beside it (frame_aligned or the
+reference rise one cycle ahead), instead of registering the clock block's next phase. The top-level testbench
+asserts in every sample cycle that the three copies equal the counter (tb/top short, 183 passed). The synthesis
+was made from the working tree of 9858765. `CONGESTION=1 flow/pnr.sh 1..4` and the grade-7 seed, side by side.
+All four grade-8 seeds and the grade-7 seed routed, and no run reports a hold violation:
+
+| Seed | overused wires at iteration 1 / 5 / 10 / 20 / 30 | end |
+|---|---|---|
+| 1 | 65,714 / 10,219 / 2,733 / 508 / 129 | routed at iteration 143 |
+| 2 | 66,141 / 10,459 / 3,089 / 583 / 176 | routed at iteration 134 |
+| 3 | 65,088 / 9,855 / 2,734 / 351 / 95 | routed at iteration 143 |
+| 4 | 65,451 / 9,648 / 2,490 / 338 / 147 | routed at iteration 89 |
+| grade 7 | 65,483 / 10,971 / 3,176 / 676 / 233 | routed at iteration 200 |
+
+| Clock (constraint) | seed 1 | seed 2 | seed 3 | seed 4 | grade 7 |
+|---|---|---|---|---|---|
+| sample_clk (92.16) | **78.91** | 95.70 | 104.43 | **87.41** | **83.44** |
+| adapt_clk (61.44) | 74.97 | 65.94 | 78.90 | 82.40 | 65.11 |
+| ctrl_clk (46.08) | **44.27** | **44.19** | **42.90** | **41.89** | **35.27** |
+| dac_sclk (122.88) | 149.28 | 156.89 | 169.38 | 138.14 | 156.81 |
+| bb_sclk (122.88) | 128.67 | 128.06 | 125.42 | 129.50 | **111.30** |
+| obs_sclk (122.88) | 128.29 | 127.75 | 138.27 | 131.42 | **111.36** |
+
+The frame alignment no longer shows. The crossing check passes on all five runs. Worst paths:
+
+    seed 1  sample_clk  antenna 0 branch 0 signal_lag_here (32,33) -> 3 LUT levels of the tap select -> tap_ahead
+                        0.94 ns logic, 11.74 ns routing (10.22 ns on the lag net itself, which has about 100 loads)
+    seed 4  sample_clk  antenna 1 branch 4 envelope_lag_here (57,36) -> 2 LUTs -> index register LSR, 10.40 ns routing
+    seed 1  ctrl_clk    instruction memory DOA at (10,46) -> register file at (56,20) -> next PC -> fetch_pc LUT
+                        -> instruction memory address at (89,46), 5.74 ns logic, 16.85 ns routing
+    seed 4  ctrl_clk    instruction memory at (89,46) -> register file at (65,21) -> fetch_pc LUT at (89,39)
+                        -> PC adder at (50,25) -> pc, 6.26 ns logic, 17.61 ns routing
+
+The congestion map of seed 1 at iteration 30 puts 90 % of the overuse in x 27 to 103, y 7 to 50, mostly the
+array's, the meter's and the adaptation registers' cells, and at iteration 100 one tile remains, at (58,19)
+among the processor's register file. The actuator area is not congested: the lag nets are slow because each
+binary lag bit fans out to every level of its 8-way selects. The processor's memories were placed by the placer
+in the only free EBR sites, group 0 of rows 22 and 46 and groups 9 to 11 of row 46, 35 to 50 columns from the core
+at about (55, 22), so the fetch loop crosses that distance twice. runs/pnr-route-9858765-seed1.png is seed 1.
+
+Next: decode each branch's lags one-hot in their branch registers (one AND-OR level per select bit), and fix the
+processor's memories to EBR row 22 groups 5 to 7 under the core, with the x buffer around them and the array's
+result memory in row 46 between the solver's multipliers.
