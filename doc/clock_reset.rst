@@ -219,6 +219,11 @@ cannot go into the pad's input register, because the pad also feeds the PLL and 
 there (tried on a small design with ref_clk on B29), so flow/floorplan.py fixes it in the free tile nearest the
 pad, as it does the first MISO synchronizer flop.
 
+Each link keeps a copy of the counter beside its own logic. A copy stays at 0 until it is told to advance and
+then counts modulo 3, and the advance flag it takes is registered next to it from frame_aligned or the
+reference rise one cycle ahead. The copies therefore equal the counter in every cycle, which the top-level
+testbench asserts, and the only path from the clock block to a link is the one into that flag.
+
 Clock crossings
 ---------------
 

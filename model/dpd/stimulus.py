@@ -41,19 +41,24 @@ def qam_symbols(rng, count, bits):
     return (rng.choice(levels, count) + 1j * rng.choice(levels, count)) / scale
 
 
+
+def resource_block_symbols(rng, count):
+    """QAM symbols for count subcarriers, the modulation (QPSK, 16QAM or 64QAM) drawn per block of 12."""
+    bits = np.repeat(rng.choice([2, 4, 6], -(-count // 12)), 12)[:count]
+    data = np.empty(count, complex)
+    for b in (2, 4, 6):
+        sel = bits == b
+        data[sel] = qam_symbols(rng, int(sel.sum()), b)
+    return data
+
 def ofdm_base(rng, n_base):
     """CP-OFDM at 30.72 Msps, modulation drawn per resource block and symbol."""
     bins = np.concatenate([np.arange(-SUBCARRIERS // 2, 0), np.arange(1, SUBCARRIERS // 2 + 1)]) % FFT_SIZE
-    blocks = SUBCARRIERS // 12
     pieces = []
     total = 0
     symbol = 0
     while total < n_base:
-        bits = np.repeat(rng.choice([2, 4, 6], blocks), 12)
-        data = np.empty(SUBCARRIERS, complex)
-        for b in (2, 4, 6):
-            sel = bits == b
-            data[sel] = qam_symbols(rng, int(sel.sum()), b)
+        data = resource_block_symbols(rng, SUBCARRIERS)
         grid = np.zeros(FFT_SIZE, complex)
         grid[bins] = data
         body = np.fft.ifft(grid)
@@ -124,3 +129,37 @@ def two_antennas(n_samples, rms_dbfs=-12.0, seed=0, **options):
     """Independent streams for antennas 0 and 1, seeded from seed."""
     seeds = np.random.SeedSequence(seed).spawn(2)
     return tuple(ofdm(n_samples, rms_dbfs, s, **options) for s in seeds)
+
+
+def periodic_ofdm(n_samples, rms_dbfs=-12.0, seed=0, papr_db=8.0, passes=4):
+    """A block of n_samples (I, Q) words that stays inside the 18 MHz channel when it is played in a loop.
+
+    The block is one OFDM symbol of n_samples points with no cyclic prefix, so every subcarrier makes whole cycles
+    in the block (15 kHz apart for 6,144 samples at 92.16 Msps). The crest factor is reduced as in ofdm, with the
+    channel filter replaced by keeping only the occupied subcarriers, which leaves the block periodic.
+    """
+    rng = np.random.default_rng(seed)
+    half = int(round(SUBCARRIERS * 15e3 / 2 * n_samples / SAMPLE_RATE))
+    bins = np.concatenate([np.arange(-half, 0), np.arange(1, half + 1)]) % n_samples
+    grid = np.zeros(n_samples, complex)
+    grid[bins] = resource_block_symbols(rng, bins.size)
+    x = np.fft.ifft(grid)
+
+    for _ in range(passes if papr_db is not None else 0):
+        limit = np.sqrt(np.mean(np.abs(x) ** 2)) * 10 ** (papr_db / 20)
+        magnitude = np.abs(x)
+        over = magnitude > limit
+        x[over] *= limit / magnitude[over]
+        spectrum = np.fft.fft(x)
+        kept = np.zeros(n_samples, complex)
+        kept[bins] = spectrum[bins]
+        x = np.fft.ifft(kept)
+
+    x *= 10 ** (rms_dbfs / 20) / np.sqrt(np.mean(np.abs(x) ** 2))
+    return quantize(x)
+
+
+def periodic_two_antennas(n_samples, rms_dbfs=-12.0, seed=0, **options):
+    """Independent periodic blocks for antennas 0 and 1, seeded from seed."""
+    seeds = np.random.SeedSequence(seed).spawn(2)
+    return tuple(periodic_ofdm(n_samples, rms_dbfs, s, **options) for s in seeds)

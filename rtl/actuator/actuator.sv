@@ -204,8 +204,6 @@ module actuator (
   end
 
   for (genvar b = 0; b < BRANCHES; b++) begin : branch
-    logic [2:0]  signal_lag_here;
-    logic [2:0]  envelope_lag_here;
     logic [31:0] tap;
     logic [31:0] tap_ahead;
     logic        tap_ahead_marked;
@@ -230,11 +228,21 @@ module actuator (
         index_marked_ahead[k] = marked_here[INDEX_DELAY - 1 + k];
       end
 
-    // Each branch keeps its own lags, so a lag bit from the configuration crossing has one load here and the
-    // select nets stay inside the branch. A lag change takes effect one sample later.
-    always_ff @(posedge clk) begin
-      signal_lag_here   <= signal_lag[b];
-      envelope_lag_here <= envelope_lag[b];
+    // Each branch keeps its own lags, so the select nets stay inside the branch, and keeps them in several
+    // copies, each selecting one slice of the tap or the index. On the routed die a single copy fanned out to
+    // every select LUT of its branch and ran up to 10.2 ns of routing to them. The copies are registered in
+    // blocks of their own with keep, because yosys merges equal flops of one block. A lag change takes effect
+    // one sample later.
+    for (genvar slice = 0; slice < 4; slice++) begin : signal_copy
+      logic [2:0] lag;
+
+      (* keep *) always_ff @(posedge clk) lag <= signal_lag[b];
+    end
+
+    for (genvar slice = 0; slice < 2; slice++) begin : envelope_copy
+      logic [2:0] lag;
+
+      (* keep *) always_ff @(posedge clk) lag <= envelope_lag[b];
     end
 
     // The tap is selected one cycle ahead, from the line one position earlier, and registered in the branch with
@@ -243,12 +251,16 @@ module actuator (
     // it equals the mark that the same position of the line has in the next cycle. The tap follows a signal lag
     // change one sample later than the envelope lag, two samples after the lag arrives.
     always_ff @(posedge clk) begin
-      tap_ahead        <= tap_candidate_ahead[signal_lag_here];
-      tap_ahead_marked <= tap_marked_ahead[signal_lag_here] && !local_rst;
+      tap_ahead[7:0]   <= tap_candidate_ahead[signal_copy[0].lag][7:0];
+      tap_ahead[15:8]  <= tap_candidate_ahead[signal_copy[1].lag][15:8];
+      tap_ahead[23:16] <= tap_candidate_ahead[signal_copy[2].lag][23:16];
+      tap_ahead[31:24] <= tap_candidate_ahead[signal_copy[3].lag][31:24];
+      tap_ahead_marked <= tap_marked_ahead[signal_copy[0].lag] && !local_rst;
     end
 
     assign tap          = tap_ahead_marked ? tap_ahead : '0;
-    assign index_select = index_marked_ahead[envelope_lag_here] ? index_ahead[envelope_lag_here] : '0;
+    assign index_select = index_marked_ahead[envelope_copy[0].lag]
+                          ? {index_ahead[envelope_copy[1].lag][8:5], index_ahead[envelope_copy[0].lag][4:0]} : '0;
     assign write_here   = write_enable && write_branch == 3'(b);
 
     actuator_branch #(.PASS_THROUGH(b == 0)) lane (

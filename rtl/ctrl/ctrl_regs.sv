@@ -213,11 +213,16 @@ module ctrl_regs (
       end
     end
 
+  // CONTROL write strobe, for the register block and obs_sel
+  logic control_write;
+
+  assign control_write = local_access && bus_write && address_valid && bus_addr[23:2] == 22'h000002;
+
   // obs_sel is a copy of obs_select, written by the same access, in the output register of its pad's IOLOGIC.
   // It is that primitive rather than an inferred flop, because synthesis merges an inferred copy with obs_select,
   // and the merged flop, which also drives the logic, cannot go into the IOLOGIC.
   OFS1P3DX #(.GSR("DISABLED")) obs_sel_register (
-    .CD(rst), .SP(local_access && bus_write && address_valid && bus_addr[23:2] == 22'h000002),
+    .CD(rst), .SP(control_write),
     .D(bus_wdata[3]), .SCLK(clk), .Q(obs_sel)
   );
 
@@ -257,14 +262,14 @@ module ctrl_regs (
       // Reads are fetched ahead by the host port, so only writes report an unmapped address.
       if (local_access && bus_write && !address_valid)
         alarm_local[AlarmBusError] <= 1'b1;
+      if (control_write) begin
+        pa_request    <= bus_wdata[1:0];
+        adapt_enable  <= bus_wdata[2];
+        obs_select    <= bus_wdata[3];
+        dac_train_bit <= bus_wdata[4];
+      end
       if (local_access && bus_write && address_valid) begin
         case (bus_addr[23:2])
-          22'h000002: begin
-            pa_request   <= bus_wdata[1:0];
-            adapt_enable <= bus_wdata[2];
-            obs_select   <= bus_wdata[3];
-            dac_train_bit <= bus_wdata[4];
-          end
           22'h000004: begin
             soft_reset[1:0] <= bus_wdata[1:0];
             soft_reset[5:3] <= bus_wdata[5:3];

@@ -261,9 +261,11 @@
 
   // Pins out of reset with traffic running; the firmware does the rest of the bring-up
   task automatic start_firmware(output bit ok);
+    string traffic;
     pa[0] = tb_pa_create(pa_model[0], longint'(seed) * 2);
     pa[1] = tb_pa_create(pa_model[1], longint'(seed) * 2 + 1);
     load_vectors();
+    if ($value$plusargs("traffic=%s", traffic)) load_traffic(traffic);
     apply_corruptions();
     start_traffic(TRAFFIC);
     rst_n = 1'b0;

@@ -59,6 +59,16 @@
     end
   endtask
 
+  // Replaces the traffic block of both antennas with stim_NAME_k.hex (plusarg traffic=NAME)
+  task automatic load_traffic(input string name);
+    logic [35:0] words [$];
+    for (int antenna = 0; antenna < 2; antenna++) begin
+      read_hex($sformatf("%s/stim_%s_%0d.hex", vector_dir, name, antenna), words);
+      foreach (words[w]) stim[TRAFFIC][antenna][w] = words[w][31:0];
+      stim_length = words.size();
+    end
+  endtask
+
   // Plays one stimulus level in a loop on both antennas
   task automatic start_traffic_words(input int antenna, input int length);
     for (int k = 0; k < length; k++) bb.loop_words[antenna][k] = stim[stim_level][antenna][k];

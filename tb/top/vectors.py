@@ -71,6 +71,13 @@ def main(argv=None):
         for antenna, x in enumerate(pair):
             write_hex(folder / f"stim_{name}_{antenna}.hex", pack(x, 16), 32)
 
+    # traffic for the closed loops: band limited when played in a loop, with no burst. Its length is an odd
+    # number of 512-sample meter blocks, so each bank of the interleaved check sees every sample of the block
+    # in turn. A block of whole 1,024-sample pairs (6,144) gives each bank the same half of the block every time.
+    periodic_samples = args.samples // 1024 * 1024 + 512
+    for antenna, x in enumerate(stimulus.periodic_two_antennas(periodic_samples, -12.0, seed=args.seed * 10 + 3)):
+        write_hex(folder / f"stim_periodic_{antenna}.hex", pack(x, 16), 32)
+
     # layouts, lag register words: antenna 0 keeps the reset layout
     layouts = [layout_for(antenna, rng) for antenna in range(2)]
     for antenna, layout in enumerate(layouts):

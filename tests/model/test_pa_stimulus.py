@@ -72,6 +72,16 @@ def test_occupied_band_flat():
     assert 10 * np.log10(edge / np.mean(slices)) < -60
 
 
+@pytest.mark.parametrize("samples", [6144, 6656])
+def test_periodic_stimulus_stays_in_channel_when_looped(samples):
+    first, second = stimulus.periodic_two_antennas(samples, -12.0, 13)
+    assert first.dtype == np.int16 and first.shape == (samples, 2)
+    assert np.array_equal(first, stimulus.periodic_two_antennas(samples, -12.0, 13)[0])
+    assert not np.array_equal(first, second)
+    assert rms_dbfs(first) == pytest.approx(-12.0, abs=0.05)
+    assert acpr.acpr(np.tile(first, (8, 1))).worst < -85
+
+
 def test_tdd_gaps():
     on, off = 3000, 4500
     words = stimulus.ofdm(30000, -12.0, 1, tdd=(on, off), tdd_phase=1000)
