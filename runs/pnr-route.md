@@ -408,3 +408,87 @@ at about (55, 22), so the fetch loop crosses that distance twice. runs/pnr-route
 Next: decode each branch's lags one-hot in their branch registers (one AND-OR level per select bit), and fix the
 processor's memories to EBR row 22 groups 5 to 7 under the core, with the x buffer around them and the array's
 result memory in row 46 between the solver's multipliers.
+
+## One-hot lag selects again, processor memories under the core (stopped)
+
+The first try at the lag nets decoded each branch's lags into registered one-hot selects (one AND-OR level per
+select bit), together with the new sites of the processor's memories below. It was synthesized from the working
+tree and never committed. router2 fell to 2,380 to 3,340 overused wires at iteration 20 and then rose on every
+run (4,838 to 5,525 at iterations 26 to 30), as with the one-hot selects of runs/pnr-a839cdc.md, and all five
+runs were stopped. This time the congestion was mapped: at iteration 24 of seed 1, 626 of the cells in the 60
+hottest tiles were the actuators' (379 of antenna 1, 247 of antenna 0), the hottest tiles lay in the actuator
+boxes (x 28 to 57, y 42 to 53), and the select flops were among the nets with the most pins there. The run below
+has the same floorplan and routes, so the one-hot selects, not the memory sites, tipped router2 over.
+
+## Lag copies per slice, processor memories under the core (6ec383b)
+
+- Each actuator branch keeps its signal lag in four copies, each selecting one byte of the tap, and its envelope
+  lag in two, each selecting part of the index. The selects stay binary. Each copy is registered in a generate
+  block of its own with keep, because yosys merged the copies of one always block into one flop.
+- The processor's instruction and data memories are fixed to EBR row 22 groups 5 to 7, under the core. The
+  capture's x buffer takes groups 0 to 4 and 8 to 10 of that row, and the array's result memory groups 10 and
+  11 of row 46, between the solver's multipliers.
+- CONTROL's write strobe is one named signal for the register block and obs_sel's IOLOGIC register.
+
+The tree maps to 46,977 TRELLIS_COMB (56 %), 34,547 TRELLIS_FF (41 %), 132 DP16KD and 148 MULT18X18D.
+`CONGESTION=1 flow/pnr.sh 1..4` and the grade-7 seed, side by side. All five runs routed, and none reports a hold
+violation:
+
+| Seed | overused wires at iteration 1 / 5 / 10 / 20 / 30 | end |
+|---|---|---|
+| 1 | 64,472 / 8,635 / 2,226 / 353 / 105 | routed at iteration 66 |
+| 2 | 65,069 / 9,053 / 2,415 / 415 / 122 | routed at iteration 103 |
+| 3 | 65,258 / 8,877 / 2,152 / 314 / 79 | routed at iteration 85 |
+| 4 | 65,038 / 8,779 / 2,095 / 349 / 102 | routed at iteration 80 |
+| grade 7 | 65,286 / 9,648 / 2,327 / 408 / 138 | routed at iteration 99 |
+
+| Clock (constraint) | seed 1 | seed 2 | seed 3 | seed 4 | grade 7 |
+|---|---|---|---|---|---|
+| sample_clk (92.16) | 105.69 | 102.35 | 102.15 | 96.97 | **86.23** |
+| adapt_clk (61.44) | 74.69 | 81.47 | 65.10 | 68.51 | 70.79 |
+| ctrl_clk (46.08) | 57.38 | 58.34 | 53.33 | 54.05 | 49.58 |
+| dac_sclk (122.88) | 154.44 | 170.13 | 161.32 | 164.10 | 132.10 |
+| bb_sclk (122.88) | 126.14 | 123.47 | 134.88 | **112.08** | **109.16** |
+| obs_sclk (122.88) | 135.01 | 137.80 | 129.84 | 136.11 | **121.42** |
+
+Seeds 1, 2 and 3 meet every clock; seed 4 misses bb_sclk. flow/crossing_check.py passes on all five runs, and
+`ecppack --compress` packs seed 1. Worst path per clock of seed 1, and the misses (flow/timing_summary.py and the
+logs' critical path reports):
+
+    seed 1  sample_clk  DAC link failure toggle synchronizer -> frame phase LUT, 1.29 ns logic, 8.17 ns routing
+    seed 1  adapt_clk   array read strobe -> y bank 4 read address (row 70), 0.75 ns logic, 12.64 ns routing
+    seed 1  ctrl_clk    instruction memory (62,22) -> register file -> next PC -> pc, 5.90 ns logic, 11.53 ns
+                        routing (17.61 ns on 9858765 seed 4)
+    seed 1  dac_sclk    FIFO underflow -> read word enable, 1.29 ns logic, 5.18 ns routing
+    seed 1  bb_sclk     word alignment loop, 2.30 ns logic, 5.62 ns routing
+    seed 1  obs_sclk    alignment failure flag loop, 2.02 ns logic, 5.39 ns routing
+    seed 4  bb_sclk     lane 4 nibble -> receive buffer write word -> held word, 1.48 ns logic, 7.45 ns routing
+    grade 7 sample_clk  meter running flag -> antenna 1 interleave register, 1.92 ns logic, 9.68 ns routing
+    grade 7 bb_sclk     word alignment loop, 2.33 ns logic, 6.83 ns routing
+    grade 7 obs_sclk    alignment failure flag loop, 2.33 ns logic, 5.90 ns routing
+
+The lag selects no longer show on any run. Utilization per unit on seed 1 against the specification's estimates
+(flow/unit_utilization.py; LUT4 counts logic LUTs and carry halves, distributed RAM apart; cells that synthesis
+named after top-level nets fall under the last row):
+
+| Unit | estimate LUT / RAM / MULT | LUT4 | LUT RAM cells | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|
+| LVDS links (3) | 4,500 / 3 / 0 | 3,830 | 448 | 3,030 | 0 | 0 |
+| Actuators with shadow tables (2) | 12,000 / 32 / 64 | 9,555 | 0 | 6,897 | 32 | 64 |
+| Feedback delay and gain alignment | 4,500 / 4 / 10 | 1,035 | 0 | 1,196 | 4 | 12 |
+| Capture buffers | 1,000 / 64 / 0 | 804 | 0 | 1,147 | 64 | 2 |
+| Covariance and cross-correlation array | 9,000 / 6 / 28 | 8,329 | 224 | 10,005 | 10 | 48 |
+| Damped Cholesky solver and step | 7,000 / 8 / 8 | 11,825 | 392 | 7,919 | 8 | 18 |
+| Table generator | 1,500 / 0 / 2 | 666 | 252 | 470 | 2 | 2 |
+| Control processor, host port, protection | 5,000 / 10 / 0 | 3,185 | 448 | 1,396 | 10 | 0 |
+| Interleaved meter (not in the table) | | 2,892 | 266 | 1,670 | 2 | 2 |
+| Clocks, crossings, other | | 3,116 | 0 | 817 | 0 | 0 |
+| Total | 44,500 / 127 / 112 | 45,237 | 2,030 | 34,547 | 132 | 148 |
+
+runs/pnr-route-6ec383b-seed1.png is seed 1. Colours by unit: solver red, array green, antenna 0 yellow, antenna
+1 blue, meter orange, baseband link purple, observation link magenta, aligner lime, capture buffers pink,
+processor teal, generator brown, control registers maroon, DAC link mint (lower right), top-level cells cyan.
+
+Not checked: the y-bank read address still crosses from the array to EBR row 70 with 9.7 to 10.9 ns of routing
+(adapt_clk met with 0.3 to 3.5 ns to spare); seed 4's bb_sclk miss is in the receive buffer's write path and was
+not worked on; grade 7 misses sample_clk, bb_sclk and obs_sclk.
