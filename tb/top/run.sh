@@ -71,6 +71,20 @@ for folder in "$runs"/*/; do
   python3 tb/top/check_capture.py "$folder" "$vectors" $corrupt > "${folder%/}.check.log" 2>&1
 done
 
+# DAC words dumped with the tables of their active bank: the words must be the bit-exact output of those tables,
+# and a check with a moved table must fail
+for folder in "$runs"/*/; do
+  ls "$folder"dac_*.txt > /dev/null 2>&1 || continue
+  python3 tb/top/check_dac.py "$folder" "$vectors" > "${folder%/}.dac.log" 2>&1
+  if [ "$mode" != negative ]; then
+    if python3 tb/top/check_dac.py "$folder" "$vectors" --corrupt > "${folder%/}.dac-corrupt.txt" 2>&1; then
+      echo "FAIL dac_check_negative: the check passed with a moved table" >> "${folder%/}.dac.log"
+    else
+      echo "PASS dac_check_negative: the check fails with a moved table" >> "${folder%/}.dac.log"
+    fi
+  fi
+done
+
 # closed-loop runs: the model replays every RTL capture and must reach the same state after each slot, and a
 # replay with one expected coefficient moved must fail
 for folder in "$runs"/*/; do

@@ -269,6 +269,37 @@
     monitor_hold = 0;
   endtask
 
+  // DAC words of one antenna over span_us and the tables of its active bank, taken from the table memories, for
+  // tb/top/check_dac.py. It checks the words against the output of those tables on the traffic block, so it also
+  // holds for tables that the firmware made.
+  task automatic dac_dump(input int antenna, input int bank, input real span_us, input string name);
+    real start;
+    int  file;
+    int  words = 0;
+    monitor_hold = 1;
+    monitor_flush();
+    start = $realtime;
+    wait_us(span_us);
+    file = $fopen($sformatf("%s/dac_%s.txt", run_dir, name), "w");
+    $fdisplay(file, "antenna %0d bank %0d", antenna, bank);
+    for (int branch = 0; branch < 8; branch++) begin
+      $fwrite(file, "table %0d", branch);
+      for (int index = 0; index < 512; index++) $fwrite(file, " %h", table_entry(antenna, branch, 512 * bank + index));
+      $fwrite(file, "\n");
+    end
+    $fwrite(file, "dac");
+    foreach (dac.received[antenna][i])
+      if (dac.received_ps[antenna][i] >= start) begin
+        $fwrite(file, " %h", dac.received[antenna][i]);
+        words++;
+      end
+    $fwrite(file, "\n");
+    $fclose(file);
+    loop_note($sformatf("%s: %0d DAC words of antenna %0d and the tables of bank %0d written", name, words, antenna,
+                        bank));
+    monitor_hold = 0;
+  endtask
+
   // start
 
   // Host setup before the processor runs: the aligner setting and FW_CONFIG (event_config, aligner_given unless
@@ -581,6 +612,7 @@
     real mute_ps, drop_ps, back_ps;
     longint accesses;
     logic [31:0] value;
+    logic [1:0] bank, accepted;
     event_start(4'b0000, ok);
     if (!ok) return;
     accesses = host.transactions;
@@ -607,10 +639,9 @@
           ok ? $sformatf("PA enables back %s after the gap with %0d host accesses", ns(back_ps - gap_ps),
                          host.transactions - accesses) : $sformatf("pa_en %b 2 ms after the gap", pa_en));
     wait_us(2.0);
-    dac_window(0, 0, 10.0, "baseband_dac");
-    check(errors == 0 && matched_old > 500, "baseband_dac",
-          $sformatf("antenna 0 after recovery: %0d DAC words equal the pass-through output at %0d samples, %0d differ",
-                    matched_old, base_slots, errors));
+    // antenna 0 has usually stepped before the gap, so the words are checked against its active tables
+    banks(bank, accepted);
+    dac_dump(0, bank[0], 10.0, "baseband_dac");
     wait_event('{CODE_STEP}, 0, 0, 45000.0, found);
     check(found >= 0, "baseband_adaptation", found >= 0 ? $sformatf("antenna 0 went on: %s", event_text(event_words[found]))
           : "no step of antenna 0 after the loss");

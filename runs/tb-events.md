@@ -128,3 +128,24 @@ edge). Runs of `tb/top/run.sh long 1` with this list, one line each; only the re
 Each line's snapshot compare found the one word flipped in its negative check, and each latency check failed
 against 44 samples, as it must. With these, every line of tests/cases/tb_events.list has run on the present
 firmware; feedback_loss and baseband_loss keep their one failing check each (above).
+
+## Baseband loss against the active tables (6ec383b and the check of the DAC words)
+
+The baseband_dac check compared antenna 0's DAC words after the recovery with vector table set 0, but with this
+firmware antenna 0 has stepped before the gap, so it failed. The testbench now writes the DAC words of a 10 µs
+window and the tables of the antenna's active bank, taken from the table memories, and tb/top/check_dac.py checks
+the words against fixed.actuator of those tables on the traffic block. The same check with branch 0's gain moved
+by 64 in every entry must fail (dac_check_negative).
+
+`TB_JOBS=1 TB_BUILD=build/tb-events TB_LIST=tests/cases/tb_events.list tb/top/run.sh long 1
+adapt_event_baseband_loss` on the RTL of 6ec383b: 16 passed, 0 failed, 908 s of wall time.
+
+    baseband_dac: antenna 0 bank 1, 921 of 921 DAC words in one run of the active tables' output
+    dac_check_negative: the check fails with a moved table (0 of 921 words)
+    baseband_mute: DAC muted 199.381 ns after the gap began
+    baseband_pa_drop: pa_en low 75.954 ns after the gap began
+    baseband_recovery: PA enables back 150530.078 ns after the gap with 0 host accesses
+    adapt_event_baseband_loss_latency_a0: 101 windows of 200 us at 43 samples (464.723 ns), 0 off, 0 without traffic
+
+The check compares the contents of the words with the tables' output, not their latency; the latency lines of
+the same run hold it at 43 samples. feedback_loss keeps its failing check (feedback_idle).
