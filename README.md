@@ -77,7 +77,7 @@ planted faults caught), above the 20-minute aim (see Known issues).
 | Protection within 1 µs, recovery without the host | 500 ns clock gap: DAC muted after 227 ns, pa_en low after 82 ns; slips: mute after 191 to 312 ns, PA enables low after 63 to 178 ns | runs/tb-short.md, slip sweep |
 | Every port has its pin and I/O standard | 53 port bits on banks 1, 3, 4, 6 and 7 | flow/check_pins.py |
 | Planted faults caught by the checks (one in the constraints) | 8 of 8 active rows caught (M01 to M06, M08, M09); M07 is equivalent and stays listed | make test at 2c68834 |
-| Out-of-context units a third above their clocks, grade 8 | meter 155.2 and 158.1 MHz sample clock (123), solver 92.62 to 101.10 MHz (82), aligner 185.4 to 190.4 (123), covariance with modes 129.3 to 140.3 (82), actuator 172.5 to 182 (123), capture 171 to 182; the processor 64.58 to 66.27 (62) | runs/ooc-*-grade8.md, doc/specification.rst |
+| Out-of-context units a third above their clocks, grade 8 | meter 155.2 and 158.1 MHz sample clock (123), solver 92.62 to 101.10 MHz (82), aligner 185.4 to 190.4 (123), covariance with modes 129.3 to 140.3 (82), actuator 169.4 to 180.4 (123, 6ec383b), capture 171 to 182; the processor 64.58 to 66.27 (62) | runs/ooc-*-grade8.md, doc/specification.rst |
 
 ### Open
 
@@ -132,5 +132,5 @@ planted faults caught), above the 20-minute aim (see Known issues).
 - Our ECP5 simulation models start at 0, so a four-state run cannot show an unknown that a real primitive's
   power-up would give; the receive links stay in reset in the four-state run.
 - The four-state, netlist, coverage and long runs were made at 07b888f, before the meter, the slip recovery and
-  the routing changes. The out-of-context figures predate the branch index register, the DAC link's reset tree,
-  the capture's y bank write copy and the frame phase copies, and were not run again.
+  the routing changes. The out-of-context figures, except the actuator's (6ec383b), predate the DAC link's reset
+  tree, the capture's y bank write copy and the frame phase copies, and were not run again.

@@ -25,6 +25,9 @@ ran side by side.
 | actuator | aa5f208 | 1 | 4,893 | 3,828 | 0 | 16 | 32 | 145.8 MHz | 270.3 MHz |
 | actuator | aa5f208 | 2 | 4,893 | 3,828 | 0 | 16 | 32 | 146.6 MHz | 290.7 MHz |
 | actuator | aa5f208 | 3 | 4,893 | 3,828 | 0 | 16 | 32 | 146.5 MHz | 307.8 MHz |
+| actuator | 6ec383b | 1 | 4,971 | 3,386 | 0 | 16 | 32 | 179.6 MHz | 130.5 MHz |
+| actuator | 6ec383b | 2 | 4,971 | 3,386 | 0 | 16 | 32 | 180.4 MHz | 135.9 MHz |
+| actuator | 6ec383b | 3 | 4,971 | 3,386 | 0 | 16 | 32 | 169.4 MHz | 125.6 MHz |
 | table generator | 39318e7 | 1 | 750 | 376 | 36 | 2 | 2 | 152.1 MHz | |
 | table generator | 39318e7 | 2 | 750 | 376 | 36 | 2 | 2 | 144.0 MHz | |
 | table generator | 39318e7 | 3 | 750 | 376 | 36 | 2 | 2 | 150.0 MHz | |
@@ -37,6 +40,10 @@ Against the estimates, one actuator uses 4,893 of its 6,000 LUTs and exactly its
 holds the psi ROM in 2 EBR, where the estimate has none. The covariance array keeps its own
 copy of the same 512 x 72 ROM, so sharing one copy would bring the generator back to zero
 EBR. That needs a read port between the two blocks and was not done here.
+
+The 6ec383b rows are `tb/actuator/ooc.sh actuator 1 2 3` on the tree with the tap and index selected one cycle
+ahead and the lags kept in slice copies, which synthesizes to 2,821 LUT4 and 936 CCU2C. Both clocks pass on every
+seed, the sample clock at 169.4 to 180.4 MHz against 123.
 
 ## Critical paths
 
