@@ -45,9 +45,9 @@ Full-size runs, outside CI:
 ## Status
 
 Figures below name the commit or run record they come from. Runs of the whole top are recorded in
-runs/pnr-*.md. CI (`make test` from a clean clone with an empty HOME) passed at 9a59084 in 24 min 50 s with a
-closed-loop simulation and a testbench alongside (183 top-level checks, 219 model tests, tb/regs 29, 8 of 8
-planted faults caught), above the 20-minute aim (see Known issues).
+runs/pnr-*.md. CI (`make test` from a clean clone with an empty HOME) passed at 337f062 in 28 min 7 s with a
+closed-loop simulation alongside (183 top-level checks, 219 model tests, tb/regs 29, 8 of 8 planted faults
+caught), above the 20-minute aim (see Known issues). After 337f062 only records and documents changed.
 
 ### Met
 
