@@ -58,7 +58,8 @@ caught), above the 20-minute aim (see Known issues). After 337f062 only records 
 | Interleaved meter in RTL, bit-exact | 28 of 28: every case equal to the model's sums per bank and bin, each run stopping at the 2^18-th counted pair, two four-state runs, six planted faults caught | tb/meter in CI at 2c68834 |
 | Firmware runs the interleaved check, decisions equal the model's on the RTL core | 118 of 118 (66 cases with the pair check, 46 interleaved, 6 runs that must fail) | tb/fw in CI at 2c68834 |
 | One complete update at the pins, firmware on the RTL processor, bit-exact | with the host's aligner setting (FW_CONFIG.aligner_given) the first slot captures, accumulates, solves, generates and swaps; 160 coefficients and all 16 tables equal the model replaying the RTL captures, the tables also over the host port; the slot took 14.5 ms. The host releases the processor 300 µs late, after the DAC link's start-up training, and the firmware asks for training itself | tb/top adapt in CI, runs/tb-adapt.md (c2a7742) |
-| Ten closed-loop iterations per antenna at the pins, three PA models | met for bit-exactness: two runs (PA models 0 and 1 on antennas 0 and 1, then 2 and 0), 22 slots each with ten update iterations per antenna; after every slot the coefficients, banks, flags and all 16 tables equal the model replaying that slot's RTL captures (27 of 27 and 23 of 23 per run, the replay's planted mismatch caught). Slots: estimate 6.3 ms, step 14.0 to 14.1 ms, check 13.0 ms. Of the 20 steps, 3 were accepted and 17 rolled back (see Open for the ACPR) | runs/tb-adapt.md (5aeb3a0) |
+| Ten closed-loop iterations per antenna at the pins, three PA models | met for bit-exactness: two runs (PA models 0 and 1 on antennas 0 and 1, then 2 and 0), 22 slots each with ten update iterations per antenna; after every slot the coefficients, banks, flags and all 16 tables equal the model replaying that slot's RTL captures (27 of 27 and 23 of 23 per run, the replay's planted mismatch caught). Slots: estimate 6.3 ms, step 14.0 to 14.1 ms, check 13.0 ms. Of the 20 steps, 3 were accepted and 17 rolled back, because the traffic block locked the meter's interleave (runs/model-pin-stimulus.md) | runs/tb-adapt.md (5aeb3a0) |
+| ACPR at the PA output improves at the pins (band-limited periodic traffic) | ten slots per run (four steps per antenna), PA models 0 and 1, then 2 and 0: every check accepted, bit-exact after every slot (54 passed); worse-side ACPR −37.6 → −68.9 dBc (PA 0), −35.8 → −53.3 (PA 1), −34.7 → −53.9 (PA 2), −37.8 → −65.8 (PA 0), within 0.6 dB of the model per slot down to −60 dBc and up to 6 dB short of it below −65 dBc. The 22-slot lines on this block were not run | runs/tb-adapt.md (6ec383b), runs/model-pin-stimulus.md |
 | Whole top with every unit meets every clock on grade 8, four seeds route | met on 6ec383b: all four seeds route (router2 at iterations 66 to 103), seeds 1 (the committed seed), 2 and 3 meet every clock with no hold violation (seed 1: sample_clk 105.69, adapt_clk 74.69, ctrl_clk 57.38, dac_sclk 154.44, bb_sclk 126.14, obs_sclk 135.01 MHz); seed 4 meets every clock but bb_sclk, 112.08 MHz; the bitstream of seed 1 packs. Utilization per unit against the estimates in the record | runs/pnr-route.md (6ec383b) |
 | Crossings bounded in routed delays | the check passes on all four seeds and the grade-7 seed of 6ec383b, including the T4 strobe, reference, MISO, reset and IOLOGIC rows | runs/pnr-route.md (6ec383b) |
 | Closed-loop events at the pins, 11 of 12 lines | rank flag 12/0, rollback 16/0, TDD configuration 0 13/0, adaptation reset in the capture 14/0, accumulation 15/0, solve 14/0, generator 14/0, check 15/0 and swap 14/0 stages, the latency line 8/0 (43 samples, 464.723 ns, in all 273 windows of 200 µs over three slots and two table swaps), baseband loss 16/0 (DAC muted after 199 ns, PA enable low after 76 ns, back after 150.5 µs without the host, then 921 DAC words equal the output of the active tables) | runs/tb-events.md (39a77d9, e2f9957, 164ef61, 30788ae, 6ec383b) |
@@ -87,6 +88,7 @@ caught), above the 20-minute aim (see Known issues). After 337f062 only records 
 | Every slot fits 20 ms (F2) | computed: worst 17.6 ms for a step slot and 12.7 ms for an estimate slot under TDD configuration 0 with 40 unknowns, from the RTL cycle counts and the firmware schedule, and no slot of the model's TDD sweep over 16.9 ms. At the pins with this firmware: step slots of 17.2 and 14.0 ms under TDD configuration 0, a check slot with its rollback of 13.1 ms, the CI step slot 14.5 ms; a check slot under TDD has not run at the pins. The pair check, when selected, takes 20.6 ms under TDD | runs/model-slot-schedule.md, runs/tb-events.md |
 | Slip of six eclk (24.4 ns) | taken modulo a frame it falls inside the release window, so the link comes back without the alarm and the DAC output one frame off, at all 22 arrival points; 110 failing checks stay listed in the sweep | doc/design_review.rst F3, tests/cases/tb_slip.list |
 | Closed-loop events at the pins, every line | feedback loss 18/1 stays a listed miss: an array run started before the loss runs on to its end (feedback_idle) | runs/tb-events.md (39a77d9) |
+| Ten iterations per antenna at the pins with the ACPR shown | the 22-slot lines now play the periodic block but were not run (about 6 hours each); the ten-slot runs above show four steps per antenna | runs/tb-adapt.md |
 
 ### Known issues
 

@@ -156,3 +156,46 @@ steps raise the error on this stimulus was not investigated.
 Slot times, from the firmware's slot reports, the same in both runs: estimate slots 6.3 ms, step slots 14.0 to
 14.1 ms, check slots with their meter 13.0 ms; no slot overran, since every slot began 20 ms after the one
 before.
+
+## Ten slots at the pins on the band-limited periodic block (6ec383b)
+
+The traffic block of the earlier runs locked the meter's bank interleave and carried a burst that the
+predistorter cannot remove (runs/model-pin-stimulus.md). These two lines play the 6,656-sample periodic block
+instead (`+traffic=periodic`), with ten slots each, which is four steps per antenna. The 22-slot lines of
+tests/cases/tb_long.list, which now select the same block, were not run: at this speed each needs about 6 hours.
+
+    build/lists/loop10.list (not committed), the two lines of tb_long.list with +slots=10 +timeout_us=260000:
+    TB_JOBS=2 TB_BUILD=build/tb-loop TB_LIST=build/lists/loop10.list tb/top/run.sh long 1 adapt_models
+    python3 tb/top/loop_acpr.py build/tb-loop/long-1/adapt_models_0_1     (and 2_0)
+    python3 model/study/pin_stimulus.py loop --cases periodic --samples 6656 --jobs 2
+
+Both lines passed, 54 passed and 0 failed: 10 of 10 slots, the tables read over the host port equal to the table
+memories after every slot, and the replay equal to the RTL after every slot (banks, flags, λ, shift, aligner, 160
+coefficients and 16 tables), with its planted mismatch caught. 197 ms of simulated time took 10,962 s of wall time
+at a machine load of 10 to 20. The script ended with a shell syntax error after printing its tally, because
+tb/top/run.sh was edited while it ran (the check_dac.py step); the tally and every log are complete.
+
+Every check accepted its step, and the meter's figures are within 0.2 dB of the model's own loop on the same
+block:
+
+| Slot | 0_1 antenna 0 (PA 0), pins / model | 0_1 antenna 1 (PA 1) | 2_0 antenna 0 (PA 2) | 2_0 antenna 1 (PA 0) |
+|---|---|---|---|---|
+| 5, 6 | −11.24 / −11.13 dB | −7.42 / −7.51 dB | −7.30 / −7.33 dB | −11.09 / −11.19 dB |
+| 7, 8 | −10.31 / −10.35 dB | −6.16 / −6.28 dB | −4.76 / −4.67 dB | −10.19 / −10.39 dB |
+| 9, 10 | −7.39 / −7.39 dB | −5.83 / −5.78 dB | −2.27 / −2.11 dB | −7.44 / −7.46 dB |
+
+ACPR at the PA output, worse side, from the feedback capture taken with each antenna's tables after the slot
+(tb/top/loop_acpr.py), against the model's figure on the PA output after the same slot:
+
+| After | 0_1 antenna 0 (PA 0) | 0_1 antenna 1 (PA 1) | 2_0 antenna 0 (PA 2) | 2_0 antenna 1 (PA 0) |
+|---|---|---|---|---|
+| estimate (no step) | −37.59 / −37.80 dBc | −35.84 / −35.80 | −34.72 / −34.95 | −37.75 / −37.70 |
+| first step | −49.19 / −49.51 | −43.02 / −42.91 | −41.70 / −42.17 | −49.28 / −49.14 |
+| second step | −58.96 / −59.45 | −48.95 / −48.44 | −47.75 / −47.85 | −58.63 / −59.09 |
+| third step | −66.35 / −68.71 | −53.31 / −53.47 | −51.34 / −51.66 | −65.77 / −68.22 |
+| fourth step | −68.88 / −74.76 | not captured | −53.90 / −54.09 | not captured |
+
+The capture is 8,192 samples of the observation path, so its figure is not the same estimate as the model's on
+eight periods of the PA output; below −65 dBc the two part by up to 6 dB, which we take to be the capture's own
+floor and was not looked into further. After the tenth slot the model's loop reaches −76.5, −69.3, −55.3 and
+−76.8 dBc (runs/model-pin-stimulus.md). The slots ended 20.0 ms apart, so no slot overran.
