@@ -41,7 +41,6 @@ def qam_symbols(rng, count, bits):
     return (rng.choice(levels, count) + 1j * rng.choice(levels, count)) / scale
 
 
-
 def resource_block_symbols(rng, count):
     """QAM symbols for count subcarriers, the modulation (QPSK, 16QAM or 64QAM) drawn per block of 12."""
     bits = np.repeat(rng.choice([2, 4, 6], -(-count // 12)), 12)[:count]
@@ -50,6 +49,7 @@ def resource_block_symbols(rng, count):
         sel = bits == b
         data[sel] = qam_symbols(rng, int(sel.sum()), b)
     return data
+
 
 def ofdm_base(rng, n_base):
     """CP-OFDM at 30.72 Msps, modulation drawn per resource block and symbol."""
@@ -69,15 +69,16 @@ def ofdm_base(rng, n_base):
     return np.concatenate(pieces)[:n_base]
 
 
-def reduce_crest(x, papr_db, passes=4):
-    """Clip the envelope at papr_db above RMS, then restore the spectrum with the channel filter."""
+def reduce_crest(x, papr_db, passes=4, restore=None):
+    """Clip the envelope at papr_db above RMS, then restore the spectrum with restore (the channel filter by
+    default)."""
     for _ in range(passes):
         limit = np.sqrt(np.mean(np.abs(x) ** 2)) * 10 ** (papr_db / 20)
         magnitude = np.abs(x)
         over = magnitude > limit
         x = x.copy()
         x[over] *= limit / magnitude[over]
-        x = filter_same(x, CHANNEL_FILTER)
+        x = filter_same(x, CHANNEL_FILTER) if restore is None else restore(x)
     return x
 
 
@@ -127,8 +128,12 @@ def ofdm(n_samples, rms_dbfs=-12.0, seed=0, papr_db=8.0, tdd=None, tdd_phase=0):
 
 def two_antennas(n_samples, rms_dbfs=-12.0, seed=0, **options):
     """Independent streams for antennas 0 and 1, seeded from seed."""
+    return antenna_pair(ofdm, n_samples, rms_dbfs, seed, options)
+
+
+def antenna_pair(make, n_samples, rms_dbfs, seed, options):
     seeds = np.random.SeedSequence(seed).spawn(2)
-    return tuple(ofdm(n_samples, rms_dbfs, s, **options) for s in seeds)
+    return tuple(make(n_samples, rms_dbfs, s, **options) for s in seeds)
 
 
 def periodic_ofdm(n_samples, rms_dbfs=-12.0, seed=0, papr_db=8.0, passes=4):
@@ -145,15 +150,14 @@ def periodic_ofdm(n_samples, rms_dbfs=-12.0, seed=0, papr_db=8.0, passes=4):
     grid[bins] = resource_block_symbols(rng, bins.size)
     x = np.fft.ifft(grid)
 
-    for _ in range(passes if papr_db is not None else 0):
-        limit = np.sqrt(np.mean(np.abs(x) ** 2)) * 10 ** (papr_db / 20)
-        magnitude = np.abs(x)
-        over = magnitude > limit
-        x[over] *= limit / magnitude[over]
-        spectrum = np.fft.fft(x)
+    def keep_bins(clipped):
+        spectrum = np.fft.fft(clipped)
         kept = np.zeros(n_samples, complex)
         kept[bins] = spectrum[bins]
-        x = np.fft.ifft(kept)
+        return np.fft.ifft(kept)
+
+    if papr_db is not None:
+        x = reduce_crest(x, papr_db, passes, restore=keep_bins)
 
     x *= 10 ** (rms_dbfs / 20) / np.sqrt(np.mean(np.abs(x) ** 2))
     return quantize(x)
@@ -161,5 +165,4 @@ def periodic_ofdm(n_samples, rms_dbfs=-12.0, seed=0, papr_db=8.0, passes=4):
 
 def periodic_two_antennas(n_samples, rms_dbfs=-12.0, seed=0, **options):
     """Independent periodic blocks for antennas 0 and 1, seeded from seed."""
-    seeds = np.random.SeedSequence(seed).spawn(2)
-    return tuple(periodic_ofdm(n_samples, rms_dbfs, s, **options) for s in seeds)
+    return antenna_pair(periodic_ofdm, n_samples, rms_dbfs, seed, options)

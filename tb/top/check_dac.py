@@ -14,15 +14,12 @@ import sys
 
 import numpy as np
 
+from check_capture import read_words
 from check_loop import signed
 from vectors import circular_actuator
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
 from dpd import fixed  # noqa: E402
-
-
-def read_hex(path):
-    return [int(line, 16) for line in path.read_text().split("\n") if line.strip() and not line.startswith("//")]
 
 
 def read_dump(path):
@@ -46,8 +43,8 @@ def read_dump(path):
 
 def check(path, vectors, corrupt):
     antenna, bank, tables, words = read_dump(path)
-    x = np.array([(signed(w >> 16, 16), signed(w, 16)) for w in read_hex(vectors / f"stim_traffic_{antenna}.hex")])
-    layout = tuple((w & 0xF, w >> 4) for w in read_hex(vectors / f"lag_{antenna}.hex"))
+    x = np.array([(signed(w >> 16, 16), signed(w, 16)) for w in read_words(vectors / f"stim_traffic_{antenna}.hex")])
+    layout = tuple((int(w) & 0xF, int(w) >> 4) for w in read_words(vectors / f"lag_{antenna}.hex"))
     if corrupt:
         tables = tables.copy()
         tables[0, :, 0] += 64

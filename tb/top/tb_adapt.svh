@@ -265,7 +265,8 @@
     pa[0] = tb_pa_create(pa_model[0], longint'(seed) * 2);
     pa[1] = tb_pa_create(pa_model[1], longint'(seed) * 2 + 1);
     load_vectors();
-    if ($value$plusargs("traffic=%s", traffic)) load_traffic(traffic);
+    // plusarg traffic=NAME replaces the traffic block with stim_NAME_k.hex
+    if ($value$plusargs("traffic=%s", traffic)) load_stimulus(TRAFFIC, traffic);
     apply_corruptions();
     start_traffic(TRAFFIC);
     rst_n = 1'b0;

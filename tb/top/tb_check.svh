@@ -33,14 +33,20 @@
     $fclose(file);
   endtask
 
-  task automatic load_vectors();
+  // One stimulus level of both antennas from stim_NAME_k.hex
+  task automatic load_stimulus(input int level, input string name);
     logic [35:0] words [$];
     for (int antenna = 0; antenna < 2; antenna++) begin
-      for (int level = 0; level < 3; level++) begin
-        read_hex($sformatf("%s/stim_%s_%0d.hex", vector_dir, LEVEL_NAME[level], antenna), words);
-        foreach (words[w]) stim[level][antenna][w] = words[w][31:0];
-        stim_length = words.size();
-      end
+      read_hex($sformatf("%s/stim_%s_%0d.hex", vector_dir, name, antenna), words);
+      foreach (words[w]) stim[level][antenna][w] = words[w][31:0];
+      stim_length = words.size();
+    end
+  endtask
+
+  task automatic load_vectors();
+    logic [35:0] words [$];
+    for (int level = 0; level < 3; level++) load_stimulus(level, LEVEL_NAME[level]);
+    for (int antenna = 0; antenna < 2; antenna++) begin
       read_hex($sformatf("%s/lag_%0d.hex", vector_dir, antenna), words);
       foreach (words[w]) lag_words[antenna][w] = words[w][7:0];
       for (int set = 0; set < SETS; set++) begin
@@ -56,16 +62,6 @@
           foreach (words[w]) coefficient_words[antenna][set][w] = words[w];
         end
       end
-    end
-  endtask
-
-  // Replaces the traffic block of both antennas with stim_NAME_k.hex (plusarg traffic=NAME)
-  task automatic load_traffic(input string name);
-    logic [35:0] words [$];
-    for (int antenna = 0; antenna < 2; antenna++) begin
-      read_hex($sformatf("%s/stim_%s_%0d.hex", vector_dir, name, antenna), words);
-      foreach (words[w]) stim[TRAFFIC][antenna][w] = words[w][31:0];
-      stim_length = words.size();
     end
   endtask
 
