@@ -553,8 +553,9 @@ Capture and covariance
      - adapt
      - RW
      - 0
-     - [0] start (W1P), [1] half to read, [2] antenna whose branch lags are used, [5:4] mode: 0 full, 1 power
-       only, 2 correlation (a start with mode 3 is refused)
+     - [0] start (W1P), [1] half to read, [2] antenna whose branch lags are used, [3] abort (W1P): ends a
+       running run without done, and a start in the next 64 adapt_clk cycles is refused, [5:4] mode: 0 full, 1
+       power only, 2 correlation (a start with mode 3 is refused)
    * - 0x000504
      - COV_STATUS
      - adapt

@@ -943,6 +943,10 @@ is split into a 33-bit low part with its carry and a 33-bit high part, so that t
 34 bits long. Accumulators are cleared through their flip-flop reset one cycle before the first term of a pass,
 and between passes the ten sums are drained into the result memory.
 
+COV_CONTROL.abort ends a run at once: busy falls and done does not rise. The reads, tags and drains already in
+the pipeline run out in fewer than 50 cycles, and a start is refused for 64 cycles after the abort, so that the
+next run begins on an empty pipeline. What the result memory holds after an abort is not defined.
+
 .. list-table:: Array cycle count
    :header-rows: 1
 
@@ -1389,8 +1393,8 @@ whose oscillator runs more than 53 % slow would miss the figure for the referenc
 Recovery needs no host access. A receiver that loses alignment raises its training request, the far end sends
 training, the receiver aligns and releases at the same frame phase, and 100 µs after the last condition has
 cleared the DAC unmutes and the PA enables return to the host's request. A lost feedback link does not mute
-anything. The firmware aborts the slot, makes each antenna's last accepted bank active, marks the estimate due
-on both antennas and freezes adaptation. When the observation link is aligned again the freeze ends, and each
+anything. The firmware aborts the slot, a running meter and a running array run, makes each antenna's last
+accepted bank active, marks the estimate due on both antennas and freezes adaptation. When the observation link is aligned again the freeze ends, and each
 antenna estimates its aligner in its own next slot. Each antenna resumes on its own once its estimate is
 accepted, and an antenna whose estimate is refused retries in each of its slots while the other adapts.
 
@@ -1503,9 +1507,9 @@ Firmware sequence
 -----------------
 
 The RV32I core runs the firmware in fw/, which is the C form of model/dpd/firmware.py with the aligner
-estimate of the section Feedback aligner. It is built with riscv64-unknown-elf-gcc for rv32i/ilp32 at -O2,
-freestanding and linked with libgcc, into build/fw/imem.hex and build/fw/dmem.hex (``make firmware``). Code and
-constants take 16,332 of the 16,384 bytes of instruction memory, and .data, .bss and the stack sit in the 4 KB
+estimate of the section Feedback aligner. It is built with riscv64-unknown-elf-gcc for rv32i/ilp32 at -O2
+(bring-up, which runs once after each start, at -Os), freestanding and linked with libgcc, into build/fw/imem.hex and build/fw/dmem.hex (``make firmware``). Code and
+constants take 16,276 of the 16,384 bytes of instruction memory, and .data, .bss and the stack sit in the 4 KB
 data memory. start.S copies .data from instruction memory on every start, so a restart through CPU_CONTROL.run
 begins from the same state as the bitstream. Register addresses and fields are in fw/registers.h only.
 
@@ -1559,10 +1563,11 @@ capture starts when the meter has ended, otherwise with the array run. It is the
 main capture of the slot, so no decision changes. It is dropped at a feedback loss or an adaptation-domain reset.
 A capture always goes to the half that does not hold the capture taken ahead.
 
-A lost feedback link (STATUS.obs_aligned low) is seen in every wait. It aborts the slot and a running meter (so
-that the swap back is not refused), makes the accepted bank active again on both antennas, marks both estimates
-due and freezes adaptation. At the first slot time at which the link is aligned again the freeze ends, and each
-antenna estimates in its own next slot, because two estimates do not fit in one slot. An adaptation-domain reset
+A lost feedback link (STATUS.obs_aligned low) is seen in every wait. It aborts the slot, a running meter (so
+that the swap back is not refused) and a running array run (COV_CONTROL.abort, which a time-out also writes),
+makes the accepted bank active again on both antennas, marks both estimates due and freezes adaptation. At the
+first slot time at which the link is aligned again the freeze ends, and each antenna estimates in its own next
+slot, because two estimates do not fit in one slot. An adaptation-domain reset
 (STATUS bit adapt, or a unit that shows neither busy nor done after a start) aborts the slot at the stage it has
 reached. A slot that overruns delays the next one, and the schedule restarts from the end of the overrun.
 

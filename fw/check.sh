@@ -59,8 +59,8 @@ run "$out/firmware" --seed 5 --slots 150 $drops --pair-check
 run "$out/firmware" --seed 1 --slots 60 --meter-loss 6 --meter-loss 30
 
 # Planted faults, each in a copy of fw/ under build: the level match kept for one deferral too many, meter bins
-# that only one bank saw kept, a meter left running by an aborted slot, a lost carry in the wide addition, and a
-# square's cross products counted four times. Every run must fail.
+# that only one bank saw kept, a meter or an array run left running by an aborted slot, a lost carry in the wide
+# addition, and a square's cross products counted four times. Every run must fail.
 planted() {
   local name=$1 file=$2 from=$3 to=$4
   shift 4
@@ -91,6 +91,8 @@ planted bins decision.c 'if (!m->count\[0\]\[bin\] || !m->count\[1\]\[bin\])' \
   'if (!m->count[0][bin] \&\& !m->count[1][bin])' fw/native/harness.py "$out/mutant-bins/firmware" --seed 1 --slots 200
 planted abort slot.c '    reg_write(REG_METER_CONTROL, METER_ABORT);' '    (void)0;' \
   fw/native/harness.py "$out/mutant-abort/firmware" --seed 1 --slots 60 --meter-loss 6 --meter-loss 30
+planted array-abort slot.c '    reg_write(REG_COV_CONTROL, COV_ABORT);' '    (void)0;' \
+  fw/native/harness.py "$out/mutant-array-abort/firmware" --seed 1 --slots 60 --meter-loss 6 --meter-loss 30
 planted carry wide.c 'carry = (sum < x) | (out < sum);' 'carry = (sum < x);' \
   fw/native/arithmetic.py "$out/mutant-carry/arithmetic"
 planted square wide.c 'factor <<= 1;' 'factor <<= 2;' fw/native/arithmetic.py "$out/mutant-square/arithmetic"

@@ -171,6 +171,7 @@
 #define COV_START              (1u << 0)
 #define COV_HALF_SHIFT         1
 #define COV_ANTENNA_SHIFT      2
+#define COV_ABORT              (1u << 3)
 #define COV_MODE_SHIFT         4
 #define COV_MODE_FULL          0u
 #define COV_MODE_POWER         1u

@@ -29,7 +29,8 @@ static const struct setting unity = {0, 0, GAIN_ONE, 0};
 static struct meter meter;
 static int metering;
 
-void firmware_init(void)
+// runs once after each start, so compiled for size
+__attribute__((optimize("Os"))) void firmware_init(void)
 {
   uint32_t config = reg_read(REG_FW_CONFIG);
   fw.pair_check = (config & FW_CONFIG_PAIR_CHECK) != 0;
@@ -462,13 +463,16 @@ static int run_slot(int antenna)
   return OK;
 }
 
-// A meter left running would keep both banks in the actuator and refuse the swap back to the accepted bank.
+// A meter left running would keep both banks in the actuator and refuse the swap back to the accepted bank. An
+// array run left running would go on reading a capture that the slot no longer uses.
 static void aborted(int antenna, int result)
 {
   discard_prefetch();
   if (metering && result != ABORT_RESET)
     reg_write(REG_METER_CONTROL, METER_ABORT);
   metering = 0;
+  if (result != ABORT_RESET)
+    reg_write(REG_COV_CONTROL, COV_ABORT);
   if (result == ABORT_FEEDBACK) {
     feedback_lost(fw.stage);
     fw.antenna[antenna].outcome = EVENT_FEEDBACK_LOST | ((uint32_t)fw.stage << 8);
@@ -512,6 +516,12 @@ void slot(int antenna)
 
 // feedback link
 
+static __attribute__((noinline)) void status_both(void)
+{
+  for (int a = 0; a < ANTENNAS; a++)
+    status_antenna(a);
+}
+
 void feedback_lost(int stage)
 {
   fw.frozen = 1;
@@ -523,8 +533,7 @@ void feedback_lost(int stage)
     fw.antenna[a].estimate_due = 1;
     restore_accepted(a);
   }
-  for (int a = 0; a < ANTENNAS; a++)
-    status_antenna(a);
+  status_both();
 }
 
 // Both estimates are due since the loss, and each antenna makes its own in its next slot, because two estimates
@@ -534,4 +543,5 @@ void feedback_restored(void)
   fw.frozen = 0;
   watch.feedback = 1;
   status_event(fw.current_slot_antenna, EVENT_FEEDBACK_RESTORED, 0);
+  status_both();
 }

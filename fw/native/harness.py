@@ -332,6 +332,8 @@ class Hardware:
                 self.meter = None
                 self.meter_flags = (1 << 2) | (2 << 4)
         elif address == COV_CONTROL:
+            if value & 8:
+                self.array = None
             if value & 1:
                 self.start_array((value >> 1) & 1, (value >> 2) & 1, (value >> 4) & 3)
         elif 0x700 <= address < 0x720:
@@ -426,6 +428,9 @@ class Hardware:
     def fw_write(self, address, value):
         if FW_GLOBAL + 64 <= address < FW_GLOBAL + 128:
             self.events.append(value)
+            # a slot aborted by a feedback loss must not leave an array run going on a capture it no longer uses
+            if value & 0xFF == 11 and self.array:
+                self.anomaly("array run still going at the feedback-lost event")
         elif address == FW_GLOBAL + 16 and value != len(self.events):
             self.anomaly(f"event count {value} after {len(self.events)} events")
         elif address == FW_GLOBAL + 4 * 1 and value != self.slot_count:

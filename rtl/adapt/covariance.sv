@@ -6,6 +6,8 @@
 // accumulators. Between passes the ten sums are drained into the result memory at index row*5 + lane.
 // The power-only mode runs the last two passes alone, and the correlation mode runs 33 shorter passes of
 // power-type rows, conj(x[n - l]) y[n] for two lags l a pass, with x delayed by 8 * (l / 8) before the taps.
+// An abort ends a run at once, without done. The reads, tags and drains already in the pipeline then run out
+// while a start is refused for ABORT_SETTLE cycles, so that the next run begins on an empty pipeline.
 module covariance #(
   parameter     PSI_FILE     = "rtl/gen/psi_rom.hex",
   parameter int READ_LATENCY = 3,   // must match the capture read port
@@ -20,6 +22,7 @@ module covariance #(
   input  logic            start,
   input  logic            start_half,
   input  logic [1:0]      start_mode = 2'd0,   // full mode where left unconnected
+  input  logic            abort_run = 1'b0,
   output logic            start_ready,
   output logic            busy,
   output logic            busy_half,
@@ -67,6 +70,12 @@ module covariance #(
   // stage of the accumulator inputs, counted from the tap registers
   localparam int ACCUMULATE_STAGE = 9;
 
+  // After an abort, the tags already issued pass the TAG_LATENCY read and front-end stages and the
+  // ACCUMULATE_STAGE tap stages, and a drain they start writes 2 * LANES entries through a three-register write
+  // pipeline: fewer than 50 cycles in all. The unit testbench starts a run in the first cycle the settle time
+  // allows, after aborts at the start, in the middle and at the end of a pass, and checks it bit for bit.
+  localparam int ABORT_SETTLE = 64;
+
   typedef logic [1:0] source_t;
 
   localparam source_t SOURCE_X = 2'd0;
@@ -109,8 +118,9 @@ module covariance #(
   logic [2:0]      gap;
   logic [6:0]      passes_drained;
   logic            drain_finished;
+  logic [6:0]      settle;
 
-  assign start_ready  = ready && !busy && start_mode != MODE_REFUSED;
+  assign start_ready  = ready && !busy && settle == '0 && start_mode != MODE_REFUSED;
   assign correlation  = mode == MODE_CORRELATION;
   assign first_sum    = correlation ? 13'(CORRELATION_FIRST) : 13'(FIRST_SUM);
   assign last_address = correlation ? 13'(CORRELATION_LAST) : 13'h1FFF;
@@ -130,11 +140,18 @@ module covariance #(
       address    <= '0;
       pass       <= '0;
       gap        <= '0;
+      settle     <= '0;
     end else begin
       ready <= 1'b1;
       done  <= 1'b0;
+      if (settle != '0) settle <= settle - 1'b1;
 
-      if (start && start_ready) begin
+      if (abort_run && busy) begin
+        busy    <= 1'b0;
+        reading <= 1'b0;
+        gap     <= '0;
+        settle  <= 7'(ABORT_SETTLE);
+      end else if (start && start_ready) begin
         busy       <= 1'b1;
         busy_half  <= start_half;
         mode       <= start_mode;

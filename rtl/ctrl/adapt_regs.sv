@@ -72,6 +72,7 @@ module adapt_regs (
   output logic [7:0][2:0] covariance_signal_lag,
   output logic [7:0][2:0] covariance_envelope_lag,
   output logic        covariance_start,
+  output logic        covariance_abort,
   output logic [1:0]  covariance_mode,
   output logic        covariance_half,
   input  logic        covariance_start_ready,
@@ -367,6 +368,7 @@ module adapt_regs (
       capture_deadline         <= DefaultDeadline;
       readback_half            <= 1'b0;
       covariance_start         <= 1'b0;
+      covariance_abort         <= 1'b0;
       covariance_half          <= 1'b0;
       covariance_antenna       <= 1'b0;
       capture_read             <= 1'b0;
@@ -391,6 +393,7 @@ module adapt_regs (
       generator_start        <= 1'b0;
       capture_start          <= 1'b0;
       covariance_start       <= 1'b0;
+      covariance_abort       <= 1'b0;
       table_refused_event    <= 1'b0;
       swap_refused_event     <= 1'b0;
       readback_refused_event <= 1'b0;
@@ -540,6 +543,7 @@ module adapt_regs (
                   covariance_half    <= bus_wdata[1];
                   covariance_antenna <= bus_wdata[2];
                   covariance_mode    <= bus_wdata[5:4];
+                  covariance_abort   <= bus_wdata[3];
                   // The array's ready depends on the mode, so it is taken in the next cycle, from the new one.
                   covariance_request <= bus_wdata[0];
                 end

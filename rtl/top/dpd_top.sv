@@ -259,7 +259,7 @@ module dpd_top (
   logic [35:0] array_y;
 
   logic [7:0][2:0] covariance_signal_lag, covariance_envelope_lag;
-  logic        covariance_start, covariance_half, covariance_start_ready;
+  logic        covariance_start, covariance_abort, covariance_half, covariance_start_ready;
   logic [1:0]  covariance_mode;
   logic        covariance_busy, covariance_busy_half, covariance_done;
   logic [31:0] covariance_cycles;
@@ -327,6 +327,7 @@ module dpd_top (
     .clk(adapt_clk), .rst(array_rst),
     .signal_lag(covariance_signal_lag), .envelope_lag(covariance_envelope_lag),
     .start(covariance_start), .start_half(covariance_half), .start_mode(covariance_mode),
+    .abort_run(covariance_abort),
     .start_ready(covariance_start_ready),
     .busy(covariance_busy), .busy_half(covariance_busy_half), .done(covariance_done),
     .run_cycles(covariance_cycles),
@@ -468,7 +469,7 @@ module dpd_top (
     .capture_read, .capture_read_ready, .capture_read_stream, .capture_read_half, .capture_read_address,
     .capture_read_valid, .capture_read_data,
     .covariance_signal_lag, .covariance_envelope_lag,
-    .covariance_start, .covariance_mode, .covariance_half, .covariance_start_ready,
+    .covariance_start, .covariance_abort, .covariance_mode, .covariance_half, .covariance_start_ready,
     .covariance_busy, .covariance_busy_half, .covariance_done, .covariance_cycles,
     .result_read(host_result_read), .result_read_ready, .result_address(host_result_address), .result_valid,
     .result_re, .result_im,

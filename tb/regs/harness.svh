@@ -26,7 +26,7 @@
   logic [23:0] capture_deadline, meter_deadline;
   logic [12:0] capture_read_address;
   logic [7:0][2:0] covariance_signal_lag, covariance_envelope_lag, solver_signal_lag;
-  logic        covariance_start, covariance_half, result_read;
+  logic        covariance_start, covariance_abort, covariance_half, result_read;
   logic [1:0]  covariance_mode;
   logic [9:0]  result_address;
   logic        solver_start, solver_antenna, solver_active_bank;
@@ -61,7 +61,7 @@
     .capture_read, .capture_read_ready(1'b1), .capture_read_stream, .capture_read_half, .capture_read_address,
     .capture_read_valid(1'b0), .capture_read_data(36'd0),
     .covariance_signal_lag, .covariance_envelope_lag,
-    .covariance_start, .covariance_mode, .covariance_half, .covariance_start_ready(1'b1),
+    .covariance_start, .covariance_abort, .covariance_mode, .covariance_half, .covariance_start_ready(1'b1),
     .covariance_busy(1'b0), .covariance_busy_half(1'b0), .covariance_done(1'b0), .covariance_cycles(32'd0),
     .result_read, .result_read_ready(1'b1), .result_address, .result_valid(1'b0),
     .result_re(66'd0), .result_im(66'd0),
