@@ -554,7 +554,8 @@ Capture and covariance
      - RW
      - 0
      - [0] start (W1P), [1] half to read, [2] antenna whose branch lags are used, [3] abort (W1P): ends a
-       running run without done, and a start in the next 64 adapt_clk cycles is refused, [5:4] mode: 0 full, 1
+       running run without done, and a start in the next 64 adapt_clk cycles is refused (an abort while no
+       run is running does nothing), [5:4] mode: 0 full, 1
        power only, 2 correlation (a start with mode 3 is refused)
    * - 0x000504
      - COV_STATUS
@@ -925,8 +926,13 @@ The cases below are those where an access meets hardware activity or a reset.
      - returns whatever the buffer holds, order free
    * - Capture start into the half the array reads, or while a capture runs
      - refused, CAPTURE_STATUS.start_refused
-   * - Covariance start while it runs
-     - refused, COV_STATUS.start_refused
+   * - Covariance start while it runs, or within 64 adapt_clk cycles of an abort of a running run
+     - refused, COV_STATUS.start_refused. A COV_CONTROL write with both start and abort during a run therefore
+       ends the run and refuses the start
+   * - Covariance abort while no run is running, or again within the 64 cycles
+     - ignored, the refusal time does not restart
+   * - Covariance readback within 64 adapt_clk cycles of an abort
+     - served, but the result memory holds no defined value after an abort
    * - Meter start while the meter, a capture or the generator runs, or without adapt_enable
      - refused, METER_STATUS.start_refused
    * - Table write or SWAP of the antenna that the meter interleaves

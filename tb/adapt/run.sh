@@ -93,6 +93,7 @@ plant result-reset "$covariance" "assign result_read_ready = ready" "assign resu
 plant truncate "$covariance" "(weighted_low_i + 36'sd8192)" "(weighted_low_i + 36'sd0)"
 plant gap "$covariance" "parameter int PASS_GAP     = 4" "parameter int PASS_GAP     = 1"
 plant range "$covariance" "a_wide_i <= 40'(high_i) * 8" "a_wide_i <= 40'(high_i) * 16"
+plant abort-settle "$covariance" "localparam int ABORT_SETTLE = 64;" "localparam int ABORT_SETTLE = 16;"
 
 for fault in window retry conflict abort armed deadline withdraw host-reset; do
   verilate "capture-$fault" capture_tb "${common[@]}" "$out/plant-$fault.sv" "$root/tb/adapt/capture_tb.sv"
@@ -104,7 +105,7 @@ expect covariance-planted-conflict fail run_covariance covariance-conflict low-d
 verilate covariance-host-stream covariance_tb "${common[@]}" "$out/plant-host-stream.sv" "$covariance" \
   "$root/tb/adapt/covariance_tb.sv"
 expect covariance-planted-host-stream fail run_covariance covariance-host-stream low-default full-random
-for fault in truncate gap range result-reset; do
+for fault in truncate gap range result-reset abort-settle; do
   verilate "covariance-$fault" covariance_tb "${common[@]}" "$capture" "$out/plant-$fault.sv" \
     "$root/tb/adapt/covariance_tb.sv"
   expect "covariance-planted-$fault" fail run_covariance "covariance-$fault" low-default full-random
@@ -130,6 +131,7 @@ expect capture-four-state               pass vvp -n "$out/capture-icarus.vvp"
 expect covariance-four-state            pass run_icarus covariance-icarus
 expect covariance-four-state-planted    fail run_icarus covariance-icarus-busy
 
-grep -h "^run 0:" "$out/covariance-default.log"
+grep -h -m 1 "^run 0:" "$out/covariance-default.log"
+grep -h "^abort" "$out/covariance-default.log"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -15,6 +15,7 @@ module adapt_regs_tb;
   localparam logic [23:0] METER_STATUS     = 24'h000414;
   localparam logic [23:0] METER_DEADLINE   = 24'h000418;
   localparam logic [23:0] METER_RESULT     = 24'h160000;
+  localparam logic [23:0] COV_CONTROL      = 24'h000500;
 
   localparam int CAPTURE_REFUSED_BIT = 6;
   localparam int METER_DONE_BIT      = 1;
@@ -48,6 +49,22 @@ module adapt_regs_tb;
       end
 
   `include "harness.svh"
+
+  // covariance pulses, with the cycle of the last of each
+  int covariance_starts = 0, covariance_aborts = 0;
+  int cycle = 0, covariance_start_cycle = 0, covariance_abort_cycle = 0;
+
+  always_ff @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (covariance_start) begin
+      covariance_starts      <= covariance_starts + 1;
+      covariance_start_cycle <= cycle;
+    end
+    if (covariance_abort) begin
+      covariance_aborts      <= covariance_aborts + 1;
+      covariance_abort_cycle <= cycle;
+    end
+  end
 
   // bus master, one access at a time as the crossing delivers them
   task automatic access(input bit write, input logic [23:0] address, input logic [31:0] data,
@@ -171,6 +188,23 @@ module adapt_regs_tb;
           $sformatf("BANK went from %0d to %0d, expected toggle %02b", bank_before[1:0], bank_after[1:0], toggled));
     check(swap_refusals - events_before == refusals,
           $sformatf("%0d swap_refused events, expected %0d", swap_refusals - events_before, refusals));
+  endtask
+
+  // A COV_CONTROL write and the cycles of covariance_abort and covariance_start that it gave. The abort must
+  // not follow the start, which it would end.
+  task automatic covariance_write_expect(input logic [31:0] data, input int aborts, input int starts);
+    int aborts_before = covariance_aborts;
+    int starts_before = covariance_starts;
+    write_register(COV_CONTROL, data);
+    repeat (4) @(posedge clk);
+    check(covariance_aborts - aborts_before == aborts,
+          $sformatf("covariance_abort high %0d cycles, expected %0d", covariance_aborts - aborts_before, aborts));
+    check(covariance_starts - starts_before == starts,
+          $sformatf("covariance start pulses %0d, expected %0d", covariance_starts - starts_before, starts));
+    if (aborts == 1 && starts == 1)
+      check(covariance_abort_cycle <= covariance_start_cycle,
+            $sformatf("covariance_abort %0d cycles after the start",
+                      covariance_abort_cycle - covariance_start_cycle));
   endtask
 
   logic [31:0] value;
@@ -340,6 +374,23 @@ module adapt_regs_tb;
             $sformatf("read %08h, expected the word of bank 1, bin 2, word 1", value));
       check(readback_refusals == events_before, "readback_refused raised for a read while idle");
     end
+    end_test();
+
+    // covariance abort
+    begin_test("covariance-abort");
+    idle_units();
+    covariance_write_expect(32'h8, 1, 0);
+    end_test();
+
+    begin_test("covariance-write-without-abort");
+    idle_units();
+    covariance_write_expect(32'h16, 0, 0);
+    covariance_write_expect(32'h1, 0, 1);
+    end_test();
+
+    begin_test("covariance-abort-with-start");
+    idle_units();
+    covariance_write_expect(32'h9, 1, 1);
     end_test();
 
     finish_tests();

@@ -53,11 +53,12 @@ plant lock-antenna "$registers" \
   "assign table_lock = {meter_busy && meter_busy_antenna, meter_busy && !meter_busy_antenna};" \
   "assign table_lock = {meter_busy && !meter_busy_antenna, meter_busy && meter_busy_antenna};"
 plant result-busy "$registers" "end else if (meter_busy) begin" "end else if (1'b0) begin"
+plant abort-ignored "$registers" "covariance_abort   <= bus_wdata[3];" "covariance_abort   <= 1'b0;"
 plant word-held "$config" "assign send = !req && !ack_seen && (!delivered || src_data != hold);" \
   "assign send = !req && !ack_seen && !delivered;"
 
 # The designs and the planted copies build side by side.
-faults="unobserved capture-during-meter meter-during-capture sticky lock-antenna result-busy"
+faults="unobserved capture-during-meter meter-during-capture sticky lock-antenna result-busy abort-ignored"
 build registers adapt_regs_tb "$registers" "$here/adapt_regs_tb.sv" &
 build ordering ordering_tb "${crossing[@]}" "$config" "$registers" "$here/ordering_tb.sv" &
 for fault in $faults; do
@@ -128,6 +129,7 @@ expect_fail meter-during-capture meter-refused-while-capture-runs
 expect_fail sticky meter-status-sticky
 expect_fail lock-antenna table-write-interleaved-antenna-0 swap-interleaved-antenna-1
 expect_fail result-busy meter-result-refused-while-busy
+expect_fail abort-ignored covariance-abort covariance-abort-with-start
 expect_fail word-held start-after-select start-after-select-wait-behind-lag-change
 
 echo "$passed passed, $failed failed"
