@@ -492,3 +492,48 @@ processor teal, generator brown, control registers maroon, DAC link mint (lower 
 Not checked: the y-bank read address still crosses from the array to EBR row 70 with 9.7 to 10.9 ns of routing
 (adapt_clk met with 0.3 to 3.5 ns to spare); seed 4's bb_sclk miss is in the receive buffer's write path and was
 not worked on; grade 7 misses sample_clk, bb_sclk and obs_sclk.
+
+## Array abort (70eb86d)
+
+The tree adds COV_CONTROL.abort to the array (a settle counter and the abort's gating of the run sequencer) and
+the firmware that writes it; nothing else in the RTL changed since 6ec383b. `flow/synth.sh`, then
+`CONGESTION=1 flow/pnr.sh 1..4` and `SPEED=7 flow/pnr.sh 1`, side by side in an export of 70eb86d. The tree maps
+to 34,563 TRELLIS_FF, 132 DP16KD and 148 MULT18X18D. All five runs routed, none reports a hold violation, and the
+four grade-8 seeds took 18 minutes:
+
+| Seed | overused wires at iteration 1 / 5 / 10 / 20 / 30 | end |
+|---|---|---|
+| 1 | 65,091 / 8,925 / 2,131 / 321 / 80 | routed at iteration 70 |
+| 2 | 65,142 / 9,122 / 2,144 / 389 / 117 | routed at iteration 97 |
+| 3 | 65,040 / 8,688 / 1,792 / 258 / 72 | routed at iteration 68 |
+| 4 | 64,550 / 8,834 / 2,004 / 312 / 98 | routed at iteration 94 |
+| grade 7 | 65,370 / 10,532 / 2,476 / 360 / 73 | routed at iteration 80 |
+
+| Clock (constraint) | seed 1 | seed 2 | seed 3 | seed 4 | grade 7 |
+|---|---|---|---|---|---|
+| sample_clk (92.16) | 101.34 | 107.75 | 107.85 | 103.85 | **91.83** |
+| adapt_clk (61.44) | 77.63 | 78.59 | 75.98 | 76.38 | 73.20 |
+| ctrl_clk (46.08) | 52.17 | 56.10 | 54.72 | 57.12 | 47.27 |
+| dac_sclk (122.88) | 166.25 | 142.09 | 184.16 | 149.54 | 134.25 |
+| bb_sclk (122.88) | 127.21 | 126.97 | 125.79 | 128.62 | **112.82** |
+| obs_sclk (122.88) | 143.35 | 137.97 | 134.83 | 132.07 | **111.09** |
+
+All four grade-8 seeds meet every clock, seed 4 too this time (its bb_sclk miss on 6ec383b was placement, not
+the abort). flow/crossing_check.py passes on all five runs (2,380 crossing endpoints, the same 51 and 19 flagged
+logic cells in front of synchronizers), and `ecppack --compress` packs seed 1. Worst paths from the logs:
+
+    seed 1  sample_clk  antenna 1 branch 1 gain table EBR -> gain register, 4.26 ns logic (EBR output), 5.61 ns routing
+    seed 1  ctrl_clk    instruction memory -> next PC -> pc, 5.90 ns logic, 13.27 ns routing
+    grade 7 sample_clk  sample configuration word hold -> frame phase, 1.93 ns logic, 8.98 ns routing (0.04 ns short)
+    grade 7 bb_sclk     word alignment delay load loop, 2.35 ns logic, 6.54 ns routing
+    grade 7 obs_sclk    receive buffer write word loop, 2.35 ns logic, 6.69 ns routing
+
+Utilization on seed 1 (flow/unit_utilization.py): 45,270 LUT4 in all against 45,237 on 6ec383b, 2,030 LUT RAM
+cells and 34,555 FF. The array grew by 434 LUT4 (8,763 against 8,329) while the processor (3,058, −127) and the
+uncounted top-level cells (2,922, −194) shrank. The abort's settle counter and gating alone do not explain the
+array's growth, and it was not traced.
+
+runs/pnr-route-70eb86d-seed1.png is seed 1, in the colours of the section above.
+
+Not checked: the array's extra LUTs, and why seed 4 now meets bb_sclk. Grade 7 still misses sample_clk (by
+0.34 MHz), bb_sclk and obs_sclk, and was not worked on.
