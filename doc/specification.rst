@@ -1013,7 +1013,8 @@ power 48 bits, well inside the 66-bit accumulators.
 
 The plan had separate phases for capture and accumulation. We overlap them instead, and the next antenna's
 capture runs into the free half while the current one is accumulated and solved. With LTE TDD configuration 0
-(3 ms of uplink in each 5 ms) a slot can start in the uplink every time, and a 2 ms retry budget is not enough.
+and the shortest special subframe (1.21 ms of downlink and 3.79 ms without in each 5 ms) a slot can start in the
+uplink every time, and a 2 ms retry budget is not enough.
 The capture deadline is therefore 6 ms (552,960 samples), which spans more than one TDD period, and a capture
 inside the slot would need 12.81 + 6 + 3 + 0.35 = 22.2 ms.
 
@@ -1257,9 +1258,12 @@ estimate due. The Sy floor is included because tables that silence the feedback 
 with every later capture failing that floor before any check decides. Without drive (Sx floor) the check stays
 pending. An accept goes on to the solve with the main capture's accumulation, and a rollback swaps the accepted
 bank back and ends the slot. A meter that ends at its deadline leaves the check pending ("check without
-capture"). Because the meter overlaps the accumulation, the check adds no time to the slot. Under LTE TDD
-configuration 0 its 2.84 ms of downlink traffic, 3.05 ms with the pairs lost at the bank changes, take up to
-9.1 ms, inside the 12.81 ms of the array run.
+capture"). Because the meter overlaps the accumulation, the check adds no time to the slot on continuous
+traffic. Under LTE TDD configuration 0 with special subframe configuration 0, the shortest downlink (one subframe
+and a DwPTS of 6592 Ts in every 5 ms, 1.21 ms), the meter's 2.84 ms of traffic, 3.05 ms with the pairs lost at
+the bank changes, take 10.6 to 14.4 ms depending on where in the frame the meter starts. The meter deadline is
+therefore 15 ms, and the slot that checks a step then ends up to 2.4 ms later than the array run. A 12 ms
+deadline left every check under this frame without a result, so no step after the first was ever judged.
 
 The check judges a step at the traffic level of its own slot. When the drive changes by 6 dB from one slot of an
 antenna to the next, a step fitted at the high level can raise the error at the low level by 4 to 14 dB and is
@@ -1547,7 +1551,7 @@ The firmware follows STATUS.obs_train_request with the ADC's training pattern at
 sets DAC_ALIGNED again from the DAC's SPI status when it is clear and no DAC link hold or training is in
 progress, so both links recover without the host.
 
-Each slot writes CAPTURE_FLOOR, CAPTURE_DEADLINE and METER_DEADLINE (1,105,920) again first, because an
+Each slot writes CAPTURE_FLOOR, CAPTURE_DEADLINE and METER_DEADLINE (1,382,400) again first, because an
 adaptation-domain reset returns them to their reset values. The slot then follows the model exactly. It is an
 estimate slot if the estimate is due. Otherwise it runs the pair check if that is selected and a step is
 pending, then the main capture, the accumulation (with the interleaved meter if a step is pending), the power
@@ -1652,8 +1656,8 @@ start and accumulate the wait for the array. The consequences are:
      - 1,023 / 1,000
      - 0.1 dB on the binned error power of the interleaved check
    * - Meter deadline
-     - 1,105,920 sample cycles
-     - 12 ms
+     - 1,382,400 sample cycles
+     - 15 ms, 0.6 ms above the longest meter under TDD configuration 0
    * - Check attempts
      - 2
      - per pair
@@ -1698,12 +1702,12 @@ start and accumulate the wait for the array. The consequences are:
      - 0.07 ms
      - about 3,000 ctrl_clk cycles
    * - Capture, after the 24 µs settle wait
-     - 2 × up to 3.2 ms (probe and gain)
-     - up to 3.2 ms if not taken ahead, otherwise 0
-     - 3 ms of uplink, a restart at the start of the downlink, 89 µs of samples
+     - 2 × up to 3.9 ms (probe and gain)
+     - up to 3.9 ms if not taken ahead, otherwise 0
+     - 3.79 ms without downlink, a restart at the start of the downlink, 89 µs of samples
    * - Array run
      - 2.24 ms correlation, 0.27 ms power only
-     - 12.81 ms full, with the meter (up to 9.1 ms) and its 0.7 ms decision inside it
+     - 12.81 ms full, with the meter (up to 14.4 ms) and its 0.77 ms decision beside it
      - COV_CYCLES 137,445, 16,425 and 786,849
    * - Processor arithmetic
      - 3.39 ms correlation words and delay, 0.28 ms gain
@@ -1718,18 +1722,21 @@ start and accumulate the wait for the array. The consequences are:
      - 0.34 ms
      - 20,480 cycles
    * - Worst slot
-     - 12.7 ms
-     - 17.6 ms
+     - 14.3 ms
+     - 18.4 ms
      -
 
-The step slot with its capture taken ahead, the ordinary case, takes 14.1 ms (14.3 ms with 40 unknowns), and a
-slot that rolls back 13.1 ms. A capture is not taken ahead when the other antenna's slot ran no accumulation (an
-estimate, a frozen or an invalid slot), and the step slot then waits for its own capture. The capture taken ahead
-starts when the meter ends, at the latest about 12.4 ms into the slot, and is done 3.2 ms later at worst, before
-the next slot begins. Every slot therefore ends within 20 ms, with 2.4 ms in hand at worst. The model's schedule
-gives the same picture from the samples that its captures and meter waited for: no slot over 20 ms on continuous
-traffic or at ten phases of the TDD frame, and at most 16.89 ms for a step slot and 11.14 ms for an estimate slot
-(runs/model-slot-schedule.md).
+The step slot with its capture taken ahead, the ordinary case, takes 14.1 ms (14.3 ms with 40 unknowns) on
+continuous traffic, and a slot that rolls back 13.1 ms. Under TDD configuration 0 the slot that checks a step on
+its capture taken ahead waits for the meter instead of the array, 0.07 + 14.4 + 0.77 + 0.23 + 0.87 + 0.34 =
+16.7 ms at worst. A capture is not taken ahead when the other antenna's slot ran no accumulation (an estimate, a
+frozen or an invalid slot), and the step slot then waits for its own capture. That capture ends in a downlink, so
+a meter started after it is done within 11.4 ms, inside the array run. The capture taken ahead starts when the
+meter ends, at the latest about 15.2 ms into the slot, and is done 3.9 ms later at worst, before the next slot
+begins. Every slot therefore ends within 20 ms, with 1.6 ms in hand at worst. The model's schedule gives the same
+picture from the samples that its captures and meter waited for: no slot over 20 ms on continuous traffic or at
+ten phases of the TDD frame, and at most 17.89 ms for a step slot, 16.45 ms for a slot that checks and steps and
+13.14 ms for an estimate slot (runs/model-slot-schedule.md).
 
 With FW_CONFIG.pair_check the check's captures come before the main capture, and only the first can be taken
 ahead. Under TDD configuration 0 a single pair whose accepted-tables capture and main capture both wait for the

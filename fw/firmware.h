@@ -35,7 +35,7 @@
 // interleaved meter
 #define METER_MARGIN_HIGH     1023
 #define METER_MARGIN_LOW      1000
-#define METER_DEADLINE        1105920u
+#define METER_DEADLINE        1382400u
 #define METER_BINS            16
 #define METER_RATIO_ONE       128
 

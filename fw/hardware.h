@@ -11,7 +11,7 @@
 #define ARRAY_LIMIT            1000000u
 #define SOLVER_LIMIT           500000u
 #define GENERATOR_LIMIT        100000u
-#define METER_LIMIT            600000u
+#define METER_LIMIT            750000u
 #define START_ATTEMPTS         8
 #define SPI_DIVIDER            3u
 #define DAC_CHECK_CYCLES       46080u

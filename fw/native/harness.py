@@ -323,7 +323,7 @@ class Hardware:
             if value != 552960:
                 self.anomaly(f"capture deadline {value}")
         elif address == METER_DEADLINE:
-            if value != 1105920:
+            if value != 1382400:
                 self.anomaly(f"meter deadline {value}")
         elif address == METER_CONTROL:
             if value & 1:

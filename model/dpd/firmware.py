@@ -80,7 +80,7 @@ class Thresholds:
     meter_samples: int = 1 << 18
     meter_period: int = 512
     meter_guard: int = 32
-    meter_deadline: int = 1105920
+    meter_deadline: int = 1382400
     meter_margin: tuple = (1023, 1000)
     meter_bin_shift: int = 5
 

@@ -12,7 +12,11 @@ CP_OTHER = 144
 FULL_SCALE = 32768
 
 MILLISECOND = 92160
-TDD_CONFIG0 = (2 * MILLISECOND, 3 * MILLISECOND)
+
+# LTE TDD configuration 0 (D S U U U per half-frame) with special subframe configuration 0, the shortest
+# downlink: one subframe and a DwPTS of 6592 Ts (three symbols) in every 5 ms
+DWPTS = 6592 * 3
+TDD_CONFIG0 = (MILLISECOND + DWPTS, 4 * MILLISECOND - DWPTS)
 
 
 def kaiser_lowpass(taps, cutoff, beta):

@@ -5,8 +5,8 @@
                      [--phases 0]
 
 runs the closed loop of dpd.loop (the first slot of each antenna estimates its aligner) and reports the longest
-slot of each kind with its steps. --tdd gates the traffic with LTE TDD configuration 0 (2 ms downlink, 3 ms
-uplink) over a stimulus of two whole frames, where every burst of the model's plant starts at another phase of
+slot of each kind with its steps. --tdd gates the traffic with LTE TDD configuration 0 and its shortest special
+subframe (1.21 ms of downlink in every 5 ms) over a stimulus of two whole frames, where every burst of the model's plant starts at another phase of
 the frame, and --phases shifts the frame by each listed number of samples in turn. The run fails when a slot
 takes more than 20 ms.
 """

@@ -142,7 +142,7 @@ def long_delay():
 
 def tdd_gaps():
     # LTE TDD configuration 0 with its edges inside 256-sample windows: uplink windows miss the floor
-    return [steady_run(700_000, 13, tdd=stimulus.TDD_CONFIG0, phase=92_160 * 5 - 70_001,
+    return [steady_run(1_400_000, 13, tdd=stimulus.TDD_CONFIG0, phase=92_160 * 5 - 70_001,
                        antenna=1)]
 
 

@@ -4,7 +4,7 @@
 module meter_tb;
 
   localparam int PAIR_LATENCY = 12;
-  localparam int STREAM_MAX   = 1_200_000;
+  localparam int STREAM_MAX   = 1_600_000;
   localparam int PREROLL_MAX  = 1024;
   // A counted pair waits for its window in the meter, so the run may end up to a window after the pair that
   // decides it, and a little later still.

@@ -93,7 +93,7 @@ def test_tdd_gaps():
 
 def test_tdd_config0_period():
     on, off = stimulus.TDD_CONFIG0
-    assert (on + off) == 5 * 92160 and off == 3 * 92160
+    assert (on + off) == 5 * 92160 and on == 92160 + 19776
 
 
 # ACPR and NMSE

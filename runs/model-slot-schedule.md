@@ -61,3 +61,41 @@ up to 3.80 ms, more than TDD configuration 0 allows. The study now uses two whol
 The times are not measured at the pins. The processor figures rest on the instruction counts and on the one
 RTL run of runs/tb-adapt.md, and the bus time between the units' done flags and the firmware's polls is inside
 the 3,000 cycles per slot.
+
+## The shortest TDD downlink, meter deadline 15 ms
+
+The sweep above gated the traffic 2 ms on and 3 ms off, more downlink than LTE TDD configuration 0 has: a
+half-frame carries one downlink subframe and the special subframe's DwPTS, 0.21 to 0.86 ms. The top-level
+testbench gates with special subframe configuration 0 (DwPTS of 6592 Ts), and there antenna 0's check slot
+ended with "check without capture": the meter ran from 40.37 ms to its 12 ms deadline without 2^18 counted
+pairs (adapt_event_tdd, runs/tb-events.md). With 1.21 ms of downlink in 5 ms, the meter's 3.05 ms of traffic
+takes 10.6 to 14.4 ms, so every check under that frame runs out, and no step after the first is judged.
+
+model/dpd/stimulus.TDD_CONFIG0 now has the shortest downlink (111,936 samples on, 348,864 off). With it and the
+old 12 ms deadline, tests/model/test_model_schedule.py's TDD test failed at phase 0 with
+`[['step'], ['check without capture'], ['check without capture']]`. The meter deadline is now 1,382,400 sample
+cycles (15 ms), and the firmware's wait for the meter 750,000 ctrl_clk cycles (16.3 ms). The same test passes
+at its three phases, and the sweep was run again (model of the commit of this record, ten phases, 4 min 48 s on
+five cores):
+
+    OMP_NUM_THREADS=1 python3 model/study/slot_schedule.py --tdd --models 1 --seeds 1 --iterations 5 --phases P
+
+| Phase (samples) | estimate (ms) | step (ms) | check and step (ms) |
+|---|---|---|---|
+| 0 | 9.92 | 16.89 | 15.74 |
+| 46,080 | 13.14 | 16.39 | 16.45 |
+| 92,160 | 12.14 | 15.89 | 16.28 |
+| 138,240 | 11.14 | 15.39 | 15.77 |
+| 184,320 | 10.14 | 14.89 | 16.45 |
+| 230,400 | 9.14 | 14.39 | 16.44 |
+| 276,480 | 8.14 | 14.20 | 16.19 |
+| 322,560 | 7.19 | 14.20 | 15.69 |
+| 368,640 | 6.69 | 17.89 | 16.45 |
+| 414,720 | 6.46 | 17.39 | 16.24 |
+
+Every check had its meter result and accepted. The longest slot that checks and steps spent 15.17 ms in "array
+full and meter", which is 14.40 ms of meter traffic and the 0.77 ms decision, 0.6 ms inside the deadline. No slot
+took 20 ms. From the frame, the worst case is now 14.3 ms for an estimate slot and 18.4 ms for a step slot whose
+capture was not taken ahead, each capture waiting up to 3.9 ms (specification, slot time budget).
+
+Not run: the sweep over three PA models and seeds, and the pair check under the new frame.
