@@ -196,6 +196,8 @@ ACPR at the PA output, worse side, from the feedback capture taken with each ant
 | fourth step | −68.88 / −74.76 | not captured | −53.90 / −54.09 | not captured |
 
 The capture is 8,192 samples of the observation path, so its figure is not the same estimate as the model's on
-eight periods of the PA output; below −65 dBc the two part by up to 6 dB, which we take to be the capture's own
-floor and was not looked into further. After the tenth slot the model's loop reaches −76.5, −69.3, −55.3 and
+eight periods of the PA output. Below −65 dBc the two part by up to 6 dB. That gap is the −75 dBFS noise of the
+PA chain's observation ADC, which the capture sees and the model's figure at the PA output does not (about
+−70 dBc in each adjacent channel); with the noise read from the block's repeat taken out, every entry is within
+0.65 dB of the model (runs/model-capture-floor.md). After the tenth slot the model's loop reaches −76.5, −69.3, −55.3 and
 −76.8 dBc (runs/model-pin-stimulus.md). The slots ended 20.0 ms apart, so no slot overran.
