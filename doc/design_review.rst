@@ -290,6 +290,7 @@ Review of the built design
        estimate due, old estimate count) until its own next slot, so the host reads a stale state for 20 to
        30 ms.
      - low
-     - None yet. The firmware would have to rewrite both antennas' words when the freeze ends.
-     - tb/top adapt_event_feedback_loss, feedback_estimates and feedback_thawed fail (firmware of 07b888f)
-     - open
+     - The firmware writes both antennas' words at the restored-link event, as it does at the loss.
+     - tb/top adapt_event_feedback_loss, feedback_thawed_both 200 µs after the restored event (runs/tb-events.md,
+       70eb86d), which fails on the same tree without the rewrite
+     - fixed

@@ -2252,10 +2252,6 @@ sign-off.
        and the DAC output then runs one frame (32.55 ns) later or earlier than before. A move of the data alone
        against an unchanged forwarded clock is not seen by any check, and scrambled samples reach the actuator
        (tb_link_rx, a two-bit data move without a clock cycle, 240 inconsistent words and no alarm).
-   * - FW_STATUS after a restored link
-     - After a restored feedback link the antenna that is not in the slot keeps reading frozen and estimate due,
-       with its old estimate count, until its own next slot (adapt_event_feedback_loss, 2 failed checks,
-       firmware of 07b888f), although the interface document says the window is written at every event.
    * - Receive gearing
      - IDDRX2F has its own ALIGNWD input, which the design leaves at 0 because our model follows the divider.
        Whether the hardware needs the same pulse there has not been checked.

@@ -19,7 +19,7 @@
 
   // FW_STATUS words of an antenna and global words
   localparam int FW_ROLLBACKS = 2, FW_RANK_FLAGS = 3, FW_ACCEPTED = 4, FW_STATE = 11, FW_OUTCOME = 13;
-  localparam int FW_ESTIMATES = 15;
+  localparam int FW_DURATION = 14, FW_ESTIMATES = 15;
   localparam int FW_SLOTS = 1, FW_EVENTS = 4, FW_FEEDBACK_LOSSES = 5, FW_RESETS = 6, FW_STEPS = 12;
 
   real event_release_ps = 0.0;
@@ -574,6 +574,9 @@
     wait_event('{CODE_FEEDBACK_RESTORED}, -1, found, 30000.0, found);
     check(found >= 0, "feedback_restored_event", found >= 0 ? event_text(event_words[found]) : "no restored event");
     if (found < 0) return;
+    // both antennas' status windows are written at the restored event, not only the one in the slot
+    wait_us(200.0);
+    frozen_state("feedback_thawed_both", 0);
     // Each antenna first makes its estimate in a slot of its own, so the first step comes two slot pairs later.
     wait_event('{CODE_STEP}, -1, found + 1, 65000.0, step_event);
     check(step_event >= 0 && host_writes == writes, "feedback_resumed",
@@ -651,8 +654,8 @@
 
   // TDD
 
-  // LTE TDD configuration 0 (D S U U U D S U U U, 1 ms subframes) with special subframe configuration 0 (3 of 14
-  // symbols of downlink). The frame grid starts 2 ms before the gating begins, so the first slot meets the three
+  // LTE TDD configuration 0 (D S U U U D S U U U, 1 ms subframes) with special subframe configuration 0 (a DwPTS
+  // of 6592 Ts). The frame grid starts 2 ms before the gating begins, so the first slot meets the three
   // uplink subframes first; the 20 ms slot period is two frames, so every slot starts at the same point of the
   // frame.
   bit  tdd_on = 0;
@@ -664,7 +667,7 @@
     real subframe = $floor(into / 1.0e9);
     real part = into - 1.0e9 * subframe;
     if (subframe == 0.0 || subframe == 5.0) return 1;
-    if ((subframe == 1.0 || subframe == 6.0) && part < 1.0e9 * 3.0 / 14.0) return 1;
+    if ((subframe == 1.0 || subframe == 6.0) && part < 6592.0 / 30.72e6 * 1.0e12) return 1;
     return 0;
   endfunction
 
@@ -676,12 +679,29 @@
     end
   end
 
+  // Slot time of an antenna's last slot, read from FW_STATUS once the slot counter has reached `slots`
+  task automatic slot_time(input int antenna, input int slots, output real ms);
+    logic [31:0] value;
+    real deadline = $realtime + 30.0e9;
+    ms = -1.0;
+    do begin
+      wait_us(200.0);
+      fw_read(-1, FW_SLOTS, value);
+    end while (int'(value) < slots && $realtime < deadline);
+    if (int'(value) < slots) return;
+    fw_read(antenna, FW_DURATION, value);
+    ms = real'(value) / 46080.0;
+  endtask
+
   task automatic test_event_tdd();
     bit ok;
     int found [2];
+    int judged;
     logic [31:0] value, mutes_before, outcome [2];
     logic [31:0] words [$];
     real start;
+    real slot_ms [3];
+    real longest;
     event_start(4'b0000, ok);
     if (!ok) return;
     reg_read(REG_MUTE_COUNT, mutes_before);
@@ -694,7 +714,24 @@
       check(found[antenna] >= 0, $sformatf("tdd_step_a%0d", antenna),
             found[antenna] >= 0 ? $sformatf("%s at %s", event_text(event_words[found[antenna]]), ns($realtime - start))
                                 : $sformatf("no step of antenna %0d", antenna));
+      slot_time(antenna, antenna + 1, slot_ms[antenna]);
     end
+
+    // antenna 0's next slot judges its step under the same gating, and no slot may take 20 ms
+    wait_event('{CODE_ACCEPT, CODE_ROLLBACK}, 0, found[1] + 1, 30000.0, judged);
+    check(judged >= 0, "tdd_check_a0", judged >= 0 ? $sformatf("%s at %s", event_text(event_words[judged]),
+          ns($realtime - start)) : "no check of antenna 0's step");
+    slot_time(0, 3, slot_ms[2]);
+    // a slot time that was never read counts as too long
+    longest = 0.0;
+    foreach (slot_ms[n]) begin
+      if (slot_ms[n] < 0.0) longest = 99.0;
+      else if (slot_ms[n] > longest) longest = slot_ms[n];
+    end
+    check(longest < 20.0, "tdd_slot_times", $sformatf("step slots %.2f and %.2f ms, check slot %.2f ms",
+          slot_ms[0], slot_ms[1], slot_ms[2]));
+    check(!(longest < 12.0), "tdd_slot_times_negative", $sformatf("against a 12 ms limit the check fails (%.2f ms)",
+          longest));
     tdd_on = 0;
     bb.loop_mode = 1;
     reg_read(REG_MUTE_COUNT, value);

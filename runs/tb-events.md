@@ -149,3 +149,27 @@ adapt_event_baseband_loss` on the RTL of 6ec383b: 16 passed, 0 failed, 908 s of 
 
 The check compares the contents of the words with the tables' output, not their latency; the latency lines of
 the same run hold it at 43 samples. feedback_loss keeps its failing check (feedback_idle).
+
+## Feedback loss with the array abort (70eb86d)
+
+An array run started before a feedback loss ran on to its end, so feedback_idle found COV_STATUS busy 1.5 ms
+after the loss. 70eb86d gives the array an abort (COV_CONTROL.abort), which the firmware writes when a feedback
+loss or a time-out aborts a slot, and the firmware now writes both antennas' FW_STATUS words at the restored-link
+event. The line gained feedback_thawed_both, which reads both antennas' state 200 µs after that event.
+
+`TB_JOBS=1 TB_BUILD=build/tb-events TB_LIST=tests/cases/tb_events.list tb/top/run.sh long 1
+adapt_event_feedback_loss`, RTL and firmware of 70eb86d, testbench of the commit of this record: 22 passed,
+0 failed, 95 ms of simulated time in 3,892 s of wall time.
+
+    feedback_lost_event: code 11 detail 5 antenna 1 slot 1, 218440.000 ns after the link went
+    feedback_frozen: FW_STATUS state 00000003 and 00000003, BANK 00 ACCEPTED 00
+    feedback_dac: antenna 0 while frozen: 877 DAC words equal the output of the accepted tables, 0 differ
+    feedback_idle: COV_STATUS 00000000 CAPTURE_STATUS 00000006 while the link is down
+    feedback_restored_event: code 23 detail 0 antenna 0 slot 2
+    feedback_thawed_both: FW_STATUS state 00000002 and 00000002, BANK 00 ACCEPTED 00
+    feedback_resumed: code 1 detail 0 antenna 0 slot 4 after the restored link, 0 host writes since the link came back
+    adapt_event_feedback_loss_latency_a0: 472 windows of 200 us at 43 samples (464.723 ns), 0 off, 1 without traffic
+
+The loss came in antenna 1's accumulation (stage 5), and the array was idle 1.5 ms later. After the restored
+event both antennas read unfrozen with their estimate due (state 2), where before antenna 1 read frozen until
+its own next slot.
