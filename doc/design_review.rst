@@ -234,14 +234,16 @@ Review of the built design
      - A slot that estimates the aligner makes no step, and a re-estimate found during a slot is made in the
        antenna's next slot. The interleaved meter runs inside the accumulation, and the estimate's arithmetic
        takes 3.4 ms instead of 4.7 ms.
-     - Specification, Slot time budget: 12.7 ms for an estimate slot and 17.6 ms for a step slot under TDD
-       configuration 0 with 40 unknowns, from cycle counts. runs/model-slot-schedule.md,
+     - Specification, Slot time budget: 14.3 ms for an estimate slot and 18.4 ms for a step slot under TDD
+       configuration 0 with its shortest downlink and 40 unknowns, from cycle counts, with a 15 ms meter
+       deadline (a 12 ms one left every check under that frame without a result). runs/model-slot-schedule.md,
        tests/model/test_model_schedule.py (12 tests, 3 planted faults), an estimate slot of 6.64 ms at the pins
        (runs/model-firmware-arithmetic.md) and a step slot of 14.4 ms at the pins (runs/tb-adapt.md). At the
-       pins under TDD configuration 0 the step slots took 17.2 and 14.0 ms, and a check slot with its rollback
-       13.1 ms without TDD (runs/tb-events.md).
-     - fixed with the interleaved check (a check slot under TDD derived, not measured at the pins), open with
-       the pair check (20.6 ms under TDD configuration 0)
+       pins under TDD configuration 0 the step slots took 17.16 and 14.03 ms and the slot that checked and
+       stepped 15.97 ms (adapt_event_tdd, tdd_slot_times, runs/tb-events.md), and a check slot with its
+       rollback 13.1 ms without TDD.
+     - fixed with the interleaved check (a rollback under TDD not run at the pins), open with the pair check
+       (20.6 ms under the old 2 ms downlink, not run again)
    * - F3
      - A one-eclk slip whose arrival crosses a sample edge leaves the baseband link down, because only one
        arrival is accepted.

@@ -1896,7 +1896,7 @@ but every judgement uses the pins and the documented registers only. A latency m
 window of both antennas for the whole run against the first pin-to-pin latency, within 50 ps, so it holds for
 tables that the firmware made.
 
-.. list-table:: Event lines at the pins, seed 1, tree of 07b888f with the pair-check firmware of that tree
+.. list-table:: Event lines at the pins, seed 1, interleaved-check firmware (the tree of each result is in runs/tb-events.md)
    :header-rows: 1
 
    * - Line
@@ -1904,37 +1904,35 @@ tables that the firmware made.
      - Result
    * - adapt_event_rollback
      - loop phase of antenna 0 turned by 35° while the step's capture is taken
-     - 16 passed. The check pair exceeded the margin, the confirming pair agreed, and the rollback (code 6,
-       cause 0) restored the accepted bank, whose 336 coefficient and table words and 877 DAC words equal those
-       before the step. Every window stayed at 464.723 ns across eight swaps.
+     - 16 passed (39a77d9). The meter rolled the step back, and the accepted bank's 336 coefficient and table
+       words and 877 DAC words equal those before the step
    * - adapt_event_rank
      - constant-envelope QPSK on both antennas
-     - 12 passed. Rank flag 2 at unknown 1 after 920 solver cycles, no step, 1,344 words of both banks of both
-       antennas unchanged
+     - 12 passed (39a77d9). Rank flag 2 at unknown 1, no step, 1,344 words of both banks of both antennas
+       unchanged
    * - adapt_event_baseband_loss
      - 500 ns gap of the baseband clock at a capture start
-     - 15 passed. DAC muted after 199.4 ns and pa_en low after 76.0 ns, PA enables back after 150.5 µs with no
-       host access, and the slot went on to its step
+     - 16 passed (6ec383b). DAC muted after 199.4 ns and pa_en low after 76.0 ns, PA enables back after 150.5 µs
+       with no host access, then 921 DAC words equal the output of the active tables
    * - adapt_event_tdd
-     - LTE TDD configuration 0, every slot starting in 3 ms of uplink
-     - 13 passed. A step on each antenna with no mute, 205 windows without traffic at the DAC pins
+     - LTE TDD configuration 0 with a DwPTS of 6592 Ts, every slot starting in the uplink
+     - 16 passed (70eb86d RTL, 21ac11b firmware). Steps on both antennas, antenna 0's next slot metered, accepted
+       and stepped in 15.97 ms, no slot over 17.16 ms, no mute
    * - adapt_event_feedback_loss
-     - observation link stopped for 2.6 ms during the other antenna's correlation run
-     - 17 passed, 2 failed. The pending step was swapped back and adaptation froze and resumed with no host
-       write. After the link returned, antenna 1's FW_STATUS words still read frozen and estimate due, with the
-       old estimate count, until its own next slot.
-   * - adapt_event_reset_swap
-     - adaptation-domain reset forced at the firmware's SWAP write
-     - 10 passed, 1 failed. BANK and ACCEPTED unchanged, reset outcome at stage 8, active banks unchanged. The
-       line timed out at 50 ms before the next step, and now has 65 ms (not rerun).
-   * - adapt_event_reset_accumulation
-     - RESET.adapt written 1 ms into the full array run
-     - 14 passed. Reset outcome at stage 5, banks and tables unchanged, and the next slot went on
+     - observation link stopped in antenna 1's accumulation
+     - 22 passed (70eb86d). Frozen on the accepted tables (877 DAC words exact), the array idle while the link
+       is down, both antennas' status written at the restored link, and adaptation resumed with no host write
+   * - adapt_event_reset_* (capture, accumulation, solve, generator, check, swap)
+     - adaptation-domain reset at each slot stage of antenna 0
+     - 14 or 15 passed each (164ef61, 30788ae). Reset outcome at the stage, banks, flags and tables unchanged,
+       and the next slot went on
+   * - adapt_event_latency
+     - three slots with two table swaps
+     - 8 passed (30788ae). 43 samples (464.723 ns) in all 273 windows of 200 µs
 
-The resets at capture, solve, generator and check and the latency line were not run in time. All
-the runs above used the firmware of 07b888f, which estimates in the same slot as its step and runs the pair
-check, so the slots overran 20 ms (28.1 ms and 25.0 ms under TDD configuration 0, 29.4 ms after the restored
-link). None of these lines has yet run with the interleaved check.
+Every line also holds the pin-to-pin latency at 43 samples in every 200 µs window with traffic, and its latency
+check fails against 44 samples. Only the TDD line has run on the firmware of 21ac11b, and the feedback-loss line
+on that of 70eb86d.
 
 Slip sweep at the pins
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -2217,33 +2215,26 @@ sign-off.
    * - Gap
      - State
    * - Rollback margin
-     - The interleaved check runs in the firmware on the meter registers and passes tb/fw on the RTL core
-       against the model's meter sums, and the meter passes its own testbench against the model, but the check
-       has not run with the meter RTL at the pins (tb/top). It judges a step at the drive of its own slot, so
-       under drive that changes by 6 dB between an antenna's slots it rolls back every other step. The pair
-       check, still selectable, accepts a step that raises the normalized error by less than 2 dB.
+     - The interleaved check judges a step at the drive of its own slot, so under drive that changes by 6 dB
+       between an antenna's slots it rolls back every other step. On traffic that repeats with a period of a
+       whole number of 1,024-sample bank pairs each bank sees a fixed part of it, and the check misjudges a
+       step by several dB (runs/model-pin-stimulus.md). The pair check, still selectable, accepts a step that
+       raises the normalized error by less than 2 dB.
    * - Slot budget
-     - Met with the interleaved check from the cycle counts and the model's schedule (17.6 ms worst under TDD
-       configuration 0 with 40 unknowns). At the pins an estimate slot took 6.64 ms and a step slot 14.4 ms on
-       continuous traffic, and no slot with a check or under TDD has run with the current firmware.
-       With FW_CONFIG.pair_check a slot can take 20.6 ms or more under TDD configuration 0.
+     - Met with the interleaved check, from the cycle counts and the model's schedule (18.4 ms worst under TDD
+       configuration 0 with its shortest downlink and 40 unknowns), and at the pins under that frame (15.97 ms
+       for a slot that checked and stepped, 17.16 ms for a step slot, runs/tb-events.md). A rollback under TDD
+       has not run at the pins. With FW_CONFIG.pair_check a slot took 20.6 ms under the model's earlier TDD
+       frame, which had more downlink, and the pair check was not run under the present one.
    * - Closed loop at the pins
-     - One complete update was run bit-exact with the firmware of ef5afda (runs/tb-adapt.md). With the current
-       firmware the first slot of an antenna only estimates, so the one-slot line of the short list now has the
-       host give the aligner setting (FW_CONFIG.aligner_given), and its slot makes a step equal to the model in
-       14.4 ms (runs/tb-adapt.md, 79dbad1). The event lines (rollback, rank flag, baseband and feedback loss, TDD,
-       a reset at the swap and in the accumulation) ran only with the pair-check firmware of 07b888f. Two checks of
-       the feedback-loss line fail on antenna 1's FW_STATUS words after the restored link, the swap reset line
-       timed out, and the resets at the other stages were not run. No line at the pins reaches an interleaved
-       check, so the meter RTL has not run in the closed loop. The ten-iteration runs are written but not run.
-       Tables are compared in full from the actuators' memories, and over the host port (TABLE_READ) only at the
-       first and last eight entries of each branch and bank in the short run.
+     - The ten-iteration runs of 5aeb3a0 are bit-exact after every slot but played a traffic block that locked
+       the meter's interleave, so 17 of 20 steps were rolled back. On the band-limited periodic block ten slots
+       per run were bit-exact with every check accepted (runs/tb-adapt.md, 6ec383b). Tables are compared in
+       full from the actuators' memories, and over the host port (TABLE_READ) only at the first and last eight
+       entries of each branch and bank in the short run.
    * - Whole-top timing
-     - With every unit in (7d615c7 with the floorplan of a176a05), all four seeds and the grade-7 seed routed
-       (runs/pnr-route.md). sample_clk (64.22 to 90.98 MHz) and dac_sclk (89.86 to 112.30 MHz) miss on every
-       seed, ctrl_clk on seed 1, and grade 7 misses every clock but adapt_clk. The frame strobe (T4), rst_n into
-       the DAC and link reset synchronizers, the reference path and MISO exceed their crossing bounds on every
-       seed.
+     - Every clock is met on all four grade-8 seeds of 70eb86d (runs/pnr-route.md). Grade 7 misses sample_clk
+       (91.83 MHz), bb_sclk (112.82 MHz) and obs_sclk (111.09 MHz).
    * - Slip recovery
      - A move of the baseband input by more than six VCO periods (8.14 ns) from the reference, such as a baseband
        that restarts on another phase of the reference, keeps the link down with the arrival alarm until the sample

@@ -45,9 +45,9 @@ Full-size runs, outside CI:
 ## Status
 
 Figures below name the commit or run record they come from. Runs of the whole top are recorded in
-runs/pnr-*.md. CI (`make test` from a clean clone with an empty HOME) passed at 337f062 in 28 min 7 s with a
-closed-loop simulation alongside (183 top-level checks, 219 model tests, tb/regs 29, 8 of 8 planted faults
-caught), above the 20-minute aim (see Known issues). After 337f062 only records and documents changed.
+runs/pnr-*.md. CI (`make test` from a clean clone with an empty HOME) passed at 7baee8f in 20 min 8 s with
+closed-loop simulations alongside (183 top-level checks, 219 model tests, tb/adapt 23, tb/regs 33, tb/meter 28,
+tb/fw 118, 8 of 8 planted faults caught). After 7baee8f only records and documents changed.
 
 ### Met
 
@@ -55,22 +55,22 @@ caught), above the 20-minute aim (see Known issues). After 337f062 only records 
 |---|---|---|
 | Bit-exact model within 0.5 dB of double precision after ten iterations, three PA models | worst difference 0.12 dB with the interleaved check (the default) and 0.09 dB with the pair check, seeds 1 to 3, both antennas | runs/model-acpr-bar-interleaved.md, runs/model-acpr-bar.md |
 | A step that raises error power is rolled back (model, interleaved check, F1) | no accepted step raised the error power by more than 0.12 dB, and the rollbacks discarded steps whose true change was −0.15 to +0.06 dB, over three PA models, three seeds and both antennas; resolution 0.34 dB | runs/model-interleaved-check-bar.md |
-| Interleaved meter in RTL, bit-exact | 28 of 28: every case equal to the model's sums per bank and bin, each run stopping at the 2^18-th counted pair, two four-state runs, six planted faults caught | tb/meter in CI at 2c68834 |
-| Firmware runs the interleaved check, decisions equal the model's on the RTL core | 118 of 118 (66 cases with the pair check, 46 interleaved, 6 runs that must fail) | tb/fw in CI at 2c68834 |
+| Interleaved meter in RTL, bit-exact | 28 of 28: every case equal to the model's sums per bank and bin, each run stopping at the 2^18-th counted pair, two four-state runs, six planted faults caught | tb/meter in CI at 7baee8f |
+| Firmware runs the interleaved check, decisions equal the model's on the RTL core | 118 of 118 (66 cases with the pair check, 46 interleaved, 6 runs that must fail) | tb/fw in CI at 7baee8f |
+| Array abort | an abort at the start, in a pass, in the gap and in the drain after a pass, and at the edge of done: busy falls at once, done never rises, a start is refused for exactly 64 cycles, and the run started in the first allowed cycle is bit-exact; the register pulse alone and with a start; a planted fault in each testbench caught | tb/adapt 23, tb/regs 33 in CI at 7baee8f |
 | One complete update at the pins, firmware on the RTL processor, bit-exact | with the host's aligner setting (FW_CONFIG.aligner_given) the first slot captures, accumulates, solves, generates and swaps; 160 coefficients and all 16 tables equal the model replaying the RTL captures, the tables also over the host port; the slot took 14.5 ms. The host releases the processor 300 µs late, after the DAC link's start-up training, and the firmware asks for training itself | tb/top adapt in CI, runs/tb-adapt.md (c2a7742) |
 | Ten closed-loop iterations per antenna at the pins, three PA models | met for bit-exactness: two runs (PA models 0 and 1 on antennas 0 and 1, then 2 and 0), 22 slots each with ten update iterations per antenna; after every slot the coefficients, banks, flags and all 16 tables equal the model replaying that slot's RTL captures (27 of 27 and 23 of 23 per run, the replay's planted mismatch caught). Slots: estimate 6.3 ms, step 14.0 to 14.1 ms, check 13.0 ms. Of the 20 steps, 3 were accepted and 17 rolled back, because the traffic block locked the meter's interleave (runs/model-pin-stimulus.md) | runs/tb-adapt.md (5aeb3a0) |
-| ACPR at the PA output improves at the pins (band-limited periodic traffic) | ten slots per run (four steps per antenna), PA models 0 and 1, then 2 and 0: every check accepted, bit-exact after every slot (54 passed); worse-side ACPR −37.6 → −68.9 dBc (PA 0), −35.8 → −53.3 (PA 1), −34.7 → −53.9 (PA 2), −37.8 → −65.8 (PA 0), within 0.6 dB of the model per slot down to −60 dBc and up to 6 dB short of it below −65 dBc. The 22-slot lines on this block were not run | runs/tb-adapt.md (6ec383b), runs/model-pin-stimulus.md |
-| Whole top with every unit meets every clock on grade 8, four seeds route | met on 6ec383b: all four seeds route (router2 at iterations 66 to 103), seeds 1 (the committed seed), 2 and 3 meet every clock with no hold violation (seed 1: sample_clk 105.69, adapt_clk 74.69, ctrl_clk 57.38, dac_sclk 154.44, bb_sclk 126.14, obs_sclk 135.01 MHz); seed 4 meets every clock but bb_sclk, 112.08 MHz; the bitstream of seed 1 packs. Utilization per unit against the estimates in the record | runs/pnr-route.md (6ec383b) |
-| Crossings bounded in routed delays | the check passes on all four seeds and the grade-7 seed of 6ec383b, including the T4 strobe, reference, MISO, reset and IOLOGIC rows | runs/pnr-route.md (6ec383b) |
-| Closed-loop events at the pins, 11 of 12 lines | rank flag 12/0, rollback 16/0, TDD configuration 0 13/0, adaptation reset in the capture 14/0, accumulation 15/0, solve 14/0, generator 14/0, check 15/0 and swap 14/0 stages, the latency line 8/0 (43 samples, 464.723 ns, in all 273 windows of 200 µs over three slots and two table swaps), baseband loss 16/0 (DAC muted after 199 ns, PA enable low after 76 ns, back after 150.5 µs without the host, then 921 DAC words equal the output of the active tables) | runs/tb-events.md (39a77d9, e2f9957, 164ef61, 30788ae, 6ec383b) |
+| ACPR at the PA output improves at the pins (band-limited periodic traffic) | ten slots per run (four steps per antenna), PA models 0 and 1, then 2 and 0: every check accepted, bit-exact after every slot (54 passed); worse-side ACPR −37.6 → −68.9 dBc (PA 0), −35.8 → −53.3 (PA 1), −34.7 → −53.9 (PA 2), −37.8 → −65.8 (PA 0), within 0.6 dB of the model per slot down to −60 dBc. Below −65 dBc the capture reads up to 6 dB above the model because it sees the PA chain's −75 dBFS observation ADC noise; with that noise taken out every figure is within 0.65 dB | runs/tb-adapt.md (6ec383b), runs/model-pin-stimulus.md, runs/model-capture-floor.md |
+| Whole top with every unit meets every clock on grade 8, four seeds route | met on 70eb86d: all four seeds route (router2 at iterations 68 to 97) and meet every clock with no hold violation (seed 1, the committed seed: sample_clk 101.34, adapt_clk 77.63, ctrl_clk 52.17, dac_sclk 166.25, bb_sclk 127.21, obs_sclk 143.35 MHz; the lowest of seeds 2 to 4: sample 103.85, adapt 75.98, ctrl 54.72, bb 125.79, obs 132.07 MHz); the bitstream of seed 1 packs. Utilization per unit against the estimates in the record | runs/pnr-route.md (70eb86d) |
+| Crossings bounded in routed delays | the check passes on all four seeds and the grade-7 seed of 70eb86d, including the T4 strobe, reference, MISO, reset and IOLOGIC rows | runs/pnr-route.md (70eb86d) |
+| Closed-loop events at the pins, every line | rank flag 12/0, rollback 16/0, TDD configuration 0 with its shortest downlink 16/0 (antenna 0's next slot metered, accepted and stepped in 15.97 ms), adaptation reset in the capture 14/0, accumulation 15/0, solve 14/0, generator 14/0, check 15/0 and swap 14/0 stages, the latency line 8/0 (43 samples, 464.723 ns, in all 273 windows of 200 µs over three slots and two table swaps), baseband loss 16/0 (DAC muted after 199 ns, PA enable low after 76 ns, back after 150.5 µs without the host, then 921 DAC words equal the output of the active tables), feedback loss 22/0 (frozen on the accepted tables, the array idle while the link is down, both antennas' status written at the restored link, resumed without the host) | runs/tb-events.md (39a77d9, 164ef61, 30788ae, 6ec383b, 70eb86d, 21ac11b) |
 | Slip recovery at the same output timing (F3), for slips within the release window | every slip of 1 and 2 eclk either way recovers without the host at all 22 arrival points (11 across a sample period, skewed and aligned lanes), the latency moved by exactly the input move; 3 eclk raises the arrival alarm and stays down | tb/top slip_* (receiver of 8dab49b), doc/design_review.rst F3 |
 | Solver bit-exact with the model | 189 of 189 in CI, 1,479 of 1,479 in the long set | tb/solver |
 | RV32I processor against the ISA | 114 of 114 | tb/cpu |
 | Aligner and array modes bit-exact | 21 of 21 | tb/aligner |
-| Model tests | 217 passed | make test at 2c68834 |
+| Model tests | 219 passed | make test at 7baee8f |
 | Short top-level testbench at the pins | 183 passed, 0 failed, pin-to-pin latency 464.723 ns after every domain reset and retrain | tb/top short at 1755491 |
-| Meter and capture refusals in the adaptation registers | 29 of 29: every meter refusal, a meter start for the antenna that CONTROL.obs_select does not name, a capture start while the meter runs, the sticky flags, and the ordering of obs_select against the next start over 66 clock phases; 7 planted faults caught | tb/regs (db809da) |
-| Closed-loop events at the pins on the interleaved-check firmware | rank flag (both banks of both antennas unchanged), rollback (previous tables back on air, 877 DAC words exact), TDD configuration 0 (both antennas stepped), adaptation reset in the check stage, feedback loss (frozen on the accepted tables, 874 DAC words exact, resumed without the host); the latency stayed 464.723 ns in every 200 µs window of every line | runs/tb-events.md (39a77d9, e2f9957) |
+| Meter and capture refusals in the adaptation registers | 33 of 33: every meter refusal, a meter start for the antenna that CONTROL.obs_select does not name, a capture start while the meter runs, the sticky flags, the array abort pulse, and the ordering of obs_select against the next start over 66 clock phases; 8 planted faults caught | tb/regs in CI at 7baee8f |
 | Four-state run, no unknown control output after reset | 47 passed: 28 pins and 136 outputs of 18 units known for 150 µs, with a solver run and the processor started by the host | runs/signoff-fourstate.md (07b888f) |
 | Line coverage of the RTL | 96.4 % (3,093 of 3,209 lines) | runs/signoff-coverage.md (07b888f) |
 | Netlist smoke test | 9 of 9 on the synthesized netlist (latency 464.723 ns, 877 words equal per antenna, the processor starting from the netlist's memory), both planted faults caught | runs/signoff-netlist.md (07b888f) |
@@ -84,23 +84,24 @@ caught), above the 20-minute aim (see Known issues). After 337f062 only records 
 
 | Target | Best figure and cause | Source |
 |---|---|---|
-| Grade 7, whole top | routed on 6ec383b: sample_clk 86.23, adapt_clk 70.79 (met), ctrl_clk 49.58 (met), dac_sclk 132.10 (met), bb_sclk 109.16, obs_sclk 121.42 MHz. Limits: the meter's running flag into antenna 1's interleave register (9.68 ns routing), the baseband word alignment loop and the observation alignment failure flag | runs/pnr-route.md |
-| Every slot fits 20 ms (F2) | computed: worst 17.6 ms for a step slot and 12.7 ms for an estimate slot under TDD configuration 0 with 40 unknowns, from the RTL cycle counts and the firmware schedule, and no slot of the model's TDD sweep over 16.9 ms. At the pins with this firmware: step slots of 17.2 and 14.0 ms under TDD configuration 0, a check slot with its rollback of 13.1 ms, the CI step slot 14.5 ms; a check slot under TDD has not run at the pins. The pair check, when selected, takes 20.6 ms under TDD | runs/model-slot-schedule.md, runs/tb-events.md |
+| Grade 7, whole top | routed on 70eb86d: sample_clk 91.83 (0.34 MHz short), adapt_clk 73.20 (met), ctrl_clk 47.27 (met), dac_sclk 134.25 (met), bb_sclk 112.82, obs_sclk 111.09 MHz. Limits: the sample configuration word into the frame phase (8.98 ns routing), the baseband word alignment delay-load loop and the observation receive buffer's write word loop. 6ec383b had sample_clk 86.23 MHz | runs/pnr-route.md |
+| Every slot fits 20 ms (F2) | computed: worst 18.4 ms for a step slot and 14.3 ms for an estimate slot under TDD configuration 0 with its shortest downlink (a DwPTS of 6592 Ts) and 40 unknowns, and no slot of the model's ten-phase TDD sweep over 17.89 ms. At the pins under that frame: step slots of 17.16 and 14.03 ms and a slot that checked and stepped in 15.97 ms; a check slot with its rollback took 13.1 ms on continuous traffic, and a rollback under TDD has not run at the pins. The pair check, when selected, took 20.6 ms under the model's earlier TDD frame and was not run under the present one | runs/model-slot-schedule.md, runs/tb-events.md |
 | Slip of six eclk (24.4 ns) | taken modulo a frame it falls inside the release window, so the link comes back without the alarm and the DAC output one frame off, at all 22 arrival points; 110 failing checks stay listed in the sweep | doc/design_review.rst F3, tests/cases/tb_slip.list |
-| Closed-loop events at the pins, every line | feedback loss 18/1 stays a listed miss: an array run started before the loss runs on to its end (feedback_idle) | runs/tb-events.md (39a77d9) |
 | Ten iterations per antenna at the pins with the ACPR shown | the 22-slot lines now play the periodic block but were not run (about 6 hours each); the ten-slot runs above show four steps per antenna | runs/tb-adapt.md |
 
 ### Known issues
 
-- After a restored feedback link the firmware rewrites the FW_STATUS words of the slot's antenna only; the other
-  antenna reads frozen and estimate due for about one more slot.
-- With the pair check selected (FW_CONFIG.pair_check), a confirmed check under TDD configuration 0 takes 20.6 ms,
-  because its accepted-tables capture and its main capture each wait for the downlink (runs/model-slot-schedule.md).
+- With the pair check selected (FW_CONFIG.pair_check), a confirmed check under TDD configuration 0 took 20.6 ms
+  in the model's earlier frame, because its accepted-tables capture and its main capture each wait for the
+  downlink (runs/model-slot-schedule.md); it was not run under the shortest downlink, where it can only be longer.
+- Under TDD configuration 0 with its shortest downlink the interleaved meter needs 10.6 to 14.4 ms of its 15 ms
+  deadline, so a slot that checks a step ends up to 2.4 ms after the array run. Less downlink than one subframe
+  and 6592 Ts of DwPTS per 5 ms would leave the check without a result, and the step pending.
 - The interleaved check judges a step at the traffic level of its own slot. With the drive alternating by ±3 dB
   between an antenna's slots it rolls back every other step on PA models 1 and 2; that case runs with the pair
   check only.
-- The instruction memory has 8 bytes left (16,376 of 16,384), so the next firmware change has to free code first.
-  A rewrite of both antennas' FW_STATUS words at a restored link needed 24 bytes more and was left out.
+- The instruction memory has 104 bytes left (16,280 of 16,384), after bring-up and firmware_init were compiled
+  for size.
 - The interleaved check's banks alternate every 512 samples, so on traffic that repeats with a period of a whole
   number of 1,024-sample bank pairs each bank sees a fixed part of the traffic, and the check misjudges a step by
   several dB. This is what rolled back 17 of 20 steps in the ten-iteration runs of 5aeb3a0, whose traffic block
@@ -110,15 +111,13 @@ caught), above the 20-minute aim (see Known issues). After 337f062 only records 
   write by up to 23 adapt_clk cycles, so a host must wait 412 ns after such a CONTROL write before the start
   (tb/regs measures 15 cycles). The firmware waits far longer. A CONTROL write that changes obs_select while the
   meter runs is not refused.
-- A feedback loss ends the slot and a running meter, but an array run already started goes on to its end on the
-  capture taken before the loss (adapt_event_feedback_loss, feedback_idle fails; no table or bank changes).
 - The converter SPI and level outputs come from their pads' IOLOGIC output registers (98fdccd). nextpnr does not
   report their clock-to-pad delay, so the 8 ns of the SPI budget is not checked in routed delays.
 - A data move with no change of the forwarded clock is not detected by the receiver; nothing checks the data
   after training.
-- CI takes 23 to 46 minutes here depending on the machine's load (23 min 27 s at 27c709b with the top-level
-  testbench built with -O2, whose simulations took 898 s; the model tests about 6 minutes), above its 20-minute
-  aim.
+- CI takes 20 to 46 minutes here depending on the machine's load (20 min 8 s at 7baee8f with four
+  simulations alongside, 28 min 7 s at 337f062), at or above its 20-minute aim. Verilator's --threads 4 made the
+  top-level testbench slower, not faster (237 s against 193 s for 4 ms of the closed loop, runs/tb-adapt.md).
 - The solver uses about 9,000 LUT4 and 1,500 CCU2C against its 7,000-LUT estimate, and the design 148 of the
   device's 156 MULT18 (the estimate was 112): 64 actuators, 48 array, 18 solver, 12 aligner, 2 generator, 2
   capture, 2 meter.
@@ -133,6 +132,6 @@ caught), above the 20-minute aim (see Known issues). After 337f062 only records 
   closes at 5.76 MHz with 0.3 ns to spare under assumed board figures and the routed input delay of ffc34f2.
 - Our ECP5 simulation models start at 0, so a four-state run cannot show an unknown that a real primitive's
   power-up would give; the receive links stay in reset in the four-state run.
-- The four-state, netlist, coverage and long runs were made at 07b888f, before the meter, the slip recovery and
-  the routing changes. The out-of-context figures, except the actuator's (6ec383b), predate the DAC link's reset
+- The four-state, netlist, coverage and long runs were made at 07b888f, before the meter, the slip recovery,
+  the array abort and the routing changes. The out-of-context figures, except the actuator's (6ec383b), predate the DAC link's reset
   tree, the capture's y bank write copy and the frame phase copies, and were not run again.

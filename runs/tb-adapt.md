@@ -201,3 +201,17 @@ PA chain's observation ADC, which the capture sees and the model's figure at the
 −70 dBc in each adjacent channel); with the noise read from the block's repeat taken out, every entry is within
 0.65 dB of the model (runs/model-capture-floor.md). After the tenth slot the model's loop reaches −76.5, −69.3, −55.3 and
 −76.8 dBc (runs/model-pin-stimulus.md). The slots ended 20.0 ms apart, so no slot overran.
+
+## Verilator threads
+
+To shorten the 22-slot lines we built the top-level testbench of 9157245 once more with `--threads 4` (the same
+flags as tb/top/run.sh otherwise, 4 minutes to build) and ran 4 ms of the adapt_models_0_1 line with each build
+side by side, at a machine load of about 8:
+
+| Build | Wall time | CPU time |
+|---|---|---|
+| single thread (tb/top/run.sh) | 193 s (20.7 µs/s) | 193 s |
+| `--threads 4` | 237 s | 939 s on 4 threads |
+
+The threaded model is slower and takes five times the CPU, so the flow stays single-threaded and long lines run
+side by side instead.

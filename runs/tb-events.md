@@ -173,3 +173,34 @@ adapt_event_feedback_loss`, RTL and firmware of 70eb86d, testbench of the commit
 The loss came in antenna 1's accumulation (stage 5), and the array was idle 1.5 ms later. After the restored
 event both antennas read unfrozen with their estimate due (state 2), where before antenna 1 read frozen until
 its own next slot.
+
+## TDD line on to the check slot (70eb86d, 21ac11b)
+
+adapt_event_tdd now keeps the TDD gating on until antenna 0's next slot has judged its step, and reads every
+slot's time from FW_STATUS: tdd_check_a0 wants an accept or a rollback of antenna 0 after antenna 1's step, and
+tdd_slot_times wants every slot below 20 ms (its negative, against 12 ms, must fail).
+
+The first run, on the RTL and firmware of 70eb86d with the gating's DwPTS at 3/14 ms, ended 15 passed and
+1 failed: tdd_check_a0 failed. Antenna 0's check slot started its array run at 40.37 ms, the meter ran to its
+12 ms deadline without 2^18 counted pairs, and the slot ended at 53.57 ms with "check without capture" (code 5),
+leaving the step pending. With one downlink subframe and a three-symbol DwPTS in every 5 ms, the meter's 3.05 ms
+of traffic needs 10.6 to 14.4 ms, so under this frame no check could ever end with a result. The model's TDD
+stimulus had 2 ms of downlink in 5 ms and hid it (runs/model-slot-schedule.md). 21ac11b moves the model to the
+shortest downlink and the meter deadline to 15 ms, and the gating here now uses a DwPTS of 6592 Ts.
+
+`TB_JOBS=1 TB_BUILD=build/tb-tdd TB_LIST=tests/cases/tb_events.list tb/top/run.sh long 1 adapt_event_tdd`, RTL
+of 70eb86d (unchanged since) with the firmware and testbench of 21ac11b and 7baee8f: 16 passed, 0 failed, 1,642 s of
+wall time.
+
+    tdd_step_a0: code 1 detail 0 antenna 0 slot 0 at 17165260.000 ns
+    tdd_step_a1: code 1 detail 0 antenna 1 slot 1 at 34121300.000 ns
+    tdd_check_a0: code 17 detail 0 antenna 0 slot 2 at 55057130.000 ns
+    tdd_slot_times: step slots 17.16 and 14.03 ms, check slot 15.97 ms
+    tdd_slot_times_negative: against a 12 ms limit the check fails (17.16 ms)
+    tdd_gaps: 203 and 203 windows of 200 us without traffic at the DAC pins
+    adapt_event_tdd_latency_a0: 78 windows of 200 us at 43 samples (464.723 ns), 0 off, 203 without traffic
+
+Antenna 0's check slot ran meter (ratio 81/128, −2.0 dB), accept and step in 15.97 ms, against 16.45 ms at worst
+in the model's sweep. Slot 0 waited for its own capture (17.16 ms), and slot 1 had its capture taken ahead
+(14.03 ms). No slot under TDD configuration 0 with a check has now taken 20 ms at the pins. A check slot that
+rolls back, and a step slot after a slot without accumulation, were not run under TDD.
