@@ -346,18 +346,21 @@ module tb_fourstate;
     $finish;
   end
 
-  // Planted faults for the negative run: an unknown observation select register and an unknown solver state
-  // right after reset
+  // Planted faults for the negative run: an unknown observation select register and its pad register, and an
+  // unknown solver state right after reset. The pin comes from the pad register, which a CONTROL write loads
+  // beside obs_select, so an X on obs_select alone never reaches it.
   initial begin
     if ($test$plusargs("plant_x")) begin
       wait (reset_end >= 0.0);
       #1000;
       force dut.registers.obs_select = 1'bx;
+      force dut.registers.obs_sel = 1'bx;
       force dut.damped_solver.flag = 2'bxx;
       #1000;
       release dut.registers.obs_select;
+      release dut.registers.obs_sel;
       release dut.damped_solver.flag;
-      $display("planted X on dut.registers.obs_select and dut.damped_solver.flag at %0.1f ns",
+      $display("planted X on dut.registers.obs_select, its pad register and dut.damped_solver.flag at %0.1f ns",
                ($realtime - 1000.0) / 1000.0);
     end
   end

@@ -93,6 +93,21 @@ set yet.
 pa_en stays low, bb_train_req and host_alarm high, as after any power-up. The DAC clock and lanes toggle
 through the training words. The aligner's outputs stay at zero, because both links are in reset.
 
+## Run on a8753b4
+
+`make four-state` on an export of a8753b4 (the array abort, the meter deadline of 15 ms) failed its negative run
+first: 46 passed, 1 failed. The planted X on dut.registers.obs_select showed under the control registers' outputs
+but no longer at the obs_sel pin, because since 6ec383b the pin is driven by the pad's IOLOGIC output register,
+which the CONTROL write loads beside obs_select. The negative run now plants the X on that pad register too.
+With that change to tb/fourstate/tb_fourstate.sv the run gives 47 passed, 0 failed in 163 s:
+
+    FAIL fourstate_obs_sel: x at 1213.6 ns (after reset end)          (negative run)
+    PASS negative_fourstate: the planted X on obs_sel and on the solver flag were reported
+    47 passed, 0 failed
+
+Every one of the 28 pins and 18 units' outputs was known from the end of reset (1,212.6 ns) to 151.2 µs, with the
+solver run and the processor started by the host as before.
+
 ## Not checked
 
 - The receive links never leave reset, because their forwarded clocks are held. Their lane and alignment
