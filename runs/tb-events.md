@@ -174,6 +174,11 @@ The loss came in antenna 1's accumulation (stage 5), and the array was idle 1.5 
 event both antennas read unfrozen with their estimate due (state 2), where before antenna 1 read frozen until
 its own next slot.
 
+The same line on the tree of 7baee8f with the status rewrite taken out of feedback_restored() (a copy under
+build, not committed) ended 19 passed and 1 failed, 3,463 s, and the failure was the new check:
+
+    FAIL feedback_thawed_both: FW_STATUS state 00000003 and 00000003, BANK 00 ACCEPTED 00
+
 ## TDD line on to the check slot (70eb86d, 21ac11b)
 
 adapt_event_tdd now keeps the TDD gating on until antenna 0's next slot has judged its step, and reads every
