@@ -72,7 +72,7 @@ tb/fw 118, 8 of 8 planted faults caught). After 7baee8f only records and documen
 | Short top-level testbench at the pins | 183 passed, 0 failed, pin-to-pin latency 464.723 ns after every domain reset and retrain | tb/top short at 1755491 |
 | Meter and capture refusals in the adaptation registers | 33 of 33: every meter refusal, a meter start for the antenna that CONTROL.obs_select does not name, a capture start while the meter runs, the sticky flags, the array abort pulse, and the ordering of obs_select against the next start over 66 clock phases; 8 planted faults caught | tb/regs in CI at 7baee8f |
 | Four-state run, no unknown control output after reset | 47 passed: 28 pins and the outputs of 18 units known for 150 µs, with a solver run and the processor started by the host; the negative run's planted X reported at obs_sel and the solver | runs/signoff-fourstate.md (a8753b4) |
-| Line coverage of the RTL | 96.4 % (3,093 of 3,209 lines) | runs/signoff-coverage.md (07b888f) |
+| Line coverage of the RTL | 94.2 % (3,388 of 3,597 lines), the meter 72.0 % because the short list's one slot has no step to check | runs/signoff-coverage.md (a8753b4) |
 | Netlist smoke test | 9 of 9 on the synthesized netlist (latency 464.723 ns, 877 words equal per antenna, the processor starting from the netlist's memory), both planted faults caught | runs/signoff-netlist.md (07b888f) |
 | Long top-level testbench (without the ten-step loops) | 253 passed, 0 failed | runs/tb-long.md (07b888f) |
 | Protection within 1 µs, recovery without the host | 500 ns clock gap: DAC muted after 227 ns, pa_en low after 82 ns; slips: mute after 191 to 312 ns, PA enables low after 63 to 178 ns | runs/tb-short.md, slip sweep |
@@ -132,6 +132,6 @@ tb/fw 118, 8 of 8 planted faults caught). After 7baee8f only records and documen
   closes at 5.76 MHz with 0.3 ns to spare under assumed board figures and the routed input delay of ffc34f2.
 - Our ECP5 simulation models start at 0, so a four-state run cannot show an unknown that a real primitive's
   power-up would give; the receive links stay in reset in the four-state run.
-- The netlist, coverage and long runs were made at 07b888f, before the meter, the slip recovery,
+- The netlist and long runs were made at 07b888f, before the meter, the slip recovery,
   the array abort and the routing changes. The out-of-context figures, except the actuator's (6ec383b), predate the DAC link's reset
   tree, the capture's y bank write copy and the frame phase copies, and were not run again.

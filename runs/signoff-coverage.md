@@ -67,3 +67,18 @@ The script was seen to fail on the same lcov file with a target above the figure
 - Branch, toggle and expression coverage were not measured.
 - The figure is Verilator's own line count. No second tool was used to count the lines.
 - The meter and the other files added to the shared checkout after 07b888f are not in this figure.
+
+## Run on a8753b4
+
+`TB_JOBS=2 tb/top/run.sh coverage 1` on an export of a8753b4, which has the meter, the slip recovery, the array
+abort and the routing changes in: 184 passed, 0 failed, 1,344 s of simulation at a machine load of about 5.
+
+    PASS line_coverage: 3388 of 3597 lines of rtl/ hit, 94.2 %, target 90 %
+
+The figure fell from 96.4 % because the meter came in with 254 lines of which the short list hits 183 (72.0 %):
+no step is pending in the short list's one slot, so the meter never runs, and only its reset and idle lines are
+reached. tb/meter covers it against the model. The array's abort lines (covariance.sv 149 to 153) are not hit,
+because no slot of the short list is aborted; tb/adapt covers them. The rest of the files lie between 88.0 and
+100 %, as in the run above.
+
+Not run for coverage: the long list, the event lines and the ten-iteration loops.
