@@ -119,7 +119,8 @@ netlist-smoke: build/top/dpd_top.json
 	tb/netlist/run.sh --json build/top/dpd_top.json
 
 ooc:
-	tb/actuator/ooc.sh
+	tb/actuator/ooc.sh actuator
+	tb/actuator/ooc.sh table_generator
 	tb/adapt/ooc.sh
 
 ooc-solver:

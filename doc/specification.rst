@@ -2033,55 +2033,55 @@ the word widths above.
      - synth_ecp5 of each link alone at d5b0b18 (before the reference-timed release, runs/ooc-link-grade8.md)
    * - Actuator, per antenna (2)
      - 6,000 / 16 / 32
-     - 4,893 / 16 / 32, 2,740 FF (the product registers sit inside the multipliers)
-     - runs/pnr-floorplan.md, one actuator out of context
+     - 4,971 / 16 / 32, 3,386 FF (the product registers sit inside the multipliers)
+     - runs/ooc-actuator-grade8.md, one actuator out of context at 6ec383b
    * - Feedback aligner
      - 4,500 / 4 / 10
-     - 1,102 / 4 / 12, 1,183 FF
-     - runs/ooc-aligner-grade8.md, out of context at 02d3e9e
+     - 1,099 / 4 / 12, 1,196 FF
+     - runs/ooc-aligner-grade8.md, out of context at 649c9ff
    * - Capture buffers
      - 1,000 / 64 / 0
-     - 699 / 64 / 2, 1,053 FF
-     - runs/ooc-covariance-grade8.md, out of context at eed14dd
+     - 699 / 64 / 2, 1,164 FF
+     - runs/ooc-covariance-grade8.md, out of context at 649c9ff
    * - Covariance array
      - 9,000 / 6 / 28
-     - 8,900 / 10 / 48, 9,837 FF, 32 RAMW (with the power-only and correlation modes)
-     - runs/ooc-covariance-grade8.md, out of context at e971fcb
+     - 9,527 / 10 / 48, 10,053 FF (with the power-only and correlation modes and the abort)
+     - runs/ooc-covariance-grade8.md, out of context at 649c9ff
    * - Interleaved meter
      - not estimated
      - 3,472 / 2 / 2, 1,749 FF, 38 RAMW (window power in LUTs)
-     - tb/meter/ooc.sh at 47cd122, out of context
+     - tb/meter/ooc.sh at 47cd122 and 649c9ff, out of context
    * - Solver and step
      - 7,000 / 8 / 8
      - 9,042 LUT4 and 1,539 CCU2C (13,076 logic cells) / 8 / 18, 7,988 FF, 56 RAMW
-     - runs/ooc-solver-grade8.md, out of context at 9d1485a
+     - runs/ooc-solver-grade8.md, out of context at 9d1485a and 649c9ff
    * - Table generator
      - 1,500 / 0 / 2
      - 750 / 2 / 2, 376 FF, 36 RAMW
-     - runs/ooc-actuator-grade8.md, out of context
+     - runs/ooc-actuator-grade8.md, out of context at 39318e7 and 649c9ff
    * - Control, host port, protection
      - 5,000 / 10 / 0
      - processor 1,696 / 10 / 0 (245 FF, 32 RAMW). Host port, registers and protection not measured alone.
-     - runs/ooc-cpu-grade8.md, out of context
+     - runs/ooc-cpu-grade8.md, out of context at 649c9ff
    * - Total
      - 44,500 / 127 / 112
-     - 47,025 TRELLIS_COMB (56.2 %) / 132 / 148, 33,777 FF, every unit in
-     - whole top at 7d615c7, routed on grade 8 with the floorplan of a176a05 (runs/pnr-route.md)
+     - 47,010 TRELLIS_COMB (56.2 %, of them 45,270 LUT4 and 2,030 LUT RAM cells) / 132 / 148, 34,555 FF,
+       every unit in
+     - whole top at 70eb86d and 649c9ff, seed 1 routed on grade 8 (runs/pnr-route.md)
 
 The word widths move the multiplier count above the estimate: 64 in the actuators, 12 in the aligner, 2 for the
 capture window power, 48 in the array, 18 in the solver, 2 in the generator and 2 for the meter's \|e\|² make 148
 of the device's 156, which is what the whole top maps. The meter builds its window power in LUTs to stay at two
 multipliers, and any further width must go into LUTs as well. The array holds 10 EBR against the 6 of the estimate,
 2 for its ψ ROM and 8 for the 960 results of 132 bits, and the generator 2 for its own ψ ROM. Sharing one ROM
-through a read port would save 2 EBR. The measured units (two actuators, generator, capture and array) use 19,690
+through a read port would save 2 EBR. The measured units (two actuators, generator, capture and array) use 20,918
 LUTs, 108 EBR and 116 MULT18 together, against 23,500 LUTs, 102 EBR and 94 MULT18 estimated for them. The baseband
 receiver is over its 1,500 LUTs once its carry cells are counted, while the three links together (2,952 LUT4 and
 447 carry cells) stay inside 4,500.
 
 The out-of-context runs aim at a third above each clock (123 MHz for the sample clock, 82 MHz for the adaptation
-clock, 164 MHz for link_sclk). Every unit clears that target on every seed except the baseband receiver with
-the reference-timed release, which misses 164.04 MHz on link_sclk on two of three seeds (158.96 MHz at worst,
-3.1 % under):
+clock, 62 MHz for the control clock, 164 MHz for link_sclk). Every unit clears that target on every seed (seeds 1
+to 3 unless named):
 
 .. list-table:: Out-of-context Fmax, grade 8
    :header-rows: 1
@@ -2091,49 +2091,61 @@ the reference-timed release, which misses 164.04 MHz on link_sclk on two of thre
      - Other clock
      - Record
    * - Actuator, registered multipliers
-     - 180.1 to 186.4 MHz (seeds 1 and 2, four placements)
-     - 280.7 to 313.0 MHz (table writes)
-     - runs/pnr-floorplan.md
+     - 169.4 to 180.4 MHz
+     - 125.6 to 135.9 MHz (table writes)
+     - runs/ooc-actuator-grade8.md at 6ec383b
    * - Table generator
      -
-     - 144.0 to 152.1 MHz (adapt), seeds 1 to 3
-     - runs/ooc-actuator-grade8.md
-   * - Covariance array
+     - 146.4 to 150.0 MHz (adapt)
+     - runs/ooc-actuator-grade8.md at 649c9ff
+   * - Feedback aligner
+     - 185.4 to 190.3 MHz
      -
-     - 132.5 to 134.6 MHz (adapt), seeds 1 to 3
-     - runs/ooc-covariance-grade8.md
+     - runs/ooc-aligner-grade8.md at 649c9ff
    * - Capture buffers
-     - 182.0 to 183.6 MHz, seeds 1 to 3
-     - 171.1 to 180.5 MHz (adapt)
-     - runs/ooc-covariance-grade8.md
-   * - Baseband receiver on its own pins, reference-timed release
-     - 180.96 to 194.78 MHz
-     - 163.91, 158.96 and 165.34 MHz (link_sclk), seeds 1 to 3
-     - tb/link/timing.sh rx at d5b0b18 (before the release change, 169.5 to 173.0 MHz in runs/ooc-link-grade8.md)
-   * - Observation receiver on its bank 7 pins, behind the edge clock bridge
-     - 190.08 to 205.42 MHz
-     - 168.89, 164.61 and 164.04 MHz (link_sclk), seeds 1 to 3
-     - tb/link/timing.sh obs at d5b0b18
+     - 186.7 to 209.3 MHz
+     - 171.1 to 194.3 MHz (adapt)
+     - runs/ooc-covariance-grade8.md at 649c9ff
+   * - Covariance array with its modes
+     -
+     - 100.9 to 111.8 MHz (adapt)
+     - runs/ooc-covariance-grade8.md at 649c9ff
+   * - Damped Cholesky solver and step
+     -
+     - 97.9 to 104.0 MHz (adapt)
+     - runs/ooc-solver-grade8.md at 649c9ff
    * - Interleaved meter, window power in LUTs
-     - 155.2 and 158.1 MHz, seeds 1 and 2
-     - 187.8 and 187.2 MHz (adapt)
-     - tb/meter/ooc.sh at 47cd122
+     - 158.9 and 165.3 MHz, seeds 1 and 2
+     - 192.5 and 179.9 MHz (adapt)
+     - tb/meter/ooc.sh at 649c9ff
+   * - Control processor with its memories
+     -
+     - 64.6 to 66.3 MHz (ctrl, target 62 MHz)
+     - runs/ooc-cpu-grade8.md at 649c9ff
+   * - Baseband receiver on its own pins
+     - 181.5 to 189.7 MHz
+     - 164.5 to 167.5 MHz (link_sclk)
+     - runs/ooc-link-grade8.md at 649c9ff
+   * - Observation receiver on its bank 7 pins
+     - 185.9 to 202.4 MHz
+     - 167.7 to 173.6 MHz (link_sclk)
+     - runs/ooc-link-grade8.md at 649c9ff
    * - DAC transmitter on its own pins
-     - 236.5 to 259.3 MHz
-     - 246.4 to 280.3 MHz (dac_sclk), seeds 1 to 3
-     - runs/ooc-link-grade8.md
+     - 200.8 to 231.2 MHz
+     - 239.7 to 259.2 MHz (dac_sclk)
+     - runs/ooc-link-grade8.md at 649c9ff
 
 On grade 7 one seed each gives 115.1 MHz for the array and 129.1 MHz (adapt) and 161.2 MHz (sample) for the
-capture (runs/ooc-covariance-grade8.md).
+capture at e971fcb, 158.0 MHz for the aligner, 86.7 MHz for the solver and 54.5 MHz for the processor
+(runs/ooc-*-grade8.md). Those runs were not repeated.
 
-The whole top does not meet its clocks yet. The latest routed runs are those of a176a05 (runs/pnr-route.md), the
-tree with every unit in, the meter included, the x buffer's eight write groups, a reset copy per unit, the
-array's, aligner's and solver's multipliers fixed to sites and the capture y banks fixed beside the aligner's
-delay line. Its synthesis (that of 7d615c7) maps to 47,025 TRELLIS_COMB (56.2 %), 33,777 TRELLIS_FF, 132 DP16KD
-and 148 MULT18X18D. All four seeds and the grade-7 seed routed with no hold violation reported, and the
-bitstream of seed 2 packs.
+The whole top meets every clock on grade 8. Synthesis of 70eb86d maps to 34,563 TRELLIS_FF, 132 DP16KD and
+148 MULT18X18D, and all four seeds route with no hold violation reported. 649c9ff, whose RTL differs only in
+the firmware image, gives exactly the same figures on every run, and its seed 1 bitstream packs. The
+floorplan (flow/floorplan.py) fixes the actuator tables and multipliers, the array's, aligner's and solver's
+multipliers, the capture buffers and the pad flops to sites. Grade 7 misses three clocks.
 
-.. list-table:: Whole top, every unit in, router2, RTL of 7d615c7 with the floorplan of a176a05 (MHz)
+.. list-table:: Whole top, every unit in, router2, RTL of 70eb86d and 649c9ff (MHz)
    :header-rows: 1
 
    * - Clock
@@ -2145,63 +2157,55 @@ bitstream of seed 2 packs.
      - Grade 7
    * - sample_clk
      - 92.16
-     - 66.92
-     - 90.98
-     - 89.92
-     - 64.22
-     - 70.38
+     - 101.34
+     - 107.75
+     - 107.85
+     - 103.85
+     - **91.83**
    * - adapt_clk
      - 61.44
-     - 62.03
-     - 75.75
-     - 69.44
-     - 82.84
-     - 70.03
+     - 77.63
+     - 78.59
+     - 75.98
+     - 76.38
+     - 73.20
    * - ctrl_clk
      - 46.08
-     - 43.57
-     - 46.49
-     - 49.26
-     - 48.82
-     - 39.60
+     - 52.17
+     - 56.10
+     - 54.72
+     - 57.12
+     - 47.27
    * - dac_sclk
      - 122.88
-     - 112.30
-     - 109.48
-     - 89.86
-     - 102.66
-     - 83.64
+     - 166.25
+     - 142.09
+     - 184.16
+     - 149.54
+     - 134.25
    * - bb_sclk
      - 122.88
-     - 127.29
-     - 127.34
-     - 132.43
-     - 130.74
-     - 110.13
+     - 127.21
+     - 126.97
+     - 125.79
+     - 128.62
+     - **112.82**
    * - obs_sclk
      - 122.88
-     - 126.34
-     - 129.13
-     - 136.82
-     - 130.79
-     - 95.32
+     - 143.35
+     - 137.97
+     - 134.83
+     - 132.07
+     - **111.09**
 
-Seed 2 misses only sample_clk (by 1.3 %) and dac_sclk. Two causes decide every seed. The sample clock's worst
-path runs from a branch lag or mark copy of antenna 1 through the index select straight into its table read
-address (9.9 to 14.5 ns of routing), because the tables of antenna 1 are fixed 38 columns apart, so the select
-must be registered at the table itself. dac_sclk fails on the DAC link's reset, whose one synchronizer output
-drives about 400 loads out to the output cells at the pins. The processor's memories, left to the placer, are
-spread again, which costs ctrl_clk its margin (a miss on seed 1 and on grade 7). The next fixes are in the RTL: a
-registered table index in each branch, which adds one sample (10.85 ns) to the pin-to-pin latency, and a reset
-tree inside the DAC link.
+On grade 7 the sample clock misses by 0.34 MHz on the sample configuration word's path into the frame phase
+(8.98 ns of routing), bb_sclk on the word alignment's delay-load loop and obs_sclk on the receive buffer's write
+word loop, with 6.5 to 6.7 ns of routing each. These paths were not worked on for grade 7.
 
-The earlier routed runs are kept in their records. With every unit in but the meter, 6ae359c reached sample_clk
-97.31, 76.21, 86.63 and 77.08 MHz on seeds 1 to 3 and grade 7, and 7d615c7 with the meter 76.48, 84.71 and
-86.83 MHz on seeds 1 to 3 (runs/pnr-route.md). Before the aligner, solver and processor were in, the RTL of
-a839cdc with the actuator floorplan routed on two seeds with sample_clk at 87.45 and 88.76 MHz
-(runs/pnr-a839cdc.md), after 74.0 MHz without multiplier registers or floorplan (runs/pnr-4a4a609.md) and
-87.34 MHz with both (runs/pnr-floorplan.md). The per-crossing check of the routed runs is in the clock and reset
-plan, section Routed crossings.
+Earlier routed runs are kept in runs/pnr-route.md and the older runs/pnr-*.md records, from 74.0 MHz on the
+sample clock without multiplier registers or floorplan (4a4a609) through the integrated tree that first routed
+on every seed (a176a05). The per-crossing check of the routed runs is in the clock and reset plan, section
+Routed crossings.
 
 Known gaps
 ----------

@@ -26,10 +26,10 @@ if [ $# -eq 0 ]; then
     echo "$log"
     grep -E "TRELLIS_COMB:|TRELLIS_FF:|DP16KD:|MULT18X18D:" "$log" | head -4
     grep "Max frequency" "$log" | tail -n 2
-    grep -q "FAIL at" "$log" || met=$((met + 1))
+    grep -q "Max frequency" "$log" && ! grep -q "FAIL at" "$log" && met=$((met + 1))
   done
   echo "$met of 6 runs meet every clock"
-  [ "$met" -gt 0 ]
+  [ "$met" -eq 6 ]
   exit
 fi
 
@@ -41,7 +41,7 @@ shift 3
 out=$root/build/covariance/ooc/$top-$tag
 mkdir -p "$out"
 
-sources=("$root/rtl/common/sync2.sv" "$root/rtl/actuator/mag_index.sv" "$root/rtl/actuator/registered_multiplier.sv"
+sources=("$root/flow/ecp5_cells.sv" "$root/rtl/common/sync2.sv" "$root/rtl/actuator/mag_index.sv" "$root/rtl/actuator/registered_multiplier.sv"
          "$root/rtl/adapt/capture.sv"
          "$root/rtl/adapt/covariance.sv")
 

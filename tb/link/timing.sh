@@ -61,7 +61,7 @@ python3 flow/timing_summary.py --no-expected "$out" || status=1
 if [ "$link" = tx ]; then
   python3 - "$out/report.json" <<'PY' || status=1
 import json, sys
-launch = ("dac_link.strobe_TRELLIS_FF_Q", "dac_link.writing_TRELLIS_FF_Q")
+launch = ("dac_link.strobe_TRELLIS_FF_Q", "dac_link.strobe_writing_TRELLIS_FF_Q")
 found = []
 for net in json.load(open(sys.argv[1])).get("detailed_net_timings", []):
     if net["driver"] in launch:

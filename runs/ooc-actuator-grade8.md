@@ -31,6 +31,9 @@ ran side by side.
 | table generator | 39318e7 | 1 | 750 | 376 | 36 | 2 | 2 | 152.1 MHz | |
 | table generator | 39318e7 | 2 | 750 | 376 | 36 | 2 | 2 | 144.0 MHz | |
 | table generator | 39318e7 | 3 | 750 | 376 | 36 | 2 | 2 | 150.0 MHz | |
+| table generator | 649c9ff | 1 | 750 | 376 | 36 | 2 | 2 | 149.95 MHz | |
+| table generator | 649c9ff | 2 | 750 | 376 | 36 | 2 | 2 | 148.30 MHz | |
+| table generator | 649c9ff | 3 | 750 | 376 | 36 | 2 | 2 | 146.39 MHz | |
 
 The Icarus changes left the netlist size unchanged, and the spread between the two actuator
 runs is placement noise.

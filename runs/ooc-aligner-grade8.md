@@ -51,3 +51,16 @@ These are out-of-context runs of a single clock, so the aligner's inputs from th
 outputs into the capture buffers are not timed here. Grade 7 was run on one seed only. The aligner has not been
 placed inside the whole design, where its 12 multipliers share the DSP columns with the actuators and the
 array.
+
+## Rerun at 649c9ff
+
+The aligner was placed again at 649c9ff with `flow/ooc.sh aligner 123 N` for seeds 1 to 3, which now reads the
+whole tree without trouble. The aligner's RTL is unchanged apart from its reset copy, and so are the figures:
+
+| seed | LUT (TRELLIS_COMB) | FF | DP16KD | MULT18X18D | Fmax sample clock |
+|---|---|---|---|---|---|
+| 1 | 1,099 | 1,196 | 4 | 12 | 185.43 MHz |
+| 2 | 1,099 | 1,196 | 4 | 12 | 190.26 MHz |
+| 3 | 1,099 | 1,196 | 4 | 12 | 186.95 MHz |
+
+Grade 7 was not run again.

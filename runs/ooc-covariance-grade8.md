@@ -153,3 +153,28 @@ limited by a multiplier used without its internal registers, for example seed 2:
     Info:      logic  3.07  5.67 Source pipeline[0].weighted_high_i_TRELLIS_FF_Q_DI_MULT18X18D_P9.P28
 
 Grade 7 was run on one seed. The modes were checked in simulation against the model, not in these runs.
+
+## Rerun at 649c9ff
+
+Both blocks were placed again at 649c9ff with `tb/adapt/ooc.sh` (seeds 1 to 3 each). The first attempt
+synthesized only the array: the capture now registers its window squares in MULT18X18D through
+registered_multiplier.sv, and the script did not read flow/ecp5_cells.sv, so elaboration stopped at
+`unknown module 'MULT18X18D'`. The script still ended with success, because it passed when any one run met its
+clocks. It now reads the cell models and passes only when all six runs report their clocks and meet them.
+
+| block | seed | LUT (TRELLIS_COMB) | FF | DP16KD | MULT18X18D | Fmax adapt clock | Fmax sample clock |
+|---|---|---|---|---|---|---|---|
+| array | 1 | 9,527 | 10,053 | 10 | 48 | 105.63 MHz | |
+| array | 2 | 9,527 | 10,053 | 10 | 48 | 100.93 MHz | |
+| array | 3 | 9,527 | 10,053 | 10 | 48 | 111.83 MHz | |
+| capture | 1 | 699 | 1,164 | 64 | 2 | 180.54 MHz | 192.09 MHz |
+| capture | 2 | 699 | 1,164 | 64 | 2 | 171.06 MHz | 186.67 MHz |
+| capture | 3 | 699 | 1,164 | 64 | 2 | 194.33 MHz | 209.34 MHz |
+
+The array has 627 more LUTs and 216 more flip-flops than at e971fcb. The changes since then are the
+per-pipeline and accumulator control copies, the drain multiplexer's entry copies and the abort, and the LUTs
+were not traced to each of them. The worst path is no longer a multiplier but the drain entry select. It runs
+from the drain's next-entry register through the two carry chains of entry_select and the accumulator carry
+multiplexer into the pipeline word (seed 2, 9.91 ns, of which 3.16 ns logic and 6.74 ns routing). That leaves
+the array 23 to 36 % above 82 MHz instead of 58 to 71 %, and the whole top meets adapt_clk with it
+(runs/pnr-route.md). Grade 7 was not run again.

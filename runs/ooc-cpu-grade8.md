@@ -92,3 +92,9 @@ which the two-stage structure puts in the execute cycle. Using the output regist
 would take about 4 ns off, but the fetch then needs a third stage and a taken branch would cost a cycle. This has
 not been tried. The margin at grade 8 is 4% to 7% above 62 MHz. Only the three seeds above were run at grade 8,
 and only seed 1 at grade 7, and the core has not yet been placed inside the whole top.
+
+## Rerun at 649c9ff
+
+`flow/ooc.sh cpu_system 62 N` for seeds 1 to 3 at 649c9ff, with the firmware image of that commit in the
+instruction memory, gives the same resources (1,696 TRELLIS_COMB, 245 FF, 32 RAMW, 10 DP16KD) and the same
+Fmax as before: 66.27, 65.32 and 64.58 MHz, every seed above 62 MHz. Grade 7 was not run again.

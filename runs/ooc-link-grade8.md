@@ -100,3 +100,24 @@ flow/timing_summary.py fails all three receiver runs before the change (147.91, 
 - The clock insertion delays on either side of the strobe path, and the hold side of it.
 - The observation receiver on its own (bank 7, behind its edge clock bridge), and the whole top with these changes.
 - Routed delays of the receive crossings against their bounds (flow/crossing_check.py was not run on these runs).
+
+## Rerun at 649c9ff
+
+Each link on its own pins at 649c9ff (`tb/link/timing.sh rx|obs|tx N`, seeds 1 to 3), after the reset trees, the
+per-link frame phase copies and the T4 launch copy went in. Every seed meets its clocks, so the baseband
+receiver no longer misses 164.04 MHz on any seed:
+
+| link | seed 1 | seed 2 | seed 3 | target |
+|---|---|---|---|---|
+| baseband receiver, link_sclk | 167.53 | 164.53 | 167.20 | 164.04 |
+| baseband receiver, sample_clk | 189.72 | 181.49 | 183.79 | 92.17 |
+| observation receiver, link_sclk | 173.43 | 167.73 | 173.55 | 164.04 |
+| observation receiver, sample_clk | 202.43 | 193.12 | 185.94 | 92.17 |
+| DAC transmitter, dac_sclk | 247.46 | 259.20 | 239.69 | 122.94 |
+| DAC transmitter, sample_clk | 231.16 | 224.57 | 200.76 | 92.17 |
+| strobe, sample_clk to dac_sclk (ns) | 1.187 | 1.106 | 0.983 | 1.356 |
+| write start, sample_clk to dac_sclk (ns) | 1.001 | 1.197 | 0.941 | 1.356 |
+
+The first transmitter run failed its strobe check with `FAIL expected two strobe paths into dac_sclk, found 1`.
+The check still looked for the write start on `writing`, which since 39a77d9 stays with the FIFO, while the
+dac_sclk capture takes the copy `strobe_writing`. With the launch name brought up to date both paths are found.

@@ -154,3 +154,9 @@ address compares, so the net change is small. 40 unknowns keep 7,800 cycles (13 
 
 The grade 7 run is the only one of its grade. The whole top was not placed with the solver in it, so the
 margin there, with the solver's 13,000 cells among the rest, is not known.
+
+## Rerun at 649c9ff
+
+`OUT=build/ooc flow/ooc.sh solver 82 N` for seeds 1 to 3 at 649c9ff, where the solver differs from 9d1485a only
+in its reset copy. Resources are those of 9d1485a (13,076 TRELLIS_COMB, 7,988 FF, 8 DP16KD, 18 MULT18X18D,
+56 RAMW), and the seeds reach 103.96, 99.83 and 97.87 MHz against 82 MHz. Grade 7 was not run again.

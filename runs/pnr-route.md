@@ -537,3 +537,18 @@ runs/pnr-route-70eb86d-seed1.png is seed 1, in the colours of the section above.
 
 Not checked: the array's extra LUTs, and why seed 4 now meets bb_sclk. Grade 7 still misses sample_clk (by
 0.34 MHz), bb_sclk and obs_sclk, and was not worked on.
+
+## Repeat at 649c9ff
+
+649c9ff differs from 70eb86d in the RTL only by the firmware image in the instruction memory (the 15 ms meter
+deadline). `flow/synth.sh`, then `flow/pnr.sh 1..4` and `SPEED=7 flow/pnr.sh 1` side by side in the checkout.
+Every run gives exactly the figures of 70eb86d: the same iteration counts (70, 97, 68, 94 and 80 on grade 7), the
+same Fmax on every clock of every run, no hold violation, and the same utilization per unit (45,270 LUT4, 2,030
+LUT RAM cells, 34,555 FF, 132 DP16KD, 148 MULT18X18D). flow/crossing_check.py passes on all five (2,380 crossing
+endpoints, 51 and 19 flagged logic cells in front of synchronizers) and `ecppack --compress` packs seed 1
+(1,397,965 bytes). runs/pnr-route-649c9ff-seed1.png is seed 1.
+
+    seed 1   sample_clk 101.34  adapt_clk 77.63  ctrl_clk 52.17  dac_sclk 166.25  bb_sclk 127.21  obs_sclk 143.35 MHz
+    grade 7  FAIL sample_clk 91.83 MHz achieved, 92.17 MHz needed
+    grade 7  FAIL baseband_link.link_sclk 112.82 MHz, observation_link.link_sclk 111.09 MHz, 122.94 MHz needed
+
