@@ -240,10 +240,11 @@ Review of the built design
        tests/model/test_model_schedule.py (12 tests, 3 planted faults), an estimate slot of 6.64 ms at the pins
        (runs/model-firmware-arithmetic.md) and a step slot of 14.4 ms at the pins (runs/tb-adapt.md). At the
        pins under TDD configuration 0 the step slots took 17.16 and 14.03 ms and the slot that checked and
-       stepped 15.97 ms (adapt_event_tdd, tdd_slot_times, runs/tb-events.md), and a check slot with its
-       rollback 13.1 ms without TDD.
-     - fixed with the interleaved check (a rollback under TDD not run at the pins), open with the pair check
-       (20.6 ms under the old 2 ms downlink, not run again)
+       stepped 15.97 ms (adapt_event_tdd, tdd_slot_times, runs/tb-events.md), a check slot with its
+       rollback 13.1 ms without TDD, and under TDD a rollback slot of 15.09 ms with the meter and of 8.87 ms
+       with a confirmed pair (adapt_event_rollback_tdd and _pair, rollback_tdd_slot_times).
+     - fixed with the interleaved check. Open with the pair check: a check that accepts takes up to 22.22 ms
+       under TDD configuration 0 in the model (runs/model-slot-schedule.md)
    * - F3
      - A one-eclk slip whose arrival crosses a sample edge leaves the baseband link down, because only one
        arrival is accepted.

@@ -1918,6 +1918,13 @@ tables that the firmware made.
      - LTE TDD configuration 0 with a DwPTS of 6592 Ts, every slot starting in the uplink
      - 16 passed (70eb86d RTL, 21ac11b firmware). Steps on both antennas, antenna 0's next slot metered, accepted
        and stepped in 15.97 ms, no slot over 17.16 ms, no mute
+   * - adapt_event_rollback_tdd
+     - the TDD gating above with the turned loop of adapt_event_rollback
+     - 25 passed (649c9ff). The meter rolled antenna 0's step back in a slot of 15.09 ms, no slot over 17.17 ms,
+       tables and 877 DAC words back to those before the step, no mute
+   * - adapt_event_rollback_tdd_pair
+     - the same with FW_CONFIG.pair_check
+     - 25 passed (649c9ff). A confirmed pair rolled the step back in a slot of 8.87 ms, no slot over 17.17 ms
    * - adapt_event_feedback_loss
      - observation link stopped in antenna 1's accumulation
      - 22 passed (70eb86d). Frozen on the accepted tables (877 DAC words exact), the array idle while the link
@@ -1931,8 +1938,8 @@ tables that the firmware made.
      - 8 passed (30788ae). 43 samples (464.723 ns) in all 273 windows of 200 µs
 
 Every line also holds the pin-to-pin latency at 43 samples in every 200 µs window with traffic, and its latency
-check fails against 44 samples. Only the TDD line has run on the firmware of 21ac11b, and the feedback-loss line
-on that of 70eb86d.
+check fails against 44 samples. The TDD line has run on the firmware of 21ac11b, the feedback-loss line on that
+of 70eb86d and the two rollback lines under TDD on that of 649c9ff, the others on earlier firmware.
 
 Slip sweep at the pins
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -2227,9 +2234,11 @@ sign-off.
    * - Slot budget
      - Met with the interleaved check, from the cycle counts and the model's schedule (18.4 ms worst under TDD
        configuration 0 with its shortest downlink and 40 unknowns), and at the pins under that frame (15.97 ms
-       for a slot that checked and stepped, 17.16 ms for a step slot, runs/tb-events.md). A rollback under TDD
-       has not run at the pins. With FW_CONFIG.pair_check a slot took 20.6 ms under the model's earlier TDD
-       frame, which had more downlink, and the pair check was not run under the present one.
+       for a slot that checked and stepped, 17.16 ms for a step slot, 15.09 ms for a slot that rolled back,
+       runs/tb-events.md). With FW_CONFIG.pair_check a confirmed rollback took 8.87 ms at the pins under that
+       frame, but a check that accepts goes on to the main capture, and the model gives up to 22.22 ms for it
+       with a single pair (six of ten frame phases over 20 ms, runs/model-slot-schedule.md), so the slot budget
+       is not met with the pair check under TDD configuration 0.
    * - Closed loop at the pins
      - The ten-iteration runs of 5aeb3a0 are bit-exact after every slot but played a traffic block that locked
        the meter's interleave, so 17 of 20 steps were rolled back. On the band-limited periodic block ten slots

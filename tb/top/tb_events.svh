@@ -15,12 +15,12 @@
   // FW_STATUS codes
   localparam int CODE_STEP = 1, CODE_FROZEN = 2, CODE_ROLLBACK = 6, CODE_INVALID = 8, CODE_RANK = 9;
   localparam int CODE_RESET = 10, CODE_FEEDBACK_LOST = 11, CODE_TIMEOUT = 13, CODE_ESTIMATED = 16;
-  localparam int CODE_ACCEPT = 17, CODE_FEEDBACK_RESTORED = 23;
+  localparam int CODE_ACCEPT = 17, CODE_CONFIRM = 19, CODE_FEEDBACK_RESTORED = 23, CODE_METER = 24;
 
   // FW_STATUS words of an antenna and global words
   localparam int FW_ROLLBACKS = 2, FW_RANK_FLAGS = 3, FW_ACCEPTED = 4, FW_STATE = 11, FW_OUTCOME = 13;
   localparam int FW_DURATION = 14, FW_ESTIMATES = 15;
-  localparam int FW_SLOTS = 1, FW_EVENTS = 4, FW_FEEDBACK_LOSSES = 5, FW_RESETS = 6, FW_STEPS = 12;
+  localparam int FW_SLOTS = 1, FW_EVENTS = 4, FW_FEEDBACK_LOSSES = 5, FW_RESETS = 6, FW_OVERRUNS = 7, FW_STEPS = 12;
 
   real event_release_ps = 0.0;
   logic [31:0] event_config = 32'h1;
@@ -748,6 +748,154 @@
           words[0], words[1], outcome[0], outcome[1]));
   endtask
 
+  // rollback under TDD
+
+  // Antenna 0's step is fitted on the turned loop and judged in its next slot under the TDD gating. The trigger of
+  // the rollback line holds for both checks: the fitting capture is the only one that a full array run takes
+  // before the check, and the captures of a check pair are power-only runs in the checking slot.
+  function automatic bit stepped(input int found, input logic [1:0] bank, input logic [1:0] accepted);
+    return found >= 0 && bank[0] != accepted[0] && turn_done;
+  endfunction
+
+  function automatic bit blamed_rollback(input logic [31:0] word, input int slot);
+    return word[7:0] == CODE_ROLLBACK && word[15:8] == 0 && word[16] == 1'b0 && int'(word[31:17]) == slot;
+  endfunction
+
+  function automatic bit rolled_back(input logic [1:0] bank, input logic [1:0] accepted, input logic [31:0] outcome,
+                                     input logic [31:0] rollbacks, input logic [31:0] previous);
+    return bank[0] == accepted[0] && outcome[15:0] == 16'(CODE_ROLLBACK) && rollbacks == previous + 1;
+  endfunction
+
+  // a slot time never read counts as too long
+  function automatic bit slots_within(input real slot_ms [3], input real limit_ms);
+    foreach (slot_ms[n]) if (slot_ms[n] < 0.0 || slot_ms[n] >= limit_ms) return 0;
+    return 1;
+  endfunction
+
+  function automatic bit gated(input int quiet [2]);
+    return quiet[0] > 10 && quiet[1] > 10;
+  endfunction
+
+  function automatic bit no_mute(input logic [31:0] count, input logic [31:0] previous, input real since_ps);
+    return count == previous && pa_fall_ps[0] < since_ps && pa_fall_ps[1] < since_ps;
+  endfunction
+
+  task automatic test_event_rollback_tdd(input bit pair);
+    bit ok;
+    int step, judged, judging, other, step_slot, differ, compared;
+    int ends [$];
+    int judge_code = pair ? CODE_CONFIRM : CODE_METER;
+    string judge = pair ? string'("confirm") : string'("meter");
+    logic [1:0] bank, accepted;
+    logic [31:0] mutes_before, mutes, outcome, rollbacks_before, rollbacks, overruns;
+    real start, step_ps;
+    real slot_ms [3] = '{-1.0, -1.0, -1.0};
+    real unread_ms [3];
+    if (pair) event_config = 32'h3;
+    turn_phase = tb_pa_get(pa[0], "loop_phase");
+    turn_loop(1);
+    turn_armed = 1;
+    event_start(4'b0000, ok);
+    if (!ok) return;
+    reg_read(REG_MUTE_COUNT, mutes_before);
+    start = $realtime;
+    tdd_origin_ps = start - 2.0e9;
+    tdd_on = 1;
+    loop_note({"TDD gating on, ", pair ? string'("pair") : string'("interleaved"), " check"});
+    snapshot_banks(4'b0001);
+
+    // step of antenna 0
+    wait_event('{CODE_STEP}, 0, 0, 70000.0, step);
+    step_ps = $realtime;
+    if (step >= 0) slot_time(0, 1, slot_ms[0]);
+    banks(bank, accepted);
+    fw_read(0, FW_ROLLBACKS, rollbacks_before);
+    check(stepped(step, bank, accepted), "rollback_tdd_step", step >= 0
+          ? $sformatf("antenna 0 stepped: %s at %s, BANK %b ACCEPTED %b, loop phase back %0d",
+                      event_text(event_words[step]), ns(step_ps - start), bank, accepted, turn_done)
+          : "no step of antenna 0");
+    check(!stepped(step, bank, bank), "rollback_tdd_step_negative",
+          $sformatf("with ACCEPTED read as BANK (%b) the check fails", bank));
+    if (step < 0) return;
+    step_slot = int'(event_words[step][31:17]);
+    slot_time(1, 2, slot_ms[1]);
+
+    // antenna 0's next slot: the first slot outcome (codes 1 to 15) or accept
+    for (int code = 1; code <= 15; code++) ends.push_back(code);
+    ends.push_back(CODE_ACCEPT);
+    wait_event(ends, 0, step + 1, 60000.0, judged);
+    check(judged >= 0 && blamed_rollback(event_words[judged], step_slot + 2), "rollback_tdd_event", judged >= 0
+          ? $sformatf("antenna 0: %s at %s (code 6 detail 0 in slot %0d expected, a rollback blamed on the step)",
+                      event_text(event_words[judged]), ns($realtime - start), step_slot + 2)
+          : "no check outcome of antenna 0");
+    check(!(judged >= 0 && blamed_rollback({event_words[judged][31:16], 8'd1, event_words[judged][7:0]}, step_slot + 2)),
+          "rollback_tdd_event_negative", "the same event with detail 1 (loop moved) fails the check");
+    if (judged < 0) return;
+
+    // judged by the meter, or by a check pair and its confirming pair
+    judging = find_event(judge_code, 0, step + 1);
+    other = find_event(pair ? CODE_METER : CODE_CONFIRM, 0, step + 1);
+    check(judging >= 0 && judging < judged, "rollback_tdd_judged", judging >= 0
+          ? $sformatf("%s: %s", judge, event_text(event_words[judging]))
+          : $sformatf("no event with code %0d before the rollback", judge_code));
+    check(!(other >= 0 && other < judged), "rollback_tdd_judged_negative",
+          $sformatf("no event with code %0d of the other check before the rollback", pair ? CODE_METER : CODE_CONFIRM));
+
+    // every slot up to the rollback within 20 ms
+    slot_time(0, step_slot + 3, slot_ms[2]);
+    fw_read(-1, FW_OVERRUNS, overruns);
+    check(slots_within(slot_ms, 20.0), "rollback_tdd_slot_times",
+          $sformatf("step slots %.2f and %.2f ms, rollback slot %.2f ms, %0d overruns", slot_ms[0], slot_ms[1],
+                    slot_ms[2], overruns));
+    unread_ms = slot_ms;
+    unread_ms[2] = -1.0;
+    check(!slots_within(unread_ms, 20.0), "rollback_tdd_slot_times_negative",
+          "with the rollback slot's time unread the check fails");
+    check(gated(monitor_quiet), "rollback_tdd_gaps", $sformatf("%0d and %0d windows of 200 us without traffic at the DAC pins",
+          monitor_quiet[0], monitor_quiet[1]));
+    check(!gated('{monitor_quiet[0], 0}), "rollback_tdd_gaps_negative",
+          "with no quiet window on antenna 1 the check fails");
+
+    // The gating stops here, because the DAC words are compared on continuous traffic. The wait refills the
+    // actuator's memory taps after the last gap.
+    tdd_on = 0;
+    bb.loop_mode = 1;
+    loop_note("TDD gating off");
+    wait_us(10.0);
+
+    // banks, status and tables after the rollback
+    banks(bank, accepted);
+    fw_read(0, FW_OUTCOME, outcome);
+    fw_read(0, FW_ROLLBACKS, rollbacks);
+    check(rolled_back(bank, accepted, outcome, rollbacks, rollbacks_before), "rollback_tdd_banks",
+          $sformatf("BANK %b ACCEPTED %b, FW_STATUS outcome %h, %0d rollbacks, %0d before", bank, accepted, outcome,
+                    rollbacks, rollbacks_before));
+    check(!rolled_back({bank[1], ~bank[0]}, accepted, outcome, rollbacks, rollbacks_before),
+          "rollback_tdd_banks_negative", "with antenna 0's BANK bit flipped the check fails");
+    compare_bank(0, bank[0], 0, differ, compared);
+    check(differ == 0 && bank[0] == 1'b0, "rollback_tdd_tables", $sformatf("active bank %0d of antenna 0: %0d coefficient and table words read over the host port, %0d differ from the tables before the step",
+          bank[0], compared, differ));
+    compare_bank(0, bank[0], 1, differ, compared);
+    check(differ != 0, "rollback_tdd_tables_negative", $sformatf("one word of the expected tables flipped: %0d differ",
+          differ));
+
+    // DAC output of the previous tables
+    dac_window(0, 0, 10.0, "rollback_tdd_dac");
+    check(errors == 0 && matched_old > 500, "rollback_tdd_dac",
+          $sformatf("antenna 0 after the rollback: %0d DAC words equal the pass-through output at %0d samples, %0d differ",
+                    matched_old, base_slots, errors));
+    dac_window(0, 1, 5.0, "rollback_tdd_dac_negative");
+    check(errors > 0, "rollback_tdd_dac_negative", $sformatf("against table set 1 instead: %0d of %0d words differ",
+          errors, errors + matched_old));
+
+    reg_read(REG_MUTE_COUNT, mutes);
+    check(no_mute(mutes, mutes_before, start), "rollback_tdd_no_mute",
+          $sformatf("MUTE_COUNT %0d, %0d before; last PA enable falls at %s and %s, gating from %s", mutes,
+                    mutes_before, ns(pa_fall_ps[0]), ns(pa_fall_ps[1]), ns(start)));
+    check(!no_mute(mutes + 1, mutes_before, start), "rollback_tdd_no_mute_negative",
+          "with one more mute counted the check fails");
+  endtask
+
   // adaptation-domain reset at a slot stage
 
   // Each stage is found in a slot of antenna 0 by the strobe that starts it, and the host then writes RESET.adapt
@@ -940,6 +1088,8 @@
       "adapt_event_feedback_loss": test_event_feedback_loss();
       "adapt_event_baseband_loss": test_event_baseband_loss();
       "adapt_event_tdd": test_event_tdd();
+      "adapt_event_rollback_tdd": test_event_rollback_tdd(0);
+      "adapt_event_rollback_tdd_pair": test_event_rollback_tdd(1);
       "adapt_event_latency": test_event_latency();
       default:
         if (test_name.len() > 18 && test_name.substr(0, 17) == "adapt_event_reset_") test_event_reset();

@@ -61,9 +61,10 @@ tb/fw 118, 8 of 8 planted faults caught). After 7baee8f only records and documen
 | One complete update at the pins, firmware on the RTL processor, bit-exact | with the host's aligner setting (FW_CONFIG.aligner_given) the first slot captures, accumulates, solves, generates and swaps; 160 coefficients and all 16 tables equal the model replaying the RTL captures, the tables also over the host port; the slot took 14.5 ms. The host releases the processor 300 µs late, after the DAC link's start-up training, and the firmware asks for training itself | tb/top adapt in CI, runs/tb-adapt.md (c2a7742) |
 | Ten closed-loop iterations per antenna at the pins, three PA models | met for bit-exactness: two runs (PA models 0 and 1 on antennas 0 and 1, then 2 and 0), 22 slots each with ten update iterations per antenna; after every slot the coefficients, banks, flags and all 16 tables equal the model replaying that slot's RTL captures (27 of 27 and 23 of 23 per run, the replay's planted mismatch caught). Slots: estimate 6.3 ms, step 14.0 to 14.1 ms, check 13.0 ms. Of the 20 steps, 3 were accepted and 17 rolled back, because the traffic block locked the meter's interleave (runs/model-pin-stimulus.md) | runs/tb-adapt.md (5aeb3a0) |
 | ACPR at the PA output improves at the pins (band-limited periodic traffic) | ten slots per run (four steps per antenna), PA models 0 and 1, then 2 and 0: every check accepted, bit-exact after every slot (54 passed); worse-side ACPR −37.6 → −68.9 dBc (PA 0), −35.8 → −53.3 (PA 1), −34.7 → −53.9 (PA 2), −37.8 → −65.8 (PA 0), within 0.6 dB of the model per slot down to −60 dBc. Below −65 dBc the capture reads up to 6 dB above the model because it sees the PA chain's −75 dBFS observation ADC noise; with that noise taken out every figure is within 0.65 dB | runs/tb-adapt.md (6ec383b), runs/model-pin-stimulus.md, runs/model-capture-floor.md |
-| Whole top with every unit meets every clock on grade 8, four seeds route | met on 70eb86d: all four seeds route (router2 at iterations 68 to 97) and meet every clock with no hold violation (seed 1, the committed seed: sample_clk 101.34, adapt_clk 77.63, ctrl_clk 52.17, dac_sclk 166.25, bb_sclk 127.21, obs_sclk 143.35 MHz; the lowest of seeds 2 to 4: sample 103.85, adapt 75.98, ctrl 54.72, bb 125.79, obs 132.07 MHz); the bitstream of seed 1 packs. Utilization per unit against the estimates in the record | runs/pnr-route.md (70eb86d) |
-| Crossings bounded in routed delays | the check passes on all four seeds and the grade-7 seed of 70eb86d, including the T4 strobe, reference, MISO, reset and IOLOGIC rows | runs/pnr-route.md (70eb86d) |
-| Closed-loop events at the pins, every line | rank flag 12/0, rollback 16/0, TDD configuration 0 with its shortest downlink 16/0 (antenna 0's next slot metered, accepted and stepped in 15.97 ms), adaptation reset in the capture 14/0, accumulation 15/0, solve 14/0, generator 14/0, check 15/0 and swap 14/0 stages, the latency line 8/0 (43 samples, 464.723 ns, in all 273 windows of 200 µs over three slots and two table swaps), baseband loss 16/0 (DAC muted after 199 ns, PA enable low after 76 ns, back after 150.5 µs without the host, then 921 DAC words equal the output of the active tables), feedback loss 22/0 (frozen on the accepted tables, the array idle while the link is down, both antennas' status written at the restored link, resumed without the host) | runs/tb-events.md (39a77d9, 164ef61, 30788ae, 6ec383b, 70eb86d, 21ac11b) |
+| Whole top with every unit meets every clock on grade 8, four seeds route | met on 70eb86d, and repeated with exactly the same figures at 649c9ff (whose RTL differs only in the firmware image): all four seeds route (router2 at iterations 68 to 97) and meet every clock with no hold violation (seed 1, the committed seed: sample_clk 101.34, adapt_clk 77.63, ctrl_clk 52.17, dac_sclk 166.25, bb_sclk 127.21, obs_sclk 143.35 MHz; the lowest of seeds 2 to 4: sample 103.85, adapt 75.98, ctrl 54.72, bb 125.79, obs 132.07 MHz); the bitstream of seed 1 packs. Utilization per unit against the estimates in the record | runs/pnr-route.md (70eb86d, 649c9ff) |
+| Crossings bounded in routed delays | the check passes on all four seeds and the grade-7 seed of 70eb86d and of 649c9ff, including the T4 strobe, reference, MISO, reset and IOLOGIC rows | runs/pnr-route.md (70eb86d, 649c9ff) |
+| Closed-loop events at the pins, every line | rank flag 12/0, rollback 16/0, rollback under TDD 25/0 with either check, TDD configuration 0 with its shortest downlink 16/0 (antenna 0's next slot metered, accepted and stepped in 15.97 ms), adaptation reset in the capture 14/0, accumulation 15/0, solve 14/0, generator 14/0, check 15/0 and swap 14/0 stages, the latency line 8/0 (43 samples, 464.723 ns, in all 273 windows of 200 µs over three slots and two table swaps), baseband loss 16/0 (DAC muted after 199 ns, PA enable low after 76 ns, back after 150.5 µs without the host, then 921 DAC words equal the output of the active tables), feedback loss 22/0 (frozen on the accepted tables, the array idle while the link is down, both antennas' status written at the restored link, resumed without the host) | runs/tb-events.md (39a77d9, 164ef61, 30788ae, 6ec383b, 70eb86d, 21ac11b, 649c9ff) |
+| Every slot fits 20 ms with the default interleaved check (F2) | computed: worst 18.4 ms for a step slot and 14.3 ms for an estimate slot under TDD configuration 0 with its shortest downlink (a DwPTS of 6592 Ts) and 40 unknowns; the model's ten-phase TDD sweep reaches 17.89 ms. At the pins under that frame: step slots of 17.16 and 14.03 ms, a slot that checked and stepped in 15.97 ms and a slot that rolled back in 15.09 ms (25 of 25 checks) | runs/model-slot-schedule.md, runs/tb-events.md (21ac11b, 649c9ff) |
 | Slip recovery at the same output timing (F3), for slips within the release window | every slip of 1 and 2 eclk either way recovers without the host at all 22 arrival points (11 across a sample period, skewed and aligned lanes), the latency moved by exactly the input move; 3 eclk raises the arrival alarm and stays down | tb/top slip_* (receiver of 8dab49b), doc/design_review.rst F3 |
 | Solver bit-exact with the model | 189 of 189 in CI, 1,479 of 1,479 in the long set | tb/solver |
 | RV32I processor against the ISA | 114 of 114 | tb/cpu |
@@ -78,22 +79,22 @@ tb/fw 118, 8 of 8 planted faults caught). After 7baee8f only records and documen
 | Protection within 1 µs, recovery without the host | 500 ns clock gap: DAC muted after 227 ns, pa_en low after 82 ns; slips: mute after 191 to 312 ns, PA enables low after 63 to 178 ns | runs/tb-short.md, slip sweep |
 | Every port has its pin and I/O standard | 53 port bits on banks 1, 3, 4, 6 and 7 | flow/check_pins.py |
 | Planted faults caught by the checks (one in the constraints) | 8 of 8 active rows caught (M01 to M06, M08, M09); M07 is equivalent and stays listed | make test at 2c68834 |
-| Out-of-context units a third above their clocks, grade 8 | meter 155.2 and 158.1 MHz sample clock (123), solver 92.62 to 101.10 MHz (82), aligner 185.4 to 190.4 (123), covariance with modes 129.3 to 140.3 (82), actuator 169.4 to 180.4 (123, 6ec383b), capture 171 to 182; the processor 64.58 to 66.27 (62) | runs/ooc-*-grade8.md, doc/specification.rst |
+| Out-of-context units a third above their clocks, grade 8 | every unit on every seed at 649c9ff: actuator 169.4 to 180.4 MHz sample clock (123, 6ec383b, unchanged since), generator 146.4 to 150.0 (82), aligner 185.4 to 190.3 (123), capture 186.7 to 209.3 and 171.1 to 194.3 (123, 82), array with its modes 100.9 to 111.8 (82), solver 97.9 to 104.0 (82), meter 158.9 and 165.3 (123), processor 64.6 to 66.3 (62), baseband and observation receivers 164.5 to 173.6 on link_sclk (164), DAC transmitter 239.7 to 259.2 on dac_sclk with both strobe paths within 1.356 ns | runs/ooc-*-grade8.md, doc/specification.rst |
 
 ### Open
 
 | Target | Best figure and cause | Source |
 |---|---|---|
-| Grade 7, whole top | routed on 70eb86d: sample_clk 91.83 (0.34 MHz short), adapt_clk 73.20 (met), ctrl_clk 47.27 (met), dac_sclk 134.25 (met), bb_sclk 112.82, obs_sclk 111.09 MHz. Limits: the sample configuration word into the frame phase (8.98 ns routing), the baseband word alignment delay-load loop and the observation receive buffer's write word loop. 6ec383b had sample_clk 86.23 MHz | runs/pnr-route.md |
-| Every slot fits 20 ms (F2) | computed: worst 18.4 ms for a step slot and 14.3 ms for an estimate slot under TDD configuration 0 with its shortest downlink (a DwPTS of 6592 Ts) and 40 unknowns, and no slot of the model's ten-phase TDD sweep over 17.89 ms. At the pins under that frame: step slots of 17.16 and 14.03 ms and a slot that checked and stepped in 15.97 ms; a check slot with its rollback took 13.1 ms on continuous traffic, and a rollback under TDD has not run at the pins. The pair check, when selected, took 20.6 ms under the model's earlier TDD frame and was not run under the present one | runs/model-slot-schedule.md, runs/tb-events.md |
+| Grade 7, whole top | routed on 70eb86d, the same at 649c9ff: sample_clk 91.83 (0.34 MHz short), adapt_clk 73.20 (met), ctrl_clk 47.27 (met), dac_sclk 134.25 (met), bb_sclk 112.82, obs_sclk 111.09 MHz. Limits: the sample configuration word into the frame phase (8.98 ns routing), the baseband word alignment delay-load loop and the observation receive buffer's write word loop. 6ec383b had sample_clk 86.23 MHz | runs/pnr-route.md |
+| Every slot fits 20 ms with the pair check selected (FW_CONFIG.pair_check, F2) | a check that accepts takes up to 22.22 ms under TDD configuration 0 with its shortest downlink in the model's ten-phase sweep (six phases over 20 ms), because its accepted-tables capture and its main capture each wait for a downlink inside the slot; a confirmed rollback with the pair check took 8.87 ms at the pins under that frame. The default interleaved check meets the budget (above) | runs/model-slot-schedule.md, runs/tb-events.md (649c9ff) |
 | Slip of six eclk (24.4 ns) | taken modulo a frame it falls inside the release window, so the link comes back without the alarm and the DAC output one frame off, at all 22 arrival points; 110 failing checks stay listed in the sweep | doc/design_review.rst F3, tests/cases/tb_slip.list |
 | Ten iterations per antenna at the pins with the ACPR shown | the 22-slot lines now play the periodic block but were not run (about 6 hours each); the ten-slot runs above show four steps per antenna | runs/tb-adapt.md |
 
 ### Known issues
 
-- With the pair check selected (FW_CONFIG.pair_check), a confirmed check under TDD configuration 0 took 20.6 ms
-  in the model's earlier frame, because its accepted-tables capture and its main capture each wait for the
-  downlink (runs/model-slot-schedule.md); it was not run under the shortest downlink, where it can only be longer.
+- With the pair check selected (FW_CONFIG.pair_check), a check that accepts takes up to 22.22 ms under TDD
+  configuration 0 with its shortest downlink, because its accepted-tables capture and its main capture each wait
+  for the downlink (runs/model-slot-schedule.md). The pair check is therefore not fit for that frame.
 - Under TDD configuration 0 with its shortest downlink the interleaved meter needs 10.6 to 14.4 ms of its 15 ms
   deadline, so a slot that checks a step ends up to 2.4 ms after the array run. Less downlink than one subframe
   and 6592 Ts of DwPTS per 5 ms would leave the check without a result, and the step pending.
@@ -133,5 +134,7 @@ tb/fw 118, 8 of 8 planted faults caught). After 7baee8f only records and documen
 - Our ECP5 simulation models start at 0, so a four-state run cannot show an unknown that a real primitive's
   power-up would give; the receive links stay in reset in the four-state run.
 - The netlist and long runs were made at 07b888f, before the meter, the slip recovery,
-  the array abort and the routing changes. The out-of-context figures, except the actuator's (6ec383b), predate the DAC link's reset
-  tree, the capture's y bank write copy and the frame phase copies, and were not run again.
+  the array abort and the routing changes.
+- The array's worst out-of-context path is now its drain entry select (100.9 MHz at worst against 82), after the
+  control copies, the drain entry copies and the abort added 627 LUTs and 216 FF; the LUTs were not traced to
+  each change. On grade 7 the unit runs were not repeated after their first versions.

@@ -98,4 +98,30 @@ full and meter", which is 14.40 ms of meter traffic and the 0.77 ms decision, 0.
 took 20 ms. From the frame, the worst case is now 14.3 ms for an estimate slot and 18.4 ms for a step slot whose
 capture was not taken ahead, each capture waiting up to 3.9 ms (specification, slot time budget).
 
-Not run: the sweep over three PA models and seeds, and the pair check under the new frame.
+Not run: the sweep over three PA models and seeds.
+
+## Pair check under the shortest downlink
+
+The same sweep with `--check pairs` (model of 649c9ff, ten phases side by side, about 1 min each):
+
+| Phase (samples) | estimate (ms) | step (ms) | check and step (ms) |
+|---|---|---|---|
+| 0 | 9.92 | 16.89 | **22.22** |
+| 46,080 | 13.14 | 16.39 | **21.99** |
+| 92,160 | 12.14 | 15.89 | **20.99** |
+| 138,240 | 11.14 | 15.39 | 19.99 |
+| 184,320 | 10.14 | 14.89 | 19.07 |
+| 230,400 | 9.14 | 14.39 | **21.84** |
+| 276,480 | 8.14 | 14.20 | **21.60** |
+| 322,560 | 7.19 | 14.20 | **20.60** |
+| 368,640 | 6.69 | 17.89 | 19.60 |
+| 414,720 | 6.46 | 17.39 | 18.88 |
+
+    check and step (accept, step)  22.22 ms  processor 0.07, array power 0.27, processor 0.23, settle 0.02,
+      capture 3.93, processor 0.01, array power 0.27, processor 0.23, settle 0.02, capture 3.16, array full 12.81,
+      processor 0.23, solver 0.65, generator 0.33, processor 0.01
+    FAIL 1 slot kinds take more than 20 ms
+
+Six of ten phases overrun 20 ms with a single accepted pair, because the accepted-tables capture (3.93 ms) and
+the main capture (3.16 ms) each wait for a downlink inside the slot. With the pair check selected, F2 is not
+met under TDD configuration 0. The interleaved check, the default, stays at 16.45 ms.

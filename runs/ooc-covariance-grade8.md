@@ -161,6 +161,8 @@ synthesized only the array: the capture now registers its window squares in MULT
 registered_multiplier.sv, and the script did not read flow/ecp5_cells.sv, so elaboration stopped at
 `unknown module 'MULT18X18D'`. The script still ended with success, because it passed when any one run met its
 clocks. It now reads the cell models and passes only when all six runs report their clocks and meet them.
+Its summary, run on these logs with the capture's seed 3 log taken away, reports `5 of 6 runs meet every
+clock` and fails.
 
 | block | seed | LUT (TRELLIS_COMB) | FF | DP16KD | MULT18X18D | Fmax adapt clock | Fmax sample clock |
 |---|---|---|---|---|---|---|---|

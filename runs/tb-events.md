@@ -209,3 +209,62 @@ Antenna 0's check slot ran meter (ratio 81/128, −2.0 dB), accept and step in 1
 in the model's sweep. Slot 0 waited for its own capture (17.16 ms), and slot 1 had its capture taken ahead
 (14.03 ms). No slot under TDD configuration 0 with a check has now taken 20 ms at the pins. A check slot that
 rolls back, and a step slot after a slot without accumulation, were not run under TDD.
+
+## Rollback under TDD configuration 0, with either check (649c9ff)
+
+Two lines join the rollback line's fault to the TDD line's frame. The loop phase of antenna 0 is turned by 35° for
+the capture that its first step is fitted on and turned back when that capture's full array run starts, so the step
+raises the error power. The gating of adapt_event_tdd (configuration 0, DwPTS of 6592 Ts, every slot starting in
+the uplink) is on from the end of bring-up until antenna 0's next slot has ended. adapt_event_rollback_tdd runs the
+default interleaved check, and adapt_event_rollback_tdd_pair sets FW_CONFIG.pair_check. Both keep the rollback
+line's trigger for the turn, because with either check the fitting capture is the only capture of antenna 0 that a
+full array run reads before the check, and the captures of a check pair are accumulated in power-only runs of the
+checking slot (fw/slot.c, model/dpd/firmware.py).
+
+Each line checks the step, a rollback blamed on it as the outcome of antenna 0's next slot, the event of the check
+that judged it (the meter's code 24, or the confirm of code 19), every slot's FW_DURATION up to the rollback slot
+against 20 ms, the gaps at the DAC pins, BANK against ACCEPTED and the rollback count, antenna 0's active tables
+over the host port, and MUTE_COUNT. The gating is then switched off, and the DAC words are compared with the
+pass-through output on continuous traffic. Every check has a negative beside it, and a slot time that was never
+read counts as too long.
+
+`TB_JOBS=2 TB_BUILD=build/tb-events TB_LIST=tests/cases/tb_events.list tb/top/run.sh long 1
+adapt_event_rollback_tdd` on the RTL and firmware of 649c9ff with the testbench of this record: 50 passed,
+0 failed.
+
+| Line | Result | Simulated, wall |
+|---|---|---|
+| adapt_event_rollback_tdd | 25 passed, 0 failed | 57 ms, 1,010 s |
+| adapt_event_rollback_tdd_pair | 25 passed, 0 failed | 51 ms, 902 s |
+
+| Slot | Interleaved check | Pair check |
+|---|---|---|
+| 0, antenna 0 steps on its own capture | 17.17 ms | 17.17 ms |
+| 1, antenna 1 steps on the capture taken ahead | 14.03 ms | 14.03 ms |
+| 2, antenna 0 rolls back | 15.09 ms | 8.87 ms |
+
+    rollback_tdd_event: antenna 0: code 6 detail 0 antenna 0 slot 2 at 55244500.000 ns (code 6 detail 0 in slot 2 expected, a rollback blamed on the step)
+    rollback_tdd_judged: meter: code 24 detail 255 antenna 0 slot 2
+    rollback_tdd_slot_times: step slots 17.17 and 14.03 ms, rollback slot 15.09 ms, 0 overruns
+    rollback_tdd_tables: active bank 0 of antenna 0: 336 coefficient and table words read over the host port, 0 differ from the tables before the step
+    rollback_tdd_dac: antenna 0 after the rollback: 877 DAC words equal the pass-through output at 43 samples, 0 differ
+    rollback_tdd_event: antenna 0: code 6 detail 0 antenna 0 slot 2 at 48967900.000 ns (code 6 detail 0 in slot 2 expected, a rollback blamed on the step)
+    rollback_tdd_judged: confirm: code 19 detail 0 antenna 0 slot 2
+    rollback_tdd_slot_times: step slots 17.17 and 14.03 ms, rollback slot 8.87 ms, 0 overruns
+    rollback_tdd_banks: BANK 10 ACCEPTED 00, FW_STATUS outcome 00000006, 1 rollbacks, 0 before
+
+The first five lines are from the interleaved line and the last four from the pair line. With the interleaved check
+the meter, not the array, sets the rollback slot under this frame. The array run of slot 2 ended at 53.17 ms in the
+event file, and the capture taken ahead for antenna 1, which starts when the meter ends, was done at 54.14 ms, so
+the meter took about 13.7 ms. Its ratio saturated at 255 (the new tables about 3 dB or more above the accepted
+ones), and the swap back came at 55.45 ms. With the pair check, slot 2 judged the first pair on the capture taken
+ahead in slot 1 and an accepted-tables capture that waited for the downlink (done at 43.49 ms). It confirmed, took
+the second pair's captures in the same downlink (44.30 ms) and in the next one (48.49 ms), and swapped back at
+49.23 ms. The rollback slot makes no main capture and no full array run, so it is the shortest slot of the run.
+
+A first run of the same lines, before the gaps check was added, ended 23 and 23 passed with the same slot times.
+
+We did not run a pair check that accepts under this frame. Its slot goes on to the main capture and the full
+array run, and the model gives up to 22.22 ms for it with a single pair (runs/model-slot-schedule.md), so with the
+pair check selected F2 stays unmet under TDD configuration 0. Also not run: a rollback slot whose first check
+capture was not taken ahead, and any seed or PA model other than seed 1 and PA model 0.
