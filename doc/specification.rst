@@ -1997,16 +1997,18 @@ forwarded clocks are held.
      - Result
      - Record
    * - Four-state run, with X planted on the observation select and the solver flag as its negative run
-     - 07b888f, and 6abac4c with the meter in
-     - 47 passed, 0 failed on both, the planted X reported. The meter's own outputs are not in the checked set.
+     - 07b888f, 6abac4c with the meter in, and a8753b4
+     - 47 passed, 0 failed on each, the planted X reported (since a8753b4 also on obs_sel's pad register). The
+       meter's own outputs are not in the checked set.
      - runs/signoff-fourstate.md
    * - Line coverage of the short list with the closed-loop update (tb/top/run.sh coverage)
-     - 07b888f
-     - 3,093 of 3,209 RTL lines, 96.4 % (bar 90 %), 182 checks passed
+     - a8753b4
+     - 3,388 of 3,597 RTL lines, 94.2 % (bar 90 %), 184 checks passed. The meter reaches 72.0 %, because the
+       short list's one slot has no step to check
      - runs/signoff-coverage.md
    * - Smoke test on the synthesized netlist (tb/netlist/run.sh): start of the actuator test, and the processor
        released on the netlist for 2 ms
-     - 07b888f
+     - 649c9ff
      - 9 passed, 0 failed, 464.723 ns pin to pin (43 samples) as in the RTL, processor running. The negative run
        clears antenna 0's table and the instruction memory, and both are caught.
      - runs/signoff-netlist.md

@@ -39,9 +39,10 @@ module dpd_top (
   logic [208:0] sample_word = '0, sample_config = '0;
 
   // adaptation strobes and results
-  logic         capture_start = 1'b0, capture_done = 1'b0, capture_failed = 1'b0;
+  logic         capture_start = 1'b0, capture_start_ready = 1'b0, capture_done = 1'b0, capture_failed = 1'b0;
   logic [1:0]   capture_end_cause = '0;
-  logic         covariance_start = 1'b0, covariance_half = 1'b0, covariance_done = 1'b0;
+  logic         covariance_start = 1'b0, covariance_half = 1'b0, covariance_busy = 1'b0, covariance_done = 1'b0;
+  logic         meter_done = 1'b0, meter_failed = 1'b0, meter_busy_antenna = 1'b0;
   logic [1:0]   covariance_mode = '0;
   logic [31:0]  covariance_cycles = '0;
   logic         solver_start = 1'b0, solver_antenna = 1'b0, solver_active_bank = 1'b0, solver_done = 1'b0;

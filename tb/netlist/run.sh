@@ -62,7 +62,10 @@ python3 tb/top/vectors.py "$vectors" --seed "$seed" > "$out/vectors.log" 2>&1 ||
 models="tb/top/tb_pkg.sv tb/top/link_source.sv tb/top/dac_receiver.sv tb/top/qspi_master.sv tb/top/converters.sv
   tb/top/tb_top.sv tb/top/tb_pa.cpp model/pa/pa_models.cpp"
 # The build takes a long time, so it is kept while no input is newer.
-sources="$models tb/netlist/netlist_cells.sv tb/netlist/dpd_top.sv $out/netlist.v sim/ecp5/*.sv $library/cells_sim.v"
+# The netlist holds the pad output registers as TRELLIS_FF, and cells_sim.v declares OFS1P3DX itself, so our model
+# of it stays out.
+primitives=$(ls sim/ecp5/*.sv | grep -v '/OFS1P3DX.sv$')
+sources="$models tb/netlist/netlist_cells.sv tb/netlist/dpd_top.sv $out/netlist.v $primitives $library/cells_sim.v"
 if [ -x "$out/obj/Vtb" ] && [ -z "$(find $sources tb/top/*.svh -newer "$out/obj/Vtb")" ]; then
   echo "netlist testbench up to date"
 else

@@ -74,7 +74,7 @@ tb/fw 118, 8 of 8 planted faults caught). After 7baee8f only records and documen
 | Meter and capture refusals in the adaptation registers | 33 of 33: every meter refusal, a meter start for the antenna that CONTROL.obs_select does not name, a capture start while the meter runs, the sticky flags, the array abort pulse, and the ordering of obs_select against the next start over 66 clock phases; 8 planted faults caught | tb/regs in CI at 7baee8f |
 | Four-state run, no unknown control output after reset | 47 passed: 28 pins and the outputs of 18 units known for 150 µs, with a solver run and the processor started by the host; the negative run's planted X reported at obs_sel and the solver | runs/signoff-fourstate.md (a8753b4) |
 | Line coverage of the RTL | 94.2 % (3,388 of 3,597 lines), the meter 72.0 % because the short list's one slot has no step to check | runs/signoff-coverage.md (a8753b4) |
-| Netlist smoke test | 9 of 9 on the synthesized netlist (latency 464.723 ns, 877 words equal per antenna, the processor starting from the netlist's memory), both planted faults caught | runs/signoff-netlist.md (07b888f) |
+| Netlist smoke test | 9 of 9 on the synthesized netlist (latency 464.723 ns, 877 words equal per antenna, the processor starting from the netlist's memory), both planted faults caught | runs/signoff-netlist.md (649c9ff) |
 | Long top-level testbench (without the ten-step loops) | 253 passed, 0 failed | runs/tb-long.md (07b888f) |
 | Protection within 1 µs, recovery without the host | 500 ns clock gap: DAC muted after 227 ns, pa_en low after 82 ns; slips: mute after 191 to 312 ns, PA enables low after 63 to 178 ns | runs/tb-short.md, slip sweep |
 | Every port has its pin and I/O standard | 53 port bits on banks 1, 3, 4, 6 and 7 | flow/check_pins.py |

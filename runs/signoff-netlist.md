@@ -110,6 +110,42 @@ for the failing checks before the two verdicts, which alone decide the result. T
 with the script of this commit on the kept build and gave the same 9 passed, 0 failed (actuator part 118 s,
 processor part 563 s).
 
+## Run at 649c9ff
+
+The netlist of 649c9ff (`flow/synth.sh`, 28,878 LUT4, 34,563 TRELLIS_FF, 6,857 CCU2C, 290 TRELLIS_DPR16X4,
+148 MULT18X18D and 132 DP16KD) first failed to build in two ways, both in the testbench and the script:
+
+- tb_top now reaches into five more RTL names (capture_start_ready, covariance_busy, meter_done, meter_failed,
+  meter_busy_antenna), which the wrapper did not declare, so Verilator stopped with six errors. The wrapper
+  declares them now.
+- The pad output registers are OFS1P3DX cells since 98fdccd. cells_sim.v declares OFS1P3DX itself, so our model
+  of it in sim/ecp5 was a second module of that name, and the script failed with `duplicate modules DP16KD ...
+  OFS1P3DX (sim/ecp5/OFS1P3DX.sv over .../cells_ff.vh)`. The netlist holds those registers as TRELLIS_FF, so
+  our OFS1P3DX model is left out of the netlist build.
+
+    tb/netlist/run.sh --json build/top/dpd_top.json
+
+    netlist testbench ready after 1237 s
+    PASS latency: 464.723 ns pin to pin (43 samples), limit 1500 ns
+    PASS passthrough_a0: 877 DAC words equal to the model with table set 0, 0 differ, 43 without input
+    PASS passthrough_a1: 877 DAC words equal to the model with table set 0, 0 differ, 43 without input
+    PASS pll_lock: PLL lock seen in STATUS
+    PASS cpu_running: CPU_STATUS shows the processor running after CPU_CONTROL.run
+    netlist simulation of 2000 us took 300 s, total 1622 s
+    9 passed, 0 failed
+
+The negative run on the same netlist, in its own folder, catches both clearings:
+
+    tb/netlist/run.sh --negative --json build/top/dpd_top.json
+
+    netlist testbench ready after 1072 s
+    FAIL passthrough_a0: no run of 32 DAC words equal to table set 0
+    PASS passthrough_a1: 877 DAC words equal to the model with table set 0, 0 differ, 43 without input
+    FAIL cpu_running: CPU_STATUS shows the processor running after CPU_CONTROL.run
+    PASS negative_netlist: the cleared table failed passthrough_a0 and left antenna 1 passing
+    PASS negative_netlist_processor: the cleared instruction memory failed cpu_running
+    2 passed, 0 failed
+
 ## Not checked
 
 - Only the start of two tests runs on the netlist. Table swaps, resets, link faults, drift, the capture, the
