@@ -2014,12 +2014,11 @@ forwarded clocks are held.
      - runs/signoff-netlist.md
    * - Long list without the two ten-iteration loops (loopback, actuator, resets, link faults, drift, reset
        edges, capture)
-     - 07b888f
+     - 07b888f and 649c9ff
      - 253 passed, 0 failed, both captures and their 960 results equal the model
      - runs/tb-long.md
 
-The coverage and netlist figures are for 07b888f, before the meter, the interleaved firmware and the
-reference-timed release, and only the four-state run has been repeated with the meter in.
+The four-state and coverage runs were made at a8753b4, whose RTL and firmware are those of 649c9ff.
 
 Resource budget
 ---------------

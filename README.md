@@ -75,7 +75,7 @@ tb/fw 118, 8 of 8 planted faults caught). After 7baee8f only records and documen
 | Four-state run, no unknown control output after reset | 47 passed: 28 pins and the outputs of 18 units known for 150 µs, with a solver run and the processor started by the host; the negative run's planted X reported at obs_sel and the solver | runs/signoff-fourstate.md (a8753b4) |
 | Line coverage of the RTL | 94.2 % (3,388 of 3,597 lines), the meter 72.0 % because the short list's one slot has no step to check | runs/signoff-coverage.md (a8753b4) |
 | Netlist smoke test | 9 of 9 on the synthesized netlist (latency 464.723 ns, 877 words equal per antenna, the processor starting from the netlist's memory), both planted faults caught | runs/signoff-netlist.md (649c9ff) |
-| Long top-level testbench (without the ten-step loops) | 253 passed, 0 failed | runs/tb-long.md (07b888f) |
+| Long top-level testbench (without the ten-step loops) | 253 passed, 0 failed | runs/tb-long.md (07b888f, 649c9ff) |
 | Protection within 1 µs, recovery without the host | 500 ns clock gap: DAC muted after 227 ns, pa_en low after 82 ns; slips: mute after 191 to 312 ns, PA enables low after 63 to 178 ns | runs/tb-short.md, slip sweep |
 | Every port has its pin and I/O standard | 53 port bits on banks 1, 3, 4, 6 and 7 | flow/check_pins.py |
 | Planted faults caught by the checks (one in the constraints) | 8 of 8 active rows caught (M01 to M06, M08, M09); M07 is equivalent and stays listed | make test at 2c68834 |
@@ -133,8 +133,6 @@ tb/fw 118, 8 of 8 planted faults caught). After 7baee8f only records and documen
   closes at 5.76 MHz with 0.3 ns to spare under assumed board figures and the routed input delay of ffc34f2.
 - Our ECP5 simulation models start at 0, so a four-state run cannot show an unknown that a real primitive's
   power-up would give; the receive links stay in reset in the four-state run.
-- The netlist and long runs were made at 07b888f, before the meter, the slip recovery,
-  the array abort and the routing changes.
 - The array's worst out-of-context path is now its drain entry select (100.9 MHz at worst against 82), after the
   control copies, the drain entry copies and the abort added 627 LUTs and 216 FF; the LUTs were not traced to
   each change. On grade 7 the unit runs were not repeated after their first versions.

@@ -56,3 +56,37 @@ Together the seven tests give 253 passed, 0 failed.
 - adapt_models_0_1 and adapt_models_2_0, the ten-iteration closed loops on three PA models, were not run (about
   6 hours each).
 - Only seed 1 was run.
+
+## Run at 649c9ff
+
+The same list without the two closed loops, in a checkout of 649c9ff with four simulations side by side (the
+ten-iteration runs, a netlist build and the out-of-context runs beside it):
+
+    make firmware
+    grep -v '^adapt_models' tests/cases/tb_long.list > build/tb/tb_long_without_loops.list
+    TB_LIST=build/tb/tb_long_without_loops.list TB_JOBS=4 tb/top/run.sh long 1
+
+253 passed, 0 failed in 2,330 s of simulation wall time.
+
+| Test | Checks | Failed | Wall time |
+|---|---|---|---|
+| loopback | 6 | 0 | under 1 s |
+| actuator | 38 | 0 | 19 min |
+| resets | 128 | 0 | 3 min |
+| link_faults | 26 | 0 | 15 s |
+| drift | 8 | 0 | 44 s |
+| reset_edges | 34 | 0 | 1 min |
+| capture | 7 + 6 | 0 | 39 min |
+
+    actuator: PASS swap_3_a0: 532 words on set 2, then from 40579597.637 ns 1797 on set 3, 0 on neither
+    resets: PASS adapt_reset_edge: 24 reads and 24 writes, reset released one adapt_clk period later each step: 25 served, 23 refused (reads served to step 12, refused from 13; writes 11, 12), 0 inconsistent
+    link_faults: PASS clock_slip_latency: 460.655 ns after the slip, 464.723 ns before: the input moved by one eclk cycle
+    drift: PASS wander_data_a0: +-600 ps wander over 1000 us: 92116 words equal, 0 differ
+    capture: PASS capture_full_covariance_done: COV_STATUS done after 12818970.000 ns, COV_CYCLES 786849
+    capture.check: PASS capture_full_covariance: 960 results at -3.4 dBFS RMS, layout ((0, 0), (1, 1), (2, 2), (3, 3), (0, 1), (1, 0), (0, 2), (2, 0)): 960 equal the model
+
+The figures are those of 07b888f except adapt_reset_edge, where writes are now refused from step 12 instead of 13
+(25 served and 23 refused against 26 and 22). The check passes either way, because it wants every access served
+or refused consistently. The adaptation domain's reset copies went in between the two runs, and the moved step
+was not traced further. Verilator -O2 ran the capture test at 53 µs of simulated time a second.
+
