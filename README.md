@@ -45,9 +45,10 @@ Full-size runs, outside CI:
 ## Status
 
 Figures below name the commit or run record they come from. Runs of the whole top are recorded in
-runs/pnr-*.md. CI (`make test` from a clean clone with an empty HOME) passed at 7baee8f in 20 min 8 s with
-closed-loop simulations alongside (183 top-level checks, 219 model tests, tb/adapt 23, tb/regs 33, tb/meter 28,
-tb/fw 118, 8 of 8 planted faults caught). After 7baee8f only records and documents changed.
+runs/pnr-*.md. CI (`make test` from a clean clone with an empty HOME) passed at 2e28370 in 15 min 13 s with
+two closed-loop simulations alongside (183 top-level checks, 219 model tests, tb/cpu 114, tb/solver 189,
+tb/aligner 21, tb/adapt 23, tb/regs 33, tb/meter 28, tb/fw 118, 8 of 8 planted faults caught). After 2e28370
+only records and documents changed.
 
 ### Met
 
@@ -55,9 +56,9 @@ tb/fw 118, 8 of 8 planted faults caught). After 7baee8f only records and documen
 |---|---|---|
 | Bit-exact model within 0.5 dB of double precision after ten iterations, three PA models | worst difference 0.12 dB with the interleaved check (the default) and 0.09 dB with the pair check, seeds 1 to 3, both antennas | runs/model-acpr-bar-interleaved.md, runs/model-acpr-bar.md |
 | A step that raises error power is rolled back (model, interleaved check, F1) | no accepted step raised the error power by more than 0.12 dB, and the rollbacks discarded steps whose true change was −0.15 to +0.06 dB, over three PA models, three seeds and both antennas; resolution 0.34 dB | runs/model-interleaved-check-bar.md |
-| Interleaved meter in RTL, bit-exact | 28 of 28: every case equal to the model's sums per bank and bin, each run stopping at the 2^18-th counted pair, two four-state runs, six planted faults caught | tb/meter in CI at 7baee8f |
-| Firmware runs the interleaved check, decisions equal the model's on the RTL core | 118 of 118 (66 cases with the pair check, 46 interleaved, 6 runs that must fail) | tb/fw in CI at 7baee8f |
-| Array abort | an abort at the start, in a pass, in the gap and in the drain after a pass, and at the edge of done: busy falls at once, done never rises, a start is refused for exactly 64 cycles, and the run started in the first allowed cycle is bit-exact; the register pulse alone and with a start; a planted fault in each testbench caught | tb/adapt 23, tb/regs 33 in CI at 7baee8f |
+| Interleaved meter in RTL, bit-exact | 28 of 28: every case equal to the model's sums per bank and bin, each run stopping at the 2^18-th counted pair, two four-state runs, six planted faults caught | tb/meter in CI at 2e28370 |
+| Firmware runs the interleaved check, decisions equal the model's on the RTL core | 118 of 118 (66 cases with the pair check, 46 interleaved, 6 runs that must fail) | tb/fw in CI at 2e28370 |
+| Array abort | an abort at the start, in a pass, in the gap and in the drain after a pass, and at the edge of done: busy falls at once, done never rises, a start is refused for exactly 64 cycles, and the run started in the first allowed cycle is bit-exact; the register pulse alone and with a start; a planted fault in each testbench caught | tb/adapt 23, tb/regs 33 in CI at 2e28370 |
 | One complete update at the pins, firmware on the RTL processor, bit-exact | with the host's aligner setting (FW_CONFIG.aligner_given) the first slot captures, accumulates, solves, generates and swaps; 160 coefficients and all 16 tables equal the model replaying the RTL captures, the tables also over the host port; the slot took 14.5 ms. The host releases the processor 300 µs late, after the DAC link's start-up training, and the firmware asks for training itself | tb/top adapt in CI, runs/tb-adapt.md (c2a7742) |
 | Ten closed-loop iterations per antenna at the pins, three PA models | met for bit-exactness: two runs (PA models 0 and 1 on antennas 0 and 1, then 2 and 0), 22 slots each with ten update iterations per antenna; after every slot the coefficients, banks, flags and all 16 tables equal the model replaying that slot's RTL captures (27 of 27 and 23 of 23 per run, the replay's planted mismatch caught). Slots: estimate 6.3 ms, step 14.0 to 14.1 ms, check 13.0 ms. Of the 20 steps, 3 were accepted and 17 rolled back, because the traffic block locked the meter's interleave (runs/model-pin-stimulus.md) | runs/tb-adapt.md (5aeb3a0) |
 | ACPR at the PA output improves at the pins (band-limited periodic traffic) | ten slots per run (four steps per antenna), PA models 0 and 1, then 2 and 0: every check accepted, bit-exact after every slot (54 passed); worse-side ACPR −37.6 → −68.9 dBc (PA 0), −35.8 → −53.3 (PA 1), −34.7 → −53.9 (PA 2), −37.8 → −65.8 (PA 0), within 0.6 dB of the model per slot down to −60 dBc. Below −65 dBc the capture reads up to 6 dB above the model because it sees the PA chain's −75 dBFS observation ADC noise; with that noise taken out every figure is within 0.65 dB | runs/tb-adapt.md (6ec383b), runs/model-pin-stimulus.md, runs/model-capture-floor.md |
@@ -69,9 +70,9 @@ tb/fw 118, 8 of 8 planted faults caught). After 7baee8f only records and documen
 | Solver bit-exact with the model | 189 of 189 in CI, 1,479 of 1,479 in the long set | tb/solver |
 | RV32I processor against the ISA | 114 of 114 | tb/cpu |
 | Aligner and array modes bit-exact | 21 of 21 | tb/aligner |
-| Model tests | 219 passed | make test at 7baee8f |
-| Short top-level testbench at the pins | 183 passed, 0 failed, pin-to-pin latency 464.723 ns after every domain reset and retrain | tb/top short at 1755491 |
-| Meter and capture refusals in the adaptation registers | 33 of 33: every meter refusal, a meter start for the antenna that CONTROL.obs_select does not name, a capture start while the meter runs, the sticky flags, the array abort pulse, and the ordering of obs_select against the next start over 66 clock phases; 8 planted faults caught | tb/regs in CI at 7baee8f |
+| Model tests | 219 passed | make test at 2e28370 |
+| Short top-level testbench at the pins | 183 passed, 0 failed, pin-to-pin latency 464.723 ns after every domain reset and retrain | tb/top short in CI at 2e28370 |
+| Meter and capture refusals in the adaptation registers | 33 of 33: every meter refusal, a meter start for the antenna that CONTROL.obs_select does not name, a capture start while the meter runs, the sticky flags, the array abort pulse, and the ordering of obs_select against the next start over 66 clock phases; 8 planted faults caught | tb/regs in CI at 2e28370 |
 | Four-state run, no unknown control output after reset | 47 passed: 28 pins and the outputs of 18 units known for 150 µs, with a solver run and the processor started by the host; the negative run's planted X reported at obs_sel and the solver | runs/signoff-fourstate.md (a8753b4) |
 | Line coverage of the RTL | 94.2 % (3,388 of 3,597 lines), the meter 72.0 % because the short list's one slot has no step to check | runs/signoff-coverage.md (a8753b4) |
 | Netlist smoke test | 9 of 9 on the synthesized netlist (latency 464.723 ns, 877 words equal per antenna, the processor starting from the netlist's memory), both planted faults caught | runs/signoff-netlist.md (649c9ff) |
@@ -116,8 +117,8 @@ tb/fw 118, 8 of 8 planted faults caught). After 7baee8f only records and documen
   report their clock-to-pad delay, so the 8 ns of the SPI budget is not checked in routed delays.
 - A data move with no change of the forwarded clock is not detected by the receiver; nothing checks the data
   after training.
-- CI takes 20 to 46 minutes here depending on the machine's load (20 min 8 s at 7baee8f with four
-  simulations alongside, 28 min 7 s at 337f062), at or above its 20-minute aim. Verilator's --threads 4 made the
+- CI takes 15 to 46 minutes here depending on the machine's load (15 min 13 s at 2e28370 and 20 min 8 s at
+  7baee8f with simulations alongside, 28 min 7 s at 337f062), around its 20-minute aim. Verilator's --threads 4 made the
   top-level testbench slower, not faster (237 s against 193 s for 4 ms of the closed loop, runs/tb-adapt.md).
 - The solver uses about 9,000 LUT4 and 1,500 CCU2C against its 7,000-LUT estimate, and the design 148 of the
   device's 156 MULT18 (the estimate was 112): 64 actuators, 48 array, 18 solver, 12 aligner, 2 generator, 2
