@@ -79,7 +79,7 @@ only records and documents changed.
 | Long top-level testbench (without the ten-step loops) | 253 passed, 0 failed | runs/tb-long.md (07b888f, 649c9ff) |
 | Protection within 1 µs, recovery without the host | 500 ns clock gap: DAC muted after 227 ns, pa_en low after 82 ns; slips: mute after 191 to 312 ns, PA enables low after 63 to 178 ns | runs/tb-short.md, slip sweep |
 | Every port has its pin and I/O standard | 53 port bits on banks 1, 3, 4, 6 and 7 | flow/check_pins.py |
-| Planted faults caught by the checks (one in the constraints) | 8 of 8 active rows caught (M01 to M06, M08, M09); M07 is equivalent and stays listed | make test at 2c68834 |
+| Planted faults caught by the checks (one in the constraints) | 8 of 8 active rows caught (M01 to M06, M08, M09); M07 is equivalent and stays listed | make test at 2e28370 |
 | Out-of-context units a third above their clocks, grade 8 | every unit on every seed at 649c9ff: actuator 169.4 to 180.4 MHz sample clock (123, 6ec383b, unchanged since), generator 146.4 to 150.0 (82), aligner 185.4 to 190.3 (123), capture 186.7 to 209.3 and 171.1 to 194.3 (123, 82), array with its modes 100.9 to 111.8 (82), solver 97.9 to 104.0 (82), meter 158.9 and 165.3 (123), processor 64.6 to 66.3 (62), baseband and observation receivers 164.5 to 173.6 on link_sclk (164), DAC transmitter 239.7 to 259.2 on dac_sclk with both strobe paths within 1.356 ns | runs/ooc-*-grade8.md, doc/specification.rst |
 
 ### Open
