@@ -89,7 +89,7 @@ tb-long: firmware
 	grep -v '^adapt_models' tests/cases/tb_long.list > build/tb/tb_long_without_loops.list
 	TB_LIST=build/tb/tb_long_without_loops.list tb/top/run.sh long 1
 
-# ten steps per antenna in the closed loop, two runs of about 7 hours each
+# ten steps per antenna in the closed loop, two runs of about 3.2 hours each, side by side
 tb-long-loops: firmware
 	tb/top/run.sh long 1 'adapt_models'
 

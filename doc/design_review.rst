@@ -226,7 +226,9 @@ Review of the built design
        tests/model/test_model_meter.py (31 tests). tb/meter: the meter RTL equal to the model's sums in all 21
        cases (28 of 28 with the four-state and planted runs). fw/check.sh and tb/fw compare the firmware's meter
        decisions with the model's on register models of METER_* (planted faults caught).
-     - fixed in the model, the firmware and the meter RTL, not yet run together at the pins
+     - fixed in the model, the firmware and the meter RTL, and run together at the pins: the meter rolled back
+       the raised steps of adapt_event_rollback and adapt_event_rollback_tdd, and accepted all 36 steps of the
+       ten-iteration runs, each bit-exact with the model (runs/tb-events.md, runs/tb-adapt.md)
    * - F2
      - The worst slot took 22.0 ms with the 3 ms solver budget, and a first slot with its aligner estimate
        took 22.2 ms at the pins.

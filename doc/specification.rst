@@ -2012,6 +2012,12 @@ forwarded clocks are held.
      - 9 passed, 0 failed, 464.723 ns pin to pin (43 samples) as in the RTL, processor running. The negative run
        clears antenna 0's table and the instruction memory, and both are caught.
      - runs/signoff-netlist.md
+   * - Ten-iteration closed loops, PA models 0 and 1, then 2 and 0, 22 slots each (tb/top/run.sh long 1
+       adapt_models)
+     - 649c9ff
+     - 102 passed, 0 failed, every slot bit-exact against the model's replay, every check accepted, ACPR at the
+       PA output within 0.41 dB of the model through the observation path
+     - runs/tb-adapt.md
    * - Long list without the two ten-iteration loops (loopback, actuator, resets, link faults, drift, reset
        edges, capture)
      - 07b888f and 649c9ff
@@ -2241,13 +2247,14 @@ sign-off.
        with a single pair (six of ten frame phases over 20 ms, runs/model-slot-schedule.md), so the slot budget
        is not met with the pair check under TDD configuration 0.
    * - Closed loop at the pins
-     - The ten-iteration runs of 5aeb3a0 are bit-exact after every slot but played a traffic block that locked
-       the meter's interleave, so 17 of 20 steps were rolled back. On the band-limited periodic block ten slots
-       per run were bit-exact with every check accepted (runs/tb-adapt.md, 6ec383b). Tables are compared in
-       full from the actuators' memories, and over the host port (TABLE_READ) only at the first and last eight
-       entries of each branch and bank in the short run.
+     - The ten-iteration runs on the band-limited periodic block are bit-exact after every slot with every
+       check accepted (runs/tb-adapt.md, 649c9ff), on continuous traffic only. Below about −66 dBc the
+       observation capture reads its ADC's noise, so the ACPR at the pins follows the PA output only with that
+       noise taken out. Tables are compared in full from the actuators' memories, and over the host port
+       (TABLE_READ) only at the first and last eight entries of each branch and bank, in the short run and in
+       the ten-iteration runs.
    * - Whole-top timing
-     - Every clock is met on all four grade-8 seeds of 70eb86d (runs/pnr-route.md). Grade 7 misses sample_clk
+     - Every clock is met on all four grade-8 seeds of 70eb86d and 649c9ff (runs/pnr-route.md). Grade 7 misses sample_clk
        (91.83 MHz), bb_sclk (112.82 MHz) and obs_sclk (111.09 MHz).
    * - Slip recovery
      - A move of the baseband input by more than six VCO periods (8.14 ns) from the reference, such as a baseband

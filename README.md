@@ -60,8 +60,8 @@ only records and documents changed.
 | Firmware runs the interleaved check, decisions equal the model's on the RTL core | 118 of 118 (66 cases with the pair check, 46 interleaved, 6 runs that must fail) | tb/fw in CI at 2e28370 |
 | Array abort | an abort at the start, in a pass, in the gap and in the drain after a pass, and at the edge of done: busy falls at once, done never rises, a start is refused for exactly 64 cycles, and the run started in the first allowed cycle is bit-exact; the register pulse alone and with a start; a planted fault in each testbench caught | tb/adapt 23, tb/regs 33 in CI at 2e28370 |
 | One complete update at the pins, firmware on the RTL processor, bit-exact | with the host's aligner setting (FW_CONFIG.aligner_given) the first slot captures, accumulates, solves, generates and swaps; 160 coefficients and all 16 tables equal the model replaying the RTL captures, the tables also over the host port; the slot took 14.5 ms. The host releases the processor 300 µs late, after the DAC link's start-up training, and the firmware asks for training itself | tb/top adapt in CI, runs/tb-adapt.md (c2a7742) |
-| Ten closed-loop iterations per antenna at the pins, three PA models | met for bit-exactness: two runs (PA models 0 and 1 on antennas 0 and 1, then 2 and 0), 22 slots each with ten update iterations per antenna; after every slot the coefficients, banks, flags and all 16 tables equal the model replaying that slot's RTL captures (27 of 27 and 23 of 23 per run, the replay's planted mismatch caught). Slots: estimate 6.3 ms, step 14.0 to 14.1 ms, check 13.0 ms. Of the 20 steps, 3 were accepted and 17 rolled back, because the traffic block locked the meter's interleave (runs/model-pin-stimulus.md) | runs/tb-adapt.md (5aeb3a0) |
-| ACPR at the PA output improves at the pins (band-limited periodic traffic) | ten slots per run (four steps per antenna), PA models 0 and 1, then 2 and 0: every check accepted, bit-exact after every slot (54 passed); worse-side ACPR −37.6 → −68.9 dBc (PA 0), −35.8 → −53.3 (PA 1), −34.7 → −53.9 (PA 2), −37.8 → −65.8 (PA 0), within 0.6 dB of the model per slot down to −60 dBc. Below −65 dBc the capture reads up to 6 dB above the model because it sees the PA chain's −75 dBFS observation ADC noise; with that noise taken out every figure is within 0.65 dB | runs/tb-adapt.md (6ec383b), runs/model-pin-stimulus.md, runs/model-capture-floor.md |
+| Ten closed-loop iterations per antenna at the pins, three PA models, bit-exact | two runs of 22 slots on the band-limited periodic block (PA models 0 and 1 on antennas 0 and 1, then 2 and 0), firmware on the RTL processor, 102 passed, 0 failed: each antenna estimates its aligner and steps ten times, every one of the 36 checks accepts, and after every slot the banks, flags, λ, shift, aligner, 160 coefficients and all 16 tables equal the model replaying that slot's RTL captures (the replay's planted mismatch caught). Slots: estimate 6.26 to 6.32 ms, first step 14.14 ms, check and step 14.02 to 14.04 ms | runs/tb-adapt.md (649c9ff) |
+| ACPR at the PA output at the pins, ten iterations, against the model | worse-side ACPR from the observation captures: PA 0 −37.5 → −69.3 dBc and −37.8 → −69.0 (the observation ADC's noise floor, about −70 dBc; −76.3 and −75.8 dBc with the noise taken out against the model's −76.5 and −76.7 at the PA output), PA 1 −35.7 → −66.8 after nine steps (−69.3 without the noise, model −69.3), PA 2 −34.6 → −54.8 (model −55.3). Every capture within 0.41 dB of the model's figure through the same observation path | runs/tb-adapt.md (649c9ff), runs/model-capture-floor.md |
 | Whole top with every unit meets every clock on grade 8, four seeds route | met on 70eb86d, and repeated with exactly the same figures at 649c9ff (whose RTL differs only in the firmware image): all four seeds route (router2 at iterations 68 to 97) and meet every clock with no hold violation (seed 1, the committed seed: sample_clk 101.34, adapt_clk 77.63, ctrl_clk 52.17, dac_sclk 166.25, bb_sclk 127.21, obs_sclk 143.35 MHz; the lowest of seeds 2 to 4: sample 103.85, adapt 75.98, ctrl 54.72, bb 125.79, obs 132.07 MHz); the bitstream of seed 1 packs. Utilization per unit against the estimates in the record | runs/pnr-route.md (70eb86d, 649c9ff) |
 | Crossings bounded in routed delays | the check passes on all four seeds and the grade-7 seed of 70eb86d and of 649c9ff, including the T4 strobe, reference, MISO, reset and IOLOGIC rows | runs/pnr-route.md (70eb86d, 649c9ff) |
 | Closed-loop events at the pins, every line | rank flag 12/0, rollback 16/0, rollback under TDD 25/0 with either check, TDD configuration 0 with its shortest downlink 16/0 (antenna 0's next slot metered, accepted and stepped in 15.97 ms), adaptation reset in the capture 14/0, accumulation 15/0, solve 14/0, generator 14/0, check 15/0 and swap 14/0 stages, the latency line 8/0 (43 samples, 464.723 ns, in all 273 windows of 200 µs over three slots and two table swaps), baseband loss 16/0 (DAC muted after 199 ns, PA enable low after 76 ns, back after 150.5 µs without the host, then 921 DAC words equal the output of the active tables), feedback loss 22/0 (frozen on the accepted tables, the array idle while the link is down, both antennas' status written at the restored link, resumed without the host) | runs/tb-events.md (39a77d9, 164ef61, 30788ae, 6ec383b, 70eb86d, 21ac11b, 649c9ff) |
@@ -89,7 +89,6 @@ only records and documents changed.
 | Grade 7, whole top | routed on 70eb86d, the same at 649c9ff: sample_clk 91.83 (0.34 MHz short), adapt_clk 73.20 (met), ctrl_clk 47.27 (met), dac_sclk 134.25 (met), bb_sclk 112.82, obs_sclk 111.09 MHz. Limits: the sample configuration word into the frame phase (8.98 ns routing), the baseband word alignment delay-load loop and the observation receive buffer's write word loop. 6ec383b had sample_clk 86.23 MHz | runs/pnr-route.md |
 | Every slot fits 20 ms with the pair check selected (FW_CONFIG.pair_check, F2) | a check that accepts takes up to 22.22 ms under TDD configuration 0 with its shortest downlink in the model's ten-phase sweep (six phases over 20 ms), because its accepted-tables capture and its main capture each wait for a downlink inside the slot; a confirmed rollback with the pair check took 8.87 ms at the pins under that frame. The default interleaved check meets the budget (above) | runs/model-slot-schedule.md, runs/tb-events.md (649c9ff) |
 | Slip of six eclk (24.4 ns) | taken modulo a frame it falls inside the release window, so the link comes back without the alarm and the DAC output one frame off, at all 22 arrival points; 110 failing checks stay listed in the sweep | doc/design_review.rst F3, tests/cases/tb_slip.list |
-| Ten iterations per antenna at the pins with the ACPR shown | the 22-slot lines now play the periodic block but were not run (about 6 hours each); the ten-slot runs above show four steps per antenna | runs/tb-adapt.md |
 
 ### Known issues
 
@@ -102,6 +101,9 @@ only records and documents changed.
 - The interleaved check judges a step at the traffic level of its own slot. With the drive alternating by ±3 dB
   between an antenna's slots it rolls back every other step on PA models 1 and 2; that case runs with the pair
   check only.
+- Over the host port (TABLE_READ) the closed-loop lines compare only the first and last eight entries of every
+  branch and bank after each slot, because the loop lines do not set +long; the tables are compared in full
+  from the actuators' memories.
 - The instruction memory has 104 bytes left (16,280 of 16,384), after bring-up and firmware_init were compiled
   for size.
 - The interleaved check's banks alternate every 512 samples, so on traffic that repeats with a period of a whole

@@ -202,6 +202,70 @@ PA chain's observation ADC, which the capture sees and the model's figure at the
 0.65 dB of the model (runs/model-capture-floor.md). After the tenth slot the model's loop reaches −76.5, −69.3, −55.3 and
 −76.8 dBc (runs/model-pin-stimulus.md). The slots ended 20.0 ms apart, so no slot overran.
 
+## Ten iterations per antenna at the pins on the periodic block (649c9ff)
+
+The two 22-slot lines of tests/cases/tb_long.list (`+slots=22 +traffic=periodic`, PA models 0 and 1 on antennas 0
+and 1, then 2 and 0) on 649c9ff, the RTL of 70eb86d with the 15 ms meter deadline in the firmware, side by side
+with the other release runs:
+
+    make firmware
+    TB_JOBS=2 tb/top/run.sh long 1 adapt_models
+    python3 tb/top/loop_acpr.py build/tb/long-1/adapt_models_0_1          (and 2_0)
+    python3 model/study/capture_floor.py captures build/tb/long-1/adapt_models_0_1 build/tb/long-1/adapt_models_2_0
+    python3 model/study/capture_floor.py slots --jobs 2 --iterations 10
+
+102 passed, 0 failed: 27 checks and 23 replay checks per line, and the replay's planted mismatch caught in both.
+437 ms of simulated time took 11,607 s of wall time per line.
+
+    adapt_models_0_1: PASS adapt_slots: 22 of 22 slots reported by the firmware in 436903370.000 ns
+    adapt_models_0_1.loop: PASS loop_slot_22: banks, accepted flags, lambda, shift, aligner, 160 coefficients and 16 tables equal the model
+    adapt_models_0_1.loop: PASS loop_captures: 25 RTL captures before the last report, 0 not used by the model, one taken ahead for antenna 0
+    adapt_models_2_0.loop: PASS loop_check_negative: the replay fails with a moved coefficient
+
+After every one of the 22 slots of both lines, the banks, accepted flags, λ, step shift, aligner setting, 160
+coefficients and all 16 tables equal the model replaying that slot's RTL captures, and 512 table entries read
+over the host port (the first and last eight of every branch and bank of both antennas) equal the table memories. Each antenna estimated its aligner in its first slot and
+then stepped ten times, and every one of the 18 checks per line accepted its step. The meter's verdicts fell from
+−11.1 dB at the first check to within ±0.04 dB at the last:
+
+| Check | 0_1 antenna 0 (PA 0) | 0_1 antenna 1 (PA 1) | 2_0 antenna 0 (PA 2) | 2_0 antenna 1 (PA 0) |
+|---|---|---|---|---|
+| first | −11.14 dB | −7.27 dB | −7.32 dB | −11.11 dB |
+| third | −7.37 | −5.78 | −2.22 | −7.54 |
+| fifth | −0.29 | −4.65 | −0.10 | −0.30 |
+| ninth (last) | +0.01 | −0.03 | +0.00 | −0.00 |
+
+ACPR at the PA output, worse side, from the observation capture of each antenna taken after its slot
+(tb/top/loop_acpr.py), against the model's own ten-iteration loop on the same block. "Model, capture" is the
+model's figure through the same observation path with its ADC noise, which is what the capture can see, and
+"model, PA" is the figure at the PA output. Antenna 1's tenth step ends the run and was not captured.
+
+| After | 0_1 ant. 0 (PA 0): pins / model, capture / model, PA | 0_1 ant. 1 (PA 1) | 2_0 ant. 0 (PA 2) | 2_0 ant. 1 (PA 0) |
+|---|---|---|---|---|
+| estimate | −37.52 / −37.80 / −37.80 | −35.72 / −35.79 / −35.80 | −34.64 / −34.91 / −34.95 | −37.84 / −37.77 / −37.70 |
+| step 1 | −49.25 / −49.44 / −49.51 | −42.92 / −42.97 / −42.91 | −41.86 / −42.11 / −42.17 | −49.11 / −49.12 / −49.14 |
+| step 2 | −59.24 / −59.10 / −59.45 | −48.80 / −48.53 / −48.44 | −48.00 / −47.79 / −47.85 | −58.87 / −58.78 / −59.09 |
+| step 3 | −66.33 / −66.37 / −68.71 | −53.47 / −53.52 / −53.47 | −51.37 / −51.57 / −51.66 | −66.07 / −66.00 / −68.22 |
+| step 4 | −68.71 / −68.84 / −74.76 | −58.22 / −58.16 / −58.28 | −53.84 / −53.94 / −54.09 | −68.87 / −68.83 / −75.16 |
+| step 5 | −69.04 / −69.19 / −76.35 | −62.59 / −62.18 / −62.78 | −54.70 / −54.99 / −55.19 | −69.09 / −69.14 / −76.43 |
+| step 6 | −69.28 / −69.12 / −76.19 | −64.69 / −64.73 / −66.08 | −55.11 / −55.15 / −55.36 | −68.93 / −69.19 / −76.54 |
+| step 7 | −69.00 / −69.18 / −76.28 | −66.07 / −65.96 / −67.96 | −54.99 / −55.04 / −55.25 | −69.30 / −69.19 / −76.65 |
+| step 8 | −69.03 / −69.18 / −76.42 | −66.56 / −66.46 / −68.81 | −55.26 / −55.02 / −55.23 | −69.24 / −69.18 / −76.41 |
+| step 9 | −68.96 / −69.16 / −76.49 | −66.77 / −66.78 / −69.25 | −55.09 / −55.06 / −55.27 | −69.02 / −69.23 / −76.72 |
+| step 10 | −69.30 / −69.22 / −76.53 | not captured (model, PA −69.31) | −54.78 / −55.12 / −55.34 | not captured (model, PA −76.75) |
+
+Every capture is within 0.41 dB of the model's figure through the same path. Below about −66 dBc the capture
+reads the observation ADC's noise, about −70 dBc in each adjacent channel, so PA models 0 stop at −69 dBc on the
+pins while the PA output reaches −76.5 dBc. Taking the noise out with the block's repeat
+(model/study/capture_floor.py captures) gives −76.26 dBc for antenna 0 of 0_1 after its tenth step (model −76.53),
+−69.29 for PA 1 after its ninth (−69.25), −54.97 for PA 2 after its tenth (−55.34) and −75.84 for antenna 1 of 2_0
+after its ninth (−76.72). Within 3 dB of the noise this correction scatters by up to 2.2 dB, and one capture
+(0_1 antenna 0 after its fifth step) reads under the noise estimate. PA 2 settles at −55 dBc from the fifth step
+on, as in the model.
+
+Slot times from FW_STATUS (FW_DURATION): estimate slots 6.26 to 6.32 ms, each antenna's first step slot 14.14 ms,
+and every slot that checked and stepped 14.02 to 14.04 ms, so no slot reached 20 ms.
+
 ## Verilator threads
 
 To shorten the 22-slot lines we built the top-level testbench of 9157245 once more with `--threads 4` (the same
