@@ -59,7 +59,7 @@ only records and documents changed.
 | Interleaved meter in RTL, bit-exact | 28 of 28: every case equal to the model's sums per bank and bin, each run stopping at the 2^18-th counted pair, two four-state runs, six planted faults caught | tb/meter in CI at 2e28370 |
 | Firmware runs the interleaved check, decisions equal the model's on the RTL core | 118 of 118 (66 cases with the pair check, 46 interleaved, 6 runs that must fail) | tb/fw in CI at 2e28370 |
 | Array abort | an abort at the start, in a pass, in the gap and in the drain after a pass, and at the edge of done: busy falls at once, done never rises, a start is refused for exactly 64 cycles, and the run started in the first allowed cycle is bit-exact; the register pulse alone and with a start; a planted fault in each testbench caught | tb/adapt 23, tb/regs 33 in CI at 2e28370 |
-| One complete update at the pins, firmware on the RTL processor, bit-exact | with the host's aligner setting (FW_CONFIG.aligner_given) the first slot captures, accumulates, solves, generates and swaps; 160 coefficients and all 16 tables equal the model replaying the RTL captures, the tables also over the host port; the slot took 14.5 ms. The host releases the processor 300 µs late, after the DAC link's start-up training, and the firmware asks for training itself | tb/top adapt in CI, runs/tb-adapt.md (c2a7742) |
+| One complete update at the pins, firmware on the RTL processor, bit-exact | with the host's aligner setting (FW_CONFIG.aligner_given) the first slot captures, accumulates, solves, generates and swaps; 160 coefficients and all 16 tables equal the model replaying the RTL captures, and the first and last eight entries of every branch and bank also over the host port; the slot took 14.5 ms. The host releases the processor 300 µs late, after the DAC link's start-up training, and the firmware asks for training itself | tb/top adapt in CI, runs/tb-adapt.md (c2a7742) |
 | Ten closed-loop iterations per antenna at the pins, three PA models, bit-exact | two runs of 22 slots on the band-limited periodic block (PA models 0 and 1 on antennas 0 and 1, then 2 and 0), firmware on the RTL processor, 102 passed, 0 failed: each antenna estimates its aligner and steps ten times, every one of the 36 checks accepts, and after every slot the banks, flags, λ, shift, aligner, 160 coefficients and all 16 tables equal the model replaying that slot's RTL captures (the replay's planted mismatch caught). Slots: estimate 6.26 to 6.32 ms, first step 14.14 ms, check and step 14.02 to 14.04 ms | runs/tb-adapt.md (649c9ff) |
 | ACPR at the PA output at the pins, ten iterations, against the model | worse-side ACPR from the observation captures: PA 0 −37.5 → −69.3 dBc and −37.8 → −69.0 (the observation ADC's noise floor, about −70 dBc; −76.3 and −75.8 dBc with the noise taken out against the model's −76.5 and −76.7 at the PA output), PA 1 −35.7 → −66.8 after nine steps (−69.3 without the noise, model −69.3), PA 2 −34.6 → −54.8 (model −55.3). Every capture within 0.41 dB of the model's figure through the same observation path | runs/tb-adapt.md (649c9ff), runs/model-capture-floor.md |
 | Whole top with every unit meets every clock on grade 8, four seeds route | met on 70eb86d, and repeated with exactly the same figures at 649c9ff (whose RTL differs only in the firmware image): all four seeds route (router2 at iterations 68 to 97) and meet every clock with no hold violation (seed 1, the committed seed: sample_clk 101.34, adapt_clk 77.63, ctrl_clk 52.17, dac_sclk 166.25, bb_sclk 127.21, obs_sclk 143.35 MHz; the lowest of seeds 2 to 4: sample 103.85, adapt 75.98, ctrl 54.72, bb 125.79, obs 132.07 MHz); the bitstream of seed 1 packs. Utilization per unit against the estimates in the record | runs/pnr-route.md (70eb86d, 649c9ff) |
