@@ -102,8 +102,10 @@ only records and documents changed.
   between an antenna's slots it rolls back every other step on PA models 1 and 2; that case runs with the pair
   check only.
 - Over the host port (TABLE_READ) the closed-loop lines compare only the first and last eight entries of every
-  branch and bank after each slot, because the loop lines do not set +long; the tables are compared in full
-  from the actuators' memories.
+  branch and bank after each slot. The 16,384 entries of both banks of both antennas would take about 76 ms at
+  the rate at which the long actuator test writes them over the host port (8,192 entries in about 38 ms), which
+  is more than a 20 ms slot, so a full read after every slot is not possible while the loop runs. The tables are
+  compared in full from the actuators' memories after every slot.
 - The instruction memory has 104 bytes left (16,280 of 16,384), after bring-up and firmware_init were compiled
   for size.
 - The interleaved check's banks alternate every 512 samples, so on traffic that repeats with a period of a whole
