@@ -418,7 +418,7 @@
 
   task automatic test_event_rollback();
     bit ok;
-    int found, differ, compared;
+    int found;
     logic [1:0] bank, accepted;
     logic [31:0] outcome, rollbacks;
     turn_phase = tb_pa_get(pa[0], "loop_phase");
@@ -451,20 +451,26 @@
     fw_read(0, FW_ROLLBACKS, rollbacks);
     check(bank[0] == accepted[0] && outcome[7:0] == CODE_ROLLBACK && rollbacks >= 1, "rollback_banks",
           $sformatf("BANK %b ACCEPTED %b, FW_STATUS outcome %h, %0d rollbacks", bank, accepted, outcome, rollbacks));
-    compare_bank(0, bank[0], 0, differ, compared);
-    check(differ == 0 && bank[0] == 1'b0, "rollback_tables", $sformatf("active bank %0d of antenna 0: %0d coefficient and table words read over the host port, %0d differ from the tables before the step",
-          bank[0], compared, differ));
-    compare_bank(0, bank[0], 1, differ, compared);
-    check(differ != 0, "rollback_tables_negative", $sformatf("one word of the expected tables flipped: %0d differ",
+    tables_back(bank[0], "rollback");
+  endtask
+
+  // Antenna 0's active tables over the host port and its DAC words against those before the step
+  task automatic tables_back(input logic active, input string name);
+    int differ, compared;
+    compare_bank(0, active, 0, differ, compared);
+    check(differ == 0 && active == 1'b0, {name, "_tables"}, $sformatf("active bank %0d of antenna 0: %0d coefficient and table words read over the host port, %0d differ from the tables before the step",
+          active, compared, differ));
+    compare_bank(0, active, 1, differ, compared);
+    check(differ != 0, {name, "_tables_negative"}, $sformatf("one word of the expected tables flipped: %0d differ",
           differ));
 
     // the DAC output of the previous tables, word for word
-    dac_window(0, 0, 10.0, "rollback_dac");
-    check(errors == 0 && matched_old > 500, "rollback_dac",
+    dac_window(0, 0, 10.0, {name, "_dac"});
+    check(errors == 0 && matched_old > 500, {name, "_dac"},
           $sformatf("antenna 0 after the rollback: %0d DAC words equal the pass-through output at %0d samples, %0d differ",
                     matched_old, base_slots, errors));
-    dac_window(0, 1, 5.0, "rollback_dac_negative");
-    check(errors > 0, "rollback_dac_negative", $sformatf("against table set 1 instead: %0d of %0d words differ",
+    dac_window(0, 1, 5.0, {name, "_dac_negative"});
+    check(errors > 0, {name, "_dac_negative"}, $sformatf("against table set 1 instead: %0d of %0d words differ",
           errors, errors + matched_old));
   endtask
 
@@ -679,6 +685,16 @@
     end
   end
 
+  task automatic tdd_start(input real start);
+    tdd_origin_ps = start - 2.0e9;
+    tdd_on = 1;
+  endtask
+
+  task automatic tdd_stop();
+    tdd_on = 0;
+    bb.loop_mode = 1;
+  endtask
+
   // Slot time of an antenna's last slot, read from FW_STATUS once the slot counter has reached `slots`
   task automatic slot_time(input int antenna, input int slots, output real ms);
     logic [31:0] value;
@@ -706,8 +722,7 @@
     if (!ok) return;
     reg_read(REG_MUTE_COUNT, mutes_before);
     start = $realtime;
-    tdd_origin_ps = start - 2.0e9;
-    tdd_on = 1;
+    tdd_start(start);
     loop_note("TDD gating on");
     for (int antenna = 0; antenna < 2; antenna++) begin
       wait_event('{CODE_STEP}, antenna, 0, 70000.0, found[antenna]);
@@ -732,8 +747,7 @@
           slot_ms[0], slot_ms[1], slot_ms[2]));
     check(!(longest < 12.0), "tdd_slot_times_negative", $sformatf("against a 12 ms limit the check fails (%.2f ms)",
           longest));
-    tdd_on = 0;
-    bb.loop_mode = 1;
+    tdd_stop();
     reg_read(REG_MUTE_COUNT, value);
     check(value == mutes_before && pa_fall_ps[0] < start && pa_fall_ps[1] < start, "tdd_no_mute",
           $sformatf("MUTE_COUNT %0d, %0d before; last PA enable falls at %s and %s, gating from %s", value,
@@ -782,7 +796,7 @@
 
   task automatic test_event_rollback_tdd(input bit pair);
     bit ok;
-    int step, judged, judging, other, step_slot, differ, compared;
+    int step, judged, judging, other, step_slot;
     int ends [$];
     int judge_code = pair ? CODE_CONFIRM : CODE_METER;
     string judge = pair ? string'("confirm") : string'("meter");
@@ -799,8 +813,7 @@
     if (!ok) return;
     reg_read(REG_MUTE_COUNT, mutes_before);
     start = $realtime;
-    tdd_origin_ps = start - 2.0e9;
-    tdd_on = 1;
+    tdd_start(start);
     loop_note({"TDD gating on, ", pair ? string'("pair") : string'("interleaved"), " check"});
     snapshot_banks(4'b0001);
 
@@ -858,8 +871,7 @@
 
     // The gating stops here, because the DAC words are compared on continuous traffic. The wait refills the
     // actuator's memory taps after the last gap.
-    tdd_on = 0;
-    bb.loop_mode = 1;
+    tdd_stop();
     loop_note("TDD gating off");
     wait_us(10.0);
 
@@ -872,21 +884,7 @@
                     rollbacks, rollbacks_before));
     check(!rolled_back({bank[1], ~bank[0]}, accepted, outcome, rollbacks, rollbacks_before),
           "rollback_tdd_banks_negative", "with antenna 0's BANK bit flipped the check fails");
-    compare_bank(0, bank[0], 0, differ, compared);
-    check(differ == 0 && bank[0] == 1'b0, "rollback_tdd_tables", $sformatf("active bank %0d of antenna 0: %0d coefficient and table words read over the host port, %0d differ from the tables before the step",
-          bank[0], compared, differ));
-    compare_bank(0, bank[0], 1, differ, compared);
-    check(differ != 0, "rollback_tdd_tables_negative", $sformatf("one word of the expected tables flipped: %0d differ",
-          differ));
-
-    // DAC output of the previous tables
-    dac_window(0, 0, 10.0, "rollback_tdd_dac");
-    check(errors == 0 && matched_old > 500, "rollback_tdd_dac",
-          $sformatf("antenna 0 after the rollback: %0d DAC words equal the pass-through output at %0d samples, %0d differ",
-                    matched_old, base_slots, errors));
-    dac_window(0, 1, 5.0, "rollback_tdd_dac_negative");
-    check(errors > 0, "rollback_tdd_dac_negative", $sformatf("against table set 1 instead: %0d of %0d words differ",
-          errors, errors + matched_old));
+    tables_back(bank[0], "rollback_tdd");
 
     reg_read(REG_MUTE_COUNT, mutes);
     check(no_mute(mutes, mutes_before, start), "rollback_tdd_no_mute",
