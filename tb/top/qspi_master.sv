@@ -31,6 +31,15 @@ module qspi_master (
   bit          request_toggle = 0;
   bit          done_toggle = 0;
 
+  // Two processes may share the port (the closed loop's table reader runs beside the host's polling), so each
+  // transaction takes the port first and copies its replies before it lets the port go
+  bit port_taken = 0;
+
+  task automatic take_port();
+    while (port_taken) @(port_taken);
+    port_taken = 1;
+  endtask
+
   task automatic transfer(input logic [7:0] new_command, input logic [23:0] new_address, input int new_count);
     command = new_command;
     address = new_address;
@@ -40,31 +49,43 @@ module qspi_master (
   endtask
 
   task automatic write(input logic [23:0] at, input logic [31:0] value);
+    take_port();
     words.delete();
     words.push_back(value);
     transfer(8'h38, at, 1);
+    port_taken = 0;
   endtask
 
   task automatic write_burst(input logic [23:0] at, input logic [31:0] values [$]);
+    take_port();
     words = values;
     transfer(8'h38, at, values.size());
+    port_taken = 0;
   endtask
 
   task automatic read_burst(input logic [23:0] at, input int number, output logic [31:0] values [$]);
+    take_port();
     transfer(8'hEB, at, number);
     values = replies;
+    port_taken = 0;
   endtask
 
   task automatic read(input logic [23:0] at, output logic [31:0] value);
+    take_port();
     transfer(8'hEB, at, 1);
     value = replies[0];
+    port_taken = 0;
   endtask
 
   // Word cut short by CS_N after some nibbles
   task automatic write_cut(input logic [23:0] at, input logic [31:0] value, input int nibbles);
+    take_port();
     cut_nibbles = nibbles;
-    write(at, value);
+    words.delete();
+    words.push_back(value);
+    transfer(8'h38, at, 1);
     cut_nibbles = -1;
+    port_taken = 0;
   endtask
 
   task automatic send(input logic [3:0] nibble);

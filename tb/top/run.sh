@@ -52,7 +52,7 @@ grep -v '^#' "$list" | grep -v '^$' | grep -E "^($only)" | while read -r name op
   binary=$build/$objects/Vtb
   if [ "$mode" = negative ]; then
     set -- $options
-    options="+corrupt=$1 $(grep -E "^$name " tests/cases/tb_short.list | cut -d' ' -f2-)"
+    options="+corrupt=$1 $(grep -E "^$name " "${TB_OPTIONS:-tests/cases/tb_short.list}" | cut -d' ' -f2-)"
   fi
   [ "$name" = loopback ] && binary=$build/loopback/Vtb
   mkdir -p "$runs/$name"

@@ -100,6 +100,77 @@
     endcase
   endfunction
 
+  // Full readback over the host port (+full_readback). Every bank that a slot wrote is read whole over TABLE_READ
+  // beside the running loop and compared with the copy of the table memories taken when the slot was reported, and
+  // with +initial_readback also the four banks the loop starts from. An antenna's next write goes to its other
+  // bank, so a bank written in one slot is not written again for three slots, while one bank takes about 13 ms at
+  // the host port's rate. The reader yields to the host's other accesses after every block of 16 entries, waits
+  // while the table generator runs, and reads a block again if the adaptation registers refused any read during it.
+  typedef struct {
+    int     slot;
+    int     antenna;
+    int     bank;
+    longint writes;
+  } readback_job_t;
+
+  bit  full_readback = 0;
+  bit  initial_readback = 0;
+  bit  dump_active = 0;
+  bit  reader_active = 0;
+  int  readback_queued = 0;
+  int  readback_done = 0;
+  readback_job_t readback_jobs [$];
+  longint bank_writes [2][2] = '{'{0, 0}, '{0, 0}};
+  longint writes_seen [2][2] = '{'{0, 0}, '{0, 0}};
+  longint refusals = 0;
+  logic [35:0] table_copy [2][2][8][512];
+
+  // table memory writes per antenna and bank, and refused reads of the adaptation registers
+  always @(posedge dut.adapt_clk) begin
+    if (dut.antennas[0].gmp.write_enable) bank_writes[0][dut.antennas[0].gmp.write_address[9]]++;
+    if (dut.antennas[1].gmp.write_enable) bank_writes[1][dut.antennas[1].gmp.write_address[9]]++;
+    if (dut.adapt_registers.readback_refused_event) refusals++;
+  end
+
+  initial forever begin
+    readback_job_t job;
+    int  differ;
+    int  again;
+    real started;
+    wait (readback_jobs.size() != 0);
+    reader_active = 1;
+    job = readback_jobs.pop_front();
+    differ = 0;
+    again = 0;
+    started = $realtime;
+    for (int first = 0; first < 4096; first += 16) begin
+      logic [31:0] words [$];
+      longint refused_before;
+      bit refused;
+      do begin
+        wait (!dump_active && !dut.generator_busy);
+        refused_before = refusals;
+        host.read_burst(REG_TABLE_READ + 24'(8 * (8192 * job.antenna + 4096 * job.bank + first)), 32, words);
+        refused = refusals != refused_before;
+        if (refused) again++;
+      end while (refused && again < 256);
+      for (int k = 0; k < 16; k++) begin
+        logic [35:0] want = table_copy[job.antenna][job.bank][(first + k) / 512][(first + k) % 512];
+        logic [17:0] want_q = want[17:0] ^ 18'(corrupted("tables"));
+        if (words[2 * k] !== 32'(signed'(want[35:18])) || words[2 * k + 1] !== 32'(signed'(want_q))) differ++;
+      end
+      #1000;
+    end
+    check(differ == 0 && again < 256 && bank_writes[job.antenna][job.bank] == job.writes,
+          $sformatf("loop_bank_readback_%0d_a%0d_b%0d", job.slot, job.antenna, job.bank),
+          $sformatf("4096 entries of antenna %0d bank %0d read over the host port in %s against the table memories at the end of slot %0d: %0d differ, %0d blocks read again after a refusal, %0d writes to the bank during the read",
+                    job.antenna, job.bank, ns($realtime - started), job.slot, differ, again,
+                    bank_writes[job.antenna][job.bank] - job.writes));
+    loop_note($sformatf("bank readback slot %0d antenna %0d bank %0d done", job.slot, job.antenna, job.bank));
+    readback_done++;
+    reader_active = 0;
+  end
+
   // State after a slot: firmware status, banks, aligner settings and coefficients over the host port, tables
   // from the actuators
   task automatic dump_state(input int slot);
@@ -107,6 +178,7 @@
     int file = $fopen(path, "w");
     logic [31:0] value;
     logic [31:0] words [$];
+    dump_active = 1;
     reg_read(REG_BANK, value);
     $fdisplay(file, "bank %h", value);
     reg_read(REG_ACCEPTED, value);
@@ -143,11 +215,30 @@
     for (int antenna = 0; antenna < 2; antenna++)
       for (int branch = 0; branch < 8; branch++) begin
         $fwrite(file, "table %0d %0d", antenna, branch);
-        for (int address = 0; address < 1024; address++) $fwrite(file, " %h", table_entry(antenna, branch, address));
+        for (int address = 0; address < 1024; address++) begin
+          table_copy[antenna][address / 512][branch][address % 512] = table_entry(antenna, branch, address);
+          $fwrite(file, " %h", table_copy[antenna][address / 512][branch][address % 512]);
+        end
         $fdisplay(file, "");
       end
     $fclose(file);
     table_readback(slot);
+    // banks to read whole: at the start the four the loop starts from (bank 1 first, which each antenna writes
+    // first), then each bank written since the last report
+    for (int bank = 1; bank >= 0; bank--)
+      for (int antenna = 0; antenna < 2; antenna++)
+        if (full_readback && (slot == 0 ? initial_readback : bank_writes[antenna][bank] != writes_seen[antenna][bank]))
+          begin
+          readback_job_t job;
+          job.slot = slot;
+          job.antenna = antenna;
+          job.bank = bank;
+          job.writes = bank_writes[antenna][bank];
+          readback_jobs.push_back(job);
+          readback_queued++;
+        end
+    writes_seen = bank_writes;
+    dump_active = 0;
   endtask
 
   // Tables over the host port against the copy above: the first and last eight entries of every branch and bank,
@@ -187,6 +278,8 @@
     void'($value$plusargs("slots=%d", loop_slots));
     // +cpu_delay_us=N: the host releases the processor N us later, after the DAC link's start-up training
     void'($value$plusargs("cpu_delay_us=%f", cpu_delay_us));
+    full_readback = $test$plusargs("full_readback");
+    initial_readback = $test$plusargs("initial_readback");
 
     // +alignment=FILE: the host writes ALIGN_* of both antennas from lines "antenna delay_word gain_i gain_q"
     // (hex words) and sets FW_CONFIG.aligner_given, so the first slots make no estimate
@@ -250,6 +343,13 @@
         loop_note($sformatf("slot %0d reported", dumped));
         dump_state(dumped);
       end
+    end
+    if (full_readback) begin
+      real drain_limit = $realtime + 60.0e3 * 1.0e6;
+      while ((readback_jobs.size() != 0 || reader_active) && $realtime < drain_limit) wait_us(100.0);
+      check(readback_done == readback_queued && readback_done > 0, "loop_full_readback",
+            $sformatf("%0d of %0d banks read whole over the host port, the last done %s after the processor's release",
+                      readback_done, readback_queued, ns($realtime - loop_start_ps)));
     end
     loop_running = 0;
     $fclose(loop_events);
