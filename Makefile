@@ -5,7 +5,8 @@ SEEDS ?= 1 2 3 4
 
 .PHONY: test lint model-test flow-test unit-tb tb-link tb-actuator tb-adapt tb-aligner tb-meter tb-solver tb-cpu tb-fw \
         fw-check firmware tb-short pins synth pack mutants release tb-long tb-solver-long tb-cpu-netlist coverage pnr \
-        crossings ooc ooc-solver ooc-meter model-schedule netlist-smoke four-state tb-long-loops tb-events tb-slip tb-regs clean
+        crossings ooc ooc-solver ooc-meter model-schedule netlist-smoke four-state tb-long-loops tb-readback-negative \
+        tb-events tb-slip tb-regs clean
 
 # CI: every check that fits in about 20 minutes
 test: lint model-test flow-test pins unit-tb fw-check tb-short pack mutants
@@ -81,7 +82,7 @@ mutants:
 	$(PY) flow/mutants.py run
 
 # Release: full-length and full-size runs, outside CI
-release: tb-long tb-long-loops tb-events tb-slip tb-solver-long tb-cpu-netlist coverage pnr crossings ooc ooc-solver \
+release: tb-long tb-long-loops tb-readback-negative tb-events tb-slip tb-solver-long tb-cpu-netlist coverage pnr crossings ooc ooc-solver \
          ooc-meter model-schedule netlist-smoke four-state
 
 tb-long: firmware
@@ -92,6 +93,11 @@ tb-long: firmware
 # ten steps per antenna in the closed loop, two runs of about 3.2 hours each, side by side
 tb-long-loops: firmware
 	tb/top/run.sh long 1 'adapt_models'
+
+# the whole-bank readback of adapt_readback must fail with a planted table mismatch
+tb-readback-negative: firmware
+	TB_BUILD=build/tb-readback-negative TB_LIST=tests/cases/tb_long_negative.list TB_OPTIONS=tests/cases/tb_long.list \
+	  tb/top/run.sh negative 1
 
 # closed-loop events (rollback, rank flag, link losses, TDD, resets at each slot stage, latency) and the
 # baseband arrival and slip sweep, at the pins

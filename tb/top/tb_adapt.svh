@@ -155,8 +155,11 @@
         if (refused) again++;
       end while (refused && again < 256);
       for (int k = 0; k < 16; k++) begin
-        logic [35:0] want = table_copy[job.antenna][job.bank][(first + k) / 512][(first + k) % 512];
-        logic [17:0] want_q = want[17:0] ^ 18'(corrupted("tables"));
+        // assigned, not initialized: declarations in a process are static and initialize once
+        logic [35:0] want;
+        logic [17:0] want_q;
+        want = table_copy[job.antenna][job.bank][(first + k) / 512][(first + k) % 512];
+        want_q = want[17:0] ^ 18'(corrupted("tables"));
         if (words[2 * k] !== 32'(signed'(want[35:18])) || words[2 * k + 1] !== 32'(signed'(want_q))) differ++;
       end
       #1000;
@@ -344,6 +347,12 @@
         dump_state(dumped);
       end
     end
+    loop_running = 0;
+    $fclose(loop_events);
+    loop_events = 0;
+    check(dumped == loop_slots, "adapt_slots", $sformatf("%0d of %0d slots reported by the firmware in %s", dumped,
+          loop_slots, ns($realtime - loop_start_ps)));
+    // the reader's last banks, with the loop still running beside it
     if (full_readback) begin
       real drain_limit = $realtime + 60.0e3 * 1.0e6;
       while ((readback_jobs.size() != 0 || reader_active) && $realtime < drain_limit) wait_us(100.0);
@@ -351,11 +360,6 @@
             $sformatf("%0d of %0d banks read whole over the host port, the last done %s after the processor's release",
                       readback_done, readback_queued, ns($realtime - loop_start_ps)));
     end
-    loop_running = 0;
-    $fclose(loop_events);
-    loop_events = 0;
-    check(dumped == loop_slots, "adapt_slots", $sformatf("%0d of %0d slots reported by the firmware in %s", dumped,
-          loop_slots, ns($realtime - loop_start_ps)));
   endtask
 `endif
 
