@@ -105,7 +105,8 @@ done
 pass=0
 fail=0
 for log in "$runs"/*.log; do
-  case "$log" in */build*.log|*/vectors.log|*/coverage.log|*/line_coverage.log) continue ;; esac
+  # by file name only: a build folder given as an absolute path (TB_BUILD=/var/cache/.../build-long) holds "/build"
+  case "$(basename "$log")" in build*.log|vectors.log|coverage.log|line_coverage.log) continue ;; esac
   grep -E '^(PASS|FAIL) ' "$log" | sed "s|^|$(basename "$log" .log): |"
   p=$(grep -c '^PASS ' "$log")
   f=$(grep -c '^FAIL ' "$log")
@@ -116,6 +117,10 @@ for log in "$runs"/*.log; do
   pass=$((pass + p))
   fail=$((fail + f))
 done
+if [ $((pass + fail)) -eq 0 ]; then
+  echo "FAIL no_results: no test log with checks in $runs"
+  fail=1
+fi
 echo "simulation wall time $(( $(date +%s) - start )) s, logs in $runs"
 
 # negative runs: each listed check must have failed on its bad input

@@ -59,7 +59,18 @@ slice of each (436 words) is read through the host port as well and compared wit
 reads everything through the host port. Tables are loaded through the table generator and the host port in both
 runs. Two reset tests reach inside as well. adapt_reset_edge forces dut.soft_reset to hold the adaptation
 domain in reset and releases it at swept times around one host access, and ctrl_reset_edge times its next
-transaction from the fall of dut.ctrl_rst. No other internal signal is read or forced.
+transaction from the fall of dut.ctrl_rst.
+
+The closed-loop lines (adapt, adapt_readback, adapt_models_*, adapt_event_*, tb_adapt.svh) read inside as well,
+and force nothing: each capture from the capture buffers' write port, the adaptation units' start and done
+strobes for the event log, and after every slot all 16 tables straight from the actuators' table memories,
+which tb/top/check_loop.py compares with the model. Over the host port each slot reads the first and last eight
+entries of every branch and bank. With +full_readback the lines also read every bank that a slot wrote, whole
+(4,096 entries, about 12.6 ms at the host port's 5.56 MHz SCLK), beside the running loop, and with
++initial_readback the four banks the loop starts from. That reader takes its timing from inside: it counts the
+actuators' table writes per bank (a write during the read fails the bank), waits while dut.generator_busy is set,
+and reads a block of 16 entries again when the adaptation registers raised readback_refused_event during it.
+No other internal signal is read or forced.
 
 ## Simulation notes
 
