@@ -139,6 +139,11 @@ this README changed.
   closes at 5.76 MHz with 0.3 ns to spare under assumed board figures and the routed input delay of ffc34f2.
 - Our ECP5 simulation models start at 0, so a four-state run cannot show an unknown that a real primitive's
   power-up would give; the receive links stay in reset in the four-state run.
-- The array's worst out-of-context path is now its drain entry select (100.9 MHz at worst against 82), after the
-  control copies, the drain entry copies and the abort added 627 LUTs and 216 FF; the LUTs were not traced to
-  each change. On grade 7 the unit runs were not repeated after their first versions.
+- The array's worst out-of-context path is its drain entry select (100.9 MHz at worst against 82). Its 627 extra
+  LUTs come from the drain multiplexer split, whose `% LANES` select synthesis builds as a 16-value lookup with
+  carry chains. A 3-bit select without the modulo reached 134 to 136 MHz out of context in an edited copy, which
+  was not simulated and is not in the RTL (runs/ooc-array-trace.md). On grade 7 the unit runs were not repeated
+  after their first versions.
+- The array's per-pipeline tap copies (the tap_copy block, marked keep) are merged by synthesis into one set,
+  out of context and in the whole-top netlist (832 distinct tap bits under 1,664 names), so the two pipelines
+  still share their taps. Every grade-8 clock is met with the shared taps (runs/ooc-array-trace.md).
