@@ -6,7 +6,7 @@ SEEDS ?= 1 2 3 4
 .PHONY: test lint model-test flow-test unit-tb tb-link tb-actuator tb-adapt tb-aligner tb-meter tb-solver tb-cpu tb-fw \
         fw-check firmware tb-short pins synth pack mutants release tb-long tb-solver-long tb-cpu-netlist coverage pnr \
         crossings ooc ooc-solver ooc-meter model-schedule netlist-smoke four-state tb-long-loops tb-readback-negative \
-        tb-events tb-slip tb-regs clean
+        tb-events tb-events-negative tb-slip tb-regs clean
 
 # CI: every check that fits in about 20 minutes
 test: lint model-test flow-test pins unit-tb fw-check tb-short pack mutants
@@ -82,8 +82,8 @@ mutants:
 	$(PY) flow/mutants.py run
 
 # Release: full-length and full-size runs, outside CI
-release: tb-long tb-long-loops tb-readback-negative tb-events tb-slip tb-solver-long tb-cpu-netlist coverage pnr crossings ooc ooc-solver \
-         ooc-meter model-schedule netlist-smoke four-state
+release: tb-long tb-long-loops tb-readback-negative tb-events tb-events-negative tb-slip tb-solver-long tb-cpu-netlist \
+         coverage pnr crossings ooc ooc-solver ooc-meter model-schedule netlist-smoke four-state
 
 tb-long: firmware
 	mkdir -p build/tb
@@ -103,6 +103,11 @@ tb-readback-negative: firmware
 # baseband arrival and slip sweep, at the pins
 tb-events: firmware
 	TB_BUILD=build/tb-events TB_LIST=tests/cases/tb_events.list tb/top/run.sh long 1
+
+# the TDD lines' no-mute checks must fail when the baseband clock stops in a gap
+tb-events-negative: firmware
+	TB_BUILD=build/tb-events-negative TB_LIST=tests/cases/tb_events_negative.list TB_OPTIONS=tests/cases/tb_events.list \
+	  tb/top/run.sh negative 1
 
 tb-slip: firmware
 	TB_BUILD=build/tb-slip TB_LIST=tests/cases/tb_slip.list tb/top/run.sh short 1

@@ -677,10 +677,17 @@
     return 0;
   endfunction
 
+  // +corrupt=tdd_clock stops the baseband clock for 500 ns in the first uplink gap, a loss that must mute
+  bit tdd_clock_stopped = 0;
+
   initial forever begin
     wait (tdd_on);
     while (tdd_on) begin
       bb.loop_mode = tdd_downlink($realtime);
+      if (!bb.loop_mode && !tdd_clock_stopped && corrupted("tdd_clock")) begin
+        tdd_clock_stopped = 1;
+        bb.clock_gap(500.0e3);
+      end
       #(SAMPLE_PS * 3.0);
     end
   end
