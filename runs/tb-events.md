@@ -268,3 +268,17 @@ We did not run a pair check that accepts under this frame. Its slot goes on to t
 array run, and the model gives up to 22.22 ms for it with a single pair (runs/model-slot-schedule.md), so with the
 pair check selected F2 stays unmet under TDD configuration 0. Also not run: a rollback slot whose first check
 capture was not taken ahead, and any seed or PA model other than seed 1 and PA model 0.
+
+## The no-mute checks on a bad input (4c6529e)
+
+The TDD lines' no-mute checks had only been seen to fail against a changed count. `make tb-events-negative` runs
+adapt_event_tdd and adapt_event_rollback_tdd with +corrupt=tdd_clock, which stops the baseband clock for 500 ns in
+the first uplink gap after the gating starts. Both lines then mute once, and each fails exactly its no-mute check:
+
+    adapt_event_tdd: FAIL tdd_no_mute: MUTE_COUNT 1, 0 before; last PA enable falls at 412709.886 ns and 412709.886 ns, gating from 412630.000 ns
+    adapt_event_rollback_tdd: FAIL rollback_tdd_no_mute: MUTE_COUNT 1, 0 before; last PA enable falls at 412709.886 ns and 412709.886 ns, gating from 412630.000 ns
+    PASS negative_adapt_event_tdd: tdd_clock made every targeted check fail (tdd_no_mute)
+    PASS negative_adapt_event_rollback_tdd: tdd_clock made every targeted check fail (rollback_tdd_no_mute)
+
+2 of 2 negative rows, 1,075 s of wall time with two simulations beside them. The other 15 and 24 checks of the two
+lines passed, so with the loss in a gap both lines still stepped and judged, and the rollback line rolled back.

@@ -90,3 +90,20 @@ The figures are those of 07b888f except adapt_reset_edge, where writes are now r
 or refused consistently. The adaptation domain's reset copies went in between the two runs, and the moved step
 was not traced further. Verilator -O2 ran the capture test at 53 µs of simulated time a second.
 
+
+## Run at e2c49dd
+
+`make tb-long` on e2c49dd, whose list adds adapt_readback (one closed-loop update with the host's aligner setting,
+after which the reader takes the bank that the slot wrote, all 4,096 entries, over the host port beside the running
+loop) and whose QSPI master now serializes its callers. Three simulations at a time, with the two ten-iteration
+lines and the TDD negative runs beside them:
+
+266 passed, 0 failed in 2,110 s of simulation wall time. The seven tests of 649c9ff gave the same counts as
+there (253), and adapt_readback 10 checks and 3 replay checks:
+
+    adapt_readback: PASS loop_bank_readback_1_a0_b1: 4096 entries of antenna 0 bank 1 read over the host port in 12608256.000 ns against the table memories at the end of slot 1: 0 differ, 0 blocks read again after a refusal, 0 writes to the bank during the read
+    adapt_readback.loop: PASS loop_slot_1: banks, accepted flags, lambda, shift, aligner, 160 coefficients and 16 tables equal the model
+
+`make tb-readback-negative` runs the same line with bit 0 of every expected GQ entry flipped and a coefficient
+moved in the replay (tests/cases/tb_long_negative.list). It failed loop_bank_readback_1_a0_b1, loop_table_readback_1 and loop_slot_1
+as required, 1 of 1 negative rows in 686 s at 2089bc7.
