@@ -2014,14 +2014,16 @@ forwarded clocks are held.
      - runs/signoff-netlist.md
    * - Ten-iteration closed loops, PA models 0 and 1, then 2 and 0, 22 slots each (tb/top/run.sh long 1
        adapt_models)
-     - 649c9ff
-     - 102 passed, 0 failed, every slot bit-exact against the model's replay, every check accepted, ACPR at the
-       PA output within 0.41 dB of the model through the observation path
+     - 2089bc7
+     - 152 passed, 0 failed, every slot bit-exact against the model's replay, every check accepted, 24 banks
+       per run read whole over the host port equal to the table memories, ACPR at the PA output within 0.40 dB
+       of the model through the observation path
      - runs/tb-adapt.md
    * - Long list without the two ten-iteration loops (loopback, actuator, resets, link faults, drift, reset
-       edges, capture)
-     - 07b888f and 649c9ff
-     - 253 passed, 0 failed, both captures and their 960 results equal the model
+       edges, capture, one update with its written bank read over the host port)
+     - e2c49dd
+     - 266 passed, 0 failed, both captures and their 960 results equal the model, 4,096 table entries read
+       over the host port equal the table memories
      - runs/tb-long.md
 
 The four-state and coverage runs were made at a8753b4, whose RTL and firmware are those of 649c9ff.
@@ -2248,11 +2250,12 @@ sign-off.
        is not met with the pair check under TDD configuration 0.
    * - Closed loop at the pins
      - The ten-iteration runs on the band-limited periodic block are bit-exact after every slot with every
-       check accepted (runs/tb-adapt.md, 649c9ff), on continuous traffic only. Below about −66 dBc the
+       check accepted (runs/tb-adapt.md, 2089bc7), on continuous traffic only. Below about −66 dBc the
        observation capture reads its ADC's noise, so the ACPR at the pins follows the PA output only with that
-       noise taken out. Tables are compared in full from the actuators' memories, and over the host port
-       (TABLE_READ) only at the first and last eight entries of each branch and bank, in the short run and in
-       the ten-iteration runs.
+       noise taken out. Tables are compared in full from the actuators' memories after every slot. Over the
+       host port (TABLE_READ) the ten-iteration runs read whole each bank that a slot wrote and the four they
+       start from, and the other banks at the first and last eight entries of each branch. The short run reads
+       only those edges over the host port.
    * - Whole-top timing
      - Every clock is met on all four grade-8 seeds of 70eb86d and 649c9ff (runs/pnr-route.md). Grade 7 misses sample_clk
        (91.83 MHz), bb_sclk (112.82 MHz) and obs_sclk (111.09 MHz).

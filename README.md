@@ -60,9 +60,9 @@ this README changed.
 | Interleaved meter in RTL, bit-exact | 28 of 28: every case equal to the model's sums per bank and bin, each run stopping at the 2^18-th counted pair, two four-state runs, six planted faults caught | tb/meter in CI at 2e28370 |
 | Firmware runs the interleaved check, decisions equal the model's on the RTL core | 118 of 118 (66 cases with the pair check, 46 interleaved, 6 runs that must fail) | tb/fw in CI at 2e28370 |
 | Array abort | an abort at the start, in a pass, in the gap and in the drain after a pass, and at the edge of done: busy falls at once, done never rises, a start is refused for exactly 64 cycles, and the run started in the first allowed cycle is bit-exact; the register pulse alone and with a start; a planted fault in each testbench caught | tb/adapt 23, tb/regs 33 in CI at 2e28370 |
-| One complete update at the pins, firmware on the RTL processor, bit-exact | with the host's aligner setting (FW_CONFIG.aligner_given) the first slot captures, accumulates, solves, generates and swaps; 160 coefficients and all 16 tables equal the model replaying the RTL captures, and the first and last eight entries of every branch and bank also over the host port; the slot took 14.5 ms. The host releases the processor 300 µs late, after the DAC link's start-up training, and the firmware asks for training itself | tb/top adapt in CI, runs/tb-adapt.md (c2a7742) |
-| Ten closed-loop iterations per antenna at the pins, three PA models, bit-exact | two runs of 22 slots on the band-limited periodic block (PA models 0 and 1 on antennas 0 and 1, then 2 and 0), firmware on the RTL processor, 102 passed, 0 failed: each antenna estimates its aligner and steps ten times, every one of the 36 checks accepts, and after every slot the banks, flags, λ, shift, aligner, 160 coefficients and all 16 tables equal the model replaying that slot's RTL captures (the replay's planted mismatch caught). Slots: estimate 6.26 to 6.32 ms, first step 14.14 ms, check and step 14.02 to 14.04 ms | runs/tb-adapt.md (649c9ff) |
-| ACPR at the PA output at the pins, ten iterations, against the model | worse-side ACPR from the observation captures: PA 0 −37.5 → −69.3 dBc and −37.8 → −69.0 (the observation ADC's noise floor, about −70 dBc; −76.3 and −75.8 dBc with the noise taken out against the model's −76.5 and −76.7 at the PA output), PA 1 −35.7 → −66.8 after nine steps (−69.3 without the noise, model −69.3), PA 2 −34.6 → −54.8 (model −55.3). Every capture within 0.41 dB of the model's figure through the same observation path | runs/tb-adapt.md (649c9ff), runs/model-capture-floor.md |
+| One complete update at the pins, firmware on the RTL processor, bit-exact | with the host's aligner setting (FW_CONFIG.aligner_given) the first slot captures, accumulates, solves, generates and swaps; 160 coefficients and all 16 tables equal the model replaying the RTL captures, and the first and last eight entries of every branch and bank also over the host port; the slot took 14.5 ms. In the release list the same update (adapt_readback) also reads the bank it wrote, all 4,096 entries, over the host port, 0 differ, and fails with a planted table mismatch. The host releases the processor 300 µs late, after the DAC link's start-up training, and the firmware asks for training itself | tb/top adapt in CI, runs/tb-adapt.md (c2a7742), runs/tb-long.md (e2c49dd) |
+| Ten closed-loop iterations per antenna at the pins, three PA models, bit-exact | two runs of 22 slots on the band-limited periodic block (PA models 0 and 1 on antennas 0 and 1, then 2 and 0), firmware on the RTL processor, 152 passed, 0 failed: each antenna estimates its aligner and steps ten times, every one of the 36 checks accepts, and after every slot the banks, flags, λ, shift, aligner, 160 coefficients and all 16 tables equal the model replaying that slot's RTL captures (the replay's planted mismatch caught). Over the host port, beside the running loop, each line read the four starting banks and every bank a slot wrote whole (24 banks, 98,304 entries, 0 differ from the table memories), and every branch and bank at its first and last eight entries after every slot. Slots: estimate 6.29 to 6.37 ms, first step 14.14 ms, check and step 14.03 to 14.04 ms | runs/tb-adapt.md (2089bc7, the RTL and firmware of 649c9ff) |
+| ACPR at the PA output at the pins, ten iterations, against the model | worse-side ACPR from the observation captures: PA 0 −37.5 → −69.3 dBc and −37.8 → −69.0 (the observation ADC's noise floor, about −70 dBc; −76.4 and −76.0 dBc with the noise taken out against the model's −76.5 and −76.7 at the PA output), PA 1 −35.7 → −66.8 after nine steps (−69.5 without the noise, model −69.3), PA 2 −34.6 → −54.8 (model −55.3). Every capture within 0.40 dB of the model's figure through the same observation path | runs/tb-adapt.md (2089bc7), runs/model-capture-floor.md |
 | Whole top with every unit meets every clock on grade 8, four seeds route | met on 70eb86d, and repeated with exactly the same figures at 649c9ff (whose RTL differs only in the firmware image): all four seeds route (router2 at iterations 68 to 97) and meet every clock with no hold violation (seed 1, the committed seed: sample_clk 101.34, adapt_clk 77.63, ctrl_clk 52.17, dac_sclk 166.25, bb_sclk 127.21, obs_sclk 143.35 MHz; the lowest of seeds 2 to 4: sample 103.85, adapt 75.98, ctrl 54.72, bb 125.79, obs 132.07 MHz); the bitstream of seed 1 packs. Utilization per unit against the estimates in the record | runs/pnr-route.md (70eb86d, 649c9ff) |
 | Crossings bounded in routed delays | the check passes on all four seeds and the grade-7 seed of 70eb86d and of 649c9ff, including the T4 strobe, reference, MISO, reset and IOLOGIC rows | runs/pnr-route.md (70eb86d, 649c9ff) |
 | Closed-loop events at the pins, every line | rank flag 12/0, rollback 16/0, rollback under TDD 25/0 with either check, TDD configuration 0 with its shortest downlink 16/0 (antenna 0's next slot metered, accepted and stepped in 15.97 ms), adaptation reset in the capture 14/0, accumulation 15/0, solve 14/0, generator 14/0, check 15/0 and swap 14/0 stages, the latency line 8/0 (43 samples, 464.723 ns, in all 273 windows of 200 µs over three slots and two table swaps), baseband loss 16/0 (DAC muted after 199 ns, PA enable low after 76 ns, back after 150.5 µs without the host, then 921 DAC words equal the output of the active tables), feedback loss 22/0 (frozen on the accepted tables, the array idle while the link is down, both antennas' status written at the restored link, resumed without the host) | runs/tb-events.md (39a77d9, 164ef61, 30788ae, 6ec383b, 70eb86d, 21ac11b, 649c9ff) |
@@ -77,7 +77,7 @@ this README changed.
 | Four-state run, no unknown control output after reset | 47 passed: 28 pins and the outputs of 18 units known for 150 µs, with a solver run and the processor started by the host; the negative run's planted X reported at obs_sel and the solver | runs/signoff-fourstate.md (a8753b4) |
 | Line coverage of the RTL | 94.2 % (3,388 of 3,597 lines), the meter 72.0 % because the short list's one slot has no step to check | runs/signoff-coverage.md (a8753b4) |
 | Netlist smoke test | 9 of 9 on the synthesized netlist (latency 464.723 ns, 877 words equal per antenna, the processor starting from the netlist's memory), both planted faults caught | runs/signoff-netlist.md (649c9ff) |
-| Long top-level testbench (without the ten-step loops) | 253 passed, 0 failed | runs/tb-long.md (07b888f, 649c9ff) |
+| Long top-level testbench (without the ten-step loops) | 266 passed, 0 failed, with adapt_readback | runs/tb-long.md (e2c49dd) |
 | Protection within 1 µs, recovery without the host | 500 ns clock gap: DAC muted after 227 ns, pa_en low after 82 ns; slips: mute after 191 to 312 ns, PA enables low after 63 to 178 ns | runs/tb-short.md, slip sweep |
 | Every port has its pin and I/O standard | 53 port bits on banks 1, 3, 4, 6 and 7 | flow/check_pins.py |
 | Planted faults caught by the checks (one in the constraints) | 8 of 8 active rows caught (M01 to M06, M08, M09); M07 is equivalent and stays listed | make test at 2e28370 |
@@ -102,11 +102,11 @@ this README changed.
 - The interleaved check judges a step at the traffic level of its own slot. With the drive alternating by ±3 dB
   between an antenna's slots it rolls back every other step on PA models 1 and 2; that case runs with the pair
   check only.
-- Over the host port (TABLE_READ) the closed-loop lines compare only the first and last eight entries of every
-  branch and bank after each slot. The 16,384 entries of both banks of both antennas would take about 76 ms at
-  the rate at which the long actuator test writes them over the host port (8,192 entries in about 38 ms), which
-  is more than a 20 ms slot, so a full read after every slot is not possible while the loop runs. The tables are
-  compared in full from the actuators' memories after every slot.
+- Over the host port (TABLE_READ) the ten-iteration lines read whole only the banks that a slot wrote and the
+  four they start from. The other three banks are read at the first and last eight entries of every branch after
+  each slot, because all 16,384 entries take about 50 ms at the host port's rate, more than a 20 ms slot, and a
+  bank that was read whole is unchanged until it is written again. CI's one-slot line reads only those edges over
+  the host port. The tables are compared in full from the actuators' memories after every slot.
 - The instruction memory has 104 bytes left (16,280 of 16,384), after bring-up and firmware_init were compiled
   for size.
 - The interleaved check's banks alternate every 512 samples, so on traffic that repeats with a period of a whole

@@ -266,6 +266,83 @@ on, as in the model.
 Slot times from FW_STATUS (FW_DURATION): estimate slots 6.26 to 6.32 ms, each antenna's first step slot 14.14 ms,
 and every slot that checked and stepped 14.02 to 14.04 ms, so no slot reached 20 ms.
 
+## Every written bank read whole over the host port (2089bc7)
+
+The same two lines on 2089bc7, with +full_readback and +initial_readback added to them in tests/cases/tb_long.list.
+The RTL and firmware are those of 649c9ff. Beside the running loop, the testbench reads each bank that a slot
+wrote, all 4,096 entries, over | After | 0_1 ant. 0 (PA 0): pins / model, capture / model, PA | 0_1 ant. 1 (PA 1) | 2_0 ant. 0 (PA 2) | 2_0 ant. 1 (PA 0) |
+|---|---|---|---|---|
+| estimate | −37.52 / −37.80 / −37.80 | −35.72 / −35.79 / −35.80 | −34.63 / −34.91 / −34.95 | −37.84 / −37.77 / −37.70 |
+| step 1 | −49.15 / −49.44 / −49.51 | −42.95 / −42.97 / −42.91 | −41.86 / −42.11 / −42.17 | −49.16 / −49.12 / −49.14 |
+| step 2 | −59.12 / −59.10 / −59.45 | −48.90 / −48.53 / −48.44 | −48.08 / −47.79 / −47.85 | −58.86 / −58.78 / −59.09 |
+| step 3 | −66.28 / −66.37 / −68.71 | −53.40 / −53.52 / −53.47 | −51.50 / −51.57 / −51.66 | −65.95 / −66.00 / −68.22 |
+| step 4 | −68.81 / −68.84 / −74.76 | −58.30 / −58.16 / −58.28 | −53.77 / −53.94 / −54.09 | −68.87 / −68.83 / −75.16 |
+| step 5 | −69.04 / −69.19 / −76.35 | −62.58 / −62.18 / −62.78 | −54.68 / −54.99 / −55.19 | −69.11 / −69.14 / −76.43 |
+| step 6 | −69.27 / −69.12 / −76.19 | −64.66 / −64.73 / −66.08 | −55.19 / −55.15 / −55.36 | −68.99 / −69.19 / −76.54 |
+| step 7 | −68.99 / −69.18 / −76.28 | −66.11 / −65.96 / −67.96 | −55.12 / −55.04 / −55.25 | −69.31 / −69.19 / −76.65 |
+| step 8 | −69.03 / −69.18 / −76.42 | −66.57 / −66.46 / −68.81 | −55.17 / −55.02 / −55.23 | −69.19 / −69.18 / −76.41 |
+| step 9 | −69.02 / −69.16 / −76.49 | −66.82 / −66.78 / −69.25 | −55.15 / −55.06 / −55.27 | −69.01 / −69.23 / −76.72 |
+| step 10 | −69.31 / −69.22 / −76.53 | not captured (model, PA −69.31) | −54.79 / −55.12 / −55.34 | not captured (model, PA −76.75) |_READ in blocks of 16 entries, and compares it with the copy of the table
+memories taken when the slot was reported. Before the first write it reads the four banks that the loop starts
+from in the same way. The edge readback after every slot and the replay of every slot are kept. Two simulations
+side by side, with the other release runs of this record beside them:
+
+    make firmware
+    TB_BUILD=/var/cache/snezka-dpd/build-long tb/top/run.sh long 1 adapt_models
+    python3 tb/top/loop_acpr.py /var/cache/snezka-dpd/build-long/long-1/adapt_models_0_1          (and 2_0)
+    python3 model/study/capture_floor.py captures .../adapt_models_0_1 .../adapt_models_2_0
+
+152 passed, 0 failed. That is 76 checks per line: the 27 of 649c9ff, 24 whole-bank readbacks, the count of
+them, and 23 replay checks with the replay's planted mismatch caught. 450 ms of simulated time took 10,416 s of
+wall time per line. The script's own tally printed "0 passed, 0 failed" for this run. It skipped every log whose
+path held "/build", and this folder's path does (fixed in 1c090f7). The count above comes from the fixed tally,
+run by hand on the same folder.
+
+    adapt_models_0_1: PASS loop_full_readback: 24 of 24 banks read whole over the host port, the last done 449637554.129 ns after the processor's release
+    adapt_models_2_0: PASS loop_bank_readback_0_a1_b1: 4096 entries of antenna 1 bank 1 read over the host port in 16052075.000 ns against the table memories at the end of slot 0: 0 differ, 0 blocks read again after a refusal, 0 writes to the bank during the read
+    adapt_models_2_0.loop: PASS loop_slot_22: banks, accepted flags, lambda, shift, aligner, 160 coefficients and 16 tables equal the model
+
+Each line read 24 banks whole, 98,304 entries, and not one differed from the table memories, which in turn equal
+the model's replay after every slot. A bank took 12.6 to 16.5 ms to read, and 6 blocks in the two lines together
+were read again after a refusal. No bank was written while it was being read. A bank was done 16.1 to 26.5 ms
+after the slot that wrote it had ended, and the same bank is written again four slots (80 ms) later. The four
+starting banks were done at 18.5, 34.6, 48.2 and 64.6 ms, each before its first write (54.1, 74.0, 94.0 and
+114.0 ms). After each slot the other three banks are read at their first and last eight entries only, as before.
+
+The host port's reads share the bus with the processor and go first, so the processor ran slightly later than on
+649c9ff (the 22nd slot was reported 34 µs later), and the captures and the figures below differ slightly. Every check accepted its step again (18 per line), and the meter's
+verdicts:
+
+| Check | 0_1 antenna 0 (PA 0) | 0_1 antenna 1 (PA 1) | 2_0 antenna 0 (PA 2) | 2_0 antenna 1 (PA 0) |
+|---|---|---|---|---|
+| first | −11.07 dB | −7.50 dB | −7.38 dB | −11.14 dB |
+| third | −7.54 | −5.80 | −2.18 | −7.56 |
+| fifth | −0.23 | −4.78 | −0.12 | −0.26 |
+| ninth (last) | −0.01 | −0.03 | +0.00 | −0.01 |
+
+ACPR at the PA output, worse side, as in the section above:
+
+| After | 0_1 ant. 0 (PA 0): pins / model, capture / model, PA | 0_1 ant. 1 (PA 1) | 2_0 ant. 0 (PA 2) | 2_0 ant. 1 (PA 0) |
+|---|---|---|---|---|
+| estimate | −37.52 / −37.80 / −37.80 | −35.72 / −35.79 / −35.80 | −34.63 / −34.91 / −34.95 | −37.84 / −37.77 / −37.70 |
+| step 1 | −49.15 / −49.44 / −49.51 | −42.95 / −42.97 / −42.91 | −41.86 / −42.11 / −42.17 | −49.16 / −49.12 / −49.14 |
+| step 2 | −59.12 / −59.10 / −59.45 | −48.90 / −48.53 / −48.44 | −48.08 / −47.79 / −47.85 | −58.86 / −58.78 / −59.09 |
+| step 3 | −66.28 / −66.37 / −68.71 | −53.40 / −53.52 / −53.47 | −51.50 / −51.57 / −51.66 | −65.95 / −66.00 / −68.22 |
+| step 4 | −68.81 / −68.84 / −74.76 | −58.30 / −58.16 / −58.28 | −53.77 / −53.94 / −54.09 | −68.87 / −68.83 / −75.16 |
+| step 5 | −69.04 / −69.19 / −76.35 | −62.58 / −62.18 / −62.78 | −54.68 / −54.99 / −55.19 | −69.11 / −69.14 / −76.43 |
+| step 6 | −69.27 / −69.12 / −76.19 | −64.66 / −64.73 / −66.08 | −55.19 / −55.15 / −55.36 | −68.99 / −69.19 / −76.54 |
+| step 7 | −68.99 / −69.18 / −76.28 | −66.11 / −65.96 / −67.96 | −55.12 / −55.04 / −55.25 | −69.31 / −69.19 / −76.65 |
+| step 8 | −69.03 / −69.18 / −76.42 | −66.57 / −66.46 / −68.81 | −55.17 / −55.02 / −55.23 | −69.19 / −69.18 / −76.41 |
+| step 9 | −69.02 / −69.16 / −76.49 | −66.82 / −66.78 / −69.25 | −55.15 / −55.06 / −55.27 | −69.01 / −69.23 / −76.72 |
+| step 10 | −69.31 / −69.22 / −76.53 | not captured (model, PA −69.31) | −54.79 / −55.12 / −55.34 | not captured (model, PA −76.75) |
+
+Every capture is within 0.40 dB of the model's figure through the same path. With the observation noise taken
+out, antenna 0 of 0_1 reaches −76.38 dBc after its tenth step (model −76.53), PA 1 −69.52 after its ninth
+(−69.25), PA 2 −54.99 after its tenth (−55.34) and antenna 1 of 2_0 −75.97 after its ninth (−76.72).
+
+Slot times from FW_DURATION: estimate slots 6.29 to 6.37 ms, each antenna's first step slot 14.14 ms, and every
+slot that checked and stepped 14.03 to 14.04 ms.
+
 ## Verilator threads
 
 To shorten the 22-slot lines we built the top-level testbench of 9157245 once more with `--threads 4` (the same
