@@ -100,6 +100,12 @@
     endcase
   endfunction
 
+  // TABLE_READ's GI and GQ words against a table entry; +corrupt=tables flips bit 0 of the expected GQ
+  function automatic bit entry_differs(input logic [31:0] gi, input logic [31:0] gq, input logic [35:0] want);
+    logic [17:0] want_q = want[17:0] ^ 18'(corrupted("tables"));
+    return gi !== 32'(signed'(want[35:18])) || gq !== 32'(signed'(want_q));
+  endfunction
+
   // Full readback over the host port (+full_readback). Every bank that a slot wrote is read whole over TABLE_READ
   // beside the running loop and compared with the copy of the table memories taken when the slot was reported, and
   // with +initial_readback also the four banks the loop starts from. An antenna's next write goes to its other
@@ -154,14 +160,10 @@
         refused = refusals != refused_before;
         if (refused) again++;
       end while (refused && again < 256);
-      for (int k = 0; k < 16; k++) begin
-        // assigned, not initialized: declarations in a process are static and initialize once
-        logic [35:0] want;
-        logic [17:0] want_q;
-        want = table_copy[job.antenna][job.bank][(first + k) / 512][(first + k) % 512];
-        want_q = want[17:0] ^ 18'(corrupted("tables"));
-        if (words[2 * k] !== 32'(signed'(want[35:18])) || words[2 * k + 1] !== 32'(signed'(want_q))) differ++;
-      end
+      for (int k = 0; k < 16; k++)
+        if (entry_differs(words[2 * k], words[2 * k + 1],
+                          table_copy[job.antenna][job.bank][(first + k) / 512][(first + k) % 512]))
+          differ++;
       #1000;
     end
     check(differ == 0 && again < 256 && bank_writes[job.antenna][job.bank] == job.writes,
@@ -257,10 +259,9 @@
             int entry = antenna * 8192 + bank * 4096 + branch * 512 + first;
             read_block(REG_TABLE_READ + 24'(8 * entry), 16, words);
             for (int k = 0; k < 8; k++) begin
-              logic [35:0] want = table_entry(antenna, branch, bank * 512 + first + k);
-              logic [17:0] want_q = want[17:0] ^ 18'(corrupted("tables"));
               compared++;
-              if (words[2 * k] !== 32'(signed'(want[35:18])) || words[2 * k + 1] !== 32'(signed'(want_q))) differ++;
+              if (entry_differs(words[2 * k], words[2 * k + 1], table_entry(antenna, branch, bank * 512 + first + k)))
+                differ++;
             end
           end
     check(differ == 0, $sformatf("loop_table_readback_%0d", slot),
