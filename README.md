@@ -46,9 +46,10 @@ Full-size runs, outside CI:
 
 Figures below name the commit or run record they come from. Runs of the whole top are recorded in
 runs/pnr-*.md. CI (`make test` from a clean clone with an empty HOME) passed at a6cb5cb in 13 min 22 s and at
-af3a217 in 14 min 12 s on an otherwise idle machine, and at 1c090f7 in 15 min 3 s with two closed-loop simulations alongside (183 top-level
-checks, 219 model tests, tb/cpu 114, tb/solver 189, tb/aligner 21, tb/adapt 23, tb/regs 33, tb/meter 28, tb/fw
-118, 8 of 8 planted faults caught, each time). After a6cb5cb only this README changed.
+af3a217 in 14 min 12 s on an otherwise idle machine, and at 1c090f7 in 15 min 3 s with two closed-loop
+simulations alongside (183 top-level checks, 219 model tests, tb/cpu 114, tb/solver 189, tb/aligner 21, tb/adapt
+23, tb/regs 33, tb/meter 28, tb/fw 118, 8 of 8 planted faults caught, each time). After a6cb5cb only this README
+changed.
 
 ### Met
 
