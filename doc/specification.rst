@@ -1163,6 +1163,20 @@ When an antenna's active bank differs from its last accepted bank, its next slot
 #. The pair passes when Se/Sx of the new tables exceeds that of the accepted tables by at most 2 dB. A pair that
    exceeds the margin is confirmed by a second pair, and the sums of Sx and Se over both pairs decide.
 
+The check is bounded in captures so that its slot fits 20 ms under TDD configuration 0, where each capture can
+wait up to 3.9 ms for the downlink (see Slot time budget). A capture counts against the slot unless it is the
+capture taken ahead during the other antenna's accumulation. Every new-tables capture starts an attempt, a level
+retake included, and an attempt starts only while the slot has taken at most two captures, so a check takes at
+most four. A confirming pair that cannot start for this reason finds no valid pair, and the step is rolled back
+(or, if the accepted tables failed a power check on its one attempt, rolled back as a moved loop).
+
+When the check accepts, the new-tables capture of the pair that decided is the slot's main capture: it was taken
+with the tables that stay active and at the current alignment, which is what the main capture would be. The slot
+accumulates it, solves and steps only if the check took at most one capture of its own, which is the case when
+the first new-tables capture was taken ahead and the first pair decided at its first attempt. After more, the
+slot ends with the accept (outcome code 17), and the antenna's next slot has no check and steps on its main
+capture as usual.
+
 .. list-table:: Check outcomes
    :header-rows: 1
 
@@ -1171,9 +1185,11 @@ When an antenna's active bank differs from its last accepted bank, its next slot
      - Action
    * - accept
      - the first pair passes, or the summed pairs pass
-     - active bank marked accepted, λ halved down to its floor, the slot goes on to the main capture
+     - active bank marked accepted, λ halved down to its floor. After at most one capture of the slot's own the
+       slot accumulates the deciding pair's new-tables capture and steps, otherwise it ends
    * - rollback
      - the new tables fail a power check, the summed pairs fail, or the confirming pair finds no valid pair
+       (also when the capture bound leaves it no attempt)
      - accepted bank active again, λ doubled (up to 2\ :sup:`0`). From the second rollback in a row of this kind
        the step shift s rises by one (up to 4).
    * - loop moved
@@ -1589,7 +1605,8 @@ reached. A slot that overruns delays the next one, and the schedule restarts fro
      - end of slot (aligner estimated, or no alignment)
    * - Pair check
      - only with FW_CONFIG.pair_check and a pending step, see Rollback check
-     - accept goes to Capture, every other outcome ends the slot
+     - accept goes to Accumulate with the deciding pair's new-tables capture if the check took at most one
+       capture of the slot's own, every other outcome ends the slot
    * - Capture
      - 8,192 valid samples into the free half, deadline 6 ms, normally taken during the other antenna's slot
      - Accumulate, or end of slot with no valid capture
@@ -1660,7 +1677,13 @@ start and accumulate the wait for the array. The consequences are:
      - 15 ms, 0.6 ms above the longest meter under TDD configuration 0
    * - Check attempts
      - 2
-     - per pair
+     - per pair, a level retake included
+   * - Check captures
+     - 4
+     - a pair check's captures in its slot, not counting the one taken ahead
+   * - Step captures
+     - 1
+     - a pair check's captures in its slot after which its slot still steps
    * - Step shift
      - 0 to 4
      - raised from the second blamed rollback in a row, lowered after 8 accepted steps in a row
@@ -1738,10 +1761,15 @@ picture from the samples that its captures and meter waited for: no slot over 20
 ten phases of the TDD frame, and at most 17.89 ms for a step slot, 16.45 ms for a slot that checks and steps and
 13.14 ms for an estimate slot (runs/model-slot-schedule.md).
 
-With FW_CONFIG.pair_check the check's captures come before the main capture, and only the first can be taken
-ahead. Under TDD configuration 0 a single pair whose accepted-tables capture and main capture both wait for the
-downlink takes 20.60 ms in the model, and a confirmed or retaken check takes more, so the pair check does not keep
-every slot within 20 ms. An overrun delays the next slot and is counted in FW_STATUS.
+With FW_CONFIG.pair_check the check's captures come before the accumulation, and only the first can be taken
+ahead. The capture bound of the check (see Rollback check) keeps these slots within 20 ms as well. A slot that
+checks and steps has taken one capture of its own, the accepted tables' capture, and accumulates the check's
+new-tables capture. At worst it takes 0.07 + 0.49 (power-only run and power checks on the capture taken ahead) +
+0.02 + 3.9 + 0.49 (the accepted tables' capture and its checks) + 12.81 + 0.23 + 0.87 + 0.34 = 19.2 ms. A check
+that ends without a step takes at most four captures of its own and the one taken ahead, 0.07 + 0.49 + 4 × 4.42 =
+18.3 ms at worst, and the step slot that follows an accept without a step is the step slot of the table. An
+overrun would delay the next slot and is counted in FW_STATUS. In the model's ten-phase TDD sweep the pair check's
+slots took at most 18.85 ms to check and step (runs/model-slot-schedule.md).
 
 Closed-loop result
 ~~~~~~~~~~~~~~~~~~

@@ -28,6 +28,8 @@
 #define LAMBDA_FLOOR_LOG2     (-16)
 #define LAMBDA_CEILING_LOG2   0
 #define CHECK_ATTEMPTS        2
+#define CHECK_CAPTURES        4
+#define STEP_CAPTURES         1
 #define GAIN_WINDOW_REPEATS   2
 #define STEP_SHIFT_LIMIT      4
 #define SHIFT_RECOVERY        8

@@ -19,6 +19,11 @@ static struct {
 
 static int last_half;
 
+// captures of the running slot, not counting the one taken ahead, and the half of the last check pair's
+// new-tables capture
+static int slot_captures;
+static int check_half;
+
 struct pair {
   struct powers fresh;
   struct powers accepted;
@@ -102,6 +107,7 @@ static int capture(int antenna, int *half, int *valid)
   TRY(finish_prefetch());
   TRY(hw_select(antenna));
   *half = pick_half();
+  slot_captures++;
   TRY(hw_capture_start(*half));
   return hw_capture_finish(valid);
 }
@@ -192,12 +198,17 @@ static int check_pair(int antenna, struct pair *pair, int *result)
   int half, valid;
 
   for (int attempt = 0; attempt < CHECK_ATTEMPTS; attempt++) {
+    // An attempt takes up to two captures, and a check at most CHECK_CAPTURES of its slot's own, so that its
+    // slot fits under TDD gaps.
+    if (slot_captures > CHECK_CAPTURES - 2)
+      break;
     fw.stage = STAGE_CHECK;
     TRY(capture(antenna, &half, &valid));
     if (!valid) {
       *result = CHECK_NO_CAPTURE;
       return OK;
     }
+    int fresh_half = half;
     TRY(measure(antenna, half, COV_MODE_POWER, &pair->fresh));
     enum power_failure failed_new = power_check(&pair->fresh);
     if (failed_new == PASS && s->deferred < DEFERRALS &&
@@ -234,6 +245,7 @@ static int check_pair(int antenna, struct pair *pair, int *result)
         outcome = CHECK_UNDECIDED;
       continue;
     }
+    check_half = fresh_half;
     *result = CHECK_PAIR;
     return OK;
   }
@@ -354,6 +366,12 @@ static int pair_check(int antenna, int *ended)
     return OK;
   case CHECK_ACCEPT:
     accept(antenna);
+    // The accepted tables' new capture is the main capture. After a second capture of the slot's own the step
+    // would not fit, and it waits for the antenna's next slot.
+    if (slot_captures > STEP_CAPTURES) {
+      s->outcome = EVENT_ACCEPT;
+      return OK;
+    }
     *ended = 0;
     return OK;
   default:
@@ -382,10 +400,12 @@ static int run_slot(int antenna)
     if (ended)
       return OK;
     pending = 0;
+    half = last_half = check_half;
+    valid = 1;
+  } else {
+    fw.stage = STAGE_CAPTURE;
+    TRY(capture(antenna, &half, &valid));
   }
-
-  fw.stage = STAGE_CAPTURE;
-  TRY(capture(antenna, &half, &valid));
   if (!valid) {
     s->invalid++;
     finish(antenna, EVENT_NO_VALID_CAPTURE, 0);
@@ -490,6 +510,7 @@ void slot(int antenna)
   uint64_t start = cycles();
 
   fw.current_slot_antenna = antenna;
+  slot_captures = 0;
   s->slots++;
   s->outcome = EVENT_NONE;
   int result = OK;

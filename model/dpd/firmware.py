@@ -72,6 +72,10 @@ class Thresholds:
     rollback_margin: tuple = (1585, 1000)
     lambda_ceiling_log2: int = 0
     check_attempts: int = 2
+    # a pair check takes at most check_captures captures of its own in its slot, and the step follows in the same
+    # slot only when it took at most step_captures (its first new-tables capture having been taken ahead)
+    check_captures: int = 4
+    step_captures: int = 1
     gain_window_repeats: int = 2
     step_shift_limit: int = 4
     shift_recovery: int = 8
@@ -201,6 +205,8 @@ class Adapter:
         self.resets = 0
         self.alignment = [None] * antennas if alignment is None else list(alignment)
         self.prefetched = None
+        self.slot_captures = 0
+        self.check_capture = None
         self.timeline = []
         self.meter_time = 0.0
         self.states = []
@@ -265,6 +271,7 @@ class Adapter:
             self.spend("capture taken ahead", 0.0)
         else:
             self.spend("settle", self.timing.settle_cycles / self.timing.ctrl_mhz)
+            self.slot_captures += 1
         self.prefetched = None
         setting = self.alignment[antenna] if setting is None else setting
         tables = self.active_tables(antenna)
@@ -355,6 +362,8 @@ class Adapter:
         state = self.states[antenna]
         record = SlotRecord(antenna)
         self.timeline = record.timeline
+        self.slot_captures = 0
+        self.check_capture = None
         self.spend_processor("processor", self.timing.slot_cycles)
         if self.frozen:
             record.events.append("frozen")
@@ -379,6 +388,7 @@ class Adapter:
         if t.check_mode == "interleaved":
             self.run_slot_interleaved(antenna, record)
             return
+        captured = None
         if state.pending:
             self.stage("check")
             decision = self.check(antenna, record)
@@ -393,9 +403,15 @@ class Adapter:
                 record.events.append("check without capture")
                 return
             self.accept(state, record)
+            # The accepted step's new-tables capture is the slot's main capture. After more captures than the
+            # one that waited in this slot, a step would not fit, and the antenna steps in its next slot.
+            if self.slot_captures > t.step_captures:
+                return
+            captured = self.check_capture
 
-        self.stage("capture")
-        captured = self.capture(antenna, t.capture_length)
+        if captured is None:
+            self.stage("capture")
+            captured = self.capture(antenna, t.capture_length)
         if captured is None:
             state.invalid += 1
             record.events.append("no valid capture")
@@ -638,6 +654,9 @@ class Adapter:
         summed = t.check_length - fixed.FIRST_SUM_SAMPLE
         outcome = "defer"
         for _ in range(t.check_attempts):
+            # an attempt takes up to two captures, and the check at most check_captures in its slot
+            if self.slot_captures > t.check_captures - 2:
+                break
             new = self.capture(antenna, t.check_length)
             if new is None:
                 return "no capture"
@@ -673,6 +692,7 @@ class Adapter:
                 record.events.append("drive mismatch")
                 outcome = "undecided" if outcome == "defer" else outcome
                 continue
+            self.check_capture = new
             return new_powers, old_powers
         return outcome
 

@@ -93,6 +93,7 @@ class Recorder:
         self.live = set(live)
         self.slot_number = 0
         self.captures = [[], []]
+        self.entries = {}
         self.last = None
         self.solves = []
         self.events = []
@@ -127,6 +128,8 @@ class Recorder:
             entry["valid"] = result is not None
             if self.recording:
                 self.captures[antenna].append(entry)
+            if result is not None:
+                self.entries[id(result[0])] = entry
             self.last = entry
             return result
 
@@ -135,15 +138,22 @@ class Recorder:
             return power_check(powers)
 
         def recorded_judge(state, powers, record):
-            self.last["mode"] = "full"
+            if self.last["mode"] != "power+full":
+                self.last["mode"] = "full"
             antenna = next(a for a, s in enumerate(adapter.states) if s is state)
             self.main_powers[antenna] = (powers[0], powers[1])
             return judge(state, powers, record)
 
+        # An accepted pair check's new-tables capture is accumulated again as the main capture.
         def recorded_accumulate(x_cap, y):
-            if self.last["mode"] == "-":
+            self.last = self.entries.get(id(x_cap), self.last)
+            if self.last["mode"] == "power":
+                self.last["mode"] = "power+full"
                 self.count("array")
-            self.last["mode"] = "full"
+            elif self.last["mode"] != "power+full":
+                if self.last["mode"] == "-":
+                    self.count("array")
+                self.last["mode"] = "full"
             return accumulate(x_cap, y)
 
         def recorded_solve(result, lam_log2):
@@ -175,7 +185,7 @@ class Recorder:
                     self.last["mode"] = "full"
                     self.count("array")
                 # A capture taken ahead in the slot before is already running, and the reset ends it.
-                if name == "capture" and adapter.prefetched == self.slot_number % 2:
+                if name in ("check", "capture") and adapter.prefetched == self.slot_number % 2:
                     operation = "capture-end"
                 ordinal = self.counts["array"] if operation == "array-end" else self.counts.get(operation, 0) + 1
                 self.controls.append(f"reset {self.slot_number} {operation} {ordinal}")
@@ -264,6 +274,7 @@ class Recorder:
 
     def run_slot(self, antenna):
         self.counts = {}
+        self.entries = {}
         self.meter_ran = False
         self.causes, self.refusals, self.flags = [], [], []
         record = self.adapter.slot(antenna)
@@ -513,7 +524,8 @@ def lambda_doubles():
 
 def phase_turned():
     plant, r = session()
-    r.slots(2)
+    # one live antenna, so its check accepts without a step and the slot after it steps
+    r.slots(3)
     harness.turn(plant, 180)
     r.slots(4)
     return r
@@ -645,7 +657,8 @@ def deferral_cleared():
 def confirmation(case):
     ratios, change, _ = check_tests.CONFIRMATION[case]
     plant, r = session()
-    r.slots(2)
+    # the fourth slot of the antenna checks, as phase_turned
+    r.slots(3)
     check_tests.CheckRatios(r.adapter, ratios)
     if "level" in change:
         check_tests.levels_by_burst(plant, {0: 0.0, 1: 0.0}, default=change["level"])
@@ -706,9 +719,18 @@ def reset_at_capture_ahead():
     r.slot(0)
     r.slot(1)
     r.slot(0)
-    r.adapter.reset_at("capture")
+    # with the pair check the capture taken ahead is the check's first, and the check accepts on it
+    r.adapter.reset_at("check" if CHECK["mode"] == "pairs" else "capture")
     for number in range(3):
         r.slot(1 - number % 2)
+    return r
+
+
+def pair_steps_on_capture_ahead():
+    # Both antennas adapt, so each check decides on the capture taken ahead and its slot steps on that capture.
+    _, r = session(antennas=(0, 1))
+    for number in range(8):
+        r.slot(number % 2)
     return r
 
 
@@ -884,6 +906,7 @@ CASES = {
     **{"reset-at-" + stage.replace(" ", "-"): (reset_at, stage) for stage in firmware.STAGES},
     "reset-at-solve-with-capture-ahead": reset_with_capture_ahead,
     "reset-at-capture-taken-ahead": reset_at_capture_ahead,
+    "pair-check-steps-on-capture-taken-ahead": pair_steps_on_capture_ahead,
     "estimate-refused-gain-saturated": (refused_estimate, "loop gain"),
     "estimate-refused-noise": (refused_estimate, "noise"),
     "estimate-refused-long-delay": (refused_estimate, "delay"),

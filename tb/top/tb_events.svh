@@ -716,15 +716,16 @@
     ms = real'(value) / 46080.0;
   endtask
 
-  task automatic test_event_tdd();
+  task automatic test_event_tdd(input bit pair);
     bit ok;
     int found [2];
-    int judged;
+    int judged, step_found;
     logic [31:0] value, mutes_before, outcome [2];
     logic [31:0] words [$];
     real start;
     real slot_ms [3];
     real longest;
+    if (pair) event_config = 32'h3;
     event_start(4'b0000, ok);
     if (!ok) return;
     reg_read(REG_MUTE_COUNT, mutes_before);
@@ -743,6 +744,19 @@
     wait_event('{CODE_ACCEPT, CODE_ROLLBACK}, 0, found[1] + 1, 30000.0, judged);
     check(judged >= 0, "tdd_check_a0", judged >= 0 ? $sformatf("%s at %s", event_text(event_words[judged]),
           ns($realtime - start)) : "no check of antenna 0's step");
+
+    // With the pair check the check decides on the capture taken ahead in slot 1, and an accept steps in the
+    // same slot on that capture.
+    if (pair) begin
+      step_found = -1;
+      if (judged >= 0 && event_words[judged][7:0] == 8'(CODE_ACCEPT))
+        wait_event('{CODE_STEP}, 0, judged + 1, 20000.0, step_found);
+      check(step_found >= 0 && event_words[step_found][31:17] == event_words[judged][31:17], "tdd_pair_step_a0",
+            step_found >= 0 ? $sformatf("%s after %s", event_text(event_words[step_found]), event_text(event_words[judged]))
+                         : "no accept of antenna 0's step followed by a step");
+      check(!(step_found >= 0 && event_words[step_found][31:17] == event_words[judged][31:17] + 15'd2),
+            "tdd_pair_step_a0_negative", "a step two slots after the accept fails the check");
+    end
     slot_time(0, 3, slot_ms[2]);
     // a slot time that was never read counts as too long
     longest = 0.0;
@@ -1092,7 +1106,8 @@
       "adapt_event_rank": test_event_rank();
       "adapt_event_feedback_loss": test_event_feedback_loss();
       "adapt_event_baseband_loss": test_event_baseband_loss();
-      "adapt_event_tdd": test_event_tdd();
+      "adapt_event_tdd": test_event_tdd(0);
+      "adapt_event_tdd_pair": test_event_tdd(1);
       "adapt_event_rollback_tdd": test_event_rollback_tdd(0);
       "adapt_event_rollback_tdd_pair": test_event_rollback_tdd(1);
       "adapt_event_latency": test_event_latency();

@@ -11,6 +11,10 @@ HISTORY = 8
 SEAM = 64
 NOMINAL_DBFS = -12.0
 
+# The pair check's decisions without the bound on its slot's captures. With one live antenna nothing is taken
+# ahead, so under the bound every accept would end its slot (test_model_pair_schedule.py).
+PAIR_DECISIONS = dict(check_mode="pairs", check_captures=1000, step_captures=1000)
+
 
 @functools.lru_cache(maxsize=None)
 def traffic(length, seed, tdd=None, phase=0):

@@ -16,8 +16,8 @@ LEVEL_MATCH = Fraction(1122, 1000)
 
 
 def closed_loop(engine, model_id=1, **options):
-    """The closed loop with the pair check, which FW_CONFIG.pair_check selects."""
-    return harness.closed_loop(engine, model_id, thresholds=firmware.Thresholds(check_mode="pairs"), **options)
+    """The closed loop with the pair check, which FW_CONFIG.pair_check selects, without its capture bound."""
+    return harness.closed_loop(engine, model_id, thresholds=firmware.Thresholds(**harness.PAIR_DECISIONS), **options)
 
 
 def levels_by_burst(plant, levels, default=0.0):
@@ -388,8 +388,9 @@ def test_moved_loop_outranks_a_drive_mismatch(order):
 
 # adaptation-domain reset
 
-STAGES = ("check", "check swap", "check accepted capture", "check swap back", "capture", "accumulate", "solve",
-          "generate", "swap")
+# An accepted check's slot accumulates the check's new-tables capture, so it has no stage capture.
+STAGES = ("check", "check swap", "check accepted capture", "check swap back", "accumulate", "solve", "generate",
+          "swap")
 BANK_AT_STAGE = {"check": 1, "check swap": 1, "check accepted capture": 0, "check swap back": 0}
 
 
@@ -434,3 +435,20 @@ def test_reset_at_each_stage_keeps_banks_damping_and_pending_check(stage):
     else:
         assert record.events == ["step"], record.events
         assert state.active == 1 - state.accepted and state.coefficients[state.active] != inactive
+
+
+def test_reset_at_capture_lands_in_the_step_after_an_accept_that_ended_its_slot():
+    engine = FixedEngine()
+    _, adapter = harness.closed_loop(engine, 1, thresholds=firmware.Thresholds(check_mode="pairs"))
+    state = adapter.states[0]
+    assert adapter.slot(0).events == ["step"]
+    assert adapter.slot(0).events == ["accept"]
+    before = snapshot(state)
+    lam = state.lam_log2
+
+    adapter.reset_at("capture")
+    assert adapter.slot(0).events == ["reset at capture"]
+    assert adapter.resets == 1 and state.steps == 1 and state.lam_log2 == lam
+    assert (state.active, state.accepted) == (1, 1) and same_snapshot(before, snapshot(state))
+    assert adapter.slot(0).events == ["step"]
+    assert (state.active, state.accepted) == (0, 1)

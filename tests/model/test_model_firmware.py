@@ -5,6 +5,7 @@ import pytest
 from dpd import firmware, solver, stimulus
 from dpd.engine import FixedEngine
 
+import harness
 from harness import (WARM_UP, before_burst, closed_loop, db, decisions, rolled_back_to_accepted, same_snapshot, slots,
                      snapshot, turn)
 
@@ -12,7 +13,7 @@ DUPLICATED = ((0, 0), (1, 1), (2, 2), (3, 3), (0, 1), (1, 0), (0, 2), (3, 3))
 SHARED = ((0, 0), (0, 1), (0, 2), (0, 3), (1, 1), (1, 0), (2, 2), (3, 3))
 ENVELOPE_ONLY = tuple((0, m) for m in range(8))
 TAU = 2.0 ** -32
-PAIRS = firmware.Thresholds(check_mode="pairs")
+PAIRS = firmware.Thresholds(**harness.PAIR_DECISIONS)
 
 
 # rank flag
@@ -279,7 +280,7 @@ def test_wrong_sign_step_inside_the_phase_window_is_rolled_back(monkeypatch):
 @pytest.mark.parametrize("factor, check", [(0.25, "gain window"), (0.0, "Sy floor")])
 def test_step_outside_validity_window_is_rolled_back(monkeypatch, factor, check, mode):
     engine = FixedEngine()
-    _, adapter = closed_loop(engine, 1, thresholds=firmware.Thresholds(check_mode=mode))
+    _, adapter = closed_loop(engine, 1, thresholds=PAIRS if mode == "pairs" else firmware.Thresholds())
     slots(adapter, 2)
     step = engine.step
     monkeypatch.setattr(engine, "step", lambda coefficients, solution: [

@@ -10,11 +10,13 @@ from dpd import aligner, firmware, fixed
 from dpd.double import DoubleEngine
 from dpd.engine import FixedEngine
 
+import harness
 from harness import Plant, rolled_back_to_accepted, same_snapshot, slots, snapshot, traffic
 
 GUARD = 32
 AHEAD = 2
-RESOLUTION_DB = 0.25
+# the check's resolution in the specification; one traffic segment of PA model 2 gives 0.28 dB
+RESOLUTION_DB = 0.34
 SOURCE = pathlib.Path(firmware.__file__)
 
 
@@ -32,11 +34,11 @@ def planted(*edits):
     return module
 
 
-def meter_loop(fw=firmware, model_id=1, mode="interleaved", **settings):
+def meter_loop(fw=firmware, model_id=1, check_mode="interleaved", **settings):
     """The closed loop of harness.closed_loop on antenna 0, with the adapter taken from fw."""
     engine = FixedEngine()
     plant = Plant(engine, model_id, [traffic(1 << 17, 5 + a) for a in range(2)])
-    adapter = fw.Adapter(engine, plant, fw.Thresholds(check_mode=mode, **settings))
+    adapter = fw.Adapter(engine, plant, fw.Thresholds(check_mode=check_mode, **settings))
     assert adapter.estimate_alignment(0) is not None
     return plant, adapter
 
@@ -239,7 +241,7 @@ def error_power(plant, adapter, tables, length=1 << 17):
 
 def check_small_raise(fw):
     # Coefficients 0.3 % too large raise the error by about 0.9 dB, which the pair check's 2 dB margin would keep.
-    plant, adapter = meter_loop(fw, mode="pairs")
+    plant, adapter = meter_loop(fw, **harness.PAIR_DECISIONS)
     state = adapter.states[0]
     slots(adapter, 4)
     adapter.thresholds = fw.Thresholds(check_mode="interleaved")
@@ -260,7 +262,7 @@ def test_step_raising_the_error_less_than_the_pair_margin_is_rolled_back():
 # resolution
 
 def check_resolution(fw, model_id):
-    plant, adapter = meter_loop(fw, model_id=model_id, mode="pairs")
+    plant, adapter = meter_loop(fw, model_id=model_id, **harness.PAIR_DECISIONS)
     state = adapter.states[0]
     slots(adapter, 4)
     adapter.thresholds = fw.Thresholds(check_mode="interleaved")
@@ -514,7 +516,7 @@ def test_bit_exact_and_double_meters_decide_alike():
 
 def check_default_mode(fw):
     assert fw.Thresholds().check_mode == "interleaved"
-    plant, adapter = meter_loop(fw, mode=fw.Thresholds().check_mode)
+    plant, adapter = meter_loop(fw, check_mode=fw.Thresholds().check_mode)
     state = adapter.states[0]
     assert adapter.slot(0).events == ["step"]
     new_tables, accepted_tables = (np.array(state.tables[bank], copy=True) for bank in (state.active, state.accepted))

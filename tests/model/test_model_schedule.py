@@ -84,10 +84,15 @@ def test_meter_runs_inside_the_accumulation():
 def test_pair_check_adds_its_captures_and_power_runs():
     _, adapter = closed_loop(FixedEngine(), 1, thresholds=firmware.Thresholds(check_mode="pairs"))
     adapter.slot(0)
+    # one live antenna, so nothing is taken ahead, and the step waits for the next slot
     record = adapter.slot(0)
-    assert record.events == ["accept", "step"], record.events
+    assert record.events == ["accept"], record.events
     assert spent(record, "array power") == pytest.approx(2 * TIMING.power_cycles / TIMING.adapt_mhz)
-    assert [step for step, _ in record.timeline].count("capture") == 3
+    assert [step for step, _ in record.timeline].count("capture") == 2
+    assert spent(record, "array full") == 0
+    record = adapter.slot(0)
+    assert record.events == ["step"], record.events
+    assert [step for step, _ in record.timeline].count("capture") == 1
 
 
 @pytest.mark.parametrize("phase", [0, 138240, 322560])

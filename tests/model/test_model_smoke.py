@@ -97,6 +97,7 @@ def test_link_round_trip():
 from dpd import aligner, firmware, loop, solver  # noqa: E402
 from dpd.double import DoubleEngine  # noqa: E402
 from dpd.engine import FixedEngine  # noqa: E402
+import harness  # noqa: E402
 from harness import decisions  # noqa: E402
 
 
@@ -357,7 +358,7 @@ def test_second_gain_window_failure_in_a_row_estimates_the_aligner_again():
 
 def test_check_waits_for_the_fitting_level():
     from harness import closed_loop
-    plant, adapter = closed_loop(FixedEngine(), 0, thresholds=firmware.Thresholds(check_mode="pairs"))
+    plant, adapter = closed_loop(FixedEngine(), 0, thresholds=firmware.Thresholds(**harness.PAIR_DECISIONS))
     state = adapter.states[0]
     assert adapter.slot(0).events == ["step"]
     plant.level = lambda antenna, count: -3.0
@@ -371,7 +372,7 @@ def test_check_waits_for_the_fitting_level():
 
 def test_adaptation_reset_at_a_stage_keeps_banks_and_damping():
     engine = FixedEngine()
-    _, adapter = short_adapter(engine, 1, firmware.Thresholds(check_mode="pairs"))
+    _, adapter = short_adapter(engine, 1, firmware.Thresholds(**harness.PAIR_DECISIONS))
     state = adapter.states[0]
     assert adapter.slot(0).events == ["step"]
     state.lam_log2, state.step_shift = engine.settings.lambda_floor_log2 + 3, 1
