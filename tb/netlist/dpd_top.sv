@@ -51,7 +51,7 @@ module dpd_top (
   logic [1:0]   solver_flag = '0;
   logic [5:0]   solver_flag_unknown = '0;
   logic [31:0]  solver_cycles = '0;
-  logic         generator_start = 1'b0, generator_antenna = 1'b0, generator_done = 1'b0;
+  logic         generator_start = 1'b0, generator_antenna = 1'b0, generator_done = 1'b0, generator_busy = 1'b0;
   logic         bus_valid = 1'b0, bus_done = 1'b0, bus_write = 1'b0;
   logic [23:0]  bus_addr = '0;
   logic [31:0]  bus_wdata = '0;
@@ -77,6 +77,7 @@ module dpd_top (
     logic        capture_half = 1'b0, covariance_antenna = 1'b0, accepted_write = 1'b0, capture_attempt = 1'b0;
     logic [1:0]  swap = '0;
     logic [31:0] bus_wdata = '0;
+    logic        readback_refused_event = 1'b0;
   end
 
   if (1) begin : damped_solver
@@ -89,6 +90,8 @@ module dpd_top (
 
   for (genvar antenna = 0; antenna < 2; antenna++) begin : antennas
     if (1) begin : gmp
+      logic        write_enable = 1'b0;
+      logic [9:0]  write_address = '0;
       for (genvar branch_index = 0; branch_index < 8; branch_index++) begin : branch
         if (1) begin : lane
           logic [35:0] gain_table [1024];
