@@ -244,9 +244,12 @@ Review of the built design
        pins under TDD configuration 0 the step slots took 17.16 and 14.03 ms and the slot that checked and
        stepped 15.97 ms (adapt_event_tdd, tdd_slot_times, runs/tb-events.md), a check slot with its
        rollback 13.1 ms without TDD, and under TDD a rollback slot of 15.09 ms with the meter and of 8.87 ms
-       with a confirmed pair (adapt_event_rollback_tdd and _pair, rollback_tdd_slot_times).
-     - fixed with the interleaved check. Open with the pair check: a check that accepts takes up to 22.22 ms
-       under TDD configuration 0 in the model (runs/model-slot-schedule.md)
+       with a confirmed pair (adapt_event_rollback_tdd and _pair, rollback_tdd_slot_times). The pair check is
+       bounded in captures (at most four of the slot's own, a step only after at most one, the deciding
+       capture accumulated as the main capture): 19.2 ms at worst from the frame, 18.85 ms at most in the
+       model's ten-phase sweep, tests/model/test_model_pair_schedule.py (16 tests, 3 planted faults), and at
+       the pins a pair check that accepted and stepped in 17.89 ms (adapt_event_tdd_pair, runs/tb-events.md).
+     - fixed with both checks
    * - F3
      - A one-eclk slip whose arrival crosses a sample edge leaves the baseband link down, because only one
        arrival is accepted.

@@ -786,7 +786,8 @@ restored feedback link the words of the antenna that is not in the slot are rewr
        number (bits [14:0] of global word 1 when the event was written)
 
 Codes 1 to 15 end a slot and are the outcome of word 13. Codes from 16 are events inside a slot, except that
-code 16 is also the outcome of a slot that made its aligner estimate and nothing else. The events of a slot come
+code 16 is also the outcome of a slot that made its aligner estimate and nothing else, and code 17 the outcome of
+a slot whose pair check accepted after more than one capture of its own and that ended without a step. The events of a slot come
 in the order of the model's SlotRecord.events.
 
 .. list-table:: Event and outcome codes

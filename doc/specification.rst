@@ -1779,7 +1779,8 @@ of each antenna, bring the adjacent-channel power of the bit-exact run within 0.
 with the interleaved check (runs/model-acpr-bar-interleaved.md, seeds 1 to 3), against the 0.5 dB limit. Both
 engines took the same decisions in every slot. The check rolled back one step of PA model 1, antenna 0 on each
 seed and one or two steps of PA model 2. With FW_CONFIG.pair_check the figures are those of runs/model-acpr-bar.md,
-0.09 dB at worst, with every step accepted. Without DPD the worse adjacent channel lies at −34.7 to −37.6 dBc on
+0.13 dB at worst with the check's capture bound, every check accepted, and nine steps instead of ten on both
+antennas of PA models 1 and 2 on seed 1, where a confirmed pair ended its slot at the accept. Without DPD the worse adjacent channel lies at −34.7 to −37.6 dBc on
 seed 1.
 
 .. list-table:: ACPR after ten iterations, interleaved check, worse adjacent channel, bit-exact / double (dBc)
@@ -1894,16 +1895,17 @@ the firmware polls STATUS, so the test checks decisions and not slot timing. A r
 operation, at the meter's start, at the wait for the array after the meter, or at the end of a capture taken
 ahead, and the feedback link is lost and restored only at slot boundaries.
 
-.. list-table:: tb/fw/run.sh on exports of 5b91cd2 and f6ca9ce (firmware of 65d53bc), 118 of 118
+.. list-table:: tb/fw/run.sh at 2064205, 119 of 119
    :header-rows: 1
 
    * - Run
      - Result
-   * - 112 cases, 66 with the pair check and 46 with the interleaved check (rank flag, invalid captures, TDD gaps,
+   * - 113 cases, 67 with the pair check and 46 with the interleaved check (rank flag, invalid captures, TDD gaps,
        rollbacks, confirm pairs, level and drive mismatch, deferrals, moved loop, phase window, the estimate
        refusals, slots that only estimate, feedback lost and restored, resets at every slot stage and on a capture
-       taken ahead, λ and step-shift rules, the meter at its margin, over it and without downlink)
-     - all agree: 968 slots, 1,335 events, 338 solver starts, 1,278 capture starts and 101 meter starts
+       taken ahead, λ and step-shift rules, the pair check's capture bound and its step on the capture taken
+       ahead, the meter at its margin, over it and without downlink)
+     - all agree: 992 slots, 1,258 events, 295 solver starts, 1,177 capture starts and 102 meter starts
    * - A trace with a solver flag corrupted, a meter's banks swapped in the trace, a run cut at 100,000 cycles,
        and the firmware with the pair margin 1.54, with the meter's banks read the wrong way round and with the
        meter margin 1.022
@@ -2272,10 +2274,10 @@ sign-off.
      - Met with the interleaved check, from the cycle counts and the model's schedule (18.4 ms worst under TDD
        configuration 0 with its shortest downlink and 40 unknowns), and at the pins under that frame (15.97 ms
        for a slot that checked and stepped, 17.16 ms for a step slot, 15.09 ms for a slot that rolled back,
-       runs/tb-events.md). With FW_CONFIG.pair_check a confirmed rollback took 8.87 ms at the pins under that
-       frame, but a check that accepts goes on to the main capture, and the model gives up to 22.22 ms for it
-       with a single pair (six of ten frame phases over 20 ms, runs/model-slot-schedule.md), so the slot budget
-       is not met with the pair check under TDD configuration 0.
+       runs/tb-events.md). Met with FW_CONFIG.pair_check through the check's capture bound (19.2 ms worst from
+       the frame, 18.85 ms at most in the model's sweep), and at the pins under that frame a pair check slot
+       accepted and stepped in 17.89 ms and a confirmed rollback took 8.87 ms. The bound costs the pair check a
+       step whenever its first capture was not taken ahead or a pair had to be confirmed or retaken.
    * - Closed loop at the pins
      - The ten-iteration runs on the band-limited periodic block are bit-exact after every slot with every
        check accepted (runs/tb-adapt.md, 2089bc7), on continuous traffic only. Below about −66 dBc the

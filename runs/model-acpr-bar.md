@@ -130,3 +130,24 @@ PA model 1 was refitted between the two runs, so only the rollback counts compar
 
 Only seed 1 and -12 dBFS were run for the bar. TDD gaps, drive steps between captures and the link-loss freeze were
 not part of this run.
+
+## Pair check bounded in captures (2064205)
+
+With the capture bound of the pair check (runs/model-slot-schedule.md), seeds 1 to 3 side by side from model/:
+
+    OMP_NUM_THREADS=1 python3 -m dpd.loop --verbose --seed N --check pairs
+
+| PA model | antenna | seed 1 bit-exact / double (dBc) | seed 2 | seed 3 | worst difference (dB) |
+|---|---|---|---|---|---|
+| 0 | 0 | -76.12 / -76.20 | -76.27 / -76.34 | -76.24 / -76.37 | +0.13 |
+| 0 | 1 | -76.13 / -76.23 | -76.40 / -76.49 | -75.72 / -75.74 | +0.10 |
+| 1 | 0 | -67.10 / -67.11 | -68.56 / -68.56 | -68.04 / -68.03 | +0.01 |
+| 1 | 1 | -68.48 / -68.48 | -68.40 / -68.41 | -66.77 / -66.79 | +0.02 |
+| 2 | 0 | -55.31 / -55.31 | -55.36 / -55.36 | -55.30 / -55.30 | -0.01 |
+| 2 | 1 | -55.21 / -55.20 | -55.05 / -55.05 | -54.86 / -54.85 | -0.01 |
+
+The bar holds with 0.13 dB at worst, and both engines took the same decisions. There was no rollback. On seed 1
+antenna 0 of PA models 1 and 2 confirmed one pair, which now ends its slot at the accept (2.40 ms). That slot ran
+no accumulation, so antenna 1's next capture was not taken ahead, and its check ended at the accept as well. Both
+antennas of these two models therefore made nine steps instead of ten, and PA model 1, antenna 0, seed 1 ends at
+-67.10 dBc against -68.33 dBc before.

@@ -125,3 +125,39 @@ The same sweep with `--check pairs` (model of 649c9ff, ten phases side by side, 
 Six of ten phases overrun 20 ms with a single accepted pair, because the accepted-tables capture (3.93 ms) and
 the main capture (3.16 ms) each wait for a downlink inside the slot. With the pair check selected, F2 is not
 met under TDD configuration 0. The interleaved check, the default, stays at 16.45 ms.
+
+## Pair check bounded in captures (2064205)
+
+The pair check now counts the captures of its slot (the one taken ahead excluded), starts an attempt only while
+at most two were taken, accumulates the deciding pair's new-tables capture as the main capture, and steps in the
+same slot only after at most one capture of its own. Otherwise the slot ends at the accept and the next slot of
+the antenna steps. The same ten-phase sweep, on the model of 2064205, side by side:
+
+    OMP_NUM_THREADS=1 python3 model/study/slot_schedule.py --tdd --models 1 --seeds 1 --iterations 5 --phases P --check pairs
+
+| Phase (samples) | estimate (ms) | step (ms) | check and step (ms) |
+|---|---|---|---|
+| 0 | 9.92 | 16.89 | 18.27 |
+| 46,080 | 13.14 | 16.39 | 17.77 |
+| 92,160 | 12.14 | 15.89 | 18.81 |
+| 138,240 | 11.14 | 15.39 | 18.31 |
+| 184,320 | 10.14 | 14.89 | 17.81 |
+| 230,400 | 9.14 | 14.39 | 18.85 |
+| 276,480 | 8.14 | 14.20 | 18.73 |
+| 322,560 | 7.19 | 14.20 | 18.23 |
+| 368,640 | 6.69 | 17.89 | 17.73 |
+| 414,720 | 6.46 | 17.39 | 18.77 |
+
+    check and step (accept, step)  18.85 ms  processor 0.07, array power 0.27, processor 0.23, settle 0.02,
+      capture 3.74, processor 0.01, array power 0.27, processor 0.23, array full 12.81, processor 0.23,
+      solver 0.65, generator 0.33, processor 0.01
+
+Every check of the sweep decided on its capture taken ahead and stepped in its slot. No slot reached 20 ms, against
+22.22 ms before. The accepted tables' capture is the only one that waits for the downlink, and the worst case
+from the frame is 19.2 ms (specification, slot time budget).
+
+On continuous traffic (`--iterations 10 --check pairs`, 198 slots over three PA models and three seeds) the
+longest slots were 15.20 ms to check and step, 14.20 ms to step and 6.46 ms to estimate. On PA model 2, seed 2 a
+check confirmed its pair and ended at the accept in 2.40 ms, and its antenna stepped in the next slot. A check that rolls back and the bound's longest cases (four captures) did not occur in the sweep. They are
+in tests/model/test_model_pair_schedule.py, where a forced four-capture rollback took 7.5 to 8.8 ms under TDD
+configuration 0 at three phases.

@@ -552,3 +552,20 @@ endpoints, 51 and 19 flagged logic cells in front of synchronizers) and `ecppack
     grade 7  FAIL sample_clk 91.83 MHz achieved, 92.17 MHz needed
     grade 7  FAIL baseband_link.link_sclk 112.82 MHz, observation_link.link_sclk 111.09 MHz, 122.94 MHz needed
 
+
+## Repeat at 2064205
+
+2064205 differs from 649c9ff in the RTL only by the firmware image (the pair check's capture bound).
+`make synth`, then `flow/pnr.sh 1..4` and `SPEED=7 flow/pnr.sh 1` side by side in a worktree of 2064205. Every
+run again gives exactly the figures of 70eb86d: routed at iterations 70, 97, 68 and 94 (80 on grade 7), the same
+Fmax on every clock of every run, no hold violation, 148 MULT18X18D, 132 DP16KD, 34,555 TRELLIS_FF and 47,010
+TRELLIS_COMB. flow/crossing_check.py passes on all five (2,380 crossing endpoints, 51 and 19 flagged logic cells
+in front of synchronizers), and `ecppack --compress` packs seed 1 (1,397,965 bytes).
+runs/pnr-route-2064205-seed1.png is seed 1.
+
+    seed 1   sample_clk 101.34  adapt_clk 77.63  ctrl_clk 52.17  dac_sclk 166.25  bb_sclk 127.21  obs_sclk 143.35 MHz
+    seed 2   sample_clk 107.75  adapt_clk 78.59  ctrl_clk 56.10  dac_sclk 142.09  bb_sclk 126.97  obs_sclk 137.97 MHz
+    seed 3   sample_clk 107.85  adapt_clk 75.98  ctrl_clk 54.72  dac_sclk 184.16  bb_sclk 125.79  obs_sclk 134.83 MHz
+    seed 4   sample_clk 103.85  adapt_clk 76.38  ctrl_clk 57.12  dac_sclk 149.54  bb_sclk 128.62  obs_sclk 132.07 MHz
+    grade 7  FAIL sample_clk 91.83 MHz achieved, 92.17 MHz needed
+    grade 7  FAIL baseband_link.link_sclk 112.82 MHz, observation_link.link_sclk 111.09 MHz, 122.94 MHz needed

@@ -282,3 +282,46 @@ the first uplink gap after the gating starts. Both lines then mute once, and eac
 
 2 of 2 negative rows, 1,075 s of wall time with two simulations beside them. The other 15 and 24 checks of the two
 lines passed, so with the loss in a gap both lines still stepped and judged, and the rollback line rolled back.
+
+## Every line on 2064205, with adapt_event_tdd_pair
+
+2064205 bounds the pair check in captures and accumulates an accepted pair's new-tables capture as the main
+capture (runs/model-slot-schedule.md). The firmware changed, the RTL did not. adapt_event_tdd_pair is
+adapt_event_tdd with FW_CONFIG.pair_check: antenna 0's next slot must accept and step in the same slot, and
+every slot must end within 20 ms. The whole list ran in a worktree of 2064205, eight at a time:
+
+    TB_JOBS=8 TB_BUILD=/var/cache/snezka-dpd/run-events TB_LIST=tests/cases/tb_events.list tb/top/run.sh long 1
+
+242 passed, 0 failed, 2,757 s of wall time.
+
+| Line | Result | CPU time |
+|---|---|---|
+| adapt_event_feedback_loss | 20 passed, 0 failed | 2,192 s |
+| adapt_event_rollback | 16 passed, 0 failed | 1,325 s |
+| adapt_event_tdd | 16 passed, 0 failed | 1,005 s |
+| adapt_event_rollback_tdd | 25 passed, 0 failed | 1,028 s |
+| adapt_event_rollback_tdd_pair | 25 passed, 0 failed | 941 s |
+| adapt_event_tdd_pair | 18 passed, 0 failed | 1,076 s |
+| adapt_event_rank | 12 passed, 0 failed | 347 s |
+| adapt_event_baseband_loss | 16 passed, 0 failed (2 in its DAC check) | 516 s |
+| adapt_event_reset_check | 15 passed, 0 failed | 1,811 s |
+| adapt_event_reset_capture | 14 passed, 0 failed | 1,836 s |
+| adapt_event_reset_accumulation | 15 passed, 0 failed | 1,810 s |
+| adapt_event_reset_solve | 14 passed, 0 failed | 839 s |
+| adapt_event_reset_generator | 14 passed, 0 failed | 863 s |
+| adapt_event_reset_swap | 14 passed, 0 failed | 850 s |
+| adapt_event_latency | 8 passed, 0 failed | 1,355 s |
+
+    tdd_check_a0: code 17 detail 0 antenna 0 slot 2 at 43963860.000 ns
+    tdd_pair_step_a0: code 1 detail 0 antenna 0 slot 2 after code 17 detail 0 antenna 0 slot 2
+    tdd_slot_times: step slots 17.15 and 14.03 ms, check slot 17.89 ms
+    adapt_event_tdd_pair_latency_a0: 79 windows of 200 us at 43 samples (464.723 ns), 0 off, 213 without traffic
+    rollback_tdd_slot_times: step slots 17.17 and 14.03 ms, rollback slot 8.87 ms, 0 overruns     (pair)
+    rollback_tdd_slot_times: step slots 17.17 and 14.03 ms, rollback slot 15.09 ms, 0 overruns    (meter)
+    tdd_slot_times: step slots 17.15 and 14.03 ms, check slot 15.96 ms                           (meter)
+
+With the pair check, antenna 0's check decided on the capture taken ahead during antenna 1's slot, waited for
+the downlink once for the accepted tables' capture, and stepped on the check's capture in 17.89 ms, against the
+19.2 ms worst case of the specification. Every other line gives the figures of its earlier record.
+adapt_event_feedback_loss now counts 20 checks where the record of 70eb86d counts 22 for the same line. Its
+log of that run is gone, so the difference was not traced; every check of the line's source passed here.
