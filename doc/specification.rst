@@ -1926,7 +1926,7 @@ but every judgement uses the pins and the documented registers only. A latency m
 window of both antennas for the whole run against the first pin-to-pin latency, within 50 ps, so it holds for
 tables that the firmware made.
 
-.. list-table:: Event lines at the pins, seed 1, interleaved-check firmware (the tree of each result is in runs/tb-events.md)
+.. list-table:: Event lines at the pins, seed 1, firmware of 2064205, 242 of 242 (runs/tb-events.md)
    :header-rows: 1
 
    * - Line
@@ -1934,42 +1934,45 @@ tables that the firmware made.
      - Result
    * - adapt_event_rollback
      - loop phase of antenna 0 turned by 35° while the step's capture is taken
-     - 16 passed (39a77d9). The meter rolled the step back, and the accepted bank's 336 coefficient and table
+     - 16 passed. The meter rolled the step back, and the accepted bank's 336 coefficient and table
        words and 877 DAC words equal those before the step
    * - adapt_event_rank
      - constant-envelope QPSK on both antennas
-     - 12 passed (39a77d9). Rank flag 2 at unknown 1, no step, 1,344 words of both banks of both antennas
+     - 12 passed. Rank flag 2 at unknown 1, no step, 1,344 words of both banks of both antennas
        unchanged
    * - adapt_event_baseband_loss
      - 500 ns gap of the baseband clock at a capture start
-     - 16 passed (6ec383b). DAC muted after 199.4 ns and pa_en low after 76.0 ns, PA enables back after 150.5 µs
-       with no host access, then 921 DAC words equal the output of the active tables
+     - 16 passed. DAC muted after 215.7 ns and pa_en low after 70.5 ns, PA enables back after 154.2 µs with no
+       host access, then 920 DAC words equal the output of the active tables
    * - adapt_event_tdd
      - LTE TDD configuration 0 with a DwPTS of 6592 Ts, every slot starting in the uplink
-     - 16 passed (70eb86d RTL, 21ac11b firmware). Steps on both antennas, antenna 0's next slot metered, accepted
-       and stepped in 15.97 ms, no slot over 17.16 ms, no mute
+     - 16 passed. Steps on both antennas, antenna 0's next slot metered, accepted and stepped in 15.96 ms, no
+       slot over 17.15 ms, no mute
+   * - adapt_event_tdd_pair
+     - the same with FW_CONFIG.pair_check
+     - 18 passed. Antenna 0's check decided on the capture taken ahead, accepted and stepped in the same slot in
+       17.89 ms, no mute
    * - adapt_event_rollback_tdd
      - the TDD gating above with the turned loop of adapt_event_rollback
-     - 25 passed (649c9ff). The meter rolled antenna 0's step back in a slot of 15.09 ms, no slot over 17.17 ms,
+     - 25 passed. The meter rolled antenna 0's step back in a slot of 15.09 ms, no slot over 17.17 ms,
        tables and 877 DAC words back to those before the step, no mute
    * - adapt_event_rollback_tdd_pair
      - the same with FW_CONFIG.pair_check
-     - 25 passed (649c9ff). A confirmed pair rolled the step back in a slot of 8.87 ms, no slot over 17.17 ms
+     - 25 passed. A confirmed pair rolled the step back in a slot of 8.87 ms, no slot over 17.17 ms
    * - adapt_event_feedback_loss
      - observation link stopped in antenna 1's accumulation
-     - 22 passed (70eb86d). Frozen on the accepted tables (877 DAC words exact), the array idle while the link
+     - 20 passed. Frozen on the accepted tables (877 DAC words exact), the array idle while the link
        is down, both antennas' status written at the restored link, and adaptation resumed with no host write
    * - adapt_event_reset_* (capture, accumulation, solve, generator, check, swap)
      - adaptation-domain reset at each slot stage of antenna 0
-     - 14 or 15 passed each (164ef61, 30788ae). Reset outcome at the stage, banks, flags and tables unchanged,
+     - 14 or 15 passed each. Reset outcome at the stage, banks, flags and tables unchanged,
        and the next slot went on
    * - adapt_event_latency
      - three slots with two table swaps
-     - 8 passed (30788ae). 43 samples (464.723 ns) in all 273 windows of 200 µs
+     - 8 passed. 43 samples (464.723 ns) in all 273 windows of 200 µs
 
 Every line also holds the pin-to-pin latency at 43 samples in every 200 µs window with traffic, and its latency
-check fails against 44 samples. The TDD line has run on the firmware of 21ac11b, the feedback-loss line on that
-of 70eb86d and the two rollback lines under TDD on that of 649c9ff, the others on earlier firmware.
+check fails against 44 samples.
 
 Slip sweep at the pins
 ~~~~~~~~~~~~~~~~~~~~~~

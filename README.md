@@ -55,18 +55,18 @@ changed.
 
 | Target | Figure | Source |
 |---|---|---|
-| Bit-exact model within 0.5 dB of double precision after ten iterations, three PA models | worst difference 0.12 dB with the interleaved check (the default) and 0.09 dB with the pair check, seeds 1 to 3, both antennas | runs/model-acpr-bar-interleaved.md, runs/model-acpr-bar.md |
+| Bit-exact model within 0.5 dB of double precision after ten iterations, three PA models | worst difference 0.12 dB with the interleaved check (the default) and 0.13 dB with the pair check and its capture bound (2064205), seeds 1 to 3, both antennas | runs/model-acpr-bar-interleaved.md, runs/model-acpr-bar.md |
 | A step that raises error power is rolled back (model, interleaved check, F1) | no accepted step raised the error power by more than 0.12 dB, and the rollbacks discarded steps whose true change was −0.15 to +0.06 dB, over three PA models, three seeds and both antennas; resolution 0.34 dB | runs/model-interleaved-check-bar.md |
 | Interleaved meter in RTL, bit-exact | 28 of 28: every case equal to the model's sums per bank and bin, each run stopping at the 2^18-th counted pair, two four-state runs, six planted faults caught | tb/meter in CI at 2e28370 |
-| Firmware runs the interleaved check, decisions equal the model's on the RTL core | 118 of 118 (66 cases with the pair check, 46 interleaved, 6 runs that must fail) | tb/fw in CI at 2e28370 |
+| Firmware decisions equal the model's on the RTL core, both checks | 119 of 119 (67 cases with the pair check, among them one that steps on the capture taken ahead, 46 interleaved, 6 runs that must fail) | tb/fw at 2064205 |
 | Array abort | an abort at the start, in a pass, in the gap and in the drain after a pass, and at the edge of done: busy falls at once, done never rises, a start is refused for exactly 64 cycles, and the run started in the first allowed cycle is bit-exact; the register pulse alone and with a start; a planted fault in each testbench caught | tb/adapt 23, tb/regs 33 in CI at 2e28370 |
 | One complete update at the pins, firmware on the RTL processor, bit-exact | with the host's aligner setting (FW_CONFIG.aligner_given) the first slot captures, accumulates, solves, generates and swaps; 160 coefficients and all 16 tables equal the model replaying the RTL captures, and the first and last eight entries of every branch and bank also over the host port; the slot took 14.5 ms. In the release list the same update (adapt_readback) also reads the bank it wrote, all 4,096 entries, over the host port, 0 differ, and fails with a planted table mismatch. The host releases the processor 300 µs late, after the DAC link's start-up training, and the firmware asks for training itself | tb/top adapt in CI, runs/tb-adapt.md (c2a7742), runs/tb-long.md (e2c49dd) |
 | Ten closed-loop iterations per antenna at the pins, three PA models, bit-exact | two runs of 22 slots on the band-limited periodic block (PA models 0 and 1 on antennas 0 and 1, then 2 and 0), firmware on the RTL processor, 152 passed, 0 failed: each antenna estimates its aligner and steps ten times, every one of the 36 checks accepts, and after every slot the banks, flags, λ, shift, aligner, 160 coefficients and all 16 tables equal the model replaying that slot's RTL captures (the replay's planted mismatch caught). Over the host port, beside the running loop, each line read the four starting banks and every bank a slot wrote whole (24 banks, 98,304 entries, 0 differ from the table memories), and every branch and bank at its first and last eight entries after every slot. Slots: estimate 6.29 to 6.37 ms, first step 14.14 ms, check and step 14.03 to 14.04 ms | runs/tb-adapt.md (2089bc7, the RTL and firmware of 649c9ff) |
 | ACPR at the PA output at the pins, ten iterations, against the model | worse-side ACPR from the observation captures: PA 0 −37.5 → −69.3 dBc and −37.8 → −69.0 (the observation ADC's noise floor, about −70 dBc; −76.4 and −76.0 dBc with the noise taken out against the model's −76.5 and −76.7 at the PA output), PA 1 −35.7 → −66.8 after nine steps (−69.5 without the noise, model −69.3), PA 2 −34.6 → −54.8 (model −55.3). Every capture within 0.40 dB of the model's figure through the same observation path | runs/tb-adapt.md (2089bc7), runs/model-capture-floor.md |
 | Whole top with every unit meets every clock on grade 8, four seeds route | met on 70eb86d, and repeated with exactly the same figures at 649c9ff (whose RTL differs only in the firmware image): all four seeds route (router2 at iterations 68 to 97) and meet every clock with no hold violation (seed 1, the committed seed: sample_clk 101.34, adapt_clk 77.63, ctrl_clk 52.17, dac_sclk 166.25, bb_sclk 127.21, obs_sclk 143.35 MHz; the lowest of seeds 2 to 4: sample 103.85, adapt 75.98, ctrl 54.72, bb 125.79, obs 132.07 MHz); the bitstream of seed 1 packs. Utilization per unit against the estimates in the record | runs/pnr-route.md (70eb86d, 649c9ff) |
 | Crossings bounded in routed delays | the check passes on all four seeds and the grade-7 seed of 70eb86d and of 649c9ff, including the T4 strobe, reference, MISO, reset and IOLOGIC rows | runs/pnr-route.md (70eb86d, 649c9ff) |
-| Closed-loop events at the pins, every line | rank flag 12/0, rollback 16/0, rollback under TDD 25/0 with either check, TDD configuration 0 with its shortest downlink 16/0 (antenna 0's next slot metered, accepted and stepped in 15.97 ms), adaptation reset in the capture 14/0, accumulation 15/0, solve 14/0, generator 14/0, check 15/0 and swap 14/0 stages, the latency line 8/0 (43 samples, 464.723 ns, in all 273 windows of 200 µs over three slots and two table swaps), baseband loss 16/0 (DAC muted after 199 ns, PA enable low after 76 ns, back after 150.5 µs without the host, then 921 DAC words equal the output of the active tables), feedback loss 22/0 (frozen on the accepted tables, the array idle while the link is down, both antennas' status written at the restored link, resumed without the host) | runs/tb-events.md (39a77d9, 164ef61, 30788ae, 6ec383b, 70eb86d, 21ac11b, 649c9ff) |
-| Every slot fits 20 ms with the default interleaved check (F2) | computed: worst 18.4 ms for a step slot and 14.3 ms for an estimate slot under TDD configuration 0 with its shortest downlink (a DwPTS of 6592 Ts) and 40 unknowns; the model's ten-phase TDD sweep reaches 17.89 ms. At the pins under that frame: step slots of 17.16 and 14.03 ms, a slot that checked and stepped in 15.97 ms and a slot that rolled back in 15.09 ms (25 of 25 checks) | runs/model-slot-schedule.md, runs/tb-events.md (21ac11b, 649c9ff) |
+| Closed-loop events at the pins, every line | 242 of 242 on 2064205: rank flag 12/0, rollback 16/0, rollback under TDD 25/0 with either check, TDD configuration 0 with its shortest downlink 16/0 with the meter and 18/0 with the pair check (antenna 0's next slot accepted and stepped in 15.96 and 17.89 ms), adaptation reset in the capture 14/0, accumulation 15/0, solve 14/0, generator 14/0, check 15/0 and swap 14/0 stages, the latency line 8/0 (43 samples, 464.723 ns, in all 273 windows of 200 µs over three slots and two table swaps), baseband loss 16/0 (DAC muted after 216 ns, PA enable low after 71 ns, back after 154.2 µs without the host, then 920 DAC words equal the output of the active tables), feedback loss 20/0 (frozen on the accepted tables, the array idle while the link is down, both antennas' status written at the restored link, resumed without the host) | runs/tb-events.md (2064205) |
+| Every slot fits 20 ms, both checks (F2) | computed: worst 18.4 ms for a step slot and 14.3 ms for an estimate slot under TDD configuration 0 with its shortest downlink (a DwPTS of 6592 Ts) and 40 unknowns, and with the pair check 19.2 ms for a slot that checks and steps, 18.3 ms for a check without a step (at most four captures of the slot's own); the model's ten-phase TDD sweep reaches 17.89 ms, and 18.85 ms with the pair check. At the pins under that frame: step slots of 17.15 and 14.03 ms, slots that checked and stepped in 15.96 ms (meter) and 17.89 ms (pair check), rollbacks in 15.09 ms (meter) and 8.87 ms (confirmed pair) | runs/model-slot-schedule.md, runs/tb-events.md (2064205) |
 | Slip recovery at the same output timing (F3), for slips within the release window | every slip of 1 and 2 eclk either way recovers without the host at all 22 arrival points (11 across a sample period, skewed and aligned lanes), the latency moved by exactly the input move; 3 eclk raises the arrival alarm and stays down | tb/top slip_* (receiver of 8dab49b), doc/design_review.rst F3 |
 | Solver bit-exact with the model | 189 of 189 in CI, 1,479 of 1,479 in the long set | tb/solver |
 | RV32I processor against the ISA | 114 of 114 | tb/cpu |
@@ -88,14 +88,16 @@ changed.
 | Target | Best figure and cause | Source |
 |---|---|---|
 | Grade 7, whole top | routed on 70eb86d, the same at 649c9ff: sample_clk 91.83 (0.34 MHz short), adapt_clk 73.20 (met), ctrl_clk 47.27 (met), dac_sclk 134.25 (met), bb_sclk 112.82, obs_sclk 111.09 MHz. Limits: the sample configuration word into the frame phase (8.98 ns routing), the baseband word alignment delay-load loop and the observation receive buffer's write word loop. 6ec383b had sample_clk 86.23 MHz | runs/pnr-route.md |
-| Every slot fits 20 ms with the pair check selected (FW_CONFIG.pair_check, F2) | a check that accepts takes up to 22.22 ms under TDD configuration 0 with its shortest downlink in the model's ten-phase sweep (six phases over 20 ms), because its accepted-tables capture and its main capture each wait for a downlink inside the slot; a confirmed rollback with the pair check took 8.87 ms at the pins under that frame. The default interleaved check meets the budget (above) | runs/model-slot-schedule.md, runs/tb-events.md (649c9ff) |
 | Slip of six eclk (24.4 ns) | taken modulo a frame it falls inside the release window, so the link comes back without the alarm and the DAC output one frame off, at all 22 arrival points; 110 failing checks stay listed in the sweep | doc/design_review.rst F3, tests/cases/tb_slip.list |
 
 ### Known issues
 
-- With the pair check selected (FW_CONFIG.pair_check), a check that accepts takes up to 22.22 ms under TDD
-  configuration 0 with its shortest downlink, because its accepted-tables capture and its main capture each wait
-  for the downlink (runs/model-slot-schedule.md). The pair check is therefore not fit for that frame.
+- With the pair check selected (FW_CONFIG.pair_check), its slot steps only when the check took at most one
+  capture of its own, that is when its first capture was taken ahead and the first pair decided. A check that was
+  confirmed or retaken, or whose first capture was not taken ahead (one live antenna, or the other antenna's slot
+  ran no accumulation), ends at the accept, and the antenna steps one slot (40 ms) later. On seed 1 of the ACPR
+  bar, PA models 1 and 2 made nine steps instead of ten for this reason (runs/model-acpr-bar.md). The bound keeps
+  every slot under 20 ms under TDD configuration 0.
 - Under TDD configuration 0 with its shortest downlink the interleaved meter needs 10.6 to 14.4 ms of its 15 ms
   deadline, so a slot that checks a step ends up to 2.4 ms after the array run. Less downlink than one subframe
   and 6592 Ts of DwPTS per 5 ms would leave the check without a result, and the step pending.
@@ -107,8 +109,9 @@ changed.
   each slot, because all 16,384 entries take about 50 ms at the host port's rate, more than a 20 ms slot, and a
   bank that was read whole is unchanged until it is written again. CI's one-slot line reads only those edges over
   the host port. The tables are compared in full from the actuators' memories after every slot.
-- The instruction memory has 104 bytes left (16,280 of 16,384), after bring-up and firmware_init were compiled
-  for size.
+- The instruction memory has 8 bytes left (16,376 of 16,384), after bring-up and firmware_init were compiled
+  for size and the pair check gained its capture bound. Any further firmware feature needs code taken out or
+  compiled for size first.
 - The interleaved check's banks alternate every 512 samples, so on traffic that repeats with a period of a whole
   number of 1,024-sample bank pairs each bank sees a fixed part of the traffic, and the check misjudges a step by
   several dB. This is what rolled back 17 of 20 steps in the ten-iteration runs of 5aeb3a0, whose traffic block

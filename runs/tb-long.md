@@ -107,3 +107,24 @@ there (253), and adapt_readback 10 checks and 3 replay checks:
 `make tb-readback-negative` runs the same line with bit 0 of every expected GQ entry flipped and a coefficient
 moved in the replay (tests/cases/tb_long_negative.list). It failed loop_bank_readback_1_a0_b1, loop_table_readback_1 and loop_slot_1
 as required, 1 of 1 negative rows in 686 s at 2089bc7.
+
+## Run at 2064205
+
+The long list without the two ten-iteration lines, in a worktree of 2064205 (the pair check's capture bound in
+the firmware, RTL as before), four at a time:
+
+    grep -v '^adapt_models' tests/cases/tb_long.list > long_without_loops.list
+    TB_JOBS=4 TB_BUILD=/var/cache/snezka-dpd/run-long TB_LIST=long_without_loops.list tb/top/run.sh long 1
+
+266 passed, 0 failed, 2,195 s of wall time.
+
+| Test | Passed | Failed | CPU time |
+|---|---|---|---|
+| loopback | 6 | 0 | under 1 s |
+| actuator | 38 | 0 | 1,060 s |
+| resets | 128 | 0 | 170 s |
+| reset_edges | 34 | 0 | 60 s |
+| link_faults | 26 | 0 | 15 s |
+| drift | 8 | 0 | 47 s |
+| capture | 13 (7 and 6 in its capture check) | 0 | 2,176 s |
+| adapt_readback | 13 (10 and 3 in its loop replay) | 0 | 784 s |
