@@ -63,8 +63,8 @@ changed.
 | One complete update at the pins, firmware on the RTL processor, bit-exact | with the host's aligner setting (FW_CONFIG.aligner_given) the first slot captures, accumulates, solves, generates and swaps; 160 coefficients and all 16 tables equal the model replaying the RTL captures, and the first and last eight entries of every branch and bank also over the host port; the slot took 14.5 ms. In the release list the same update (adapt_readback) also reads the bank it wrote, all 4,096 entries, over the host port, 0 differ, and fails with a planted table mismatch. The host releases the processor 300 µs late, after the DAC link's start-up training, and the firmware asks for training itself | tb/top adapt in CI, runs/tb-adapt.md (c2a7742), runs/tb-long.md (e2c49dd) |
 | Ten closed-loop iterations per antenna at the pins, three PA models, bit-exact | two runs of 22 slots on the band-limited periodic block (PA models 0 and 1 on antennas 0 and 1, then 2 and 0), firmware on the RTL processor, 152 passed, 0 failed: each antenna estimates its aligner and steps ten times, every one of the 36 checks accepts, and after every slot the banks, flags, λ, shift, aligner, 160 coefficients and all 16 tables equal the model replaying that slot's RTL captures (the replay's planted mismatch caught). Over the host port, beside the running loop, each line read the four starting banks and every bank a slot wrote whole (24 banks, 98,304 entries, 0 differ from the table memories), and every branch and bank at its first and last eight entries after every slot. Slots: estimate 6.29 to 6.37 ms, first step 14.14 ms, check and step 14.03 to 14.04 ms | runs/tb-adapt.md (2089bc7, the RTL and firmware of 649c9ff) |
 | ACPR at the PA output at the pins, ten iterations, against the model | worse-side ACPR from the observation captures: PA 0 −37.5 → −69.3 dBc and −37.8 → −69.0 (the observation ADC's noise floor, about −70 dBc; −76.4 and −76.0 dBc with the noise taken out against the model's −76.5 and −76.7 at the PA output), PA 1 −35.7 → −66.8 after nine steps (−69.5 without the noise, model −69.3), PA 2 −34.6 → −54.8 (model −55.3). Every capture within 0.40 dB of the model's figure through the same observation path | runs/tb-adapt.md (2089bc7), runs/model-capture-floor.md |
-| Whole top with every unit meets every clock on grade 8, four seeds route | met on 70eb86d, and repeated with exactly the same figures at 649c9ff (whose RTL differs only in the firmware image): all four seeds route (router2 at iterations 68 to 97) and meet every clock with no hold violation (seed 1, the committed seed: sample_clk 101.34, adapt_clk 77.63, ctrl_clk 52.17, dac_sclk 166.25, bb_sclk 127.21, obs_sclk 143.35 MHz; the lowest of seeds 2 to 4: sample 103.85, adapt 75.98, ctrl 54.72, bb 125.79, obs 132.07 MHz); the bitstream of seed 1 packs. Utilization per unit against the estimates in the record | runs/pnr-route.md (70eb86d, 649c9ff) |
-| Crossings bounded in routed delays | the check passes on all four seeds and the grade-7 seed of 70eb86d and of 649c9ff, including the T4 strobe, reference, MISO, reset and IOLOGIC rows | runs/pnr-route.md (70eb86d, 649c9ff) |
+| Whole top with every unit meets every clock on grade 8, four seeds route | met on 70eb86d, and repeated with exactly the same figures at 649c9ff and 2064205 (whose RTL differs only in the firmware image): all four seeds route (router2 at iterations 68 to 97) and meet every clock with no hold violation (seed 1, the committed seed: sample_clk 101.34, adapt_clk 77.63, ctrl_clk 52.17, dac_sclk 166.25, bb_sclk 127.21, obs_sclk 143.35 MHz; the lowest of seeds 2 to 4: sample 103.85, adapt 75.98, ctrl 54.72, bb 125.79, obs 132.07 MHz); the bitstream of seed 1 packs. Utilization per unit against the estimates in the record | runs/pnr-route.md (70eb86d, 649c9ff, 2064205) |
+| Crossings bounded in routed delays | the check passes on all four seeds and the grade-7 seed of 70eb86d, 649c9ff and 2064205, including the T4 strobe, reference, MISO, reset and IOLOGIC rows | runs/pnr-route.md (70eb86d, 649c9ff) |
 | Closed-loop events at the pins, every line | 242 of 242 on 2064205: rank flag 12/0, rollback 16/0, rollback under TDD 25/0 with either check, TDD configuration 0 with its shortest downlink 16/0 with the meter and 18/0 with the pair check (antenna 0's next slot accepted and stepped in 15.96 and 17.89 ms), adaptation reset in the capture 14/0, accumulation 15/0, solve 14/0, generator 14/0, check 15/0 and swap 14/0 stages, the latency line 8/0 (43 samples, 464.723 ns, in all 273 windows of 200 µs over three slots and two table swaps), baseband loss 16/0 (DAC muted after 216 ns, PA enable low after 71 ns, back after 154.2 µs without the host, then 920 DAC words equal the output of the active tables), feedback loss 20/0 (frozen on the accepted tables, the array idle while the link is down, both antennas' status written at the restored link, resumed without the host) | runs/tb-events.md (2064205) |
 | Every slot fits 20 ms, both checks (F2) | computed: worst 18.4 ms for a step slot and 14.3 ms for an estimate slot under TDD configuration 0 with its shortest downlink (a DwPTS of 6592 Ts) and 40 unknowns, and with the pair check 19.2 ms for a slot that checks and steps, 18.3 ms for a check without a step (at most four captures of the slot's own); the model's ten-phase TDD sweep reaches 17.89 ms, and 18.85 ms with the pair check. At the pins under that frame: step slots of 17.15 and 14.03 ms, slots that checked and stepped in 15.96 ms (meter) and 17.89 ms (pair check), rollbacks in 15.09 ms (meter) and 8.87 ms (confirmed pair) | runs/model-slot-schedule.md, runs/tb-events.md (2064205) |
 | Slip recovery at the same output timing (F3), for slips within the release window | every slip of 1 and 2 eclk either way recovers without the host at all 22 arrival points (11 across a sample period, skewed and aligned lanes), the latency moved by exactly the input move; 3 eclk raises the arrival alarm and stays down | tb/top slip_* (receiver of 8dab49b), doc/design_review.rst F3 |
@@ -74,10 +74,10 @@ changed.
 | Model tests | 219 passed | make test at 2e28370 |
 | Short top-level testbench at the pins | 183 passed, 0 failed, pin-to-pin latency 464.723 ns after every domain reset and retrain | tb/top short in CI at 2e28370 |
 | Meter and capture refusals in the adaptation registers | 33 of 33: every meter refusal, a meter start for the antenna that CONTROL.obs_select does not name, a capture start while the meter runs, the sticky flags, the array abort pulse, and the ordering of obs_select against the next start over 66 clock phases; 8 planted faults caught | tb/regs in CI at 2e28370 |
-| Four-state run, no unknown control output after reset | 47 passed: 28 pins and the outputs of 18 units known for 150 µs, with a solver run and the processor started by the host; the negative run's planted X reported at obs_sel and the solver | runs/signoff-fourstate.md (a8753b4) |
+| Four-state run, no unknown control output after reset | 47 passed: 28 pins and the outputs of 18 units known for 150 µs, with a solver run and the processor started by the host; the negative run's planted X reported at obs_sel and the solver | runs/signoff-fourstate.md (a8753b4, repeated at 2064205) |
 | Line coverage of the RTL | 94.2 % (3,388 of 3,597 lines), the meter 72.0 % because the short list's one slot has no step to check | runs/signoff-coverage.md (a8753b4) |
 | Netlist smoke test | 9 of 9 on the synthesized netlist (latency 464.723 ns, 877 words equal per antenna, the processor starting from the netlist's memory), both planted faults caught | runs/signoff-netlist.md (649c9ff) |
-| Long top-level testbench (without the ten-step loops) | 266 passed, 0 failed, with adapt_readback | runs/tb-long.md (e2c49dd) |
+| Long top-level testbench (without the ten-step loops) | 266 passed, 0 failed, with adapt_readback | runs/tb-long.md (e2c49dd, 2064205) |
 | Protection within 1 µs, recovery without the host | 500 ns clock gap: DAC muted after 227 ns, pa_en low after 82 ns; slips: mute after 191 to 312 ns, PA enables low after 63 to 178 ns | runs/tb-short.md, slip sweep |
 | Every port has its pin and I/O standard | 53 port bits on banks 1, 3, 4, 6 and 7 | flow/check_pins.py |
 | Planted faults caught by the checks (one in the constraints) | 8 of 8 active rows caught (M01 to M06, M08, M09); M07 is equivalent and stays listed | make test at 2e28370 |
@@ -87,7 +87,7 @@ changed.
 
 | Target | Best figure and cause | Source |
 |---|---|---|
-| Grade 7, whole top | routed on 70eb86d, the same at 649c9ff: sample_clk 91.83 (0.34 MHz short), adapt_clk 73.20 (met), ctrl_clk 47.27 (met), dac_sclk 134.25 (met), bb_sclk 112.82, obs_sclk 111.09 MHz. Limits: the sample configuration word into the frame phase (8.98 ns routing), the baseband word alignment delay-load loop and the observation receive buffer's write word loop. 6ec383b had sample_clk 86.23 MHz | runs/pnr-route.md |
+| Grade 7, whole top | routed on 70eb86d, the same at 649c9ff and 2064205: sample_clk 91.83 (0.34 MHz short), adapt_clk 73.20 (met), ctrl_clk 47.27 (met), dac_sclk 134.25 (met), bb_sclk 112.82, obs_sclk 111.09 MHz. Limits: the sample configuration word into the frame phase (8.98 ns routing), the baseband word alignment delay-load loop and the observation receive buffer's write word loop. 6ec383b had sample_clk 86.23 MHz | runs/pnr-route.md |
 | Slip of six eclk (24.4 ns) | taken modulo a frame it falls inside the release window, so the link comes back without the alarm and the DAC output one frame off, at all 22 arrival points; 110 failing checks stay listed in the sweep | doc/design_review.rst F3, tests/cases/tb_slip.list |
 
 ### Known issues

@@ -121,3 +121,9 @@ solver run and the processor started by the host as before.
   that value, as the bitstream would load them.
 - Icarus warns 307 times that a constant select in an always_comb makes the process sensitive to the whole
   vector, which costs simulation time only.
+
+## Repeat at 2064205
+
+`make four-state` in a worktree of 2064205 (firmware with the pair check's capture bound): 47 passed, 0 failed, 63 s of simulation. The processor ran from
+12,899.3 ns, every unit's outputs were known from 1,212.6 ns to 151,212.6 ns, and the planted X on obs_sel and
+the solver flag was reported. What is listed above as not checked still holds.
