@@ -572,6 +572,7 @@ class ScriptedAdapter(firmware.Adapter):
         return super().meter_decision(sums, record)
 
     def capture(self, antenna, length, setting=None):
+        self.note_capture(antenna, setting)
         while (antenna, self.next_item[antenna]) in self.discarded:
             self.next_item[antenna] += 1
         index = self.next_item[antenna]

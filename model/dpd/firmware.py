@@ -259,6 +259,15 @@ class Adapter:
         state.refusal = ""
         return found
 
+    def note_capture(self, antenna, setting):
+        """Slot time and the slot's count of a capture about to start. The capture taken ahead costs neither."""
+        if setting is None and self.prefetched == antenna:
+            self.spend("capture taken ahead", 0.0)
+        else:
+            self.spend("settle", self.timing.settle_cycles / self.timing.ctrl_mhz)
+            self.slot_captures += 1
+        self.prefetched = None
+
     def capture(self, antenna, length, setting=None):
         """A valid capture (x_cap, y) with the active tables, or None when the deadline passes.
 
@@ -267,12 +276,7 @@ class Adapter:
         sample, because the fractional filter reads one sample ahead.
         """
         t = self.thresholds
-        if setting is None and self.prefetched == antenna:
-            self.spend("capture taken ahead", 0.0)
-        else:
-            self.spend("settle", self.timing.settle_cycles / self.timing.ctrl_mhz)
-            self.slot_captures += 1
-        self.prefetched = None
+        self.note_capture(antenna, setting)
         setting = self.alignment[antenna] if setting is None else setting
         tables = self.active_tables(antenna)
         lead = setting.delay + 8
