@@ -156,3 +156,17 @@ The negative run on the same netlist, in its own folder, catches both clearings:
 - The simulation has no delays. It checks the function of the netlist, not its timing.
 - DP16KD is our own model, not a vendor's, so an error in it that matches an error in our reading of the cell
   would go unseen.
+
+## Repeat at 2064205
+
+`make netlist-smoke` in a worktree of 2064205 first failed to build the netlist testbench: the whole-bank reader
+of 06b2795 watches the table write strobes, generator_busy and the readback refusal, which the netlist wrapper
+did not declare (6 Verilator errors, 0 passed, 1 failed). e73af72 declares them idle like the wrapper's other
+names. With that wrapper copied into the worktree the run gave 9 passed, 0 failed (the two expected time-outs
+aside), 1,496 s in all, 1,122 s of it the build:
+
+    PASS passthrough_a0: 877 DAC words equal to the model with table set 0, 0 differ, 43 without input
+    PASS latency: 464.723 ns pin to pin (43 samples), limit 1500 ns
+    PASS cpu_running: CPU_STATUS shows the processor running after CPU_CONTROL.run
+
+The negative run (`tb/netlist/run.sh --negative`) was not repeated.

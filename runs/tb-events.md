@@ -325,3 +325,6 @@ the downlink once for the accepted tables' capture, and stepped on the check's c
 19.2 ms worst case of the specification. Every other line gives the figures of its earlier record.
 adapt_event_feedback_loss now counts 20 checks where the record of 70eb86d counts 22 for the same line. Its
 log of that run is gone, so the difference was not traced; every check of the line's source passed here.
+
+The negative list ran on the same worktree (`make tb-events-negative`): both TDD lines failed their no-mute check
+with the baseband clock stopped in a gap, as required, 2 of 2.

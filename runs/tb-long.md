@@ -128,3 +128,6 @@ the firmware, RTL as before), four at a time:
 | drift | 8 | 0 | 47 s |
 | capture | 13 (7 and 6 in its capture check) | 0 | 2,176 s |
 | adapt_readback | 13 (10 and 3 in its loop replay) | 0 | 784 s |
+
+`make tb-readback-negative` on the same worktree: the planted table mismatch made every targeted check of
+adapt_readback fail (loop_bank_readback_1_a0_b1, loop_table_readback_1, loop_slot_1), 1 of 1.
