@@ -2041,20 +2041,20 @@ forwarded clocks are held.
      - runs/signoff-coverage.md
    * - Smoke test on the synthesized netlist (tb/netlist/run.sh): start of the actuator test, and the processor
        released on the netlist for 2 ms
-     - 649c9ff
+     - 649c9ff, 2064205
      - 9 passed, 0 failed, 464.723 ns pin to pin (43 samples) as in the RTL, processor running. The negative run
-       clears antenna 0's table and the instruction memory, and both are caught.
+       clears antenna 0's table and the instruction memory, and both are caught (649c9ff).
      - runs/signoff-netlist.md
    * - Ten-iteration closed loops, PA models 0 and 1, then 2 and 0, 22 slots each (tb/top/run.sh long 1
        adapt_models)
-     - 2089bc7
+     - 2089bc7, 2064205
      - 152 passed, 0 failed, every slot bit-exact against the model's replay, every check accepted, 24 banks
        per run read whole over the host port equal to the table memories, ACPR at the PA output within 0.40 dB
-       of the model through the observation path
+       (2089bc7) and 0.51 dB (2064205) of the model through the observation path
      - runs/tb-adapt.md
    * - Long list without the two ten-iteration loops (loopback, actuator, resets, link faults, drift, reset
        edges, capture, one update with its written bank read over the host port)
-     - e2c49dd
+     - e2c49dd, 2064205
      - 266 passed, 0 failed, both captures and their 960 results equal the model, 4,096 table entries read
        over the host port equal the table memories
      - runs/tb-long.md
@@ -2283,7 +2283,7 @@ sign-off.
        step whenever its first capture was not taken ahead or a pair had to be confirmed or retaken.
    * - Closed loop at the pins
      - The ten-iteration runs on the band-limited periodic block are bit-exact after every slot with every
-       check accepted (runs/tb-adapt.md, 2089bc7), on continuous traffic only. Below about −66 dBc the
+       check accepted (runs/tb-adapt.md, 2089bc7 and 2064205), on continuous traffic only. Below about −66 dBc the
        observation capture reads its ADC's noise, so the ACPR at the pins follows the PA output only with that
        noise taken out. Tables are compared in full from the actuators' memories after every slot. Over the
        host port (TABLE_READ) the ten-iteration runs read whole each bank that a slot wrote and the four they

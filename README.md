@@ -61,8 +61,8 @@ changed.
 | Firmware decisions equal the model's on the RTL core, both checks | 119 of 119 (67 cases with the pair check, among them one that steps on the capture taken ahead, 46 interleaved, 6 runs that must fail) | tb/fw at 2064205 |
 | Array abort | an abort at the start, in a pass, in the gap and in the drain after a pass, and at the edge of done: busy falls at once, done never rises, a start is refused for exactly 64 cycles, and the run started in the first allowed cycle is bit-exact; the register pulse alone and with a start; a planted fault in each testbench caught | tb/adapt 23, tb/regs 33 in CI at 2e28370 |
 | One complete update at the pins, firmware on the RTL processor, bit-exact | with the host's aligner setting (FW_CONFIG.aligner_given) the first slot captures, accumulates, solves, generates and swaps; 160 coefficients and all 16 tables equal the model replaying the RTL captures, and the first and last eight entries of every branch and bank also over the host port; the slot took 14.5 ms. In the release list the same update (adapt_readback) also reads the bank it wrote, all 4,096 entries, over the host port, 0 differ, and fails with a planted table mismatch. The host releases the processor 300 µs late, after the DAC link's start-up training, and the firmware asks for training itself | tb/top adapt in CI, runs/tb-adapt.md (c2a7742), runs/tb-long.md (e2c49dd) |
-| Ten closed-loop iterations per antenna at the pins, three PA models, bit-exact | two runs of 22 slots on the band-limited periodic block (PA models 0 and 1 on antennas 0 and 1, then 2 and 0), firmware on the RTL processor, 152 passed, 0 failed: each antenna estimates its aligner and steps ten times, every one of the 36 checks accepts, and after every slot the banks, flags, λ, shift, aligner, 160 coefficients and all 16 tables equal the model replaying that slot's RTL captures (the replay's planted mismatch caught). Over the host port, beside the running loop, each line read the four starting banks and every bank a slot wrote whole (24 banks, 98,304 entries, 0 differ from the table memories), and every branch and bank at its first and last eight entries after every slot. Slots: estimate 6.29 to 6.37 ms, first step 14.14 ms, check and step 14.03 to 14.04 ms | runs/tb-adapt.md (2089bc7, the RTL and firmware of 649c9ff) |
-| ACPR at the PA output at the pins, ten iterations, against the model | worse-side ACPR from the observation captures: PA 0 −37.5 → −69.3 dBc and −37.8 → −69.0 (the observation ADC's noise floor, about −70 dBc; −76.4 and −76.0 dBc with the noise taken out against the model's −76.5 and −76.7 at the PA output), PA 1 −35.7 → −66.8 after nine steps (−69.5 without the noise, model −69.3), PA 2 −34.6 → −54.8 (model −55.3). Every capture within 0.40 dB of the model's figure through the same observation path | runs/tb-adapt.md (2089bc7), runs/model-capture-floor.md |
+| Ten closed-loop iterations per antenna at the pins, three PA models, bit-exact | two runs of 22 slots on the band-limited periodic block (PA models 0 and 1 on antennas 0 and 1, then 2 and 0), firmware on the RTL processor, 152 passed, 0 failed: each antenna estimates its aligner and steps ten times, every one of the 36 checks accepts, and after every slot the banks, flags, λ, shift, aligner, 160 coefficients and all 16 tables equal the model replaying that slot's RTL captures (the replay's planted mismatch caught). Over the host port, beside the running loop, each line read the four starting banks and every bank a slot wrote whole (24 banks, 98,304 entries, 0 differ from the table memories), and every branch and bank at its first and last eight entries after every slot. Slots: estimate 6.28 to 6.36 ms, step 14.03 to 14.14 ms. Repeated at 2064205 (the pair check's capture bound in the firmware) with the same result, 152 of 152 in 11,412 s a line | runs/tb-adapt.md (2089bc7, 2064205) |
+| ACPR at the PA output at the pins, ten iterations, against the model | worse-side ACPR from the observation captures at 2064205: PA 0 −37.6 → −69.3 dBc and −37.8 → −69.0 (the observation ADC's noise floor, about −70 dBc; −76.6 and −75.7 dBc with the noise taken out against the model's −76.5 and −76.7 at the PA output), PA 1 −35.7 → −66.9 after nine steps (−69.8 without the noise, model −69.3), PA 2 −34.7 → −54.6 (−54.8 without the noise, model −55.3). Every capture within 0.51 dB of the model's figure through the same observation path (0.40 dB on 2089bc7) | runs/tb-adapt.md (2089bc7, 2064205), runs/model-capture-floor.md |
 | Whole top with every unit meets every clock on grade 8, four seeds route | met on 70eb86d, and repeated with exactly the same figures at 649c9ff and 2064205 (whose RTL differs only in the firmware image): all four seeds route (router2 at iterations 68 to 97) and meet every clock with no hold violation (seed 1, the committed seed: sample_clk 101.34, adapt_clk 77.63, ctrl_clk 52.17, dac_sclk 166.25, bb_sclk 127.21, obs_sclk 143.35 MHz; the lowest of seeds 2 to 4: sample 103.85, adapt 75.98, ctrl 54.72, bb 125.79, obs 132.07 MHz); the bitstream of seed 1 packs. Utilization per unit against the estimates in the record | runs/pnr-route.md (70eb86d, 649c9ff, 2064205) |
 | Crossings bounded in routed delays | the check passes on all four seeds and the grade-7 seed of 70eb86d, 649c9ff and 2064205, including the T4 strobe, reference, MISO, reset and IOLOGIC rows | runs/pnr-route.md (70eb86d, 649c9ff) |
 | Closed-loop events at the pins, every line | 242 of 242 on 2064205: rank flag 12/0, rollback 16/0, rollback under TDD 25/0 with either check, TDD configuration 0 with its shortest downlink 16/0 with the meter and 18/0 with the pair check (antenna 0's next slot accepted and stepped in 15.96 and 17.89 ms), adaptation reset in the capture 14/0, accumulation 15/0, solve 14/0, generator 14/0, check 15/0 and swap 14/0 stages, the latency line 8/0 (43 samples, 464.723 ns, in all 273 windows of 200 µs over three slots and two table swaps), baseband loss 16/0 (DAC muted after 216 ns, PA enable low after 71 ns, back after 154.2 µs without the host, then 920 DAC words equal the output of the active tables), feedback loss 20/0 (frozen on the accepted tables, the array idle while the link is down, both antennas' status written at the restored link, resumed without the host) | runs/tb-events.md (2064205) |

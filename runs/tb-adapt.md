@@ -270,19 +270,7 @@ and every slot that checked and stepped 14.02 to 14.04 ms, so no slot reached 20
 
 The same two lines on 2089bc7, with +full_readback and +initial_readback added to them in tests/cases/tb_long.list.
 The RTL and firmware are those of 649c9ff. Beside the running loop, the testbench reads each bank that a slot
-wrote, all 4,096 entries, over | After | 0_1 ant. 0 (PA 0): pins / model, capture / model, PA | 0_1 ant. 1 (PA 1) | 2_0 ant. 0 (PA 2) | 2_0 ant. 1 (PA 0) |
-|---|---|---|---|---|
-| estimate | −37.52 / −37.80 / −37.80 | −35.72 / −35.79 / −35.80 | −34.63 / −34.91 / −34.95 | −37.84 / −37.77 / −37.70 |
-| step 1 | −49.15 / −49.44 / −49.51 | −42.95 / −42.97 / −42.91 | −41.86 / −42.11 / −42.17 | −49.16 / −49.12 / −49.14 |
-| step 2 | −59.12 / −59.10 / −59.45 | −48.90 / −48.53 / −48.44 | −48.08 / −47.79 / −47.85 | −58.86 / −58.78 / −59.09 |
-| step 3 | −66.28 / −66.37 / −68.71 | −53.40 / −53.52 / −53.47 | −51.50 / −51.57 / −51.66 | −65.95 / −66.00 / −68.22 |
-| step 4 | −68.81 / −68.84 / −74.76 | −58.30 / −58.16 / −58.28 | −53.77 / −53.94 / −54.09 | −68.87 / −68.83 / −75.16 |
-| step 5 | −69.04 / −69.19 / −76.35 | −62.58 / −62.18 / −62.78 | −54.68 / −54.99 / −55.19 | −69.11 / −69.14 / −76.43 |
-| step 6 | −69.27 / −69.12 / −76.19 | −64.66 / −64.73 / −66.08 | −55.19 / −55.15 / −55.36 | −68.99 / −69.19 / −76.54 |
-| step 7 | −68.99 / −69.18 / −76.28 | −66.11 / −65.96 / −67.96 | −55.12 / −55.04 / −55.25 | −69.31 / −69.19 / −76.65 |
-| step 8 | −69.03 / −69.18 / −76.42 | −66.57 / −66.46 / −68.81 | −55.17 / −55.02 / −55.23 | −69.19 / −69.18 / −76.41 |
-| step 9 | −69.02 / −69.16 / −76.49 | −66.82 / −66.78 / −69.25 | −55.15 / −55.06 / −55.27 | −69.01 / −69.23 / −76.72 |
-| step 10 | −69.31 / −69.22 / −76.53 | not captured (model, PA −69.31) | −54.79 / −55.12 / −55.34 | not captured (model, PA −76.75) |_READ in blocks of 16 entries, and compares it with the copy of the table
+wrote, all 4,096 entries, over TABLE_READ in blocks of 16 entries, and compares it with the copy of the table
 memories taken when the slot was reported. Before the first write it reads the four banks that the loop starts
 from in the same way. The edge readback after every slot and the replay of every slot are kept. Two simulations
 side by side, with the other release runs of this record beside them:
@@ -342,6 +330,54 @@ out, antenna 0 of 0_1 reaches −76.38 dBc after its tenth step (model −76.53)
 
 Slot times from FW_DURATION: estimate slots 6.29 to 6.37 ms, each antenna's first step slot 14.14 ms, and every
 slot that checked and stepped 14.03 to 14.04 ms.
+
+
+## Ten iterations per antenna on the pair check's capture bound (2064205)
+
+The same two lines, with the whole-bank readback, in a worktree of 2064205. Its firmware carries the pair check's
+capture bound, which the interleaved check of these lines does not use, and the RTL is that of 70eb86d with the
+new firmware image. Two simulations side by side, with the event, long and place-and-route runs of this commit
+beside them:
+
+    make firmware
+    TB_JOBS=2 TB_BUILD=/var/cache/snezka-dpd/run-loops tb/top/run.sh long 1 adapt_models
+    python3 tb/top/loop_acpr.py /var/cache/snezka-dpd/run-loops/long-1/adapt_models_0_1          (and 2_0)
+    python3 model/study/capture_floor.py captures .../adapt_models_0_1 .../adapt_models_2_0
+
+152 passed, 0 failed, 11,412 s of wall time.
+
+    adapt_models_0_1: PASS adapt_slots: 22 of 22 slots reported by the firmware in 436938481.863 ns
+    adapt_models_0_1: PASS loop_full_readback: 24 of 24 banks read whole over the host port, the last done 449638481.863 ns after the processor's release
+    adapt_models_2_0: PASS loop_full_readback: 24 of 24 banks read whole over the host port, the last done 449576685.602 ns after the processor's release
+    adapt_models_2_0.loop: PASS loop_check_negative: the replay fails with a moved coefficient
+
+After every slot of both lines the RTL equals the model replaying that slot's captures, each line read 24 banks
+whole (98,304 entries, 0 differ, 6 blocks read again after a refusal), and all 18 checks per line accepted. The
+meter's verdicts fell from −11.07, −7.30, −7.23 and −11.15 dB at the first check of each antenna to within
+±0.03 dB at the last. Slot times from FW_DURATION: estimate slots 6.28 to 6.36 ms, step slots 14.03 to 14.14 ms.
+
+ACPR at the PA output, worse side, as in the sections above. The model columns are those of the model's own loop,
+which the firmware change does not touch.
+
+| After | 0_1 ant. 0 (PA 0): pins / model, capture / model, PA | 0_1 ant. 1 (PA 1) | 2_0 ant. 0 (PA 2) | 2_0 ant. 1 (PA 0) |
+|---|---|---|---|---|
+| estimate | −37.59 / −37.80 / −37.80 | −35.72 / −35.79 / −35.80 | −34.70 / −34.91 / −34.95 | −37.84 / −37.77 / −37.70 |
+| step 1 | −49.15 / −49.44 / −49.51 | −42.92 / −42.97 / −42.91 | −41.73 / −42.11 / −42.17 | −49.13 / −49.12 / −49.14 |
+| step 2 | −59.14 / −59.10 / −59.45 | −48.84 / −48.53 / −48.44 | −47.95 / −47.79 / −47.85 | −58.89 / −58.78 / −59.09 |
+| step 3 | −66.33 / −66.37 / −68.71 | −53.41 / −53.52 / −53.47 | −51.25 / −51.57 / −51.66 | −65.93 / −66.00 / −68.22 |
+| step 4 | −68.75 / −68.84 / −74.76 | −58.12 / −58.16 / −58.28 | −53.81 / −53.94 / −54.09 | −68.85 / −68.83 / −75.16 |
+| step 5 | −69.12 / −69.19 / −76.35 | −62.57 / −62.18 / −62.78 | −54.71 / −54.99 / −55.19 | −69.10 / −69.14 / −76.43 |
+| step 6 | −69.24 / −69.12 / −76.19 | −64.69 / −64.73 / −66.08 | −55.07 / −55.15 / −55.36 | −68.95 / −69.19 / −76.54 |
+| step 7 | −68.90 / −69.18 / −76.28 | −66.11 / −65.96 / −67.96 | −55.05 / −55.04 / −55.25 | −69.30 / −69.19 / −76.65 |
+| step 8 | −69.04 / −69.18 / −76.42 | −66.56 / −66.46 / −68.81 | −55.10 / −55.02 / −55.23 | −69.21 / −69.18 / −76.41 |
+| step 9 | −69.01 / −69.16 / −76.49 | −66.85 / −66.78 / −69.25 | −55.14 / −55.06 / −55.27 | −68.99 / −69.23 / −76.72 |
+| step 10 | −69.33 / −69.22 / −76.53 | not captured (model, PA −69.31) | −54.61 / −55.12 / −55.34 | not captured (model, PA −76.75) |
+
+Every capture is within 0.51 dB of the model's figure through the same path (PA 2 after its tenth step, −54.61
+against −55.12 dBc; 0.40 dB at worst on 2089bc7). The captures move by a few hundredths of a dB to 0.2 dB against
+2089bc7, because the processor's timing and with it the capture positions changed. With the observation noise
+taken out, antenna 0 of 0_1 reaches −76.63 dBc after its tenth step (model −76.53), PA 1 −69.78 after its ninth
+(−69.25), PA 2 −54.80 after its tenth (−55.34) and antenna 1 of 2_0 −75.73 after its ninth (−76.72).
 
 ## Verilator threads
 
