@@ -45,11 +45,10 @@ Full-size runs, outside CI:
 ## Status
 
 Figures below name the commit or run record they come from. Runs of the whole top are recorded in
-runs/pnr-*.md. CI (`make test` from a clean clone with an empty HOME) passed at a6cb5cb in 13 min 22 s and at
-af3a217 in 14 min 12 s on an otherwise idle machine, and at 1c090f7 in 15 min 3 s with two closed-loop
-simulations alongside (183 top-level checks, 219 model tests, tb/cpu 114, tb/solver 189, tb/aligner 21, tb/adapt
-23, tb/regs 33, tb/meter 28, tb/fw 118, 8 of 8 planted faults caught, each time). After a6cb5cb only this README
-changed.
+runs/pnr-*.md. CI (`make test` from a clean clone with an empty HOME) passed at 5c99efa in 18 min 13 s and at
+5b8094d in 15 min 44 s, each with other runs on the machine (183 top-level checks, 235 model tests, tb/cpu 114,
+tb/solver 189, tb/aligner 21, tb/adapt 23, tb/regs 33, tb/meter 28, tb/fw 119, fw-check 19, 8 of 8 planted faults
+caught). After 5c99efa only records and this README changed.
 
 ### Met
 
@@ -71,8 +70,8 @@ changed.
 | Solver bit-exact with the model | 189 of 189 in CI, 1,479 of 1,479 in the long set | tb/solver |
 | RV32I processor against the ISA | 114 of 114 | tb/cpu |
 | Aligner and array modes bit-exact | 21 of 21 | tb/aligner |
-| Model tests | 219 passed | make test at 2e28370 |
-| Short top-level testbench at the pins | 183 passed, 0 failed, pin-to-pin latency 464.723 ns after every domain reset and retrain | tb/top short in CI at 2e28370 |
+| Model tests | 235 passed | make test at 5c99efa |
+| Short top-level testbench at the pins | 183 passed, 0 failed, pin-to-pin latency 464.723 ns after every domain reset and retrain | tb/top short in CI at 5c99efa |
 | Meter and capture refusals in the adaptation registers | 33 of 33: every meter refusal, a meter start for the antenna that CONTROL.obs_select does not name, a capture start while the meter runs, the sticky flags, the array abort pulse, and the ordering of obs_select against the next start over 66 clock phases; 8 planted faults caught | tb/regs in CI at 2e28370 |
 | Four-state run, no unknown control output after reset | 47 passed: 28 pins and the outputs of 18 units known for 150 µs, with a solver run and the processor started by the host; the negative run's planted X reported at obs_sel and the solver | runs/signoff-fourstate.md (a8753b4, repeated at 2064205) |
 | Line coverage of the RTL | 94.2 % (3,388 of 3,597 lines), the meter 72.0 % because the short list's one slot has no step to check | runs/signoff-coverage.md (a8753b4) |
@@ -112,6 +111,10 @@ changed.
 - The instruction memory has 8 bytes left (16,376 of 16,384), after bring-up and firmware_init were compiled
   for size and the pair check gained its capture bound. Any further firmware feature needs code taken out or
   compiled for size first.
+- The model test that puts the same tables in both banks of the interleaved meter bounded the statistic at
+  0.25 dB. Since the pair check accumulates its deciding capture, the loop that prepares the tables draws fewer
+  bursts, the meter sees another traffic segment, and PA model 2 gives 0.28 dB there. The test now holds the
+  specified resolution of 0.34 dB (tests/model/test_model_meter.py).
 - The interleaved check's banks alternate every 512 samples, so on traffic that repeats with a period of a whole
   number of 1,024-sample bank pairs each bank sees a fixed part of the traffic, and the check misjudges a step by
   several dB. This is what rolled back 17 of 20 steps in the ten-iteration runs of 5aeb3a0, whose traffic block
