@@ -86,7 +86,7 @@ caught). After 5c99efa only records and this README changed.
 
 | Target | Best figure and cause | Source |
 |---|---|---|
-| Grade 7, whole top | routed on 70eb86d, the same at 649c9ff and 2064205: sample_clk 91.83 (0.34 MHz short), adapt_clk 73.20 (met), ctrl_clk 47.27 (met), dac_sclk 134.25 (met), bb_sclk 112.82, obs_sclk 111.09 MHz. Limits: the sample configuration word into the frame phase (8.98 ns routing), the baseband word alignment delay-load loop and the observation receive buffer's write word loop. 6ec383b had sample_clk 86.23 MHz. A study that shortened the link receivers' alignment compare, FIFO full flag and held-word load, the alarm crossing's source side and the meter's stop compare (not in the RTL) met both link clocks on grade 7 in one run but lost adapt_clk there, and with every change in it missed all three again on other paths, mostly routing, and grade 8 seed 4 lost sample_clk | runs/pnr-route.md, runs/pnr-grade7-study.md |
+| Grade 7, whole top | routed on 70eb86d, the same at 649c9ff and 2064205: sample_clk 91.83 (0.34 MHz short), adapt_clk 73.20 (met), ctrl_clk 47.27 (met), dac_sclk 134.25 (met), bb_sclk 112.82, obs_sclk 111.09 MHz. Limits, traced through the netlist (the report's names come from ABC): the DAC link's hold into the sample alarm crossing across the die, and in both receivers the eye-scan compare run_length + 1 > best_length in front of 14 enables a lane. 6ec383b had sample_clk 86.23 MHz. A study that shortened the link receivers' alignment compare, FIFO full flag and held-word load, the alarm crossing's source side and the meter's stop compare (not in the RTL) met both link clocks on grade 7 in one run but lost adapt_clk there, and with every change in it missed all three again on other paths, mostly routing, and grade 8 seed 4 lost sample_clk | runs/pnr-route.md, runs/pnr-grade7-study.md |
 | Slip of six eclk (24.4 ns) | taken modulo a frame it falls inside the release window, so the link comes back without the alarm and the DAC output one frame off, at all 22 arrival points; 110 failing checks stay listed in the sweep | doc/design_review.rst F3, tests/cases/tb_slip.list |
 
 ### Known issues
