@@ -176,6 +176,13 @@ for halt in "${halts[@]}"; do
   run "halt-$halt" "halt-$halt" pass core
 done
 
+# link register of jumps to a misaligned target, and of JALR with only bit 0 set
+links=(jal jal_backward jal_zero jalr jalr_sum jalr_same jalr_zero jalr_odd jalr_odd_same)
+for link in "${links[@]}"; do
+  program "link-$link" jump_link "-DCASE_$link"
+  run "link-$link" "link-$link" pass core
+done
+
 # runs that must fail: a wrong expected value, a corrupted bus read, a wrong halt pc, a skewed counter, a
 # counter without its preset, a time-out, and a halt that the program did not announce
 program wrong-expect wrong_expect
