@@ -1,9 +1,16 @@
 #!/usr/bin/env python3
-"""Firmware ELF to the $readmemh images of the control processor (32-bit words, one a line)."""
+"""Firmware ELF to the $readmemh images of the control processor (32-bit words, one a line).
+
+The instruction memory is written as two images, its first 16 KB and the rest, one for each of its arrays.
+Unused instruction words hold illegal instructions (the two low bits clear), varied from word to word. An array
+left at a constant value would be removed by synthesis, and a later image that needs it would then build a
+different netlist.
+"""
 import struct
 import sys
 
-IMEM = (0x00000000, 16384)
+IMEM = (0x00000000, 24576)
+IMEM_LOW = 16384
 DMEM = (0x00010000, 4096)
 PT_LOAD = 1
 
@@ -28,6 +35,12 @@ def place(memory, origin, address, data, name):
     return start + len(data)
 
 
+def fill(memory, used):
+    """Illegal instruction words after the last byte used, each a hash of its address with bits 1:0 clear."""
+    for offset in range((used + 3) // 4 * 4, len(memory), 4):
+        struct.pack_into("<I", memory, offset, (offset * 0x9E3779B1) & 0xFFFFFFFC)
+
+
 def write(path, memory):
     with open(path, "w") as out:
         for offset in range(0, len(memory), 4):
@@ -35,8 +48,8 @@ def write(path, memory):
 
 
 def main():
-    if len(sys.argv) != 4:
-        raise SystemExit("usage: image.py firmware.elf imem.hex dmem.hex")
+    if len(sys.argv) != 5:
+        raise SystemExit("usage: image.py firmware.elf imem.hex imem_high.hex dmem.hex")
     elf = open(sys.argv[1], "rb").read()
     imem = bytearray(IMEM[1])
     dmem = bytearray(DMEM[1])
@@ -45,8 +58,10 @@ def main():
         imem_used = max(imem_used, place(imem, IMEM[0], paddr, data, "instruction memory"))
         if DMEM[0] <= vaddr < DMEM[0] + DMEM[1]:
             dmem_used = max(dmem_used, place(dmem, DMEM[0], vaddr, data, "data memory"))
-    write(sys.argv[2], imem)
-    write(sys.argv[3], dmem)
+    fill(imem, imem_used)
+    write(sys.argv[2], imem[:IMEM_LOW])
+    write(sys.argv[3], imem[IMEM_LOW:])
+    write(sys.argv[4], dmem)
     print(f"imem {imem_used} of {IMEM[1]} bytes, dmem image {dmem_used} of {DMEM[1]} bytes")
 
 
