@@ -118,7 +118,7 @@ module dpd_top (
 
   // baseband link
   logic        bb_rst;
-  logic        bb_valid, bb_aligned;
+  logic        bb_valid, bb_aligned, bb_train_request;
   logic [63:0] bb_data;
   logic [7:0]  bb_alarm;
   logic [1:0]  bb_arrival_phase;
@@ -129,9 +129,19 @@ module dpd_top (
     .link_rst_req(bb_reset_request), .link_sclk(), .link_rst(bb_rst), .eye_tap(), .bit_slip(),
     .sample_clk, .sample_rst, .frame_phase(bb_frame_phase),
     .release_phase(sample_bb_release[1:0]), .release_frames(sample_bb_release[3:2]),
-    .sample_valid(bb_valid), .sample_data(bb_data), .aligned(bb_aligned), .train_req(bb_train_req),
+    .sample_valid(bb_valid), .sample_data(bb_data), .aligned(bb_aligned), .train_req(bb_train_request),
     .alarm(bb_alarm), .arrival_phase(bb_arrival_phase), .link_phase(bb_link_phase)
   );
+
+  // The training request is decoded from the release state, so it leaves through a flop in its pad's IOLOGIC
+  // output register (syn_useioff) and no decode glitch reaches the baseband. The reset value asks for training.
+  (* syn_useioff *) logic bb_train_req_pad;
+
+  assign bb_train_req = bb_train_req_pad;
+
+  always_ff @(posedge sample_clk or posedge sample_rst)
+    if (sample_rst) bb_train_req_pad <= 1'b1;
+    else            bb_train_req_pad <= bb_train_request;
 
   // actuators
   logic [31:0] x [2];
