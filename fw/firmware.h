@@ -5,14 +5,13 @@
 #include <stdint.h>
 #include "wide.h"
 
-#define FIRMWARE_VERSION 0x00020000u
+#define FIRMWARE_VERSION 0x01000000u
 #define ANTENNAS 2
 
 // thresholds of model/dpd/firmware.py
 #define WINDOW_FLOOR          (1u << 25)
 #define CAPTURE_DEADLINE      552960u
 #define SUMMED_SAMPLES        8185
-#define SX_FLOOR_LOG2         29
 #define SY_FLOOR_LOG2         33
 #define GAIN_LOW              8
 #define GAIN_HIGH             32
@@ -90,7 +89,7 @@ enum event {
 };
 
 // power_check results, the detail of EVENT_INVALID and the table failures
-enum power_failure { PASS = 0, SX_FLOOR = 1, SY_FLOOR = 2, GAIN_WINDOW = 3, PHASE_WINDOW = 4 };
+enum power_failure { PASS = 0, SY_FLOOR = 2, GAIN_WINDOW = 3, PHASE_WINDOW = 4 };
 
 // rollback causes, the detail of EVENT_ROLLBACK
 enum rollback_cause { CAUSE_ROLLBACK = 0, CAUSE_LOOP_MOVED = 1, CAUSE_UNDECIDED = 2 };

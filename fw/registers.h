@@ -12,6 +12,7 @@
 
 // identification and control
 #define REG_ID                 0x000000u
+#define REG_RELEASE            0x000004u
 #define REG_CONTROL            0x000008u
 #define REG_DAC_ALIGNED        0x00000Cu
 #define REG_RESET              0x000010u
@@ -23,7 +24,7 @@
 #define REG_CPU_PC             0x000028u
 #define REG_FW_CONFIG          0x00002Cu
 
-#define ID_VALUE               0x44504402u
+#define ID_VALUE               0x44504403u
 
 #define CONTROL_PA_REQUEST     0x3u
 #define CONTROL_ADAPT_ENABLE   (1u << 2)

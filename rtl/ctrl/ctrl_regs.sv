@@ -72,7 +72,8 @@ module ctrl_regs (
   output logic        adc_reset_n
 );
 
-  localparam logic [31:0] Identity = 32'h4450_4402;
+  localparam logic [31:0] Identity = 32'h4450_4403;
+  localparam logic [31:0] Release  = 32'h0000_0100;
 
   localparam int AlarmRestart       = 22;
   localparam int AlarmBusError      = 24;
@@ -127,6 +128,7 @@ module ctrl_regs (
     read_data     = '0;
     case (bus_addr[23:2])
       22'h000000: read_data = Identity;
+      22'h000001: read_data = Release;
       22'h000002: read_data = {27'd0, dac_train_bit, obs_select, adapt_enable, pa_request};
       22'h000003: read_data = {31'd0, dac_aligned};
       22'h000004: read_data = {26'd0, soft_reset};

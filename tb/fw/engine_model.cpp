@@ -27,7 +27,7 @@ enum : uint32_t {
   ALIGN = 0x700, FW_WINDOW = 0xA00, FW_GLOBAL = 0xA80, METER_RESULTS = 0x160000, RESULTS = 0x200000,
 };
 
-const uint32_t ID_VALUE = 0x44504402u;
+const uint32_t ID_VALUE = 0x44504403u;
 const int RESULT_COUNT = 960;
 const int EVENT_FIRST = 16, EVENT_WORDS = 16;
 const char *MODES[] = {"full", "power", "correlation", "refused"};

@@ -1,6 +1,7 @@
 // Register access, converter SPI and bring-up, included in tb_top
 
   localparam logic [23:0] REG_ID            = 24'h000000;
+  localparam logic [23:0] REG_RELEASE       = 24'h000004;
   localparam logic [23:0] REG_CONTROL       = 24'h000008;
   localparam logic [23:0] REG_DAC_ALIGNED   = 24'h00000C;
   localparam logic [23:0] REG_RESET         = 24'h000010;
@@ -232,7 +233,7 @@
   logic [31:0] release_setting [2] = '{0, 0};
 
   task automatic bring_up(output bit ok);
-    logic [31:0] value;
+    logic [31:0] value, release_value;
     bit step;
     real start = $realtime;
     ok = 0;
@@ -246,7 +247,9 @@
       return;
     end
     reg_read(REG_ID, value);
-    check(value == id_expected, "host_id", $sformatf("ID reads %h", value));
+    reg_read(REG_RELEASE, release_value);
+    check(value == id_expected && release_value == release_expected, "host_id",
+          $sformatf("ID reads %h and RELEASE %h", value, release_value));
     reg_write(REG_CONVERTER, 32'h3);
 
     for (int link = 0; link < 2; link++) begin
