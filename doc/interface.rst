@@ -819,7 +819,7 @@ in the order of the model's SlotRecord.events.
      -
    * - 8
      - invalid capture
-     - failed check: 1 Sx floor, 2 Sy floor, 3 gain window, 4 phase window
+     - failed check: 2 Sy floor, 3 gain window, 4 phase window (1 is not used)
    * - 9
      - rank flag
      - SOLVER_STATUS flag: 1 energy floor, 2 undamped pivot below tau, 3 damped pivot not positive

@@ -1141,8 +1141,10 @@ that acts in reverse (for example with the feedback phase turned after alignment
 The check now measures both tables instead, at the drive that the step was fitted for.
 
 Every capture is judged on the array's power rows, summed over samples 7 to 8191. It passes when
-Sx ≥ 2\ :sup:`29`, Sy ≥ 2\ :sup:`33`, 8 Sx² ≤ \|Cxy\|² ≤ 32 Sx² and \|Im Cxy\| ≤ Re Cxy, checked in that order,
-and the first failure names the outcome. The phase window is needed because a loop turned by more than
+Sy ≥ 2\ :sup:`33`, 8 Sx² ≤ \|Cxy\|² ≤ 32 Sx² and \|Im Cxy\| ≤ Re Cxy, checked in that order, and the first
+failure names the outcome. The drive needs no floor of its own here. The capture takes only samples whose every
+256-sample window reaches the window floor, so the 31 whole windows in the summed samples already give
+Sx ≥ 31 · 2\ :sup:`25`, and a floor on Sx below that could never fail. The phase window is needed because a loop turned by more than
 90 degrees makes every step act in reverse, while within 45 degrees the step μ = 3/4 still contracts
 (\|1 − μ e\ :sup:`jθ`\| < 1 needs μ < 2 cos θ). A main capture that fails the phase window makes no step, and
 the antenna's next slot estimates the aligner again.
@@ -1157,7 +1159,7 @@ When an antenna's active bank differs from its last accepted bank, its next slot
    drive. When neither of two attempts meets that level, the check is deferred to the next slot. After two
    deferrals in a row any level is taken.
 #. A swap to the accepted bank, a capture of the same length with the accepted tables, and a swap back.
-#. If the accepted tables' capture fails a power check (Sx and Sy floors, gain or phase window), the loop itself
+#. If the accepted tables' capture fails a power check (Sy floor, gain or phase window), the loop itself
    has moved, and the attempt is retaken. Otherwise, if the new tables' capture fails one, the step is rolled
    back. If the two drive powers Sx differ by more than 0.5 dB, the attempt is retaken.
 #. The pair passes when Se/Sx of the new tables exceeds that of the accepted tables by at most 2 dB. A pair that
@@ -1271,8 +1273,7 @@ checks.
 If the main capture fails the Sy floor, the gain window or the phase window while a step is pending, the step is
 dropped without blame, and a failed phase window or the second gain-window failure in a row also makes the
 estimate due. The Sy floor is included because tables that silence the feedback would otherwise stay active,
-with every later capture failing that floor before any check decides. Without drive (Sx floor) the check stays
-pending. An accept goes on to the solve with the main capture's accumulation, and a rollback swaps the accepted
+with every later capture failing that floor before any check decides. An accept goes on to the solve with the main capture's accumulation, and a rollback swaps the accepted
 bank back and ends the slot. A meter that ends at its deadline leaves the check pending ("check without
 capture"). Because the meter overlaps the accumulation, the check adds no time to the slot on continuous
 traffic. Under LTE TDD configuration 0 with special subframe configuration 0, the shortest downlink (one subframe
@@ -1611,10 +1612,10 @@ reached. A slot that overruns delays the next one, and the schedule restarts fro
      - 8,192 valid samples into the free half, deadline 6 ms, normally taken during the other antenna's slot
      - Accumulate, or end of slot with no valid capture
    * - Accumulate
-     - full array run, with the interleaved meter if a step is pending, then the Sx and Sy floors, the gain
-       window and the phase window
+     - full array run, with the interleaved meter if a step is pending, then the Sy floor, the gain window and
+       the phase window
      - Solve after an accept or without a pending step. A failed window ends the slot (no step) and drops a
-       pending step unless Sx failed. A failed phase window, or the second failed gain window in a row, makes
+       pending step. A failed phase window, or the second failed gain window in a row, makes
        the estimate due. A meter rollback ends the slot, and a meter without result leaves the check pending.
    * - Solve
      - energy floor, rank test, damped solve
@@ -1645,9 +1646,6 @@ start and accumulate the wait for the array. The consequences are:
    * - Window floor
      - 2\ :sup:`25` per 256 samples
      - −39 dBFS RMS
-   * - Sx floor
-     - 2\ :sup:`29`
-     - x at −42 dBFS RMS over the 8,185 summed samples
    * - Sy floor
      - 2\ :sup:`33`
      - y at −42 dBFS RMS (y is in Q1.17)

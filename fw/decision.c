@@ -19,8 +19,6 @@ static int below_power(const wide *a, int exponent)
 
 enum power_failure power_check(const struct powers *p)
 {
-  if (below_power(&p->sx, SX_FLOOR_LOG2))
-    return SX_FLOOR;
   if (below_power(&p->sy, SY_FLOOR_LOG2))
     return SY_FLOOR;
 

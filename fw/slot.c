@@ -441,7 +441,7 @@ static int run_slot(int antenna)
     int moved = failed == PHASE_WINDOW || s->gain_window_failures >= GAIN_WINDOW_REPEATS;
     s->invalid++;
     finish(antenna, EVENT_INVALID, failed);
-    if (pending && failed != SX_FLOOR)
+    if (pending)
       return roll_back(antenna, moved ? CAUSE_LOOP_MOVED : CAUSE_UNDECIDED);
     s->estimate_due |= moved;
     return OK;

@@ -9,7 +9,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 from dpd import aligner, firmware  # noqa: E402
 
 LIMIT = 1 << 65
-CHECKS = {"": 0, "Sx floor": 1, "Sy floor": 2, "gain window": 3, "phase window": 4}
+CHECKS = {"": 0, "Sy floor": 2, "gain window": 3, "phase window": 4}
 REFUSALS = {"feedback floor": 2, "gain saturated": 5}
 
 

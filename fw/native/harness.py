@@ -37,7 +37,7 @@ METER_RUN = 131000
 GIVEN = [(5, 3, 30000, -1000), (9, 17, 29000, 2500)]
 
 REFUSALS = {"no capture": 1, "feedback floor": 2, "peak floor": 3, "delay range": 4, "gain saturated": 5}
-CHECKS = {"Sx floor": 1, "Sy floor": 2, "gain window": 3, "phase window": 4}
+CHECKS = {"Sy floor": 2, "gain window": 3, "phase window": 4}
 CAUSES = {"rollback": 0, "loop moved": 1, "undecided": 2}
 FLAGS = {1: "energy floor at unknown 0", 2: "pivot below tau at unknown 0", 3: "damped pivot not positive at unknown 0"}
 STAGES = {name: index for index, name in enumerate(firmware.STAGES)}

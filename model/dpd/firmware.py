@@ -61,7 +61,6 @@ class Thresholds:
     capture_length: int = fixed.CAPTURE_LENGTH
     check_length: int = 8192
     deadline: int = 552960
-    sx_floor: int = 1 << 29
     sy_floor: int = 1 << 33
     gain_low: int = 8
     gain_high: int = 32
@@ -337,8 +336,6 @@ class Adapter:
         """
         sx, _, sy, (re, im) = powers
         t = self.thresholds
-        if sx < t.sx_floor:
-            return "Sx floor"
         if sy < t.sy_floor:
             return "Sy floor"
         if not (t.gain_low * sx * sx <= re * re + im * im <= t.gain_high * sx * sx):
@@ -501,7 +498,7 @@ class Adapter:
         the check adds no time to the slot. The main capture is taken with the new tables and is only used when
         the check accepts them. A main capture that fails the Sy floor, the gain or the phase window while a step
         is pending drops the step without blame, because the new tables or a moved loop can cause it, and tables
-        that silence the feedback would otherwise stay active. Without drive (Sx floor) the check waits. The
+        that silence the feedback would otherwise stay active. The
         capture of the other antenna's next slot waits for the meter's end, because the observation select serves
         one antenna.
         """
@@ -527,7 +524,7 @@ class Adapter:
         powers = self.engine.powers(*captured)
         failed, loop_moved = self.judge_capture(state, powers, record)
         if failed:
-            if check_pending and failed != "Sx floor":
+            if check_pending:
                 self.roll_back(antenna, record, "loop moved" if loop_moved else "undecided")
             else:
                 state.estimate_due |= loop_moved

@@ -20,7 +20,7 @@ import test_model_check as check_tests  # noqa: E402
 import test_model_firmware as firmware_tests  # noqa: E402
 
 REFUSALS = {"no capture": 1, "feedback floor": 2, "peak floor": 3, "delay range": 4, "gain saturated": 5}
-CHECKS = {"Sx floor": 1, "Sy floor": 2, "gain window": 3, "phase window": 4}
+CHECKS = {"Sy floor": 2, "gain window": 3, "phase window": 4}
 CAUSES = {"rollback": 0, "loop moved": 1, "undecided": 2}
 CODES = {"step": 1, "frozen": 2, "no alignment": 3, "check deferred": 4, "check without capture": 5, "rollback": 6,
          "no valid capture": 7, "invalid": 8, "rank flag": 9, "reset at": 10, "feedback lost": 11,

@@ -33,7 +33,7 @@ def test_duplicated_pair_flags_and_writes_nothing():
 
 def test_zero_capture_flags_and_writes_nothing():
     # floors opened so that the all-zero capture reaches the solver
-    open_floors = firmware.Thresholds(window_floor=0, sx_floor=0, sy_floor=0)
+    open_floors = firmware.Thresholds(window_floor=0, sy_floor=0)
     plant, adapter = closed_loop(FixedEngine(), 1, thresholds=open_floors)
     plant.streams = [np.zeros_like(s) for s in plant.streams]
     for chain in plant.chains:
