@@ -17,3 +17,6 @@ The engine is a two-antenna digital predistortion design for an LFE5U-85F. Its d
      - clocks, domain resets, frame counter, clock crossings, protection timing
    * - Design review (design_review.rst)
      - failing cases found in the plan, their fixes and the tests that cover them
+   * - Board and host hand-off (handoff.rst)
+     - pins by bank, termination, reference and reset sequence, far-end requirements and assumed figures, host
+       bring-up, alarms and recovery, build and version registers
