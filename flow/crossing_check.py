@@ -2,6 +2,7 @@
 """Check every routed clock crossing of a nextpnr run against its own row of flow/crossing_bounds.tsv."""
 
 import argparse
+import itertools
 import json
 import re
 import sys
@@ -12,7 +13,8 @@ from timing_summary import EXPECTED
 ROOT = Path(__file__).resolve().parent.parent
 PINS = "pins"
 ASYNC = "<async>"
-PLANTS = ("section", "netlist", "unmatched", "unused", "bound", "clock", "ioreg")
+PLANTS = ("section", "netlist", "unmatched", "unused", "bound", "clock", "ioreg", "argued")
+LOGIC = re.compile(r"flag|allowed|ioreg|(argued|or):([a-z0-9-]+)")
 
 # Combinational arcs of the ECP5 cells as nextpnr times them, output port to input ports
 COMB_OUTPUTS = {
@@ -51,6 +53,8 @@ class Row:
         self.bound, self.reason = bound, reason
         self.capture = re.compile(capture)
         self.launch = re.compile("" if launch == "-" else launch)
+        argued = LOGIC.fullmatch(logic)
+        self.argument, self.argued = (argued.group(1), argued.group(2)) if argued and argued.group(2) else (None, None)
 
     def label(self):
         return f"{self.source} -> {self.destination} {self.crossing} /{self.capture_pattern}/"
@@ -71,8 +75,9 @@ def read_bounds(path):
         if source not in known or destination not in known or source == destination:
             problems.append(f"{where}: bad clock pair {source} -> {destination}")
             continue
-        if logic not in ("flag", "allowed", "ioreg"):
-            problems.append(f"{where}: logic must be flag, allowed or ioreg, not {logic!r}")
+        if not LOGIC.fullmatch(logic):
+            problems.append(f"{where}: logic must be flag, allowed, ioreg, argued:<class> or or:<class>, "
+                            f"not {logic!r}")
             continue
         try:
             rows.append(Row(number, source, destination, crossing, capture, launch, logic, float(bound), reason))
@@ -230,11 +235,55 @@ class Netlist:
                 continue
             seen.add(node)
             kind, value = self.arcs(*node)
-            if kind == "start":
+            if kind == "start" or self.cells.get(node[0], {}).get("type") in CLOCK_CELLS:
                 starts.add(node)
                 continue
             stack.extend(self.driver[b] for b in (self.input_bit(node[0], p) for p in value) if b in self.driver)
         return starts
+
+    def idle_vectors(self, cell, port):
+        """Input vectors of the LUTs in front of this input for which it is at its idle value, or an error.
+
+        The idle value is 0, or 1 at an LSR input inverted in the flop. Only LUT4s in logic mode are evaluated,
+        from their INITVAL, and the inputs are the registers, pads and PLL outputs behind them."""
+        bit = self.input_bit(cell, port)
+        luts, leaves, stack = {}, [], [self.driver[bit]] if bit in self.driver else []
+        while stack:
+            node = stack.pop()
+            if node in luts or node in leaves:
+                continue
+            name, out = node
+            info = self.cells.get(name, {})
+            if self.arcs(*node)[0] == "start" or info.get("type") in CLOCK_CELLS:
+                leaves.append(node)
+                continue
+            parameters = info.get("parameters", {})
+            if info.get("type") != "TRELLIS_COMB" or out != "F" or parameters.get("MODE", "LOGIC").strip() != "LOGIC" \
+                    or not re.fullmatch(r"[01]{16}", parameters.get("INITVAL", "").strip()):
+                return None, f"{name}.{out} is not a LUT4 in logic mode with a binary INITVAL"
+            luts[node] = info
+            stack.extend(self.driver[b] for b in (self.input_bit(name, p) for p in "ABCD") if b in self.driver)
+        if len(leaves) > 10:
+            return None, f"{len(leaves)} inputs are too many to evaluate"
+
+        def value(node, vector, memo):
+            if node in leaves:
+                return vector[leaves.index(node)]
+            if node not in memo:
+                info, index = luts[node], 0
+                for weight, pin in ((1, "A"), (2, "B"), (4, "C"), (8, "D")):
+                    bits = info["connections"].get(pin) or ["0"]
+                    if isinstance(bits[0], int):
+                        index += weight * value(self.driver[bits[0]], vector, memo) if bits[0] in self.driver else 0
+                    else:
+                        index += weight * (bits[0] == "1")
+                memo[node] = int(info["parameters"]["INITVAL"].strip()[::-1][index])
+            return memo[node]
+
+        idle = int(port == "LSR" and self.cells[cell]["parameters"].get("LSRMUX") == "INV")
+        vectors = [vector for vector in itertools.product((0, 1), repeat=len(leaves))
+                   if (value(self.driver[bit], vector, {}) if luts else vector[0]) == idle]
+        return vectors, None
 
 
 # Crossings of one routed run
@@ -427,7 +476,53 @@ def check(report_path, rows, plant=None, netlist_path=None):
     for row in rows:
         if not any(crossing.row is row for crossing in crossings):
             problems.append(f"row {row.number} ({row.label()}) matches no crossing")
+    problems += logic_problems(crossings, rows, netlist)
     return crossings, problems
+
+
+def several_inputs(crossings):
+    """Crossings with logic of several inputs in front of the first flop, on rows that do not allow logic."""
+    return [c for c in crossings if c.logic and c.inputs > 1 and c.row and c.row.logic not in ("allowed", "ioreg")]
+
+
+def logic_problems(crossings, rows, netlist):
+    """A LUT in front of a synchronizer can glitch when two of its inputs change together, and the glitch can be
+    sampled. Logic of several inputs fails unless its row names the class whose argument covers it, and an or:
+    class must be an OR of its inputs, each perhaps inverted, so that only one input vector leaves it idle."""
+    problems = []
+    gated = several_inputs(crossings)
+    for row in rows:
+        mine = sorted((c for c in gated if c.row is row), key=lambda c: c.cell)
+        if row.argued and not mine:
+            problems.append(f"row {row.number} ({row.label()}) is argued as {row.argued}, but no endpoint has logic "
+                            f"of several inputs")
+        if not mine or row.argued:
+            continue
+        mixed = sum(c.mixed for c in mine)
+        problems.append(f"logic of several inputs in front of {len(mine)} endpoints of row {row.number} "
+                        f"({row.source} -> {row.destination} {row.crossing}), {mixed} with destination-domain "
+                        f"inputs, argued by no class: {', '.join(c.endpoint() for c in mine[:3])[:160]}")
+    for crossing in gated:
+        if crossing.row.argument != "or":
+            continue
+        vectors, error = netlist.idle_vectors(crossing.cell, crossing.port)
+        if error or len(vectors) != 1:
+            problems.append(f"{crossing.endpoint()}: row {crossing.row.number} argues {crossing.row.argued} as an OR "
+                            f"of requests, but {error or f'{len(vectors)} input vectors leave it idle'}")
+    return problems
+
+
+def unargued_classes(rows, document):
+    """Classes of the table without their row in the document's table of argued classes."""
+    if not document.is_file():
+        return [f"no document {document} for the argued classes"]
+    text = document.read_text()
+    problems = []
+    for name in sorted({row.argued for row in rows if row.argued}):
+        entry = re.search(rf"^\s*\* - {re.escape(name)}\s*\n((?:\s+- .*\n|\s{{7,}}\S.*\n)+)", text, re.M)
+        if not entry or len(re.findall(r"^\s+- \S", entry.group(1), re.M)) < 3:
+            problems.append(f"class {name} has no row with its argument in {document.name}")
+    return problems
 
 
 def plant_rows(rows, plant):
@@ -439,6 +534,12 @@ def plant_rows(rows, plant):
         first = rows[0]
         return [Row(first.number, first.source, first.destination, first.crossing, first.capture_pattern,
                     first.launch_pattern, first.logic, 0.1, first.reason)] + rows[1:]
+    if plant == "argued":
+        argued = next((index for index, row in enumerate(rows) if row.argued), None)
+        if argued is not None:
+            row = rows[argued]
+            rows = rows[:argued] + [Row(row.number, row.source, row.destination, row.crossing, row.capture_pattern,
+                                        row.launch_pattern, "flag", row.bound, row.reason)] + rows[argued + 1:]
     return rows
 
 
@@ -457,21 +558,20 @@ def print_run(report, crossings, problems, rows):
         print(f"| {row.number} | {row.source} | {row.destination} | {row.crossing} | {len(matched)} | "
               f"{worst.delay:.3f} {worst.how} | {row.bound:.3f} | {verdict} | {worst.endpoint()[:70]} |")
 
-    # A LUT in front of a synchronizer can glitch when two of its inputs change together, and the glitch can be
-    # sampled. Logic of one register alone (an inverter) cannot, so it is counted but not flagged.
-    gated = [c for c in crossings if c.logic and c.row and c.row.logic == "flag"]
-    flagged = [c for c in gated if c.inputs > 1]
+    # Logic of one register alone (an inverter) cannot glitch, so it is counted but not flagged
+    gated = [c for c in crossings if c.logic and c.row and c.row.logic not in ("allowed", "ioreg")]
+    several = several_inputs(crossings)
+    argued = [c for c in several if c.row.argued]
     for row in rows:
-        mine = sorted((c for c in flagged if c.row is row), key=lambda c: c.cell)
+        mine = sorted((c for c in argued if c.row is row), key=lambda c: c.cell)
         if mine:
-            mixed = sum(c.mixed for c in mine)
-            print(f"FLAG logic in front of {len(mine)} endpoints of row {row.number} ({row.source} -> "
-                  f"{row.destination} {row.crossing}), {mixed} with destination-domain inputs: "
+            print(f"ARGUED {row.argued}: logic in front of {len(mine)} endpoints of row {row.number} ({row.source} -> "
+                  f"{row.destination} {row.crossing}), {sum(c.mixed for c in mine)} with destination-domain inputs: "
                   f"{', '.join(c.endpoint() for c in mine[:3])[:160]}")
     for problem in problems:
         print(f"FAIL {problem}")
-    print(f"{len(crossings)} crossing endpoints, {len(flagged)} with logic of several inputs in front of a "
-          f"synchronizer and {len(gated) - len(flagged)} with logic of one input, "
+    print(f"{len(crossings)} crossing endpoints, {len(several)} with logic of several inputs in front of a "
+          f"synchronizer ({len(argued)} argued) and {len(gated) - len(several)} with logic of one input, "
           f"crossings {'FAILED' if problems else 'within bounds'}\n")
 
 
@@ -479,6 +579,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("reports", nargs="+", type=Path, help="nextpnr --report JSON files with routed.json beside")
     parser.add_argument("--bounds", type=Path, default=ROOT / "flow/crossing_bounds.tsv")
+    parser.add_argument("--document", type=Path, default=ROOT / "doc/clock_reset.rst",
+                        help="document that argues each class of logic named in the table")
     parser.add_argument("--netlist", type=Path,
                         help="routed.json of another run of the same synthesized netlist, for a report whose run "
                              "wrote none (packing does not depend on the seed or the speed grade)")
@@ -490,6 +592,7 @@ def main():
         print(f"FAIL no bound table {args.bounds}")
         return 1
     rows, table_problems = read_bounds(args.bounds)
+    table_problems += unargued_classes(rows, args.document)
     failed = bool(table_problems)
     for problem in table_problems:
         print(f"FAIL {problem}")

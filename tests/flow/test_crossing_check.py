@@ -16,7 +16,8 @@ ASYNC = "<async>"
 BOUNDS = [
     ("ctrl_clk", "sample_clk", "config_sync words", r"\.M rtl/ctrl/config_sync\.sv$", r" rtl/ctrl/config_sync\.sv$",
      "flag", "10.85", "held word"),
-    ("ctrl_clk", "sample_clk", "sync2", r" rtl/common/sync2\.sv$", "-", "flag", "10.85", "one sample period"),
+    ("ctrl_clk", "sample_clk", "sync2", r" rtl/common/sync2\.sv$", "-", "argued:mixed-level", "10.85",
+     "one sample period"),
     ("pins", "sample_clk", "rst_n", r"\.LSR rtl/common/reset_sync\.sv$", r"^rst_n\$tr_io$", "flag", "10.85",
      "one sample period"),
 ]
@@ -30,11 +31,17 @@ def flop(clock_bit, inputs, output, source):
             "port_directions": directions, "connections": connections}
 
 
-def lut(inputs, output):
+# LUT4 functions, INITVAL bit 15 first, of inputs A and B
+OR = "1111111111111110"
+AND = "1000100010001000"
+INVERT = "0101010101010101"
+
+
+def lut(inputs, output, function=OR):
     connections = {"F": [output], **inputs}
     directions = {name: "input" for name in inputs}
     directions["F"] = "output"
-    return {"type": "TRELLIS_COMB", "parameters": {"MODE": "LOGIC"}, "attributes": {},
+    return {"type": "TRELLIS_COMB", "parameters": {"INITVAL": function}, "attributes": {},
             "port_directions": directions, "connections": connections}
 
 
@@ -55,7 +62,7 @@ def design():
         "mix": lut({"A": [14], "B": [15]}, 16),
         "gated_sync.meta": flop(sample, {"DI": [16]}, 17, "rtl/common/sync2.sv:12.5"),
         "enable": flop(ctrl, {"DI": [25]}, 26, "rtl/ctrl/ctrl_regs.sv:95.3"),
-        "invert": lut({"A": [26]}, 27),
+        "invert": lut({"A": [26]}, 27, INVERT),
         "inverted_sync.meta": flop(sample, {"DI": [27]}, 28, "rtl/common/sync2.sv:12.5"),
         "rst_n$tr_io": {"type": "TRELLIS_IO", "parameters": {}, "attributes": {},
                         "port_directions": {"O": "output"}, "connections": {"O": [18]}},
@@ -92,7 +99,10 @@ def design():
     return netlist, report
 
 
-def write_case(folder, netlist, report, rows=BOUNDS):
+ARGUMENTS = {"mixed-level": ("gated_sync", "level and ctrl level ANDed", "held for three cycles either side")}
+
+
+def write_case(folder, netlist, report, rows=BOUNDS, arguments=ARGUMENTS):
     run = folder / "seed1"
     run.mkdir(parents=True, exist_ok=True)
     (run / "routed.json").write_text(json.dumps(netlist))
@@ -100,11 +110,17 @@ def write_case(folder, netlist, report, rows=BOUNDS):
     bounds = folder / "bounds.tsv"
     bounds.write_text("# source\tdestination\tcrossing\tcapture\tlaunch\tlogic\tbound_ns\treason\n"
                       + "".join("\t".join(row) + "\n" for row in rows))
+    table = "".join(f"   * - {name}\n" + "".join(f"     - {cell}\n" for cell in cells)
+                    for name, cells in arguments.items())
+    bounds.with_name("classes.rst").write_text(
+        "Classes\n=======\n\n.. list-table::\n   :header-rows: 1\n\n   * - Class\n     - Where\n     - Logic\n"
+        "     - Why\n" + table)
     return run / "report.json", bounds
 
 
 def run_checker(report, bounds, *options):
-    result = subprocess.run([sys.executable, str(CHECKER), str(report), "--bounds", str(bounds), *options],
+    result = subprocess.run([sys.executable, str(CHECKER), str(report), "--bounds", str(bounds),
+                             "--document", str(bounds.with_name("classes.rst")), *options],
                             capture_output=True, text=True, timeout=60)
     return result.returncode, result.stdout + result.stderr
 
@@ -130,14 +146,84 @@ def test_shared_arrival_taken_from_worst_path(case):
     assert line.split("\t")[2:4] == ["4.200", "path"]
 
 
-def test_logic_in_front_of_synchronizer_is_flagged(case):
+def test_argued_logic_in_front_of_synchronizer_passes(case):
     code, output = run_checker(*case)
     assert code == 0, output
-    flags = [line for line in output.splitlines() if line.startswith("FLAG")]
-    assert len(flags) == 1, output
-    assert "gated_sync.meta.DI" in flags[0] and "1 with destination-domain inputs" in flags[0]
-    assert "inverted_sync" not in flags[0]
-    assert "1 with logic of several inputs in front of a synchronizer and 1 with logic of one input" in output
+    argued = [line for line in output.splitlines() if line.startswith("ARGUED")]
+    assert len(argued) == 1, output
+    assert argued[0].startswith("ARGUED mixed-level: logic in front of 1 endpoints of row 3")
+    assert "gated_sync.meta.DI" in argued[0] and "1 with destination-domain inputs" in argued[0]
+    assert "inverted_sync" not in argued[0]
+    assert "1 with logic of several inputs in front of a synchronizer (1 argued) and 1 with logic of one input" \
+        in output
+
+
+def with_logic(logic):
+    return [row[:5] + (logic,) + row[6:] if row[2] == "sync2" else row for row in BOUNDS]
+
+
+def test_unargued_logic_in_front_of_synchronizer_fails(tmp_path):
+    netlist, report = design()
+    code, output = run_checker(*write_case(tmp_path, netlist, report, with_logic("flag")))
+    assert code == 1, output
+    assert "FAIL logic of several inputs in front of 1 endpoints of row 3 (ctrl_clk -> sample_clk sync2), 1 with " \
+        "destination-domain inputs, argued by no class: gated_sync.meta.DI" in output
+    assert "inverted_sync" not in output.split("argued by no class")[1].splitlines()[0]
+
+
+def test_class_without_its_argument_fails(tmp_path):
+    netlist, report = design()
+    code, output = run_checker(*write_case(tmp_path, netlist, report, arguments={}))
+    assert code == 1, output
+    assert "class mixed-level has no row with its argument in classes.rst" in output
+
+
+def test_class_with_an_empty_argument_fails(tmp_path):
+    netlist, report = design()
+    code, output = run_checker(*write_case(tmp_path, netlist, report, arguments={"mixed-level": ("gated_sync",)}))
+    assert code == 1, output
+    assert "class mixed-level has no row with its argument" in output
+
+
+def test_missing_document_fails(case):
+    report, bounds = case
+    bounds.with_name("classes.rst").unlink()
+    code, output = run_checker(report, bounds)
+    assert code == 1, output
+    assert "no document" in output
+
+
+def test_argued_row_without_logic_fails(tmp_path):
+    netlist, report = design()
+    rows = [row[:5] + ("argued:mixed-level",) + row[6:] if row[2] == "rst_n" else row for row in BOUNDS]
+    code, output = run_checker(*write_case(tmp_path, netlist, report, rows))
+    assert code == 1, output
+    assert "row 4 (pins -> sample_clk rst_n" in output and "no endpoint has logic of several inputs" in output
+
+
+def test_or_class_checks_the_lut_function(tmp_path):
+    netlist, report = design()
+    code, output = run_checker(*write_case(tmp_path, netlist, report, with_logic("or:mixed-level")))
+    assert code == 0, output
+    assert "ARGUED mixed-level" in output
+
+    netlist["modules"]["top"]["cells"]["mix"]["parameters"]["INITVAL"] = AND
+    code, output = run_checker(*write_case(tmp_path, netlist, report, with_logic("or:mixed-level")))
+    assert code == 1, output
+    assert "gated_sync.meta.DI: row 3 argues mixed-level as an OR of requests, but 3 input vectors leave it idle" \
+        in output
+
+
+def test_pll_lock_counts_as_an_input(tmp_path):
+    netlist, report = design()
+    cells = netlist["modules"]["top"]["cells"]
+    cells["pll"] = {"type": "EHXPLLL", "parameters": {}, "attributes": {},
+                    "port_directions": {"LOCK": "output"}, "connections": {"LOCK": [29]}}
+    cells["invert"]["connections"]["B"] = [29]
+    cells["invert"]["port_directions"]["B"] = "input"
+    code, output = run_checker(*write_case(tmp_path, netlist, report, with_logic("flag")))
+    assert code == 1, output
+    assert "argued by no class: gated_sync.meta.DI, inverted_sync.meta.DI" in output
 
 
 def test_netlist_of_another_run(case, tmp_path):
@@ -254,6 +340,7 @@ def test_unmodelled_cell_fails(tmp_path):
     ("unused", "matches no crossing"),
     ("bound", "over the 0.100 ns bound"),
     ("clock", "matches no domain"),
+    ("argued", "argued by no class"),
 ])
 def test_planted_faults_fail(case, plant, message):
     code, output = run_checker(*case, "--plant", plant)
