@@ -384,9 +384,10 @@ because the report names the launching clock only once per net. Every input reac
 crossing, and it must match a row of flow/crossing_bounds.tsv by its source and destination domains, a pattern
 of the capturing cell and port with its RTL file, and a pattern that every launching register matches. The first
 matching row holds the crossing to its bound. A crossing without a row fails, and so does a row that matches
-nothing. A LUT in front of a synchronizer is listed, because a glitch there can be sampled, except in the rows of
-held words that are decoded only after their qualifier has been synchronized. A LUT of one register (an
-inverter) is counted but not listed, because it cannot glitch.
+nothing. Logic of several inputs in front of the first flop of a synchronizer fails, unless its row names the
+class that argues it (see Logic in front of a synchronizer). Rows of held words that are decoded only after
+their qualifier has been synchronized allow logic. A LUT of one register (an inverter) is counted only, because
+it cannot glitch.
 
 On the four routed seeds of a176a05 it fails on the same rows (runs/pnr-route.md): the T4 frame strobe 1.87 to
 2.86 ns and the write start 1.40 to 1.45 ns against 1.356 ns, the reference path 4.97 to 5.16 ns against
@@ -458,7 +459,87 @@ because only the first stage of a reset synchronizer sees a changing value.
 reset sources (rst_n, PLL lock, the soft reset bit, the link hold) in front of a reset synchronizer, where a
 glitch asserts the domain reset. The others are the watchdog trip ORed with the sample reset into the PA enable
 reset, the link reset requests, a few status levels, and bb_train_req at its pad, where a glitch reaches the
-baseband. None was changed.
+baseband. bb_train_req has since moved into the output register of its pad's IOLOGIC, and the others are argued
+by class below, apart from two that are not.
+
+Logic in front of a synchronizer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A LUT can pulse while two or more of its inputs change together, from one clock, from different clocks or from a
+pad, and a synchronizer can sample that pulse. A crossing row whose synchronizer has such logic in front of it
+must therefore name the class that argues it, as ``argued:<class>`` in the logic column, or ``or:<class>`` where
+the argument rests on the logic being an OR of requests. For an ``or:`` class the check evaluates the LUTs
+between the launching registers and the flop from their INITVAL in the routed netlist, with the PLL lock taken
+as an input, and requires exactly one input vector to leave the flop input idle. A class named in the table
+must have its row below, and logic of several inputs on a row without a class fails.
+
+On seed 1 of the present tree 53 crossing inputs have logic of several inputs in front of their first flop. 51
+of them are argued below, some reset synchronizers being counted once for each source domain.
+
+.. list-table:: Argued classes of logic in front of a synchronizer
+   :header-rows: 1
+
+   * - Class
+     - Where
+     - Logic
+     - Why a glitch does no harm
+   * - reset-request
+     - LSR of every reset_sync: ctrl, sample, adapt, osc, link_request_reset, the bb, obs and DAC link resets,
+       and pa_reset in the protection logic (27 flops, 45 crossing inputs)
+     - OR of active-high requests: rst_n and the PLL lock inverted, the soft reset bits, the ctrl soft reset
+       count, the link holds, the watchdog trip and sample_rst
+     - The output is idle for one input vector only, with every request idle, so it can rise only when an
+       input leaves its idle value, which is a real request. A glitch can only drop it for a moment while one
+       request ends as another starts. The flops are set asynchronously and need three edges of their own clock
+       with LSR low to release, so such a drop clears at most the first stage, which LSR then sets again.
+   * - link-request
+     - request_sync of the three links (R2, T1), ctrl to sample (3 inputs)
+     - OR of link_pll_reset and the link's RESET bit, both ctrl_clk flops
+     - Idle for one input vector only, as above, so it cannot pulse high without a request. A drop needs one
+       request to end on the ctrl_clk edge on which the other starts, and one cycle of request_seen low
+       releases nothing: the receive monitor waits 64 steady cycles, and the transmitter steps its hold over
+       three frame phase 0 cycles with the request low.
+   * - train-request
+     - dac_train into train_sync (T6), ctrl to dac (1 input)
+     - CONTROL.dac_train AND tx_released, both ctrl_clk flops
+     - It can pulse high only when CONTROL.dac_train is cleared on the edge on which the acknowledgement sets
+       tx_released, or is set on the edge on which tx_released clears, one cycle after the previous hold ended.
+       The PA enables are then off, either acknowledged or within the 100 us hold after a hold. The pulse gives
+       at most one dac_sclk cycle of request and so at most one training frame, which the same write one
+       ctrl_clk cycle later, or earlier, gives without a glitch.
+   * - hold-ack
+     - tx_hold_ack || sample_rst into hold_ack_crossing, sample to ctrl (1 input)
+     - sample_rst OR (tx_hold_sync AND protection state Muted AND both pa_en flops low), six sample-domain flops
+     - A pulse needs tx_hold_sync to change on the same sample edge as the protection state: Muted to Holding,
+       Holding to Running, or back to Muted. The pa_en flops are low after each of these edges and cannot be
+       set again before tx_hold_sync has been low for the 100 us of Holding, and no pulse can occur on an edge
+       that sets a PA enable, because that edge leaves the state in Running. An acknowledgement taken from a pulse is therefore true when
+       tx_released acts on it.
+   * - dac-training-status
+     - dac_training into STATUS.dac_training, sample to ctrl (1 input)
+     - training_seen (the T9 synchronizer output) OR the DAC link's hold flop
+     - It cannot pulse high while both are low. It can drop only when training_seen falls at the end of a
+       training on the edge on which hold rises for a new DAC link reset. The control side then sees
+       dac_training low for one ctrl_clk cycle, as it does without a glitch when the hold comes one sample
+       cycle later, and the rising edge it sees after that clears DAC_ALIGNED for a link that trains again.
+
+Two classes are not argued, and the check fails on them:
+
+- STATUS.obs_train_request (row STATUS observation link). The observation receiver's train_req is the
+  inverted decode of trained_seen and its release state. The step from WAIT_DATA to RELEASE changes two state
+  bits and can pulse the decode high, so STATUS can show obs_train_request for one ctrl_clk cycle. The firmware
+  follows that bit on a single read and would switch the ADC to its training pattern until its next pass.
+  sample_clk and ctrl_clk come from one PLL, and by its phase settings a ctrl_clk edge lies at least 4 VCO
+  periods (5.43 ns) after the sample edge that launches the pulse, but nextpnr reports neither their relation nor
+  their insertion delays, so we do not rely on it. Registering the decode in the sample domain, as bb_train_req is, removes the pulse.
+- T9 training status (row T5 T9 T10). training_tail != 0 in the DAC link is the OR of a 3-bit down counter, whose
+  steps from 4 to 3 and from 2 to 1 change several bits, so training_seen can drop for one sample cycle in the
+  last frames of a training. The control side can then see a new rising edge of dac_training and clear
+  DAC_ALIGNED, and if DAC_ALIGNED was set with no other fault, the protection logic passes through Holding and
+  counts a mute event. The firmware sets DAC_ALIGNED only after STATUS shows no training and an SPI read of the
+  DAC, which outlasts the 7 frames of the tail, so it cannot meet this, but a host that sets it during a
+  training can. Registering training_tail != 0 in dac_sclk removes the
+  drop.
 
 The figures hold no clock insertion delay or skew between the clocks, which nextpnr does not report, so T4 and
 the reference sampling are checked on their data paths alone. nextpnr does not time the FIFO data in LUT RAM
