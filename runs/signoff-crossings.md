@@ -110,6 +110,36 @@ The hard reset is safe for the registers that only the bus writes, because ctrl_
 holds the bus for three more ctrl_clk edges. It is not shown safe for `training_last`, which follows the
 synchronized dac_training on every edge, so its D input can change at the release.
 
+## Argued classes
+
+Logic of several inputs in front of the first flop of a synchronizer now fails the check unless its row names an
+argued class (`argued:<class>`, or `or:<class>` when the argument is that the logic is an OR of requests), and a
+class fails unless the clock and reset plan has its row in the table of argued classes. For an `or:` class the
+checker evaluates the LUT INITVALs of the routed netlist and requires one idle input vector only. The PLL lock
+now counts as an input of the logic, so the NAND of rst_n and lock in front of link_request_reset, counted as an
+inverter before, is checked as well. Row 19 (sample to ctrl sync2) was split into tx_hold_ack, STATUS dac_training
+and STATUS observation link rows, so that each holds one class, which moved every later row number up by three.
+
+On the four routed seeds of the tree with bb_train_req in its IOLOGIC register, every crossing is within its
+bound, and the check fails only on the two classes that are not argued:
+
+    2380 crossing endpoints, 53 with logic of several inputs in front of a synchronizer (51 argued) and 16 with logic of one input, crossings FAILED
+    FAIL logic of several inputs in front of 1 endpoints of row 21 (sample_clk -> ctrl_clk STATUS observation link), 0 with destination-domain inputs, argued by no class: status_crossing.meta_TRELLIS_FF_Q_5.DI
+    FAIL logic of several inputs in front of 1 endpoints of row 59 (dac_sclk -> sample_clk T5 T9 T10), 0 with destination-domain inputs, argued by no class: dac_link.training_status.meta_TRELLIS_FF_Q.DI
+
+| class | crossing inputs (seed 1) | verdict |
+|---|---|---|
+| reset-request | 45 on 27 reset_sync flops | argued, OR checked |
+| link-request | 3 | argued, OR checked |
+| train-request (T6) | 1 | argued |
+| hold-ack | 1 | argued |
+| dac-training-status | 1 | argued |
+| STATUS.obs_train_request | 1 | not argued, a pulse at the WAIT_DATA to RELEASE step can reach the firmware |
+| T9 training status | 1 | not argued, a drop at the tail steps 4 to 3 and 2 to 1 can clear DAC_ALIGNED |
+
+The two that are not argued need a register in their source domain, which the frozen RTL does not have. Every
+plant fails on seed 1, `argued` with `argued by no class` on row 3.
+
 ## Negative runs
 
 tests/flow/test_crossing_check.py builds a small routed design and report and runs the checker on them (21 tests).
@@ -123,6 +153,13 @@ report. On f6a4927 seed 1 each of the six plants failed with its own message, an
 without `--detailed-timing-report`, fails with `no detailed_net_timings section`. Disabling the bound comparison in
 the checker made two tests fail, and going back to taking any connected multiplier clock or dropping the
 named-clock check made one each fail.
+
+The class rules have tests of their own: logic of several inputs on a row without a class fails (`argued by no
+class`), as does a class without its row in the document, a row whose argument has fewer than three cells, a
+missing document, an argued row with no such logic, an `or:` class whose LUT is an AND (`3 input vectors leave it
+idle`), and an inverter that also takes the PLL lock. With the unargued failure switched off in the checker three
+tests failed, with the document check off three, with the OR evaluation off one, and with the lock not counted
+one. tests/flow now has 34 tests.
 
 ## Not checked
 
