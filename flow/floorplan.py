@@ -24,14 +24,12 @@ ACTUATOR_GROUPS = {0: (1, 2, 3, 4), 1: (5, 6, 7, 8)}
 # all three DSP rows next to the observation link, and the solver the right end of DSP rows 34 and 58. Group 9 of
 # rows 34 and 58 and two sites of each solver group stay free for the generator, the capture power and the
 # meter. The capture's y banks take the left of row 70 beside the aligner's delay line.
-# EBR row 22 is shared by the capture's x buffer, the array's psi memory and the processor's memories. The
-# processor sits between the host port and the control registers at about (55, 22), and the fetch loop runs from
-# the instruction memory's output through the register file and the next-PC logic back to its address, so its
-# memories take groups 4 to 7 under the core. Left to the placer they went to the only free sites,
+# EBR row 22 is shared by the capture's x buffer, the array's psi memory, the solver's store and the processor's
+# memories. The processor sits between the host port and the control registers at about (55, 22), and the fetch
+# loop runs from the instruction memory's output through the register file and the next-PC logic back to its
+# address, so its memories take groups 5 to 7 under the core. Left to the placer they went to the only free sites,
 # 35 to 50 columns away in row 46, and the loop spent 16.9 to 17.6 ns in routing (9858765). The x buffer takes
-# the groups around them and the array's result memory moves to row 46 between the solver's multipliers. The
-# instruction memory's last 8 KB took group 4, so the solver's store went to group 12 of row 46, between its
-# multipliers in rows 34 and 58.
+# the groups around them and the array's result memory moves to row 46 between the solver's multipliers.
 # Left to the placer, the array's multipliers spread over all three DSP rows among the solver's and antenna 1's
 # and the router diverged there, and the capture buffers were spread over the whole die (runs/pnr-integration.md,
 # runs/pnr-route.md). Fixed to row 82 the processor's memories drew the control registers down among the
@@ -42,14 +40,13 @@ UNIT_SITES = (
     ("feedback_aligner.", "MULT18X18D", [(10, 0), (34, 0), (58, 0)]),
     ("damped_solver.multiply_0", "MULT18X18D", [(34, group) for group in (10, 11, 12)]),
     ("damped_solver.multiply_1", "MULT18X18D", [(58, group) for group in (10, 11, 12)]),
-    ("buffers.x_group", "DP16KD", [(22, group) for group in (0, 1, 2, 3, 8, 9, 10, 11)]),
+    ("buffers.x_group", "DP16KD", [(22, group) for group in (0, 1, 2, 3, 4, 8, 9, 10)]),
     ("buffers.y_bank", "DP16KD", [(70, group) for group in range(0, 8)]),
-    ("processor.memory.instruction_low", "DP16KD", [(22, 5), (22, 6)]),
-    ("processor.memory.instruction_high", "DP16KD", [(22, 4)]),
+    ("processor.memory.instruction_memory", "DP16KD", [(22, 5), (22, 6)]),
     ("processor.memory.data_memory", "DP16KD", [(22, 7)]),
     ("array.result_memory", "DP16KD", [(46, 10), (46, 11)]),
-    ("array.psi_memory", "DP16KD", [(22, 12)]),
-    ("damped_solver.store", "DP16KD", [(46, 12)]),
+    ("array.psi_memory", "DP16KD", [(22, 11)]),
+    ("damped_solver.store", "DP16KD", [(22, 12)]),
 )
 
 

@@ -1,6 +1,4 @@
 // Bring-up after reset: converters, links, DAC confirmation, PA enables and the capture settings
-// Bring-up runs once after each start, so it is compiled for size rather than speed.
-#pragma GCC optimize ("Os")
 #include "firmware.h"
 #include "hal.h"
 #include "hardware.h"

@@ -1,16 +1,15 @@
 #!/usr/bin/env python3
 """Firmware ELF to the $readmemh images of the control processor (32-bit words, one a line).
 
-The instruction memory is written as two images, its first 16 KB and the rest, one for each of its arrays.
-Unused instruction words hold illegal instructions (the two low bits clear), varied from word to word. An array
-left at a constant value would be removed by synthesis, and a later image that needs it would then build a
-different netlist.
+The build fails unless 2 KB of the instruction memory stay free. The free words hold illegal instructions (the
+two low bits clear) that differ from word to word, because synthesis drops a memory bit whose content is
+constant, and a later image that uses those words would then build another netlist.
 """
 import struct
 import sys
 
-IMEM = (0x00000000, 24576)
-IMEM_LOW = 16384
+IMEM = (0x00000000, 16384)
+IMEM_RESERVE = 2048
 DMEM = (0x00010000, 4096)
 PT_LOAD = 1
 
@@ -48,8 +47,8 @@ def write(path, memory):
 
 
 def main():
-    if len(sys.argv) != 5:
-        raise SystemExit("usage: image.py firmware.elf imem.hex imem_high.hex dmem.hex")
+    if len(sys.argv) != 4:
+        raise SystemExit("usage: image.py firmware.elf imem.hex dmem.hex")
     elf = open(sys.argv[1], "rb").read()
     imem = bytearray(IMEM[1])
     dmem = bytearray(DMEM[1])
@@ -58,11 +57,12 @@ def main():
         imem_used = max(imem_used, place(imem, IMEM[0], paddr, data, "instruction memory"))
         if DMEM[0] <= vaddr < DMEM[0] + DMEM[1]:
             dmem_used = max(dmem_used, place(dmem, DMEM[0], vaddr, data, "data memory"))
+    if imem_used > IMEM[1] - IMEM_RESERVE:
+        raise SystemExit(f"image.py: {imem_used} bytes of instruction memory leave less than {IMEM_RESERVE} free")
     fill(imem, imem_used)
-    write(sys.argv[2], imem[:IMEM_LOW])
-    write(sys.argv[3], imem[IMEM_LOW:])
-    write(sys.argv[4], dmem)
-    print(f"imem {imem_used} of {IMEM[1]} bytes, dmem image {dmem_used} of {DMEM[1]} bytes")
+    write(sys.argv[2], imem)
+    write(sys.argv[3], dmem)
+    print(f"imem {imem_used} of {IMEM[1]} bytes ({IMEM[1] - imem_used} free), dmem image {dmem_used} of {DMEM[1]} bytes")
 
 
 if __name__ == "__main__":

@@ -1,10 +1,10 @@
-/* Code and .rodata in the 24 KB instruction memory, .data, .bss and the stack in the 4 KB data memory */
+/* Code and .rodata in the 16 KB instruction memory, .data, .bss and the stack in the 4 KB data memory */
 OUTPUT_ARCH(riscv)
 ENTRY(_start)
 
 MEMORY
 {
-  imem (rx) : ORIGIN = 0x00000000, LENGTH = 24K
+  imem (rx) : ORIGIN = 0x00000000, LENGTH = 16K
   dmem (rw) : ORIGIN = 0x00010000, LENGTH = 4K
 }
 

@@ -35,7 +35,7 @@ static struct meter meter;
 static int metering;
 
 // runs once after each start, so compiled for size
-__attribute__((optimize("Os"))) void firmware_init(void)
+void firmware_init(void)
 {
   uint32_t config = reg_read(REG_FW_CONFIG);
   fw.pair_check = (config & FW_CONFIG_PAIR_CHECK) != 0;

@@ -34,7 +34,7 @@ module cpu_tb;
 `ifdef NETLIST
   cpu_system dut (.*);
 `else
-  cpu_system #(.IMEM_FILE("imem.hex"), .IMEM_HIGH_FILE("imem_high.hex"), .DMEM_FILE("dmem.hex")) dut (.*);
+  cpu_system #(.IMEM_FILE("imem.hex"), .DMEM_FILE("dmem.hex")) dut (.*);
 `endif
 
   // settings

@@ -4,7 +4,7 @@ import argparse
 import struct
 import sys
 
-MEMORIES = {"imem": (0x0000_0000, 4096), "imem_high": (0x0000_4000, 2048), "dmem": (0x0001_0000, 1024)}
+MEMORIES = {"imem": (0x0000_0000, 4096), "dmem": (0x0001_0000, 1024)}
 SHT_NOBITS = 8
 SHF_ALLOC = 0x2
 

@@ -33,7 +33,7 @@ netlist() {
     fi || exit 1
     python3 "$here/image.py" test.elf . || exit 1
     yosys -q -l synth.log -p "
-      read_slang -D SYNTHESIS $core/*.sv --top cpu_system -G IMEM_FILE=\"imem.hex\" -G IMEM_HIGH_FILE=\"imem_high.hex\" -G DMEM_FILE=\"dmem.hex\"
+      read_slang -D SYNTHESIS $core/*.sv --top cpu_system -G IMEM_FILE=\"imem.hex\" -G DMEM_FILE=\"dmem.hex\"
       synth_ecp5 -top cpu_system -nowidelut
       $damage
       write_verilog -noattr netlist.v" || exit 1

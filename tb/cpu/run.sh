@@ -130,7 +130,7 @@ plant branch-signed rv32_core.sv "^ !funct3[1], rs2_value[30:0]}" "^ 1'b0, rs2_v
 plant shift-field rv32_core.sv "opcode[5] ? shift_register : rs2" "rs2"
 plant jalr-bit rv32_core.sv "{address_sum[31:1], 1'b0}" "address_sum"
 plant target-align rv32_core.sv "fetch_fault      <= fetch_pc[1] || " "fetch_fault      <= "
-plant fetch-outside rv32_core.sv "fetch_pc[1] || fetch_pc >= IMEM_BYTES;" "fetch_pc[1];"
+plant fetch-outside rv32_core.sv "fetch_pc[1] || fetch_pc[31:FETCH_ADDRESS_BITS] != '0;" "fetch_pc[1];"
 plant link-misaligned rv32_core.sv "(is_jalr && address_sum[1])" "1'b0"
 plant no-stall rv32_core.sv "(data_valid && !data_fault && !data_ready) || " ""
 plant fence-illegal rv32_core.sv "|| is_fence || is_trap;" "|| is_trap;"

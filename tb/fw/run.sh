@@ -26,7 +26,7 @@ abort() {
 # meter's banks read the wrong way round, and the meter's margin 1.022 instead of 1.023
 fw/build.sh > "$out/firmware.log" 2>&1 || abort "firmware build, see $out/firmware.log"
 mkdir -p "$out/image"
-cp build/fw/imem.hex build/fw/imem_high.hex build/fw/dmem.hex build/fw/firmware.elf "$out/image/"
+cp build/fw/imem.hex build/fw/dmem.hex build/fw/firmware.elf "$out/image/"
 
 # plant NAME FILE SED_EXPRESSION: a copy of fw/ with one line changed, built in its own folder
 plant() {
@@ -88,7 +88,7 @@ simulate() {
   slots=$(awk '$1 == "slots" {print $2}' "$trace")
   rm -f "$out/logs/$name.log"
   timeout 600 "$out/obj/sim" +trace="$trace" +log="$out/logs/$name.log" +layout="$layout" \
-    +imem="$image/imem.hex" +imem_high="$image/imem_high.hex" +dmem="$image/dmem.hex" +limit=${5:-$((slots * 3000000 + 5000000))} \
+    +imem="$image/imem.hex" +dmem="$image/dmem.hex" +limit=${5:-$((slots * 3000000 + 5000000))} \
     > "$out/logs/$name.sim" 2>&1
   python3 "$here/compare.py" "$name" "$trace" "$out/logs/$name.log"
 }

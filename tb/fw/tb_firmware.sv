@@ -37,8 +37,7 @@ module tb_firmware;
     if (model_open(trace, log, layout) != 0) $fatal(1, "tb_firmware: cannot open %s", trace);
     // Another firmware image replaces the one loaded at elaboration.
     #1;
-    if ($value$plusargs("imem=%s", image)) $readmemh(image, dut.memory.instruction_low);
-    if ($value$plusargs("imem_high=%s", image)) $readmemh(image, dut.memory.instruction_high);
+    if ($value$plusargs("imem=%s", image)) $readmemh(image, dut.memory.instruction_memory);
     if ($value$plusargs("dmem=%s", image)) $readmemh(image, dut.memory.data_memory);
     repeat (4) @(posedge clk);
     rst = 1'b0;

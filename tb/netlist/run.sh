@@ -39,7 +39,7 @@ fi
 damage=""
 if [ $negative -eq 1 ]; then
   table='c:antennas?0?.gmp.branch?0?.lane.gain_table.0.1'
-  program='c:processor.memory.instruction_low.0.*'
+  program='c:processor.memory.instruction_memory.0.*'
   for slice in $(seq 0 63); do
     damage="$damage setparam -set INITVAL_$(printf %02X $slice) 0 $table $program;"
   done

@@ -1,13 +1,9 @@
-// Instruction and data memories of the control processor, block RAM loaded from the firmware images.
-// The 24 KB instruction memory is two arrays, the first 16 KB (imem.hex) and the last 8 KB (imem_high.hex). As one
-// array of 6,144 words it maps to 2048x9 blocks behind a three-way select on the fetch loop, while two arrays
-// map to 4096x4 and 2048x9 blocks behind one two-way select.
+// Instruction and data memories of the control processor, block RAM loaded from the firmware images
 module cpu_memory #(
-  parameter     IMEM_FILE       = "build/fw/imem.hex",
-  parameter     IMEM_HIGH_FILE  = "build/fw/imem_high.hex",
-  parameter     DMEM_FILE       = "build/fw/dmem.hex",
-  parameter int IMEM_WORDS      = 6144,
-  parameter int DMEM_WORDS      = 1024
+  parameter     IMEM_FILE  = "build/fw/imem.hex",
+  parameter     DMEM_FILE  = "build/fw/dmem.hex",
+  parameter int IMEM_WORDS = 4096,
+  parameter int DMEM_WORDS = 1024
 ) (
   input  logic                          clk,
 
@@ -25,12 +21,8 @@ module cpu_memory #(
   output logic [31:0]                   data_rdata
 );
 
-  localparam int LOW_WORDS  = 4096;
-  localparam int HIGH_WORDS = IMEM_WORDS - LOW_WORDS;
-
-  logic [31:0] instruction_low  [LOW_WORDS];
-  logic [31:0] instruction_high [HIGH_WORDS];
-  logic [31:0] data_memory      [DMEM_WORDS];
+  logic [31:0] instruction_memory [IMEM_WORDS];
+  logic [31:0] data_memory        [DMEM_WORDS];
 
 `ifndef SYNTHESIS
   // Icarus only warns when an image is missing or short and leaves the memory unknown, so the simulation
@@ -51,36 +43,18 @@ module cpu_memory #(
 
   initial begin
 `ifndef SYNTHESIS
-    require_image(IMEM_FILE, LOW_WORDS);
-    require_image(IMEM_HIGH_FILE, HIGH_WORDS);
+    require_image(IMEM_FILE, IMEM_WORDS);
     require_image(DMEM_FILE, DMEM_WORDS);
 `endif
-    $readmemh(IMEM_FILE, instruction_low);
-    $readmemh(IMEM_HIGH_FILE, instruction_high);
+    $readmemh(IMEM_FILE, instruction_memory);
     $readmemh(DMEM_FILE, data_memory);
   end
 
-  // instruction memory halves and their selects
-  localparam int LOW_BITS = $clog2(LOW_WORDS);
-
-  logic [31:0] fetch_low, fetch_high, constant_low, constant_high;
-  logic        fetch_upper, constant_upper;
+  always_ff @(posedge clk)
+    if (fetch_enable) fetch_data <= instruction_memory[fetch_address];
 
   always_ff @(posedge clk)
-    if (fetch_enable) begin
-      fetch_low   <= instruction_low[fetch_address[LOW_BITS-1:0]];
-      fetch_high  <= instruction_high[fetch_address[$clog2(HIGH_WORDS)-1:0]];
-      fetch_upper <= fetch_address[LOW_BITS];
-    end
-
-  always_ff @(posedge clk) begin
-    constant_low   <= instruction_low[constant_address[LOW_BITS-1:0]];
-    constant_high  <= instruction_high[constant_address[$clog2(HIGH_WORDS)-1:0]];
-    constant_upper <= constant_address[LOW_BITS];
-  end
-
-  assign fetch_data    = fetch_upper ? fetch_high : fetch_low;
-  assign constant_data = constant_upper ? constant_high : constant_low;
+    constant_data <= instruction_memory[constant_address];
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++)

@@ -4,9 +4,8 @@
 // data memory writes, a register-bus access is issued and answers with bus_done, and a refused access halts the
 // core. Only whole words reach the counter and the register bus.
 module cpu_system #(
-  parameter IMEM_FILE      = "build/fw/imem.hex",
-  parameter IMEM_HIGH_FILE = "build/fw/imem_high.hex",
-  parameter DMEM_FILE      = "build/fw/dmem.hex"
+  parameter IMEM_FILE = "build/fw/imem.hex",
+  parameter DMEM_FILE = "build/fw/dmem.hex"
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -23,13 +22,13 @@ module cpu_system #(
 );
 
   logic        fetch_enable;
-  logic [14:2] fetch_address;
+  logic [13:2] fetch_address;
   logic [31:0] fetch_data;
   logic        data_valid, data_write, data_ready, data_fault;
   logic [31:0] data_address, data_wdata, data_rdata;
   logic [3:0]  data_byte_enable;
 
-  rv32_core #(.IMEM_BYTES(24576)) core (
+  rv32_core core (
     .clk, .rst,
     .fetch_enable, .fetch_address, .fetch_instruction(fetch_data),
     .data_valid, .data_write, .data_address, .data_byte_enable, .data_wdata,
@@ -64,7 +63,7 @@ module cpu_system #(
   // memory map
   logic in_imem, in_dmem, in_counter, in_bus, whole_word;
 
-  assign in_imem    = access_address[31:15] == '0 && access_address[14:13] != 2'b11;
+  assign in_imem    = access_address[31:14] == '0;
   assign in_dmem    = access_address[31:12] == 20'h00010;
   assign in_counter = access_address[31:3] == 29'h0000_4000;
   assign in_bus     = access_address[31:24] == 8'h01;
@@ -76,10 +75,10 @@ module cpu_system #(
   // memories
   logic [31:0] constant_data, memory_data;
 
-  cpu_memory #(.IMEM_FILE(IMEM_FILE), .IMEM_HIGH_FILE(IMEM_HIGH_FILE), .DMEM_FILE(DMEM_FILE)) memory (
+  cpu_memory #(.IMEM_FILE(IMEM_FILE), .DMEM_FILE(DMEM_FILE)) memory (
     .clk,
     .fetch_enable, .fetch_address, .fetch_data,
-    .constant_address(data_address[14:2]), .constant_data,
+    .constant_address(data_address[13:2]), .constant_data,
     .data_address(started ? access_address[11:2] : data_address[11:2]),
     .data_byte_write(started && access_write && in_dmem ? access_byte_enable : 4'b0000),
     .data_wdata(access_wdata), .data_rdata(memory_data)

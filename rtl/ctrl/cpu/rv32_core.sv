@@ -4,14 +4,14 @@
 // register, and every load and store, a register-bus access until its answer). A fault halts the core on the
 // faulting instruction with no register, memory or bus write made by it.
 module rv32_core #(
-  parameter int IMEM_BYTES = 24576
+  parameter int FETCH_ADDRESS_BITS = 14
 ) (
   input  logic        clk,
   input  logic        rst,
 
   // instruction fetch, the word arrives one cycle after an enabled address
   output logic        fetch_enable,
-  output logic [$clog2(IMEM_BYTES)-1:2] fetch_address,
+  output logic [FETCH_ADDRESS_BITS-1:2] fetch_address,
   input  logic [31:0] fetch_instruction,
 
   // data port, held from the first cycle of an access until ready or fault, which come from registers
@@ -265,7 +265,7 @@ module rv32_core #(
 
   assign fetch_enable  = retire || !execute_valid;
   assign fetch_pc      = execute_valid ? next_pc : '0;
-  assign fetch_address = fetch_pc[$clog2(IMEM_BYTES)-1:2];
+  assign fetch_address = fetch_pc[FETCH_ADDRESS_BITS-1:2];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -279,7 +279,7 @@ module rv32_core #(
     end else begin
       if (fetch_enable) begin
         execute_valid    <= 1'b1;
-        fetch_fault      <= fetch_pc[1] || fetch_pc >= IMEM_BYTES;
+        fetch_fault      <= fetch_pc[1] || fetch_pc[31:FETCH_ADDRESS_BITS] != '0;
         fetch_misaligned <= fetch_pc[1];
         pc               <= fetch_pc;
         previous_pc      <= pc;

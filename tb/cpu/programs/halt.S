@@ -112,7 +112,7 @@ fault:
 
 // unmapped addresses
 #elif defined(CASE_load_imem_end)
-  ACCESS_AT(0x00006000, lw a0, 0(t0))
+  ACCESS_AT(0x00004000, lw a0, 0(t0))
 #elif defined(CASE_load_gap)
   ACCESS_AT(0x0000FFFC, lw a0, 0(t0))
 #elif defined(CASE_load_dmem_end)
@@ -155,20 +155,20 @@ fault:
 // fetch outside instruction memory, reported at the address fetched, whether a jump, a branch or running off
 // the end leads there
 #elif defined(CASE_fetch_imem_end)
-  li t0, 0x00006000
-  FAULT_AT(CAUSE_ACCESS, 0x00006000, jalr zero, 0(t0))
+  li t0, 0x00004000
+  FAULT_AT(CAUSE_ACCESS, 0x00004000, jalr zero, 0(t0))
 #elif defined(CASE_fetch_dmem)
   li t0, DMEM
   FAULT_AT(CAUSE_ACCESS, DMEM, jalr zero, 0(t0))
 #elif defined(CASE_fetch_branch_far)
-  FAULT_AT(CAUSE_ACCESS, 0x00006000, jal zero, last_word)
+  FAULT_AT(CAUSE_ACCESS, 0x00004000, jal zero, last_word)
   .pushsection .text_end, "ax"
   .skip 12
 last_word:
   beq zero, zero, .+4
   .popsection
 #elif defined(CASE_fetch_fall_through)
-  FAULT_AT(CAUSE_ACCESS, 0x00006000, jal zero, last_words)
+  FAULT_AT(CAUSE_ACCESS, 0x00004000, jal zero, last_words)
   .pushsection .text_end, "ax"
 last_words:
   addi zero, zero, 0

@@ -84,7 +84,7 @@
   check a0, 0x12300013
   lhu a0, 2(s1)
   check a0, 0x1230
-  li s1, 0x6000
+  li s1, 0x4000
   lw a0, -4(s1)
   check a0, 0xFEEDC0DE
   lb a0, -1(s1)
