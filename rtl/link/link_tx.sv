@@ -293,6 +293,22 @@ module link_tx #(
     else if (training)                      training_tail <= '1;
     else if (frame_count == 2'd3 && training_tail != 0) training_tail <= training_tail - 1'b1;
 
+  // training_tail != 0 as a flop of its own, because the OR of the counting bits can pulse low between two counts
+  // and the sample domain would take that for the end of a training
+  logic training_active;
+
+  always_ff @(posedge dac_sclk or posedge tx_rst)
+    if (tx_rst)                                          training_active <= 1'b1;
+    else if (training)                                   training_active <= 1'b1;
+    else if (frame_count == 2'd3 && training_tail != 0) training_active <= training_tail != 3'd1;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge dac_sclk)
+    if (!tx_rst)
+      assert (training_active == (training_tail != 0))
+        else $error("link_tx: training_active %b with training_tail %0d", training_active, training_tail);
+`endif
+
   // Frame words, loaded at frame count 3 and shifted out MSB first, each lane on its pair's reset copy
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     localparam int Offset = 32 * (lane / 6) + (lane % 2 == 0 ? 16 : 0);
@@ -328,7 +344,7 @@ module link_tx #(
   logic underflow_seen;
   logic fail_seen;
 
-  sync2 training_status (.clk(sample_clk), .rst(local_rst), .d(training_tail != 0), .q(training_seen));
+  sync2 training_status (.clk(sample_clk), .rst(local_rst), .d(training_active), .q(training_seen));
 
   sync2 #(.WIDTH(4)) count_status (.clk(sample_clk), .rst(local_rst), .d(slips), .q(align_count));
 

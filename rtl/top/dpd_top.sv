@@ -503,7 +503,15 @@ module dpd_top (
   logic        watchdog_seen;
   logic [31:0] alarm_set;
 
-  assign status_raw = {frame_aligned, obs_train_req, obs_aligned, bb_aligned, dac_training, bank_valid, pa_en,
+  // The observation link's request is a decode of its release state, so STATUS takes a registered copy that
+  // cannot pulse between two states.
+  logic obs_train_flag;
+
+  always_ff @(posedge sample_clk or posedge sample_rst)
+    if (sample_rst) obs_train_flag <= 1'b1;
+    else            obs_train_flag <= obs_train_req;
+
+  assign status_raw = {frame_aligned, obs_train_flag, obs_aligned, bb_aligned, dac_training, bank_valid, pa_en,
                        protection_state, osc_rst, adapt_rst, sample_rst, dac_rst, obs_rst, bb_rst, pll_lock};
 
   sync2 #(.WIDTH(18)) status_crossing (.clk(ctrl_clk), .rst(ctrl_rst), .d(status_raw), .q(status));
