@@ -6,7 +6,7 @@ SEEDS ?= 1 2 3 4
 .PHONY: test lint model-test flow-test unit-tb tb-link tb-actuator tb-adapt tb-aligner tb-meter tb-solver tb-cpu tb-fw \
         fw-check firmware tb-short pins synth pack mutants release tb-long tb-solver-long tb-cpu-netlist coverage pnr \
         crossings ooc ooc-solver ooc-meter model-schedule netlist-smoke four-state tb-long-loops tb-readback-negative \
-        tb-events tb-events-negative tb-slip tb-regs clean
+        tb-events tb-events-negative tb-slip tb-regs bitstream clean
 
 # CI: every check that fits in about 20 minutes
 test: lint model-test flow-test pins unit-tb fw-check tb-short pack mutants
@@ -81,18 +81,19 @@ pack: build/top/dpd_top.json pins
 mutants:
 	$(PY) flow/mutants.py run
 
-# Release: full-length and full-size runs, outside CI
-release: tb-long tb-long-loops tb-readback-negative tb-events tb-events-negative tb-slip tb-solver-long tb-cpu-netlist \
-         coverage pnr crossings ooc ooc-solver ooc-meter model-schedule netlist-smoke four-state
+# Release: full-length and full-size runs, outside CI. Each simulation list has its own build folder, so that
+# `make -j` can run them side by side; the ten-step loops come first because they take longest.
+release: tb-long-loops pnr tb-events tb-long tb-readback-negative tb-events-negative tb-slip tb-solver-long \
+         tb-cpu-netlist coverage crossings ooc ooc-solver ooc-meter model-schedule netlist-smoke four-state
 
 tb-long: firmware
-	mkdir -p build/tb
-	grep -v '^adapt_models' tests/cases/tb_long.list > build/tb/tb_long_without_loops.list
-	TB_LIST=build/tb/tb_long_without_loops.list tb/top/run.sh long 1
+	mkdir -p build/tb-long
+	grep -v '^adapt_models' tests/cases/tb_long.list > build/tb-long/tb_long_without_loops.list
+	TB_BUILD=build/tb-long TB_LIST=build/tb-long/tb_long_without_loops.list tb/top/run.sh long 1
 
 # ten steps per antenna in the closed loop, two runs of about 3.2 hours each, side by side
 tb-long-loops: firmware
-	tb/top/run.sh long 1 'adapt_models'
+	TB_BUILD=build/tb-loops TB_JOBS=2 tb/top/run.sh long 1 'adapt_models'
 
 # the whole-bank readback of adapt_readback must fail with a planted table mismatch
 tb-readback-negative: firmware
@@ -113,15 +114,21 @@ tb-slip: firmware
 	TB_BUILD=build/tb-slip TB_LIST=tests/cases/tb_slip.list tb/top/run.sh short 1
 
 coverage: firmware
-	tb/top/run.sh coverage 1
+	TB_BUILD=build/tb-coverage tb/top/run.sh coverage 1
 
 pnr: build/top/dpd_top.json
 	for seed in $(SEEDS); do flow/pnr.sh $$seed & done; wait
 	for seed in $(SEEDS); do ecppack --compress build/top/seed$$seed/dpd_top.config build/top/seed$$seed/dpd_top.bit || exit 1; done
 	$(PY) flow/timing_summary.py $(foreach s,$(SEEDS),build/top/seed$(s))
 
-crossings:
+crossings: pnr
 	$(PY) flow/crossing_check.py $(foreach s,$(SEEDS),build/top/seed$(s)/report.json)
+
+# the bitstream of the committed seed, on its own: firmware, synthesis, place and route on grade 8, packing
+bitstream: build/top/dpd_top.json pins
+	flow/pnr.sh 1
+	ecppack --compress build/top/seed1/dpd_top.config build/top/dpd_top.bit
+	sha256sum build/top/dpd_top.bit
 
 four-state: firmware
 	tb/fourstate/run.sh
