@@ -1046,8 +1046,8 @@ instruction and data memories, so they are part of the bitstream. The instructio
 other than its initial value, no register maps it, and a store to it halts the processor, so there is no field
 loader over the host port. A new firmware image therefore means a new synthesis, place and route and
 bitstream. ecpbram from Project Trellis is installed here and can replace block RAM contents in a packed
-design, but the flow does not use it and it was not tried. The instruction memory has 8 of its 16,384 bytes
-left.
+design, but the flow does not use it and it was not tried. The firmware is compiled for size, and 2,556 of the
+instruction memory's 16,384 bytes are free. fw/image.py stops the build when fewer than 2,048 would be.
 
 Build
 -----

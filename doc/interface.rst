@@ -166,8 +166,14 @@ Identification and control
      - ID
      - ctrl
      - RO
-     - 0x4450_4402
+     - 0x4450_4403
      - [31:8] ASCII "DPD", [7:0] register map version
+   * - 0x000004
+     - RELEASE
+     - ctrl
+     - RO
+     - 0x0000_0100
+     - [15:8] major and [7:0] minor number of the release (1.0)
    * - 0x000008
      - CONTROL
      - ctrl
@@ -756,7 +762,7 @@ restored feedback link the words of the antenna that is not in the slot are rewr
    * - k
      - Content
    * - 0
-     - firmware version, 0x0002_0000
+     - firmware version, 0x0100_0000: [31:24] major, [23:16] minor, [15:0] build
    * - 1
      - slots run
    * - 2

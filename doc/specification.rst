@@ -1516,7 +1516,9 @@ stays set until the processor is reset, and CPU_PC holds the PC below.
      - the load or store
 
 FENCE is executed as a no-op whatever its fields. The images are $readmemh files of 32-bit words, one per line,
-with 4,096 (instruction) and 1,024 (data) words. In simulation the processor stops with $fatal when an image is
+with 4,096 (instruction) and 1,024 (data) words. fw/image.py fills the instruction words after the image with
+illegal instructions (bits 1:0 clear) that differ from word to word, because synthesis drops a memory bit whose
+content is constant, and a later image that uses those words would then build another netlist. In simulation the processor stops with $fatal when an image is
 missing or has another number of words, because Icarus would otherwise run with an unknown memory. yosys stops
 on a missing image by itself.
 
@@ -1528,9 +1530,11 @@ Firmware sequence
 -----------------
 
 The RV32I core runs the firmware in fw/, which is the C form of model/dpd/firmware.py with the aligner
-estimate of the section Feedback aligner. It is built with riscv64-unknown-elf-gcc for rv32i/ilp32 at -O2
-(bring-up, which runs once after each start, at -Os), freestanding and linked with libgcc, into build/fw/imem.hex and build/fw/dmem.hex (``make firmware``). Code and
-constants take 16,276 of the 16,384 bytes of instruction memory, and .data, .bss and the stack sit in the 4 KB
+estimate of the section Feedback aligner. It is built with riscv64-unknown-elf-gcc for rv32i/ilp32 at -Os,
+freestanding and linked with libgcc, into build/fw/imem.hex and build/fw/dmem.hex (``make firmware``). Code and
+constants take 13,828 of the 16,384 bytes of instruction memory, and the build fails when less than 2 KB would
+stay free, which keeps room for later changes. At -O2 the same code took 16,300 bytes. The interleaved
+check's decision, which -Os slows most, is worked out while the array accumulates. .data, .bss and the stack sit in the 4 KB
 data memory. start.S copies .data from instruction memory on every start, so a restart through CPU_CONTROL.run
 begins from the same state as the bitstream. Register addresses and fields are in fw/registers.h only.
 
