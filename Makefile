@@ -114,7 +114,7 @@ tb-slip: firmware
 	TB_BUILD=build/tb-slip TB_LIST=tests/cases/tb_slip.list tb/top/run.sh short 1
 
 coverage: firmware
-	TB_BUILD=build/tb-coverage tb/top/run.sh coverage 1
+	TB_BUILD=build/tb-coverage TB_LIST=tests/cases/tb_coverage.list tb/top/run.sh coverage 1
 
 pnr: build/top/dpd_top.json
 	for seed in $(SEEDS); do flow/pnr.sh $$seed & done; wait
