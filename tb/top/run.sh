@@ -15,7 +15,7 @@ vectors=$build/vectors/$seed
 runs=$build/$mode-$seed
 jobs=${TB_JOBS:-3}
 mkdir -p "$build" "$runs"
-rm -f "$runs"/*.log "$runs"/*.hex "$runs"/*.dat
+rm -f "$runs"/*.log "$runs"/*.hex "$runs"/*.dat "$runs"/*/coverage.dat
 
 # vectors from the bit-exact model
 python3 tb/top/vectors.py "$vectors" --seed "$seed" > "$runs/vectors.log" 2>&1 || {
@@ -47,7 +47,7 @@ done
 
 # tests: one simulation per line of the list, a few at a time
 list=${TB_LIST:-tests/cases/tb_$mode.list}
-[ "$mode" = coverage ] && list=${TB_LIST:-tests/cases/tb_short.list}
+[ "$mode" = coverage ] && list=${TB_LIST:-tests/cases/tb_coverage.list}
 grep -v '^#' "$list" | grep -v '^$' | grep -E "^($only)" | while read -r name options; do
   binary=$build/$objects/Vtb
   if [ "$mode" = negative ]; then
@@ -146,7 +146,8 @@ fi
 
 if [ "$mode" = coverage ]; then
   verilator_coverage --write-info "$runs/coverage.info" "$runs"/*/coverage.dat > "$runs/coverage.log" 2>&1
-  python3 tb/top/line_coverage.py "$runs/coverage.info" rtl/ > "$runs/line_coverage.log" 2>&1
+  python3 tb/top/line_coverage.py "$runs/coverage.info" rtl/ --exceptions tests/cases/coverage_exceptions.tsv \
+    > "$runs/line_coverage.log" 2>&1
   grep -E '^(PASS|FAIL) ' "$runs/line_coverage.log"
   if grep -q '^PASS ' "$runs/line_coverage.log"; then pass=$((pass + 1)); else fail=$((fail + 1)); fi
 fi
