@@ -2036,10 +2036,12 @@ forwarded clocks are held.
      - 47 passed, 0 failed on each, the planted X reported (since a8753b4 also on obs_sel's pad register). The
        meter's own outputs are not in the checked set.
      - runs/signoff-fourstate.md
-   * - Line coverage of the short list with the closed-loop update (tb/top/run.sh coverage)
-     - a8753b4
-     - 3,388 of 3,597 RTL lines, 94.2 % (bar 90 %), 184 checks passed. The meter reaches 72.0 %, because the
-       short list's one slot has no step to check
+   * - Line coverage of the coverage list (make coverage): the short list, four closed-loop slots that step and
+       check on both antennas, feedback loss, rollback under TDD with either check, a reset in the solve stage and
+       the rank flag
+     - 1554bae
+     - 3,481 of 3,597 RTL lines, 96.8 % (bar 90 % in total and in every file), 286 checks passed. The least
+       covered file is covariance.sv at 91.7 %, and no block is waived
      - runs/signoff-coverage.md
    * - Smoke test on the synthesized netlist (tb/netlist/run.sh): start of the actuator test, and the processor
        released on the netlist for 2 ms
@@ -2061,7 +2063,7 @@ forwarded clocks are held.
        over the host port equal the table memories
      - runs/tb-long.md
 
-The four-state and coverage runs were made at a8753b4, whose RTL and firmware are those of 649c9ff.
+The four-state run was made at a8753b4, whose RTL and firmware are those of 649c9ff.
 
 Resource budget
 ---------------

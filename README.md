@@ -74,7 +74,7 @@ caught). After 5c99efa only records and this README changed.
 | Short top-level testbench at the pins | 183 passed, 0 failed, pin-to-pin latency 464.723 ns after every domain reset and retrain | tb/top short in CI at 5c99efa |
 | Meter and capture refusals in the adaptation registers | 33 of 33: every meter refusal, a meter start for the antenna that CONTROL.obs_select does not name, a capture start while the meter runs, the sticky flags, the array abort pulse, and the ordering of obs_select against the next start over 66 clock phases; 8 planted faults caught | tb/regs in CI at 2e28370 |
 | Four-state run, no unknown control output after reset | 47 passed: 28 pins and the outputs of 18 units known for 150 µs, with a solver run and the processor started by the host; the negative run's planted X reported at obs_sel and the solver | runs/signoff-fourstate.md (a8753b4, repeated at 2064205) |
-| Line coverage of the RTL | 94.2 % (3,388 of 3,597 lines), the meter 72.0 % because the short list's one slot has no step to check | runs/signoff-coverage.md (a8753b4) |
+| Line coverage of the RTL | 96.8 % (3,481 of 3,597 lines) over the coverage list, which steps and checks on both antennas; every file at 90 % or more (lowest covariance.sv, 91.7 %), no block waived | runs/signoff-coverage.md (1554bae) |
 | Netlist smoke test | 9 of 9 on the synthesized netlist (latency 464.723 ns, 877 words equal per antenna, the processor starting from the netlist's memory), both planted faults caught (649c9ff); 9 of 9 again at 2064205 with the wrapper of e73af72 | runs/signoff-netlist.md (649c9ff, 2064205) |
 | Long top-level testbench (without the ten-step loops) | 266 passed, 0 failed, with adapt_readback | runs/tb-long.md (e2c49dd, 2064205) |
 | Protection within 1 µs, recovery without the host | 500 ns clock gap: DAC muted after 227 ns, pa_en low after 82 ns; slips: mute after 191 to 312 ns, PA enables low after 63 to 178 ns | runs/tb-short.md, slip sweep |

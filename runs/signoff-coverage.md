@@ -82,3 +82,82 @@ because no slot of the short list is aborted; tb/adapt covers them. The rest of 
 100 %, as in the run above.
 
 Not run for coverage: the long list, the event lines and the ten-iteration loops.
+
+## Closed loops on both antennas (RTL and firmware of 1554bae)
+
+The short list's one slot steps antenna 0 and never checks, so the meter and the rollback were not measured.
+`make coverage` now runs tests/cases/tb_coverage.list: the short list's lines, with the closed-loop line
+replaced by adapt_both (four slots from the host's aligner setting, so each antenna steps, then checks its step
+with the meter and steps again), and five lines of the event list: feedback loss, rollback under TDD with the
+interleaved check and with the pair check, the adaptation reset in the solve stage, and the rank flag.
+
+    TB_JOBS=4 make coverage
+
+286 passed, 0 failed, every line's coverage.dat merged. The build took 6.8 min and the simulations 3,475 s of
+wall time at four jobs, set by the feedback-loss line. Coverage slows the simulation to about 23 to 27 µs of
+simulated time per second, against about 40 without it.
+
+| Line | Checks | Simulated, wall | Lines hit only by this line |
+|---|---|---|---|
+| adapt_event_feedback_loss | 20 passed | 95 ms, 3,472 s | 12 (covariance.sv: the abort, the correlation rows of the aligner estimate after the restored link) |
+| adapt_both | 11 passed, 5 in the replay | 77 ms, 3,058 s | 1 (meter.sv) |
+| adapt_event_rollback_tdd | 25 passed | 57 ms, 1,831 s | 0 |
+| adapt_event_rollback_tdd_pair | 25 passed | 51 ms, 1,631 s | 0 |
+| adapt_event_reset_solve | 14 passed | 35 ms, 1,275 s | 0 |
+| adapt_event_rank | 12 passed | 17 ms, 518 s | 6 (solver.sv, the rank flag) |
+| capture, actuator, resets, reset_edges, link_faults, drift, loopback | 172 passed | 45 µs to 14 ms, 0 to 192 s each | 46 |
+
+    adapt_both.loop: PASS loop_slot_3: banks, accepted flags, lambda, shift, aligner, 160 coefficients and 16 tables equal the model
+      slot 3 antenna 0: meter -9.73 dB, accept, step
+    adapt_both.loop: PASS loop_slot_4: banks, accepted flags, lambda, shift, aligner, 160 coefficients and 16 tables equal the model
+      slot 4 antenna 1: meter -1.94 dB, accept, step
+    PASS line_coverage: 3481 of 3597 lines of rtl/ hit, 96.8 %, target 90 % overall and per file, 0 files below it with 0 blocks waived, 0 errors
+
+The rollback lines and the reset line hit no RTL line that the others miss. They stay in the list because they run
+beside the two long lines and add no wall time, and because the rollback and the pair check are then measured
+on their own paths. Without the feedback-loss line, covariance.sv would stay at 286 of 325 lines (88.0 %).
+
+| file | lines hit | share |
+|---|---|---|
+| rtl/adapt/covariance.sv | 298 / 325 | 91.7 % |
+| rtl/adapt/solver_multiply.sv | 36 / 39 | 92.3 % |
+| rtl/ctrl/bus_crossing.sv | 40 / 43 | 93.0 % |
+| rtl/ctrl/cpu/rv32_core.sv | 83 / 89 | 93.3 % |
+| rtl/link/link_rx_align.sv | 217 / 228 | 95.2 % |
+| rtl/adapt/aligner.sv | 67 / 70 | 95.7 % |
+| rtl/link/link_tx.sv | 114 / 119 | 95.8 % |
+| rtl/ctrl/adapt_regs.sv | 333 / 347 | 96.0 % |
+| rtl/link/link_rx.sv | 104 / 108 | 96.3 % |
+| rtl/adapt/meter.sv | 245 / 254 | 96.5 % |
+| rtl/actuator/actuator.sv | 87 / 90 | 96.7 % |
+| rtl/actuator/table_generator.sv | 91 / 94 | 96.8 % |
+| rtl/ctrl/qspi_slave.sv | 95 / 98 | 96.9 % |
+| rtl/adapt/capture.sv | 135 / 139 | 97.1 % |
+| rtl/link/link_clock_monitor.sv | 37 / 38 | 97.4 % |
+| rtl/ctrl/ctrl_regs.sv | 195 / 199 | 98.0 % |
+| rtl/adapt/solver.sv | 618 / 630 | 98.1 % |
+| rtl/adapt/solver_store.sv | 83 / 84 | 98.8 % |
+
+The other 26 files are fully covered. The meter went from 72.0 % to 96.5 %.
+
+### Per-file target and waived blocks
+
+line_coverage.py now holds every file to the target as well as the total. For a file below it, the script
+prints the lines not hit in blocks (runs with no hit line between them, under one always, assign, function or
+named block) and fails unless each block is waived in tests/cases/coverage_exceptions.tsv. A row there gives the
+file, a code snippet and the reason. The snippet must occur on exactly one line of the file and that line must be
+in a block not hit, so a row follows its block when the file's lines move, and a row whose line is hit or gone
+fails as stale. No file is below 90 % in this run, so the file holds no rows.
+
+In covariance.sv 15 of the 27 lines not hit are `return` lines of small functions (error_component, lag_of,
+psi_order, tap_at, operand) that do run. Verilator 5.046 gives no count to a `return` inside an if or case
+branch of a function: a five-line module with two such functions, clocked 100 times through every branch, got 0
+on each return line and full counts on the other lines. The module was run under /tmp and not kept. The same
+holds for symmetric_saturate in meter.sv.
+
+The check was seen to fail on the run's own lcov file with a stale row (the abort's `busy    <= 1'b0;` in
+covariance.sv, which is hit), a row without its reason, and a target of 95 %, which put four files below it with
+ten blocks unwaived. tests/flow/test_line_coverage.py does the same on small lcov files written in the test.
+
+Not run for coverage: the ten-iteration loops, the other event lines, the slip sweep and the negative lists.
+Only seed 1 was run.
