@@ -6,7 +6,7 @@ SEEDS ?= 1 2 3 4
 .PHONY: test lint model-test flow-test unit-tb tb-link tb-actuator tb-adapt tb-aligner tb-meter tb-solver tb-cpu tb-fw \
         fw-check firmware tb-short pins synth pack mutants release tb-long tb-solver-long tb-cpu-netlist coverage pnr \
         crossings ooc ooc-solver ooc-meter model-schedule netlist-smoke four-state tb-long-loops tb-readback-negative \
-        tb-events tb-events-negative tb-slip tb-regs bitstream clean
+        tb-events tb-events-negative tb-slip tb-regs bitstream ooc-cpu ooc-link clean
 
 # CI: every check that fits in about 20 minutes
 test: lint model-test flow-test pins unit-tb fw-check tb-short pack mutants
@@ -84,7 +84,7 @@ mutants:
 # Release: full-length and full-size runs, outside CI. Each simulation list has its own build folder, so that
 # `make -j` can run them side by side; the ten-step loops come first because they take longest.
 release: tb-long-loops pnr tb-events tb-long tb-readback-negative tb-events-negative tb-slip tb-solver-long \
-         tb-cpu-netlist coverage crossings ooc ooc-solver ooc-meter model-schedule netlist-smoke four-state
+         tb-cpu-netlist coverage crossings ooc ooc-solver ooc-meter ooc-cpu ooc-link model-schedule netlist-smoke four-state
 
 tb-long: firmware
 	mkdir -p build/tb-long
@@ -141,11 +141,22 @@ ooc:
 	tb/actuator/ooc.sh table_generator
 	tb/adapt/ooc.sh
 
+# runs side by side, each one's exit status kept: `wait` alone returns 0 whatever the jobs gave
 ooc-solver:
-	for seed in 1 2 3; do OUT=build/ooc flow/ooc.sh solver 82 $$seed & done; wait
+	pids=; for seed in 1 2 3; do OUT=build/ooc flow/ooc.sh solver 82 $$seed & pids="$$pids $$!"; done; \
+	  status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 
 ooc-meter:
 	tb/meter/ooc.sh 1 2
+
+ooc-cpu: firmware
+	pids=; for seed in 1 2 3; do flow/ooc.sh cpu_system 62 $$seed & pids="$$pids $$!"; done; \
+	  status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+
+# each link on its own pins, seeds 1 to 3
+ooc-link:
+	status=0; for link in rx obs tx; do pids=; for seed in 1 2 3; do tb/link/timing.sh $$link $$seed & \
+	  pids="$$pids $$!"; done; for pid in $$pids; do wait $$pid || status=1; done; done; exit $$status
 
 # longest slot of each kind from the model's schedule under TDD configuration 0, both checks
 model-schedule:
