@@ -473,8 +473,8 @@ between the launching registers and the flop from their INITVAL in the routed ne
 as an input, and requires exactly one input vector to leave the flop input idle. A class named in the table
 must have its row below, and logic of several inputs on a row without a class fails.
 
-On seed 1 of the present tree 53 crossing inputs have logic of several inputs in front of their first flop. 51
-of them are argued below, some reset synchronizers being counted once for each source domain.
+On every routed seed 51 crossing inputs have logic of several inputs in front of their first flop, and all of
+them are argued below, some reset synchronizers being counted once for each source domain.
 
 .. list-table:: Argued classes of logic in front of a synchronizer
    :header-rows: 1
@@ -523,23 +523,13 @@ of them are argued below, some reset synchronizers being counted once for each s
        dac_training low for one ctrl_clk cycle, as it does without a glitch when the hold comes one sample
        cycle later, and the rising edge it sees after that clears DAC_ALIGNED for a link that trains again.
 
-Two classes are not argued, and the check fails on them:
-
-- STATUS.obs_train_request (row STATUS observation link). The observation receiver's train_req is the
-  inverted decode of trained_seen and its release state. The step from WAIT_DATA to RELEASE changes two state
-  bits and can pulse the decode high, so STATUS can show obs_train_request for one ctrl_clk cycle. The firmware
-  follows that bit on a single read and would switch the ADC to its training pattern until its next pass.
-  sample_clk and ctrl_clk come from one PLL, and by its phase settings a ctrl_clk edge lies at least 4 VCO
-  periods (5.43 ns) after the sample edge that launches the pulse, but nextpnr reports neither their relation nor
-  their insertion delays, so we do not rely on it. Registering the decode in the sample domain, as bb_train_req is, removes the pulse.
-- T9 training status (row T5 T9 T10). training_tail != 0 in the DAC link is the OR of a 3-bit down counter, whose
-  steps from 4 to 3 and from 2 to 1 change several bits, so training_seen can drop for one sample cycle in the
-  last frames of a training. The control side can then see a new rising edge of dac_training and clear
-  DAC_ALIGNED, and if DAC_ALIGNED was set with no other fault, the protection logic passes through Holding and
-  counts a mute event. The firmware sets DAC_ALIGNED only after STATUS shows no training and an SPI read of the
-  DAC, which outlasts the 7 frames of the tail, so it cannot meet this, but a host that sets it during a
-  training can. Registering training_tail != 0 in dac_sclk removes the
-  drop.
+Two more classes were found that could not be argued, and both now leave their domain from a flop. STATUS took
+the observation receiver's train_req, the inverted decode of trained_seen and the release state, whose step from
+WAIT_DATA to RELEASE changes two state bits and could pulse it high, and the firmware follows that bit on a
+single read. STATUS now takes a registered copy (obs_train_flag). The DAC link's training status (T9) was the OR
+of its 3-bit tail counter, which could drop for one sample cycle between two counts and let the control side see
+a new training and clear DAC_ALIGNED. It is now the flop training_active, which the RTL asserts equal to
+training_tail != 0 in every dac_sclk cycle.
 
 The figures hold no clock insertion delay or skew between the clocks, which nextpnr does not report, so T4 and
 the reference sampling are checked on their data paths alone. nextpnr does not time the FIFO data in LUT RAM

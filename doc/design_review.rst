@@ -302,3 +302,52 @@ Review of the built design
      - tb/top adapt_event_feedback_loss, feedback_thawed_both 200 µs after the restored event (runs/tb-events.md,
        70eb86d), which fails on the same tree without the rewrite
      - fixed
+   * - F8
+     - bb_train_req was decoded from the receiver's three-bit release state straight to its pad, so a step between
+       two states that changes two bits could send the baseband a short false training request.
+       The same held for STATUS.obs_train_request, and the DAC link's training status left dac_sclk through the
+       OR of its three-bit tail counter, which can pulse low between two counts and clear DAC_ALIGNED.
+     - medium
+     - bb_train_req comes from a flop in its pad's IOLOGIC output register, STATUS takes a registered copy of
+       the observation request, and the DAC link sends a training_active flop equal to tail ≠ 0 (asserted in
+       simulation). The other logic in front of synchronizers is argued class by class in the clock and reset
+       plan, and the crossing check fails on logic of several inputs that no argued class covers.
+     - flow/crossing_check.py on the routed seeds (bb_train_req as an ioreg row, 51 of 51 inputs argued),
+       tests/flow/test_crossing_check.py (unargued logic, a class without its argument and an OR that is not
+       idle on one input vector each fail)
+     - fixed
+   * - F9
+     - The instruction memory held 16,376 of its 16,384 bytes, so no fix could be made in the field without
+       taking code out first.
+     - medium
+     - The firmware is compiled at -Os throughout (13,828 bytes, 2,556 free), and fw/image.py fails the build
+       when less than 2 KB would stay free. A 24 KB memory in two arrays was tried first and is not used: with
+       its upper 8 KB in row 22 the sample and baseband link clocks were lost on three of four seeds, and with
+       the upper part moved router2 diverged on all four.
+     - make firmware; place and route on four seeds with the -Os image
+     - fixed
+   * - F10
+     - A JAL or JALR to a target with bit 1 set wrote its link register before the core halted, where the ISA
+       raises the exception on the jump itself with no register written.
+     - low
+     - The register write is suppressed when the JAL target or the JALR sum has bit 1 set.
+     - tb/cpu link-* (nine cases from the ISA, five of which fail on the earlier core), planted fault
+       link-misaligned
+     - fixed
+   * - F11
+     - The Sx floor of the capture checks could never fail: the capture keeps only samples whose every 256-sample
+       window reaches 2\ :sup:`25`, so the 31 whole windows in the summed samples give Sx ≥ 31 · 2\ :sup:`25`,
+       above the floor of 2\ :sup:`29`.
+     - low
+     - The Sx floor is taken out of the firmware, the model and the specification. Failure code 1 is no longer
+       used.
+     - tb/fw (firmware decisions equal the model's), model tests
+     - fixed
+   * - F12
+     - Line coverage was measured on the short list, whose one slot never steps, so the meter, the check and the
+       rollback were not run (meter 72.0 %).
+     - low
+     - make coverage runs a list that steps and checks on both antennas, and every RTL file must reach 90 % or
+       have each block it misses listed with its reason (tests/cases/coverage_exceptions.tsv).
+     - make coverage, tests/flow/test_line_coverage.py
+     - fixed

@@ -137,8 +137,12 @@ bound, and the check fails only on the two classes that are not argued:
 | STATUS.obs_train_request | 1 | not argued, a pulse at the WAIT_DATA to RELEASE step can reach the firmware |
 | T9 training status | 1 | not argued, a drop at the tail steps 4 to 3 and 2 to 1 can clear DAC_ALIGNED |
 
-The two that are not argued need a register in their source domain, which the frozen RTL does not have. Every
-plant fails on seed 1, `argued` with `argued by no class` on row 3.
+Every plant fails on seed 1, `argued` with `argued by no class` on row 3. The two classes that were not argued
+then got a register in their source domain (e448f14): STATUS takes a registered copy of the observation request,
+and the DAC link sends a training_active flop instead of the OR of its tail counter. On the four seeds of that
+tree the check passes:
+
+    2380 crossing endpoints, 51 with logic of several inputs in front of a synchronizer (51 argued) and 16 with logic of one input, crossings within bounds
 
 ## Negative runs
 
