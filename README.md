@@ -108,9 +108,9 @@ caught). After 5c99efa only records and this README changed.
   each slot, because all 16,384 entries take about 50 ms at the host port's rate, more than a 20 ms slot, and a
   bank that was read whole is unchanged until it is written again. CI's one-slot line reads only those edges over
   the host port. The tables are compared in full from the actuators' memories after every slot.
-- The instruction memory has 8 bytes left (16,376 of 16,384), after bring-up and firmware_init were compiled
-  for size and the pair check gained its capture bound. Any further firmware feature needs code taken out or
-  compiled for size first.
+- The firmware is compiled at -Os throughout and leaves 2,556 of the 16,384 bytes of instruction memory free
+  (fw/image.py fails below 2,048). A 24 KB memory was tried first and lost three of four grade-8 seeds, then
+  diverged in the router, because row 22 has no EBR group free near the core (runs/pnr-imem-24k.md).
 - The model test that puts the same tables in both banks of the interleaved meter bounded the statistic at
   0.25 dB. Since the pair check accumulates its deciding capture, the loop that prepares the tables draws fewer
   bursts, the meter sees another traffic segment, and PA model 2 gives 0.28 dB there. The test now holds the
@@ -134,13 +134,10 @@ caught). After 5c99efa only records and this README changed.
 - The solver uses about 9,000 LUT4 and 1,500 CCU2C against its 7,000-LUT estimate, and the design 148 of the
   device's 156 MULT18 (the estimate was 112): 64 actuators, 48 array, 18 solver, 12 aligner, 2 generator, 2
   capture, 2 meter.
-- The processor's misaligned JAL or JALR writes its link register before it halts (the ISA says it must not);
-  only visible after a restart, not at the ports.
-- The Sx floor of the capture checks can never fail with the default window floor, because the 31 windows in the
-  summed samples already carry 31 · 2^25.
-- Logic sits in front of 70 synchronizer inputs on 6ec383b, 51 of them with several inputs (mostly the OR of reset
-  sources into reset_sync); bb_train_req reaches its pad through a multi-input LUT (flow/crossing_check.py flags
-  them; runs/signoff-crossings.md).
+- The 51 crossing inputs with logic of several inputs in front of their synchronizer are argued class by class
+  in doc/clock_reset.rst, and the crossing check verifies that each OR class is an OR from the routed LUTs. The
+  arguments of the other three classes (train-request, hold-ack, dac-training-status) are reasoning over the
+  protection and link state machines and are not checked by a simulation.
 - The converter SPI register sets used by the testbench and the firmware are our own assumption. The QSPI read
   closes at 5.76 MHz with 0.3 ns to spare under assumed board figures and the routed input delay of ffc34f2.
 - Our ECP5 simulation models start at 0, so a four-state run cannot show an unknown that a real primitive's
