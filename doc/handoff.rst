@@ -1092,36 +1092,47 @@ and packs it with ecppack into build/top/dpd_top.bit. Place and route dominates 
 70eb86d took 18 minutes side by side. flow/timing_summary.py, given the run's folder, prints the Fmax of every
 clock and fails on a missed clock or a hold violation.
 
-.. list-table:: Fmax of seed 1 at commit 2064205 (runs/pnr-route.md), to be replaced by the release run's
+.. list-table:: Fmax of the release runs (runs/release-1.0.md), seed 1 is the committed seed
    :header-rows: 1
 
    * - Clock
      - Constraint (MHz)
-     - Fmax (MHz)
+     - Seed 1 (MHz)
+     - Lowest of seeds 2 to 4 (MHz)
    * - sample_clk
      - 92.16
-     - 101.34
+     - 94.30
+     - 103.31
    * - adapt_clk
      - 61.44
-     - 77.63
+     - 65.68
+     - 68.58
    * - ctrl_clk
      - 46.08
-     - 52.17
+     - 53.01
+     - 55.52
    * - dac_sclk
      - 122.88
-     - 166.25
+     - 199.52
+     - 170.85
    * - bb_sclk
      - 122.88
-     - 127.21
+     - 136.61
+     - 125.63
    * - obs_sclk
      - 122.88
-     - 143.35
+     - 135.61
+     - 123.24
    * - osc_clk
      - 45 (the oscillator's fast corner)
-     - met, figure not in the record
+     - 308.45
+     - 306.94
 
-The released bitstream's SHA-256 is SHA-256 to be taken from the release run. Whether a rebuild from the
-committed files gives the same bitstream, byte for byte, is stated in the release record in runs/.
+The released bitstream of seed 1 has the SHA-256
+8ac24592558a78b0ff2d3c5088fb01563bb6380e264b78f0d468941eb4dde08c. ``make bitstream`` in a fresh clone of the
+repository gave the same bytes, and two place and route runs of all four seeds, one in a clone and one in a
+working tree, gave byte-identical configurations (runs/release-1.0.md). Other versions of Yosys, nextpnr and
+Trellis were not tried, and the hash holds only for the versions in the table above.
 
 Version
 -------

@@ -41,7 +41,8 @@ Pins
    * - bb_train_req
      - out
      - LVCMOS33
-     - asks the baseband for training words, high while the baseband receiver is not aligned
+     - asks the baseband for training words, high while the baseband receiver is not aligned, from a flop in
+       the pad's IOLOGIC one sample clock after the receiver's state, and high during a sample-domain reset
    * - qspi_sclk, qspi_cs_n, qspi_io[3:0]
      - in, in, inout
      - LVCMOS33

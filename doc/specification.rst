@@ -2032,20 +2032,21 @@ forwarded clocks are held.
      - Result
      - Record
    * - Four-state run, with X planted on the observation select and the solver flag as its negative run
-     - 07b888f, 6abac4c with the meter in, and a8753b4
+     - 07b888f, 6abac4c with the meter in, a8753b4, and release 1.0 (d1aada1)
      - 47 passed, 0 failed on each, the planted X reported (since a8753b4 also on obs_sel's pad register). The
        meter's own outputs are not in the checked set.
      - runs/signoff-fourstate.md
    * - Line coverage of the coverage list (make coverage): the short list, four closed-loop slots that step and
        check on both antennas, feedback loss, rollback under TDD with either check, a reset in the solve stage and
        the rank flag
-     - 1554bae
+     - 1554bae, and release 1.0 (d1aada1)
      - 3,481 of 3,597 RTL lines, 96.8 % (bar 90 % in total and in every file), 286 checks passed. The least
-       covered file is covariance.sv at 91.7 %, and no block is waived
+       covered file is covariance.sv at 91.7 %, and no block is waived. Release 1.0: 3,494 of 3,610 lines,
+       96.8 %, 286 checks passed, every file at 90 % or more
      - runs/signoff-coverage.md
    * - Smoke test on the synthesized netlist (tb/netlist/run.sh): start of the actuator test, and the processor
        released on the netlist for 2 ms
-     - 649c9ff, 2064205
+     - 649c9ff, 2064205, release 1.0 (d1aada1)
      - 9 passed, 0 failed, 464.723 ns pin to pin (43 samples) as in the RTL, processor running. The negative run
        clears antenna 0's table and the instruction memory, and both are caught (649c9ff).
      - runs/signoff-netlist.md
@@ -2054,16 +2055,18 @@ forwarded clocks are held.
      - 2089bc7, 2064205
      - 152 passed, 0 failed, every slot bit-exact against the model's replay, every check accepted, 24 banks
        per run read whole over the host port equal to the table memories, ACPR at the PA output within 0.40 dB
-       (2089bc7) and 0.51 dB (2064205) of the model through the observation path
+       (2089bc7) and 0.51 dB (2064205) of the model through the observation path. On release 1.0 (570eea7)
+       the run was stopped at slot 10 of 22, and a replay of its dumps shows slots 1 to 10 bit-exact
      - runs/tb-adapt.md
    * - Long list without the two ten-iteration loops (loopback, actuator, resets, link faults, drift, reset
        edges, capture, one update with its written bank read over the host port)
-     - e2c49dd, 2064205
+     - e2c49dd, 2064205, release 1.0 (d1aada1)
      - 266 passed, 0 failed, both captures and their 960 results equal the model, 4,096 table entries read
        over the host port equal the table memories
      - runs/tb-long.md
 
-The four-state run was made at a8753b4, whose RTL and firmware are those of 649c9ff.
+The four-state run was made at a8753b4, whose RTL and firmware are those of 649c9ff. The release 1.0 runs are
+gathered in runs/release-1.0.md.
 
 Resource budget
 ---------------
@@ -2190,7 +2193,7 @@ to 3 unless named):
 
 On grade 7 one seed each gives 115.1 MHz for the array and 129.1 MHz (adapt) and 161.2 MHz (sample) for the
 capture at e971fcb, 158.0 MHz for the aligner, 86.7 MHz for the solver and 54.5 MHz for the processor
-(runs/ooc-*-grade8.md). Those runs were not repeated.
+(runs/ooc-\*-grade8.md). Those runs were not repeated.
 
 The whole top meets every clock on grade 8. Synthesis of 70eb86d maps to 34,563 TRELLIS_FF, 132 DP16KD and
 148 MULT18X18D, and all four seeds route with no hold violation reported. 649c9ff, whose RTL differs only in
@@ -2198,7 +2201,7 @@ the firmware image, gives exactly the same figures on every run, and its seed 1 
 floorplan (flow/floorplan.py) fixes the actuator tables and multipliers, the array's, aligner's and solver's
 multipliers, the capture buffers and the pad flops to sites. Grade 7 misses three clocks.
 
-.. list-table:: Whole top, every unit in, router2, RTL of 70eb86d and 649c9ff (MHz)
+.. list-table:: Whole top, every unit in, router2, release 1.0 (570eea7) on grade 8, grade 7 on the RTL of 70eb86d (MHz)
    :header-rows: 1
 
    * - Clock
@@ -2210,52 +2213,52 @@ multipliers, the capture buffers and the pad flops to sites. Grade 7 misses thre
      - Grade 7
    * - sample_clk
      - 92.16
-     - 101.34
-     - 107.75
-     - 107.85
-     - 103.85
+     - 94.30
+     - 107.87
+     - 104.61
+     - 103.31
      - **91.83**
    * - adapt_clk
      - 61.44
-     - 77.63
-     - 78.59
-     - 75.98
-     - 76.38
+     - 65.68
+     - 81.12
+     - 86.27
+     - 68.58
      - 73.20
    * - ctrl_clk
      - 46.08
-     - 52.17
-     - 56.10
-     - 54.72
-     - 57.12
+     - 53.01
+     - 56.37
+     - 55.92
+     - 55.52
      - 47.27
    * - dac_sclk
      - 122.88
-     - 166.25
-     - 142.09
-     - 184.16
-     - 149.54
+     - 199.52
+     - 200.64
+     - 185.46
+     - 170.85
      - 134.25
    * - bb_sclk
      - 122.88
-     - 127.21
-     - 126.97
-     - 125.79
-     - 128.62
+     - 136.61
+     - 131.72
+     - 130.38
+     - 125.63
      - **112.82**
    * - obs_sclk
      - 122.88
-     - 143.35
-     - 137.97
-     - 134.83
-     - 132.07
+     - 135.61
+     - 124.01
+     - 133.48
+     - 123.24
      - **111.09**
 
 On grade 7 the sample clock misses by 0.34 MHz on the sample configuration word's path into the frame phase
 (8.98 ns of routing), bb_sclk on the word alignment's delay-load loop and obs_sclk on the receive buffer's write
 word loop, with 6.5 to 6.7 ns of routing each. These paths were not worked on for grade 7.
 
-Earlier routed runs are kept in runs/pnr-route.md and the older runs/pnr-*.md records, from 74.0 MHz on the
+Earlier routed runs are kept in runs/pnr-route.md and the older runs/pnr-\*.md records, from 74.0 MHz on the
 sample clock without multiplier registers or floorplan (4a4a609) through the integrated tree that first routed
 on every seed (a176a05). The per-crossing check of the routed runs is in the clock and reset plan, section
 Routed crossings.
