@@ -44,53 +44,74 @@ Full-size runs, outside CI:
 
 ## Status
 
-Figures below name the commit or run record they come from. Runs of the whole top are recorded in
-runs/pnr-*.md. CI (`make test` from a clean clone with an empty HOME) passed at 5c99efa in 18 min 13 s and at
-5b8094d in 15 min 44 s, each with other runs on the machine (183 top-level checks, 235 model tests, tb/cpu 114,
-tb/solver 189, tb/aligner 21, tb/adapt 23, tb/regs 33, tb/meter 28, tb/fw 119, fw-check 19, 8 of 8 planted faults
-caught). After 5c99efa only records and this README changed.
+Release 1.0 is the RTL, firmware and constraints of 570eea7, unchanged in every later commit up to this README's.
+Its release runs (runs/release-1.0.md) were made on 570eea7 and on d1aada1, which has the same RTL, firmware and
+constraints. Figures from earlier commits are named as such. CI (`make test` from a clean clone with an empty HOME) passed at
+c7b9420 in 20 min 35 s with the release runs on the machine (183 top-level checks, 235 model tests, tb/cpu 124,
+tb/fw 119, fw-check 19, 8 of 8 planted faults caught). The ten-iteration loops of the release did not finish
+(Open).
 
 ### Met
 
 | Target | Figure | Source |
 |---|---|---|
-| Bit-exact model within 0.5 dB of double precision after ten iterations, three PA models | worst difference 0.12 dB with the interleaved check (the default) and 0.13 dB with the pair check and its capture bound (2064205), seeds 1 to 3, both antennas | runs/model-acpr-bar-interleaved.md, runs/model-acpr-bar.md |
-| A step that raises error power is rolled back (model, interleaved check, F1) | no accepted step raised the error power by more than 0.12 dB, and the rollbacks discarded steps whose true change was −0.15 to +0.06 dB, over three PA models, three seeds and both antennas; resolution 0.34 dB | runs/model-interleaved-check-bar.md |
-| Interleaved meter in RTL, bit-exact | 28 of 28: every case equal to the model's sums per bank and bin, each run stopping at the 2^18-th counted pair, two four-state runs, six planted faults caught | tb/meter in CI at 2e28370 |
-| Firmware decisions equal the model's on the RTL core, both checks | 119 of 119 (67 cases with the pair check, among them one that steps on the capture taken ahead, 46 interleaved, 6 runs that must fail) | tb/fw at 2064205 |
-| Array abort | an abort at the start, in a pass, in the gap and in the drain after a pass, and at the edge of done: busy falls at once, done never rises, a start is refused for exactly 64 cycles, and the run started in the first allowed cycle is bit-exact; the register pulse alone and with a start; a planted fault in each testbench caught | tb/adapt 23, tb/regs 33 in CI at 2e28370 |
-| One complete update at the pins, firmware on the RTL processor, bit-exact | with the host's aligner setting (FW_CONFIG.aligner_given) the first slot captures, accumulates, solves, generates and swaps; 160 coefficients and all 16 tables equal the model replaying the RTL captures, and the first and last eight entries of every branch and bank also over the host port; the slot took 14.5 ms. In the release list the same update (adapt_readback) also reads the bank it wrote, all 4,096 entries, over the host port, 0 differ, and fails with a planted table mismatch. The host releases the processor 300 µs late, after the DAC link's start-up training, and the firmware asks for training itself | tb/top adapt in CI, runs/tb-adapt.md (c2a7742), runs/tb-long.md (e2c49dd) |
-| Ten closed-loop iterations per antenna at the pins, three PA models, bit-exact | two runs of 22 slots on the band-limited periodic block (PA models 0 and 1 on antennas 0 and 1, then 2 and 0), firmware on the RTL processor, 152 passed, 0 failed: each antenna estimates its aligner and steps ten times, every one of the 36 checks accepts, and after every slot the banks, flags, λ, shift, aligner, 160 coefficients and all 16 tables equal the model replaying that slot's RTL captures (the replay's planted mismatch caught). Over the host port, beside the running loop, each line read the four starting banks and every bank a slot wrote whole (24 banks, 98,304 entries, 0 differ from the table memories), and every branch and bank at its first and last eight entries after every slot. Slots: estimate 6.28 to 6.36 ms, step 14.03 to 14.14 ms. Repeated at 2064205 (the pair check's capture bound in the firmware) with the same result, 152 of 152 in 11,412 s a line | runs/tb-adapt.md (2089bc7, 2064205) |
-| ACPR at the PA output at the pins, ten iterations, against the model | worse-side ACPR from the observation captures at 2064205: PA 0 −37.6 → −69.3 dBc and −37.8 → −69.0 (the observation ADC's noise floor, about −70 dBc; −76.6 and −75.7 dBc with the noise taken out against the model's −76.5 and −76.7 at the PA output), PA 1 −35.7 → −66.9 after nine steps (−69.8 without the noise, model −69.3), PA 2 −34.7 → −54.6 (−54.8 without the noise, model −55.3). Every capture within 0.51 dB of the model's figure through the same observation path (0.40 dB on 2089bc7) | runs/tb-adapt.md (2089bc7, 2064205), runs/model-capture-floor.md |
-| Whole top with every unit meets every clock on grade 8, four seeds route | met on 70eb86d, and repeated with exactly the same figures at 649c9ff and 2064205 (whose RTL differs only in the firmware image): all four seeds route (router2 at iterations 68 to 97) and meet every clock with no hold violation (seed 1, the committed seed: sample_clk 101.34, adapt_clk 77.63, ctrl_clk 52.17, dac_sclk 166.25, bb_sclk 127.21, obs_sclk 143.35 MHz; the lowest of seeds 2 to 4: sample 103.85, adapt 75.98, ctrl 54.72, bb 125.79, obs 132.07 MHz); the bitstream of seed 1 packs. Utilization per unit against the estimates in the record | runs/pnr-route.md (70eb86d, 649c9ff, 2064205) |
-| Crossings bounded in routed delays | the check passes on all four seeds and the grade-7 seed of 70eb86d, 649c9ff and 2064205, including the T4 strobe, reference, MISO, reset and IOLOGIC rows | runs/pnr-route.md (70eb86d, 649c9ff) |
-| Closed-loop events at the pins, every line | 242 of 242 on 2064205: rank flag 12/0, rollback 16/0, rollback under TDD 25/0 with either check, TDD configuration 0 with its shortest downlink 16/0 with the meter and 18/0 with the pair check (antenna 0's next slot accepted and stepped in 15.96 and 17.89 ms), adaptation reset in the capture 14/0, accumulation 15/0, solve 14/0, generator 14/0, check 15/0 and swap 14/0 stages, the latency line 8/0 (43 samples, 464.723 ns, in all 273 windows of 200 µs over three slots and two table swaps), baseband loss 16/0 (DAC muted after 216 ns, PA enable low after 71 ns, back after 154.2 µs without the host, then 920 DAC words equal the output of the active tables), feedback loss 20/0 (frozen on the accepted tables, the array idle while the link is down, both antennas' status written at the restored link, resumed without the host) | runs/tb-events.md (2064205) |
-| Every slot fits 20 ms, both checks (F2) | computed: worst 18.4 ms for a step slot and 14.3 ms for an estimate slot under TDD configuration 0 with its shortest downlink (a DwPTS of 6592 Ts) and 40 unknowns, and with the pair check 19.2 ms for a slot that checks and steps, 18.3 ms for a check without a step (at most four captures of the slot's own); the model's ten-phase TDD sweep reaches 17.89 ms, and 18.85 ms with the pair check. At the pins under that frame: step slots of 17.15 and 14.03 ms, slots that checked and stepped in 15.96 ms (meter) and 17.89 ms (pair check), rollbacks in 15.09 ms (meter) and 8.87 ms (confirmed pair) | runs/model-slot-schedule.md, runs/tb-events.md (2064205) |
-| Slip recovery at the same output timing (F3), for slips within the release window | every slip of 1 and 2 eclk either way recovers without the host at all 22 arrival points (11 across a sample period, skewed and aligned lanes), the latency moved by exactly the input move; 3 eclk raises the arrival alarm and stays down | tb/top slip_* (receiver of 8dab49b), doc/design_review.rst F3 |
-| Solver bit-exact with the model | 189 of 189 in CI, 1,479 of 1,479 in the long set | tb/solver |
-| RV32I processor against the ISA | 114 of 114 | tb/cpu |
-| Aligner and array modes bit-exact | 21 of 21 | tb/aligner |
-| Model tests | 235 passed | make test at 5c99efa |
-| Short top-level testbench at the pins | 183 passed, 0 failed, pin-to-pin latency 464.723 ns after every domain reset and retrain | tb/top short in CI at 5c99efa |
-| Meter and capture refusals in the adaptation registers | 33 of 33: every meter refusal, a meter start for the antenna that CONTROL.obs_select does not name, a capture start while the meter runs, the sticky flags, the array abort pulse, and the ordering of obs_select against the next start over 66 clock phases; 8 planted faults caught | tb/regs in CI at 2e28370 |
-| Four-state run, no unknown control output after reset | 47 passed: 28 pins and the outputs of 18 units known for 150 µs, with a solver run and the processor started by the host; the negative run's planted X reported at obs_sel and the solver | runs/signoff-fourstate.md (a8753b4, repeated at 2064205) |
-| Line coverage of the RTL | 96.8 % (3,481 of 3,597 lines) over the coverage list, which steps and checks on both antennas; every file at 90 % or more (lowest covariance.sv, 91.7 %), no block waived | runs/signoff-coverage.md (1554bae) |
-| Netlist smoke test | 9 of 9 on the synthesized netlist (latency 464.723 ns, 877 words equal per antenna, the processor starting from the netlist's memory), both planted faults caught (649c9ff); 9 of 9 again at 2064205 with the wrapper of e73af72 | runs/signoff-netlist.md (649c9ff, 2064205) |
-| Long top-level testbench (without the ten-step loops) | 266 passed, 0 failed, with adapt_readback | runs/tb-long.md (e2c49dd, 2064205) |
-| Protection within 1 µs, recovery without the host | 500 ns clock gap: DAC muted after 227 ns, pa_en low after 82 ns; slips: mute after 191 to 312 ns, PA enables low after 63 to 178 ns | runs/tb-short.md, slip sweep |
+| Whole top meets every clock on grade 8, four seeds | all four seeds route and meet every clock with no hold violation. Seed 1, the committed seed: sample_clk 94.30, adapt_clk 65.68, ctrl_clk 53.01, dac_sclk 199.52, bb_sclk 136.61, obs_sclk 135.61 MHz; the lowest of seeds 2 to 4: sample 103.31, adapt 68.58, ctrl 55.52, dac 170.85, bb 125.63, obs 123.24 MHz. Seed 1 has 2.3 % in hand on sample_clk. Utilization per unit against the estimates in the record | runs/release-1.0.md |
+| Bitstream | seed 1 packs; SHA-256 8ac24592558a78b0ff2d3c5088fb01563bb6380e264b78f0d468941eb4dde08c, and `make bitstream` in a fresh clone gives the same bytes; a second place and route of all four seeds gave byte-identical configurations | runs/release-1.0.md |
+| Crossings bounded in routed delays, logic in front of synchronizers argued | the check passes on all four seeds: 2,380 crossing inputs within their bounds, and all 51 inputs with logic of several inputs in front of their synchronizer covered by an argued class (doc/clock_reset.rst), the OR classes checked from the routed LUTs | runs/release-1.0.md, runs/signoff-crossings.md |
+| Bit-exact model within 0.5 dB of double precision after ten iterations, three PA models | worst difference 0.12 dB with the interleaved check (the default) and 0.13 dB with the pair check, seeds 1 to 3, both antennas | runs/release-1.0.md |
+| A step that raises error power is rolled back (model, interleaved check, F1) | no accepted step raised the error power by more than 0.12 dB over three PA models, three seeds and both antennas; resolution 0.34 dB | runs/release-1.0.md, runs/model-interleaved-check-bar.md |
+| Closed-loop events at the pins, every line | 242 of 242 over the 16 lines, each with the tally of its 2064205 run: rank flag, rollback, rollback under TDD with either check, TDD configuration 0 with its shortest downlink with either check, adaptation reset in each slot stage, the latency line (43 samples, 464.723 ns, in all 273 windows of 200 µs over three slots and two table swaps), baseband loss (DAC muted after 216 ns, PA enable low after 71 ns, back after 151.7 µs without the host) and feedback loss (frozen on the accepted tables, resumed without the host) | runs/release-1.0.md |
+| Every slot fits 20 ms, both checks (F2) | computed from the -O2 firmware's processor times: worst 18.4 ms for a step slot, 19.2 ms with the pair check for a slot that checks and steps. At the pins with the -Os firmware under TDD configuration 0: step slots of 17.39 and 14.25 ms, slots that checked and stepped in 16.86 ms (meter) and 18.64 ms (pair check), rollbacks in 15.96 ms (meter) and 14.37 ms (pair check). The model's ten-phase sweep gives 17.89 ms | runs/model-slot-schedule.md, runs/release-1.0.md |
+| Long top-level testbench (without the ten-step loops) | 266 passed, 0 failed, with adapt_readback (all 4,096 entries of the written bank read over the host port, 0 differ) | runs/release-1.0.md |
+| Slip recovery at the same output timing (F3), for slips within the release window | every slip of 1 and 2 eclk either way recovers without the host at all 22 arrival points, the latency moved by exactly the input move; 3 eclk raises the arrival alarm. The sweep gives 2,827 passed and the 110 listed six-eclk failures | runs/release-1.0.md, doc/design_review.rst F3 |
+| Line coverage of the RTL | 96.8 % (3,494 of 3,610 lines) over tests/cases/tb_coverage.list, which steps and checks on both antennas; every RTL file at 90 % or more (lowest covariance.sv), 286 checks passed | runs/release-1.0.md, runs/signoff-coverage.md |
+| Four-state run, no unknown control output after reset | 47 passed: 28 pins and the outputs of 18 units known for 150 µs; the negative run's planted X reported | runs/release-1.0.md |
+| Netlist smoke test | 9 of 9 on the synthesized netlist (latency 464.723 ns, 874 words equal per antenna, ID and RELEASE read, the processor starting from the netlist's memory) | runs/release-1.0.md |
+| Out-of-context units a third above their clocks, grade 8 | every unit on every seed: actuator 169.4 to 180.4 MHz sample clock (123), generator 146.4 to 150.0 (82), aligner 185.4 to 190.3 (123), capture 186.7 to 209.3 and 171.1 to 194.3 (123, 82), array 100.9 to 111.8 (82), solver 97.9 to 104.0 (82), meter 158.9 and 165.3 (123), processor 64.5 to 66.6 (62), receivers 164.5 to 173.6 on link_sclk (164), DAC transmitter 252.8 to 267.2 on dac_sclk; the transmitter's T4 strobe path alone misses on seed 2 (Known issues) | runs/release-1.0.md |
+| Solver bit-exact with the model | 189 of 189 in CI, 1,479 of 1,479 in the long set | tb/solver, runs/release-1.0.md |
+| RV32I processor against the ISA | 124 of 124, with a JAL or JALR to a misaligned target halting before it writes its link register (nine cases, five of which fail on the earlier core); processor netlist 10 of 10 | tb/cpu, runs/release-1.0.md |
+| Firmware decisions equal the model's on the RTL core, both checks | 119 of 119 (67 cases with the pair check, 46 interleaved, 6 runs that must fail) | tb/fw |
+| Release identification | ID 0x4450_4403 (map version 3), RELEASE 0x0000_0100 (1.0), firmware version word 0x0100_0000, checked by the host at bring-up in every top-level line | doc/interface.rst, doc/handoff.rst |
+| Instruction memory space for later changes | 2,556 of 16,384 bytes free with the firmware at -Os; the build fails below 2,048 | fw/image.py |
+| One complete update at the pins, firmware on the RTL processor, bit-exact | with the host's aligner setting the first slot captures, accumulates, solves, generates and swaps; the coefficients and all 16 tables equal the model replaying the RTL captures | tb/top adapt in CI |
+| Model tests | 235 passed | make test |
+| Short top-level testbench at the pins | 183 passed, 0 failed, pin-to-pin latency 464.723 ns after every domain reset and retrain | tb/top short in CI |
+| Interleaved meter in RTL, bit-exact | 28 of 28, every case equal to the model's sums per bank and bin | tb/meter in CI |
+| Array abort, meter and capture refusals in the adaptation registers | tb/adapt 23 of 23, tb/regs 33 of 33, each with planted faults caught | CI |
+| Aligner and array modes bit-exact | 21 of 21 | tb/aligner in CI |
+| Protection within 1 µs, recovery without the host | baseband loss at the pins: DAC muted after 216 ns, pa_en low after 71 ns, PA enables back 151.7 µs after the gap without a host access | runs/release-1.0.md |
 | Every port has its pin and I/O standard | 53 port bits on banks 1, 3, 4, 6 and 7 | flow/check_pins.py |
-| Planted faults caught by the checks (one in the constraints) | 8 of 8 active rows caught (M01 to M06, M08, M09); M07 is equivalent and stays listed | make test at 2e28370 |
-| Out-of-context units a third above their clocks, grade 8 | every unit on every seed at 649c9ff: actuator 169.4 to 180.4 MHz sample clock (123, 6ec383b, unchanged since), generator 146.4 to 150.0 (82), aligner 185.4 to 190.3 (123), capture 186.7 to 209.3 and 171.1 to 194.3 (123, 82), array with its modes 100.9 to 111.8 (82), solver 97.9 to 104.0 (82), meter 158.9 and 165.3 (123), processor 64.6 to 66.3 (62), baseband and observation receivers 164.5 to 173.6 on link_sclk (164), DAC transmitter 239.7 to 259.2 on dac_sclk with both strobe paths within 1.356 ns | runs/ooc-*-grade8.md, doc/specification.rst |
+| Planted faults caught by the checks (one in the constraints) | 8 of 8 active rows caught (M01 to M06, M08, M09); M07 is equivalent and stays listed | make test |
+| Board and host hand-off | pins by bank with termination, far-end requirements with every assumed figure and its margin, host bring-up, build and version | doc/handoff.rst |
 
 ### Open
 
 | Target | Best figure and cause | Source |
 |---|---|---|
-| Grade 7, whole top | routed on 70eb86d, the same at 649c9ff and 2064205: sample_clk 91.83 (0.34 MHz short), adapt_clk 73.20 (met), ctrl_clk 47.27 (met), dac_sclk 134.25 (met), bb_sclk 112.82, obs_sclk 111.09 MHz. Limits, traced through the netlist (the report's names come from ABC): the DAC link's hold into the sample alarm crossing across the die, and in both receivers the eye-scan compare run_length + 1 > best_length in front of 14 enables a lane. 6ec383b had sample_clk 86.23 MHz. A study that shortened the link receivers' alignment compare, FIFO full flag and held-word load, the alarm crossing's source side and the meter's stop compare (not in the RTL) met both link clocks on grade 7 in one run but lost adapt_clk there, and with every change in it missed all three again on other paths, mostly routing, and grade 8 seed 4 lost sample_clk | runs/pnr-route.md, runs/pnr-grade7-study.md |
+| Grade 7, whole top | on the release netlist, seed 1: sample_clk 94.10, adapt_clk 68.59, ctrl_clk 46.81 and dac_sclk 149.52 MHz meet, bb_sclk 117.15 and obs_sclk 114.52 MHz miss (runs/release-1.0.md). Earlier, on 70eb86d, 649c9ff and 2064205: sample_clk 91.83 (0.34 MHz short), adapt_clk 73.20 (met), ctrl_clk 47.27 (met), dac_sclk 134.25 (met), bb_sclk 112.82, obs_sclk 111.09 MHz. Limits, traced through the netlist (the report's names come from ABC): the DAC link's hold into the sample alarm crossing across the die, and in both receivers the eye-scan compare run_length + 1 > best_length in front of 14 enables a lane. 6ec383b had sample_clk 86.23 MHz. A study that shortened the link receivers' alignment compare, FIFO full flag and held-word load, the alarm crossing's source side and the meter's stop compare (not in the RTL) met both link clocks on grade 7 in one run but lost adapt_clk there, and with every change in it missed all three again on other paths, mostly routing, and grade 8 seed 4 lost sample_clk | runs/pnr-route.md, runs/pnr-grade7-study.md |
+| Ten closed-loop iterations per antenna at the pins, three PA models, bit-exact, on the release tree | stopped at slot 10 of 22 when the session's time ran out, at a machine load that slowed each slot from 8.6 to 12 minutes; a replay of the dumps shows slots 1 to 10 of both lines bit-exact with every check accepted. The host-port readback, the ACPR at the pins and slots 11 to 22 were not reached. Last complete run: 2064205, 152 of 152, every slot bit-exact, ACPR within 0.51 dB of the model (before the release's RTL changes and with the -O2 firmware) | runs/release-1.0.md, runs/tb-adapt.md |
 | Slip of six eclk (24.4 ns) | taken modulo a frame it falls inside the release window, so the link comes back without the alarm and the DAC output one frame off, at all 22 arrival points; 110 failing checks stay listed in the sweep | doc/design_review.rst F3, tests/cases/tb_slip.list |
 
 ### Known issues
 
+- The firmware at -Os makes the slots longer than at -O2: at the pins under TDD configuration 0 the pair check's
+  slot that checks and steps took 18.64 ms instead of 17.89 ms, the meter's 16.86 ms instead of 15.96 ms, and the
+  step slots 0.24 ms more. The specification's computed worst cases (18.4 ms for a step slot, 19.2 ms with the
+  pair check) and the model's slot schedule use the -O2 firmware's processor times and were not worked out again
+  for -Os, so the margin of the pair check's worst case to 20 ms is not known.
+- Seed 1, the committed seed, has 2.3 % in hand on sample_clk and 6.9 % on adapt_clk (10 % and 26 % on
+  2064205); the other seeds have 12 % and more on sample_clk.
+- Placed alone on its pins, the DAC transmitter's T4 strobe path took 1.384 ns on seed 2 against one VCO period
+  (1.356 ns), with 1.111 and 1.140 ns on seeds 1 and 3. In the whole top the strobe's launch and capture flops
+  are fixed in neighbouring tiles and the crossing row passes on all four seeds; the unit run has no such
+  placement.
+- doc/handoff.rst lists what the design does not set and a board or far end must confirm: the reference clock's
+  accuracy and jitter, the minimum rst_n pulse, the pad state before configuration, the filtering of
+  bb_train_req at the baseband, and the on-chip 100 Ω termination at 2.5 V, which was not checked against the
+  device data sheet.
+- `make crossings` depends on `make pnr` and so places and routes the four seeds again, and every target that
+  depends on the firmware synthesizes again, because the firmware is rebuilt on each call and the rule goes by
+  file dates.
 - With the pair check selected (FW_CONFIG.pair_check), its slot steps only when the check took at most one
   capture of its own, that is when its first capture was taken ahead and the first pair decided. A check that was
   confirmed or retaken, or whose first capture was not taken ahead (one live antenna, or the other antenna's slot
