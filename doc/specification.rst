@@ -2056,7 +2056,7 @@ forwarded clocks are held.
      - 152 passed, 0 failed, every slot bit-exact against the model's replay, every check accepted, 24 banks
        per run read whole over the host port equal to the table memories, ACPR at the PA output within 0.40 dB
        (2089bc7) and 0.51 dB (2064205) of the model through the observation path. On release 1.0 (570eea7)
-       the run was stopped at slot 10 of 22, and a replay of its dumps shows slots 1 to 10 bit-exact
+       the run was stopped after slot 15 of 22, and a replay of its dumps shows slots 1 to 15 bit-exact
      - runs/tb-adapt.md
    * - Long list without the two ten-iteration loops (loopback, actuator, resets, link faults, drift, reset
        edges, capture, one update with its written bank read over the host port)

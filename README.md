@@ -89,7 +89,7 @@ tb/fw 119, fw-check 19, 8 of 8 planted faults caught). The ten-iteration loops o
 | Target | Best figure and cause | Source |
 |---|---|---|
 | Grade 7, whole top | on the release netlist, seed 1: sample_clk 94.10, adapt_clk 68.59, ctrl_clk 46.81 and dac_sclk 149.52 MHz meet, bb_sclk 117.15 and obs_sclk 114.52 MHz miss (runs/release-1.0.md). Earlier, on 70eb86d, 649c9ff and 2064205: sample_clk 91.83 (0.34 MHz short), adapt_clk 73.20 (met), ctrl_clk 47.27 (met), dac_sclk 134.25 (met), bb_sclk 112.82, obs_sclk 111.09 MHz. Limits, traced through the netlist (the report's names come from ABC): the DAC link's hold into the sample alarm crossing across the die, and in both receivers the eye-scan compare run_length + 1 > best_length in front of 14 enables a lane. 6ec383b had sample_clk 86.23 MHz. A study that shortened the link receivers' alignment compare, FIFO full flag and held-word load, the alarm crossing's source side and the meter's stop compare (not in the RTL) met both link clocks on grade 7 in one run but lost adapt_clk there, and with every change in it missed all three again on other paths, mostly routing, and grade 8 seed 4 lost sample_clk | runs/pnr-route.md, runs/pnr-grade7-study.md |
-| Ten closed-loop iterations per antenna at the pins, three PA models, bit-exact, on the release tree | stopped at slot 10 of 22 when the session's time ran out, at a machine load that slowed each slot from 8.6 to 12 minutes; a replay of the dumps shows slots 1 to 10 of both lines bit-exact with every check accepted. The host-port readback, the ACPR at the pins and slots 11 to 22 were not reached. Last complete run: 2064205, 152 of 152, every slot bit-exact, ACPR within 0.51 dB of the model (before the release's RTL changes and with the -O2 firmware) | runs/release-1.0.md, runs/tb-adapt.md |
+| Ten closed-loop iterations per antenna at the pins, three PA models, bit-exact, on the release tree | stopped after slot 15 of 22 when the session's time ran out, at a machine load that slowed each slot from 8.6 to 12 minutes; a replay of the dumps shows slots 1 to 15 of both lines bit-exact with all eleven checks of each line accepted. The host-port readback, the ACPR at the pins and slots 16 to 22 were not reached. Last complete run: 2064205, 152 of 152, every slot bit-exact, ACPR within 0.51 dB of the model (before the release's RTL changes and with the -O2 firmware) | runs/release-1.0.md, runs/tb-adapt.md |
 | Slip of six eclk (24.4 ns) | taken modulo a frame it falls inside the release window, so the link comes back without the alarm and the DAC output one frame off, at all 22 arrival points; 110 failing checks stay listed in the sweep | doc/design_review.rst F3, tests/cases/tb_slip.list |
 
 ### Known issues

@@ -19,7 +19,7 @@ the Sx floor.
 | Crossings | `make crossings` (checker run directly on the four reports) | 2,380 crossing inputs per seed, all within bounds, 51 of 51 inputs with logic of several inputs argued |
 | Bitstream of seed 1 | `make pnr` (ecppack) | SHA-256 8ac24592558a78b0ff2d3c5088fb01563bb6380e264b78f0d468941eb4dde08c; `make bitstream` in a fresh clone of c7b9420 gives the same hash |
 | Long top-level list without the loops | `make tb-long` | 266 passed, 0 failed |
-| Ten-iteration loops | `make tb-long-loops` | not complete: stopped at slot 10 of 22 (see below); slots 1 to 10 of both lines bit-exact in a replay of their dumps |
+| Ten-iteration loops | `make tb-long-loops` | not complete: stopped after slot 15 of 22 (see below); slots 1 to 15 of both lines bit-exact in a replay of their dumps |
 | Closed-loop events | `make tb-events`, four lines in a second build | 242 passed, 0 failed over the 16 lines; two duplicates stopped on purpose in the first build (below) |
 | Negative lists | `make tb-events-negative`, `make tb-readback-negative` | 2 of 2 and 1 of 1 failed as they must |
 | Slip sweep | `make tb-slip` | 2,827 passed, 110 failed (the six-eclk slip, listed) |
@@ -155,12 +155,12 @@ firmware, so the schedule does not show the -Os firmware's longer slots that the
 
 The ten-iteration lines (`make tb-long-loops`, 22 slots each) started on 570eea7 at 22:08 beside every other
 run of this record, at a machine load of 11 to 16, and slowed from about 8.6 to 12 minutes of wall time a slot.
-They had reached slot 10 of 22 when the session's time ran out and were stopped, so their 152 checks were not
-made. A copy of their dumps at slot 10 was replayed through the model by hand (`tb/top/check_loop.py` on each
-folder): on both lines every slot from 1 to 10 is bit-exact (banks, flags, λ, shift, aligner, 160 coefficients
-and 16 tables), each antenna estimated its aligner and stepped four times, all six checks of each line
-accepted, and no capture went unused. The host-port readback, the ACPR at the pins and slots 11 to 22 were not
-reached. The last complete run of these lines is that of 2064205 (runs/tb-adapt.md), whose RTL differs from the
+They had finished slot 15 of 22 when the session's time ran out and were stopped, so their 152 checks were not
+made. A copy of their dumps after slot 15 was replayed through the model by hand (`tb/top/check_loop.py` on each
+folder, 16 passed, 0 failed on each): on both lines every slot from 1 to 15 is bit-exact (banks, flags, λ, shift,
+aligner, 160 coefficients and 16 tables), antenna 0 stepped seven times and antenna 1 six times after their
+aligner estimates, all eleven checks of each line accepted, and none of the 18 captures went unused. The
+host-port readback, the ACPR at the pins and slots 16 to 22 were not reached. The last complete run of these lines is that of 2064205 (runs/tb-adapt.md), whose RTL differs from the
 release in the five places above and whose firmware was compiled at -O2.
 
 Grade 7 is not part of this release. One grade-7 run of seed 1 (`SPEED=7 flow/pnr.sh 1`) was made on the same
