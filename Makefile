@@ -114,7 +114,7 @@ tb-slip: firmware
 	TB_BUILD=build/tb-slip TB_LIST=tests/cases/tb_slip.list tb/top/run.sh short 1
 
 coverage: firmware
-	TB_BUILD=build/tb-coverage TB_LIST=tests/cases/tb_coverage.list tb/top/run.sh coverage 1
+	TB_BUILD=build/tb-coverage tb/top/run.sh coverage 1
 
 pnr: build/top/dpd_top.json
 	for seed in $(SEEDS); do flow/pnr.sh $$seed & done; wait
@@ -141,22 +141,25 @@ ooc:
 	tb/actuator/ooc.sh table_generator
 	tb/adapt/ooc.sh
 
-# runs side by side, each one's exit status kept: `wait` alone returns 0 whatever the jobs gave
+# Runs side by side are waited for one by one, because `wait` alone returns 0 whatever the jobs gave. The
+# recipe sets status=0, collects the jobs in pids and ends with exit $status.
+wait_pids = for pid in $$pids; do wait $$pid || status=1; done
+
 ooc-solver:
-	pids=; for seed in 1 2 3; do OUT=build/ooc flow/ooc.sh solver 82 $$seed & pids="$$pids $$!"; done; \
-	  status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	status=0; pids=; for seed in 1 2 3; do OUT=build/ooc flow/ooc.sh solver 82 $$seed & pids="$$pids $$!"; done; \
+	  $(wait_pids); exit $$status
 
 ooc-meter:
 	tb/meter/ooc.sh 1 2
 
 ooc-cpu: firmware
-	pids=; for seed in 1 2 3; do flow/ooc.sh cpu_system 62 $$seed & pids="$$pids $$!"; done; \
-	  status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	status=0; pids=; for seed in 1 2 3; do flow/ooc.sh cpu_system 62 $$seed & pids="$$pids $$!"; done; \
+	  $(wait_pids); exit $$status
 
 # each link on its own pins, seeds 1 to 3
 ooc-link:
 	status=0; for link in rx obs tx; do pids=; for seed in 1 2 3; do tb/link/timing.sh $$link $$seed & \
-	  pids="$$pids $$!"; done; for pid in $$pids; do wait $$pid || status=1; done; done; exit $$status
+	  pids="$$pids $$!"; done; $(wait_pids); done; exit $$status
 
 # longest slot of each kind from the model's schedule under TDD configuration 0, both checks
 model-schedule:
