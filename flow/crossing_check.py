@@ -480,9 +480,14 @@ def check(report_path, rows, plant=None, netlist_path=None):
     return crossings, problems
 
 
+def gated_inputs(crossings):
+    """Crossings with logic in front of the first flop, on rows that do not allow logic."""
+    return [c for c in crossings if c.logic and c.row and c.row.logic not in ("allowed", "ioreg")]
+
+
 def several_inputs(crossings):
     """Crossings with logic of several inputs in front of the first flop, on rows that do not allow logic."""
-    return [c for c in crossings if c.logic and c.inputs > 1 and c.row and c.row.logic not in ("allowed", "ioreg")]
+    return [c for c in gated_inputs(crossings) if c.inputs > 1]
 
 
 def logic_problems(crossings, rows, netlist):
@@ -559,8 +564,8 @@ def print_run(report, crossings, problems, rows):
               f"{worst.delay:.3f} {worst.how} | {row.bound:.3f} | {verdict} | {worst.endpoint()[:70]} |")
 
     # Logic of one register alone (an inverter) cannot glitch, so it is counted but not flagged
-    gated = [c for c in crossings if c.logic and c.row and c.row.logic not in ("allowed", "ioreg")]
-    several = several_inputs(crossings)
+    gated = gated_inputs(crossings)
+    several = [c for c in gated if c.inputs > 1]
     argued = [c for c in several if c.row.argued]
     for row in rows:
         mine = sorted((c for c in argued if c.row is row), key=lambda c: c.cell)

@@ -119,8 +119,11 @@ def main():
         rows, errors = read_exceptions(path)
 
     # source text of every unit below the target or named by a row
-    below = {unit for unit, lines in units.items()
-             if lines and 100.0 * sum(1 for count in lines.values() if count > 0) / len(lines) < target}
+    def share(unit):
+        lines = units[unit]
+        return sum(1 for count in lines.values() if count > 0) / len(lines) if lines else 1.0
+
+    below = {unit for unit in units if 100.0 * share(unit) < target}
     text = {}
     for unit in sorted(below | {row["unit"] for row in rows if row["unit"] in units}):
         try:
@@ -153,10 +156,6 @@ def main():
         row["blocks"].append(block)
 
     # report, least covered first
-    def share(unit):
-        lines = units[unit]
-        return sum(1 for count in lines.values() if count > 0) / len(lines) if lines else 1.0
-
     waived = 0
     for unit in sorted(units, key=lambda name: (share(name), name)):
         lines = units[unit]
