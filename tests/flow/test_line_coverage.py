@@ -49,6 +49,16 @@ def run(folder, target="90"):
     return result.returncode, result.stdout
 
 
+def fails(folder, hits, exceptions, *messages, **case):
+    """The script must fail on this case and print every message."""
+    write_case(folder, hits, exceptions, **case)
+    code, out = run(folder)
+    assert code == 1, out
+    for message in messages:
+        assert message in out
+    return out
+
+
 GOOD = [("rtl/unit.sv", "value <= 8'hFF", "error branch, no mode 3 is driven"),
         ("rtl/unit.sv", "default: value = 1", "no mode above 0 reaches the case")]
 
@@ -64,42 +74,23 @@ def test_passes_with_every_block_waived(tmp_path):
 
 
 def test_fails_on_a_block_not_waived(tmp_path):
-    write_case(tmp_path, HIT, GOOD[:1])
-    code, out = run(tmp_path)
-    assert code == 1
-    assert "13 in always_comb case (mode)" in out and "(line 13)  NOT WAIVED" in out
-    assert "FAIL line_coverage:" in out
+    fails(tmp_path, HIT, GOOD[:1], "13 in always_comb case (mode)", "(line 13)  NOT WAIVED", "FAIL line_coverage:")
 
 
 def test_fails_on_a_stale_row(tmp_path):
-    write_case(tmp_path, {**HIT, 9: 1, 10: 1}, GOOD)
-    code, out = run(tmp_path)
-    assert code == 1
-    assert "stale, rtl/unit.sv:9 'value <= 8'hFF' is hit" in out
-
-    write_case(tmp_path, HIT, GOOD + [("rtl/unit.sv", "value <= 8'h80", "an older branch")])
-    code, out = run(tmp_path)
-    assert code == 1
-    assert "stale, 'value <= 8'h80' no longer in rtl/unit.sv" in out
+    fails(tmp_path, {**HIT, 9: 1, 10: 1}, GOOD, "stale, rtl/unit.sv:9 'value <= 8'hFF' is hit")
+    fails(tmp_path, HIT, GOOD + [("rtl/unit.sv", "value <= 8'h80", "an older branch")],
+          "stale, 'value <= 8'h80' no longer in rtl/unit.sv")
 
 
 def test_fails_on_a_malformed_or_ambiguous_row(tmp_path):
-    write_case(tmp_path, HIT, GOOD + [("rtl/unit.sv", "value <= 8'hFF")])
-    code, out = run(tmp_path)
-    assert code == 1
-    assert "want unit, code snippet and reason separated by tabs" in out
-
-    write_case(tmp_path, HIT, GOOD + [("rtl/unit.sv", "value <=", "too short a snippet")])
-    code, out = run(tmp_path)
-    assert code == 1
-    assert "one wanted" in out
+    fails(tmp_path, HIT, GOOD + [("rtl/unit.sv", "value <= 8'hFF")],
+          "want unit, code snippet and reason separated by tabs")
+    fails(tmp_path, HIT, GOOD + [("rtl/unit.sv", "value <=", "too short a snippet")], "one wanted")
 
 
 def test_fails_on_a_low_total_or_missing_input(tmp_path):
-    write_case(tmp_path, HIT, GOOD, other_lines=1)
-    code, out = run(tmp_path)
-    assert code == 1
-    assert "FAIL line_coverage: 8 of 11 lines" in out
+    fails(tmp_path, HIT, GOOD, "FAIL line_coverage: 8 of 11 lines", other_lines=1)
 
     write_case(tmp_path, FULL, [], other_lines=1)
     code, out = run(tmp_path)
