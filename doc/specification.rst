@@ -2052,11 +2052,10 @@ forwarded clocks are held.
      - runs/signoff-netlist.md
    * - Ten-iteration closed loops, PA models 0 and 1, then 2 and 0, 22 slots each (tb/top/run.sh long 1
        adapt_models)
-     - 2089bc7, 2064205
+     - 2089bc7, 2064205, release 1.0 (570eea7)
      - 152 passed, 0 failed, every slot bit-exact against the model's replay, every check accepted, 24 banks
        per run read whole over the host port equal to the table memories, ACPR at the PA output within 0.40 dB
-       (2089bc7) and 0.51 dB (2064205) of the model through the observation path. On release 1.0 (570eea7)
-       the run was stopped after slot 15 of 22, and a replay of its dumps shows slots 1 to 15 bit-exact
+       (2089bc7), 0.51 dB (2064205) and 0.48 dB (release 1.0) of the model through the observation path
      - runs/tb-adapt.md
    * - Long list without the two ten-iteration loops (loopback, actuator, resets, link faults, drift, reset
        edges, capture, one update with its written bank read over the host port)

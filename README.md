@@ -48,8 +48,7 @@ Release 1.0 is the RTL, firmware and constraints of 570eea7, unchanged in every 
 Its release runs (runs/release-1.0.md) were made on 570eea7 and on d1aada1, which has the same RTL, firmware and
 constraints. Figures from earlier commits are named as such. CI (`make test` from a clean clone with an empty HOME) passed at
 c7b9420 in 20 min 35 s with the release runs on the machine (183 top-level checks, 235 model tests, tb/cpu 124,
-tb/fw 119, fw-check 19, 8 of 8 planted faults caught). The ten-iteration loops of the release did not finish
-(Open).
+tb/fw 119, fw-check 19, 8 of 8 planted faults caught).
 
 ### Met
 
@@ -62,6 +61,7 @@ tb/fw 119, fw-check 19, 8 of 8 planted faults caught). The ten-iteration loops o
 | A step that raises error power is rolled back (model, interleaved check, F1) | no accepted step raised the error power by more than 0.12 dB over three PA models, three seeds and both antennas; resolution 0.34 dB | runs/release-1.0.md, runs/model-interleaved-check-bar.md |
 | Closed-loop events at the pins, every line | 242 of 242 over the 16 lines, each with the tally of its 2064205 run: rank flag, rollback, rollback under TDD with either check, TDD configuration 0 with its shortest downlink with either check, adaptation reset in each slot stage, the latency line (43 samples, 464.723 ns, in all 273 windows of 200 µs over three slots and two table swaps), baseband loss (DAC muted after 216 ns, PA enable low after 71 ns, back after 151.7 µs without the host) and feedback loss (frozen on the accepted tables, resumed without the host) | runs/release-1.0.md |
 | Every slot fits 20 ms, both checks (F2) | computed from the -O2 firmware's processor times: worst 18.4 ms for a step slot, 19.2 ms with the pair check for a slot that checks and steps. At the pins with the -Os firmware under TDD configuration 0: step slots of 17.39 and 14.25 ms, slots that checked and stepped in 16.86 ms (meter) and 18.64 ms (pair check), rollbacks in 15.96 ms (meter) and 14.37 ms (pair check). The model's ten-phase sweep gives 17.89 ms | runs/model-slot-schedule.md, runs/release-1.0.md |
+| Ten closed-loop iterations per antenna at the pins, three PA models, bit-exact, on the release tree | 152 passed, 0 failed on 570eea7: 22 slots per line (PA models 0 and 1, then 2 and 0), every slot bit-exact against the model's replay of its captures, 36 of 36 checks accepted, 48 banks read whole over the host port with 0 entries differing. Every ACPR capture at the pins is within 0.48 dB of the model through the same observation path; with the observation noise taken out the PA outputs reach −75.47 dBc (PA 0, ten steps), −69.88 (PA 1, nine), −54.96 (PA 2, ten) and −77.03 (PA 0, nine) | runs/release-1.0.md, runs/tb-adapt.md |
 | Long top-level testbench (without the ten-step loops) | 266 passed, 0 failed, with adapt_readback (all 4,096 entries of the written bank read over the host port, 0 differ) | runs/release-1.0.md |
 | Slip recovery at the same output timing (F3), for slips within the release window | every slip of 1 and 2 eclk either way recovers without the host at all 22 arrival points, the latency moved by exactly the input move; 3 eclk raises the arrival alarm. The sweep gives 2,827 passed and the 110 listed six-eclk failures | runs/release-1.0.md, doc/design_review.rst F3 |
 | Line coverage of the RTL | 96.8 % (3,494 of 3,610 lines) over tests/cases/tb_coverage.list, which steps and checks on both antennas; every RTL file at 90 % or more (lowest covariance.sv), 286 checks passed | runs/release-1.0.md, runs/signoff-coverage.md |
@@ -89,7 +89,6 @@ tb/fw 119, fw-check 19, 8 of 8 planted faults caught). The ten-iteration loops o
 | Target | Best figure and cause | Source |
 |---|---|---|
 | Grade 7, whole top | on the release netlist, seed 1: sample_clk 94.10, adapt_clk 68.59, ctrl_clk 46.81 and dac_sclk 149.52 MHz meet, bb_sclk 117.15 and obs_sclk 114.52 MHz miss (runs/release-1.0.md). Earlier, on 70eb86d, 649c9ff and 2064205: sample_clk 91.83 (0.34 MHz short), adapt_clk 73.20 (met), ctrl_clk 47.27 (met), dac_sclk 134.25 (met), bb_sclk 112.82, obs_sclk 111.09 MHz. Limits, traced through the netlist (the report's names come from ABC): the DAC link's hold into the sample alarm crossing across the die, and in both receivers the eye-scan compare run_length + 1 > best_length in front of 14 enables a lane. 6ec383b had sample_clk 86.23 MHz. A study that shortened the link receivers' alignment compare, FIFO full flag and held-word load, the alarm crossing's source side and the meter's stop compare (not in the RTL) met both link clocks on grade 7 in one run but lost adapt_clk there, and with every change in it missed all three again on other paths, mostly routing, and grade 8 seed 4 lost sample_clk | runs/pnr-route.md, runs/pnr-grade7-study.md |
-| Ten closed-loop iterations per antenna at the pins, three PA models, bit-exact, on the release tree | stopped after slot 15 of 22 when the session's time ran out, at a machine load that slowed each slot from 8.6 to 12 minutes; a replay of the dumps shows slots 1 to 15 of both lines bit-exact with all eleven checks of each line accepted. The host-port readback, the ACPR at the pins and slots 16 to 22 were not reached. Last complete run: 2064205, 152 of 152, every slot bit-exact, ACPR within 0.51 dB of the model (before the release's RTL changes and with the -O2 firmware) | runs/release-1.0.md, runs/tb-adapt.md |
 | Slip of six eclk (24.4 ns) | taken modulo a frame it falls inside the release window, so the link comes back without the alarm and the DAC output one frame off, at all 22 arrival points; 110 failing checks stay listed in the sweep | doc/design_review.rst F3, tests/cases/tb_slip.list |
 
 ### Known issues

@@ -19,7 +19,7 @@ the Sx floor.
 | Crossings | `make crossings` (checker run directly on the four reports) | 2,380 crossing inputs per seed, all within bounds, 51 of 51 inputs with logic of several inputs argued |
 | Bitstream of seed 1 | `make pnr` (ecppack) | SHA-256 8ac24592558a78b0ff2d3c5088fb01563bb6380e264b78f0d468941eb4dde08c; `make bitstream` in a fresh clone of c7b9420 gives the same hash |
 | Long top-level list without the loops | `make tb-long` | 266 passed, 0 failed |
-| Ten-iteration loops | `make tb-long-loops` | not complete: stopped after slot 15 of 22 (see below); slots 1 to 15 of both lines bit-exact in a replay of their dumps |
+| Ten-iteration loops | `make tb-long-loops` | 152 passed, 0 failed: every slot of both lines bit-exact, 36 of 36 checks accepted, 48 banks read whole over the host port, ACPR at the pins within 0.48 dB of the model (below) |
 | Closed-loop events | `make tb-events`, four lines in a second build | 242 passed, 0 failed over the 16 lines; two duplicates stopped on purpose in the first build (below) |
 | Negative lists | `make tb-events-negative`, `make tb-readback-negative` | 2 of 2 and 1 of 1 failed as they must |
 | Slip sweep | `make tb-slip` | 2,827 passed, 110 failed (the six-eclk slip, listed) |
@@ -52,7 +52,7 @@ working tree of 570eea7 gave byte-identical configurations.
 Seed 1 has the least room of the four on sample_clk (2.3 %) and adapt_clk (6.9 %), against 10 % and 26 % on
 2064205. Its worst sample_clk path starts at a lag register of antenna 1 branch 5 at (47, 42) and spends 7.54 ns
 of routing to (59, 53), and its worst ctrl_clk path runs from the instruction memory at (58, 22) through the
-register file. The grade-7 run of this netlist is under Not run or not complete.
+register file. The grade-7 run of this netlist is under Grade 7.
 
 Utilization on seed 1 (flow/unit_utilization.py):
 
@@ -151,17 +151,25 @@ check's bar those of runs/model-interleaved-check-bar.md (no miss, worst accepte
 model's slot schedule gives 17.89 ms at worst, as before. The model's processor times are those of the -O2
 firmware, so the schedule does not show the -Os firmware's longer slots that the pins show above.
 
-## Not run or not complete
+## Ten-iteration loops
 
-The ten-iteration lines (`make tb-long-loops`, 22 slots each) started on 570eea7 at 22:08 beside every other
-run of this record, at a machine load of 11 to 16, and slowed from about 8.6 to 12 minutes of wall time a slot.
-They had finished slot 15 of 22 when the session's time ran out and were stopped, so their 152 checks were not
-made. A copy of their dumps after slot 15 was replayed through the model by hand (`tb/top/check_loop.py` on each
-folder, 16 passed, 0 failed on each): on both lines every slot from 1 to 15 is bit-exact (banks, flags, λ, shift,
-aligner, 160 coefficients and 16 tables), antenna 0 stepped seven times and antenna 1 six times after their
-aligner estimates, all eleven checks of each line accepted, and none of the 18 captures went unused. The
-host-port readback, the ACPR at the pins and slots 16 to 22 were not reached. The last complete run of these lines is that of 2064205 (runs/tb-adapt.md), whose RTL differs from the
-release in the five places above and whose firmware was compiled at -O2.
+The first start of `make tb-long-loops` on 570eea7 ran beside every other run of this record, at a machine load
+of 11 to 16, slowed from about 8.6 to 12 minutes a slot and was stopped after slot 15 of 22 when the session's
+time ran out. A replay of its dumps by hand (`tb/top/check_loop.py`) showed slots 1 to 15 of both lines
+bit-exact. The lines were then run again from the start in a worktree of 570eea7, with only later trees' place
+and route and simulations beside them:
+
+    adapt_models_0_1: PASS adapt_slots: 22 of 22 slots reported by the firmware in 437125161.571 ns
+    adapt_models_2_0: PASS loop_full_readback: 24 of 24 banks read whole over the host port, the last done 449849949.983 ns after the processor's release
+    152 passed, 0 failed
+
+After every slot of both lines the RTL equals the model's replay of that slot's captures, every one of the 18
+checks of each line accepted, and every capture at the pins lies within 0.48 dB of the model's figure through the
+same observation path. With the observation noise taken out, the PA outputs reach −75.47 dBc (PA 0), −69.88 dBc
+(PA 1, nine steps), −54.96 dBc (PA 2) and −77.03 dBc (PA 0, nine steps). The table and the slot-by-slot figures
+are in runs/tb-adapt.md.
+
+## Grade 7
 
 Grade 7 is not part of this release. One grade-7 run of seed 1 (`SPEED=7 flow/pnr.sh 1`) was made on the same
 netlist beside the first grade-8 runs: sample_clk 94.10, adapt_clk 68.59, ctrl_clk 46.81 and dac_sclk 149.52 MHz

@@ -379,6 +379,54 @@ against −55.12 dBc; 0.40 dB at worst on 2089bc7). The captures move by a few h
 taken out, antenna 0 of 0_1 reaches −76.63 dBc after its tenth step (model −76.53), PA 1 −69.78 after its ninth
 (−69.25), PA 2 −54.80 after its tenth (−55.34) and antenna 1 of 2_0 −75.73 after its ninth (−76.72).
 
+## Ten iterations per antenna on release 1.0 (570eea7)
+
+The same two lines on the release tree, in a worktree of 570eea7 with nothing else of the release running beside
+them. Its RTL differs from 2064205 in the release's five places, and its firmware is compiled at -Os without the
+Sx floor:
+
+    make tb-long-loops        (TB_JOBS=2 tb/top/run.sh long 1 adapt_models)
+    python3 tb/top/loop_acpr.py build/tb-loops/long-1/adapt_models_0_1          (and 2_0)
+    python3 model/study/capture_floor.py captures .../adapt_models_0_1 .../adapt_models_2_0
+
+152 passed, 0 failed, 13,791 s of wall time at 9 to 11 minutes a slot, with place and route and other
+simulations of later trees on the machine.
+
+    adapt_models_0_1: PASS adapt_slots: 22 of 22 slots reported by the firmware in 437125161.571 ns
+    adapt_models_0_1: PASS loop_full_readback: 24 of 24 banks read whole over the host port, the last done 449825161.571 ns after the processor's release
+    adapt_models_2_0: PASS loop_full_readback: 24 of 24 banks read whole over the host port, the last done 449849949.983 ns after the processor's release
+    adapt_models_2_0.loop: PASS loop_check_negative: the replay fails with a moved coefficient
+
+After every slot of both lines the RTL equals the model replaying that slot's captures (banks, accepted flags,
+λ, shift, aligner, 160 coefficients and 16 tables), each line read 24 banks whole over the host port (98,304
+entries, 0 differ, three blocks a line read again after a refusal), all 25 captures of each line were used by the
+replay, and all 18 checks per line accepted. The meter's verdicts fell from −11.17 and −7.56 dB (0_1) and −7.33
+and −11.09 dB (2_0) at each antenna's first check to within ±0.07 dB at the last.
+
+ACPR at the pins, worse side, against the model's capture figure through the same observation path and its
+figure at the PA output. The model columns are those of the model's own loop above, which the release's RTL and
+firmware changes do not touch. Where an antenna has more than one capture at its estimate, the worst is given.
+
+| After | 0_1 ant. 0 (PA 0): pins / model, capture / model, PA | 0_1 ant. 1 (PA 1) | 2_0 ant. 0 (PA 2) | 2_0 ant. 1 (PA 0) |
+|---|---|---|---|---|
+| estimate | −37.62 / −37.80 / −37.80 | −35.77 / −35.79 / −35.80 | −34.83 / −34.91 / −34.95 | −37.71 / −37.77 / −37.70 |
+| step 1 | −49.47 / −49.44 / −49.51 | −42.96 / −42.97 / −42.91 | −42.06 / −42.11 / −42.17 | −49.03 / −49.12 / −49.14 |
+| step 2 | −59.22 / −59.10 / −59.45 | −48.64 / −48.53 / −48.44 | −47.88 / −47.79 / −47.85 | −58.78 / −58.78 / −59.09 |
+| step 3 | −66.39 / −66.37 / −68.71 | −53.87 / −53.52 / −53.47 | −51.35 / −51.57 / −51.66 | −66.06 / −66.00 / −68.22 |
+| step 4 | −68.97 / −68.84 / −74.76 | −57.93 / −58.16 / −58.28 | −53.58 / −53.94 / −54.09 | −68.94 / −68.83 / −75.16 |
+| step 5 | −69.01 / −69.19 / −76.35 | −62.66 / −62.18 / −62.78 | −54.74 / −54.99 / −55.19 | −69.05 / −69.14 / −76.43 |
+| step 6 | −69.16 / −69.12 / −76.19 | −65.06 / −64.73 / −66.08 | −55.05 / −55.15 / −55.36 | −69.24 / −69.19 / −76.54 |
+| step 7 | −68.81 / −69.18 / −76.28 | −66.06 / −65.96 / −67.96 | −55.19 / −55.04 / −55.25 | −69.24 / −69.19 / −76.65 |
+| step 8 | −69.19 / −69.18 / −76.42 | −66.54 / −66.46 / −68.81 | −54.91 / −55.02 / −55.23 | −69.29 / −69.18 / −76.41 |
+| step 9 | −69.02 / −69.16 / −76.49 | −66.86 / −66.78 / −69.25 | −55.23 / −55.06 / −55.27 | −69.12 / −69.23 / −76.72 |
+| step 10 | −69.09 / −69.22 / −76.53 | not captured (model, PA −69.31) | −54.77 / −55.12 / −55.34 | not captured (model, PA −76.75) |
+
+Every capture is within 0.48 dB of the model's capture figure (PA 1 after its fifth step, −62.66 against
+−62.18 dBc). With the observation noise taken out, antenna 0 of 0_1 reaches −75.47 dBc after its tenth step
+(model −76.53), PA 1 −69.88 after its ninth (−69.25), PA 2 −54.96 after its tenth (−55.34) and antenna 1 of 2_0
+−77.03 after its ninth (−76.72). One capture of antenna 1 of 2_0 (after its eighth step) lies under the noise
+estimate and has no figure with the noise taken out.
+
 ## Verilator threads
 
 To shorten the 22-slot lines we built the top-level testbench of 9157245 once more with `--threads 4` (the same
