@@ -90,6 +90,7 @@ module link_rx #(
   logic [2*LANES-1:0]   nibble_delay;
   logic [15:0]          frame [LANES];
   logic [LANES-1:0]     frame_training;
+  logic [LANES-1:0]     training_early;
   logic [LANES-1:0]     repeat_error;
   logic [LANES-1:0]     stuck;
 
@@ -102,7 +103,7 @@ module link_rx #(
       .pad(lvds_data[lane]), .eclk(eclk), .sclk(sclk), .rst(lane_rst),
       .delay_load_n(delay_load_n), .delay_move(delay_move[lane]),
       .bit_delay(bit_delay[2*lane +: 2]), .nibble_delay(nibble_delay[2*lane +: 2]),
-      .frame(frame[lane]), .frame_training(frame_training[lane]),
+      .frame(frame[lane]), .frame_training(frame_training[lane]), .training_early(training_early[lane]),
       .repeat_error(repeat_error[lane]), .stuck(stuck[lane])
     );
   end
@@ -113,6 +114,7 @@ module link_rx #(
   logic [4:0] phase;
   logic       retrain_link;
   logic       trained;
+  logic       all_training;
   logic       take;
   logic [4:0] write_phase;
   logic       fail_link;
@@ -129,6 +131,7 @@ module link_rx #(
     .sclk(sclk), .rst(align_rst), .retrain(retrain_link),
     .delay_load_n(delay_load_n), .delay_move(delay_move), .bit_delay(bit_delay),
     .nibble_delay(nibble_delay), .align_word(align_word), .frame_training(frame_training),
+    .training_early(training_early), .all_training(all_training),
     .repeat_error(repeat_error),
     .stuck(stuck), .frame_count(frame_count), .phase_valid(phase_valid), .phase(phase),
     .trained(trained), .take(take), .write_phase(write_phase), .eye_tap(eye_tap), .lane_delay(bit_slip),
@@ -138,8 +141,8 @@ module link_rx #(
 
   // Frame to sample words: s0 is written with the frame, s1 and s2 in the next two cycles.
   // The first data frame is the one that ends training, and every frame after it is written.
-  // The write enable of the pointers is three LUT levels from registers (the training flags, take, writing, the
-  // registered pending flag and the FIFO's registered full flag), so it needs no pipeline stage and adds no latency.
+  // The write enable of the pointers is two LUT levels from registers (take, writing, the registered training flag
+  // of all lanes, the pending flag and the FIFO's registered full flag), so it needs no pipeline stage.
   logic [WIDTH-1:0] word [3];
   logic [WIDTH-1:0] held [2];
   logic [1:0]       pending;
@@ -155,7 +158,7 @@ module link_rx #(
       for (int stream = 0; stream < LANES / 6; stream++)
         word[slot][32*stream +: 32] = {frame[6*stream + 2*slot], frame[6*stream + 2*slot + 1]};
 
-  assign frame_write = take && (writing || !(&frame_training));
+  assign frame_write = take && (writing || !all_training);
 
   always_ff @(posedge sclk or posedge write_rst)
     if (write_rst) begin
@@ -175,16 +178,24 @@ module link_rx #(
       end
     end
 
+  // The held words load in every cycle without pending words, so that their enable is one register. take comes
+  // every fourth cycle and pending words last two, so a frame write never meets pending words.
   always_ff @(posedge sclk)
-    if (frame_write) begin
+    if (!pending_any) begin
       held[0] <= word[1];
       held[1] <= word[2];
-    end else if (pending_any) begin
+    end else begin
       held[0] <= held[1];
     end
 
   assign write      = frame_write || pending_any;
   assign write_data = pending_any ? held[0] : word[0];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge sclk)
+    if (!write_rst && frame_write)
+      assert (!pending_any) else $error("link_rx: frame write during pending words");
+`endif
 
   logic read;
   logic read_hold;

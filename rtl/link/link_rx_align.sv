@@ -21,6 +21,7 @@ module link_rx_align #(
   output logic [2*LANES-1:0] bit_delay,
   output logic [2*LANES-1:0] nibble_delay,
   input  logic [LANES-1:0]   frame_training,
+  input  logic [LANES-1:0]   training_early,
   input  logic [LANES-1:0]   repeat_error,
   input  logic [LANES-1:0]   stuck,
 
@@ -34,6 +35,7 @@ module link_rx_align #(
 
   // State
   output logic               trained,
+  output logic               all_training,
   output logic               take,
   output logic [4:0]         write_phase,
   output logic [7*LANES-1:0] eye_tap,
@@ -64,16 +66,28 @@ module link_rx_align #(
   logic [LANES-1:0] lane_error;
   logic [LANES-1:0] found;
   logic [6:0]  run_length [LANES];
+  logic [LANES-1:0] run_longer;
   logic [6:0]  best_length [LANES];
   logic [6:0]  best_end [LANES];
   logic [6:0]  centre [LANES];
   logic [3:0]  position [LANES];
 
-  logic all_training;
+  logic all_found;
   logic eye_too_small;
   logic start_fits;
 
-  assign all_training = &frame_training;
+  // Training flags of every lane, registered from the lanes' early flags
+  // The flags come from the whole bank, so the sequencer and the receive FIFO's write enable see one register in
+  // place of an AND over twelve lanes. found changes only on a slip check and on entering SLIP, never in the cycle
+  // before a check, so all_found equals the AND of the present found and training flags in every check cycle.
+  always_ff @(posedge sclk or posedge rst)
+    if (rst) begin
+      all_training <= 1'b0;
+      all_found    <= 1'b0;
+    end else begin
+      all_training <= &training_early;
+      all_found    <= &(found | training_early);
+    end
 
   // Frame counter
   always_ff @(posedge sclk or posedge rst)
@@ -119,11 +133,31 @@ module link_rx_align #(
 
   assign start_fits = &lane_after && |lane_on;
 
-  always_comb begin
-    eye_too_small = 1'b0;
-    for (int lane = 0; lane < LANES; lane++)
-      if (best_length[lane] < 7'(MIN_EYE)) eye_too_small = 1'b1;
-  end
+  // Narrow eye per lane, registered from the value best_length takes in the same cycle, because CENTRE_LOAD
+  // follows the last SCAN_NEXT directly
+  logic [LANES-1:0] eye_small;
+
+  always_ff @(posedge sclk or posedge rst)
+    if (rst) eye_small <= '1;
+    else
+      for (int lane = 0; lane < LANES; lane++)
+        if (state == SCAN_START)
+          eye_small[lane] <= 7'(MIN_EYE) != 7'd0;
+        else if (state == SCAN_NEXT && !lane_error[lane] && run_longer[lane])
+          eye_small[lane] <= 7'(run_length[lane] + 1'b1) < 7'(MIN_EYE);
+        else
+          eye_small[lane] <= best_length[lane] < 7'(MIN_EYE);
+
+  assign eye_too_small = |eye_small;
+
+  // Eye scan compare, registered
+  // run_length + 1 > best_length in 7 bits, including its wrap at 127. Both lengths change only in SCAN_NEXT,
+  // which comes at least SETTLE + DWELL cycles after the one before.
+  always_ff @(posedge sclk or posedge rst)
+    if (rst) run_longer <= '0;
+    else
+      for (int lane = 0; lane < LANES; lane++)
+        run_longer[lane] <= run_length[lane] >= best_length[lane] && run_length[lane] != 7'd127;
 
   // Fault flags, registered to keep the comparisons out of the sequencer's paths
   logic lane_stuck;
@@ -133,9 +167,17 @@ module link_rx_align #(
   logic deskew_slip;
   logic deskew_done;
   logic deskew_failed;
+  logic verify_due;
+  logic checks_three;
+  logic checks_full;
+  logic tap_end;
 
   always_ff @(posedge sclk or posedge rst)
     if (rst) begin
+      verify_due    <= 1'b0;
+      checks_three  <= 1'b0;
+      checks_full   <= 1'b0;
+      tap_end       <= 1'b0;
       lane_stuck    <= 1'b0;
       phase_moved   <= 1'b0;
       fits          <= 1'b0;
@@ -161,13 +203,31 @@ module link_rx_align #(
       deskew_slip   <= deciding && fits && !start[1] && word_slips != 2'd2;
       deskew_done   <= deciding && fits && !(!start[1] && word_slips != 2'd2);
       deskew_failed <= deciding && !fits && start == 4'd15;
+      // The verify check of the next cycle, one cycle early: VERIFY never restarts the timer, and it ends long
+      // before the timer could wrap
+      verify_due    <= state == VERIFY && 2'(frame_count + 1'b1) == take_phase && timer >= 8'd15 &&
+                       timer != 8'd255;
+      // checks and tap change at least two cycles before the cycles that test them
+      checks_three  <= checks == 5'd3;
+      checks_full   <= checks == 5'd16;
+      tap_end       <= tap == 7'd127;
     end
 
   // Sequencer
+  // The timer's compares are registered from its next value, so the state logic reads them as flags.
+  logic timer_settle;
+  logic timer_dwell;
+  logic timer_word;
+  logic timer_hold;
+
   always_ff @(posedge sclk or posedge rst)
     if (rst) begin
       state           <= SCAN_START;
       timer           <= '0;
+      timer_settle    <= 8'(SETTLE) == 8'd0;
+      timer_dwell     <= 8'(DWELL) == 8'd0;
+      timer_word      <= 1'b0;
+      timer_hold      <= 1'b0;
       tap             <= '0;
       take_phase      <= '0;
       start           <= '0;
@@ -195,13 +255,15 @@ module link_rx_align #(
         position[lane]    <= '0;
       end
     end else begin
+      logic [7:0] timer_next;
+
       delay_move     <= '0;
       align_word     <= 1'b0;
       alarm_fail     <= 1'b0;
       alarm_stuck    <= 1'b0;
       alarm_phase    <= 1'b0;
       alarm_training <= 1'b0;
-      timer          <= timer + 1'b1;
+      timer_next     = timer + 1'b1;
 
       case (state)
         // Eye scan
@@ -211,7 +273,7 @@ module link_rx_align #(
           nibble_delay <= '0;
           trained      <= 1'b0;
           tap          <= '0;
-          timer        <= '0;
+          timer_next   = '0;
           word_slips   <= '0;
           for (int lane = 0; lane < LANES; lane++) begin
             run_length[lane]  <= '0;
@@ -224,15 +286,15 @@ module link_rx_align #(
         SCAN_SETTLE: begin
           delay_load_n <= 1'b1;
           lane_error   <= '0;
-          if (timer == 8'(SETTLE)) begin
-            timer <= '0;
+          if (timer_settle) begin
+            timer_next = '0;
             state <= SCAN_DWELL;
           end
         end
 
         SCAN_DWELL: begin
           lane_error <= lane_error | repeat_error;
-          if (timer == 8'(DWELL)) state <= SCAN_NEXT;
+          if (timer_dwell) state <= SCAN_NEXT;
         end
 
         SCAN_NEXT: begin
@@ -241,14 +303,14 @@ module link_rx_align #(
               run_length[lane] <= '0;
             end else begin
               run_length[lane] <= run_length[lane] + 1'b1;
-              if (run_length[lane] + 1'b1 > best_length[lane]) begin
+              if (run_longer[lane]) begin
                 best_length[lane] <= run_length[lane] + 1'b1;
                 best_end[lane]    <= tap;
               end
             end
           end
-          timer <= '0;
-          if (tap == 7'd127) begin
+          timer_next = '0;
+          if (tap_end) begin
             state <= CENTRE_LOAD;
           end else begin
             tap        <= tap + 1'b1;
@@ -263,7 +325,7 @@ module link_rx_align #(
             centre[lane] <= best_end[lane] - (best_length[lane] >> 1);
           delay_load_n <= 1'b0;
           tap          <= '0;
-          timer        <= '0;
+          timer_next   = '0;
           if (eye_too_small) begin
             alarm_fail <= 1'b1;
             state      <= FAIL;
@@ -278,8 +340,8 @@ module link_rx_align #(
             for (int lane = 0; lane < LANES; lane++)
               delay_move[lane] <= tap < centre[lane];
             tap <= tap + 1'b1;
-            if (tap == 7'd127) begin
-              timer  <= '0;
+            if (tap_end) begin
+              timer_next = '0;
               checks <= '0;
               found  <= '0;
               for (int lane = 0; lane < LANES; lane++) position[lane] <= '0;
@@ -295,16 +357,16 @@ module link_rx_align #(
             nibble_delay[2*lane +: 2] <= position[lane][3:2];
           end
           if (slip_due) begin
-            timer  <= '0;
+            timer_next = '0;
             checks <= checks + 1'b1;
             for (int lane = 0; lane < LANES; lane++)
               if (frame_training[lane]) found[lane]    <= 1'b1;
               else                      position[lane] <= position[lane] + 1'b1;
-            if (&(found | frame_training)) begin
+            if (all_found) begin
               start <= '0;
-              timer <= '0;
+              timer_next = '0;
               state <= DESKEW;
-            end else if (checks == 5'd16) begin
+            end else if (checks_full) begin
               alarm_fail <= 1'b1;
               state      <= FAIL;
             end
@@ -320,7 +382,7 @@ module link_rx_align #(
           if (deskew_slip) begin
             align_word <= 1'b1;
             word_slips <= word_slips + 1'b1;
-            timer      <= '0;
+            timer_next = '0;
             state      <= WORD_SLIP;
           end else if (deskew_done) begin
             for (int lane = 0; lane < LANES; lane++) begin
@@ -331,7 +393,7 @@ module link_rx_align #(
               lane_delay[4*lane +: 4]   <= total;
             end
             take_phase <= 2'd3 - start[3:2];
-            timer      <= '0;
+            timer_next = '0;
             checks     <= '0;
             state      <= VERIFY;
           end else if (deskew_failed) begin
@@ -343,8 +405,8 @@ module link_rx_align #(
         end
 
         WORD_SLIP:
-          if (timer == 8'd15) begin
-            timer  <= '0;
+          if (timer_word) begin
+            timer_next = '0;
             checks <= '0;
             found  <= '0;
             for (int lane = 0; lane < LANES; lane++) position[lane] <= '0;
@@ -352,13 +414,13 @@ module link_rx_align #(
           end
 
         VERIFY: begin
-          if (frame_count == take_phase && timer >= 8'd16) begin
+          if (verify_due) begin
             if (!all_training) begin
               alarm_fail <= 1'b1;
               state      <= FAIL;
             end
             checks <= checks + 1'b1;
-            if (checks == 5'd3 && all_training) begin
+            if (checks_three && all_training) begin
               phase_reference <= phase;
               state           <= TRAINED;
             end
@@ -374,7 +436,7 @@ module link_rx_align #(
         RUN: begin
           if (take && all_training) begin
             alarm_training <= 1'b1;
-            timer          <= '0;
+            timer_next     = '0;
             state          <= FAIL;
           end
         end
@@ -382,7 +444,7 @@ module link_rx_align #(
         // Hold off before the next scan
         FAIL: begin
           trained <= 1'b0;
-          if (timer == 8'd255) state <= SCAN_START;
+          if (timer_hold) state <= SCAN_START;
         end
 
         default: state <= SCAN_START;
@@ -392,11 +454,11 @@ module link_rx_align #(
       if (state == TRAINED || state == RUN) begin
         if (lane_stuck) begin
           alarm_stuck <= 1'b1;
-          timer       <= '0;
+          timer_next  = '0;
           state       <= FAIL;
         end else if (phase_moved) begin
           alarm_phase <= 1'b1;
-          timer       <= '0;
+          timer_next  = '0;
           state       <= FAIL;
         end
       end
@@ -405,9 +467,55 @@ module link_rx_align #(
         trained <= 1'b0;
         state   <= SCAN_START;
       end
+
+      timer        <= timer_next;
+      timer_settle <= timer_next == 8'(SETTLE);
+      timer_dwell  <= timer_next == 8'(DWELL);
+      timer_word   <= timer_next == 8'd15;
+      timer_hold   <= timer_next == 8'd255;
     end
 
   always_comb
     for (int lane = 0; lane < LANES; lane++) eye_tap[7*lane +: 7] = centre[lane];
+
+`ifndef SYNTHESIS
+  // The registered flags against the expressions they replace
+  logic checked;
+
+  always_ff @(posedge sclk or posedge rst)
+    if (rst) begin
+      checked <= 1'b0;
+    end else begin
+      checked <= 1'b1;
+      if (checked)
+        assert (all_training == &frame_training)
+          else $error("link_rx_align: all_training %b for training flags %b", all_training, frame_training);
+      if (state == SLIP && slip_due)
+        assert (all_found == &(found | frame_training))
+          else $error("link_rx_align: all_found %b for found %b and training flags %b", all_found, found,
+                      frame_training);
+      if (state == VERIFY)
+        assert (verify_due == (frame_count == take_phase && timer >= 8'd16))
+          else $error("link_rx_align: verify_due %b at frame count %0d, timer %0d", verify_due, frame_count, timer);
+      if ((state == SLIP && slip_due) || (state == VERIFY && verify_due))
+        assert (checks_three == (checks == 5'd3) && checks_full == (checks == 5'd16))
+          else $error("link_rx_align: check flags %b%b for %0d checks", checks_three, checks_full, checks);
+      if (state == SCAN_NEXT || (state == CENTRE_STEP && timer[0]))
+        assert (tap_end == (tap == 7'd127)) else $error("link_rx_align: tap_end %b at tap %0d", tap_end, tap);
+      assert (timer_settle == (timer == 8'(SETTLE)) && timer_dwell == (timer == 8'(DWELL)) &&
+              timer_word == (timer == 8'd15) && timer_hold == (timer == 8'd255))
+        else $error("link_rx_align: timer flags %b%b%b%b at %0d", timer_settle, timer_dwell, timer_word,
+                    timer_hold, timer);
+      for (int lane = 0; lane < LANES; lane++)
+        assert (eye_small[lane] == (best_length[lane] < 7'(MIN_EYE)))
+          else $error("link_rx_align: lane %0d eye_small %b at best length %0d", lane, eye_small[lane],
+                      best_length[lane]);
+      if (state == SCAN_NEXT)
+        for (int lane = 0; lane < LANES; lane++)
+          assert (run_longer[lane] == (run_length[lane] + 1'b1 > best_length[lane]))
+            else $error("link_rx_align: lane %0d run_longer %b for run %0d, best %0d", lane, run_longer[lane],
+                        run_length[lane], best_length[lane]);
+    end
+`endif
 
 endmodule

@@ -14,6 +14,7 @@ module link_rx_lane #(
 
   output logic [15:0] frame,
   output logic        frame_training,
+  output logic        training_early,
   output logic        repeat_error,
   output logic        stuck
 );
@@ -32,21 +33,17 @@ module link_rx_lane #(
   );
 
   // Bit delay
-  logic [3:0] input_word;
+  // The gearing registers its outputs on sclk, so the window takes them directly. The cycle saved here is spent
+  // after the frame register, where it gives the training flag a register of its own one cycle ahead of the frame.
   logic [2:0] previous;
   logic [6:0] window;
   logic [3:0] aligned;
 
   always_ff @(posedge sclk or posedge rst)
-    if (rst) begin
-      input_word <= '0;
-      previous   <= '0;
-    end else begin
-      input_word <= raw;
-      previous   <= input_word[2:0];
-    end
+    if (rst) previous <= '0;
+    else     previous <= raw[2:0];
 
-  assign window  = {previous, input_word};
+  assign window  = {previous, raw};
   assign aligned = window[3'(bit_delay) +: 4];
 
   // Nibble delay
@@ -71,22 +68,59 @@ module link_rx_lane #(
     endcase
 
   // Frame register and training match
+  // early is the frame one cycle ahead of the frame output, and training_early its training match. The frame,
+  // its training flag and the repeat error leave at the same cycle as with a registered gearing output.
+  logic [15:0] early;
+  logic [3:0]  oldest;
+  logic        repeat_early;
+
   always_ff @(posedge sclk or posedge rst)
     if (rst) begin
-      frame          <= '0;
+      early          <= '0;
+      oldest         <= '0;
+      training_early <= 1'b0;
       frame_training <= 1'b0;
+      repeat_early   <= 1'b0;
       repeat_error   <= 1'b0;
     end else begin
-      frame          <= {frame[11:0], nibble};
-      frame_training <= {frame[11:0], nibble} == TRAINING;
-      repeat_error   <= nibble != frame[15:12];
+      early          <= {early[11:0], nibble};
+      oldest         <= early[15:12];
+      training_early <= {early[11:0], nibble} == TRAINING;
+      frame_training <= training_early;
+      repeat_early   <= nibble != early[15:12];
+      repeat_error   <= repeat_early;
     end
+
+  assign frame = {oldest, early[15:4]};
+
+`ifndef SYNTHESIS
+  // The registered flags against the compares they replace
+  logic [15:0] frame_last;
+  logic        checked;
+
+  always_ff @(posedge sclk or posedge rst)
+    if (rst) begin
+      frame_last <= '0;
+      checked    <= 1'b0;
+    end else begin
+      frame_last <= frame;
+      checked    <= 1'b1;
+      if (checked) begin
+        assert (training_early == (early == TRAINING))
+          else $error("link_rx_lane: training_early %b for early %h", training_early, early);
+        assert (frame_training == (frame == TRAINING))
+          else $error("link_rx_lane: frame_training %b for frame %h", frame_training, frame);
+        assert (repeat_error == (frame[3:0] != frame_last[15:12]))
+          else $error("link_rx_lane: repeat_error %b for frame %h after %h", repeat_error, frame, frame_last);
+      end
+    end
+`endif
 
   // Activity: a transition within every 64 nibbles, which is 16 frames
   logic [6:0] quiet;
   logic [4:0] recent;
 
-  assign recent = {input_word[0], raw};
+  assign recent = {previous[0], raw};
 
   always_ff @(posedge sclk or posedge rst)
     if (rst) begin
