@@ -32,10 +32,15 @@ module async_fifo #(
 
   // Write side
   // The full flag is registered from the next write pointer and the read pointer seen now, so it can stay up
-  // one cycle longer than the pointers require, and the write enable reaches the RAM through one gate.
+  // one cycle longer than the pointers require, and the write enable reaches the RAM through one gate. Both
+  // candidates of the next pointer are compared, so that the write enable only selects between two results.
   logic [DEPTH_LOG2:0] wr_gray_next;
+  logic [DEPTH_LOG2:0] wr_gray_step;
+  logic [DEPTH_LOG2:0] full_compare;
 
-  assign wr_gray_next = wr_en && !wr_full ? to_gray(wr_binary + 1'b1) : wr_gray;
+  assign wr_gray_step = to_gray(wr_binary + 1'b1);
+  assign wr_gray_next = wr_en && !wr_full ? wr_gray_step : wr_gray;
+  assign full_compare = {~rd_gray_seen[DEPTH_LOG2 -: 2], rd_gray_seen[DEPTH_LOG2-2:0]};
 
   // The RAM takes wr_data in every cycle of wr_slot, which must cover wr_en, so that a late wr_en only reaches the
   // pointers. A slot without wr_en writes the word the pointer has not passed yet, which the reader cannot see.
@@ -50,7 +55,7 @@ module async_fifo #(
       wr_overflow <= 1'b0;
     end else begin
       wr_overflow <= wr_en && wr_full;
-      wr_full     <= wr_gray_next == {~rd_gray_seen[DEPTH_LOG2 -: 2], rd_gray_seen[DEPTH_LOG2-2:0]};
+      wr_full     <= wr_en && !wr_full ? wr_gray_step == full_compare : wr_gray == full_compare;
       wr_gray     <= wr_gray_next;
       if (wr_en && !wr_full) wr_binary <= wr_binary + 1'b1;
     end

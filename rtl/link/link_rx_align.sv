@@ -61,6 +61,8 @@ module link_rx_align #(
   logic [3:0]  start;
   logic [4:0]  checks;
   logic [4:0]  phase_reference;
+  logic [4:0]  reference_above;
+  logic [4:0]  reference_below;
   logic [1:0]  word_slips;
 
   logic [LANES-1:0] lane_error;
@@ -186,14 +188,13 @@ module link_rx_align #(
       deskew_done   <= 1'b0;
       deskew_failed <= 1'b0;
     end else begin
-      logic [4:0] drift;
-      logic       deciding;
-      drift       = phase >= phase_reference ? phase - phase_reference : phase + 5'd24 - phase_reference;
+      logic deciding;
       lane_stuck  <= |stuck;
-      // Only from the first cycle after VERIFY, because VERIFY writes the reference on the edge that enters
-      // TRAINED and the drift of that edge is still against the old one.
-      phase_moved <= PHASE_CHECK && phase_valid && (state == TRAINED || state == RUN) && drift > 5'd1 &&
-                     drift < 5'd23;
+      // A drift of more than one VCO period either way, modulo the 24 of a frame, as three equality compares with
+      // the reference and its neighbours, which VERIFY writes together. Only from the first cycle after VERIFY,
+      // because VERIFY writes the reference on the edge that enters TRAINED.
+      phase_moved <= PHASE_CHECK && phase_valid && (state == TRAINED || state == RUN) && phase != phase_reference &&
+                     phase != reference_above && phase != reference_below;
       fits        <= start_fits;
       // The slip check of the next cycle, one cycle early: the timer only restarts on a check
       slip_due    <= state == SLIP && timer >= 8'd14 && frame_count == 2'd2;
@@ -233,6 +234,8 @@ module link_rx_align #(
       start           <= '0;
       checks          <= '0;
       phase_reference <= '0;
+      reference_above <= 5'd1;
+      reference_below <= 5'd23;
       word_slips      <= '0;
       align_word      <= 1'b0;
       lane_error      <= '0;
@@ -422,6 +425,8 @@ module link_rx_align #(
             checks <= checks + 1'b1;
             if (checks_three && all_training) begin
               phase_reference <= phase;
+              reference_above <= phase == 5'd23 ? 5'd0 : phase + 1'b1;
+              reference_below <= phase == 5'd0 ? 5'd23 : phase - 1'b1;
               state           <= TRAINED;
             end
           end
@@ -481,12 +486,22 @@ module link_rx_align #(
 `ifndef SYNTHESIS
   // The registered flags against the expressions they replace
   logic checked;
+  logic moved_expected;
 
   always_ff @(posedge sclk or posedge rst)
     if (rst) begin
-      checked <= 1'b0;
+      checked        <= 1'b0;
+      moved_expected <= 1'b0;
     end else begin
-      checked <= 1'b1;
+      logic [4:0] drift;
+      drift          = phase >= phase_reference ? phase - phase_reference : phase + 5'd24 - phase_reference;
+      moved_expected <= PHASE_CHECK && phase_valid && (state == TRAINED || state == RUN) && drift > 5'd1 &&
+                        drift < 5'd23;
+      checked        <= 1'b1;
+      if (phase_valid)
+        assert (phase < 5'd24) else $error("link_rx_align: vernier phase %0d", phase);
+      assert (phase_moved == moved_expected)
+        else $error("link_rx_align: phase_moved %b at phase %0d against %0d", phase_moved, phase, phase_reference);
       if (checked)
         assert (all_training == &frame_training)
           else $error("link_rx_align: all_training %b for training flags %b", all_training, frame_training);
