@@ -20,28 +20,22 @@ module event_sync #(
   logic             req_last;
   logic [WIDTH-1:0] gather;
   logic [WIDTH-1:0] hold;
-  logic [WIDTH-1:0] event_in;
 
   sync2 ack_sync (.clk(src_clk), .rst(src_rst), .d(ack), .q(ack_seen));
   sync2 req_sync (.clk(dst_clk), .rst(dst_rst), .d(req), .q(req_seen));
 
   // source side
-  // The events come from units across the die, so each is registered before the gather logic.
-  always_ff @(posedge src_clk or posedge src_rst)
-    if (src_rst) event_in <= '0;
-    else         event_in <= src_event;
-
   always_ff @(posedge src_clk or posedge src_rst)
     if (src_rst) begin
       req    <= 1'b0;
       gather <= '0;
       hold   <= '0;
-    end else if (!req && !ack_seen && (gather | event_in) != '0) begin
+    end else if (!req && !ack_seen && (gather | src_event) != '0) begin
       req    <= 1'b1;
-      hold   <= gather | event_in;
+      hold   <= gather | src_event;
       gather <= '0;
     end else begin
-      gather <= gather | event_in;
+      gather <= gather | src_event;
       if (req && ack_seen) req <= 1'b0;
     end
 
