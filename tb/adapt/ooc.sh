@@ -2,10 +2,14 @@
 # Out-of-context synthesis and placement of the capture buffers and the covariance array
 #   ooc.sh                              both blocks, seeds 1 to 3 side by side
 #   ooc.sh TOP TAG SEED CLOCK=MHZ ...   one block and seed
-# SPEED selects the grade (8 unless set).
+# SPEED selects the grade (8 unless set). Another grade's runs go into grade7-TOP-TAG and so on.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+speed=${SPEED:-8}
+case "$speed" in 6|7|8) ;; *) echo "SPEED must be 6, 7 or 8" >&2; exit 1 ;; esac
+grade=
+[ "$speed" = 8 ] || grade=grade$speed-
 
 if [ $# -eq 0 ]; then
   tag=$(git -C "$root" rev-parse --short HEAD)
@@ -22,7 +26,7 @@ if [ $# -eq 0 ]; then
   done
 
   met=0
-  for log in "$root"/build/covariance/ooc/*-"$tag"/pnr-*.log; do
+  for log in "$root"/build/covariance/ooc/"$grade"{covariance,capture}-"$tag"/pnr-*.log; do
     echo "$log"
     grep -E "TRELLIS_COMB:|TRELLIS_FF:|DP16KD:|MULT18X18D:" "$log" | head -4
     grep "Max frequency" "$log" | tail -n 2
@@ -38,7 +42,7 @@ tag=$2
 seed=$3
 shift 3
 
-out=$root/build/covariance/ooc/$top-$tag
+out=$root/build/covariance/ooc/$grade$top-$tag
 mkdir -p "$out"
 
 sources=("$root/flow/ecp5_cells.sv" "$root/rtl/common/sync2.sv" "$root/rtl/actuator/mag_index.sv" "$root/rtl/actuator/registered_multiplier.sv"
@@ -55,6 +59,6 @@ for clock in "$@"; do
   echo "ctx.addClock(\"${clock%%=*}\", ${clock##*=})" >> "$out/clocks.py"
 done
 
-nextpnr-ecp5 --85k --package CABGA756 --speed "${SPEED:-8}" --out-of-context --json "$out/$top.json" \
+nextpnr-ecp5 --85k --package CABGA756 --speed "$speed" --out-of-context --json "$out/$top.json" \
   --pre-pack "$out/clocks.py" --seed "$seed" --report "$out/report-$seed.json" \
   --log "$out/pnr-$seed.log" > /dev/null 2>&1 || { echo "nextpnr failed: $out/pnr-$seed.log"; exit 1; }

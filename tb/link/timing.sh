@@ -4,7 +4,7 @@
 # observation receiver (obs_timing_top, bank 7) and the DAC transmitter (tx_timing_top, bank 3) keep their pins and
 # clock tree. The forwarded clock of a receiver is constrained at twice the wanted link_sclk. For the transmitter
 # the sample_clk to dac_sclk strobe path is checked against one VCO period, because nextpnr does not relate two PLL
-# outputs and only reports its delay.
+# outputs and only reports its delay. SPEED=7 places on grade 7 into grade7-seedN beside the grade 8 runs.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
@@ -14,7 +14,11 @@ seed=${2:?usage: tb/link/timing.sh rx|obs|tx SEED [SCLK_MHZ]}
 sclk=${3:-164}
 case $link in rx|obs|tx) ;; *) echo "unknown link $link" >&2; exit 1 ;; esac
 top=${link}_timing_top
-out=${OUT:-build/link/${link}_timing}/seed$seed
+speed=${SPEED:-8}
+case "$speed" in 6|7|8) ;; *) echo "SPEED must be 6, 7 or 8" >&2; exit 1 ;; esac
+run=seed$seed
+[ "$speed" = 8 ] || run=grade$speed-seed$seed
+out=${OUT:-build/link/${link}_timing}/$run
 mkdir -p "$out"
 
 if [ ! -s "$out/../$top.json" ] || [ -n "$(find rtl/link rtl/common rtl/top/clock_reset.sv rtl/top/frame_phase_copy.sv tb/link/$top.sv \
@@ -50,7 +54,7 @@ for line in open(source):
         print(line.rstrip().replace(f'"{name}"', f'"status[{status.index(name)}]"'))
 PY
 
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$out/../$top.json" --lpf "$out/pins.lpf" \
+nextpnr-ecp5 --85k --package CABGA756 --speed "$speed" --json "$out/../$top.json" --lpf "$out/pins.lpf" \
   --placer static --seed "$seed" --report "$out/report.json" --detailed-timing-report --log "$out/pnr.log" > /dev/null 2>&1 || true
 
 status=0

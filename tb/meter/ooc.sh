@@ -1,9 +1,13 @@
 #!/bin/sh
-# Out-of-context synthesis and placement of the interleaved meter on grade 8 (SPEED for another grade)
+# Out-of-context synthesis and placement of the interleaved meter on grade 8 (SPEED=7 for grade 7 into grade7-ooc)
 # usage: tb/meter/ooc.sh [seed ...]   (OUT=dir takes the build elsewhere)
 set -e
 seeds=${*:-1 2}
-out=${OUT:-build/meter}/ooc
+speed=${SPEED:-8}
+case "$speed" in 6|7|8) ;; *) echo "SPEED must be 6, 7 or 8" >&2; exit 1 ;; esac
+run=ooc
+[ "$speed" = 8 ] || run=grade$speed-ooc
+out=${OUT:-build/meter}/$run
 mkdir -p $out
 
 sources="flow/ecp5_cells.sv rtl/common/sync2.sv rtl/actuator/mag_index.sv rtl/actuator/registered_multiplier.sv"
@@ -16,7 +20,7 @@ printf "ctx.addClock('sample_clk', 123)\nctx.addClock('adapt_clk', 82)\n" > $out
 
 jobs=""
 for seed in $seeds; do
-  nextpnr-ecp5 --85k --package CABGA756 --speed ${SPEED:-8} --out-of-context --json $out/meter.json \
+  nextpnr-ecp5 --85k --package CABGA756 --speed $speed --out-of-context --json $out/meter.json \
     --pre-pack $out/clocks.py --seed $seed --report $out/report-$seed.json --log $out/nextpnr-$seed.log --quiet &
   jobs="$jobs $!"
 done
