@@ -23,12 +23,15 @@ mkdir -p "$out"
 
 if [ ! -s "$out/../$top.json" ] || [ -n "$(find rtl/link rtl/common rtl/top/clock_reset.sv rtl/top/frame_phase_copy.sv tb/link/$top.sv \
     tb/link/receiver_timing.sv -newer "$out/../$top.json")" ]; then
+  # Seeds started side by side may each synthesize, so the netlist is renamed into place whole and never read
+  # half written.
   yosys -q -l "$out/../synth.log" -p "
     read_slang -D SYNTHESIS flow/ecp5_cells.sv rtl/common/*.sv rtl/link/*.sv rtl/top/clock_reset.sv rtl/top/frame_phase_copy.sv \
       tb/link/receiver_timing.sv tb/link/$top.sv --top $top
-    synth_ecp5 -top $top -nowidelut -json $out/../$top.json
+    synth_ecp5 -top $top -nowidelut -json $out/../$top.json.$$
     tee -q -o $out/../synth_stat.txt stat
   "
+  mv -f "$out/../$top.json.$$" "$out/../$top.json"
 fi
 
 # Pins and I/O standards come from the top-level LPF, bank 4 outputs carry the folded status
