@@ -6,7 +6,7 @@ SEEDS ?= 1 2 3 4
 .PHONY: test lint model-test flow-test unit-tb tb-link tb-actuator tb-adapt tb-aligner tb-meter tb-solver tb-cpu tb-fw \
         fw-check firmware tb-short pins synth pack mutants release tb-long tb-solver-long tb-cpu-netlist coverage pnr \
         crossings ooc ooc-solver ooc-meter model-schedule netlist-smoke four-state tb-long-loops tb-readback-negative \
-        tb-events tb-events-negative tb-slip tb-regs bitstream ooc-cpu ooc-link clean
+        tb-events tb-events-negative tb-slip tb-regs bitstream ooc-cpu ooc-link ooc-aligner ooc-grade7 clean
 
 # CI: every check that fits in about 20 minutes
 test: lint model-test flow-test pins unit-tb fw-check tb-short pack mutants
@@ -160,6 +160,16 @@ ooc-cpu: firmware
 ooc-link:
 	status=0; for link in rx obs tx; do pids=; for seed in 1 2 3; do tb/link/timing.sh $$link $$seed & \
 	  pids="$$pids $$!"; done; $(wait_pids); done; exit $$status
+
+ooc-aligner:
+	status=0; pids=; for seed in 1 2 3; do flow/ooc.sh aligner 123 $$seed & pids="$$pids $$!"; done; \
+	  $(wait_pids); exit $$status
+
+# Every unit alone on grade 7, with the tops, clocks and seeds of the grade-8 targets. The runs land in
+# grade7- folders beside those of grade 8. -k lets a unit that misses leave the others running, and the
+# target still fails.
+ooc-grade7: firmware
+	SPEED=7 $(MAKE) -k ooc ooc-solver ooc-meter ooc-cpu ooc-link ooc-aligner
 
 # longest slot of each kind from the model's schedule under TDD configuration 0, both checks
 model-schedule:
