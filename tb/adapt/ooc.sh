@@ -29,8 +29,10 @@ if [ $# -eq 0 ]; then
   for log in "$root"/build/covariance/ooc/"$grade"{covariance,capture}-"$tag"/pnr-*.log; do
     echo "$log"
     grep -E "TRELLIS_COMB:|TRELLIS_FF:|DP16KD:|MULT18X18D:" "$log" | head -4
-    grep "Max frequency" "$log" | tail -n 2
-    grep -q "Max frequency" "$log" && ! grep -q "FAIL at" "$log" && met=$((met + 1))
+    # placement prints an estimate first, and only the figures after routing count
+    routed=$(sed -n '/Routing complete/,$p' "$log" | grep "Max frequency" || true)
+    echo "$routed"
+    [ -n "$routed" ] && ! grep -q "FAIL at" <<< "$routed" && met=$((met + 1))
   done
   echo "$met of 6 runs meet every clock"
   [ "$met" -eq 6 ]

@@ -29,10 +29,12 @@ for job in $jobs; do
   wait $job || failed=1
 done
 
-# a log passes when it reports both clocks and neither fails
+# A log passes when it reports both clocks after routing and neither fails. The estimate that placement prints
+# first does not count.
 check() {
-  grep -q "Max frequency for clock 'sample_clk'" $1 && grep -q "Max frequency for clock  *'adapt_clk'" $1 \
-    && ! grep -q "FAIL at" $1
+  routed=$(sed -n '/Routing complete/,$p' $1)
+  echo "$routed" | grep -q "Max frequency for clock 'sample_clk'" \
+    && echo "$routed" | grep -q "Max frequency for clock  *'adapt_clk'" && ! echo "$routed" | grep -q "FAIL at"
 }
 
 for seed in $seeds; do
@@ -42,10 +44,12 @@ for seed in $seeds; do
   check $out/nextpnr-$seed.log || { echo "seed $seed misses a clock or reports none"; failed=1; }
 done
 
-# the check must refuse a log with a failed clock and one without the figures
+# the check must refuse a log with a failed clock and one without the figures, and accept a log whose estimate
+# alone fails
 first=$(echo $seeds | cut -d' ' -f1)
 sed 's/(PASS at 123.00 MHz)/(FAIL at 123.00 MHz)/' $out/nextpnr-$first.log > $out/planted-fail.log
 grep -v "Max frequency" $out/nextpnr-$first.log > $out/planted-missing.log
+sed '1,/Routing complete/s/(PASS at 123.00 MHz)/(FAIL at 123.00 MHz)/' $out/nextpnr-$first.log > $out/planted-estimate.log
 for planted in planted-fail planted-missing; do
   if check $out/$planted.log; then
     echo "BAD  $planted passed the check"
@@ -54,4 +58,10 @@ for planted in planted-fail planted-missing; do
     echo "ok   $planted refused"
   fi
 done
+if check $out/planted-estimate.log && grep -q "FAIL at" $out/planted-estimate.log; then
+  echo "ok   planted-estimate accepted"
+else
+  echo "BAD  planted-estimate refused, or no estimate to plant"
+  failed=1
+fi
 exit $failed
