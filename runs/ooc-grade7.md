@@ -25,7 +25,9 @@ when placed alone.
 The grade-8 figures are from runs/ooc-*-grade8.md, where the RTL is unchanged since their reruns at 649c9ff.
 The processor core and the DAC transmitter changed after 649c9ff, so their grade-8 figures are those of release
 1.0 (runs/release-1.0.md) on the same RTL as here. The meter has no record of its own and its grade-8 figures
-also come from release 1.0. All figures are in MHz. Misses are in bold.
+also come from release 1.0. All figures are in MHz. Misses are in bold. Three grade-8 runs were repeated at
+c5357ad with the scripts' default grade, beside the grade-7 runs, and gave the recorded figures exactly: the meter
+(seeds 1 and 2), the solver's seed 2 (99.83 MHz) and the baseband receiver's seed 1 (167.53 MHz).
 
 Actuator (target 123 MHz for clk, 82 MHz for table_clk):
 
@@ -209,7 +211,8 @@ failed clock and missing figures that it already refuses.
 
 - The whole top on grade 7 was not placed in this run. runs/pnr-grade7-study.md has the latest whole-top grade-7
   runs, where both link clocks and sample_clk miss.
-- Grade 8 was not run again here, so every grade-8 figure is from the records named above.
+- Apart from the three runs above, grade 8 was not run again, so the other grade-8 figures are from the records
+  named above.
 - As on grade 8, the runs time one unit with all its clocks unrelated. Clock crossings, I/O and the competition
   for DSP and EBR sites inside the whole design are not timed. The insertion delays on either side of the DAC
   strobe path are not reported by nextpnr.
