@@ -159,7 +159,7 @@ of link_rx_align.sv. That is the compare `phase >= phase_reference` and the subt
     Info:      setup  0.00  7.36 Source baseband.link.vernier.total_valid_TRELLIS_FF_DI_Q_LUT4_D_Z_TRELLIS_FF_DI.DI
 
 The end flop is in the fault-flag always_ff, and its input cone holds the carry cells of both drift lines, which
-only `phase_moved` reads. Seed 2 (7.24 ns, 1.92 ns of logic in eight levels) runs from the `frame_training` flop of
+only `phase_moved` reads. Seed 2 (7.24 ns, 1.92 ns of logic in seven levels) runs from the `frame_training` flop of
 lane 9 (link_rx_lane.sv) through the AND of the twelve lanes' training flags into a register of the alignment
 sequencer. This is the lane training flag to sequencer path that runs/pnr-grade7-study.md found in the whole top.
 
@@ -216,5 +216,6 @@ failed clock and missing figures that it already refuses.
 - As on grade 8, the runs time one unit with all its clocks unrelated. Clock crossings, I/O and the competition
   for DSP and EBR sites inside the whole design are not timed. The insertion delays on either side of the DAC
   strobe path are not reported by nextpnr.
-- The aligner has no Makefile target of its own on grade 8 (release 1.0 ran `flow/ooc.sh aligner 123 N` by hand).
-  ooc-aligner now runs it and is part of ooc-grade7, but `make release` does not call it.
+- The aligner had no Makefile target before (release 1.0 ran `flow/ooc.sh aligner 123 N` by hand). ooc-aligner
+  now runs it and is part of ooc-grade7, but `make release` does not call it, and its grade-8 default was not
+  run through make.
