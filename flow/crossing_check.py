@@ -315,6 +315,9 @@ def worst_paths(report):
     return worst
 
 
+ARRIVAL_MATCH_NS = 1e-4
+
+
 def arrivals(cell, port, event, delays, launches, worst):
     """Arrival of each launching clock event at one endpoint, and how it was found.
 
@@ -329,7 +332,9 @@ def arrivals(cell, port, event, delays, launches, worst):
         path = worst.get((launch, event))
         if path and path[:2] == (cell, port):
             found[launch] = (path[2], "path")
-            close = [value for value in left if abs(value - path[2]) < 1e-6]
+            # The report keeps delays in single precision, so a sum of steps can differ from the net's own
+            # arrival in the sixth decimal (16.369999 against 16.370001 ns on one grade-7 run).
+            close = [value for value in left if abs(value - path[2]) < ARRIVAL_MATCH_NS]
             if not close:
                 raise CheckError(f"{cell}.{port}: the worst path from {launch} arrives at {path[2]:.3f} ns, "
                                  f"which is not among its arrivals {delays}")

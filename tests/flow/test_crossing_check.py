@@ -146,6 +146,27 @@ def test_shared_arrival_taken_from_worst_path(case):
     assert line.split("\t")[2:4] == ["4.200", "path"]
 
 
+def worst_path_moved(tmp_path, shift):
+    netlist, report = design()
+    step = report["critical_paths"][0]["path"][1]
+    step["delay"] += shift
+    return run_checker(*write_case(tmp_path, netlist, report), "--list")
+
+
+def test_worst_path_matched_within_single_precision(tmp_path):
+    code, output = worst_path_moved(tmp_path, 2e-6)
+    assert code == 0, output
+    line = next(row for row in output.splitlines() if "gated_sync.meta.DI" in row and row.startswith("ctrl_clk"))
+    assert line.split("\t")[3] == "path"
+
+
+def test_worst_path_off_its_arrivals_fails(tmp_path):
+    code, output = worst_path_moved(tmp_path, 0.01)
+    assert code == 1, output
+    assert "gated_sync.meta.DI: the worst path from posedge $glbnet$ctrl_clk arrives at 4.210 ns, which is not " \
+        "among its arrivals" in output
+
+
 def test_argued_logic_in_front_of_synchronizer_passes(case):
     code, output = run_checker(*case)
     assert code == 0, output
