@@ -207,10 +207,30 @@ gives 6 of 6 and exit 0 on the real logs, and 5 of 6 and exit 1 when the array's
 meter script now also plants a log whose estimate alone fails and requires that it is accepted, besides the
 failed clock and missing figures that it already refuses.
 
+## Receivers after the grade-7 changes (ca3b46b)
+
+The receiver changes of runs/pnr-grade7.md (lane training flag one cycle ahead, registered AND of the lanes,
+registered eye-scan compare and sequencer flags, drift check as equality compares, full flag from both pointer
+candidates) were timed alone with the same script, tops, targets and seeds, on both grades:
+
+    SPEED=7 tb/link/timing.sh rx|obs N        tb/link/timing.sh rx|obs N
+
+| Receiver, link_sclk (MHz) | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|
+| baseband, grade 7 | **154.01** (135.91) | **156.69** (138.06) | **154.61** (136.17) |
+| baseband, grade 8 | 173.22 (167.53) | 174.61 (164.53) | 176.90 (167.20) |
+| observation, grade 7 | 170.39 (148.54) | **160.21** (154.97) | 167.48 (149.08) |
+| observation, grade 8 | 191.28 (173.43) | 189.61 (167.73) | 202.31 (173.55) |
+
+The figures in parentheses are those of c5357ad above. Every run gained 3 to 17 %. On grade 7 the baseband
+receiver still misses the target of 164.04 MHz on every seed, and its worst path (6.49 ns on seed 1) is now the
+lane's own: from the gearing's output register in the pad's IOLOGIC through the bit and nibble delay
+multiplexers and the training compare into training_early, six LUT levels with 4.74 ns of routing, the first hop
+1.19 ns out of the pad. That is the register the change took out of the lane to pay for the early training flag.
+
 ## Not run or not checked
 
-- The whole top on grade 7 was not placed in this run. runs/pnr-grade7-study.md has the latest whole-top grade-7
-  runs, where both link clocks and sample_clk miss.
+- The whole top on grade 7 was not placed in this run. It is in runs/pnr-grade7.md.
 - Apart from the three runs above, grade 8 was not run again, so the other grade-8 figures are from the records
   named above.
 - As on grade 8, the runs time one unit with all its clocks unrelated. Clock crossings, I/O and the competition
