@@ -2256,7 +2256,65 @@ multipliers, the capture buffers and the pad flops to sites. Grade 7 misses thre
 
 On grade 7 the sample clock misses by 0.34 MHz on the sample configuration word's path into the frame phase
 (8.98 ns of routing), bb_sclk on the word alignment's delay-load loop and obs_sclk on the receive buffer's write
-word loop, with 6.5 to 6.7 ns of routing each. These paths were not worked on for grade 7.
+word loop, with 6.5 to 6.7 ns of routing each.
+
+After release 1.0 the receivers were reworked for grade 7. Each lane takes the gearing's registered output
+directly and registers its frame once more at the end, so the frame leaves at the same cycle while its training
+flag is ready one cycle ahead. The alignment sequencer and the receive FIFO's write enable then see one
+registered AND of all lanes, and the sequencer's eye-scan compare, timer, tap and check counts, verify check,
+narrow-eye test and phase drift check are registered flags. On that RTL (ca3b46b) both receive clocks meet on
+every seed of both grades, all four grade-8 seeds meet every clock, and grade-7 seeds 1 and 2 meet every clock,
+with 1.2 and 1.6 % in hand on the sample clock (runs/pnr-grade7.md).
+
+.. list-table:: Whole top on ca3b46b, grade 7 (MHz)
+   :header-rows: 1
+
+   * - Clock
+     - Required
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - sample_clk
+     - 92.16
+     - 93.68
+     - 93.30
+     - **72.92**
+     - **86.87**
+   * - adapt_clk
+     - 61.44
+     - 67.53
+     - 65.89
+     - 65.10
+     - 69.01
+   * - ctrl_clk
+     - 46.08
+     - 48.78
+     - 49.52
+     - 49.34
+     - 46.94
+   * - dac_sclk
+     - 122.88
+     - 151.19
+     - 150.85
+     - 154.85
+     - 161.13
+   * - bb_sclk
+     - 122.88
+     - 139.98
+     - 146.24
+     - 139.90
+     - 143.53
+   * - obs_sclk
+     - 122.88
+     - 146.28
+     - 126.09
+     - 134.25
+     - 144.84
+
+The two misses are an actuator branch's index register behind a 10 ns detour of the router (seed 3) and the
+capture's power compare into its result registers (seed 4). On seed 2 the bus crossing into the capture's y-bank
+read address takes 16.37 ns against its bound of one adapt_clk period.
 
 Earlier routed runs are kept in runs/pnr-route.md and the older runs/pnr-\*.md records, from 74.0 MHz on the
 sample clock without multiplier registers or floorplan (4a4a609) through the integrated tree that first routed
@@ -2297,8 +2355,9 @@ sign-off.
        start from, and the other banks at the first and last eight entries of each branch. The short run reads
        only those edges over the host port.
    * - Whole-top timing
-     - Every clock is met on all four grade-8 seeds of 70eb86d and 649c9ff (runs/pnr-route.md). Grade 7 misses sample_clk
-       (91.83 MHz), bb_sclk (112.82 MHz) and obs_sclk (111.09 MHz).
+     - Every clock is met on all four grade-8 seeds of 70eb86d, 649c9ff, release 1.0 and ca3b46b (runs/pnr-route.md,
+       runs/release-1.0.md, runs/pnr-grade7.md). On grade 7, ca3b46b meets every clock on seeds 1 and 2 and misses
+       sample_clk on seeds 3 and 4 (72.92 and 86.87 MHz).
    * - Slip recovery
      - A move of the baseband input by more than six VCO periods (8.14 ns) from the reference, such as a baseband
        that restarts on another phase of the reference, keeps the link down with the arrival alarm until the sample
