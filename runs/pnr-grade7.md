@@ -62,6 +62,27 @@ The check first stopped on that run before reaching the bound, because it matche
 (16.369999 ns) to the endpoint's arrival (16.370001 ns) within 1 fs, finer than the report's single precision.
 It now matches within 0.1 ps, and tests/flow has a case on each side of that.
 
+## Size, pins and latency
+
+The receivers are the only units whose RTL changed. Synthesized alone in their timing tops (tb/link/timing.sh,
+with the clock and reset block), they compare with the release as follows:
+
+| Top | LUT4, release / ca3b46b | TRELLIS_FF | CCU2C | DP16KD, MULT18X18D |
+|---|---|---|---|---|
+| baseband receiver | 1,639 / 1,701 (+3.8 %) | 1,668 / 1,735 (+4.0 %) | 268 / 273 | 0, 0 |
+| observation receiver | 1,020 / 994 (−2.5 %) | 1,018 / 1,061 (+4.2 %) | 160 / 165 | 0, 0 |
+
+In the whole top, flow/unit_utilization.py on release seed 1 and on grade-7 seed 1 of F gives the three links
+3,830 / 3,808 LUT4 and 3,027 / 3,129 FF (+3.4 %), and every block RAM and multiplier count unchanged (132 DP16KD,
+148 MULT18X18D). The script counts a cell by its name prefix, and ABC names a LUT after one of the nets it drives,
+so hundreds of LUTs change unit between netlists: the capture, whose RTL is the release's, shows 758 / 977 LUT4
+(+28.9 %) and 1,172 / 1,229 FF. That attribution is too loose to hold a unit to 10 % in the whole top, so the
+receiver figures above, from their own synthesis, are the ones that count.
+
+`git diff 570eea7 -- constraints flow/floorplan.py flow/pnr.sh flow/synth.sh fw` is empty: the pins, I/O standards, clock
+constraints, floorplan, flow options and firmware are those of
+release 1.0.
+
 ## What limited each run
 
 - A: bb_sclk ran from a sequencer flop through a carry-chain compare of the sequencer (the verify check's timer
@@ -102,5 +123,8 @@ die or the meter, whose 4,800 cells the placer spreads over most of the die. Gra
 sample_clk on the two seeds that meet it. ctrl_clk missed on three of twenty grade-7 runs, always in the
 processor's fetch loop, which is one cycle by design.
 
-Not run on F: the ten-iteration loops, the event list apart from its latency line, the long list, coverage, the
-four-state and netlist runs and the slip sweep.
+Run on F besides place and route: tb/link (54 as expected, at 95734f4, whose receiver RTL is F's), the short
+top-level list (183 passed, 0 failed), the long list without the loops (`make tb-long`, 266 passed, 0 failed) and
+the event list's latency line (8 passed, 0 failed: 43 samples, 464.723 ns, in all 273 windows of 200 µs over three
+slots and two table swaps, as on the release). Not run on F: the ten-iteration loops, the other 15 event lines,
+coverage, the four-state and netlist runs, the slip sweep and the bitstream.
