@@ -44,9 +44,11 @@ Full-size runs, outside CI:
 
 ## Status
 
-Release 1.0 is the RTL, firmware and constraints of 570eea7, unchanged in every later commit up to this README's.
-Its release runs (runs/release-1.0.md) were made on 570eea7 and on d1aada1, which has the same RTL, firmware and
-constraints. Figures from earlier commits are named as such. CI (`make test` from a clean clone with an empty HOME) passed at
+Release 1.0 is the RTL, firmware and constraints of 570eea7. Its release runs (runs/release-1.0.md) were made on
+570eea7 and on d1aada1, which has the same RTL, firmware and constraints, and the figures marked release below are
+theirs. After the release the link receivers were reworked for grade 7 (ca3b46b, merged in 6fc4af8): the rest of
+the RTL, the firmware and the constraints are still those of 570eea7, and the receivers' outputs keep their
+cycles. Figures of that tree are marked ca3b46b; figures from earlier commits are named as such. CI (`make test` from a clean clone with an empty HOME) passed at
 c7b9420 in 20 min 35 s with the release runs on the machine (183 top-level checks, 235 model tests, tb/cpu 124,
 tb/fw 119, fw-check 19, 8 of 8 planted faults caught).
 
@@ -55,6 +57,9 @@ tb/fw 119, fw-check 19, 8 of 8 planted faults caught).
 | Target | Figure | Source |
 |---|---|---|
 | Whole top meets every clock on grade 8, four seeds | all four seeds route and meet every clock with no hold violation. Seed 1, the committed seed: sample_clk 94.30, adapt_clk 65.68, ctrl_clk 53.01, dac_sclk 199.52, bb_sclk 136.61, obs_sclk 135.61 MHz; the lowest of seeds 2 to 4: sample 103.31, adapt 68.58, ctrl 55.52, dac 170.85, bb 125.63, obs 123.24 MHz. Seed 1 has 2.3 % in hand on sample_clk. Utilization per unit against the estimates in the record | runs/release-1.0.md |
+| Present tree (ca3b46b) on grade 8, four seeds | every clock met on all four seeds with no hold violation, crossings within bounds on all four (51 of 51 argued). Seed 1: sample_clk 102.18, adapt_clk 76.93, ctrl_clk 57.22, dac_sclk 183.18, bb_sclk 155.81, obs_sclk 146.41 MHz; the lowest of all four: sample 95.36, adapt 69.31, ctrl 53.83, dac 161.13, bb 155.81, obs 141.36 MHz | runs/pnr-grade7.md |
+| Present tree (ca3b46b) at the pins | short list 183 passed, 0 failed; long list without the loops 266 passed, 0 failed; the latency line 8 passed with 43 samples (464.723 ns) in all 273 windows, as on the release; tb/link 54 as expected | runs/pnr-grade7.md |
+| Receive links on grade 7 | both receive clocks meet on all four grade-7 seeds of ca3b46b: bb_sclk 139.90 to 146.24, obs_sclk 126.09 to 146.28 MHz against 122.88 (release: 117.15 and 114.52 on seed 1) | runs/pnr-grade7.md |
 | Bitstream | seed 1 packs; SHA-256 8ac24592558a78b0ff2d3c5088fb01563bb6380e264b78f0d468941eb4dde08c, and `make bitstream` in a fresh clone gives the same bytes; a second place and route of all four seeds gave byte-identical configurations | runs/release-1.0.md |
 | Crossings bounded in routed delays, logic in front of synchronizers argued | the check passes on all four seeds: 2,380 crossing inputs within their bounds, and all 51 inputs with logic of several inputs in front of their synchronizer covered by an argued class (doc/clock_reset.rst), the OR classes checked from the routed LUTs | runs/release-1.0.md, runs/signoff-crossings.md |
 | Bit-exact model within 0.5 dB of double precision after ten iterations, three PA models | worst difference 0.12 dB with the interleaved check (the default) and 0.13 dB with the pair check, seeds 1 to 3, both antennas | runs/release-1.0.md |
@@ -88,7 +93,8 @@ tb/fw 119, fw-check 19, 8 of 8 planted faults caught).
 
 | Target | Best figure and cause | Source |
 |---|---|---|
-| Grade 7, whole top | on the release netlist, seed 1: sample_clk 94.10, adapt_clk 68.59, ctrl_clk 46.81 and dac_sclk 149.52 MHz meet, bb_sclk 117.15 and obs_sclk 114.52 MHz miss (runs/release-1.0.md). Earlier, on 70eb86d, 649c9ff and 2064205: sample_clk 91.83 (0.34 MHz short), adapt_clk 73.20 (met), ctrl_clk 47.27 (met), dac_sclk 134.25 (met), bb_sclk 112.82, obs_sclk 111.09 MHz. Limits, traced through the netlist (the report's names come from ABC): the DAC link's hold into the sample alarm crossing across the die, and in both receivers the eye-scan compare run_length + 1 > best_length in front of 14 enables a lane. 6ec383b had sample_clk 86.23 MHz. A study that shortened the link receivers' alignment compare, FIFO full flag and held-word load, the alarm crossing's source side and the meter's stop compare (not in the RTL) met both link clocks on grade 7 in one run but lost adapt_clk there, and with every change in it missed all three again on other paths, mostly routing, and grade 8 seed 4 lost sample_clk | runs/pnr-route.md, runs/pnr-grade7-study.md |
+| Grade 7, whole top (release 2.0) | ca3b46b meets every clock on grade-7 seeds 1 (sample_clk 93.68, adapt 67.53, ctrl 48.78, dac 151.19, bb 139.98, obs 146.28 MHz) and 2, with 1.6 and 1.2 % in hand on sample_clk. Seeds 3 and 4 miss sample_clk (72.92 and 86.87 MHz): a 10.01 ns net over six tiles into an actuator branch's index register, and the capture's power compare into its result registers. The crossing check passes on grade-7 seeds 1, 3 and 4 and fails on seed 2, where the bus crossing into the capture's y-bank read address takes 16.37 ns against one adapt_clk period (16.28). Five runs (runs/pnr-grade7.md) moved the sample_clk limit from unit to unit of the sample domain (alarm crossing, capture run state, meter), mostly routing across the die; changes to the alarm crossing, capture and meter lost two grade-8 seeds and were not kept. Not yet done for release 2.0: `make release` on one commit with the ten-iteration loops, the hand-off for grade 7 | runs/pnr-grade7.md |
+| Units alone a third above their clocks on grade 7 | the processor (56.20 to 57.77 MHz against 62), the baseband receiver (154.01 to 156.69 against 164.04 on ca3b46b, 135.91 to 138.06 on the release), the observation receiver on seed 2 (160.21) and the solver on seed 2 (81.51 against 82) miss; every other unit meets on every seed. Each still meets its real clock alone | runs/ooc-grade7.md |
 | Slip of six eclk (24.4 ns) | taken modulo a frame it falls inside the release window, so the link comes back without the alarm and the DAC output one frame off, at all 22 arrival points; 110 failing checks stay listed in the sweep | doc/design_review.rst F3, tests/cases/tb_slip.list |
 
 ### Known issues
@@ -165,8 +171,20 @@ tb/fw 119, fw-check 19, 8 of 8 planted faults caught).
 - The array's worst out-of-context path is its drain entry select (100.9 MHz at worst against 82). Its 627 extra
   LUTs come from the drain multiplexer split, whose `% LANES` select synthesis builds as a 16-value lookup with
   carry chains. A 3-bit select without the modulo reached 134 to 136 MHz out of context in an edited copy, which
-  was not simulated and is not in the RTL (runs/ooc-array-trace.md). On grade 7 the unit runs were not repeated
-  after their first versions.
+  was not simulated and is not in the RTL (runs/ooc-array-trace.md). On grade 7 the array reaches 89.87 to 97.13
+  MHz alone (runs/ooc-grade7.md).
 - The array's per-pipeline tap copies (the tap_copy block, marked keep) are merged by synthesis into one set,
   out of context and in the whole-top netlist (832 distinct tap bits under 1,664 names), so the two pipelines
   still share their taps. Every grade-8 clock is met with the shared taps (runs/ooc-array-trace.md).
+- bb_train_req leaves from its pad's IOLOGIC output register, whose asynchronous reset is the sample-domain
+  reset. On one grade-8 run of a tree that was not kept (runs/pnr-grade7.md, D seed 4) that reset net took
+  10.41 ns across the die to the pad at (110,0) and cost sample_clk (91.68 MHz). Every release and ca3b46b seed
+  met it, but nothing in the floorplan holds the reset copy near the pad.
+- flow/unit_utilization.py counts cells by name prefix, and ABC names a LUT after one of the nets it drives, so
+  hundreds of LUTs move between units from one netlist to the next (the capture, with the release's RTL, shows
+  758 LUT4 on the release and 977 on ca3b46b). Unit sizes against a 10 % bar are taken from each unit's own
+  synthesis instead (runs/pnr-grade7.md).
+- Placed alone on grade 7, the baseband receiver's worst path runs from the gearing's output register in the pad
+  through the bit and nibble delay multiplexers and the training compare into training_early (6.49 ns, six LUT
+  levels). The lane's input register was taken out to pay for the early training flag without moving the
+  frame, so this path now starts in the IOLOGIC.

@@ -1,7 +1,8 @@
 # Release 1.0 runs
 
-Release 1.0 is the RTL, firmware and constraints of 570eea7. Later commits change only tests, flow checks,
-records and documents (`git diff 570eea7 -- rtl fw sim constraints flow/floorplan.py` is empty). Every run below
+Release 1.0 is the RTL, firmware and constraints of 570eea7. The commits after it up to 6237273 change only
+tests, flow checks, records and documents (`git diff 570eea7 6237273 -- rtl fw sim constraints flow/floorplan.py`
+is empty); from the merge that follows, the link receivers' RTL differs (runs/pnr-grade7.md). Every run below
 was made on 570eea7 or on d1aada1, which holds the same RTL, firmware and constraints plus the coverage list and
 its per-file check. Figures of earlier commits appear only as comparisons and are named.
 
