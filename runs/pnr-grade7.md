@@ -21,6 +21,7 @@ reports come from ABC, so each path below was traced to its RTL through the synt
 | C | 95734f4 | The phase drift check as three equality compares against the reference and its two neighbours, written with the reference in VERIFY, in place of a subtraction, a modulo 24 and two compares. The FIFO full flag selects between the compares of both candidates of the next pointer. event_sync registers every event before its gather logic. |
 | D | 6af56b8 | The meter writes its sum memory one cycle after the add, from registers, with a second bypass. The capture writes its result registers in the cycle after the run ends. event_sync gathers each event through one gate and starts a hand-over from the gathered word alone, in place of C's input register. |
 | F | ca3b46b | C with event_sync as in the release: the receiver changes of A to C alone. This is the RTL that was kept. |
+| G | 19e5877 (branch, not merged) | F with D's capture result registers and D's event_sync, without D's meter change. |
 
 Every new flop of the receiver has a simulation assertion against the expression it replaces (link_rx_lane,
 link_rx_align, link_rx), and each assertion was seen to stop tb/link with a fault planted in its own logic: the
@@ -42,6 +43,7 @@ Fmax in MHz, grade 7 seeds 1 to 4. Misses are in bold.
 | C | **87.88**, **91.27**, **91.92**, **92.06** | 64.40, **60.50**, 65.57, 67.36 | 46.35 to 48.98 | 125.69 to 142.65 | 137.04 to 151.84 | 126.15 to 157.36 |
 | D | **83.52**, **84.21**, **85.52**, **66.70** | 66.03 to 73.07 | 49.18, **45.23**, 48.74, 47.50 | 128.39, **110.51**, 127.84, 143.74 | 139.08, 139.24, **121.26**, 138.50 | 129.45 to 153.54 |
 | F | 93.68, 93.30, **72.92**, **86.87** | 67.53, 65.89, 65.10, 69.01 | 48.78, 49.52, 49.34, 46.94 | 139.98, 146.24, 139.90, 143.53 | 146.28, 126.09, 134.25, 144.84 | 151.19, 150.85, 154.85, 161.13 |
+| G | 92.44, **90.32**, 92.74, **91.36** | 66.06 to 71.29 | 46.35 to 51.46 | **109.34**, 129.95, 127.68, 131.10 | 128.63 to 147.91 | **118.53**, 132.93, 128.95, **109.87** |
 
 Grade 8 of the same netlists:
 
@@ -50,6 +52,7 @@ Grade 8 of the same netlists:
 | A, B, C | 1 | 110.31, 96.16, 107.82 | met | met | met | met | met |
 | D | 1 to 4 | 94.76, **82.84**, 118.27, **91.68** | 62.62 to 86.09 | 55.08 to 56.43 | 137.02 to 161.76 | 145.90 to 171.56 | 153.89 to 199.12 |
 | F | 1 to 4 | 102.18, 95.36, 103.92, 105.36 | 69.31 to 82.27 | 53.83 to 60.14 | 155.81 to 159.64 | 141.36 to 167.11 | 161.13 to 197.39 |
+| G | 1 to 4 | 99.64, 105.54, 112.45, 99.19 | 77.00 to 86.72 | 52.63 to 57.03 | 124.02 to 169.89 | 134.52 to 163.29 | 172.89 to 206.70 |
 
 On F, grade 7 seeds 1 and 2 meet every clock, and grade 8 all four seeds. The crossing check passes on all four
 grade-8 seeds of F and on grade-7 seeds 1, 3 and 4 (2,380 endpoints, 51 of 51 argued). On grade-7 seed 2 the
@@ -110,6 +113,12 @@ release 1.0.
   (actuator.sv to actuator_branch.sv, a detour of the router) and on seed 4 through the capture's power compare
   into its result registers (2.83 ns logic, 8.68 routing). On seed 1 the worst sample_clk path (10.67 ns) is the
   DAC link's FIFO overflow into the sample alarm crossing, 5.46 ns across the die.
+
+- G: grade 8 met every clock on all four seeds and grade-7 seed 3 met every clock, but seeds 1, 2 and 4 missed:
+  dac_sclk on seeds 1 and 4 on the DAC link's reset, whose synchronizer the placer put at (43,38) and whose copy
+  sits beside the DAC at (121,44) (an 8.29 ns net), bb_sclk on seed 1, and sample_clk on seed 2 in the meter's
+  add into its sum memory. One seed in four against F's two, with the limits moved to other units again, so G was
+  not merged. It was run beside the CI rehearsal of 91ea1c7.
 
 The placement pictures of C and F, grade 7 seed 1, are runs/pnr-grade7-95734f4-seed1.png and
 runs/pnr-grade7-ca3b46b-seed1.png.
