@@ -20,28 +20,24 @@ module event_sync #(
   logic             req_last;
   logic [WIDTH-1:0] gather;
   logic [WIDTH-1:0] hold;
-  logic [WIDTH-1:0] event_in;
 
   sync2 ack_sync (.clk(src_clk), .rst(src_rst), .d(ack), .q(ack_seen));
   sync2 req_sync (.clk(dst_clk), .rst(dst_rst), .d(req), .q(req_seen));
 
   // source side
-  // The events come from units across the die, so each is registered before the gather logic.
-  always_ff @(posedge src_clk or posedge src_rst)
-    if (src_rst) event_in <= '0;
-    else         event_in <= src_event;
-
+  // The events come from units across the die, so each goes into its gather flop through one gate, and the
+  // hand-over starts from the gathered events alone. An event reaches hold one cycle after it is gathered.
   always_ff @(posedge src_clk or posedge src_rst)
     if (src_rst) begin
       req    <= 1'b0;
       gather <= '0;
       hold   <= '0;
-    end else if (!req && !ack_seen && (gather | event_in) != '0) begin
+    end else if (!req && !ack_seen && gather != '0) begin
       req    <= 1'b1;
-      hold   <= gather | event_in;
-      gather <= '0;
+      hold   <= gather;
+      gather <= src_event;
     end else begin
-      gather <= gather | event_in;
+      gather <= gather | src_event;
       if (req && ack_seen) req <= 1'b0;
     end
 
