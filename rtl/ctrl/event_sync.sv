@@ -25,15 +25,17 @@ module event_sync #(
   sync2 req_sync (.clk(dst_clk), .rst(dst_rst), .d(req), .q(req_seen));
 
   // source side
+  // The events come from units across the die, so each goes into its gather flop through one gate, and the
+  // hand-over starts from the gathered events alone. An event reaches hold one cycle after it is gathered.
   always_ff @(posedge src_clk or posedge src_rst)
     if (src_rst) begin
       req    <= 1'b0;
       gather <= '0;
       hold   <= '0;
-    end else if (!req && !ack_seen && (gather | src_event) != '0) begin
+    end else if (!req && !ack_seen && gather != '0) begin
       req    <= 1'b1;
-      hold   <= gather | src_event;
-      gather <= '0;
+      hold   <= gather;
+      gather <= src_event;
     end else begin
       gather <= gather | src_event;
       if (req && ack_seen) req <= 1'b0;
