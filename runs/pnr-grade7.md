@@ -14,6 +14,9 @@ reports come from ABC, so each path below was traced to its RTL through the synt
 
 ## Changes
 
+Trees D and G are in the history only (merged without their changes), so their files can be read at their
+commits.
+
 | Run | Tree | Change over the run before |
 |---|---|---|
 | A | part of f06c24d | Each lane takes the gearing's registered output directly in place of its input word register, and registers the frame once more at its end, so the frame, its training flag and its repeat error leave at the same cycle as before, while training_early, one cycle ahead, feeds a registered AND of all lanes (all_training, all_found). frame_write uses all_training. The eye-scan compare run_length + 1 > best_length is a registered run_longer per lane. The held words load in every cycle without pending words. |
@@ -21,7 +24,7 @@ reports come from ABC, so each path below was traced to its RTL through the synt
 | C | 95734f4 | The phase drift check as three equality compares against the reference and its two neighbours, written with the reference in VERIFY, in place of a subtraction, a modulo 24 and two compares. The FIFO full flag selects between the compares of both candidates of the next pointer. event_sync registers every event before its gather logic. |
 | D | 6af56b8 | The meter writes its sum memory one cycle after the add, from registers, with a second bypass. The capture writes its result registers in the cycle after the run ends. event_sync gathers each event through one gate and starts a hand-over from the gathered word alone, in place of C's input register. |
 | F | ca3b46b | C with event_sync as in the release: the receiver changes of A to C alone. This is the RTL that was kept. |
-| G | 19e5877 (branch, not merged) | F with D's capture result registers and D's event_sync, without D's meter change. |
+| G | 19e5877 | F with D's capture result registers and D's event_sync, without D's meter change. |
 
 Every new flop of the receiver has a simulation assertion against the expression it replaces (link_rx_lane,
 link_rx_align, link_rx), and each assertion was seen to stop tb/link with a fault planted in its own logic: the
