@@ -7,8 +7,8 @@ through the alignment sequencer (bb_sclk, 8 LUT levels, 6.41 ns of routing) or t
 FIFO's Gray pointer and full flag (obs_sclk, 8 levels, 6.61 ns of routing).
 
 Every run below is `flow/synth.sh`, then `SPEED=7 flow/pnr.sh N` for seeds 1 to 4 with grade 8 `flow/pnr.sh N`
-beside them, side by side, with the release floorplan and constraints. Runs A to D routed grade 8 seed 1 only, D
-also seeds 2 to 4, and F all four. All 24 grade-7 runs routed and none reports a hold violation. The names in the
+beside them, side by side, with the release floorplan and constraints. Runs A to C routed grade 8 seed 1 only, and D,
+F and G all four grade-8 seeds. All 24 grade-7 runs routed and none reports a hold violation. The names in the
 reports come from ABC, so each path below was traced to its RTL through the synthesized netlist's src attributes
 (the flops at its ends and the carry chains on it), not through the names the report prints.
 
@@ -132,7 +132,7 @@ The receivers are closed by structure: on F both receive clocks meet on every se
 on grade 7. sample_clk is not: on every run the worst path came from another unit of the sample domain, and each
 one that was shortened gave way to the next, most often the capture's run state, the alarm crossing across the
 die or the meter, whose 4,800 cells the placer spreads over most of the die. Grade 7 has 1.2 to 1.6 % in hand on
-sample_clk on the two seeds that meet it. ctrl_clk missed on three of twenty grade-7 runs, always in the
+sample_clk on the two seeds that meet it. ctrl_clk missed on three of the 24 grade-7 runs, always in the
 processor's fetch loop, which is one cycle by design.
 
 Run on F besides place and route: tb/link (54 as expected, at 95734f4, whose receiver RTL is F's), the short
