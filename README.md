@@ -94,7 +94,7 @@ tree, in 20 min 35 s.
 
 | Target | Best figure and cause | Source |
 |---|---|---|
-| Grade 7, whole top (release 2.0) | ca3b46b meets every clock on grade-7 seeds 1 (sample_clk 93.68, adapt 67.53, ctrl 48.78, dac 151.19, bb 139.98, obs 146.28 MHz) and 2, with 1.6 and 1.2 % in hand on sample_clk. Seeds 3 and 4 miss sample_clk (72.92 and 86.87 MHz): a 10.01 ns net over six tiles into an actuator branch's index register, and the capture's power compare into its result registers. The crossing check passes on grade-7 seeds 1, 3 and 4 and fails on seed 2, where the bus crossing into the capture's y-bank read address takes 16.37 ns against one adapt_clk period (16.28). Five runs (runs/pnr-grade7.md) moved the sample_clk limit from unit to unit of the sample domain (alarm crossing, capture run state, meter), mostly routing across the die; changes to the alarm crossing, capture and meter lost two grade-8 seeds and were not kept. Not yet done for release 2.0: `make release` on one commit with the ten-iteration loops, the hand-off for grade 7 | runs/pnr-grade7.md |
+| Grade 7, whole top (release 2.0) | ca3b46b meets every clock on grade-7 seeds 1 (sample_clk 93.68, adapt 67.53, ctrl 48.78, dac 151.19, bb 139.98, obs 146.28 MHz) and 2, with 1.6 and 1.2 % in hand on sample_clk. Seeds 3 and 4 miss sample_clk (72.92 and 86.87 MHz): a 10.01 ns net over six tiles into an actuator branch's index register, and the capture's power compare into its result registers. The crossing check passes on grade-7 seeds 1, 3 and 4 and fails on seed 2, where the bus crossing into the capture's y-bank read address takes 16.37 ns against one adapt_clk period (16.28). Six runs (runs/pnr-grade7.md) moved the sample_clk limit from unit to unit of the sample domain (alarm crossing, capture run state, meter), mostly routing across the die; changes to the alarm crossing, capture and meter lost two grade-8 seeds (run D) or left one grade-7 seed of four (run G) and were not kept. Not yet done for release 2.0: `make release` on one commit with the ten-iteration loops, the hand-off for grade 7 | runs/pnr-grade7.md |
 | Units alone a third above their clocks on grade 7 | the processor (56.20 to 57.77 MHz against 62), the baseband receiver (154.01 to 156.69 against 164.04 on ca3b46b, 135.91 to 138.06 on the release), the observation receiver on seed 2 (160.21) and the solver on seed 2 (81.51 against 82) miss; every other unit meets on every seed. Each still meets its real clock alone | runs/ooc-grade7.md |
 | Slip of six eclk (24.4 ns) | taken modulo a frame it falls inside the release window, so the link comes back without the alarm and the DAC output one frame off, at all 22 arrival points; 110 failing checks stay listed in the sweep | doc/design_review.rst F3, tests/cases/tb_slip.list |
 
