@@ -50,8 +50,8 @@ theirs. After the release the link receivers were reworked for grade 7 (ca3b46b,
 the RTL, the firmware and the constraints are still those of 570eea7, and the receivers' outputs keep their
 cycles. Figures of that tree are marked ca3b46b; figures from earlier commits are named as such. CI (`make test` from a clean clone with an empty HOME) passed at
 91ea1c7 in 25 min 6 s, with eight place-and-route runs on the machine (183 top-level checks, 235 model tests,
-tests/flow 41, tb/cpu 124, tb/fw 119, fw-check 19, 8 of 8 planted faults caught), and at c7b9420, the release
-tree, in 20 min 35 s.
+tests/flow 41, tb/cpu 124, tb/fw 119, fw-check 19, 8 of 8 planted faults caught), again at a4a0b8d in 22 min
+5 s with the same counts, and at c7b9420, the release tree, in 20 min 35 s.
 
 ### Met
 
