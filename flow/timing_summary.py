@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Fmax per clock from a nextpnr run, failing when a clock misses its constraint, a hold check fails or the run
-cannot be read."""
+cannot be read. With --release the first run is the committed seed, and the check passes when it and at least one
+of the others meet every clock with no hold violation, and every run can be read."""
 
 import argparse
 import json
@@ -21,12 +22,13 @@ EXPECTED = {
 
 
 def summarize(run, expected):
-    problems = []
+    """Problems that leave the run unread, timing misses, and the rows of the Fmax table."""
+    problems, misses = [], []
     report_path, log_path = run / "report.json", run / "pnr.log"
     if not report_path.is_file():
-        return [f"no report {report_path}"], []
+        return [f"no report {report_path}"], [], []
     if not log_path.is_file():
-        return [f"no log {log_path}"], []
+        return [f"no log {log_path}"], [], []
     report = json.loads(report_path.read_text())
     log = log_path.read_text()
 
@@ -42,7 +44,7 @@ def summarize(run, expected):
             continue
         verdict = "pass" if achieved >= constraint else "FAIL"
         if verdict == "FAIL":
-            problems.append(f"{clock}: {achieved:.2f} MHz achieved, {constraint:.2f} MHz needed")
+            misses.append(f"{clock}: {achieved:.2f} MHz achieved, {constraint:.2f} MHz needed")
         rows.append((clock, achieved, constraint, verdict))
 
     for name, pattern in expected.items():
@@ -53,32 +55,47 @@ def summarize(run, expected):
         problems.append("log has no 'Routing complete', the run did not finish")
     holds = re.findall(r"(\d+) Hold/min time violations", log)
     if holds:
-        problems.append(f"{holds[-1]} hold violations")
+        misses.append(f"{holds[-1]} hold violations")
+    # nextpnr ends a run that misses a clock with an error line of its own, already counted above
     for line in log.splitlines():
-        if line.startswith("ERROR"):
+        if line.startswith("ERROR") and not re.match(r"ERROR: Max frequency for clock .*\(FAIL at ", line):
             problems.append(line.strip())
-    return problems, rows
+    return problems, misses, rows
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", type=Path, help="run folders holding report.json and pnr.log")
     parser.add_argument("--no-expected", action="store_true", help="for out-of-context runs of one unit")
+    parser.add_argument("--release", action="store_true",
+                        help="first run is the committed seed: it and one of the others must meet")
     args = parser.parse_args()
+    if args.release and len(args.runs) < 2:
+        parser.error("--release needs the committed seed and at least one other run")
 
-    failed = False
+    unread, met = False, []
     for run in args.runs:
-        problems, rows = summarize(run, {} if args.no_expected else EXPECTED)
+        problems, misses, rows = summarize(run, {} if args.no_expected else EXPECTED)
         print(f"## {run}")
         print("| clock | Fmax (MHz) | constraint (MHz) | verdict |")
         print("|---|---|---|---|")
         for clock, achieved, constraint, verdict in rows:
             print(f"| {clock} | {achieved:.2f} | {constraint:.2f} | {verdict} |")
-        for problem in problems:
+        for problem in problems + misses:
             print(f"FAIL {problem}")
-        print("timing", "FAILED" if problems else "met", "\n")
-        failed |= bool(problems)
-    return 1 if failed else 0
+        print("timing", "FAILED" if problems or misses else "met", "\n")
+        unread |= bool(problems)
+        met.append(not problems and not misses)
+
+    if not args.release:
+        return 0 if all(met) else 1
+    others = sum(met[1:])
+    if unread or not met[0] or others == 0:
+        print(f"FAIL release rule: committed seed {'met' if met[0] else 'missed'}, {others} of {len(met) - 1} others "
+              f"met{', a run could not be read' if unread else ''}")
+        return 1
+    print(f"PASS release rule: committed seed met, {others} of {len(met) - 1} others met")
+    return 0
 
 
 if __name__ == "__main__":
