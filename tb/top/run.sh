@@ -35,7 +35,7 @@ objects=obj_$mode
 
 rm -f $build/loopback/Vtb $build/$objects/Vtb
 verilator $flags -DLOOPBACK $models --Mdir $build/loopback -o Vtb > "$runs/build_loopback.log" 2>&1
-verilator $flags $coverage $models $rtl --Mdir $build/$objects -o Vtb > "$runs/build.log" 2>&1
+verilator $flags $coverage $models $rtl ${TB_SOURCES:-} --Mdir $build/$objects -o Vtb > "$runs/build.log" 2>&1
 for target in loopback $objects; do
   if [ ! -x $build/$target/Vtb ]; then
     grep -m 20 "%Error" "$runs"/build*.log

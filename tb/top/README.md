@@ -13,8 +13,8 @@ DAC words.
     tb/top/run.sh coverage [seed]                 # short list, built with --coverage-line
     tb/top/run.sh negative [seed]                 # every check fed a bad input once
 
-TB_BUILD moves the build and run folders (default build/tb), and TB_JOBS sets how many simulations run at once
-(default 3). The script writes vectors with tb/top/vectors.py, builds the models alone (loopback) and with dpd_top, and runs
+TB_BUILD moves the build and run folders (default build/tb), TB_JOBS sets how many simulations run at once
+(default 3), and TB_SOURCES adds testbench files to the build with dpd_top. The script writes vectors with tb/top/vectors.py, builds the models alone (loopback) and with dpd_top, and runs
 one simulation per line of tests/cases/tb_<mode>.list, three at a time, in build/tb/<mode>-<seed>/. Captures
 dumped by a simulation are checked against the model by check_capture.py. Every check prints one PASS or FAIL
 line, and the script ends with a line `N passed, M failed` over all of them. A simulation that ends without its
@@ -70,7 +70,15 @@ entries of every branch and bank. With +full_readback the lines also read every 
 +initial_readback the four banks the loop starts from. That reader takes its timing from inside: it counts the
 actuators' table writes per bank (a write during the read fails the bank), waits while dut.generator_busy is set,
 and reads a block of 16 entries again when the adaptation registers raised readback_refused_event during it.
-No other internal signal is read or forced.
+No other internal signal is read or forced, except by tb/top/bus_skew.sv below.
+
+tb/top/bus_skew.sv (`make tb-bus-skew`) is bound into tb_top and forces the adapt bus crossing's address, write
+data and direction (dut.adapt_bus.dst_*) to noise on every adapt_clk edge before the request's second
+synchronizer flop is set. That is the two adapt_clk periods after the launching ctrl_clk edge that the crossing's
+routed bound allows (flow/crossing_bounds.tsv), so the tests that use the adapt bus (actuator, resets,
+reset_edges, capture, adapt) must give their usual results. Each also checks that the noise reached
+dut.adapt_registers.bus_addr. +bus_skew_edges=N keeps the noise N edges longer, and +corrupt=bus_late (N = 2,
+`make tb-bus-skew-negative`) must make the actuator test's generator, swap and reset-access checks fail.
 
 ## Simulation notes
 
