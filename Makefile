@@ -6,7 +6,7 @@ SEEDS ?= 1 2 3 4
 .PHONY: test lint model-test flow-test unit-tb tb-link tb-actuator tb-adapt tb-aligner tb-meter tb-solver tb-cpu tb-fw \
         fw-check firmware tb-short pins synth pack mutants release tb-long tb-solver-long tb-cpu-netlist coverage pnr \
         crossings ooc ooc-solver ooc-meter model-schedule netlist-smoke four-state tb-long-loops tb-readback-negative \
-        tb-events tb-events-negative tb-slip tb-regs bitstream ooc-cpu ooc-link ooc-aligner ooc-grade7 clean
+        tb-events tb-events-negative tb-slip tb-regs bitstream tb-bus-skew tb-bus-skew-negative ooc-cpu ooc-link ooc-aligner ooc-grade7 clean
 
 # CI: every check that fits in about 20 minutes
 test: lint model-test flow-test pins unit-tb fw-check tb-short pack mutants
@@ -84,7 +84,8 @@ mutants:
 # Release: full-length and full-size runs, outside CI. Each simulation list has its own build folder, so that
 # `make -j` can run them side by side; the ten-step loops come first because they take longest.
 release: tb-long-loops pnr tb-events tb-long tb-readback-negative tb-events-negative tb-slip tb-solver-long \
-         tb-cpu-netlist coverage crossings ooc ooc-solver ooc-meter ooc-cpu ooc-link model-schedule netlist-smoke four-state
+         tb-cpu-netlist coverage crossings tb-bus-skew tb-bus-skew-negative ooc ooc-solver ooc-meter ooc-cpu ooc-link \
+         model-schedule netlist-smoke four-state
 
 tb-long: firmware
 	mkdir -p build/tb-long
@@ -110,24 +111,42 @@ tb-events-negative: firmware
 	TB_BUILD=build/tb-events-negative TB_LIST=tests/cases/tb_events_negative.list TB_OPTIONS=tests/cases/tb_events.list \
 	  tb/top/run.sh negative 1
 
+# The adapt bus's held access is shown as noise until its request is synchronized (tb/top/bus_skew.sv), which is
+# the two adapt periods that its crossing bound allows. The tests of the short list that use the adapt bus must pass
+# as they are, and with the noise held two edges longer the checks of the negative list must fail.
+tb-bus-skew: firmware
+	TB_BUILD=build/tb-bus-skew TB_SOURCES=tb/top/bus_skew.sv tb/top/run.sh short 1 'actuator|resets|reset_edges|capture|adapt'
+
+tb-bus-skew-negative: firmware
+	TB_BUILD=build/tb-bus-skew-negative TB_SOURCES=tb/top/bus_skew.sv TB_LIST=tests/cases/tb_bus_skew_negative.list \
+	  tb/top/run.sh negative 1
+
 tb-slip: firmware
 	TB_BUILD=build/tb-slip TB_LIST=tests/cases/tb_slip.list tb/top/run.sh short 1
 
 coverage: firmware
 	TB_BUILD=build/tb-coverage tb/top/run.sh coverage 1
 
+# The product's grade 7 on every seed and grade 8 on the committed seed, side by side. A seed that misses a clock
+# makes nextpnr exit with an error after writing its report, so the runs are judged by timing_summary: the release
+# rule needs the committed seed (1) and one of the other grade-7 seeds to meet every clock.
+GRADE7_RUNS := $(foreach s,$(SEEDS),build/top/grade7-seed$(s))
+
 pnr: build/top/dpd_top.json
-	for seed in $(SEEDS); do flow/pnr.sh $$seed & done; wait
-	for seed in $(SEEDS); do ecppack --compress build/top/seed$$seed/dpd_top.config build/top/seed$$seed/dpd_top.bit || exit 1; done
-	$(PY) flow/timing_summary.py $(foreach s,$(SEEDS),build/top/seed$(s))
+	pids=; for seed in $(SEEDS); do SPEED=7 flow/pnr.sh $$seed & pids="$$pids $$!"; done; \
+	  flow/pnr.sh 1 & pids="$$pids $$!"; for pid in $$pids; do wait $$pid; done; true
+	for run in $(GRADE7_RUNS) build/top/seed1; do \
+	  ecppack --compress $$run/dpd_top.config $$run/dpd_top.bit || exit 1; done
+	$(PY) flow/timing_summary.py --release $(GRADE7_RUNS)
+	$(PY) flow/timing_summary.py build/top/seed1
 
 crossings: pnr
-	$(PY) flow/crossing_check.py $(foreach s,$(SEEDS),build/top/seed$(s)/report.json)
+	$(PY) flow/crossing_check.py $(foreach r,$(GRADE7_RUNS) build/top/seed1,$(r)/report.json)
 
-# the bitstream of the committed seed, on its own: firmware, synthesis, place and route on grade 8, packing
+# the bitstream of the committed seed on grade 7, on its own: firmware, synthesis, place and route, packing
 bitstream: build/top/dpd_top.json pins
-	flow/pnr.sh 1
-	ecppack --compress build/top/seed1/dpd_top.config build/top/dpd_top.bit
+	SPEED=7 flow/pnr.sh 1
+	ecppack --compress build/top/grade7-seed1/dpd_top.config build/top/dpd_top.bit
 	sha256sum build/top/dpd_top.bit
 
 four-state: firmware
