@@ -73,12 +73,15 @@ and reads a block of 16 entries again when the adaptation registers raised readb
 No other internal signal is read or forced, except by tb/top/bus_skew.sv below.
 
 tb/top/bus_skew.sv (`make tb-bus-skew`) is bound into tb_top and forces the adapt bus crossing's address, write
-data and direction (dut.adapt_bus.dst_*) to noise on every adapt_clk edge before the request's second
-synchronizer flop is set. That is the two adapt_clk periods after the launching ctrl_clk edge that the crossing's
-routed bound allows (flow/crossing_bounds.tsv), so the tests that use the adapt bus (actuator, resets,
+data and direction (dut.adapt_bus.dst_*) to noise on the first two adapt_clk edges after the launching ctrl_clk
+edge, that is until the request's second synchronizer flop is set. That is the two adapt_clk periods that the
+crossing's routed bound allows (flow/crossing_bounds.tsv), so the tests that use the adapt bus (actuator, resets,
 reset_edges, capture, adapt) must give their usual results. Each also checks that the noise reached
-dut.adapt_registers.bus_addr. +bus_skew_edges=N keeps the noise N edges longer, and +corrupt=bus_late (N = 2,
-`make tb-bus-skew-negative`) must make the actuator test's generator, swap and reset-access checks fail.
+dut.adapt_registers.bus_addr and that every access was noise exactly on those edges and settled after them.
++bus_skew_edges=N keeps the noise N edges longer. With N = 1 the actuator test still passes, which is the cycle
+in hand, and +corrupt=bus_late (N = 2, `make tb-bus-skew-negative`) must make its generator, swap and
+reset-access checks fail. Verilator carries out `force` like a deposit and does not evaluate a standing force
+again when a variable on its right-hand side changes, so the model forces the view again at every falling edge.
 
 ## Simulation notes
 
