@@ -389,6 +389,15 @@ class that argues it (see Logic in front of a synchronizer). Rows of held words 
 their qualifier has been synchronized allow logic. A LUT of one register (an inverter) is counted only, because
 it cannot glitch.
 
+Where a row's bound comes from its handshake rather than from an interface budget, it is one period of the
+capturing clock less than the time from the launch to the first edge that uses the value, so that a cycle is left
+in hand. For most of these rows that is one period. The adapt bus crossing's held
+access is first used on the fourth adapt_clk edge after its launch (two synchronizer flops, then dst_busy, then the
+adapt registers' access state), so its row allows two periods, 32.56 ns. `make tb-bus-skew` shows this at the
+pins: tb/top/bus_skew.sv forces the crossing's outputs to noise on the first two edges after every launch, and
+the tests that use the adapt bus still pass. Noise on the first three edges passes as well, and on the first four
+fails (`make tb-bus-skew-negative`).
+
 On the four routed seeds of a176a05 it fails on the same rows (runs/pnr-route.md): the T4 frame strobe 1.87 to
 2.86 ns and the write start 1.40 to 1.45 ns against 1.356 ns, the reference path 4.97 to 5.16 ns against
 4.38 ns, rst_n into the link and DAC reset synchronizers up to 9.05 ns against 8.14 ns, MISO 5.33 to 6.05 ns

@@ -1,7 +1,7 @@
 Board and host hand-off
 =======================
 
-On the board the engine is one LFE5U-85F (grade 8, CABGA756) placed between the baseband and the converters of a
+On the board the engine is one LFE5U-85F (grade 7, CABGA756) placed between the baseband and the converters of a
 two-PA radio. Both antennas' samples come from the baseband on a 12-lane LVDS link, pass through one actuator per
 antenna and leave for the DAC on a 12-lane LVDS link. The output of one PA, picked by the observation switch,
 comes back from the observation ADC on a 6-lane link. Each lane runs at 491.52 Mb/s with a forwarded 245.76 MHz
@@ -1087,52 +1087,75 @@ The one command, from the root of the checkout, is::
 
    make bitstream
 
-It builds the firmware, synthesizes the whole top, places and routes it on grade 8 with the committed seed 1,
-and packs it with ecppack into build/top/dpd_top.bit. Place and route dominates the time. The four seeds of
-70eb86d took 18 minutes side by side. flow/timing_summary.py, given the run's folder, prints the Fmax of every
-clock and fails on a missed clock or a hold violation.
+It builds the firmware, synthesizes the whole top, places and routes it on grade 7 with the committed seed 1,
+and packs it with ecppack into build/top/dpd_top.bit. Place and route dominates the time, about 15 minutes for one
+seed alone and 20 to 25 minutes for the five runs of ``make pnr`` side by side. flow/timing_summary.py, given the
+run's folder, prints the Fmax of every clock and fails on a missed clock or a hold violation. The grade-7 placement
+was timed with the grade-7 delays only. The grade-8 column below is a placement of the same netlist for grade 8
+(``flow/pnr.sh 1``).
 
-.. list-table:: Fmax of the release runs (runs/release-1.0.md), seed 1 is the committed seed
+.. list-table:: Fmax of the release 2.0 runs (runs/release-2.0.md), seed 1 is the committed seed
    :header-rows: 1
 
    * - Clock
      - Constraint (MHz)
-     - Seed 1 (MHz)
-     - Lowest of seeds 2 to 4 (MHz)
+     - Grade 7, seed 1 (MHz)
+     - Grade 7, seed 2 (MHz)
+     - Grade 7, seeds 3 and 4 (MHz)
+     - Grade 8, seed 1 (MHz)
    * - sample_clk
      - 92.16
-     - 94.30
-     - 103.31
+     - 93.68
+     - 93.30
+     - 72.92 and 86.87, missed
+     - 102.18
    * - adapt_clk
      - 61.44
-     - 65.68
-     - 68.58
+     - 67.53
+     - 65.89
+     - 65.10, 69.01
+     - 76.93
    * - ctrl_clk
      - 46.08
-     - 53.01
-     - 55.52
+     - 48.78
+     - 49.52
+     - 49.34, 46.94
+     - 57.22
    * - dac_sclk
      - 122.88
-     - 199.52
-     - 170.85
+     - 151.19
+     - 150.85
+     - 154.85, 161.13
+     - 183.18
    * - bb_sclk
      - 122.88
-     - 136.61
-     - 125.63
+     - 139.98
+     - 146.24
+     - 139.90, 143.53
+     - 155.81
    * - obs_sclk
      - 122.88
-     - 135.61
-     - 123.24
+     - 146.28
+     - 126.09
+     - 134.25, 144.84
+     - 146.41
    * - osc_clk
      - 45 (the oscillator's fast corner)
-     - 308.45
-     - 306.94
+     - 267.59
+     - 272.78
+     - 277.47, 237.30
+     - 294.90
 
-The released bitstream of seed 1 has the SHA-256
-8ac24592558a78b0ff2d3c5088fb01563bb6380e264b78f0d468941eb4dde08c. ``make bitstream`` in a fresh clone of the
-repository gave the same bytes, and two place and route runs of all four seeds, one in a clone and one in a
-working tree, gave byte-identical configurations (runs/release-1.0.md). Other versions of Yosys, nextpnr and
-Trellis were not tried, and the hash holds only for the versions in the table above.
+Seed 1 has 1.6 % in hand on sample_clk at grade 7, so a change anywhere in the RTL must be expected to need a new
+closure (runs/pnr-grade7.md, run H).
+
+The released bitstream of grade-7 seed 1 has the SHA-256
+HASH_GRADE7. ``make bitstream`` gives the same bytes, because
+synthesis and place and route are deterministic here: the netlist of the release commit is byte-identical to
+that of ca3b46b, and its five runs reproduced the earlier runs' figures exactly (runs/release-2.0.md). Other
+versions of Yosys, nextpnr and Trellis were not tried, and the hash holds only for the versions in the table
+above. Release 1.0's grade-8 bitstream had the SHA-256
+8ac24592558a78b0ff2d3c5088fb01563bb6380e264b78f0d468941eb4dde08c (runs/release-1.0.md).
 
 Version
 -------
@@ -1145,7 +1168,7 @@ the third once the firmware has started (FW_STATUS reads 0 from a new bitstream 
 
    * - Address
      - Name
-     - Value at release 1.0
+     - Value at releases 1.0 and 2.0
      - Fields
    * - 0x000000
      - ID
@@ -1161,3 +1184,7 @@ the third once the firmware has started (FW_STATUS reads 0 from a new bitstream 
      - firmware version, [31:24] major, [23:16] minor, [15:0] build
 
 The firmware writes its version at the start of its bring-up and after every slot.
+
+Release 2.0 still reads RELEASE as 1.0. Changing that constant alone changed the mapping of the whole netlist and
+lost grade 7 on all four seeds (runs/pnr-grade7.md, run H), so the two releases are told apart by the bitstream
+hash above, not by a register.

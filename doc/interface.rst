@@ -174,7 +174,8 @@ Identification and control
      - ctrl
      - RO
      - 0x0000_0100
-     - [15:8] major and [7:0] minor number of the release (1.0)
+     - [15:8] major and [7:0] minor number of the release (1.0, unchanged in release 2.0, see the hand-off's
+       Version section)
    * - 0x000008
      - CONTROL
      - ctrl

@@ -2313,7 +2313,10 @@ with 1.2 and 1.6 % in hand on the sample clock (runs/pnr-grade7.md).
 
 The two misses are an actuator branch's index register behind a 10 ns detour of the router (seed 3) and the
 capture's power compare into its result registers (seed 4). On seed 2 the bus crossing into the capture's y-bank
-read address takes 16.37 ns against its bound of one adapt_clk period.
+read address takes 16.37 ns. Its bound is two adapt_clk periods, because the adapt registers first take the held
+access on the fourth adapt_clk edge after its launch, and the crossing check passes on all four seeds. Release 2.0
+is this RTL, placed and routed on these seeds (runs/release-2.0.md). Its RELEASE register still reads 1.0, because
+changing that constant alone lost grade 7 on all four seeds (runs/pnr-grade7.md, run H).
 
 Earlier routed runs are kept in runs/pnr-route.md and the older runs/pnr-\*.md records, from 74.0 MHz on the
 sample clock without multiplier registers or floorplan (4a4a609) through the integrated tree that first routed
@@ -2355,8 +2358,9 @@ sign-off.
        only those edges over the host port.
    * - Whole-top timing
      - Every clock is met on all four grade-8 seeds of 70eb86d, 649c9ff, release 1.0 and ca3b46b (runs/pnr-route.md,
-       runs/release-1.0.md, runs/pnr-grade7.md). On grade 7, ca3b46b meets every clock on seeds 1 and 2 and misses
-       sample_clk on seeds 3 and 4 (72.92 and 86.87 MHz).
+       runs/release-1.0.md, runs/pnr-grade7.md). On grade 7, release 2.0 (the RTL of ca3b46b) meets every clock
+       on seeds 1 and 2, with 1.6 and 1.2 % in hand on the sample clock, and misses sample_clk on seeds 3 and 4
+       (72.92 and 86.87 MHz).
    * - Slip recovery
      - A move of the baseband input by more than six VCO periods (8.14 ns) from the reference, such as a baseband
        that restarts on another phase of the reference, keeps the link down with the arrival alarm until the sample

@@ -1,6 +1,6 @@
 # snezka-dpd
 
-A two-antenna digital predistortion engine for small-cell radios on an LFE5U-85F, grade 8, CABGA756. Baseband
+A two-antenna digital predistortion engine for small-cell radios on an LFE5U-85F, grade 7, CABGA756. Baseband
 samples arrive on a 12-lane LVDS link at 92.16 Msps per antenna, pass through one generalized memory polynomial
 actuator per antenna and leave on a 12-lane DAC link. A 6-lane observation link brings back the selected PA's
 output, and one adapter (feedback aligner, capture, covariance array, damped Cholesky solver, table generator),

@@ -7,15 +7,15 @@ through the alignment sequencer (bb_sclk, 8 LUT levels, 6.41 ns of routing) or t
 FIFO's Gray pointer and full flag (obs_sclk, 8 levels, 6.61 ns of routing).
 
 Every run below is `flow/synth.sh`, then `SPEED=7 flow/pnr.sh N` for seeds 1 to 4 with grade 8 `flow/pnr.sh N`
-beside them, side by side, with the release floorplan and constraints. Runs A to C routed grade 8 seed 1 only, and D,
-F and G all four grade-8 seeds. All 24 grade-7 runs routed and none reports a hold violation. The names in the
+beside them, side by side, with the release floorplan and constraints. Runs A to C and H routed grade 8 seed 1 only, and
+D, F and G all four grade-8 seeds. All 28 grade-7 runs routed and none reports a hold violation. The names in the
 reports come from ABC, so each path below was traced to its RTL through the synthesized netlist's src attributes
 (the flops at its ends and the carry chains on it), not through the names the report prints.
 
 ## Changes
 
 Trees D and G are in the history only (merged without their changes), so their files can be read at their
-commits.
+commits. H was placed and routed from a worktree and not committed.
 
 | Run | Tree | Change over the run before |
 |---|---|---|
@@ -25,6 +25,7 @@ commits.
 | D | 6af56b8 | The meter writes its sum memory one cycle after the add, from registers, with a second bypass. The capture writes its result registers in the cycle after the run ends. event_sync gathers each event through one gate and starts a hand-over from the gathered word alone, in place of C's input register. |
 | F | ca3b46b | C with event_sync as in the release: the receiver changes of A to C alone. This is the RTL that was kept. |
 | G | 19e5877 | F with D's capture result registers and D's event_sync, without D's meter change. |
+| H | F, one line | F with the RELEASE register reading 0x0000_0200 (rtl/ctrl/ctrl_regs.sv), for release 2.0. |
 
 Every new flop of the receiver has a simulation assertion against the expression it replaces (link_rx_lane,
 link_rx_align, link_rx), and each assertion was seen to stop tb/link with a fault planted in its own logic: the
@@ -47,6 +48,7 @@ Fmax in MHz, grade 7 seeds 1 to 4. Misses are in bold.
 | D | **83.52**, **84.21**, **85.52**, **66.70** | 66.03 to 73.07 | 49.18, **45.23**, 48.74, 47.50 | 128.39, **110.51**, 127.84, 143.74 | 139.08, 139.24, **121.26**, 138.50 | 129.45 to 153.54 |
 | F | 93.68, 93.30, **72.92**, **86.87** | 67.53, 65.89, 65.10, 69.01 | 48.78, 49.52, 49.34, 46.94 | 139.98, 146.24, 139.90, 143.53 | 146.28, 126.09, 134.25, 144.84 | 151.19, 150.85, 154.85, 161.13 |
 | G | 92.44, **90.32**, 92.74, **91.36** | 66.06 to 71.29 | 46.35 to 51.46 | **109.34**, 129.95, 127.68, 131.10 | 128.63 to 147.91 | **118.53**, 132.93, 128.95, **109.87** |
+| H | **89.13**, **90.12**, **89.83**, **88.65** | 66.38, 62.07, **59.41**, 70.39 | 47.84 to 50.82 | 130.17, 131.49, **119.69**, 141.80 | **117.67**, 125.82, 133.40, 145.31 | 135.56 to 154.18 |
 
 Grade 8 of the same netlists:
 
@@ -56,6 +58,7 @@ Grade 8 of the same netlists:
 | D | 1 to 4 | 94.76, **82.84**, 118.27, **91.68** | 62.62 to 86.09 | 55.08 to 56.43 | 137.02 to 161.76 | 145.90 to 171.56 | 153.89 to 199.12 |
 | F | 1 to 4 | 102.18, 95.36, 103.92, 105.36 | 69.31 to 82.27 | 53.83 to 60.14 | 155.81 to 159.64 | 141.36 to 167.11 | 161.13 to 197.39 |
 | G | 1 to 4 | 99.64, 105.54, 112.45, 99.19 | 77.00 to 86.72 | 52.63 to 57.03 | 124.02 to 169.89 | 134.52 to 163.29 | 172.89 to 206.70 |
+| H | 1 | 99.57 | 63.23 | 55.67 | 146.74 | 148.17 | 167.14 |
 
 On F, grade 7 seeds 1 and 2 meet every clock, and grade 8 all four seeds. The crossing check passes on all four
 grade-8 seeds of F and on grade-7 seeds 1, 3 and 4 (2,380 endpoints, 51 of 51 argued). On grade-7 seed 2 the
@@ -67,6 +70,21 @@ arrives at 16.370 ns against 16.280:
 The check first stopped on that run before reaching the bound, because it matched the path's summed steps
 (16.369999 ns) to the endpoint's arrival (16.370001 ns) within 1 fs, finer than the report's single precision.
 It now matches within 0.1 ps, and tests/flow has a case on each side of that.
+
+The bound of that row was one adapt_clk period, tighter than the handshake needs. The held access is launched
+with the request, the request's first synchronizer flop is set on the first adapt_clk edge after the launch, the
+second on the next, dst_busy on the third, and the adapt registers take the access only while dst_valid (dst_busy)
+is high, so on the fourth edge. The config_sync rows hold their words to one period less than their first use, and
+this row now does the same with two periods (32.56 ns). tb/top/bus_skew.sv shows it in simulation by forcing the
+crossing's outputs to noise on the first edges after each launch and checking on every access that the adapt
+registers saw noise exactly there. With noise on edges 1 and 2 the five short tests that use the adapt bus give
+their usual counts (actuator 35, resets 54, reset_edges 34, capture 6, adapt 8). With noise on edges 1 to 3 the
+actuator test still passes, and with noise on edges 1 to 4 it fails 16 checks, so the fourth edge is the first
+that matters. The model's first version forced the view once, and Verilator then showed the noise one edge late
+(edges 1 to 3); its window check found that, and the model now forces the view again at every falling edge. With
+the new bound the crossing check passes on all eight runs of F (2,380 endpoints each, 51 of 51 argued). The bound
+was derived again after seed 2 had gone over the old one by 0.09 ns, and the derivation and the runs above are what
+justify it.
 
 ## Size, pins and latency
 
@@ -122,6 +140,12 @@ release 1.0.
   sits beside the DAC at (121,44) (an 8.29 ns net), bb_sclk on seed 1, and sample_clk on seed 2 in the meter's
   add into its sum memory. One seed in four against F's two, with the limits moved to other units again, so G was
   not merged. It was run beside the CI rehearsal of 91ea1c7.
+
+- H (F with the RELEASE register at 0x0000_0200, the only change): the constant moved ABC's mapping of the whole
+  netlist (28,876 LUT4 and 6,882 CCU2C against F's 28,961 and 6,863, with about 17,000 cells renamed), and every
+  grade-7 seed missed sample_clk: 89.13, 90.12, 89.83 and 88.65 MHz, with obs_sclk 117.67 on seed 1, bb_sclk
+  119.69 and adapt_clk 59.41 on seed 3. Grade 8 seed 1 met every clock (sample_clk 99.57). The register was left
+  at 1.0 and the release keeps F's netlist.
 
 The placement pictures of C and F, grade 7 seed 1, are runs/pnr-grade7-95734f4-seed1.png and
 runs/pnr-grade7-ca3b46b-seed1.png.
