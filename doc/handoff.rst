@@ -1150,9 +1150,10 @@ Seed 1 has 1.6 % in hand on sample_clk at grade 7, so a change anywhere in the R
 closure (runs/pnr-grade7.md, run H).
 
 The released bitstream of grade-7 seed 1 has the SHA-256
-HASH_GRADE7. ``make bitstream`` gives the same bytes, because
-synthesis and place and route are deterministic here: the netlist of the release commit is byte-identical to
-that of ca3b46b, and its five runs reproduced the earlier runs' figures exactly (runs/release-2.0.md). Other
+6447a95147b4b397ea1d3ae41bad9910033b1da04479854e05eeea927f57f4a0. ``make bitstream`` in a fresh clone of the
+release tree gave the same bytes. Synthesis and place and route were deterministic here: the release tree's
+netlist is byte-identical to that of ca3b46b, and its five runs gave byte-identical configurations to the earlier
+runs of ca3b46b (runs/release-2.0.md). Other
 versions of Yosys, nextpnr and Trellis were not tried, and the hash holds only for the versions in the table
 above. Release 1.0's grade-8 bitstream had the SHA-256
 8ac24592558a78b0ff2d3c5088fb01563bb6380e264b78f0d468941eb4dde08c (runs/release-1.0.md).
