@@ -40,7 +40,7 @@ FILE_UNITS = (
     (r"rtl/adapt/covariance\.sv", "Covariance and cross-correlation array"),
     (r"rtl/adapt/solver\w*\.sv", "Damped Cholesky solver and step"),
     (r"rtl/actuator/table_generator\.sv", "Table generator"),
-    (r"rtl/ctrl/(cpu/|adapt_regs|bus_arbiter|bus_crossing|ctrl_regs|protection|qspi_slave)", 
+    (r"rtl/ctrl/(cpu/|adapt_regs|bus_arbiter|bus_crossing|ctrl_regs|protection|qspi_slave)",
      "Control processor, host port, protection"),
     (r"rtl/adapt/meter\.sv", "Interleaved meter (not in the table)"),
     (r"rtl/(top/|ctrl/(config_sync|event_sync))", OTHER),
@@ -64,7 +64,8 @@ def is_logic(cell):
 
 
 def attribute(cells):
-    """Unit of every cell: by name for the anchors, by the majority of loads for logic cells."""
+    """Unit of every cell: by source file where it names one unit, else by name for flops, memories and pins and by
+    the majority of loads for logic cells."""
     units = {name: unit_of_source(cell) or unit_of_name(name) for name, cell in cells.items() if not is_logic(cell)}
     units.update((name, unit) for name, cell in cells.items() if is_logic(cell) and (unit := unit_of_source(cell)))
     loads = collections.defaultdict(list)
