@@ -39,45 +39,53 @@ committed.
 Full-size runs, outside CI:
 
     make release          # long testbenches, the two ten-step closed loops, the event and slip tests at the pins, coverage,
-                          # place and route on four seeds, crossings, out-of-context runs, four-state and netlist runs
+                          # place and route on four grade-7 seeds and grade-8 seed 1, crossings, the bus crossing skew
+                          # runs, out-of-context runs, four-state and netlist runs
+    make bitstream        # the committed seed on grade 7, packed into build/top/dpd_top.bit
     python3 -m dpd.loop   # (from model/) the ACPR bar: bit-exact against double precision on three PA models
 
 ## Status
 
-Release 1.0 is the RTL, firmware and constraints of 570eea7. Its release runs (runs/release-1.0.md) were made on
-570eea7 and on d1aada1, which has the same RTL, firmware and constraints, and the figures marked release below are
-theirs. After the release the link receivers were reworked for grade 7 (ca3b46b, merged in 6fc4af8): the rest of
-the RTL, the firmware and the constraints are still those of 570eea7, and the receivers' outputs keep their
-cycles. Figures of that tree are marked ca3b46b; figures from earlier commits are named as such. CI (`make test` from a clean clone with an empty HOME) passed at
-91ea1c7 in 25 min 6 s, with eight place-and-route runs on the machine (183 top-level checks, 235 model tests,
-tests/flow 41, tb/cpu 124, tb/fw 119, fw-check 19, 8 of 8 planted faults caught), again at a4a0b8d in 22 min
-5 s with the same counts, and at c7b9420, the release tree, in 20 min 35 s.
+Release 2.0 is b45affa: the RTL, firmware and constraints of ca3b46b, closed on grade 7, with the release flow
+that places and routes grade 7 (runs/release-2.0.md). Against release 1.0 (570eea7, grade 8, runs/release-1.0.md)
+only the link receivers' RTL differs, and their outputs keep their cycles, so the pins, rates, firmware and
+pin-to-pin latency are those of release 1.0. The simulations of `make release` ran in a worktree of 86a86da,
+whose RTL, firmware, testbench and test lists are the release tree's (runs/release-2.0.md gives the diff), and the
+place and route, crossing, skew, netlist and out-of-context runs in worktrees of 5c9b0d8 and b45affa, whose flow
+and RTL are the same. Figures marked release 2.0 are from those runs, figures marked release 1.0 from release
+1.0's, and figures of other commits are named. CI (`make test` from a clean clone with an empty HOME) passed at
+6713e59 in 21 min 32 s with the release runs on the machine (183 top-level checks, 235 model tests, tests/flow 56,
+tb/cpu 124, tb/fw 119, fw-check 19, 8 of 8 planted faults caught), and at c7b9420, the release 1.0 tree, in
+20 min 35 s.
 
 ### Met
 
 | Target | Figure | Source |
 |---|---|---|
-| Whole top meets every clock on grade 8, four seeds | all four seeds route and meet every clock with no hold violation. Seed 1, the committed seed: sample_clk 94.30, adapt_clk 65.68, ctrl_clk 53.01, dac_sclk 199.52, bb_sclk 136.61, obs_sclk 135.61 MHz; the lowest of seeds 2 to 4: sample 103.31, adapt 68.58, ctrl 55.52, dac 170.85, bb 125.63, obs 123.24 MHz. Seed 1 has 2.3 % in hand on sample_clk. Utilization per unit against the estimates in the record | runs/release-1.0.md |
-| Present tree (ca3b46b) on grade 8, four seeds | every clock met on all four seeds with no hold violation, crossings within bounds on all four (51 of 51 argued). Seed 1: sample_clk 102.18, adapt_clk 76.93, ctrl_clk 57.22, dac_sclk 183.18, bb_sclk 155.81, obs_sclk 146.41 MHz; the lowest of all four: sample 95.36, adapt 69.31, ctrl 53.83, dac 161.13, bb 155.81, obs 141.36 MHz | runs/pnr-grade7.md |
-| Present tree (ca3b46b) at the pins | short list 183 passed, 0 failed; long list without the loops 266 passed, 0 failed; the latency line 8 passed with 43 samples (464.723 ns) in all 273 windows, as on the release; tb/link 54 as expected | runs/pnr-grade7.md |
+| Whole top on grade 7, committed seed and one of three others (release 2.0) | grade-7 seeds 1 and 2 meet every clock with no hold violation, and all four route and are reported (`flow/timing_summary.py --release` passes). Seed 1, the committed seed: sample_clk 93.68, adapt_clk 67.53, ctrl_clk 48.78, dac_sclk 151.19, bb_sclk 139.98, obs_sclk 146.28 MHz, 1.6 % in hand on sample_clk; seed 2: sample 93.30, adapt 65.89, ctrl 49.52, dac 150.85, bb 146.24, obs 126.09 MHz. Seeds 3 and 4 miss sample_clk only (Known issues) | runs/release-2.0.md |
+| The same tree on grade 8, committed seed (release 2.0) | seed 1 meets every clock: sample_clk 102.18, adapt 76.93, ctrl 57.22, dac 183.18, bb 155.81, obs 146.41 MHz; all four grade-8 seeds of this netlist meet (runs/pnr-grade7.md, run F) | runs/release-2.0.md |
+| Whole top meets every clock on grade 8, four seeds (release 1.0) | all four seeds route and meet every clock with no hold violation. Seed 1, the committed seed: sample_clk 94.30, adapt_clk 65.68, ctrl_clk 53.01, dac_sclk 199.52, bb_sclk 136.61, obs_sclk 135.61 MHz; the lowest of seeds 2 to 4: sample 103.31, adapt 68.58, ctrl 55.52, dac 170.85, bb 125.63, obs 123.24 MHz. Seed 1 has 2.3 % in hand on sample_clk. Utilization per unit against the estimates in the record | runs/release-1.0.md |
+| Same pins, I/O standards, clock constraints and firmware as release 1.0 | `git diff 570eea7 b45affa -- constraints fw sim flow/floorplan.py flow/synth.sh flow/pnr.sh` is empty | runs/release-2.0.md |
+| No unit more than a tenth larger than in release 1.0 | flow/unit_utilization.py on release 1.0 seed 1 and release 2.0 grade-7 seed 1: every unit within 4 % in LUT4, LUT RAM and FF, the links +0.0 % LUT4 and +3.7 % FF; block RAM (132) and multipliers (148) unchanged. Synthesized alone, the baseband receiver grows 3.8 % in LUT4 and 4.0 % in FF, the observation receiver −2.5 % and +4.2 % | runs/release-2.0.md, runs/pnr-grade7.md |
+| Same pin-to-pin latency as release 1.0 after every reset, retrain and table swap (release 2.0) | the latency line at the pins: 43 samples (464.723 ns) in all 273 windows of 200 µs over three slots and two table swaps; the short list gives 464.723 ns after every domain reset and DAC retrain (183 of 183); the receivers' outputs keep their cycles (tb/link 54 as expected) | runs/release-2.0.md, runs/pnr-grade7.md |
 | Receive links on grade 7 | both receive clocks meet on all four grade-7 seeds of ca3b46b: bb_sclk 139.90 to 146.24, obs_sclk 126.09 to 146.28 MHz against 122.88 (release: 117.15 and 114.52 on seed 1) | runs/pnr-grade7.md |
-| Bitstream | seed 1 packs; SHA-256 8ac24592558a78b0ff2d3c5088fb01563bb6380e264b78f0d468941eb4dde08c, and `make bitstream` in a fresh clone gives the same bytes; a second place and route of all four seeds gave byte-identical configurations | runs/release-1.0.md |
-| Crossings bounded in routed delays, logic in front of synchronizers argued | the check passes on all four seeds: 2,380 crossing inputs within their bounds, and all 51 inputs with logic of several inputs in front of their synchronizer covered by an argued class (doc/clock_reset.rst), the OR classes checked from the routed LUTs | runs/release-1.0.md, runs/signoff-crossings.md |
+| Bitstream | release 2.0, grade-7 seed 1: SHA-256 6447a95147b4b397ea1d3ae41bad9910033b1da04479854e05eeea927f57f4a0, and all five runs of `make pnr` pack; the netlist and all five configurations are byte-identical to the earlier runs of ca3b46b. Release 1.0, grade-8 seed 1: 8ac24592558a78b0ff2d3c5088fb01563bb6380e264b78f0d468941eb4dde08c. `make bitstream` in a fresh clone gave the same bytes for each release | runs/release-2.0.md, runs/release-1.0.md |
+| Crossings bounded in routed delays, logic in front of synchronizers argued | the check passes on all five release 2.0 runs (grade 7 seeds 1 to 4, grade 8 seed 1): 2,380 crossing inputs within their bounds, and all 51 inputs with logic of several inputs in front of their synchronizer covered by an argued class (doc/clock_reset.rst), the OR classes checked from the routed LUTs. The adapt bus crossing's held access is bounded by two adapt_clk periods, because the adapt registers first use it on the fourth edge after its launch; tb/top/bus_skew.sv shows that at the pins (noise on edges 1 and 2 passes, on 1 to 3 passes, on 1 to 4 fails) | runs/release-2.0.md, runs/signoff-crossings.md |
 | Bit-exact model within 0.5 dB of double precision after ten iterations, three PA models | worst difference 0.12 dB with the interleaved check (the default) and 0.13 dB with the pair check, seeds 1 to 3, both antennas | runs/release-1.0.md |
 | A step that raises error power is rolled back (model, interleaved check, F1) | no accepted step raised the error power by more than 0.12 dB over three PA models, three seeds and both antennas; resolution 0.34 dB | runs/release-1.0.md, runs/model-interleaved-check-bar.md |
-| Closed-loop events at the pins, every line | 242 of 242 over the 16 lines, each with the tally of its 2064205 run: rank flag, rollback, rollback under TDD with either check, TDD configuration 0 with its shortest downlink with either check, adaptation reset in each slot stage, the latency line (43 samples, 464.723 ns, in all 273 windows of 200 µs over three slots and two table swaps), baseband loss (DAC muted after 216 ns, PA enable low after 71 ns, back after 151.7 µs without the host) and feedback loss (frozen on the accepted tables, resumed without the host) | runs/release-1.0.md |
-| Every slot fits 20 ms, both checks (F2) | computed from the -O2 firmware's processor times: worst 18.4 ms for a step slot, 19.2 ms with the pair check for a slot that checks and steps. At the pins with the -Os firmware under TDD configuration 0: step slots of 17.39 and 14.25 ms, slots that checked and stepped in 16.86 ms (meter) and 18.64 ms (pair check), rollbacks in 15.96 ms (meter) and 14.37 ms (pair check). The model's ten-phase sweep gives 17.89 ms | runs/model-slot-schedule.md, runs/release-1.0.md |
+| Closed-loop events at the pins, every line | release 2.0: 242 of 242 over the 16 lines in one build, each with the tally and the slot and protection figures of release 1.0: rank flag, rollback, rollback under TDD with either check, TDD configuration 0 with its shortest downlink with either check, adaptation reset in each slot stage, the latency line (43 samples, 464.723 ns, in all 273 windows of 200 µs over three slots and two table swaps), baseband loss (DAC muted after 216 ns, PA enable low after 71 ns, back after 151.7 µs without the host) and feedback loss (frozen on the accepted tables, resumed without the host) | runs/release-2.0.md |
+| Every slot fits 20 ms, both checks (F2) | computed from the -O2 firmware's processor times: worst 18.4 ms for a step slot, 19.2 ms with the pair check for a slot that checks and steps. At the pins with the -Os firmware under TDD configuration 0 (release 2.0, as 1.0): step slots of 17.39 and 14.25 ms, slots that checked and stepped in 16.86 ms (meter) and 18.64 ms (pair check), rollbacks in 15.96 ms (meter) and 14.37 ms (pair check). The model's ten-phase sweep gives 17.89 ms | runs/model-slot-schedule.md, runs/release-2.0.md |
 | Ten closed-loop iterations per antenna at the pins, three PA models, bit-exact, on the release tree | 152 passed, 0 failed on 570eea7: 22 slots per line (PA models 0 and 1, then 2 and 0), every slot bit-exact against the model's replay of its captures, 36 of 36 checks accepted, 48 banks read whole over the host port with 0 entries differing. Every ACPR capture at the pins is within 0.48 dB of the model through the same observation path; with the observation noise taken out the PA outputs reach −75.47 dBc (PA 0, ten steps), −69.88 (PA 1, nine), −54.96 (PA 2, ten) and −77.03 (PA 0, nine) | runs/release-1.0.md, runs/tb-adapt.md |
-| Long top-level testbench (without the ten-step loops) | 266 passed, 0 failed, with adapt_readback (all 4,096 entries of the written bank read over the host port, 0 differ) | runs/release-1.0.md |
-| Slip recovery at the same output timing (F3), for slips within the release window | every slip of 1 and 2 eclk either way recovers without the host at all 22 arrival points, the latency moved by exactly the input move; 3 eclk raises the arrival alarm. The sweep gives 2,827 passed and the 110 listed six-eclk failures | runs/release-1.0.md, doc/design_review.rst F3 |
-| Line coverage of the RTL | 96.8 % (3,494 of 3,610 lines) over tests/cases/tb_coverage.list, which steps and checks on both antennas; every RTL file at 90 % or more (lowest covariance.sv), 286 checks passed | runs/release-1.0.md, runs/signoff-coverage.md |
-| Four-state run, no unknown control output after reset | 47 passed: 28 pins and the outputs of 18 units known for 150 µs; the negative run's planted X reported | runs/release-1.0.md |
-| Netlist smoke test | 9 of 9 on the synthesized netlist (latency 464.723 ns, 874 words equal per antenna, ID and RELEASE read, the processor starting from the netlist's memory) | runs/release-1.0.md |
-| Out-of-context units a third above their clocks, grade 8 | every unit on every seed: actuator 169.4 to 180.4 MHz sample clock (123), generator 146.4 to 150.0 (82), aligner 185.4 to 190.3 (123), capture 186.7 to 209.3 and 171.1 to 194.3 (123, 82), array 100.9 to 111.8 (82), solver 97.9 to 104.0 (82), meter 158.9 and 165.3 (123), processor 64.5 to 66.6 (62), receivers 164.5 to 173.6 on link_sclk (164), DAC transmitter 252.8 to 267.2 on dac_sclk; the transmitter's T4 strobe path alone misses on seed 2 (Known issues) | runs/release-1.0.md |
-| Solver bit-exact with the model | 189 of 189 in CI, 1,479 of 1,479 in the long set | tb/solver, runs/release-1.0.md |
-| RV32I processor against the ISA | 124 of 124, with a JAL or JALR to a misaligned target halting before it writes its link register (nine cases, five of which fail on the earlier core); processor netlist 10 of 10 | tb/cpu, runs/release-1.0.md |
+| Long top-level testbench (without the ten-step loops) | 266 passed, 0 failed on release 2.0 and on release 1.0, with adapt_readback (all 4,096 entries of the written bank read over the host port, 0 differ) | runs/release-2.0.md, runs/release-1.0.md |
+| Slip recovery at the same output timing (F3), for slips within the release window | every slip of 1 and 2 eclk either way recovers without the host at all 22 arrival points, the latency moved by exactly the input move; 3 eclk raises the arrival alarm. The sweep gives 2,827 passed and the 110 listed six-eclk failures on release 2.0, as on release 1.0 | runs/release-2.0.md, doc/design_review.rst F3 |
+| Line coverage of the RTL | release 2.0: 96.8 % (3,548 of 3,664 lines) over tests/cases/tb_coverage.list, which steps and checks on both antennas; every RTL file at 90 % or more (lowest covariance.sv, 91.7 %; link_rx_align.sv 95.9 %), 286 checks passed | runs/release-2.0.md, runs/signoff-coverage.md |
+| Four-state run, no unknown control output after reset | 47 passed on release 2.0: 28 pins and the outputs of 18 units known for 150 µs; the negative run's planted X reported | runs/release-2.0.md |
+| Netlist smoke test | 9 of 9 on the synthesized netlist of release 2.0 (latency 464.724 ns, 874 words equal per antenna, ID and RELEASE read, the processor starting from the netlist's memory) | runs/release-2.0.md |
+| Out-of-context units a third above their clocks, grade 8 (release 2.0) | every unit on every seed: actuator 169.4 to 180.4 MHz sample clock (123), generator 146.4 to 150.0 (82), capture 186.7 to 209.3 and 171.1 to 194.3 (123, 82), array 100.9 to 111.8 (82), solver 97.9 to 104.0 (82), meter 158.9 and 165.3 (123), processor 64.5 to 66.6 (62), baseband receiver 173.2 to 176.9 and observation receiver 189.6 to 202.3 on link_sclk (164), DAC transmitter 234.4 to 272.7 on dac_sclk with its T4 strobe paths within one VCO period on all three seeds (at most 1.136 ns). The aligner (185.4 to 190.3, release 1.0) is not in `make release` and its RTL did not change | runs/release-2.0.md |
+| Solver bit-exact with the model | 189 of 189 in CI, 1,479 of 1,479 in the long set (release 2.0) | tb/solver, runs/release-2.0.md |
+| RV32I processor against the ISA | 124 of 124, with a JAL or JALR to a misaligned target halting before it writes its link register (nine cases, five of which fail on the earlier core); processor netlist 10 of 10 (release 2.0) | tb/cpu, runs/release-2.0.md |
 | Firmware decisions equal the model's on the RTL core, both checks | 119 of 119 (67 cases with the pair check, 46 interleaved, 6 runs that must fail) | tb/fw |
-| Release identification | ID 0x4450_4403 (map version 3), RELEASE 0x0000_0100 (1.0), firmware version word 0x0100_0000, checked by the host at bring-up in every top-level line | doc/interface.rst, doc/handoff.rst |
+| Release identification | ID 0x4450_4403 (map version 3), RELEASE 0x0000_0100, firmware version word 0x0100_0000, checked by the host at bring-up in every top-level line. RELEASE reads 1.0 in release 2.0 as well (Known issues) | doc/interface.rst, doc/handoff.rst |
 | Instruction memory space for later changes | 2,556 of 16,384 bytes free with the firmware at -Os; the build fails below 2,048 | fw/image.py |
 | One complete update at the pins, firmware on the RTL processor, bit-exact | with the host's aligner setting the first slot captures, accumulates, solves, generates and swaps; the coefficients and all 16 tables equal the model replaying the RTL captures | tb/top adapt in CI |
 | Model tests | 235 passed | make test |
@@ -85,7 +93,7 @@ tests/flow 41, tb/cpu 124, tb/fw 119, fw-check 19, 8 of 8 planted faults caught)
 | Interleaved meter in RTL, bit-exact | 28 of 28, every case equal to the model's sums per bank and bin | tb/meter in CI |
 | Array abort, meter and capture refusals in the adaptation registers | tb/adapt 23 of 23, tb/regs 33 of 33, each with planted faults caught | CI |
 | Aligner and array modes bit-exact | 21 of 21 | tb/aligner in CI |
-| Protection within 1 µs, recovery without the host | baseband loss at the pins: DAC muted after 216 ns, pa_en low after 71 ns, PA enables back 151.7 µs after the gap without a host access | runs/release-1.0.md |
+| Protection within 1 µs, recovery without the host | baseband loss at the pins: DAC muted after 216 ns, pa_en low after 71 ns, PA enables back 151.7 µs after the gap without a host access | runs/release-2.0.md |
 | Every port has its pin and I/O standard | 53 port bits on banks 1, 3, 4, 6 and 7 | flow/check_pins.py |
 | Planted faults caught by the checks (one in the constraints) | 8 of 8 active rows caught (M01 to M06, M08, M09); M07 is equivalent and stays listed | make test |
 | Board and host hand-off | pins by bank with termination, far-end requirements with every assumed figure and its margin, host bring-up, build and version | doc/handoff.rst |
@@ -94,7 +102,6 @@ tests/flow 41, tb/cpu 124, tb/fw 119, fw-check 19, 8 of 8 planted faults caught)
 
 | Target | Best figure and cause | Source |
 |---|---|---|
-| Grade 7, whole top (release 2.0) | ca3b46b meets every clock on grade-7 seeds 1 (sample_clk 93.68, adapt 67.53, ctrl 48.78, dac 151.19, bb 139.98, obs 146.28 MHz) and 2, with 1.6 and 1.2 % in hand on sample_clk. Seeds 3 and 4 miss sample_clk (72.92 and 86.87 MHz): a 10.01 ns net over six tiles into an actuator branch's index register, and the capture's power compare into its result registers. The crossing check passes on grade-7 seeds 1, 3 and 4 and fails on seed 2, where the bus crossing into the capture's y-bank read address takes 16.37 ns against one adapt_clk period (16.28). Six runs (runs/pnr-grade7.md) moved the sample_clk limit from unit to unit of the sample domain (alarm crossing, capture run state, meter), mostly routing across the die; changes to the alarm crossing, capture and meter lost two grade-8 seeds (run D) or left one grade-7 seed of four (run G) and were not kept. Not yet done for release 2.0: `make release` on one commit with the ten-iteration loops, the hand-off for grade 7 | runs/pnr-grade7.md |
 | Units alone a third above their clocks on grade 7 | the processor (56.20 to 57.77 MHz against 62), the baseband receiver (154.01 to 156.69 against 164.04 on ca3b46b, 135.91 to 138.06 on the release), the observation receiver on seed 2 (160.21) and the solver on seed 2 (81.51 against 82) miss; every other unit meets on every seed. Each still meets its real clock alone | runs/ooc-grade7.md |
 | Slip of six eclk (24.4 ns) | taken modulo a frame it falls inside the release window, so the link comes back without the alarm and the DAC output one frame off, at all 22 arrival points; 110 failing checks stay listed in the sweep | doc/design_review.rst F3, tests/cases/tb_slip.list |
 
@@ -105,17 +112,25 @@ tests/flow 41, tb/cpu 124, tb/fw 119, fw-check 19, 8 of 8 planted faults caught)
   step slots 0.24 ms more. The specification's computed worst cases (18.4 ms for a step slot, 19.2 ms with the
   pair check) and the model's slot schedule use the -O2 firmware's processor times and were not worked out again
   for -Os, so the margin of the pair check's worst case to 20 ms is not known.
-- Seed 1, the committed seed, has 2.3 % in hand on sample_clk and 6.9 % on adapt_clk (10 % and 26 % on
-  2064205); the other seeds have 12 % and more on sample_clk.
-- Placed alone on its pins, the DAC transmitter's T4 strobe path took 1.384 ns on seed 2 against one VCO period
-  (1.356 ns), with 1.111 and 1.140 ns on seeds 1 and 3. In the whole top the strobe's launch and capture flops
-  are fixed in neighbouring tiles and the crossing row passes on all four seeds; the unit run has no such
-  placement.
+- On grade 7 the committed seed has 1.6 % in hand on sample_clk and seed 2 has 1.2 %, and seeds 3 and 4 miss it
+  (72.92 and 86.87 MHz: a 10.01 ns router detour into an actuator branch's index register, and the capture's
+  power compare into its result registers). Eight runs (runs/pnr-grade7.md, A to H) moved the sample_clk limit
+  from unit to unit of the sample domain, mostly routing across the die, and any change to the netlist places it
+  anew: run H changed only the RELEASE constant and lost grade 7 on all four seeds. A later RTL change must
+  therefore expect a new closure on grade 7.
+- RELEASE reads 0x0000_0100 (1.0) in release 2.0 too, because setting it to 2.0 was run H above. A host tells
+  the two releases apart by the bitstream hash (doc/handoff.rst, Version), not by a register.
+- Release 1.0's committed seed (grade 8) had 2.3 % in hand on sample_clk and 6.9 % on adapt_clk.
+- Placed alone on its pins, the DAC transmitter's T4 strobe path took 1.384 ns on release 1.0's seed 2 against
+  one VCO period (1.356 ns). On release 2.0, whose transmitter shares the reworked receive FIFO's full flag, the
+  three unit runs give 0.78 to 1.14 ns. Nothing in the unit run places the strobe's launch and capture flops
+  together, so this is the placer's choice. In the whole top they are fixed in neighbouring tiles and the crossing
+  row passes on every run.
 - doc/handoff.rst lists what the design does not set and a board or far end must confirm: the reference clock's
   accuracy and jitter, the minimum rst_n pulse, the pad state before configuration, the filtering of
   bb_train_req at the baseband, and the on-chip 100 Ω termination at 2.5 V, which was not checked against the
   device data sheet.
-- `make crossings` depends on `make pnr` and so places and routes the four seeds again, and every target that
+- `make crossings` depends on `make pnr` and so places and routes the five runs again, and every target that
   depends on the firmware synthesizes again, because the firmware is rebuilt on each call and the rule goes by
   file dates.
 - With the pair check selected (FW_CONFIG.pair_check), its slot steps only when the check took at most one
@@ -181,10 +196,10 @@ tests/flow 41, tb/cpu 124, tb/fw 119, fw-check 19, 8 of 8 planted faults caught)
   reset. On one grade-8 run of a tree that was not kept (runs/pnr-grade7.md, D seed 4) that reset net took
   10.41 ns across the die to the pad at (110,0) and cost sample_clk (91.68 MHz). Every release and ca3b46b seed
   met it, but nothing in the floorplan holds the reset copy near the pad.
-- flow/unit_utilization.py counts cells by name prefix, and ABC names a LUT after one of the nets it drives, so
-  hundreds of LUTs move between units from one netlist to the next (the capture, with the release's RTL, shows
-  758 LUT4 on the release and 977 on ca3b46b). Unit sizes against a 10 % bar are taken from each unit's own
-  synthesis instead (runs/pnr-grade7.md).
+- flow/unit_utilization.py gives a cell to the unit of its own RTL file, and a logic cell of shared files to the
+  unit of most of its loads. Cells that still go by name moved units whose RTL did not change by up to 2.7 % (the
+  capture's FF) between release 1.0 and release 2.0, so the 10 % bar has that much of its own noise. The name
+  prefixes alone had moved the capture's LUT4 by 28.9 %.
 - Placed alone on grade 7, the baseband receiver's worst path runs from the gearing's output register in the pad
   through the bit and nibble delay multiplexers and the training compare into training_early (6.49 ns, six LUT
   levels). The lane's input register was taken out to pay for the early training flag without moving the
