@@ -156,11 +156,14 @@ The receivers are closed by structure: on F both receive clocks meet on every se
 on grade 7. sample_clk is not: on every run the worst path came from another unit of the sample domain, and each
 one that was shortened gave way to the next, most often the capture's run state, the alarm crossing across the
 die or the meter, whose 4,800 cells the placer spreads over most of the die. Grade 7 has 1.2 to 1.6 % in hand on
-sample_clk on the two seeds that meet it. ctrl_clk missed on three of the 24 grade-7 runs, always in the
-processor's fetch loop, which is one cycle by design.
+sample_clk on the two seeds that meet it. ctrl_clk missed on three of the 28 grade-7 runs, always in the
+processor's fetch loop, which is one cycle by design. Run H shows how much of the result is placement: one
+constant changed the mapping of the whole netlist, and sample_clk then missed on every grade-7 seed by 2.2 to
+3.8 %. F was kept as release 2.0 (runs/release-2.0.md).
 
 Run on F besides place and route: tb/link (54 as expected, at 95734f4, whose receiver RTL is F's), the short
 top-level list (183 passed, 0 failed), the long list without the loops (`make tb-long`, 266 passed, 0 failed) and
 the event list's latency line (8 passed, 0 failed: 43 samples, 464.723 ns, in all 273 windows of 200 µs over three
-slots and two table swaps, as on the release). Not run on F: the ten-iteration loops, the other 15 event lines,
-coverage, the four-state and netlist runs, the slip sweep and the bitstream.
+slots and two table swaps, as on the release). The release runs of F's RTL, the ten-iteration loops, the other
+event lines, coverage, the four-state and netlist runs, the slip sweep and the bitstream among them, are in
+runs/release-2.0.md, where F became release 2.0.

@@ -84,8 +84,8 @@ its launch, so its row in flow/crossing_bounds.tsv allows two periods (32.56 ns)
 |---|---|---|
 | `make tb-bus-skew` (b45affa) | 1 and 2 | 153 passed, 0 failed: actuator 35, resets 54, reset_edges 34, capture 6, adapt 8 as without noise, each with its noise and window check |
 | `make tb-bus-skew-negative` (b45affa) | 1 to 4 | the actuator test fails its generator, swap and reset-access checks, so the negative list passes (1 of 1) |
-| actuator test, `+bus_skew_edges=1`, by hand | 1 to 3 | 35 passed, 0 failed, window as set |
-| actuator test, `+bus_skew_edges=2`, by hand | 1 to 4 | 16 checks failed (generator, swaps, reset access, tables) |
+| actuator test, `+bus_skew_edges=1`, by hand with the model of b45affa | 1 to 3 | 35 passed, 0 failed, window as set |
+| actuator test, `+bus_skew_edges=2`, by hand with the model of b45affa | 1 to 4 | 11 passed, 16 failed (generator, swaps, reset access, tables) |
 
 Each run checks that the adapt registers saw noise exactly on those edges (bus_skew_window). The first version of
 the model (5c9b0d8) set its force once and Verilator showed the noise one edge late, on edges 1 to 3; that run's
