@@ -49,10 +49,10 @@ Full-size runs, outside CI:
 Release 2.0 is b45affa: the RTL, firmware and constraints of ca3b46b, closed on grade 7, with the release flow
 that places and routes grade 7 (runs/release-2.0.md). Against release 1.0 (570eea7, grade 8, runs/release-1.0.md)
 only the link receivers' RTL differs, and their outputs keep their cycles, so the pins, rates, firmware and
-pin-to-pin latency are those of release 1.0. The simulations of `make release` ran in a worktree of 86a86da,
-whose RTL, firmware, testbench and test lists are the release tree's (runs/release-2.0.md gives the diff), and the
-place and route, crossing, skew, netlist and out-of-context runs in worktrees of 5c9b0d8 and b45affa, whose flow
-and RTL are the same. Figures marked release 2.0 are from those runs, figures marked release 1.0 from release
+pin-to-pin latency are those of release 1.0. The long simulations of `make release` (loops, events, long list,
+coverage) ran in a worktree of 86a86da, whose RTL, firmware, testbench and test lists are the release tree's but
+for the skew model (runs/release-2.0.md gives the diff), and the other release runs in a worktree of 5c9b0d8 and
+b45affa, whose flow and RTL are the same. The commits after b45affa change documents, records and one docstring. Figures marked release 2.0 are from those runs, figures marked release 1.0 from release
 1.0's, and figures of other commits are named. CI (`make test` from a clean clone with an empty HOME) passed at
 6713e59 in 21 min 32 s with the release runs on the machine (183 top-level checks, 235 model tests, tests/flow 56,
 tb/cpu 124, tb/fw 119, fw-check 19, 8 of 8 planted faults caught), and at c7b9420, the release 1.0 tree, in
@@ -75,7 +75,7 @@ tb/cpu 124, tb/fw 119, fw-check 19, 8 of 8 planted faults caught), and at c7b942
 | A step that raises error power is rolled back (model, interleaved check, F1) | no accepted step raised the error power by more than 0.12 dB over three PA models, three seeds and both antennas; resolution 0.34 dB | runs/release-1.0.md, runs/model-interleaved-check-bar.md |
 | Closed-loop events at the pins, every line | release 2.0: 242 of 242 over the 16 lines in one build, each with the tally and the slot and protection figures of release 1.0: rank flag, rollback, rollback under TDD with either check, TDD configuration 0 with its shortest downlink with either check, adaptation reset in each slot stage, the latency line (43 samples, 464.723 ns, in all 273 windows of 200 µs over three slots and two table swaps), baseband loss (DAC muted after 216 ns, PA enable low after 71 ns, back after 151.7 µs without the host) and feedback loss (frozen on the accepted tables, resumed without the host) | runs/release-2.0.md |
 | Every slot fits 20 ms, both checks (F2) | computed from the -O2 firmware's processor times: worst 18.4 ms for a step slot, 19.2 ms with the pair check for a slot that checks and steps. At the pins with the -Os firmware under TDD configuration 0 (release 2.0, as 1.0): step slots of 17.39 and 14.25 ms, slots that checked and stepped in 16.86 ms (meter) and 18.64 ms (pair check), rollbacks in 15.96 ms (meter) and 14.37 ms (pair check). The model's ten-phase sweep gives 17.89 ms | runs/model-slot-schedule.md, runs/release-2.0.md |
-| Ten closed-loop iterations per antenna at the pins, three PA models, bit-exact, on the release tree | 152 passed, 0 failed on 570eea7: 22 slots per line (PA models 0 and 1, then 2 and 0), every slot bit-exact against the model's replay of its captures, 36 of 36 checks accepted, 48 banks read whole over the host port with 0 entries differing. Every ACPR capture at the pins is within 0.48 dB of the model through the same observation path; with the observation noise taken out the PA outputs reach −75.47 dBc (PA 0, ten steps), −69.88 (PA 1, nine), −54.96 (PA 2, ten) and −77.03 (PA 0, nine) | runs/release-1.0.md, runs/tb-adapt.md |
+| Ten closed-loop iterations per antenna at the pins, three PA models, bit-exact, on the release tree | release 2.0: 152 passed, 0 failed, 22 slots per line (PA models 0 and 1, then 2 and 0), every slot bit-exact against the model's replay of its captures, 36 of 36 checks accepted, 48 banks read whole over the host port with 0 entries differing, and every file the two lines wrote byte-identical to release 1.0's run. Every ACPR capture at the pins is within 0.48 dB of the model through the same observation path; with the observation noise taken out the PA outputs reach −75.47 dBc (PA 0, ten steps), −69.88 (PA 1, nine), −54.96 (PA 2, ten) and −77.03 (PA 0, nine) | runs/release-2.0.md, runs/tb-adapt.md |
 | Long top-level testbench (without the ten-step loops) | 266 passed, 0 failed on release 2.0 and on release 1.0, with adapt_readback (all 4,096 entries of the written bank read over the host port, 0 differ) | runs/release-2.0.md, runs/release-1.0.md |
 | Slip recovery at the same output timing (F3), for slips within the release window | every slip of 1 and 2 eclk either way recovers without the host at all 22 arrival points, the latency moved by exactly the input move; 3 eclk raises the arrival alarm. The sweep gives 2,827 passed and the 110 listed six-eclk failures on release 2.0, as on release 1.0 | runs/release-2.0.md, doc/design_review.rst F3 |
 | Line coverage of the RTL | release 2.0: 96.8 % (3,548 of 3,664 lines) over tests/cases/tb_coverage.list, which steps and checks on both antennas; every RTL file at 90 % or more (lowest covariance.sv, 91.7 %; link_rx_align.sv 95.9 %), 286 checks passed | runs/release-2.0.md, runs/signoff-coverage.md |

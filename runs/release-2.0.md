@@ -26,7 +26,7 @@ change documents, records and one docstring.
 | Bitstream of grade-7 seed 1 | `make bitstream` in a fresh clone of b45affa | SHA-256 6447a95147b4b397ea1d3ae41bad9910033b1da04479854e05eeea927f57f4a0, the same bytes as `make pnr` |
 | Bus crossing skew | `make tb-bus-skew tb-bus-skew-negative`, b45affa | 153 passed, 0 failed over actuator, resets, reset_edges, capture and adapt with noise on edges 1 and 2 (each test's own count as without noise, the capture and loop replays, and a noise and a window check per test); negative 1 of 1 failed as it must, with its window of edges 1 to 4 |
 | Long top-level list without the loops | `make tb-long`, 86a86da | 266 passed, 0 failed |
-| Ten-iteration loops | `make tb-long-loops`, 86a86da | still running when this record was written |
+| Ten-iteration loops | `make tb-long-loops`, 86a86da | 152 passed, 0 failed in 14,659 s: every slot of both lines bit-exact, 36 of 36 checks accepted, 48 banks read whole over the host port; every file the two lines wrote is byte-identical to release 1.0's run |
 | Closed-loop events | `make tb-events`, 86a86da | 242 passed, 0 failed over the 16 lines in one build, four at a time (8,391 s), each line with its release 1.0 tally |
 | Negative lists | `make tb-events-negative tb-readback-negative`, release worktree | 2 of 2 and 1 of 1 failed as they must |
 | Slip sweep | `make tb-slip`, release worktree | 2,827 passed, 110 failed (the six-eclk slip, listed), as on release 1.0 |
@@ -162,4 +162,21 @@ The latency line holds release 1.0's pin-to-pin latency after every reset, retra
 The short list's reset_edges and resets tests give 464.723 ns after every domain reset and DAC retrain as well
 (183 of 183 in CI at 6713e59).
 
+## Ten-iteration loops
+
+`make tb-long-loops` in the worktree of 86a86da, two simulations side by side, with the events, long list and
+coverage beside them for the first two hours:
+
+    adapt_models_0_1: PASS adapt_slots: 22 of 22 slots reported by the firmware in 437125161.571 ns
+    adapt_models_0_1: PASS loop_full_readback: 24 of 24 banks read whole over the host port, the last done 449825161.571 ns after the processor's release
+    adapt_models_2_0: PASS loop_full_readback: 24 of 24 banks read whole over the host port, the last done 449849949.983 ns after the processor's release
+    152 passed, 0 failed
+
+After every slot of both lines the RTL equals the model replaying that slot's captures, all 25 captures of each
+line were used, and all 18 checks per line accepted. The times above are those of release 1.0 to the
+picosecond, and all 98 files that the two lines wrote (captures, slot states, the event log and the DAC words)
+are byte-identical to those of release 1.0's run on 570eea7. The ACPR at the pins is therefore release 1.0's
+table in runs/tb-adapt.md: every capture within 0.48 dB of the model through the same observation path, and the
+last capture of antenna 0 of 0_1 at −69.29 / −69.09 dBc (tb/top/loop_acpr.py, run again here). The receivers'
+rework moved no sample, no cycle and no host access of the closed loop.
 
