@@ -55,8 +55,8 @@ for the skew model (runs/release-2.0.md gives the diff), and the other release r
 b45affa, whose flow and RTL are the same. The commits after b45affa change documents, records and one docstring. Figures marked release 2.0 are from those runs, figures marked release 1.0 from release
 1.0's, and figures of other commits are named. CI (`make test` from a clean clone with an empty HOME) passed at
 6713e59 in 21 min 32 s with the release runs on the machine (183 top-level checks, 235 model tests, tests/flow 56,
-tb/cpu 124, tb/fw 119, fw-check 19, 8 of 8 planted faults caught), and at c7b9420, the release 1.0 tree, in
-20 min 35 s.
+tb/cpu 124, tb/fw 119, fw-check 19, 8 of 8 planted faults caught), again at 8024e88 in 20 min 37 s with the same
+counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
 
 ### Met
 
