@@ -145,7 +145,7 @@ wait
 
 # instruction tests
 tests=(alu_immediate alu_register upper jumps far_jumps branches far_branches loads stores sequences bus counter
-       zero_register registers fence restart)
+       zero_register registers fence restart shadows control_flow hazards)
 for test in "${tests[@]}"; do
   program "$test" "$test"
   run "$test" "$test" pass core
@@ -157,6 +157,8 @@ program counter-wrap counter_wrap
 run bus-no-wait bus pass core +wait_max=0
 run bus-long-wait bus pass core +wait_max=40
 run sequences-long-wait sequences pass core +wait_max=25
+run hazards-no-wait hazards pass core +wait_max=0
+run hazards-long-wait hazards pass core +wait_max=25
 
 # halts
 halts=(ecall ebreak ecall_after_store
@@ -182,6 +184,17 @@ links=(jal jal_backward jal_zero jalr jalr_sum jalr_same jalr_zero jalr_odd jalr
 for link in "${links[@]}"; do
   program "link-$link" jump_link "-DCASE_$link"
   run "link-$link" "link-$link" pass core
+done
+
+# halts next to transfers and hazards, and at the end of the instruction memory
+pipeline=(shadow_to_illegal shadow_to_ecall shadow_to_load_fault
+          misaligned_jalr_reached misaligned_jal_reached misaligned_branch_reached beyond_reached beyond_jal
+          load_to_misaligned_jalr load_to_beyond_jalr
+          before_ecall load_before_illegal store_before_fault shift_before_ebreak jal_before_fault
+          last_jal last_jalr last_branch branch_before_last last_not_taken last_ecall last_load last_store)
+for case in "${pipeline[@]}"; do
+  program "pipeline-$case" pipeline_halt "-DCASE_$case"
+  run "pipeline-$case" "pipeline-$case" pass core
 done
 
 # runs that must fail: a wrong expected value, a corrupted bus read, a wrong halt pc, a skewed counter, a
