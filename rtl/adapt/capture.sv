@@ -138,6 +138,8 @@ module capture #(
   logic [RETRY_WIDTH-1:0]            retry_count;
   logic                              write_enable;
   logic                              window_end;
+  logic                              finish;
+  logic                              finish_deadline;
 
   // A window starts with remaining = floor - 1 and loses each sample's power, so it is weak (power below the
   // floor) exactly when remaining is still non-negative after its last sample. One subtraction does the compare.
@@ -158,6 +160,8 @@ module capture #(
       complete_failed  <= 1'b0;
       complete_cause   <= CAUSE_COMPLETE;
       complete_retries <= '0;
+      finish           <= 1'b0;
+      finish_deadline  <= 1'b0;
       write_half       <= 1'b0;
       write_address    <= '0;
       time_left        <= '0;
@@ -168,6 +172,15 @@ module capture #(
       armed    <= 1'b1;
       running  <= 1'b0;
       complete <= 1'b0;
+      finish   <= 1'b0;
+    end else if (finish) begin
+      // The result is written in the cycle after the run ends, from two registers, because the run's last
+      // decision reached the result registers beside the adapt side across the unit.
+      finish           <= 1'b0;
+      complete         <= 1'b1;
+      complete_failed  <= finish_deadline;
+      complete_cause   <= finish_deadline ? CAUSE_DEADLINE : CAUSE_COMPLETE;
+      complete_retries <= retry_count;
     end else if (armed && !running && !complete) begin
       running       <= 1'b1;
       write_half    <= request_half;
@@ -178,11 +191,9 @@ module capture #(
       retry_count   <= '0;
     end else if (running) begin
       if (time_left == '0) begin
-        running          <= 1'b0;
-        complete         <= 1'b1;
-        complete_failed  <= 1'b1;
-        complete_cause   <= CAUSE_DEADLINE;
-        complete_retries <= retry_count;
+        running         <= 1'b0;
+        finish          <= 1'b1;
+        finish_deadline <= 1'b1;
       end else begin
         time_left <= time_left - 1'b1;
 
@@ -195,11 +206,9 @@ module capture #(
           write_address <= '0;
           remaining     <= floor_start;
         end else if (window_end && &write_address) begin
-          running          <= 1'b0;
-          complete         <= 1'b1;
-          complete_failed  <= 1'b0;
-          complete_cause   <= CAUSE_COMPLETE;
-          complete_retries <= retry_count;
+          running         <= 1'b0;
+          finish          <= 1'b1;
+          finish_deadline <= 1'b0;
         end else begin
           write_address <= write_address + 1'b1;
           remaining     <= window_end ? floor_start : remaining_next;

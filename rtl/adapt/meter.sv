@@ -463,21 +463,34 @@ module meter #(
   assign read_address = running ? exit_address : host_address;
   assign sum_cell     = sums[read_address];
 
-  // A cell is read a cycle before its add. When the pair ahead adds to the same cell in that cycle, its sum is
-  // taken from the register instead, because the read saw the memory before that write.
+  // The memory is written one cycle after the add, from registers, because the add's own logic reached the
+  // write port of the distributed RAM across the unit. A cell is read a cycle before its add, so the read misses
+  // the writes of the two adds before it, and a sum of either is taken from a register instead, the later first.
+  logic                  write_pending;
+  logic [4:0]            write_address;
+  logic                  same_pending;
+  logic [CELL_WIDTH-1:0] pending_cell;
+
+  always_ff @(posedge sample_clk or posedge sample_rst)
+    if (sample_rst) write_pending <= 1'b0;
+    else            write_pending <= accumulate;
+
   always_ff @(posedge sample_clk) begin
-    cell_read <= sum_cell;
-    same_cell <= exit_address == add_address && accumulate;
+    cell_read     <= sum_cell;
+    same_cell     <= exit_address == add_address && accumulate;
+    same_pending  <= exit_address == write_address && write_pending;
+    pending_cell  <= cell_written;
+    write_address <= add_address;
     if (accumulate) cell_written <= cell_next;
   end
 
-  assign cell_base = same_cell ? cell_written : cell_read;
+  assign cell_base = same_cell ? cell_written : same_pending ? pending_cell : cell_read;
   assign cell_next = {cell_base[CELL_WIDTH-1 -: SUM_WIDTH] + SUM_WIDTH'(add_power),
                       cell_base[COUNT_WIDTH-1:0] + 1'b1};
 
   always_ff @(posedge sample_clk)
-    if (clearing)        sums[clear_address] <= '0;
-    else if (accumulate) sums[add_address]   <= cell_next;
+    if (clearing)           sums[clear_address]   <= '0;
+    else if (write_pending) sums[write_address] <= cell_written;
 
   //--------------------------------------------------------------------------------------------------------
   // adapt domain

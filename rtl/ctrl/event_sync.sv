@@ -20,22 +20,28 @@ module event_sync #(
   logic             req_last;
   logic [WIDTH-1:0] gather;
   logic [WIDTH-1:0] hold;
+  logic [WIDTH-1:0] event_in;
 
   sync2 ack_sync (.clk(src_clk), .rst(src_rst), .d(ack), .q(ack_seen));
   sync2 req_sync (.clk(dst_clk), .rst(dst_rst), .d(req), .q(req_seen));
 
   // source side
+  // Events come from units across the die, so each is registered on arrival, ahead of the gather logic.
+  always_ff @(posedge src_clk or posedge src_rst)
+    if (src_rst) event_in <= '0;
+    else         event_in <= src_event;
+
   always_ff @(posedge src_clk or posedge src_rst)
     if (src_rst) begin
       req    <= 1'b0;
       gather <= '0;
       hold   <= '0;
-    end else if (!req && !ack_seen && (gather | src_event) != '0) begin
+    end else if (!req && !ack_seen && (gather | event_in) != '0) begin
       req    <= 1'b1;
-      hold   <= gather | src_event;
+      hold   <= gather | event_in;
       gather <= '0;
     end else begin
-      gather <= gather | src_event;
+      gather <= gather | event_in;
       if (req && ack_seen) req <= 1'b0;
     end
 

@@ -74,7 +74,11 @@ module protection #(
       end
     end
 
-  assign mute        = fault || state != Running;
+  // The mute leaves from a flop, because the DAC link that takes it is across the die from the receiver
+  always_ff @(posedge clk or posedge rst)
+    if (rst) mute <= 1'b1;
+    else     mute <= fault || state != Running;
+
   assign tx_hold_ack = tx_hold_sync && state == Muted && pa_en == 2'b00;
 
   // PA enables

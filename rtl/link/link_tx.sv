@@ -111,6 +111,7 @@ module link_tx #(
   logic       locked_seen;
   logic       idle_high;
   logic       muted;
+  logic       mute_in;
   logic [63:0] write_data;
   logic       overflow;
 
@@ -119,10 +120,12 @@ module link_tx #(
   always_ff @(posedge sample_clk or posedge local_rst)
     if (local_rst) begin
       idle_high <= 1'b0;
+      mute_in   <= 1'b1;
       muted     <= 1'b1;
     end else begin
+      mute_in <= mute;
       if (frame_phase == LaunchAfter) idle_high <= ~idle_high;
-      if (frame_phase == LaunchAfter) muted     <= mute;
+      if (frame_phase == LaunchAfter) muted     <= mute_in;
     end
 
   // The two T4 launch flops, strobe and strobe_writing, are taken only by the dac_sclk capture, so that both can

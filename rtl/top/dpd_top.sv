@@ -134,14 +134,26 @@ module dpd_top (
   );
 
   // The training request is decoded from the release state, so it leaves through a flop in its pad's IOLOGIC
-  // output register (syn_useioff) and no decode glitch reaches the baseband. The reset value asks for training.
+  // output register (syn_useioff) and no decode glitch reaches the baseband. It is registered beside the
+  // receiver first, because the pad is across the die. The reset value asks for training.
   (* syn_useioff *) logic bb_train_req_pad;
+  logic bb_train_source;
+  logic train_pad_rst, train_pad_rst_near;
 
   assign bb_train_req = bb_train_req_pad;
 
-  always_ff @(posedge sample_clk or posedge sample_rst)
-    if (sample_rst) bb_train_req_pad <= 1'b1;
-    else            bb_train_req_pad <= bb_train_request;
+  // Two reset copies in a row, the second placed beside the pad (flow/floorplan.py), so that no reset net
+  // crosses the die in one cycle. Their release comes two cycles late, while the receiver still asks for
+  // training.
+  reset_copy train_pad_reset_far  (.clk(sample_clk), .rst_in(sample_rst), .rst_out(train_pad_rst_near));
+  reset_copy train_pad_reset      (.clk(sample_clk), .rst_in(train_pad_rst_near), .rst_out(train_pad_rst));
+
+  always_ff @(posedge sample_clk)
+    bb_train_source <= bb_train_request;
+
+  always_ff @(posedge sample_clk or posedge train_pad_rst)
+    if (train_pad_rst) bb_train_req_pad <= 1'b1;
+    else               bb_train_req_pad <= bb_train_source;
 
   // actuators
   logic [31:0] x [2];
@@ -199,9 +211,12 @@ module dpd_top (
   // protection
   logic [1:0] protection_state;
   logic       mute_event, tx_hold_ack, watchdog_trip;
+  logic       protection_rst;
+
+  reset_copy protection_reset (.clk(sample_clk), .rst_in(sample_rst), .rst_out(protection_rst));
 
   protection guard (
-    .clk(sample_clk), .rst(sample_rst), .bb_aligned, .frame_aligned, .ref_rise,
+    .clk(sample_clk), .rst(protection_rst), .bb_aligned, .frame_aligned, .ref_rise,
     .dac_aligned, .dac_training, .tx_hold, .pa_request,
     .mute, .pa_en, .state(protection_state), .mute_event, .tx_hold_ack,
     .osc_clk, .osc_rst, .pll_lock, .watchdog_trip
@@ -286,8 +301,8 @@ module dpd_top (
 
   logic [ALIGNER_LATENCY-1:0] valid_line;
 
-  always_ff @(posedge sample_clk or posedge sample_rst)
-    if (sample_rst) valid_line <= '0;
+  always_ff @(posedge sample_clk or posedge capture_sample_rst)
+    if (capture_sample_rst) valid_line <= '0;
     else valid_line <= {valid_line[ALIGNER_LATENCY-2:0], &pa_en && !mute && bb_aligned && obs_aligned && obs_valid};
 
   assign capture_valid = valid_line[ALIGNER_LATENCY-1];
@@ -503,13 +518,18 @@ module dpd_top (
   logic        watchdog_seen;
   logic [31:0] alarm_set;
 
+  // Alarm gathering has its own reset copy
+  logic alarm_rst;
+
+  reset_copy alarm_reset (.clk(sample_clk), .rst_in(sample_rst), .rst_out(alarm_rst));
+
   // The observation link's request is a decode of its release state, so STATUS takes a registered copy that
   // cannot pulse between two states.
   logic obs_train_flag;
 
-  always_ff @(posedge sample_clk or posedge sample_rst)
-    if (sample_rst) obs_train_flag <= 1'b1;
-    else            obs_train_flag <= obs_train_req;
+  always_ff @(posedge sample_clk or posedge alarm_rst)
+    if (alarm_rst) obs_train_flag <= 1'b1;
+    else           obs_train_flag <= obs_train_req;
 
   assign status_raw = {frame_aligned, obs_train_flag, obs_aligned, bb_aligned, dac_training, bank_valid, pa_en,
                        protection_state, osc_rst, adapt_rst, sample_rst, dac_rst, obs_rst, bb_rst, pll_lock};
@@ -524,8 +544,8 @@ module dpd_top (
 
   logic bb_aligned_last, obs_aligned_last;
 
-  always_ff @(posedge sample_clk or posedge sample_rst)
-    if (sample_rst) begin
+  always_ff @(posedge sample_clk or posedge alarm_rst)
+    if (alarm_rst) begin
       bb_aligned_last  <= 1'b0;
       obs_aligned_last <= 1'b0;
     end else begin
@@ -536,8 +556,15 @@ module dpd_top (
   assign sample_events = {mute_event, ref_phase_error, |tx_alarm, dac_training, obs_alarm,
                           obs_aligned_last && !obs_aligned, bb_alarm, bb_aligned_last && !bb_aligned};
 
+  // Each event is registered beside its source and again in event_sync, so the wire across the die has a cycle
+  // of its own. The source register needs no reset, because every source is in reset with it.
+  logic [21:0] sample_event_source;
+
+  always_ff @(posedge sample_clk)
+    sample_event_source <= sample_events;
+
   event_sync #(.WIDTH(22)) sample_alarm_crossing (
-    .src_clk(sample_clk), .src_rst(sample_rst), .src_event(sample_events),
+    .src_clk(sample_clk), .src_rst(alarm_rst), .src_event(sample_event_source),
     .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_event(sample_alarms)
   );
 
