@@ -179,15 +179,32 @@ frame and the lanes send training words until reading runs.
    * - aligner
      - sample
      - 1
-   * - capture
+   * - capture, and the valid line in front of it
      - sample, adapt
      - 1 each
+   * - protection
+     - sample
+     - 1
+   * - alarm gathering (event_sync source side, the alignment-loss edges, obs_train_flag)
+     - sample
+     - 1
+   * - bb_train_req output register in its pad's IOLOGIC
+     - sample
+     - 2 in a row, the second in the tile nearest the pad
    * - meter
      - sample, adapt
      - 1 each
    * - covariance array, solver, table generator, adaptation registers
      - adapt
      - 1 each
+
+The pad register of bb_train_req is reset through two copies in a row. The second is fixed in the free tile
+nearest the pad by flow/floorplan.py, which also checks its place in the routed netlist, and the first is left to
+the placer, so the run from the domain reset across the die has a cycle of its own. When the domain reset went
+straight into the pad register, it took 10.41 ns from (40,29) to (110,0) on one run (runs/pnr-grade7.md, run D,
+grade 8 seed 4). The pad
+register then leaves reset two edges after the domain, while the receiver, reset with it, still asks for
+training, so its output does not change.
 
 Registers that only carry data take no reset: the actuator delay line, magnitude index pipeline, tap, multiplier
 and adder registers, the receive hold words and the FIFO read words. The specification counts samples taken

@@ -63,6 +63,10 @@ PAD_FLOPS = (
     ("spi_miso", "in"),
 )
 PAD_DISTANCE = 3
+
+# Output pads whose IOLOGIC register is reset by a copy of its own, which goes into the free tile nearest the pad,
+# so that the reset net into the IOLOGIC stays short. The copy before it takes the run across the die.
+RESET_PADS = ("bb_train_req",)
 STROBE_NETS = ("dac_link.strobe", "dac_link.strobe_writing")
 STROBE_TARGET = (118, 78)
 
@@ -83,6 +87,18 @@ def pad_flop(pad, direction, cells, drivers, users):
     if len(flops) != 1:
         raise RuntimeError(f"floorplan: {pad} reaches {len(flops)} flops, where one is planned")
     return flops[0]
+
+
+def reset_flop(pad, cells, drivers, users):
+    """The flop that drives the LSR of an output pad's IOLOGIC."""
+    iologic = f"{pad}$tr_io$IOL"
+    if iologic not in cells:
+        raise RuntimeError(f"floorplan: {pad} has no IOLOGIC register ({iologic})")
+    net = next((net for net, pins in users.items() if (iologic, "LSR") in pins), None)
+    flop = drivers.get(net, (None, None))[0]
+    if flop is None or cells[flop] != "TRELLIS_FF":
+        raise RuntimeError(f"floorplan: the IOLOGIC reset of {pad} is not driven by a flop ({flop})")
+    return flop
 
 
 def lock_flop(ctx, flop, tile, slice_name, index, drivers, users, cells):
@@ -153,8 +169,9 @@ def place_flops(ctx, cells):
             raise RuntimeError(f"floorplan: no free tile near {target}")
         return options[0]
 
-    for pad, direction in PAD_FLOPS:
-        flop = pad_flop(pad, direction, cells, drivers, users)
+    pad_list = [(pad, pad_flop(pad, direction, cells, drivers, users)) for pad, direction in PAD_FLOPS]
+    pad_list += [(pad, reset_flop(pad, cells, drivers, users)) for pad in RESET_PADS]
+    for pad, flop in pad_list:
         where = pads.get(f"{pad}$tr_io")
         if where is None:
             raise RuntimeError(f"floorplan: pad {pad} has no site")
@@ -380,6 +397,18 @@ def check_flops(cells):
             faults.append(f"{pad}: {flops} where one flop is planned")
             continue
         a, b = where(io), where(flops[0])
+        if a is None or b is None or abs(a[0] - b[0]) + abs(a[1] - b[1]) > PAD_DISTANCE:
+            faults.append(f"{flops[0]} at {b}, more than {PAD_DISTANCE} tiles from {pad} at {a}")
+    for pad in RESET_PADS:
+        iologic = f"{pad}$tr_io$IOL"
+        if iologic not in cells:
+            faults.append(f"no IOLOGIC register {iologic}")
+            continue
+        flops = [drivers.get(bit, (None,))[0] for bit in cells[iologic]["connections"].get("LSR", [])]
+        if len(flops) != 1 or flops[0] is None or cells[flops[0]]["type"] != "TRELLIS_FF":
+            faults.append(f"{pad}: IOLOGIC reset from {flops}, where one flop is planned")
+            continue
+        a, b = where(f"{pad}$tr_io"), where(flops[0])
         if a is None or b is None or abs(a[0] - b[0]) + abs(a[1] - b[1]) > PAD_DISTANCE:
             faults.append(f"{flops[0]} at {b}, more than {PAD_DISTANCE} tiles from {pad} at {a}")
     names = {}
