@@ -5,7 +5,7 @@
 #include <stdint.h>
 #include "wide.h"
 
-#define FIRMWARE_VERSION 0x01000000u
+#define FIRMWARE_VERSION 0x03000000u
 #define ANTENNAS 2
 
 // thresholds of model/dpd/firmware.py

@@ -73,7 +73,7 @@ module ctrl_regs (
 );
 
   localparam logic [31:0] Identity = 32'h4450_4403;
-  localparam logic [31:0] Release  = 32'h0000_0100;
+  localparam logic [31:0] Release  = 32'h0000_0300;
 
   localparam int AlarmRestart       = 22;
   localparam int AlarmBusError      = 24;

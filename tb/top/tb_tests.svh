@@ -17,7 +17,7 @@
   real    wander_ps = 600.0;
   localparam int LANE_SKEW_PS [3] = '{0, 700, 2400};
   logic [31:0] id_expected = 32'h4450_4403;
-  logic [31:0] release_expected = 32'h0000_0100;
+  logic [31:0] release_expected = 32'h0000_0300;
 
   // adapt, adapt_long, adapt_models_2_0 and so on: the closed loop with the firmware
   function automatic bit closed_loop_test();
