@@ -790,7 +790,7 @@ tb/top/tb_host.svh.
      - repeat until [0] pll_lock is set (the testbench allows 50 µs)
    * - 3
      - read ID (0x000000) and RELEASE (0x000004)
-     - 0x4450_4403 and 0x0000_0100
+     - 0x4450_4403 and 0x0000_0300
      -
    * - 4
      - write ALIGN_DELAY, ALIGN_GAIN_I, ALIGN_GAIN_Q of both antennas (0x000700 + 0x10a and the next two
@@ -1169,7 +1169,7 @@ the third once the firmware has started (FW_STATUS reads 0 from a new bitstream 
 
    * - Address
      - Name
-     - Value at releases 1.0 and 2.0
+     - Value at release 3.0
      - Fields
    * - 0x000000
      - ID
@@ -1177,15 +1177,15 @@ the third once the firmware has started (FW_STATUS reads 0 from a new bitstream 
      - [31:8] ASCII "DPD", [7:0] register map version 0x03
    * - 0x000004
      - RELEASE
-     - 0x0000_0100
+     - 0x0000_0300
      - [15:8] major and [7:0] minor release number, other bits 0
    * - 0x000A80
      - FW_STATUS global word 0
-     - 0x0100_0000
+     - 0x0300_0000
      - firmware version, [31:24] major, [23:16] minor, [15:0] build
 
 The firmware writes its version at the start of its bring-up and after every slot.
 
-Release 2.0 still reads RELEASE as 1.0. Changing that constant alone changed the mapping of the whole netlist and
-lost grade 7 on all four seeds (runs/pnr-grade7.md, run H), so the two releases are told apart by the bitstream
-hash above, not by a register.
+Releases 1.0 and 2.0 both read RELEASE 0x0000_0100 and firmware version 0x0100_0000, so those two are told apart
+by their bitstream hashes. In release 2.0 the constant was left at 1.0 because changing it alone lost grade 7 on
+all four seeds (runs/pnr-grade7.md, run H).

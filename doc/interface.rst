@@ -173,9 +173,9 @@ Identification and control
      - RELEASE
      - ctrl
      - RO
-     - 0x0000_0100
-     - [15:8] major and [7:0] minor number of the release (1.0, unchanged in release 2.0, see the hand-off's
-       Version section)
+     - 0x0000_0300
+     - [15:8] major and [7:0] minor number of the release (3.0). Release 2.0 read 0x0000_0100, as release 1.0
+       did, see the hand-off's Version section
    * - 0x000008
      - CONTROL
      - ctrl
@@ -764,7 +764,7 @@ restored feedback link the words of the antenna that is not in the slot are rewr
    * - k
      - Content
    * - 0
-     - firmware version, 0x0100_0000: [31:24] major, [23:16] minor, [15:0] build
+     - firmware version, 0x0300_0000: [31:24] major, [23:16] minor, [15:0] build
    * - 1
      - slots run
    * - 2
