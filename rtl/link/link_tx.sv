@@ -78,19 +78,23 @@ module link_tx #(
     end
 
   // Link-domain reset tree. The synchronizer output drives only registered copies, all asserted with it and
-  // released on the same later edge: one for the control logic, one for each pair of lanes with its output
-  // cells, one for the clock lane, and the exported copy for the status crossing at the control registers.
+  // released on the same later edge: one for the control logic, one for the strobe capture and the FIFO read
+  // side, one for each pair of lanes with its output cells, one for the clock lane, and the exported copy for
+  // the status crossing at the control registers. The control copy also resets the training request and status
+  // logic, which the placer pulls towards the other domains, so the read side has a copy of its own.
   // On the routed die one net from the synchronizer to about 400 loads out to the output cells took 8.2 to
   // 10.5 ns of the 8.14 ns period.
   localparam int LaneGroups = (LANES + 1) / 2;
 
   logic                  tx_rst_root;
   logic                  tx_rst;
+  logic                  read_rst;
   logic [LaneGroups-1:0] lane_rst;
   logic                  clock_lane_rst;
 
   reset_sync dac_reset_sync (.clk(dac_sclk), .rst_in(hold | link_rst_req), .rst_out(tx_rst_root));
   reset_copy control_reset  (.clk(dac_sclk), .rst_in(tx_rst_root), .rst_out(tx_rst));
+  reset_copy read_reset     (.clk(dac_sclk), .rst_in(tx_rst_root), .rst_out(read_rst));
   reset_copy clock_reset    (.clk(dac_sclk), .rst_in(tx_rst_root), .rst_out(clock_lane_rst));
   reset_copy status_reset   (.clk(dac_sclk), .rst_in(tx_rst_root), .rst_out(dac_rst));
 
@@ -153,9 +157,9 @@ module link_tx #(
   // Timed crossing into dac_sclk: both clocks come from one VCO
   logic [1:0] captured;
 
-  always_ff @(posedge dac_sclk or posedge tx_rst)
-    if (tx_rst) captured <= '0;
-    else         captured <= {strobe_writing, strobe};
+  always_ff @(posedge dac_sclk or posedge read_rst)
+    if (read_rst) captured <= '0;
+    else          captured <= {strobe_writing, strobe};
 
   // Divider phase: count the cycles that see the strobe, slip by ALIGNWD until the count is right
   typedef enum logic [1:0] {MEASURE, SLIP, LOCKED} align_state_t;
@@ -240,7 +244,7 @@ module link_tx #(
   async_fifo #(.WIDTH(64), .DEPTH_LOG2(4)) buffer (
     .wr_clk(sample_clk), .wr_rst(local_rst || !writing), .wr_slot(writing), .wr_en(writing), .wr_data(write_data),
     .wr_full(), .wr_overflow(overflow),
-    .rd_clk(dac_sclk), .rd_rst(tx_rst || !captured[1]), .rd_en(read), .rd_data(read_data),
+    .rd_clk(dac_sclk), .rd_rst(read_rst || !captured[1]), .rd_en(read), .rd_data(read_data),
     .rd_empty(), .rd_underflow(underflow)
   );
 
