@@ -129,8 +129,8 @@ plant byte-unsigned rv32_core.sv "3'b000:  load_value = {{24{load_shifted[7]}}, 
 plant branch-signed rv32_core.sv "^ !funct3[1], rs2_value[30:0]}" "^ 1'b0, rs2_value[30:0]}"
 plant shift-field rv32_core.sv "opcode[5] ? shift_register : rs2" "rs2"
 plant jalr-bit rv32_core.sv "{address_sum[31:1], 1'b0}" "address_sum"
-plant target-align rv32_core.sv "fetch_fault      <= fetch_pc[1] || " "fetch_fault      <= "
-plant fetch-outside rv32_core.sv "fetch_pc[1] || fetch_pc[31:FETCH_ADDRESS_BITS] != '0;" "fetch_pc[1];"
+plant target-align rv32_core.sv "jump_misaligned || branch_misaligned" "1'b0"
+plant fetch-outside rv32_core.sv "pc[31:FETCH_ADDRESS_BITS] != '0;" "1'b0;"
 plant link-misaligned rv32_core.sv "(is_jalr && address_sum[1])" "1'b0"
 plant no-stall rv32_core.sv "(data_valid && !data_fault && !data_ready) || " ""
 plant fence-illegal rv32_core.sv "|| is_fence || is_trap;" "|| is_trap;"
@@ -210,7 +210,7 @@ run halt-unannounced halt-unannounced fail core
 
 # four-state runs in Icarus, and a core whose halt cause has no reset
 icarus icarus "$core"
-copy cause-reset rv32_core.sv "      halt_cause       <= '0;" "" && icarus plant-cause-reset "$out/plant-cause-reset"
+copy cause-reset rv32_core.sv "      halt_cause     <= '0;" "" && icarus plant-cause-reset "$out/plant-cause-reset"
 if built icarus; then
   for test in bus sequences compiled zero_register halt-ecall halt-load_word_1 restart; do
     run "icarus-$test" "$test" pass icarus

@@ -1,8 +1,10 @@
-// RV32I core in two stages. Fetch is the instruction memory's own address register: execute works out the next
-// PC in the same cycle and presents it to the memory, so a taken branch or jump costs no cycle. Execute decodes,
-// reads the LUT-RAM register file, and retires the instruction or holds it for a second cycle (shifts by a
-// register, and every load and store, a register-bus access until its answer). A fault halts the core on the
-// faulting instruction with no register, memory or bus write made by it.
+// RV32I core in three stages. Fetch is the instruction memory's own address register, decode works on the word
+// at the memory output, and execute works from an instruction register, so no path of execute starts at the
+// block RAM. Decode follows a JAL or a backward branch at once and otherwise fetches the next word; execute
+// resolves branches and JALR and refetches when decode went the wrong way, which costs one cycle. Execute reads
+// the LUT-RAM register file and retires the instruction or holds it (shifts by a register, and every load and
+// store, a register-bus access until its answer). A fault halts the core on the faulting instruction with no
+// register, memory or bus write made by it.
 module rv32_core #(
   parameter int FETCH_ADDRESS_BITS = 14
 ) (
@@ -34,11 +36,34 @@ module rv32_core #(
   localparam logic [1:0] CauseTrap    = 2'd2;
   localparam logic [1:0] CauseAccess  = 2'd3;
 
-  logic        execute_valid, active;
+  function automatic logic [31:0] jal_offset(logic [31:0] word);
+    return {{12{word[31]}}, word[19:12], word[20], word[30:21], 1'b0};
+  endfunction
+
+  function automatic logic [31:0] branch_offset(logic [31:0] word);
+    return {{20{word[31]}}, word[7], word[30:25], word[11:8], 1'b0};
+  endfunction
+
+  logic        decode_valid, execute_valid, active;
   logic [31:0] instruction;
 
-  assign active      = execute_valid && !halted;
-  assign instruction = fetch_instruction;
+  assign active = execute_valid && !halted;
+
+  // decode
+  // JAL and backward branches are followed here. A forward branch that is taken, a backward branch that is not,
+  // and JALR are refetched from execute.
+  logic [FETCH_ADDRESS_BITS-1:2] decode_address, decode_next;
+  logic [31:0] decode_word, decode_offset;
+  logic        decode_jal, decode_jump;
+
+  assign decode_word   = fetch_instruction;
+  assign decode_jal    = decode_word[6:0] == 7'b1101111;
+  assign decode_jump   = decode_jal || (decode_word[6:0] == 7'b1100011 && decode_word[31]);
+  assign decode_offset = decode_jal ? jal_offset(decode_word) : branch_offset(decode_word);
+  assign decode_next   = decode_address + (decode_jump ? decode_offset[FETCH_ADDRESS_BITS-1:2] : 1'b1);
+
+  always_ff @(posedge clk)
+    if (fetch_enable) instruction <= decode_word;
 
   // fields
   logic [6:0] opcode, funct7;
@@ -57,9 +82,9 @@ module rv32_core #(
 
   assign imm_i = {{20{instruction[31]}}, instruction[31:20]};
   assign imm_s = {{20{instruction[31]}}, instruction[31:25], instruction[11:7]};
-  assign imm_b = {{20{instruction[31]}}, instruction[7], instruction[30:25], instruction[11:8], 1'b0};
+  assign imm_b = branch_offset(instruction);
   assign imm_u = {instruction[31:12], 12'b0};
-  assign imm_j = {{12{instruction[31]}}, instruction[19:12], instruction[20], instruction[30:21], 1'b0};
+  assign imm_j = jal_offset(instruction);
 
   // decode
   logic is_lui, is_auipc, is_jal, is_jalr, is_branch, is_load, is_store, is_op_imm, is_op, is_fence, is_trap;
@@ -160,9 +185,14 @@ module rv32_core #(
   assign branch_equal = rs1_value == rs2_value;
   assign branch_less  = {rs1_value[31] ^ !funct3[1], rs1_value[30:0]} < {rs2_value[31] ^ !funct3[1], rs2_value[30:0]};
 
-  assign taken  = (funct3[2] ? branch_less : branch_equal) ^ funct3[0];
-  assign jump   = is_jal || is_jalr || (is_branch && taken);
+  assign taken   = (funct3[2] ? branch_less : branch_equal) ^ funct3[0];
+  assign jump    = is_jal || is_jalr || (is_branch && taken);
   assign next_pc = !jump ? pc_plus_4 : is_jalr ? {address_sum[31:1], 1'b0} : pc_relative;
+
+  // Decode guessed taken for a negative offset, which is the sign bit of the instruction.
+  logic redirect;
+
+  assign redirect = active && (is_jalr || (is_branch && taken != instruction[31]));
 
   // data port
   logic access, access_misaligned;
@@ -212,14 +242,15 @@ module rv32_core #(
     endcase
 
   // halt and retire
+  // A jump or taken branch to a target with bit 1 set halts on itself. A fetch outside the instruction memory
+  // halts when its word reaches execute, at the address fetched, so a word that is refetched never halts.
   logic       halt_now, stall, retire, writes_rd;
+  logic       fetch_fault, jump_misaligned, branch_misaligned;
   logic [1:0] cause;
 
-  // A misaligned target or one beyond the instruction memory is marked at fetch and halts before its word is
-  // decoded, which keeps the branch compare off the halt logic. As in the ISA, a misaligned target is reported
-  // at the jump or branch (the previous PC), a fetch outside the memory at the address fetched.
-  logic        fetch_fault, fetch_misaligned;
-  logic [31:0] previous_pc;
+  assign fetch_fault       = pc[31:FETCH_ADDRESS_BITS] != '0;
+  assign jump_misaligned   = (is_jal && imm_j[1]) || (is_jalr && address_sum[1]);
+  assign branch_misaligned = is_branch && taken && imm_b[1];
 
   always_comb begin
     if (fetch_fault)
@@ -230,7 +261,8 @@ module rv32_core #(
       cause = CauseTrap;
     else
       cause = CauseAccess;
-    halt_now = active && (fetch_fault || !legal || is_trap || (access && (access_misaligned || data_fault)));
+    halt_now = active && (fetch_fault || !legal || is_trap || jump_misaligned || branch_misaligned
+                          || (access && (access_misaligned || data_fault)));
   end
 
   assign stall  = (data_valid && !data_fault && !data_ready) || (register_shift && !shift_ready);
@@ -239,11 +271,6 @@ module rv32_core #(
   // The write enable leaves the address decode off its path: a load writes exactly when its data is ready.
   assign writes_rd = is_lui || is_auipc || is_op_imm || (is_op && (!register_shift || shift_ready)) || is_jal
                      || is_jalr;
-
-  // A jump to a misaligned target halts at the next fetch, and its link register must stay unwritten
-  logic jump_misaligned;
-
-  assign jump_misaligned = (is_jal && pc_relative[1]) || (is_jalr && address_sum[1]);
 
   assign register_write = active && !fetch_fault && rd != 5'd0 && !jump_misaligned
                           && (is_load ? data_ready : writes_rd);
@@ -261,36 +288,47 @@ module rv32_core #(
   assign writeback_data = (result_sum ? sum : early_result) | {31'b0, result_less && less};
 
   // fetch
-  logic [31:0] fetch_pc;
-
-  assign fetch_enable  = retire || !execute_valid;
-  assign fetch_pc      = execute_valid ? next_pc : '0;
-  assign fetch_address = fetch_pc[FETCH_ADDRESS_BITS-1:2];
+  // Every stage moves on together unless execute holds. A refetch from execute drops the word in decode, so it
+  // enters execute as a bubble.
+  assign fetch_enable  = !halted && !(execute_valid && stall);
+  assign fetch_address = !decode_valid ? '0 : redirect ? next_pc[FETCH_ADDRESS_BITS-1:2] : decode_next;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      execute_valid    <= 1'b0;
-      fetch_fault      <= 1'b0;
-      fetch_misaligned <= 1'b0;
-      pc               <= '0;
-      previous_pc      <= '0;
-      halted           <= 1'b0;
-      halt_cause       <= '0;
+      decode_valid   <= 1'b0;
+      decode_address <= '0;
+      execute_valid  <= 1'b0;
+      pc             <= '0;
+      halted         <= 1'b0;
+      halt_cause     <= '0;
     end else begin
       if (fetch_enable) begin
-        execute_valid    <= 1'b1;
-        fetch_fault      <= fetch_pc[1] || fetch_pc[31:FETCH_ADDRESS_BITS] != '0;
-        fetch_misaligned <= fetch_pc[1];
-        pc               <= fetch_pc;
-        previous_pc      <= pc;
+        decode_valid   <= 1'b1;
+        decode_address <= fetch_address;
+        execute_valid  <= decode_valid && !redirect;
       end
+      if (retire) pc <= next_pc;
       if (halt_now) begin
         halted     <= 1'b1;
         halt_cause <= cause;
-        if (fetch_misaligned) pc <= previous_pc;
       end
     end
 
-  assign running = execute_valid && !halted;
+  assign running = decode_valid && !halted;
+
+`ifndef SYNTHESIS
+  // pipeline invariants
+  logic [31:0] expected_pc;
+
+  assign expected_pc = retire ? next_pc : pc;
+
+  always_ff @(posedge clk)
+    if (!rst) begin
+      if (fetch_enable && decode_valid && !redirect && !halt_now
+          && decode_address != expected_pc[FETCH_ADDRESS_BITS-1:2])
+        $fatal(1, "rv32_core: word of %h enters execute after pc %h", {decode_address, 2'b00}, pc);
+      if (redirect && stall) $fatal(1, "rv32_core: refetch from an instruction that holds");
+    end
+`endif
 
 endmodule
