@@ -22,8 +22,8 @@ module cpu_system #(
 );
 
   logic        fetch_enable;
-  logic [13:2] fetch_address;
-  logic [31:0] fetch_data;
+  logic [13:2] fetch_address, alternate_address;
+  logic [31:0] fetch_data, constant_data;
   logic        data_valid, data_write, data_ready, data_fault;
   logic [31:0] data_address, data_wdata, data_rdata;
   logic [3:0]  data_byte_enable;
@@ -31,6 +31,7 @@ module cpu_system #(
   rv32_core core (
     .clk, .rst,
     .fetch_enable, .fetch_address, .fetch_instruction(fetch_data),
+    .alternate_address, .alternate_instruction(constant_data),
     .data_valid, .data_write, .data_address, .data_byte_enable, .data_wdata,
     .data_ready, .data_fault, .data_rdata,
     .running, .halted, .halt_cause, .pc
@@ -73,12 +74,14 @@ module cpu_system #(
                                    || (in_counter && !access_write && whole_word) || (in_bus && whole_word));
 
   // memories
-  logic [31:0] constant_data, memory_data;
+  // The load port of the instruction memory reads the core's alternate fetch in every cycle but the first of an
+  // access, and the core never moves on in that cycle.
+  logic [31:0] memory_data;
 
   cpu_memory #(.IMEM_FILE(IMEM_FILE), .DMEM_FILE(DMEM_FILE)) memory (
     .clk,
     .fetch_enable, .fetch_address, .fetch_data,
-    .constant_address(data_address[13:2]), .constant_data,
+    .constant_address(first ? data_address[13:2] : alternate_address), .constant_data,
     .data_address(started ? access_address[11:2] : data_address[11:2]),
     .data_byte_write(started && access_write && in_dmem ? access_byte_enable : 4'b0000),
     .data_wdata(access_wdata), .data_rdata(memory_data)
@@ -112,6 +115,11 @@ module cpu_system #(
       bus_valid <= !bus_done;
     else
       bus_valid <= started && in_bus && whole_word;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && first && fetch_enable) $fatal(1, "cpu_system: core moved on in the first cycle of an access");
+`endif
 
   // answer
   always_comb begin

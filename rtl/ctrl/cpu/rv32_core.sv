@@ -1,10 +1,9 @@
 // RV32I core in three stages. Fetch is the instruction memory's own address register, decode works on the word
 // at the memory output, and execute works from an instruction register, so no path of execute starts at the
-// block RAM. Decode follows a JAL or a backward branch at once and otherwise fetches the next word; execute
-// resolves branches and JALR and refetches when decode went the wrong way, which costs one cycle. Execute reads
-// the LUT-RAM register file and retires the instruction or holds it (shifts by a register, and every load and
-// store, a register-bus access until its answer). A fault halts the core on the faulting instruction with no
-// register, memory or bus write made by it.
+// block RAM. Decode follows a JAL or a backward branch at once and has the memory's second port read the other
+// path of a branch, which execute takes without a lost cycle when the branch goes the other way. A JALR costs a
+// refetch. Execute reads the LUT-RAM register file and retires the instruction, or holds a load or store until
+// its answer. A fault halts the core on the faulting instruction with no register, memory or bus write made by it.
 module rv32_core #(
   parameter int FETCH_ADDRESS_BITS = 14
 ) (
@@ -15,6 +14,10 @@ module rv32_core #(
   output logic        fetch_enable,
   output logic [FETCH_ADDRESS_BITS-1:2] fetch_address,
   input  logic [31:0] fetch_instruction,
+
+  // the other path of a branch in decode, read every cycle, the word arriving one cycle later
+  output logic [FETCH_ADDRESS_BITS-1:2] alternate_address,
+  input  logic [31:0] alternate_instruction,
 
   // data port, held from the first cycle of an access until ready or fault, which come from registers
   output logic        data_valid,
@@ -45,25 +48,33 @@ module rv32_core #(
   endfunction
 
   logic        decode_valid, execute_valid, active;
+  logic        predicted, alternate_ready, follow_alternate;
   logic [31:0] instruction;
 
   assign active = execute_valid && !halted;
 
   // decode
-  // JAL and backward branches are followed here. A forward branch that is taken, a backward branch that is not,
-  // and JALR are refetched from execute.
-  logic [FETCH_ADDRESS_BITS-1:2] decode_address, decode_next;
+  // JAL and backward branches are followed here, and the other path of a branch is read on the second port.
+  logic [FETCH_ADDRESS_BITS-1:2] decode_address, decode_sequential, decode_target, decode_next;
   logic [31:0] decode_word, decode_offset;
   logic        decode_jal, decode_jump;
 
-  assign decode_word   = fetch_instruction;
-  assign decode_jal    = decode_word[6:0] == 7'b1101111;
-  assign decode_jump   = decode_jal || (decode_word[6:0] == 7'b1100011 && decode_word[31]);
-  assign decode_offset = decode_jal ? jal_offset(decode_word) : branch_offset(decode_word);
-  assign decode_next   = decode_address + (decode_jump ? decode_offset[FETCH_ADDRESS_BITS-1:2] : 1'b1);
+  assign decode_word       = fetch_instruction;
+  assign decode_jal        = decode_word[6:0] == 7'b1101111;
+  assign decode_jump       = decode_valid && (decode_jal || (decode_word[6:0] == 7'b1100011 && decode_word[31]));
+  assign decode_offset     = decode_jal ? jal_offset(decode_word) : branch_offset(decode_word);
+  assign decode_sequential = decode_address + 1'b1;
+  assign decode_target     = decode_address + decode_offset[FETCH_ADDRESS_BITS-1:2];
+  assign decode_next       = decode_jump ? decode_target : decode_sequential;
+  assign alternate_address = decode_jump ? decode_sequential : decode_target;
 
+  // A word taken from the second port enters execute as not followed, and has no other path read for it.
   always_ff @(posedge clk)
-    if (fetch_enable) instruction <= decode_word;
+    if (fetch_enable) begin
+      instruction     <= follow_alternate ? alternate_instruction : decode_word;
+      predicted       <= !follow_alternate && decode_jump;
+      alternate_ready <= !follow_alternate;
+    end
 
   // fields
   logic [6:0] opcode, funct7;
@@ -134,28 +145,14 @@ module rv32_core #(
   // arithmetic and logic
   logic [31:0] operand_b, sum, alu_result;
   logic [31:0] shift_right;
-  logic [4:0]  shift_amount, shift_register;
-  logic        register_shift, shift_ready;
+  logic [4:0]  shift_amount;
   logic        subtract, less;
 
   assign operand_b   = opcode[5] ? rs2_value : imm_i;
   assign subtract    = opcode[5] && instruction[30];
   assign sum         = rs1_value + (subtract ? ~operand_b : operand_b) + {31'b0, subtract};
   assign shift_right = 32'($signed({instruction[30] && rs1_value[31], rs1_value}) >>> shift_amount);
-
-  // A shift by a register takes its amount from a register loaded in a first cycle, because the register-file
-  // read followed by the five shift stages does not fit in one cycle at the margin we keep.
-  assign register_shift = is_op && funct3[1:0] == 2'b01;
-  assign shift_amount   = opcode[5] ? shift_register : rs2;
-
-  always_ff @(posedge clk)
-    shift_register <= rs2_value[4:0];
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      shift_ready <= 1'b0;
-    else
-      shift_ready <= active && register_shift && !shift_ready;
+  assign shift_amount = opcode[5] ? rs2_value[4:0] : rs2;
 
   // One unsigned compare serves SLT and SLTU, because inverting both sign bits orders signed values unsigned.
   assign less = {rs1_value[31] ^ !funct3[0], rs1_value[30:0]} < {operand_b[31] ^ !funct3[0], operand_b[30:0]};
@@ -189,10 +186,16 @@ module rv32_core #(
   assign jump    = is_jal || is_jalr || (is_branch && taken);
   assign next_pc = !jump ? pc_plus_4 : is_jalr ? {address_sum[31:1], 1'b0} : pc_relative;
 
-  // Decode guessed taken for a negative offset, which is the sign bit of the instruction.
-  logic redirect;
+  // A branch that decode followed the wrong way continues with the word from the second port, which the memory
+  // read while the branch was in decode. That port is taken by a load or store only in the first cycle of the
+  // access, when execute holds. Other refetches leave a bubble in execute.
+  logic                          redirect;
+  logic [FETCH_ADDRESS_BITS-1:2] after_alternate;
 
-  assign redirect = active && (is_jalr || (is_branch && taken != instruction[31]));
+  assign redirect         = active && (is_jalr || (is_jal && !predicted) || (is_branch && taken != predicted));
+  assign follow_alternate = redirect && is_branch && alternate_ready;
+  assign after_alternate  = taken ? pc_relative[FETCH_ADDRESS_BITS-1:2] + 1'b1
+                                  : pc[FETCH_ADDRESS_BITS-1:2] + 2'd2;
 
   // data port
   logic access, access_misaligned;
@@ -265,12 +268,11 @@ module rv32_core #(
                           || (access && (access_misaligned || data_fault)));
   end
 
-  assign stall  = (data_valid && !data_fault && !data_ready) || (register_shift && !shift_ready);
+  assign stall  = data_valid && !data_fault && !data_ready;
   assign retire = active && !halt_now && !stall;
 
   // The write enable leaves the address decode off its path: a load writes exactly when its data is ready.
-  assign writes_rd = is_lui || is_auipc || is_op_imm || (is_op && (!register_shift || shift_ready)) || is_jal
-                     || is_jalr;
+  assign writes_rd = is_lui || is_auipc || is_op_imm || is_op || is_jal || is_jalr;
 
   assign register_write = active && !fetch_fault && rd != 5'd0 && !jump_misaligned
                           && (is_load ? data_ready : writes_rd);
@@ -288,15 +290,17 @@ module rv32_core #(
   assign writeback_data = (result_sum ? sum : early_result) | {31'b0, result_less && less};
 
   // fetch
-  // Every stage moves on together unless execute holds. A refetch from execute drops the word in decode, so it
-  // enters execute as a bubble.
+  // Every stage moves on together unless execute holds. A refetch from execute drops the word in decode. The
+  // decode address is reset to the last word, so the first fetch after a reset reads word 0 without another
+  // select in front of the memory.
   assign fetch_enable  = !halted && !(execute_valid && stall);
-  assign fetch_address = !decode_valid ? '0 : redirect ? next_pc[FETCH_ADDRESS_BITS-1:2] : decode_next;
+  assign fetch_address = !redirect ? decode_next
+                         : follow_alternate ? after_alternate : next_pc[FETCH_ADDRESS_BITS-1:2];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       decode_valid   <= 1'b0;
-      decode_address <= '0;
+      decode_address <= '1;
       execute_valid  <= 1'b0;
       pc             <= '0;
       halted         <= 1'b0;
@@ -305,7 +309,7 @@ module rv32_core #(
       if (fetch_enable) begin
         decode_valid   <= 1'b1;
         decode_address <= fetch_address;
-        execute_valid  <= decode_valid && !redirect;
+        execute_valid  <= decode_valid && (!redirect || follow_alternate);
       end
       if (retire) pc <= next_pc;
       if (halt_now) begin
@@ -319,16 +323,21 @@ module rv32_core #(
 `ifndef SYNTHESIS
   // pipeline invariants
   logic [31:0] expected_pc;
+  logic [FETCH_ADDRESS_BITS-1:2] alternate_read;
 
   assign expected_pc = retire ? next_pc : pc;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    alternate_read <= alternate_address;
     if (!rst) begin
       if (fetch_enable && decode_valid && !redirect && !halt_now
           && decode_address != expected_pc[FETCH_ADDRESS_BITS-1:2])
         $fatal(1, "rv32_core: word of %h enters execute after pc %h", {decode_address, 2'b00}, pc);
+      if (follow_alternate && !halt_now && alternate_read != next_pc[FETCH_ADDRESS_BITS-1:2])
+        $fatal(1, "rv32_core: second port read %h for a branch to %h", {alternate_read, 2'b00}, next_pc);
       if (redirect && stall) $fatal(1, "rv32_core: refetch from an instruction that holds");
     end
+  end
 `endif
 
 endmodule
