@@ -1427,28 +1427,42 @@ the base integer instructions only, with no CSRs and no interrupts, and runs the
 instruction memory and a 4 KB data memory, both in block RAM. It reaches the registers of the design as a second
 master on the register bus, behind the host in the arbiter of ctrl_regs.
 
-The core has two stages. Fetch is the address register of the instruction memory: execute works out the next PC
-in the same cycle and presents it to the memory, so a taken branch or jump costs no cycle. Execute decodes the
-word, reads the register file (LUT RAM, one copy per read port) and retires the instruction, or holds it for a
-second cycle as the table below shows. The register file is cleared at configuration only. A reset of the core
-keeps its contents, and the firmware's start file must set every register it reads. x0 is never written, so it
-reads zero.
+The core has three stages. Fetch is the address register of the instruction memory. Decode looks at the word at
+the memory output and chooses the next fetch address: the target of a JAL, the target of a branch with a negative
+offset (a loop, taken as a guess), and otherwise the next word. Execute works from an instruction register, so
+none of its paths starts at the block RAM. It reads the register file (LUT RAM, one copy per read port), resolves
+branches and JALR, and retires the instruction, or holds it for further cycles while a load or store completes.
+The register file is cleared at configuration only. A reset of the core keeps its contents, and the firmware's
+start file must set every register it reads. x0 is never written, so it reads zero.
+
+While a branch is in decode, the instruction memory's second port reads the other path, the target of a forward
+branch or the word after a backward one. When execute finds that the guess was wrong, it takes that word into
+execute at once and fetches the word after it, so a branch costs one cycle either way. The second port serves
+loads from the instruction memory only in the first cycle of an access, and execute never moves on in that cycle,
+so the other path is always read in time. A word taken from the second port enters execute without a guess of its
+own: if it is a JAL, or a branch that goes the other way, one cycle is lost. A JALR target comes from a register,
+so execute refetches and the word in decode is dropped. A dropped word never halts, writes or accesses the bus.
 
 .. list-table:: Execute cycles
    :header-rows: 1
 
    * - Instruction
      - Cycles
-   * - LUI, AUIPC, OP-IMM (shifts by an immediate included), OP except shifts, FENCE
+   * - LUI, AUIPC, OP-IMM, OP (shifts by a register included), FENCE
      - 1
-   * - JAL, JALR, branches, taken or not
+   * - JAL, branches, taken or not
      - 1
-   * - SLL, SRL, SRA (shift by a register)
+   * - JALR
+     - 2
+   * - JAL or a wrongly guessed branch, at the other path of a wrongly guessed branch
      - 2
    * - Load or store to instruction memory, data memory or the counter
      - 2
    * - Load or store to the register bus
      - 2 + n, where n counts the cycles from the rise of bus_valid to bus_done, inclusive
+
+On the 113 slot cases of the firmware testbench (tb/fw) the firmware takes 2.3 % more ctrl_clk cycles than on the
+earlier two-stage core, between 0.6 % and 4.8 % a case, most of it in the JALR of each function return.
 
 A load or store is registered in its first cycle, while both memories already read at its address. The memory
 map decodes the registered access in the second cycle, where a load answers, a store to data memory writes, a
@@ -1522,9 +1536,9 @@ content is constant, and a later image that uses those words would then build an
 missing or has another number of words, because Icarus would otherwise run with an unknown memory. yosys stops
 on a missing image by itself.
 
-Out of context, cpu_system uses 1,696 LUTs (TRELLIS_COMB), 32 LUT-RAM slices, 245 flip-flops and 10 EBR, and
-reaches 66.27, 65.32 and 64.58 MHz on grade 8 seeds 1 to 3 and 54.52 MHz on grade 7 seed 1, against 46.08 MHz
-(runs/ooc-cpu-grade8.md).
+Out of context, cpu_system uses 1,856 LUTs (TRELLIS_COMB), 32 LUT-RAM slices, 262 flip-flops and 10 EBR. Timed
+at 62 MHz, a third above ctrl_clk, it reaches 72.18, 73.17 and 73.45 MHz on grade 7 and 81.29, 81.41 and 80.78
+MHz on grade 8, seeds 1 to 3 (runs/ooc-cpu-pipeline.md).
 
 Firmware sequence
 -----------------
