@@ -6,7 +6,18 @@ SEEDS ?= 1 2 3 4
 .PHONY: test lint model-test flow-test unit-tb tb-link tb-actuator tb-adapt tb-aligner tb-meter tb-solver tb-cpu tb-fw \
         fw-check firmware tb-short pins synth pack mutants release tb-long tb-solver-long tb-cpu-netlist coverage pnr \
         crossings ooc ooc-solver ooc-meter model-schedule netlist-smoke four-state tb-long-loops tb-readback-negative \
-        tb-events tb-events-negative tb-slip tb-regs bitstream tb-bus-skew tb-bus-skew-negative ooc-cpu ooc-link ooc-aligner ooc-grade7 clean
+        tb-events tb-events-negative tb-slip tb-regs bitstream tb-bus-skew tb-bus-skew-negative ooc-cpu ooc-link ooc-aligner ooc-grade7 clean \
+        pnr-runs FORCE
+
+# Stages by content
+# The firmware, synthesis, each place-and-route run and each packing have a key in build/keys, written by
+# flow/stage_key.py from the SHA-256 of every input file, the tool versions and the settings. Each key rule runs on
+# every call but rewrites its key only when that text changes, and the stage's output goes by the key's date, so a
+# stage is redone only when the content of an input changed. A stage always writes its outputs and the next key
+# hashes them, so a synthesis that gives the same netlist again stops the chain there. Recipes are not in any key,
+# so a changed option in this file needs its key removed (or make clean).
+.DELETE_ON_ERROR:
+STAGE_KEY = @$(PY) flow/stage_key.py
 
 # CI: every check that fits in about 20 minutes
 test: lint model-test flow-test pins unit-tb fw-check tb-short pack mutants
@@ -26,9 +37,14 @@ pins:
 
 unit-tb: tb-link tb-actuator tb-adapt tb-aligner tb-meter tb-solver tb-cpu tb-fw tb-regs
 
-# The firmware image goes into the processor's instruction memory in every simulation and at synthesis. It
-# takes seconds, so it is built every time.
-firmware:
+# The firmware image goes into the processor's instruction memory in every simulation and at synthesis.
+firmware: build/fw/imem.hex build/fw/dmem.hex
+
+build/keys/firmware.key: FORCE
+	$(STAGE_KEY) $@ $(sort $(wildcard fw/*.c fw/*.h fw/*.S)) fw/link.ld fw/image.py fw/build.sh \
+	  --command 'riscv64-unknown-elf-gcc --version'
+
+build/fw/imem.hex build/fw/dmem.hex &: build/keys/firmware.key
 	fw/build.sh
 
 fw-check:
@@ -72,7 +88,11 @@ tb-short: firmware
 
 synth: build/top/dpd_top.json
 
-build/top/dpd_top.json: firmware $(shell find rtl flow/ecp5_cells.sv -name '*.sv' -o -name '*.hex' 2>/dev/null)
+build/keys/synth.key: FORCE build/fw/imem.hex build/fw/dmem.hex
+	$(STAGE_KEY) $@ $(sort $(shell find rtl -name '*.sv' -o -name '*.svh' -o -name '*.hex')) flow/ecp5_cells.sv \
+	  flow/synth.sh build/fw/imem.hex build/fw/dmem.hex --command 'yosys -V'
+
+build/top/dpd_top.json: build/keys/synth.key
 	flow/synth.sh
 
 pack: build/top/dpd_top.json pins
@@ -127,26 +147,53 @@ tb-slip: firmware
 coverage: firmware
 	TB_BUILD=build/tb-coverage tb/top/run.sh coverage 1
 
-# The product's grade 7 on every seed and grade 8 on the committed seed, side by side. A seed that misses a clock
-# makes nextpnr exit with an error after writing its report, so the runs are judged by timing_summary: the release
-# rule needs the committed seed (1) and one of the other grade-7 seeds to meet every clock.
-GRADE7_RUNS := $(foreach s,$(SEEDS),build/top/grade7-seed$(s))
+# Grade 7, the product's, and grade 8 on every seed, side by side in a make of their own. PNR_RUNS picks some of
+# them (grade7-seedN, seedN). Grade 7 is judged by the release rule, which needs the committed seed (1) and one of
+# the other seeds to meet every clock, and every grade-8 seed must meet.
+PNR_RUNS ?= $(foreach s,$(SEEDS),grade7-seed$(s)) $(foreach s,$(SEEDS),seed$(s))
+PNR_JOBS ?= $(words $(PNR_RUNS))
+RUNS := $(sort grade7-seed1 $(PNR_RUNS))
+run_seed = $(lastword $(subst seed, ,$(1)))
+run_grade = $(or $(patsubst grade%,%,$(filter grade%,$(subst -, ,$(1)))),8)
 
-pnr: build/top/dpd_top.json
-	pids=; for seed in $(SEEDS); do SPEED=7 flow/pnr.sh $$seed & pids="$$pids $$!"; done; \
-	  flow/pnr.sh 1 & pids="$$pids $$!"; for pid in $$pids; do wait $$pid; done; true
-	for run in $(GRADE7_RUNS) build/top/seed1; do \
-	  ecppack --compress $$run/dpd_top.config $$run/dpd_top.bit || exit 1; done
-	$(PY) flow/timing_summary.py --release $(GRADE7_RUNS)
-	$(PY) flow/timing_summary.py build/top/seed1
+GRADE7_RUNS := $(filter grade7-seed1,$(PNR_RUNS)) $(filter-out grade7-seed1,$(filter grade7-%,$(PNR_RUNS)))
+GRADE8_RUNS := $(filter seed%,$(PNR_RUNS))
+RELEASE_RULE := $(if $(and $(filter grade7-seed1,$(GRADE7_RUNS)),$(word 2,$(GRADE7_RUNS))),--release)
 
-crossings: pnr
-	$(PY) flow/crossing_check.py $(foreach r,$(GRADE7_RUNS) build/top/seed1,$(r)/report.json)
+pnr: pnr-runs
+	status=0; \
+	$(if $(GRADE7_RUNS),$(PY) flow/timing_summary.py $(RELEASE_RULE) $(GRADE7_RUNS:%=build/top/%) || status=1;) \
+	$(if $(GRADE8_RUNS),$(PY) flow/timing_summary.py $(GRADE8_RUNS:%=build/top/%) || status=1;) \
+	exit $$status
 
-# the bitstream of the committed seed on grade 7, on its own: firmware, synthesis, place and route, packing
-bitstream: build/top/dpd_top.json pins
-	SPEED=7 flow/pnr.sh 1
-	ecppack --compress build/top/grade7-seed1/dpd_top.config build/top/dpd_top.bit
+pnr-runs:
+	$(MAKE) --no-print-directory -j$(PNR_JOBS) $(PNR_RUNS:%=build/top/%/dpd_top.bit)
+
+crossings: pnr-runs
+	$(PY) flow/crossing_check.py $(PNR_RUNS:%=build/top/%/report.json)
+
+$(RUNS:%=build/keys/pnr-%.key): build/keys/pnr-%.key: FORCE build/top/dpd_top.json
+	$(STAGE_KEY) $@ build/top/dpd_top.json constraints/dpd_top.lpf flow/floorplan.py flow/pnr.sh flow/check_pins.py \
+	  --command 'nextpnr-ecp5 --version' --value seed=$(call run_seed,$*) --value grade=$(call run_grade,$*) \
+	  --value floorplan=$(FLOORPLAN) --value congestion=$(CONGESTION)
+
+# A run that misses a clock makes nextpnr exit with an error after it has written all its files. Its report stays
+# current and timing_summary fails it, so only a run that stopped for another reason fails here.
+$(RUNS:%=build/top/%/report.json): build/top/%/report.json: build/keys/pnr-%.key
+	rm -f $@
+	SPEED=$(call run_grade,$*) flow/pnr.sh $(call run_seed,$*) || \
+	  { test -s $@ && grep -q '^ERROR: Max frequency for clock' $(@D)/pnr.log; }
+
+$(RUNS:%=build/keys/pack-%.key): build/keys/pack-%.key: FORCE build/top/%/report.json
+	$(STAGE_KEY) $@ build/top/$*/dpd_top.config --command 'ecppack --version'
+
+$(RUNS:%=build/top/%/dpd_top.bit): build/top/%/dpd_top.bit: build/keys/pack-%.key
+	ecppack --compress build/top/$*/dpd_top.config $@
+
+# the bitstream of the committed seed on grade 7, which must meet every clock
+bitstream: build/top/grade7-seed1/dpd_top.bit pins
+	$(PY) flow/timing_summary.py build/top/grade7-seed1
+	cp build/top/grade7-seed1/dpd_top.bit build/top/dpd_top.bit
 	sha256sum build/top/dpd_top.bit
 
 four-state: firmware
@@ -197,3 +244,5 @@ model-schedule:
 
 clean:
 	rm -rf build/*
+
+FORCE:
