@@ -1088,11 +1088,12 @@ The one command, from the root of the checkout, is::
    make bitstream
 
 It builds the firmware, synthesizes the whole top, places and routes it on grade 7 with the committed seed 1,
-and packs it with ecppack into build/top/dpd_top.bit. Place and route dominates the time, about 15 minutes for one
-seed alone and 20 to 25 minutes for the five runs of ``make pnr`` side by side. flow/timing_summary.py, given the
-run's folder, prints the Fmax of every clock and fails on a missed clock or a hold violation. The grade-7 placement
-was timed with the grade-7 delays only. The grade-8 column below is a placement of the same netlist for grade 8
-(``flow/pnr.sh 1``).
+and packs it with ecppack into build/top/dpd_top.bit. When the inputs of that run have not changed, its routed
+configuration and bitstream are reused. Place and route dominates the time, about 15 minutes for one seed alone
+and 20 to 25 minutes for five runs side by side. ``make pnr`` routes grade 7 and grade 8 on seeds 1 to 4, eight
+runs side by side. flow/timing_summary.py, given the run's folder, prints the Fmax of every clock and fails on a
+missed clock or a hold violation. The grade-7 placement was timed with the grade-7 delays only. The grade-8 column
+below is a placement of the same netlist for grade 8 (``flow/pnr.sh 1``).
 
 .. list-table:: Fmax of the release 2.0 runs (runs/release-2.0.md), seed 1 is the committed seed
    :header-rows: 1

@@ -39,10 +39,14 @@ committed.
 Full-size runs, outside CI:
 
     make release          # long testbenches, the two ten-step closed loops, the event and slip tests at the pins, coverage,
-                          # place and route on four grade-7 seeds and grade-8 seed 1, crossings, the bus crossing skew
+                          # place and route on grade 7 and grade 8, seeds 1 to 4, crossings, the bus crossing skew
                           # runs, out-of-context runs, four-state and netlist runs
     make bitstream        # the committed seed on grade 7, packed into build/top/dpd_top.bit
     python3 -m dpd.loop   # (from model/) the ACPR bar: bit-exact against double precision on three PA models
+
+The firmware, synthesis, each place-and-route run and each packing are redone only when the content of one of
+their inputs changed (their keys are in build/keys, see the Makefile), so a second `make pnr` or a `make crossings`
+after it only reads the reports. `make pnr PNR_RUNS="grade7-seed1 seed2"` routes and judges just those runs.
 
 ## Status
 
@@ -130,9 +134,9 @@ counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
   accuracy and jitter, the minimum rst_n pulse, the pad state before configuration, the filtering of
   bb_train_req at the baseband, and the on-chip 100 Ω termination at 2.5 V, which was not checked against the
   device data sheet.
-- `make crossings` depends on `make pnr` and so places and routes the five runs again, and every target that
-  depends on the firmware synthesizes again, because the firmware is rebuilt on each call and the rule goes by
-  file dates.
+- Each stage keeps one set of outputs, from its latest inputs, so reverting an RTL edit after it was synthesized
+  synthesizes again (runs/build-stages.md). A stage's key covers its input files, tool versions and settings, but
+  not the Makefile's recipes, so a changed option there needs the stage's key in build/keys removed.
 - With the pair check selected (FW_CONFIG.pair_check), its slot steps only when the check took at most one
   capture of its own, that is when its first capture was taken ahead and the first pair decided. A check that was
   confirmed or retaken, or whose first capture was not taken ahead (one live antenna, or the other antenna's slot
