@@ -148,8 +148,9 @@ coverage: firmware
 	TB_BUILD=build/tb-coverage tb/top/run.sh coverage 1
 
 # Grade 7, the product's, and grade 8 on every seed, side by side in a make of their own. PNR_RUNS picks some of
-# them (grade7-seedN, seedN). Grade 7 is judged by the release rule, which needs the committed seed (1) and one of
-# the other seeds to meet every clock, and every grade-8 seed must meet.
+# them (grade7-seedN, seedN). Every run must meet every clock, and the committed seed (grade 7 seed 1) with
+# PNR_MARGIN percent in hand. The release rule of the requirements (the committed seed and one other) is printed
+# beside it.
 PNR_RUNS ?= $(foreach s,$(SEEDS),grade7-seed$(s)) $(foreach s,$(SEEDS),seed$(s))
 PNR_JOBS ?= $(words $(PNR_RUNS))
 RUNS := $(sort grade7-seed1 $(PNR_RUNS))
@@ -159,11 +160,15 @@ run_grade = $(or $(patsubst grade%,%,$(filter grade%,$(subst -, ,$(1)))),8)
 GRADE7_RUNS := $(filter grade7-seed1,$(PNR_RUNS)) $(filter-out grade7-seed1,$(filter grade7-%,$(PNR_RUNS)))
 GRADE8_RUNS := $(filter seed%,$(PNR_RUNS))
 RELEASE_RULE := $(if $(and $(filter grade7-seed1,$(GRADE7_RUNS)),$(word 2,$(GRADE7_RUNS))),--release)
+PNR_MARGIN ?= 3
+COMMITTED_MARGIN := $(if $(filter grade7-seed1,$(GRADE7_RUNS)),--margin $(PNR_MARGIN))
 
 pnr: pnr-runs
 	status=0; \
-	$(if $(GRADE7_RUNS),$(PY) flow/timing_summary.py $(RELEASE_RULE) $(GRADE7_RUNS:%=build/top/%) || status=1;) \
+	$(if $(RELEASE_RULE),$(PY) flow/timing_summary.py --release $(GRADE7_RUNS:%=build/top/%) | tail -n 1;) \
+	$(if $(GRADE7_RUNS),$(PY) flow/timing_summary.py $(COMMITTED_MARGIN) $(GRADE7_RUNS:%=build/top/%) || status=1;) \
 	$(if $(GRADE8_RUNS),$(PY) flow/timing_summary.py $(GRADE8_RUNS:%=build/top/%) || status=1;) \
+	$(PY) flow/floorplan.py $(PNR_RUNS:%=build/top/%/routed.json) || status=1; \
 	exit $$status
 
 pnr-runs:

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Fmax per clock from a nextpnr run, failing when a clock misses its constraint, a hold check fails or the run
 cannot be read. With --release the first run is the committed seed, and the check passes when it and at least one
-of the others meet every clock with no hold violation, and every run can be read."""
+of the others meet every clock with no hold violation, and every run can be read. With --margin P the first run
+must also be P % faster than every constraint."""
 
 import argparse
 import json
@@ -21,7 +22,7 @@ EXPECTED = {
 }
 
 
-def summarize(run, expected):
+def summarize(run, expected, margin=0.0):
     """Problems that leave the run unread, timing misses, and the rows of the Fmax table."""
     problems, misses = [], []
     report_path, log_path = run / "report.json", run / "pnr.log"
@@ -42,9 +43,10 @@ def summarize(run, expected):
         if achieved is None or constraint is None:
             problems.append(f"{clock}: incomplete fmax entry {figures}")
             continue
-        verdict = "pass" if achieved >= constraint else "FAIL"
+        needed = constraint * (1 + margin / 100)
+        verdict = "pass" if achieved >= needed else "FAIL"
         if verdict == "FAIL":
-            misses.append(f"{clock}: {achieved:.2f} MHz achieved, {constraint:.2f} MHz needed")
+            misses.append(f"{clock}: {achieved:.2f} MHz achieved, {needed:.2f} MHz needed")
         rows.append((clock, achieved, constraint, verdict))
 
     for name, pattern in expected.items():
@@ -69,13 +71,18 @@ def main():
     parser.add_argument("--no-expected", action="store_true", help="for out-of-context runs of one unit")
     parser.add_argument("--release", action="store_true",
                         help="first run is the committed seed: it and one of the others must meet")
+    parser.add_argument("--margin", type=float, default=0.0,
+                        help="percent in hand that the first run needs on every clock")
     args = parser.parse_args()
+    if args.margin < 0:
+        parser.error("--margin must not be negative")
     if args.release and len(args.runs) < 2:
         parser.error("--release needs the committed seed and at least one other run")
 
     unread, met = False, []
-    for run in args.runs:
-        problems, misses, rows = summarize(run, {} if args.no_expected else EXPECTED)
+    for index, run in enumerate(args.runs):
+        margin = args.margin if index == 0 else 0.0
+        problems, misses, rows = summarize(run, {} if args.no_expected else EXPECTED, margin)
         print(f"## {run}")
         print("| clock | Fmax (MHz) | constraint (MHz) | verdict |")
         print("|---|---|---|---|")

@@ -111,3 +111,17 @@ def test_missing_clock_fails(tmp_path):
 def test_release_needs_two_runs(tmp_path):
     code, _ = summary("--release", write_run(tmp_path / "seed1"))
     assert code == 2
+
+
+def test_margin_applies_to_the_first_run(tmp_path):
+    runs = [write_run(tmp_path / "seed1"), write_run(tmp_path / "seed2")]
+    code, out = summary("--margin", "3", *runs)
+    assert code == 0 and out.count("timing met") == 2
+    code, out = summary("--margin", "6", *runs)
+    assert code == 1
+    assert out.count("timing FAILED") == 1 and "97.70 MHz needed" in out
+
+
+def test_margin_must_not_be_negative(tmp_path):
+    code, _ = summary("--margin", "-1", write_run(tmp_path / "seed1"))
+    assert code == 2
