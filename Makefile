@@ -6,7 +6,8 @@ SEEDS ?= 1 2 3 4
 .PHONY: test lint model-test flow-test unit-tb tb-link tb-actuator tb-adapt tb-aligner tb-meter tb-solver tb-cpu tb-fw \
         fw-check firmware tb-short pins synth pack mutants release tb-long tb-solver-long tb-cpu-netlist coverage pnr \
         crossings ooc ooc-solver ooc-meter model-schedule netlist-smoke four-state tb-long-loops tb-readback-negative \
-        tb-events tb-events-negative tb-slip tb-regs bitstream tb-bus-skew tb-bus-skew-negative ooc-cpu ooc-link ooc-aligner ooc-grade7 clean \
+        tb-events tb-events-negative tb-slip tb-regs bitstream tb-bus-skew tb-bus-skew-negative tb-crossing-premises \
+        tb-crossing-premises-negative ooc-cpu ooc-link ooc-aligner ooc-grade7 clean \
         pnr-runs FORCE
 
 # Stages by content
@@ -140,6 +141,16 @@ tb-bus-skew: firmware
 tb-bus-skew-negative: firmware
 	TB_BUILD=build/tb-bus-skew-negative TB_SOURCES=tb/top/bus_skew.sv TB_LIST=tests/cases/tb_bus_skew_negative.list \
 	  tb/top/run.sh negative 1
+
+# The premises of the argued classes train-request, hold-ack and dac-training-status are checked on every edge of
+# their source clock (tb/top/crossing_premises.sv) in the tests that hold the TX, retrain the DAC and reset
+# domains, and each check must fail on its planted fault.
+tb-crossing-premises: firmware
+	TB_BUILD=build/tb-crossing-premises TB_SOURCES=tb/top/crossing_premises.sv tb/top/run.sh short 1 'resets|reset_edges|adapt'
+
+tb-crossing-premises-negative: firmware
+	TB_BUILD=build/tb-crossing-premises-negative TB_SOURCES=tb/top/crossing_premises.sv \
+	  TB_LIST=tests/cases/tb_crossing_premises_negative.list tb/top/run.sh negative 1
 
 tb-slip: firmware
 	TB_BUILD=build/tb-slip TB_LIST=tests/cases/tb_slip.list tb/top/run.sh short 1

@@ -70,7 +70,7 @@ entries of every branch and bank. With +full_readback the lines also read every 
 +initial_readback the four banks the loop starts from. That reader takes its timing from inside: it counts the
 actuators' table writes per bank (a write during the read fails the bank), waits while dut.generator_busy is set,
 and reads a block of 16 entries again when the adaptation registers raised readback_refused_event during it.
-No other internal signal is read or forced, except by tb/top/bus_skew.sv below.
+No other internal signal is read or forced, except by tb/top/bus_skew.sv and tb/top/crossing_premises.sv below.
 
 tb/top/bus_skew.sv (`make tb-bus-skew`) is bound into tb_top and forces the adapt bus crossing's address, write
 data and direction (dut.adapt_bus.dst_*) to noise on the first two adapt_clk edges after the launching ctrl_clk
@@ -82,6 +82,37 @@ dut.adapt_registers.bus_addr and that every access was noise exactly on those ed
 in hand, and +corrupt=bus_late (N = 2, `make tb-bus-skew-negative`) must make its generator, swap and
 reset-access checks fail. Verilator carries out `force` like a deposit and does not evaluate a standing force
 again when a variable on its right-hand side changes, so the model forces the view again at every falling edge.
+
+tb/top/crossing_premises.sv (`make tb-crossing-premises`) is bound into tb_top in the same way and checks the
+premises of three argued classes of logic in front of a synchronizer (doc/clock_reset.rst) on every edge of their
+source clock. It reads each flop at the falling edge of its own clock, so that two reads in a row give the values
+before and after one rising edge, and it forces nothing unless a fault is planted.
+
+| Check | Class | Fails when |
+|---|---|---|
+| train_request_release | train-request | tx_released changes on a ctrl_clk edge with a PA enable set or the protection Running, rises without the TX hold and its acknowledgement, or falls other than one cycle after the hold ended |
+| hold_ack_pulse | hold-ack | a sample_clk edge that moves tx_hold_sync and the protection state together leaves a PA enable set, or an edge on which the acknowledgement could pulse (low before and after, high for some mix of old and new flop values) does anything else |
+| hold_ack_enable | hold-ack | a PA enable rises outside Running or before tx_hold_sync has been low for 9,216 edges |
+| training_status_order | dac-training-status | training_seen and the DAC link's hold change in opposite directions other than training_seen falling as the hold rises on a clock edge, a change under the sample reset included |
+| training_status_retrain | dac-training-status | after such a drop the hold ends before training_seen has risen again, or with DAC_ALIGNED set |
+| crossing_premises_exercised | all three | the test saw no rise of tx_released, no acknowledged TX hold, no PA enable set or no end of a DAC training |
+
+The target runs resets, reset_edges and adapt, the lines that hold the TX for DAC resets and retrains and reset
+every domain. In reset_edges training_status_order fails on the design as it is: a sample-domain reset asserted
+while the DAC link trains clears training_seen and sets the hold at the same moment, a case that the class's
+argument does not name, and training_status_retrain passes for each of them.
+
+`make tb-crossing-premises-negative` runs tests/cases/tb_crossing_premises_negative.list, one planted fault per
+line, and requires the named check to fail. Apart from premise_ack the faults are deposits made just before a
+read, which the design takes as the result of the rising edge before it.
+
+| +corrupt= | Test | Fault |
+|---|---|---|
+| premise_ack | resets | the synchronized acknowledgement forced high, so tx_released rises while the PA enables are still on |
+| premise_enable | link_faults | the PA enables set 100 edges into Holding |
+| premise_state | drift | the state moved from Running to Holding as tx_hold_sync rises, with the PA enables kept on |
+| premise_order | capture | training_seen held low until the edge on which the link's hold falls |
+| premise_retrain | actuator | the link's hold raised on the edge on which a training ends, and the new training hidden from training_seen until the hold ends |
 
 ## Simulation notes
 
