@@ -532,7 +532,8 @@ them are argued below, some reset synchronizers being counted once for each sour
        tx_released, or is set on the edge on which tx_released clears, one cycle after the previous hold ended.
        The PA enables are then off, either acknowledged or within the 100 us hold after a hold. The pulse gives
        at most one dac_sclk cycle of request and so at most one training frame, which the same write one
-       ctrl_clk cycle later, or earlier, gives without a glitch.
+       ctrl_clk cycle later, or earlier, gives without a glitch. train_request_release (tb/top/crossing_premises.sv)
+       requires the PA enables off on every ctrl_clk edge that changes tx_released.
    * - hold-ack
      - tx_hold_ack || sample_rst into hold_ack_crossing, sample to ctrl (1 input)
      - sample_rst OR (tx_hold_sync AND protection state Muted AND both pa_en flops low), six sample-domain flops
@@ -540,7 +541,8 @@ them are argued below, some reset synchronizers being counted once for each sour
        Holding to Running, or back to Muted. The pa_en flops are low after each of these edges and cannot be
        set again before tx_hold_sync has been low for the 100 us of Holding, and no pulse can occur on an edge
        that sets a PA enable, because that edge leaves the state in Running. An acknowledgement taken from a pulse is therefore true when
-       tx_released acts on it.
+       tx_released acts on it. hold_ack_pulse and hold_ack_enable (tb/top/crossing_premises.sv) check these premises
+       on every sample_clk edge.
    * - dac-training-status
      - dac_training into STATUS.dac_training, sample to ctrl (1 input)
      - training_seen (the T9 synchronizer output) OR the DAC link's hold flop
@@ -548,6 +550,9 @@ them are argued below, some reset synchronizers being counted once for each sour
        training on the edge on which hold rises for a new DAC link reset. The control side then sees
        dac_training low for one ctrl_clk cycle, as it does without a glitch when the hold comes one sample
        cycle later, and the rising edge it sees after that clears DAC_ALIGNED for a link that trains again.
+       training_status_order and training_status_retrain (tb/top/crossing_premises.sv) check this on every sample_clk
+       edge, and the first also fails on a sample-domain reset during a training, which clears training_seen as it
+       sets the hold.
 
 Two more classes were found that could not be argued, and both now leave their domain from a flop. STATUS took
 the observation receiver's train_req, the inverted decode of trained_seen and the release state, whose step from
