@@ -127,6 +127,21 @@ module meter #(
         if (early_left != '0) early_left <= early_left - 1'b1;
       end
 
+      // The run's words load in every cycle with the meter and its pipeline idle, so that the start decision
+      // drives only the run flags. It reached the wide loads across the unit, and no window uses these words
+      // until the run starts.
+      if (!running && !draining && pipeline_idle) begin
+        floor_held <= request_floor;
+        // Pairs from the deadline's window on are never judged, as a window waits for the look-ahead of its
+        // last pair.
+        limit      <= request_deadline < 24'd2 ? '0 : {deadline_windows, 8'd0};
+        phase      <= '0;
+        lead       <= 4'(PAIR_LATENCY);
+        zero_left  <= sample_delay;
+        early_left <= 12'(sample_delay) + 12'(GUARD);
+        pair_slot  <= '0;
+      end
+
       if (!sample_request) begin
         armed      <= 1'b1;
         running    <= 1'b0;
@@ -136,16 +151,7 @@ module meter #(
       end else if (armed && !running && !draining && !complete && pipeline_idle) begin
         running       <= 1'b1;
         run_antenna   <= request_antenna;
-        floor_held    <= request_floor;
-        // Pairs from the deadline's window on are never judged, as a window waits for the look-ahead of its
-        // last pair.
-        limit         <= request_deadline < 24'd2 ? '0 : {deadline_windows, 8'd0};
-        phase         <= '0;
         interleave    <= '0;
-        lead          <= 4'(PAIR_LATENCY);
-        zero_left     <= sample_delay;
-        early_left    <= 12'(sample_delay) + 12'(GUARD);
-        pair_slot     <= '0;
         clearing      <= 1'b1;
         clear_address <= '0;
       end else if (running) begin

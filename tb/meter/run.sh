@@ -98,7 +98,7 @@ planted() {
 planted guard-short guard-edges "localparam int SPAN         = 35;" "localparam int SPAN         = 34;"
 planted floor-strict floor-equal "(REMAINING_WIDTH'(floor_held)) - REMAINING_WIDTH'(1);" "(REMAINING_WIDTH'(floor_held));"
 planted x-before-delay early-window "power <= zero_delay[POWER_STAGE-1] ? '0 : " "power <= "
-planted pairs-before-delay steady "early_left    <= 12'(sample_delay) + 12'(GUARD);" "early_left    <= 12'(GUARD);"
+planted pairs-before-delay steady "early_left <= 12'(sample_delay) + 12'(GUARD);" "early_left <= 12'(GUARD);"
 
 # four-state runs in Icarus: both reset cases, and a copy whose busy antenna is left without reset
 icarus() {
