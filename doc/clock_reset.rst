@@ -280,7 +280,9 @@ to it (see Routed crossings).
    * - sample, adapt
      - ctrl
      - alarm events
-     - event_sync, four-phase handshake of a gathered event vector
+     - event_sync, four-phase handshake of a gathered event vector. A sample-domain event is registered
+       beside its source and again where it is gathered, so it reaches ALARM two sample cycles later than
+       its source
    * - sample
      - osc
      - sample-clock divider bit, reference toggle
@@ -546,13 +548,14 @@ them are argued below, some reset synchronizers being counted once for each sour
    * - dac-training-status
      - dac_training into STATUS.dac_training, sample to ctrl (1 input)
      - training_seen (the T9 synchronizer output) OR the DAC link's hold flop
-     - It cannot pulse high while both are low. It can drop only when training_seen falls at the end of a
-       training on the edge on which hold rises for a new DAC link reset. The control side then sees
+     - It cannot pulse high while both are low. It can drop only when training_seen falls as hold rises: at
+       the end of a training on the edge on which hold rises for a new DAC link reset, or when a sample-domain
+       reset during a training clears training_seen and sets hold at once. The control side then sees
        dac_training low for one ctrl_clk cycle, as it does without a glitch when the hold comes one sample
        cycle later, and the rising edge it sees after that clears DAC_ALIGNED for a link that trains again.
-       training_status_order and training_status_retrain (tb/top/crossing_premises.sv) check this on every sample_clk
-       edge, and the first also fails on a sample-domain reset during a training, which clears training_seen as it
-       sets the hold.
+       training_status_order and training_status_retrain (tb/top/crossing_premises.sv) check both on every
+       sample_clk edge. The reset case was first found by these checks in reset_edges, 28 times, each followed
+       by a new training with DAC_ALIGNED clear.
 
 Two more classes were found that could not be argued, and both now leave their domain from a flop. STATUS took
 the observation receiver's train_req, the inverted decode of trained_seen and the release state, whose step from

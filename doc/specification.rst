@@ -1394,18 +1394,21 @@ sclk = 8.14 ns:
        synchronizer and state update (3 T\ :sub:`s`, 32.6 ns), 577.8 ns derived. The alarm is seen at 585 ns
        (tb_link_rx, test stuck, at b4779cb).
      - + 1 T\ :sub:`s`: about 596 ns
-     - + up to one frame to the next frame boundary (32.6 ns) + transmit latency (112.6 ns): about 741 ns
+     - + the mute registers of the protection and the DAC link (2 T\ :sub:`s`, 21.7 ns) + up to one frame to
+       the next frame boundary (32.6 ns) + transmit latency (112.6 ns): about 763 ns
    * - Forwarded clock stopped
      - 8 quiet sample cycles after a two-flop synchronizer, seen at 130 ns (tb_link_rx, test gap, at b4779cb),
        + 1 T\ :sub:`s` to drop the aligned output
      - about 152 ns
-     - about 297 ns
+     - about 319 ns
    * - Reference or PLL lost
      - watchdog: 15 osc_clk cycles plus 3 of synchronizer and register at 38.75 MHz, 465 ns
      - asynchronous clear: 465 ns
      - the DAC link loses its clock with the PLL, and the DAC sees no further frames
 
-All cases are inside 1 µs, and the tightest is the stuck-lane case with about 259 ns to spare at the DAC. The
+All cases are inside 1 µs, and the tightest is the stuck-lane case with about 237 ns to spare at the DAC. The
+mute leaves the protection from a flop and is registered again at the DAC link, so that its run across the die
+has a cycle of its own. The
 top-level testbench checks the stuck lane, a one-eclk slip and a 500 ns clock gap at the pins of dpd_top. For the
 gap it sees the DAC muted after 227 ns and pa_en low after 82 ns, and for the stuck lane 726 ns and 603 ns
 (runs/tb-short.md). The OSCG frequency varies between devices and the watchdog time scales with it. A device

@@ -147,7 +147,7 @@ module crossing_premises;
   logic        seen_last, link_hold_last, link_reset_last;
   bit          retrain_pending = 0;
   bit          retrained = 0;
-  int unsigned training_ends = 0, link_holds = 0, status_opposite = 0, drops = 0, order_errors = 0;
+  int unsigned training_ends = 0, link_holds = 0, status_opposite = 0, reset_opposite = 0, drops = 0, order_errors = 0;
   int unsigned retrain_errors = 0;
 
   // Read 1 ps after the falling edge, so that the deposits of a planted fault have settled
@@ -206,7 +206,8 @@ module crossing_premises;
 
       if (seen != seen_last && link_hold != link_hold_last && seen_last != link_hold_last) begin
         status_opposite++;
-        assert (seen_last && !seen && !in_reset && !link_reset_last)
+        if (in_reset || link_reset_last) reset_opposite++;
+        assert (seen_last && !seen)
         else begin
           order_errors++;
           if (order_errors <= 5)
@@ -270,8 +271,8 @@ module crossing_premises;
     else
       $display("FAIL hold_ack_enable: %0d of %0d PA enable rises early", enable_errors, enables);
     if (order_errors == 0)
-      $display("PASS training_status_order: %0d training ends and %0d link holds, %0d edges with training_seen falling as hold rose",
-               training_ends, link_holds, status_opposite);
+      $display("PASS training_status_order: %0d training ends and %0d link holds, %0d edges with training_seen falling as hold rose, %0d of them under the sample reset",
+               training_ends, link_holds, status_opposite, reset_opposite);
     else
       $display("FAIL training_status_order: %0d of %0d opposite changes of training_seen and hold outside the argument",
                order_errors, status_opposite);

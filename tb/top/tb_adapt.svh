@@ -353,6 +353,8 @@
     loop_events = 0;
     check(dumped == loop_slots, "adapt_slots", $sformatf("%0d of %0d slots reported by the firmware in %s", dumped,
           loop_slots, ns($realtime - loop_start_ps)));
+    reg_read(REG_FW_GLOBAL, value);
+    check(value == firmware_version_expected, "fw_version", $sformatf("firmware version word reads %h", value));
     // the reader's last banks, with the loop still running beside it
     if (full_readback) begin
       real drain_limit = $realtime + 60.0e3 * 1.0e6;

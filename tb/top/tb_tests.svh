@@ -18,6 +18,7 @@
   localparam int LANE_SKEW_PS [3] = '{0, 700, 2400};
   logic [31:0] id_expected = 32'h4450_4403;
   logic [31:0] release_expected = 32'h0000_0300;
+  logic [31:0] firmware_version_expected = 32'h0300_0000;
 
   // adapt, adapt_long, adapt_models_2_0 and so on: the closed loop with the firmware
   function automatic bit closed_loop_test();
@@ -39,6 +40,7 @@
         for (int k = 0; k < MAX_WORDS; k += 97) expect_words[antenna][0][k] ^= 32'h1;
     if (corrupted("coefficient")) coefficient_words[0][1][7] ^= 36'h400;
     if (corrupted("access")) id_expected ^= 32'h1;
+    if (corrupted("version")) firmware_version_expected ^= 32'h1;
     if (corrupted("latency")) begin
       latency_limit_ps = 0.4e6;
       latency_offset = 1;
