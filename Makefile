@@ -5,7 +5,7 @@ SEEDS ?= 1 2 3 4
 
 .PHONY: test lint model-test flow-test unit-tb tb-link tb-actuator tb-adapt tb-aligner tb-meter tb-solver tb-cpu tb-fw \
         fw-check firmware tb-short pins synth pack mutants release tb-long tb-solver-long tb-cpu-netlist coverage pnr \
-        crossings ooc ooc-solver ooc-meter model-schedule netlist-smoke four-state tb-long-loops tb-readback-negative \
+        crossings ooc ooc-solver ooc-meter model-schedule slot-budget netlist-smoke four-state tb-long-loops tb-readback-negative \
         tb-events tb-events-negative tb-slip tb-regs bitstream tb-bus-skew tb-bus-skew-negative tb-crossing-premises \
         tb-crossing-premises-negative ooc-cpu ooc-link ooc-aligner ooc-grade7 clean \
         pnr-runs FORCE
@@ -257,6 +257,10 @@ ooc-grade7: firmware
 model-schedule:
 	cd $(CURDIR) && for p in 0 92160 184320 276480 368640; do $(PY) model/study/slot_schedule.py --tdd --models 1 \
 	  --seeds 1 --iterations 5 --phases $$p || exit 1; done
+
+# worst slot of each kind for both checks from the shipped image's cycles on the RTL core (CPU=dir for another core)
+slot-budget:
+	$(PY) tb/fw/slot_budget.py --cpu $(or $(CPU),rtl/ctrl/cpu) --jobs 3
 
 clean:
 	rm -rf build/*

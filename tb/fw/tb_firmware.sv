@@ -43,18 +43,89 @@ module tb_firmware;
     rst = 1'b0;
   end
 
+  // Register-bus waits and the timing log, both off unless asked for. +waits holds the cycles that dpd_top takes
+  // for an access, by address as tb/top/bus_waits.sv writes them, and a default for each register domain.
+  // +timing logs every access with the cycles that each firmware function ran since the access before, the
+  // functions numbered by the word ranges of +functions.
+  int waits [int];
+  int wait_local = 1;
+  int wait_remote = 1;
+  int waited = 0;
+  int timing = 0;
+  int function_of [4096];
+  longint function_cycles [int];
+  int ran [$];
+
+  initial begin
+    string path, kind;
+    int file, address, cycles, first, last, number;
+    foreach (function_of[k]) function_of[k] = -1;
+    if ($value$plusargs("waits=%s", path)) begin
+      file = $fopen(path, "r");
+      if (file == 0) $fatal(1, "tb_firmware: cannot open %s", path);
+      while ($fscanf(file, "%s %h %d\n", kind, address, cycles) == 3)
+        if (kind == "local") wait_local = cycles;
+        else if (kind == "remote") wait_remote = cycles;
+        else waits[address | (int'(kind == "write") << 24)] = cycles;
+      $fclose(file);
+    end
+    if ($value$plusargs("functions=%s", path)) begin
+      file = $fopen(path, "r");
+      if (file == 0) $fatal(1, "tb_firmware: cannot open %s", path);
+      number = 0;
+      while ($fscanf(file, "%h %h\n", first, last) == 2) begin
+        for (int word = first; word < last && word < 4096; word++) function_of[word] = number;
+        number++;
+      end
+      $fclose(file);
+    end
+    if ($value$plusargs("timing=%s", path)) begin
+      timing = $fopen(path, "w");
+      if (timing == 0) $fatal(1, "tb_firmware: cannot open %s", path);
+    end
+  end
+
+  function automatic int wait_for(input logic write, input logic [23:0] address);
+    int key = address[23:20] != 4'h0 ? int'({address[23:16], 16'h0000}) : int'({address[23:2], 2'b00});
+    key |= int'(write) << 24;
+    if (waits.exists(key)) return waits[key];
+    if ((address[23:12] == 12'h000 && address[11:8] >= 4'h3 && address[11:8] <= 4'h5) || address[23:20] != 4'h0)
+      return wait_remote;
+    return wait_local;
+  endfunction
+
+  always @(posedge clk)
+    if (timing != 0 && !rst && running) begin
+      automatic int number = function_of[pc[13:2]];
+      if (!function_cycles.exists(number)) begin
+        function_cycles[number] = 0;
+        ran.push_back(number);
+      end
+      function_cycles[number]++;
+    end
+
   // register bus, one answer per access
   int rdata, skip, state, index, value;
   int pending_skip = 0;
 
   always @(posedge clk) begin
     bus_done <= 1'b0;
-    if (!rst && bus_valid && !bus_done) begin
+    if (!rst && bus_valid && !bus_done) waited++;
+    if (!rst && bus_valid && !bus_done && waited >= wait_for(bus_write, bus_addr)) begin
+      waited = 0;
       state = model_access(int'(bus_write), int'(bus_addr), bus_wdata, rdata, skip);
       bus_rdata <= rdata;
       bus_done  <= 1'b1;
       pending_skip = skip;
       quiet = 0;
+      if (timing != 0) begin
+        $fwrite(timing, "%0d %0d %06h %08h %0d", dut.cycle_count, bus_write, bus_addr,
+                bus_write ? bus_wdata : rdata, skip);
+        foreach (ran[k]) $fwrite(timing, " %0d:%0d", ran[k], function_cycles[ran[k]]);
+        $fwrite(timing, "\n");
+        function_cycles.delete();
+        ran.delete();
+      end
 
       // Data memory is written only while the core waits for the bus.
       while (model_poke(index, value) != 0)
@@ -73,6 +144,8 @@ module tb_firmware;
       dut.cycle_count <= dut.cycle_count + 64'(pending_skip);
       pending_skip = 0;
     end
+
+  final if (timing != 0) $fclose(timing);
 
   // halt and time-out
   always @(posedge clk) begin

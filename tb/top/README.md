@@ -70,7 +70,9 @@ entries of every branch and bank. With +full_readback the lines also read every 
 +initial_readback the four banks the loop starts from. That reader takes its timing from inside: it counts the
 actuators' table writes per bank (a write during the read fails the bank), waits while dut.generator_busy is set,
 and reads a block of 16 entries again when the adaptation registers raised readback_refused_event during it.
-No other internal signal is read or forced, except by tb/top/bus_skew.sv and tb/top/crossing_premises.sv below.
+No other internal signal is read or forced, except by tb/top/bus_skew.sv and tb/top/crossing_premises.sv below,
+and tb/top/bus_waits.sv, which only reads the processor's register bus and prints the cycles of its accesses by
+address for tests/cases/ctrl_bus_waits.txt.
 
 tb/top/bus_skew.sv (`make tb-bus-skew`) is bound into tb_top and forces the adapt bus crossing's address, write
 data and direction (dut.adapt_bus.dst_*) to noise on the first two adapt_clk edges after the launching ctrl_clk
