@@ -1,7 +1,12 @@
 // Two's complement arithmetic on WIDE_WORDS little-endian words
 #include "wide.h"
 
-void wide_set(wide *r, int32_t value)
+// The checks of a slot spend most of their processor time in the helpers marked HOT. At -Os a wide is copied by
+// a call to the byte-wise memcpy, which doubled the checks' time, so these alone are compiled at -O2 and the image
+// keeps its 2 KB free. gcc does not inline across the two levels, so length and fill_table stay at -Os.
+#define HOT __attribute__((optimize("O2")))
+
+HOT void wide_set(wide *r, int32_t value)
 {
   uint32_t fill = value < 0 ? 0xFFFFFFFFu : 0u;
   r->w[0] = (uint32_t)value;
@@ -24,7 +29,7 @@ void wide_result(wide *r, uint32_t low, uint32_t high, uint32_t top)
   r->w[1] = high;
 }
 
-void wide_add(wide *r, const wide *a, const wide *b)
+HOT void wide_add(wide *r, const wide *a, const wide *b)
 {
   uint32_t carry = 0;
   for (int i = 0; i < WIDE_WORDS; i++) {
@@ -36,7 +41,7 @@ void wide_add(wide *r, const wide *a, const wide *b)
   }
 }
 
-void wide_neg(wide *r, const wide *a)
+HOT void wide_neg(wide *r, const wide *a)
 {
   uint32_t carry = 1;
   for (int i = 0; i < WIDE_WORDS; i++) {
@@ -53,7 +58,7 @@ void wide_sub(wide *r, const wide *a, const wide *b)
   wide_add(r, a, &negative);
 }
 
-int wide_sign(const wide *a)
+HOT int wide_sign(const wide *a)
 {
   if ((int32_t)a->w[WIDE_WORDS - 1] < 0)
     return -1;
@@ -63,7 +68,7 @@ int wide_sign(const wide *a)
   return 0;
 }
 
-void wide_abs(wide *r, const wide *a)
+HOT void wide_abs(wide *r, const wide *a)
 {
   if (wide_sign(a) < 0)
     wide_neg(r, a);
@@ -71,7 +76,7 @@ void wide_abs(wide *r, const wide *a)
     *r = *a;
 }
 
-int wide_compare(const wide *a, const wide *b)
+HOT int wide_compare(const wide *a, const wide *b)
 {
   int32_t top_a = (int32_t)a->w[WIDE_WORDS - 1];
   int32_t top_b = (int32_t)b->w[WIDE_WORDS - 1];
@@ -92,7 +97,7 @@ static int length(const wide *a)
 }
 
 // Adds high:low << (32 * at) to the product.
-static void add_words(wide *product, uint32_t low, uint32_t high, int at)
+HOT static void add_words(wide *product, uint32_t low, uint32_t high, int at)
 {
   uint32_t carry = 0;
   for (int i = at; i < WIDE_WORDS; i++) {
@@ -109,7 +114,7 @@ static void add_words(wide *product, uint32_t low, uint32_t high, int at)
 // Adds x * y << (32 * at) to the product, four bits of y at a time from a table of the multiples of x, from
 // the highest nibble of y that is not zero. Without a multiplier this takes about a third of the cycles of the
 // library's 64-bit multiply.
-static void add_row(wide *product, const uint32_t *multiple_low, const uint32_t *multiple_high, uint32_t y, int at)
+HOT static void add_row(wide *product, const uint32_t *multiple_low, const uint32_t *multiple_high, uint32_t y, int at)
 {
   uint32_t low = 0, high = 0;
   int top = 28;
@@ -144,24 +149,27 @@ static void fill_table(uint32_t *multiple_low, uint32_t *multiple_high, uint32_t
 // product must fit 192 bits.
 void wide_mul(wide *r, const wide *a, const wide *b)
 {
-  wide x, y, product;
+  wide x, y;
   uint32_t multiple_low[16], multiple_high[16];
   int square = a == b;
   int negative = (wide_sign(a) < 0) != (wide_sign(b) < 0);
   wide_abs(&x, a);
   wide_abs(&y, b);
+  const wide *shorter = &x, *longer = &y;
   int nx = length(&x);
   int ny = length(&y);
   if (nx > ny) {
-    wide swap = x;
-    x = y;
-    y = swap;
+    int n = nx;
+    shorter = &y;
+    longer = &x;
     nx = ny;
-    ny = length(&y);
+    ny = n;
   }
-  wide_set(&product, 0);
+
+  // The operands are copies, so the product is built in r even when r is one of them.
+  wide_set(r, 0);
   for (int i = 0; i < nx; i++) {
-    uint32_t word = x.w[i];
+    uint32_t word = shorter->w[i];
     if (!word)
       continue;
     if (square && i == nx - 1 && word < 0x10000u) {
@@ -170,26 +178,25 @@ void wide_mul(wide *r, const wide *a, const wide *b)
         if (bits & 1)
           small += multiple;
       if (2 * i < WIDE_WORDS)
-        add_words(&product, small, 0, 2 * i);
+        add_words(r, small, 0, 2 * i);
       continue;
     }
     fill_table(multiple_low, multiple_high, word);
     for (int j = square ? i : 0; j < ny && i + j < WIDE_WORDS; j++) {
-      uint32_t factor = y.w[j];
+      uint32_t factor = longer->w[j];
       if (!factor)
         continue;
       if (square && j > i) {
         if (factor >> 31)
-          add_row(&product, multiple_low, multiple_high, factor, i + j);
+          add_row(r, multiple_low, multiple_high, factor, i + j);
         else
           factor <<= 1;
       }
-      add_row(&product, multiple_low, multiple_high, factor, i + j);
+      add_row(r, multiple_low, multiple_high, factor, i + j);
     }
   }
   if (negative)
-    wide_neg(&product, &product);
-  *r = product;
+    wide_neg(r, r);
 }
 
 void wide_mul_int(wide *r, const wide *a, int32_t b)
