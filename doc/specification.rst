@@ -1546,23 +1546,25 @@ MHz on grade 8, seeds 1 to 3 (runs/ooc-cpu-pipeline.md).
 Firmware sequence
 -----------------
 
-The RV32I core runs the firmware in fw/, which is the C form of model/dpd/firmware.py with the aligner
-estimate of the section Feedback aligner. It is built with riscv64-unknown-elf-gcc for rv32i/ilp32 at -Os,
-freestanding and linked with libgcc, into build/fw/imem.hex and build/fw/dmem.hex (``make firmware``). Code and
-constants take 13,828 of the 16,384 bytes of instruction memory, and the build fails when less than 2 KB would
-stay free, which keeps room for later changes. At -O2 the same code took 16,300 bytes. The interleaved
-check's decision, which -Os slows most, is worked out while the array accumulates. .data, .bss and the stack sit in the 4 KB
-data memory. start.S copies .data from instruction memory on every start, so a restart through CPU_CONTROL.run
-begins from the same state as the bitstream. Register addresses and fields are in fw/registers.h only.
+The RV32I core runs the firmware in fw/, which is the C form of model/dpd/firmware.py with the aligner estimate of
+the section Feedback aligner. It is built with riscv64-unknown-elf-gcc for rv32i/ilp32 at -Os, freestanding and
+linked with libgcc, into build/fw/imem.hex and build/fw/dmem.hex (``make firmware``). Code and constants take 13,864
+of the 16,384 bytes of instruction memory, and the build fails when less than 2 KB would stay free, which keeps room
+for later changes. At -O2 the same code took 16,300 bytes. At -Os every copy of a 192-bit integer becomes a
+byte-wise memcpy call, which doubled the time of the capture checks, so the eight small helpers of fw/wide.c that
+the checks call most are compiled at -O2 by attribute (HOT), and the multiply builds its product in place instead of
+copying it. .data, .bss and the stack sit in the 4 KB data memory. start.S copies .data from instruction memory on
+every start, so a restart through CPU_CONTROL.run begins from the same state as the bitstream. Register addresses
+and fields are in fw/registers.h only.
 
 The 66-bit array sums and every product and quotient formed from them are carried as signed 192-bit integers,
 which holds every decision exact for any value the result memory can hold. Products use a table of the 15
 multiples of each word of the shorter operand and add four bits at a time. A square takes each cross product
-once, and a top word below 2\ :sup:`16` is squared by shift and add. On the instruction counts of
-fw/native/count.py, an aligner estimate's arithmetic takes 158,043 ctrl_clk cycles (3.43 ms), the judgement of a
-capture's power rows 9,925 and the meter's decision 32,962, and a register access takes about 27 cycles. At the
-pins the estimate took 3.44 ms from the end of the correlation run to the gain capture, and the whole estimate
-slot 6.64 ms (runs/model-firmware-arithmetic.md).
+once, and a top word below 2\ :sup:`16` is squared by shift and add. On the RTL core, with the register waits
+of dpd_top, the shipped image takes up to 168,116 ctrl_clk cycles (3.65 ms) for an aligner estimate's correlation
+words and delay, 11,447 (0.25 ms) for the power checks of a main capture and 46,346 (1.01 ms) to read the meter
+and decide (tb/fw/slot_budget.py, runs/model-slot-budget-os.md). A register access takes 3 ctrl_clk cycles in
+the control domain and 12 to 15 in the adaptation domain.
 
 Bring-up after a start of the firmware:
 
@@ -1739,22 +1741,23 @@ start and accumulate the wait for the array. The consequences are:
      - Estimate slot
      - Step slot
      - Source
-   * - Processor time of the slot (status words, bank reads)
-     - 0.07 ms
-     - 0.07 ms
-     - about 3,000 ctrl_clk cycles
+   * - Processor time of the slot (status words, bank reads, polls)
+     - 0.03 ms
+     - 0.05 ms
+     - about 2,300 ctrl_clk cycles
    * - Capture, after the 24 µs settle wait
-     - 2 × up to 3.9 ms (probe and gain)
-     - up to 3.9 ms if not taken ahead, otherwise 0
-     - 3.79 ms without downlink, a restart at the start of the downlink, 89 µs of samples
+     - 2 × up to 3.97 ms (probe and gain)
+     - up to 3.97 ms if not taken ahead, otherwise 0
+     - 8,191 samples before the downlink ends, 3.79 ms without downlink, a window lost at the restart, 89 µs of
+       samples
    * - Array run
      - 2.24 ms correlation, 0.27 ms power only
-     - 12.81 ms full, with the meter (up to 14.4 ms) and its 0.77 ms decision beside it
+     - 12.81 ms full, with the meter (up to 14.43 ms) and its decision (up to 1.01 ms) beside it
      - COV_CYCLES 137,445, 16,425 and 786,849
    * - Processor arithmetic
-     - 3.39 ms correlation words and delay, 0.28 ms gain
-     - 0.23 ms power checks
-     - fw/native/count.py at 27 cycles a register access
+     - 3.65 ms correlation words and delay, 0.39 ms gain
+     - 0.25 ms power checks
+     - -Os image on the RTL core, tb/fw/slot_budget.py
    * - Solve
      -
      - 0.87 ms (0.65 ms with the default 36 unknowns)
@@ -1764,29 +1767,35 @@ start and accumulate the wait for the array. The consequences are:
      - 0.34 ms
      - 20,480 cycles
    * - Worst slot
-     - 14.3 ms
-     - 18.4 ms
-     -
+     - 10.7 ms
+     - 18.3 ms
+     - tb/fw/slot_budget.py, every phase of the frame
 
 The step slot with its capture taken ahead, the ordinary case, takes 14.1 ms (14.3 ms with 40 unknowns) on
-continuous traffic, and a slot that rolls back 13.1 ms. Under TDD configuration 0 the slot that checks a step on
-its capture taken ahead waits for the meter instead of the array, 0.07 + 14.4 + 0.77 + 0.23 + 0.87 + 0.34 =
-16.7 ms at worst. A capture is not taken ahead when the other antenna's slot ran no accumulation (an estimate, a
-frozen or an invalid slot), and the step slot then waits for its own capture. That capture ends in a downlink, so
-a meter started after it is done within 11.4 ms, inside the array run. The capture taken ahead starts when the
-meter ends, at the latest about 15.2 ms into the slot, and is done 3.9 ms later at worst, before the next slot
-begins. Every slot therefore ends within 20 ms, with 1.6 ms in hand at worst. The model's schedule gives the same
-picture from the samples that its captures and meter waited for: no slot over 20 ms on continuous traffic or at
-ten phases of the TDD frame, and at most 17.89 ms for a step slot, 16.45 ms for a slot that checks and steps and
-13.14 ms for an estimate slot (runs/model-slot-schedule.md).
+continuous traffic, and a slot that rolls back 13.1 ms. Under TDD configuration 0 the slot that checks a step on its
+capture taken ahead waits for the meter instead of the array, 0.01 + 14.43 + 0.02 (settle for the capture taken
+ahead) + 1.01 (meter read and decision) + 0.25 + 0.87 + 0.34 = 16.9 ms at worst. A capture is not taken ahead when
+the other antenna's slot ran no accumulation (an estimate, a frozen or an invalid slot), and the step slot then
+waits for its own capture. That capture ends in a downlink, so a meter started after it is done within 10.7 ms, and
+its decision ends inside the array run. The capture taken ahead is done 14.8 ms into the slot at the latest, before
+the next slot begins. Every slot therefore ends within 20 ms, with 1.7 ms in hand at worst (18.3 ms for a step or a
+check and step on the slot's own capture). The estimate slot's worst case hangs on its arithmetic: its gain capture
+still fits the downlink in which the probe capture ended, and with about 0.1 ms more arithmetic it waits for the
+next one and the slot takes 14.8 ms. The model's schedule gives the same picture from the samples that its captures
+and meter waited for: no slot over 20 ms on continuous traffic or at ten phases of the TDD frame, and at most 17.89
+ms for a step slot, 16.45 ms for a slot that checks and steps and 13.14 ms for an estimate slot
+(runs/model-slot-schedule.md).
 
-With FW_CONFIG.pair_check the check's captures come before the accumulation, and only the first can be taken
-ahead. The capture bound of the check (see Rollback check) keeps these slots within 20 ms as well. A slot that
-checks and steps has taken one capture of its own, the accepted tables' capture, and accumulates the check's
-new-tables capture. At worst it takes 0.07 + 0.49 (power-only run and power checks on the capture taken ahead) +
-0.02 + 3.9 + 0.49 (the accepted tables' capture and its checks) + 12.81 + 0.23 + 0.87 + 0.34 = 19.2 ms. A check
-that ends without a step takes at most four captures of its own and the one taken ahead, 0.07 + 0.49 + 4 × 4.42 =
-18.3 ms at worst, and the step slot that follows an accept without a step is the step slot of the table. An
+With FW_CONFIG.pair_check the check's captures come before the accumulation, and only the first can be taken ahead.
+The capture bound of the check (see Rollback check) keeps these slots within 20 ms as well. A slot that checks and
+steps has taken one capture of its own, the accepted tables' capture, and accumulates the check's new-tables
+capture. At worst it takes 0.01 + 0.27 + 0.37 (power-only run and checks on the capture taken ahead) + 0.02 + 3.97 +
+0.27 + 0.45 (the accepted tables' capture, its checks and the margin) + 12.81 + 0.25 + 0.87 + 0.34 = 19.6 ms, with
+0.36 ms in hand. A check that ends without a step takes at most four captures of its own and the one taken ahead. A
+capture and its checks take about 0.7 ms, so two captures of the check share a downlink and such a slot takes about
+11 ms (10.5 ms for the four-capture rollbacks of the tb/fw cases). Once a capture's checks take more than about 1.0
+ms, every capture waits for a downlink of its own, and the slot takes 20.3 ms, as the -Os image did before its
+helpers were compiled at -O2. The step slot that follows an accept without a step is the step slot of the table. An
 overrun would delay the next slot and is counted in FW_STATUS. In the model's ten-phase TDD sweep the pair check's
 slots took at most 18.85 ms to check and step (runs/model-slot-schedule.md).
 
@@ -2358,13 +2367,14 @@ sign-off.
        step by several dB (runs/model-pin-stimulus.md). The pair check, still selectable, accepts a step that
        raises the normalized error by less than 2 dB.
    * - Slot budget
-     - Met with the interleaved check, from the cycle counts and the model's schedule (18.4 ms worst under TDD
-       configuration 0 with its shortest downlink and 40 unknowns), and at the pins under that frame (15.97 ms
-       for a slot that checked and stepped, 17.16 ms for a step slot, 15.09 ms for a slot that rolled back,
-       runs/tb-events.md). Met with FW_CONFIG.pair_check through the check's capture bound (19.2 ms worst from
-       the frame, 18.85 ms at most in the model's sweep), and at the pins under that frame a pair check slot
-       accepted and stepped in 17.89 ms and a confirmed rollback took 8.87 ms. The bound costs the pair check a
-       step whenever its first capture was not taken ahead or a pair had to be confirmed or retaken.
+     - Met with the interleaved check, from the -Os image's cycles on the RTL core (18.3 ms worst under TDD
+       configuration 0 with its shortest downlink and 40 unknowns, runs/model-slot-budget-os.md), and at the pins
+       under that frame (16.07 ms for a slot that checked and stepped and 17.18 ms for a step slot, same record,
+       15.09 ms for a slot that rolled back, runs/tb-events.md). Met with FW_CONFIG.pair_check through the check's
+       capture bound and the arithmetic helpers at -O2 (19.6 ms worst from the frame, 0.36 ms in hand, 18.85 ms at
+       most in the model's sweep), and at the pins under that frame a pair check slot accepted and stepped in
+       17.93 ms and a confirmed rollback took 8.87 ms. The bound costs the pair check a step whenever its first
+       capture was not taken ahead or a pair had to be confirmed or retaken.
    * - Closed loop at the pins
      - The ten-iteration runs on the band-limited periodic block are bit-exact after every slot with every
        check accepted (runs/tb-adapt.md, 2089bc7 and 2064205), on continuous traffic only. Below about −66 dBc the

@@ -78,7 +78,7 @@ counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
 | Bit-exact model within 0.5 dB of double precision after ten iterations, three PA models | worst difference 0.12 dB with the interleaved check (the default) and 0.13 dB with the pair check, seeds 1 to 3, both antennas | runs/release-1.0.md |
 | A step that raises error power is rolled back (model, interleaved check, F1) | no accepted step raised the error power by more than 0.12 dB over three PA models, three seeds and both antennas; resolution 0.34 dB | runs/release-1.0.md, runs/model-interleaved-check-bar.md |
 | Closed-loop events at the pins, every line | release 2.0: 242 of 242 over the 16 lines in one build, each with the tally and the slot and protection figures of release 1.0: rank flag, rollback, rollback under TDD with either check, TDD configuration 0 with its shortest downlink with either check, adaptation reset in each slot stage, the latency line (43 samples, 464.723 ns, in all 273 windows of 200 µs over three slots and two table swaps), baseband loss (DAC muted after 216 ns, PA enable low after 71 ns, back after 151.7 µs without the host) and feedback loss (frozen on the accepted tables, resumed without the host) | runs/release-2.0.md |
-| Every slot fits 20 ms, both checks (F2) | computed from the -O2 firmware's processor times: worst 18.4 ms for a step slot, 19.2 ms with the pair check for a slot that checks and steps. At the pins with the -Os firmware under TDD configuration 0 (release 2.0, as 1.0): step slots of 17.39 and 14.25 ms, slots that checked and stepped in 16.86 ms (meter) and 18.64 ms (pair check), rollbacks in 15.96 ms (meter) and 14.37 ms (pair check). The model's ten-phase sweep gives 17.89 ms | runs/model-slot-schedule.md, runs/release-2.0.md |
+| Every slot fits 20 ms, both checks (F2) | computed from the -Os image's cycles on the RTL core at every phase of TDD configuration 0: worst 18.28 ms with the interleaved check, 19.64 ms with the pair check for a slot that checks and steps. At the pins with the fixed image: step slots of 17.18 and 14.05 ms, slots that checked and stepped in 16.07 ms (meter) and 17.93 ms (pair check); release 2.0 gave rollbacks in 15.96 ms (meter) and 14.37 ms (pair check). The model's ten-phase sweep gives 17.89 ms | runs/model-slot-budget-os.md, runs/model-slot-schedule.md, runs/release-2.0.md |
 | Ten closed-loop iterations per antenna at the pins, three PA models, bit-exact, on the release tree | release 2.0: 152 passed, 0 failed, 22 slots per line (PA models 0 and 1, then 2 and 0), every slot bit-exact against the model's replay of its captures, 36 of 36 checks accepted, 48 banks read whole over the host port with 0 entries differing, and every file the two lines wrote byte-identical to release 1.0's run. Every ACPR capture at the pins is within 0.48 dB of the model through the same observation path; with the observation noise taken out the PA outputs reach −75.47 dBc (PA 0, ten steps), −69.88 (PA 1, nine), −54.96 (PA 2, ten) and −77.03 (PA 0, nine) | runs/release-2.0.md, runs/tb-adapt.md |
 | Long top-level testbench (without the ten-step loops) | 266 passed, 0 failed on release 2.0 and on release 1.0, with adapt_readback (all 4,096 entries of the written bank read over the host port, 0 differ) | runs/release-2.0.md, runs/release-1.0.md |
 | Slip recovery at the same output timing (F3), for slips within the release window | every slip of 1 and 2 eclk either way recovers without the host at all 22 arrival points, the latency moved by exactly the input move; 3 eclk raises the arrival alarm. The sweep gives 2,827 passed and the 110 listed six-eclk failures on release 2.0, as on release 1.0 | runs/release-2.0.md, doc/design_review.rst F3 |
@@ -111,11 +111,10 @@ counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
 
 ### Known issues
 
-- The firmware at -Os makes the slots longer than at -O2: at the pins under TDD configuration 0 the pair check's
-  slot that checks and steps took 18.64 ms instead of 17.89 ms, the meter's 16.86 ms instead of 15.96 ms, and the
-  step slots 0.24 ms more. The specification's computed worst cases (18.4 ms for a step slot, 19.2 ms with the
-  pair check) and the model's slot schedule use the -O2 firmware's processor times and were not worked out again
-  for -Os, so the margin of the pair check's worst case to 20 ms is not known.
+- The pair check's slot that checks and steps has 0.36 ms in hand at worst under TDD configuration 0 (19.64 ms,
+  computed from the -Os image's cycles on the RTL core with the arithmetic helpers at -O2). The shipped -Os image
+  without them took 20.77 ms. A slower core must be checked again with `make slot-budget CPU=dir`
+  (runs/model-slot-budget-os.md). The model's slot schedule still uses the -O2 instruction counts.
 - On grade 7 the committed seed has 1.6 % in hand on sample_clk and seed 2 has 1.2 %, and seeds 3 and 4 miss it
   (72.92 and 86.87 MHz: a 10.01 ns router detour into an actuator branch's index register, and the capture's
   power compare into its result registers). Eight runs (runs/pnr-grade7.md, A to H) moved the sample_clk limit
