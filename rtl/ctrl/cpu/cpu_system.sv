@@ -118,7 +118,7 @@ module cpu_system #(
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst && first && fetch_enable) $fatal(1, "cpu_system: core moved on in the first cycle of an access");
+    if (first && fetch_enable) $fatal(1, "cpu_system: core moved on in the first cycle of an access");
 `endif
 
   // answer

@@ -39,6 +39,7 @@ module rv32_core #(
   localparam logic [1:0] CauseTrap    = 2'd2;
   localparam logic [1:0] CauseAccess  = 2'd3;
 
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [31:0] jal_offset(logic [31:0] word);
     return {{12{word[31]}}, word[19:12], word[20], word[30:21], 1'b0};
   endfunction
@@ -46,6 +47,7 @@ module rv32_core #(
   function automatic logic [31:0] branch_offset(logic [31:0] word);
     return {{20{word[31]}}, word[7], word[30:25], word[11:8], 1'b0};
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic        decode_valid, execute_valid, active;
   logic        predicted, alternate_ready, follow_alternate;
@@ -56,7 +58,10 @@ module rv32_core #(
   // decode
   // JAL and backward branches are followed here, and the other path of a branch is read on the second port.
   logic [FETCH_ADDRESS_BITS-1:2] decode_address, decode_sequential, decode_target, decode_next;
-  logic [31:0] decode_word, decode_offset;
+  logic [31:0] decode_word;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] decode_offset;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        decode_jal, decode_jump;
 
   assign decode_word       = fetch_instruction;
@@ -195,7 +200,7 @@ module rv32_core #(
   assign redirect         = active && (is_jalr || (is_jal && !predicted) || (is_branch && taken != predicted));
   assign follow_alternate = redirect && is_branch && alternate_ready;
   assign after_alternate  = taken ? pc_relative[FETCH_ADDRESS_BITS-1:2] + 1'b1
-                                  : pc[FETCH_ADDRESS_BITS-1:2] + 2'd2;
+                                  : pc[FETCH_ADDRESS_BITS-1:2] + (FETCH_ADDRESS_BITS-2)'(2);
 
   // data port
   logic access, access_misaligned;
@@ -322,14 +327,21 @@ module rv32_core #(
 
 `ifndef SYNTHESIS
   // pipeline invariants
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] expected_pc;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [FETCH_ADDRESS_BITS-1:2] alternate_read;
+  logic        checking;
 
   assign expected_pc = retire ? next_pc : pc;
 
+  always_ff @(posedge clk or posedge rst)
+    if (rst) checking <= 1'b0;
+    else     checking <= 1'b1;
+
   always_ff @(posedge clk) begin
     alternate_read <= alternate_address;
-    if (!rst) begin
+    if (checking) begin
       if (fetch_enable && decode_valid && !redirect && !halt_now
           && decode_address != expected_pc[FETCH_ADDRESS_BITS-1:2])
         $fatal(1, "rv32_core: word of %h enters execute after pc %h", {decode_address, 2'b00}, pc);
