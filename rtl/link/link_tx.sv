@@ -87,19 +87,23 @@ module link_tx #(
   localparam int LaneGroups = (LANES + 1) / 2;
 
   logic                  tx_rst_root;
+  logic                  tx_rst_hub;
   logic                  tx_rst;
   logic                  read_rst;
   logic [LaneGroups-1:0] lane_rst;
   logic                  clock_lane_rst;
 
+  // The synchronizer is placed towards its sources in the other domains, so one hub copy takes the run to the
+  // copies at the DAC with a cycle of its own (8.10 ns from (50,39) to (77,68) on one grade-7 run).
   reset_sync dac_reset_sync (.clk(dac_sclk), .rst_in(hold | link_rst_req), .rst_out(tx_rst_root));
-  reset_copy control_reset  (.clk(dac_sclk), .rst_in(tx_rst_root), .rst_out(tx_rst));
-  reset_copy read_reset     (.clk(dac_sclk), .rst_in(tx_rst_root), .rst_out(read_rst));
-  reset_copy clock_reset    (.clk(dac_sclk), .rst_in(tx_rst_root), .rst_out(clock_lane_rst));
-  reset_copy status_reset   (.clk(dac_sclk), .rst_in(tx_rst_root), .rst_out(dac_rst));
+  reset_copy hub_reset      (.clk(dac_sclk), .rst_in(tx_rst_root), .rst_out(tx_rst_hub));
+  reset_copy control_reset  (.clk(dac_sclk), .rst_in(tx_rst_hub), .rst_out(tx_rst));
+  reset_copy read_reset     (.clk(dac_sclk), .rst_in(tx_rst_hub), .rst_out(read_rst));
+  reset_copy clock_reset    (.clk(dac_sclk), .rst_in(tx_rst_hub), .rst_out(clock_lane_rst));
+  reset_copy status_reset   (.clk(dac_sclk), .rst_in(tx_rst_hub), .rst_out(dac_rst));
 
   for (genvar g = 0; g < LaneGroups; g++) begin : lane_resets
-    reset_copy lane_reset (.clk(dac_sclk), .rst_in(tx_rst_root), .rst_out(lane_rst[g]));
+    reset_copy lane_reset (.clk(dac_sclk), .rst_in(tx_rst_hub), .rst_out(lane_rst[g]));
   end
 
   // Sample-domain frame strobe and write start
