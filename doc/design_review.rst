@@ -351,3 +351,57 @@ Review of the built design
        have each block it misses listed with its reason (tests/cases/coverage_exceptions.tsv).
      - make coverage, tests/flow/test_line_coverage.py
      - fixed
+   * - F13
+     - On grade 7 sample_clk missed on two of four seeds of release 2.0 (72.92 and 86.87 MHz), and on each of
+       eight runs the worst path moved to another sample-domain unit: the alarm gathering across the die, the
+       capture's power compare into its result registers, the meter's control and sum write, a router detour into
+       an actuator branch and reset copies across the die. One changed constant lost every grade-7 seed.
+     - high
+     - Signals that leave a unit are registered beside the source and again at the destination (alarms, the
+       mute, bb_train_req), every sample-domain unit has its own reset copy (protection, alarm gathering, valid
+       line, the pad register), the DAC link's reset tree has a hub copy and a read-side copy, the capture writes
+       its results and the meter its sums from registers, and the meter's wide words load while it is idle.
+     - make pnr (grade 7 and grade 8, seeds 1 to 4, the committed seed with 3 % in hand), runs/pnr-grade7-structure.md
+     - open
+   * - F14
+     - The processor's fetch loop ran in one cycle from the instruction memory through the register file and the
+       branch compare back to the memory address. ctrl_clk missed on 3 of 28 grade-7 runs, and the processor
+       alone reached 56.20 to 57.77 MHz on grade 7 against 61.4.
+     - medium
+     - Three stages with execute from an instruction register. Decode follows JAL and backward branches, the
+       other path of a branch is read on the instruction memory's second port, and JALR takes one more cycle.
+     - tb/cpu 152 of 152 (28 pipeline cases from the ISA), tb/fw 119 of 119, processor alone on grade 7 72.18 to
+       73.45 MHz (runs/ooc-cpu-pipeline.md)
+     - fixed
+   * - F15
+     - The slot budget came from the -O2 firmware, while the image ships at -Os. Worked out again from the
+       shipped image's cycles, the pair check's slot that checks and steps took 20.77 ms under TDD configuration 0.
+     - high
+     - Eight small helpers of fw/wide.c at -O2 by attribute, and the wide product built in place.
+     - make slot-budget: 18.29 ms with the interleaved check and 19.64 ms with the pair check on the three-stage
+       core, 2,520 bytes of instruction memory free (runs/model-slot-budget-os.md); the TDD event lines at the pins
+     - fixed
+   * - F16
+     - bb_train_req's IOLOGIC register was reset straight from the sample-domain reset, whose net ran 10.41 ns
+       across the die on one run.
+     - low
+     - Two reset copies in a row, the second fixed beside the pad by flow/floorplan.py, which also checks its
+       place in every routed run.
+     - flow/floorplan.py on the routed runs of make pnr (fails on release 2.0)
+     - fixed
+   * - F17
+     - Every make call rebuilt the firmware and so synthesized again, and make crossings placed and routed every
+       run again.
+     - low
+     - Each stage depends on a key of its inputs' content, tool versions and settings (flow/stage_key.py).
+     - tests/flow/test_stage_key.py, runs/build-stages.md
+     - fixed
+   * - F18
+     - The train-request, hold-ack and dac-training-status classes rested on reasoning over state machines with
+       no simulation behind them.
+     - medium
+     - tb/top/crossing_premises.sv checks each argument's premises on every source edge. It found a case the
+       dac-training-status argument had missed (a sample-domain reset during a training), which the argument now
+       covers.
+     - make tb-crossing-premises (118 of 118) and tb-crossing-premises-negative (5 of 5)
+     - fixed

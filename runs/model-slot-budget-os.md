@@ -122,6 +122,15 @@ down by 0.71 ms:
 | adapt_event_tdd, check slot | 16.86 | 16.07 | 18.28 |
 | adapt_event_tdd_pair, check slot | 18.64 | 17.93 | 19.64 |
 
+## On the three-stage processor
+
+`make slot-budget` on the three-stage core (runs/ooc-cpu-pipeline.md, 2.3 % more cycles on the tb/fw cases, JALR
+one cycle longer) with the fixed image passes every slot kind: 18.29 ms for an interleaved check that steps on its
+own capture (18.28 ms for a step slot), and 19.64 ms for a pair check that steps on the capture taken ahead, with
+0.36 ms in hand, as on the two-stage core. The processor's longest step grows by tens of microseconds, and the
+worst slots end on a capture that waits for the next downlink, so the frame absorbs it. The event lines at the
+pins have not yet been run on this core.
+
 ## Not checked
 
 The step times are the longest over the slots of one sequence in the tb/fw cases, so data that the cases do not
