@@ -218,7 +218,7 @@ module capture #(
 
   // Buffers, with the half as top address bit. The x buffer leaves out the four zero bits of its word, so
   // that it maps onto 32 EBR of 16384x1 with no read multiplexer. The y buffer is eight banks of 2048 words,
-  // 4 EBR of 2048x9 each, whose outputs are registered before the bank select (see the read port).
+  // 4 EBR of 2048x9 each, whose registered outputs feed the bank select (see the read port).
   localparam int DEPTH = 2 << ADDRESS_WIDTH;
   localparam int BANKS = 8;
   localparam int BANK_BITS = ADDRESS_WIDTH + 1 - 3;
@@ -232,6 +232,8 @@ module capture #(
   logic [35:0]            memory_y;
   logic [31:0]            x_read;
   logic [ADDRESS_WIDTH:0] read_address;
+  logic [ADDRESS_WIDTH:0] x_read_address;
+  logic [BANK_BITS-1:0]   y_read_address;
 
   // The y banks take the write one cycle later than the x buffer, from a registered copy of the write strobe,
   // half and address, with their data delayed to match; the bank select then runs from registers to registers
@@ -270,7 +272,7 @@ module capture #(
     always_ff @(posedge sample_clk)
       if (group_write) memory[group_address] <= group_x;
 
-    always_ff @(posedge adapt_clk) x_read[4 * group +: 4] <= memory[read_address];
+    always_ff @(posedge adapt_clk) x_read[4 * group +: 4] <= memory[x_read_address];
   end
 
   //--------------------------------------------------------------------------------------------------------
@@ -328,7 +330,6 @@ module capture #(
   // Shared read port, the array has priority. An EBR output without the block's own register leaves little
   // of a grade-7 adapt_clk period for the y bank select, so every bank output is registered first.
   logic                     read_host;
-  logic [31:0]              x_held;
   logic [35:0]              y_bank_word [BANKS];
   logic [2:0]               bank_read, bank_held;
   logic [READ_LATENCY-1:0]  host_pending;
@@ -360,20 +361,25 @@ module capture #(
     always_ff @(posedge sample_clk)
       if (bank_write) memory[bank_address] <= memory_y_held;
 
-    always_ff @(posedge adapt_clk) begin
-      read_word         <= memory[read_address[BANK_BITS-1:0]];
-      y_bank_word[bank] <= read_word;
-    end
+    always_ff @(posedge adapt_clk)
+      read_word <= memory[y_read_address];
+
+    assign y_bank_word[bank] = read_word;
   end
 
+  // The x buffer (EBR row 22) and the y banks (row 70) each take a registered copy of the read address, because
+  // one address net to both rows took 15.2 ns of routing on a grade-7 run. The read still takes three edges,
+  // as the array expects: address, memory, then the bank select into the output registers.
+  (* keep *) always_ff @(posedge adapt_clk) x_read_address <= read_address;
+  (* keep *) always_ff @(posedge adapt_clk) y_read_address <= read_address[BANK_BITS-1:0];
+
   always_ff @(posedge adapt_clk) begin
-    x_held           <= x_read;
     bank_read        <= read_address[ADDRESS_WIDTH -: 3];
     bank_held        <= bank_read;
     host_stream_read <= {host_stream_read[0], host_read_stream};
-    array_x          <= x_held;
+    array_x          <= x_read;
     array_y          <= y_bank_word[bank_held];
-    host_read_data   <= host_stream_read[1] ? y_bank_word[bank_held] : {4'b0, x_held};
+    host_read_data   <= host_stream_read[1] ? y_bank_word[bank_held] : {4'b0, x_read};
   end
 
   always_ff @(posedge adapt_clk or posedge adapt_rst)

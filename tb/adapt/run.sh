@@ -88,7 +88,7 @@ plant deadline "$capture" "if (time_left == '0) begin" "if (1'b0) begin"
 plant withdraw "$capture" "      running  <= 1'b0;
       complete <= 1'b0;" "      complete <= 1'b0;"
 plant host-reset "$capture" "assign host_read_ready = adapt_ready && !array_read" "assign host_read_ready = !array_read"
-plant host-stream "$capture" "host_stream_read[1] ? y_bank_word[bank_held] : {4'b0, x_held}" "host_stream_read[1] ? {4'b0, x_held} : y_bank_word[bank_held]"
+plant host-stream "$capture" "host_stream_read[1] ? y_bank_word[bank_held] : {4'b0, x_read}" "host_stream_read[1] ? {4'b0, x_read} : y_bank_word[bank_held]"
 plant result-reset "$covariance" "assign result_read_ready = ready" "assign result_read_ready = 1'b1"
 plant truncate "$covariance" "(weighted_low_i + 36'sd8192)" "(weighted_low_i + 36'sd0)"
 plant gap "$covariance" "parameter int PASS_GAP     = 4" "parameter int PASS_GAP     = 1"
