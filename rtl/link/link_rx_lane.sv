@@ -47,65 +47,87 @@ module link_rx_lane #(
   assign aligned = window[3'(bit_delay) +: 4];
 
   // Nibble delay
-  logic [3:0] delay_line [3];
+  // The line is loaded at the stage that gives the wanted delay and read at its end, so the nibble is one gate
+  // after the bit delay. For up to three cycles after nibble_delay changes the line still holds nibbles of the
+  // old delay. The alignment never looks at a lane that soon after setting it (eight cycles or more).
+  logic [3:0] stage [3];
   logic [3:0] nibble;
 
   always_ff @(posedge sclk or posedge rst)
     if (rst) begin
-      for (int i = 0; i < 3; i++) delay_line[i] <= '0;
+      for (int i = 0; i < 3; i++) stage[i] <= '0;
     end else begin
-      delay_line[0] <= aligned;
-      delay_line[1] <= delay_line[0];
-      delay_line[2] <= delay_line[1];
+      stage[2] <= aligned;
+      stage[1] <= nibble_delay == 2'd2 ? aligned : stage[2];
+      stage[0] <= nibble_delay == 2'd1 ? aligned : stage[1];
     end
 
-  always_comb
-    case (nibble_delay)
-      2'd0:    nibble = aligned;
-      2'd1:    nibble = delay_line[0];
-      2'd2:    nibble = delay_line[1];
-      default: nibble = delay_line[2];
-    endcase
+  assign nibble = nibble_delay == 2'd0 ? aligned : stage[0];
 
   // Frame register and training match
-  // early is the frame one cycle ahead of the frame output, and training_early its training match. The frame,
-  // its training flag and the repeat error leave at the same cycle as with a registered gearing output.
+  // early is the frame one cycle ahead of the frame output. Its training match is registered in two parts, the
+  // newest nibble and the twelve bits before it, so that the nibble passes a single compare, and training_early
+  // is their AND. The frame, its training flag and the repeat error leave at the same cycle as with a registered
+  // gearing output.
   logic [15:0] early;
   logic [3:0]  oldest;
+  logic        nibble_match;
+  logic        older_match;
   logic        repeat_early;
 
   always_ff @(posedge sclk or posedge rst)
     if (rst) begin
       early          <= '0;
       oldest         <= '0;
-      training_early <= 1'b0;
+      nibble_match   <= 1'b0;
+      older_match    <= 1'b0;
       frame_training <= 1'b0;
       repeat_early   <= 1'b0;
       repeat_error   <= 1'b0;
     end else begin
       early          <= {early[11:0], nibble};
       oldest         <= early[15:12];
-      training_early <= {early[11:0], nibble} == TRAINING;
+      nibble_match   <= nibble == TRAINING[3:0];
+      older_match    <= early[11:0] == TRAINING[15:4];
       frame_training <= training_early;
       repeat_early   <= nibble != early[15:12];
       repeat_error   <= repeat_early;
     end
 
-  assign frame = {oldest, early[15:4]};
+  assign training_early = nibble_match && older_match;
+  assign frame          = {oldest, early[15:4]};
 
 `ifndef SYNTHESIS
-  // The registered flags against the compares they replace
+  // The registered flags against the compares they replace, and the nibble against a plain delay line once
+  // nibble_delay has held for the length of the line
   logic [15:0] frame_last;
   logic        checked;
+  logic [3:0]  line [3];
+  logic [1:0]  delay_seen;
+  logic [1:0]  steady;
 
   always_ff @(posedge sclk or posedge rst)
     if (rst) begin
       frame_last <= '0;
       checked    <= 1'b0;
+      for (int i = 0; i < 3; i++) line[i] <= '0;
+      delay_seen <= '0;
+      steady     <= '0;
     end else begin
       frame_last <= frame;
       checked    <= 1'b1;
+      line[0]    <= aligned;
+      line[1]    <= line[0];
+      line[2]    <= line[1];
+      delay_seen <= nibble_delay;
+      if (nibble_delay != delay_seen) steady <= '0;
+      else if (steady != 2'd3)        steady <= steady + 1'b1;
+      if (steady >= 2'd2 && nibble_delay == delay_seen)
+        assert (nibble == (nibble_delay == 2'd0 ? aligned : line[nibble_delay - 2'd1]))
+          else $error("link_rx_lane: nibble %h at nibble delay %0d", nibble, nibble_delay);
       if (checked) begin
+        assert (nibble_match == (early[3:0] == TRAINING[3:0]) && older_match == (early[15:4] == TRAINING[15:4]))
+          else $error("link_rx_lane: training match %b%b for early %h", older_match, nibble_match, early);
         assert (training_early == (early == TRAINING))
           else $error("link_rx_lane: training_early %b for early %h", training_early, early);
         assert (frame_training == (frame == TRAINING))
