@@ -52,8 +52,43 @@ module frame_vernier (
     return (code[0] || code == 6'd0) ? 4'(ones) : 4'd12 - 4'(ones);
   endfunction
 
+  // Steps between two samples of one frame, which lie less than four counts apart. Modulo 12 and truncated to two
+  // bits this is the difference of the low two bits, because 4 divides 12.
   function automatic logic [1:0] step(logic [3:0] value, logic [3:0] first);
-    return 2'(value >= first ? value - first : value + 4'd12 - first);
+    return {value[1] ^ first[1] ^ (!value[0] && first[0]), value[0] ^ first[0]};
+  endfunction
+
+  function automatic logic [2:0] pair_sum(logic [1:0] a, logic [1:0] b);
+    logic carry;
+    carry = a[0] && b[0];
+    return {a[1] && b[1] || carry && (a[1] ^ b[1]), a[1] ^ b[1] ^ carry, a[0] ^ b[0]};
+  endfunction
+
+  // Phase of a frame sum, in VCO periods modulo a frame
+  function automatic logic [4:0] wrap(logic [5:0] total);
+    return total + 6'd17 >= 6'd48 ? 5'(total + 6'd17 - 6'd48) :
+           total + 6'd17 >= 6'd24 ? 5'(total + 6'd17 - 6'd24) : 5'(total + 6'd17);
+  endfunction
+
+  // Table forms, each a loop over every input value
+  // The step and pair sum above are gates and these are tables, so that synthesis maps them to LUTs. As arithmetic
+  // they become adders, dividers and carry chains several levels deep.
+  function automatic logic [3:0] decode_table(logic [5:0] code);
+    decode_table = '0;
+    for (int value = 0; value < 64; value++)
+      if (code == 6'(value)) decode_table = decode(6'(value));
+  endfunction
+
+  function automatic logic [1:0] third_table(logic [3:0] count);
+    third_table = '0;
+    for (int value = 0; value < 16; value++)
+      if (count == 4'(value)) third_table = 2'(value % 3);
+  endfunction
+
+  function automatic logic [4:0] wrap_table(logic [5:0] total);
+    wrap_table = '0;
+    for (int value = 0; value < 64; value++)
+      if (total == 6'(value)) wrap_table = wrap(6'(value));
   endfunction
 
   // Sum over one frame, relative to the first sample. The decode, the steps of each sample pair, the sum and
@@ -83,8 +118,8 @@ module frame_vernier (
       phase       <= '0;
       phase_valid <= 1'b0;
     end else begin
-      rise_value  <= decode(seen_rise);
-      fall_value  <= decode(seen_fall_rise);
+      rise_value  <= decode_table(seen_rise);
+      fall_value  <= decode_table(seen_fall_rise);
       pair_count  <= frame_count;
       total_valid <= 1'b0;
       phase_valid <= total_valid;
@@ -92,10 +127,10 @@ module frame_vernier (
       // The first falling-edge sample of a frame is the reference of its pair and of the rest of the frame
       if (frame_count == 2'd0) begin
         first       <= fall_value;
-        first_third <= 2'(fall_value % 4'd3);
+        first_third <= third_table(fall_value);
         pair        <= 3'(step(rise_value, fall_value));
       end else begin
-        pair <= 3'(step(fall_value, first)) + 3'(step(rise_value, first));
+        pair <= pair_sum(step(fall_value, first), step(rise_value, first));
       end
 
       if (pair_count == 2'd0) steps <= 5'(pair);
@@ -106,9 +141,28 @@ module frame_vernier (
         total_valid <= 1'b1;
       end
 
-      if (total_valid)
-        phase <= total + 6'd17 >= 6'd48 ? 5'(total + 6'd17 - 6'd48) :
-                 total + 6'd17 >= 6'd24 ? 5'(total + 6'd17 - 6'd24) : 5'(total + 6'd17);
+      if (total_valid) phase <= wrap_table(total);
     end
+
+`ifndef SYNTHESIS
+  // The gates and tables against the arithmetic they replace
+  function automatic logic [1:0] step_modulo(logic [3:0] value, logic [3:0] first);
+    return 2'(value >= first ? value - first : value + 4'd12 - first);
+  endfunction
+
+  always_ff @(posedge sclk)
+    if (!rst) begin
+      assert (step(rise_value, fall_value) == step_modulo(rise_value, fall_value) &&
+              step(fall_value, first) == step_modulo(fall_value, first) &&
+              step(rise_value, first) == step_modulo(rise_value, first) &&
+              pair_sum(step(fall_value, first), step(rise_value, first)) ==
+              3'(step(fall_value, first)) + 3'(step(rise_value, first)))
+        else $error("frame_vernier: step of %0d and %0d from %0d", rise_value, fall_value, first);
+      assert (decode_table(seen_rise) == decode(seen_rise) && decode_table(seen_fall_rise) == decode(seen_fall_rise) &&
+              third_table(fall_value) == 2'(fall_value % 4'd3) && wrap_table(total) == wrap(total))
+        else $error("frame_vernier: tables at codes %b, %b, value %0d, total %0d", seen_rise, seen_fall_rise,
+                    fall_value, total);
+    end
+`endif
 
 endmodule

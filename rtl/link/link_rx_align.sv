@@ -116,41 +116,72 @@ module link_rx_align #(
       write_phase <= sum >= 6'd24 ? 5'(sum - 6'd24) : 5'(sum);
     end
 
+  // Lane groups of three, for the flags that gather every lane
+  localparam int GROUPS = (LANES + 2) / 3;
+
   // Deskew start candidate: every lane lies less than half a frame after it, and one lane sits on it
-  logic [LANES-1:0] lane_after;
-  logic [LANES-1:0] lane_on;
+  logic [GROUPS-1:0] group_after;
+  logic [GROUPS-1:0] group_on;
 
   always_ff @(posedge sclk or posedge rst)
     if (rst) begin
-      lane_after <= '0;
-      lane_on    <= '0;
+      group_after <= '0;
+      group_on    <= '0;
     end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        logic [3:0] offset;
-        offset           = position[lane] - start;
-        lane_after[lane] <= !offset[3];
-        lane_on[lane]    <= offset == 4'd0;
+      for (int group = 0; group < GROUPS; group++) begin
+        logic after;
+        logic on;
+        after = 1'b1;
+        on    = 1'b0;
+        for (int lane = 3 * group; lane < 3 * group + 3; lane++)
+          if (lane < LANES) begin
+            logic [3:0] offset;
+            offset = position[lane] - start;
+            after  = after && !offset[3];
+            on     = on || offset == 4'd0;
+          end
+        group_after[group] <= after;
+        group_on[group]    <= on;
       end
     end
 
-  assign start_fits = &lane_after && |lane_on;
+  assign start_fits = &group_after && |group_on;
 
-  // Narrow eye per lane, registered from the value best_length takes in the same cycle, because CENTRE_LOAD
-  // follows the last SCAN_NEXT directly
-  logic [LANES-1:0] eye_small;
+  // Narrow eye per lane and per group
+  // eye_small follows best_length < MIN_EYE, so it changes only where best_length does. run_short is registered
+  // from run_length, which stands still for the SETTLE + DWELL cycles before each SCAN_NEXT. The group flags take
+  // the new eye_small values, because CENTRE_LOAD follows the last SCAN_NEXT directly.
+  logic [LANES-1:0]  eye_small;
+  logic [LANES-1:0]  run_short;
+  logic [GROUPS-1:0] group_narrow;
 
   always_ff @(posedge sclk or posedge rst)
-    if (rst) eye_small <= '1;
-    else
-      for (int lane = 0; lane < LANES; lane++)
+    if (rst) begin
+      eye_small    <= {LANES{7'(MIN_EYE) != 7'd0}};
+      run_short    <= {LANES{7'd1 < 7'(MIN_EYE)}};
+      group_narrow <= {GROUPS{7'(MIN_EYE) != 7'd0}};
+    end else begin
+      logic [LANES-1:0] small_next;
+      for (int lane = 0; lane < LANES; lane++) begin
+        run_short[lane] <= 7'(run_length[lane] + 1'b1) < 7'(MIN_EYE);
         if (state == SCAN_START)
-          eye_small[lane] <= 7'(MIN_EYE) != 7'd0;
+          small_next[lane] = 7'(MIN_EYE) != 7'd0;
         else if (state == SCAN_NEXT && !lane_error[lane] && run_longer[lane])
-          eye_small[lane] <= 7'(run_length[lane] + 1'b1) < 7'(MIN_EYE);
+          small_next[lane] = run_short[lane];
         else
-          eye_small[lane] <= best_length[lane] < 7'(MIN_EYE);
+          small_next[lane] = eye_small[lane];
+      end
+      eye_small <= small_next;
+      for (int group = 0; group < GROUPS; group++) begin
+        logic narrow;
+        narrow = 1'b0;
+        for (int lane = 3 * group; lane < 3 * group + 3; lane++)
+          if (lane < LANES) narrow = narrow || small_next[lane];
+        group_narrow[group] <= narrow;
+      end
+    end
 
-  assign eye_too_small = |eye_small;
+  assign eye_too_small = |group_narrow;
 
   // Eye scan compare, registered
   // run_length + 1 > best_length in 7 bits, including its wrap at 127. Both lengths change only in SCAN_NEXT,
@@ -161,7 +192,10 @@ module link_rx_align #(
       for (int lane = 0; lane < LANES; lane++)
         run_longer[lane] <= run_length[lane] >= best_length[lane] && run_length[lane] != 7'd127;
 
-  // Fault flags, registered to keep the comparisons out of the sequencer's paths
+  // Fault flags and check events, registered to keep the comparisons out of the sequencer's paths
+  // Each check event is computed one cycle early and carries its own state condition: its state is left only
+  // through the event itself, which cannot come in two cycles running, or through retrain. The sequencer
+  // therefore acts on the event alone.
   logic lane_stuck;
   logic phase_moved;
   logic fits;
@@ -170,16 +204,20 @@ module link_rx_align #(
   logic deskew_done;
   logic deskew_failed;
   logic verify_due;
+  logic centre_end;
   logic checks_three;
   logic checks_full;
   logic tap_end;
+  logic [LANES-1:0] behind;
 
   always_ff @(posedge sclk or posedge rst)
     if (rst) begin
       verify_due    <= 1'b0;
+      centre_end    <= 1'b0;
       checks_three  <= 1'b0;
       checks_full   <= 1'b0;
       tap_end       <= 1'b0;
+      behind        <= '0;
       lane_stuck    <= 1'b0;
       phase_moved   <= 1'b0;
       fits          <= 1'b0;
@@ -196,29 +234,35 @@ module link_rx_align #(
       phase_moved <= PHASE_CHECK && phase_valid && (state == TRAINED || state == RUN) && phase != phase_reference &&
                      phase != reference_above && phase != reference_below;
       fits        <= start_fits;
-      // The slip check of the next cycle, one cycle early: the timer only restarts on a check
-      slip_due    <= state == SLIP && timer >= 8'd14 && frame_count == 2'd2;
-      // The deskew outcome of the next cycle, one cycle early: fits holds its value from count 2 to count 3 of
-      // a candidate, because start changes only after count 3
-      deciding      = state == DESKEW && timer[1:0] == 2'd2;
+      // Slip check: the timer only restarts on a check
+      slip_due    <= state == SLIP && !retrain && timer >= 8'd14 && frame_count == 2'd2;
+      // Deskew outcome: fits holds its value from count 2 to count 3 of a candidate, because start changes only
+      // after count 3
+      deciding      = state == DESKEW && !retrain && timer[1:0] == 2'd2;
       deskew_slip   <= deciding && fits && !start[1] && word_slips != 2'd2;
       deskew_done   <= deciding && fits && !(!start[1] && word_slips != 2'd2);
       deskew_failed <= deciding && !fits && start == 4'd15;
-      // The verify check of the next cycle, one cycle early: VERIFY never restarts the timer, and it ends long
-      // before the timer could wrap
-      verify_due    <= state == VERIFY && 2'(frame_count + 1'b1) == take_phase && timer >= 8'd15 &&
+      // Verify check: VERIFY never restarts the timer, and it ends long before the timer could wrap
+      verify_due    <= state == VERIFY && !retrain && 2'(frame_count + 1'b1) == take_phase && timer >= 8'd15 &&
                        timer != 8'd255;
+      // Last centring step: tap and timer[0] stay put in the cycle before an odd timer
+      centre_end    <= state == CENTRE_STEP && !retrain && !timer[0] && tap == 7'd127;
       // checks and tap change at least two cycles before the cycles that test them
       checks_three  <= checks == 5'd3;
       checks_full   <= checks == 5'd16;
       tap_end       <= tap == 7'd127;
+      // A centring step is taken on odd timer values, and tap moves only on them, so the compare is made in the
+      // even cycle before
+      for (int lane = 0; lane < LANES; lane++)
+        behind[lane] <= tap < centre[lane];
     end
 
   // Sequencer
-  // The timer's compares are registered from its next value, so the state logic reads them as flags.
+  // The timer's compares are registered from the timer, each valid in the state that reads it. The timer is held
+  // at zero in TRAINED and RUN, which do not read it and restart it on every way out.
   logic timer_settle;
   logic timer_dwell;
-  logic timer_word;
+  logic word_done;
   logic timer_hold;
 
   always_ff @(posedge sclk or posedge rst)
@@ -227,7 +271,7 @@ module link_rx_align #(
       timer           <= '0;
       timer_settle    <= 8'(SETTLE) == 8'd0;
       timer_dwell     <= 8'(DWELL) == 8'd0;
-      timer_word      <= 1'b0;
+      word_done       <= 1'b0;
       timer_hold      <= 1'b0;
       tap             <= '0;
       take_phase      <= '0;
@@ -340,17 +384,10 @@ module link_rx_align #(
         CENTRE_STEP: begin
           delay_load_n <= 1'b1;
           if (timer[0]) begin
-            for (int lane = 0; lane < LANES; lane++)
-              delay_move[lane] <= tap < centre[lane];
-            tap <= tap + 1'b1;
-            if (tap_end) begin
-              timer_next = '0;
-              checks <= '0;
-              found  <= '0;
-              for (int lane = 0; lane < LANES; lane++) position[lane] <= '0;
-              state <= SLIP;
-            end
+            delay_move <= behind;
+            tap        <= tap + 1'b1;
           end
+          if (centre_end) state <= SLIP;
         end
 
         // Bit and nibble slip until each lane shows its training word at frame count 3
@@ -360,19 +397,8 @@ module link_rx_align #(
             nibble_delay[2*lane +: 2] <= position[lane][3:2];
           end
           if (slip_due) begin
-            timer_next = '0;
-            checks <= checks + 1'b1;
-            for (int lane = 0; lane < LANES; lane++)
-              if (frame_training[lane]) found[lane]    <= 1'b1;
-              else                      position[lane] <= position[lane] + 1'b1;
-            if (all_found) begin
-              start <= '0;
-              timer_next = '0;
-              state <= DESKEW;
-            end else if (checks_full) begin
-              alarm_fail <= 1'b1;
-              state      <= FAIL;
-            end
+            if (all_found)        state <= DESKEW;
+            else if (checks_full) state <= FAIL;
           end
         end
 
@@ -381,67 +407,32 @@ module link_rx_align #(
         // must need two or three bits of delay. With zero or one the divider has started on the other eclk edge,
         // which would take every frame two bits earlier than after another reset, so the divider is held for one
         // eclk cycle by ALIGNWD and the slip search runs again.
-        DESKEW: begin
-          if (deskew_slip) begin
-            align_word <= 1'b1;
-            word_slips <= word_slips + 1'b1;
-            timer_next = '0;
-            state      <= WORD_SLIP;
-          end else if (deskew_done) begin
-            for (int lane = 0; lane < LANES; lane++) begin
-              logic [3:0] total;
-              total = position[lane] - start + {2'b00, start[1:0]};
-              bit_delay[2*lane +: 2]    <= total[1:0];
-              nibble_delay[2*lane +: 2] <= total[3:2];
-              lane_delay[4*lane +: 4]   <= total;
-            end
-            take_phase <= 2'd3 - start[3:2];
-            timer_next = '0;
-            checks     <= '0;
-            state      <= VERIFY;
-          end else if (deskew_failed) begin
-            alarm_fail <= 1'b1;
-            state      <= FAIL;
-          end else if (timer[1:0] == 2'd3) begin
-            start <= start + 1'b1;
-          end
-        end
+        DESKEW:
+          if (deskew_failed)           state <= FAIL;
+          else if (deskew_slip)        state <= WORD_SLIP;
+          else if (deskew_done)        state <= VERIFY;
+          else if (timer[1:0] == 2'd3) start <= start + 1'b1;
 
         WORD_SLIP:
-          if (timer_word) begin
-            timer_next = '0;
-            checks <= '0;
-            found  <= '0;
-            for (int lane = 0; lane < LANES; lane++) position[lane] <= '0;
-            state <= SLIP;
-          end
+          if (word_done) state <= SLIP;
 
-        VERIFY: begin
+        VERIFY:
           if (verify_due) begin
-            if (!all_training) begin
-              alarm_fail <= 1'b1;
-              state      <= FAIL;
-            end
-            checks <= checks + 1'b1;
-            if (checks_three && all_training) begin
-              phase_reference <= phase;
-              reference_above <= phase == 5'd23 ? 5'd0 : phase + 1'b1;
-              reference_below <= phase == 5'd0 ? 5'd23 : phase - 1'b1;
-              state           <= TRAINED;
-            end
+            if (!all_training)     state <= FAIL;
+            else if (checks_three) state <= TRAINED;
           end
-        end
 
         // Wait for the first data frame
         TRAINED: begin
-          trained <= 1'b1;
+          trained    <= 1'b1;
+          timer_next = '0;
           if (take && !all_training) state <= RUN;
         end
 
         RUN: begin
+          timer_next = '0;
           if (take && all_training) begin
             alarm_training <= 1'b1;
-            timer_next     = '0;
             state          <= FAIL;
           end
         end
@@ -455,15 +446,65 @@ module link_rx_align #(
         default: state <= SCAN_START;
       endcase
 
+      // Check events
+      // Only the state changes are made in the case above, where each event is decoded with its own state. The
+      // other registers take the events alone.
+      // The slip search starts after centring and after each word slip
+      if (centre_end || word_done) begin
+        timer_next = '0;
+        checks <= '0;
+        found  <= '0;
+        for (int lane = 0; lane < LANES; lane++) position[lane] <= '0;
+      end
+
+      if (slip_due) begin
+        timer_next = '0;
+        checks <= checks + 1'b1;
+        for (int lane = 0; lane < LANES; lane++)
+          if (frame_training[lane]) found[lane]    <= 1'b1;
+          else                      position[lane] <= position[lane] + 1'b1;
+        if (all_found)        start      <= '0;
+        else if (checks_full) alarm_fail <= 1'b1;
+      end
+
+      if (deskew_slip) begin
+        align_word <= 1'b1;
+        word_slips <= word_slips + 1'b1;
+        timer_next = '0;
+      end
+
+      if (deskew_done) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          logic [3:0] total;
+          total = position[lane] - start + {2'b00, start[1:0]};
+          bit_delay[2*lane +: 2]    <= total[1:0];
+          nibble_delay[2*lane +: 2] <= total[3:2];
+          lane_delay[4*lane +: 4]   <= total;
+        end
+        take_phase <= 2'd3 - start[3:2];
+        timer_next = '0;
+        checks     <= '0;
+      end
+
+      if (deskew_failed) alarm_fail <= 1'b1;
+
+      if (verify_due) begin
+        if (!all_training) alarm_fail <= 1'b1;
+        checks <= checks + 1'b1;
+        if (checks_three && all_training) begin
+          phase_reference <= phase;
+          reference_above <= phase == 5'd23 ? 5'd0 : phase + 1'b1;
+          reference_below <= phase == 5'd0 ? 5'd23 : phase - 1'b1;
+        end
+      end
+
       // Faults while aligned
       if (state == TRAINED || state == RUN) begin
         if (lane_stuck) begin
           alarm_stuck <= 1'b1;
-          timer_next  = '0;
           state       <= FAIL;
         end else if (phase_moved) begin
           alarm_phase <= 1'b1;
-          timer_next  = '0;
           state       <= FAIL;
         end
       end
@@ -474,10 +515,10 @@ module link_rx_align #(
       end
 
       timer        <= timer_next;
-      timer_settle <= timer_next == 8'(SETTLE);
-      timer_dwell  <= timer_next == 8'(DWELL);
-      timer_word   <= timer_next == 8'd15;
-      timer_hold   <= timer_next == 8'd255;
+      timer_settle <= state == SCAN_SETTLE ? timer == 8'(SETTLE - 1) : 8'(SETTLE) == 8'd0;
+      timer_dwell  <= state == SCAN_DWELL ? timer == 8'(DWELL - 1) : 8'(DWELL) == 8'd0;
+      word_done    <= state == WORD_SLIP && !retrain && timer == 8'd14;
+      timer_hold   <= timer == 8'd254 && !(state == TRAINED || state == RUN);
     end
 
   always_comb
@@ -487,13 +528,23 @@ module link_rx_align #(
   // The registered flags against the expressions they replace
   logic checked;
   logic moved_expected;
+  logic [LANES-1:0] after_model;
+  logic [LANES-1:0] on_model;
 
   always_ff @(posedge sclk or posedge rst)
     if (rst) begin
       checked        <= 1'b0;
       moved_expected <= 1'b0;
+      after_model    <= '0;
+      on_model       <= '0;
     end else begin
       logic [4:0] drift;
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [3:0] offset;
+        offset            = position[lane] - start;
+        after_model[lane] <= !offset[3];
+        on_model[lane]    <= offset == 4'd0;
+      end
       drift          = phase >= phase_reference ? phase - phase_reference : phase + 5'd24 - phase_reference;
       moved_expected <= PHASE_CHECK && phase_valid && (state == TRAINED || state == RUN) && drift > 5'd1 &&
                         drift < 5'd23;
@@ -505,22 +556,55 @@ module link_rx_align #(
       if (checked)
         assert (all_training == &frame_training)
           else $error("link_rx_align: all_training %b for training flags %b", all_training, frame_training);
-      if (state == SLIP && slip_due)
+      if (slip_due)
         assert (all_found == &(found | frame_training))
           else $error("link_rx_align: all_found %b for found %b and training flags %b", all_found, found,
                       frame_training);
-      if (state == VERIFY)
-        assert (verify_due == (frame_count == take_phase && timer >= 8'd16))
-          else $error("link_rx_align: verify_due %b at frame count %0d, timer %0d", verify_due, frame_count, timer);
-      if ((state == SLIP && slip_due) || (state == VERIFY && verify_due))
+      assert (slip_due == (state == SLIP && timer >= 8'd15 && frame_count == 2'd3))
+        else $error("link_rx_align: slip_due %b in state %s at frame count %0d, timer %0d", slip_due, state.name(),
+                    frame_count, timer);
+      assert ({deskew_slip, deskew_done, deskew_failed} ==
+              (state == DESKEW && timer[1:0] == 2'd3 ? {fits && !start[1] && word_slips != 2'd2,
+                                                        fits && !(!start[1] && word_slips != 2'd2),
+                                                        !fits && start == 4'd15} : 3'b000))
+        else $error("link_rx_align: deskew events %b%b%b in state %s at timer %0d, start %0d", deskew_slip,
+                    deskew_done, deskew_failed, state.name(), timer, start);
+      assert (verify_due == (state == VERIFY && frame_count == take_phase && timer >= 8'd16))
+        else $error("link_rx_align: verify_due %b in state %s at frame count %0d, timer %0d", verify_due,
+                    state.name(), frame_count, timer);
+      assert (centre_end == (state == CENTRE_STEP && timer[0] && tap == 7'd127))
+        else $error("link_rx_align: centre_end %b in state %s at tap %0d, timer %0d", centre_end, state.name(), tap,
+                    timer);
+      if (state == CENTRE_STEP && timer[0])
+        for (int lane = 0; lane < LANES; lane++)
+          assert (behind[lane] == (tap < centre[lane]))
+            else $error("link_rx_align: lane %0d behind %b at tap %0d, centre %0d", lane, behind[lane], tap,
+                        centre[lane]);
+      if (slip_due || verify_due)
         assert (checks_three == (checks == 5'd3) && checks_full == (checks == 5'd16))
           else $error("link_rx_align: check flags %b%b for %0d checks", checks_three, checks_full, checks);
-      if (state == SCAN_NEXT || (state == CENTRE_STEP && timer[0]))
+      if (state == SCAN_NEXT)
         assert (tap_end == (tap == 7'd127)) else $error("link_rx_align: tap_end %b at tap %0d", tap_end, tap);
-      assert (timer_settle == (timer == 8'(SETTLE)) && timer_dwell == (timer == 8'(DWELL)) &&
-              timer_word == (timer == 8'd15) && timer_hold == (timer == 8'd255))
-        else $error("link_rx_align: timer flags %b%b%b%b at %0d", timer_settle, timer_dwell, timer_word,
-                    timer_hold, timer);
+      if (state == SCAN_SETTLE)
+        assert (timer_settle == (timer == 8'(SETTLE))) else $error("link_rx_align: timer_settle %b at %0d",
+                                                                   timer_settle, timer);
+      if (state == SCAN_DWELL)
+        assert (timer_dwell == (timer == 8'(DWELL))) else $error("link_rx_align: timer_dwell %b at %0d",
+                                                                 timer_dwell, timer);
+      if (state == FAIL)
+        assert (timer_hold == (timer == 8'd255)) else $error("link_rx_align: timer_hold %b at %0d", timer_hold,
+                                                             timer);
+      assert (word_done == (state == WORD_SLIP && timer == 8'd15))
+        else $error("link_rx_align: word_done %b in state %s at timer %0d", word_done, state.name(), timer);
+      assert (eye_too_small == |eye_small)
+        else $error("link_rx_align: eye_too_small %b for narrow lanes %b", eye_too_small, eye_small);
+      if (checked)
+        assert (start_fits == (&after_model && |on_model))
+          else $error("link_rx_align: start_fits %b at start %0d", start_fits, start);
+      if (state == SCAN_NEXT)
+        for (int lane = 0; lane < LANES; lane++)
+          assert (run_short[lane] == (7'(run_length[lane] + 1'b1) < 7'(MIN_EYE)))
+            else $error("link_rx_align: lane %0d run_short %b for run %0d", lane, run_short[lane], run_length[lane]);
       for (int lane = 0; lane < LANES; lane++)
         assert (eye_small[lane] == (best_length[lane] < 7'(MIN_EYE)))
           else $error("link_rx_align: lane %0d eye_small %b at best length %0d", lane, eye_small[lane],

@@ -47,33 +47,37 @@ module link_rx_lane #(
   assign aligned = window[3'(bit_delay) +: 4];
 
   // Nibble delay
-  // The line is loaded at the stage that gives the wanted delay and read at its end, so the nibble is one gate
-  // after the bit delay. For up to three cycles after nibble_delay changes the line still holds nibbles of the
-  // old delay. The alignment never looks at a lane that soon after setting it (eight cycles or more).
+  // The line is loaded at the stage that gives the wanted delay and read at its end, and direct registers the
+  // choice of the undelayed nibble, so the nibble is one gate of three inputs after the bit delay. For up to three
+  // cycles after nibble_delay changes the nibble may still come from the old delay. The alignment never looks at
+  // a lane that soon after setting it (eight cycles or more).
   logic [3:0] stage [3];
+  logic       direct;
   logic [3:0] nibble;
 
   always_ff @(posedge sclk or posedge rst)
     if (rst) begin
       for (int i = 0; i < 3; i++) stage[i] <= '0;
+      direct <= 1'b1;
     end else begin
       stage[2] <= aligned;
       stage[1] <= nibble_delay == 2'd2 ? aligned : stage[2];
       stage[0] <= nibble_delay == 2'd1 ? aligned : stage[1];
+      direct   <= nibble_delay == 2'd0;
     end
 
-  assign nibble = nibble_delay == 2'd0 ? aligned : stage[0];
+  assign nibble = direct ? aligned : stage[0];
 
   // Frame register and training match
   // early is the frame one cycle ahead of the frame output. Its training match is registered in two parts, the
   // newest nibble and the twelve bits before it, so that the nibble passes a single compare, and training_early
-  // is their AND. The frame, its training flag and the repeat error leave at the same cycle as with a registered
-  // gearing output.
+  // is their AND. The repeat error compares the newest nibble with the one four nibbles before it (oldest) once
+  // both are registered. The frame, its training flag and the repeat error leave at the same cycle as with a
+  // registered gearing output.
   logic [15:0] early;
   logic [3:0]  oldest;
   logic        nibble_match;
   logic        older_match;
-  logic        repeat_early;
 
   always_ff @(posedge sclk or posedge rst)
     if (rst) begin
@@ -82,7 +86,6 @@ module link_rx_lane #(
       nibble_match   <= 1'b0;
       older_match    <= 1'b0;
       frame_training <= 1'b0;
-      repeat_early   <= 1'b0;
       repeat_error   <= 1'b0;
     end else begin
       early          <= {early[11:0], nibble};
@@ -90,8 +93,7 @@ module link_rx_lane #(
       nibble_match   <= nibble == TRAINING[3:0];
       older_match    <= early[11:0] == TRAINING[15:4];
       frame_training <= training_early;
-      repeat_early   <= nibble != early[15:12];
-      repeat_error   <= repeat_early;
+      repeat_error   <= early[3:0] != oldest;
     end
 
   assign training_early = nibble_match && older_match;
