@@ -34,11 +34,11 @@ module async_fifo #(
   // The full flag is registered from the next write pointer and the read pointer seen now, so it can stay up
   // one cycle longer than the pointers require, and the write enable reaches the RAM through one gate. Both
   // candidates of the next pointer are compared, so that the write enable only selects between two results.
+  // The Gray pointer one step ahead is a register of its own, to keep the increment out of that compare.
   logic [DEPTH_LOG2:0] wr_gray_next;
   logic [DEPTH_LOG2:0] wr_gray_step;
   logic [DEPTH_LOG2:0] full_compare;
 
-  assign wr_gray_step = to_gray(wr_binary + 1'b1);
   assign wr_gray_next = wr_en && !wr_full ? wr_gray_step : wr_gray;
   assign full_compare = {~rd_gray_seen[DEPTH_LOG2 -: 2], rd_gray_seen[DEPTH_LOG2-2:0]};
 
@@ -49,15 +49,19 @@ module async_fifo #(
 
   always_ff @(posedge wr_clk or posedge wr_rst)
     if (wr_rst) begin
-      wr_binary   <= '0;
-      wr_gray     <= '0;
-      wr_full     <= 1'b0;
-      wr_overflow <= 1'b0;
+      wr_binary    <= '0;
+      wr_gray      <= '0;
+      wr_gray_step <= to_gray(1);
+      wr_full      <= 1'b0;
+      wr_overflow  <= 1'b0;
     end else begin
-      wr_overflow <= wr_en && wr_full;
-      wr_full     <= wr_en && !wr_full ? wr_gray_step == full_compare : wr_gray == full_compare;
-      wr_gray     <= wr_gray_next;
-      if (wr_en && !wr_full) wr_binary <= wr_binary + 1'b1;
+      wr_overflow  <= wr_en && wr_full;
+      wr_full      <= wr_en && !wr_full ? wr_gray_step == full_compare : wr_gray == full_compare;
+      wr_gray      <= wr_gray_next;
+      if (wr_en && !wr_full) begin
+        wr_binary    <= wr_binary + 1'b1;
+        wr_gray_step <= to_gray(wr_binary + 2'd2);
+      end
     end
 
   sync2 #(.WIDTH(DEPTH_LOG2 + 1)) read_pointer_sync (
@@ -87,9 +91,13 @@ module async_fifo #(
 `ifndef SYNTHESIS
   // The pointers cross bit by bit through two-flop synchronizers, so every step must change one Gray bit only
   always_ff @(posedge wr_clk or posedge wr_rst)
-    if (!wr_rst && wr_en && !wr_full)
-      assert ($countones(to_gray(wr_binary + 1'b1) ^ wr_gray) == 1)
-        else $error("async_fifo: write pointer step changes %0d Gray bits", $countones(to_gray(wr_binary + 1'b1) ^ wr_gray));
+    if (!wr_rst) begin
+      assert (wr_gray_step == to_gray(wr_binary + 1'b1))
+        else $error("async_fifo: Gray step %b at write pointer %0d", wr_gray_step, wr_binary);
+      if (wr_en && !wr_full)
+        assert ($countones(to_gray(wr_binary + 1'b1) ^ wr_gray) == 1)
+          else $error("async_fifo: write pointer step changes %0d Gray bits", $countones(to_gray(wr_binary + 1'b1) ^ wr_gray));
+    end
 
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (!rd_rst && rd_en && !rd_empty)
