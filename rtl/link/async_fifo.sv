@@ -60,7 +60,7 @@ module async_fifo #(
       wr_gray      <= wr_gray_next;
       if (wr_en && !wr_full) begin
         wr_binary    <= wr_binary + 1'b1;
-        wr_gray_step <= to_gray(wr_binary + 2'd2);
+        wr_gray_step <= to_gray(wr_binary + (DEPTH_LOG2 + 1)'(2));
       end
     end
 

@@ -54,9 +54,11 @@ module frame_vernier (
 
   // Steps between two samples of one frame, which lie less than four counts apart. Modulo 12 and truncated to two
   // bits this is the difference of the low two bits, because 4 divides 12.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [1:0] step(logic [3:0] value, logic [3:0] first);
     return {value[1] ^ first[1] ^ (!value[0] && first[0]), value[0] ^ first[0]};
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   function automatic logic [2:0] pair_sum(logic [1:0] a, logic [1:0] b);
     logic carry;
@@ -146,8 +148,8 @@ module frame_vernier (
 
 `ifndef SYNTHESIS
   // The gates and tables against the arithmetic they replace
-  function automatic logic [1:0] step_modulo(logic [3:0] value, logic [3:0] first);
-    return 2'(value >= first ? value - first : value + 4'd12 - first);
+  function automatic logic [1:0] step_modulo(logic [3:0] value, logic [3:0] origin);
+    return 2'(value >= origin ? value - origin : value + 4'd12 - origin);
   endfunction
 
   always_ff @(posedge sclk)
