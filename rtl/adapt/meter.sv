@@ -239,27 +239,36 @@ module meter #(
 
   for (genvar c = 0; c < 2; c++) begin : square_x_lane
     logic signed [15:0] sample;
-    logic [15:0]        magnitude, magnitude_held;
-    logic [17:0]        triple;
+    logic [15:0]        magnitude;
+    logic [15:0]        magnitude_held [2];
+    logic [17:0]        triple [2];
     logic [17:0]        row [8];
     logic [19:0]        pair_sum [4];
     logic [23:0]        quad_sum [2];
 
     assign sample = x_input[16*(1-c) +: 16];
 
+    // Rows 0 to 3 and rows 4 to 7 each take their own copy of |x| and 3|x|, because one copy fanned out to all
+    // eight rows and that net with the first adder level did not fit a sample period on grade 7.
     always_comb
       for (int k = 0; k < 8; k++)
-        case (magnitude_held[2*k +: 2])
+        case (magnitude_held[k / 4][2*k +: 2])
           2'd0:    row[k] = '0;
-          2'd1:    row[k] = 18'(magnitude_held);
-          2'd2:    row[k] = 18'(magnitude_held) << 1;
-          default: row[k] = triple;
+          2'd1:    row[k] = 18'(magnitude_held[k / 4]);
+          2'd2:    row[k] = 18'(magnitude_held[k / 4]) << 1;
+          default: row[k] = triple[k / 4];
         endcase
 
+    always_ff @(posedge sample_clk)
+      magnitude <= sample[15] ? 16'(-17'(sample)) : 16'(sample);
+
+    (* keep *) always_ff @(posedge sample_clk)
+      for (int h = 0; h < 2; h++) begin
+        magnitude_held[h] <= magnitude;
+        triple[h]         <= 18'(magnitude) + (18'(magnitude) << 1);
+      end
+
     always_ff @(posedge sample_clk) begin
-      magnitude      <= sample[15] ? 16'(-17'(sample)) : 16'(sample);
-      magnitude_held <= magnitude;
-      triple         <= 18'(magnitude) + (18'(magnitude) << 1);
       for (int j = 0; j < 4; j++) pair_sum[j] <= 20'(row[2*j]) + (20'(row[2*j+1]) << 2);
       for (int m = 0; m < 2; m++) quad_sum[m] <= 24'(pair_sum[2*m]) + (24'(pair_sum[2*m+1]) << 4);
       square_x[c] <= 31'(quad_sum[0]) + (31'(quad_sum[1]) << 8);
