@@ -351,11 +351,11 @@ module capture #(
 
     assign bank_selected = y_write && y_address[ADDRESS_WIDTH -: 3] == 3'(bank);
 
-    always_ff @(posedge sample_clk or posedge sample_rst)
+    (* keep *) always_ff @(posedge sample_clk or posedge sample_rst)
       if (sample_rst) bank_write <= 1'b0;
       else            bank_write <= bank_selected;
 
-    always_ff @(posedge sample_clk)
+    (* keep *) always_ff @(posedge sample_clk)
       bank_address <= y_address[BANK_BITS-1:0];
 
     always_ff @(posedge sample_clk)

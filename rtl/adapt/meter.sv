@@ -262,11 +262,18 @@ module meter #(
     always_ff @(posedge sample_clk)
       magnitude <= sample[15] ? 16'(-17'(sample)) : 16'(sample);
 
-    (* keep *) always_ff @(posedge sample_clk)
-      for (int h = 0; h < 2; h++) begin
-        magnitude_held[h] <= magnitude;
-        triple[h]         <= 18'(magnitude) + (18'(magnitude) << 1);
+    for (genvar h = 0; h < 2; h++) begin : half
+      logic [15:0] magnitude_copy;
+      logic [17:0] triple_copy;
+
+      (* keep *) always_ff @(posedge sample_clk) begin
+        magnitude_copy <= magnitude;
+        triple_copy    <= 18'(magnitude) + (18'(magnitude) << 1);
       end
+
+      assign magnitude_held[h] = magnitude_copy;
+      assign triple[h]         = triple_copy;
+    end
 
     always_ff @(posedge sample_clk) begin
       for (int j = 0; j < 4; j++) pair_sum[j] <= 20'(row[2*j]) + (20'(row[2*j+1]) << 2);
