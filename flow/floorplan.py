@@ -1,7 +1,11 @@
-# Actuator floorplan: nextpnr-ecp5 --pre-place flow/floorplan.py, or python3 flow/floorplan.py ROUTED_JSON to check
+# Floorplan: nextpnr-ecp5 --pre-place flow/floorplan.py, or python3 flow/floorplan.py ROUTED_JSON to check
+import collections
 import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(globals().get("__file__", "flow/floorplan.py"))))
+import unit_utilization  # noqa: E402
 
 # DSP and EBR sites
 # Every 9-column group holds four MULT18X18D in each DSP row (columns c, c+1, c+4, c+5) and four DP16KD in each
@@ -207,17 +211,171 @@ def place_flops(ctx, cells):
             print(f"floorplan: {locked} at X{tile[0]}/Y{tile[1]}/{slice_name} (T4)")
 
 
+# Sample-domain regions
+# FLOORPLAN=sample holds the sample-domain logic of four units in boxes next to their multipliers, block RAMs and
+# pads. A cell belongs to a unit by the RTL file in its source attribute, or else by its name for flops and by its
+# loads for logic (flow/unit_utilization.py), because ABC names LUTs after nets and hundreds of them change units
+# between netlists. The same rules, with the clock of the flops in place of the file, give each cell its domain.
+# The alarm gathering is the sample side of the event_sync instance sample_alarm_crossing, whose file the adapt
+# alarms share, so its domain tells the two apart.
+REGION_FILES = (
+    (r"rtl/adapt/meter\.sv", "meter"),
+    (r"rtl/adapt/capture\.sv", "capture"),
+    (r"rtl/ctrl/protection\.sv", "protection"),
+    (r"rtl/ctrl/event_sync\.sv", "alarm"),
+)
+REGION_PREFIXES = (
+    ("interleaved_meter.", "meter"),
+    ("buffers.", "capture"),
+    ("guard.", "protection"),
+    ("sample_alarm_crossing.", "alarm"),
+)
+SAMPLE_CLOCK = re.compile(r"(^|\$)sample_clk$")
+CLOCK_PORTS = ("CLK", "WCK", "CLK0")
+
+# Slice boxes (x0, y0, x1, y1), and the DSP and EBR sites of the meter and the capture beside them
+SAMPLE_REGIONS = {
+    "meter": (52, 29, 77, 51),
+    "capture": (40, 35, 51, 45),
+    "protection": (22, 17, 25, 20),
+    "alarm": (34, 29, 37, 33),
+}
+SAMPLE_SITES = (
+    ("meter", "MULT18X18D", [(87, 34), (88, 34)]),
+    ("meter", "DP16KD", [(73, 22), (75, 22)]),
+    ("capture", "MULT18X18D", [(87, 58), (88, 58)]),
+)
+HELD_KINDS = ("TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW")
+
+
+def region_source(cell):
+    unit = unit_utilization.unit_of_source(cell, REGION_FILES)
+    if unit:
+        return unit
+    return "other" if unit_utilization.unit_of_source(cell) else None
+
+
+def region_name(name):
+    return next((unit for prefix, unit in REGION_PREFIXES if name.startswith(prefix)), "other")
+
+
+def held_cells(cells, net_names):
+    """Unit of every cell that a sample-domain region holds. Flops that feed block RAMs alone are left out, so
+    that each write register copy can sit at its own RAM. Carry chains, LUT and flop pairs and LUT RAM slices are
+    held whole when any of their cells is, because the packer places each as one cluster."""
+    drivers = {}
+    loads = collections.defaultdict(list)
+    for name, cell in cells.items():
+        for port, bits in cell["connections"].items():
+            direction = cell["port_directions"].get(port)
+            for bit in bits:
+                if not isinstance(bit, int):
+                    continue
+                if direction == "output":
+                    drivers[bit] = (name, port)
+                elif direction == "input":
+                    loads[bit].append((name, port))
+
+    def domain(cell):
+        if cell["type"] == "DP16KD":
+            return "ram"
+        clocks = [bit for port in CLOCK_PORTS for bit in cell["connections"].get(port, []) if isinstance(bit, int)]
+        if not clocks:
+            return None
+        if cell["type"] == "TRELLIS_FF":
+            targets = [cells[load]["type"] for bit in cell["connections"].get("Q", []) if isinstance(bit, int)
+                       for load, _ in loads[bit]]
+            if targets and all(kind == "DP16KD" for kind in targets):
+                return "ram"
+        return "sample" if SAMPLE_CLOCK.search(net_names.get(clocks[0], "")) else "other"
+
+    units, _ = unit_utilization.attribute(cells, source=region_source, by_name=region_name)
+    domains, _ = unit_utilization.attribute(cells, source=domain, by_name=lambda name: "other")
+
+    # clusters
+    parent = {}
+
+    def root(name):
+        while parent.get(name, name) != name:
+            name = parent[name]
+        return name
+
+    def join(first, second):
+        a, b = root(first), root(second)
+        if a != b:
+            parent[a] = b
+
+    lutram = {}
+    for name, cell in cells.items():
+        if cell["type"] not in HELD_KINDS:
+            continue
+        for port in ("FCI", "DI"):
+            for bit in cell["connections"].get(port, []):
+                source = drivers.get(bit)
+                if isinstance(bit, int) and source and cells[source[0]]["type"] == "TRELLIS_COMB":
+                    join(name, source[0])
+        match = re.match(r"(.*)\$(DPRAM_COMB|RAMW_BLOCK|RAMW_SLICE)", name)
+        if match:
+            join(name, lutram.setdefault(match.group(1), name))
+
+    held = {}
+    for name, cell in cells.items():
+        if cell["type"] in HELD_KINDS and units[name] in SAMPLE_REGIONS and domains[name] == "sample":
+            held.setdefault(root(name), collections.Counter())[units[name]] += 1
+    result = {}
+    for name, cell in cells.items():
+        if cell["type"] in HELD_KINDS:
+            votes = held.get(root(name))
+            if votes:
+                result[name] = max(sorted(votes), key=votes.get)
+    return result
+
+
+def netlist_from_ctx(ctx):
+    """The packed design in the form of a JSON netlist (type, source attribute, mode, connections) and the name of
+    every numbered net, for the unit rules above."""
+    numbers = {}
+    cells = {}
+    for item in ctx.cells:
+        cell = item.second
+        name = str(item.first)
+        attributes = {}
+        for attribute in cell.attrs:
+            if str(attribute.first) == "src":
+                attributes["src"] = str(attribute.second)
+        parameters = {}
+        for parameter in cell.params:
+            if str(parameter.first) == "MODE":
+                parameters["MODE"] = str(parameter.second).strip()
+        connections = {}
+        directions = {}
+        for port in cell.ports:
+            net = port.second.net
+            if net is None:
+                continue
+            net_name = str(net.name)
+            bit = numbers.setdefault(net_name, len(numbers) + 2)
+            connections[str(port.first)] = [bit]
+            kind = port.second.type
+            directions[str(port.first)] = ("output" if kind == PortType.PORT_OUT else  # noqa: F821
+                                           "input" if kind == PortType.PORT_IN else "inout")  # noqa: F821
+        cells[name] = {"type": str(cell.type), "attributes": attributes, "parameters": parameters,
+                       "connections": connections, "port_directions": directions}
+    return cells, {bit: name for name, bit in numbers.items()}
+
+
 def unit_sites(kind, groups):
     offsets = MULT_OFFSETS if kind == "MULT18X18D" else EBR_OFFSETS
     return [(GROUP_COLUMNS[group] + offset, row) for row, group in groups for offset in offsets]
 
 
 # FLOORPLAN=sites (the default) fixes the multipliers and tables to their sites, actuator also keeps every actuator
-# cell in its actuator box, and branch keeps each branch's logic in the branch's own box. The static placer spreads
+# cell in its actuator box, and branch keeps each branch's logic in the branch's own box. sample keeps the sites and
+# adds the sample-domain regions above. The static placer spreads
 # cells without regard to regions and then searches outward for a legal bel, which on the whole top did not end
 # within the time of a run at the two region levels.
 LEVEL = os.environ.get("FLOORPLAN", "sites")
-if LEVEL not in ("sites", "actuator", "branch"):
+if LEVEL not in ("sites", "actuator", "branch", "sample"):
     raise RuntimeError(f"floorplan: unknown FLOORPLAN={LEVEL}")
 
 BRANCH_CELL = re.compile(r"^(?P<actuator>(?:antennas\[(?P<antenna>\d+)\]\.gmp\.)?)branch\[(?P<branch>\d)\]\.")
@@ -278,7 +436,7 @@ def allowed(antenna, branch, kind, x, y):
             return (x, y) in ebrs
         if LEVEL == "branch":
             return inside(box, x, y)
-    return LEVEL == "sites" or inside(actuator_box(antenna), x, y)
+    return LEVEL in ("sites", "sample") or inside(actuator_box(antenna), x, y)
 
 
 def constrain(ctx):
@@ -324,7 +482,7 @@ def constrain(ctx):
             continue
         antenna, branch = owner
         region = f"actuator{antenna}" if branch is None or LEVEL != "branch" else f"actuator{antenna}_branch{branch}"
-        if LEVEL != "sites":
+        if LEVEL in ("actuator", "branch"):
             ctx.constrainCellToRegion(name, region)
         counts.setdefault(region, {}).setdefault(kind, 0)
         counts[region][kind] += 1
@@ -352,6 +510,8 @@ def constrain(ctx):
             print(f"floorplan: {prefix}: {len(names)} {site_kind} in {len(places)} sites")
 
     place_flops(ctx, cells)
+    if LEVEL == "sample":
+        constrain_sample(ctx, sites)
 
     for region in sorted(counts):
         summary = ", ".join(f"{count} {kind}" for kind, count in sorted(counts[region].items()))
@@ -363,6 +523,77 @@ def constrain(ctx):
             if (mults, ebrs) != (4, 2):
                 raise RuntimeError(f"floorplan: antenna {antenna} branch {branch} has {mults} MULT18X18D and {ebrs} "
                                    "DP16KD, where the plan has sites for 4 and 2")
+
+
+def sample_units(cells, net_names):
+    """Held cells by unit, and the multipliers and block RAMs of the units with planned sites."""
+    held = held_cells(cells, net_names)
+    units, _ = unit_utilization.attribute(cells, source=region_source, by_name=region_name)
+    hard = {}
+    for unit, kind, places in SAMPLE_SITES:
+        names = sorted(name for name, cell in cells.items() if cell["type"] == kind and units[name] == unit)
+        if len(names) > len(places):
+            raise RuntimeError(f"floorplan: {len(names)} {kind} of the {unit} for {len(places)} sites")
+        hard[(unit, kind)] = list(zip(names, places))
+    return held, hard
+
+
+def constrain_sample(ctx, sites):
+    cells, net_names = netlist_from_ctx(ctx)
+    held, hard = sample_units(cells, net_names)
+
+    tiles = collections.Counter()
+    for bel in ctx.getBels():
+        if str(ctx.getBelType(bel)) == "TRELLIS_COMB":
+            loc = ctx.getBelLocation(bel)
+            for unit, box in SAMPLE_REGIONS.items():
+                if inside(box, loc.x, loc.y):
+                    tiles[unit] += 1
+    for unit, box in SAMPLE_REGIONS.items():
+        ctx.createRectangularRegion(f"sample_{unit}", *box)
+    for name, unit in held.items():
+        ctx.constrainCellToRegion(name, f"sample_{unit}")
+
+    for (unit, kind), pairs in hard.items():
+        for name, place in pairs:
+            if place not in sites[kind]:
+                raise RuntimeError(f"floorplan: no {kind} site at X{place[0]}/Y{place[1]}")
+            ctx.cells[name].setAttr("BEL", str(sites[kind][place]))
+        print(f"floorplan (sample): {unit}: {len(pairs)} {kind} fixed")
+
+    for unit, box in SAMPLE_REGIONS.items():
+        kinds = collections.Counter(cells[name]["type"] for name, owner in held.items() if owner == unit)
+        logic = kinds["TRELLIS_COMB"]
+        if logic == 0 or tiles[unit] == 0:
+            raise RuntimeError(f"floorplan: no {unit} cells or no slices in its region {box}")
+        print(f"floorplan (sample): {unit} in X{box[0]}..{box[2]}/Y{box[1]}..{box[3]}: {logic} LUT cells and "
+              f"{kinds['TRELLIS_FF']} flops for {tiles[unit]} LUT sites, {100 * logic / tiles[unit]:.0f} % "
+              f"and {100 * kinds['TRELLIS_FF'] / tiles[unit]:.0f} % full")
+
+
+def check_sample(cells, net_names):
+    """Every held sample-domain cell inside its unit's region and the units' multipliers and RAMs on their sites."""
+    held, hard = sample_units(cells, net_names)
+    faults = []
+    found = collections.Counter()
+    for name, unit in held.items():
+        bel = cells[name].get("attributes", {}).get("NEXTPNR_BEL", "")
+        match = re.match(r"X(\d+)/Y(\d+)/", bel)
+        found[unit] += 1
+        if not match or not inside(SAMPLE_REGIONS[unit], int(match.group(1)), int(match.group(2))):
+            faults.append(f"{name} ({unit}) at {bel or 'no site'}, outside {SAMPLE_REGIONS[unit]}")
+    for (unit, kind), pairs in hard.items():
+        for name, place in pairs:
+            match = re.match(r"X(\d+)/Y(\d+)/", cells[name].get("attributes", {}).get("NEXTPNR_BEL", ""))
+            if not match or (int(match.group(1)), int(match.group(2))) != place:
+                faults.append(f"{name} ({kind}) not at X{place[0]}/Y{place[1]}")
+    for unit in SAMPLE_REGIONS:
+        if not found[unit]:
+            faults.append(f"no held cell of the {unit}")
+    outside = collections.Counter(fault.split("(")[1].split(")")[0] for fault in faults if " outside " in fault)
+    print("sample regions: " + ", ".join(f"{unit} {found[unit] - outside[unit]} of {found[unit]} inside"
+                                         for unit in SAMPLE_REGIONS))
+    return faults
 
 
 def check_flops(cells):
@@ -470,8 +701,16 @@ def check(path):
             faults.append(f"{name} ({cell['type']}) at {bel}, outside antenna {owner[0]} branch {owner[1]}")
     if not antennas or checked == 0:
         faults.append("no placed actuator cell found")
-    faults += check_flops(cells)
     print(f"{path}: {checked} actuator cells of antennas {sorted(antennas)} checked, {len(faults)} outside")
+    faults += check_flops(cells)
+    if LEVEL == "sample":
+        module = tops[0] if tops else next(iter(design["modules"].values()))
+        net_names = {}
+        for net, entry in module.get("netnames", {}).items():
+            for bit in entry["bits"]:
+                if isinstance(bit, int) and (bit not in net_names or net.startswith("$glbnet$")):
+                    net_names[bit] = net
+        faults += check_sample(cells, net_names)
     return faults
 
 

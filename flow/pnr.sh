@@ -1,6 +1,6 @@
 #!/bin/bash
 # Place and route of dpd_top: flow/pnr.sh SEED, or flow/pnr.sh pack for the packing check only.
-# SPEED=7 routes on grade 7 into build/top/grade7-seedN (grade 8 is the default).
+# SPEED=7 routes on grade 7 into build/top/grade7-seedN (grade 8 is the default), PLACER=heap places with HeAP.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -32,6 +32,6 @@ if [ -n "${CONGESTION:-}" ]; then
 fi
 
 nextpnr-ecp5 --85k --package CABGA756 --speed "$speed" --json "$netlist" --lpf constraints/dpd_top.lpf \
-  --placer static --router router2 --pre-place flow/floorplan.py --seed "$mode" "${congestion[@]}" \
+  --placer "${PLACER:-static}" --router router2 --pre-place flow/floorplan.py --seed "$mode" "${congestion[@]}" \
   --report "$run/report.json" --detailed-timing-report --write "$run/routed.json" --textcfg "$run/dpd_top.config" \
   --log "$run/pnr.log"

@@ -51,11 +51,11 @@ def unit_of_name(name):
     return next((label for label, prefixes, _ in UNITS if name.startswith(prefixes)), OTHER)
 
 
-def unit_of_source(cell):
+def unit_of_source(cell, files=FILE_UNITS):
     """The one unit whose own RTL files the cell's source attribute names, else None."""
     found = set()
     for path in re.findall(r"(rtl/[\w/]+\.sv)", cell.get("attributes", {}).get("src", "")):
-        found.update(unit for pattern, unit in FILE_UNITS if re.match(pattern, path))
+        found.update(unit for pattern, unit in files if re.match(pattern, path))
     return found.pop() if len(found) == 1 else None
 
 
@@ -63,11 +63,12 @@ def is_logic(cell):
     return cell["type"] == "TRELLIS_COMB" and cell.get("parameters", {}).get("MODE", "LOGIC") in ("LOGIC", "CCU2")
 
 
-def attribute(cells):
+def attribute(cells, source=unit_of_source, by_name=unit_of_name):
     """Unit of every cell: by source file where it names one unit, else by name for flops, memories and pins and by
-    the majority of loads for logic cells."""
-    units = {name: unit_of_source(cell) or unit_of_name(name) for name, cell in cells.items() if not is_logic(cell)}
-    units.update((name, unit) for name, cell in cells.items() if is_logic(cell) and (unit := unit_of_source(cell)))
+    the majority of loads for logic cells. Other labels (a clock domain) can be given by passing other source and
+    by_name functions."""
+    units = {name: source(cell) or by_name(name) for name, cell in cells.items() if not is_logic(cell)}
+    units.update((name, unit) for name, cell in cells.items() if is_logic(cell) and (unit := source(cell)))
     loads = collections.defaultdict(list)
     for name, cell in cells.items():
         for port, bits in cell["connections"].items():
@@ -94,14 +95,14 @@ def attribute(cells):
     while ready:
         name = ready.popleft()
         votes = collections.Counter(units[load] for load in fanout[name])
-        units[name] = min(votes, key=lambda unit: (-votes[unit], unit)) if votes else unit_of_name(name)
+        units[name] = min(votes, key=lambda unit: (-votes[unit], unit)) if votes else by_name(name)
         for driver in drivers[name]:
             waiting[driver] -= 1
             if waiting[driver] == 0:
                 ready.append(driver)
     unresolved = [name for name in fanout if name not in units]
     for name in unresolved:
-        units[name] = unit_of_name(name)
+        units[name] = by_name(name)
     return units, len(unresolved)
 
 
