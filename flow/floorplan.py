@@ -235,7 +235,7 @@ CLOCK_PORTS = ("CLK", "WCK", "CLK0")
 
 # Slice boxes (x0, y0, x1, y1), and the DSP and EBR sites of the meter and the capture beside them
 SAMPLE_REGIONS = {
-    "meter": (52, 29, 77, 51),
+    "meter": (52, 23, 77, 51),
     "capture": (40, 35, 51, 45),
     "protection": (22, 17, 25, 20),
     "alarm": (34, 29, 37, 33),
@@ -246,6 +246,13 @@ SAMPLE_SITES = (
     ("capture", "MULT18X18D", [(87, 58), (88, 58)]),
 )
 HELD_KINDS = ("TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW")
+
+# SAMPLE_UNITS=capture,alarm holds some of the units only
+SAMPLE_UNITS = os.environ.get("SAMPLE_UNITS", ",".join(SAMPLE_REGIONS)).split(",")
+if not set(SAMPLE_UNITS) <= set(SAMPLE_REGIONS):
+    raise RuntimeError(f"floorplan: unknown SAMPLE_UNITS={','.join(SAMPLE_UNITS)}")
+SAMPLE_REGIONS = {unit: box for unit, box in SAMPLE_REGIONS.items() if unit in SAMPLE_UNITS}
+SAMPLE_SITES = tuple(entry for entry in SAMPLE_SITES if entry[0] in SAMPLE_UNITS)
 
 
 def region_source(cell):
@@ -356,9 +363,9 @@ def netlist_from_ctx(ctx):
             net_name = str(net.name)
             bit = numbers.setdefault(net_name, len(numbers) + 2)
             connections[str(port.first)] = [bit]
-            kind = port.second.type
-            directions[str(port.first)] = ("output" if kind == PortType.PORT_OUT else  # noqa: F821
-                                           "input" if kind == PortType.PORT_IN else "inout")  # noqa: F821
+            kind = str(port.second.type)
+            directions[str(port.first)] = ("output" if kind.endswith("PORT_OUT") else
+                                           "input" if kind.endswith("PORT_IN") else "inout")
         cells[name] = {"type": str(cell.type), "attributes": attributes, "parameters": parameters,
                        "connections": connections, "port_directions": directions}
     return cells, {bit: name for name, bit in numbers.items()}

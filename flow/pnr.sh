@@ -31,7 +31,12 @@ if [ -n "${CONGESTION:-}" ]; then
   congestion=(--router2-heatmap "$run/heat/router2" --pre-route flow/placement_dump.py)
 fi
 
+# FLOORPLAN=sample puts back the held cells that refinement moved out of their regions
+repair=()
+[ "${FLOORPLAN:-}" = sample ] && repair=(--pre-route flow/region_repair.py)
+
 nextpnr-ecp5 --85k --package CABGA756 --speed "$speed" --json "$netlist" --lpf constraints/dpd_top.lpf \
   --placer "${PLACER:-static}" --router router2 --pre-place flow/floorplan.py --seed "$mode" "${congestion[@]}" \
+  "${repair[@]}" \
   --report "$run/report.json" --detailed-timing-report --write "$run/routed.json" --textcfg "$run/dpd_top.config" \
   --log "$run/pnr.log"

@@ -1,10 +1,11 @@
 # Floorplan
 
-Only the two actuators are floorplanned. The four MULT18X18D and two DP16KD of every actuator branch are fixed
-to one group of DSP and EBR sites, and the branches of an antenna sit in four neighbouring groups, so the placer
-pulls each branch's registers and logic towards its own sites. Boxes that hold the actuator logic itself are
-defined too, but the flow does not apply them yet (see Levels). The covariance array, capture buffers, links,
-aligner, table generator and control logic are left to the placer. `flow/pnr.sh` applies the plan with
+By default only the two actuators are floorplanned. The four MULT18X18D and two DP16KD of every actuator
+branch are fixed to one group of DSP and EBR sites, and the branches of an antenna sit in four neighbouring
+groups, so the placer pulls each branch's registers and logic towards its own sites. Boxes that hold the
+actuator logic itself are defined too, but the flow does not apply them yet (see Levels). The covariance array,
+capture buffers, links, aligner, table generator and control logic are left to the placer, unless the sample
+level below holds the sample-domain units. `flow/pnr.sh` applies the plan with
 `nextpnr-ecp5 --pre-place flow/floorplan.py`, and `python3 flow/floorplan.py ROUTED_JSON` checks a placed or
 routed design against it.
 
@@ -70,11 +71,12 @@ starts with `antennas[k].gmp.`. In an out-of-context netlist of one actuator the
 The environment variable FLOORPLAN selects how tightly the logic is held. Both the `--pre-place` script and the
 check read it.
 
-| FLOORPLAN | multipliers and tables | branch logic | shared actuator logic |
-|---|---|---|---|
-| sites (default) | fixed to their sites | free | free |
-| actuator | fixed to their sites | actuator box | actuator box |
-| branch | fixed to their sites | branch box | actuator box |
+| FLOORPLAN | multipliers and tables | branch logic | shared actuator logic | sample-domain units |
+|---|---|---|---|---|
+| sites (default) | fixed to their sites | free | free | free |
+| actuator | fixed to their sites | actuator box | actuator box | free |
+| branch | fixed to their sites | branch box | actuator box | free |
+| sample | fixed to their sites | free | free | unit regions (below) |
 
 The static placer ignores regions while it spreads the cells and only afterwards searches outward for a legal
 bel inside each cell's region. On the whole top that search did not end within the time of a run at either
@@ -92,3 +94,46 @@ flip-flops in it. The unconstrained units may also use the free slices inside th
 The two actuators take 64 of the 104 MULT18X18D in rows 34 and 58 and 32 of the 52 DP16KD in row 46. Row 10 and
 five groups of each of rows 34 and 58 (92 multipliers) and 176 EBR remain for the rest of the design, which
 needs 52 multipliers and 80 EBR.
+
+## Sample-domain regions
+
+On grade 7 the sample_clk limit moves between the alarm gathering, the capture's power compare, the meter's
+control and sum write and the protection, all of which the placer spreads across the die. FLOORPLAN=sample keeps
+the sites level and holds the sample-domain logic of these four units in rectangles, and
+`FLOORPLAN=sample python3 flow/floorplan.py ROUTED_JSON` fails for every held cell that lies outside its rectangle.
+
+A cell belongs to a unit by the RTL file named in its source attribute (meter.sv, capture.sv, protection.sv,
+event_sync.sv), and a cell whose attribute names no file of any unit by its name if it is a flop and by the units
+of its loads if it is logic, with the rules of `flow/unit_utilization.py`. Names alone would not do, because ABC
+names a LUT after one of its nets and yosys a flop after its output net, so the gather flops of the alarm crossing
+are called `clocks.…`, `guard.…` or `baseband_link.…`. The same rules with the flop's clock in place of the file
+give the domain, and only sample_clk cells are held. This also separates the alarm gathering from the adapt
+alarms, which share event_sync.sv. Flops whose only loads are block RAMs stay free, so that the capture's write
+register copies sit at their own x groups and y banks. Carry chains, LUT and flop pairs and LUT RAM slices are
+held whole, because the packer places each as one cluster.
+
+| unit | region (x, y) | held LUT cells | held flops | LUT sites | fill (LUT, FF) | fixed sites |
+|---|---|---|---|---|---|---|
+| meter | 52..77, 23..51 | 2,062 | 1,574 | 5,616 | 37 %, 28 % | MULT18X18D X87/Y34, X88/Y34; DP16KD X73/Y22, X75/Y22 |
+| capture | 40..51, 35..45 | 327 | 407 | 1,056 | 31 %, 39 % | MULT18X18D X87/Y58, X88/Y58 |
+| protection | 22..25, 17..20 | 36 | 41 | 128 | 28 %, 32 % | |
+| alarm gathering | 34..37, 29..33 | 56 | 48 | 160 | 35 %, 30 % | |
+
+The counts are those of release 2.0's netlist. LUT cells include carry halves and the 228 LUT RAM cells of the
+meter, and the meter also holds 38 TRELLIS_RAMW. Each region is centred where the static placer put the unit
+without regions, and its size keeps the unit itself at or below half of the region's LUT and flop sites. The
+region is not exclusive, so the placer fills the rest with other logic (an actuator's branches, in the meter's
+case). The meter's sum memory and the capture's squares are fixed next to their regions, where the placer put
+them before. The only free multipliers are in group 9 of rows 34 and 58, so the squares sit 10 to 36 columns from
+the logic they feed, one registered hop each.
+
+The static placer's simulated annealing checks the region of the cell it moves but not of the cell it swaps out
+of the way, and leaves a few held cells just outside their regions (29 of 4,589 on one run). With
+FLOORPLAN=sample, `flow/pnr.sh` runs `flow/region_repair.py` before routing, which moves each of them to the
+nearest free site of its kind inside its region, or swaps it with the nearest unheld cell there when both sites
+stay legal. A flop fed through its DI input and the LUT that feeds it are never moved, because DI is reached only
+from the LUT of the same slice, and the check reports them if they stay outside. SAMPLE_UNITS (for example
+`capture,protection,alarm`) holds some of the units only.
+
+The level is not the default. On grade 7 it did not raise sample_clk, it cost the other clocks on every seed,
+and the static placer's legalisation did not end on two of eight runs (runs/pnr-regions.md).
