@@ -135,5 +135,6 @@ stay legal. A flop fed through its DI input and the LUT that feeds it are never 
 from the LUT of the same slice, and the check reports them if they stay outside. SAMPLE_UNITS (for example
 `capture,protection,alarm`) holds some of the units only.
 
-The level is not the default. On grade 7 it did not raise sample_clk, it cost the other clocks on every seed,
-and the static placer's legalisation did not end on two of eight runs (runs/pnr-regions.md).
+The level is not the default. On grade 7 it met sample_clk on two of seven routed runs, every one of them missed
+another clock, and the static placer's legalisation did not end on two of eight runs with these boxes
+(runs/pnr-regions.md).

@@ -4,8 +4,9 @@ On grade 7 the worst sample_clk path of release 2.0 moves from unit to unit betw
 the capture's power compare, the meter and an actuator branch's index register (runs/pnr-grade7.md, run F). We
 tried to hold the sample-domain logic of the meter, the capture, the protection and the alarm gathering in
 rectangular regions (FLOORPLAN=sample, constraints/floorplan.md) on release 2.0's synthesized top, grade 7,
-seeds 1 to 4. The regions can be held with the static placer, but they did not raise sample_clk and they cost
-the other clocks, so FLOORPLAN=sample stays out of the default flow.
+seeds 1 to 4. The regions can be held with the static placer. They raised sample_clk on seeds 3 and 4, where run
+F missed it, lowered it on seeds 1 and 2, and every run with regions missed at least one other clock, so
+FLOORPLAN=sample stays out of the default flow.
 
     cp <release 2.0 build>/top/dpd_top.json build/top/       # the netlist of run F, not synthesized again
     FLOORPLAN=sample SPEED=7 OUT=... flow/pnr.sh N           # SAMPLE_UNITS=capture,protection,alarm for layout D
@@ -70,7 +71,7 @@ Fmax in MHz, grade 7, misses in bold. The check column gives the held cells outs
 | C | 1 | **67.27** | **60.20** | 47.68 | 134.14 | 131.08 | **107.62** | 13 |
 | C | 2 | legalisation stopped at 30 min | | | | | | |
 | C | 3 | 92.29 | 72.85 | **44.61** | 135.12 | 134.10 | 137.74 | 0 |
-| C | 4 | see below | | | | | | |
+| C | 4 | 95.07 | **57.65** | **45.64** | 134.77 | 141.96 | 143.82 | 0 |
 | D | 1 | **88.55** | 64.35 | 48.66 | 154.34 | 149.37 | **103.83** | 0 |
 | D | 2 | **86.27** | 72.09 | 50.28 | 131.44 | 145.79 | 125.09 | 1 |
 | D | 3 | **91.58** | 63.44 | **45.45** | 143.55 | 136.87 | 137.12 | 0 |
@@ -86,7 +87,7 @@ runs had 90 % of the overuse (constraints/floorplan.md, Sites and boxes).
 | no regions, seed 1 | 205 | 213 | 389 | 876 |
 | A, seeds 1 to 4 | 222 to 227 | 282 to 366 | not converged | stopped |
 | B, seeds 1, 2, 4 | 210 to 215 | 247 to 336 | 416 to 583 | 1,015 to 1,156 |
-| C, seeds 1 and 3 | 236 to 238 | 248 to 268 | 373 to 481 | 964 to 1,057 |
+| C, seeds 1, 3, 4 | 189 to 238 | 248 to 331 | 373 to 481 | 964 to 1,057 |
 | D, seeds 1 to 3 | 183 to 218 | 266 to 308 | 319 to 385 | 861 to 976 |
 
 The selection of the held cells adds about 20 s before placement and the repair about 20 s before routing.
@@ -97,15 +98,17 @@ Each path below was traced through the routed netlist's src attributes and the u
 
 - B seeds 1 and 4 and the meter: from the magnitude register of a square lane (meter.sv:253) to the pair sum's
   carry chain (meter.sv:257), a 7.81 ns net from (59,39) to (68,33) and a 7.44 ns net from (57,45) to (62,45),
-  both inside the meter's region. The region is not exclusive, and the placer filled it with antenna 1's
-  branch logic as well, so these are detours around congestion rather than distance.
+  both inside the meter's region. The region is not exclusive: on seed 1 its LUT sites were 77 % used, by 2,455
+  cells of the meter, 515 of the clocks and crossings, 286 of the actuators and others, so these are detours
+  around congestion rather than distance.
 - B seed 2 and C seed 3: the capture's y-bank address (capture.sv:348), one flop after synthesis merged the
   eight bank copies, placed beside the capture's region at (46,40) and (38,44) and driving all eight y banks in
   row 70, 10.15 to 11.56 ns of routing.
 - C seed 1: an actuator branch's lag register into its index register (actuator.sv:245 to actuator_branch.sv:49),
   a 12.52 ns net over five tiles at x = 29, the same kind of router detour as run F seed 3.
-- D seed 1: the DAC link's mute register (link_tx.sv:119) drawn to (29,26) towards the protection's region,
-  9.78 ns of routing to the DAC buffer at (120,77).
+- C seed 4 and D seed 1: the DAC link's mute register (link_tx.sv:119) drawn to (29,21) and (29,26) towards the
+  protection's region, 9.01 and 9.78 ns of routing to the DAC buffer at (120,77).
+- adapt_clk on C seeds 1 and 4 and B seed 4 was not traced.
 - D seed 2: the alarm gathering, from the DAC link's hold flag at (111,32) through 4.15 ns into the alarm region
   at (34,30), the crossing that limited run F seed 1.
 - D seed 3: antenna 1's magnitude index into a branch's index register, 4.18 ns on one net.
@@ -115,8 +118,8 @@ Each path below was traced through the routed netlist's src attributes and the u
 
 ## What this leaves
 
-With the regions every seed of B to D lost at least one clock, against two of four seeds without them. Holding
-the sample-domain units did not end the moving limit. It took a clock away from the actuators' and links'
+With the regions every routed seed of B to D missed at least one clock, against two of four seeds without them,
+and sample_clk met only on seeds 3 and 4 of C. Holding the sample-domain units did not end the moving limit. It took a clock away from the actuators' and links'
 placement (the meter's region), moved the limit to the units' links with the rest of the die (the alarm inputs
 from both die edges, the protection's mute into the DAC link, the capture's shared bank address), and drew
 reset copies of other domains after them. Hard regions through `constrainCellToRegion` also need the repair
