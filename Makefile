@@ -191,7 +191,7 @@ crossings: pnr-runs
 $(RUNS:%=build/keys/pnr-%.key): build/keys/pnr-%.key: FORCE build/top/dpd_top.json
 	$(STAGE_KEY) $@ build/top/dpd_top.json constraints/dpd_top.lpf flow/floorplan.py flow/pnr.sh flow/check_pins.py \
 	  --command 'nextpnr-ecp5 --version' --value seed=$(call run_seed,$*) --value grade=$(call run_grade,$*) \
-	  --value floorplan=$(FLOORPLAN) --value congestion=$(CONGESTION)
+	  --value floorplan=$(FLOORPLAN) --value congestion=$(CONGESTION) --value placer=$(PLACER)
 
 # A run that misses a clock makes nextpnr exit with an error after it has written all its files. Its report stays
 # current and timing_summary fails it, so only a run that stopped for another reason fails here.
