@@ -81,7 +81,8 @@ module link_tx #(
   // released on the same later edge: one for the control logic, one for the strobe capture and the FIFO read
   // side, one for each pair of lanes with its output cells, one for the clock lane, and the exported copy for
   // the status crossing at the control registers. The control copy also resets the training request and status
-  // logic, which the placer pulls towards the other domains, so the read side has a copy of its own.
+  // logic, which the placer pulls towards the other domains, so the read side and the divider alignment have
+  // copies of their own (the control copy sat at (49,40) and reached the alignment at (115,79) in 7.56 ns).
   // On the routed die one net from the synchronizer to about 400 loads out to the output cells took 8.2 to
   // 10.5 ns of the 8.14 ns period.
   localparam int LaneGroups = (LANES + 1) / 2;
@@ -90,6 +91,7 @@ module link_tx #(
   logic                  tx_rst_hub;
   logic                  tx_rst;
   logic                  read_rst;
+  logic                  align_rst;
   logic [LaneGroups-1:0] lane_rst;
   logic                  clock_lane_rst;
 
@@ -99,6 +101,7 @@ module link_tx #(
   reset_copy hub_reset      (.clk(dac_sclk), .rst_in(tx_rst_root), .rst_out(tx_rst_hub));
   reset_copy control_reset  (.clk(dac_sclk), .rst_in(tx_rst_hub), .rst_out(tx_rst));
   reset_copy read_reset     (.clk(dac_sclk), .rst_in(tx_rst_hub), .rst_out(read_rst));
+  reset_copy align_reset    (.clk(dac_sclk), .rst_in(tx_rst_hub), .rst_out(align_rst));
   reset_copy clock_reset    (.clk(dac_sclk), .rst_in(tx_rst_hub), .rst_out(clock_lane_rst));
   reset_copy status_reset   (.clk(dac_sclk), .rst_in(tx_rst_hub), .rst_out(dac_rst));
 
@@ -180,8 +183,8 @@ module link_tx #(
 
   assign strobe_rise = captured[0] && !strobe_last;
 
-  always_ff @(posedge dac_sclk or posedge tx_rst)
-    if (tx_rst) begin
+  always_ff @(posedge dac_sclk or posedge align_rst)
+    if (align_rst) begin
       state       <= MEASURE;
       strobe_last <= 1'b0;
       hits        <= '0;
