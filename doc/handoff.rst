@@ -1053,7 +1053,9 @@ Build
 -----
 
 The bitstream is built from a clean checkout with the tools below, which are those installed on the machine
-where the records in runs/ were made.
+where the records in runs/ were made. The Fmax table and hash below are those of release 2.0 (b45affa). The tree
+after it reads RELEASE 3.0 and carries the changes of runs/pnr-grade7-structure.md, whose closure on grade 7 is
+not finished, so its image is not a release.
 
 .. list-table::
    :header-rows: 1
@@ -1170,7 +1172,7 @@ the third once the firmware has started (FW_STATUS reads 0 from a new bitstream 
 
    * - Address
      - Name
-     - Value at release 3.0
+     - Value in this tree
      - Fields
    * - 0x000000
      - ID

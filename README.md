@@ -87,13 +87,17 @@ counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
 | Netlist smoke test | 9 of 9 on the synthesized netlist of release 2.0 (latency 464.724 ns, 874 words equal per antenna, ID and RELEASE read, the processor starting from the netlist's memory) | runs/release-2.0.md |
 | Out-of-context units a third above their clocks, grade 8 (release 2.0) | every unit on every seed: actuator 169.4 to 180.4 MHz sample clock (123), generator 146.4 to 150.0 (82), capture 186.7 to 209.3 and 171.1 to 194.3 (123, 82), array 100.9 to 111.8 (82), solver 97.9 to 104.0 (82), meter 158.9 and 165.3 (123), processor 64.5 to 66.6 (62), baseband receiver 173.2 to 176.9 and observation receiver 189.6 to 202.3 on link_sclk (164), DAC transmitter 234.4 to 272.7 on dac_sclk with its T4 strobe paths within one VCO period on all three seeds (at most 1.136 ns). The aligner (185.4 to 190.3, release 1.0) is not in `make release` and its RTL did not change | runs/release-2.0.md |
 | Solver bit-exact with the model | 189 of 189 in CI, 1,479 of 1,479 in the long set (release 2.0) | tb/solver, runs/release-2.0.md |
-| RV32I processor against the ISA | 124 of 124, with a JAL or JALR to a misaligned target halting before it writes its link register (nine cases, five of which fail on the earlier core); processor netlist 10 of 10 (release 2.0) | tb/cpu, runs/release-2.0.md |
+| RV32I processor against the ISA | 152 of 152 on the three-stage core (fb7152d), with 28 pipeline cases written from the ISA (branch, JAL and JALR shadows, operand hazards, halts reached and not reached, each seen to fail on a planted fault in another pipelined core); a JAL or JALR to a misaligned target halts before it writes its link register; processor netlist 10 of 10 (release 2.0) | tb/cpu, runs/release-2.0.md |
+| Processor alone a third above ctrl_clk on grade 7 | the three-stage core (execute from an instruction register, decode follows JAL and backward branches, the other path of a branch read on the second port): 72.18, 73.17 and 73.45 MHz on seeds 1 to 3 against 61.44, 81 MHz on grade 8, 2.3 % more cycles over the tb/fw cases; in the whole top ctrl_clk met on every grade-7 run of J to L with 10 to 25 % in hand | runs/ooc-cpu-pipeline.md, runs/pnr-grade7-structure.md |
+| Receivers alone a third above link_sclk on grade 7 | baseband 185.36, 184.54 and 199.44 MHz, observation 214.22, 215.84 and 203.50 on seeds 1 to 3 against 164.04, the outputs keeping their cycles (tb/link 54 as expected, the short list the same line for line) | runs/ooc-link-sequencer.md |
+| Argued crossing classes checked in simulation | tb/top/crossing_premises.sv checks the premises of the train-request, hold-ack and dac-training-status arguments on every source edge: 118 of 118 over the resets, reset-edges and adapt lines, and each check fails on its planted fault (5 of 5). It found a sample-domain reset during a DAC training, which the dac-training-status argument now covers | make tb-crossing-premises, doc/clock_reset.rst |
+| Stages redone only when their inputs change | firmware, synthesis, each place-and-route run and each packing go by a content key of their inputs, tool versions and settings: a rerun with nothing changed synthesizes and routes nothing, `make crossings` after `make pnr` only reads the reports, a one-line RTL change synthesizes again | runs/build-stages.md, tests/flow/test_stage_key.py |
 | Firmware decisions equal the model's on the RTL core, both checks | 119 of 119 (67 cases with the pair check, 46 interleaved, 6 runs that must fail) | tb/fw |
-| Release identification | ID 0x4450_4403 (map version 3), RELEASE 0x0000_0100, firmware version word 0x0100_0000, checked by the host at bring-up in every top-level line. RELEASE reads 1.0 in release 2.0 as well (Known issues) | doc/interface.rst, doc/handoff.rst |
-| Instruction memory space for later changes | 2,556 of 16,384 bytes free with the firmware at -Os; the build fails below 2,048 | fw/image.py |
+| Release identification | ID 0x4450_4403 (map version 3, the register map unchanged), RELEASE 0x0000_0300 and firmware version word 0x0300_0000 in this tree, the first checked by the host at bring-up in every top-level line and the second at the end of every closed-loop line (a planted wrong value fails it). Releases 1.0 and 2.0 both read RELEASE 0x0000_0100 | doc/interface.rst, doc/handoff.rst |
+| Instruction memory space for later changes | 2,520 of 16,384 bytes free with the firmware at -Os and eight arithmetic helpers at -O2; the build fails below 2,048 | fw/image.py |
 | One complete update at the pins, firmware on the RTL processor, bit-exact | with the host's aligner setting the first slot captures, accumulates, solves, generates and swaps; the coefficients and all 16 tables equal the model replaying the RTL captures | tb/top adapt in CI |
 | Model tests | 235 passed | make test |
-| Short top-level testbench at the pins | 183 passed, 0 failed, pin-to-pin latency 464.723 ns after every domain reset and retrain | tb/top short in CI |
+| Short top-level testbench at the pins | 184 passed, 0 failed on 898bc26 (183 and the firmware version check), pin-to-pin latency 464.723 ns after every domain reset and retrain | tb/top short in CI |
 | Interleaved meter in RTL, bit-exact | 28 of 28, every case equal to the model's sums per bank and bin | tb/meter in CI |
 | Array abort, meter and capture refusals in the adaptation registers | tb/adapt 23 of 23, tb/regs 33 of 33, each with planted faults caught | CI |
 | Aligner and array modes bit-exact | 21 of 21 | tb/aligner in CI |
@@ -106,7 +110,7 @@ counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
 
 | Target | Best figure and cause | Source |
 |---|---|---|
-| Units alone a third above their clocks on grade 7 | the processor (56.20 to 57.77 MHz against 62), the baseband receiver (154.01 to 156.69 against 164.04 on ca3b46b, 135.91 to 138.06 on the release), the observation receiver on seed 2 (160.21) and the solver on seed 2 (81.51 against 82) miss; every other unit meets on every seed. Each still meets its real clock alone | runs/ooc-grade7.md |
+| Units alone a third above their clocks on grade 7 | the processor and both receivers now meet (rows above); `make ooc-grade7` has not been run on this tree. On release 2.0 the solver missed on seed 2 (81.51 against 82) and every other unit met | runs/ooc-grade7.md |
 | Slip of six eclk (24.4 ns) | taken modulo a frame it falls inside the release window, so the link comes back without the alarm and the DAC output one frame off, at all 22 arrival points; 110 failing checks stay listed in the sweep | doc/design_review.rst F3, tests/cases/tb_slip.list |
 
 ### Known issues
@@ -121,8 +125,8 @@ counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
   from unit to unit of the sample domain, mostly routing across the die, and any change to the netlist places it
   anew: run H changed only the RELEASE constant and lost grade 7 on all four seeds. A later RTL change must
   therefore expect a new closure on grade 7.
-- RELEASE reads 0x0000_0100 (1.0) in release 2.0 too, because setting it to 2.0 was run H above. A host tells
-  the two releases apart by the bitstream hash (doc/handoff.rst, Version), not by a register.
+- RELEASE reads 0x0000_0100 (1.0) in release 2.0 too, because setting it to 2.0 was run H of runs/pnr-grade7.md.
+  A host tells those two releases apart by the bitstream hash (doc/handoff.rst, Version), not by a register.
 - Release 1.0's committed seed (grade 8) had 2.3 % in hand on sample_clk and 6.9 % on adapt_clk.
 - Placed alone on its pins, the DAC transmitter's T4 strobe path took 1.384 ns on release 1.0's seed 2 against
   one VCO period (1.356 ns). On release 2.0, whose transmitter shares the reworked receive FIFO's full flag, the
@@ -153,8 +157,8 @@ counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
   each slot, because all 16,384 entries take about 50 ms at the host port's rate, more than a 20 ms slot, and a
   bank that was read whole is unchanged until it is written again. CI's one-slot line reads only those edges over
   the host port. The tables are compared in full from the actuators' memories after every slot.
-- The firmware is compiled at -Os throughout and leaves 2,556 of the 16,384 bytes of instruction memory free
-  (fw/image.py fails below 2,048). A 24 KB memory was tried first and lost three of four grade-8 seeds, then
+- The firmware is compiled at -Os but for eight arithmetic helpers and leaves 2,520 of the 16,384 bytes of
+  instruction memory free (fw/image.py fails below 2,048). A 24 KB memory was tried first and lost three of four grade-8 seeds, then
   diverged in the router, because row 22 has no EBR group free near the core (runs/pnr-imem-24k.md).
 - The model test that puts the same tables in both banks of the interleaved meter bounded the statistic at
   0.25 dB. Since the pair check accumulates its deciding capture, the loop that prepares the tables draws fewer
@@ -179,10 +183,12 @@ counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
 - The solver uses about 9,000 LUT4 and 1,500 CCU2C against its 7,000-LUT estimate, and the design 148 of the
   device's 156 MULT18 (the estimate was 112): 64 actuators, 48 array, 18 solver, 12 aligner, 2 generator, 2
   capture, 2 meter.
-- The 51 crossing inputs with logic of several inputs in front of their synchronizer are argued class by class
-  in doc/clock_reset.rst, and the crossing check verifies that each OR class is an OR from the routed LUTs. The
-  arguments of the other three classes (train-request, hold-ack, dac-training-status) are reasoning over the
-  protection and link state machines and are not checked by a simulation.
+- The premise checks of the train-request, hold-ack and dac-training-status classes run only in their own make
+  targets, not in CI. The exact coincidences that the arguments are about (dac_train changing against
+  tx_released, tx_hold_sync moving with the protection state, training_seen falling as hold rises on a clock edge)
+  did not occur in those runs apart from the sample-domain resets of reset_edges, so they are exercised only by
+  the planted faults. The hold-ack check's 9,216-cycle figure is a constant of its own and must follow
+  HOLD_CYCLES if that changes.
 - The converter SPI register sets used by the testbench and the firmware are our own assumption. The QSPI read
   closes at 5.76 MHz with 0.3 ns to spare under assumed board figures and the routed input delay of ffc34f2.
 - Our ECP5 simulation models start at 0, so a four-state run cannot show an unknown that a real primitive's
