@@ -56,8 +56,18 @@ only the link receivers' RTL differs, and their outputs keep their cycles, so th
 pin-to-pin latency are those of release 1.0. The long simulations of `make release` (loops, events, long list,
 coverage) ran in a worktree of 86a86da, whose RTL, firmware, testbench and test lists are the release tree's but
 for the skew model (runs/release-2.0.md gives the diff), and the other release runs in a worktree of 5c9b0d8 and
-b45affa, whose flow and RTL are the same. The commits after b45affa change documents, records and one docstring. Figures marked release 2.0 are from those runs, figures marked release 1.0 from release
-1.0's, and figures of other commits are named. CI (`make test` from a clean clone with an empty HOME) passed at
+b45affa, whose flow and RTL are the same. Figures marked release 2.0 are from those runs, figures marked release
+1.0 from release 1.0's, and figures of other commits are named.
+
+The tree after ef49d5a works towards release 3.0, which is to close grade 7 by structure rather than by seed. It
+has a three-stage processor, reworked link receivers, sample-domain signals registered at both ends of their runs
+across the die, reset copies per unit, the capture's read address and the meter's start and squares restructured,
+RELEASE 0x0000_0300, the firmware's arithmetic helpers at -O2, premise checks for three argued crossing classes
+and stages redone by content. Its place-and-route runs are in runs/pnr-grade7-structure.md, where run N (58f68d2)
+meets every clock on all four seeds of both grades. It is not a release: the release runs of `make release` have
+not been made on it (Open). CI passed at af864b2, whose RTL is 58f68d2's, in 21 min 10 s from a clean clone with
+an empty HOME (184 top-level checks, 235 model tests, tests/flow 72, tb/cpu 152, tb/fw 119, fw-check 19, 8 of 8
+planted faults caught). CI (`make test` from a clean clone with an empty HOME) passed at
 6713e59 in 21 min 32 s with the release runs on the machine (183 top-level checks, 235 model tests, tests/flow 56,
 tb/cpu 124, tb/fw 119, fw-check 19, 8 of 8 planted faults caught), again at 8024e88 in 20 min 37 s with the same
 counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
@@ -66,6 +76,7 @@ counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
 
 | Target | Figure | Source |
 |---|---|---|
+| Whole top of this tree on grade 7 and grade 8, every seed (58f68d2, run N) | all four grade-7 seeds and all four grade-8 seeds meet every clock with no hold violation. Grade-7 seed 1, the committed seed: sample_clk 97.31, adapt_clk 71.28, ctrl_clk 51.18, dac_sclk 152.37, bb_sclk 151.75, obs_sclk 167.39 MHz, 5.6 % or more in hand on every clock (`timing_summary --margin 3` passes); lowest of the other grade-7 seeds sample 93.45, adapt 70.57, ctrl 53.37, dac 139.18, bb 140.55, obs 153.07 MHz. The crossing check passes on all eight runs (1,634 endpoints, 51 of 51 argued) and the floorplan check on every routed run. Every unit within 10 % of release 1.0 by flow/unit_utilization.py, the closest the meter's FF at +9.0 % (the attribution moves units by up to 2.7 % by itself; the meter alone +8.7 %) | runs/pnr-grade7-structure.md |
 | Whole top on grade 7, committed seed and one of three others (release 2.0) | grade-7 seeds 1 and 2 meet every clock with no hold violation, and all four route and are reported (`flow/timing_summary.py --release` passes). Seed 1, the committed seed: sample_clk 93.68, adapt_clk 67.53, ctrl_clk 48.78, dac_sclk 151.19, bb_sclk 139.98, obs_sclk 146.28 MHz, 1.6 % in hand on sample_clk; seed 2: sample 93.30, adapt 65.89, ctrl 49.52, dac 150.85, bb 146.24, obs 126.09 MHz. Seeds 3 and 4 miss sample_clk only (Known issues) | runs/release-2.0.md |
 | The same tree on grade 8, committed seed (release 2.0) | seed 1 meets every clock: sample_clk 102.18, adapt 76.93, ctrl 57.22, dac 183.18, bb 155.81, obs 146.41 MHz; all four grade-8 seeds of this netlist meet (runs/pnr-grade7.md, run F) | runs/release-2.0.md |
 | Whole top meets every clock on grade 8, four seeds (release 1.0) | all four seeds route and meet every clock with no hold violation. Seed 1, the committed seed: sample_clk 94.30, adapt_clk 65.68, ctrl_clk 53.01, dac_sclk 199.52, bb_sclk 136.61, obs_sclk 135.61 MHz; the lowest of seeds 2 to 4: sample 103.31, adapt 68.58, ctrl 55.52, dac 170.85, bb 125.63, obs 123.24 MHz. Seed 1 has 2.3 % in hand on sample_clk. Utilization per unit against the estimates in the record | runs/release-1.0.md |
@@ -111,6 +122,7 @@ counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
 | Target | Best figure and cause | Source |
 |---|---|---|
 | Units alone a third above their clocks on grade 7 | the processor and both receivers now meet (rows above); `make ooc-grade7` has not been run on this tree. On release 2.0 the solver missed on seed 2 (81.51 against 82) and every other unit met | runs/ooc-grade7.md |
+| Release 3.0 | the eight runs of both grades meet on run N (row above), but the closure-holds-a-change run (run O, RELEASE at 0x0000_0301 and nothing else) met every clock on one grade-7 seed of four against the bar of three (sample_clk 83.05 to 87.44 MHz on seeds 1 to 3, dac_sclk 90.74 on seed 3, adapt_clk 59.36 on seed 1, all placement of paths that N had met), so grade 7 is not yet closed by structure. `make release` (loops, events, long list, coverage, slip sweep, four-state, netlist, ooc-grade7, bus skew), runs/release-3.0.md and the bitstream hash were not made on this tree. Runs before N (I to M) missed grade 7 on one to three seeds, so single seeds still sit close: sample_clk has 1.4 % in hand on grade-7 seed 2 of N | runs/pnr-grade7-structure.md |
 | Slip of six eclk (24.4 ns) | taken modulo a frame it falls inside the release window, so the link comes back without the alarm and the DAC output one frame off, at all 22 arrival points; 110 failing checks stay listed in the sweep | doc/design_review.rst F3, tests/cases/tb_slip.list |
 
 ### Known issues
@@ -119,12 +131,18 @@ counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
   computed from the -Os image's cycles on the RTL core with the arithmetic helpers at -O2). The shipped -Os image
   without them took 20.77 ms. A slower core must be checked again with `make slot-budget CPU=dir`
   (runs/model-slot-budget-os.md). The model's slot schedule still uses the -O2 instruction counts.
-- On grade 7 the committed seed has 1.6 % in hand on sample_clk and seed 2 has 1.2 %, and seeds 3 and 4 miss it
-  (72.92 and 86.87 MHz: a 10.01 ns router detour into an actuator branch's index register, and the capture's
-  power compare into its result registers). Eight runs (runs/pnr-grade7.md, A to H) moved the sample_clk limit
-  from unit to unit of the sample domain, mostly routing across the die, and any change to the netlist places it
-  anew: run H changed only the RELEASE constant and lost grade 7 on all four seeds. A later RTL change must
-  therefore expect a new closure on grade 7.
+- Release 2.0 on grade 7 has 1.6 % in hand on sample_clk on the committed seed and 1.2 % on seed 2, and seeds 3
+  and 4 miss it (72.92 and 86.87 MHz). Eight runs (runs/pnr-grade7.md, A to H) moved the sample_clk limit from
+  unit to unit of the sample domain, and run H changed only the RELEASE constant and lost grade 7 on all four
+  seeds. The structural changes since (runs/pnr-grade7-structure.md) took the alarms, the mute, the pad register,
+  the processor's fetch loop, the receivers' sequencer, the capture's read address and the meter's start and
+  squares off the worst paths. Run N (58f68d2) met every clock on all four seeds of both grades, but the runs
+  before it missed on one to three seeds, single seeds of N have only 1.4 % (grade 7 seed 2) and 1.9 % (grade 8
+  seed 2) in hand on sample_clk, and run O, N with RELEASE at 0x0000_0301, met on one grade-7 seed of four. A
+  change to the netlist must therefore still expect a new closure.
+- Regions for the sample-domain logic of the meter, the capture, the protection and the alarm gathering
+  (FLOORPLAN=sample) were held by the static placer but lowered sample_clk and cost other clocks
+  (runs/pnr-regions.md), so the flow keeps the site-level floorplan.
 - RELEASE reads 0x0000_0100 (1.0) in release 2.0 too, because setting it to 2.0 was run H of runs/pnr-grade7.md.
   A host tells those two releases apart by the bitstream hash (doc/handoff.rst, Version), not by a register.
 - Release 1.0's committed seed (grade 8) had 2.3 % in hand on sample_clk and 6.9 % on adapt_clk.

@@ -17,6 +17,7 @@ path was placed in the RTL through the cells at its ends.
 | K | 8c1125b | The meter's run words load while it is idle, so the start decision drives only the run flags; one hub copy in the DAC link's reset tree; the firmware's arithmetic helpers at -O2 (runs/model-slot-budget-os.md) |
 | L | 898bc26 | The capture's read address registered once for the x buffer and once for the y banks; the receivers' lane, sequencer and FIFO (runs/ooc-link-sequencer.md); two copies of \|x\| in each of the meter's square lanes, which synthesis merged |
 | M | fb7152d | The meter's copies and the capture's eight y-bank write registers kept through synthesis |
+| N | 58f68d2 | The DAC link's divider alignment on a reset copy of its own |
 
 ## Results
 
@@ -41,9 +42,34 @@ Misses are in bold. Runs I and J placed and routed grade 7 only.
 | L | 7, 3 | **83.58** | 72.48 | 50.70 | 162.65 | 155.35 | 157.73 |
 | L | 7, 4 | 92.81 | 72.11 | 53.50 | 152.07 | 145.82 | 161.34 |
 | L | 8, 1 to 4 | 107.79 to 114.68 | 79.90 to 84.63 | 59.02 to 66.23 | 172.21 to 185.49 | 163.16 to 185.19 | 148.50 to 171.20 |
+| M | 7, 1 | 93.60 | 72.42 | 52.29 | 156.13 | 171.70 | 133.23 |
+| M | 7, 2 | 93.95 | 74.65 | 50.73 | 145.39 | 137.68 | **119.43** |
+| M | 7, 3 | **79.36** | 73.98 | 52.90 | 158.81 | 144.38 | 133.19 |
+| M | 7, 4 | **82.61** | 72.78 | 55.93 | 160.80 | 150.56 | 140.53 |
+| M | 8, 1 | 110.83 | 79.19 | 60.50 | 187.72 | 171.82 | 154.23 |
+| M | 8, 2 | 110.46 | 84.50 | 58.37 | 176.49 | 192.34 | **119.90** |
+| M | 8, 3 | 113.03 | 76.89 | 59.15 | 165.37 | 178.03 | 140.06 |
+| M | 8, 4 | 119.96 | 81.72 | 55.96 | 191.28 | 177.75 | **110.90** |
+| N | 7, 1 | 97.31 | 71.28 | 51.18 | 151.75 | 167.39 | 152.37 |
+| N | 7, 2 | 93.45 | 70.57 | 55.25 | 140.55 | 161.39 | 139.18 |
+| N | 7, 3 | 95.37 | 74.17 | 55.49 | 145.33 | 161.73 | 142.65 |
+| N | 7, 4 | 95.90 | 71.58 | 53.37 | 169.35 | 153.07 | 145.99 |
+| N | 8, 1 | 105.31 | 81.44 | 58.93 | 196.62 | 191.98 | 168.55 |
+| N | 8, 2 | 93.93 | 84.39 | 60.56 | 179.12 | 176.46 | 169.09 |
+| N | 8, 3 | 106.95 | 73.51 | 59.82 | 154.82 | 177.24 | 141.20 |
+| N | 8, 4 | 108.83 | 69.14 | 61.12 | 184.91 | 184.43 | 171.91 |
 
 No run reported a hold violation. The crossing check passes on the eight runs of K (2,380 endpoints, 51 of 51
-argued).
+argued) and on the eight runs of M and of N (1,634 endpoints, 51 of 51 argued). The count fell with L's capture change:
+the host's read address, held by the bus crossing, now ends at the two address registers instead of the address
+pins of all 64 capture EBR. flow/floorplan.py passes on every routed run of M and N, with the pad register's reset
+copy two tiles from bb_train_req.
+
+On N every run meets every clock with no hold violation: all four grade-7 seeds and all four grade-8 seeds. The
+committed seed (grade 7, seed 1) has 5.6 % in hand on sample_clk (97.31 against 92.16 MHz), 16.0 % on adapt_clk,
+11.1 % on ctrl_clk and 23.5 % or more on the link clocks, so `flow/timing_summary.py --margin 3` passes on the
+four grade-7 runs. The lowest grade-7 sample_clk is 93.45 MHz (seed 2, 1.4 %). The placement of seed 1 is
+runs/pnr-grade7-58f68d2-seed1.png.
 
 ## What limited each run
 
@@ -66,10 +92,52 @@ argued).
   the meter's square lane again on seeds 1 and 3 (6.74 and 7.97 ns nets), because synthesis had merged the two
   copies, and on seed 4 through an actuator's magnitude index into a branch's index register (a 5.97 ns net
   across seven tiles of antenna 0's box).
+- M: the meter's copies were kept, and its square lanes left the worst paths. sample_clk missed on seed 3 in the
+  meter's pair input (live_input through one LUT into a carry chain, 11.73 ns of routing by way of (67,35), inside
+  antenna 1's actuator box) and on seed 4 in antenna 1's magnitude index into a branch's index register (a 5.81 ns
+  net over four tiles). dac_sclk missed on grade-7 seed 2 and grade-8 seeds 2 and 4 on the DAC link's control
+  reset copy, which the placer put at (49,40) and (51,33) with the training and crossing logic, into the divider
+  alignment at the DAC (7.56 to 8.34 ns). Seed 1 met every clock with 1.6 % in hand on sample_clk.
+- N: every clock met on every run. Single runs remain close on grade 7: sample_clk on seed 2 (1.4 %) and grade-8
+  seed 2 (1.9 %).
+
+## The closure with one more changed constant
+
+Run O is N's tree with RELEASE at 0x0000_0301 in rtl/ctrl/ctrl_regs.sv and nothing else, synthesized and placed on
+the four grade-7 seeds in a worktree of its own. The bar is three of four seeds meeting every clock. It was
+missed: only seed 4 met.
+
+| Run | grade, seed | sample | adapt | ctrl | bb | obs | dac |
+|---|---|---|---|---|---|---|---|
+| O | 7, 1 | **86.63** | **59.36** | 54.76 | 168.27 | 158.78 | **117.03** |
+| O | 7, 2 | **83.05** | 74.09 | 50.80 | 165.73 | 157.13 | 153.49 |
+| O | 7, 3 | **87.44** | 64.46 | 55.88 | 152.84 | 168.12 | **90.74** |
+| O | 7, 4 | 105.45 | 73.04 | 53.57 | 154.04 | 156.59 | 144.34 |
+
+The crossing check passes on all four. The limits were new ones, again placement:
+
+- sample_clk on seed 2 ran from a branch's lag copy in antenna 1 into the reset of the branch's index register,
+  an 8.70 ns net within the actuator box (56,38) to (57,50); on seed 3 the capture's power compare into its
+  retry and result logic (3.29 ns logic, 8.14 ns routing), the path of release 2.0's seed 4.
+- dac_sclk on seed 3 ran from the DAC link's control reset copy, placed at (49,40), into the training request's
+  synchronizer at (68,53) in 10.20 ns; the control copy is still pulled between the training logic and the other
+  domains.
+- adapt_clk on seed 1 ran through the table write data of antenna 0 with 11.66 ns of routing from (85,27).
+
+So N's closure on all eight runs does not yet hold a change of one constant. The next changes follow from these
+paths: the actuator's lag copies into the branch's index reset, the capture's window decision (its retry and
+result logic reached from the power compare), the DAC link's training request and status logic on a copy of its
+own, and the table write port's data into the actuators.
 
 ## Size
 
-Synthesized alone, against release 1.0 (570eea7): the meter 1,514 to 1,575 LUT4 (+4.0 %) and 1,749 to 1,901 FF
+flow/unit_utilization.py on N's grade-7 seed 1 against release 1.0's seed 1 (runs/release-2.0.md gives release
+1.0's figures), LUT4 and FF: links 4,036 to 4,110 (+1.8 %) and 3,002 to 3,177 (+5.8 %), capture 692 to 693 and
+1,164 to 945 (−18.8 %), processor with host port and protection 3,448 to 3,549 (+2.9 %) and 1,545 to 1,560
+(+1.0 %), meter 2,348 to 2,403 (+2.3 %) and 1,681 to 1,833 (+9.0 %), clocks, crossings and other 3,518 to 3,526
+and 826 to 878 (+6.3 %); the actuators, aligner, array, solver and generator within 0.6 %. The attribution itself
+moved units by up to 2.7 % between two netlists of unchanged RTL (release 1.0 and 2.0), so the meter's FF figure
+is within that noise of the 10 % limit. Synthesized alone, against release 1.0 (570eea7): the meter 1,514 to 1,575 LUT4 (+4.0 %) and 1,749 to 1,901 FF
 (+8.7 %) with its copies kept, the capture 472 LUT4 unchanged and 1,164 to 868 FF before its eight write copies
 were kept (the bank select now takes the EBR outputs directly), the baseband receiver 1,639 to 1,669 LUT4 and
 1,668 to 1,767 FF, the observation receiver 1,020 to 1,024 and 1,018 to 1,081 (runs/ooc-link-sequencer.md), the
