@@ -140,6 +140,9 @@ counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
   before it missed on one to three seeds, single seeds of N have only 1.4 % (grade 7 seed 2) and 1.9 % (grade 8
   seed 2) in hand on sample_clk, and run O, N with RELEASE at 0x0000_0301, met on one grade-7 seed of four. A
   change to the netlist must therefore still expect a new closure.
+- The slot figures at the pins (17.18 and 17.93 ms under TDD configuration 0) were measured on the two-stage
+  processor. On the three-stage core only `make slot-budget` was run (18.29 and 19.64 ms), and fw/native/count.py
+  and the cycle figures of the specification's firmware sequence still count the two-stage core's cycles.
 - Regions for the sample-domain logic of the meter, the capture, the protection and the alarm gathering
   (FLOORPLAN=sample) were held by the static placer but lowered sample_clk and cost other clocks
   (runs/pnr-regions.md), so the flow keeps the site-level floorplan.
