@@ -210,7 +210,8 @@ module actuator (
     logic [7:0]  tap_marked_ahead;
     logic [8:0]  index_select;
     logic        write_here;
-    logic [7:0]  index_marked_ahead;
+    logic [7:0]  index_marked_early;
+    logic        index_marked;
 
     // Each branch keeps its own copy of the marks, so that one shared mark register does not reach all eight
     // tables on the routed die.
@@ -225,7 +226,7 @@ module actuator (
     always_comb
       for (int k = 0; k < 8; k++) begin
         tap_marked_ahead[k]   = marked_here[TAP_OFFSET - 1 + k];
-        index_marked_ahead[k] = marked_here[INDEX_DELAY - 1 + k];
+        index_marked_early[k] = marked_here[INDEX_DELAY - 2 + k];
       end
 
     // Each branch keeps its own lags, so the select nets stay inside the branch, and keeps them in several
@@ -259,7 +260,14 @@ module actuator (
     end
 
     assign tap          = tap_ahead_marked ? tap_ahead : '0;
-    assign index_select = index_marked_ahead[envelope_copy[0].lag]
+    // The index's mark is registered one cycle earlier still, from the lag before its copies and the marks one
+    // more position back, cleared in a cycle of local_rst as marked_here is. It equals marked_here at
+    // INDEX_DELAY - 1 + lag in the next cycle, and it alone drives the index register's clear: selected in this
+    // cycle by a lag copy, the clear ran 8.70 to 10.28 ns from the copy through its select LUTs on the routed die.
+    (* keep *) always_ff @(posedge clk)
+      index_marked <= index_marked_early[envelope_lag[b]] && !local_rst;
+
+    assign index_select = index_marked
                           ? {index_ahead[envelope_copy[1].lag][8:5], index_ahead[envelope_copy[0].lag][4:0]} : '0;
     assign write_here   = write_enable && write_branch == 3'(b);
 

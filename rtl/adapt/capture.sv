@@ -140,17 +140,31 @@ module capture #(
   logic                              window_end;
   logic                              finish;
   logic                              finish_deadline;
-
-  // A window starts with remaining = floor - 1 and loses each sample's power, so it is weak (power below the
-  // floor) exactly when remaining is still non-negative after its last sample. One subtraction does the compare.
-  assign remaining_next = remaining - REMAINING_WIDTH'(power);
-  assign floor_start    = REMAINING_WIDTH'(floor_held) - 1'sd1;
-  assign window_end     = &write_address[WINDOW_BITS-1:0];
-  assign write_enable   = running && valid_stage && time_left != '0;
+  logic                              weak_end;
+  logic                              last_end;
+  logic [ADDRESS_WIDTH-1:0]          address_now;
+  logic [RETRY_WIDTH-1:0]            retries_now;
 
   function automatic logic [RETRY_WIDTH-1:0] saturating_increment(input logic [RETRY_WIDTH-1:0] value);
     return &value ? value : value + 1'b1;
   endfunction
+
+  // A window starts with remaining = floor - 1 and loses each sample's power, so it is weak (power below the
+  // floor) exactly when remaining is still non-negative after its last sample. One subtraction does the compare.
+  //
+  // The compare's result is registered (weak_end) and acted on in the next cycle, so that the subtraction ends
+  // at one flop: on the routed die it reached the run's state and result logic across the unit in 11.4 to
+  // 11.5 ns. A window always ends by passing on to the next address and restarting remaining. If it was weak,
+  // the next cycle counts the retry and writes its sample at address 0, as the window end itself would have
+  // done; if the window was the last one (last_end) and not weak, the next cycle ends the run and writes
+  // nothing. The write stream and the results are those of a decision in the window's last cycle, and a
+  // capture completes one sample_clk cycle later.
+  assign remaining_next = remaining - REMAINING_WIDTH'(power);
+  assign floor_start    = REMAINING_WIDTH'(floor_held) - 1'sd1;
+  assign address_now    = weak_end ? '0 : write_address;
+  assign retries_now    = weak_end ? saturating_increment(retry_count) : retry_count;
+  assign window_end     = &address_now[WINDOW_BITS-1:0];
+  assign write_enable   = running && valid_stage && time_left != '0 && !(last_end && !weak_end);
 
   always_ff @(posedge sample_clk or posedge sample_rst)
     if (sample_rst) begin
@@ -162,6 +176,8 @@ module capture #(
       complete_retries <= '0;
       finish           <= 1'b0;
       finish_deadline  <= 1'b0;
+      weak_end         <= 1'b0;
+      last_end         <= 1'b0;
       write_half       <= 1'b0;
       write_address    <= '0;
       time_left        <= '0;
@@ -173,6 +189,8 @@ module capture #(
       running  <= 1'b0;
       complete <= 1'b0;
       finish   <= 1'b0;
+      weak_end <= 1'b0;
+      last_end <= 1'b0;
     end else if (finish) begin
       // The result is written in the cycle after the run ends, from two registers, because the run's last
       // decision reached the result registers beside the adapt side across the unit.
@@ -189,29 +207,34 @@ module capture #(
       floor_held    <= request_floor;
       remaining     <= REMAINING_WIDTH'(request_floor) - 1'sd1;
       retry_count   <= '0;
+      weak_end      <= 1'b0;
+      last_end      <= 1'b0;
     end else if (running) begin
-      if (time_left == '0) begin
+      weak_end <= 1'b0;
+      last_end <= 1'b0;
+
+      if (last_end && !weak_end) begin
+        running         <= 1'b0;
+        finish          <= 1'b1;
+        finish_deadline <= 1'b0;
+      end else if (time_left == '0) begin
         running         <= 1'b0;
         finish          <= 1'b1;
         finish_deadline <= 1'b1;
+        retry_count     <= retries_now;
       end else begin
         time_left <= time_left - 1'b1;
 
         if (!valid_stage) begin
-          if (write_address != '0) retry_count <= saturating_increment(retry_count);
+          retry_count   <= address_now != '0 ? saturating_increment(retries_now) : retries_now;
           write_address <= '0;
           remaining     <= floor_start;
-        end else if (window_end && !remaining_next[REMAINING_WIDTH-1]) begin
-          retry_count   <= saturating_increment(retry_count);
-          write_address <= '0;
-          remaining     <= floor_start;
-        end else if (window_end && &write_address) begin
-          running         <= 1'b0;
-          finish          <= 1'b1;
-          finish_deadline <= 1'b0;
         end else begin
-          write_address <= write_address + 1'b1;
+          retry_count   <= retries_now;
+          write_address <= address_now + 1'b1;
           remaining     <= window_end ? floor_start : remaining_next;
+          weak_end      <= window_end && !remaining_next[REMAINING_WIDTH-1];
+          last_end      <= &address_now;
         end
       end
     end
@@ -252,7 +275,7 @@ module capture #(
     else            y_write <= write_enable;
 
   (* keep *) always_ff @(posedge sample_clk)
-    y_address <= {write_half, write_address};
+    y_address <= {write_half, address_now};
 
   for (genvar group = 0; group < X_GROUPS; group++) begin : x_group
     logic [3:0]             memory [DEPTH];
@@ -265,7 +288,7 @@ module capture #(
       else            group_write <= write_enable;
 
     (* keep *) always_ff @(posedge sample_clk) begin
-      group_address <= {write_half, write_address};
+      group_address <= {write_half, address_now};
       group_x       <= x_stage[4 * group +: 4];
     end
 

@@ -189,6 +189,7 @@ module adapt_regs (
   logic        table_read_antenna;
   logic [2:0]  table_read_branch;
   logic [8:0]  table_read_index;
+  logic [17:0] table_word;
   logic        covariance_request;
   logic        capture_attempt;
   logic        capture_may_start;
@@ -315,6 +316,12 @@ module adapt_regs (
   end
 
   assign table_read = {table_read_request && table_read_antenna, table_read_request && !table_read_antenna};
+
+  // The readback word is selected into a register of its own and the response takes it from there: on the routed
+  // die the antenna and half select sat in front of bus_rdata's state multiplexer with 11.66 ns of routing from
+  // antenna 0. The actuator's answer is held from three cycles after the request until the next request.
+  always_ff @(posedge clk)
+    table_word <= result_word[0] ? table_read_data[table_read_antenna][17:0] : table_read_data[table_read_antenna][35:18];
 
   assign capture_read_stream  = bus_addr[16];
   assign capture_read_half    = readback_half;
@@ -590,13 +597,13 @@ module adapt_regs (
           end
         end
 
-        // the actuator answers three table_clk cycles after the request
+        // the actuator answers three table_clk cycles after the request, so table_word holds the answer from
+        // the edge that ends wait count 3
         TableReadWait: begin
           table_read_request <= 1'b0;
           wait_count         <= wait_count + 1'b1;
           if (wait_count == 3'd4) begin
-            bus_rdata <= result_word[0] ? 32'(signed'(table_read_data[table_read_antenna][17:0]))
-                                        : 32'(signed'(table_read_data[table_read_antenna][35:18]));
+            bus_rdata <= 32'(signed'(table_word));
             state     <= Respond;
           end
         end

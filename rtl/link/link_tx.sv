@@ -80,9 +80,11 @@ module link_tx #(
   // Link-domain reset tree. The synchronizer output drives only registered copies, all asserted with it and
   // released on the same later edge: one for the control logic, one for the strobe capture and the FIFO read
   // side, one for each pair of lanes with its output cells, one for the clock lane, and the exported copy for
-  // the status crossing at the control registers. The control copy also resets the training request and status
-  // logic, which the placer pulls towards the other domains, so the read side and the divider alignment have
-  // copies of their own (the control copy sat at (49,40) and reached the alignment at (115,79) in 7.56 ns).
+  // the status crossing at the control registers. The training request's synchronizer, which the placer pulls
+  // towards its source in the other domain, has a copy of its own too, so that the control copy stays with the
+  // frame, training and status logic at the DAC: shared, it sat at (49,40) and reached the training request at
+  // (68,53) in 10.20 ns and the status crossings at (115,76) in 6.37 ns. The read side and the divider alignment
+  // have copies of their own (the control copy reached the alignment at (115,79) in 7.56 ns).
   // On the routed die one net from the synchronizer to about 400 loads out to the output cells took 8.2 to
   // 10.5 ns of the 8.14 ns period.
   localparam int LaneGroups = (LANES + 1) / 2;
@@ -90,6 +92,7 @@ module link_tx #(
   logic                  tx_rst_root;
   logic                  tx_rst_hub;
   logic                  tx_rst;
+  logic                  request_rst;
   logic                  read_rst;
   logic                  align_rst;
   logic [LaneGroups-1:0] lane_rst;
@@ -100,6 +103,7 @@ module link_tx #(
   reset_sync dac_reset_sync (.clk(dac_sclk), .rst_in(hold | link_rst_req), .rst_out(tx_rst_root));
   reset_copy hub_reset      (.clk(dac_sclk), .rst_in(tx_rst_root), .rst_out(tx_rst_hub));
   reset_copy control_reset  (.clk(dac_sclk), .rst_in(tx_rst_hub), .rst_out(tx_rst));
+  reset_copy request_reset  (.clk(dac_sclk), .rst_in(tx_rst_hub), .rst_out(request_rst));
   reset_copy read_reset     (.clk(dac_sclk), .rst_in(tx_rst_hub), .rst_out(read_rst));
   reset_copy align_reset    (.clk(dac_sclk), .rst_in(tx_rst_hub), .rst_out(align_rst));
   reset_copy clock_reset    (.clk(dac_sclk), .rst_in(tx_rst_hub), .rst_out(clock_lane_rst));
@@ -264,7 +268,7 @@ module link_tx #(
   logic [12:0] training_frames;
   logic        request_dac;
 
-  sync2 train_sync (.clk(dac_sclk), .rst(tx_rst), .d(train_req), .q(request_dac));
+  sync2 train_sync (.clk(dac_sclk), .rst(request_rst), .d(train_req), .q(request_dac));
 
   always_ff @(posedge dac_sclk or posedge tx_rst)
     if (tx_rst) begin
