@@ -2,13 +2,10 @@
 // The sample is folded into the first quadrant and scaled by 4, and eight
 // pipelined add-shift steps rotate it onto the positive real axis. The index is
 // the CORDIC-gained magnitude divided by 512 and clamped to 511, ten cycles after
-// the sample. index_early is the same value one cycle before, from a register of
-// its own, for a user that registers the index where it is read.
-//
-// The folded sample lies in the first quadrant, so the first step always adds y to
-// x and x from y; the fold and that step share one stage, and the clamp has the
-// stage that frees. On the routed die the clamp and the branches' index select ran
-// from the last step's register to the index registers in 10.49 ns.
+// the sample. index_early is the same value one cycle before, for a user that
+// registers the index where it is read. The last step and the clamp share one
+// stage, whose register is index_early: on the routed die the clamp and a user's
+// select ran from the last step's register to the user's registers in 10.49 ns.
 module mag_index (
   input  logic              clk,
   input  logic              rst,
@@ -21,26 +18,21 @@ module mag_index (
   localparam int STEPS = 8;
   localparam int WIDTH = 21;
 
-  logic signed [WIDTH-1:0] x_stage [1:STEPS];
-  logic signed [WIDTH-1:0] y_stage [1:STEPS];
+  logic signed [WIDTH-1:0] x_stage [STEPS];
+  logic signed [WIDTH-1:0] y_stage [STEPS];
 
-  // fold, scale and the first step, whose y is never negative
-  logic signed [WIDTH-1:0] folded_i, folded_q;
-
-  assign folded_i = WIDTH'(in_i[15] ? -32'(in_i) : 32'(in_i)) <<< 2;
-  assign folded_q = WIDTH'(in_q[15] ? -32'(in_q) : 32'(in_q)) <<< 2;
-
+  // fold and scale
   always_ff @(posedge clk)
     if (rst) begin
-      x_stage[1] <= '0;
-      y_stage[1] <= '0;
+      x_stage[0] <= '0;
+      y_stage[0] <= '0;
     end else begin
-      x_stage[1] <= folded_i + folded_q;
-      y_stage[1] <= folded_q - folded_i;
+      x_stage[0] <= WIDTH'(in_i[15] ? -32'(in_i) : 32'(in_i)) <<< 2;
+      y_stage[0] <= WIDTH'(in_q[15] ? -32'(in_q) : 32'(in_q)) <<< 2;
     end
 
-  // the other rotation steps
-  for (genvar step = 1; step < STEPS; step++) begin : rotate
+  // rotation steps but the last
+  for (genvar step = 0; step < STEPS - 1; step++) begin : rotate
     always_ff @(posedge clk)
       if (rst) begin
         x_stage[step+1] <= '0;
@@ -54,9 +46,18 @@ module mag_index (
       end
   end
 
-  // scale and clamp
-  logic [WIDTH-10:0] coarse;
-  assign coarse = x_stage[STEPS][WIDTH-1:9];
+  // last step, which needs x alone, then scale and clamp
+  localparam int LAST = STEPS - 1;
+
+  // the index takes the bits from 9 up
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [WIDTH-1:0] x_last;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [WIDTH-10:0]       coarse;
+
+  assign x_last = !y_stage[LAST][WIDTH-1] ? x_stage[LAST] + (y_stage[LAST] >>> LAST)
+                                          : x_stage[LAST] - (y_stage[LAST] >>> LAST);
+  assign coarse = x_last[WIDTH-1:9];
 
   always_ff @(posedge clk)
     if (rst) begin

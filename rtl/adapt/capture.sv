@@ -143,7 +143,7 @@ module capture #(
   logic                              weak_end;
   logic                              last_end;
   logic [ADDRESS_WIDTH-1:0]          address_now;
-  logic [RETRY_WIDTH-1:0]            retries_now;
+  logic                              count_retry;
 
   function automatic logic [RETRY_WIDTH-1:0] saturating_increment(input logic [RETRY_WIDTH-1:0] value);
     return &value ? value : value + 1'b1;
@@ -162,8 +162,10 @@ module capture #(
   assign remaining_next = remaining - REMAINING_WIDTH'(power);
   assign floor_start    = REMAINING_WIDTH'(floor_held) - 1'sd1;
   assign address_now    = weak_end ? '0 : write_address;
-  assign retries_now    = weak_end ? saturating_increment(retry_count) : retry_count;
-  assign window_end     = &address_now[WINDOW_BITS-1:0];
+  assign window_end     = !weak_end && &write_address[WINDOW_BITS-1:0];
+  // A weak window's retry, or a drop of the valid input in a run that has started; the two never count in one
+  // cycle, because the cycle after a weak window is at address 0.
+  assign count_retry    = weak_end || (!valid_stage && write_address != '0);
   assign write_enable   = running && valid_stage && time_left != '0 && !(last_end && !weak_end);
 
   always_ff @(posedge sample_clk or posedge sample_rst)
@@ -221,20 +223,20 @@ module capture #(
         running         <= 1'b0;
         finish          <= 1'b1;
         finish_deadline <= 1'b1;
-        retry_count     <= retries_now;
+        if (weak_end) retry_count <= saturating_increment(retry_count);
       end else begin
         time_left <= time_left - 1'b1;
 
+        if (count_retry) retry_count <= saturating_increment(retry_count);
+
         if (!valid_stage) begin
-          retry_count   <= address_now != '0 ? saturating_increment(retries_now) : retries_now;
           write_address <= '0;
           remaining     <= floor_start;
         end else begin
-          retry_count   <= retries_now;
-          write_address <= address_now + 1'b1;
+          write_address <= weak_end ? ADDRESS_WIDTH'(1) : write_address + 1'b1;
           remaining     <= window_end ? floor_start : remaining_next;
           weak_end      <= window_end && !remaining_next[REMAINING_WIDTH-1];
-          last_end      <= &address_now;
+          last_end      <= !weak_end && &write_address;
         end
       end
     end
@@ -256,7 +258,6 @@ module capture #(
   logic [31:0]            x_read;
   logic [ADDRESS_WIDTH:0] read_address;
   logic [ADDRESS_WIDTH:0] x_read_address;
-  logic [BANK_BITS-1:0]   y_read_address;
 
   // The y banks take the write one cycle later than the x buffer, from a registered copy of the write strobe,
   // half and address, with their data delayed to match; the bank select then runs from registers to registers
@@ -369,6 +370,7 @@ module capture #(
     logic [35:0]          memory [2 ** BANK_BITS];
     logic [35:0]          read_word;
     logic [BANK_BITS-1:0] bank_address;
+    logic [BANK_BITS-1:0] bank_read_address;
     logic                 bank_write;
     logic                 bank_selected;
 
@@ -384,17 +386,19 @@ module capture #(
     always_ff @(posedge sample_clk)
       if (bank_write) memory[bank_address] <= memory_y_held;
 
+    (* keep *) always_ff @(posedge adapt_clk) bank_read_address <= read_address[BANK_BITS-1:0];
+
     always_ff @(posedge adapt_clk)
-      read_word <= memory[y_read_address];
+      read_word <= memory[bank_read_address];
 
     assign y_bank_word[bank] = read_word;
   end
 
-  // The x buffer (EBR row 22) and the y banks (row 70) each take a registered copy of the read address, because
-  // one address net to both rows took 15.2 ns of routing on a grade-7 run. The read still takes three edges,
-  // as the array expects: address, memory, then the bank select into the output registers.
+  // The x buffer (EBR row 22) and each y bank (row 70) take registered copies of the read address, because
+  // one address net to both rows took 15.2 ns of routing on a grade-7 run, and one copy for all eight y banks,
+  // placed beside the x buffer at (75,25), reached bank 7 in 15.25 ns. The read still takes three edges, as
+  // the array expects: address, memory, then the bank select into the output registers.
   (* keep *) always_ff @(posedge adapt_clk) x_read_address <= read_address;
-  (* keep *) always_ff @(posedge adapt_clk) y_read_address <= read_address[BANK_BITS-1:0];
 
   always_ff @(posedge adapt_clk) begin
     bank_read        <= read_address[ADDRESS_WIDTH -: 3];

@@ -80,8 +80,8 @@ EOF
 }
 
 plant window "$capture" "window_end && !remaining_next[REMAINING_WIDTH-1]" "1'b0"
-plant retry "$capture" "retry_count   <= address_now != '0 ? saturating_increment(retries_now) : retries_now;" \
-  "retry_count   <= retries_now;"
+plant retry "$capture" "assign count_retry    = weak_end || (!valid_stage && write_address != '0);" \
+  "assign count_retry    = weak_end;"
 plant conflict "$capture" "&& !(array_busy && array_half == start_half)" ""
 plant abort "$capture" "end else if (request && !adapt_armed) begin" "end else if (1'b0) begin"
 plant armed "$capture" "assign start_ready = adapt_armed && !request" "assign start_ready = !request"
