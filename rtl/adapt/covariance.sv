@@ -688,19 +688,33 @@ module covariance #(
       end
     end
 
-  // The drain multiplexer is split by pipeline, each half with its own copy of the entry count, so that no
-  // single select net reaches all 134 bits of the ten sums.
-  logic [3:0]   entry_select [2];
+  // The drain multiplexer is split by pipeline and by four slices of the word, each slice with its own copy of
+  // the lane select, reduced to the lane before its register, so that no single select net reaches all 134 bits
+  // of the ten sums and no remainder lies in the select: with one copy per pipeline holding the entry count, the
+  // select ran 14.4 to 16.1 ns through up to 14 levels of logic on the routed die.
+  localparam int SLICES = 4;
+  localparam int SLICE_WIDTH = (134 + SLICES - 1) / SLICES;
+
+  logic [2:0]   lane_next;
   logic [133:0] pipe_word [2];
   logic         upper_pipe;
 
-  for (genvar pipe = 0; pipe < 2; pipe++) begin : drain_select
-    (* keep *) always_ff @(posedge clk or posedge rst)
-      if (rst) entry_select[pipe] <= '0;
-      else     entry_select[pipe] <= drain_entry_next;
+  assign lane_next = drain_entry_next >= 4'(LANES) ? 3'(drain_entry_next - 4'(LANES)) : 3'(drain_entry_next);
 
-    always_ff @(posedge clk)
-      pipe_word[pipe] <= sum_word[pipe * LANES + 32'(entry_select[pipe]) % LANES];
+  for (genvar pipe = 0; pipe < 2; pipe++) begin : drain_select
+    for (genvar slice = 0; slice < SLICES; slice++) begin : slice_select
+      localparam int Low   = slice * SLICE_WIDTH;
+      localparam int Width = (Low + SLICE_WIDTH > 134) ? 134 - Low : SLICE_WIDTH;
+
+      logic [2:0] lane_select;
+
+      (* keep *) always_ff @(posedge clk or posedge rst)
+        if (rst) lane_select <= '0;
+        else     lane_select <= lane_next;
+
+      always_ff @(posedge clk)
+        pipe_word[pipe][Low +: Width] <= sum_word[pipe * LANES + 32'(lane_select)][Low +: Width];
+    end
   end
 
   assign held = upper_pipe ? pipe_word[1] : pipe_word[0];
