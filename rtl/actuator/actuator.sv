@@ -232,25 +232,33 @@ module actuator (
     // Each branch keeps its own lags, so the select nets stay inside the branch, and keeps them in several
     // copies, each selecting one slice of the tap or the index. On the routed die a single copy fanned out to
     // every select LUT of its branch and ran up to 10.2 ns of routing to them. The copies are registered in
-    // blocks of their own with keep, because yosys merges equal flops of one block. A lag change takes effect
-    // one sample later.
+    // blocks of their own with keep, because yosys merges equal flops of one block. The copies take the lags
+    // from one register per branch and lag (lag_held), which also gives the index's mark its lag one cycle ahead:
+    // the configuration's own register lies at its crossing, 12.96 ns away from a branch on the routed die. A
+    // lag change takes effect two samples after it arrives.
+    logic [2:0] signal_lag_held;
+    logic [2:0] envelope_lag_held;
+
+    (* keep *) always_ff @(posedge clk) signal_lag_held <= signal_lag[b];
+    (* keep *) always_ff @(posedge clk) envelope_lag_held <= envelope_lag[b];
+
     for (genvar slice = 0; slice < 4; slice++) begin : signal_copy
       logic [2:0] lag;
 
-      (* keep *) always_ff @(posedge clk) lag <= signal_lag[b];
+      (* keep *) always_ff @(posedge clk) lag <= signal_lag_held;
     end
 
     for (genvar slice = 0; slice < 2; slice++) begin : envelope_copy
       logic [2:0] lag;
 
-      (* keep *) always_ff @(posedge clk) lag <= envelope_lag[b];
+      (* keep *) always_ff @(posedge clk) lag <= envelope_lag_held;
     end
 
     // The tap is selected one cycle ahead, from the line one position earlier, and registered in the branch with
     // its mark, so that the lag's select nets and the shared line end at this register and the branch's tap
     // register takes it from here. The mark taken ahead is cleared in a cycle of local_rst, as marked_here is, so
     // it equals the mark that the same position of the line has in the next cycle. The tap follows a signal lag
-    // change one sample later than the envelope lag, two samples after the lag arrives.
+    // change one sample later than the envelope lag, three samples after the lag arrives.
     always_ff @(posedge clk) begin
       tap_ahead[7:0]   <= tap_candidate_ahead[signal_copy[0].lag][7:0];
       tap_ahead[15:8]  <= tap_candidate_ahead[signal_copy[1].lag][15:8];
@@ -260,12 +268,12 @@ module actuator (
     end
 
     assign tap          = tap_ahead_marked ? tap_ahead : '0;
-    // The index's mark is registered one cycle earlier still, from the lag before its copies and the marks one
-    // more position back, cleared in a cycle of local_rst as marked_here is. It equals marked_here at
-    // INDEX_DELAY - 1 + lag in the next cycle, and it alone drives the index register's clear: selected in this
-    // cycle by a lag copy, the clear ran 8.70 to 10.28 ns from the copy through its select LUTs on the routed die.
+    // The index's mark is registered one cycle earlier still, from the held lag that its copies take next and
+    // the marks one more position back, cleared in a cycle of local_rst as marked_here is. It equals marked_here
+    // at INDEX_DELAY - 1 + lag in the next cycle, and it alone drives the index register's clear: selected in
+    // this cycle by a lag copy, the clear ran 8.70 to 10.28 ns from the copy through its select LUTs.
     (* keep *) always_ff @(posedge clk)
-      index_marked <= index_marked_early[envelope_lag[b]] && !local_rst;
+      index_marked <= index_marked_early[envelope_lag_held] && !local_rst;
 
     assign index_select = index_marked
                           ? {index_ahead[envelope_copy[1].lag][8:5], index_ahead[envelope_copy[0].lag][4:0]} : '0;

@@ -131,6 +131,7 @@ module capture #(
   logic                              write_half;
   logic [ADDRESS_WIDTH-1:0]          write_address;
   logic [DEADLINE_WIDTH-1:0]         time_left;
+  logic                              time_out;
   logic signed [REMAINING_WIDTH-1:0] remaining;
   logic signed [REMAINING_WIDTH-1:0] remaining_next;
   logic signed [REMAINING_WIDTH-1:0] floor_start;
@@ -166,7 +167,7 @@ module capture #(
   // A weak window's retry, or a drop of the valid input in a run that has started; the two never count in one
   // cycle, because the cycle after a weak window is at address 0.
   assign count_retry    = weak_end || (!valid_stage && write_address != '0);
-  assign write_enable   = running && valid_stage && time_left != '0 && !(last_end && !weak_end);
+  assign write_enable   = running && valid_stage && !time_out && !(last_end && !weak_end);
 
   always_ff @(posedge sample_clk or posedge sample_rst)
     if (sample_rst) begin
@@ -183,6 +184,7 @@ module capture #(
       write_half       <= 1'b0;
       write_address    <= '0;
       time_left        <= '0;
+      time_out         <= 1'b1;
       remaining        <= '0;
       floor_held       <= '0;
       retry_count      <= '0;
@@ -206,6 +208,7 @@ module capture #(
       write_half    <= request_half;
       write_address <= '0;
       time_left     <= request_deadline;
+      time_out      <= request_deadline == '0;
       floor_held    <= request_floor;
       remaining     <= REMAINING_WIDTH'(request_floor) - 1'sd1;
       retry_count   <= '0;
@@ -219,13 +222,14 @@ module capture #(
         running         <= 1'b0;
         finish          <= 1'b1;
         finish_deadline <= 1'b0;
-      end else if (time_left == '0) begin
+      end else if (time_out) begin
         running         <= 1'b0;
         finish          <= 1'b1;
         finish_deadline <= 1'b1;
         if (weak_end) retry_count <= saturating_increment(retry_count);
       end else begin
         time_left <= time_left - 1'b1;
+        time_out  <= time_left == DEADLINE_WIDTH'(1);
 
         if (count_retry) retry_count <= saturating_increment(retry_count);
 
@@ -240,6 +244,14 @@ module capture #(
         end
       end
     end
+
+  // time_out is time_left == 0 as a flop of its own, so that the run's decisions do not wait for a 24-bit compare
+`ifndef SYNTHESIS
+  always_ff @(posedge sample_clk)
+    if (!sample_rst)
+      assert (time_out == (time_left == '0))
+        else $error("capture: time_out %b with time_left %0d", time_out, time_left);
+`endif
 
   // Buffers, with the half as top address bit. The x buffer leaves out the four zero bits of its word, so
   // that it maps onto 32 EBR of 16384x1 with no read multiplexer. The y buffer is eight banks of 2048 words,

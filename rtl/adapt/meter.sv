@@ -183,7 +183,9 @@ module meter #(
   logic        tag_input;
   logic        live_input, good_input, zero_input, first_input, last_input, odd_input;
 
-  always_ff @(posedge sample_clk) begin
+  // keep: the capture registers the same aligned pair, and synthesis merged the two into one register that
+  // sat between the units (5.51 ns from it into the meter's error path on the routed die)
+  (* keep *) always_ff @(posedge sample_clk) begin
     x_input   <= pair_x;
     y_input   <= pair_y;
     tag_input <= pair_tag;

@@ -81,9 +81,10 @@ module link_tx #(
   // released on the same later edge: one for the control logic, one for the strobe capture and the FIFO read
   // side, one for each pair of lanes with its output cells, one for the clock lane, and the exported copy for
   // the status crossing at the control registers. The training request's synchronizer, which the placer pulls
-  // towards its source in the other domain, has a copy of its own too, so that the control copy stays with the
-  // frame, training and status logic at the DAC: shared, it sat at (49,40) and reached the training request at
-  // (68,53) in 10.20 ns and the status crossings at (115,76) in 6.37 ns. The read side and the divider alignment
+  // towards its source in the other domain, has a copy of its own too, taken from the synchronizer and not the
+  // hub, so that neither the control copy nor the hub is pulled back from the DAC: the shared control copy sat at
+  // (49,40) and reached the training request at (68,53) in 10.20 ns and the status crossings at (115,76) in
+  // 6.37 ns, and a hub that also fed the request's copy sat at (44,45), 7.36 ns from the lane copies. The read side and the divider alignment
   // have copies of their own (the control copy reached the alignment at (115,79) in 7.56 ns).
   // On the routed die one net from the synchronizer to about 400 loads out to the output cells took 8.2 to
   // 10.5 ns of the 8.14 ns period.
@@ -103,7 +104,7 @@ module link_tx #(
   reset_sync dac_reset_sync (.clk(dac_sclk), .rst_in(hold | link_rst_req), .rst_out(tx_rst_root));
   reset_copy hub_reset      (.clk(dac_sclk), .rst_in(tx_rst_root), .rst_out(tx_rst_hub));
   reset_copy control_reset  (.clk(dac_sclk), .rst_in(tx_rst_hub), .rst_out(tx_rst));
-  reset_copy request_reset  (.clk(dac_sclk), .rst_in(tx_rst_hub), .rst_out(request_rst));
+  reset_copy request_reset  (.clk(dac_sclk), .rst_in(tx_rst_root), .rst_out(request_rst));
   reset_copy read_reset     (.clk(dac_sclk), .rst_in(tx_rst_hub), .rst_out(read_rst));
   reset_copy align_reset    (.clk(dac_sclk), .rst_in(tx_rst_hub), .rst_out(align_rst));
   reset_copy clock_reset    (.clk(dac_sclk), .rst_in(tx_rst_hub), .rst_out(clock_lane_rst));

@@ -85,7 +85,7 @@ plant retry "$capture" "assign count_retry    = weak_end || (!valid_stage && wri
 plant conflict "$capture" "&& !(array_busy && array_half == start_half)" ""
 plant abort "$capture" "end else if (request && !adapt_armed) begin" "end else if (1'b0) begin"
 plant armed "$capture" "assign start_ready = adapt_armed && !request" "assign start_ready = !request"
-plant deadline "$capture" "if (time_left == '0) begin" "if (1'b0) begin"
+plant deadline "$capture" "end else if (time_out) begin" "end else if (1'b0) begin"
 plant withdraw "$capture" "      running  <= 1'b0;
       complete <= 1'b0;" "      complete <= 1'b0;"
 plant host-reset "$capture" "assign host_read_ready = adapt_ready && !array_read" "assign host_read_ready = !array_read"
