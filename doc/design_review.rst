@@ -360,10 +360,14 @@ Review of the built design
      - Signals that leave a unit are registered beside the source and again at the destination (alarms, the
        mute, bb_train_req), every sample-domain unit has its own reset copy (protection, alarm gathering, valid
        line, the pad register), the DAC link's reset tree has a hub copy and a read-side copy, the capture writes
-       its results and the meter its sums from registers, and the meter's wide words load while it is idle.
+       its results and the meter its sums from registers, and the meter's wide words load while it is idle. The
+       capture acts on a window's compare and its deadline from flops, each capture y bank has its own read
+       address copy, each actuator branch holds its lags and registers its index mark, and the covariance drain
+       selects with a reduced, copied lane select.
      - make pnr (grade 7 and grade 8, seeds 1 to 4, the committed seed with 3 % in hand), runs/pnr-grade7-structure.md:
-       run N meets every clock on all eight runs, 5.6 % in hand on the committed seed
-     - open: met on run N, not held with one more changed constant (run O, one grade-7 seed of four)
+       runs N and R meet every clock on all eight runs, R with 18.7 % in hand on the committed seed's sample_clk
+     - open: met on runs N and R, not held with one more changed constant (O one grade-7 seed of four, P′ and
+       Q′ two, R′ none)
    * - F14
      - The processor's fetch loop ran in one cycle from the instruction memory through the register file and the
        branch compare back to the memory address. ctrl_clk missed on 3 of 28 grade-7 runs, and the processor

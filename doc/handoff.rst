@@ -1055,7 +1055,8 @@ Build
 The bitstream is built from a clean checkout with the tools below, which are those installed on the machine
 where the records in runs/ were made. The Fmax table and hash below are those of release 2.0 (b45affa). The tree
 after it reads RELEASE 3.0 and carries the changes of runs/pnr-grade7-structure.md. It meets every clock on all
-four seeds of both grades (run N), but its release runs have not been made, so its image is not a release.
+four seeds of both grades (runs N and R), but the closure does not yet hold a changed constant and its release
+runs have not all been made, so its image is not a release.
 
 .. list-table::
    :header-rows: 1

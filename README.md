@@ -61,11 +61,14 @@ b45affa, whose flow and RTL are the same. Figures marked release 2.0 are from th
 
 The tree after ef49d5a works towards release 3.0, which is to close grade 7 by structure rather than by seed. It
 has a three-stage processor, reworked link receivers, sample-domain signals registered at both ends of their runs
-across the die, reset copies per unit, the capture's read address and the meter's start and squares restructured,
-RELEASE 0x0000_0300, the firmware's arithmetic helpers at -O2, premise checks for three argued crossing classes
-and stages redone by content. Its place-and-route runs are in runs/pnr-grade7-structure.md, where run N (58f68d2)
-meets every clock on all four seeds of both grades. It is not a release: the release runs of `make release` have
-not been made on it (Open). CI passed at af864b2, whose RTL is 58f68d2's, in 21 min 10 s from a clean clone with
+across the die, reset copies per unit, the capture's read address, run decisions and deadline, the meter's start
+and squares, the actuator branches' lags and index marks and the covariance drain select restructured, RELEASE
+0x0000_0300, the firmware's arithmetic helpers at -O2, premise checks for three argued crossing classes and
+stages redone by content. Its place-and-route runs are in runs/pnr-grade7-structure.md, where runs N (58f68d2) and
+R (819560b) meet every clock on all four seeds of both grades. It is not a release: the closure does not yet hold
+a changed constant, and the ten-iteration loops, the bitstream hash and runs/release-3.0.md have not been made on
+it (Open). The other long runs of `make release` were made on 819560b and are in
+runs/tree-819560b-checks.md. CI passed at af864b2, whose RTL is 58f68d2's, in 21 min 10 s from a clean clone with
 an empty HOME (184 top-level checks, 235 model tests, tests/flow 72, tb/cpu 152, tb/fw 119, fw-check 19, 8 of 8
 planted faults caught). CI (`make test` from a clean clone with an empty HOME) passed at
 6713e59 in 21 min 32 s with the release runs on the machine (183 top-level checks, 235 model tests, tests/flow 56,
@@ -76,7 +79,7 @@ counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
 
 | Target | Figure | Source |
 |---|---|---|
-| Whole top of this tree on grade 7 and grade 8, every seed (58f68d2, run N) | all four grade-7 seeds and all four grade-8 seeds meet every clock with no hold violation. Grade-7 seed 1, the committed seed: sample_clk 97.31, adapt_clk 71.28, ctrl_clk 51.18, dac_sclk 152.37, bb_sclk 151.75, obs_sclk 167.39 MHz, 5.6 % or more in hand on every clock (`timing_summary --margin 3` passes); lowest of the other grade-7 seeds sample 93.45, adapt 70.57, ctrl 53.37, dac 139.18, bb 140.55, obs 153.07 MHz. The crossing check passes on all eight runs (1,634 endpoints, 51 of 51 argued) and the floorplan check on every routed run. Every unit within 10 % of release 1.0 by flow/unit_utilization.py, the closest the meter's FF at +9.0 % (the attribution moves units by up to 2.7 % by itself; the meter alone +8.7 %) | runs/pnr-grade7-structure.md |
+| Whole top of this tree on grade 7 and grade 8, every seed (819560b, run R) | all four grade-7 seeds and all four grade-8 seeds meet every clock with no hold violation (`make pnr` passed). Grade-7 seed 1, the committed seed: sample_clk 109.39, adapt_clk 72.43, ctrl_clk 48.89, dac_sclk 150.92, bb_sclk 159.46, obs_sclk 177.56 MHz, 6.1 % (ctrl_clk) or more in hand on every clock; lowest of the other grade-7 seeds sample 95.76, adapt 72.87, ctrl 50.03, dac 139.28, bb 142.53, obs 139.84 MHz. `make crossings` passes on all eight runs (1,712 endpoints, 51 of 51 argued) and the floorplan check on every routed run. Run N (58f68d2) met all eight too, with 5.6 % in hand on the committed seed | runs/pnr-grade7-structure.md |
 | Whole top on grade 7, committed seed and one of three others (release 2.0) | grade-7 seeds 1 and 2 meet every clock with no hold violation, and all four route and are reported (`flow/timing_summary.py --release` passes). Seed 1, the committed seed: sample_clk 93.68, adapt_clk 67.53, ctrl_clk 48.78, dac_sclk 151.19, bb_sclk 139.98, obs_sclk 146.28 MHz, 1.6 % in hand on sample_clk; seed 2: sample 93.30, adapt 65.89, ctrl 49.52, dac 150.85, bb 146.24, obs 126.09 MHz. Seeds 3 and 4 miss sample_clk only (Known issues) | runs/release-2.0.md |
 | The same tree on grade 8, committed seed (release 2.0) | seed 1 meets every clock: sample_clk 102.18, adapt 76.93, ctrl 57.22, dac 183.18, bb 155.81, obs 146.41 MHz; all four grade-8 seeds of this netlist meet (runs/pnr-grade7.md, run F) | runs/release-2.0.md |
 | Whole top meets every clock on grade 8, four seeds (release 1.0) | all four seeds route and meet every clock with no hold violation. Seed 1, the committed seed: sample_clk 94.30, adapt_clk 65.68, ctrl_clk 53.01, dac_sclk 199.52, bb_sclk 136.61, obs_sclk 135.61 MHz; the lowest of seeds 2 to 4: sample 103.31, adapt 68.58, ctrl 55.52, dac 170.85, bb 125.63, obs 123.24 MHz. Seed 1 has 2.3 % in hand on sample_clk. Utilization per unit against the estimates in the record | runs/release-1.0.md |
@@ -88,13 +91,13 @@ counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
 | Crossings bounded in routed delays, logic in front of synchronizers argued | the check passes on all five release 2.0 runs (grade 7 seeds 1 to 4, grade 8 seed 1): 2,380 crossing inputs within their bounds, and all 51 inputs with logic of several inputs in front of their synchronizer covered by an argued class (doc/clock_reset.rst), the OR classes checked from the routed LUTs. The adapt bus crossing's held access is bounded by two adapt_clk periods, because the adapt registers first use it on the fourth edge after its launch; tb/top/bus_skew.sv shows that at the pins (noise on edges 1 and 2 passes, on 1 to 3 passes, on 1 to 4 fails) | runs/release-2.0.md, runs/signoff-crossings.md |
 | Bit-exact model within 0.5 dB of double precision after ten iterations, three PA models | worst difference 0.12 dB with the interleaved check (the default) and 0.13 dB with the pair check, seeds 1 to 3, both antennas | runs/release-1.0.md |
 | A step that raises error power is rolled back (model, interleaved check, F1) | no accepted step raised the error power by more than 0.12 dB over three PA models, three seeds and both antennas; resolution 0.34 dB | runs/release-1.0.md, runs/model-interleaved-check-bar.md |
-| Closed-loop events at the pins, every line | release 2.0: 242 of 242 over the 16 lines in one build, each with the tally and the slot and protection figures of release 1.0: rank flag, rollback, rollback under TDD with either check, TDD configuration 0 with its shortest downlink with either check, adaptation reset in each slot stage, the latency line (43 samples, 464.723 ns, in all 273 windows of 200 µs over three slots and two table swaps), baseband loss (DAC muted after 216 ns, PA enable low after 71 ns, back after 151.7 µs without the host) and feedback loss (frozen on the accepted tables, resumed without the host) | runs/release-2.0.md |
-| Every slot fits 20 ms, both checks (F2) | computed from the -Os image's cycles on the RTL core at every phase of TDD configuration 0: worst 18.28 ms with the interleaved check, 19.64 ms with the pair check for a slot that checks and steps. At the pins with the fixed image: step slots of 17.18 and 14.05 ms, slots that checked and stepped in 16.07 ms (meter) and 17.93 ms (pair check); release 2.0 gave rollbacks in 15.96 ms (meter) and 14.37 ms (pair check). The model's ten-phase sweep gives 17.89 ms | runs/model-slot-budget-os.md, runs/model-slot-schedule.md, runs/release-2.0.md |
+| Closed-loop events at the pins, every line | release 2.0: 242 of 242 over the 16 lines in one build, each with the tally and the slot and protection figures of release 1.0: rank flag, rollback, rollback under TDD with either check, TDD configuration 0 with its shortest downlink with either check, adaptation reset in each slot stage, the latency line (43 samples, 464.723 ns, in all 273 windows of 200 µs over three slots and two table swaps), baseband loss (DAC muted after 216 ns, PA enable low after 71 ns, back after 151.7 µs without the host) and feedback loss (frozen on the accepted tables, resumed without the host). On 819560b: 242 of 242, the latency line at 43 samples in all 273 windows, the DAC muted after 231.93 ns and pa_en low after 75.95 ns | runs/release-2.0.md, runs/tree-819560b-checks.md |
+| Every slot fits 20 ms, both checks (F2) | computed from the -Os image's cycles on the RTL core at every phase of TDD configuration 0: worst 18.28 ms with the interleaved check, 19.64 ms with the pair check for a slot that checks and steps. At the pins with the fixed image on the three-stage core (819560b): step slots of 17.18 and 14.05 ms, slots that checked and stepped in 16.05 ms (meter) and 17.92 ms (pair check), 2.08 ms in hand; the two-stage core gave 17.18, 14.05, 16.07 and 17.93 ms; release 2.0 gave rollbacks in 15.96 ms (meter) and 14.37 ms (pair check). The model's ten-phase sweep gives 17.89 ms | runs/model-slot-budget-os.md, runs/tree-819560b-checks.md, runs/model-slot-schedule.md, runs/release-2.0.md |
 | Ten closed-loop iterations per antenna at the pins, three PA models, bit-exact, on the release tree | release 2.0: 152 passed, 0 failed, 22 slots per line (PA models 0 and 1, then 2 and 0), every slot bit-exact against the model's replay of its captures, 36 of 36 checks accepted, 48 banks read whole over the host port with 0 entries differing, and every file the two lines wrote byte-identical to release 1.0's run. Every ACPR capture at the pins is within 0.48 dB of the model through the same observation path; with the observation noise taken out the PA outputs reach −75.47 dBc (PA 0, ten steps), −69.88 (PA 1, nine), −54.96 (PA 2, ten) and −77.03 (PA 0, nine) | runs/release-2.0.md, runs/tb-adapt.md |
-| Long top-level testbench (without the ten-step loops) | 266 passed, 0 failed on release 2.0 and on release 1.0, with adapt_readback (all 4,096 entries of the written bank read over the host port, 0 differ) | runs/release-2.0.md, runs/release-1.0.md |
+| Long top-level testbench (without the ten-step loops) | 267 passed, 0 failed on 819560b (the firmware version check added), 266 on release 2.0 and on release 1.0, with adapt_readback (all 4,096 entries of the written bank read over the host port, 0 differ) | runs/release-2.0.md, runs/release-1.0.md |
 | Slip recovery at the same output timing (F3), for slips within the release window | every slip of 1 and 2 eclk either way recovers without the host at all 22 arrival points, the latency moved by exactly the input move; 3 eclk raises the arrival alarm. The sweep gives 2,827 passed and the 110 listed six-eclk failures on release 2.0, as on release 1.0 | runs/release-2.0.md, doc/design_review.rst F3 |
-| Line coverage of the RTL | release 2.0: 96.8 % (3,548 of 3,664 lines) over tests/cases/tb_coverage.list, which steps and checks on both antennas; every RTL file at 90 % or more (lowest covariance.sv, 91.7 %; link_rx_align.sv 95.9 %), 286 checks passed | runs/release-2.0.md, runs/signoff-coverage.md |
-| Four-state run, no unknown control output after reset | 47 passed on release 2.0: 28 pins and the outputs of 18 units known for 150 µs; the negative run's planted X reported | runs/release-2.0.md |
+| Line coverage of the RTL | release 2.0: 96.8 % (3,548 of 3,664 lines) over tests/cases/tb_coverage.list, which steps and checks on both antennas; every RTL file at 90 % or more (lowest covariance.sv, 91.7 %; link_rx_align.sv 95.9 %), 286 checks passed. 819560b: 97.1 % (3,675 of 3,784), every file at 90 % or more (lowest covariance.sv, 91.7 %), 287 passed | runs/release-2.0.md, runs/tree-819560b-checks.md, runs/signoff-coverage.md |
+| Four-state run, no unknown control output after reset | 47 passed on release 2.0 and on 819560b: 28 pins and the outputs of 18 units known for 150 µs; the negative run's planted X reported | runs/release-2.0.md |
 | Netlist smoke test | 9 of 9 on the synthesized netlist of release 2.0 (latency 464.724 ns, 874 words equal per antenna, ID and RELEASE read, the processor starting from the netlist's memory) | runs/release-2.0.md |
 | Out-of-context units a third above their clocks, grade 8 (release 2.0) | every unit on every seed: actuator 169.4 to 180.4 MHz sample clock (123), generator 146.4 to 150.0 (82), capture 186.7 to 209.3 and 171.1 to 194.3 (123, 82), array 100.9 to 111.8 (82), solver 97.9 to 104.0 (82), meter 158.9 and 165.3 (123), processor 64.5 to 66.6 (62), baseband receiver 173.2 to 176.9 and observation receiver 189.6 to 202.3 on link_sclk (164), DAC transmitter 234.4 to 272.7 on dac_sclk with its T4 strobe paths within one VCO period on all three seeds (at most 1.136 ns). The aligner (185.4 to 190.3, release 1.0) is not in `make release` and its RTL did not change | runs/release-2.0.md |
 | Solver bit-exact with the model | 189 of 189 in CI, 1,479 of 1,479 in the long set (release 2.0) | tb/solver, runs/release-2.0.md |
@@ -121,8 +124,8 @@ counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
 
 | Target | Best figure and cause | Source |
 |---|---|---|
-| Units alone a third above their clocks on grade 7 | the processor and both receivers now meet (rows above); `make ooc-grade7` has not been run on this tree. On release 2.0 the solver missed on seed 2 (81.51 against 82) and every other unit met | runs/ooc-grade7.md |
-| Release 3.0 | the eight runs of both grades meet on run N (row above), but the closure-holds-a-change run (run O, RELEASE at 0x0000_0301 and nothing else) met every clock on one grade-7 seed of four against the bar of three (sample_clk 83.05 to 87.44 MHz on seeds 1 to 3, dac_sclk 90.74 on seed 3, adapt_clk 59.36 on seed 1, all placement of paths that N had met), so grade 7 is not yet closed by structure. `make release` (loops, events, long list, coverage, slip sweep, four-state, netlist, ooc-grade7, bus skew), runs/release-3.0.md and the bitstream hash were not made on this tree. Runs before N (I to M) missed grade 7 on one to three seeds, so single seeds still sit close: sample_clk has 1.4 % in hand on grade-7 seed 2 of N | runs/pnr-grade7-structure.md |
+| Units alone a third above their clocks on grade 7 | on 819560b (`SPEED=7 make -k ooc ooc-meter ooc-link`): the actuator, generator, array (100.73 to 116.97 MHz), meter and receivers meet on every seed; the capture misses adapt_clk on seed 1 (77.15 against 82, its host read word from a y bank at row 70 to a register the placer put at (36,8)), and the DAC transmitter's write start path takes 1.362 to 1.572 ns against one VCO period (1.356 ns) on all three seeds, nothing holding its two flops together alone (in the whole top the floorplan does, and the crossing row passes). The solver (81.51 against 82 on seed 2) and processor figures are from their last runs, their RTL unchanged | runs/tree-819560b-checks.md, runs/ooc-grade7.md |
+| Release 3.0 | the eight runs of both grades meet on runs N and R (row above), but the closure does not hold a changed constant: with RELEASE at 0x0000_0301 and nothing else, N met on one grade-7 seed of four (run O) and P, Q and R, each from the paths of the run before, met on two, two and none (P′, Q′, R′; the bar is three). R′ missed sample_clk on seeds 3 and 4 (80.59, 87.31 MHz: an actuator's reset copy into its output clear, the DAC frame phase copy's advance flag across the die), and on seeds 1 and 2 the router did not converge. These are three attempts beyond N's, each with its changes justified by the routed paths before it. The ten-iteration loops, runs/release-3.0.md and the bitstream hash of a release were not made; the events, long list, coverage and other release runs were made on 819560b (runs/tree-819560b-checks.md) | runs/pnr-grade7-structure.md |
 | Slip of six eclk (24.4 ns) | taken modulo a frame it falls inside the release window, so the link comes back without the alarm and the DAC output one frame off, at all 22 arrival points; 110 failing checks stay listed in the sweep | doc/design_review.rst F3, tests/cases/tb_slip.list |
 
 ### Known issues
@@ -136,13 +139,18 @@ counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
   unit to unit of the sample domain, and run H changed only the RELEASE constant and lost grade 7 on all four
   seeds. The structural changes since (runs/pnr-grade7-structure.md) took the alarms, the mute, the pad register,
   the processor's fetch loop, the receivers' sequencer, the capture's read address and the meter's start and
-  squares off the worst paths. Run N (58f68d2) met every clock on all four seeds of both grades, but the runs
-  before it missed on one to three seeds, single seeds of N have only 1.4 % (grade 7 seed 2) and 1.9 % (grade 8
-  seed 2) in hand on sample_clk, and run O, N with RELEASE at 0x0000_0301, met on one grade-7 seed of four. A
-  change to the netlist must therefore still expect a new closure.
-- The slot figures at the pins (17.18 and 17.93 ms under TDD configuration 0) were measured on the two-stage
-  processor. On the three-stage core only `make slot-budget` was run (18.29 and 19.64 ms), and fw/native/count.py
-  and the cycle figures of the specification's firmware sequence still count the two-stage core's cycles.
+  squares off the worst paths. Runs N (58f68d2) and R (819560b) met every clock on all four seeds of both
+  grades, R with 3.9 % or more in hand on sample_clk on every grade-7 seed. But with RELEASE at 0x0000_0301 and
+  nothing else, N met on one grade-7 seed of four (O), and P, Q and R on two, two and none (P′, Q′, R′): each
+  placement finds another single net across a unit (a reset copy into an output clear, the DAC frame phase
+  copy's advance flag across the die, a gain table's output register, the capture's decisions), and on two seeds
+  of R′ router2 did not converge (overuse rising from 553 to 21,151 wires). A change to the netlist must
+  therefore still expect a new closure. The next changes are listed in runs/pnr-grade7-structure.md; the DAC
+  frame phase copy's advance flag is quasi-static but cannot take a second register without moving the copy's
+  count by one cycle, so it needs a placement constraint or a copy that starts its count differently.
+- fw/native/count.py and the cycle figures of the specification's firmware sequence still count the two-stage
+  processor's cycles. The slot figures at the pins and `make slot-budget` were made on the three-stage core
+  (runs/tree-819560b-checks.md).
 - Regions for the sample-domain logic of the meter, the capture, the protection and the alarm gathering
   (FLOORPLAN=sample) were held by the static placer but lowered sample_clk and cost other clocks
   (runs/pnr-regions.md), so the flow keeps the site-level floorplan.
@@ -214,22 +222,36 @@ counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
   closes at 5.76 MHz with 0.3 ns to spare under assumed board figures and the routed input delay of ffc34f2.
 - Our ECP5 simulation models start at 0, so a four-state run cannot show an unknown that a real primitive's
   power-up would give; the receive links stay in reset in the four-state run.
-- The array's worst out-of-context path is its drain entry select (100.9 MHz at worst against 82). Its 627 extra
-  LUTs come from the drain multiplexer split, whose `% LANES` select synthesis builds as a 16-value lookup with
-  carry chains. A 3-bit select without the modulo reached 134 to 136 MHz out of context in an edited copy, which
-  was not simulated and is not in the RTL (runs/ooc-array-trace.md). On grade 7 the array reaches 89.87 to 97.13
-  MHz alone (runs/ooc-grade7.md).
+- The array's drain select is now a 3-bit lane select reduced before its register and copied for four slices of
+  the word (f6bccb5); alone on grade 7 the array reaches 100.73 to 116.97 MHz (release 2.0: 89.87 to 97.13). With
+  it the array is 7,975 to 8,328 LUT4 on the whole top against release 1.0 (+4.4 %); its grade-8 out-of-context
+  figures were not rerun.
 - The array's per-pipeline tap copies (the tap_copy block, marked keep) are merged by synthesis into one set,
   out of context and in the whole-top netlist (832 distinct tap bits under 1,664 names), so the two pipelines
   still share their taps. Every grade-8 clock is met with the shared taps (runs/ooc-array-trace.md).
-- bb_train_req leaves from its pad's IOLOGIC output register, whose asynchronous reset is the sample-domain
-  reset. On one grade-8 run of a tree that was not kept (runs/pnr-grade7.md, D seed 4) that reset net took
-  10.41 ns across the die to the pad at (110,0) and cost sample_clk (91.68 MHz). Every release and ca3b46b seed
-  met it, but nothing in the floorplan holds the reset copy near the pad.
+- In releases 1.0 and 2.0 bb_train_req leaves from its pad's IOLOGIC output register, whose asynchronous reset
+  is the sample-domain reset. On one grade-8 run of a tree that was not kept (runs/pnr-grade7.md, D seed 4) that
+  reset net took 10.41 ns across the die to the pad at (110,0) and cost sample_clk (91.68 MHz). This tree resets
+  it through two copies in a row, the second fixed beside the pad and checked there by flow/floorplan.py on every
+  routed run.
 - flow/unit_utilization.py gives a cell to the unit of its own RTL file, and a logic cell of shared files to the
   unit of most of its loads. Cells that still go by name moved units whose RTL did not change by up to 2.7 % (the
   capture's FF) between release 1.0 and release 2.0, so the 10 % bar has that much of its own noise. The name
   prefixes alone had moved the capture's LUT4 by 28.9 %.
+- Two unit sizes are over a tenth against release 1.0 on R's tree. The meter's FF by flow/unit_utilization.py on
+  the whole top is 1,681 to 1,897 (+12.8 %), because release 1.0's synthesis merged its 69 input registers with
+  the capture's equal ones and counted them under the capture, and R keeps them apart (meter and capture together
+  +0.4 %, the meter alone +8.5 %). The capture alone is 472 to 529 LUT4 cells (+12.1 %; +8.5 % with its carry
+  cells counted as flow/unit_utilization.py does, +4.2 % on the whole top): the registered window decision and
+  the deadline flop added 57 LUT4 cells (runs/pnr-grade7-structure.md, Size).
+- The capture's window decision acts one cycle after the window's last sample (P to R). Its write stream and
+  results were compared with the previous structure's by a testbench written for the purpose and not committed
+  (12 seeds of 40 captures, every write and result equal, three planted faults caught); tb/adapt's capture cases
+  pass. A capture completes one sample_clk cycle later than before.
+- An actuator's lag change now takes effect one sample later than before (two samples after the configuration
+  crossing delivers it for the envelope lag, three for the signal lag), because each branch holds the lags in a
+  register of its own. The crossing's own delivery time is not tied to a sample, and every top-level list passed
+  on 819560b.
 - Placed alone on grade 7, the baseband receiver's worst path runs from the gearing's output register in the pad
   through the bit and nibble delay multiplexers and the training compare into training_early (6.49 ns, six LUT
   levels). The lane's input register was taken out to pay for the early training flag without moving the
