@@ -70,7 +70,8 @@ a changed constant, and the ten-iteration loops, the bitstream hash and runs/rel
 it (Open). The other long runs of `make release` were made on 819560b and are in
 runs/tree-819560b-checks.md. CI passed at af864b2, whose RTL is 58f68d2's, in 21 min 10 s from a clean clone with
 an empty HOME (184 top-level checks, 235 model tests, tests/flow 72, tb/cpu 152, tb/fw 119, fw-check 19, 8 of 8
-planted faults caught). CI (`make test` from a clean clone with an empty HOME) passed at
+planted faults caught), and at 0d40139, whose RTL is 819560b's, in 21 min 24 s with release-length runs on the
+machine. CI (`make test` from a clean clone with an empty HOME) passed at
 6713e59 in 21 min 32 s with the release runs on the machine (183 top-level checks, 235 model tests, tests/flow 56,
 tb/cpu 124, tb/fw 119, fw-check 19, 8 of 8 planted faults caught), again at 8024e88 in 20 min 37 s with the same
 counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
@@ -95,10 +96,10 @@ counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
 | Every slot fits 20 ms, both checks (F2) | computed from the -Os image's cycles on the RTL core at every phase of TDD configuration 0: worst 18.28 ms with the interleaved check, 19.64 ms with the pair check for a slot that checks and steps. At the pins with the fixed image on the three-stage core (819560b): step slots of 17.18 and 14.05 ms, slots that checked and stepped in 16.05 ms (meter) and 17.92 ms (pair check), 2.08 ms in hand; the two-stage core gave 17.18, 14.05, 16.07 and 17.93 ms; release 2.0 gave rollbacks in 15.96 ms (meter) and 14.37 ms (pair check). The model's ten-phase sweep gives 17.89 ms | runs/model-slot-budget-os.md, runs/tree-819560b-checks.md, runs/model-slot-schedule.md, runs/release-2.0.md |
 | Ten closed-loop iterations per antenna at the pins, three PA models, bit-exact, on the release tree | release 2.0: 152 passed, 0 failed, 22 slots per line (PA models 0 and 1, then 2 and 0), every slot bit-exact against the model's replay of its captures, 36 of 36 checks accepted, 48 banks read whole over the host port with 0 entries differing, and every file the two lines wrote byte-identical to release 1.0's run. Every ACPR capture at the pins is within 0.48 dB of the model through the same observation path; with the observation noise taken out the PA outputs reach −75.47 dBc (PA 0, ten steps), −69.88 (PA 1, nine), −54.96 (PA 2, ten) and −77.03 (PA 0, nine) | runs/release-2.0.md, runs/tb-adapt.md |
 | Long top-level testbench (without the ten-step loops) | 267 passed, 0 failed on 819560b (the firmware version check added), 266 on release 2.0 and on release 1.0, with adapt_readback (all 4,096 entries of the written bank read over the host port, 0 differ) | runs/release-2.0.md, runs/release-1.0.md |
-| Slip recovery at the same output timing (F3), for slips within the release window | every slip of 1 and 2 eclk either way recovers without the host at all 22 arrival points, the latency moved by exactly the input move; 3 eclk raises the arrival alarm. The sweep gives 2,827 passed and the 110 listed six-eclk failures on release 2.0, as on release 1.0 | runs/release-2.0.md, doc/design_review.rst F3 |
+| Slip recovery at the same output timing (F3), for slips within the release window | every slip of 1 and 2 eclk either way recovers without the host at all 22 arrival points, the latency moved by exactly the input move; 3 eclk raises the arrival alarm. The sweep gives 2,827 passed and the 110 listed six-eclk failures on release 2.0, as on release 1.0, and the same on 819560b | runs/release-2.0.md, runs/tree-819560b-checks.md, doc/design_review.rst F3 |
 | Line coverage of the RTL | release 2.0: 96.8 % (3,548 of 3,664 lines) over tests/cases/tb_coverage.list, which steps and checks on both antennas; every RTL file at 90 % or more (lowest covariance.sv, 91.7 %; link_rx_align.sv 95.9 %), 286 checks passed. 819560b: 97.1 % (3,675 of 3,784), every file at 90 % or more (lowest covariance.sv, 91.7 %), 287 passed | runs/release-2.0.md, runs/tree-819560b-checks.md, runs/signoff-coverage.md |
 | Four-state run, no unknown control output after reset | 47 passed on release 2.0 and on 819560b: 28 pins and the outputs of 18 units known for 150 µs; the negative run's planted X reported | runs/release-2.0.md |
-| Netlist smoke test | 9 of 9 on the synthesized netlist of release 2.0 (latency 464.724 ns, 874 words equal per antenna, ID and RELEASE read, the processor starting from the netlist's memory) | runs/release-2.0.md |
+| Netlist smoke test | 9 of 9 on the synthesized netlists of release 2.0 and of 819560b (latency 464.724 ns, 874 words equal per antenna, ID and RELEASE read, the processor starting from the netlist's memory) | runs/release-2.0.md |
 | Out-of-context units a third above their clocks, grade 8 (release 2.0) | every unit on every seed: actuator 169.4 to 180.4 MHz sample clock (123), generator 146.4 to 150.0 (82), capture 186.7 to 209.3 and 171.1 to 194.3 (123, 82), array 100.9 to 111.8 (82), solver 97.9 to 104.0 (82), meter 158.9 and 165.3 (123), processor 64.5 to 66.6 (62), baseband receiver 173.2 to 176.9 and observation receiver 189.6 to 202.3 on link_sclk (164), DAC transmitter 234.4 to 272.7 on dac_sclk with its T4 strobe paths within one VCO period on all three seeds (at most 1.136 ns). The aligner (185.4 to 190.3, release 1.0) is not in `make release` and its RTL did not change | runs/release-2.0.md |
 | Solver bit-exact with the model | 189 of 189 in CI, 1,479 of 1,479 in the long set (release 2.0) | tb/solver, runs/release-2.0.md |
 | RV32I processor against the ISA | 152 of 152 on the three-stage core (fb7152d), with 28 pipeline cases written from the ISA (branch, JAL and JALR shadows, operand hazards, halts reached and not reached, each seen to fail on a planted fault in another pipelined core); a JAL or JALR to a misaligned target halts before it writes its link register; processor netlist 10 of 10 (release 2.0) | tb/cpu, runs/release-2.0.md |

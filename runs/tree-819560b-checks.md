@@ -2,7 +2,8 @@
 
 819560b is the tree of run R (runs/pnr-grade7-structure.md), whose eight place-and-route runs of both grades
 meet every clock. It is not a release: its closure does not hold a changed constant (run R′). The runs of
-`make release` below were made on it in a clone of its own with a build folder of its own, on a machine shared
+`make release` below were made on it (the misc group as one `make -k -j5` whose only failing target was the slip
+sweep's listed misses) in a clone of its own with a build folder of its own, on a machine shared
 with the place-and-route runs, to see whether the structural changes since release 2.0 (capture, mag_index,
 actuator lags and index marks, covariance drain select, DAC link reset copies, table readback register, meter
 input registers) keep the behaviour at the pins. The ten-iteration loops were not run on 819560b: they take
@@ -20,6 +21,8 @@ about four hours, and the loops started on cd4c9b5 and f6bccb5 were stopped when
 | Crossing premises | `make tb-crossing-premises tb-crossing-premises-negative` | 118 passed, 0 failed; negative 5 of 5 failed as they must |
 | Slot budget of the shipped image on the RTL core | `make slot-budget` | worst 18.29 ms interleaved (check and step), 19.64 ms with the pair check (check and step on a capture taken ahead), as on 8c1125b |
 | Slip sweep | `make tb-slip` | 2,827 passed, 110 failed: the six-eclk slip, listed, as on releases 1.0 and 2.0 |
+| Negative lists | `make tb-events-negative tb-readback-negative` | 2 of 2 and 1 of 1 failed as they must |
+| Netlist smoke test | `make netlist-smoke` | 9 passed, 0 failed: ID 0x4450_4403 and RELEASE 0x0000_0300 read, latency 464.724 ns (43 samples), 874 words equal per antenna, the processor running from the netlist's memory |
 | Units alone on grade 7 | `SPEED=7 make -k ooc ooc-meter ooc-link` | below |
 
 The event lines ran the three-stage processor at the pins for the first time under TDD configuration 0: step
