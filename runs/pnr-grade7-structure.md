@@ -189,9 +189,10 @@ four grade-7 seeds in a clone of its own at the same time as its run. None reach
 - P′ met on seeds 1 and 3. Seeds 2 and 4 missed sample_clk in the capture's new retry count: the registered
   compare result drove the address override, its zero test and two saturating increments in a row into
   retry_count (11.06 and 12.48 ns); Q counts a retry with one incrementer.
-- Q′ met on seeds 3 and 4. Seed 1 (87.08 MHz, committed-seed margin missed too) ran from the capture's input
-  stage through its 24-bit deadline compare into the run's decisions and a carry chain (11.48 ns, 9.78 ns of it
-  routing); R gives that compare a flop of its own. Seed 2 ran from a gain table's output to its register (6.95 ns
+- Q′ met on seeds 3 and 4. Seed 1 (87.08 MHz, committed-seed margin missed too) ran through three LUT levels
+  that ABC's names place in the capture's valid and deadline logic (the depth of its 24-bit deadline compare)
+  into the run's decisions and a carry chain (11.48 ns, 9.78 ns of it routing); R gives that compare a flop of
+  its own. Seed 2 ran from a gain table's output to its register (6.95 ns
   over seven tiles, as Q's grade-8 seed 2).
 - R′ met on no seed. Seed 3 (80.59 MHz) ran from antenna 0's local reset copy (6.87 ns net) through one LUT into
   the sync clear of the actuator's output register. Seed 4 (87.31 MHz) ran from the DAC link's frame phase copy's
@@ -210,7 +211,7 @@ is quasi-static (it rises once after reset), registered again beside each copy w
 and the gain table's output taken from the block RAM's output register; R′'s congestion was not located (the
 congestion map of flow/congestion.py was not made for these runs).
 
-The capture's decision was restructured for P to Q and checked against the structure of N outside the test
+The capture's decision was restructured in P, Q and R and, as in R, checked against the structure of N outside the test
 suite: a testbench written for this (not committed) ran the previous capture.sv and the new one side by side on
 random streams with weak windows, drops of the valid input and deadlines, with 1,024-sample captures, and compared
 every buffer write (half, address, x word) and every result (deadline or complete, retries). On 12 seeds of 40
