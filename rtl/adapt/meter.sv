@@ -183,8 +183,9 @@ module meter #(
   logic        tag_input;
   logic        live_input, good_input, zero_input, first_input, last_input, odd_input;
 
-  // keep: the capture registers the same aligned pair, and synthesis merged the two into one register that
-  // sat between the units (5.51 ns from it into the meter's error path on the routed die)
+  // The capture registers the same aligned pair, and synthesis merges the two stages into one register that
+  // feeds both units (5.51 ns from it into the meter's error path on one routed die). With keep here the
+  // merged register takes the meter's names; both stages stay apart only if the capture's is kept too.
   (* keep *) always_ff @(posedge sample_clk) begin
     x_input   <= pair_x;
     y_input   <= pair_y;

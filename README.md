@@ -68,7 +68,7 @@ stages redone by content. Its place-and-route runs are in runs/pnr-grade7-struct
 R (819560b) meet every clock on all four seeds of both grades. It is not a release: the closure does not yet hold
 a changed constant, and the ten-iteration loops, the bitstream hash and runs/release-3.0.md have not been made on
 it (Open). The other long runs of `make release` were made on 819560b and are in
-runs/tree-819560b-checks.md. CI passed at af864b2, whose RTL is 58f68d2's, in 21 min 10 s from a clean clone with
+runs/tree-819560b-checks.md; the RTL of this tree differs from 819560b's by one comment. CI passed at af864b2, whose RTL is 58f68d2's, in 21 min 10 s from a clean clone with
 an empty HOME (184 top-level checks, 235 model tests, tests/flow 72, tb/cpu 152, tb/fw 119, fw-check 19, 8 of 8
 planted faults caught), and at 0d40139, whose RTL is 819560b's, in 21 min 24 s with release-length runs on the
 machine. CI (`make test` from a clean clone with an empty HOME) passed at
@@ -240,9 +240,10 @@ counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
   capture's FF) between release 1.0 and release 2.0, so the 10 % bar has that much of its own noise. The name
   prefixes alone had moved the capture's LUT4 by 28.9 %.
 - Two unit sizes are over a tenth against release 1.0 on R's tree. The meter's FF by flow/unit_utilization.py on
-  the whole top is 1,681 to 1,897 (+12.8 %), because release 1.0's synthesis merged its 69 input registers with
-  the capture's equal ones and counted them under the capture, and R keeps them apart (meter and capture together
-  +0.4 %, the meter alone +8.5 %). The capture alone is 472 to 529 LUT4 cells (+12.1 %; +8.5 % with its carry
+  the whole top is 1,681 to 1,897 (+12.8 %), because synthesis merges its 69 input registers with the capture's
+  equal first input stage, and the merged registers went by the capture's names in release 1.0 and by the
+  meter's in R, whose meter input block is marked keep; one set still feeds both units (meter and capture
+  together +0.4 %, the meter alone +8.5 %). The capture alone is 472 to 529 LUT4 cells (+12.1 %; +8.5 % with its carry
   cells counted as flow/unit_utilization.py does, +4.2 % on the whole top): the registered window decision and
   the deadline flop added 57 LUT4 cells (runs/pnr-grade7-structure.md, Size).
 - The capture's window decision acts one cycle after the window's last sample (P to R). Its write stream and

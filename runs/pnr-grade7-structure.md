@@ -20,7 +20,7 @@ path was placed in the RTL through the cells at its ends.
 | N | 58f68d2 | The DAC link's divider alignment on a reset copy of its own |
 | P | cd4c9b5 | From run O's paths: the capture acts on a window's power compare one cycle later, from a register; each actuator branch registers its index mark; mag_index joins its fold with its first step and registers the clamp; the DAC link's training request synchronizer on a reset copy of its own (from the hub); the table readback word registered before bus_rdata |
 | Q | f6bccb5 | From run P's paths: mag_index keeps its fold stage and joins the last step to the clamp instead; the capture counts a retry with one incrementer; each capture y bank takes its own read address copy; the covariance drain's lane select reduced before its register and copied for four slices of the word in each pipeline |
-| R | 819560b | From run Q's paths: each actuator branch holds its two lags in one register that its copies and the index mark take from; the meter's input registers kept apart from the capture's; the capture's deadline as a flop of its own (time_out); the DAC link's request copy from the synchronizer, not the hub |
+| R | 819560b | From run Q's paths: each actuator branch holds its two lags in one register that its copies and the index mark take from; the meter's input registers marked keep (synthesis then merged the capture's equal first stage into them, so one set still feeds both units); the capture's deadline as a flop of its own (time_out); the DAC link's request copy from the synchronizer, not the hub |
 
 ## Results
 
@@ -208,7 +208,8 @@ copy's or a flag's one net across a unit (R′ seeds 3 and 4), a table's output 
 decisions (P′, Q′), and on R′ routing congestion that the router did not resolve. The paths left for the next
 changes are the actuator's output clear on a reset copy of its own, the frame phase copies' advance flag, which
 is quasi-static (it rises once after reset), registered again beside each copy with the counter's start adjusted,
-and the gain table's output taken from the block RAM's output register; R′'s congestion was not located (the
+the gain table's output taken from the block RAM's output register, and keep on the capture's first input stage
+as well as the meter's, so that the two units stop sharing one set of input registers; R′'s congestion was not located (the
 congestion map of flow/congestion.py was not made for these runs).
 
 The capture's decision was restructured in P, Q and R and, as in R, checked against the structure of N outside the test
@@ -244,7 +245,9 @@ generator unchanged, processor with host port and protection 3,448 to 3,558 (+3.
 (+1.4 %), meter 2,348 to 2,404 (+2.4 %) and **1,681 to 1,897 (+12.8 %)**, clocks, crossings and other 3,518 to
 3,533 and 826 to 897 (+8.6 %); 132 DP16KD and 148 MULT18X18D as before. The meter's FF is over the tenth. The
 cause is the attribution of its 69 input registers: release 1.0's synthesis merged them with the capture's equal
-input registers and counted them under the capture, and R keeps them apart. Meter and capture together have
+input registers and counted them under the capture, and in R, whose meter input block is marked keep, the
+capture's equal first stage was merged into the meter's registers instead, so one set of 69 registers still feeds
+both units and counts under the meter. Meter and capture together have
 2,845 FF on release 1.0 and 2,855 on R (+0.4 %), and the meter alone is 1,749 to 1,898 FF (+8.5 %) and 1,514 to
 1,574 LUT4 cells (+4.0 %). Synthesized alone, the capture is 472 to 529 LUT4 cells (+12.1 %), or 668 to 725
 (+8.5 %) counting its 98 carry cells as two LUT4 each as flow/unit_utilization.py does, and 1,164 to 1,025 FF:
