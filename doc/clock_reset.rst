@@ -175,8 +175,8 @@ frame and the lanes send training words until reading runs.
      - one per lane, alignment, FIFO write side
    * - link_tx
      - sample; dac
-     - 1; a hub copy, then control, training request synchronizer, strobe capture and FIFO read side, divider
-       alignment, each pair of lanes, clock lane, status export
+     - 1; a training request synchronizer copy released one edge early, and a hub copy, then control, strobe
+       capture and FIFO read side, divider alignment, each pair of lanes, clock lane, status export
    * - aligner
      - sample
      - 1

@@ -77,15 +77,17 @@ module link_tx #(
       hold        <= start_step != 2'd2;
     end
 
-  // Link-domain reset tree. The synchronizer output drives only registered copies, all asserted with it and
-  // released on the same later edge: one for the control logic, one for the strobe capture and the FIFO read
-  // side, one for each pair of lanes with its output cells, one for the clock lane, and the exported copy for
-  // the status crossing at the control registers. The training request's synchronizer, which the placer pulls
-  // towards its source in the other domain, has a copy of its own too, taken from the synchronizer and not the
-  // hub, so that neither the control copy nor the hub is pulled back from the DAC: the shared control copy sat at
-  // (49,40) and reached the training request at (68,53) in 10.20 ns and the status crossings at (115,76) in
-  // 6.37 ns, and a hub that also fed the request's copy sat at (44,45), 7.36 ns from the lane copies. The read side and the divider alignment
-  // have copies of their own (the control copy reached the alignment at (115,79) in 7.56 ns).
+  // Link-domain reset tree. The synchronizer output drives only registered copies, all asserted with it: a hub
+  // copy, and behind the hub, released on the same later edge, one for the control logic, one for the strobe
+  // capture and the FIFO read side, one for the divider alignment, one for each pair of lanes with its output
+  // cells, one for the clock lane, and the exported copy for the status crossing at the control registers. The
+  // training request's synchronizer, which the placer pulls towards its source in the other domain, has a copy
+  // of its own taken from the synchronizer and not the hub, so that neither the control copy nor the hub is
+  // pulled back from the DAC. That copy is released one edge before the others; the request it synchronizes is
+  // read only by the training logic, which the control copy holds in reset for that edge. Shared, the control
+  // copy sat at (49,40) and reached the training request at (68,53) in 10.20 ns and the status crossings at
+  // (115,76) in 6.37 ns; a hub that fed the request's copy sat at (44,45), 7.36 ns from the lane copies; and
+  // the control copy reached the divider alignment at (115,79) in 7.56 ns.
   // On the routed die one net from the synchronizer to about 400 loads out to the output cells took 8.2 to
   // 10.5 ns of the 8.14 ns period.
   localparam int LaneGroups = (LANES + 1) / 2;

@@ -68,7 +68,7 @@ stages redone by content. Its place-and-route runs are in runs/pnr-grade7-struct
 R (819560b) meet every clock on all four seeds of both grades. It is not a release: the closure does not yet hold
 a changed constant, and the ten-iteration loops, the bitstream hash and runs/release-3.0.md have not been made on
 it (Open). The other long runs of `make release` were made on 819560b and are in
-runs/tree-819560b-checks.md; the RTL of this tree differs from 819560b's by one comment. CI passed at af864b2, whose RTL is 58f68d2's, in 21 min 10 s from a clean clone with
+runs/tree-819560b-checks.md; the RTL of this tree differs from 819560b's in two comments. CI passed at af864b2, whose RTL is 58f68d2's, in 21 min 10 s from a clean clone with
 an empty HOME (184 top-level checks, 235 model tests, tests/flow 72, tb/cpu 152, tb/fw 119, fw-check 19, 8 of 8
 planted faults caught), and at 0d40139, whose RTL is 819560b's, in 21 min 24 s with release-length runs on the
 machine. CI (`make test` from a clean clone with an empty HOME) passed at

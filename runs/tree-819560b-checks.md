@@ -6,9 +6,10 @@ meet every clock. It is not a release: its closure does not hold a changed const
 sweep's listed misses) in a clone of its own with a build folder of its own, on a machine shared
 with the place-and-route runs, to see whether the structural changes since release 2.0 (capture, mag_index,
 actuator lags and index marks, covariance drain select, DAC link reset copies, table readback register, the meter's
-input block marked keep) keep the behaviour at the pins. The tree after it differs from 819560b in RTL by one
-comment in rtl/adapt/meter.sv, which now says that synthesis still merges the capture's first input stage into
-the meter's input registers. The ten-iteration loops were not run on 819560b: they take
+input block marked keep) keep the behaviour at the pins. The tree after it differs from 819560b in RTL by two
+comments: rtl/adapt/meter.sv's now says that synthesis still merges the capture's first input stage into the
+meter's input registers, and rtl/link/link_tx.sv's that the training request's reset copy is released one edge
+before the other copies. The ten-iteration loops were not run on 819560b: they take
 about four hours, and the loops started on cd4c9b5 and f6bccb5 were stopped when the RTL changed after them.
 
 | Run | Command | Result |
