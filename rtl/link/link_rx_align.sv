@@ -119,33 +119,93 @@ module link_rx_align #(
   // Lane groups of three, for the flags that gather every lane
   localparam int GROUPS = (LANES + 2) / 3;
 
-  // Deskew start candidate: every lane lies less than half a frame after it, and one lane sits on it
-  logic [GROUPS-1:0] group_after;
+  // Deskew start candidate: every lane lies at most eight bits after it, and one lane sits on it
+  logic [GROUPS-1:0] group_covered;
   logic [GROUPS-1:0] group_on;
+  logic [GROUPS-1:0] group_far;
 
   always_ff @(posedge sclk or posedge rst)
     if (rst) begin
-      group_after <= '0;
-      group_on    <= '0;
+      group_covered <= '0;
+      group_on      <= '0;
+      group_far     <= '0;
     end else begin
       for (int group = 0; group < GROUPS; group++) begin
-        logic after;
+        logic covered;
         logic on;
-        after = 1'b1;
-        on    = 1'b0;
+        logic far;
+        covered = 1'b1;
+        on      = 1'b0;
+        far     = 1'b0;
         for (int lane = 3 * group; lane < 3 * group + 3; lane++)
           if (lane < LANES) begin
             logic [3:0] offset;
-            offset = position[lane] - start;
-            after  = after && !offset[3];
-            on     = on || offset == 4'd0;
+            offset  = position[lane] - start;
+            covered = covered && (!offset[3] || offset[2:0] == 3'd0);
+            on      = on || offset == 4'd0;
+            far     = far || offset == 4'd8;
           end
-        group_after[group] <= after;
-        group_on[group]    <= on;
+        group_covered[group] <= covered;
+        group_on[group]      <= on;
+        group_far[group]     <= far;
       end
     end
 
-  assign start_fits = &group_after && |group_on;
+  assign start_fits = &group_covered && |group_on;
+
+  // Deskew centre order
+  // A lane's position includes the DELAYF delay of its centre, so lanes less than eight bits apart at the pins
+  // can lie eight bits apart, and then both clusters fit a start. At the eye centre the pin arrival plus the
+  // centre delay is a whole number of bits, so of two lanes eight bits apart the later one (on the start) is
+  // the one with the larger centre tap whenever their skew at the pins is under eight bits. A start with a lane
+  // eight bits after it is taken only when every lane on it has a larger centre than every lane eight bits
+  // after it, which at most one of the two starts can meet. The order is checked only for such a start, one
+  // lane a cycle, lane n at timer[3:0] n + 1, so every other start keeps its four cycles.
+  logic [6:0] chosen_centre;
+  logic [3:0] chosen_position;
+  logic       chosen_valid;
+  logic [6:0] on_lowest;
+  logic [6:0] far_highest;
+  logic       far_seen;
+  logic       ordered;
+
+  always_ff @(posedge sclk or posedge rst)
+    if (rst) begin
+      chosen_centre   <= '0;
+      chosen_position <= '0;
+      chosen_valid    <= 1'b0;
+      on_lowest       <= '0;
+      far_highest     <= '0;
+      far_seen        <= 1'b0;
+      ordered         <= 1'b0;
+    end else begin
+      logic [6:0] centre_next;
+      logic [3:0] position_next;
+      centre_next   = '0;
+      position_next = '0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (timer[3:0] == 4'(lane)) begin
+          centre_next   = centre[lane];
+          position_next = position[lane];
+        end
+      chosen_centre   <= centre_next;
+      chosen_position <= position_next;
+      chosen_valid    <= timer[3:0] < 4'(LANES);
+
+      if (timer[3:0] == 4'd0) begin
+        on_lowest   <= 7'd127;
+        far_highest <= 7'd0;
+        far_seen    <= 1'b0;
+      end else if (chosen_valid) begin
+        if (chosen_position == start && chosen_centre < on_lowest) on_lowest <= chosen_centre;
+        if (chosen_position == {!start[3], start[2:0]}) begin
+          far_seen <= 1'b1;
+          if (chosen_centre > far_highest) far_highest <= chosen_centre;
+        end
+      end
+
+      ordered <= !far_seen || on_lowest > far_highest;
+    end
 
   // Narrow eye per lane and per group
   // eye_small follows best_length < MIN_EYE, so it changes only where best_length does. run_short is registered
@@ -200,6 +260,11 @@ module link_rx_align #(
   logic phase_moved;
   logic fits;
   logic slip_due;
+  logic spanning;
+  logic ordering;
+  logic order_due;
+  logic deskew_order;
+  logic deskew_next;
   logic deskew_slip;
   logic deskew_done;
   logic deskew_failed;
@@ -222,11 +287,17 @@ module link_rx_align #(
       phase_moved   <= 1'b0;
       fits          <= 1'b0;
       slip_due      <= 1'b0;
+      spanning      <= 1'b0;
+      order_due     <= 1'b0;
+      deskew_order  <= 1'b0;
+      deskew_next   <= 1'b0;
       deskew_slip   <= 1'b0;
       deskew_done   <= 1'b0;
       deskew_failed <= 1'b0;
     end else begin
       logic deciding;
+      logic ordered_now;
+      logic taken;
       lane_stuck  <= |stuck;
       // A drift of more than one VCO period either way, modulo the 24 of a frame, as three equality compares with
       // the reference and its neighbours, which VERIFY writes together. Only from the first cycle after VERIFY,
@@ -234,14 +305,20 @@ module link_rx_align #(
       phase_moved <= PHASE_CHECK && phase_valid && (state == TRAINED || state == RUN) && phase != phase_reference &&
                      phase != reference_above && phase != reference_below;
       fits        <= start_fits;
+      spanning    <= |group_far;
       // Slip check: the timer only restarts on a check
       slip_due    <= state == SLIP && !retrain && timer >= 8'd14 && frame_count == 2'd2;
-      // Deskew outcome: fits holds its value from count 2 to count 3 of a candidate, because start changes only
-      // after count 3
-      deciding      = state == DESKEW && !retrain && timer[1:0] == 2'd2;
-      deskew_slip   <= deciding && fits && !start[1] && word_slips != 2'd2;
-      deskew_done   <= deciding && fits && !(!start[1] && word_slips != 2'd2);
-      deskew_failed <= deciding && !fits && start == 4'd15;
+      // Deskew outcome: fits and spanning hold their values from count 2 of a candidate, because start changes
+      // only after count 3 or after the order check, which restarts the timer and has ordered ready at count 14
+      deciding      = state == DESKEW && !retrain && !ordering && timer[1:0] == 2'd2;
+      order_due     <= state == DESKEW && !retrain && ordering && timer[3:0] == 4'd13;
+      ordered_now   = order_due && !retrain;
+      taken         = (deciding && fits && !spanning) || (ordered_now && ordered);
+      deskew_order  <= deciding && fits && spanning;
+      deskew_next   <= ordered_now && !ordered && start != 4'd15;
+      deskew_slip   <= taken && !start[1] && word_slips != 2'd2;
+      deskew_done   <= taken && !(!start[1] && word_slips != 2'd2);
+      deskew_failed <= ((deciding && !fits) || (ordered_now && !ordered)) && start == 4'd15;
       // Verify check: VERIFY never restarts the timer, and it ends long before the timer could wrap
       verify_due    <= state == VERIFY && !retrain && 2'(frame_count + 1'b1) == take_phase && timer >= 8'd15 &&
                        timer != 8'd255;
@@ -281,6 +358,7 @@ module link_rx_align #(
       reference_above <= 5'd1;
       reference_below <= 5'd23;
       word_slips      <= '0;
+      ordering        <= 1'b0;
       align_word      <= 1'b0;
       lane_error      <= '0;
       found           <= '0;
@@ -403,15 +481,16 @@ module link_rx_align #(
         end
 
         // Delay every lane to the latest one
-        // Each candidate start takes four cycles, so that its check passes two register stages. The earliest lane
-        // must need two or three bits of delay. With zero or one the divider has started on the other eclk edge,
-        // which would take every frame two bits earlier than after another reset, so the divider is held for one
-        // eclk cycle by ALIGNWD and the slip search runs again.
+        // Each candidate start takes four cycles, so that its check passes two register stages, and sixteen more
+        // when its centre order is checked. The earliest lane must need two or three bits of delay. With zero or
+        // one the divider has started on the other eclk edge, which would take every frame two bits earlier than
+        // after another reset, so the divider is held for one eclk cycle by ALIGNWD and the slip search runs again.
         DESKEW:
           if (deskew_failed)           state <= FAIL;
           else if (deskew_slip)        state <= WORD_SLIP;
           else if (deskew_done)        state <= VERIFY;
-          else if (timer[1:0] == 2'd3) start <= start + 1'b1;
+          else if (deskew_next)        start <= start + 1'b1;
+          else if (!ordering && !deskew_order && timer[1:0] == 2'd3) start <= start + 1'b1;
 
         WORD_SLIP:
           if (word_done) state <= SLIP;
@@ -467,6 +546,11 @@ module link_rx_align #(
         else if (checks_full) alarm_fail <= 1'b1;
       end
 
+      if (deskew_order || deskew_next) begin
+        ordering   <= deskew_order;
+        timer_next = '0;
+      end
+
       if (deskew_slip) begin
         align_word <= 1'b1;
         word_slips <= word_slips + 1'b1;
@@ -509,6 +593,8 @@ module link_rx_align #(
         end
       end
 
+      if (state != DESKEW) ordering <= 1'b0;
+
       if (retrain) begin
         trained <= 1'b0;
         state   <= SCAN_START;
@@ -525,25 +611,27 @@ module link_rx_align #(
     for (int lane = 0; lane < LANES; lane++) eye_tap[7*lane +: 7] = centre[lane];
 
 `ifndef SYNTHESIS
+  initial assert (LANES <= 12) else $fatal(1, "link_rx_align: the deskew centre order takes at most twelve lanes");
+
   // The registered flags against the expressions they replace
   logic checked;
   logic moved_expected;
-  logic [LANES-1:0] after_model;
+  logic [LANES-1:0] covered_model;
   logic [LANES-1:0] on_model;
 
   always_ff @(posedge sclk or posedge rst)
     if (rst) begin
       checked        <= 1'b0;
       moved_expected <= 1'b0;
-      after_model    <= '0;
+      covered_model  <= '0;
       on_model       <= '0;
     end else begin
       logic [4:0] drift;
       for (int lane = 0; lane < LANES; lane++) begin
         logic [3:0] offset;
-        offset            = position[lane] - start;
-        after_model[lane] <= !offset[3];
-        on_model[lane]    <= offset == 4'd0;
+        offset              = position[lane] - start;
+        covered_model[lane] <= offset <= 4'd8;
+        on_model[lane]      <= offset == 4'd0;
       end
       drift          = phase >= phase_reference ? phase - phase_reference : phase + 5'd24 - phase_reference;
       moved_expected <= PHASE_CHECK && phase_valid && (state == TRAINED || state == RUN) && drift > 5'd1 &&
@@ -563,12 +651,24 @@ module link_rx_align #(
       assert (slip_due == (state == SLIP && timer >= 8'd15 && frame_count == 2'd3))
         else $error("link_rx_align: slip_due %b in state %s at frame count %0d, timer %0d", slip_due, state.name(),
                     frame_count, timer);
-      assert ({deskew_slip, deskew_done, deskew_failed} ==
-              (state == DESKEW && timer[1:0] == 2'd3 ? {fits && !start[1] && word_slips != 2'd2,
-                                                        fits && !(!start[1] && word_slips != 2'd2),
-                                                        !fits && start == 4'd15} : 3'b000))
-        else $error("link_rx_align: deskew events %b%b%b in state %s at timer %0d, start %0d", deskew_slip,
-                    deskew_done, deskew_failed, state.name(), timer, start);
+      if (state == DESKEW && !ordering && timer[1:0] == 2'd3)
+        assert ({deskew_order, deskew_next, deskew_slip, deskew_done, deskew_failed} ==
+                {fits && spanning, 1'b0, fits && !spanning && !start[1] && word_slips != 2'd2,
+                 fits && !spanning && !(!start[1] && word_slips != 2'd2), !fits && start == 4'd15})
+          else $error("link_rx_align: deskew events %b%b%b%b%b at start %0d", deskew_order, deskew_next,
+                      deskew_slip, deskew_done, deskew_failed, start);
+      else if (state == DESKEW && ordering && timer[3:0] == 4'd15)
+        assert ({deskew_order, deskew_next, deskew_slip, deskew_done, deskew_failed} ==
+                {1'b0, !ordered && start != 4'd15, ordered && !start[1] && word_slips != 2'd2,
+                 ordered && !(!start[1] && word_slips != 2'd2), !ordered && start == 4'd15})
+          else $error("link_rx_align: deskew order events %b%b%b%b%b at start %0d", deskew_order, deskew_next,
+                      deskew_slip, deskew_done, deskew_failed, start);
+      else
+        assert ({deskew_order, deskew_next, deskew_slip, deskew_done, deskew_failed} == 5'b00000)
+          else $error("link_rx_align: deskew events %b%b%b%b%b in state %s at timer %0d", deskew_order,
+                      deskew_next, deskew_slip, deskew_done, deskew_failed, state.name(), timer);
+      if (state == DESKEW && ordering)
+        assert (fits && spanning) else $error("link_rx_align: order check at start %0d, which does not fit", start);
       assert (verify_due == (state == VERIFY && frame_count == take_phase && timer >= 8'd16))
         else $error("link_rx_align: verify_due %b in state %s at frame count %0d, timer %0d", verify_due,
                     state.name(), frame_count, timer);
@@ -599,8 +699,36 @@ module link_rx_align #(
       assert (eye_too_small == |eye_small)
         else $error("link_rx_align: eye_too_small %b for narrow lanes %b", eye_too_small, eye_small);
       if (checked)
-        assert (start_fits == (&after_model && |on_model))
+        assert (start_fits == (&covered_model && |on_model))
           else $error("link_rx_align: start_fits %b at start %0d", start_fits, start);
+      // The candidate's outcome against a direct check of every lane pair, and the start eight bits on, which
+      // must never be taken as well
+      if (state == DESKEW && (ordering ? timer[3:0] == 4'd14 : timer[1:0] == 2'd2 && !(fits && spanning))) begin
+        logic taken [2];
+        for (int side = 0; side < 2; side++) begin
+          logic [3:0] base;
+          logic       covered_all;
+          logic       on_any;
+          logic       order;
+          base        = start + 4'(8 * side);
+          covered_all = 1'b1;
+          on_any      = 1'b0;
+          order       = 1'b1;
+          for (int lane = 0; lane < LANES; lane++) begin
+            covered_all = covered_all && 4'(position[lane] - base) <= 4'd8;
+            on_any      = on_any || position[lane] == base;
+            for (int other = 0; other < LANES; other++)
+              if (position[lane] == base && 4'(position[other] - base) == 4'd8 && centre[lane] <= centre[other])
+                order = 1'b0;
+          end
+          taken[side] = covered_all && on_any && order;
+        end
+        assert ((ordering ? ordered : fits) == taken[0])
+          else $error("link_rx_align: deskew start %0d taken %b, expected %b", start, ordering ? ordered : fits,
+                      taken[0]);
+        assert (!(taken[0] && taken[1])) else $error("link_rx_align: deskew starts %0d and %0d both taken", start,
+                                                     4'(start + 4'd8));
+      end
       if (state == SCAN_NEXT)
         for (int lane = 0; lane < LANES; lane++)
           assert (run_short[lane] == (7'(run_length[lane] + 1'b1) < 7'(MIN_EYE)))
