@@ -7,7 +7,7 @@ SEEDS ?= 1 2 3 4
         fw-check firmware tb-short pins synth pack mutants release tb-long tb-solver-long tb-cpu-netlist coverage pnr \
         crossings ooc ooc-solver ooc-meter model-schedule slot-budget netlist-smoke four-state tb-long-loops tb-readback-negative \
         tb-events tb-events-negative tb-slip tb-regs bitstream tb-bus-skew tb-bus-skew-negative tb-crossing-premises \
-        tb-crossing-premises-negative ooc-cpu ooc-link ooc-aligner ooc-grade7 clean \
+        tb-crossing-premises-negative ooc-cpu ooc-link ooc-aligner ooc-grade7 tb-link-deskew clean \
         pnr-runs FORCE
 
 # Stages by content
@@ -53,6 +53,10 @@ fw-check:
 
 tb-link:
 	tb/link/run.sh
+
+# the lane skew cases of tb-link on 40 random seeds (20 on the observation link), outside CI
+tb-link-deskew:
+	BUILD=$(CURDIR)/build/link/deskew tb/link/run.sh deskew
 
 tb-actuator:
 	tb/actuator/run.sh

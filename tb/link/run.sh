@@ -23,10 +23,14 @@ verilator $flags -o models --Mdir models --top-module tb_ecp5_models \
   $root/tb/link/tb_ecp5_models.sv $models > models.build 2>&1 || exit 1
 iverilog -g2012 -o models.vvp $root/tb/link/tb_ecp5_models.sv $models > models_icarus.build 2>&1 || exit 1
 
-# One line per run: binary, case name, wanted outcome, command
+# One line per run: binary, case name, wanted outcome, command. With the argument deskew only the lane skew
+# cases run, on 40 and 20 random seeds and without their mutants.
+mode=${1:-all}
 rm -f cases
 add() {
-  echo "$*" >> cases
+  case "$mode $2 $3" in
+    all\ *|deskew\ skew*\ pass) echo "$*" >> cases ;;
+  esac
 }
 
 for test in align resets gap slip slipearly stuck frameslip training margin depth bringup late untimed window; do
@@ -42,6 +46,32 @@ for test in align slip slipearly; do
   add rx6 $test pass rx6/rx6 +test=$test
   add rx6 $test fail rx6/rx6 +test=$test +mutate
 done
+# Lane skews under half a frame must align with correct data, and a spread over it must fail alignment
+if [ "$mode" = deskew ]; then
+  seeds=$(seq 1 40)
+  seeds_rx6=$(seq 1 20)
+else
+  seeds="1 2 3 4"
+  seeds_rx6="1 2"
+fi
+skews="+skews=$root/tests/cases/link_skews.txt"
+for want in pass fail; do
+  mutate=$([ $want = fail ] && echo +mutate)
+  add rx12 skewreport $want rx12/rx12 +test=skewset $skews +skew_set=report $mutate
+  add rx12 skeweven $want rx12/rx12 +test=skeweven $mutate
+  add rx12 skewlone76 $want rx12/rx12 +test=skewlone +late=7.6 $mutate
+  add rx12 skewlone79 $want rx12/rx12 +test=skewlone +late=7.9 $mutate
+  add rx12 skewover $want rx12/rx12 +test=skewover $mutate
+  for seed in $seeds; do
+    add rx12 skewrand$seed $want rx12/rx12 +test=skewrandom +seed=$seed $mutate
+  done
+  add rx6 skeweven $want rx6/rx6 +test=skeweven $mutate
+  add rx6 skewover $want rx6/rx6 +test=skewover $mutate
+  for seed in $seeds_rx6; do
+    add rx6 skewrand$seed $want rx6/rx6 +test=skewrandom +seed=$seed $mutate
+  done
+done
+
 add rxfree ppm pass rxfree/rxfree +test=ppm
 add rxfree ppm fail rxfree/rxfree +test=ppm +mutate
 

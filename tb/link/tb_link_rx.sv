@@ -133,6 +133,118 @@ module tb_link_rx;
     for (int lane = 0; lane < LANES; lane++)
       skew[lane] = 500 + longint'((lane * 5) % 6) * FRAME / 16 + longint'($urandom % 2000);
 
+  // Skew sets of the deskew cases, lane skews against the forwarded clock in ps, one set per round. A spread must
+  // stay under half a frame (16,276 ps). The random sets stop 126 ps (five DELAYF taps) short of it, because two
+  // lanes can each be centred a tap off and the bit position near the limit is then a matter of picoseconds.
+  localparam longint UNIT        = FRAME / 16;
+  localparam longint HALF_FRAME  = FRAME / 2;
+  localparam longint RANDOM_LOW  = 14500;
+  localparam longint RANDOM_HIGH = HALF_FRAME - 126;
+
+  typedef longint skew_set_t [LANES];
+  skew_set_t skew_rounds [$];
+
+  function automatic skew_set_t spread_evenly(input real spread_units, input longint base);
+    skew_set_t set;
+    for (int lane = 0; lane < LANES; lane++)
+      set[lane] = base + longint'(spread_units * real'(FRAME) / 16.0 * real'(lane) / real'(LANES - 1));
+    return set;
+  endfunction
+
+  // Every round moves the clock-to-data phase by a quarter of a unit interval
+  task automatic plan_skews();
+    string     name;
+    string     path;
+    skew_set_t set;
+    real       units;
+    int        seed;
+    case (test)
+      "skewset": begin
+        if (!$value$plusargs("skews=%s", path) || !$value$plusargs("skew_set=%s", name))
+          fail("skewset needs +skews and +skew_set");
+        else begin
+          int file;
+          string found;
+          file = $fopen(path, "r");
+          if (file == 0) fail({"cannot open ", path});
+          while (file != 0 && !$feof(file)) begin
+            string line;
+            void'($fgets(line, file));
+            if (line.len() > 0 && line[0] != "#" && $sscanf(line, "%s", found) == 1 && found == name) begin
+              int values [12];
+              int count;
+              count = $sscanf(line, "%s %d %d %d %d %d %d %d %d %d %d %d %d", found, values[0], values[1],
+                              values[2], values[3], values[4], values[5], values[6], values[7], values[8], values[9],
+                              values[10], values[11]);
+              if (count < LANES + 1) fail($sformatf("skew set %s has %0d lanes, %0d needed", name, count - 1, LANES));
+              for (int lane = 0; lane < LANES; lane++) set[lane] = values[lane];
+              for (int round = 0; round < 4; round++) begin
+                skew_rounds.push_back(set);
+                for (int lane = 0; lane < LANES; lane++) set[lane] += UNIT / 4;
+              end
+            end
+          end
+          if (file != 0) $fclose(file);
+          if (skew_rounds.size() == 0) fail({"no skew set ", name, " in ", path});
+        end
+      end
+      "skeweven":
+        for (int round = 0; round < 4; round++) skew_rounds.push_back(spread_evenly(7.5, round * UNIT / 4));
+      "skewlone": begin
+        if (!$value$plusargs("late=%f", units)) units = 7.6;
+        for (int round = 0; round < 4; round++) begin
+          for (int lane = 0; lane < LANES; lane++) set[lane] = round * UNIT / 4;
+          set[(5 * round + 3) % LANES] += longint'(units * real'(FRAME) / 16.0);
+          skew_rounds.push_back(set);
+        end
+      end
+      "skewrandom": begin
+        if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        void'($urandom(seed));
+        for (int round = 0; round < 4; round++) begin
+          longint spread;
+          longint base;
+          int     first;
+          int     last;
+          spread = RANDOM_LOW + longint'($urandom % (RANDOM_HIGH - RANDOM_LOW));
+          base   = longint'($urandom % UNIT);
+          first  = $urandom % LANES;
+          last   = (first + 1 + $urandom % (LANES - 1)) % LANES;
+          for (int lane = 0; lane < LANES; lane++)
+            set[lane] = base + (lane == first ? 0 : lane == last ? spread : longint'($urandom % spread));
+          skew_rounds.push_back(set);
+        end
+      end
+      "skewover": skew_rounds.push_back(spread_evenly(mutate ? 6.0 : 8.5, 0));
+      default: ;
+    endcase
+    if (mutate) skew_rounds = skew_rounds[0:0];
+  endtask
+
+  // The mutated deskew cases move lane 0 by a whole frame, which its training word cannot show and its data must
+  task automatic apply_skews(input int round);
+    for (int lane = 0; lane < LANES; lane++)
+      skew[lane] = 500 + skew_rounds[round][lane] + (mutate && test != "skewover" && lane == 0 ? FRAME : 0);
+    begin
+      string text;
+      text = "";
+      foreach (skew_rounds[round][lane]) text = {text, $sformatf(" %0d", skew_rounds[round][lane])};
+      $display("round %0d: lane skews%s ps, spread %0d ps", round, text, spread_of(skew_rounds[round]));
+    end
+  endtask
+
+  function automatic longint spread_of(input skew_set_t set);
+    longint low;
+    longint high;
+    low  = set[0];
+    high = set[0];
+    foreach (set[lane]) begin
+      if (set[lane] < low)  low  = set[lane];
+      if (set[lane] > high) high = set[lane];
+    end
+    return high - low;
+  endfunction
+
   // Host: move the release phase one sample after the measured arrival on a margin alarm
   bit host_release = 1'b1;
 
@@ -258,6 +370,21 @@ module tb_link_rx;
       $display("%s alarm after %0d ns", name, (alarm_time[index] - from) / 1000);
   endtask
 
+  // Each lane sampled near the middle of its bit
+  task automatic check_centres();
+    for (int lane = 0; lane < LANES; lane++)
+      $display("lane %0d skew %0d ps, tap %0d, delay %0d bits", lane, skew[lane],
+               eye_tap[7*lane +: 7], bit_slip[4*lane +: 4]);
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint centre;
+      longint offset;
+      centre = skew[lane] + longint'(eye_tap[7*lane +: 7]) * 25 - 500;
+      offset = (centre % (FRAME / 16) + FRAME / 16) % (FRAME / 16);
+      if (offset < FRAME / 32 - 250 || offset > FRAME / 32 + 250)
+        fail($sformatf("lane %0d sampled %0d ps into the bit", lane, offset));
+    end
+  endtask
+
   // Tests
   logic [4*LANES-1:0] forced_delay;
 
@@ -273,11 +400,13 @@ module tb_link_rx;
     mutate = $test$plusargs("mutate");
     $display("test %s%s, %0d lanes, frame offset %0d", test, mutate ? " (mutated)" : "", LANES, release_frames);
     if (test == "align" && mutate) swap_lanes = 1'b1;
+    plan_skews();
 
     // Bring-up: the host moves the release after the first margin alarm, except in the bring-up test, which
     // starts from the reset value of the release and watches the alarms first
     if (test == "bringup") host_release = mutate;
     #(3000000);
+    if (skew_rounds.size() > 0) apply_skews(0);
     host_rst_n = 1'b1;
     if (test == "bringup") begin
       start = $time;
@@ -286,26 +415,63 @@ module tb_link_rx;
       if (ever_aligned || checked > 0) fail("a sample was released before the host set the release");
       release_phase = arrival_phase == 2'd2 ? 2'd0 : arrival_phase + 2'd1;
     end
-    wait_aligned(400000);
-    settle_latency(reference);
-    $display("latency %0d ps = %0.2f samples (arrival %0d, release %0d)", reference,
-             real'(reference) * 3.0 / real'(FRAME), arrival_phase, release_phase);
-    clear_alarms();
+    if (test != "skewover") begin
+      wait_aligned(400000);
+      settle_latency(reference);
+      $display("latency %0d ps = %0.2f samples (arrival %0d, release %0d)", reference,
+               real'(reference) * 3.0 / real'(FRAME), arrival_phase, release_phase);
+      clear_alarms();
+    end
 
     case (test)
       "align": begin
         #(FRAME * 200);
-        for (int lane = 0; lane < LANES; lane++)
-          $display("lane %0d skew %0d ps, tap %0d, delay %0d bits", lane, skew[lane],
-                   eye_tap[7*lane +: 7], bit_slip[4*lane +: 4]);
-        for (int lane = 0; lane < LANES; lane++) begin
-          longint centre;
-          longint offset;
-          centre = skew[lane] + longint'(eye_tap[7*lane +: 7]) * 25 - 500;
-          offset = (centre % (FRAME / 16) + FRAME / 16) % (FRAME / 16);
-          if (offset < FRAME / 32 - 250 || offset > FRAME / 32 + 250)
-            fail($sformatf("lane %0d sampled %0d ps into the bit", lane, offset));
+        check_centres();
+      end
+
+      // Lane skews up to just under half a frame, a few sets in rounds with a sample-domain reset between them
+      // so that each set starts without a reference. Each set must align, carry correct data and keep its latency
+      // over a retrain.
+      "skewset", "skeweven", "skewlone", "skewrandom": begin
+        for (int round = 0; round < skew_rounds.size(); round++) begin
+          if (round > 0) begin
+            soft_reset[0] = 1'b1;
+            soft_reset[3] = 1'b1;
+            #(200000);
+            apply_skews(round);
+            soft_reset[3] = 1'b0;
+            soft_reset[0] = 1'b0;
+            #(1000000);
+            wait_aligned(400000);
+            if (!aligned) continue;
+            settle_latency(reference);
+          end
+          if (!aligned) continue;
+          #(FRAME * 200);
+          check_centres();
+          soft_reset[0] = 1'b1;
+          #(100000);
+          soft_reset[0] = 1'b0;
+          #(1000000);
+          wait_aligned(400000);
+          if (!aligned) continue;
+          settle_latency(value);
+          $display("round %0d: latency %0d ps, after a retrain %0d ps", round, reference, value);
+          if (value != reference) fail($sformatf("round %0d: latency %0d ps after a retrain, %0d before", round,
+                                                 value, reference));
         end
+      end
+
+      // A spread over half a frame has no deskew start, so every training fails with the alignment alarm and
+      // nothing is released
+      "skewover": begin
+        start = $time;
+        while ($time < start + 400000000) #(100000);
+        if (alarm_count[7] < 2) fail($sformatf("%0d alignment failures at a spread of %0d ps", alarm_count[7],
+                                               spread_of(skew_rounds[0])));
+        if (ever_aligned || checked > 0)
+          fail($sformatf("aligned at a spread of %0d ps, %0d sample words released", spread_of(skew_rounds[0]),
+                         checked));
       end
 
       "resets": begin
@@ -556,7 +722,7 @@ module tb_link_rx;
     endcase
 
     $display("checked %0d sample words", checked);
-    if (checked < 100) fail("too few sample words checked");
+    if (checked < 100 && test != "skewover") fail("too few sample words checked");
     if (errors == 0) $display("PASS %s", test);
     else             $display("FAIL %s: %0d errors", test, errors);
     $finish;
