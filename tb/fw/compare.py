@@ -3,7 +3,7 @@
 import sys
 from pathlib import Path
 
-KINDS = ("event", "solve", "capture 0", "capture 1", "meter 0", "meter 1", "state")
+KINDS = ("event", "solve", "capture 0", "capture 1", "meter 0", "meter 1", "state", "link")
 NAMES = {1: "step", 2: "frozen", 3: "no alignment", 4: "check deferred", 5: "check without capture", 6: "rollback",
          7: "no valid capture", 8: "invalid", 9: "rank flag", 10: "reset", 11: "feedback lost", 12: "generator refused",
          13: "timeout", 16: "aligner estimated", 17: "accept", 18: "level mismatch", 19: "confirm",
@@ -40,6 +40,9 @@ def compare(trace, log):
             problems.append(line)
         elif fields[0] == "end":
             ended = line
+        elif fields[0] == "training":
+            # the trainings of a link until it is released, which depend on when the firmware reacts
+            continue
         elif fields[0] == "left":
             if fields[3] != "0" or fields[5] != "0" or fields[7] != "0":
                 problems.append(f"antenna {fields[1]}: the firmware left {fields[3]} captures, {fields[5]} "

@@ -65,6 +65,27 @@ struct Meter {
   bool resolved = false, killed = false, extra = false;
 };
 
+// A receive link that trains without a reference, as after power-up or a sample-domain reset. A training ends
+// every TRAINING_READS STATUS reads, and its arrival is the next phase of the list, the last one repeating. It is
+// released and becomes the reference only if its arrival lies exactly one sample period ahead of the release
+// phase, and otherwise raises the margin alarm and retrains.
+const int TRAINING_READS = 4;
+
+struct Link {
+  const char *name;
+  uint32_t margin_alarm, release_register;
+  bool aligned = true, trained = false;
+  std::vector<int> phases;
+  int trainings = 0, reads = 0;
+  uint32_t arrival = 0;
+};
+
+struct Training {
+  int slot;
+  bool observation;
+  std::vector<int> phases;
+};
+
 struct Trigger {
   int slot;
   std::string op;
@@ -88,6 +109,9 @@ struct Model {
   std::deque<MeterEntry> meter_entries[2];
   std::vector<Trigger> triggers;
   std::map<int, bool> link_changes;
+  Link links[2] = {{"bb", 1u << 1, BB_RELEASE}, {"obs", 1u << 10, OBS_RELEASE}};
+  std::vector<Training> trainings;
+  uint32_t alarm = 0;
   std::vector<Poke> pokes;
   std::deque<std::pair<int, int32_t>> poke_queue;
   std::map<std::string, int> layout;
@@ -161,9 +185,52 @@ struct Model {
     capture_running = -1;
   }
 
+  // A capture that waits for samples cannot finish once the link is gone, so it fails at its deadline.
+  void starve_capture() {
+    if (capture_running < 0 || captures[capture_running].resolved) return;
+    Capture &c = captures[capture_running];
+    c.resolved = true;
+    c.killed = true;
+    capture_status = 1u << 3;
+    capture_running = -1;
+  }
+
+  void start_training(const Training &t) {
+    Link &link = links[t.observation];
+    if (t.observation) starve_capture();
+    link.aligned = false;
+    link.trained = true;
+    link.phases = t.phases;
+    link.trainings = 0;
+    link.reads = 0;
+    note("training %s lost its reference in slot %d", link.name, slot);
+  }
+
+  void train(Link &link) {
+    if (link.aligned || ++link.reads < TRAINING_READS) return;
+    link.reads = 0;
+    int index = link.trainings < int(link.phases.size()) ? link.trainings : int(link.phases.size()) - 1;
+    int phase = link.phases[index];
+    uint32_t release = regs[link.release_register] & 3u;
+    link.trainings++;
+    link.arrival = uint32_t(phase) | (uint32_t(3 + 3 * phase) << 2);
+    if (uint32_t((phase + 1) % 3) == (release == 3u ? 2u : release)) {
+      link.aligned = true;
+      note("training %s released at training %d, arrival %d, release %u", link.name, link.trainings, phase,
+           release);
+    } else {
+      alarm |= link.margin_alarm;
+      note("training %s margin alarm at training %d, arrival %d, release %u", link.name, link.trainings, phase,
+           release);
+    }
+  }
+
   uint32_t status() {
-    uint32_t value = 1u | (2u << 7) | (3u << 9) | (1u << 14) | (1u << 17);
-    if (obs_aligned) value |= 1u << 15;
+    for (Link &link : links) train(link);
+    uint32_t value = 1u | (2u << 7) | (3u << 9) | (1u << 17);
+    if (links[0].aligned) value |= 1u << 14;
+    if (obs_aligned && links[1].aligned) value |= 1u << 15;
+    if (!links[1].aligned) value |= 1u << 16;
     if (in_reset) value |= 1u << 5;
     // the DAC link trains while CONTROL.dac_train is set
     if (regs[CONTROL] & (1u << 4)) value |= 1u << 13;
@@ -387,17 +454,12 @@ struct Model {
     slot = next;
     counts.clear();
     in_reset = false;
+    for (const Training &t : trainings)
+      if (t.slot == slot) start_training(t);
     auto change = link_changes.find(slot);
     if (change != link_changes.end()) {
       obs_aligned = change->second;
-      // A capture that waits for samples cannot finish once the link is gone, so it fails at its deadline.
-      if (!obs_aligned && capture_running >= 0 && !captures[capture_running].resolved) {
-        Capture &c = captures[capture_running];
-        c.resolved = true;
-        c.killed = true;
-        capture_status = 1u << 3;
-        capture_running = -1;
-      }
+      if (!obs_aligned) starve_capture();
     }
     for (const Poke &p : pokes)
       if (p.slot == slot) {
@@ -435,7 +497,9 @@ struct Model {
     case SOLVER_CYCLES: return 54918;
     case GENERATOR: return generator_status;
     case SPI_DATA: return 0x01;
-    case ALARM: case BB_ARRIVAL: case OBS_ARRIVAL: return 0;
+    case ALARM: return alarm;
+    case BB_ARRIVAL: return links[0].arrival;
+    case OBS_ARRIVAL: return links[1].arrival;
     case CONTROL: case DAC_ALIGNED: case BANK: case ACCEPTED: case SPI_CONTROL: case CONVERTER: case BB_RELEASE:
     case OBS_RELEASE: case CAPTURE_FLOOR: case CAPTURE_DEADLINE: case ALARM_MASK: case METER_DEADLINE:
       return regs[address];
@@ -461,8 +525,11 @@ struct Model {
     }
     switch (address) {
     case DAC_ALIGNED: case SPI_CONTROL: case SPI_DATA: case CONVERTER: case BB_RELEASE:
-    case OBS_RELEASE: case ALARM: case ALARM_MASK:
+    case OBS_RELEASE: case ALARM_MASK:
       regs[address] = value;
+      return;
+    case ALARM:
+      alarm &= ~value;
       return;
     case CAPTURE_FLOOR:
     case CAPTURE_DEADLINE:
@@ -589,6 +656,15 @@ struct Model {
         Trigger t;
         ok = bool(s >> t.slot >> t.op >> t.ordinal);
         if (ok) triggers.push_back(t);
+      } else if (kind == "train") {
+        Training t;
+        std::string name;
+        int phase;
+        ok = bool(s >> t.slot >> name) && (name == "bb" || name == "obs");
+        t.observation = name == "obs";
+        while (ok && s >> phase) t.phases.push_back(phase % 3);
+        ok = ok && !t.phases.empty();
+        if (ok) trainings.push_back(t);
       } else if (kind == "lost" || kind == "restored") {
         int at;
         ok = bool(s >> at);
@@ -607,6 +683,8 @@ struct Model {
         return false;
       }
     }
+    for (const Training &t : trainings)
+      if (t.slot < 0) start_training(t);
     return slots > 0;
   }
 
@@ -634,6 +712,8 @@ struct Model {
       note("left %d captures %zu solves %zu meters %zu", a, entries[a].size(), flags[a].size(),
            meter_entries[a].size());
     }
+    for (const Link &link : links)
+      if (link.trained) note("link %s %s", link.name, link.aligned ? "aligned" : "down");
     note("end %s slot %d", reason, slot);
     fclose(log);
     log = nullptr;

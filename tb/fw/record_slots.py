@@ -110,6 +110,7 @@ class Recorder:
         self.flags = []
         self.lost = False
         self.slot_since_loss = False
+        self.trained = set()
 
         capture, power_check, stage = adapter.capture, adapter.power_check, adapter.stage
         judge, roll_back, realign = adapter.judge_capture, adapter.roll_back, adapter.realign
@@ -324,25 +325,44 @@ class Recorder:
                 f"sx {' '.join(map(str, words(sx)))} bits {bits} invalid {state.invalid} "
                 f"estimates {self.estimates[antenna]}")
 
-    def feedback_lost(self):
+    def feedback_lost(self, control=True):
         # Seen between slots, so the event belongs to the antenna of the slot before. Before the first slot the
         # link is missing at bring-up, and the firmware starts frozen without an event.
         previous = (self.slot_number - 1) % 2
-        self.controls.append(f"lost {self.slot_number}")
+        if control:
+            self.controls.append(f"lost {self.slot_number}")
         if self.slot_number:
             self.events.append((self.slot_number, previous, CODES["feedback lost"], STAGE_IDLE))
         self.adapter.feedback_lost()
         self.slot_since_loss = False
 
-    def feedback_restored(self):
+    def feedback_restored(self, control=True):
         # The firmware sees a link come back only at a slot boundary, so at least one frozen slot lies between.
         # Each antenna then estimates in its own next slot.
         if not self.slot_since_loss:
             self.slot(self.slot_number % 2)
         slot, antenna = self.slot_number, self.slot_number % 2
-        self.controls.append(f"restored {slot}")
+        if control:
+            self.controls.append(f"restored {slot}")
         self.events.append((slot, antenna, CODES["feedback restored"], 0))
         self.adapter.feedback_restored()
+
+    def train(self, link, *phases):
+        """The link loses its reference before this slot (at bring-up before the first) and trains, its first
+        arrival at the first phase and every later one at the last. Every link that trains must end aligned."""
+        slot = self.slot_number if self.slot_number > 0 else -1
+        self.controls.append(f"train {slot} {link} {' '.join(map(str, phases))}")
+        self.trained.add(link)
+
+    def sample_reset(self, baseband, observation):
+        """Both links lose their references between slots. The observation link's first training is released at
+        the release phase it kept, before the next slot starts, so the firmware freezes and resumes at that
+        boundary."""
+        self.train("bb", *baseband)
+        self.train("obs", *observation)
+        self.feedback_lost(control=False)
+        self.slot_since_loss = True
+        self.feedback_restored(control=False)
 
     def poke(self, antenna, **fields):
         """Firmware state that a case sets directly, written into the firmware's data memory before the slot."""
@@ -375,6 +395,7 @@ class Recorder:
             for entry in self.meters[antenna]:
                 lines.append(f"expect meter {antenna} bank {entry['bank']} accepted {entry['accepted']}")
         lines += [f"expect {line}" for line in self.states]
+        lines += [f"expect link {link} aligned" for link in ("bb", "obs") if link in self.trained]
         Path(path).write_text("\n".join(lines) + "\n")
 
     def controls_in_order(self):
@@ -566,6 +587,28 @@ def lost_feedback():
     r.feedback_restored()
     r.slots(2)
     assert not any(state.estimate_due for state in r.adapter.states)
+    return r
+
+
+# Receive links without a reference, whose margin alarm repeats: the first training arrives at phase 0 and every
+# later one at phase 1, so a release written once from the first alarm never fits. The firmware must follow each
+# alarm until the link is released, at bring-up and after a sample-domain reset in slot 4.
+def margin_at_bring_up(link):
+    _, r = session()
+    r.train(link, 0, 1)
+    r.train("obs" if link == "bb" else "bb", 2)
+    r.slots(2)
+    return r
+
+
+def margin_after_sample_reset():
+    _, r = session(antennas=(0, 1))
+    r.train("bb", 2)
+    r.train("obs", 2)
+    r.slots(2)
+    r.slot(1)
+    r.sample_reset((0, 1), (2,))
+    r.slots(2)
     return r
 
 
@@ -886,6 +929,9 @@ CASES = {
     "new-tables-fail-gain-window": (outside_window, 0.25),
     "new-tables-fail-sy-floor": (outside_window, 0.0),
     "feedback-lost-and-restored": lost_feedback,
+    "bring-up-baseband-margin-repeats": (margin_at_bring_up, "bb"),
+    "bring-up-observation-margin-repeats": (margin_at_bring_up, "obs"),
+    "sample-reset-baseband-margin-repeats": margin_after_sample_reset,
     "turn-beyond-phase-window-50": (turn_beyond, 50),
     "turn-beyond-phase-window-minus-50": (turn_beyond, -50),
     "turn-inside-phase-window": turn_inside,
