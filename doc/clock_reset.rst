@@ -115,7 +115,8 @@ register, and holds the domain until it is written 0.
        actuators output 0 until they have seen the bank level again. A running capture ends as failed, and so
        does a running meter (end cause 2), whose interleave stops at once. Both receive FIFOs restart and the
        links take a new release reference at their next training. Lags and release settings are delivered
-       again from the control domain.
+       again from the control domain. The DAC link restarts and trains as for a dac reset, which sets
+       ALARM.dac_train and clears DAC_ALIGNED when the training starts.
    * - adapt
      - rst_n, PLL not locked, RESET.adapt
      - Capture control, covariance array, solver and table generator stop. The meter's adapt side drops its
@@ -127,7 +128,7 @@ register, and holds the domain until it is written 0.
      - The receiver drops alignment and requests training (bb_train_req, or STATUS.obs_train_request). For the
        baseband link this mutes the DAC and drops the PA enables until the link has held alignment for 100 us.
    * - dac
-     - rst_n, PLL not locked, RESET.dac after the DAC link hold
+     - rst_n, PLL not locked, RESET.dac after the DAC link hold, a sample-domain reset
      - The TX link restarts its divider at a fixed frame phase and sends training. The PA enables are off
        before the reset reaches the link, and stay off until DAC_ALIGNED is set again and 100 us have passed.
    * - osc
@@ -570,7 +571,8 @@ The figures hold no clock insertion delay or skew between the clocks, which next
 the reference sampling are checked on their data paths alone. nextpnr does not time the FIFO data in LUT RAM
 (R8, T8), the meter's sum memory, the capture EBR, the PLL lock or the I/O cell delays, so the check does not
 cover them. Only maximum
-delays are checked, and a bus skew bound (R5 to R7) is checked through the delay of each bit. The grade-7 run
-writes no routed netlist and was checked on the netlist of grade-8 seed 1 of the same synthesis. A multiplier
+delays are checked, and a bus skew bound (R5 to R7) is checked through the delay of each bit. Every run, grade 7
+included, is checked on its own routed netlist, which flow/pnr.sh writes beside the report (the 6ae359c grade-7
+column above was read on the netlist of grade-8 seed 1 of the same synthesis). A multiplier
 counts as clocked only by its register settings, because the packer ties the clock inputs of an unregistered one
 to those of its neighbour in the DSP block.

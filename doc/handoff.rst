@@ -453,7 +453,9 @@ Reference clock
 
 The reference also drives the frame counter, which counts three sample periods per reference period and is
 aligned to the first reference rise after each sample-domain reset. A glitch or a phase jump of the reference
-later sets ALARM.ref_phase.
+that costs the PLL its lock resets every domain but the watchdog's, as a lost reference does, and only one that
+the PLL rides through can set ALARM.ref_phase. Our PLL simulation model loses lock on any reference period more
+than 1 % off the one before, so in simulation a single glitch resets the domains.
 
 Power-up, configuration and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -894,7 +896,9 @@ Alarms and status
 
 host_alarm is high while any bit of ALARM AND ALARM_MASK is set. ALARM is sticky and cleared by writing 1s, and a
 source that is still active sets its bit again at once. After every control-domain reset ALARM reads
-0x0040_0000 (restart) and ALARM_MASK 0xFFFF_FFFF, so host_alarm is high until the host clears ALARM.
+0x0040_0000 (restart) and the bits of sources still active, such as dac_train while the DAC link trains and,
+after power-up, watchdog until the reference and the PLL lock are seen. ALARM_MASK reads 0xFFFF_FFFF, so
+host_alarm is high until the host clears ALARM.
 
 .. list-table::
    :header-rows: 1
@@ -927,7 +931,8 @@ source that is still active sets its bit again at once. After every control-doma
    * - 21
      - watchdog
      - the reference, the sample clock or the PLL lock went away and the PA enables were cleared. The watchdog
-       clears by itself when they are back. Check ref_clk and STATUS.pll_lock.
+       clears by itself when they are back. Check ref_clk and STATUS.pll_lock. A sample-domain reset longer than
+       about 0.4 µs sets it as well and needs no action.
    * - 22
      - restart
      - the control domain was reset (rst_n, PLL loss or RESET.ctrl). With CPU_CONTROL.run set the firmware

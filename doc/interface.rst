@@ -91,8 +91,8 @@ Example, writing 0x0000_0003 to CONTROL (0x000008)::
 Timing
 ~~~~~~
 
-IO, SCLK and CS_N pass through two-flop synchronizers in ctrl_clk (21.7 ns). The slave changes IO at most four
-ctrl_clk cycles plus the output delay after SCLK falls (87 ns plus about 8 ns assumed pad delay), so at 5.76 MHz
+IO, SCLK and CS_N pass through two-flop synchronizers in ctrl_clk (21.7 ns). The slave changes IO at most three
+ctrl_clk cycles plus the output delay after SCLK falls (65 ns plus about 8 ns assumed pad delay), so at 5.76 MHz
 the master must sample within the second half of the SCLK period, at the rising edge, as mode 0 requires. CS_N
 must stay high for at least 4 ctrl_clk cycles (87 ns) between transactions. The 8 dummy cycles (64 ctrl_clk
 cycles at the highest SCLK rate) cover the slowest read, a capture readback word through the adapt-domain
@@ -124,7 +124,7 @@ SCLK, CS_N and IO, so the slave knows at the end of the reset whether CS_N is al
 - A transaction whose CS_N falls later, in the last cycle of the reset, in the first cycle after it or any
   time after that, is served in full.
 
-A RESET.ctrl write starts the reset 3 to 4 ctrl_clk cycles after the last SCLK rise of its data word, and the
+A RESET.ctrl write starts the reset 4 to 5 ctrl_clk cycles after the last SCLK rise of its data word, and the
 reset ends 7 cycles later (4 cycles of the soft reset and 3 of the reset synchronizer). A host that lets CS_N
 fall for its next transaction at least 12 ctrl_clk cycles (260 ns) after that SCLK rise is therefore always
 served, and ALARM.restart shows that the reset took place.
@@ -149,7 +149,8 @@ Register map
 
 Unless a field says otherwise, reserved bits read 0 and are ignored on write. Access types are RO (read only),
 RW (read and write), W1C (write 1 to clear), W1P (write 1 for a one-cycle action, reads 0) and WO (write only,
-reads 0).
+reads 0). A write to a RO register or into a RO window (CAPTURE_X, CAPTURE_Y, TABLE_READ, METER_RESULT,
+COV_RESULT) changes nothing and raises no alarm.
 
 Identification and control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -233,8 +234,9 @@ Identification and control
      - ctrl
      - RO
      - 0
-     - [0] running. [1] halted. [3:2] halt cause: 1 illegal instruction, 2 ECALL or EBREAK, 3 misaligned or
-       unmapped access. A halted core stays halted until run is cleared or the control domain is reset.
+     - [0] running, cleared when the core halts. [1] halted. [3:2] halt cause: 1 illegal instruction, 2 ECALL
+       or EBREAK, 3 misaligned or unmapped access. A halted core stays halted until run is cleared or the
+       control domain is reset.
    * - 0x000028
      - CPU_PC
      - ctrl
@@ -283,13 +285,15 @@ transition and should be read twice when they matter.
      - the reference rise is seen at another frame phase than at alignment
    * - 21
      - watchdog
-     - the oscillator watchdog saw the reference, the sample clock or PLL lock go away and cleared the PA enables
+     - the oscillator watchdog saw the reference, the sample clock or PLL lock go away and cleared the PA enables.
+       A sample-domain reset longer than about 15 osc_clk cycles (0.4 µs) sets it too, because the reset holds the
+       reference toggle and the sample-clock divider that the watchdog watches
    * - 22
      - restart
      - the control domain has been reset (pin, PLL loss or soft reset), set by the reset itself
    * - 23
      - mute
-     - the protection logic muted the DAC and dropped the PA enables
+     - the protection logic muted the DAC and dropped the PA enables, counted in MUTE_COUNT
    * - 24
      - bus_error
      - a write to an unmapped register, or a SPI_DATA write while the SPI master is busy
@@ -347,7 +351,10 @@ Links
      - ctrl
      - RO
      - 0
-     - [1:0] arrival phase and [6:2] link phase of the baseband frame boundary, measured at the last training.
+     - [6:2] link phase, the phase of the receiver's frame against the reference frame in VCO periods (0 to 23).
+       It is a synchronized copy of the receiver's vernier at all times, so it reads nonzero before the first
+       training and moves while a training runs. [1:0] arrival phase of the baseband frame boundary, measured at
+       the last training.
        While the margin alarm (ALARM.bb_link bit 0) repeats at bring-up, the host writes BB_RELEASE phase as this
        phase plus one, once. The first training released after a sample-domain reset is the reference. Every
        later training is released at its phase and frame offset, and BB_RELEASE is not used again until the
@@ -446,8 +453,8 @@ Banks and tables
      - adapt
      - RW
      - 0
-     - [5:3] branch, [2:0] order (0 to 4) of the next generator coefficient. Advances by one after every
-       COEFF_DATA_Q write.
+     - [5:3] branch, [2:0] order (0 to 4) of the next generator coefficient. Advances by one as a 6-bit number
+       after every COEFF_DATA_Q write, so the unused orders 5 to 7 follow order 4 of a branch.
    * - 0x000324
      - COEFF_DATA_I
      - adapt
@@ -701,7 +708,8 @@ Converters, aligner and counters
      - ctrl
      - RO
      - 0
-     - number of times the protection logic muted, saturating
+     - number of times the protection logic muted, saturating. A condition that returns during the 100 µs hold
+       counts as another mute. A sample-domain reset restarts the protection muted and is not counted.
    * - 0x000A00 to 0x000AFF
      - FW_STATUS
      - ctrl
@@ -892,7 +900,9 @@ Writing RESET.dac or CONTROL.dac_train to 1 requests a DAC link hold. The contro
 asks the protection logic to drop the PA enables, and only when both pa_en pins are low does the reset or the
 training request reach the DAC link. Writing the bit to 0 releases the link at once. The PA enables then stay off
 until the host has read the DAC over SPI and set DAC_ALIGNED, and the 100 us hold has passed. A reset from the
-rst_n pin or a PLL loss resets the DAC link and clears the PA enables in the same event, asynchronously.
+rst_n pin, a PLL loss or a sample-domain reset restarts the DAC link and clears the PA enables in the same event,
+asynchronously. When the DAC link restarts, its edge clock stops at once and the frame in flight is cut short,
+so the DAC must lock again on the training that follows, with both PA enables off.
 
 Where requests meet
 -------------------
@@ -1089,11 +1099,9 @@ duty cycle (half period 86.8 ns).
 
 Reads close at 5.76 MHz only with these assumed figures. In routing, SCLK, CS_N and IO took up to 6.392 ns to
 their synchronizers on seed 1 of ffc34f2, 1.4 ns over the assumed 5 ns, which leaves 0.3 ns of the read margin
-(runs/signoff-crossings.md). Note that the protocol section above allows four
-T\ :sub:`c` for the slave to change IO, one more than the RTL takes, and with four the read would miss by 20 ns.
-A host that samples IO later than the rising edge, or a slower SCLK, gains the difference (at 5 MHz the margin
-is 14.9 ns). CS_N must fall at least one half period before the first SCLK rise and stay high for 87 ns between
-transactions, both far above the synchronizer's 21.7 ns.
+(runs/signoff-crossings.md). A host that samples IO later than the rising edge, or a slower SCLK, gains the
+difference (at 5 MHz the margin is 14.9 ns). CS_N must fall at least one half period before the first SCLK rise
+and stay high for 87 ns between transactions, both far above the synchronizer's 21.7 ns.
 
 Converter SPI
 ~~~~~~~~~~~~~

@@ -508,8 +508,9 @@ alone does. In short:
    * - sample
      - PA enables cleared at once, frame counter realigned, actuator outputs zero until the bank level has been
        seen again, running capture and meter end as failed (cause 2), receive FIFOs restart and take a new
-       release reference
-     - protection holds 100 µs after all conditions have cleared. Configuration words are delivered again.
+       release reference, DAC link restarts its divider and trains (ALARM.dac_train, DAC_ALIGNED cleared)
+     - DAC_ALIGNED set again after the DAC has been read, then protection holds 100 µs after all conditions have
+       cleared. Configuration words are delivered again.
    * - adapt
      - capture control, covariance array, solver, table generator and the meter's adapt side stop (the meter's
        interleave ends within a few sample cycles), running slot aborted
@@ -748,10 +749,12 @@ space as r\ :sup:`k` but keep the Gram matrix far better conditioned. The ROM is
 
 #. The magnitude is held at its value at the last index with r ≤ 0.8 (index 336). Each ψ\ :sub:`k` is then flat
    above it, and the ROM range is spent where the stimulus lives.
-#. The monomials r to r\ :sup:`4` of the held magnitude are orthogonalized in order (Gram-Schmidt) under the
-   weight r² · p(r) over all 512 indices, where p is the Rayleigh density of a complex Gaussian at −12 dBFS RMS.
-#. Each is scaled so that its peak magnitude is 131,071, with a positive value at the hold, and rounded to the
-   nearest integer.
+#. The constant ψ\ :sub:`0` = 1 and the monomials r to r\ :sup:`4` of the held magnitude, in that order, are
+   orthogonalized (Gram-Schmidt) over all 512 indices under the weight r\ :sub:`i`\ ² · p(r\ :sub:`i`), where
+   r\ :sub:`i` is the magnitude of index i itself, not the held one. p(r) = (2r/P) e\ :sup:`−r²/P` is the
+   Rayleigh density of a complex Gaussian of power P = 10\ :sup:`−1.2` (−12 dBFS RMS).
+#. ψ\ :sub:`1` to ψ\ :sub:`4` are each scaled so that the peak magnitude is 131,071, with a positive value at the
+   hold, and rounded to the nearest integer.
 
 The k = 0 rule
 ~~~~~~~~~~~~~~
@@ -794,10 +797,11 @@ by the model with settings (D, f, g):
    w(n)     = (s + 2^13) >> 14                           Q2.17, 20 bits
    y(n)     = sat18((w · g + 2^14) >> 15)                complex product, g Q3.15
 
-The phase f = 0 to 31 delays the feedback by f/32 of a sample. The 32 × 4 taps are least-squares fractional
-delays over ±0.2 cycles per sample, rounded to Q2.16 (rtl/gen/aligner_taps.hex), with h\ :sub:`0` forced to a
-pure delay. The tap y\ :sub:`obs`\ (n + 1) is one sample ahead, which the RTL pays for with one more register on
-the reference path.
+The phase f = 0 to 31 delays the feedback by f/32 of a sample. Each tap set h\ :sub:`f` is the least-squares
+fit of taps at sample offsets −1 to 2 to a delay of f/32 sample, with equal weight on 401 equally spaced
+frequencies from −0.2 to 0.2 cycles per sample, rounded to the nearest Q2.16 value (rtl/gen/aligner_taps.hex).
+h\ :sub:`0` is forced to a pure delay. The tap y\ :sub:`obs`\ (n + 1) is one sample ahead, which the RTL pays
+for with one more register on the reference path.
 
 The plan left the FIR length and width open. The model fixes 4 taps of 18 bits and keeps w at 20 bits, of
 which 19 are used because the taps of any phase sum to at most 1.32 in magnitude. How closely the 4-tap FIR
@@ -830,9 +834,11 @@ the output registers are reset.
      - edge k + 5
 
 Between edges k + 5 and k + 11 a pair can combine a new gain with the old D and f, but each pair uses one tap
-set and one gain. The firmware waits 1,100 ctrl_clk cycles (24 µs) after every setting or observation change
-before a capture, far more than these 12 cycles. The gain halves are separate registers, so a gain written in two
-accesses passes through one intermediate value.
+set and one gain. After a change of obs_select, x\ :sub:`cap` holds the previously observed antenna's samples
+until D new samples have entered the delay line, so a capture must start at least D + 12 sample cycles after the
+new setting has been delivered. The firmware waits 1,100 ctrl_clk cycles (24 µs) after every setting or
+observation change before a capture, which covers D up to 2,047. The gain halves are separate registers, so a
+gain written in two accesses passes through one intermediate value.
 
 Estimation
 ~~~~~~~~~~
@@ -1306,14 +1312,14 @@ For every pair the meter forms e as the array does, \|e\|² on two MULT18, and t
 of the CORDIC index. The window power \|x\ :sub:`cap`\ \|² is built in LUTs from the eight radix-4 digits of each
 \|x\| component, each picking 0, a, 2a or 3a, in three adder levels, so the meter takes no more multipliers than
 the two for \|e\|². A pair is kept when a run counter shows the flag high and the tag unchanged over the 35 pairs
-from n − 32 to n + 2. As in the model, no pair before D + 32 is counted, and x\ :sub:`cap` counts as zero for
-n < D in the window sums. The window verdict (the sum of \|x\ :sub:`cap`\ \|² over 256 pairs counted from the
-meter's start, at least CAPTURE_FLOOR) is known only after the window's last sample, so every pair waits
-256 samples in a delay line of 512 × 41 bits (2 EBR) holding \|e\|², the bin, the keep flag and the bank. On
-leaving the delay line, a pair is counted when it was kept and its window is strong, and one read-modify-write
-per sample adds \|e\|² and 1 into the cell of its bank and bin. The 32 cells of 56 + 19 bits sit in LUT RAM and
-are cleared in the first 32 cycles of a run. The read comes one cycle before the add, and when the pair ahead
-adds to the same cell, its new sum is taken from a register instead.
+from n − 32 to n + 2. As in the model, the flags of the pairs before D + 32 count as low, so the first pair
+counted is D + 64, and x\ :sub:`cap` counts as zero for n < D in the window sums. The window verdict (the sum
+of \|x\ :sub:`cap`\ \|² over 256 pairs counted from the meter's start, at least CAPTURE_FLOOR) is known only
+after the window's last sample, so every pair waits 256 samples in a delay line of 512 × 41 bits (2 EBR) holding
+\|e\|², the bin, the keep flag and the bank. On leaving the delay line, a pair is counted when it was kept and
+its window is strong, and one read-modify-write per sample adds \|e\|² and 1 into the cell of its bank and bin.
+The 32 cells of 56 + 19 bits sit in LUT RAM and are cleared in the first 32 cycles of a run. The read comes one
+cycle before the add, and when the pair ahead adds to the same cell, its new sum is taken from a register instead.
 
 The meter ends at its 2\ :sup:`18`-th counted pair (done). Like the model it judges only whole windows whose last
 pair has its two look-ahead samples, so with a deadline of N samples only pairs below ⌊(N − 2) / 256⌋ · 256 can

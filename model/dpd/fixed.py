@@ -107,7 +107,7 @@ def psi_weight(rms_dbfs=PSI_RMS_DBFS):
 def psi_design(rms_dbfs=PSI_RMS_DBFS, hold=PSI_HOLD_MAGNITUDE):
     """psi_0..psi_4 before rounding, float (5, 512) in ROM units.
 
-    The magnitude is first held at its value at the last index with r <= hold (index 337 for hold 0.8), so every
+    The magnitude is first held at its value at the last index with r <= hold (index 336 for hold 0.8), so every
     psi_k is flat above it and the ROM range is spent where the stimulus lives. psi_1..psi_4 are the monomials
     r..r^4 of that held magnitude, orthogonalized (Gram-Schmidt in order) under psi_weight over all 512 indices,
     each scaled so that its peak is 131071 with a positive value at the hold.
