@@ -419,6 +419,18 @@ module adapt_regs (
         covariance_start         <= covariance_start_ready && adapt_enable;
       end
 
+      // The capture's ready compares the array's half with the half to capture into, so the start is judged
+      // in the cycle after the write, from the new half.
+      if (capture_attempt) begin
+        capture_start_refused <= !capture_may_start;
+        capture_start         <= capture_may_start;
+      end
+
+      // A unit takes its start a cycle after the decision, and a sample-domain reset can drop its ready in
+      // that cycle. The refusal then follows the ready with which the unit judges the start.
+      if (capture_start && !capture_start_ready) capture_start_refused <= 1'b1;
+      if (meter_start && !meter_start_ready)     meter_start_refused   <= 1'b1;
+
       case (state)
         Idle:
           if (bus_valid) begin
@@ -525,14 +537,9 @@ module adapt_regs (
                     generator_antenna <= bus_wdata[1];
                   end
                 14'h0100: begin
-                  capture_half  <= bus_wdata[2];
-                  readback_half <= bus_wdata[3];
-                  // The refusal and the start come from the same ready, so a start is either run or refused.
-                  if (bus_wdata[0]) begin
-                    capture_attempt       <= 1'b1;
-                    capture_start_refused <= !capture_may_start;
-                    capture_start         <= capture_may_start;
-                  end
+                  capture_half    <= bus_wdata[2];
+                  readback_half   <= bus_wdata[3];
+                  capture_attempt <= bus_wdata[0];
                 end
                 14'h0104: begin
                   meter_antenna <= bus_wdata[1];
