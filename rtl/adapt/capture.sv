@@ -74,6 +74,17 @@ module capture #(
   logic [RETRY_WIDTH-1:0]    complete_retries;
   logic                      armed;
 
+  // The words handed across with request and complete have no reset. A reset of their own domain can come
+  // while the other side's synchronizer already holds the level, which then reads them as they were sent.
+  initial begin
+    request_half     = 1'b0;
+    request_floor    = '0;
+    request_deadline = '0;
+    complete_failed  = 1'b0;
+    complete_cause   = CAUSE_COMPLETE;
+    complete_retries = '0;
+  end
+
   //--------------------------------------------------------------------------------------------------------
   // sample domain
 
@@ -174,9 +185,6 @@ module capture #(
       armed            <= 1'b0;
       running          <= 1'b0;
       complete         <= 1'b0;
-      complete_failed  <= 1'b0;
-      complete_cause   <= CAUSE_COMPLETE;
-      complete_retries <= '0;
       finish           <= 1'b0;
       finish_deadline  <= 1'b0;
       weak_end         <= 1'b0;
@@ -196,13 +204,8 @@ module capture #(
       weak_end <= 1'b0;
       last_end <= 1'b0;
     end else if (finish) begin
-      // The result is written in the cycle after the run ends, from two registers, because the run's last
-      // decision reached the result registers beside the adapt side across the unit.
-      finish           <= 1'b0;
-      complete         <= 1'b1;
-      complete_failed  <= finish_deadline;
-      complete_cause   <= finish_deadline ? CAUSE_DEADLINE : CAUSE_COMPLETE;
-      complete_retries <= retry_count;
+      finish   <= 1'b0;
+      complete <= 1'b1;
     end else if (armed && !running && !complete) begin
       running       <= 1'b1;
       write_half    <= request_half;
@@ -243,6 +246,15 @@ module capture #(
           last_end      <= !weak_end && &write_address;
         end
       end
+    end
+
+  // The result is written in the cycle after the run ends, from two registers, because the run's last decision
+  // reached the result registers beside the adapt side across the unit.
+  always_ff @(posedge sample_clk)
+    if (sample_request && finish) begin
+      complete_failed  <= finish_deadline;
+      complete_cause   <= finish_deadline ? CAUSE_DEADLINE : CAUSE_COMPLETE;
+      complete_retries <= retry_count;
     end
 
   // time_out is time_left == 0 as a flop of its own, so that the run's decisions do not wait for a 24-bit compare
@@ -326,29 +338,32 @@ module capture #(
   assign start_ready = adapt_armed && !request && !adapt_complete
                        && !(array_busy && array_half == start_half);
   assign busy        = request;
-  assign busy_half   = request_half;
 
+  always_ff @(posedge adapt_clk)
+    if (start && start_ready) begin
+      request_half     <= start_half;
+      request_floor    <= window_floor;
+      request_deadline <= deadline;
+    end
+
+  // CAPTURE_STATUS reads the half from a copy that the reset clears
   always_ff @(posedge adapt_clk or posedge adapt_rst)
     if (adapt_rst) begin
-      adapt_ready      <= 1'b0;
-      request          <= 1'b0;
-      request_half     <= 1'b0;
-      request_floor    <= '0;
-      request_deadline <= '0;
-      done             <= 1'b0;
-      failed           <= 1'b0;
-      end_cause        <= CAUSE_COMPLETE;
-      retries          <= '0;
+      adapt_ready <= 1'b0;
+      request     <= 1'b0;
+      busy_half   <= 1'b0;
+      done        <= 1'b0;
+      failed      <= 1'b0;
+      end_cause   <= CAUSE_COMPLETE;
+      retries     <= '0;
     end else begin
       adapt_ready <= 1'b1;
       done        <= 1'b0;
       failed      <= 1'b0;
 
       if (start && start_ready) begin
-        request          <= 1'b1;
-        request_half     <= start_half;
-        request_floor    <= window_floor;
-        request_deadline <= deadline;
+        request   <= 1'b1;
+        busy_half <= start_half;
       end else if (request && adapt_complete) begin
         request   <= 1'b0;
         done      <= !complete_failed;

@@ -65,6 +65,15 @@ module meter #(
   logic        complete;
   logic [1:0]  complete_cause;
 
+  // As in the capture, the words handed across with request and complete have no reset, so that a reset of
+  // their own domain cannot change them under the other side's synchronizer.
+  initial begin
+    request_antenna  = 1'b0;
+    request_floor    = '0;
+    request_deadline = '0;
+    complete_cause   = CAUSE_COMPLETE;
+  end
+
   //--------------------------------------------------------------------------------------------------------
   // sample domain
 
@@ -89,7 +98,7 @@ module meter #(
   logic        clearing;
   logic [4:0]  clear_address;
   logic        pipeline_idle;
-  logic        reach_done, reach_deadline;
+  logic        reach_done, reach_deadline, run_end;
   logic [15:0] deadline_windows;
 
   assign phase_next        = phase + 1'b1;
@@ -102,7 +111,6 @@ module meter #(
       running        <= 1'b0;
       draining       <= 1'b0;
       complete       <= 1'b0;
-      complete_cause <= CAUSE_COMPLETE;
       drain_left     <= '0;
       interleave     <= '0;
       run_antenna    <= 1'b0;
@@ -160,12 +168,11 @@ module meter #(
         interleave[run_antenna]  <= phase_next[9];
         interleave[!run_antenna] <= 1'b0;
 
-        if (reach_done || reach_deadline || sample_abort) begin
-          running        <= 1'b0;
-          interleave     <= '0;
-          draining       <= 1'b1;
-          drain_left     <= 5'(DRAIN - 1);
-          complete_cause <= reach_done ? CAUSE_COMPLETE : reach_deadline ? CAUSE_DEADLINE : CAUSE_ABORTED;
+        if (run_end) begin
+          running    <= 1'b0;
+          interleave <= '0;
+          draining   <= 1'b1;
+          drain_left <= 5'(DRAIN - 1);
         end
       end else if (draining) begin
         // the actuators' bank pipeline empties before the adapt side may open the tables again
@@ -176,6 +183,10 @@ module meter #(
         end
       end
     end
+
+  always_ff @(posedge sample_clk)
+    if (sample_request && running && run_end)
+      complete_cause <= reach_done ? CAUSE_COMPLETE : reach_deadline ? CAUSE_DEADLINE : CAUSE_ABORTED;
 
   // input registers, pair n during stage 1
   logic [31:0] x_input;
@@ -470,6 +481,7 @@ module meter #(
   assign accumulate     = running && add_enable && !total[TARGET_BITS];
   assign reach_done     = accumulate && total == {1'b0, {TARGET_BITS{1'b1}}};
   assign reach_deadline = running && add_at_limit;
+  assign run_end        = reach_done || reach_deadline || sample_abort;
 
   always_ff @(posedge sample_clk or posedge sample_rst)
     if (sample_rst)      total <= '0;
@@ -530,27 +542,30 @@ module meter #(
   // As in the capture, the sample side stays unarmed from its reset until it has seen request low.
   assign start_ready  = adapt_armed && !request && !adapt_complete;
   assign busy         = request;
-  assign busy_antenna = request_antenna;
 
+  always_ff @(posedge adapt_clk)
+    if (start && start_ready) begin
+      request_antenna  <= start_antenna;
+      request_floor    <= window_floor;
+      request_deadline <= deadline;
+    end
+
+  // METER_CONTROL and the table locks read the antenna from a copy that the reset clears
   always_ff @(posedge adapt_clk or posedge adapt_rst)
     if (adapt_rst) begin
-      request          <= 1'b0;
-      aborting         <= 1'b0;
-      request_antenna  <= 1'b0;
-      request_floor    <= '0;
-      request_deadline <= '0;
-      done             <= 1'b0;
-      failed           <= 1'b0;
-      end_cause        <= CAUSE_COMPLETE;
+      request      <= 1'b0;
+      aborting     <= 1'b0;
+      busy_antenna <= 1'b0;
+      done         <= 1'b0;
+      failed       <= 1'b0;
+      end_cause    <= CAUSE_COMPLETE;
     end else begin
       done   <= 1'b0;
       failed <= 1'b0;
 
       if (start && start_ready) begin
-        request          <= 1'b1;
-        request_antenna  <= start_antenna;
-        request_floor    <= window_floor;
-        request_deadline <= deadline;
+        request      <= 1'b1;
+        busy_antenna <= start_antenna;
       end else if (request && adapt_complete) begin
         request   <= 1'b0;
         aborting  <= 1'b0;

@@ -115,7 +115,7 @@ four_state() {
 if ! command -v iverilog > /dev/null; then
   echo "FAIL four-state runs: iverilog not found"
   failed=$((failed + 1))
-elif icarus four-state "$root/rtl/adapt/meter.sv" && plant unreset-antenna "      request_antenna  <= 1'b0;
+elif icarus four-state "$root/rtl/adapt/meter.sv" && plant unreset-antenna "      busy_antenna <= 1'b0;
 " "" > "$out/logs/plant-unreset-antenna.log" 2>&1 && icarus four-state-planted "$out/plant-unreset-antenna.sv"; then
   four_state four-state-reset reset-then-start "$out/four-state.vvp" > "$out/logs/four-state-reset.result" &
   four_state four-state-adapt-reset adapt-reset-then-start "$out/four-state.vvp" \
