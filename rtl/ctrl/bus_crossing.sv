@@ -1,7 +1,8 @@
 // Register bus crossing into another clock domain by a four-phase request and acknowledge handshake.
 // The request fields are held in the source register while req is high and the response is held in the
-// destination register while ack is high, so both are stable whenever the other side samples them. The source
-// refuses and aborts accesses while the destination domain is in reset, which it sees through dst_in_reset.
+// destination register from ack until the next answer, so both are stable whenever the other side samples them.
+// The source refuses and aborts accesses while the destination domain is in reset, which it sees through
+// dst_in_reset.
 module bus_crossing #(
   parameter int ADDR_WIDTH = 24
 ) (
@@ -92,19 +93,24 @@ module bus_crossing #(
   // destination side
   always_ff @(posedge dst_clk or posedge dst_rst)
     if (dst_rst) begin
-      ack        <= 1'b0;
-      dst_busy   <= 1'b0;
-      rdata_hold <= '0;
+      ack      <= 1'b0;
+      dst_busy <= 1'b0;
     end else if (!req_seen) begin
       ack      <= 1'b0;
       dst_busy <= 1'b0;
     end else if (!ack && !dst_busy) begin
       dst_busy <= 1'b1;
     end else if (dst_busy && dst_ready) begin
-      dst_busy   <= 1'b0;
-      ack        <= 1'b1;
-      rdata_hold <= dst_rdata;
+      dst_busy <= 1'b0;
+      ack      <= 1'b1;
     end
+
+  // The answer has no reset either: a destination reset just after ack can reach the source after the
+  // synchronized ack, which then takes the answer as it was given.
+  initial rdata_hold = '0;
+
+  always_ff @(posedge dst_clk)
+    if (req_seen && dst_busy && dst_ready) rdata_hold <= dst_rdata;
 
   assign dst_valid = dst_busy;
   assign dst_write = write_hold;
