@@ -10,6 +10,12 @@ module sync2_noreset #(
   (* async_reg = "true" *) logic [WIDTH-1:0] meta;
   (* async_reg = "true" *) logic [WIDTH-1:0] stable;
 
+  // configuration value
+  initial begin
+    meta   = '0;
+    stable = '0;
+  end
+
   always_ff @(posedge clk) begin
     meta   <= d;
     stable <= meta;

@@ -5,7 +5,6 @@ module event_sync #(
   parameter int WIDTH = 8
 ) (
   input  logic             src_clk,
-  input  logic             src_rst,
   input  logic [WIDTH-1:0] src_event,
 
   input  logic             dst_clk,
@@ -22,21 +21,25 @@ module event_sync #(
   logic [WIDTH-1:0] hold;
   logic [WIDTH-1:0] event_in;
 
-  sync2 ack_sync (.clk(src_clk), .rst(src_rst), .d(ack), .q(ack_seen));
+  // The source side has no reset, so that events gathered or in a hand-over when the source domain is reset
+  // still arrive. Every source is in reset with its domain and raises no event while the reset lasts.
+  initial begin
+    req      = 1'b0;
+    gather   = '0;
+    hold     = '0;
+    event_in = '0;
+  end
+
+  sync2_noreset ack_sync (.clk(src_clk), .d(ack), .q(ack_seen));
   sync2 req_sync (.clk(dst_clk), .rst(dst_rst), .d(req), .q(req_seen));
 
   // source side
   // Events come from units across the die, so each is registered on arrival, ahead of the gather logic.
-  always_ff @(posedge src_clk or posedge src_rst)
-    if (src_rst) event_in <= '0;
-    else         event_in <= src_event;
+  always_ff @(posedge src_clk)
+    event_in <= src_event;
 
-  always_ff @(posedge src_clk or posedge src_rst)
-    if (src_rst) begin
-      req    <= 1'b0;
-      gather <= '0;
-      hold   <= '0;
-    end else if (!req && !ack_seen && (gather | event_in) != '0) begin
+  always_ff @(posedge src_clk)
+    if (!req && !ack_seen && (gather | event_in) != '0) begin
       req    <= 1'b1;
       hold   <= gather | event_in;
       gather <= '0;

@@ -560,18 +560,20 @@ module dpd_top (
   // of its own. The source register needs no reset, because every source is in reset with it.
   logic [21:0] sample_event_source;
 
+  initial sample_event_source = '0;
+
   always_ff @(posedge sample_clk)
     sample_event_source <= sample_events;
 
   event_sync #(.WIDTH(22)) sample_alarm_crossing (
-    .src_clk(sample_clk), .src_rst(alarm_rst), .src_event(sample_event_source),
+    .src_clk(sample_clk), .src_event(sample_event_source),
     .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_event(sample_alarms)
   );
 
   assign adapt_events = {adapt_bus_error, readback_refused_event, capture_failed_event, swap_refused_event, table_refused_event};
 
   event_sync #(.WIDTH(5)) adapt_alarm_crossing (
-    .src_clk(adapt_clk), .src_rst(adapt_rst), .src_event(adapt_events),
+    .src_clk(adapt_clk), .src_event(adapt_events),
     .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_event(adapt_alarms)
   );
 
