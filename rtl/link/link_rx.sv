@@ -221,16 +221,16 @@ module link_rx #(
 
   for (genvar index = 0; index < 5; index++) begin : events
     pulse_sync crossing (
-      .src_clk(sclk), .src_rst(align_rst), .src_pulse(link_event[index]),
-      .dst_clk(sample_clk), .dst_rst(local_rst), .dst_pulse(sample_event[index])
+      .src_clk(sclk), .src_pulse(link_event[index]),
+      .dst_clk(sample_clk), .dst_pulse(sample_event[index])
     );
   end
 
   logic retrain;
 
   pulse_sync retrain_crossing (
-    .src_clk(sample_clk), .src_rst(local_rst), .src_pulse(retrain),
-    .dst_clk(sclk), .dst_rst(align_rst), .dst_pulse(retrain_link)
+    .src_clk(sample_clk), .src_pulse(retrain),
+    .dst_clk(sclk), .dst_pulse(retrain_link)
   );
 
   logic trained_seen;

@@ -370,13 +370,13 @@ module link_tx #(
   sync2 #(.WIDTH(4)) count_status (.clk(sample_clk), .rst(local_rst), .d(slips), .q(align_count));
 
   pulse_sync underflow_crossing (
-    .src_clk(dac_sclk), .src_rst(tx_rst), .src_pulse(underflow),
-    .dst_clk(sample_clk), .dst_rst(local_rst), .dst_pulse(underflow_seen)
+    .src_clk(dac_sclk), .src_pulse(underflow),
+    .dst_clk(sample_clk), .dst_pulse(underflow_seen)
   );
 
   pulse_sync fail_crossing (
-    .src_clk(dac_sclk), .src_rst(tx_rst), .src_pulse(align_fail),
-    .dst_clk(sample_clk), .dst_rst(local_rst), .dst_pulse(fail_seen)
+    .src_clk(dac_sclk), .src_pulse(align_fail),
+    .dst_clk(sample_clk), .dst_pulse(fail_seen)
   );
 
   assign dac_training = training_seen || hold;

@@ -42,7 +42,7 @@ The bound column says what the routed design must meet for the synchronizer to w
 
 ## Notes
 
-Every sample-domain register of a link is reset by the link's own copy of `sample_rst` (`reset_copy`), which is asserted with it and released one sample edge later. The FIFO read side of a receive link is held in reset by a register (`read_hold`) in IDLE and DROP, and `sample_valid` is a register too, so no reset reaches the sample data combinationally. The FIFO read word has no reset and is valid only in the cycle after a read.
+Every sample-domain register of a link except those of the toggle crossings is reset by the link's own copy of `sample_rst` (`reset_copy`), which is asserted with it and released one sample edge later. The toggle crossings (R11, R12 and T10, `pulse_sync`) have no reset on either side. A reset of one side alone would otherwise change the toggle under the other side's synchronizer, which then sees a pulse that was never sent or misses one still on its way. Their sources are held in reset with their domain and send nothing while it lasts, and a pulse that arrives while the destination is in reset is ignored there. The FIFO read side of a receive link is held in reset by a register (`read_hold`) in IDLE and DROP, and `sample_valid` is a register too, so no reset reaches the sample data combinationally. The FIFO read word has no reset and is valid only in the cycle after a read.
 
 The read side of the receive FIFO does not use the pointers to decide when to start. It records the frame phase at which the first word becomes visible and starts reading on a fixed phase of the reference-aligned frame counter. The first release after a sample-domain reset needs the arrival one sample period before the programmed release phase, and it fixes that phase and the frame offset for every later training. A later arrival may then lie one sample period either side of the first, which covers one sample period of synchronizer uncertainty plus a move of the write by up to six VCO periods, measured by the write phase (R10b). The transmit FIFO is read on a fixed frame count, so its pointers are only used for the slip alarm.
 
