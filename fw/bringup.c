@@ -23,27 +23,15 @@ static void state(uint32_t step)
   reg_write(REG_FW_GLOBAL(2), fw.bring_up);
 }
 
-// While the margin alarm repeats, the release phase is set once to the arrival phase plus one.
-static int align_link(int observation, uint32_t limit)
+// Margin alarms are followed in every wait, here and after bring-up, so a link whose wait has ended still comes up.
+static int align_link(uint32_t aligned, uint32_t limit)
 {
-  uint32_t aligned = observation ? STATUS_OBS_ALIGNED : STATUS_BB_ALIGNED;
-  uint32_t margin = observation ? ALARM_OBS_MARGIN : ALARM_BB_MARGIN;
-  uint32_t arrival_register = observation ? REG_OBS_ARRIVAL : REG_BB_ARRIVAL;
-  uint32_t release_register = observation ? REG_OBS_RELEASE : REG_BB_RELEASE;
-  int moved = 0;
   uint64_t start = cycles();
-
   for (;;) {
     uint32_t status = reg_read(REG_STATUS);
-    follow_adc_training(status);
+    follow_links(status);
     if (status & aligned)
       return 1;
-    if (!moved && (reg_read(REG_ALARM) & margin)) {
-      uint32_t phase = reg_read(arrival_register) & ARRIVAL_PHASE_MASK;
-      reg_write(release_register, phase >= 2 ? 0u : phase + 1);
-      reg_write(REG_ALARM, margin);
-      moved = 1;
-    }
     if (limit && cycles() - start > limit)
       return 0;
   }
@@ -59,7 +47,7 @@ static void confirm_dac_at_bring_up(void)
     ;
   hw_control(CONTROL_DAC_TRAIN, 0u);
   while (!(spi_transfer(SPI_SELECT_DAC, SPI_READ | DAC_REG_STATUS, 0u) & DAC_STATUS_ALIGNED))
-    follow_adc_training(reg_read(REG_STATUS));
+    follow_links(reg_read(REG_STATUS));
   reg_write(REG_DAC_ALIGNED, DAC_ALIGNED_BIT);
 }
 
@@ -68,7 +56,7 @@ static void wait_protection(void)
   uint64_t start = cycles();
   while (cycles() - start < PROTECTION_CYCLES) {
     uint32_t status = reg_read(REG_STATUS);
-    follow_adc_training(status);
+    follow_links(status);
     if (((status & STATUS_PROTECTION_MASK) >> STATUS_PROTECTION_SHIFT) == PROTECTION_RUNNING)
       return;
   }
@@ -89,11 +77,11 @@ void bring_up(void)
   fw.bring_up = (dac_id << 8) | (adc_id << 16);
 
   state(BRING_UP_BASEBAND);
-  align_link(0, 0);
+  align_link(STATUS_BB_ALIGNED, 0);
 
   // Without the feedback link the PAs still come up, and adaptation starts frozen.
   state(BRING_UP_OBSERVATION);
-  int observed = align_link(1, OBS_LINK_CYCLES);
+  int observed = align_link(STATUS_OBS_ALIGNED, OBS_LINK_CYCLES);
 
   state(BRING_UP_DAC);
   confirm_dac_at_bring_up();

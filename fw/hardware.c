@@ -43,13 +43,37 @@ uint32_t spi_transfer(uint32_t select, uint32_t first, uint32_t second)
 }
 
 // The observation receiver asks for the ADC's training pattern whenever it has lost alignment.
-void follow_adc_training(uint32_t status)
+static void follow_adc_training(uint32_t status)
 {
   int wanted = (status & STATUS_OBS_TRAIN_REQUEST) != 0;
   if (wanted == adc_pattern)
     return;
   adc_pattern = wanted;
   spi_transfer(SPI_SELECT_ADC, ADC_REG_CONTROL, wanted ? ADC_CONTROL_TRAINING : 0u);
+}
+
+// Until a training has been released after a sample-domain reset, a receiver releases only an arrival one sample
+// period ahead of its release phase, and two trainings of one input can arrive a sample period apart. Every margin
+// alarm therefore moves the release phase to the latest arrival plus one, not only the first. The alarm is cleared
+// before the arrival is read, so an alarm of a later training stays set and is followed in its turn.
+static void follow_margin(uint32_t alarms, uint32_t margin, uint32_t arrival, uint32_t release)
+{
+  if (!(alarms & margin))
+    return;
+  reg_write(REG_ALARM, margin);
+  uint32_t phase = reg_read(arrival) & ARRIVAL_PHASE_MASK;
+  uint32_t offset = reg_read(release) & ~RELEASE_PHASE_MASK;
+  reg_write(release, offset | (phase >= 2 ? 0u : phase + 1));
+}
+
+void follow_links(uint32_t status)
+{
+  follow_adc_training(status);
+  if ((status & (STATUS_BB_ALIGNED | STATUS_OBS_ALIGNED)) == (STATUS_BB_ALIGNED | STATUS_OBS_ALIGNED))
+    return;
+  uint32_t alarms = reg_read(REG_ALARM);
+  follow_margin(alarms, ALARM_BB_MARGIN, REG_BB_ARRIVAL, REG_BB_RELEASE);
+  follow_margin(alarms, ALARM_OBS_MARGIN, REG_OBS_ARRIVAL, REG_OBS_RELEASE);
 }
 
 // DAC_ALIGNED is cleared by every DAC link hold and training, and the PA enables stay off until it is set again
@@ -71,7 +95,7 @@ static void confirm_dac(uint32_t status)
 int service(void)
 {
   uint32_t status = reg_read(REG_STATUS);
-  follow_adc_training(status);
+  follow_links(status);
   if (watch.dac)
     confirm_dac(status);
   if (watch.adapt && (status & STATUS_ADAPT_IN_RESET))

@@ -47,6 +47,6 @@ void hw_set_accepted(int antenna);
 void hw_control(uint32_t mask, uint32_t value);
 int hw_selected(void);
 uint32_t spi_transfer(uint32_t select, uint32_t first, uint32_t second);
-void follow_adc_training(uint32_t status);
+void follow_links(uint32_t status);
 
 #endif
