@@ -104,12 +104,13 @@ module link_rx_align #(
     else     take <= (state == TRAINED || state == RUN) && frame_count + 1'b1 == take_phase;
 
   // Time of the frame write against the reference frame, in VCO periods modulo a frame. The vernier gives the
-  // phase of frame count 0 and every take step is one sclk (six VCO periods) later. Both are set before trained
-  // rises and held while it is high.
-  always_ff @(posedge sclk or posedge rst)
-    if (rst) begin
-      write_phase <= '0;
-    end else begin
+  // phase of frame count 0 and every take step is one sclk (six VCO periods) later. It is written in the first
+  // cycle of TRAINED, with trained, and has no reset, so that a link reset does not change it while the sample
+  // side may still see trained.
+  initial write_phase = '0;
+
+  always_ff @(posedge sclk)
+    if (state == TRAINED && !trained) begin
       logic [5:0] sum;
       // Six per take step as two shifted copies, because synthesis maps a product to a MULT18X18D
       sum         = 6'(phase_reference) + {2'b00, take_phase, 2'b00} + {3'b000, take_phase, 1'b0};
@@ -334,6 +335,14 @@ module link_rx_align #(
         behind[lane] <= tap < centre[lane];
     end
 
+  // Receive depth per lane, read in the sample domain while trained is seen there. Like write_phase it has no
+  // reset and changes only at the end of a deskew, long before trained rises again.
+  initial lane_delay = '0;
+
+  always_ff @(posedge sclk)
+    if (deskew_done)
+      for (int lane = 0; lane < LANES; lane++) lane_delay[4*lane +: 4] <= position[lane] - start + {2'b00, start[1:0]};
+
   // Sequencer
   // The timer's compares are registered from the timer, each valid in the state that reads it. The timer is held
   // at zero in TRAINED and RUN, which do not read it and restart it on every way out.
@@ -366,7 +375,6 @@ module link_rx_align #(
       delay_move      <= '0;
       bit_delay       <= '0;
       nibble_delay    <= '0;
-      lane_delay      <= '0;
       trained         <= 1'b0;
       alarm_fail      <= 1'b0;
       alarm_stuck     <= 1'b0;
@@ -563,7 +571,6 @@ module link_rx_align #(
           total = position[lane] - start + {2'b00, start[1:0]};
           bit_delay[2*lane +: 2]    <= total[1:0];
           nibble_delay[2*lane +: 2] <= total[3:2];
-          lane_delay[4*lane +: 4]   <= total;
         end
         take_phase <= 2'd3 - start[3:2];
         timer_next = '0;

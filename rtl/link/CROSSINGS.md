@@ -18,8 +18,8 @@ The bound column says what the routed design must meet for the synchronizer to w
 | R8 | link | sample | FIFO data (LUT RAM, asynchronous read) | guarded by R6 | Write to read-register delay under two sample periods (21.7 ns). |
 | R9 | link | sample | `trained` level | `sync2` | Level. |
 | R10 | link | sample | frame phase (5 bits), status only | `sync2` | Quasi-static: it changes only during training or at a fault, when a torn value is harmless. |
-| R10a | link | sample | receive depth of lane 0 (4 bits), arrival check | `sync2` | Quasi-static: set during deskew, before `trained` rises, and held while it is high. |
-| R10b | link | sample | write phase (5 bits), arrival check | `sync2` | Quasi-static: registered from the frame phase recorded at the end of verify and the take phase, on the edge on which `trained` rises, and held while it is high. The first word reaches the FIFO at least four frames later. |
+| R10a | link | sample | receive depth of lane 0 (4 bits), arrival check | `sync2` | Quasi-static: set at the end of deskew, before `trained` rises, and held until the next deskew; it has no reset, so a link reset cannot change it while `trained` may still be seen high. |
+| R10b | link | sample | write phase (5 bits), arrival check | `sync2` | Quasi-static: registered from the frame phase recorded at the end of verify and the take phase, on the edge on which `trained` rises, and held until the next training reaches TRAINED; it has no reset, so a link reset cannot change it while `trained` may still be seen high. The first word reaches the FIFO at least four frames later. |
 | R11 | link | sample | alarm pulses: overflow, lane stuck, frame phase, training seen, alignment failure | `pulse_sync` each | Pulses must be three sample cycles apart. Alignment failures are at least 256 cycles apart; an overflow repeats every frame while it lasts. |
 | R12 | sample | link | retrain request | `pulse_sync` | Sent at most once per training. |
 | R13 | link | host | `eye_tap`, `bit_slip` | none in the link | Quasi-static status, valid while `aligned` is high. The reader must synchronize it. |
