@@ -113,7 +113,8 @@ register, and holds the domain until it is written 0.
      - The PA enables are cleared at once (asynchronously) and the protection logic starts again from muted,
        so it waits 100 us after all conditions are met. The frame counter is realigned to the reference. The
        actuators output 0 until they have seen the bank level again. A running capture ends as failed, and so
-       does a running meter (end cause 2), whose interleave stops at once. Both receive FIFOs restart and the
+       does a running meter (end cause 2), whose interleave stops at once. A run that had already ended on
+       the sample side reports its own outcome, because its result words have no reset. Both receive FIFOs restart and the
        links take a new release reference at their next training. Lags and release settings are delivered
        again from the control domain. The DAC link restarts and trains as for a dac reset, which sets
        ALARM.dac_train and clears DAC_ALIGNED when the training starts.
@@ -187,7 +188,7 @@ frame and the lanes send training words until reading runs.
    * - protection
      - sample
      - 1
-   * - alarm gathering (event_sync source side, the alignment-loss edges, obs_train_flag)
+   * - alarm gathering (the alignment-loss edges, obs_train_flag)
      - sample
      - 1
    * - bb_train_req output register in its pad's IOLOGIC
@@ -209,7 +210,11 @@ register then leaves reset two edges after the domain, while the receiver, reset
 training, so its output does not change.
 
 Registers that only carry data take no reset: the actuator delay line, magnitude index pipeline, tap, multiplier
-and adder registers, the receive hold words and the FIFO read words. The specification counts samples taken
+and adder registers, the receive hold words and the FIFO read words. Words handed to another domain take no
+reset either, so that a reset of their source cannot change them while the other side may still sample them:
+the capture and meter settings and results, the bus crossing's answer, the source side of both alarm event
+crossings, both sides of every pulse crossing, and the receive links' depth and write phase. Their initial
+values are those of the bitstream. The specification counts samples taken
 before a sample-domain reset as zero, so the actuator marks every delay line position that holds a sample taken
 since the reset. A branch reads an unmarked tap as zero and an unmarked magnitude index as index 0, and y is held
 at zero until eight samples have been taken, so the output equals that of a cleared pipeline. A copy released one
@@ -221,8 +226,7 @@ sample data combinationally.
 Every adaptation-domain unit, the actuators' table ports and the adaptation registers with the adapt side of the
 bus crossing included, releases on the same adapt_clk edge, one after adapt_rst. No unit can therefore issue a
 transfer to another that is still in reset, and an access in the first cycle after the reset meets every unit
-out of reset together. The configuration crossing into the adaptation domain and the alarm event crossing take
-adapt_rst itself.
+out of reset together. The configuration crossing into the adaptation domain takes adapt_rst itself.
 
 Frame counter
 -------------

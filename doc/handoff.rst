@@ -850,9 +850,10 @@ this bring-up took 430 µs from rst_n to both PA enables (runs/signoff-netlist.m
    * - 5
      - read STATUS, and ALARM while not aligned
      -
-     - repeat until [14] bb_aligned (the testbench allows 800 µs). If ALARM bit 1 (baseband margin) is set,
-       read BB_ARRIVAL (0x000108), write BB_RELEASE (0x000100) = (BB_ARRIVAL[1:0] + 1) mod 3 and write 0x2 to
-       ALARM. The firmware does this once.
+     - repeat until [14] bb_aligned (the testbench allows 800 µs). Whenever ALARM bit 1 (baseband margin) is
+       set, write 0x2 to ALARM, read BB_ARRIVAL (0x000108) and write BB_RELEASE (0x000100) =
+       (BB_ARRIVAL[1:0] + 1) mod 3. Every margin alarm is followed, not only the first, because two trainings
+       can arrive a sample period apart. The firmware does the same in every wait while a link is not aligned.
    * - 6
      - read STATUS, and ALARM while not aligned
      -
@@ -909,7 +910,8 @@ host_alarm is high until the host clears ALARM.
    * - 0, 1 to 8
      - baseband link lost, receiver alarms (bit 1 margin, 2 arrival, 3 slip, 4 stuck, 5 frame phase,
        6 training, 7 clock lost, 8 alignment failed)
-     - nothing for recovery, which is automatic. The margin alarm at bring-up is handled as in step 5. An
+     - nothing for recovery, which is automatic. The margin alarm at bring-up is handled as in step 5, and
+       with the processor running the firmware follows and clears it itself. An
        arrival alarm that repeats means that the input has left the arrival window, and only a sample-domain
        reset (RESET bit 3 written 1, then 0) brings the link back, after which the margin rule of step 5
        applies again.

@@ -110,8 +110,9 @@ for the configuration words listed under Configuration crossings.
 A write to an unmapped register address writes nothing and sets ALARM.bus_error. A read of one returns 0 and
 raises no alarm, because the host port fetches one word ahead in a read burst. While the
 adaptation domain is held in reset, every access to its range is refused: a write is discarded, a read returns
-0, and ALARM.access_in_reset is set. The same happens to an access that is in flight when that reset starts, and
-then it is not defined whether a write took effect. Registers of the control domain are always served outside a
+0, and ALARM.access_in_reset is set. The same happens to an access that is in flight when that reset starts and
+has not yet been answered, and then it is not defined whether a write took effect. An access answered before
+the reset completes as usual, a read with its word. Registers of the control domain are always served outside a
 control-domain reset, because the host port is in the same domain.
 
 A control-domain reset (rst_n, PLL loss or RESET.ctrl) holds the host port and the control registers together,
@@ -355,8 +356,8 @@ Links
        It is a synchronized copy of the receiver's vernier at all times, so it reads nonzero before the first
        training and moves while a training runs. [1:0] arrival phase of the baseband frame boundary, measured at
        the last training.
-       While the margin alarm (ALARM.bb_link bit 0) repeats at bring-up, the host writes BB_RELEASE phase as this
-       phase plus one, once. The first training released after a sample-domain reset is the reference. Every
+       After every margin alarm (ALARM.bb_link bit 0) at bring-up, the host writes BB_RELEASE phase as this
+       phase plus one and clears the alarm, until the link aligns. The first training released after a sample-domain reset is the reference. Every
        later training is released at its phase and frame offset, and BB_RELEASE is not used again until the
        next sample-domain reset.
    * - 0x00010C
@@ -522,6 +523,7 @@ Capture and covariance
      - RW
      - 0
      - [0] start (W1P). [2] half to capture into. [3] half to read back through CAPTURE_X and CAPTURE_Y.
+       A start is judged in the cycle after the write, against the half that the write sets.
    * - 0x000404
      - CAPTURE_FLOOR
      - adapt
@@ -966,14 +968,16 @@ The cases below are those where an access meets hardware activity or a reset.
    * - METER_RESULT read while the meter is busy
      - refused, reads 0, ALARM.readback_refused
    * - Sample-domain reset during a meter run
-     - the run ends as failed with end cause 2, the interleave stops at once
+     - the run ends as failed with end cause 2, the interleave stops at once. A run whose sample side had
+       already ended keeps its own outcome (done, or failed with end cause 1)
    * - Adaptation-domain reset during a meter run
      - the request drops, the sample side stops the interleave within a few sample cycles, and no status of
        that run is reported
    * - Covariance start on a half that is still being captured
      - accepted, the array reads whatever the buffer holds, order free. The host waits for CAPTURE_STATUS.done.
    * - Sample-domain reset during a capture
-     - the capture ends with failed and end cause 2
+     - the capture ends with failed and end cause 2. A capture whose sample side had already ended keeps its
+       own outcome (done, or failed with end cause 1)
    * - Adaptation-domain reset during a generator run or covariance run
      - the run stops, BANK and ACCEPTED keep their values, the shadow bank holds a partial table
    * - Access to the adaptation domain while it is in reset

@@ -164,7 +164,12 @@ The receiver (link_rx) runs in its own link domain on the forwarded clock (ECLKS
 #. Slip. Each lane steps a bit delay (0 to 3) and a nibble delay (0 to 3) until its own training word appears at
    frame count 3. A lane that has not found it after 16 checks fails the alignment.
 #. Deskew. The lanes are delayed to the latest one. The skew between lanes must stay under half a frame
-   (8 bits), otherwise no deskew start fits and the alignment fails. If the earliest lane then needs zero or one
+   (8 bits). A lane's position includes the delay of its centre tap, which can add up to about one bit, so a
+   start fits when every lane lies 0 to 8 bits after it and one lane on it. Lanes 8 bits apart fit two starts,
+   and the start is then the one whose lanes have larger centre taps than every lane 8 bits after it, because
+   at the eye centre the arrival plus the centre delay is a whole number of bits, so of two lanes less than
+   8 bits apart at the pins the later one has the larger tap. This order check adds 16 sclk cycles to such a
+   start. When no start fits, or neither order holds (a skew of 8 bits or more), the alignment fails. If the earliest lane then needs zero or one
    bit of delay, CLKDIVF has started on the other edge clock edge. The divider is held for one eclk cycle with
    ALIGNWD, which moves the nibble grid by two bits, and the slip search runs again (at most twice per
    training). The earliest lane thus always needs two or three bits, and the time at which a frame is taken
@@ -212,8 +217,11 @@ causes this, because the request drops on the same edge and the first data word 
 
 At bring-up the release setting has its reset value (phase 0, offset 0). If the first arrival does not pass the
 margin rule, the margin alarm repeats on every training and BB_ARRIVAL shows the arrival phase. The host reacts
-to the margin alarm by writing the release phase as the arrival phase plus one (modulo 3), and the next training
-is released and becomes the reference. The same holds for OBS_RELEASE and OBS_ARRIVAL. On the observation link,
+to every margin alarm by writing the release phase as the arrival phase plus one (modulo 3), keeping the frame
+offset, and clearing the alarm. Two trainings of one input can arrive a sample period apart, because the eye
+scan starts at once and the far end may still be switching to training, so the release follows each refused
+training. The first training that arrives at the same phase as the one before it is released and becomes the
+reference. The same holds for OBS_RELEASE and OBS_ARRIVAL. On the observation link,
 releasing every training at the reference's time keeps the loop delay from the DAC through the PA and the ADC
 unchanged, so the aligner's delay setting stays valid after a slip of the observation clock.
 
@@ -507,7 +515,7 @@ alone does. In short:
      - host sets DAC_ALIGNED after reading the DAC, then 100 µs hold
    * - sample
      - PA enables cleared at once, frame counter realigned, actuator outputs zero until the bank level has been
-       seen again, running capture and meter end as failed (cause 2), receive FIFOs restart and take a new
+       seen again, running capture and meter end as failed (cause 2) unless already ended, receive FIFOs restart and take a new
        release reference, DAC link restarts its divider and trains (ALARM.dac_train, DAC_ALIGNED cleared)
      - DAC_ALIGNED set again after the DAC has been read, then protection holds 100 µs after all conditions have
        cleared. Configuration words are delivered again.
@@ -538,7 +546,8 @@ reset only aborts the running slot.
    * - Register bus to the adapt range (bus_crossing)
      - adapt
      - refused, a read returns 0, ALARM.access_in_reset. An access in flight when the reset starts is refused
-       the same way, and whether its write took effect is undefined.
+       the same way unless it was answered before the reset, and whether the write of a refused one took effect
+       is undefined. An answered access completes as usual.
    * - Capture start (capture.start_ready)
      - sample or adapt
      - not ready until the sample side is armed again, which it is only after it has seen the request low.
@@ -1579,11 +1588,11 @@ Bring-up after a start of the firmware:
    check. A change of FW_CONFIG takes effect at the next start through CPU_CONTROL.run.
 #. Release the converter resets (CONVERTER), wait 100 µs, and read the DAC and ADC identification registers
    over SPI (kept in FW_STATUS).
-#. Wait for STATUS.bb_aligned without a limit. While the baseband margin alarm (ALARM.bb_link bit 0) is set,
-   write the release phase once as the BB_ARRIVAL phase plus one and clear that alarm bit.
+#. Wait for STATUS.bb_aligned without a limit. After every baseband margin alarm (ALARM.bb_link bit 0), clear
+   that alarm bit and write the release phase as the BB_ARRIVAL phase plus one, keeping the frame offset.
 #. Wait up to 10 ms for STATUS.obs_aligned, with the ADC's training pattern requested over SPI while
    STATUS.obs_train_request is set and the observation release set the same way from OBS_ARRIVAL. Without the
-   feedback link the bring-up goes on and adaptation starts frozen.
+   feedback link the bring-up goes on and adaptation starts frozen, and its margin alarms are still followed.
 #. Set CONTROL.dac_train until STATUS.dac_training shows the DAC link's training, clear it, then read the DAC's
    alignment over SPI until it reports lock and set DAC_ALIGNED. The DAC leaves reset only in step 2, so it can
    have missed the link's start-up training (4,096 frames, about 133 µs after the DAC link reset), as it does when
@@ -1593,7 +1602,8 @@ Bring-up after a start of the firmware:
 #. Run a slot every 921,600 ctrl_clk cycles (20 ms), alternating between the antennas from antenna 0. Unless
    the host gave the alignment, the first slot of each antenna is its estimate slot.
 
-The firmware follows STATUS.obs_train_request with the ADC's training pattern at all times, and every 1 ms it
+The firmware follows STATUS.obs_train_request with the ADC's training pattern and, while a link is not aligned,
+both links' margin alarms at all times, and every 1 ms it
 sets DAC_ALIGNED again from the DAC's SPI status when it is clear and no DAC link hold or training is in
 progress, so both links recover without the host.
 
