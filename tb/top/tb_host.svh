@@ -179,14 +179,19 @@
     dac_done = !dac_done;
   end
 
-  // Waits for a receiver to align. A margin alarm sets the release phase to the arrival phase plus one, and the
-  // observation ADC sends its training pattern while the receiver asks for it.
+  // Waits for a receiver to align. Every margin alarm seen while the link is down sets the release phase to the
+  // arrival phase plus one and is cleared, because two trainings of one input can arrive a sample period apart.
+  // +release_once keeps only the first write, as the firmware does. The observation ADC sends its training
+  // pattern while the receiver asks for it.
   int  align_which;
   real align_limit_us;
   bit  align_ok;
   bit  align_go = 0;
   bit  align_done = 0;
   bit  adc_pattern_on = 0;
+  bit  release_once = 0;
+  int  release_writes [2] = '{0, 0};
+  string release_history [2] = '{"", ""};
 
   task automatic align_link(input int link, input real limit_us, output bit ok);
     align_which = link;
@@ -214,11 +219,14 @@
         adc_training_request(adc_pattern_on);
       end
       reg_read(REG_ALARM, alarm);
-      if (!align_ok && alarm[margin_bit]) begin
+      if (!align_ok && alarm[margin_bit] && !(release_once && release_writes[align_which] > 0)) begin
         reg_read(REG_BB_ARRIVAL + 24'(4 * align_which), arrival);
         release_setting[align_which] = (arrival[1:0] + 1) % 3;
         reg_write(REG_BB_RELEASE + 24'(4 * align_which), release_setting[align_which]);
         reg_write(REG_ALARM, 32'h1 << margin_bit);
+        release_writes[align_which]++;
+        release_history[align_which] = {release_history[align_which], $sformatf(" %0.1f:%h->%0d", $realtime / 1.0e6,
+                                        arrival[6:0], release_setting[align_which])};
       end
     end
     if (align_which == 1 && adc_pattern_on) begin
@@ -228,9 +236,11 @@
     align_done = !align_done;
   end
 
-  // Host bring-up: reset, converters out of reset, links aligned, DAC confirmed, PA enables requested
+  // Host bring-up: reset, converters out of reset, links aligned, DAC confirmed, PA enables requested.
+  // +converter_delay_us and +status_delay_us move the CONVERTER write and the first STATUS read after it.
   real bring_up_ps = 0.0;
   logic [31:0] release_setting [2] = '{0, 0};
+  real converter_delay_us = 0.0;
 
   task automatic bring_up(output bit ok);
     logic [31:0] value, release_value;
@@ -241,6 +251,7 @@
     bb_on = 1;
     wait_us(1.0);
     rst_n = 1'b1;
+    release_writes = '{0, 0};
     poll(REG_STATUS, 32'h1 << ST_PLL_LOCK, 32'h1 << ST_PLL_LOCK, 50.0, step);
     if (!step) begin
       check(0, "bring_up", "PLL lock not seen in STATUS within 50 us");
@@ -250,7 +261,14 @@
     reg_read(REG_RELEASE, release_value);
     check(value == id_expected && release_value == release_expected, "host_id",
           $sformatf("ID reads %h and RELEASE %h", value, release_value));
+    void'($value$plusargs("converter_delay_us=%f", converter_delay_us));
+    wait_us(converter_delay_us);
     reg_write(REG_CONVERTER, 32'h3);
+    begin
+      real delay_us = 0.0;
+      void'($value$plusargs("status_delay_us=%f", delay_us));
+      wait_us(delay_us);
+    end
 
     for (int link = 0; link < 2; link++) begin
       align_link(link, 800.0, step);
@@ -260,6 +278,12 @@
               ns($realtime), value));
         return;
       end
+    end
+    // a DAC released after the link's start-up training is trained again
+    if (converter_delay_us > 0.0) begin
+      set_control(CONTROL_DAC_TRAIN, CONTROL_DAC_TRAIN);
+      poll(REG_STATUS, 32'h1 << ST_DAC_TRAINING, 32'h1 << ST_DAC_TRAINING, 20.0, step);
+      set_control(CONTROL_DAC_TRAIN, 32'h0);
     end
     confirm_dac(100.0, step);
     if (!step) begin

@@ -18,6 +18,7 @@
       DOMAIN_OBS:    force dut.soft_reset = 6'h02;
       DOMAIN_DAC:    force dut.soft_reset = 6'h04;
       DOMAIN_SAMPLE: force dut.soft_reset = 6'h08;
+      DOMAIN_ADAPT:  force dut.soft_reset = 6'h10;
       default:       force dut.soft_reset = 6'h00;
     endcase
   endtask
@@ -648,6 +649,178 @@
     reg_write(REG_CAPTURE_DEADLINE, 32'd184320);
   endtask
 
+  // Resets asserted just after an answer or an event. The reset request is forced at swept times around the
+  // adapt register file's answer (adapt_bus.ack) or the protection's mute event, and released after 1 us.
+  real adapt_ack_ps = -1.0;
+  real adapt_reset_ps = -1.0;
+  real mute_event_ps = -1.0;
+  real sample_reset_rise_ps = -1.0;
+
+  // the first answer after the mark; a one-word read is followed by the host port's read of the next word
+  initial forever begin
+    @(posedge dut.adapt_bus.ack);
+    if (adapt_ack_ps < 0.0) adapt_ack_ps = $realtime;
+  end
+
+  initial forever begin
+    @(posedge dut.registers_adapt_rst);
+    adapt_reset_ps = $realtime;
+  end
+
+  initial forever begin
+    @(posedge dut.guard.mute_event);
+    mute_event_ps = $realtime;
+  end
+
+  initial forever begin
+    @(posedge dut.alarm_rst);
+    sample_reset_rise_ps = $realtime;
+  end
+
+  // Adaptation domain, a read of CAPTURE_DEADLINE or a write to an unmapped adapt address (a bus error) with
+  // the reset asserted from 80 ns before to 80 ns after the answer. A read must return the written word or be
+  // refused (0 and ALARM.access_in_reset), and a write that is not refused must raise ALARM.bus_error. The reset
+  // lasts 0.8 us, so that it has ended before the host port reads the next word ahead.
+  localparam logic [23:0] REG_ADAPT_UNMAPPED = 24'h00041C;
+  localparam logic [31:0] EDGE_DEADLINE = 32'h0005_A5A5;
+
+  task automatic adapt_answer_sweep(input bit bus_error);
+    string name = bus_error ? "reset_edges_adapt_event" : "reset_edges_adapt_read";
+    int    steps = 41;
+    int    served = 0;
+    int    refused = 0;
+    int    bad = 0;
+    int    after_answer = 0;
+    real   answer_after;
+    real   reset_latency;
+    real   start_ps;
+    string outcomes = "";
+    string access;
+    logic [31:0] value;
+    logic [31:0] alarm;
+
+    // the answer's time from the start of the access, and the forced request's time to the register reset
+    wait_clock_grid();
+    start_ps = $realtime;
+    adapt_ack_ps = -1.0;
+    if (bus_error) reg_write(REG_ADAPT_UNMAPPED, 32'h1);
+    else reg_read(REG_CAPTURE_DEADLINE, value);
+    answer_after = adapt_ack_ps - start_ps;
+    wait_us(1.0);
+    wait_clock_grid();
+    start_ps = $realtime;
+    adapt_reset_ps = -1.0;
+    force_soft_reset(DOMAIN_ADAPT);
+    wait_us(1.0);
+    force_soft_reset(-1);
+    reset_latency = adapt_reset_ps - start_ps;
+    wait_us(2.0);
+
+    for (int step = 0; step < steps; step++) begin
+      real offset_ps = -80000.0 + step * 4000.0;
+      real landed;
+      bit  ok;
+      if (!bus_error) reg_write(REG_CAPTURE_DEADLINE, EDGE_DEADLINE);
+      clear_alarm();
+      adapt_ack_ps = -1.0;
+      adapt_reset_ps = -1.0;
+      wait_clock_grid();
+      start_ps = $realtime;
+      schedule_force(start_ps + answer_after - reset_latency + offset_ps, DOMAIN_ADAPT, 0.8e6);
+      value = 32'h0;
+      if (bus_error) reg_write(REG_ADAPT_UNMAPPED, 32'h1);
+      else reg_read(REG_CAPTURE_DEADLINE, value);
+      wait_us(2.0);
+      read_alarm(alarm);
+      landed = adapt_ack_ps < 0.0 ? -1.0e6 : adapt_reset_ps - adapt_ack_ps;
+      if (landed >= 0.0) after_answer++;
+      if (bus_error) ok = alarm[ALARM_BUS_ERROR] || alarm[ALARM_IN_RESET];
+      else ok = (value == EDGE_DEADLINE && !alarm[ALARM_IN_RESET]) || (value == 32'h0 && alarm[ALARM_IN_RESET]);
+      if (!ok) bad++;
+      else if (alarm[ALARM_IN_RESET]) refused++;
+      else served++;
+      outcomes = {outcomes, $sformatf(" %0.0f", landed / 1000.0), !ok ? "x" : alarm[ALARM_IN_RESET] ? "r" : "s"};
+      if (!ok) $display("  %s: step %0d, reset %s after the answer: read %h, ALARM %h", name, step, ns(landed), value, alarm);
+    end
+    release dut.soft_reset;
+    clear_alarm();
+    access = bus_error ? "write to an unmapped address" : "read of CAPTURE_DEADLINE";
+    check(bad == 0 && served > 0 && refused > 0 && after_answer > 0, name,
+          $sformatf("%0d adaptation-domain resets 4 ns apart around the answer of a %s (%s after its start, reset %s after its request): %0d served, %0d refused, %0d inconsistent; %0d resets came after the answer; ns from the answer to the reset and outcome:%s",
+                    steps, access, ns(answer_after), ns(reset_latency), served, refused, bad, after_answer, outcomes));
+  endtask
+
+  // Sample domain, the protection's mute event. The protection is held (links aligned, DAC_ALIGNED set), and
+  // DAC_ALIGNED is cleared with a short sample-domain reset swept from 30 ns before to 90 ns after the event.
+  // Every event that was raised before the reset must reach ALARM.mute.
+  task automatic sample_event_sweep();
+    int    steps = 21;
+    int    raised = 0;
+    int    lost = 0;
+    int    not_raised = 0;
+    real   event_after = -1.0;
+    real   reset_latency;
+    real   start_ps;
+    bit    ok;
+    string outcomes = "";
+    logic [31:0] alarm;
+
+    // the event's time from the start of the write, and the forced request's time to the sample reset
+    reg_write(REG_DAC_ALIGNED, 32'h1);
+    poll(REG_STATUS, 32'h3 << ST_PROTECTION, 32'h1 << ST_PROTECTION, 300.0, ok);
+    wait_clock_grid();
+    start_ps = $realtime;
+    mute_event_ps = -1.0;
+    reg_write(REG_DAC_ALIGNED, 32'h0);
+    wait_us(1.0);
+    event_after = mute_event_ps - start_ps;
+    wait_clock_grid();
+    start_ps = $realtime;
+    sample_reset_rise_ps = -1.0;
+    schedule_force(start_ps, DOMAIN_SAMPLE, 1000.0);
+    wait_us(1.0);
+    reset_latency = sample_reset_rise_ps - start_ps;
+    check(ok && mute_event_ps >= 0.0 && sample_reset_rise_ps >= 0.0, "reset_edges_mute_timing",
+          $sformatf("protection held, mute event %s after the DAC_ALIGNED write, sample reset %s after the request",
+                    ns(event_after), ns(reset_latency)));
+
+    for (int step = 0; step < steps; step++) begin
+      real offset_ps = -30000.0 + step * 6000.0;
+      real landed;
+      align_link(0, 300.0, ok);
+      reg_write(REG_DAC_ALIGNED, 32'h1);
+      poll(REG_STATUS, 32'h3 << ST_PROTECTION, 32'h1 << ST_PROTECTION, 300.0, ok);
+      if (!ok) begin
+        check(0, "reset_edges_sample_event", $sformatf("step %0d: protection not holding", step));
+        break;
+      end
+      clear_alarm();
+      mute_event_ps = -1.0;
+      sample_reset_rise_ps = -1.0;
+      wait_clock_grid();
+      start_ps = $realtime;
+      schedule_force(start_ps + event_after - reset_latency + offset_ps, DOMAIN_SAMPLE, 1000.0);
+      reg_write(REG_DAC_ALIGNED, 32'h0);
+      wait_us(2.0);
+      read_alarm(alarm);
+      landed = mute_event_ps < 0.0 ? -1.0e6 : sample_reset_rise_ps - mute_event_ps;
+      if (mute_event_ps < 0.0 || landed <= 0.0) not_raised++;
+      else if (alarm[ALARM_MUTE]) raised++;
+      else begin
+        lost++;
+        $display("  reset_edges_sample_event: step %0d, sample reset %s after the mute event: ALARM %h", step,
+                 ns(landed), alarm);
+      end
+      outcomes = {outcomes, $sformatf(" %0.0f", landed / 1000.0),
+                  mute_event_ps < 0.0 || landed <= 0.0 ? "n" : alarm[ALARM_MUTE] ? "a" : "x"};
+    end
+    release dut.soft_reset;
+    reg_write(REG_DAC_ALIGNED, 32'h1);
+    check(lost == 0 && raised > 0 && not_raised > 0, "reset_edges_sample_event",
+          $sformatf("%0d short sample resets 6 ns apart around a mute event: %0d events before the reset reached ALARM.mute, %0d were lost, %0d resets came first; ns from the event to the reset and outcome:%s",
+                    steps, raised, lost, not_raised, outcomes));
+  endtask
+
   task automatic test_reset_edges();
     bit ok;
     logic [31:0] value;
@@ -684,6 +857,9 @@
     sample_config_sweep();
     release dut.soft_reset;
     sample_capture_sweep();
+    adapt_answer_sweep(0);
+    adapt_answer_sweep(1);
+    sample_event_sweep();
     clear_alarm();
     recover("reset_edges_sample", ok);
     if (ok) check_window("after_sample_edges", 10.0, 1);

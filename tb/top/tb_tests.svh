@@ -20,6 +20,12 @@
   logic [31:0] release_expected = 32'h0000_0300;
   logic [31:0] firmware_version_expected = 32'h0300_0000;
 
+  bit     start_ok = 0;
+
+  function automatic bit release_test();
+    return test_name.len() >= 15 && test_name.substr(0, 14) == "bringup_release";
+  endfunction
+
   // adapt, adapt_long, adapt_models_2_0 and so on: the closed loop with the firmware
   function automatic bit closed_loop_test();
     return test_name.len() >= 5 && test_name.substr(0, 4) == "adapt";
@@ -49,6 +55,7 @@
     if (corrupted("pa_training")) dac.pa_sense = 1'b0;
     if (corrupted("wander")) wander_ps = 3000.0;
     if (corrupted("ppm")) ppm_offset = 0.0;
+    if (corrupted("release_once")) release_once = 1;
   endtask
 
   task automatic wait_us(input real us);
@@ -220,6 +227,7 @@
     void'($value$plusargs("timeout_us=%f", timeout_us));
     long_run = $test$plusargs("long");
     tables_by_host = $test$plusargs("tables_by_host");
+    release_once = $test$plusargs("release_once");
     void'($value$plusargs("corrupt=%s", corrupt));
     void'($urandom(seed));
     $display("test %s seed %0d", test_name, seed);
@@ -239,9 +247,12 @@
       end
       void'($value$plusargs("pa_model0=%d", pa_model[0]));
       void'($value$plusargs("pa_model1=%d", pa_model[1]));
-      if (closed_loop_test()) start_firmware(ok);
+      if (release_test()) release_skews();
+      if (closed_loop_test() || test_name == "bringup_release_firmware") start_firmware(ok);
       else start_engine(test_name == "capture" ? LOW : TRAFFIC, ok);
-      if (!ok) final_report();
+      // the release tests report a link that did not align with checks of their own
+      if (!ok && !release_test()) final_report();
+      start_ok = ok;
     end
 `endif
     case (test_name)
@@ -253,6 +264,10 @@
       "drift": test_drift();
       "capture": test_capture();
       "reset_edges": test_reset_edges();
+      "capture_half": test_capture_half();
+      "result_reset": test_result_reset();
+      "bringup_release": test_bringup_release(start_ok);
+      "bringup_release_firmware": test_bringup_release_firmware();
 `endif
       default:
 `ifndef LOOPBACK

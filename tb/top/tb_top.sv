@@ -111,6 +111,8 @@ module tb_top;
   `include "tb_adapt.svh"
   `include "tb_events.svh"
   `include "tb_slip.svh"
+  `include "tb_handover.svh"
+  `include "tb_release.svh"
 `endif
 
 endmodule

@@ -42,6 +42,10 @@ The converter register sets are our own assumption, because the interface docume
 | link_faults | 500 ns baseband clock gap, one-eclk slip, stuck lane: DAC muted and pa_en low within 1 µs at the pins, recovery with no host access, latency afterwards |
 | drift | ±600 ps wander passes with no alarm and exact data, +100 ppm raises the link alarm and drops the PAs |
 | capture | one capture at -20 dBFS RMS (and one at -3 dBFS in the long run): x against the stimulus, y against 4 × the observation words, all 960 covariance results bit-exact against the model |
+| reset_edges | first transfers after link-domain and sample-domain resets (see Test-only paths); a read of CAPTURE_DEADLINE and a write to an unmapped adaptation address with the adaptation domain reset from 80 ns before to 80 ns after the answer, 4 ns apart (the read returns its word or 0 with ALARM.access_in_reset, the write raises bus_error or access_in_reset); the protection's mute event (DAC_ALIGNED cleared while holding) with a short sample-domain reset 6 ns apart from 30 ns before to 90 ns after it, and every event raised before the reset in ALARM.mute |
+| capture_half | with CONTROL = 0x7, a capture into half 0, then a power-only covariance run on it and a capture start 1, 4, 10 and 20 µs later: into half 1 it runs and captures the antenna 0 stimulus, into half 0 (half 1 selected first without a start) it is refused with CAPTURE_STATUS 0x40 |
+| result_reset | with CONTROL = 0x4, runs that end at their deadline (capture 300, meter 600 sample cycles) with RESET.sample written in 4 ns steps from 60 ns before to 100 ns after the sample side completes: failed with end cause 1 or 2 in every step, both seen, never done |
+| bringup_release | the host bring-up with the observation link training first on the ADC's start-up training and again on commanded training, following every margin alarm: both links aligned within 600 µs of their far end's start, then the usual 464.723 ns pin to pin. +release_once or +corrupt=release_once writes the release once, as the firmware does, and +obs_skew_ps, +converter_delay_us and +status_delay_us set the observation lane skews and the host's timing (a CONVERTER write after the DAC link's start-up training adds the DAC training of step 7) |
 
 Every test also checks that no DAC training frame left the pins while a PA enable was high. In the actuator,
 reset and drift tests the lanes of both receive links are 0, 0.7 and 2.4 ns late against their forwarded clocks
