@@ -46,6 +46,7 @@ The converter register sets are our own assumption, because the interface docume
 | capture_half | with CONTROL = 0x7, a capture into half 0, then a power-only covariance run on it and a capture start 1, 4, 10 and 20 µs later: into half 1 it runs and captures the antenna 0 stimulus, into half 0 (half 1 selected first without a start) it is refused with CAPTURE_STATUS 0x40 |
 | result_reset | with CONTROL = 0x4, runs that end at their deadline (capture 300, meter 600 sample cycles) with RESET.sample written in 4 ns steps from 60 ns before to 100 ns after the sample side completes: failed with end cause 1 or 2 in every step, both seen, never done |
 | bringup_release | the host bring-up with the observation link training first on the ADC's start-up training and again on commanded training, following every margin alarm: both links aligned within 600 µs of their far end's start, then the usual 464.723 ns pin to pin. +release_once or +corrupt=release_once writes the release once, as the firmware does, and +obs_skew_ps, +converter_delay_us and +status_delay_us set the observation lane skews and the host's timing (a CONVERTER write after the DAC link's start-up training adds the DAC training of step 7) |
+| bringup_release_firmware | the same power-up with the processor doing the bring-up from the shipped firmware, and the same checks |
 
 Every test also checks that no DAC training frame left the pins while a PA enable was high. In the actuator,
 reset and drift tests the lanes of both receive links are 0, 0.7 and 2.4 ns late against their forwarded clocks
