@@ -168,8 +168,8 @@ The receiver (link_rx) runs in its own link domain on the forwarded clock (ECLKS
    start fits when every lane lies 0 to 8 bits after it and one lane on it. Lanes 8 bits apart fit two starts,
    and the start is then the one whose lanes have larger centre taps than every lane 8 bits after it, because
    at the eye centre the arrival plus the centre delay is a whole number of bits, so of two lanes less than
-   8 bits apart at the pins the later one has the larger tap. This order check adds 16 sclk cycles to such a
-   start. When no start fits, or neither order holds (a skew of 8 bits or more), the alignment fails. If the earliest lane then needs zero or one
+   8 bits apart at the pins the later one has the larger tap. This order check sweeps the 128 taps against every
+   centre and adds 131 sclk cycles to such a start. When no start fits, or neither order holds (a skew of 8 bits or more), the alignment fails. If the earliest lane then needs zero or one
    bit of delay, CLKDIVF has started on the other edge clock edge. The divider is held for one eclk cycle with
    ALIGNWD, which moves the nibble grid by two bits, and the slip search runs again (at most twice per
    training). The earliest lane thus always needs two or three bits, and the time at which a frame is taken

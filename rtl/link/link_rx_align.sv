@@ -124,12 +124,14 @@ module link_rx_align #(
   logic [GROUPS-1:0] group_covered;
   logic [GROUPS-1:0] group_on;
   logic [GROUPS-1:0] group_far;
+  logic [LANES-1:0]  edge_lane;
 
   always_ff @(posedge sclk or posedge rst)
     if (rst) begin
       group_covered <= '0;
       group_on      <= '0;
       group_far     <= '0;
+      edge_lane     <= '0;
     end else begin
       for (int group = 0; group < GROUPS; group++) begin
         logic covered;
@@ -141,10 +143,13 @@ module link_rx_align #(
         for (int lane = 3 * group; lane < 3 * group + 3; lane++)
           if (lane < LANES) begin
             logic [3:0] offset;
-            offset  = position[lane] - start;
-            covered = covered && (!offset[3] || offset[2:0] == 3'd0);
-            on      = on || offset == 4'd0;
-            far     = far || offset == 4'd8;
+            logic       whole;
+            offset          = position[lane] - start;
+            whole           = offset[2:0] == 3'd0;
+            covered         = covered && (!offset[3] || whole);
+            on              = on || (whole && position[lane][3] == start[3]);
+            far             = far || (whole && position[lane][3] != start[3]);
+            edge_lane[lane] <= whole;
           end
         group_covered[group] <= covered;
         group_on[group]      <= on;
@@ -160,52 +165,30 @@ module link_rx_align #(
   // centre delay is a whole number of bits, so of two lanes eight bits apart the later one (on the start) is
   // the one with the larger centre tap whenever their skew at the pins is under eight bits. A start with a lane
   // eight bits after it is taken only when every lane on it has a larger centre than every lane eight bits
-  // after it, which at most one of the two starts can meet. The order is checked only for such a start, one
-  // lane a cycle, lane n at timer[3:0] n + 1, so every other start keeps its four cycles.
-  logic [6:0] chosen_centre;
-  logic [3:0] chosen_position;
-  logic       chosen_valid;
-  logic [6:0] on_lowest;
-  logic [6:0] far_highest;
-  logic       far_seen;
-  logic       ordered;
+  // after it, which at most one of the two starts can meet.
+  // The order holds when some tap lies at or above every centre eight bits on and below every centre on the
+  // start. The order check sweeps tap over all 128 values and reads the centring's compare behind (tap below the
+  // centre), which nothing else uses in DESKEW. edge_lane marks the lanes on the start or eight bits after it, and
+  // position bit 3 against start bit 3 tells the two apart.
+  logic [LANES-1:0]  behind;
+  logic              ordering;
+  logic [GROUPS-1:0] group_split;
+  logic              ordered;
 
   always_ff @(posedge sclk or posedge rst)
     if (rst) begin
-      chosen_centre   <= '0;
-      chosen_position <= '0;
-      chosen_valid    <= 1'b0;
-      on_lowest       <= '0;
-      far_highest     <= '0;
-      far_seen        <= 1'b0;
-      ordered         <= 1'b0;
+      group_split <= '0;
+      ordered     <= 1'b0;
     end else begin
-      logic [6:0] centre_next;
-      logic [3:0] position_next;
-      centre_next   = '0;
-      position_next = '0;
-      for (int lane = 0; lane < LANES; lane++)
-        if (timer[3:0] == 4'(lane)) begin
-          centre_next   = centre[lane];
-          position_next = position[lane];
-        end
-      chosen_centre   <= centre_next;
-      chosen_position <= position_next;
-      chosen_valid    <= timer[3:0] < 4'(LANES);
-
-      if (timer[3:0] == 4'd0) begin
-        on_lowest   <= 7'd127;
-        far_highest <= 7'd0;
-        far_seen    <= 1'b0;
-      end else if (chosen_valid) begin
-        if (chosen_position == start && chosen_centre < on_lowest) on_lowest <= chosen_centre;
-        if (chosen_position == {!start[3], start[2:0]}) begin
-          far_seen <= 1'b1;
-          if (chosen_centre > far_highest) far_highest <= chosen_centre;
-        end
+      for (int group = 0; group < GROUPS; group++) begin
+        logic split;
+        split = 1'b1;
+        for (int lane = 3 * group; lane < 3 * group + 3; lane++)
+          if (lane < LANES)
+            split = split && (!edge_lane[lane] || (position[lane][3] ^ start[3] ^ behind[lane]));
+        group_split[group] <= split;
       end
-
-      ordered <= !far_seen || on_lowest > far_highest;
+      ordered <= ordering && (ordered || &group_split);
     end
 
   // Narrow eye per lane and per group
@@ -262,7 +245,6 @@ module link_rx_align #(
   logic fits;
   logic slip_due;
   logic spanning;
-  logic ordering;
   logic order_due;
   logic deskew_order;
   logic deskew_next;
@@ -274,7 +256,6 @@ module link_rx_align #(
   logic checks_three;
   logic checks_full;
   logic tap_end;
-  logic [LANES-1:0] behind;
 
   always_ff @(posedge sclk or posedge rst)
     if (rst) begin
@@ -310,9 +291,10 @@ module link_rx_align #(
       // Slip check: the timer only restarts on a check
       slip_due    <= state == SLIP && !retrain && timer >= 8'd14 && frame_count == 2'd2;
       // Deskew outcome: fits and spanning hold their values from count 2 of a candidate, because start changes
-      // only after count 3 or after the order check, which restarts the timer and has ordered ready at count 14
+      // only after count 3 or after the order check. The order check restarts the timer with tap at 0, and tap
+      // counts with the timer, so tap_end marks count 128, when ordered has taken taps 0 to 126.
       deciding      = state == DESKEW && !retrain && !ordering && timer[1:0] == 2'd2;
-      order_due     <= state == DESKEW && !retrain && ordering && timer[3:0] == 4'd13;
+      order_due     <= state == DESKEW && !retrain && ordering && tap_end;
       ordered_now   = order_due && !retrain;
       taken         = (deciding && fits && !spanning) || (ordered_now && ordered);
       deskew_order  <= deciding && fits && spanning;
@@ -489,16 +471,19 @@ module link_rx_align #(
         end
 
         // Delay every lane to the latest one
-        // Each candidate start takes four cycles, so that its check passes two register stages, and sixteen more
-        // when its centre order is checked. The earliest lane must need two or three bits of delay. With zero or
-        // one the divider has started on the other eclk edge, which would take every frame two bits earlier than
-        // after another reset, so the divider is held for one eclk cycle by ALIGNWD and the slip search runs again.
-        DESKEW:
+        // Each candidate start takes four cycles, so that its check passes two register stages, and 131 more
+        // when its centre order is checked, with tap swept from 0, where it stays in the other cycles. The earliest
+        // lane must need two or three bits of delay. With zero or one the divider has started on the other eclk
+        // edge, which would take every frame two bits earlier than after another reset, so the divider is held for
+        // one eclk cycle by ALIGNWD and the slip search runs again.
+        DESKEW: begin
+          tap <= ordering ? tap + 1'b1 : '0;
           if (deskew_failed)           state <= FAIL;
           else if (deskew_slip)        state <= WORD_SLIP;
           else if (deskew_done)        state <= VERIFY;
           else if (deskew_next)        start <= start + 1'b1;
           else if (!ordering && !deskew_order && timer[1:0] == 2'd3) start <= start + 1'b1;
+        end
 
         WORD_SLIP:
           if (word_done) state <= SLIP;
@@ -618,8 +603,6 @@ module link_rx_align #(
     for (int lane = 0; lane < LANES; lane++) eye_tap[7*lane +: 7] = centre[lane];
 
 `ifndef SYNTHESIS
-  initial assert (LANES <= 12) else $fatal(1, "link_rx_align: the deskew centre order takes at most twelve lanes");
-
   // The registered flags against the expressions they replace
   logic checked;
   logic moved_expected;
@@ -664,7 +647,7 @@ module link_rx_align #(
                  fits && !spanning && !(!start[1] && word_slips != 2'd2), !fits && start == 4'd15})
           else $error("link_rx_align: deskew events %b%b%b%b%b at start %0d", deskew_order, deskew_next,
                       deskew_slip, deskew_done, deskew_failed, start);
-      else if (state == DESKEW && ordering && timer[3:0] == 4'd15)
+      else if (state == DESKEW && ordering && timer == 8'd130)
         assert ({deskew_order, deskew_next, deskew_slip, deskew_done, deskew_failed} ==
                 {1'b0, !ordered && start != 4'd15, ordered && !start[1] && word_slips != 2'd2,
                  ordered && !(!start[1] && word_slips != 2'd2), !ordered && start == 4'd15})
@@ -674,8 +657,11 @@ module link_rx_align #(
         assert ({deskew_order, deskew_next, deskew_slip, deskew_done, deskew_failed} == 5'b00000)
           else $error("link_rx_align: deskew events %b%b%b%b%b in state %s at timer %0d", deskew_order,
                       deskew_next, deskew_slip, deskew_done, deskew_failed, state.name(), timer);
-      if (state == DESKEW && ordering)
+      if (state == DESKEW && ordering) begin
         assert (fits && spanning) else $error("link_rx_align: order check at start %0d, which does not fit", start);
+        assert (timer <= 8'd130 && tap == 7'(timer))
+          else $error("link_rx_align: order check at tap %0d, timer %0d", tap, timer);
+      end
       assert (verify_due == (state == VERIFY && frame_count == take_phase && timer >= 8'd16))
         else $error("link_rx_align: verify_due %b in state %s at frame count %0d, timer %0d", verify_due,
                     state.name(), frame_count, timer);
@@ -710,7 +696,7 @@ module link_rx_align #(
           else $error("link_rx_align: start_fits %b at start %0d", start_fits, start);
       // The candidate's outcome against a direct check of every lane pair, and the start eight bits on, which
       // must never be taken as well
-      if (state == DESKEW && (ordering ? timer[3:0] == 4'd14 : timer[1:0] == 2'd2 && !(fits && spanning))) begin
+      if (state == DESKEW && (ordering ? timer == 8'd129 : timer[1:0] == 2'd2 && !(fits && spanning))) begin
         logic taken [2];
         for (int side = 0; side < 2; side++) begin
           logic [3:0] base;
