@@ -179,10 +179,11 @@
     dac_done = !dac_done;
   end
 
-  // Waits for a receiver to align. Every margin alarm seen while the link is down sets the release phase to the
-  // arrival phase plus one and is cleared, because two trainings of one input can arrive a sample period apart.
-  // +release_once keeps only the first write, as the firmware does. The observation ADC sends its training
-  // pattern while the receiver asks for it.
+  // Waits for a receiver to align, or for both with link 2 (one loop from the CONVERTER write on). Every margin
+  // alarm seen while a link is down is cleared and sets the release phase to the arrival phase plus one, keeping
+  // the frame offset, because two trainings of one input can arrive a sample period apart. +release_once keeps
+  // only the first write, as the firmware does. The observation ADC sends its training pattern while the
+  // receiver asks for it.
   int  align_which;
   real align_limit_us;
   bit  align_ok;
@@ -207,29 +208,36 @@
     logic [31:0] arrival;
     real deadline;
     int  margin_bit;
+    bit  follow [2];
+    bit  down [2];
     @(align_go);
-    margin_bit = align_which ? 10 : ALARM_BB_MARGIN;
+    follow = '{align_which != 1, align_which != 0};
     deadline = $realtime + align_limit_us * 1.0e6;
     align_ok = 0;
     while ($realtime < deadline && !align_ok) begin
       reg_read(REG_STATUS, status);
-      align_ok = status[ST_BB_ALIGNED + align_which];
-      if (align_which == 1 && status[ST_OBS_TRAIN_REQUEST] != adc_pattern_on) begin
+      foreach (down[link]) down[link] = follow[link] && !status[ST_BB_ALIGNED + link];
+      align_ok = !down[0] && !down[1];
+      if (follow[1] && status[ST_OBS_TRAIN_REQUEST] != adc_pattern_on) begin
         adc_pattern_on = status[ST_OBS_TRAIN_REQUEST];
         adc_training_request(adc_pattern_on);
       end
+      if (align_ok) break;
       reg_read(REG_ALARM, alarm);
-      if (!align_ok && alarm[margin_bit] && !(release_once && release_writes[align_which] > 0)) begin
-        reg_read(REG_BB_ARRIVAL + 24'(4 * align_which), arrival);
-        release_setting[align_which] = (arrival[1:0] + 1) % 3;
-        reg_write(REG_BB_RELEASE + 24'(4 * align_which), release_setting[align_which]);
-        reg_write(REG_ALARM, 32'h1 << margin_bit);
-        release_writes[align_which]++;
-        release_history[align_which] = {release_history[align_which], $sformatf(" %0.1f:%h->%0d", $realtime / 1.0e6,
-                                        arrival[6:0], release_setting[align_which])};
+      foreach (down[link]) begin
+        margin_bit = link ? 10 : ALARM_BB_MARGIN;
+        if (down[link] && alarm[margin_bit] && !(release_once && release_writes[link] > 0)) begin
+          reg_write(REG_ALARM, 32'h1 << margin_bit);
+          reg_read(REG_BB_ARRIVAL + 24'(4 * link), arrival);
+          release_setting[link] = {release_setting[link][31:2], 2'((arrival[1:0] + 1) % 3)};
+          reg_write(REG_BB_RELEASE + 24'(4 * link), release_setting[link]);
+          release_writes[link]++;
+          release_history[link] = {release_history[link], $sformatf(" %0.1f:%h->%0d", $realtime / 1.0e6,
+                                   arrival[6:0], release_setting[link][1:0])};
+        end
       end
     end
-    if (align_which == 1 && adc_pattern_on) begin
+    if (follow[1] && adc_pattern_on) begin
       adc_pattern_on = 0;
       adc_training_request(0);
     end
@@ -270,12 +278,13 @@
       wait_us(delay_us);
     end
 
-    for (int link = 0; link < 2; link++) begin
-      align_link(link, 800.0, step);
+    // the release tests follow both links in one loop
+    for (int link = release_test() ? 2 : 0; link < (release_test() ? 3 : 2); link++) begin
+      align_link(link, link == 2 ? 600.0 : 800.0, step);
       if (!step) begin
         reg_read(REG_STATUS, value);
-        check(0, "bring_up", $sformatf("%s link not aligned at %s, STATUS %h", link ? "observation" : "baseband",
-              ns($realtime), value));
+        check(0, "bring_up", $sformatf("%s not aligned at %s, STATUS %h",
+              link == 2 ? "links" : link ? "observation link" : "baseband link", ns($realtime), value));
         return;
       end
     end

@@ -45,7 +45,7 @@ The converter register sets are our own assumption, because the interface docume
 | reset_edges | first transfers after link-domain and sample-domain resets (see Test-only paths); a read of CAPTURE_DEADLINE and a write to an unmapped adaptation address with the adaptation domain reset from 80 ns before to 80 ns after the answer, 4 ns apart (the read returns its word or 0 with ALARM.access_in_reset, the write raises bus_error or access_in_reset); the protection's mute event (DAC_ALIGNED cleared while holding) with a short sample-domain reset 6 ns apart from 30 ns before to 90 ns after it, and every event raised before the reset in ALARM.mute |
 | capture_half | with CONTROL = 0x7, a capture into half 0, then a power-only covariance run on it and a capture start 1, 4, 10 and 20 µs later: into half 1 it runs and captures the antenna 0 stimulus, into half 0 (half 1 selected first without a start) it is refused with CAPTURE_STATUS 0x40 |
 | result_reset | with CONTROL = 0x4, runs that end at their deadline (capture 300, meter 600 sample cycles) with RESET.sample written in 4 ns steps from 60 ns before to 100 ns after the sample side completes: failed with end cause 1 or 2 in every step, both seen, never done |
-| bringup_release | the host bring-up with the observation link training first on the ADC's start-up training and again on commanded training, following every margin alarm: both links aligned within 600 µs of their far end's start, then the usual 464.723 ns pin to pin. +release_once or +corrupt=release_once writes the release once, as the firmware does, and +obs_skew_ps, +converter_delay_us and +status_delay_us set the observation lane skews and the host's timing (a CONVERTER write after the DAC link's start-up training adds the DAC training of step 7) |
+| bringup_release | the host bring-up in one loop from the CONVERTER write on, which reads STATUS, sends the ADC's training command whenever obs_train_request changes and follows every margin alarm of a link that is down (alarm cleared, release phase = arrival + 1). The ADC's lanes are 275, 350, 300, 400, 325 and 375 ps late and its frames a quarter frame (8.138 ns) after the reference: the first training, on the start-up training, arrives at phase 0, and every later one scans its first taps on data and arrives at phase 1. Both links must align within 508.3 µs of their far end's start (start-up training, then three trainings of under 125 µs), then the usual 464.723 ns pin to pin. +release_once or +corrupt=release_once writes the release once, and the observation link never aligns. +obs_skew_ps, +obs_offset_ps, +converter_delay_us and +status_delay_us set the input and the host's timing (a CONVERTER write after the DAC link's start-up training adds the DAC training of step 7) |
 | bringup_release_firmware | the same power-up with the processor doing the bring-up from the shipped firmware, and the same checks |
 
 Every test also checks that no DAC training frame left the pins while a PA enable was high. In the actuator,
