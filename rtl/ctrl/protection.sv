@@ -59,13 +59,10 @@ module protection #(
     if (rst) begin
       state      <= Muted;
       hold_count <= '0;
-      mute_event <= 1'b0;
     end else begin
-      mute_event <= 1'b0;
       if (fault) begin
         state      <= Muted;
         hold_count <= '0;
-        mute_event <= state != Muted;
       end else if (state == Muted) begin
         state <= Holding;
       end else if (state == Holding) begin
@@ -73,6 +70,13 @@ module protection #(
         if (hold_count == 14'(HOLD_CYCLES - 1)) state <= Running;
       end
     end
+
+  // The mute event has no reset, so that a reset in the cycle after it cannot clear it before the alarm gathering
+  // has taken it. In reset the state is Muted, so it falls at the next edge.
+  initial mute_event = 1'b0;
+
+  always_ff @(posedge clk)
+    mute_event <= fault && state != Muted;
 
   // The mute leaves from a flop, because the DAC link that takes it is across the die from the receiver
   always_ff @(posedge clk or posedge rst)

@@ -344,18 +344,12 @@ module link_rx #(
       reference_frames   <= '0;
       reference_depth    <= '0;
       reference_position <= '0;
-      margin_alarm       <= 1'b0;
-      arrival_alarm      <= 1'b0;
-      slip_alarm         <= 1'b0;
       retrain            <= 1'b0;
       aligned            <= 1'b0;
     end else begin
       state         <= next;
       read_hold     <= next == IDLE || next == DROP;
       read_done     <= read && !empty && next == RUN;
-      margin_alarm  <= 1'b0;
-      arrival_alarm <= 1'b0;
-      slip_alarm    <= 1'b0;
       retrain       <= 1'b0;
 
       if (state != WAIT_DATA) waited <= '0;
@@ -366,12 +360,8 @@ module link_rx #(
           if (!empty) begin
             arrival_phase <= frame_phase;
             countdown     <= delay;
-            if (refused_arrival) begin
-              arrival_alarm <= 1'b1;
-              retrain       <= 1'b1;
-            end else if (refused_margin) begin
-              margin_alarm <= 1'b1;
-              retrain      <= 1'b1;
+            if (refused_arrival || refused_margin) begin
+              retrain <= 1'b1;
             end else if (!reference_known) begin
               reference_known    <= 1'b1;
               reference_release  <= release_phase;
@@ -386,10 +376,7 @@ module link_rx #(
 
         RUN: begin
           aligned <= !slipped;
-          if (slipped) begin
-            slip_alarm <= 1'b1;
-            retrain    <= 1'b1;
-          end
+          if (slipped) retrain <= 1'b1;
         end
 
         default: ;
@@ -397,6 +384,20 @@ module link_rx #(
 
       if (state != IDLE && state != DROP && link_down) aligned <= 1'b0;
     end
+
+  // The alarm pulses have no reset, so that a reset in the cycle after one cannot clear it before the alarm
+  // gathering has taken it. In reset the state is IDLE, so they fall at the next edge.
+  initial begin
+    margin_alarm  = 1'b0;
+    arrival_alarm = 1'b0;
+    slip_alarm    = 1'b0;
+  end
+
+  always_ff @(posedge sample_clk) begin
+    arrival_alarm <= state == WAIT_DATA && !empty && refused_arrival;
+    margin_alarm  <= state == WAIT_DATA && !empty && !refused_arrival && refused_margin;
+    slip_alarm    <= state == RUN && slipped;
+  end
 
   // sample_valid is a register, so no reset reaches the data path combinationally
   assign sample_valid = read_done;

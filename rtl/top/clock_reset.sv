@@ -110,12 +110,16 @@ module clock_reset (
     if (sample_rst) begin
       frame_phase     <= '0;
       frame_aligned   <= 1'b0;
-      ref_phase_error <= 1'b0;
     end else begin
-      ref_phase_error <= frame_aligned && ref_rise && frame_phase != 2'd0;
       frame_phase     <= phase_next;
       if (ref_rise) frame_aligned <= 1'b1;
     end
+
+  // The phase error event has no reset, like every event that the alarm gathering takes
+  initial ref_phase_error = 1'b0;
+
+  always_ff @(posedge sample_clk)
+    ref_phase_error <= frame_aligned && ref_rise && frame_phase != 2'd0;
 
   // link phase copies
   // Each link counts its own copy, which sits with the link, and takes only a registered advance flag from here.
