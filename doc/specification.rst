@@ -253,7 +253,7 @@ FIFO depth.
   every training, even at the reference arrival. The depth does not change the latency, because the read does
   not start on the pointers.
 
-.. list-table:: Release window, tb/link (tb/link/run.sh, 27 cases and their 27 mutants, 54 of 54 as wanted)
+.. list-table:: Release window, tb/link (tb/link/run.sh, 40 cases and their 40 mutants, 80 of 80 as wanted)
    :header-rows: 1
 
    * - Case

@@ -31,6 +31,7 @@ module dpd_top (
   // reads them. Clocks stay low and resets high, so the testbench's monitors on them never fire.
   logic         sample_clk = 1'b0, adapt_clk = 1'b0, ctrl_clk = 1'b0;
   logic         ctrl_rst = 1'b1, sample_rst = 1'b1, dac_rst = 1'b1, bb_rst = 1'b1, obs_rst = 1'b1;
+  logic         alarm_rst = 1'b1, registers_adapt_rst = 1'b1;
   logic [5:0]   soft_reset = '0;
   logic         bb_valid = 1'b0, obs_valid = 1'b0, bb_aligned = 1'b0, obs_aligned = 1'b0, obs_train_req = 1'b0;
   logic [63:0]  bb_data = '0;
@@ -64,6 +65,7 @@ module dpd_top (
       logic [3:0]  group_x = '0;
       logic [3:0]  memory [16384];
     end
+    logic        complete = 1'b0;
     for (genvar bank = 0; bank < 4; bank++) begin : y_bank
       logic [35:0] memory [2048];
     end
@@ -78,6 +80,18 @@ module dpd_top (
     logic [1:0]  swap = '0;
     logic [31:0] bus_wdata = '0;
     logic        readback_refused_event = 1'b0;
+  end
+
+  if (1) begin : adapt_bus
+    logic ack = 1'b0;
+  end
+
+  if (1) begin : guard
+    logic mute_event = 1'b0;
+  end
+
+  if (1) begin : interleaved_meter
+    logic complete = 1'b0;
   end
 
   if (1) begin : damped_solver
