@@ -410,3 +410,41 @@ Review of the built design
        covers.
      - make tb-crossing-premises (118 of 118) and tb-crossing-premises-negative (5 of 5)
      - fixed
+   * - F19
+     - A capture start into the free half while the array reads the other was refused, and a start into the half
+       the array reads was neither run nor refused, because the CAPTURE_CONTROL write decided the start from the
+       half of the previous write.
+     - medium
+     - The start is decided in the cycle after the write, from the half it writes, and a start whose unit has
+       dropped its ready before taking it is flagged refused.
+     - tb/top capture_half (8 checks at the pins, each failing before the fix)
+     - fixed
+   * - F20
+     - A sample-domain reset landing just after a capture or meter run had ended on the sample side turned a run
+       that missed its deadline into done, because the result words were cleared while complete was on its way.
+       A read answered just before an adaptation-domain reset returned 0 without an alarm, and events raised
+       just before a source-domain reset were lost from ALARM.
+     - high
+     - Words handed to another domain have no reset: the capture and meter settings and results, the bus
+       crossing's answer, the alarm event crossings' source side, both sides of every pulse crossing, and the
+       receive links' depth and write phase.
+     - tb/top result_reset and reset_edges (adapt_read, adapt_event, sample_event sweeps), each failing before the
+       fix; make crossings
+     - fixed
+   * - F21
+     - At bring-up a link whose trainings arrive one sample period apart (the eye scan starting while the far end
+       still sends data) never aligned, because the release was written once from the first margin alarm.
+     - high
+     - The host procedure and the firmware follow every margin alarm while a link has no reference. An arrival
+       that alternates on every training would still not converge (README, known issues).
+     - tb/top bringup_release and bringup_release_firmware at the pins, tb/fw margin-repeats cases, each failing
+       on the once-only procedure or firmware
+     - fixed
+   * - F22
+     - Lane skews under half a frame could leave no deskew start, because a lane's position includes the delay
+       of its centre tap (up to about one bit).
+     - medium
+     - Deskew accepts lanes 0 to 8 bits after the start. Lanes 8 bits apart are ordered by their centre taps.
+     - tb/link skew cases (the reported set, even spreads to 7.5 UI, one lane 7.6 and 7.9 UI late, random spreads
+       to 16.15 ns, and an 8.5 UI spread that must fail), make tb-link-deskew (67 of 67)
+     - fixed
