@@ -64,11 +64,21 @@ has a three-stage processor, reworked link receivers, sample-domain signals regi
 across the die, reset copies per unit, the capture's read address, run decisions and deadline, the meter's start
 and squares, the actuator branches' lags and index marks and the covariance drain select restructured, RELEASE
 0x0000_0300, the firmware's arithmetic helpers at -O2, premise checks for three argued crossing classes and
-stages redone by content. Its place-and-route runs are in runs/pnr-grade7-structure.md, where runs N (58f68d2) and
-R (819560b) meet every clock on all four seeds of both grades. It is not a release: the closure does not yet hold
-a changed constant, and the ten-iteration loops, the bitstream hash and runs/release-3.0.md have not been made on
-it (Open). The other long runs of `make release` were made on 819560b and are in
-runs/tree-819560b-checks.md; the RTL of this tree differs from 819560b's in two comments. CI passed at af864b2, whose RTL is 58f68d2's, in 21 min 10 s from a clean clone with
+stages redone by content. Runs N (58f68d2) and R (819560b) of runs/pnr-grade7-structure.md met every clock on all
+four seeds of both grades, but the closure did not hold a changed constant.
+
+Since 819560b the tree mends four faults seen at the pins (doc/design_review.rst F19 to F22). A capture start is
+judged on the half that its own write sets. Words handed to another domain (the capture's and meter's settings
+and results, the bus crossing's answer, the alarm events, the pulse crossings, the receive links' depth and
+write phase) and the sample domain's event pulses have no reset, so a reset of their source can no longer turn a
+failed run into done, answer a read with 0 or lose an event. Deskew takes lanes up to 8 bits apart and orders
+lanes 8 bits apart by their centre taps, so every skew under half a frame aligns. The host procedure and the
+firmware follow every margin alarm at bring-up, not only the first. The RTL is c255f1a's. Its layout (run 3 of
+runs/pnr-fault-mends.md) meets every clock on seven of the eight runs, the committed seed with 10.6 % in hand on
+sample_clk, and grade-7 seed 2 misses bb_sclk by 0.20 MHz, so `make pnr` fails (Open). The release-length runs of
+this RTL are in runs/tree-c255f1a-checks.md. It is not a release: the ten-iteration loops ran on 9cde1ea, whose
+RTL differs in the deskew's order check and the event pulses' resets, and the bitstream hash and
+runs/release-3.0.md have not been made (Open). CI passed at af864b2, whose RTL is 58f68d2's, in 21 min 10 s from a clean clone with
 an empty HOME (184 top-level checks, 235 model tests, tests/flow 72, tb/cpu 152, tb/fw 119, fw-check 19, 8 of 8
 planted faults caught), and at 0d40139, whose RTL is 819560b's, in 21 min 24 s with release-length runs on the
 machine. CI (`make test` from a clean clone with an empty HOME) passed at
@@ -80,7 +90,7 @@ counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
 
 | Target | Figure | Source |
 |---|---|---|
-| Whole top of this tree on grade 7 and grade 8, every seed (819560b, run R) | all four grade-7 seeds and all four grade-8 seeds meet every clock with no hold violation (`make pnr` passed). Grade-7 seed 1, the committed seed: sample_clk 109.39, adapt_clk 72.43, ctrl_clk 48.89, dac_sclk 150.92, bb_sclk 159.46, obs_sclk 177.56 MHz, 6.1 % (ctrl_clk) or more in hand on every clock; lowest of the other grade-7 seeds sample 95.76, adapt 72.87, ctrl 50.03, dac 139.28, bb 142.53, obs 139.84 MHz. `make crossings` passes on all eight runs (1,712 endpoints, 51 of 51 argued) and the floorplan check on every routed run. Run N (58f68d2) met all eight too, with 5.6 % in hand on the committed seed | runs/pnr-grade7-structure.md |
+| Whole top of this tree, committed seed and the specification's release rule (c255f1a, run 3) | grade-7 seed 1, the committed seed, meets every clock with no hold violation: sample_clk 101.96, adapt_clk 75.40, ctrl_clk 53.17, dac_sclk 164.28, bb_sclk 162.47, obs_sclk 154.97 MHz, 10.6 % in hand on sample_clk and 15.4 % on ctrl_clk (`flow/timing_summary.py --margin 3` passes). Grade-7 seeds 3 and 4 and all four grade-8 seeds meet every clock (`--release` passes, 2 of 3 others); grade-7 seed 2 misses bb_sclk (Open). `make crossings` passes on all eight runs (1,709 endpoints, 51 of 51 argued) and the floorplan check on every routed run. Runs N (58f68d2) and R (819560b) met all eight runs, R with 18.7 % in hand on the committed seed | runs/pnr-fault-mends.md, runs/pnr-grade7-structure.md |
 | Whole top on grade 7, committed seed and one of three others (release 2.0) | grade-7 seeds 1 and 2 meet every clock with no hold violation, and all four route and are reported (`flow/timing_summary.py --release` passes). Seed 1, the committed seed: sample_clk 93.68, adapt_clk 67.53, ctrl_clk 48.78, dac_sclk 151.19, bb_sclk 139.98, obs_sclk 146.28 MHz, 1.6 % in hand on sample_clk; seed 2: sample 93.30, adapt 65.89, ctrl 49.52, dac 150.85, bb 146.24, obs 126.09 MHz. Seeds 3 and 4 miss sample_clk only (Known issues) | runs/release-2.0.md |
 | The same tree on grade 8, committed seed (release 2.0) | seed 1 meets every clock: sample_clk 102.18, adapt 76.93, ctrl 57.22, dac 183.18, bb 155.81, obs 146.41 MHz; all four grade-8 seeds of this netlist meet (runs/pnr-grade7.md, run F) | runs/release-2.0.md |
 | Whole top meets every clock on grade 8, four seeds (release 1.0) | all four seeds route and meet every clock with no hold violation. Seed 1, the committed seed: sample_clk 94.30, adapt_clk 65.68, ctrl_clk 53.01, dac_sclk 199.52, bb_sclk 136.61, obs_sclk 135.61 MHz; the lowest of seeds 2 to 4: sample 103.31, adapt 68.58, ctrl 55.52, dac 170.85, bb 125.63, obs 123.24 MHz. Seed 1 has 2.3 % in hand on sample_clk. Utilization per unit against the estimates in the record | runs/release-1.0.md |
@@ -104,12 +114,12 @@ counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
 | Solver bit-exact with the model | 189 of 189 in CI, 1,479 of 1,479 in the long set (release 2.0) | tb/solver, runs/release-2.0.md |
 | RV32I processor against the ISA | 152 of 152 on the three-stage core (fb7152d), with 28 pipeline cases written from the ISA (branch, JAL and JALR shadows, operand hazards, halts reached and not reached, each seen to fail on a planted fault in another pipelined core); a JAL or JALR to a misaligned target halts before it writes its link register; processor netlist 10 of 10 (release 2.0) | tb/cpu, runs/release-2.0.md |
 | Processor alone a third above ctrl_clk on grade 7 | the three-stage core (execute from an instruction register, decode follows JAL and backward branches, the other path of a branch read on the second port): 72.18, 73.17 and 73.45 MHz on seeds 1 to 3 against 61.44, 81 MHz on grade 8, 2.3 % more cycles over the tb/fw cases; in the whole top ctrl_clk met on every grade-7 run of J to L with 10 to 25 % in hand | runs/ooc-cpu-pipeline.md, runs/pnr-grade7-structure.md |
-| Receivers alone a third above link_sclk on grade 7 | baseband 185.36, 184.54 and 199.44 MHz, observation 214.22, 215.84 and 203.50 on seeds 1 to 3 against 164.04, the outputs keeping their cycles (tb/link 54 as expected, the short list the same line for line) | runs/ooc-link-sequencer.md |
+| Receivers alone a third above link_sclk on grade 7 | c255f1a: baseband 184.43, 187.93 and 193.46 MHz, observation 218.39, 199.56 and 209.29 on seeds 1 to 3 against 164.04; the DAC transmitter 246.43, 205.13 and 222.37 MHz on dac_sclk with its strobe paths within one VCO period on every seed (1.292 to 1.352 ns against 1.356). The receivers' outputs keep their cycles (tb/link 80 of 80 as wanted) | runs/tree-c255f1a-checks.md, runs/ooc-link-sequencer.md |
 | Argued crossing classes checked in simulation | tb/top/crossing_premises.sv checks the premises of the train-request, hold-ack and dac-training-status arguments on every source edge: 118 of 118 over the resets, reset-edges and adapt lines, and each check fails on its planted fault (5 of 5). It found a sample-domain reset during a DAC training, which the dac-training-status argument now covers | make tb-crossing-premises, doc/clock_reset.rst |
 | Stages redone only when their inputs change | firmware, synthesis, each place-and-route run and each packing go by a content key of their inputs, tool versions and settings: a rerun with nothing changed synthesizes and routes nothing, `make crossings` after `make pnr` only reads the reports, a one-line RTL change synthesizes again | runs/build-stages.md, tests/flow/test_stage_key.py |
-| Firmware decisions equal the model's on the RTL core, both checks | 119 of 119 (67 cases with the pair check, 46 interleaved, 6 runs that must fail) | tb/fw |
+| Firmware decisions equal the model's on the RTL core, both checks | 122 of 122 (the cases of release 2.0 and three whose receive links repeat the margin alarm at bring-up or after a sample-domain reset, which fail on the firmware that wrote the release once) | tb/fw |
 | Release identification | ID 0x4450_4403 (map version 3, the register map unchanged), RELEASE 0x0000_0300 and firmware version word 0x0300_0000 in this tree, the first checked by the host at bring-up in every top-level line and the second at the end of every closed-loop line (a planted wrong value fails it). Releases 1.0 and 2.0 both read RELEASE 0x0000_0100 | doc/interface.rst, doc/handoff.rst |
-| Instruction memory space for later changes | 2,520 of 16,384 bytes free with the firmware at -Os and eight arithmetic helpers at -O2; the build fails below 2,048 | fw/image.py |
+| Instruction memory space for later changes | 2,564 of 16,384 bytes free with the firmware at -Os and eight arithmetic helpers at -O2; the build fails below 2,048 | fw/image.py |
 | One complete update at the pins, firmware on the RTL processor, bit-exact | with the host's aligner setting the first slot captures, accumulates, solves, generates and swaps; the coefficients and all 16 tables equal the model replaying the RTL captures | tb/top adapt in CI |
 | Model tests | 235 passed | make test |
 | Short top-level testbench at the pins | 184 passed, 0 failed on 898bc26 (183 and the firmware version check), pin-to-pin latency 464.723 ns after every domain reset and retrain | tb/top short in CI |
@@ -126,10 +136,31 @@ counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
 | Target | Best figure and cause | Source |
 |---|---|---|
 | Units alone a third above their clocks on grade 7 | on 819560b (`SPEED=7 make -k ooc ooc-meter ooc-link`): the actuator, generator, array (100.73 to 116.97 MHz), meter and receivers meet on every seed; the capture misses adapt_clk on seed 1 (77.15 against 82, its host read word from a y bank at row 70 to a register the placer put at (36,8)), and the DAC transmitter's write start path takes 1.362 to 1.572 ns against one VCO period (1.356 ns) on all three seeds, nothing holding its two flops together alone (in the whole top the floorplan does, and the crossing row passes). The solver (81.51 against 82 on seed 2) and processor figures are from their last runs, their RTL unchanged | runs/tree-819560b-checks.md, runs/ooc-grade7.md |
+| Every run of `make pnr` meets every clock, the committed seed with 3 % in hand (this tree) | run 3 (c255f1a): seven of eight runs; grade-7 seed 2 reaches bb_sclk 122.68 MHz against 122.88 (the LPF asks 122.94), its worst path one LUT between two flops of lane 5's receiver with 7.48 ns of routing near the pads. The mends were laid out three times as the tree grew: run 1 (ec2bf9b) met on seven runs (grade-7 seed 2 missed sample_clk and adapt_clk through detours in the meter and the adaptation registers' read multiplexer), run 2 (573c9fb) on all eight but with 1.5 % in hand on the committed seed (93.55 MHz, a gain table's block RAM output detoured 5.64 ns into its register). Each layout lost a different run to a few tiles of detour, as the changed-constant runs of release 3.0 did | runs/pnr-fault-mends.md |
 | Release 3.0 | the eight runs of both grades meet on runs N and R (row above), but the closure does not hold a changed constant: with RELEASE at 0x0000_0301 and nothing else, N met on one grade-7 seed of four (run O) and P, Q and R, each from the paths of the run before, met on two, two and none (P′, Q′, R′; the bar is three). R′ missed sample_clk on seeds 3 and 4 (80.59, 87.31 MHz: an actuator's reset copy into its output clear, the DAC frame phase copy's advance flag across the die), and on seeds 1 and 2 the router did not converge. These are three attempts beyond N's, each with its changes justified by the routed paths before it. The ten-iteration loops, runs/release-3.0.md and the bitstream hash of a release were not made; the events, long list, coverage and other release runs were made on 819560b (runs/tree-819560b-checks.md) | runs/pnr-grade7-structure.md |
 | Slip of six eclk (24.4 ns) | taken modulo a frame it falls inside the release window, so the link comes back without the alarm and the DAC output one frame off, at all 22 arrival points; 110 failing checks stay listed in the sweep | doc/design_review.rst F3, tests/cases/tb_slip.list |
 
 ### Known issues
+
+- At bring-up the host and the firmware follow every margin alarm, and a training is released when it arrives at
+  the same phase as the one before it. A far end whose arrival alternated between two phases on every training
+  would never be released; no procedure that writes the release before the training arrives can follow that.
+  In the fault seen at the pins (tb/top bringup_release) the later trainings arrive alike and the link aligns
+  after three release writes. Reproducing that fault needs the ADC's frames a quarter frame after the reference
+  (+obs_offset_ps), an offset that the interface does not constrain.
+- Deskew orders lanes 8 bits apart by their centre taps. Within a few taps of 8 UI the centre estimate can order
+  them the wrong way with no alarm at the first training (a later training's depth check then raises the
+  arrival alarm), and with eyes narrower than about 46 taps lanes close to 8 UI apart can be sampled 9 bits apart
+  and align as 7 the other way, with wrong data. tb/link checks spreads to 16.15 ns (7.94 UI) and an 8.5 UI
+  spread, which fails as it must; nothing between 16.15 and 16.28 ns is run. A start whose order is checked takes
+  131 more link_sclk cycles.
+- The receive FIFO's write pointer is reset with the link domain while the sample side may still read it, so a
+  link loss can give a spurious slip or one or two reads of words already written in the cycle it happens. The
+  generator ignores a start while it runs and clears its status flags. Both were found while auditing the
+  hand-overs and are left as they are.
+- The firmware clears each margin alarm as it follows it, so a host watching host_alarm sees those bits only
+  briefly.
+- A deskew failure holds for 192 link_sclk cycles before the next scan, not the 256 of the specification.
 
 - The pair check's slot that checks and steps has 0.36 ms in hand at worst under TDD configuration 0 (19.64 ms,
   computed from the -Os image's cycles on the RTL core with the arithmetic helpers at -O2). The shipped -Os image
@@ -187,7 +218,7 @@ counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
   each slot, because all 16,384 entries take about 50 ms at the host port's rate, more than a 20 ms slot, and a
   bank that was read whole is unchanged until it is written again. CI's one-slot line reads only those edges over
   the host port. The tables are compared in full from the actuators' memories after every slot.
-- The firmware is compiled at -Os but for eight arithmetic helpers and leaves 2,520 of the 16,384 bytes of
+- The firmware is compiled at -Os but for eight arithmetic helpers and leaves 2,564 of the 16,384 bytes of
   instruction memory free (fw/image.py fails below 2,048). A 24 KB memory was tried first and lost three of four grade-8 seeds, then
   diverged in the router, because row 22 has no EBR group free near the core (runs/pnr-imem-24k.md).
 - The model test that puts the same tables in both banks of the interleaved meter bounded the statistic at
