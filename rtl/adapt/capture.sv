@@ -340,7 +340,7 @@ module capture #(
   assign busy        = request;
 
   always_ff @(posedge adapt_clk)
-    if (start && start_ready) begin
+    if (start && start_ready) begin  // settings of the run, kept through a reset
       request_half     <= start_half;
       request_floor    <= window_floor;
       request_deadline <= deadline;
