@@ -85,14 +85,18 @@ add models verilator fail models/models +mutate
 add models icarus    pass vvp models.vvp
 add models icarus    fail vvp models.vvp +mutate
 
-# A run that times out or crashes has no PASS line and counts as failed
+# A run passes with a PASS line and fails with an ERROR or FAIL line and no PASS. A run that times out or crashes
+# has neither and matches no wanted outcome, so a planted fault that crashes the testbench is not counted as caught.
 rm -f ./*.log
 xargs -P "${JOBS:-4}" -L 1 sh -c 'log="$0.$1.$2.log"; shift 2; timeout 300 "$@" > "$log" 2>&1' < cases
 
 status=0
 while read -r binary test want command; do
   log="$binary.$test.$want.log"
-  if grep -q "^PASS" "$log"; then got=pass; else got=fail; fi
+  if grep -q "^PASS" "$log"; then got=pass
+  elif grep -q "ERROR\|^FAIL\|%Error" "$log" && ! grep -q "Segmentation fault" "$log"; then got=fail
+  else got=crash
+  fi
   printf '%-8s %-10s %-5s %s\n' "$binary" "$test" "$want" "$got"
   [ "$got" = "$want" ] || status=1
 done < cases

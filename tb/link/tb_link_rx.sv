@@ -218,7 +218,7 @@ module tb_link_rx;
       "skewover": skew_rounds.push_back(spread_evenly(mutate ? 6.0 : 8.5, 0));
       default: ;
     endcase
-    if (mutate) skew_rounds = skew_rounds[0:0];
+    if (mutate && skew_rounds.size() > 1) skew_rounds = skew_rounds[0:0];
   endtask
 
   // The mutated deskew cases move lane 0 by a whole frame, which its training word cannot show and its data must
