@@ -72,8 +72,8 @@ judged on the half that its own write sets. Words handed to another domain (the 
 and results, the bus crossing's answer, the alarm events, the pulse crossings, the receive links' depth and
 write phase) and the sample domain's event pulses have no reset, so a reset of their source can no longer turn a
 failed run into done, answer a read with 0 or lose an event. Deskew takes lanes up to 8 bits apart and orders
-lanes 8 bits apart by their centre taps, so every skew under half a frame aligns. The host procedure and the
-firmware follow every margin alarm at bring-up, not only the first. The RTL is c255f1a's. Its layout (run 3 of
+lanes 8 bits apart by their centre taps, so skews under half a frame align (tb/link runs spreads up to 7.94 UI). The host procedure and the
+firmware follow every margin alarm at bring-up, not only the first. The RTL is c255f1a's, with a comment added at the end of one line in 8c256ad. Its layout (run 3 of
 runs/pnr-fault-mends.md) meets every clock on seven of the eight runs, the committed seed with 10.6 % in hand on
 sample_clk, and grade-7 seed 2 misses bb_sclk by 0.20 MHz, so `make pnr` fails (Open). The release-length runs of
 this RTL are in runs/tree-c255f1a-checks.md. It is not a release: the ten-iteration loops passed on 9cde1ea, whose
