@@ -16,7 +16,7 @@ synthesized netlist is byte-identical to c255f1a's. f15d76d then changes only tb
 | Netlist smoke test | `make netlist-smoke` | 9 passed, 0 failed, latency 464.724 ns |
 | Bus crossing skew | `make tb-bus-skew tb-bus-skew-negative` | 171 passed, 0 failed; negative 1 of 1 failed as it must |
 | Crossing premises | `make tb-crossing-premises tb-crossing-premises-negative` | 122 passed, 0 failed over the resets, reset-edges and adapt lines (118 on 819560b; reset_edges has three more sweeps); negative 5 of 5 failed as they must |
-| Negative lists | `make tb-readback-negative tb-events-negative` | NEGATIVES |
+| Negative lists | `make tb-readback-negative tb-events-negative` | 1 of 1 and 2 of 2 failed as they must |
 | Slot budget of the shipped image on the RTL core | `make slot-budget` | worst 18.29 ms interleaved (check and step), 19.64 ms with the pair check (check and step on a capture taken ahead), as on 819560b; PASS every slot kind within 20 ms |
 | Units alone, grade 7 | `SPEED=7 make -k ooc-link ooc-meter`, `SPEED=7 tb/adapt/ooc.sh` | every run meets: baseband receiver 184.43 to 193.46 and observation receiver 199.56 to 218.39 MHz on link_sclk (164.04), DAC transmitter 205.13 to 246.43 on dac_sclk with its strobe paths 1.292 to 1.352 ns against one VCO period (1.356 ns), meter 140.47 to 151.77 on sample_clk (123) and 148.06 to 162.52 on adapt_clk (82), capture 91.60 to 97.87 on adapt_clk and 185.74 to 190.01 on sample_clk, array 100.73 to 116.97 |
 | Units alone, grade 8 | `make -k ooc-link ooc-meter`, `tb/adapt/ooc.sh` | every run meets: baseband receiver 206.23 to 217.82, observation receiver 228.52 to 244.98, DAC transmitter 260.82 to 274.88 with strobe paths 1.149 to 1.178 ns, meter 145.20 to 169.46 and 163.11 to 192.05, capture 103.68 to 116.05 and 204.25 to 212.72, array 121.46 to 129.52 |
