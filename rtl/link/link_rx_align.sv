@@ -1,9 +1,10 @@
 // Receive alignment in the link clock domain.
-// Every lane's input delay is swept over all 128 taps while the transmitter sends training, and each
-// lane is set to the middle of its widest error-free run. A per-lane bit and nibble delay is then stepped
-// until the lane's own training word appears at a fixed frame counter phase, and the lanes are delayed
-// to the latest one, which gives the frame boundary. Data frames are passed on from the first
-// non-training frame; lost activity, a moved frame phase or a reappearing training frame restart it.
+// Every lane's input delay is swept over all 128 taps while the transmitter sends training, and each lane is
+// set to the middle of its widest error-free run, where a later run must be two taps wider to be taken. A
+// per-lane bit and nibble delay is then stepped until the lane's own training word appears at a fixed frame
+// counter phase, and the lanes are delayed to the latest one, which gives the frame boundary. Data frames are
+// passed on from the first non-training frame; lost activity, a moved frame phase or a reappearing training
+// frame restart it.
 module link_rx_align #(
   parameter int LANES      = 12,
   parameter int SETTLE     = 8,
@@ -69,9 +70,10 @@ module link_rx_align #(
   logic [LANES-1:0] found;
   logic [6:0]  run_length [LANES];
   logic [LANES-1:0] run_longer;
+  logic [LANES-1:0] leading;
   logic [6:0]  best_length [LANES];
   logic [6:0]  best_end [LANES];
-  logic [6:0]  centre [LANES];
+  logic [7:0]  middle [LANES];
   logic [3:0]  position [LANES];
 
   logic all_found;
@@ -162,14 +164,21 @@ module link_rx_align #(
   // Deskew centre order
   // A lane's position includes the DELAYF delay of its centre, so lanes less than eight bits apart at the pins
   // can lie eight bits apart, and then both clusters fit a start. At the eye centre the pin arrival plus the
-  // centre delay is a whole number of bits, so of two lanes eight bits apart the later one (on the start) is
-  // the one with the larger centre tap whenever their skew at the pins is under eight bits. A start with a lane
-  // eight bits after it is taken only when every lane on it has a larger centre than every lane eight bits
-  // after it, which at most one of the two starts can meet.
-  // The order holds when some tap lies at or above every centre eight bits on and below every centre on the
-  // start. The order check sweeps tap over all 128 values and reads the centring's compare behind (tap below the
-  // centre), which nothing else uses in DESKEW. edge_lane marks the lanes on the start or eight bits after it, and
-  // position bit 3 against start bit 3 tells the two apart.
+  // centre delay is a whole number of bits, so of two lanes eight bits apart the later one (on the start) has
+  // its eye later in the scan whenever their skew at the pins is under eight bits. A start with a lane eight bits
+  // after it is taken only when every lane on it has a larger middle than every lane eight bits after it, which
+  // at most one of the two starts can meet.
+  // The middle is the sum of the run's first and last taps, in half taps. A run cut off by the end of the scan
+  // keeps its one real edge in the sum, so an eye one tap later always gives a larger middle, where the rounded
+  // centre tap can lose the step.
+  // The order holds when some value lies at or above every middle eight bits on and below every middle on the
+  // start. The order check sweeps the timer over 0 to 250 and reads the centring's compare behind, which takes
+  // the timer in place of the tap while ordering. A middle is at most 255 - MIN_EYE. edge_lane marks the lanes
+  // on the start or eight bits after it, and position bit 3 against start bit 3 tells the two apart.
+  if (MIN_EYE < 4) begin : min_eye_check
+    $error("link_rx_align: the order check needs MIN_EYE of at least 4");
+  end
+
   logic [LANES-1:0]  behind;
   logic              ordering;
   logic [GROUPS-1:0] group_split;
@@ -228,13 +237,16 @@ module link_rx_align #(
   assign eye_too_small = |group_narrow;
 
   // Eye scan compare, registered
-  // run_length + 1 > best_length in 7 bits, including its wrap at 127. Both lengths change only in SCAN_NEXT,
-  // which comes at least SETTLE + DWELL cycles after the one before.
+  // The run that holds the best (leading) goes on growing it, and a later run takes over only when it is two
+  // taps longer. Whole eyes differ by a tap of rounding, so a lane keeps the first of two whole eyes, and a lane
+  // whose eyes lie a little later in the scan never takes a later eye than one whose eyes lie earlier. Lanes
+  // under eight bits apart at the pins then never sample nine bits apart. Lengths and leading change only in
+  // SCAN_NEXT, which comes at least SETTLE + DWELL cycles after the one before. 127 is the length's wrap.
   always_ff @(posedge sclk or posedge rst)
     if (rst) run_longer <= '0;
     else
       for (int lane = 0; lane < LANES; lane++)
-        run_longer[lane] <= run_length[lane] >= best_length[lane] && run_length[lane] != 7'd127;
+        run_longer[lane] <= (leading[lane] || run_length[lane] > best_length[lane]) && run_length[lane] != 7'd127;
 
   // Fault flags and check events, registered to keep the comparisons out of the sequencer's paths
   // Each check event is computed one cycle early and carries its own state condition: its state is left only
@@ -291,10 +303,10 @@ module link_rx_align #(
       // Slip check: the timer only restarts on a check
       slip_due    <= state == SLIP && !retrain && timer >= 8'd14 && frame_count == 2'd2;
       // Deskew outcome: fits and spanning hold their values from count 2 of a candidate, because start changes
-      // only after count 3 or after the order check. The order check restarts the timer with tap at 0, and tap
-      // counts with the timer, so tap_end marks count 128, when ordered has taken taps 0 to 126.
+      // only after count 3 or after the order check. The order check restarts the timer, and at count 253 ordered
+      // has taken the compares of counts 0 to 250.
       deciding      = state == DESKEW && !retrain && !ordering && timer[1:0] == 2'd2;
-      order_due     <= state == DESKEW && !retrain && ordering && tap_end;
+      order_due     <= state == DESKEW && !retrain && ordering && timer == 8'd252;
       ordered_now   = order_due && !retrain;
       taken         = (deciding && fits && !spanning) || (ordered_now && ordered);
       deskew_order  <= deciding && fits && spanning;
@@ -312,9 +324,9 @@ module link_rx_align #(
       checks_full   <= checks == 5'd16;
       tap_end       <= tap == 7'd127;
       // A centring step is taken on odd timer values, and tap moves only on them, so the compare is made in the
-      // even cycle before
+      // even cycle before. The centre is the middle's half rounded down.
       for (int lane = 0; lane < LANES; lane++)
-        behind[lane] <= tap < centre[lane];
+        behind[lane] <= (ordering ? timer : {tap, 1'b1}) < middle[lane];
     end
 
   // Receive depth per lane, read in the sample domain while trained is seen there. Like write_phase it has no
@@ -350,6 +362,7 @@ module link_rx_align #(
       reference_below <= 5'd23;
       word_slips      <= '0;
       ordering        <= 1'b0;
+      leading         <= '0;
       align_word      <= 1'b0;
       lane_error      <= '0;
       found           <= '0;
@@ -366,7 +379,7 @@ module link_rx_align #(
         run_length[lane]  <= '0;
         best_length[lane] <= '0;
         best_end[lane]    <= '0;
-        centre[lane]      <= '0;
+        middle[lane]      <= '0;
         position[lane]    <= '0;
       end
     end else begin
@@ -390,6 +403,7 @@ module link_rx_align #(
           tap          <= '0;
           timer_next   = '0;
           word_slips   <= '0;
+          leading      <= '0;
           for (int lane = 0; lane < LANES; lane++) begin
             run_length[lane]  <= '0;
             best_length[lane] <= '0;
@@ -416,9 +430,11 @@ module link_rx_align #(
           for (int lane = 0; lane < LANES; lane++) begin
             if (lane_error[lane]) begin
               run_length[lane] <= '0;
+              leading[lane]    <= 1'b0;
             end else begin
               run_length[lane] <= run_length[lane] + 1'b1;
               if (run_longer[lane]) begin
+                leading[lane]     <= 1'b1;
                 best_length[lane] <= run_length[lane] + 1'b1;
                 best_end[lane]    <= tap;
               end
@@ -437,7 +453,7 @@ module link_rx_align #(
         // Move every lane to the middle of its widest run
         CENTRE_LOAD: begin
           for (int lane = 0; lane < LANES; lane++)
-            centre[lane] <= best_end[lane] - (best_length[lane] >> 1);
+            middle[lane] <= {best_end[lane], 1'b0} - {1'b0, best_length[lane]} + 8'd1;
           delay_load_n <= 1'b0;
           tap          <= '0;
           timer_next   = '0;
@@ -471,13 +487,14 @@ module link_rx_align #(
         end
 
         // Delay every lane to the latest one
-        // Each candidate start takes four cycles, so that its check passes two register stages, and 131 more
-        // when its centre order is checked, with tap swept from 0, where it stays in the other cycles. The earliest
-        // lane must need two or three bits of delay. With zero or one the divider has started on the other eclk
-        // edge, which would take every frame two bits earlier than after another reset, so the divider is held for
-        // one eclk cycle by ALIGNWD and the slip search runs again.
+        // Each candidate start takes four cycles, so that its check passes two register stages, and 255 more
+        // when its centre order is checked. tap stays at 0, so the compares that reach ordered before the
+        // sweep's own are those of value 0. The earliest lane must need two or three bits of delay. With zero or
+        // one the divider has started on the other eclk edge, which would take every frame two bits earlier than
+        // after another reset, so the divider is held for one eclk cycle by ALIGNWD and the slip search runs
+        // again.
         DESKEW: begin
-          tap <= ordering ? tap + 1'b1 : '0;
+          tap <= '0;
           if (deskew_failed)           state <= FAIL;
           else if (deskew_slip)        state <= WORD_SLIP;
           else if (deskew_done)        state <= VERIFY;
@@ -600,7 +617,7 @@ module link_rx_align #(
     end
 
   always_comb
-    for (int lane = 0; lane < LANES; lane++) eye_tap[7*lane +: 7] = centre[lane];
+    for (int lane = 0; lane < LANES; lane++) eye_tap[7*lane +: 7] = middle[lane][7:1];
 
 `ifndef SYNTHESIS
   // The registered flags against the expressions they replace
@@ -647,7 +664,7 @@ module link_rx_align #(
                  fits && !spanning && !(!start[1] && word_slips != 2'd2), !fits && start == 4'd15})
           else $error("link_rx_align: deskew events %b%b%b%b%b at start %0d", deskew_order, deskew_next,
                       deskew_slip, deskew_done, deskew_failed, start);
-      else if (state == DESKEW && ordering && timer == 8'd130)
+      else if (state == DESKEW && ordering && timer == 8'd254)
         assert ({deskew_order, deskew_next, deskew_slip, deskew_done, deskew_failed} ==
                 {1'b0, !ordered && start != 4'd15, ordered && !start[1] && word_slips != 2'd2,
                  ordered && !(!start[1] && word_slips != 2'd2), !ordered && start == 4'd15})
@@ -659,7 +676,7 @@ module link_rx_align #(
                       deskew_next, deskew_slip, deskew_done, deskew_failed, state.name(), timer);
       if (state == DESKEW && ordering) begin
         assert (fits && spanning) else $error("link_rx_align: order check at start %0d, which does not fit", start);
-        assert (timer <= 8'd130 && tap == 7'(timer))
+        assert (timer <= 8'd254 && tap == 7'd0)
           else $error("link_rx_align: order check at tap %0d, timer %0d", tap, timer);
       end
       assert (verify_due == (state == VERIFY && frame_count == take_phase && timer >= 8'd16))
@@ -670,9 +687,9 @@ module link_rx_align #(
                     timer);
       if (state == CENTRE_STEP && timer[0])
         for (int lane = 0; lane < LANES; lane++)
-          assert (behind[lane] == (tap < centre[lane]))
-            else $error("link_rx_align: lane %0d behind %b at tap %0d, centre %0d", lane, behind[lane], tap,
-                        centre[lane]);
+          assert (behind[lane] == (tap < middle[lane][7:1]))
+            else $error("link_rx_align: lane %0d behind %b at tap %0d, middle %0d", lane, behind[lane], tap,
+                        middle[lane]);
       if (slip_due || verify_due)
         assert (checks_three == (checks == 5'd3) && checks_full == (checks == 5'd16))
           else $error("link_rx_align: check flags %b%b for %0d checks", checks_three, checks_full, checks);
@@ -696,7 +713,7 @@ module link_rx_align #(
           else $error("link_rx_align: start_fits %b at start %0d", start_fits, start);
       // The candidate's outcome against a direct check of every lane pair, and the start eight bits on, which
       // must never be taken as well
-      if (state == DESKEW && (ordering ? timer == 8'd129 : timer[1:0] == 2'd2 && !(fits && spanning))) begin
+      if (state == DESKEW && (ordering ? timer == 8'd253 : timer[1:0] == 2'd2 && !(fits && spanning))) begin
         logic taken [2];
         for (int side = 0; side < 2; side++) begin
           logic [3:0] base;
@@ -711,7 +728,7 @@ module link_rx_align #(
             covered_all = covered_all && 4'(position[lane] - base) <= 4'd8;
             on_any      = on_any || position[lane] == base;
             for (int other = 0; other < LANES; other++)
-              if (position[lane] == base && 4'(position[other] - base) == 4'd8 && centre[lane] <= centre[other])
+              if (position[lane] == base && 4'(position[other] - base) == 4'd8 && middle[lane] <= middle[other])
                 order = 1'b0;
           end
           taken[side] = covered_all && on_any && order;
@@ -732,9 +749,17 @@ module link_rx_align #(
                       best_length[lane]);
       if (state == SCAN_NEXT)
         for (int lane = 0; lane < LANES; lane++)
-          assert (run_longer[lane] == (run_length[lane] + 1'b1 > best_length[lane]))
+          assert (run_longer[lane] == ((leading[lane] || 8'(run_length[lane]) + 8'd1 >= 8'(best_length[lane]) + 8'd2)
+                                       && run_length[lane] != 7'd127))
             else $error("link_rx_align: lane %0d run_longer %b for run %0d, best %0d", lane, run_longer[lane],
                         run_length[lane], best_length[lane]);
+      // A leading run is the best so far
+      if (state == SCAN_NEXT)
+        for (int lane = 0; lane < LANES; lane++)
+          if (leading[lane])
+            assert (run_length[lane] == best_length[lane] && best_end[lane] == 7'(tap - 1'b1))
+              else $error("link_rx_align: lane %0d leading with run %0d, best %0d ending at %0d", lane,
+                          run_length[lane], best_length[lane], best_end[lane]);
     end
 `endif
 
