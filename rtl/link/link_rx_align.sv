@@ -579,7 +579,12 @@ module link_rx_align #(
         checks     <= '0;
       end
 
-      if (deskew_failed) alarm_fail <= 1'b1;
+      // The order check ends next to the timer's wrap, so a failure restarts the timer to hold the full 256
+      // cycles
+      if (deskew_failed) begin
+        alarm_fail <= 1'b1;
+        timer_next = '0;
+      end
 
       if (verify_due) begin
         if (!all_training) alarm_fail <= 1'b1;
