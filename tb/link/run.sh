@@ -70,6 +70,30 @@ for want in pass fail; do
   for seed in $seeds_rx6; do
     add rx6 skewrand$seed $want rx6/rx6 +test=skewrandom +seed=$seed $mutate
   done
+  for lane in 6 3 2; do
+    add rx12 skewlane$lane $want rx12/rx12 +test=skewset $skews +skew_set=late$lane +eye=clean $mutate
+  done
+  # One lane 16,230 ps after the others, whose skew steps over a unit interval one tap at a time. CI runs six
+  # steps 13 apart (three 25 apart on rx6), and the deskew mode all 82 in six interleaved runs per eye and receiver.
+  # The late lane's eye centre lies 1.84 taps after the others', so whether their centre taps come out apart or
+  # equal depends on where the eyes fall between taps, which a 25 ps step never changes. The deskew mode therefore
+  # sweeps clean eyes again with every base 12 ps off the tap grid, as in the set late2.
+  limit="+test=skewlimit"
+  if [ "$mode" = deskew ]; then
+    for first in 0 1 2 3 4 5; do
+      steps="+first_step=$first +stride=6"
+      for binary in rx12 rx6; do
+        add $binary skewclean$first $want $binary/$binary $limit +eye=clean $steps
+        add $binary skewnarrow$first $want $binary/$binary $limit +eye=narrow $steps
+        add $binary skewshift$first $want $binary/$binary $limit +eye=clean +base_offset=12 $steps
+      done
+    done
+  else
+    add rx12 skewclean $want rx12/rx12 $limit +eye=clean +first_step=4 +stride=13 $mutate
+    add rx12 skewnarrow $want rx12/rx12 $limit +eye=narrow +first_step=10 +stride=13 $mutate
+    add rx6 skewclean $want rx6/rx6 $limit +eye=clean +first_step=8 +stride=25 $mutate
+    add rx6 skewnarrow $want rx6/rx6 $limit +eye=narrow +first_step=21 +stride=25 $mutate
+  fi
 done
 
 add rxfree ppm pass rxfree/rxfree +test=ppm

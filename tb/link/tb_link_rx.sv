@@ -58,6 +58,7 @@ module tb_link_rx;
   bit               swap_lanes    = 1'b0;
   int               min_training  = 64;
   bit               early_data    = 1'b0;
+  bit               clock_inverted = 1'b0;
   logic             tx_clk        = 1'b0;
   logic [LANES-1:0] tx_bits       = '0;
   longint           frame_start [16384];
@@ -114,20 +115,89 @@ module tb_link_rx;
       for (int lane = 0; lane < LANES; lane++)
         tx_bits[lane] = lane == stuck_lane ? 1'b0 : words[lane][15 - k];
       if ($time >= gap_from && $time < gap_until) clock_frames = 0;
-      else tx_clk = bit_index % 2 == 0;
+      else tx_clk = (bit_index % 2 == 0) != clock_inverted;
       bit_index++;
       elapsed += real'(FRAME) / 16.0 * (1.0 + tx_ppm * 1.0e-6);
     end
   end
 
-  // Board: lane skew up to five bits plus a sub-bit eye offset, 20 ps jitter
+  // Board: lane skew up to five bits plus a sub-bit eye offset, 20 ps jitter unless +eye sets the eye
   longint skew [LANES];
+  int     data_jitter    = 20;
+  bit     data_two_point = 1'b0;
 
-  lane_delay clock_path (.a(tx_clk), .delay(longint'(500)), .jitter(0), .z(rx_clk));
+  lane_delay clock_path (.a(tx_clk), .delay(longint'(500)), .jitter(0), .two_point(1'b0), .z(rx_clk));
 
   for (genvar lane = 0; lane < LANES; lane++) begin : board
-    lane_delay data_path (.a(tx_bits[lane]), .delay(skew[lane]), .jitter(20), .z(rx_data[lane]));
+    lane_delay data_path (.a(tx_bits[lane]), .delay(skew[lane]), .jitter(data_jitter), .two_point(data_two_point),
+                          .z(rx_data[lane]));
   end
+
+  // Eye kinds
+  // clean has no jitter on the data lanes. narrow closes every eye to the receive budget's data valid window of
+  // 1,300 ps at the pins by moving each data edge exactly 367 ps early or late.
+  localparam longint TAP_PS      = 25;
+  localparam longint IDDR_WINDOW = 240;
+
+  string eye_kind = "";
+
+  task automatic set_eye();
+    if (!$value$plusargs("eye=%s", eye_kind)) eye_kind = "";
+    case (eye_kind)
+      "": ;
+      "clean": data_jitter = 0;
+      "narrow": begin
+        data_jitter    = 367;
+        data_two_point = 1'b1;
+      end
+      default: fail({"unknown eye ", eye_kind});
+    endcase
+  endtask
+
+  // Widest error-free run of each lane at every eye scan, taken in the cycle after the scan (CENTRE_LOAD)
+  int eye_scans = 0;
+  int eye_largest [LANES];
+  int eye_smallest [LANES];
+  int eye_low;
+  int eye_high;
+
+  initial for (int lane = 0; lane < LANES; lane++) eye_smallest[lane] = 128;
+
+  always @(posedge dut.sclk)
+    if (dut.align.state == 4'd4) begin
+      eye_scans++;
+      eye_low  = 128;
+      eye_high = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        int run;
+        run = int'(dut.align.best_length[lane]);
+        if (run > eye_largest[lane])  eye_largest[lane]  = run;
+        if (run < eye_smallest[lane]) eye_smallest[lane] = run;
+        if (run < eye_low)            eye_low            = run;
+        if (run > eye_high)           eye_high           = run;
+      end
+    end
+
+  // A widest run longer than the eye allows means that the jitter did not close the eye, so an eye kind is
+  // checked against its width
+  task automatic report_eyes();
+    string  largest;
+    string  smallest;
+    longint eye_ps;
+    largest  = "";
+    smallest = "";
+    for (int lane = 0; lane < LANES; lane++) begin
+      largest  = {largest, $sformatf(" %0d", eye_largest[lane])};
+      smallest = {smallest, $sformatf(" %0d", eye_smallest[lane])};
+    end
+    eye_ps = UNIT - 2 * longint'(data_jitter) - IDDR_WINDOW;
+    $display("eye %s, valid window %0d ps, %0d scans: widest run per lane in taps, largest%s, smallest%s",
+             eye_kind == "" ? "default" : eye_kind, UNIT - 2 * longint'(data_jitter), eye_scans, largest, smallest);
+    if (eye_kind != "")
+      for (int lane = 0; lane < LANES; lane++)
+        if (longint'(eye_largest[lane]) > (eye_ps + TAP_PS - 1) / TAP_PS + 1)
+          fail($sformatf("lane %0d: widest run %0d taps in an eye of %0d ps", lane, eye_largest[lane], eye_ps));
+  endtask
 
   initial
     for (int lane = 0; lane < LANES; lane++)
@@ -141,8 +211,18 @@ module tb_link_rx;
   localparam longint RANDOM_LOW  = 14500;
   localparam longint RANDOM_HIGH = HALF_FRAME - 126;
 
+  // The limit case puts every lane at base but one, which is LIMIT_SKEW later, and steps base over a unit interval
+  // in DELAYF taps. The late lane, the forwarded clock's polarity and the far end's start change with the step.
+  // +first_step, +last_step and +stride pick the steps, so that a sweep can be split over runs, and +base_offset
+  // moves every base off the tap grid.
+  localparam longint LIMIT_SKEW  = 16230;
+  localparam int     LIMIT_STEPS = 82;
+
   typedef longint skew_set_t [LANES];
   skew_set_t skew_rounds [$];
+  bit        round_inverted [$];
+  longint    round_start [$];
+  string     round_label [$];
 
   function automatic skew_set_t spread_evenly(input real spread_units, input longint base);
     skew_set_t set;
@@ -151,7 +231,7 @@ module tb_link_rx;
     return set;
   endfunction
 
-  // Every round moves the clock-to-data phase by a quarter of a unit interval
+  // Every round moves the clock-to-data phase by a quarter of a unit interval, or by one tap in the limit case
   task automatic plan_skews();
     string     name;
     string     path;
@@ -216,15 +296,57 @@ module tb_link_rx;
         end
       end
       "skewover": skew_rounds.push_back(spread_evenly(mutate ? 6.0 : 8.5, 0));
+      "skewlimit": begin
+        int first;
+        int last;
+        int stride;
+        int offset;
+        if (!$value$plusargs("first_step=%d", first))  first = 0;
+        if (!$value$plusargs("last_step=%d", last))    last = LIMIT_STEPS - 1;
+        if (!$value$plusargs("stride=%d", stride))     stride = 1;
+        if (!$value$plusargs("base_offset=%d", offset)) offset = 0;
+        if (first < 0 || last >= LIMIT_STEPS || first > last || stride < 1)
+          fail($sformatf("steps %0d to %0d by %0d, out of 0 to %0d", first, last, stride, LIMIT_STEPS - 1));
+        else
+          for (int step = first; step <= last; step += stride) begin
+            int     late;
+            longint base;
+            bit     inverted;
+            longint start;
+            string  polarity;
+            late     = (5 * step + 3) % LANES;
+            base     = longint'(step) * TAP_PS + longint'(offset);
+            inverted = step / 2 % 2 == 1;
+            start    = longint'(7 * step % 24) * FRAME / 24;
+            polarity = inverted ? "inverted" : "normal";
+            for (int lane = 0; lane < LANES; lane++) set[lane] = base + (lane == late ? LIMIT_SKEW : 0);
+            skew_rounds.push_back(set);
+            round_inverted.push_back(inverted);
+            round_start.push_back(start);
+            round_label.push_back($sformatf("step %0d, base %0d ps, lane %0d late, clock %s, start %0d ps", step, base,
+                                            late, polarity, start));
+          end
+      end
       default: ;
     endcase
-    if (mutate && skew_rounds.size() > 1) skew_rounds = skew_rounds[0:0];
+    if (mutate && skew_rounds.size() > 1) begin
+      skew_rounds = skew_rounds[0:0];
+      if (round_label.size() > 1) begin
+        round_inverted = round_inverted[0:0];
+        round_start    = round_start[0:0];
+        round_label    = round_label[0:0];
+      end
+    end
   endtask
 
   // The mutated deskew cases move lane 0 by a whole frame, which its training word cannot show and its data must
   task automatic apply_skews(input int round);
     for (int lane = 0; lane < LANES; lane++)
       skew[lane] = 500 + skew_rounds[round][lane] + (mutate && test != "skewover" && lane == 0 ? FRAME : 0);
+    if (round < round_label.size()) begin
+      clock_inverted = round_inverted[round];
+      tx_shift       = round_start[round];
+    end
     begin
       string text;
       text = "";
@@ -272,14 +394,10 @@ module tb_link_rx;
       if (n > tx_frame) n -= 16384;
       for (int stream = 0; stream < LANES / 6; stream++)
         if (check_data &&
-            sample_data[32*stream +: 32] != {lane_word(n, 6*stream + 2*slot), lane_word(n, 6*stream + 2*slot + 1)}) begin
-          errors++;
-          $display("%0t ERROR: sample word %h inconsistent", $time, sample_data);
-        end
-      if (check_data && expect_frame >= 0 && (n != expect_frame || slot != expect_slot)) begin
-        errors++;
-        $display("%0t ERROR: expected frame %0d slot %0d, got %0d %0d", $time, expect_frame, expect_slot, n, slot);
-      end
+            sample_data[32*stream +: 32] != {lane_word(n, 6*stream + 2*slot), lane_word(n, 6*stream + 2*slot + 1)})
+          fail($sformatf("sample word %h inconsistent", sample_data));
+      if (check_data && expect_frame >= 0 && (n != expect_frame || slot != expect_slot))
+        fail($sformatf("expected frame %0d slot %0d, got %0d %0d", expect_frame, expect_slot, n, slot));
       expect_frame <= slot == 2 ? n + 1 : n;
       expect_slot  <= slot == 2 ? 0 : slot + 1;
       if (slot == 0) latency <= $time - frame_start[n % 16384];
@@ -336,8 +454,11 @@ module tb_link_rx;
              $time, aligned, arrival_phase, release_phase, link_phase, dut.position, dut.reference_position,
              dut.align.take_phase);
 
+  string round_error = "";
+
   task automatic fail(input string message);
     errors++;
+    if (round_error == "") round_error = message;
     $display("%0t ERROR: %s", $time, message);
   endtask
 
@@ -385,6 +506,37 @@ module tb_link_rx;
     end
   endtask
 
+  // One round of the skew cases: the set is applied under a link and sample-domain reset (the first one at
+  // bring-up), and must align with centred lanes and correct data and keep its latency over a retrain
+  task automatic skew_round(input int round, inout longint reference);
+    longint value;
+    if (round > 0) begin
+      soft_reset[0] = 1'b1;
+      soft_reset[3] = 1'b1;
+      #(200000);
+      apply_skews(round);
+      soft_reset[3] = 1'b0;
+      soft_reset[0] = 1'b0;
+      #(1000000);
+      wait_aligned(400000);
+      if (!aligned) return;
+      settle_latency(reference);
+    end
+    if (!aligned) return;
+    #(FRAME * 200);
+    check_centres();
+    soft_reset[0] = 1'b1;
+    #(100000);
+    soft_reset[0] = 1'b0;
+    #(1000000);
+    wait_aligned(400000);
+    if (!aligned) return;
+    settle_latency(value);
+    $display("round %0d: latency %0d ps, after a retrain %0d ps", round, reference, value);
+    if (value != reference) fail($sformatf("round %0d: latency %0d ps after a retrain, %0d before", round, value,
+                                           reference));
+  endtask
+
   // Tests
   logic [4*LANES-1:0] forced_delay;
 
@@ -400,6 +552,7 @@ module tb_link_rx;
     mutate = $test$plusargs("mutate");
     $display("test %s%s, %0d lanes, frame offset %0d", test, mutate ? " (mutated)" : "", LANES, release_frames);
     if (test == "align" && mutate) swap_lanes = 1'b1;
+    set_eye();
     plan_skews();
 
     // Bring-up: the host moves the release after the first margin alarm, except in the bring-up test, which
@@ -432,34 +585,20 @@ module tb_link_rx;
       // Lane skews up to just under half a frame, a few sets in rounds with a sample-domain reset between them
       // so that each set starts without a reference. Each set must align, carry correct data and keep its latency
       // over a retrain.
-      "skewset", "skeweven", "skewlone", "skewrandom": begin
+      "skewset", "skeweven", "skewlone", "skewrandom", "skewlimit": begin
+        int failed;
+        failed = 0;
         for (int round = 0; round < skew_rounds.size(); round++) begin
-          if (round > 0) begin
-            soft_reset[0] = 1'b1;
-            soft_reset[3] = 1'b1;
-            #(200000);
-            apply_skews(round);
-            soft_reset[3] = 1'b0;
-            soft_reset[0] = 1'b0;
-            #(1000000);
-            wait_aligned(400000);
-            if (!aligned) continue;
-            settle_latency(reference);
-          end
-          if (!aligned) continue;
-          #(FRAME * 200);
-          check_centres();
-          soft_reset[0] = 1'b1;
-          #(100000);
-          soft_reset[0] = 1'b0;
-          #(1000000);
-          wait_aligned(400000);
-          if (!aligned) continue;
-          settle_latency(value);
-          $display("round %0d: latency %0d ps, after a retrain %0d ps", round, reference, value);
-          if (value != reference) fail($sformatf("round %0d: latency %0d ps after a retrain, %0d before", round,
-                                                 value, reference));
+          int errors_before;
+          errors_before = round == 0 ? 0 : errors;
+          if (round > 0) round_error = "";
+          skew_round(round, reference);
+          if (errors != errors_before) failed++;
+          $display("round %0d%s, eye %0d to %0d taps: %s", round,
+                   round < round_label.size() ? {", ", round_label[round]} : "", eye_low, eye_high,
+                   errors == errors_before ? "pass" : {"FAIL, ", round_error});
         end
+        $display("%0d of %0d rounds failed", failed, skew_rounds.size());
       end
 
       // A spread over half a frame has no deskew start, so every training fails with the alignment alarm and
@@ -721,6 +860,7 @@ module tb_link_rx;
       default: fail({"unknown test ", test});
     endcase
 
+    report_eyes();
     $display("checked %0d sample words", checked);
     if (checked < 100 && test != "skewover") fail("too few sample words checked");
     if (errors == 0) $display("PASS %s", test);
