@@ -444,7 +444,22 @@ Review of the built design
      - Lane skews under half a frame could leave no deskew start, because a lane's position includes the delay
        of its centre tap (up to about one bit).
      - medium
-     - Deskew accepts lanes 0 to 8 bits after the start. Lanes 8 bits apart are ordered by their centre taps.
+     - Deskew accepts lanes 0 to 8 bits after the start, and lanes 8 bits apart are ordered by where their eyes
+       lie in the scan (F23).
      - tb/link skew cases (the reported set, even spreads to 7.5 UI, one lane 7.6 and 7.9 UI late, random spreads
-       to 16.15 ns, and an 8.5 UI spread that must fail), make tb-link-deskew (67 of 67)
+       to 16.15 ns, and an 8.5 UI spread that must fail), make tb-link-deskew
+     - fixed
+   * - F23
+     - A lane 16.23 ns after the others never aligned at some clock-to-data phases. When no whole eye fits in the
+       scan, every run is cut off by its end, and the rounded centres of lanes 1.8 taps apart came out equal, so
+       neither deskew start passed the order check. With eyes near the budget's narrowest, two whole eyes fit,
+       rounding picked a different one per lane, and such lanes were sampled 9 bits apart and took data a frame
+       off.
+     - high
+     - The order compares the runs' middles in half taps (first plus last tap), which keep a cut run's real edge.
+       A later run replaces the kept one only when two taps longer, so lanes whose eyes lie slightly apart keep
+       the same eye. The skew limit is 16.23 ns, half a frame less the 46 ps that the order needs.
+     - tb/link skewlimit at the limit, clean and narrow (1,300 ps) eyes, the common skew on and off the tap grid,
+       both receivers, and the reported sets late6, late3 and late2. The off-grid steps and late2 fail on the RTL
+       before the fix. make tb-link-deskew runs all 82 steps of each sweep.
      - fixed

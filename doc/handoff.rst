@@ -533,7 +533,8 @@ far ends must meet the following.
    * - Clock-to-data drift after training
      - within ±250 ps (*assumed*)
    * - Lane-to-lane skew
-     - under half a frame (16.3 ns), board included
+     - at most 16.23 ns (half a frame less 46 ps), board included, with the eyes of lanes near that skew
+       differing in width by at most 40 ps
    * - Forwarded clock
      - locked to ref_clk, from the same source, because the receive buffers have no rate matching. A lasting
        frequency offset is a fault (the top-level testbench sees +100 ppm raise the link alarm and drop the PA

@@ -1019,17 +1019,24 @@ window of the input register and what changes after training.
      - 1,300 ps, *assumed*
    * - IDDRX2F setup plus hold
      - 240 ps, *assumed* (our simulation model uses 120 + 120 ps)
-   * - Eye centring error of the scan, one DELAYF tap each side
+   * - Eye centring error of the scan, one DELAYF tap each side (the whole eye lies in the scan, below)
      - 50 ps, *assumed* 25 ps per tap
    * - Clock-to-data drift after training (temperature, supply), both sides
      - 500 ps, *assumed* ±250 ps
    * - Margin
      - 510 ps, ±255 ps around the sampling point
 
-The far end must also keep the lane-to-lane skew under half a frame (16.3 ns), and its forwarded clock must be
-locked to ref_clk, because the receive buffer has no rate matching. A lasting offset is a fault (the top-level
-testbench sees +100 ppm raise the link alarm and drop the PA enables), and a sinusoidal phase wander of ±600 ps
-passes with no alarm in the same testbench. The DELAYF range (127 taps, about 3.2 ns with the assumed tap) covers
+The scan's 127 taps (3,175 ps with the assumed tap) hold a whole eye at every clock-to-data phase when the
+window left after setup and hold is at most 3,175 - 2,034 = 1,141 ps, which the budget's 1,060 ps is. A wider eye
+can be cut off by the end of the scan, and its run is then centred up to (W - 1,141 ps) / 4 off the eye centre,
+where W is the window. Such a run still keeps at least (W + 1,141 ps) / 4, over 550 ps, to its real edge, more than
+the 505 ps of the budget's eye, so the budget's case stays the worst.
+
+The far end must also keep the lane-to-lane skew at or under 16.23 ns (half a frame less 46 ps, the margin that
+the receiver's deskew order needs, see the specification), and its forwarded clock must be locked to ref_clk,
+because the receive buffer has no rate matching. A lasting offset is a fault (the top-level testbench sees
++100 ppm raise the link alarm and drop the PA enables), and a sinusoidal phase wander of ±600 ps passes with no
+alarm in the same testbench. The DELAYF range (127 taps, about 3.2 ns with the assumed tap) covers
 more than one unit interval, so any static clock-to-lane skew is taken up.
 
 LVDS transmit link

@@ -158,28 +158,39 @@ The receiver (link_rx) runs in its own link domain on the forwarded clock (ECLKS
 
 #. Eye scan. Each lane's DELAYF is stepped through its 128 taps. At each tap the lane waits 8 sclk cycles to
    settle and then watches 32 sclk cycles for a nibble that differs from the one a frame earlier. The widest
-   error-free run of taps is kept per lane, and a run shorter than 16 taps is an alignment failure. The scan
-   takes 128 × 43 sclk cycles (45 µs), well inside the 4,096 training frames.
-#. Centre. Each lane's delay is moved to the middle of its widest run.
+   error-free run of taps is kept per lane, and a run shorter than 16 taps is an alignment failure. A later run
+   replaces the kept one only when it is at least two taps longer. Two whole eyes in the scan differ in length by
+   a tap of rounding, so a lane keeps the first, and of two lanes whose eyes lie slightly apart the later one
+   never keeps a later eye than the earlier one. The scan takes 128 × 43 sclk cycles (45 µs), well inside the
+   4,096 training frames.
+#. Centre. The run's middle is the sum of its first and last taps, in half taps. Each lane's delay is moved to
+   the middle halved and rounded down.
 #. Slip. Each lane steps a bit delay (0 to 3) and a nibble delay (0 to 3) until its own training word appears at
    frame count 3. A lane that has not found it after 16 checks fails the alignment.
-#. Deskew. The lanes are delayed to the latest one. The skew between lanes must stay under half a frame
-   (8 bits). A lane's position includes the delay of its centre tap, which can add up to about one bit, so a
-   start fits when every lane lies 0 to 8 bits after it and one lane on it. Lanes 8 bits apart fit two starts,
-   and the start is then the one whose lanes have larger centre taps than every lane 8 bits after it, because
-   at the eye centre the arrival plus the centre delay is a whole number of bits, so of two lanes less than
-   8 bits apart at the pins the later one has the larger tap. This order check sweeps the 128 taps against every
-   centre and adds 131 sclk cycles to such a start. When no start fits, or neither order holds (a skew of 8 bits or more), the alignment fails. If the earliest lane then needs zero or one
-   bit of delay, CLKDIVF has started on the other edge clock edge. The divider is held for one eclk cycle with
-   ALIGNWD, which moves the nibble grid by two bits, and the slip search runs again (at most twice per
-   training). The earliest lane thus always needs two or three bits, and the time at which a frame is taken
-   depends on the pins alone, not on the divider's start edge.
+#. Deskew. The lanes are delayed to the latest one. The skew between lanes must stay at or under 16.23 ns
+   (8 bits less 46 ps). A lane's position includes the delay of its centre tap, which can add up to about one
+   bit, so a start fits when every lane lies 0 to 8 bits after it and one lane on it. Lanes 8 bits apart fit two
+   starts, and the start is then the one whose lanes have larger middles than every lane 8 bits after it. At the
+   eye centre the arrival plus the centre delay is a whole number of bits, so of two lanes less than 8 bits
+   apart at the pins the later one has its eye later in the scan, by 8 bits less the skew. A middle moves by at
+   least one half tap for an eye one tap later, also when the run is cut off by the end of the scan, because the
+   run keeps its other, real edge. Such a run's middle follows that edge, so a difference in eye width between
+   the two lanes shifts it by half the difference. The 46 ps thus cover one DELAYF tap (25 ps) and half of a
+   width difference of up to 40 ps. The order check sweeps a value over 0 to 250 half taps against every middle
+   and adds 255 sclk cycles to such a start. When no start fits, or neither order holds, the alignment fails.
+   Over the limit the outcome is not defined. Between 16.23 ns and 8 bits the order can fail to hold, and with
+   unequal eyes it can pick the wrong start. If the earliest lane needs zero or one bit of delay, CLKDIVF has
+   started on the other edge clock edge. The divider is held for one eclk cycle with ALIGNWD, which moves the
+   nibble grid by two bits, and the slip search runs again (at most twice per training). The earliest lane thus
+   always needs two or three bits, and the time at which a frame is taken depends on the pins alone, not on the
+   divider's start edge.
 #. Verify. Four consecutive frames must show each lane's training word at the chosen frame phase. The link
    frame phase against the reference (below) is recorded.
 #. Trained. The training request drops. The first frame that is not all training words is the first data frame,
    and all frames from it on are written into the receive FIFO as three sample words (s0, s1, s2).
 
-A failure waits 256 sclk cycles and starts again from the eye scan.
+A failure waits 256 sclk cycles and starts again from the eye scan. A failed verify waits 224 to 239 cycles,
+because the step's timer, restarted at the end of deskew, runs on through the verify checks.
 
 The receive FIFO is a Gray-coded asynchronous FIFO of 32 words (32 bits per antenna), read in the sample domain.
 The read side does not start on the pointers. It records the frame phase (sample cycle modulo 3 of the
@@ -253,7 +264,7 @@ FIFO depth.
   every training, even at the reference arrival. The depth does not change the latency, because the read does
   not start on the pointers.
 
-.. list-table:: Release window, tb/link (tb/link/run.sh, 40 cases and their 40 mutants, 80 of 80 as wanted)
+.. list-table:: Release window, tb/link (tb/link/run.sh, 50 cases and their 50 mutants, 100 of 100 as wanted)
    :header-rows: 1
 
    * - Case

@@ -73,11 +73,13 @@ for want in pass fail; do
   for lane in 6 3 2; do
     add rx12 skewlane$lane $want rx12/rx12 +test=skewset $skews +skew_set=late$lane +eye=clean $mutate
   done
-  # One lane 16,230 ps after the others, whose skew steps over a unit interval one tap at a time. CI runs six
-  # steps 13 apart (three 25 apart on rx6), and the deskew mode all 82 in six interleaved runs per eye and receiver.
-  # The late lane's eye centre lies 1.84 taps after the others', so whether their centre taps come out apart or
-  # equal depends on where the eyes fall between taps, which a 25 ps step never changes. The deskew mode therefore
-  # sweeps clean eyes again with every base 12 ps off the tap grid, as in the set late2.
+  # One lane 16,230 ps after the others, whose skew steps over a unit interval one tap at a time. The late lane's
+  # eye lies 1.84 taps after the others', so how their runs round depends on where the eyes fall between taps,
+  # which a 25 ps step never changes. The sweep therefore runs again off the tap grid: clean eyes 12 ps off (as in
+  # the set late2), where runs cut by the end of the scan rounded to equal centres, and narrow eyes 20 ps off,
+  # where two whole eyes in the scan rounded to different lengths and lanes were sampled nine bits apart. The
+  # deskew mode runs all 82 steps of each in six interleaved runs per receiver. CI runs a few steps of the grid
+  # sweeps and the off-grid steps that failed before the receiver took the run middles in half taps.
   limit="+test=skewlimit"
   if [ "$mode" = deskew ]; then
     for first in 0 1 2 3 4 5; do
@@ -86,13 +88,17 @@ for want in pass fail; do
         add $binary skewclean$first $want $binary/$binary $limit +eye=clean $steps
         add $binary skewnarrow$first $want $binary/$binary $limit +eye=narrow $steps
         add $binary skewshift$first $want $binary/$binary $limit +eye=clean +base_offset=12 $steps
+        add $binary skewnarrowshift$first $want $binary/$binary $limit +eye=narrow +base_offset=20 $steps
       done
     done
   else
     add rx12 skewclean $want rx12/rx12 $limit +eye=clean +first_step=4 +stride=13 $mutate
     add rx12 skewnarrow $want rx12/rx12 $limit +eye=narrow +first_step=10 +stride=13 $mutate
+    add rx12 skewshift $want rx12/rx12 $limit +eye=clean +base_offset=12 +first_step=8 +last_step=16 +stride=2 $mutate
+    add rx12 skewnarrowshift $want rx12/rx12 $limit +eye=narrow +base_offset=20 +first_step=17 +last_step=20 $mutate
     add rx6 skewclean $want rx6/rx6 $limit +eye=clean +first_step=8 +stride=25 $mutate
     add rx6 skewnarrow $want rx6/rx6 $limit +eye=narrow +first_step=21 +stride=25 $mutate
+    add rx6 skewshift $want rx6/rx6 $limit +eye=clean +base_offset=12 +first_step=10 +last_step=14 +stride=4 $mutate
   fi
 done
 

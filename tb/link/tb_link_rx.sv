@@ -164,7 +164,7 @@ module tb_link_rx;
   initial for (int lane = 0; lane < LANES; lane++) eye_smallest[lane] = 128;
 
   always @(posedge dut.sclk)
-    if (dut.align.state == 4'd4) begin
+    if (dut.align.state.name() == "CENTRE_LOAD") begin
       eye_scans++;
       eye_low  = 128;
       eye_high = 0;
