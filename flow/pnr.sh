@@ -35,8 +35,10 @@ fi
 repair=()
 [ "${FLOORPLAN:-}" = sample ] && repair=(--pre-route flow/region_repair.py)
 
+# Timing-driven rip-up: without it router2 left critical nets of the sample domain on detours of 9 ns between
+# neighbouring tiles of a congested region (runs/pnr-deskew-limit.md)
 nextpnr-ecp5 --85k --package CABGA756 --speed "$speed" --json "$netlist" --lpf constraints/dpd_top.lpf \
-  --placer "${PLACER:-static}" --router router2 --pre-place flow/floorplan.py --seed "$mode" "${congestion[@]}" \
-  "${repair[@]}" \
+  --placer "${PLACER:-static}" --router router2 --tmg-ripup --pre-place flow/floorplan.py --seed "$mode" \
+  "${congestion[@]}" "${repair[@]}" \
   --report "$run/report.json" --detailed-timing-report --write "$run/routed.json" --textcfg "$run/dpd_top.config" \
   --log "$run/pnr.log"
