@@ -67,30 +67,34 @@ and squares, the actuator branches' lags and index marks and the covariance drai
 stages redone by content. Runs N (58f68d2) and R (819560b) of runs/pnr-grade7-structure.md met every clock on all
 four seeds of both grades, but the closure did not hold a changed constant.
 
-Since 819560b the tree mends four faults seen at the pins (doc/design_review.rst F19 to F22). A capture start is
+Since 819560b the tree mends five faults seen at the pins (doc/design_review.rst F19 to F23). A capture start is
 judged on the half that its own write sets. Words handed to another domain (the capture's and meter's settings
 and results, the bus crossing's answer, the alarm events, the pulse crossings, the receive links' depth and
 write phase) and the sample domain's event pulses have no reset, so a reset of their source can no longer turn a
-failed run into done, answer a read with 0 or lose an event. Deskew takes lanes up to 8 bits apart and orders
-lanes 8 bits apart by their centre taps, so skews under half a frame align (tb/link runs spreads up to 7.94 UI). The host procedure and the
-firmware follow every margin alarm at bring-up, not only the first. The RTL is c255f1a's, with a comment added at the end of one line in 8c256ad. Its layout (run 3 of
-runs/pnr-fault-mends.md) meets every clock on seven of the eight runs, the committed seed with 10.6 % in hand on
-sample_clk, and grade-7 seed 2 misses bb_sclk by 0.20 MHz, so `make pnr` fails (Open). The release-length runs of
-this RTL are in runs/tree-c255f1a-checks.md. It is not a release: the ten-iteration loops passed on 9cde1ea, whose
-RTL differs in the deskew's order check and the event pulses' resets, not on c255f1a itself, and the bitstream
-hash and runs/release-3.0.md have not been made (Open). CI from a clean clone with an empty HOME passed at 8c256ad in 28 min 2 s with release-length runs on the machine (222 top-level checks, 235 model tests, tests/flow 72, tb/cpu 152, tb/fw 122, fw-check 19, tb/link 80 of 80 as wanted, 8 of 8 planted faults caught), and at f15d76d, whose tb/link counts a crashed run as neither outcome, in 22 min 7 s with the same counts. CI passed at af864b2, whose RTL is 58f68d2's, in 21 min 10 s from a clean clone with
-an empty HOME (184 top-level checks, 235 model tests, tests/flow 72, tb/cpu 152, tb/fw 119, fw-check 19, 8 of 8
-planted faults caught), and at 0d40139, whose RTL is 819560b's, in 21 min 24 s with release-length runs on the
-machine. CI (`make test` from a clean clone with an empty HOME) passed at
-6713e59 in 21 min 32 s with the release runs on the machine (183 top-level checks, 235 model tests, tests/flow 56,
-tb/cpu 124, tb/fw 119, fw-check 19, 8 of 8 planted faults caught), again at 8024e88 in 20 min 37 s with the same
-counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
+failed run into done, answer a read with 0 or lose an event. The host procedure and the firmware follow every
+margin alarm at bring-up, not only the first. Deskew takes lanes up to 8 bits apart and orders lanes 8 bits
+apart by their run middles in half taps, and a lane keeps the first of two whole eyes, so lane skews up to the
+stated limit of 16.23 ns (half a frame less 46 ps) align with correct data at every clock-to-data phase
+(tb/link skewlimit, clean and 1,300 ps eyes, on and off the tap grid, runs/pnr-deskew-limit.md).
+
+The RTL is 376b8d2's. Its layout (run 5 of runs/pnr-deskew-limit.md, with router2's timing-driven rip-up since
+324cea0) meets every clock on the committed seed (grade-7 seed 1, 0.5 % in hand on sample_clk), on grade-7 seeds 3
+and 4 and on all four grade-8 seeds, but grade-7 seed 2 does not route, so the specification's release rule,
+which wants all four grade-7 runs reported, is not met and `make pnr` fails (Open). The release-length runs of
+this RTL are in runs/tree-376b8d2-checks.md. It is not a release: runs/release-3.0.md and the bitstream hash of a
+release have not been made.
+
+CI (`make test` from a clean clone with an empty HOME) passed at f15d76d in 22 min 7 s with release-length runs on
+the machine (222 top-level checks, 235 model tests, tests/flow 72, tb/cpu 152, tb/fw 122, fw-check 19, tb/link 80
+of 80 as wanted, 8 of 8 planted faults caught), at 8c256ad in 28 min 2 s, at af864b2 (58f68d2's RTL) in 21 min
+10 s, at 0d40139 (819560b's RTL) in 21 min 24 s, at 6713e59 in 21 min 32 s, at 8024e88 in 20 min 37 s and at
+c7b9420, the release 1.0 tree, in 20 min 35 s.
 
 ### Met
 
 | Target | Figure | Source |
 |---|---|---|
-| Whole top of this tree, committed seed and the specification's release rule (c255f1a, run 3) | grade-7 seed 1, the committed seed, meets every clock with no hold violation: sample_clk 101.96, adapt_clk 75.40, ctrl_clk 53.17, dac_sclk 164.28, bb_sclk 162.47, obs_sclk 154.97 MHz, 10.6 % in hand on sample_clk and 15.4 % on ctrl_clk (`flow/timing_summary.py --margin 3` passes). Grade-7 seeds 3 and 4 and all four grade-8 seeds meet every clock (`--release` passes, 2 of 3 others); grade-7 seed 2 misses bb_sclk (Open). `make crossings` passes on all eight runs (1,709 endpoints, 51 of 51 argued) and the floorplan check on every routed run. Runs N (58f68d2) and R (819560b) met all eight runs, R with 18.7 % in hand on the committed seed | runs/pnr-fault-mends.md, runs/pnr-grade7-structure.md |
+| Whole top of this tree, committed seed (376b8d2, run 5) | grade-7 seed 1, the committed seed, meets every clock with no hold violation: sample_clk 92.62, adapt_clk 70.63, ctrl_clk 53.61, dac_sclk 161.34, bb_sclk 145.10, obs_sclk 125.61 MHz. Grade-7 seeds 3 and 4 and all four grade-8 seeds meet every clock; grade-7 seed 2 does not route (Open). `make crossings` passes on the seven routed runs (1,709 endpoints, 51 of 51 argued) and the floorplan check on each. The layout of c255f1a (run 3 of runs/pnr-fault-mends.md) met the release rule with 10.6 % in hand on the committed seed | runs/pnr-deskew-limit.md, runs/pnr-fault-mends.md |
 | Whole top on grade 7, committed seed and one of three others (release 2.0) | grade-7 seeds 1 and 2 meet every clock with no hold violation, and all four route and are reported (`flow/timing_summary.py --release` passes). Seed 1, the committed seed: sample_clk 93.68, adapt_clk 67.53, ctrl_clk 48.78, dac_sclk 151.19, bb_sclk 139.98, obs_sclk 146.28 MHz, 1.6 % in hand on sample_clk; seed 2: sample 93.30, adapt 65.89, ctrl 49.52, dac 150.85, bb 146.24, obs 126.09 MHz. Seeds 3 and 4 miss sample_clk only (Known issues) | runs/release-2.0.md |
 | The same tree on grade 8, committed seed (release 2.0) | seed 1 meets every clock: sample_clk 102.18, adapt 76.93, ctrl 57.22, dac 183.18, bb 155.81, obs 146.41 MHz; all four grade-8 seeds of this netlist meet (runs/pnr-grade7.md, run F) | runs/release-2.0.md |
 | Whole top meets every clock on grade 8, four seeds (release 1.0) | all four seeds route and meet every clock with no hold violation. Seed 1, the committed seed: sample_clk 94.30, adapt_clk 65.68, ctrl_clk 53.01, dac_sclk 199.52, bb_sclk 136.61, obs_sclk 135.61 MHz; the lowest of seeds 2 to 4: sample 103.31, adapt 68.58, ctrl 55.52, dac 170.85, bb 125.63, obs 123.24 MHz. Seed 1 has 2.3 % in hand on sample_clk. Utilization per unit against the estimates in the record | runs/release-1.0.md |
@@ -136,7 +140,8 @@ counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
 | Target | Best figure and cause | Source |
 |---|---|---|
 | Units alone a third above their clocks on grade 7 | on c255f1a every changed unit meets on every seed (`SPEED=7 make -k ooc-link ooc-meter`, `SPEED=7 tb/adapt/ooc.sh`): the receivers, the DAC transmitter with its strobe paths within one VCO period (1.292 to 1.352 ns against 1.356), the meter, the capture (adapt_clk 91.60 to 97.87 MHz against 82) and the array (100.73 to 116.97). On 819560b the capture had missed adapt_clk on seed 1 (77.15) and the strobe path had taken up to 1.572 ns. The solver (81.51 against 82 on seed 2) and the processor, actuator and generator figures are from their last runs (runs/ooc-grade7.md, runs/tree-819560b-checks.md), their RTL unchanged | runs/tree-c255f1a-checks.md, runs/ooc-grade7.md |
-| Every run of `make pnr` meets every clock, the committed seed with 3 % in hand (this tree) | run 3 (c255f1a): seven of eight runs; grade-7 seed 2 reaches bb_sclk 122.68 MHz against 122.88 (the LPF asks 122.94), its worst path one LUT between two flops of lane 5's receiver with 7.48 ns of routing near the pads. The mends were laid out three times as the tree grew: run 1 (ec2bf9b) met on seven runs (grade-7 seed 2 missed sample_clk and adapt_clk through detours in the meter and the adaptation registers' read multiplexer), run 2 (573c9fb) on all eight but with 1.5 % in hand on the committed seed (93.55 MHz, a gain table's block RAM output detoured 5.64 ns into its register). Each layout lost a different run to a few tiles of detour, as the changed-constant runs of release 3.0 did | runs/pnr-fault-mends.md |
+| The specification's release rule on this tree (committed seed and one of three others, all four reported) | run 5 (376b8d2): the committed seed and seeds 3 and 4 meet, but grade-7 seed 2 does not route. router2 falls to 180 overused wires at iteration 52 and then rises (1,477 at 121 with timing-driven rip-up, 8,170 at 124 without, 1,237 at least with the alternative weights). Its congestion sits at (32 to 34, 30), where this placement put the control registers and the adapt bus crossing among antenna 0's branches. A region for them was not tried (regions lowered other clocks before, runs/pnr-regions.md) | runs/pnr-deskew-limit.md |
+| Every run of `make pnr` meets every clock, the committed seed with 3 % in hand (this tree) | run 5 (376b8d2): seven of eight runs meet, grade-7 seed 2 does not route, and the committed seed has 0.5 % in hand on sample_clk (the meter's square lane, 7.8 ns of routing over (59,43) to (65,47)) and 2.2 % on obs_sclk. Without the router's timing-driven rip-up (run 4) seeds 1 and 3 lost sample_clk in routing, to 68.42 and 82.00 MHz, through detours of 9 to 10 ns between near tiles. The fault mends of c255f1a were laid out three times (runs 1 to 3), the last meeting on seven of eight runs with grade-7 seed 2 short on bb_sclk (122.68 MHz). Each layout loses a different run to a few tiles of detour or to congestion, as the changed-constant runs of release 3.0 did | runs/pnr-deskew-limit.md, runs/pnr-fault-mends.md |
 | Release 3.0 | the eight runs of both grades met on runs N and R (runs/pnr-grade7-structure.md), but the closure does not hold a changed constant: with RELEASE at 0x0000_0301 and nothing else, N met on one grade-7 seed of four (run O) and P, Q and R, each from the paths of the run before, met on two, two and none (P′, Q′, R′; the bar is three). R′ missed sample_clk on seeds 3 and 4 (80.59, 87.31 MHz: an actuator's reset copy into its output clear, the DAC frame phase copy's advance flag across the die), and on seeds 1 and 2 the router did not converge. These are three attempts beyond N's, each with its changes justified by the routed paths before it. The fault mends since then placed the tree anew three times, none holding all eight runs (row above). runs/release-3.0.md and the bitstream hash of a release were not made | runs/pnr-grade7-structure.md, runs/pnr-fault-mends.md |
 | Slip of six eclk (24.4 ns) | taken modulo a frame it falls inside the release window, so the link comes back without the alarm and the DAC output one frame off, at all 22 arrival points; 110 failing checks stay listed in the sweep | doc/design_review.rst F3, tests/cases/tb_slip.list |
 
@@ -148,19 +153,16 @@ counts, and at c7b9420, the release 1.0 tree, in 20 min 35 s.
   In the fault seen at the pins (tb/top bringup_release) the later trainings arrive alike and the link aligns
   after three release writes. Reproducing that fault needs the ADC's frames a quarter frame after the reference
   (+obs_offset_ps), an offset that the interface does not constrain.
-- Deskew orders lanes 8 bits apart by their centre taps. Within a few taps of 8 UI the centre estimate can order
-  them the wrong way with no alarm at the first training (a later training's depth check then raises the
-  arrival alarm), and with eyes narrower than about 46 taps lanes close to 8 UI apart can be sampled 9 bits apart
-  and align as 7 the other way, with wrong data. tb/link checks spreads to 16.15 ns (7.94 UI) and an 8.5 UI
-  spread, which fails as it must; nothing between 16.15 and 16.28 ns is run. A start whose order is checked takes
-  131 more link_sclk cycles.
+- The deskew's order needs lanes near the 16.23 ns limit to have eyes of nearly equal width (within 40 ps),
+  because a run cut off by the end of the scan is placed by its one real edge. tb/link gives every lane the same
+  eye, so a width difference between lanes is covered by the model sweep only (model of the scan and order in
+  runs/pnr-deskew-limit.md), not at the pins. Over the limit the outcome is not defined.
 - The receive FIFO's write pointer is reset with the link domain while the sample side may still read it, so a
   link loss can give a spurious slip or one or two reads of words already written in the cycle it happens. The
   generator ignores a start while it runs and clears its status flags. Both were found while auditing the
   hand-overs and are left as they are.
 - The firmware clears each margin alarm as it follows it, so a host watching host_alarm sees those bits only
   briefly.
-- A deskew failure holds for 192 link_sclk cycles before the next scan, not the 256 of the specification.
 
 - The pair check's slot that checks and steps has 0.36 ms in hand at worst under TDD configuration 0 (19.64 ms,
   computed from the -Os image's cycles on the RTL core with the arithmetic helpers at -O2). The shipped -Os image
