@@ -169,8 +169,8 @@ module link_rx_align #(
   // after it is taken only when every lane on it has a larger middle than every lane eight bits after it, which
   // at most one of the two starts can meet.
   // The middle is the sum of the run's first and last taps, in half taps. A run cut off by the end of the scan
-  // keeps its one real edge in the sum, so an eye one tap later always gives a larger middle, where the rounded
-  // centre tap can lose the step.
+  // keeps its one real edge in the sum, so an eye one tap later gives a larger middle, whether its run is whole
+  // or cut.
   // The order holds when some value lies at or above every middle eight bits on and below every middle on the
   // start. The order check sweeps the timer over 0 to 250 and reads the centring's compare behind, which takes
   // the timer in place of the tap while ordering. A middle is at most 255 - MIN_EYE. edge_lane marks the lanes
