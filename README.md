@@ -84,9 +84,10 @@ which wants all four grade-7 runs reported, is not met and `make pnr` fails (Ope
 this RTL are in runs/tree-376b8d2-checks.md. It is not a release: runs/release-3.0.md and the bitstream hash of a
 release have not been made.
 
-CI (`make test` from a clean clone with an empty HOME) passed at f15d76d in 22 min 7 s with release-length runs on
-the machine (222 top-level checks, 235 model tests, tests/flow 72, tb/cpu 152, tb/fw 122, fw-check 19, tb/link 80
-of 80 as wanted, 8 of 8 planted faults caught), at 8c256ad in 28 min 2 s, at af864b2 (58f68d2's RTL) in 21 min
+CI (`make test` from a clean clone with an empty HOME) passed at 68fee6d in 26 min 50 s with the ten-step loops
+and other release-length runs on the machine (222 top-level checks, 235 model tests, tests/flow 72, tb/cpu 152,
+tb/fw 122, fw-check 19, tb/link 100 of 100 as wanted, 8 of 8 planted faults caught), at f15d76d in 22 min 7 s,
+at 8c256ad in 28 min 2 s, at af864b2 (58f68d2's RTL) in 21 min
 10 s, at 0d40139 (819560b's RTL) in 21 min 24 s, at 6713e59 in 21 min 32 s, at 8024e88 in 20 min 37 s and at
 c7b9420, the release 1.0 tree, in 20 min 35 s.
 
@@ -106,27 +107,27 @@ c7b9420, the release 1.0 tree, in 20 min 35 s.
 | Crossings bounded in routed delays, logic in front of synchronizers argued | the check passes on all five release 2.0 runs (grade 7 seeds 1 to 4, grade 8 seed 1): 2,380 crossing inputs within their bounds, and all 51 inputs with logic of several inputs in front of their synchronizer covered by an argued class (doc/clock_reset.rst), the OR classes checked from the routed LUTs. The adapt bus crossing's held access is bounded by two adapt_clk periods, because the adapt registers first use it on the fourth edge after its launch; tb/top/bus_skew.sv shows that at the pins (noise on edges 1 and 2 passes, on 1 to 3 passes, on 1 to 4 fails) | runs/release-2.0.md, runs/signoff-crossings.md |
 | Bit-exact model within 0.5 dB of double precision after ten iterations, three PA models | worst difference 0.12 dB with the interleaved check (the default) and 0.13 dB with the pair check, seeds 1 to 3, both antennas | runs/release-1.0.md |
 | A step that raises error power is rolled back (model, interleaved check, F1) | no accepted step raised the error power by more than 0.12 dB over three PA models, three seeds and both antennas; resolution 0.34 dB | runs/release-1.0.md, runs/model-interleaved-check-bar.md |
-| Closed-loop events at the pins, every line | release 2.0: 242 of 242 over the 16 lines in one build, each with the tally and the slot and protection figures of release 1.0: rank flag, rollback, rollback under TDD with either check, TDD configuration 0 with its shortest downlink with either check, adaptation reset in each slot stage, the latency line (43 samples, 464.723 ns, in all 273 windows of 200 µs over three slots and two table swaps), baseband loss (DAC muted after 216 ns, PA enable low after 71 ns, back after 151.7 µs without the host) and feedback loss (frozen on the accepted tables, resumed without the host). On 819560b: 242 of 242, the latency line at 43 samples in all 273 windows, the DAC muted after 231.93 ns and pa_en low after 75.95 ns. On c255f1a: 242 of 242, the latency line at 43 samples in all 273 windows, the DAC muted after 231.93 ns and pa_en low after 75.95 ns | runs/release-2.0.md, runs/tree-819560b-checks.md, runs/tree-c255f1a-checks.md |
+| Closed-loop events at the pins, every line | release 2.0: 242 of 242 over the 16 lines in one build, each with the tally and the slot and protection figures of release 1.0: rank flag, rollback, rollback under TDD with either check, TDD configuration 0 with its shortest downlink with either check, adaptation reset in each slot stage, the latency line (43 samples, 464.723 ns, in all 273 windows of 200 µs over three slots and two table swaps), baseband loss (DAC muted after 216 ns, PA enable low after 71 ns, back after 151.7 µs without the host) and feedback loss (frozen on the accepted tables, resumed without the host). On 819560b: 242 of 242, the latency line at 43 samples in all 273 windows, the DAC muted after 231.93 ns and pa_en low after 75.95 ns. On c255f1a and on 376b8d2: 242 of 242, the latency line at 43 samples in all 273 windows, the DAC muted after 231.93 ns and pa_en low after 75.95 ns | runs/release-2.0.md, runs/tree-819560b-checks.md, runs/tree-376b8d2-checks.md |
 | Every slot fits 20 ms, both checks (F2) | computed from the -Os image's cycles on the RTL core at every phase of TDD configuration 0: worst 18.28 ms with the interleaved check, 19.64 ms with the pair check for a slot that checks and steps. At the pins with the fixed image on the three-stage core (819560b): step slots of 17.18 and 14.05 ms, slots that checked and stepped in 16.05 ms (meter) and 17.92 ms (pair check), 2.08 ms in hand; the two-stage core gave 17.18, 14.05, 16.07 and 17.93 ms; release 2.0 gave rollbacks in 15.96 ms (meter) and 14.37 ms (pair check). The model's ten-phase sweep gives 17.89 ms On c255f1a's image (the margin alarms followed in every wait): 18.29 and 19.64 ms, unchanged | runs/model-slot-budget-os.md, runs/tree-819560b-checks.md, runs/model-slot-schedule.md, runs/release-2.0.md, runs/tree-c255f1a-checks.md |
-| Ten closed-loop iterations per antenna at the pins, three PA models, bit-exact, on the release tree | release 2.0: 152 passed, 0 failed, 22 slots per line (PA models 0 and 1, then 2 and 0), every slot bit-exact against the model's replay of its captures, 36 of 36 checks accepted, 48 banks read whole over the host port with 0 entries differing, and every file the two lines wrote byte-identical to release 1.0's run. Every ACPR capture at the pins is within 0.48 dB of the model through the same observation path; with the observation noise taken out the PA outputs reach −75.47 dBc (PA 0, ten steps), −69.88 (PA 1, nine), −54.96 (PA 2, ten) and −77.03 (PA 0, nine). On 9cde1ea, whose RTL differs from c255f1a's only in the deskew order check's form, which never runs at the pins, and in the event pulses' reset: 154 passed, 0 failed, 22 of 22 slots per line equal to the model, 48 banks read whole with 0 entries differing | runs/release-2.0.md, runs/tb-adapt.md, runs/tree-c255f1a-checks.md |
-| Long top-level testbench (without the ten-step loops) | 267 passed, 0 failed on 819560b (the firmware version check added), 266 on release 2.0 and on release 1.0, with adapt_readback (all 4,096 entries of the written bank read over the host port, 0 differ). On c255f1a: 271 passed, 0 failed | runs/release-2.0.md, runs/release-1.0.md, runs/tree-c255f1a-checks.md |
-| Slip recovery at the same output timing (F3), for slips within the release window | every slip of 1 and 2 eclk either way recovers without the host at all 22 arrival points, the latency moved by exactly the input move; 3 eclk raises the arrival alarm. The sweep gives 2,827 passed and the 110 listed six-eclk failures on release 2.0, as on release 1.0, and the same on 819560b. The same on c255f1a, whose deskew and receive alarms changed | runs/release-2.0.md, runs/tree-819560b-checks.md, doc/design_review.rst F3 |
-| Line coverage of the RTL | release 2.0: 96.8 % (3,548 of 3,664 lines) over tests/cases/tb_coverage.list, which steps and checks on both antennas; every RTL file at 90 % or more (lowest covariance.sv, 91.7 %; link_rx_align.sv 95.9 %), 286 checks passed. 819560b: 97.1 % (3,675 of 3,784), every file at 90 % or more (lowest covariance.sv, 91.7 %), 287 passed. c255f1a: 97.5 % (3,747 of 3,845) with the short list's new checks, every file at 90 % or more (lowest covariance.sv, 91.7 %; link_rx_align.sv 97.6 %), 325 passed | runs/release-2.0.md, runs/tree-819560b-checks.md, runs/signoff-coverage.md, runs/tree-c255f1a-checks.md |
-| Four-state run, no unknown control output after reset | 47 passed on release 2.0 and on 819560b: 28 pins and the outputs of 18 units known for 150 µs; the negative run's planted X reported; 47 passed on c255f1a | runs/release-2.0.md |
-| Netlist smoke test | 9 of 9 on the synthesized netlists of release 2.0 and of 819560b (latency 464.724 ns, 874 words equal per antenna, ID and RELEASE read, the processor starting from the netlist's memory); 9 of 9 on c255f1a's netlist | runs/release-2.0.md, runs/tree-c255f1a-checks.md |
+| Ten closed-loop iterations per antenna at the pins, three PA models, bit-exact, on the release tree | release 2.0: 152 passed, 0 failed, 22 slots per line (PA models 0 and 1, then 2 and 0), every slot bit-exact against the model's replay of its captures, 36 of 36 checks accepted, 48 banks read whole over the host port with 0 entries differing, and every file the two lines wrote byte-identical to release 1.0's run. Every ACPR capture at the pins is within 0.48 dB of the model through the same observation path; with the observation noise taken out the PA outputs reach −75.47 dBc (PA 0, ten steps), −69.88 (PA 1, nine), −54.96 (PA 2, ten) and −77.03 (PA 0, nine). On 376b8d2, this tree's RTL: 154 passed, 0 failed, 22 of 22 slots per line equal to the model, 48 banks read whole with 0 entries differing | runs/release-2.0.md, runs/tb-adapt.md, runs/tree-376b8d2-checks.md |
+| Long top-level testbench (without the ten-step loops) | 267 passed, 0 failed on 819560b (the firmware version check added), 266 on release 2.0 and on release 1.0, with adapt_readback (all 4,096 entries of the written bank read over the host port, 0 differ). On c255f1a and on 376b8d2: 271 passed, 0 failed | runs/release-2.0.md, runs/release-1.0.md, runs/tree-376b8d2-checks.md |
+| Slip recovery at the same output timing (F3), for slips within the release window | every slip of 1 and 2 eclk either way recovers without the host at all 22 arrival points, the latency moved by exactly the input move; 3 eclk raises the arrival alarm. The sweep gives 2,827 passed and the 110 listed six-eclk failures on release 2.0, as on release 1.0, and the same on 819560b. The same on c255f1a and on 376b8d2, whose deskew changed | runs/release-2.0.md, runs/tree-376b8d2-checks.md, doc/design_review.rst F3 |
+| Line coverage of the RTL | release 2.0: 96.8 % (3,548 of 3,664 lines) over tests/cases/tb_coverage.list, which steps and checks on both antennas; every RTL file at 90 % or more (lowest covariance.sv, 91.7 %; link_rx_align.sv 95.9 %), 286 checks passed. 819560b: 97.1 % (3,675 of 3,784), every file at 90 % or more (lowest covariance.sv, 91.7 %), 287 passed. c255f1a: 97.5 % (3,747 of 3,845) with the short list's new checks. 376b8d2: 97.4 % (3,751 of 3,851), every file at 90 % or more (lowest covariance.sv, 91.7 %; link_rx_align.sv 97.1 %, its order check run by tb/link only), 325 passed | runs/release-2.0.md, runs/tree-819560b-checks.md, runs/signoff-coverage.md, runs/tree-376b8d2-checks.md |
+| Four-state run, no unknown control output after reset | 47 passed on release 2.0 and on 819560b: 28 pins and the outputs of 18 units known for 150 µs; the negative run's planted X reported; 47 passed on c255f1a and on 376b8d2 | runs/release-2.0.md |
+| Netlist smoke test | 9 of 9 on the synthesized netlists of release 2.0 and of 819560b (latency 464.724 ns, 874 words equal per antenna, ID and RELEASE read, the processor starting from the netlist's memory); 9 of 9 on c255f1a's netlist and on 376b8d2's, which is byte-identical to this tree's | runs/release-2.0.md, runs/tree-c255f1a-checks.md |
 | Out-of-context units a third above their clocks, grade 8 (release 2.0) | every unit on every seed: actuator 169.4 to 180.4 MHz sample clock (123), generator 146.4 to 150.0 (82), capture 186.7 to 209.3 and 171.1 to 194.3 (123, 82), array 100.9 to 111.8 (82), solver 97.9 to 104.0 (82), meter 158.9 and 165.3 (123), processor 64.5 to 66.6 (62), baseband receiver 173.2 to 176.9 and observation receiver 189.6 to 202.3 on link_sclk (164), DAC transmitter 234.4 to 272.7 on dac_sclk with its T4 strobe paths within one VCO period on all three seeds (at most 1.136 ns). The aligner (185.4 to 190.3, release 1.0) is not in `make release` and its RTL did not change. On c255f1a, the changed units on every seed: baseband receiver 206.23 to 217.82 and observation receiver 228.52 to 244.98 MHz on link_sclk, DAC transmitter 260.82 to 274.88 with strobe paths 1.149 to 1.178 ns, meter 145.20 to 169.46 (123), capture 103.68 to 116.05 on adapt_clk (82), array 121.46 to 129.52 (82) | runs/release-2.0.md, runs/tree-c255f1a-checks.md |
 | Solver bit-exact with the model | 189 of 189 in CI, 1,479 of 1,479 in the long set (release 2.0) | tb/solver, runs/release-2.0.md |
 | RV32I processor against the ISA | 152 of 152 on the three-stage core (fb7152d), with 28 pipeline cases written from the ISA (branch, JAL and JALR shadows, operand hazards, halts reached and not reached, each seen to fail on a planted fault in another pipelined core); a JAL or JALR to a misaligned target halts before it writes its link register; processor netlist 10 of 10 (release 2.0) | tb/cpu, runs/release-2.0.md |
 | Processor alone a third above ctrl_clk on grade 7 | the three-stage core (execute from an instruction register, decode follows JAL and backward branches, the other path of a branch read on the second port): 72.18, 73.17 and 73.45 MHz on seeds 1 to 3 against 61.44, 81 MHz on grade 8, 2.3 % more cycles over the tb/fw cases; in the whole top ctrl_clk met on every grade-7 run of J to L with 10 to 25 % in hand | runs/ooc-cpu-pipeline.md, runs/pnr-grade7-structure.md |
-| Receivers alone a third above link_sclk on grade 7 | c255f1a: baseband 184.43, 187.93 and 193.46 MHz, observation 218.39, 199.56 and 209.29 on seeds 1 to 3 against 164.04; the DAC transmitter 246.43, 205.13 and 222.37 MHz on dac_sclk with its strobe paths within one VCO period on every seed (1.292 to 1.352 ns against 1.356). The receivers' outputs keep their cycles (tb/link 80 of 80 as wanted) | runs/tree-c255f1a-checks.md, runs/ooc-link-sequencer.md |
-| Argued crossing classes checked in simulation | tb/top/crossing_premises.sv checks the premises of the train-request, hold-ack and dac-training-status arguments on every source edge: 118 of 118 over the resets, reset-edges and adapt lines, and each check fails on its planted fault (5 of 5). It found a sample-domain reset during a DAC training, which the dac-training-status argument now covers On c255f1a: 122 of 122 (reset_edges has three more sweeps) and 5 of 5 negative | make tb-crossing-premises, doc/clock_reset.rst |
+| Receivers alone a third above link_sclk on grade 7 | 376b8d2: baseband 185.43, 183.28 and 182.12 MHz, observation 183.76, 189.11 and 184.47 on seeds 1 to 3 against 164.04; the DAC transmitter 246.43, 205.13 and 222.37 MHz on dac_sclk with its strobe paths within one VCO period on every seed (1.292 to 1.352 ns against 1.356). On grade 8 the receivers give 193.42 to 216.68 and 206.65 to 227.01. The receivers' outputs keep their cycles (tb/link 100 of 100 as wanted) | runs/tree-376b8d2-checks.md, runs/ooc-link-sequencer.md |
+| Argued crossing classes checked in simulation | tb/top/crossing_premises.sv checks the premises of the train-request, hold-ack and dac-training-status arguments on every source edge: 118 of 118 over the resets, reset-edges and adapt lines, and each check fails on its planted fault (5 of 5). It found a sample-domain reset during a DAC training, which the dac-training-status argument now covers On c255f1a and on 376b8d2: 122 of 122 (reset_edges has three more sweeps) and 5 of 5 negative | make tb-crossing-premises, doc/clock_reset.rst |
 | Stages redone only when their inputs change | firmware, synthesis, each place-and-route run and each packing go by a content key of their inputs, tool versions and settings: a rerun with nothing changed synthesizes and routes nothing, `make crossings` after `make pnr` only reads the reports, a one-line RTL change synthesizes again | runs/build-stages.md, tests/flow/test_stage_key.py |
 | Firmware decisions equal the model's on the RTL core, both checks | 122 of 122 (the cases of release 2.0 and three whose receive links repeat the margin alarm at bring-up or after a sample-domain reset, which fail on the firmware that wrote the release once) | tb/fw |
 | Release identification | ID 0x4450_4403 (map version 3, the register map unchanged), RELEASE 0x0000_0300 and firmware version word 0x0300_0000 in this tree, the first checked by the host at bring-up in every top-level line and the second at the end of every closed-loop line (a planted wrong value fails it). Releases 1.0 and 2.0 both read RELEASE 0x0000_0100 | doc/interface.rst, doc/handoff.rst |
 | Instruction memory space for later changes | 2,564 of 16,384 bytes free with the firmware at -Os and eight arithmetic helpers at -O2; the build fails below 2,048 | fw/image.py |
 | One complete update at the pins, firmware on the RTL processor, bit-exact | with the host's aligner setting the first slot captures, accumulates, solves, generates and swaps; the coefficients and all 16 tables equal the model replaying the RTL captures | tb/top adapt in CI |
 | Model tests | 235 passed | make test |
-| Short top-level testbench at the pins | 222 passed, 0 failed on 8c256ad: the checks of release 2.0, the firmware version check, and the capture start's half (8 checks), results through a sample-domain reset (capture and meter, 40 resets each around the deadline's end), reads, bus errors and mute events met by a reset, and the bring-up release with the host and with the firmware, each of which failed before the mends (the bring-up lines with the once-only procedure and firmware); pin-to-pin latency 464.723 ns after every domain reset and retrain | tb/top short in CI |
+| Short top-level testbench at the pins | 222 passed, 0 failed on 8c256ad and on 68fee6d: the checks of release 2.0, the firmware version check, and the capture start's half (8 checks), results through a sample-domain reset (capture and meter, 40 resets each around the deadline's end), reads, bus errors and mute events met by a reset, and the bring-up release with the host and with the firmware, each of which failed before the mends (the bring-up lines with the once-only procedure and firmware); pin-to-pin latency 464.723 ns after every domain reset and retrain | tb/top short in CI |
 | Interleaved meter in RTL, bit-exact | 28 of 28, every case equal to the model's sums per bank and bin | tb/meter in CI |
 | Array abort, meter and capture refusals in the adaptation registers | tb/adapt 23 of 23, tb/regs 33 of 33, each with planted faults caught | CI |
 | Aligner and array modes bit-exact | 21 of 21 | tb/aligner in CI |
@@ -139,10 +140,10 @@ c7b9420, the release 1.0 tree, in 20 min 35 s.
 
 | Target | Best figure and cause | Source |
 |---|---|---|
-| Units alone a third above their clocks on grade 7 | on c255f1a every changed unit meets on every seed (`SPEED=7 make -k ooc-link ooc-meter`, `SPEED=7 tb/adapt/ooc.sh`): the receivers, the DAC transmitter with its strobe paths within one VCO period (1.292 to 1.352 ns against 1.356), the meter, the capture (adapt_clk 91.60 to 97.87 MHz against 82) and the array (100.73 to 116.97). On 819560b the capture had missed adapt_clk on seed 1 (77.15) and the strobe path had taken up to 1.572 ns. The solver (81.51 against 82 on seed 2) and the processor, actuator and generator figures are from their last runs (runs/ooc-grade7.md, runs/tree-819560b-checks.md), their RTL unchanged | runs/tree-c255f1a-checks.md, runs/ooc-grade7.md |
+| Units alone a third above their clocks on grade 7 | on 376b8d2 the three links meet on every seed (runs/tree-376b8d2-checks.md). On c255f1a every changed unit met on every seed (`SPEED=7 make -k ooc-link ooc-meter`, `SPEED=7 tb/adapt/ooc.sh`): the receivers, the DAC transmitter with its strobe paths within one VCO period (1.292 to 1.352 ns against 1.356), the meter, the capture (adapt_clk 91.60 to 97.87 MHz against 82) and the array (100.73 to 116.97). On 819560b the capture had missed adapt_clk on seed 1 (77.15) and the strobe path had taken up to 1.572 ns. The solver (81.51 against 82 on seed 2) and the processor, actuator and generator figures are from their last runs (runs/ooc-grade7.md, runs/tree-819560b-checks.md), their RTL unchanged | runs/tree-c255f1a-checks.md, runs/ooc-grade7.md |
 | The specification's release rule on this tree (committed seed and one of three others, all four reported) | run 5 (376b8d2): the committed seed and seeds 3 and 4 meet, but grade-7 seed 2 does not route. router2 falls to 180 overused wires at iteration 52 and then rises (1,477 at 121 with timing-driven rip-up, 8,170 at 124 without, 1,237 at least with the alternative weights). Its congestion sits at (32 to 34, 30), where this placement put the control registers and the adapt bus crossing among antenna 0's branches. A region for them was not tried (regions lowered other clocks before, runs/pnr-regions.md) | runs/pnr-deskew-limit.md |
 | Every run of `make pnr` meets every clock, the committed seed with 3 % in hand (this tree) | run 5 (376b8d2): seven of eight runs meet, grade-7 seed 2 does not route, and the committed seed has 0.5 % in hand on sample_clk (the meter's square lane, 7.8 ns of routing over (59,43) to (65,47)) and 2.2 % on obs_sclk. Without the router's timing-driven rip-up (run 4) seeds 1 and 3 lost sample_clk in routing, to 68.42 and 82.00 MHz, through detours of 9 to 10 ns between near tiles. The fault mends of c255f1a were laid out three times (runs 1 to 3), the last meeting on seven of eight runs with grade-7 seed 2 short on bb_sclk (122.68 MHz). Each layout loses a different run to a few tiles of detour or to congestion, as the changed-constant runs of release 3.0 did | runs/pnr-deskew-limit.md, runs/pnr-fault-mends.md |
-| Release 3.0 | the eight runs of both grades met on runs N and R (runs/pnr-grade7-structure.md), but the closure does not hold a changed constant: with RELEASE at 0x0000_0301 and nothing else, N met on one grade-7 seed of four (run O) and P, Q and R, each from the paths of the run before, met on two, two and none (P′, Q′, R′; the bar is three). R′ missed sample_clk on seeds 3 and 4 (80.59, 87.31 MHz: an actuator's reset copy into its output clear, the DAC frame phase copy's advance flag across the die), and on seeds 1 and 2 the router did not converge. These are three attempts beyond N's, each with its changes justified by the routed paths before it. The fault mends since then placed the tree anew three times, none holding all eight runs (row above). runs/release-3.0.md and the bitstream hash of a release were not made | runs/pnr-grade7-structure.md, runs/pnr-fault-mends.md |
+| Release 3.0 | the eight runs of both grades met on runs N and R (runs/pnr-grade7-structure.md), but the closure does not hold a changed constant: with RELEASE at 0x0000_0301 and nothing else, N met on one grade-7 seed of four (run O) and P, Q and R, each from the paths of the run before, met on two, two and none (P′, Q′, R′; the bar is three). R′ missed sample_clk on seeds 3 and 4 (80.59, 87.31 MHz: an actuator's reset copy into its output clear, the DAC frame phase copy's advance flag across the die), and on seeds 1 and 2 the router did not converge. These are three attempts beyond N's, each with its changes justified by the routed paths before it. The fault mends since then placed the tree anew five times (runs 1 to 5 of runs/pnr-fault-mends.md and runs/pnr-deskew-limit.md), none holding all eight runs (rows above). runs/release-3.0.md and the bitstream hash of a release were not made | runs/pnr-grade7-structure.md, runs/pnr-fault-mends.md |
 | Slip of six eclk (24.4 ns) | taken modulo a frame it falls inside the release window, so the link comes back without the alarm and the DAC output one frame off, at all 22 arrival points; 110 failing checks stay listed in the sweep | doc/design_review.rst F3, tests/cases/tb_slip.list |
 
 ### Known issues
