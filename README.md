@@ -74,10 +74,10 @@ write phase) and the sample domain's event pulses have no reset, so a reset of t
 failed run into done, answer a read with 0 or lose an event. The host procedure and the firmware follow every
 margin alarm at bring-up, not only the first. Deskew takes lanes up to 8 bits apart and orders lanes 8 bits
 apart by their run middles in half taps, and a lane keeps the first of two whole eyes, so lane skews up to the
-stated limit of 16.23 ns (half a frame less 46 ps) align with correct data at every clock-to-data phase
-(tb/link skewlimit, clean and 1,300 ps eyes, on and off the tap grid, runs/pnr-deskew-limit.md).
+stated limit of 16.23 ns (half a frame less 46 ps) align with correct data at every clock-to-data phase of the
+sweeps (tb/link skewlimit, clean and 1,300 ps eyes, on and off the tap grid, runs/pnr-deskew-limit.md).
 
-The RTL is 376b8d2's. Its layout (run 5 of runs/pnr-deskew-limit.md, with router2's timing-driven rip-up since
+The RTL is 376b8d2's, with one comment reworded in 68fee6d (the netlist is byte-identical). Its layout (run 5 of runs/pnr-deskew-limit.md, with router2's timing-driven rip-up since
 324cea0) meets every clock on the committed seed (grade-7 seed 1, 0.5 % in hand on sample_clk), on grade-7 seeds 3
 and 4 and on all four grade-8 seeds, but grade-7 seed 2 does not route, so the specification's release rule,
 which wants all four grade-7 runs reported, is not met and `make pnr` fails (Open). The release-length runs of
@@ -156,8 +156,8 @@ c7b9420, the release 1.0 tree, in 20 min 35 s.
   (+obs_offset_ps), an offset that the interface does not constrain.
 - The deskew's order needs lanes near the 16.23 ns limit to have eyes of nearly equal width (within 40 ps),
   because a run cut off by the end of the scan is placed by its one real edge. tb/link gives every lane the same
-  eye, so a width difference between lanes is covered by the model sweep only (model of the scan and order in
-  runs/pnr-deskew-limit.md), not at the pins. Over the limit the outcome is not defined.
+  eye, so a width difference between lanes is covered only by model/study/deskew_order.py (runs/pnr-deskew-limit.md),
+  not at the pins. Over the limit the outcome is not defined.
 - The receive FIFO's write pointer is reset with the link domain while the sample side may still read it, so a
   link loss can give a spurious slip or one or two reads of words already written in the cycle it happens. The
   generator ignores a start while it runs and clears its status flags. Both were found while auditing the
