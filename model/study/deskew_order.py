@@ -30,7 +30,7 @@ def kept_run(good, margin):
             run = 0
             leading = False
             continue
-        if leading or (run + 1 >= best + margin and run != TAPS - 1):
+        if (leading or run + 1 >= best + margin) and run != TAPS - 1:
             best = run + 1
             best_end = tap
             leading = True
@@ -38,8 +38,13 @@ def kept_run(good, margin):
     return best, best_end
 
 
+def middle(length, end):
+    """First plus last tap of a run, the RTL's middle in half taps."""
+    return 2 * end - length + 1
+
+
 def eye_index(offset, length, end):
-    return math.floor(((2 * end - length + 1) / 2 - offset) / PERIOD)
+    return math.floor((middle(length, end) / 2 - offset) / PERIOD)
 
 
 def sweep(margin, width_early, width_late, delta, rounded, steps):
@@ -60,8 +65,8 @@ def sweep(margin, width_early, width_late, delta, rounded, steps):
         if index_late > index_early:
             nine += 1
         elif index_late == index_early:
-            middle_early = 2 * end_early - length_early + 1
-            middle_late = 2 * end_late - length_late + 1
+            middle_early = middle(length_early, end_early)
+            middle_late = middle(length_late, end_late)
             if rounded:
                 middle_early //= 2
                 middle_late //= 2

@@ -120,7 +120,7 @@ c7b9420, the release 1.0 tree, in 20 min 35 s.
 | RV32I processor against the ISA | 152 of 152 on the three-stage core (fb7152d), with 28 pipeline cases written from the ISA (branch, JAL and JALR shadows, operand hazards, halts reached and not reached, each seen to fail on a planted fault in another pipelined core); a JAL or JALR to a misaligned target halts before it writes its link register; processor netlist 10 of 10 (release 2.0) | tb/cpu, runs/release-2.0.md |
 | Processor alone a third above ctrl_clk on grade 7 | the three-stage core (execute from an instruction register, decode follows JAL and backward branches, the other path of a branch read on the second port): 72.18, 73.17 and 73.45 MHz on seeds 1 to 3 against 61.44, 81 MHz on grade 8, 2.3 % more cycles over the tb/fw cases; in the whole top ctrl_clk met on every grade-7 run of J to L with 10 to 25 % in hand | runs/ooc-cpu-pipeline.md, runs/pnr-grade7-structure.md |
 | Receivers alone a third above link_sclk on grade 7 | 376b8d2: baseband 185.43, 183.28 and 182.12 MHz, observation 183.76, 189.11 and 184.47 on seeds 1 to 3 against 164.04; the DAC transmitter 246.43, 205.13 and 222.37 MHz on dac_sclk with its strobe paths within one VCO period on every seed (1.292 to 1.352 ns against 1.356). On grade 8 the receivers give 193.42 to 216.68 and 206.65 to 227.01. The receivers' outputs keep their cycles (tb/link 100 of 100 as wanted) | runs/tree-376b8d2-checks.md, runs/ooc-link-sequencer.md |
-| Argued crossing classes checked in simulation | tb/top/crossing_premises.sv checks the premises of the train-request, hold-ack and dac-training-status arguments on every source edge: 118 of 118 over the resets, reset-edges and adapt lines, and each check fails on its planted fault (5 of 5). It found a sample-domain reset during a DAC training, which the dac-training-status argument now covers On c255f1a and on 376b8d2: 122 of 122 (reset_edges has three more sweeps) and 5 of 5 negative | make tb-crossing-premises, doc/clock_reset.rst |
+| Argued crossing classes checked in simulation | tb/top/crossing_premises.sv checks the premises of the train-request, hold-ack and dac-training-status arguments on every source edge: 118 of 118 over the resets, reset-edges and adapt lines, and each check fails on its planted fault (5 of 5). It found a sample-domain reset during a DAC training, which the dac-training-status argument now covers. On c255f1a and on 376b8d2: 122 of 122 (reset_edges has three more sweeps) and 5 of 5 negative | make tb-crossing-premises, doc/clock_reset.rst |
 | Stages redone only when their inputs change | firmware, synthesis, each place-and-route run and each packing go by a content key of their inputs, tool versions and settings: a rerun with nothing changed synthesizes and routes nothing, `make crossings` after `make pnr` only reads the reports, a one-line RTL change synthesizes again | runs/build-stages.md, tests/flow/test_stage_key.py |
 | Firmware decisions equal the model's on the RTL core, both checks | 122 of 122 (the cases of release 2.0 and three whose receive links repeat the margin alarm at bring-up or after a sample-domain reset, which fail on the firmware that wrote the release once) | tb/fw |
 | Release identification | ID 0x4450_4403 (map version 3, the register map unchanged), RELEASE 0x0000_0300 and firmware version word 0x0300_0000 in this tree, the first checked by the host at bring-up in every top-level line and the second at the end of every closed-loop line (a planted wrong value fails it). Releases 1.0 and 2.0 both read RELEASE 0x0000_0100 | doc/interface.rst, doc/handoff.rst |
