@@ -23,11 +23,17 @@ run=$out/seed$mode
 [ "$speed" = 8 ] || run=$out/grade$speed-seed$mode
 mkdir -p "$run"
 
-# CONGESTION=1 keeps router2's heatmap of every iteration and the placement, for flow/congestion.py
+# router1. On the same placements router2 left bus and sample-domain nets on detours of up to 10 ns in the
+# congested middle of the die and did not converge on grade-7 seed 2 (runs/pnr-router1.md)
+router=(--router router1)
+
+# CONGESTION=1 routes with router2 instead, for its heatmap of every iteration, and keeps the placement, for
+# flow/congestion.py
 congestion=()
 if [ -n "${CONGESTION:-}" ]; then
   mkdir -p "$run/heat"
   export PLACEMENT_DUMP=$run/placement.json
+  router=(--router router2 --tmg-ripup)
   congestion=(--router2-heatmap "$run/heat/router2" --pre-route flow/placement_dump.py)
 fi
 
@@ -35,10 +41,8 @@ fi
 repair=()
 [ "${FLOORPLAN:-}" = sample ] && repair=(--pre-route flow/region_repair.py)
 
-# Timing-driven rip-up: without it router2 left critical nets of the sample domain on detours of 9 ns between
-# neighbouring tiles of a congested region (runs/pnr-deskew-limit.md)
 nextpnr-ecp5 --85k --package CABGA756 --speed "$speed" --json "$netlist" --lpf constraints/dpd_top.lpf \
-  --placer "${PLACER:-static}" --router router2 --tmg-ripup --pre-place flow/floorplan.py --seed "$mode" \
+  --placer "${PLACER:-static}" "${router[@]}" --pre-place flow/floorplan.py --seed "$mode" \
   "${congestion[@]}" "${repair[@]}" \
   --report "$run/report.json" --detailed-timing-report --write "$run/routed.json" --textcfg "$run/dpd_top.config" \
   --log "$run/pnr.log"
