@@ -55,7 +55,7 @@ tb-link:
 	tb/link/run.sh
 
 # the lane skew cases of tb-link on 40 random seeds (20 on the observation link) and every step of the skew limit
-# sweep, outside CI
+# sweeps, with equal and unlike eyes, outside CI
 tb-link-deskew:
 	BUILD=$(CURDIR)/build/link/deskew tb/link/run.sh deskew
 

@@ -73,6 +73,10 @@ for want in pass fail; do
   for lane in 6 3 2; do
     add rx12 skewlane$lane $want rx12/rx12 +test=skewset $skews +skew_set=late$lane +eye=clean $mutate
   done
+  add rx12 skewmixlate10 $want rx12/rx12 +test=skewset $skews +skew_set=mixlate10limit +eye=narrow +late_eye=clean \
+    $mutate
+  add rx12 skewmixlate9 $want rx12/rx12 +test=skewset $skews +skew_set=mixlate9limit +eye=clean +late_eye=narrow \
+    $mutate
   # One lane 16,230 ps after the others, whose skew steps over a unit interval one tap at a time. The late lane's
   # eye lies 1.84 taps after the others', so how their runs round depends on where the eyes fall between taps,
   # which a 25 ps step never changes. The sweep therefore runs again off the tap grid: clean eyes 12 ps off (as in
@@ -80,7 +84,14 @@ for want in pass fail; do
   # where two whole eyes in the scan rounded to different lengths and lanes were sampled nine bits apart. The
   # deskew mode runs all 82 steps of each in six interleaved runs per receiver. CI runs a few steps of the grid
   # sweeps and the off-grid steps that failed before the receiver took the run middles in half taps.
-  limit="+test=skewlimit"
+  limit="+test=skewlimit +limit_skew=16230"
+  # The same sweep at the stated skew limit (the default +limit_skew) with the late lane's eye unlike the others'.
+  # A run cut by the end of the scan is placed by its one real edge, so eyes of different width move the run
+  # middles apart and the order between the two deskew starts has less margin than with equal eyes. The deskew
+  # mode runs every step on the tap grid and 12 ps off it. CI runs the steps that fail first as the late lane
+  # moves out past the limit.
+  mixed="+test=skewlimit"
+  off="+base_offset=12"
   if [ "$mode" = deskew ]; then
     for first in 0 1 2 3 4 5; do
       steps="+first_step=$first +stride=6"
@@ -89,6 +100,12 @@ for want in pass fail; do
         add $binary skewnarrow$first $want $binary/$binary $limit +eye=narrow $steps
         add $binary skewshift$first $want $binary/$binary $limit +eye=clean +base_offset=12 $steps
         add $binary skewnarrowshift$first $want $binary/$binary $limit +eye=narrow +base_offset=20 $steps
+        add $binary skewmixnarrow$first $want $binary/$binary $mixed +eye=clean +late_eye=narrow $steps
+        add $binary skewmixclean$first $want $binary/$binary $mixed +eye=narrow +late_eye=clean $steps
+        add $binary skewmixmiddle$first $want $binary/$binary $mixed +eye=clean +late_eye=middle $steps
+        add $binary skewmixnarrowshift$first $want $binary/$binary $mixed +eye=clean +late_eye=narrow $off $steps
+        add $binary skewmixcleanshift$first $want $binary/$binary $mixed +eye=narrow +late_eye=clean $off $steps
+        add $binary skewmixmiddleshift$first $want $binary/$binary $mixed +eye=clean +late_eye=middle $off $steps
       done
     done
   else
@@ -99,8 +116,23 @@ for want in pass fail; do
     add rx6 skewclean $want rx6/rx6 $limit +eye=clean +first_step=8 +stride=25 $mutate
     add rx6 skewnarrow $want rx6/rx6 $limit +eye=narrow +first_step=21 +stride=25 $mutate
     add rx6 skewshift $want rx6/rx6 $limit +eye=clean +base_offset=12 +first_step=10 +last_step=14 +stride=4 $mutate
+    add rx12 skewmixnarrow $want rx12/rx12 $mixed +eye=clean +late_eye=narrow +first_step=15 +last_step=18 $mutate
+    add rx12 skewmixclean $want rx12/rx12 $mixed +eye=narrow +late_eye=clean +first_step=23 +last_step=26 $mutate
+    add rx12 skewmixmiddle $want rx12/rx12 $mixed +eye=clean +late_eye=middle $off +first_step=15 +last_step=18 $mutate
+    add rx6 skewmixnarrow $want rx6/rx6 $mixed +eye=clean +late_eye=narrow $off +first_step=15 +last_step=18 $mutate
   fi
 done
+
+# Over the stated skew limit with unlike eyes the order between the two deskew starts can be taken the wrong way,
+# and one lane then lands a frame apart from the others or the link never aligns. These cases show that fault
+# and must fail.
+over="+test=skewlimit +limit_skew=16230"
+add rx12 skewovernarrow fail rx12/rx12 $over +eye=clean +late_eye=narrow +first_step=13 +last_step=13
+add rx12 skewoverclean fail rx12/rx12 $over +eye=narrow +late_eye=clean +first_step=24 +last_step=24
+add rx12 skewovermiddle fail rx12/rx12 $over +eye=clean +late_eye=middle +first_step=10 +last_step=10
+add rx6 skewovernarrow fail rx6/rx6 $over +eye=clean +late_eye=narrow +first_step=9 +last_step=9
+add rx12 skewovermixlate10 fail rx12/rx12 +test=skewset $skews +skew_set=mixlate10 +eye=narrow +late_eye=clean
+add rx12 skewovermixlate9 fail rx12/rx12 +test=skewset $skews +skew_set=mixlate9 +eye=clean +late_eye=narrow
 
 add rxfree ppm pass rxfree/rxfree +test=ppm
 add rxfree ppm fail rxfree/rxfree +test=ppm +mutate

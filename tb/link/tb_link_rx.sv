@@ -123,80 +123,130 @@ module tb_link_rx;
 
   // Board: lane skew up to five bits plus a sub-bit eye offset, 20 ps jitter unless +eye sets the eye
   longint skew [LANES];
-  int     data_jitter    = 20;
-  bit     data_two_point = 1'b0;
+  int     data_jitter [LANES]    = '{default: 20};
+  bit     data_two_point [LANES] = '{default: 1'b0};
 
   lane_delay clock_path (.a(tx_clk), .delay(longint'(500)), .jitter(0), .two_point(1'b0), .z(rx_clk));
 
   for (genvar lane = 0; lane < LANES; lane++) begin : board
-    lane_delay data_path (.a(tx_bits[lane]), .delay(skew[lane]), .jitter(data_jitter), .two_point(data_two_point),
-                          .z(rx_data[lane]));
+    lane_delay data_path (.a(tx_bits[lane]), .delay(skew[lane]), .jitter(data_jitter[lane]),
+                          .two_point(data_two_point[lane]), .z(rx_data[lane]));
   end
 
   // Eye kinds
-  // clean has no jitter on the data lanes. narrow closes every eye to the receive budget's data valid window of
-  // 1,300 ps at the pins by moving each data edge exactly 367 ps early or late.
+  // clean has no jitter on the data lanes. narrow closes the eye to the receive budget's data valid window of
+  // 1,300 ps at the pins by moving each data edge exactly 367 ps early or late, and middle to 1,714 ps by 160 ps.
+  // +eye sets the kind of every lane and +late_eye that of the late lane, the one with the largest skew of the
+  // round, so the late lane's eye moves with it from round to round.
   localparam longint TAP_PS      = 25;
   localparam longint IDDR_WINDOW = 240;
 
-  string eye_kind = "";
+  string eye_kind      = "";
+  string late_eye_kind = "";
+  string lane_eye [LANES];
+  int    late_lane     = -1;
 
   task automatic set_eye();
     if (!$value$plusargs("eye=%s", eye_kind)) eye_kind = "";
-    case (eye_kind)
-      "": ;
-      "clean": data_jitter = 0;
-      "narrow": begin
-        data_jitter    = 367;
-        data_two_point = 1'b1;
-      end
-      default: fail({"unknown eye ", eye_kind});
-    endcase
+    if (!$value$plusargs("late_eye=%s", late_eye_kind)) late_eye_kind = eye_kind;
+    if (eye_jitter(eye_kind) < 0)      fail({"unknown eye ", eye_kind});
+    if (eye_jitter(late_eye_kind) < 0) fail({"unknown eye ", late_eye_kind});
+    for (int lane = 0; lane < LANES; lane++) set_lane_eye(lane, eye_kind);
   endtask
 
-  // Widest error-free run of each lane at every eye scan, taken in the cycle after the scan (CENTRE_LOAD)
-  int eye_scans = 0;
-  int eye_largest [LANES];
-  int eye_smallest [LANES];
-  int eye_low;
-  int eye_high;
+  function automatic int eye_jitter(input string kind);
+    case (kind)
+      "":       return 20;
+      "clean":  return 0;
+      "narrow": return 367;
+      "middle": return 160;
+      default:  return -1;
+    endcase
+  endfunction
 
-  initial for (int lane = 0; lane < LANES; lane++) eye_smallest[lane] = 128;
+  task automatic set_lane_eye(input int lane, input string kind);
+    data_jitter[lane]    = eye_jitter(kind);
+    data_two_point[lane] = kind == "narrow" || kind == "middle";
+    lane_eye[lane]       = kind;
+  endtask
+
+  function automatic string eye_name(input string kind);
+    return kind == "" ? "default" : kind;
+  endfunction
+
+  // Longest run that an eye of this jitter allows
+  function automatic int eye_taps(input int jitter);
+    longint eye_ps;
+    eye_ps = UNIT - 2 * longint'(jitter) - IDDR_WINDOW;
+    return int'((eye_ps + TAP_PS - 1) / TAP_PS + 1);
+  endfunction
+
+  // Widest error-free run of each lane at every eye scan, taken in the cycle after the scan (CENTRE_LOAD). Group 1
+  // holds the late lane's runs when +late_eye gives it another kind. A run longer than the lane's own eye allows
+  // means that the jitter did not close the eye.
+  int    eye_scans = 0;
+  int    eye_largest [2][LANES];
+  int    eye_smallest [2][LANES];
+  int    eye_low;
+  int    eye_high;
+  int    eye_late;
+  int    eye_overruns = 0;
+  string eye_overrun  = "";
+
+  initial
+    for (int lane = 0; lane < LANES; lane++) begin
+      eye_smallest[0][lane] = 128;
+      eye_smallest[1][lane] = 128;
+    end
 
   always @(posedge dut.sclk)
     if (dut.align.state.name() == "CENTRE_LOAD") begin
       eye_scans++;
       eye_low  = 128;
       eye_high = 0;
+      eye_late = -1;
       for (int lane = 0; lane < LANES; lane++) begin
         int run;
-        run = int'(dut.align.best_length[lane]);
-        if (run > eye_largest[lane])  eye_largest[lane]  = run;
-        if (run < eye_smallest[lane]) eye_smallest[lane] = run;
-        if (run < eye_low)            eye_low            = run;
-        if (run > eye_high)           eye_high           = run;
+        int group;
+        run   = int'(dut.align.best_length[lane]);
+        group = lane == late_lane && late_eye_kind != eye_kind ? 1 : 0;
+        if (run > eye_largest[group][lane])  eye_largest[group][lane]  = run;
+        if (run < eye_smallest[group][lane]) eye_smallest[group][lane] = run;
+        if (group == 1) eye_late = run;
+        else begin
+          if (run < eye_low)  eye_low  = run;
+          if (run > eye_high) eye_high = run;
+        end
+        if (lane_eye[lane] != "" && run > eye_taps(eye_jitter(lane_eye[lane]))) begin
+          eye_overruns++;
+          if (eye_overrun == "")
+            eye_overrun = $sformatf("lane %0d: widest run %0d taps in a %s eye of %0d ps", lane, run, lane_eye[lane],
+                                    UNIT - 2 * longint'(eye_jitter(lane_eye[lane])) - IDDR_WINDOW);
+        end
       end
     end
 
-  // A widest run longer than the eye allows means that the jitter did not close the eye, so an eye kind is
-  // checked against its width
   task automatic report_eyes();
-    string  largest;
-    string  smallest;
-    longint eye_ps;
-    largest  = "";
-    smallest = "";
-    for (int lane = 0; lane < LANES; lane++) begin
-      largest  = {largest, $sformatf(" %0d", eye_largest[lane])};
-      smallest = {smallest, $sformatf(" %0d", eye_smallest[lane])};
+    for (int group = 0; group < 2; group++) begin
+      string largest;
+      string smallest;
+      string name;
+      int    jitter;
+      if (group == 1 && late_eye_kind == eye_kind) break;
+      largest  = "";
+      smallest = "";
+      for (int lane = 0; lane < LANES; lane++) begin
+        bit seen;
+        seen     = eye_smallest[group][lane] <= eye_largest[group][lane];
+        largest  = {largest, seen ? $sformatf(" %0d", eye_largest[group][lane]) : " -"};
+        smallest = {smallest, seen ? $sformatf(" %0d", eye_smallest[group][lane]) : " -"};
+      end
+      name   = group == 1 ? {eye_name(late_eye_kind), " (late lane)"} : eye_name(eye_kind);
+      jitter = eye_jitter(group == 1 ? late_eye_kind : eye_kind);
+      $display("eye %s, valid window %0d ps, %0d scans: widest run per lane in taps, largest%s, smallest%s", name,
+               UNIT - 2 * longint'(jitter), eye_scans, largest, smallest);
     end
-    eye_ps = UNIT - 2 * longint'(data_jitter) - IDDR_WINDOW;
-    $display("eye %s, valid window %0d ps, %0d scans: widest run per lane in taps, largest%s, smallest%s",
-             eye_kind == "" ? "default" : eye_kind, UNIT - 2 * longint'(data_jitter), eye_scans, largest, smallest);
-    if (eye_kind != "")
-      for (int lane = 0; lane < LANES; lane++)
-        if (longint'(eye_largest[lane]) > (eye_ps + TAP_PS - 1) / TAP_PS + 1)
-          fail($sformatf("lane %0d: widest run %0d taps in an eye of %0d ps", lane, eye_largest[lane], eye_ps));
+    if (eye_overruns > 0) fail($sformatf("%s, %0d runs over their eye", eye_overrun, eye_overruns));
   endtask
 
   initial
@@ -211,11 +261,11 @@ module tb_link_rx;
   localparam longint RANDOM_LOW  = 14500;
   localparam longint RANDOM_HIGH = HALF_FRAME - 126;
 
-  // The limit case puts every lane at base but one, which is LIMIT_SKEW later, and steps base over a unit interval
-  // in DELAYF taps. The late lane, the forwarded clock's polarity and the far end's start change with the step.
-  // +first_step, +last_step and +stride pick the steps, so that a sweep can be split over runs, and +base_offset
-  // moves every base off the tap grid.
-  localparam longint LIMIT_SKEW  = 16230;
+  // The limit case puts every lane at base but one, which is +limit_skew later (the stated skew limit unless
+  // set), and steps base over a unit interval in DELAYF taps. The late lane, the forwarded clock's polarity and the
+  // far end's start change with the step. +first_step, +last_step and +stride pick the steps, so that a sweep can
+  // be split over runs, and +base_offset moves every base off the tap grid.
+  localparam longint LIMIT_SKEW  = 16050;
   localparam int     LIMIT_STEPS = 82;
 
   typedef longint skew_set_t [LANES];
@@ -301,6 +351,8 @@ module tb_link_rx;
         int last;
         int stride;
         int offset;
+        longint limit;
+        if (!$value$plusargs("limit_skew=%d", limit))   limit = LIMIT_SKEW;
         if (!$value$plusargs("first_step=%d", first))  first = 0;
         if (!$value$plusargs("last_step=%d", last))    last = LIMIT_STEPS - 1;
         if (!$value$plusargs("stride=%d", stride))     stride = 1;
@@ -319,7 +371,7 @@ module tb_link_rx;
             inverted = step / 2 % 2 == 1;
             start    = longint'(7 * step % 24) * FRAME / 24;
             polarity = inverted ? "inverted" : "normal";
-            for (int lane = 0; lane < LANES; lane++) set[lane] = base + (lane == late ? LIMIT_SKEW : 0);
+            for (int lane = 0; lane < LANES; lane++) set[lane] = base + (lane == late ? limit : 0);
             skew_rounds.push_back(set);
             round_inverted.push_back(inverted);
             round_start.push_back(start);
@@ -341,8 +393,12 @@ module tb_link_rx;
 
   // The mutated deskew cases move lane 0 by a whole frame, which its training word cannot show and its data must
   task automatic apply_skews(input int round);
-    for (int lane = 0; lane < LANES; lane++)
+    late_lane = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
       skew[lane] = 500 + skew_rounds[round][lane] + (mutate && test != "skewover" && lane == 0 ? FRAME : 0);
+      if (skew_rounds[round][lane] > skew_rounds[round][late_lane]) late_lane = lane;
+    end
+    for (int lane = 0; lane < LANES; lane++) set_lane_eye(lane, lane == late_lane ? late_eye_kind : eye_kind);
     if (round < round_label.size()) begin
       clock_inverted = round_inverted[round];
       tx_shift       = round_start[round];
@@ -351,7 +407,8 @@ module tb_link_rx;
       string text;
       text = "";
       foreach (skew_rounds[round][lane]) text = {text, $sformatf(" %0d", skew_rounds[round][lane])};
-      $display("round %0d: lane skews%s ps, spread %0d ps", round, text, spread_of(skew_rounds[round]));
+      $display("round %0d: lane skews%s ps, spread %0d ps, lane %0d late, eye %s, late lane's %s", round, text,
+               spread_of(skew_rounds[round]), late_lane, eye_name(eye_kind), eye_name(late_eye_kind));
     end
   endtask
 
@@ -554,6 +611,7 @@ module tb_link_rx;
     if (test == "align" && mutate) swap_lanes = 1'b1;
     set_eye();
     plan_skews();
+    if (late_eye_kind != eye_kind && skew_rounds.size() == 0) fail("+late_eye needs a skew case");
 
     // Bring-up: the host moves the release after the first margin alarm, except in the bring-up test, which
     // starts from the reset value of the release and watches the alarms first
@@ -594,8 +652,9 @@ module tb_link_rx;
           if (round > 0) round_error = "";
           skew_round(round, reference);
           if (errors != errors_before) failed++;
-          $display("round %0d%s, eye %0d to %0d taps: %s", round,
+          $display("round %0d%s, eye %0d to %0d taps%s: %s", round,
                    round < round_label.size() ? {", ", round_label[round]} : "", eye_low, eye_high,
+                   eye_late < 0 ? "" : $sformatf(", late lane %0d taps", eye_late),
                    errors == errors_before ? "pass" : {"FAIL, ", round_error});
         end
         $display("%0d of %0d rounds failed", failed, skew_rounds.size());
