@@ -458,8 +458,23 @@ Review of the built design
      - high
      - The order compares the runs' middles in half taps (first plus last tap), which keep a cut run's real edge.
        A later run replaces the kept one only when two taps longer, so lanes whose eyes lie slightly apart keep
-       the same eye. The skew limit is 16.23 ns, half a frame less the 46 ps that the order needs.
-     - tb/link skewlimit at the limit, clean and narrow (1,300 ps) eyes, the common skew on and off the tap grid,
+       the same eye. With equal eyes the order holds up to 16.23 ns (the skew limit is set by F24).
+     - tb/link skewlimit at 16,230 ps, clean and narrow (1,300 ps) eyes, the common skew on and off the tap grid,
        both receivers, and the reported sets late6, late3 and late2. The off-grid steps and late2 fail on the RTL
        before the fix. make tb-link-deskew runs all 82 steps of each sweep.
+     - fixed
+   * - F24
+     - A lane 16.226 ns after the others, with an eye of the whole unit interval while the others have the
+       budget's 1,300 ps window, or the other way round, aligned with one lane a frame apart and no alarm. The
+       wide eye's run is cut off by an end of the scan and its middle lies up to 7 taps from the eye centre,
+       while the narrow eye's run is whole, so the middles did not follow the 1.8-tap offset of the eyes.
+     - high
+     - No change to the RTL. The skew limit is 16.05 ns for every eye the budget allows: the scan model finds
+       wrong orders up to 182.5 ps short of half a frame over every pair of eye widths, and the limit leaves
+       43.5 ps beyond that.
+     - tb/link skewmix cases at 16,050 ps (the late lane's eye narrow, clean or 1,714 ps and the others' clean or
+       narrow), both receivers, on and off the tap grid, and the reported sets with the late lane at 16,050 ps.
+       The skewover cases at 16,230 ps and the reported sets at 16,226 ps fail as wanted. make tb-link-deskew
+       runs all 82 steps of each sweep. model/study/deskew_order.py bound over every width pair
+       (runs/deskew-eye-widths.md).
      - fixed

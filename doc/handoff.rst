@@ -533,8 +533,7 @@ far ends must meet the following.
    * - Clock-to-data drift after training
      - within ±250 ps (*assumed*)
    * - Lane-to-lane skew
-     - at most 16.23 ns (half a frame less 46 ps), board included, with the eyes of lanes near that skew
-       differing in width by at most 40 ps
+     - at most 16.05 ns (half a frame less 226 ps), board included
    * - Forwarded clock
      - locked to ref_clk, from the same source, because the receive buffers have no rate matching. A lasting
        frequency offset is a fault (the top-level testbench sees +100 ppm raise the link alarm and drop the PA
@@ -1064,7 +1063,8 @@ The bitstream is built from a clean checkout with the tools below, which are tho
 where the records in runs/ were made. The Fmax table and hash below are those of release 2.0 (b45affa). The tree
 after it reads RELEASE 3.0 and carries the changes of runs/pnr-grade7-structure.md. It meets every clock on all
 four seeds of both grades (runs N and R), but the closure does not yet hold a changed constant and its release
-runs have not all been made, so its image is not a release.
+runs have not all been made, so its image is not a release. Its flow routes with router1, where release 2.0
+used router2 (runs/pnr-router1.md).
 
 .. list-table::
    :header-rows: 1

@@ -1032,9 +1032,9 @@ can be cut off by the end of the scan, and its run is then centred up to (W - 1,
 where W is the window. Such a run still keeps at least (W + 1,141 ps) / 4, over 550 ps, to its real edge, more than
 the 505 ps of the budget's eye, so the budget's case stays the worst.
 
-The far end must also keep the lane-to-lane skew at or under 16.23 ns (half a frame less 46 ps, the margin that
-the receiver's deskew order needs, see the specification), and its forwarded clock must be locked to ref_clk,
-because the receive buffer has no rate matching. A lasting offset is a fault (the top-level testbench sees
+The far end must also keep the lane-to-lane skew at or under 16.05 ns (half a frame less 226 ps), with any eye
+on each lane that meets the budget above, because the receiver's deskew order needs that margin (see the
+specification). Its forwarded clock must be locked to ref_clk, because the receive buffer has no rate matching. A lasting offset is a fault (the top-level testbench sees
 +100 ppm raise the link alarm and drop the PA enables), and a sinusoidal phase wander of ±600 ps passes with no
 alarm in the same testbench. The DELAYF range (127 taps, about 3.2 ns with the assumed tap) covers
 more than one unit interval, so any static clock-to-lane skew is taken up.

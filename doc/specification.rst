@@ -167,20 +167,21 @@ The receiver (link_rx) runs in its own link domain on the forwarded clock (ECLKS
    the middle halved and rounded down.
 #. Slip. Each lane steps a bit delay (0 to 3) and a nibble delay (0 to 3) until its own training word appears at
    frame count 3. A lane that has not found it after 16 checks fails the alignment.
-#. Deskew. The lanes are delayed to the latest one. The skew between lanes must stay at or under 16.23 ns
-   (8 bits less 46 ps). A lane's position includes the delay of its centre tap, which can add up to about one
-   bit, so a start fits when every lane lies 0 to 8 bits after it and one lane on it. Lanes 8 bits apart fit two
-   starts, and the start is then the one whose lanes have larger middles than every lane 8 bits after it. At the
-   eye centre the arrival plus the centre delay is a whole number of bits, so of two lanes less than 8 bits
-   apart at the pins the later one has its eye later in the scan, by 8 bits less the skew. A middle moves by at
-   least one half tap for an eye one tap later, also when the run is cut off by the end of the scan, because the
-   run keeps its other, real edge. Such a run's middle follows that edge, so a difference in eye width between
-   the two lanes shifts it by half the difference. The 46 ps thus cover one DELAYF tap (25 ps) and half of a
-   width difference of up to 40 ps. The order check sweeps a value over 0 to 250 half taps against every middle
-   and adds 255 sclk cycles to such a start. When no start fits, or neither order holds, the alignment fails.
-   Over the limit the outcome is not defined. Between 16.23 ns and 8 bits the order can fail to hold, and with
-   unequal eyes it can pick the wrong start. If the earliest lane needs zero or one bit of delay, CLKDIVF has
-   started on the other edge clock edge. The divider is held for one eclk cycle with ALIGNWD, which moves the
+#. Deskew. The lanes are delayed to the latest one. The skew between lanes must stay at or under 16.05 ns
+   (8 bits less 226 ps), whatever eye each lane has within the receive budget. A lane's position includes the
+   delay of its centre tap, which can add up to about one bit, so a start fits when every lane lies 0 to 8 bits
+   after it and one lane on it. Lanes 8 bits apart fit two starts, and the start is then the one whose lanes
+   have larger middles than every lane 8 bits after it. At the eye centre the arrival plus the centre delay is a
+   whole number of bits, so of two lanes less than 8 bits apart at the pins the later one has its eye later in
+   the scan, by 8 bits less the skew. A whole run's middle lies within a tap of its eye centre. A run cut off by
+   either end of the scan keeps one real edge, and its middle is off the centre by half the part cut away, up to
+   7 taps for an eye of the whole unit interval. With one lane's run cut and the other's whole, the scan model
+   (model/study/deskew_order.py bound, runs/deskew-eye-widths.md) finds wrong orders up to 182.5 ps short of 8
+   bits, for eyes of the whole unit interval and of 1,315 ps. The limit leaves 43.5 ps beyond that. The order
+   check sweeps a value over 0 to 250 half taps against every middle and adds 255 sclk cycles to such a start.
+   When no start fits, or neither order holds, the alignment fails. Over the limit the outcome is not defined,
+   and the order can fail to hold or pick the wrong start. If the earliest lane needs zero or one bit of delay,
+   CLKDIVF has started on the other edge clock edge. The divider is held for one eclk cycle with ALIGNWD, which moves the
    nibble grid by two bits, and the slip search runs again (at most twice per training). The earliest lane thus
    always needs two or three bits, and the time at which a frame is taken depends on the pins alone, not on the
    divider's start edge.
@@ -190,7 +191,9 @@ The receiver (link_rx) runs in its own link domain on the forwarded clock (ECLKS
    and all frames from it on are written into the receive FIFO as three sample words (s0, s1, s2).
 
 A failure waits 256 sclk cycles and starts again from the eye scan. A failed verify waits 224 to 239 cycles,
-because the step's timer, restarted at the end of deskew, runs on through the verify checks.
+because the step's timer, restarted at the end of deskew, runs on through the verify checks. A deskew that fails
+on the order check of the last start (15), at count 254 of the sweep, waits one cycle only, because the hold flag
+is taken from the timer before its restart.
 
 The receive FIFO is a Gray-coded asynchronous FIFO of 32 words (32 bits per antenna), read in the sample domain.
 The read side does not start on the pointers. It records the frame phase (sample cycle modulo 3 of the
@@ -2370,6 +2373,11 @@ read address takes 16.37 ns. Its bound is two adapt_clk periods, because the ada
 access on the fourth adapt_clk edge after its launch, and the crossing check passes on all four seeds. Release 2.0
 is this RTL, placed and routed on these seeds (runs/release-2.0.md). Its RELEASE register still reads 1.0, because
 changing that constant alone lost grade 7 on all four seeds (runs/pnr-grade7.md, run H).
+
+The tree since then is routed with router1. On its placements router2 left the register bus, the resets and
+sample-domain paths on detours of up to 10 ns through the congested middle of the die and did not route grade-7
+seed 2. With router1 all four seeds of both grades meet every clock, grade-7 seed 1 with 128.16 MHz on the sample
+clock and at least 28 % in hand on every clock (runs/pnr-router1.md).
 
 Earlier routed runs are kept in runs/pnr-route.md and the older runs/pnr-\*.md records, from 74.0 MHz on the
 sample clock without multiplier registers or floorplan (4a4a609) through the integrated tree that first routed
