@@ -73,16 +73,20 @@ and results, the bus crossing's answer, the alarm events, the pulse crossings, t
 write phase) and the sample domain's event pulses have no reset, so a reset of their source can no longer turn a
 failed run into done, answer a read with 0 or lose an event. The host procedure and the firmware follow every
 margin alarm at bring-up, not only the first. Deskew takes lanes up to 8 bits apart and orders lanes 8 bits
-apart by their run middles in half taps, and a lane keeps the first of two whole eyes, so lane skews up to the
-stated limit of 16.23 ns (half a frame less 46 ps) align with correct data at every clock-to-data phase of the
-sweeps (tb/link skewlimit, clean and 1,300 ps eyes, on and off the tap grid, runs/pnr-deskew-limit.md).
+apart by their run middles in half taps, and a lane keeps the first of two whole eyes. The stated lane skew
+limit is 16.05 ns (half a frame less 226 ps), which holds for every pair of eyes that the receive budget allows:
+the scan model finds wrong orders up to 182.5 ps short of half a frame (doc/design_review.rst F24,
+runs/deskew-eye-widths.md), and tb/link aligns with correct data at every clock-to-data phase of the sweeps at
+16,050 ps with the late lane's eye narrow, clean or 1,714 ps and the others' unlike it. With equal eyes the sweeps
+pass at 16,230 ps too (runs/pnr-deskew-limit.md).
 
-The RTL is 376b8d2's, with one comment reworded in 68fee6d (the netlist is byte-identical). Its layout (run 5 of runs/pnr-deskew-limit.md, with router2's timing-driven rip-up since
-324cea0) meets every clock on the committed seed (grade-7 seed 1, 0.5 % in hand on sample_clk), on grade-7 seeds 3
-and 4 and on all four grade-8 seeds, but grade-7 seed 2 does not route, so the specification's release rule,
-which wants all four grade-7 runs reported, is not met and `make pnr` fails (Open). The release-length runs of
-this RTL are in runs/tree-376b8d2-checks.md. It is not a release: runs/release-3.0.md and the bitstream hash of a
-release have not been made.
+The RTL is 376b8d2's, with one comment reworded in 68fee6d (the netlist is byte-identical). Since 221caff the
+whole top is routed with router1, which on the same placements routes all eight runs of `make pnr` where router2
+left grade-7 seed 2 unrouted (run 6 of runs/pnr-router1.md). Every run meets every clock, the specification's
+release rule holds (the committed seed and 3 of 3 others) and the committed seed, grade-7 seed 1, has 39 % in
+hand on sample_clk and at least 28 % on every clock. The release-length runs of this RTL are in
+runs/tree-376b8d2-checks.md. It is not a release: runs/release-3.0.md and the bitstream hash of a release have
+not been made.
 
 CI (`make test` from a clean clone with an empty HOME) passed at 68fee6d in 26 min 50 s with the ten-step loops
 and other release-length runs on the machine (222 top-level checks, 235 model tests, tests/flow 72, tb/cpu 152,
@@ -95,7 +99,7 @@ c7b9420, the release 1.0 tree, in 20 min 35 s.
 
 | Target | Figure | Source |
 |---|---|---|
-| Whole top of this tree, committed seed (376b8d2, run 5) | grade-7 seed 1, the committed seed, meets every clock with no hold violation: sample_clk 92.62, adapt_clk 70.63, ctrl_clk 53.61, dac_sclk 161.34, bb_sclk 145.10, obs_sclk 125.61 MHz. Grade-7 seeds 3 and 4 and all four grade-8 seeds meet every clock; grade-7 seed 2 does not route (Open). `make crossings` passes on the seven routed runs (1,709 endpoints, 51 of 51 argued) and the floorplan check on each. The layout of c255f1a (run 3 of runs/pnr-fault-mends.md) met the release rule with 10.6 % in hand on the committed seed | runs/pnr-deskew-limit.md, runs/pnr-fault-mends.md |
+| Whole top of this tree on both grades, the release rule and the committed seed's margin (run 6, 221caff) | all eight runs of `make pnr` meet every clock with no hold violation, and `flow/timing_summary.py --release` passes (committed seed and 3 of 3 others). Grade-7 seed 1, the committed seed: sample_clk 128.16, adapt_clk 78.95, ctrl_clk 68.97, dac_sclk 169.98, bb_sclk 166.67, obs_sclk 182.98 MHz (at least 28 % in hand); the lowest of grade-7 seeds 2 to 4: sample 115.86, adapt 77.37, ctrl 62.92, dac 156.86, bb 160.64, obs 171.88; grade 8: sample 137.01 to 142.76 MHz. `make crossings` passes on all eight (1,709 endpoints, 51 of 51 argued), the floorplan check reports 0 actuator cells outside, and every run packs | runs/pnr-router1.md |
 | Whole top on grade 7, committed seed and one of three others (release 2.0) | grade-7 seeds 1 and 2 meet every clock with no hold violation, and all four route and are reported (`flow/timing_summary.py --release` passes). Seed 1, the committed seed: sample_clk 93.68, adapt_clk 67.53, ctrl_clk 48.78, dac_sclk 151.19, bb_sclk 139.98, obs_sclk 146.28 MHz, 1.6 % in hand on sample_clk; seed 2: sample 93.30, adapt 65.89, ctrl 49.52, dac 150.85, bb 146.24, obs 126.09 MHz. Seeds 3 and 4 miss sample_clk only (Known issues) | runs/release-2.0.md |
 | The same tree on grade 8, committed seed (release 2.0) | seed 1 meets every clock: sample_clk 102.18, adapt 76.93, ctrl 57.22, dac 183.18, bb 155.81, obs 146.41 MHz; all four grade-8 seeds of this netlist meet (runs/pnr-grade7.md, run F) | runs/release-2.0.md |
 | Whole top meets every clock on grade 8, four seeds (release 1.0) | all four seeds route and meet every clock with no hold violation. Seed 1, the committed seed: sample_clk 94.30, adapt_clk 65.68, ctrl_clk 53.01, dac_sclk 199.52, bb_sclk 136.61, obs_sclk 135.61 MHz; the lowest of seeds 2 to 4: sample 103.31, adapt 68.58, ctrl 55.52, dac 170.85, bb 125.63, obs 123.24 MHz. Seed 1 has 2.3 % in hand on sample_clk. Utilization per unit against the estimates in the record | runs/release-1.0.md |
@@ -141,9 +145,7 @@ c7b9420, the release 1.0 tree, in 20 min 35 s.
 | Target | Best figure and cause | Source |
 |---|---|---|
 | Units alone a third above their clocks on grade 7 | on 376b8d2 the three links meet on every seed (runs/tree-376b8d2-checks.md). On c255f1a every changed unit met on every seed (`SPEED=7 make -k ooc-link ooc-meter`, `SPEED=7 tb/adapt/ooc.sh`): the receivers, the DAC transmitter with its strobe paths within one VCO period (1.292 to 1.352 ns against 1.356), the meter, the capture (adapt_clk 91.60 to 97.87 MHz against 82) and the array (100.73 to 116.97). On 819560b the capture had missed adapt_clk on seed 1 (77.15) and the strobe path had taken up to 1.572 ns. The solver (81.51 against 82 on seed 2) and the processor, actuator and generator figures are from their last runs (runs/ooc-grade7.md, runs/tree-819560b-checks.md), their RTL unchanged | runs/tree-c255f1a-checks.md, runs/ooc-grade7.md |
-| The specification's release rule on this tree (committed seed and one of three others, all four reported) | run 5 (376b8d2): the committed seed and seeds 3 and 4 meet, but grade-7 seed 2 does not route. router2 falls to 180 overused wires at iteration 52 and then rises (1,477 at 121 with timing-driven rip-up, 8,170 at 124 without, 1,237 at least with the alternative weights). Its congestion sits at (32 to 34, 30), where this placement put the control registers and the adapt bus crossing among antenna 0's branches. A region for them was not tried (regions lowered other clocks before, runs/pnr-regions.md) | runs/pnr-deskew-limit.md |
-| Every run of `make pnr` meets every clock, the committed seed with 3 % in hand (this tree) | run 5 (376b8d2): seven of eight runs meet, grade-7 seed 2 does not route, and the committed seed has 0.5 % in hand on sample_clk (the meter's square lane, 7.8 ns of routing over (59,43) to (65,47)) and 2.2 % on obs_sclk. Without the router's timing-driven rip-up (run 4) seeds 1 and 3 lost sample_clk in routing, to 68.42 and 82.00 MHz, through detours of 9 to 10 ns between near tiles. The fault mends of c255f1a were laid out three times (runs 1 to 3), the last meeting on seven of eight runs with grade-7 seed 2 short on bb_sclk (122.68 MHz). Each layout loses a different run to a few tiles of detour or to congestion, as the changed-constant runs of release 3.0 did | runs/pnr-deskew-limit.md, runs/pnr-fault-mends.md |
-| Release 3.0 | the eight runs of both grades met on runs N and R (runs/pnr-grade7-structure.md), but the closure does not hold a changed constant: with RELEASE at 0x0000_0301 and nothing else, N met on one grade-7 seed of four (run O) and P, Q and R, each from the paths of the run before, met on two, two and none (P′, Q′, R′; the bar is three). R′ missed sample_clk on seeds 3 and 4 (80.59, 87.31 MHz: an actuator's reset copy into its output clear, the DAC frame phase copy's advance flag across the die), and on seeds 1 and 2 the router did not converge. These are three attempts beyond N's, each with its changes justified by the routed paths before it. The fault mends since then placed the tree anew five times (runs 1 to 5 of runs/pnr-fault-mends.md and runs/pnr-deskew-limit.md), none holding all eight runs (rows above). runs/release-3.0.md and the bitstream hash of a release were not made | runs/pnr-grade7-structure.md, runs/pnr-fault-mends.md |
+| Release 3.0 | the eight runs of both grades met on runs N and R (runs/pnr-grade7-structure.md), but the closure does not hold a changed constant: with RELEASE at 0x0000_0301 and nothing else, N met on one grade-7 seed of four (run O) and P, Q and R, each from the paths of the run before, met on two, two and none (P′, Q′, R′; the bar is three). R′ missed sample_clk on seeds 3 and 4 (80.59, 87.31 MHz: an actuator's reset copy into its output clear, the DAC frame phase copy's advance flag across the die), and on seeds 1 and 2 the router did not converge. These are three attempts beyond N's, each with its changes justified by the routed paths before it. The fault mends since then placed the tree anew five times with router2 (runs 1 to 5 of runs/pnr-fault-mends.md and runs/pnr-deskew-limit.md), none holding all eight runs; routed with router1 the same placements of run 5 hold all eight (run 6, runs/pnr-router1.md), and whether router1 holds a changed constant was not tried. runs/release-3.0.md and the bitstream hash of a release were not made | runs/pnr-grade7-structure.md, runs/pnr-fault-mends.md, runs/pnr-router1.md |
 | Slip of six eclk (24.4 ns) | taken modulo a frame it falls inside the release window, so the link comes back without the alarm and the DAC output one frame off, at all 22 arrival points; 110 failing checks stay listed in the sweep | doc/design_review.rst F3, tests/cases/tb_slip.list |
 
 ### Known issues
@@ -154,10 +156,11 @@ c7b9420, the release 1.0 tree, in 20 min 35 s.
   In the fault seen at the pins (tb/top bringup_release) the later trainings arrive alike and the link aligns
   after three release writes. Reproducing that fault needs the ADC's frames a quarter frame after the reference
   (+obs_offset_ps), an offset that the interface does not constrain.
-- The deskew's order needs lanes near the 16.23 ns limit to have eyes of nearly equal width (within 40 ps),
-  because a run cut off by the end of the scan is placed by its one real edge. tb/link gives every lane the same
-  eye, so a width difference between lanes is covered only by model/study/deskew_order.py (runs/pnr-deskew-limit.md),
-  not at the pins. Over the limit the outcome is not defined.
+- A deskew that fails on the order check of its last start holds FAIL for one sclk cycle, not 256, because
+  link_rx_align registers timer_hold from the timer before the failure restarts it, and its own assertion reports
+  it in simulation. tb/link saw it only with lane skews over the stated limit (at 16,230 and once at 16,100 ps),
+  never at 16,050 ps. The link then scans again at once. It is not mended, because a change to the RTL needs the
+  release runs again, the ten-step loops included (runs/deskew-eye-widths.md).
 - The receive FIFO's write pointer is reset with the link domain while the sample side may still read it, so a
   link loss can give a spurious slip or one or two reads of words already written in the cycle it happens. The
   generator ignores a start while it runs and clears its status flags. Both were found while auditing the
