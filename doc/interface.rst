@@ -1034,9 +1034,9 @@ the 505 ps of the budget's eye, so the budget's case stays the worst.
 
 The far end must also keep the lane-to-lane skew at or under 16.05 ns (half a frame less 226 ps), with any eye
 on each lane that meets the budget above, because the receiver's deskew order needs that margin (see the
-specification). Its forwarded clock must be locked to ref_clk, because the receive buffer has no rate matching. A lasting offset is a fault (the top-level testbench sees
-+100 ppm raise the link alarm and drop the PA enables), and a sinusoidal phase wander of ±600 ps passes with no
-alarm in the same testbench. The DELAYF range (127 taps, about 3.2 ns with the assumed tap) covers
+specification). Its forwarded clock must be locked to ref_clk, because the receive buffer has no rate matching.
+A lasting offset is a fault (the top-level testbench sees +100 ppm raise the link alarm and drop the PA enables),
+and a sinusoidal phase wander of ±600 ps passes with no alarm in the same testbench. The DELAYF range (127 taps, about 3.2 ns with the assumed tap) covers
 more than one unit interval, so any static clock-to-lane skew is taken up.
 
 LVDS transmit link

@@ -181,10 +181,10 @@ The receiver (link_rx) runs in its own link domain on the forwarded clock (ECLKS
    check sweeps a value over 0 to 250 half taps against every middle and adds 255 sclk cycles to such a start.
    When no start fits, or neither order holds, the alignment fails. Over the limit the outcome is not defined,
    and the order can fail to hold or pick the wrong start. If the earliest lane needs zero or one bit of delay,
-   CLKDIVF has started on the other edge clock edge. The divider is held for one eclk cycle with ALIGNWD, which moves the
-   nibble grid by two bits, and the slip search runs again (at most twice per training). The earliest lane thus
-   always needs two or three bits, and the time at which a frame is taken depends on the pins alone, not on the
-   divider's start edge.
+   CLKDIVF has started on the other edge clock edge. The divider is held for one eclk cycle with ALIGNWD, which
+   moves the nibble grid by two bits, and the slip search runs again (at most twice per training). The earliest
+   lane thus always needs two or three bits, and the time at which a frame is taken depends on the pins alone,
+   not on the divider's start edge.
 #. Verify. Four consecutive frames must show each lane's training word at the chosen frame phase. The link
    frame phase against the reference (below) is recorded.
 #. Trained. The training request drops. The first frame that is not all training words is the first data frame,
