@@ -88,9 +88,10 @@ hand on sample_clk and at least 28 % on every clock. The release-length runs of 
 runs/tree-376b8d2-checks.md. It is not a release: runs/release-3.0.md and the bitstream hash of a release have
 not been made.
 
-CI (`make test` from a clean clone with an empty HOME) passed at 68fee6d in 26 min 50 s with the ten-step loops
-and other release-length runs on the machine (222 top-level checks, 235 model tests, tests/flow 72, tb/cpu 152,
-tb/fw 122, fw-check 19, tb/link 100 of 100 as wanted, 8 of 8 planted faults caught), at f15d76d in 22 min 7 s,
+CI (`make test` from a clean clone with an empty HOME) passed at 2ee2a0b in 23 min 47 s, with make
+tb-link-deskew (192 of 192) on the machine for its first 11 minutes (222 top-level checks, 235 model tests,
+tests/flow 72, tb/cpu 152, tb/fw 122, fw-check 19, tb/link 118 of 118 as wanted, 8 of 8 planted faults caught),
+at 68fee6d in 26 min 50 s with the ten-step loops on the machine, at f15d76d in 22 min 7 s,
 at 8c256ad in 28 min 2 s, at af864b2 (58f68d2's RTL) in 21 min
 10 s, at 0d40139 (819560b's RTL) in 21 min 24 s, at 6713e59 in 21 min 32 s, at 8024e88 in 20 min 37 s and at
 c7b9420, the release 1.0 tree, in 20 min 35 s.
@@ -123,7 +124,7 @@ c7b9420, the release 1.0 tree, in 20 min 35 s.
 | Solver bit-exact with the model | 189 of 189 in CI, 1,479 of 1,479 in the long set (release 2.0) | tb/solver, runs/release-2.0.md |
 | RV32I processor against the ISA | 152 of 152 on the three-stage core (fb7152d), with 28 pipeline cases written from the ISA (branch, JAL and JALR shadows, operand hazards, halts reached and not reached, each seen to fail on a planted fault in another pipelined core); a JAL or JALR to a misaligned target halts before it writes its link register; processor netlist 10 of 10 (release 2.0) | tb/cpu, runs/release-2.0.md |
 | Processor alone a third above ctrl_clk on grade 7 | the three-stage core (execute from an instruction register, decode follows JAL and backward branches, the other path of a branch read on the second port): 72.18, 73.17 and 73.45 MHz on seeds 1 to 3 against 61.44, 81 MHz on grade 8, 2.3 % more cycles over the tb/fw cases; in the whole top ctrl_clk met on every grade-7 run of J to L with 10 to 25 % in hand | runs/ooc-cpu-pipeline.md, runs/pnr-grade7-structure.md |
-| Receivers alone a third above link_sclk on grade 7 | 376b8d2: baseband 185.43, 183.28 and 182.12 MHz, observation 183.76, 189.11 and 184.47 on seeds 1 to 3 against 164.04; the DAC transmitter 246.43, 205.13 and 222.37 MHz on dac_sclk with its strobe paths within one VCO period on every seed (1.292 to 1.352 ns against 1.356). On grade 8 the receivers give 193.42 to 216.68 and 206.65 to 227.01. The receivers' outputs keep their cycles (tb/link 100 of 100 as wanted) | runs/tree-376b8d2-checks.md, runs/ooc-link-sequencer.md |
+| Receivers alone a third above link_sclk on grade 7 | 376b8d2: baseband 185.43, 183.28 and 182.12 MHz, observation 183.76, 189.11 and 184.47 on seeds 1 to 3 against 164.04; the DAC transmitter 246.43, 205.13 and 222.37 MHz on dac_sclk with its strobe paths within one VCO period on every seed (1.292 to 1.352 ns against 1.356). On grade 8 the receivers give 193.42 to 216.68 and 206.65 to 227.01. The receivers' outputs keep their cycles (tb/link 118 of 118 as wanted) | runs/tree-376b8d2-checks.md, runs/ooc-link-sequencer.md |
 | Argued crossing classes checked in simulation | tb/top/crossing_premises.sv checks the premises of the train-request, hold-ack and dac-training-status arguments on every source edge: 118 of 118 over the resets, reset-edges and adapt lines, and each check fails on its planted fault (5 of 5). It found a sample-domain reset during a DAC training, which the dac-training-status argument now covers. On c255f1a and on 376b8d2: 122 of 122 (reset_edges has three more sweeps) and 5 of 5 negative | make tb-crossing-premises, doc/clock_reset.rst |
 | Stages redone only when their inputs change | firmware, synthesis, each place-and-route run and each packing go by a content key of their inputs, tool versions and settings: a rerun with nothing changed synthesizes and routes nothing, `make crossings` after `make pnr` only reads the reports, a one-line RTL change synthesizes again | runs/build-stages.md, tests/flow/test_stage_key.py |
 | Firmware decisions equal the model's on the RTL core, both checks | 122 of 122 (the cases of release 2.0 and three whose receive links repeat the margin alarm at bring-up or after a sample-domain reset, which fail on the firmware that wrote the release once) | tb/fw |
