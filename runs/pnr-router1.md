@@ -7,9 +7,9 @@ by cell on grade-7 seed 1 (83,904 of 83,904 cells on the same bel), so only the 
 
 ## Cause
 
-router2 negotiates congestion over the whole die and pays no attention to slack on nets that are not critical when
-they are ripped up. On grade-7 seed 1 of run 5 the summed delay of the 67,056 routed arcs was 255,781 ns, and
-33,578 arcs took more than 3 ns. The widest detours are on the register bus and the resets, which cross the
+router2 negotiates congestion over the whole die, and on these placements it left many arcs on long detours. On
+grade-7 seed 1 of run 5 the summed delay of the 67,056 routed arcs was 255,781 ns, and 33,578 arcs took more than
+3 ns. The widest detours are on the register bus and the resets, which cross the
 congested middle of the die between the array, the control registers and antenna 0:
 
 | Net, one arc | router2 (ns) | router1 (ns) |
@@ -23,8 +23,7 @@ The same detours took the sample clock's worst paths (the meter's square lane, 7
 
 ## Fix
 
-221caff routes with router1, which routes one net at a time by criticality and rips up only where it must. On
-the same placements it routed all eight runs in 453 to 626 s of routing each, about the time router2 took, with a
+221caff routes with router1, nextpnr's older rip-up-and-reroute router. On the same placements it routed all eight runs in 453 to 626 s of routing each, about the time router2 took, with a
 summed arc delay of 216,760 ns and 28,107 arcs over 3 ns on grade-7 seed 1. `CONGESTION=1` still routes with
 router2, because flow/congestion.py reads router2's heatmaps.
 
