@@ -100,7 +100,7 @@ c7b9420, the release 1.0 tree, in 20 min 35 s.
 
 | Target | Figure | Source |
 |---|---|---|
-| Whole top of this tree on both grades, the release rule and the committed seed's margin (run 6, 221caff) | all eight runs of `make pnr` meet every clock with no hold violation, and `flow/timing_summary.py --release` passes (committed seed and 3 of 3 others). Grade-7 seed 1, the committed seed: sample_clk 128.16, adapt_clk 78.95, ctrl_clk 68.97, dac_sclk 169.98, bb_sclk 166.67, obs_sclk 182.98 MHz (at least 28 % in hand); the lowest of grade-7 seeds 2 to 4: sample 115.86, adapt 77.37, ctrl 62.92, dac 156.86, bb 160.64, obs 171.88; grade 8: sample 137.01 to 142.76 MHz. `make crossings` passes on all eight (1,709 endpoints, 51 of 51 argued), the floorplan check reports 0 actuator cells outside, and every run packs | runs/pnr-router1.md |
+| Whole top of this tree on both grades, the release rule and the committed seed's margin (run 6, 221caff) | all eight runs of `make pnr` meet every clock with no hold violation, and `flow/timing_summary.py --release` passes (committed seed and 3 of 3 others). Grade-7 seed 1, the committed seed: sample_clk 128.16, adapt_clk 78.95, ctrl_clk 68.97, dac_sclk 169.98, bb_sclk 166.67, obs_sclk 182.98 MHz (at least 28 % in hand); the lowest of grade-7 seeds 2 to 4: sample 115.86, adapt 77.37, ctrl 62.92, dac 156.86, bb 160.64, obs 171.88; grade 8: sample 137.01 to 142.76 MHz. `make crossings` passes on all eight (1,709 endpoints, 51 of 51 argued), the floorplan check reports 0 actuator cells outside, and every run packs. The committed seed's bitstream (SHA-256 5b2087c4214bbdedad4ee9ea78b21c62ca66420fe6528ea09a25065aa6b44943, not a release) came out the same from `make bitstream` in a fresh clone of 2ee2a0b | runs/pnr-router1.md |
 | Whole top on grade 7, committed seed and one of three others (release 2.0) | grade-7 seeds 1 and 2 meet every clock with no hold violation, and all four route and are reported (`flow/timing_summary.py --release` passes). Seed 1, the committed seed: sample_clk 93.68, adapt_clk 67.53, ctrl_clk 48.78, dac_sclk 151.19, bb_sclk 139.98, obs_sclk 146.28 MHz, 1.6 % in hand on sample_clk; seed 2: sample 93.30, adapt 65.89, ctrl 49.52, dac 150.85, bb 146.24, obs 126.09 MHz. Seeds 3 and 4 miss sample_clk only (Known issues) | runs/release-2.0.md |
 | The same tree on grade 8, committed seed (release 2.0) | seed 1 meets every clock: sample_clk 102.18, adapt 76.93, ctrl 57.22, dac 183.18, bb 155.81, obs 146.41 MHz; all four grade-8 seeds of this netlist meet (runs/pnr-grade7.md, run F) | runs/release-2.0.md |
 | Whole top meets every clock on grade 8, four seeds (release 1.0) | all four seeds route and meet every clock with no hold violation. Seed 1, the committed seed: sample_clk 94.30, adapt_clk 65.68, ctrl_clk 53.01, dac_sclk 199.52, bb_sclk 136.61, obs_sclk 135.61 MHz; the lowest of seeds 2 to 4: sample 103.31, adapt 68.58, ctrl 55.52, dac 170.85, bb 125.63, obs 123.24 MHz. Seed 1 has 2.3 % in hand on sample_clk. Utilization per unit against the estimates in the record | runs/release-1.0.md |

@@ -68,7 +68,8 @@ eight LUTs into read_hold, 2.33 ns of logic and 5.47 ns of routing, all within (
     logic of one input, crossings within bounds                                                     (all eight)
 
 Every run packs. The committed seed's bitstream has the SHA-256
-5b2087c4214bbdedad4ee9ea78b21c62ca66420fe6528ea09a25065aa6b44943 (not a release). Its placement is the one of
+5b2087c4214bbdedad4ee9ea78b21c62ca66420fe6528ea09a25065aa6b44943 (not a release), and `make bitstream` in a fresh
+clone of 2ee2a0b gave the same bytes in 15 min 57 s. Its placement is the one of
 run 5 (runs/pnr-grade7-221caff-seed1.png, the same picture as runs/pnr-grade7-376b8d2-seed1.png), and
 runs/pnr-grade7-221caff-seed2.png is grade-7 seed 2, routed here for the first time.
 
