@@ -13,7 +13,6 @@ the IDDRX2F setup and hold, from the receive budget's 1,300 ps window (42.4 taps
 (71.8 taps).
 """
 import argparse
-import math
 
 import numpy as np
 
@@ -48,10 +47,11 @@ def middle(length, end):
     return 2 * end - length + 1
 
 
-def faults(early, late, width_early, width_late, margin=2, rounded=False):
-    """Phases where the lanes are nine bits apart, and where they keep the same eye in the wrong order."""
-    length_early, end_early = kept_runs(early, width_early, margin)
-    length_late, end_late = kept_runs(late, width_late, margin)
+def faults(early, late, runs_early, runs_late, rounded=False):
+    """Phases where the lanes are nine bits apart, and where they keep the same eye in the wrong order, from each
+    lane's eye offsets and kept runs (length, last tap)."""
+    length_early, end_early = runs_early
+    length_late, end_late = runs_late
     valid = (length_early >= MIN_EYE) & (length_late >= MIN_EYE)
     middle_early = middle(length_early, end_early)
     middle_late = middle(length_late, end_late)
@@ -68,7 +68,7 @@ def faults(early, late, width_early, width_late, margin=2, rounded=False):
 def sweep(margin, width_early, width_late, delta, rounded, steps):
     offsets = PERIOD * np.arange(steps) / steps
     late = offsets + delta + (width_early - width_late) / 2
-    return faults(offsets, late, width_early, width_late, margin, rounded)
+    return faults(offsets, late, kept_runs(offsets, width_early, margin), kept_runs(late, width_late, margin), rounded)
 
 
 def table(steps):
@@ -107,17 +107,10 @@ def bound(steps, width_step, delta_step):
     worst = {}
     for delta in np.arange(0.0, 12.0 + delta_step / 2, delta_step):
         for width_early in widths:
-            length_early, end_early = look(width_early, offsets)
-            middle_early = middle(length_early, end_early)
-            index_early = np.floor((middle_early / 2 - offsets) / PERIOD)
+            runs_early = look(width_early, offsets)
             for width_late in widths:
                 late = offsets + delta + (width_early - width_late) / 2
-                length_late, end_late = look(width_late, late)
-                middle_late = middle(length_late, end_late)
-                index_late = np.floor((middle_late / 2 - late) / PERIOD)
-                valid = (length_early >= MIN_EYE) & (length_late >= MIN_EYE)
-                nine = int((valid & (index_late > index_early)).sum())
-                disorder = int((valid & (index_late == index_early) & (middle_late <= middle_early)).sum())
+                _, nine, disorder = faults(offsets, late, runs_early, look(width_late, late))
                 if nine + disorder > worst.get(delta, (0,))[0]:
                     worst[delta] = (nine + disorder, width_early, width_late, nine, disorder)
     print(f"widths {NARROWEST:.2f} to {WIDEST:.2f} taps in {width_step} steps, {steps} phases a unit interval")
